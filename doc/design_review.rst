@@ -1,0 +1,178 @@
+=========================
+Lirone-TOPO design review
+=========================
+
+The architecture plan (now doc/specification.rst) was reviewed against the
+requirements before any design work, by reviewers who had no part in it. Each
+finding below comes with the case that fails and the change it led to.
+Findings R1 to R11 came from the first reading, and R12 to R17 from a second
+reading of the fixed plan. Each high and medium finding has a test or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - At power-up, or after a ``core_rst_n`` pulse in a beam gap, the root
+       gate stays closed, so the reset never reaches the flops behind it and
+       a frozen ``cfg_dn_ready`` takes a packet in reset. Link words in a gap
+       never wake the sector because the write-pointer synchronizer is gated.
+     - high
+     - Ungated branch for the enable flop, reset synchronizer, write-pointer
+       synchronizer, occupancy compare and ``cfg_dn`` pin flops. Every enable
+       forced on in any reset and 4 cycles after, and by ``scan_en``. The
+       ``link_valid`` flop is ungated.
+     - Sector bench, runs reset_core_gated, reset_link_gated,
+       reset_core_mid_traffic, reset_link_mid_traffic, wake_by_link and
+       wake_by_config. Top bench, runs core_reset, link_reset and idle.
+       Four-state simulation after reset (planned).
+   * - R2
+     - Twelve 2-cell vertical bars over all 32 rows put 12 table reads a row
+       on bank 0 against 8 + 3 cycles, and 32 one-cell stripes need 32, so
+       runs drop in every event.
+     - high
+     - Run chains carry partial records, and the tables are written only at
+       chain ends and unions. Labels alternate between banks. The density at
+       which drops begin is derived in the specification.
+     - Sector bench, runs vertical_bars, one_cell_stripes,
+       random_occupancy (drops measured) and checkerboard (drops flagged).
+   * - R3
+     - Event 0 links label 5 under 2, leaving parent 2 in bank 1 word 5.
+       Event 2 on the same tables unions labels 3 and 5, reads the stale
+       parent and merges a new cluster into an unrelated one. Unread sums
+       likewise add onto event n + 2.
+     - high
+     - ``written`` and ``linked`` vectors per parity, cleared when the event
+       opens. A stored parent counts only while ``linked`` is set, and a first
+       write stores whole sums.
+     - Sector bench, runs stale_parent and dense_then_sparse.
+   * - R4
+     - A tau in rows 0 to 3 takes label 0 and four combs take labels 1 to
+       120. A walk from the highest label that folds children at up to 2
+       cycles a label stops at its 176-cycle deadline near label 19, so the
+       tau is never sent.
+     - high
+     - Folds move to union time, queued in the order the unions were made. The resolver walks
+       only roots, one a cycle, and the frame deadline replaces the walk
+       deadline.
+     - Sector bench, run tau_before_combs.
+   * - R5
+     - All sectors resolve together. Under fixed west-first priority the
+       frame ends near cycle 610, and sector 7's hottest candidate never
+       leaves.
+     - high
+     - Each sector sends at most its 16 best in descending order. Column
+       stages merge in key order (R14), the frame is timed from
+       ``event_start`` (R15), and late words are dropped and flagged.
+     - Top bench, runs hot7 and workload (``latency_cycles``).
+   * - R6
+     - At 6 cells a cycle labeling ends near cycle 456 and the frame near
+       670. At 7 an event misses the 360-cycle period.
+     - medium
+     - Latency worked at 6, 7 and 8 against a frame deadline. Periods of 19
+       and 20 crossings at 7 and 6. We build at 8, the only setting that meets
+       the specification's 360 cycles.
+     - Top bench, run workload (``event_cycles``, ``latency_cycles``).
+   * - R7
+     - Label 4 is folded into label 3 in one bank. The fold's write lands on
+       the edge of the next read of word 3, which returns the record without
+       label 4's cells. Two folds into one parent collide the same way.
+     - medium
+     - Every read-modify-write path forwards the writes in flight.
+     - Sector bench, run back_to_back_folds (folds into one parent and
+       flushes of one label).
+   * - R8
+     - The last sector goes idle after ``beam_sync`` has been low longer than
+       the gap, and the top's gate closes with a 17-word frame inside. It
+       leaves at the next fill, mixed with that fill's first frame.
+     - medium
+     - Idle also needs the top's own pipeline empty. A falling
+       ``sector_idle``, a rising ``beam_sync`` or a packet wakes the top.
+     - Top bench, run idle (idle entry with a frame and with a response in
+       flight).
+   * - R9
+     - A 16 x 16 block of 1023 in rows 16 to 31, columns 48 to 63 needs 132
+       bits of record, and 72 seed cells of 1023 saturate a 16-bit core, so
+       the core fraction reads 0.89 for 1.00 and feeds the tau test
+       unflagged.
+     - medium
+     - Widths exact for 128 cells (E and CORE 17 bits), a sticky overflow
+       flag carried through folds, and a defined result for a flagged
+       cluster.
+     - Sector bench, run large_clusters.
+   * - R10
+     - Top scan chain 0 threads the sectors' ``link_clk`` chains and then
+       top flops on ``core_clk``.
+     - medium
+     - Top flops join chains 1 to 7 only.
+     - Scan shift simulation through every chain (planned).
+   * - R11
+     - The die draws about 4 W/mm2. The one measured case, 1.3% at
+       1.6 W/mm2 with 50 um bumps, scales past a 1.5% share for the top.
+     - medium
+     - Split 0.5% per sector and 2.0% for the top. Bump pitch of 38 um and
+       M8 and M9 straps derived from the budget.
+     - Sign-off IR check at both levels (planned).
+   * - R12
+     - All eight links send reads to sector 0. On one common stream each
+       response waits behind requests, and the configuration router cannot
+       send the next read, so configuration and candidates stop.
+     - high, because it blocks the candidate stream too
+     - Requests go from each sector's ``cfg_up`` straight to the router. The
+       router holds one packet in flight and takes the next after all its
+       responses reach the response queue. Responses use the candidate path,
+       which never waits for the router.
+     - Top bench, run config (all eight links read sector 0 at once).
+   * - R13
+     - Allocations 4 and 5 are labels 0x02 and 0x42, and 0x42 unions with
+       0x41 and 0x43. The chain of 0x02 ends and its first flush rewrites
+       bank 0 word 2, so the second union reads a wrong parent and merges
+       0x43 into label 0.
+     - high, because clusters merge silently
+     - Only a link writes the two parent fields. Every flush and fold, a
+       label's first write included, masks both.
+     - Sector bench, run first_write_keeps_parent_copy.
+   * - R14
+     - Every sector has 100 roots, sector 0's candidates at 2000 and all
+       others at 500. Round-robin merging lets about two of the 2000s reach
+       the sorter before the deadline.
+     - high, because the frame loses the strongest candidates
+     - Each column stage forwards the candidate with the largest key once
+       every input shows a candidate or its end word. The merged stream is
+       sorted, so truncation removes the weakest.
+     - Top bench, run roots100.
+   * - R15
+     - The top first learns of an event from its first candidate or status
+       word, near cycles 415 to 534, so it cannot start the frame by cycle
+       578.
+     - high, because the latency bound cannot be met
+     - Registered ``event_start`` and ``event_id`` outputs. The frame starts
+       ``FRAME_DELAY`` (at most 568) after the first ``event_start``, or
+       earlier at the merged end word. No lowest-key port is needed, because
+       every candidate after the sorter's 16th is lower.
+     - Top bench, runs workload (``latency_cycles``) and
+       deadline_missing_sector.
+   * - R16
+     - A packet in every link word during sustained traffic asks for code
+       table accesses faster than the single port can take them, with an
+       undefined outcome.
+     - medium, because only a flood of configuration traffic triggers it
+     - One packet in flight limits the die to about one access per 20
+       cycles. An access waits for a cycle without a classifier read (at
+       least 3 a row). Excess packets wait in the 4-entry up queue, then are
+       dropped, counted (``CFG_DROPS``) and flagged (CFG_DROP).
+     - Sector bench, run config_flood. Top bench, run config (back-to-back
+       reads on every link overrun the up queues).
+   * - R17
+     - Partial records in both run buffers need about 12,500 flops, about
+       4,560 um2 of scan flops against 3,250 um2 for all of a sector's logic.
+     - medium, because it breaks the floorplan, not the function
+     - One pool of about 34 record slots that both run buffers point to.
+       Cells are recounted per unit after the first synthesis and the
+       floorplan is sized from that count.
+     - First synthesis cell count, recorded in runs/ (planned).

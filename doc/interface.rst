@@ -1,0 +1,493 @@
+=====================
+Lirone-TOPO interface
+=====================
+
+This document gives what is seen at the ports of ``topo_sector`` and
+``topo_top`` and in their registers. The clustering function and the
+resolver's arithmetic, which define the contents of a candidate word, are in
+the section Function of doc/specification.rst.
+
+All spine ports run on ``core_clk``. A word moves on a rising edge at which
+its valid and ready are both 1. Once a sender asserts valid it holds the word
+and valid until the word moves. The spine outputs of a sector are driven
+straight from flops, and its spine inputs are registered before use. A ready
+input may only advance an output register, as in a standard valid and ready
+output stage.
+
+Ports
+=====
+
+topo_sector
+-----------
+
+================  ===  =====  ==========  ==========================================================
+Port              Dir  Width  Clock       Meaning
+================  ===  =====  ==========  ==========================================================
+``link_clk``      in   1                  link clock, 640 MHz
+``link_rst_n``    in   1      async       link-domain reset, active low
+``link_valid``    in   1      link_clk    a link word is present this cycle
+``link_data``     in   128    link_clk    link word
+``core_clk``      in   1                  core clock, 900 MHz
+``core_rst_n``    in   1      async       core-domain reset, active low
+``sector_id``     in   3      static      sector number, tied at the top
+``cand_valid``    out  1      core_clk    candidate-port word valid
+``cand_ready``    in   1      core_clk    the top takes the word
+``cand_data``     out  67     core_clk    [66:65] kind, [64] event parity, [63:0] payload
+``cfg_up_valid``  out  1      core_clk    forwarded configuration request valid
+``cfg_up_ready``  in   1      core_clk    the configuration router takes the request
+``cfg_up_data``   out  31     core_clk    forwarded request
+``cfg_dn_valid``  in   1      core_clk    configuration access for this sector
+``cfg_dn_ready``  out  1      core_clk    the sector takes the access
+``cfg_dn_data``   in   27     core_clk    access
+``event_start``   out  1      core_clk    one-cycle pulse when word 0 of an event leaves the FIFO
+``event_id``      out  10     core_clk    EVENT_ID of that event, valid with ``event_start`` and held
+``sector_idle``   out  1      core_clk    1 when nothing is in flight (see Idle)
+``scan_en``       in   1                  scan shift enable
+``scan_in``       in   8                  chain 0 on link_clk, chains 1 to 7 on core_clk
+``scan_out``      out  8                  tied low in the RTL and stitched in layout
+================  ===  =====  ==========  ==========================================================
+
+topo_top
+--------
+
+=====================  ===  ========  =========  ===============================================
+Port                   Dir  Width     Clock      Meaning
+=====================  ===  ========  =========  ===============================================
+``link_clk``           in   1                    link clock of all eight links
+``link_rst_n``         in   1         async      link-domain reset of all sectors
+``linkN_valid``        in   1         link_clk   to ``u_sectorN.link_valid`` (N = 0 to 7)
+``linkN_data``         in   128       link_clk   to ``u_sectorN.link_data`` (N = 0 to 7)
+``core_clk``           in   1                    core clock
+``core_rst_n``         in   1         async      core-domain reset of the top and all sectors
+``beam_sync``          in   1         core_clk   high while bunch crossings are filled
+``out_valid``          out  1         core_clk   output word valid
+``out_data``           out  66        core_clk   [65:64] kind, [63:0] payload
+``scan_en``            in   1                    scan shift enable
+``scan_in``            in   8                    chain inputs
+``scan_out``           out  8                    chain outputs
+=====================  ===  ========  =========  ===============================================
+
+The output port has no ready. Chain k enters ``u_sector0.scan_in[k]``, runs
+through sectors 1, 2, 3, 7, 6 and 5, and leaves ``u_sector4.scan_out[k]`` to
+``scan_out[k]``. The top's own flops join chains 1 to 7 in layout.
+
+Link word
+=========
+
+A link word moves on each ``link_clk`` edge with ``link_valid`` = 1. Words
+with ``link_valid`` = 0 are ignored.
+
+=========  ==========  =========================================================
+Bits       Field       Meaning
+=========  ==========  =========================================================
+[79:0]     ENERGY      eight 10-bit energies, cell k at [10k+9:10k], column 8 x GROUP + k
+[80]       DATA        1 for an event data word, 0 for a word without event data
+[88:81]    INDEX       word index 0 to 255 in the event, ROW = INDEX[7:3], GROUP = INDEX[2:0]
+[98:89]    EVENT_ID    event number, one more (mod 1024) for every event
+[99]       PKT_VALID   a configuration packet rides in this word
+[100]      PKT_WRITE   1 write, 0 read
+[104:101]  PKT_DEST    0 to 7 one sector, 8 the top, 15 all sectors (writes only)
+[111:105]  PKT_ADDR    register address
+[127:112]  PKT_DATA    write data, ignored for reads
+=========  ==========  =========================================================
+
+A word with DATA = 0 and PKT_VALID = 0 is an idle word and is not written into
+the FIFO. A packet may ride in a data word or in a word with DATA = 0.
+
+An event is 256 data words with INDEX 0 to 255 in order and one EVENT_ID. In
+sustained running the link sends them back to back (256 link cycles, 360 core
+cycles) and the next event follows at once. Data words of two events never
+interleave, and idle or packet-only words may come between events.
+
+A data word whose INDEX is not the expected one (0 with no event open,
+otherwise the previous plus one), or whose EVENT_ID differs from the open
+event's, aborts the open event, which is discarded with FIFO_OVF. A data word
+with INDEX 0 then opens a new event, and any other INDEX is dropped until the
+next INDEX 0.
+
+Configuration
+=============
+
+Requests
+--------
+
+A sector forwards the packet of each word that leaves its FIFO, unchanged and
+in link order, on ``cfg_up`` through a 4-entry up queue. A packet that finds
+the queue full is dropped, counted in ``CFG_DROPS`` and flagged with CFG_DROP
+in the next status word. A packet is forwarded whatever happens to the event
+data in its word. Packets in words that never enter the FIFO (FIFO full, or a
+reset) are lost without a count.
+
+=======  ======  ======================================
+Bits     Field   Meaning
+=======  ======  ======================================
+[30]     WRITE   PKT_WRITE
+[29:26]  DEST    PKT_DEST
+[25:19]  ADDR    PKT_ADDR
+[18:3]   DATA    PKT_DATA
+[2:0]    ORIGIN  ``sector_id`` of the forwarding sector
+=======  ======  ======================================
+
+The configuration router decodes DEST. The top serves DEST 8 itself. DEST 0 to
+7 goes down on that sector's ``cfg_dn``, and a write with DEST 15 goes down on
+all eight. A read with DEST 15, and any DEST from 9 to 14, is answered by the
+router with RESPONDER 15 and ERROR set.
+
+``cfg_dn_data`` carries one access:
+
+=======  ======  ======================================
+Bits     Field   Meaning
+=======  ======  ======================================
+[26]     WRITE   1 write, 0 read
+[25:19]  ADDR    register address
+[18:3]   DATA    write data
+[2:0]    ORIGIN  sector whose link carried the request
+=======  ======  ======================================
+
+A sector takes one access at a time. ``cfg_dn_ready`` is 0 while an access or
+its response is pending and while the core domain is in reset. The sector
+performs the access and sends one response on its candidate port.
+
+Responses
+---------
+
+Each request gets one response, except a broadcast write, which gets one from
+each sector. The response payload is the same on the candidate port and on the
+output port.
+
+=======  =========  ===============================================================
+Bits     Field      Meaning
+=======  =========  ===============================================================
+[63:60]  RESPONDER  0 to 7 a sector, 8 the top, 15 the router (bad destination)
+[59]     WRITE      copy of the request
+[58]     ERROR      unmapped address, write to a read-only register, broadcast read or
+                    bad destination
+[57:55]  ORIGIN     sector whose link carried the request
+[54:48]  ADDR       copy of the request
+[47:32]  DATA       read value, or for a write the register value after the write
+[31:0]   0
+=======  =========  ===============================================================
+
+DATA is 0 for an unmapped address and for a response of the router. A write to
+a read-only register changes nothing and returns the current value. A
+``CODE_DATA`` write returns the data written.
+
+Candidate port
+==============
+
+``cand_data[66:65]`` gives the kind, and ``cand_data[64]`` is EVENT_ID[0] of
+the word's event (0 for responses). For each event a sector sends one status
+word, then CANDIDATES candidate words (0 to 16) in the sector's order, then
+one end word. Responses may come between any two of these words.
+
+====  ==================
+Kind  Word
+====  ==================
+0     candidate
+1     status
+2     configuration response
+3     end of list
+====  ==================
+
+Candidate word
+--------------
+
+=======  ======  ==============================================
+Bits     Field   Meaning
+=======  ======  ==============================================
+[63:47]  E       energy sum (17 bits, saturated for OVF)
+[46]     TAU     tau flag
+[45]     OVF     more than 128 cells
+[44:42]  SECTOR  sector number
+[41:32]  CX      column centroid x16
+[31:23]  CY      row centroid x16
+[22:16]  WX      column variance x8
+[15:9]   WY      row variance x8
+[8:1]    CF      core fraction x256
+[0]      0
+=======  ======  ==============================================
+
+For an OVF cluster CX, CY, WX, WY and CF are unspecified, and benches ignore
+them.
+
+Status word
+-----------
+
+=======  ==============  ==================================================================
+Bits     Field           Meaning
+=======  ==============  ==================================================================
+[63:54]  EVENT_ID        event number
+[53]     CFG_DROP        a packet was dropped (up queue full) since the previous status word
+[52]     RESET_DISCARD   an event was discarded by a reset of either domain since the
+                         previous status word
+[51]     CLUSTER_OVF     at least one cluster has more than 128 cells
+[50]     RUN_DROP        flushes or unions were dropped at a row boundary
+[49]     LABEL_OVF       the event needed more than 128 labels
+[48]     FIFO_OVF        words were lost to a full FIFO or a broken index sequence, and
+                         the event was discarded
+[47:40]  CLUSTERS        clusters in the event (0 to 128)
+[39:35]  CANDIDATES      candidate words that follow (0 to 16)
+[34:25]  EVENT_CYCLES    cycles in which the labeler took cells or stalled at a row
+                         boundary, saturating at 1023
+[24:17]  RUNS_DROPPED    dropped flushes and unions, saturating at 255
+[16:9]   OVF_CLUSTERS    clusters with OVF, saturating at 255
+[8:0]    0
+=======  ==============  ==================================================================
+
+A discarded event (FIFO_OVF, abort, or a link-domain reset) still sends a
+status word with its flags and CLUSTERS = CANDIDATES = 0, and then its end
+word, so the top never waits for it. An event lost to a core-domain reset
+sends nothing, and RESET_DISCARD is set in the next status word.
+
+End word
+--------
+
+The end word's payload is EVENT_ID in [63:54] and 0 elsewhere.
+
+Output port
+===========
+
+====  ============================  ================================
+Kind  Word                          Payload
+====  ============================  ================================
+0     frame header                  below
+1     candidate slot                candidate word payload
+2     empty slot                    0
+3     configuration response        response payload
+====  ============================  ================================
+
+A frame is 17 words on consecutive cycles with ``out_valid`` = 1: the header,
+then the sorter's entries in order as candidate slots, then empty slots up to
+16. Responses leave only between frames.
+
+Frame header
+------------
+
+==========  ==========  ==============================================================
+Bits        Field       Meaning
+==========  ==========  ==============================================================
+[63:54]     EVENT_ID    from the first ``event_start`` of the event
+[53:50]     0
+[49]        MISSING     at least one sector's status word had not arrived at the start
+[48]        LATE        started at the deadline before the merged end word arrived
+[6k+5:6k]   sector k    six flags of sector k (k = 0 to 7)
+==========  ==========  ==============================================================
+
+The six flags of sector k are, from bit 6k up: FIFO_OVF, LABEL_OVF, RUN_DROP,
+CLUSTER_OVF, RESET_DISCARD, and NO_STATUS (its status word had not arrived at
+the frame start).
+
+Frame start
+-----------
+
+The frame of an event starts when the merged end word of the event reaches the
+sorter, or at the deadline, whichever is first. The deadline is
+``FRAME_DELAY`` (568) cycles after the first ``event_start`` pulse of the
+event at a sector pin when that pulse comes from column 0. Pulses from the
+columns further east reach the formatter sooner and give a deadline a few
+cycles earlier. doc/specification.rst derives the bound. A frame that starts
+at the deadline before the merged end word sets LATE and increments
+``LATE_FRAMES``, and the words of that event still in flight are taken and
+discarded.
+
+Registers
+=========
+
+Registers are 16 bits. An unlisted address is an error, and a write to a
+read-only register is an error that changes nothing. Register values are
+sampled when an event opens, so a write takes effect for the first event that
+opens after its response is sent. A code table write takes effect for the next
+cell word that reads that table word.
+
+Sector registers
+----------------
+
+==========  ==================  ======  =====  ====================================================
+Address     Name                Access  Reset  Bits
+==========  ==================  ======  =====  ====================================================
+0x00        ID                  RO             [2:0] ``sector_id``, [3] 0, [7:4] CELLS_PER_CYCLE,
+                                               [15:8] 0x01
+0x01        CONTROL             RW      0      [0] CODE_ENABLE
+0x02        TAU_EMIN            RW      64     [15:0]
+0x03        TAU_SEED_MIN        RW      16     [9:0]
+0x04        TAU_CORE_MIN        RW      128    [7:0]
+0x05        TAU_WIDTH_MAX       RW      16     [6:0]
+0x06        TAU_BOX_MAX         RW      8      [6:0]
+0x07        CODE_ADDR           RW      0      [9:2] table word, [1:0] quarter
+0x08        CODE_DATA           RW             code table access through CODE_ADDR
+0x09        EVENTS              RO      0      events labeled, completed or discarded, wraps
+0x0A        FIFO_OVFS           RO      0      events discarded with FIFO_OVF, saturating
+0x0B        LABEL_OVFS          RO      0      events with LABEL_OVF, saturating
+0x0C        RUN_DROPS           RO      0      dropped flushes and unions, saturating
+0x0D        CFG_DROPS           RO      0      dropped packets, saturating
+0x0E        RESET_DISCARDS      RO      0      events discarded by a link-domain reset, saturating
+0x10-0x1F   SEED_THR[0..15]     RW      16     [9:0]
+0x20-0x2F   NBR_THR[0..15]      RW      4      [9:0]
+==========  ==================  ======  =====  ====================================================
+
+Bits above a field read as 0. The counters count from the status words that
+pass the candidate port.
+
+The code table holds one 64-bit word per link-word position (word = INDEX),
+with the code of cell k in byte k. It has no write mask, so writes are staged
+in four 16-bit quarters. A ``CODE_DATA`` write stores the data in stage q,
+where q = ``CODE_ADDR[1:0]``. When q is 3, the four stages are written to the
+table word ``CODE_ADDR[9:2]`` as ``{stage3, stage2, stage1, stage0}``. A
+``CODE_DATA`` read returns bits [16q+15:16q] of the table word. After each
+``CODE_DATA`` access ``CODE_ADDR`` increments by one and wraps from 1023 to 0.
+Loading the whole table therefore takes one ``CODE_ADDR`` write of 0 and 1024
+``CODE_DATA`` writes. The stages reset to 0, and the table contents are not
+reset.
+
+Top registers
+-------------
+
+=======  ===========  ======  =====  ============================================================
+Address  Name         Access  Reset  Bits
+=======  ===========  ======  =====  ============================================================
+0x00     ID           RO             [15:8] 0x01, [7:0] 0x80
+0x01     GAP_CYCLES   RW      64     cycles of ``beam_sync`` low, with everything empty, before idle
+0x02     FRAMES       RO      0      frames sent, wraps
+0x03     LATE_FRAMES  RO      0      frames started at the deadline before the merged end word,
+                                     saturating
+=======  ===========  ======  =====  ============================================================
+
+Where requests meet
+===================
+
+This section gives the outcome wherever two requests can meet on one address
+or resource.
+
+*Code table port.* The classifier reads one table word per cell word. A
+configuration access takes the port only for the read of a ``CODE_DATA`` read
+or for the write at quarter 3, and it waits for a cycle with no classifier
+read. An access and a classifier read never share a cycle. A read of a word
+whose write has completed returns the new word. Because a write can land
+between two rows of an event, an event can be classified partly with the old
+codes and partly with the new. Codes meant for whole events must be written
+between events, or with CODE_ENABLE at 0.
+
+*Code staging.* ``CODE_ADDR`` and the four stages belong to the sector, not to
+an origin. Accesses are applied in the order the sector receives them, so two
+links that load the table at once interleave their quarters and corrupt each
+other's words. The table must be loaded from one link at a time.
+
+*Configuration router.* The router serves the ``cfg_up`` ports round robin,
+sector 0 first after reset, and holds one packet in flight. It takes the next
+packet only after all responses of the current one (1, or 8 for a broadcast)
+has reached the formatter's response queue. The order between packets of
+different links is the router's acceptance order and is otherwise free.
+Packets of one link keep their link order. The eight responses of a broadcast
+write may arrive at the output in any order.
+
+*Register write and event.* A write changes the register when the sector
+performs it, but the labeler and resolver use the values sampled when the
+event opened. A write whose response is sent before an event opens applies to
+that event.
+
+*Unions in flight.* A union links the younger root under the older. Unions in
+the 3-cycle loop are forwarded to younger unions and to the run buffers, whose
+labels are rewritten to the winner, so the result equals performing the unions
+one at a time in the order the unions were made. A union of two labels that
+already share a root writes nothing. Only a link writes the parent fields, and
+flushes and folds mask them, a label's first write included.
+
+*Flushes and folds of one label.* The read-modify-write paths forward the
+writes in flight, so back-to-back flushes or folds into one label are exact,
+without stalls. Folds run in the order the unions were made.
+
+*Column stages.* For one event of parity p, each stage applies these rules in
+order:
+
+#. A response goes first, as soon as any input shows one, round robin among
+   the inputs, and never waits.
+#. A status word goes next, as soon as any input shows one. The west stream
+   of stage c carries 2c status words per event.
+#. A candidate goes only when every input shows a candidate or an end word of
+   event p. The candidate with the largest key (E, then lower sector) goes.
+#. When every input shows an end word, one end word goes on and the inputs'
+   end words are taken.
+
+An input counts as ended for event p also when it shows a status, candidate or
+end word of the other parity. All inputs count as ended once the formatter has
+closed event p at its deadline, and words of a closed event are then taken and
+discarded. Note that an input that shows nothing holds back all candidates
+behind its stage until the deadline. When a sector's link delivers nothing for
+an event, that event's frame starts at the deadline with MISSING, LATE and the
+sector's NO_STATUS set, and carries no candidate.
+
+*Equal keys.* Two candidates with equal E go in sector order at the stages.
+Within one sector the stage keeps the sector's own order. The sorter puts a
+new entry after the entries with an equal key, so the frame lists equal
+energies by sector and then by position.
+
+*Sorter overflow.* Once the sorter holds 16 entries, any later candidate of
+the event is lower, and it is taken and discarded.
+
+*Output port.* Responses leave only between frames, and a frame never stops
+for a response. Responses from the spine and from the router wait in one
+8-entry response queue. When a frame ends and a response is waiting, the
+response gets the next cycle, and a frame due in that cycle starts one cycle
+later. A response at the head of the queue therefore waits at most one frame
+(17 cycles).
+
+*FIFO.* A link word that finds the FIFO full is dropped, and the event is
+discarded with FIFO_OVF when the read side sees the index break.
+
+*Table sets.* The labeler and the resolver use different table sets (event
+parity), so they never meet on a macro. The labeler waits if the resolver
+still holds the set the next event needs, which cannot happen at link rate and
+is asserted.
+
+Resets
+======
+
+Each reset is active low, may be asserted at any time, and is synchronized in
+its own domain. No port accepts a transfer while the logic behind it is in
+reset. In reset ``cand_valid``, ``cfg_up_valid``, ``cfg_dn_ready``,
+``event_start`` and ``out_valid`` are 0, and link words are dropped.
+``sector_idle`` is 0 while either domain's synchronized reset or the FIFO
+reset request is asserted, and for 4 cycles after.
+
+*core_rst_n alone, at a sector.* All core-domain logic returns to its reset
+values, registers and counters included. The code table keeps its contents.
+The FIFO read side is reset, and a synchronized request resets the write side.
+Link words are dropped until both sides are out of reset. The event in flight
+is lost without a status word, packets in the up queue are lost, and the next
+status word has RESET_DISCARD.
+
+*link_rst_n alone, at a sector.* The link receiver and the FIFO write side are
+reset, and a synchronized request resets the read side. Words and packets in
+the FIFO are lost. The sector discards the event in flight, sends a status
+word with RESET_DISCARD (CLUSTERS = CANDIDATES = 0) and its end word, and
+increments ``RESET_DISCARDS``. Core registers keep their values. Link words
+are dropped until both sides are out of reset.
+
+*core_rst_n at the top.* It resets the top's logic and the core domain of all
+eight sectors. Frames, responses and the router's packet in flight are lost,
+and ``GAP_CYCLES``, ``FRAMES`` and ``LATE_FRAMES`` return to their reset
+values. The first frame after the reset belongs to the first event whose
+``event_start`` the top sees after it.
+
+*link_rst_n at the top.* It resets the link side of all eight sectors. Each
+sector discards its event in flight, if it has one, as above. That event's
+frame carries RESET_DISCARD for all sectors and no candidates.
+
+*After a reset.* A link word or a ``cfg_dn`` access in the first cycle after
+the synchronized reset is released is accepted normally, as far as the FIFO is
+ready. Words that arrive while the FIFO reset request is still in flight are
+dropped, and an event that loses words this way is discarded with FIFO_OVF.
+Each clock gate is forced open during a reset and for 4 cycles after, so a
+reset reaches flops behind a closed gate.
+
+Idle
+====
+
+``sector_idle`` is 1 when the FIFO is empty, no event is being labeled or
+resolved, and no candidate-port word or configuration access is pending.
+
+The top goes idle when ``beam_sync`` has been low for ``GAP_CYCLES`` cycles,
+all eight ``sector_idle`` are 1, and the column stages, sorter, router,
+formatter and response queue are empty. A falling ``sector_idle``, a rising
+``beam_sync`` or a ``cfg_up_valid`` wakes it, and its gates open in the next
+cycle. Idle changes no word at any port.
