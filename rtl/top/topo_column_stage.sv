@@ -1,0 +1,317 @@
+// One column of the result spine. It merges the candidate ports of its north
+// and south sectors with the stream from the column to the west and passes one
+// word a cycle east. Responses go first, then status words of the current
+// event. A candidate goes only when every input shows a candidate or has ended
+// the event, and then the largest key wins, so the merged stream stays sorted.
+// An input has ended the event when it shows the end word, a word of the next
+// event, or when the formatter has closed the event, whose late words are
+// then dropped. Stream words carry the sector number above the port word.
+module topo_column_stage
+  import topo_pkg::*;
+#(
+  parameter int COLUMN = 0
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  north_valid,
+  input  logic [CAND_BITS-1:0]  north_data,
+  output logic                  north_ready,
+  input  logic                  south_valid,
+  input  logic [CAND_BITS-1:0]  south_data,
+  output logic                  south_ready,
+
+  input  logic                  west_valid,
+  input  logic [CAND_BITS+2:0]  west_data,
+  output logic                  west_ready,
+
+  input  logic [1:0]            open_events,
+
+  output logic                  out_valid,
+  output logic [CAND_BITS+2:0]  out_data,
+  input  logic                  out_ready,
+
+  output logic                  empty
+);
+
+  localparam int WORD_BITS = CAND_BITS + 3;
+  localparam int NORTH = 0;
+  localparam int SOUTH = 1;
+  localparam int WEST = 2;
+  localparam bit HAS_WEST = (COLUMN > 0);
+  localparam logic [2:0] NORTH_SECTOR = 3'(COLUMN);
+  localparam logic [2:0] SOUTH_SECTOR = 3'(COLUMN + 4);
+
+  logic [2:0]           head_valid;
+  logic [WORD_BITS-1:0] head [3];
+  logic [2:0]           pop;
+  logic [2:0]           input_empty;
+  logic [CAND_BITS-1:0] north_head;
+  logic [CAND_BITS-1:0] south_head;
+
+  // Input queues
+  topo_spine_queue #(
+    .WIDTH(CAND_BITS),
+    .DEPTH(3),
+    .PIN_REGISTER(1'b1)
+  ) u_north_queue (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(north_valid),
+    .in_data(north_data),
+    .in_ready(north_ready),
+    .head_valid(head_valid[NORTH]),
+    .head_data(north_head),
+    .pop(pop[NORTH]),
+    .empty(input_empty[NORTH])
+  );
+
+  topo_spine_queue #(
+    .WIDTH(CAND_BITS),
+    .DEPTH(3),
+    .PIN_REGISTER(1'b1)
+  ) u_south_queue (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(south_valid),
+    .in_data(south_data),
+    .in_ready(south_ready),
+    .head_valid(head_valid[SOUTH]),
+    .head_data(south_head),
+    .pop(pop[SOUTH]),
+    .empty(input_empty[SOUTH])
+  );
+
+  assign head[NORTH] = {NORTH_SECTOR, north_head};
+  assign head[SOUTH] = {SOUTH_SECTOR, south_head};
+
+  if (HAS_WEST) begin : g_west
+    topo_spine_queue #(
+      .WIDTH(WORD_BITS),
+      .DEPTH(2),
+      .PIN_REGISTER(1'b0)
+    ) u_west_queue (
+      .clk(clk),
+      .rst(rst),
+      .in_valid(west_valid),
+      .in_data(west_data),
+      .in_ready(west_ready),
+      .head_valid(head_valid[WEST]),
+      .head_data(head[WEST]),
+      .pop(pop[WEST]),
+      .empty(input_empty[WEST])
+    );
+  end else begin : g_no_west
+    assign west_ready = 1'b0;
+    assign head_valid[WEST] = 1'b0;
+    assign head[WEST] = '0;
+    assign input_empty[WEST] = 1'b1;
+  end
+
+  // Classify the heads against the current event
+  logic       current_parity_q;
+  logic       current_open;
+  logic [2:0] is_response;
+  logic [2:0] is_status;
+  logic [2:0] is_candidate;
+  logic [2:0] is_end;
+  logic [2:0] is_stale;
+  logic [2:0] has_ended;
+
+  assign current_open = open_events[current_parity_q];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      logic [1:0] kind;
+      logic       parity;
+      logic       event_word;
+      logic       current;
+      logic       next_event;
+      kind = head[i][CAND_BITS-1:CAND_BITS-2];
+      parity = head[i][CAND_BITS-3];
+      event_word = head_valid[i] && (kind != KIND_RESPONSE);
+      current = event_word && (parity == current_parity_q) && current_open;
+      next_event = event_word && (parity != current_parity_q) && open_events[parity];
+      is_response[i] = head_valid[i] && (kind == KIND_RESPONSE);
+      is_status[i] = current && (kind == KIND_STATUS);
+      is_candidate[i] = current && (kind == KIND_CANDIDATE);
+      is_end[i] = current && (kind == KIND_END);
+      is_stale[i] = event_word && !open_events[parity];
+      has_ended[i] = is_end[i] || next_event || !current_open;
+    end
+    if (!HAS_WEST) begin
+      has_ended[WEST] = 1'b1;
+    end
+  end
+
+  // Largest key among the candidates shown
+  logic [19:0] key [3];
+  logic [2:0]  wins;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      key[i] = {head[i][63:47], ~head[i][WORD_BITS-1:WORD_BITS-3]};
+    end
+    wins[NORTH] = is_candidate[NORTH]
+                && (!is_candidate[SOUTH] || key[NORTH] > key[SOUTH])
+                && (!is_candidate[WEST] || key[NORTH] > key[WEST]);
+    wins[SOUTH] = is_candidate[SOUTH]
+                && (!is_candidate[NORTH] || key[SOUTH] >= key[NORTH])
+                && (!is_candidate[WEST] || key[SOUTH] > key[WEST]);
+    wins[WEST] = is_candidate[WEST]
+               && (!is_candidate[NORTH] || key[WEST] >= key[NORTH])
+               && (!is_candidate[SOUTH] || key[WEST] >= key[SOUTH]);
+  end
+
+  // Round robin among responses
+  logic [1:0] last_response_q;
+  logic [2:0] response_pick;
+
+  always_comb begin
+    response_pick = '0;
+    case (last_response_q)
+      2'd0: begin
+        if (is_response[SOUTH]) begin
+          response_pick[SOUTH] = 1'b1;
+        end else if (is_response[WEST]) begin
+          response_pick[WEST] = 1'b1;
+        end else if (is_response[NORTH]) begin
+          response_pick[NORTH] = 1'b1;
+        end
+      end
+      2'd1: begin
+        if (is_response[WEST]) begin
+          response_pick[WEST] = 1'b1;
+        end else if (is_response[NORTH]) begin
+          response_pick[NORTH] = 1'b1;
+        end else if (is_response[SOUTH]) begin
+          response_pick[SOUTH] = 1'b1;
+        end
+      end
+      default: begin
+        if (is_response[NORTH]) begin
+          response_pick[NORTH] = 1'b1;
+        end else if (is_response[SOUTH]) begin
+          response_pick[SOUTH] = 1'b1;
+        end else if (is_response[WEST]) begin
+          response_pick[WEST] = 1'b1;
+        end
+      end
+    endcase
+  end
+
+  // Status words in fixed order
+  logic [2:0] status_pick;
+
+  always_comb begin
+    status_pick = '0;
+    if (is_status[NORTH]) begin
+      status_pick[NORTH] = 1'b1;
+    end else if (is_status[SOUTH]) begin
+      status_pick[SOUTH] = 1'b1;
+    end else if (is_status[WEST]) begin
+      status_pick[WEST] = 1'b1;
+    end
+  end
+
+  // Choose this cycle's word
+  logic                 advance;
+  logic                 all_ended;
+  logic                 send_response;
+  logic                 send_status;
+  logic                 send_candidate;
+  logic                 send_end;
+  logic                 skip_event;
+  logic [2:0]           pick;
+  logic [WORD_BITS-1:0] picked_word;
+  logic [9:0]           end_event_id;
+
+  assign advance = !out_valid || out_ready;
+  assign all_ended = &has_ended;
+
+  assign send_response = |is_response;
+  assign send_status = !send_response && (|is_status);
+  assign send_candidate = !send_response && !send_status
+                        && (&(is_candidate | has_ended)) && (|is_candidate);
+  assign send_end = !send_response && !send_status && all_ended && (|is_end);
+
+  // Every input moved on without an end word of this event: nothing to merge
+  assign skip_event = all_ended && !(|is_end) && open_events[!current_parity_q];
+
+  always_comb begin
+    if (send_response) begin
+      pick = response_pick;
+    end else if (send_status) begin
+      pick = status_pick;
+    end else begin
+      pick = wins;
+    end
+  end
+
+  always_comb begin
+    picked_word = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (pick[i]) begin
+        picked_word = picked_word | head[i];
+      end
+    end
+  end
+
+  always_comb begin
+    end_event_id = '0;
+    for (int i = 2; i >= 0; i--) begin
+      if (is_end[i]) begin
+        end_event_id = head[i][63:54];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      pop[i] = is_stale[i];
+      if (advance && (send_response || send_status || send_candidate) && pick[i]) begin
+        pop[i] = 1'b1;
+      end
+      if (advance && send_end && is_end[i]) begin
+        pop[i] = 1'b1;
+      end
+    end
+  end
+
+  // Output register
+  logic                 out_valid_q;
+  logic [WORD_BITS-1:0] out_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      current_parity_q <= 1'b0;
+      last_response_q <= 2'd2;
+    end else begin
+      if (advance) begin
+        out_valid_q <= send_response || send_status || send_candidate || send_end;
+      end
+      if ((advance && send_end) || skip_event) begin
+        current_parity_q <= !current_parity_q;
+      end
+      if (advance && send_response) begin
+        last_response_q <= response_pick[WEST] ? 2'd2 : (response_pick[SOUTH] ? 2'd1 : 2'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (send_end) begin
+        out_data_q <= {3'd0, KIND_END, current_parity_q, end_event_id, 54'd0};
+      end else begin
+        out_data_q <= picked_word;
+      end
+    end
+  end
+
+  assign out_valid = out_valid_q;
+  assign out_data = out_data_q;
+  assign empty = (&input_empty) && !out_valid_q;
+
+endmodule

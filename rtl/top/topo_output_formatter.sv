@@ -1,0 +1,345 @@
+// Frame timing and the output port. The first event start seen for each event
+// parity opens that event with its EVENT_ID and starts its deadline count. The
+// frame of the oldest open event starts when its merged end word arrives or at
+// the deadline, whichever is first: one header, then the sorter's entries, then
+// empty slots up to 16. Status words fill the header flags, candidates go into
+// the sorter, and responses wait in their own queue until no frame is running.
+module topo_output_formatter
+  import topo_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+
+  input  logic                 in_valid,
+  input  logic [CAND_BITS+2:0] in_data,
+  output logic                 in_ready,
+
+  input  logic [1:0]           start_valid,
+  input  logic [19:0]          start_id,
+  output logic [1:0]           open_events,
+
+  input  logic                 router_response_valid,
+  input  logic [63:0]          router_response,
+  output logic                 router_response_ready,
+  output logic                 response_arrived,
+  output logic [7:0]           response_fill,
+
+  output logic                 insert,
+  output logic [2:0]           insert_sector,
+  output logic [63:0]          insert_payload,
+  output logic                 shift_out,
+  input  logic                 sorter_head_valid,
+  input  logic [63:0]          sorter_head_payload,
+  input  logic                 sorter_empty,
+
+  output logic                 frame_started,
+  output logic                 frame_late,
+
+  output logic                 out_valid,
+  output logic [OUT_BITS-1:0]  out_data,
+
+  output logic                 empty
+);
+
+  // Frame deadline. The last frame word must leave within 600 cycles of the
+  // event's first link word, which reaches the sector's event_start within 14
+  // cycles. A frame needs 17 cycles from its start decision (the header
+  // register and 16 slots), plus 1 when a response takes the cycle between two
+  // frames, so the decision must come at most 600 - 14 - 17 - 1 = 568 cycles
+  // after the event_start pulse at the sector pin. A start from column 0 needs
+  // 6 of them to open the event here (pin, column register, three more
+  // columns, open flag), which leaves FRAME_DELAY - 6 for the countdown.
+  // Starts from the columns further east arrive sooner and only bring the
+  // deadline forward.
+  localparam int FRAME_DELAY = 568;
+  localparam int START_PATH = 6;
+  localparam logic [9:0] DEADLINE_COUNT = 10'(FRAME_DELAY - START_PATH);
+
+  localparam int WORD_BITS = CAND_BITS + 3;
+
+  // Input queue
+  logic                 head_valid;
+  logic [WORD_BITS-1:0] head;
+  logic                 pop;
+  logic                 queue_empty;
+
+  topo_spine_queue #(
+    .WIDTH(WORD_BITS),
+    .DEPTH(2),
+    .PIN_REGISTER(1'b0)
+  ) u_input_queue (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .in_ready(in_ready),
+    .head_valid(head_valid),
+    .head_data(head),
+    .pop(pop),
+    .empty(queue_empty)
+  );
+
+  logic [2:0]  head_sector;
+  logic [1:0]  head_kind;
+  logic        head_parity;
+  logic [63:0] head_payload;
+
+  assign head_sector = head[WORD_BITS-1:WORD_BITS-3];
+  assign head_kind = head[CAND_BITS-1:CAND_BITS-2];
+  assign head_parity = head[CAND_BITS-3];
+  assign head_payload = head[63:0];
+
+  // Events by parity
+  logic [1:0]  open_q;
+  logic [9:0]  event_id_q [2];
+  logic [9:0]  last_id_q [2];
+  logic [1:0]  last_valid_q;
+  logic [9:0]  countdown_q [2];
+  logic [4:0]  flags_q [2][8];
+  logic [7:0]  status_seen_q [2];
+  logic        next_parity_q;
+  logic        frame_active_q;
+  logic [3:0]  slot_q;
+
+  logic        expired;
+  logic        head_event;
+  logic        head_open;
+  logic        head_is_next;
+  logic        start_on_end;
+  logic        start_on_deadline;
+  logic        start;
+  logic [1:0]  opening;
+  logic [1:0]  open_after_start;
+
+  assign expired = (countdown_q[next_parity_q] == 10'd0);
+  assign head_event = head_valid && (head_kind != KIND_RESPONSE);
+  assign head_open = head_event && open_q[head_parity];
+  assign head_is_next = head_open && (head_parity == next_parity_q);
+
+  // A waiting response gets one cycle between two frames, so that back-to-back
+  // frames cannot hold it for longer than one frame
+  logic response_turn_q;
+  logic may_start;
+
+  assign may_start = !frame_active_q && open_q[next_parity_q]
+                   && !(response_turn_q && response_fill[0]);
+  assign start_on_end = may_start && head_is_next && (head_kind == KIND_END);
+  assign start_on_deadline = may_start && expired && !start_on_end;
+  assign start = start_on_end || start_on_deadline;
+
+  // A repeated start of the event just sent, from a later sector, opens nothing
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      opening[p] = start_valid[p] && !open_q[p]
+                 && !(last_valid_q[p] && last_id_q[p] == start_id[10*p +: 10]);
+    end
+  end
+
+  always_comb begin
+    open_after_start = open_q;
+    if (start) begin
+      open_after_start[next_parity_q] = 1'b0;
+    end
+  end
+
+  // Response queue, without bits 31:0, which are always 0
+  logic        response_push;
+  logic [31:0] response_push_data;
+  logic        response_pop;
+  logic        response_valid;
+  logic [31:0] response_head;
+  logic        spine_response;
+  logic        response_room;
+
+  assign spine_response = head_valid && (head_kind == KIND_RESPONSE);
+  assign response_room = !response_fill[7];
+  assign response_push = (spine_response || router_response_valid) && response_room;
+  assign response_push_data = spine_response ? head_payload[63:32] : router_response[63:32];
+  assign router_response_ready = !spine_response && response_room;
+  assign response_arrived = spine_response && response_room;
+
+  topo_shift_queue #(
+    .WIDTH(32),
+    .DEPTH(8)
+  ) u_response_queue (
+    .clk(clk),
+    .rst(rst),
+    .push(response_push),
+    .push_data(response_push_data),
+    .pop(response_pop),
+    .head_valid(response_valid),
+    .head_data(response_head),
+    .valid_next(),
+    .valid_now(response_fill)
+  );
+
+  // Take the head word
+  logic take_candidate;
+
+  always_comb begin
+    pop = 1'b0;
+    take_candidate = 1'b0;
+    if (spine_response) begin
+      pop = response_room;
+    end else if (head_event && !head_open) begin
+      pop = 1'b1;
+    end else if (head_open && head_kind == KIND_STATUS) begin
+      pop = 1'b1;
+    end else if (head_is_next && head_kind == KIND_CANDIDATE && !frame_active_q && !start) begin
+      pop = 1'b1;
+      take_candidate = 1'b1;
+    end else if (start_on_end) begin
+      pop = 1'b1;
+    end
+  end
+
+  // Candidates reach the sorter through a register. The last one is inserted
+  // at the edge that loads the header, before the first slot is read.
+  logic        insert_q;
+  logic [2:0]  insert_sector_q;
+  logic [63:0] insert_payload_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_q <= 1'b0;
+    end else begin
+      insert_q <= take_candidate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_candidate) begin
+      insert_sector_q <= head_sector;
+      insert_payload_q <= head_payload;
+    end
+  end
+
+  assign insert = insert_q;
+  assign insert_sector = insert_sector_q;
+  assign insert_payload = insert_payload_q;
+
+  // Event state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_q <= '0;
+      last_valid_q <= '0;
+      next_parity_q <= 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        countdown_q[p] <= '0;
+        status_seen_q[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (opening[p]) begin
+          open_q[p] <= 1'b1;
+          countdown_q[p] <= DEADLINE_COUNT;
+          status_seen_q[p] <= '0;
+        end else begin
+          if (start && next_parity_q == p[0]) begin
+            open_q[p] <= 1'b0;
+            last_valid_q[p] <= 1'b1;
+          end
+          if (open_q[p] && countdown_q[p] != 10'd0) begin
+            countdown_q[p] <= countdown_q[p] - 10'd1;
+          end
+          if (head_open && head_kind == KIND_STATUS && head_parity == p[0]) begin
+            status_seen_q[p][head_sector] <= 1'b1;
+          end
+        end
+      end
+      if (start) begin
+        next_parity_q <= !next_parity_q;
+      end
+      if (open_after_start == 2'b00) begin
+        if (opening[0]) begin
+          next_parity_q <= 1'b0;
+        end else if (opening[1]) begin
+          next_parity_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (opening[p]) begin
+        event_id_q[p] <= start_id[10*p +: 10];
+        for (int k = 0; k < 8; k++) begin
+          flags_q[p][k] <= '0;
+        end
+      end else if (head_open && head_kind == KIND_STATUS && head_parity == p[0]) begin
+        flags_q[p][head_sector] <= head_payload[52:48];
+      end
+      if (start && next_parity_q == p[0]) begin
+        last_id_q[p] <= event_id_q[p];
+      end
+    end
+  end
+
+  // Header of the next frame
+  logic [63:0] header;
+  logic [7:0]  missing;
+
+  always_comb begin
+    missing = ~status_seen_q[next_parity_q];
+    header = '0;
+    header[63:54] = event_id_q[next_parity_q];
+    header[49] = |missing;
+    header[48] = start_on_deadline;
+    for (int k = 0; k < 8; k++) begin
+      header[6*k +: 5] = flags_q[next_parity_q][k];
+      header[6*k + 5] = missing[k];
+    end
+  end
+
+  // Output sequence
+  logic                out_valid_q;
+  logic [OUT_BITS-1:0] out_data_q;
+
+  assign shift_out = frame_active_q;
+  assign response_pop = !start && !frame_active_q && response_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      frame_active_q <= 1'b0;
+      slot_q <= '0;
+      response_turn_q <= 1'b0;
+    end else begin
+      out_valid_q <= start || frame_active_q || response_valid;
+      response_turn_q <= frame_active_q && (slot_q == 4'd15);
+      if (start) begin
+        frame_active_q <= 1'b1;
+        slot_q <= '0;
+      end else if (frame_active_q) begin
+        slot_q <= slot_q + 4'd1;
+        if (slot_q == 4'd15) begin
+          frame_active_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      out_data_q <= {OUT_HEADER, header};
+    end else if (frame_active_q) begin
+      if (sorter_head_valid) begin
+        out_data_q <= {OUT_CANDIDATE, sorter_head_payload};
+      end else begin
+        out_data_q <= {OUT_EMPTY, 64'd0};
+      end
+    end else begin
+      out_data_q <= {OUT_RESPONSE, response_head, 32'd0};
+    end
+  end
+
+  assign frame_started = start;
+  assign frame_late = start_on_deadline;
+  assign open_events = open_q;
+  assign out_valid = out_valid_q;
+  assign out_data = out_data_q;
+  assign empty = queue_empty && !insert_q && !frame_active_q && !response_valid && !out_valid_q
+               && (open_q == 2'b00) && sorter_empty;
+
+endmodule

@@ -1,0 +1,596 @@
+// Unit test of topo_top against the behavioral sector stand-in
+`timescale 1ns/1ps
+module topo_top_unit_tb;
+  import topo_pkg::*;
+
+  logic         link_clk = 1'b0;
+  logic         core_clk = 1'b0;
+  logic         link_rst_n = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         beam_sync = 1'b1;
+  logic         link_valid [8];
+  logic [127:0] link_data [8];
+  logic         out_valid;
+  logic [65:0]  out_data;
+  logic [7:0]   scan_out;
+
+  always #0.78125 link_clk = !link_clk;
+  always #0.5555 core_clk = !core_clk;
+
+  topo_top dut (
+    .link_clk(link_clk),
+    .link_rst_n(link_rst_n),
+    .link0_valid(link_valid[0]),
+    .link0_data(link_data[0]),
+    .link1_valid(link_valid[1]),
+    .link1_data(link_data[1]),
+    .link2_valid(link_valid[2]),
+    .link2_data(link_data[2]),
+    .link3_valid(link_valid[3]),
+    .link3_data(link_data[3]),
+    .link4_valid(link_valid[4]),
+    .link4_data(link_data[4]),
+    .link5_valid(link_valid[5]),
+    .link5_data(link_data[5]),
+    .link6_valid(link_valid[6]),
+    .link6_data(link_data[6]),
+    .link7_valid(link_valid[7]),
+    .link7_data(link_data[7]),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .beam_sync(beam_sync),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .scan_en(1'b0),
+    .scan_in(8'd0),
+    .scan_out(scan_out)
+  );
+
+  int errors = 0;
+  longint cycle = 0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string what);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, what);
+  endtask
+
+  // Link words
+  logic [127:0] link_queue [8][$];
+
+  always @(posedge link_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (link_queue[n].size() > 0) begin
+        link_valid[n] <= 1'b1;
+        link_data[n] <= link_queue[n].pop_front();
+      end else begin
+        link_valid[n] <= 1'b0;
+        link_data[n] <= '0;
+      end
+    end
+  end
+
+  function automatic logic [127:0] command(input logic [3:0] op, input logic [75:0] value);
+    logic [127:0] word;
+    word = '0;
+    word[79:76] = op;
+    word[75:0] = value;
+    return word;
+  endfunction
+
+  task automatic send_packet(input int n, input logic write, input logic [3:0] dest,
+                             input logic [6:0] addr, input logic [15:0] data);
+    logic [127:0] word;
+    word = '0;
+    word[99] = 1'b1;
+    word[100] = write;
+    word[104:101] = dest;
+    word[111:105] = addr;
+    word[127:112] = data;
+    link_queue[n].push_back(word);
+  endtask
+
+  function automatic logic [63:0] candidate_payload(input int energy, input int sector,
+                                                    input int index, input int event_id);
+    logic [63:0] payload;
+    payload = '0;
+    payload[63:47] = 17'(energy);
+    payload[44:42] = 3'(sector);
+    payload[41:32] = 10'(index);
+    payload[31:23] = 9'(event_id);
+    return payload;
+  endfunction
+
+  // One sector's list for one event: start, wait, status, candidates, end
+  task automatic sector_event(input int n, input int event_id, input int wait_cycles,
+                              input logic [5:0] flags, input int energies[$]);
+    logic [63:0] status;
+    logic [63:0] end_word;
+    logic        parity;
+    parity = event_id[0];
+    status = '0;
+    status[63:54] = 10'(event_id);
+    status[53:48] = flags;
+    status[39:35] = 5'(energies.size());
+    end_word = '0;
+    end_word[63:54] = 10'(event_id);
+    link_queue[n].push_back(command(4'd3, 76'd1));
+    link_queue[n].push_back(command(4'd1, 76'(event_id)));
+    link_queue[n].push_back(command(4'd4, 76'(wait_cycles)));
+    link_queue[n].push_back(command(4'd2, {9'd0, KIND_STATUS, parity, status}));
+    foreach (energies[i]) begin
+      link_queue[n].push_back(command(4'd2, {9'd0, KIND_CANDIDATE, parity,
+                                             candidate_payload(energies[i], n, i, event_id)}));
+    end
+    link_queue[n].push_back(command(4'd2, {9'd0, KIND_END, parity, end_word}));
+    link_queue[n].push_back(command(4'd3, 76'd0));
+  endtask
+
+  // A sector that starts the event and then loses it
+  task automatic sector_silent(input int n, input int event_id);
+    link_queue[n].push_back(command(4'd3, 76'd1));
+    link_queue[n].push_back(command(4'd1, 76'(event_id)));
+    link_queue[n].push_back(command(4'd4, 76'd20));
+    link_queue[n].push_back(command(4'd3, 76'd0));
+  endtask
+
+  // Output monitor
+  typedef struct {
+    logic [63:0] header;
+    logic [65:0] slot [16];
+    longint      header_cycle;
+  } frame_t;
+
+  frame_t      frames [$];
+  logic [63:0] responses [$];
+  frame_t      current;
+  int          slots_left = 0;
+  longint      last_frame_end = 0;
+  int          responses_right_after_frame = 0;
+
+  // The synchronous reset reaches the port a few cycles after core_rst_n falls
+  int reset_cycles = 0;
+
+  always @(posedge core_clk) begin
+    reset_cycles <= core_rst_n ? 0 : reset_cycles + 1;
+    if (reset_cycles > 6 && out_valid !== 1'b0) begin
+      fail("out_valid during reset");
+    end
+    if (core_rst_n && $isunknown(out_valid)) begin
+      fail("out_valid unknown");
+    end
+    if (out_valid === 1'b1) begin
+      if (slots_left > 0) begin
+        if (out_data[65:64] != OUT_CANDIDATE && out_data[65:64] != OUT_EMPTY) begin
+          fail($sformatf("kind %0d inside a frame", out_data[65:64]));
+        end
+        current.slot[16 - slots_left] = out_data;
+        slots_left--;
+        if (slots_left == 0) begin
+          frames.push_back(current);
+          last_frame_end = cycle;
+        end
+      end else if (out_data[65:64] == OUT_HEADER) begin
+        current.header = out_data[63:0];
+        current.header_cycle = cycle;
+        slots_left = 16;
+      end else if (out_data[65:64] == OUT_RESPONSE) begin
+        responses.push_back(out_data[63:0]);
+        if (cycle == last_frame_end + 1) begin
+          responses_right_after_frame++;
+        end
+      end else begin
+        fail("slot word outside a frame");
+      end
+    end else if (slots_left > 0 && core_rst_n) begin
+      fail("gap inside a frame");
+    end
+  end
+
+  // Event start times seen at the sector pins
+  longint first_start [1024];
+
+  always @(posedge core_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (dut.event_start[n] === 1'b1 && first_start[dut.event_id[n]] == 0) begin
+        first_start[dut.event_id[n]] = cycle;
+      end
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_frame(output frame_t frame, input int limit);
+    int waited;
+    waited = 0;
+    while (frames.size() == 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (frames.size() == 0) begin
+      fail("no frame");
+      frame = current;
+    end else begin
+      frame = frames.pop_front();
+    end
+  endtask
+
+  task automatic wait_responses(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (responses.size() < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (responses.size() != count) begin
+      fail($sformatf("%0d responses, expected %0d", responses.size(), count));
+    end
+  endtask
+
+  // Expected frame: the first 16 of all lists in the top order
+  typedef struct {
+    int energy;
+    int sector;
+    int index;
+  } entry_t;
+
+  task automatic check_frame(input frame_t frame, input int event_id, input int lists[8][$],
+                             input logic [7:0] present, input logic late,
+                             input logic [5:0] flags [8]);
+    entry_t all [$];
+    entry_t item;
+    logic [63:0] header;
+    for (int s = 0; s < 8; s++) begin
+      if (present[s]) begin
+        for (int i = 0; i < lists[s].size(); i++) begin
+          item.energy = lists[s][i];
+          item.sector = s;
+          item.index = i;
+          all.push_back(item);
+        end
+      end
+    end
+    for (int i = 1; i < all.size(); i++) begin
+      for (int j = i; j > 0; j--) begin
+        if (all[j].energy > all[j-1].energy
+            || (all[j].energy == all[j-1].energy && all[j].sector < all[j-1].sector)) begin
+          item = all[j];
+          all[j] = all[j-1];
+          all[j-1] = item;
+        end
+      end
+    end
+    header = '0;
+    header[63:54] = 10'(event_id);
+    header[49] = (present != 8'hFF);
+    header[48] = late;
+    for (int k = 0; k < 8; k++) begin
+      header[6*k +: 5] = present[k] ? flags[k][4:0] : 5'd0;
+      header[6*k + 5] = !present[k];
+    end
+    if (frame.header !== header) begin
+      fail($sformatf("event %0d header %h, expected %h", event_id, frame.header, header));
+    end
+    for (int i = 0; i < 16; i++) begin
+      logic [65:0] expected;
+      if (i < all.size() && !late) begin
+        expected = {OUT_CANDIDATE, candidate_payload(all[i].energy, all[i].sector, all[i].index, event_id)};
+      end else begin
+        expected = {OUT_EMPTY, 64'd0};
+      end
+      if (frame.slot[i] !== expected) begin
+        fail($sformatf("event %0d slot %0d %h, expected %h", event_id, i, frame.slot[i], expected));
+      end
+    end
+  endtask
+
+  function automatic logic [63:0] response_word(input int responder, input logic write,
+                                                input logic error, input int origin,
+                                                input int addr, input int data);
+    logic [63:0] word;
+    word = '0;
+    word[63:60] = 4'(responder);
+    word[59] = write;
+    word[58] = error;
+    word[57:55] = 3'(origin);
+    word[54:48] = 7'(addr);
+    word[47:32] = 16'(data);
+    return word;
+  endfunction
+
+  // Responses may come in any order; each expected word must appear once
+  task automatic check_responses(input logic [63:0] expected [$]);
+    logic [63:0] got [$];
+    got = responses;
+    responses.delete();
+    foreach (expected[i]) begin
+      int found;
+      found = -1;
+      foreach (got[j]) begin
+        if (found < 0 && got[j] === expected[i]) begin
+          found = j;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("response %h missing", expected[i]));
+      end else begin
+        got.delete(found);
+      end
+    end
+    foreach (got[j]) begin
+      fail($sformatf("unexpected response %h", got[j]));
+    end
+  endtask
+
+  int         lists [8][$];
+  logic [5:0] flags [8];
+  frame_t     frame;
+  int         latency;
+  int         worst_latency = 0;
+
+  task automatic clear_lists();
+    for (int s = 0; s < 8; s++) begin
+      lists[s].delete();
+      flags[s] = 6'd0;
+    end
+  endtask
+
+  task automatic note_latency(input frame_t f, input int event_id);
+    latency = int'(f.header_cycle - first_start[event_id]);
+    if (latency > worst_latency) begin
+      worst_latency = latency;
+    end
+  endtask
+
+  // Watchdog
+  initial begin
+    #200000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    logic [63:0] expected [$];
+
+    for (int n = 0; n < 8; n++) begin
+      link_valid[n] = 1'b0;
+      link_data[n] = '0;
+    end
+    wait_cycles(20);
+    if (dut.cand_ready !== 8'd0 || dut.cfg_up_ready !== 8'd0 || dut.cfg_dn_valid !== 8'd0) begin
+      fail("a port is open in reset");
+    end
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    wait_cycles(20);
+    if ($isunknown(dut.cand_ready) || $isunknown(dut.cfg_up_ready) || $isunknown(dut.cfg_dn_valid)) begin
+      fail("unknown control output after reset");
+    end
+
+    // Equal keys across sectors
+    clear_lists();
+    for (int s = 0; s < 8; s++) begin
+      lists[s] = '{200, 100, 100, 30};
+      flags[s] = 6'(s + 1);
+      sector_event(s, 5, 250 + 7 * s, flags[s], lists[s]);
+    end
+    wait_frame(frame, 2000);
+    check_frame(frame, 5, lists, 8'hFF, 1'b0, flags);
+    note_latency(frame, 5);
+    $display("equal keys: header %0d cycles after the first event start", latency);
+
+    // Sector 0 hottest, then sector 7 hottest, both truncated to 16
+    for (int hot = 0; hot < 8; hot += 7) begin
+      int event_id;
+      event_id = 6 + hot / 7;
+      clear_lists();
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < 16; i++) begin
+          lists[s].push_back((s == hot) ? 5000 - 3 * i : 900 - 40 * i - s);
+        end
+        sector_event(s, event_id, 280 - 5 * s, flags[s], lists[s]);
+      end
+      wait_frame(frame, 2000);
+      check_frame(frame, event_id, lists, 8'hFF, 1'b0, flags);
+      note_latency(frame, event_id);
+      $display("hottest sector %0d: header %0d cycles after the first event start", hot, latency);
+    end
+
+    // Missing sector: sector 5 loses the event, the frame goes at the deadline.
+    // Sector 0 starts first, so the deadline runs over the longest start path.
+    clear_lists();
+    for (int s = 0; s < 8; s++) begin
+      lists[s] = '{700 - s, 300};
+      flags[s] = 6'h1F;
+      if (s != 0) begin
+        link_queue[s].push_back(command(4'd4, 76'd10));
+      end
+      if (s == 5) begin
+        sector_silent(s, 8);
+      end else begin
+        sector_event(s, 8, 250, flags[s], lists[s]);
+      end
+    end
+    wait_frame(frame, 2000);
+    check_frame(frame, 8, lists, 8'b1101_1111, 1'b1, flags);
+    latency = int'(frame.header_cycle - first_start[8]);
+    $display("missing sector: header %0d cycles after the first event start", latency);
+    if (latency != 569) begin
+      fail($sformatf("deadline header at %0d cycles, expected 569", latency));
+    end
+    if (dut.u_router.late_frames_q != 16'd1) begin
+      fail("LATE_FRAMES not counted");
+    end
+
+    // The next event is whole again
+    clear_lists();
+    for (int s = 0; s < 8; s++) begin
+      lists[s] = '{40 + s, 20};
+      sector_event(s, 9, 200, flags[s], lists[s]);
+    end
+    wait_frame(frame, 2000);
+    check_frame(frame, 9, lists, 8'hFF, 1'b0, flags);
+
+    // Reads of sector 0 from all eight links at once
+    for (int n = 0; n < 8; n++) begin
+      send_packet(n, 1'b0, 4'd0, 7'h00, 16'd0);
+    end
+    wait_responses(8, 1000);
+    expected.delete();
+    for (int n = 0; n < 8; n++) begin
+      expected.push_back(response_word(0, 1'b0, 1'b0, n, 0, 16'h0180));
+    end
+    check_responses(expected);
+
+    // Broadcast write, then broadcast read and a bad destination
+    send_packet(3, 1'b1, 4'd15, 7'h02, 16'h1234);
+    wait_responses(8, 1000);
+    expected.delete();
+    for (int s = 0; s < 8; s++) begin
+      expected.push_back(response_word(s, 1'b1, 1'b0, 3, 2, 16'h1234));
+    end
+    check_responses(expected);
+    send_packet(6, 1'b0, 4'd15, 7'h02, 16'd0);
+    send_packet(2, 1'b1, 4'd9, 7'h01, 16'd7);
+    send_packet(7, 1'b0, 4'd4, 7'h02, 16'd0);
+    send_packet(1, 1'b1, 4'd5, 7'h00, 16'd3);
+    wait_responses(4, 1000);
+    expected.delete();
+    expected.push_back(response_word(15, 1'b0, 1'b1, 6, 2, 0));
+    expected.push_back(response_word(15, 1'b1, 1'b1, 2, 1, 0));
+    expected.push_back(response_word(4, 1'b0, 1'b0, 7, 2, 16'h1234));
+    expected.push_back(response_word(5, 1'b1, 1'b1, 1, 0, 16'h0185));
+    check_responses(expected);
+
+    // Top registers
+    send_packet(0, 1'b0, 4'd8, 7'h00, 16'd0);
+    send_packet(1, 1'b1, 4'd8, 7'h00, 16'd5);
+    send_packet(2, 1'b1, 4'd8, 7'h01, 16'd24);
+    send_packet(3, 1'b0, 4'd8, 7'h02, 16'd0);
+    send_packet(4, 1'b0, 4'd8, 7'h03, 16'd0);
+    send_packet(5, 1'b0, 4'd8, 7'h04, 16'd0);
+    wait_responses(6, 1000);
+    expected.delete();
+    expected.push_back(response_word(8, 1'b0, 1'b0, 0, 0, 16'h0180));
+    expected.push_back(response_word(8, 1'b1, 1'b1, 1, 0, 16'h0180));
+    expected.push_back(response_word(8, 1'b1, 1'b0, 2, 1, 24));
+    expected.push_back(response_word(8, 1'b0, 1'b0, 3, 2, 5));
+    expected.push_back(response_word(8, 1'b0, 1'b0, 4, 3, 1));
+    expected.push_back(response_word(8, 1'b0, 1'b1, 5, 4, 0));
+    check_responses(expected);
+
+    // Responses during frames: packets keep coming while two events finish
+    clear_lists();
+    for (int s = 0; s < 8; s++) begin
+      lists[s] = '{90 + s, 60 + s, 30 + s};
+      sector_event(s, 10, 150 + 3 * s, flags[s], lists[s]);
+    end
+    expected.delete();
+    for (int k = 0; k < 40; k++) begin
+      send_packet(k % 8, 1'b0, 4'(k % 8), 7'h03, 16'd0);
+      expected.push_back(response_word(k % 8, 1'b0, 1'b0, k % 8, 3, 3));
+      wait_cycles(9);
+    end
+    wait_frame(frame, 2000);
+    check_frame(frame, 10, lists, 8'hFF, 1'b0, flags);
+    wait_responses(40, 3000);
+    check_responses(expected);
+    if (responses_right_after_frame == 0) begin
+      fail("no response was held back by a frame");
+    end
+
+    // Back-to-back events: the early sectors start the next event while the
+    // late ones still send the current list
+    begin
+      int saved [4][8][$];
+      for (int e = 0; e < 4; e++) begin
+        for (int s = 0; s < 8; s++) begin
+          for (int i = 0; i < 3 + (e + s) % 4; i++) begin
+            saved[e][s].push_back(500 - 37 * i - 11 * s + 50 * e);
+          end
+          sector_event(s, 13 + e, 300 + 6 * s, flags[s], saved[e][s]);
+        end
+      end
+      for (int e = 0; e < 4; e++) begin
+        for (int s = 0; s < 8; s++) begin
+          lists[s] = saved[e][s];
+        end
+        wait_frame(frame, 3000);
+        check_frame(frame, 13 + e, lists, 8'hFF, 1'b0, flags);
+        note_latency(frame, 13 + e);
+      end
+    end
+
+    // Idle with a frame in flight: every sector loses event 17, the top must
+    // stay awake until the deadline frame is out, then sleep
+    beam_sync = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      sector_silent(s, 17);
+    end
+    clear_lists();
+    begin
+      int awake_cycles;
+      awake_cycles = 0;
+      while (frames.size() == 0 && awake_cycles < 2000) begin
+        @(posedge core_clk);
+        awake_cycles++;
+        if (dut.gate_enable !== 1'b1) begin
+          fail("top asleep with a frame in flight");
+          break;
+        end
+      end
+    end
+    wait_frame(frame, 10);
+    check_frame(frame, 17, lists, 8'h00, 1'b1, flags);
+    wait_cycles(40);
+    if (dut.gate_enable !== 1'b0) begin
+      fail("top not asleep after the gap");
+    end
+
+    // Wake by a packet
+    send_packet(2, 1'b0, 4'd8, 7'h01, 16'd0);
+    wait_responses(1, 500);
+    expected.delete();
+    expected.push_back(response_word(8, 1'b0, 1'b0, 2, 1, 24));
+    check_responses(expected);
+    wait_cycles(40);
+    if (dut.gate_enable !== 1'b0) begin
+      fail("top not asleep after the packet");
+    end
+
+    // Wake by a sector starting an event while the top sleeps
+    clear_lists();
+    for (int s = 0; s < 8; s++) begin
+      lists[s] = '{10 * s + 5};
+      flags[s] = 6'd0;
+      sector_event(s, 18, 120, flags[s], lists[s]);
+    end
+    wait_frame(frame, 2000);
+    check_frame(frame, 18, lists, 8'hFF, 1'b0, flags);
+    wait_cycles(40);
+    if (dut.gate_enable !== 1'b0) begin
+      fail("top not asleep after event 18");
+    end
+
+    // Wake by beam_sync
+    beam_sync = 1'b1;
+    wait_cycles(3);
+    if (dut.gate_enable !== 1'b1) begin
+      fail("beam_sync did not wake the top");
+    end
+
+    $display("longest header delay after an event start: %0d cycles", worst_latency);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
