@@ -1,0 +1,1 @@
+tests/unit/front/topo_cluster_engine_stub.sv

@@ -1,0 +1,1 @@
+tests/unit/front/topo_front_tb.sv
