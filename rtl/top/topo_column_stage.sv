@@ -5,7 +5,9 @@
 // the event, and then the largest key wins, so the merged stream stays sorted.
 // An input has ended the event when it shows the end word, a word of the next
 // event, or when the formatter has closed the event, whose late words are
-// then dropped. Stream words carry the sector number above the port word.
+// then dropped. It has also ended when every sector it carries is silent for
+// the event (no start within the mask window), and words from a silent sector
+// are dropped. Stream words carry the sector number above the port word.
 module topo_column_stage
   import topo_pkg::*;
 #(
@@ -26,6 +28,7 @@ module topo_column_stage
   output logic                  west_ready,
 
   input  logic [1:0]            open_events,
+  input  logic [15:0]           silent,
 
   output logic                  out_valid,
   output logic [CAND_BITS+2:0]  out_data,
@@ -41,6 +44,8 @@ module topo_column_stage
   localparam bit HAS_WEST = (COLUMN > 0);
   localparam logic [2:0] NORTH_SECTOR = 3'(COLUMN);
   localparam logic [2:0] SOUTH_SECTOR = 3'(COLUMN + 4);
+  localparam logic [3:0] WEST_ROW = 4'((1 << COLUMN) - 1);
+  localparam logic [7:0] WEST_SECTORS = {WEST_ROW, WEST_ROW};
 
   logic [2:0]           head_valid;
   logic [WORD_BITS-1:0] head [3];
@@ -117,27 +122,40 @@ module topo_column_stage
   logic [2:0] is_end;
   logic [2:0] is_stale;
   logic [2:0] has_ended;
+  logic [7:0] silent_now;
+  logic [2:0] input_silent;
 
   assign current_open = open_events[current_parity_q];
+
+  // Silent stays low until the mask window has closed, so an input never
+  // ends early on a sector that may still start
+  assign silent_now = silent[8*current_parity_q +: 8];
+  assign input_silent[NORTH] = silent_now[COLUMN];
+  assign input_silent[SOUTH] = silent_now[COLUMN + 4];
+  assign input_silent[WEST] = &(silent_now | ~WEST_SECTORS);
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       logic [1:0] kind;
       logic       parity;
+      logic [2:0] sector;
       logic       event_word;
+      logic       dropped;
       logic       current;
       logic       next_event;
       kind = head[i][CAND_BITS-1:CAND_BITS-2];
       parity = head[i][CAND_BITS-3];
+      sector = head[i][WORD_BITS-1:WORD_BITS-3];
       event_word = head_valid[i] && (kind != KIND_RESPONSE);
-      current = event_word && (parity == current_parity_q) && current_open;
-      next_event = event_word && (parity != current_parity_q) && open_events[parity];
+      dropped = event_word && (!open_events[parity] || silent[{parity, sector}]);
+      current = event_word && !dropped && (parity == current_parity_q);
+      next_event = event_word && !dropped && (parity != current_parity_q);
       is_response[i] = head_valid[i] && (kind == KIND_RESPONSE);
       is_status[i] = current && (kind == KIND_STATUS);
       is_candidate[i] = current && (kind == KIND_CANDIDATE);
       is_end[i] = current && (kind == KIND_END);
-      is_stale[i] = event_word && !open_events[parity];
-      has_ended[i] = is_end[i] || next_event || !current_open;
+      is_stale[i] = dropped;
+      has_ended[i] = is_end[i] || next_event || !current_open || input_silent[i];
     end
     if (!HAS_WEST) begin
       has_ended[WEST] = 1'b1;

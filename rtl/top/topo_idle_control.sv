@@ -78,13 +78,27 @@ module topo_idle_control (
 
   assign gap_reached = !beam_q && (gap_count_q >= gap_cycles);
 
-  // Gate enables
+  // Gate enables. pipeline_empty is one cycle old, so the sector side must
+  // also have been quiet for two cycles. A word that entered the spine in the
+  // last cycle was then still seen at the pins.
+  logic quiet;
+  logic quiet_q;
   logic sleep;
   logic enable_q;
   logic enable_prev_q;
 
-  assign sleep = gap_reached && (&idle_q) && (up_valid_q == '0) && (start_q == '0)
-               && pipeline_empty && !reset_sync && !rst_q && (force_q == 3'd0);
+  assign quiet = (&idle_q) && (up_valid_q == '0) && (start_q == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      quiet_q <= 1'b0;
+    end else begin
+      quiet_q <= quiet;
+    end
+  end
+
+  assign sleep = gap_reached && quiet && quiet_q && pipeline_empty
+               && !reset_sync && !rst_q && (force_q == 3'd0);
 
   always_ff @(posedge clk) begin
     enable_q <= !sleep;

@@ -4,6 +4,8 @@
 // the deadline, whichever is first: one header, then the sorter's entries, then
 // empty slots up to 16. Status words fill the header flags, candidates go into
 // the sorter, and responses wait in their own queue until no frame is running.
+// Sectors that have not started an event within 64 cycles of its opening are
+// reported west as silent, so that the column stages stop waiting for them.
 module topo_output_formatter
   import topo_pkg::*;
 (
@@ -16,7 +18,9 @@ module topo_output_formatter
 
   input  logic [1:0]           start_valid,
   input  logic [19:0]          start_id,
+  input  logic [15:0]          start_sectors,
   output logic [1:0]           open_events,
+  output logic [15:0]          silent,
 
   input  logic                 router_response_valid,
   input  logic [63:0]          router_response,
@@ -54,6 +58,13 @@ module topo_output_formatter
   localparam int FRAME_DELAY = 568;
   localparam int START_PATH = 6;
   localparam logic [9:0] DEADLINE_COUNT = 10'(FRAME_DELAY - START_PATH);
+
+  // Start mask window, counted on the deadline countdown. It covers the
+  // opening cycle and the next MASK_WINDOW - 1 cycles. Starts from column 0
+  // take 3 cycles longer to get here than starts from column 3, so seen from
+  // the sector pins the window is 64 cycles give or take 3.
+  localparam int MASK_WINDOW = 64;
+  localparam logic [9:0] WINDOW_END = DEADLINE_COUNT - 10'(MASK_WINDOW - 1);
 
   localparam int WORD_BITS = CAND_BITS + 3;
 
@@ -97,6 +108,7 @@ module topo_output_formatter
   logic [9:0]  countdown_q [2];
   logic [4:0]  flags_q [2][8];
   logic [7:0]  status_seen_q [2];
+  logic [7:0]  started_q [2];
   logic        next_parity_q;
   logic        frame_active_q;
   logic [3:0]  slot_q;
@@ -132,6 +144,16 @@ module topo_output_formatter
     for (int p = 0; p < 2; p++) begin
       opening[p] = start_valid[p] && !open_q[p]
                  && !(last_valid_q[p] && last_id_q[p] == start_id[10*p +: 10]);
+    end
+  end
+
+  // Start mask
+  logic [1:0] window_open;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      window_open[p] = open_q[p] && (countdown_q[p] > WINDOW_END);
+      silent[8*p +: 8] = (open_q[p] && !window_open[p]) ? ~started_q[p] : 8'd0;
     end
   end
 
@@ -227,6 +249,7 @@ module topo_output_formatter
       for (int p = 0; p < 2; p++) begin
         countdown_q[p] <= '0;
         status_seen_q[p] <= '0;
+        started_q[p] <= '0;
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -234,7 +257,11 @@ module topo_output_formatter
           open_q[p] <= 1'b1;
           countdown_q[p] <= DEADLINE_COUNT;
           status_seen_q[p] <= '0;
+          started_q[p] <= start_sectors[8*p +: 8];
         end else begin
+          if (window_open[p]) begin
+            started_q[p] <= started_q[p] | start_sectors[8*p +: 8];
+          end
           if (start && next_parity_q == p[0]) begin
             open_q[p] <= 1'b0;
             last_valid_q[p] <= 1'b1;

@@ -1,7 +1,8 @@
 // Spine registers of one column: event starts and configuration requests run
-// east to the formatter and router, configuration accesses, grants and the
-// open events run west. Every bit is registered once per column, and the
-// sector-side bits of these registers are the flops at the sector pins.
+// east to the formatter and router, configuration accesses, grants, the open
+// events and the silent sectors run west. Every bit is registered once per
+// column, and the sector-side bits of these registers are the flops at the
+// sector pins.
 module topo_spine_segment
   import topo_pkg::*;
 #(
@@ -19,10 +20,14 @@ module topo_spine_segment
   input  logic [19:0]            west_start_id,
   output logic [1:0]             east_start_valid,
   output logic [19:0]            east_start_id,
+  input  logic [15:0]            west_start_sectors,
+  output logic [15:0]            east_start_sectors,
 
-  // open events
+  // open events and silent sectors
   input  logic [1:0]             east_open,
   output logic [1:0]             open_events,
+  input  logic [15:0]            east_silent,
+  output logic [15:0]            silent,
 
   // configuration requests
   input  logic                   north_up_valid,
@@ -101,18 +106,44 @@ module topo_spine_segment
   assign east_start_valid = start_valid_q;
   assign east_start_id = start_id_q;
 
-  // Open events
-  logic [1:0] open_q;
+  // Started sectors by parity, bit 8p + sector
+  logic [15:0] own_starts;
+  logic [15:0] start_sectors_q;
+
+  always_comb begin
+    own_starts = '0;
+    for (int p = 0; p < 2; p++) begin
+      own_starts[8*p + NORTH] = north_start && north_id_q[0] == p[0];
+      own_starts[8*p + SOUTH] = south_start && south_id_q[0] == p[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_sectors_q <= '0;
+    end else begin
+      start_sectors_q <= own_starts | west_start_sectors;
+    end
+  end
+
+  assign east_start_sectors = start_sectors_q;
+
+  // Open events and silent sectors
+  logic [1:0]  open_q;
+  logic [15:0] silent_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       open_q <= '0;
+      silent_q <= '0;
     end else begin
       open_q <= east_open;
+      silent_q <= east_silent;
     end
   end
 
   assign open_events = open_q;
+  assign silent = silent_q;
 
   // Configuration requests
   logic [7:0]             request_q;

@@ -351,6 +351,8 @@ module topo_top
   logic [1:0]             start_valid [5];
   logic [19:0]            start_id [5];
   logic [1:0]             open_events [5];
+  logic [15:0]            start_sectors [5];
+  logic [15:0]            silent [5];
   logic [7:0]             request [5];
   logic [7:0]             grant [5];
   logic                   packet_valid [5];
@@ -365,6 +367,7 @@ module topo_top
   assign stream_data[0] = '0;
   assign start_valid[0] = '0;
   assign start_id[0] = '0;
+  assign start_sectors[0] = '0;
   assign request[0] = '0;
   assign packet_valid[0] = 1'b0;
   assign packet[0] = '0;
@@ -384,8 +387,12 @@ module topo_top
       .west_start_id(start_id[c]),
       .east_start_valid(start_valid[c + 1]),
       .east_start_id(start_id[c + 1]),
+      .west_start_sectors(start_sectors[c]),
+      .east_start_sectors(start_sectors[c + 1]),
       .east_open(open_events[c + 1]),
       .open_events(open_events[c]),
+      .east_silent(silent[c + 1]),
+      .silent(silent[c]),
       .north_up_valid(cfg_up_valid[c]),
       .north_up_data(cfg_up_data[c]),
       .north_up_ready(cfg_up_ready[c]),
@@ -431,6 +438,7 @@ module topo_top
       .west_data(stream_data[c]),
       .west_ready(stream_ready[c]),
       .open_events(open_events[c]),
+      .silent(silent[c]),
       .out_valid(stream_valid[c + 1]),
       .out_data(stream_data[c + 1]),
       .out_ready(stream_ready[c + 1]),
@@ -497,7 +505,9 @@ module topo_top
     .in_ready(stream_ready[4]),
     .start_valid(start_valid[4]),
     .start_id(start_id[4]),
+    .start_sectors(start_sectors[4]),
     .open_events(open_events[4]),
+    .silent(silent[4]),
     .router_response_valid(router_response_valid),
     .router_response(router_response),
     .router_response_ready(router_response_ready),
@@ -517,6 +527,22 @@ module topo_top
     .empty(formatter_empty)
   );
 
-  assign pipeline_empty = (&column_empty) && (&segment_empty) && router_empty && formatter_empty;
+  // Pipeline empty, one flop per column and one at the east end on the
+  // ungated clock, so the idle decision does not wait on a spine-long AND.
+  // The idle control allows for the extra cycle.
+  logic [3:0] column_empty_q;
+  logic       east_empty_q;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      column_empty_q <= '0;
+      east_empty_q <= 1'b0;
+    end else begin
+      column_empty_q <= column_empty & segment_empty;
+      east_empty_q <= router_empty && formatter_empty;
+    end
+  end
+
+  assign pipeline_empty = (&column_empty_q) && east_empty_q;
 
 endmodule

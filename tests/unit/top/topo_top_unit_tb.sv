@@ -190,13 +190,45 @@ module topo_top_unit_tb;
     end
   end
 
+  // While the gates are closed nothing may be left in the top's pipeline
+  int asleep_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && dut.gate_enable === 1'b0) begin
+      asleep_cycles++;
+      if (!((&dut.column_empty) && (&dut.segment_empty) && dut.router_empty
+            && dut.formatter_empty)) begin
+        fail("top asleep with a word in flight");
+      end
+    end
+  end
+
   // Event start times seen at the sector pins
   longint first_start [1024];
+  longint last_start [1024];
 
   always @(posedge core_clk) begin
     for (int n = 0; n < 8; n++) begin
-      if (dut.event_start[n] === 1'b1 && first_start[dut.event_id[n]] == 0) begin
-        first_start[dut.event_id[n]] = cycle;
+      if (dut.event_start[n] === 1'b1) begin
+        if (first_start[dut.event_id[n]] == 0) begin
+          first_start[dut.event_id[n]] = cycle;
+        end
+        last_start[dut.event_id[n]] = cycle;
+      end
+    end
+  end
+
+  // Cycle at which the last end word of an event left a sector port, and
+  // each sector's latest end word
+  longint end_taken [1024];
+  longint sector_end [8];
+
+  always @(posedge core_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (dut.cand_valid[n] === 1'b1 && dut.cand_ready[n] === 1'b1
+          && dut.cand_data[n][66:65] == KIND_END) begin
+        end_taken[dut.cand_data[n][63:54]] = cycle;
+        sector_end[n] = cycle;
       end
     end
   end
@@ -505,7 +537,8 @@ module topo_top_unit_tb;
     end
 
     // Back-to-back events: the early sectors start the next event while the
-    // late ones still send the current list
+    // late ones still send the current list. The wait order flips every
+    // event, so the starts of an event stay well inside the start mask window.
     begin
       int saved [4][8][$];
       for (int e = 0; e < 4; e++) begin
@@ -513,7 +546,7 @@ module topo_top_unit_tb;
           for (int i = 0; i < 3 + (e + s) % 4; i++) begin
             saved[e][s].push_back(500 - 37 * i - 11 * s + 50 * e);
           end
-          sector_event(s, 13 + e, 300 + 6 * s, flags[s], saved[e][s]);
+          sector_event(s, 13 + e, 300 + 6 * ((e % 2 == 0) ? s : 7 - s), flags[s], saved[e][s]);
         end
       end
       for (int e = 0; e < 4; e++) begin
@@ -523,6 +556,11 @@ module topo_top_unit_tb;
         wait_frame(frame, 3000);
         check_frame(frame, 13 + e, lists, 8'hFF, 1'b0, flags);
         note_latency(frame, 13 + e);
+        $display("back to back: event %0d starts spread over %0d cycles", 13 + e,
+                 last_start[13 + e] - first_start[13 + e]);
+        if (last_start[13 + e] - first_start[13 + e] > 55) begin
+          fail("back-to-back starts spread beyond the mask window");
+        end
       end
     end
 
@@ -584,7 +622,126 @@ module topo_top_unit_tb;
       fail("beam_sync did not wake the top");
     end
 
+    // Silent link: one sector never starts the event. The frame holds the best
+    // 16 of the other seven and starts on the merged end word, not at the
+    // deadline.
+    begin
+      int     silent_sector [2];
+      longint late_frames;
+      silent_sector = '{6, 3};
+      for (int k = 0; k < 2; k++) begin
+        int event_id;
+        event_id = 19 + k;
+        late_frames = dut.u_router.late_frames_q;
+        clear_lists();
+        for (int s = 0; s < 8; s++) begin
+          flags[s] = 6'(s % 4);
+          for (int i = 0; i < 5; i++) begin
+            lists[s].push_back(800 - 45 * i - 13 * ((s + k) % 8));
+          end
+          if (s != silent_sector[k]) begin
+            sector_event(s, event_id, 220 + 5 * s, flags[s], lists[s]);
+          end
+        end
+        wait_frame(frame, 2000);
+        check_frame(frame, event_id, lists, ~(8'd1 << silent_sector[k]), 1'b0, flags);
+        latency = int'(frame.header_cycle - first_start[event_id]);
+        $display("silent sector %0d: header %0d cycles after the first event start, %0d after the last end word",
+                 silent_sector[k], latency, frame.header_cycle - end_taken[event_id]);
+        if (frame.header_cycle - end_taken[event_id] > 20) begin
+          fail("silent sector: frame did not start on the merged end word");
+        end
+        if (dut.u_router.late_frames_q != late_frames) begin
+          fail("silent sector: frame counted as late");
+        end
+      end
+    end
+
+    // Late start inside the window: sector 2 starts about 55 cycles after the
+    // others, whose merged end word reaches the formatter before that. The
+    // merge must still wait for sector 2, which holds the hottest candidates.
+    clear_lists();
+    for (int s = 0; s < 8; s++) begin
+      flags[s] = 6'd0;
+      if (s == 2) begin
+        lists[s] = '{3000, 2990, 2980, 2970};
+        link_queue[s].push_back(command(4'd4, 76'd54));
+        sector_event(s, 21, 60, flags[s], lists[s]);
+      end else begin
+        lists[s] = '{600 - s, 550 - s};
+        sector_event(s, 21, 20, flags[s], lists[s]);
+      end
+    end
+    wait_frame(frame, 2000);
+    check_frame(frame, 21, lists, 8'hFF, 1'b0, flags);
+    begin
+      longint others_end;
+      others_end = 0;
+      for (int s = 0; s < 8; s++) begin
+        if (s != 2 && sector_end[s] > others_end) begin
+          others_end = sector_end[s];
+        end
+      end
+      $display("late start: sector 2 started %0d cycles after the first, the others' last end word left at %0d, header at %0d",
+               last_start[21] - first_start[21], others_end - first_start[21],
+               frame.header_cycle - first_start[21]);
+    end
+    if (last_start[21] - first_start[21] < 50 || last_start[21] - first_start[21] > 58) begin
+      fail("late start: sector 2 did not start 50 to 58 cycles late");
+    end
+
+    // Late start outside the window: sector 5 starts about 120 cycles after
+    // the others and sends its list while the event is still open. Its words
+    // are dropped and the frame goes on the merged end word of the rest.
+    clear_lists();
+    for (int s = 0; s < 8; s++) begin
+      flags[s] = 6'd0;
+      for (int i = 0; i < 3; i++) begin
+        lists[s].push_back((s == 5) ? 4000 - i : 500 - 20 * i - s);
+      end
+      if (s == 5) begin
+        flags[s] = 6'h0F;
+        link_queue[s].push_back(command(4'd4, 76'd120));
+        sector_event(s, 22, 20, flags[s], lists[s]);
+      end else begin
+        sector_event(s, 22, 250, flags[s], lists[s]);
+      end
+    end
+    wait_frame(frame, 2000);
+    check_frame(frame, 22, lists, 8'b1101_1111, 1'b0, flags);
+    $display("start outside the window: sector 5 started %0d cycles after the first",
+             last_start[22] - first_start[22]);
+
+    // The next event is whole again
+    clear_lists();
+    for (int s = 0; s < 8; s++) begin
+      lists[s] = '{70 + s, 35 - s};
+      flags[s] = 6'd0;
+      sector_event(s, 23, 200, flags[s], lists[s]);
+    end
+    wait_frame(frame, 2000);
+    check_frame(frame, 23, lists, 8'hFF, 1'b0, flags);
+
+    // A bare event start from a sector that stays idle wakes the sleeping top,
+    // which must stay awake while the start crosses the spine and until the
+    // deadline frame is out
+    beam_sync = 1'b0;
+    wait_cycles(120);
+    if (dut.gate_enable !== 1'b0) begin
+      fail("top not asleep before the bare start");
+    end
+    link_queue[3].push_back(command(4'd1, 76'd24));
+    clear_lists();
+    wait_frame(frame, 2000);
+    check_frame(frame, 24, lists, 8'h00, 1'b1, flags);
+    wait_cycles(40);
+    if (dut.gate_enable !== 1'b0) begin
+      fail("top not asleep after the bare start");
+    end
+    beam_sync = 1'b1;
+
     $display("longest header delay after an event start: %0d cycles", worst_latency);
+    $display("cycles asleep: %0d", asleep_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
