@@ -1,0 +1,190 @@
+// Cluster engine record formats, table word packing and record arithmetic
+package topo_chain_pkg;
+
+  import topo_pkg::*;
+
+  // Chunk geometry
+  localparam int CHUNK_CELLS = CELLS_PER_CYCLE;
+  localparam int CHUNK_PAIRS = (CHUNK_CELLS + 1) / 2;
+  localparam int ROW_CHUNKS = (COLUMNS + CHUNK_CELLS - 1) / CHUNK_CELLS;
+  localparam int LINE_CELLS = ROW_CHUNKS * CHUNK_CELLS;
+  localparam int LINE_PAIRS = ROW_CHUNKS * CHUNK_PAIRS;
+
+  // Flush window behind the head of the record line, in chunks
+  localparam int FLUSH_CHUNKS = 3;
+  localparam int FLUSH_SLOTS = FLUSH_CHUNKS * CHUNK_PAIRS;
+
+  // Partial record carried along a run chain. Sums are wide enough for a
+  // whole grid, so partial sums never saturate; saturation happens once, in
+  // the table.
+  typedef struct packed {
+    logic [20:0] energy;
+    logic [11:0] count;
+    logic [22:0] sum_x;
+    logic [21:0] sum_y;
+    logic [28:0] sum_xx;
+    logic [26:0] sum_yy;
+    logic [9:0]  seed;
+    logic [20:0] core;
+    logic [4:0]  row_min;
+    logic [4:0]  row_max;
+    logic [5:0]  col_min;
+    logic [5:0]  col_max;
+  } chain_t;
+
+  // Label record as the tables hold it
+  typedef struct packed {
+    logic [16:0] energy;
+    logic [7:0]  count;
+    logic [22:0] sum_x;
+    logic [21:0] sum_y;
+    logic [28:0] sum_xx;
+    logic [26:0] sum_yy;
+    logic [9:0]  seed;
+    logic [16:0] core;
+    logic [4:0]  row_min;
+    logic [4:0]  row_max;
+    logic [5:0]  col_min;
+    logic [5:0]  col_max;
+    logic        overflow;
+  } cluster_t;
+
+  // One slot of the record line
+  typedef struct packed {
+    logic        valid;
+    logic        flush;
+    logic [1:0]  owner;
+    logic        tag;
+    logic        parity;
+    logic [6:0]  label;
+    chain_t      record;
+  } slot_t;
+
+  // Union broadcast: every label holder of that parity rewrites loser to winner
+  typedef struct packed {
+    logic       valid;
+    logic       parity;
+    logic [6:0] loser;
+    logic [6:0] winner;
+  } rewrite_t;
+
+  function automatic chain_t chain_empty();
+    chain_t result;
+    result = '0;
+    result.row_min = 5'd31;
+    result.col_min = 6'd63;
+    return result;
+  endfunction
+
+  function automatic chain_t chain_add(chain_t a, chain_t b);
+    chain_t result;
+    result.energy = a.energy + b.energy;
+    result.count = a.count + b.count;
+    result.sum_x = a.sum_x + b.sum_x;
+    result.sum_y = a.sum_y + b.sum_y;
+    result.sum_xx = a.sum_xx + b.sum_xx;
+    result.sum_yy = a.sum_yy + b.sum_yy;
+    result.seed = (a.seed > b.seed) ? a.seed : b.seed;
+    result.core = a.core + b.core;
+    result.row_min = (a.row_min < b.row_min) ? a.row_min : b.row_min;
+    result.row_max = (a.row_max > b.row_max) ? a.row_max : b.row_max;
+    result.col_min = (a.col_min < b.col_min) ? a.col_min : b.col_min;
+    result.col_max = (a.col_max > b.col_max) ? a.col_max : b.col_max;
+    return result;
+  endfunction
+
+  function automatic cluster_t cluster_empty();
+    cluster_t result;
+    result = '0;
+    result.row_min = 5'd31;
+    result.col_min = 6'd63;
+    return result;
+  endfunction
+
+  // Table record plus a partial record, saturating E, N and CORE
+  function automatic cluster_t cluster_add(cluster_t a, chain_t b);
+    cluster_t result;
+    logic [21:0] energy;
+    logic [12:0] count;
+    logic [21:0] core;
+    energy = {5'd0, a.energy} + {1'b0, b.energy};
+    count = {5'd0, a.count} + {1'b0, b.count};
+    core = {5'd0, a.core} + {1'b0, b.core};
+    result.energy = (energy > 22'h01ffff) ? 17'h1ffff : energy[16:0];
+    result.count = (count > 13'd255) ? 8'hff : count[7:0];
+    result.sum_x = a.sum_x + b.sum_x;
+    result.sum_y = a.sum_y + b.sum_y;
+    result.sum_xx = a.sum_xx + b.sum_xx;
+    result.sum_yy = a.sum_yy + b.sum_yy;
+    result.seed = (a.seed > b.seed) ? a.seed : b.seed;
+    result.core = (core > 22'h01ffff) ? 17'h1ffff : core[16:0];
+    result.row_min = (a.row_min < b.row_min) ? a.row_min : b.row_min;
+    result.row_max = (a.row_max > b.row_max) ? a.row_max : b.row_max;
+    result.col_min = (a.col_min < b.col_min) ? a.col_min : b.col_min;
+    result.col_max = (a.col_max > b.col_max) ? a.col_max : b.col_max;
+    result.overflow = a.overflow | (count > 13'd128);
+    return result;
+  endfunction
+
+  function automatic chain_t cluster_to_chain(cluster_t a);
+    chain_t result;
+    result.energy = {4'd0, a.energy};
+    result.count = {4'd0, a.count};
+    result.sum_x = a.sum_x;
+    result.sum_y = a.sum_y;
+    result.sum_xx = a.sum_xx;
+    result.sum_yy = a.sum_yy;
+    result.seed = a.seed;
+    result.core = {4'd0, a.core};
+    result.row_min = a.row_min;
+    result.row_max = a.row_max;
+    result.col_min = a.col_min;
+    result.col_max = a.col_max;
+    return result;
+  endfunction
+
+  // Table words
+  function automatic logic [63:0] merge_word(cluster_t a);
+    return {a.overflow, a.col_max, a.col_min, a.row_max, a.row_min, a.core, a.seed, 14'd0};
+  endfunction
+
+  function automatic logic [63:0] feature_word_a(cluster_t a);
+    return {2'd0, a.sum_y, a.sum_x, a.energy};
+  endfunction
+
+  function automatic logic [63:0] feature_word_b(cluster_t a);
+    return {a.count, a.sum_yy, a.sum_xx};
+  endfunction
+
+  function automatic cluster_t cluster_unpack(logic [63:0] merge, logic [63:0] word_a, logic [63:0] word_b);
+    cluster_t result;
+    result.energy = word_a[16:0];
+    result.sum_x = word_a[39:17];
+    result.sum_y = word_a[61:40];
+    result.sum_xx = word_b[28:0];
+    result.sum_yy = word_b[55:29];
+    result.count = word_b[63:56];
+    result.seed = merge[23:14];
+    result.core = merge[40:24];
+    result.row_min = merge[45:41];
+    result.row_max = merge[50:46];
+    result.col_min = merge[56:51];
+    result.col_max = merge[62:57];
+    result.overflow = merge[63];
+    return result;
+  endfunction
+
+  // Allocation count to label and back (banks alternate)
+  function automatic logic [6:0] label_of(logic [6:0] count);
+    return {count[0], count[6:1]};
+  endfunction
+
+  function automatic logic [6:0] age_of(logic [6:0] label);
+    return {label[5:0], label[6]};
+  endfunction
+
+  function automatic logic [6:0] rewrite(rewrite_t update, logic parity, logic [6:0] label);
+    return (update.valid && update.parity == parity && update.loser == label) ? update.winner : label;
+  endfunction
+
+endpackage

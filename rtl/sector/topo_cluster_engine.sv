@@ -1,0 +1,764 @@
+// Cluster engine of a sector. Events are labeled in order: the labeler turns
+// cells into run chains, unions and flushes, the union unit and the two bank
+// pipelines keep the label tables, and once an event is closed (its last row
+// drained, every queue of its parity empty) the resolver walks its roots and
+// the engine sends the status word, the candidates and the end-of-list word.
+// Each event uses the table set of its parity, so labeling of one event
+// overlaps the resolution of the previous one.
+module topo_cluster_engine
+  import topo_pkg::*;
+  import topo_chain_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [2:0]  sector_id,
+  input  logic [15:0] tau_emin,
+  input  logic [9:0]  tau_seed_min,
+  input  logic [7:0]  tau_core_min,
+  input  logic [6:0]  tau_width_max,
+  input  logic [6:0]  tau_box_max,
+  input  logic        cell_valid,
+  output logic        cell_ready,
+  input  logic [7:0]  cell_index,
+  input  logic [9:0]  cell_event_id,
+  input  logic [79:0] cell_energy,
+  input  logic [7:0]  cell_member,
+  input  logic [7:0]  cell_seed,
+  input  logic        event_abort,
+  input  logic        abort_by_reset,
+  output logic        result_valid,
+  input  logic        result_ready,
+  output logic [1:0]  result_kind,
+  output logic        result_parity,
+  output logic [63:0] result_data,
+  output logic        busy
+);
+
+  localparam logic [2:0] SLOT_FREE = 3'd0;
+  localparam logic [2:0] SLOT_OPEN = 3'd1;
+  localparam logic [2:0] SLOT_CLOSING = 3'd2;
+  localparam logic [2:0] SLOT_READY = 3'd3;
+  localparam logic [2:0] SLOT_RESOLVING = 3'd4;
+  localparam logic [2:0] SLOT_SENDING = 3'd5;
+
+  // one event per table set
+  typedef struct packed {
+    logic [2:0]  state;
+    logic [9:0]  event_id;
+    logic        discarded;
+    logic        by_reset;
+    logic        label_overflow;
+    logic [7:0]  runs_dropped;
+    logic        run_drop;
+    logic [9:0]  cycles;
+    logic [15:0] emin;
+    logic [9:0]  seed_min;
+    logic [7:0]  core_min;
+    logic [6:0]  width_max;
+    logic [6:0]  box_max;
+  } event_t;
+
+  event_t       slot [2];
+  logic         labeling;
+  logic         labeling_parity;
+  logic         labeling_sequence;
+  logic         last_parity;
+
+  // order of closed events waiting for the resolver
+  logic [1:0]   closed_count;
+  logic [1:0]   closed_parity;
+
+  // opening an event
+  logic         word_ready;
+  logic         opening;
+  logic         opening_blocked;
+  logic         accept;
+
+  assign opening = !labeling && cell_index == 8'd0;
+  assign opening_blocked = cell_valid && opening && slot[cell_event_id[0]].state != SLOT_FREE;
+  // words outside an event are taken and dropped
+  assign cell_ready = labeling ? word_ready : (opening ? word_ready && !opening_blocked : 1'b1);
+  assign accept = cell_valid && cell_ready;
+
+  // gearbox and labeler
+  logic                      chunk_valid;
+  logic                      chunk_take;
+  logic [CHUNK_CELLS*10-1:0] chunk_energy;
+  logic [CHUNK_CELLS-1:0]    chunk_member;
+  logic [CHUNK_CELLS-1:0]    chunk_seed;
+  logic [4:0]                chunk_row;
+  logic [3:0]                chunk_number;
+  logic                      chunk_row_last;
+  logic                      boundary_stall;
+
+  topo_run_gearbox u_gearbox (
+    .clk(clk),
+    .rst(rst),
+    .clear(event_abort),
+    .word_valid(cell_valid && (labeling || (opening && !opening_blocked))),
+    .word_ready(word_ready),
+    .word_group(cell_index[2:0]),
+    .word_row(cell_index[7:3]),
+    .word_energy(cell_energy),
+    .word_member(cell_member),
+    .word_seed(cell_seed),
+    .chunk_valid(chunk_valid),
+    .chunk_take(chunk_take),
+    .chunk_energy(chunk_energy),
+    .chunk_member(chunk_member),
+    .chunk_seed(chunk_seed),
+    .chunk_row(chunk_row),
+    .chunk_number(chunk_number),
+    .chunk_row_last(chunk_row_last)
+  );
+
+  logic [CHUNK_PAIRS-1:0]    union_request;
+  logic [6:0]                union_first [CHUNK_PAIRS];
+  logic [6:0]                union_second [CHUNK_PAIRS];
+  logic                      union_request_parity;
+  logic [4:0]                union_space;
+  logic [3:0]                union_drops [2];
+  logic [1:0]                flush_valid;
+  logic [6:0]                flush_label [2];
+  logic [1:0]                flush_parity;
+  chain_t                    flush_record [2];
+  logic [1:0]                flush_take;
+  rewrite_t                  update;
+  logic [7:0]                label_count [2];
+  logic [1:0]                label_overflow;
+  logic [3:0]                flush_drops [2];
+  logic                      drain_busy;
+  logic [1:0]                flush_pending;
+  logic                      last_chunk_taken;
+
+  assign last_chunk_taken = chunk_take && chunk_row == 5'd31 && chunk_row_last;
+
+  topo_labeler u_labeler (
+    .clk(clk),
+    .rst(rst),
+    .event_open(accept && opening),
+    .abort(event_abort),
+    .event_sequence(labeling_sequence),
+    .event_parity(labeling_parity),
+    .chunk_valid(chunk_valid),
+    .chunk_take(chunk_take),
+    .chunk_energy(chunk_energy),
+    .chunk_member(chunk_member),
+    .chunk_seed(chunk_seed),
+    .chunk_row(chunk_row),
+    .chunk_number(chunk_number),
+    .chunk_row_last(chunk_row_last),
+    .boundary_stall(boundary_stall),
+    .union_valid(union_request),
+    .union_first(union_first),
+    .union_second(union_second),
+    .union_parity(union_request_parity),
+    .union_space(union_space),
+    .flush_valid(flush_valid),
+    .flush_label(flush_label),
+    .flush_parity(flush_parity),
+    .flush_record(flush_record),
+    .flush_take(flush_take),
+    .rewrite_in(update),
+    .label_count(label_count),
+    .label_overflow(label_overflow),
+    .flush_drops(flush_drops),
+    .drain_busy(drain_busy),
+    .flush_pending(flush_pending)
+  );
+
+  // unions
+  logic                      union_issue;
+  logic                      union_issued;
+  logic                      union_read_enable;
+  logic                      union_read_parity;
+  logic [5:0]                union_read_address [2];
+  logic [63:0]               union_read_data [2];
+  logic                      link_valid;
+  logic                      link_parity;
+  logic [6:0]                link_loser;
+  logic [6:0]                link_winner;
+  logic [127:0]              linked [2];
+  logic [1:0]                union_busy;
+  logic [3:0]                fold_room;
+  logic [1:0]                clear_tables;
+
+  assign clear_tables[0] = accept && opening && !cell_event_id[0];
+  assign clear_tables[1] = accept && opening && cell_event_id[0];
+
+  topo_union_unit u_union (
+    .clk(clk),
+    .rst(rst),
+    .clear(clear_tables),
+    .request_valid(union_request),
+    .request_first(union_first),
+    .request_second(union_second),
+    .request_parity(union_request_parity),
+    .space(union_space),
+    .drops(union_drops),
+    .issue_allowed(fold_room >= 4'd3),
+    .issue(union_issue),
+    .read_enable(union_read_enable),
+    .read_parity(union_read_parity),
+    .read_address(union_read_address),
+    .read_data(union_read_data),
+    .link_valid(link_valid),
+    .link_parity(link_parity),
+    .link_loser(link_loser),
+    .link_winner(link_winner),
+    .linked(linked),
+    .busy(union_busy)
+  );
+
+  assign update = '{valid: link_valid, parity: link_parity, loser: link_loser, winner: link_winner};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      union_issued <= 1'b0;
+    end else begin
+      union_issued <= union_issue;
+    end
+  end
+
+  // folds: read the loser's record in its bank, then add it to the winner
+  logic                      fold_push;
+  logic                      fold_head_valid;
+  logic                      fold_head_parity;
+  logic [6:0]                fold_head_loser;
+  logic [6:0]                fold_head_winner;
+  logic                      fold_pop;
+  logic [1:0]                fold_queue_busy;
+  logic                      fold_reading;
+  logic                      fold_parity;
+  logic [6:0]                fold_target;
+  logic                      fold_adding;
+  chain_t                    fold_record;
+
+  topo_fold_queue u_fold_queue (
+    .clk(clk),
+    .rst(rst),
+    .push(fold_push),
+    .push_parity(link_parity),
+    .push_loser(link_loser),
+    .push_winner(link_winner),
+    .head_valid(fold_head_valid),
+    .head_parity(fold_head_parity),
+    .head_loser(fold_head_loser),
+    .head_winner(fold_head_winner),
+    .pop(fold_pop),
+    .rewrite_in(update),
+    .room(fold_room),
+    .busy(fold_queue_busy)
+  );
+
+  // bank operations: a union owns both merge tables in its read cycle and
+  // their write ports two cycles later, which is the write slot of a bank
+  // operation issued one cycle after it
+  logic [1:0]                op_valid;
+  logic [1:0]                op_write;
+  logic [1:0]                op_first;
+  logic [1:0]                op_parity;
+  logic [5:0]                op_address [2];
+  chain_t                    op_record [2];
+  logic [1:0]                op_fold_add;
+  logic [1:0]                op_fold_read;
+  logic [127:0]              written [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      op_valid[b] = 1'b0;
+      op_write[b] = 1'b0;
+      op_fold_add[b] = 1'b0;
+      op_fold_read[b] = 1'b0;
+      op_parity[b] = flush_parity[b];
+      op_address[b] = flush_label[b][5:0];
+      op_record[b] = flush_record[b];
+      flush_take[b] = 1'b0;
+      if (!union_issue) begin
+        if (fold_adding && fold_target[6] == 1'(b) && !union_issued) begin
+          op_valid[b] = 1'b1;
+          op_write[b] = 1'b1;
+          op_fold_add[b] = 1'b1;
+          op_parity[b] = fold_parity;
+          op_address[b] = fold_target[5:0];
+          op_record[b] = fold_record;
+        end else if (!fold_reading && !fold_adding && fold_head_valid && fold_head_loser[6] == 1'(b)) begin
+          op_valid[b] = 1'b1;
+          op_fold_read[b] = 1'b1;
+          op_parity[b] = fold_head_parity;
+          op_address[b] = fold_head_loser[5:0];
+        end else if (flush_valid[b] && !union_issued) begin
+          op_valid[b] = 1'b1;
+          op_write[b] = 1'b1;
+          flush_take[b] = 1'b1;
+        end
+      end
+      op_first[b] = !written[op_parity[b]][{1'(b), op_address[b]}];
+    end
+  end
+
+  assign fold_pop = |op_fold_read;
+
+  // a fold is needed only if the loser holds table data, or gets some now
+  logic                      loser_written_now;
+
+  assign loser_written_now = op_valid[link_loser[6]] && op_write[link_loser[6]] && op_parity[link_loser[6]] == link_parity && op_address[link_loser[6]] == link_loser[5:0];
+  assign fold_push = link_valid && (written[link_parity][link_loser] || loser_written_now);
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst || clear_tables[p]) begin
+        written[p] <= '0;
+      end else begin
+        for (int b = 0; b < 2; b++) begin
+          if (op_valid[b] && op_write[b] && op_parity[b] == 1'(p)) begin
+            written[p][{1'(b), op_address[b]}] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  logic [1:0]                bank_read_enable;
+  logic [1:0]                bank_read_parity;
+  logic [5:0]                bank_read_address [2];
+  logic [63:0]               bank_read_merge [2];
+  logic [63:0]               bank_read_word_a [2];
+  logic [63:0]               bank_read_word_b [2];
+  logic [1:0]                bank_write_enable;
+  logic [1:0]                bank_write_parity;
+  logic [5:0]                bank_write_address [2];
+  logic [63:0]               bank_write_merge [2];
+  logic [63:0]               bank_write_word_a [2];
+  logic [63:0]               bank_write_word_b [2];
+  logic [1:0]                bank_fold_valid;
+  chain_t                    bank_fold_record [2];
+  logic [1:0]                bank_busy [2];
+
+  topo_feature_bank u_bank0 (
+    .clk(clk),
+    .rst(rst),
+    .op_valid(op_valid[0]),
+    .op_write(op_write[0]),
+    .op_first(op_first[0]),
+    .op_parity(op_parity[0]),
+    .op_address(op_address[0]),
+    .op_record(op_record[0]),
+    .read_enable(bank_read_enable[0]),
+    .read_parity(bank_read_parity[0]),
+    .read_address(bank_read_address[0]),
+    .read_merge(bank_read_merge[0]),
+    .read_word_a(bank_read_word_a[0]),
+    .read_word_b(bank_read_word_b[0]),
+    .write_enable(bank_write_enable[0]),
+    .write_parity(bank_write_parity[0]),
+    .write_address(bank_write_address[0]),
+    .write_merge(bank_write_merge[0]),
+    .write_word_a(bank_write_word_a[0]),
+    .write_word_b(bank_write_word_b[0]),
+    .fold_valid(bank_fold_valid[0]),
+    .fold_record(bank_fold_record[0]),
+    .busy(bank_busy[0])
+  );
+
+  topo_feature_bank u_bank1 (
+    .clk(clk),
+    .rst(rst),
+    .op_valid(op_valid[1]),
+    .op_write(op_write[1]),
+    .op_first(op_first[1]),
+    .op_parity(op_parity[1]),
+    .op_address(op_address[1]),
+    .op_record(op_record[1]),
+    .read_enable(bank_read_enable[1]),
+    .read_parity(bank_read_parity[1]),
+    .read_address(bank_read_address[1]),
+    .read_merge(bank_read_merge[1]),
+    .read_word_a(bank_read_word_a[1]),
+    .read_word_b(bank_read_word_b[1]),
+    .write_enable(bank_write_enable[1]),
+    .write_parity(bank_write_parity[1]),
+    .write_address(bank_write_address[1]),
+    .write_merge(bank_write_merge[1]),
+    .write_word_a(bank_write_word_a[1]),
+    .write_word_b(bank_write_word_b[1]),
+    .fold_valid(bank_fold_valid[1]),
+    .fold_record(bank_fold_record[1]),
+    .busy(bank_busy[1])
+  );
+
+  // fold in progress
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fold_reading <= 1'b0;
+      fold_adding <= 1'b0;
+    end else begin
+      if (fold_pop) begin
+        fold_reading <= 1'b1;
+      end else if (|bank_fold_valid) begin
+        fold_reading <= 1'b0;
+      end
+      if (|bank_fold_valid) begin
+        fold_adding <= 1'b1;
+      end else if (|op_fold_add) begin
+        fold_adding <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fold_pop) begin
+      fold_parity <= fold_head_parity;
+      fold_target <= rewrite(update, fold_head_parity, fold_head_winner);
+    end else begin
+      fold_target <= rewrite(update, fold_parity, fold_target);
+    end
+    if (|bank_fold_valid) begin
+      fold_record <= bank_fold_valid[0] ? bank_fold_record[0] : bank_fold_record[1];
+    end
+  end
+
+  // tables
+  logic                      resolve_read_enable;
+  logic                      resolve_parity;
+  logic [6:0]                resolve_label;
+  logic [63:0]               resolve_merge;
+  logic [63:0]               resolve_word_a;
+  logic [63:0]               resolve_word_b;
+
+  topo_merge_tables u_tables (
+    .clk(clk),
+    .union_read_enable(union_read_enable),
+    .union_read_parity(union_read_parity),
+    .union_read_address(union_read_address),
+    .union_read_data(union_read_data),
+    .link_valid(link_valid),
+    .link_parity(link_parity),
+    .link_loser(link_loser),
+    .link_winner(link_winner),
+    .bank_read_enable(bank_read_enable),
+    .bank_read_parity(bank_read_parity),
+    .bank_read_address(bank_read_address),
+    .bank_read_merge(bank_read_merge),
+    .bank_read_word_a(bank_read_word_a),
+    .bank_read_word_b(bank_read_word_b),
+    .bank_write_enable(bank_write_enable),
+    .bank_write_parity(bank_write_parity),
+    .bank_write_address(bank_write_address),
+    .bank_write_merge(bank_write_merge),
+    .bank_write_word_a(bank_write_word_a),
+    .bank_write_word_b(bank_write_word_b),
+    .resolve_read_enable(resolve_read_enable),
+    .resolve_parity(resolve_parity),
+    .resolve_label(resolve_label),
+    .resolve_merge(resolve_merge),
+    .resolve_word_a(resolve_word_a),
+    .resolve_word_b(resolve_word_b)
+  );
+
+  // closing: the drain has passed and nothing of the parity is in flight
+  logic [1:0]                quiet;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      quiet[p] = !drain_busy && !flush_pending[p] && !union_busy[p] && !fold_queue_busy[p] && !bank_busy[0][p] && !bank_busy[1][p];
+      quiet[p] = quiet[p] && !((fold_reading || fold_adding) && fold_parity == 1'(p));
+    end
+  end
+
+  // resolver
+  logic                      resolve_start;
+  logic                      resolver_busy;
+  logic                      resolver_done;
+  logic [7:0]                clusters;
+  logic [7:0]                overflow_clusters;
+  logic [4:0]                candidates;
+  logic [63:0]               candidate [16];
+  logic                      head_parity;
+  logic                      sending;
+  logic                      send_parity;
+  logic [1:0]                send_step;
+  logic [4:0]                send_index;
+
+  assign head_parity = closed_parity[0];
+  assign resolve_start = closed_count != 2'd0 && slot[head_parity].state == SLOT_READY && !slot[head_parity].discarded && !resolver_busy && !sending;
+  assign resolve_parity = send_parity;
+
+  topo_resolver u_resolver (
+    .clk(clk),
+    .rst(rst),
+    .start(resolve_start),
+    .written(written[head_parity]),
+    .linked(linked[head_parity]),
+    .sector_id(sector_id),
+    .tau_emin(slot[send_parity].emin),
+    .tau_seed_min(slot[send_parity].seed_min),
+    .tau_core_min(slot[send_parity].core_min),
+    .tau_width_max(slot[send_parity].width_max),
+    .tau_box_max(slot[send_parity].box_max),
+    .read_enable(resolve_read_enable),
+    .read_label(resolve_label),
+    .read_merge(resolve_merge),
+    .read_word_a(resolve_word_a),
+    .read_word_b(resolve_word_b),
+    .busy(resolver_busy),
+    .done(resolver_done),
+    .clusters(clusters),
+    .overflow_clusters(overflow_clusters),
+    .candidates(candidates),
+    .candidate(candidate)
+  );
+
+  // result words: status, candidates, end of list
+  localparam logic [1:0] STEP_STATUS = 2'd0;
+  localparam logic [1:0] STEP_CANDIDATE = 2'd1;
+  localparam logic [1:0] STEP_END = 2'd2;
+
+  logic                      send_discard_start;
+  logic                      word_valid;
+  logic [1:0]                word_kind;
+  logic [63:0]               word_data;
+  logic                      word_taken;
+  event_t                    sent;
+  logic [4:0]                sent_candidates;
+  logic [7:0]                sent_clusters;
+
+  assign send_discard_start = closed_count != 2'd0 && slot[head_parity].state == SLOT_READY && slot[head_parity].discarded && !resolver_busy && !sending;
+  assign sent = slot[send_parity];
+  assign sent_candidates = sent.discarded ? 5'd0 : candidates;
+  assign sent_clusters = sent.discarded ? 8'd0 : clusters;
+
+  always_comb begin
+    word_valid = sending;
+    word_kind = KIND_STATUS;
+    word_data = '0;
+    case (send_step)
+      STEP_STATUS: begin
+        word_kind = KIND_STATUS;
+        word_data[63:54] = sent.event_id;
+        word_data[48] = sent.discarded && !sent.by_reset;
+        word_data[49] = sent.label_overflow && !sent.by_reset;
+        word_data[50] = sent.run_drop && !sent.by_reset;
+        word_data[51] = !sent.discarded && overflow_clusters != 8'd0;
+        word_data[52] = sent.discarded && sent.by_reset;
+        word_data[47:40] = sent_clusters;
+        word_data[39:35] = sent_candidates;
+        word_data[34:25] = sent.by_reset ? 10'd0 : sent.cycles;
+        word_data[24:17] = sent.by_reset ? 8'd0 : sent.runs_dropped;
+        word_data[16:9] = sent.discarded ? 8'd0 : overflow_clusters;
+      end
+      STEP_CANDIDATE: begin
+        word_kind = KIND_CANDIDATE;
+        word_data = candidate[send_index[3:0]];
+      end
+      default: begin
+        word_kind = KIND_END;
+        word_data[63:54] = sent.event_id;
+      end
+    endcase
+  end
+
+  // output register
+  assign word_taken = word_valid && (!result_valid || result_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+    end else if (word_taken) begin
+      result_valid <= 1'b1;
+    end else if (result_ready) begin
+      result_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_taken) begin
+      result_kind <= word_kind;
+      result_parity <= sent.event_id[0];
+      result_data <= word_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sending <= 1'b0;
+      send_step <= STEP_STATUS;
+      send_index <= 5'd0;
+    end else if (resolver_done || send_discard_start) begin
+      sending <= 1'b1;
+      send_step <= STEP_STATUS;
+      send_index <= 5'd0;
+    end else if (word_taken) begin
+      case (send_step)
+        STEP_STATUS: begin
+          send_step <= (sent_candidates == 5'd0) ? STEP_END : STEP_CANDIDATE;
+        end
+        STEP_CANDIDATE: begin
+          send_index <= send_index + 5'd1;
+          if (send_index + 5'd1 == sent_candidates) begin
+            send_step <= STEP_END;
+          end
+        end
+        default: begin
+          sending <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve_start || send_discard_start) begin
+      send_parity <= head_parity;
+    end
+  end
+
+  // event slots
+  logic                      sent_end;
+
+  assign sent_end = word_taken && send_step == STEP_END;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      labeling <= 1'b0;
+      labeling_parity <= 1'b0;
+      labeling_sequence <= 1'b0;
+      last_parity <= 1'b1;
+      slot[0].state <= SLOT_FREE;
+      slot[1].state <= SLOT_FREE;
+    end else begin
+      // open on the first word, close on the last chunk or an abort
+      if (accept && opening) begin
+        labeling <= 1'b1;
+        labeling_parity <= cell_event_id[0];
+        labeling_sequence <= !labeling_sequence;
+        last_parity <= cell_event_id[0];
+        slot[cell_event_id[0]].state <= SLOT_OPEN;
+        slot[cell_event_id[0]].event_id <= cell_event_id;
+        slot[cell_event_id[0]].discarded <= 1'b0;
+        slot[cell_event_id[0]].by_reset <= 1'b0;
+        slot[cell_event_id[0]].label_overflow <= 1'b0;
+        slot[cell_event_id[0]].runs_dropped <= 8'd0;
+        slot[cell_event_id[0]].run_drop <= 1'b0;
+        slot[cell_event_id[0]].cycles <= 10'd0;
+        slot[cell_event_id[0]].emin <= tau_emin;
+        slot[cell_event_id[0]].seed_min <= tau_seed_min;
+        slot[cell_event_id[0]].core_min <= tau_core_min;
+        slot[cell_event_id[0]].width_max <= tau_width_max;
+        slot[cell_event_id[0]].box_max <= tau_box_max;
+      end else if (accept && cell_index == 8'd255) begin
+        labeling <= 1'b0;
+      end
+      if (event_abort) begin
+        labeling <= 1'b0;
+      end
+
+      for (int p = 0; p < 2; p++) begin
+        if (!(accept && opening && cell_event_id[0] == 1'(p))) begin
+          if (slot[p].state == SLOT_OPEN && labeling_parity == 1'(p) && (event_abort || last_chunk_taken)) begin
+            slot[p].state <= SLOT_CLOSING;
+            if (event_abort) begin
+              slot[p].discarded <= 1'b1;
+              slot[p].by_reset <= abort_by_reset;
+            end
+          end
+          if (slot[p].state == SLOT_CLOSING && quiet[p]) begin
+            slot[p].state <= SLOT_READY;
+          end
+          if (slot[p].state == SLOT_READY && (resolve_start || send_discard_start) && head_parity == 1'(p)) begin
+            slot[p].state <= SLOT_RESOLVING;
+          end
+          if (slot[p].state == SLOT_RESOLVING && sent_end && send_parity == 1'(p)) begin
+            slot[p].state <= SLOT_FREE;
+          end
+
+          // event flags and counts
+          if (slot[p].state == SLOT_OPEN || slot[p].state == SLOT_CLOSING) begin
+            logic [8:0] drops;
+            drops = 9'(flush_drops[p]) + 9'(union_drops[p]);
+            if (drops != 9'd0) begin
+              slot[p].run_drop <= 1'b1;
+              slot[p].runs_dropped <= (9'(slot[p].runs_dropped) + drops > 9'd255) ? 8'hff : slot[p].runs_dropped + drops[7:0];
+            end
+            if (label_overflow[p]) begin
+              slot[p].label_overflow <= 1'b1;
+            end
+          end
+          if (slot[p].state == SLOT_OPEN && labeling_parity == 1'(p) && chunk_valid && slot[p].cycles != 10'h3ff) begin
+            slot[p].cycles <= slot[p].cycles + 10'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // queue of closed events, oldest first
+  logic                      closes [2];
+  logic                      leaves;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      closes[p] = slot[p].state == SLOT_CLOSING && quiet[p];
+    end
+  end
+  assign leaves = resolve_start || send_discard_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed_count <= 2'd0;
+    end else begin
+      logic [1:0] count;
+      logic [1:0] order;
+      count = closed_count;
+      order = closed_parity;
+      if (leaves) begin
+        order = {1'b0, order[1]};
+        count = count - 2'd1;
+      end
+      // if both close in one cycle, the event opened earlier goes first
+      for (int k = 0; k < 2; k++) begin
+        if (closes[k == 0 ? !last_parity : last_parity]) begin
+          order[count[0]] = (k == 0) ? !last_parity : last_parity;
+          count = count + 2'd1;
+        end
+      end
+      closed_count <= count;
+      closed_parity <= order;
+    end
+  end
+
+  assign busy = labeling || chunk_valid || result_valid || slot[0].state != SLOT_FREE || slot[1].state != SLOT_FREE;
+
+  // at the link rate the table set of a new event is always free: events
+  // alternate parity, so only a repeated parity can wait here
+  assert property (@(posedge clk) disable iff (rst) opening_blocked |-> cell_event_id[0] == last_parity);
+
+  // no row boundary holds the labeler more than 3 cycles
+  logic [2:0]                boundary_run;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      boundary_run <= 3'd0;
+    end else if (boundary_stall) begin
+      boundary_run <= boundary_run + 3'd1;
+    end else begin
+      boundary_run <= 3'd0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) boundary_stall |-> boundary_run < 3'd3);
+
+  generate
+    if (CELLS_PER_CYCLE == 8) begin : g_ready_check
+      logic [2:0] wait_run;
+      always_ff @(posedge clk) begin
+        if (rst || !cell_valid || cell_ready || opening_blocked) begin
+          wait_run <= 3'd0;
+        end else if (wait_run != 3'd7) begin
+          wait_run <= wait_run + 3'd1;
+        end
+      end
+      assert property (@(posedge clk) disable iff (rst) cell_valid && !cell_ready && !opening_blocked |-> wait_run < 3'd3);
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,607 @@
+// Run labeler. Chunks of a row pass two stages: the first joins the cells
+// with the records of the row above and sums them per segment (a segment is
+// a run of columns occupied in either row), the second carries the open
+// segment across chunks, gives each closing segment its label (inherited,
+// or newly allocated in raster order), issues unions and writes the record
+// and label lines. The lines shift one chunk per step, so the row above is
+// always at their head; records that end a chain leave through a flush window
+// behind the head, where the two bank pipelines pick them.
+module topo_labeler
+  import topo_chain_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+
+  input  logic                      event_open,
+  input  logic                      abort,
+  input  logic                      event_sequence,
+  input  logic                      event_parity,
+
+  input  logic                      chunk_valid,
+  output logic                      chunk_take,
+  input  logic [CHUNK_CELLS*10-1:0] chunk_energy,
+  input  logic [CHUNK_CELLS-1:0]    chunk_member,
+  input  logic [CHUNK_CELLS-1:0]    chunk_seed,
+  input  logic [4:0]                chunk_row,
+  input  logic [3:0]                chunk_number,
+  input  logic                      chunk_row_last,
+  output logic                      boundary_stall,
+
+  output logic [CHUNK_PAIRS-1:0]    union_valid,
+  output logic [6:0]                union_first [CHUNK_PAIRS],
+  output logic [6:0]                union_second [CHUNK_PAIRS],
+  output logic                      union_parity,
+  input  logic [4:0]                union_space,
+
+  output logic [1:0]                flush_valid,
+  output logic [6:0]                flush_label [2],
+  output logic [1:0]                flush_parity,
+  output chain_t                    flush_record [2],
+  input  logic [1:0]                flush_take,
+
+  input  rewrite_t                  rewrite_in,
+
+  output logic [7:0]                label_count [2],
+  output logic [1:0]                label_overflow,
+  output logic [3:0]                flush_drops [2],
+  output logic                      drain_busy,
+  output logic [1:0]                flush_pending
+);
+
+  localparam int W = CHUNK_CELLS;
+  localparam int S = CHUNK_PAIRS;
+  localparam int NP = LINE_PAIRS;
+  localparam int NC = LINE_CELLS;
+  localparam int NF = FLUSH_SLOTS;
+
+  localparam logic [1:0] OWNER_NONE = 2'd0;
+  localparam logic [1:0] OWNER_CHUNK = 2'd1;
+  localparam logic [1:0] OWNER_PREVIOUS = 2'd2;
+  localparam logic [1:0] OWNER_OLDER = 2'd3;
+
+  typedef struct packed {
+    logic       valid;
+    logic       parity;
+    logic [6:0] label;
+  } tag_t;
+
+  // lines and flush window
+  logic [NC-1:0] member_line;
+  tag_t          label_line [NP];
+  slot_t         slot_line [NP];
+  slot_t         window [NF];
+
+  // first stage
+  logic          p1_virtual;
+  logic          p1_first;
+  logic          p1_last;
+  logic          p1_boundary;
+  logic          p1_sequence;
+  logic          p1_parity;
+  logic [W-1:0]  p1_current;
+  chain_t        p1_sum [S];
+
+  // second stage
+  logic          p2_virtual;
+  logic          p2_first;
+  logic          p2_last;
+  logic          p2_sequence;
+  logic          p2_parity;
+  chain_t        p2_range [S];
+  logic [S-1:0]  p2_link;
+  logic [S-1:0]  p2_occupied;
+  logic [S-1:0]  p2_current;
+  logic [S-1:0]  p2_item;
+  logic          p2_occupied_first;
+  logic          p2_occupied_last;
+  tag_t          p2_label [S];
+
+  // open segment carried between chunks
+  logic          carry_open;
+  chain_t        carry_record;
+  tag_t          carry_label;
+  logic          carry_current;
+  logic          carry_nonempty;
+  logic [1:0]    carry_owner_state;
+  logic [1:0]    carry_owner;
+  logic [6:0]    carry_length;
+  logic          carry_sequence;
+
+  // an abort discards whatever belongs to the open event
+  logic          kill_p2;
+  logic          kill_p1_next;
+  logic          kill_p2_next;
+  logic          kill_carry;
+
+  logic [7:0]    allocated [2];
+  logic [3:0]    drain_count;
+  logic [1:0]    stall_count;
+  logic          between_events;
+
+  // step control
+  logic          drop_zone_busy;
+  logic          stall;
+  logic          make_virtual;
+  logic          advance;
+
+  always_comb begin
+    drop_zone_busy = 1'b0;
+    for (int i = 0; i < S; i++) begin
+      drop_zone_busy = drop_zone_busy | window[i].valid;
+    end
+  end
+
+  // Hold a new row for up to 3 cycles while flushes are about to fall out of
+  // the window or the union queue cannot take a chunk's unions.
+  assign stall = chunk_valid && chunk_number == 4'd0 && (drop_zone_busy || union_space < 5'(S)) && stall_count != 2'd3;
+  assign chunk_take = chunk_valid && !stall;
+  assign boundary_stall = chunk_valid && stall;
+  // Empty steps flush the last row of an event. They are taken only before
+  // the next event's first chunk, because inside an event an extra step would
+  // shift the lines out of line with the rows.
+  assign make_virtual = !chunk_valid && drain_count != 4'd0 && !drop_zone_busy && between_events;
+  assign advance = chunk_take || make_virtual;
+
+  assign kill_p2 = abort && p2_sequence == event_sequence && !p2_virtual;
+  assign kill_p1_next = abort && (advance || p1_sequence == event_sequence);
+  assign kill_p2_next = abort && (advance ? p1_sequence == event_sequence : p2_sequence == event_sequence);
+  assign kill_carry = abort && (advance ? p2_sequence == event_sequence : carry_sequence == event_sequence);
+
+  // cell sums of the incoming chunk
+  chain_t        cell_sum [S];
+
+  topo_run_cells u_cells (
+    .energy(chunk_energy),
+    .member(chunk_member),
+    .seed(chunk_seed),
+    .number(chunk_number),
+    .row(chunk_row),
+    .pair_sum(cell_sum)
+  );
+
+  // first stage: row above, segments and segment sums
+  logic [W-1:0]  above;
+  logic [W-1:0]  occupied;
+  logic [S-1:0]  pair_occupied;
+  logic [S-1:0]  pair_current;
+  logic [S-1:0]  pair_above;
+  logic [S-1:0]  pair_link;
+  logic [S-1:0]  usable;
+  logic [S-1:0]  to_window;
+  logic [S-1:0]  joined;
+  chain_t        joined_record [S];
+  chain_t        item [S];
+  chain_t        range_sum [S];
+
+  always_comb begin
+    above = p1_boundary ? '0 : member_line[W-1:0];
+    occupied = p1_current | above;
+    for (int p = 0; p < S; p++) begin
+      pair_occupied[p] = occupied[2*p];
+      pair_current[p] = p1_current[2*p];
+      pair_above[p] = above[2*p];
+      if (2 * p + 1 < W) begin
+        pair_occupied[p] = pair_occupied[p] | occupied[(2*p+1) % W];
+        pair_current[p] = pair_current[p] | p1_current[(2*p+1) % W];
+        pair_above[p] = pair_above[p] | above[(2*p+1) % W];
+      end
+      if (p < S - 1) begin
+        pair_link[p] = occupied[(2*p+1) % W] & occupied[(2*p+2) % W];
+      end else begin
+        pair_link[p] = 1'b0;
+      end
+    end
+
+    for (int q = 0; q < S; q++) begin
+      usable[q] = slot_line[q].valid && !slot_line[q].flush && !p1_boundary && slot_line[q].tag == p1_sequence;
+      to_window[q] = slot_line[q].valid && !usable[q];
+    end
+
+    for (int p = 0; p < S; p++) begin
+      joined[p] = 1'b0;
+      joined_record[p] = chain_empty();
+      for (int q = p; q < S; q++) begin
+        if (usable[q] && slot_line[q].owner == 2'(p)) begin
+          joined[p] = 1'b1;
+          joined_record[p] = slot_line[q].record;
+        end
+      end
+      item[p] = chain_add(p1_sum[p], joined_record[p]);
+    end
+
+    range_sum[0] = item[0];
+    for (int p = 1; p < S; p++) begin
+      range_sum[p] = pair_link[p-1] ? chain_add(range_sum[p-1], item[p]) : item[p];
+    end
+  end
+
+  // second stage: carry, labels, unions and closing segments
+  logic          continues;
+  logic          late_close;
+  logic [S-1:0]  in_first;
+  logic [S-1:0]  ends;
+  tag_t          label_before [S];
+  tag_t          label_run [S];
+  logic [S-1:0]  union_found;
+  logic [S-1:0]  current_run;
+  logic [S-1:0]  nonempty_run;
+  logic [1:0]    state_run [S];
+  logic [1:0]    owner_run [S];
+  logic [6:0]    start_position [S];
+  chain_t        first_range;
+  chain_t        first_total;
+  logic [S-1:0]  needs_label;
+  logic          late_needs_label;
+  tag_t          late_label;
+  tag_t          final_label [S];
+  tag_t          closing_label [S];
+  logic [7:0]    next_count;
+  logic          overflow_found;
+  logic [S-1:0]  record_write;
+  slot_t         close_slot [S];
+  logic          late_write;
+  slot_t         late_slot;
+  logic          back_active;
+  tag_t          back_label;
+  logic [6:0]    back_start;
+  logic          open_end;
+  logic [1:0]    next_owner_state;
+
+  always_comb begin
+    continues = carry_open && !p2_first && p2_occupied_first;
+    late_close = carry_open && !continues;
+
+    for (int p = 0; p < S; p++) begin
+      if (p == 0) begin
+        in_first[p] = continues && p2_occupied[0];
+        label_before[p] = continues ? carry_label : '0;
+        current_run[p] = (continues && carry_current) || p2_current[p];
+        nonempty_run[p] = (continues && carry_nonempty) || p2_item[p];
+        state_run[p] = p2_current[p] ? OWNER_CHUNK : (continues ? carry_owner_state : OWNER_NONE);
+        owner_run[p] = p2_current[p] ? 2'(p) : carry_owner;
+        start_position[p] = continues ? 7'(NP - S) - carry_length : 7'(NP - S);
+      end else begin
+        in_first[p] = in_first[p-1] && p2_link[p-1];
+        label_before[p] = p2_link[p-1] ? label_run[p-1] : '0;
+        current_run[p] = (p2_link[p-1] && current_run[p-1]) || p2_current[p];
+        nonempty_run[p] = (p2_link[p-1] && nonempty_run[p-1]) || p2_item[p];
+        state_run[p] = p2_current[p] ? OWNER_CHUNK : (p2_link[p-1] ? state_run[p-1] : OWNER_NONE);
+        owner_run[p] = p2_current[p] ? 2'(p) : owner_run[p-1];
+        start_position[p] = p2_link[p-1] ? start_position[p-1] : 7'(NP - S + p);
+      end
+      label_run[p] = label_before[p].valid ? label_before[p] : p2_label[p];
+      union_found[p] = p2_label[p].valid && label_before[p].valid && p2_label[p].label != label_before[p].label;
+      if (p < S - 1) begin
+        ends[p] = p2_occupied[p] && !p2_link[p];
+      end else begin
+        ends[p] = p2_occupied[p] && !(p2_occupied_last && !p2_last);
+      end
+    end
+
+    // the only record addition inside the loop
+    first_range = p2_range[S-1];
+    for (int p = S - 1; p >= 0; p--) begin
+      if (in_first[p] && ends[p]) begin
+        first_range = p2_range[p];
+      end
+    end
+    first_total = chain_add(carry_record, first_range);
+
+    // labels for new segments, in raster order
+    next_count = allocated[p2_parity];
+    overflow_found = 1'b0;
+    late_needs_label = late_close && carry_current && !carry_label.valid;
+    late_label = carry_label;
+    if (late_needs_label) begin
+      if (next_count[7]) begin
+        overflow_found = 1'b1;
+      end else begin
+        late_label = '{valid: 1'b1, parity: p2_parity, label: label_of(next_count[6:0])};
+        next_count = next_count + 8'd1;
+      end
+    end
+    for (int p = 0; p < S; p++) begin
+      needs_label[p] = ends[p] && current_run[p] && !label_run[p].valid;
+      final_label[p] = label_run[p];
+      if (needs_label[p]) begin
+        if (next_count[7]) begin
+          overflow_found = 1'b1;
+        end else begin
+          final_label[p] = '{valid: 1'b1, parity: p2_parity, label: label_of(next_count[6:0])};
+          next_count = next_count + 8'd1;
+        end
+      end
+    end
+
+    // closing records, keyed by their last pair
+    for (int p = 0; p < S; p++) begin
+      close_slot[p].valid = 1'b1;
+      close_slot[p].flush = !current_run[p] || state_run[p] != OWNER_CHUNK;
+      close_slot[p].owner = owner_run[p];
+      close_slot[p].tag = p2_sequence;
+      close_slot[p].parity = p2_parity;
+      close_slot[p].label = final_label[p].label;
+      close_slot[p].record = in_first[p] ? first_total : p2_range[p];
+      record_write[p] = ends[p] && nonempty_run[p] && final_label[p].valid;
+    end
+    late_slot.valid = 1'b1;
+    late_slot.flush = !carry_current || carry_owner_state != OWNER_PREVIOUS;
+    late_slot.owner = carry_owner;
+    late_slot.tag = p2_sequence;
+    late_slot.parity = p2_parity;
+    late_slot.label = late_label.label;
+    late_slot.record = carry_record;
+    late_write = late_close && carry_nonempty && late_label.valid;
+
+    // label of each pair whose segment closes in this chunk
+    for (int p = S - 1; p >= 0; p--) begin
+      if (ends[p]) begin
+        closing_label[p] = final_label[p];
+      end else if (p < S - 1 && p2_link[p]) begin
+        closing_label[p] = closing_label[(p+1) % S];
+      end else begin
+        closing_label[p] = '0;
+      end
+    end
+    back_active = late_close ? late_label.valid : (continues && closing_label[0].valid);
+    back_label = late_close ? late_label : closing_label[0];
+    back_start = 7'(NP - S) - carry_length;
+
+    // segment left open at the end of the chunk
+    open_end = p2_occupied[S-1] && !ends[S-1];
+    case (state_run[S-1])
+      OWNER_CHUNK: next_owner_state = OWNER_PREVIOUS;
+      OWNER_PREVIOUS: next_owner_state = OWNER_OLDER;
+      OWNER_OLDER: next_owner_state = OWNER_OLDER;
+      default: next_owner_state = OWNER_NONE;
+    endcase
+  end
+
+  // label line writes at this step, by position before the shift
+  logic [NP-1:0] label_hit;
+  logic [6:0]    hit_label [NP];
+
+  always_comb begin
+    for (int i = 0; i < NP; i++) begin
+      label_hit[i] = 1'b0;
+      hit_label[i] = back_label.label;
+      if (i >= NP - S) begin
+        label_hit[i] = p2_occupied[(i - (NP - S)) % S] && closing_label[(i - (NP - S)) % S].valid;
+        hit_label[i] = closing_label[(i - (NP - S)) % S].label;
+      end else begin
+        label_hit[i] = back_active && 7'(i) >= back_start;
+      end
+    end
+  end
+
+  // flush window picks, oldest first
+  logic [NF-1:0] pick [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic found;
+      found = 1'b0;
+      pick[b] = '0;
+      flush_label[b] = window[0].label;
+      flush_parity[b] = window[0].parity;
+      flush_record[b] = window[0].record;
+      for (int i = 0; i < NF; i++) begin
+        if (!found && window[i].valid && window[i].label[6] == 1'(b)) begin
+          found = 1'b1;
+          pick[b][i] = 1'b1;
+          flush_label[b] = window[i].label;
+          flush_parity[b] = window[i].parity;
+          flush_record[b] = window[i].record;
+        end
+      end
+      flush_valid[b] = found;
+    end
+  end
+
+  logic [NF-1:0] taken;
+  assign taken = (flush_take[0] ? pick[0] : '0) | (flush_take[1] ? pick[1] : '0);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      flush_drops[p] = 4'd0;
+      flush_pending[p] = 1'b0;
+      for (int i = 0; i < NF; i++) begin
+        if (window[i].valid && window[i].parity == 1'(p)) begin
+          flush_pending[p] = 1'b1;
+          if (advance && i < S && !taken[i]) begin
+            flush_drops[p] = flush_drops[p] + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // unions found in the second stage
+  always_comb begin
+    for (int p = 0; p < S; p++) begin
+      union_valid[p] = advance && !p2_virtual && union_found[p];
+      union_first[p] = label_before[p].label;
+      union_second[p] = p2_label[p].label;
+    end
+  end
+  assign union_parity = p2_parity;
+
+  assign label_count = allocated;
+  assign label_overflow[0] = advance && !p2_virtual && overflow_found && !p2_parity;
+  assign label_overflow[1] = advance && !p2_virtual && overflow_found && p2_parity;
+  assign drain_busy = drain_count != 4'd0;
+
+  // step registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_count <= 2'd0;
+      between_events <= 1'b0;
+      drain_count <= 4'd0;
+      allocated[0] <= 8'd0;
+      allocated[1] <= 8'd0;
+      carry_open <= 1'b0;
+      p1_virtual <= 1'b1;
+      p2_virtual <= 1'b1;
+      p1_first <= 1'b1;
+      p2_first <= 1'b1;
+      p1_boundary <= 1'b1;
+      p2_occupied <= '0;
+      p1_current <= '0;
+      member_line <= '0;
+      for (int i = 0; i < NP; i++) begin
+        label_line[i] <= '0;
+        slot_line[i].valid <= 1'b0;
+      end
+      for (int i = 0; i < NF; i++) begin
+        window[i].valid <= 1'b0;
+      end
+    end else begin
+      stall_count <= stall ? stall_count + 2'd1 : 2'd0;
+
+      if (abort) begin
+        between_events <= 1'b1;
+      end else if (chunk_take) begin
+        between_events <= chunk_row == 5'd31 && chunk_row_last;
+      end
+
+      if (abort) begin
+        drain_count <= 4'(ROW_CHUNKS + 1);
+      end else if (chunk_take && chunk_row == 5'd31 && chunk_row_last) begin
+        drain_count <= 4'(ROW_CHUNKS + 1);
+      end else if (advance && drain_count != 4'd0) begin
+        drain_count <= drain_count - 4'd1;
+      end
+
+      if (advance && !p2_virtual && !kill_p2) begin
+        allocated[p2_parity] <= next_count;
+      end
+      if (event_open) begin
+        allocated[event_parity] <= 8'd0;
+      end
+
+      // lines shift one chunk per step; unions rewrite labels at any time
+      for (int i = 0; i < NP; i++) begin
+        tag_t  tag;
+        slot_t slot;
+        if (advance) begin
+          if (i + S < NP) begin
+            tag = label_line[(i + S) % NP];
+            if (label_hit[(i + S) % NP]) begin
+              tag = '{valid: 1'b1, parity: p2_parity, label: hit_label[(i + S) % NP]};
+            end
+            slot = slot_line[(i + S) % NP];
+            if (i + S >= NP - S && record_write[(i + 2 * S - NP) % S] && !kill_p2) begin
+              slot = close_slot[(i + 2 * S - NP) % S];
+            end
+            if (i + S == NP - S - 1 && late_write && !kill_p2) begin
+              slot = late_slot;
+            end
+          end else begin
+            tag = '0;
+            slot = slot_line[i];
+            slot.valid = 1'b0;
+          end
+        end else begin
+          tag = label_line[i];
+          slot = slot_line[i];
+        end
+        tag.label = rewrite(rewrite_in, tag.parity, tag.label);
+        slot.label = rewrite(rewrite_in, slot.parity, slot.label);
+        label_line[i] <= tag;
+        slot_line[i] <= slot;
+      end
+
+      for (int i = 0; i < NF; i++) begin
+        slot_t slot;
+        if (advance) begin
+          if (i + S < NF) begin
+            slot = window[(i + S) % NF];
+            slot.valid = slot.valid && !taken[(i + S) % NF];
+          end else begin
+            slot = slot_line[(i + S - NF) % NP];
+            slot.valid = to_window[(i + S - NF) % S];
+          end
+        end else begin
+          slot = window[i];
+          slot.valid = slot.valid && !taken[i];
+        end
+        slot.label = rewrite(rewrite_in, slot.parity, slot.label);
+        window[i] <= slot;
+      end
+
+      if (advance) begin
+        member_line <= {p1_current, member_line[NC-1:W]};
+        p1_virtual <= make_virtual;
+        p1_first <= make_virtual || chunk_number == 4'd0;
+        p1_boundary <= make_virtual || chunk_row == 5'd0;
+        p1_current <= make_virtual ? '0 : chunk_member;
+        p2_virtual <= p1_virtual;
+        p2_first <= p1_first;
+        p2_occupied <= pair_occupied;
+      end
+      if (kill_p1_next) begin
+        p1_virtual <= 1'b1;
+        p1_boundary <= 1'b1;
+        p1_current <= '0;
+      end
+      if (kill_p2_next) begin
+        p2_virtual <= 1'b1;
+        p2_first <= 1'b1;
+        p2_occupied <= '0;
+      end
+
+      if (kill_carry) begin
+        carry_open <= 1'b0;
+      end else if (advance) begin
+        carry_open <= open_end && !p2_virtual;
+      end
+    end
+  end
+
+  // datapath registers
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      p1_last <= make_virtual || chunk_row_last;
+      p1_sequence <= event_sequence;
+      p1_parity <= event_parity;
+      for (int p = 0; p < S; p++) begin
+        p1_sum[p] <= make_virtual ? chain_empty() : cell_sum[p];
+      end
+
+      p2_last <= p1_last;
+      p2_sequence <= p1_sequence;
+      p2_parity <= p1_parity;
+      p2_link <= pair_link;
+      p2_current <= pair_current;
+      p2_item <= pair_current | joined;
+      p2_occupied_first <= occupied[0];
+      p2_occupied_last <= occupied[W-1];
+      for (int p = 0; p < S; p++) begin
+        tag_t tag;
+        p2_range[p] <= range_sum[p];
+        tag = label_hit[p] ? '{valid: 1'b1, parity: p2_parity, label: hit_label[p]} : label_line[p];
+        tag.valid = tag.valid && pair_above[p];
+        tag.label = rewrite(rewrite_in, tag.parity, tag.label);
+        p2_label[p] <= tag;
+      end
+
+      carry_record <= first_total;
+      if (!continues || !in_first[S-1]) begin
+        carry_record <= p2_range[S-1];
+      end
+      carry_label <= '{valid: label_run[S-1].valid, parity: label_run[S-1].parity, label: rewrite(rewrite_in, label_run[S-1].parity, label_run[S-1].label)};
+      carry_current <= current_run[S-1];
+      carry_nonempty <= nonempty_run[S-1];
+      carry_owner_state <= next_owner_state;
+      carry_owner <= owner_run[S-1];
+      carry_length <= 7'(NP) - start_position[S-1];
+      carry_sequence <= p2_sequence;
+    end else begin
+      for (int p = 0; p < S; p++) begin
+        p2_label[p].label <= rewrite(rewrite_in, p2_label[p].parity, p2_label[p].label);
+      end
+      carry_label.label <= rewrite(rewrite_in, carry_label.parity, carry_label.label);
+    end
+  end
+
+endmodule
