@@ -121,3 +121,13 @@ Not done
   is one file for every corner and so counts as a typical view.
 - The top's netlist has no equivalence job.
 - Timing after placement, hold and the shift mode were not looked at here.
+
+Decision
+--------
+
+We keep ``CELLS_PER_CYCLE`` at 8. Setting 6 comes nearest the planned size, but
+its event period is 448 cycles, and the specification's sustained-throughput
+goal is one event every 360 cycles (``bench_event_cycles`` at most 360 at both
+levels). Only setting 8 meets it, at 352 cycles in the worst case. The 6.7%
+that setting 6 would save is small next to the gap of 3.7 times the plan, which
+sits in the run records and the resolver and has to be closed there.

@@ -20,3 +20,115 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+
+# Port budgets of the partition, from the top's plan (constraints/topo_sector.func.sdc)
+[[timing.port]]
+name = "link_valid"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "link_data*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "cand_ready"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "cfg_up_ready"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "cfg_dn_valid"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "cfg_dn_data*"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "sector_id*"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "cand_valid"
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "cand_data*"
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "cfg_up_valid"
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "cfg_up_data*"
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "cfg_dn_ready"
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "event_*"
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "sector_idle"
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["func"]
+reason = "raw resets, each caught by the two flops of its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "FIFO Gray pointers: one bit changes a step, each bit through its own two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_link_reset.request", "u_fifo.u_link_reset.acknowledge", "u_fifo.u_core_reset.request", "u_fifo.u_core_reset.acknowledge"]
+reason = "FIFO reset request and acknowledge levels, each held until the far side answers"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained during layout, and the RTL ties scan_out low"

@@ -20,3 +20,50 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+
+# Scan ports in functional mode, and the functional ports' budgets in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "link*_valid"
+modes = ["shift"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "link*_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "beam_sync"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+# Crossings; the first entry must come first
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "link_rst_n"]
+to = ["u_sector*"]
+reason = "each sector synchronizes both raw resets inside, where its own crossing check covers them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the raw core reset, caught by the two flops of the top's own synchronizer"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "top flops join chains 1 to 7 during layout, and the RTL threads only the sector chains"
