@@ -1,0 +1,302 @@
+// Stimulus patterns and records for the sector testbench
+package topo_sector_tb_pkg;
+  import topo_model_pkg::*;
+
+  // Own generator, so that every simulator draws the same sequence.
+  class topo_random;
+    bit [63:0] state;
+
+    function new(int unsigned seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h5bd1_e995, seed};
+      if (state == 0) state = 64'd1;
+      void'(next());
+      void'(next());
+    endfunction
+
+    function bit [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  // one event as sent on the link
+  class topo_tb_event;
+    int               number;
+    bit [9:0]         event_id;
+    topo_grid_t       grid;
+    string            name;
+    bit               intact = 1'b1;
+    bit               expect_abort;
+    bit               may_vanish;
+    bit               may_abort;
+    bit               may_reset_discard;
+    bit               must_reset_discard;
+    bit               expect_no_drop;
+    realtime          first_word_time;
+    realtime          last_word_time;
+    bit               first_sent;
+    bit               last_sent;
+    longint           start_cycle;
+    topo_sector_result result;
+    topo_sector_result alternate;
+  endclass
+
+  // configuration access as the router performs it
+  typedef struct {
+    bit        write;
+    bit [6:0]  addr;
+    bit [15:0] data;
+    bit [2:0]  origin;
+  } topo_tb_access_t;
+
+  // packet as sent in a link word header
+  typedef struct {
+    bit        write;
+    bit [3:0]  dest;
+    bit [6:0]  addr;
+    bit [15:0] data;
+    bit        may_lose;
+    realtime   sent_time;
+  } topo_tb_packet_t;
+
+  // One grid and the patterns drawn on it. Loop bounds are members so that
+  // the simulator does not unroll them.
+  class topo_pattern;
+    topo_grid_t grid;
+    int         rows = ROWS;
+    int         columns = COLUMNS;
+
+    function void clear();
+      grid = '0;
+    endfunction
+
+    function void block(int row_first, int row_last, int column_first, int column_last, int energy);
+      for (int row = row_first; row <= row_last; row++) begin
+        for (int column = column_first; column <= column_last; column++) grid[row][column] = 10'(energy);
+      end
+    endfunction
+
+    // realistic occupancy: showers with a falling profile, noise below the
+    // member threshold and a few lone members without a seed
+    function void realistic(topo_random source, int showers);
+      clear();
+      for (int row = 0; row < rows; row++) begin
+        for (int column = 0; column < columns; column++) begin
+          if (source.chance(12)) grid[row][column] = 10'(source.range(1, 3));
+          else if (source.chance(2)) grid[row][column] = 10'(source.range(4, 15));
+        end
+      end
+      for (int shower = 0; shower < showers; shower++) begin
+        int center_row = source.range(0, 31);
+        int center_column = source.range(0, 63);
+        int peak = source.range(20, 900);
+        int radius = source.range(0, 2);
+        for (int dr = -radius; dr <= radius; dr++) begin
+          for (int dc = -radius; dc <= radius; dc++) begin
+            int row = center_row + dr;
+            int column = center_column + dc;
+            int distance = (dr < 0 ? -dr : dr) + (dc < 0 ? -dc : dc);
+            int energy = peak >> (2 * distance);
+            if (row >= 0 && row < rows && column >= 0 && column < columns && energy > 0) begin
+              energy = energy + source.range(0, 3);
+              if (energy > 1023) energy = 1023;
+              if (energy > grid[row][column]) grid[row][column] = 10'(energy);
+            end
+          end
+        end
+      end
+    endfunction
+
+    function void scatter(topo_random source, int percent, int low, int high);
+      clear();
+      for (int row = 0; row < rows; row++) begin
+        for (int column = 0; column < columns; column++) begin
+          if (source.chance(percent)) grid[row][column] = 10'(source.range(low, high));
+        end
+      end
+    endfunction
+
+    // twelve 2-cell wide vertical bars over all rows
+    function void bars();
+      clear();
+      for (int bar = 0; bar < 12; bar++) block(0, 31, 5 * bar, 5 * bar + 1, 20 + 7 * bar);
+    endfunction
+
+    // 32 one-cell vertical stripes
+    function void stripes();
+      clear();
+      for (int stripe = 0; stripe < 32; stripe++) block(0, 31, 2 * stripe, 2 * stripe, 17 + stripe);
+    endfunction
+
+    function void checkerboard(int energy);
+      clear();
+      for (int row = 0; row < rows; row++) begin
+        for (int column = 0; column < columns; column++) begin
+          if (((row + column) % 2) == 0) grid[row][column] = 10'(energy);
+        end
+      end
+    endfunction
+
+    // A tau cluster in rows 0-3 takes label 0. Four combs follow, each with
+    // teeth of two rows joined by a bar, every tooth opening a label.
+    function void tau_combs(int teeth);
+      clear();
+      block(0, 2, 1, 3, 60);
+      grid[1][2] = 10'd400;
+      for (int comb = 0; comb < 4; comb++) begin
+        int top = 5 + 7 * comb;
+        for (int tooth = 0; tooth < teeth; tooth++) begin
+          grid[top][2 * tooth] = 10'(18 + comb);
+          grid[top + 1][2 * tooth] = 10'(18 + comb);
+        end
+        block(top + 2, top + 2, 0, 2 * (teeth - 1), 18 + comb);
+      end
+    endfunction
+
+    // The tau cluster as label 0 and 120 lone seed cells after it, so that the
+    // resolver walks 121 roots with no union. Nine cells a row keep the chain
+    // ends of a row boundary within what the queues take.
+    function void tau_and_singles();
+      clear();
+      block(0, 2, 1, 3, 60);
+      grid[1][2] = 10'd400;
+      for (int single = 0; single < 120; single++) grid[4 + 2 * (single / 9)][7 * (single % 9)] = 10'(20 + single);
+    endfunction
+
+    // Runs that open labels 0..count-1 as single cells in row 0, three columns apart.
+    function void label_row(int count, int energy);
+      for (int label = 0; label < count; label++) grid[0][3 * label] = 10'(energy);
+    endfunction
+
+    // Labels opened in row 0 (columns 3k) joined pairwise at row 5 through two
+    // vertical legs, so that allocation "later" is linked under "earlier".
+    function void union_pair(int earlier, int later, int energy);
+      clear();
+      label_row(12, energy);
+      block(0, 5, 3 * earlier, 3 * earlier, energy);
+      block(0, 5, 3 * later, 3 * later, energy);
+      block(5, 5, 3 * earlier, 3 * later, energy);
+    endfunction
+
+    // Teeth hanging below one bar join it in consecutive cycles (folds into
+    // one parent), and teeth of one label ending on one row (flushes of one label).
+    function void folds_flushes();
+      clear();
+      for (int tooth = 0; tooth < 8; tooth++) block(0, 3, 8 * tooth, 8 * tooth, 30 + tooth);
+      block(4, 4, 0, 56, 25);
+      block(10, 10, 0, 56, 40);
+      for (int tooth = 0; tooth < 8; tooth++) block(11, 14, 8 * tooth, 8 * tooth, 50 + 3 * tooth);
+      block(20, 20, 2, 5, 300);
+      block(21, 23, 2, 2, 70);
+      block(21, 23, 5, 5, 71);
+    endfunction
+
+    // Allocations 3, 4, 5, 7 are labels 0x41, 0x02, 0x42, 0x43. Row 4 joins 0x41,
+    // 0x42 and 0x43 while the chains of 0x02 and 0x03 end on the same row.
+    function void shared_address();
+      clear();
+      grid[0][0] = 10'd40;
+      grid[0][3] = 10'd41;
+      grid[0][6] = 10'd42;
+      block(0, 3, 30, 30, 50);
+      block(1, 3, 12, 12, 60);
+      block(1, 3, 33, 33, 70);
+      block(2, 3, 20, 20, 80);
+      block(2, 3, 36, 36, 90);
+      block(4, 4, 29, 37, 35);
+    endfunction
+
+    // a 16 x 16 block of 1023 in the far corner, a 72-cell seed block, and the
+    // largest exact cluster (128 cells of 1023)
+    function void saturation(int variant);
+      clear();
+      case (variant)
+        0: begin
+          block(16, 31, 48, 63, 1023);
+          block(0, 7, 0, 8, 1023);
+        end
+        1: block(16, 31, 56, 63, 1023);
+        default: begin
+          block(16, 31, 56, 63, 1023);
+          grid[15][63] = 10'd1023;
+          block(0, 5, 0, 20, 5);
+          grid[3][10] = 10'd16;
+        end
+      endcase
+    endfunction
+
+    // A cluster at the top and lone cells in the last row, where the last
+    // link word of the event opens a label.
+    function void last_row(int variant);
+      clear();
+      grid[0][28] = 10'd627;
+      case (variant)
+        0: grid[31][56] = 10'd4;
+        1: grid[31][42] = 10'd6;
+        2: grid[31][63] = 10'd5;
+        3: grid[31][60] = 10'd50;
+        4: begin
+          grid[30][60] = 10'd50;
+          grid[31][61] = 10'd8;
+        end
+        default: begin
+          grid[31][42] = 10'd6;
+          grid[31][56] = 10'd4;
+        end
+      endcase
+    endfunction
+
+    // hand-worked grids with figures typed into the bench
+    function void hand(int number);
+      clear();
+      case (number)
+        0: grid[5][10] = 10'd100;
+        1, 2: begin
+          block(2, 4, 20, 22, 10);
+          block(2, 4, 21, 21, 50);
+          block(3, 3, 20, 22, 50);
+          grid[3][21] = 10'd200;
+          if (number == 2) begin
+            grid[10][5] = 10'd10;
+            grid[10][6] = 10'd10;
+            grid[11][7] = 10'd10;
+            grid[25][60] = 10'd16;
+            grid[28][10] = 10'd15;
+            grid[3][23] = 10'd3;
+            grid[20][41] = 10'd4;
+          end
+        end
+        3: begin
+          grid[0][0] = 10'd30;
+          grid[1][1] = 10'd30;
+          grid[2][2] = 10'd30;
+          grid[0][5] = 10'd30;
+          grid[2][5] = 10'd30;
+          grid[31][63] = 10'd90;
+        end
+        default: begin
+          grid[7][10] = 10'd450;
+          grid[7][11] = 10'd30;
+          grid[7][13] = 10'd35;
+          grid[12][40] = 10'd520;
+          grid[12][44] = 10'd499;
+        end
+      endcase
+    endfunction
+
+    function void clear_rows(int row_first, int row_last);
+      for (int row = row_first; row <= row_last; row++) grid[row] = '0;
+    endfunction
+  endclass
+
+endpackage
