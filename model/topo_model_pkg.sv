@@ -69,7 +69,7 @@ package topo_model_pkg;
     bit [6:0]  wx;
     bit [6:0]  wy;
     bit [7:0]  cf;
-    bit [31:0] reciprocal;
+    bit [32:0] reciprocal;
   } topo_resolved_t;
 
   function automatic longint unsigned saturate(longint unsigned value, int width);
@@ -279,7 +279,10 @@ package topo_model_pkg;
     longint unsigned sum_xx = saturate(cluster.sum_xx, 29);
     longint unsigned sum_yy = saturate(cluster.sum_yy, 27);
     longint unsigned core = saturate(cluster.core, 17);
+    longint unsigned divisor = (energy == 0) ? 64'd1 : energy;
     longint unsigned reciprocal;
+    longint unsigned mean_x;
+    longint unsigned mean_y;
     longint unsigned cx;
     longint unsigned cy;
     longint unsigned cf;
@@ -287,17 +290,26 @@ package topo_model_pkg;
     longint wy;
     bit overflow = cluster.cells > EXACT_CELLS;
 
-    reciprocal = 64'hFFFF_FFFF / ((energy == 0) ? 64'd1 : energy);
-    cx = (sum_x * reciprocal) >> 28;
+    // R is rounded up and reaches 2^32 at E = 1, so it needs 33 bits. The
+    // largest product, SXX * R, stays below 2^61 and fits in 64 bits.
+    reciprocal = ((64'd1 << 32) + divisor - 1) / divisor;
+
+    // means in 1/4096 cell
+    mean_x = (sum_x * reciprocal) >> 20;
+    mean_y = (sum_y * reciprocal) >> 20;
+    cx = mean_x >> 8;
     if (cx > 1023) cx = 1023;
-    cy = (sum_y * reciprocal) >> 28;
+    cy = mean_y >> 8;
     if (cy > 511) cy = 511;
-    wx = longint'((sum_xx * reciprocal) >> 29) - longint'((cx * cx) >> 5);
+
+    // variances x8
+    wx = longint'((sum_xx * reciprocal) >> 29) - longint'((mean_x * mean_x) >> 21);
     if (wx < 0) wx = 0;
     if (wx > 127) wx = 127;
-    wy = longint'((sum_yy * reciprocal) >> 29) - longint'((cy * cy) >> 5);
+    wy = longint'((sum_yy * reciprocal) >> 29) - longint'((mean_y * mean_y) >> 21);
     if (wy < 0) wy = 0;
     if (wy > 127) wy = 127;
+
     cf = (core * reciprocal) >> 24;
     if (cf > 255) cf = 255;
 
@@ -308,7 +320,7 @@ package topo_model_pkg;
     out.wx = 7'(wx);
     out.wy = 7'(wy);
     out.cf = 8'(cf);
-    out.reciprocal = 32'(reciprocal);
+    out.reciprocal = 33'(reciprocal);
     out.tau = !overflow
               && energy >= 64'(cfg.tau_emin)
               && cluster.seed_max >= cfg.tau_seed_min

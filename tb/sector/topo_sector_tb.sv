@@ -1044,24 +1044,38 @@ module topo_sector_tb;
     topo_sector_result result;
 
     // single cell of 100 at row 5, column 10
-    expect_hand(100, 1, 159, 79, 9, 4, 255);
+    expect_hand(100, 1, 160, 80, 0, 0, 255);
     check_hand(0, 1, settings);
 
     // 3 x 3 shower, corners below the seed threshold
-    expect_hand(440, 0, 335, 47, 23, 5, 232);
+    expect_hand(440, 1, 336, 48, 2, 2, 232);
     check_hand(1, 1, settings);
 
     // the shower with a seedless group, threshold edges and a lone seed
-    expect_hand(440, 0, 335, 47, 23, 5, 232);
-    expect_hand(16, 0, 959, 399, 59, 24, 255);
+    expect_hand(440, 1, 336, 48, 2, 2, 232);
+    expect_hand(16, 0, 960, 400, 0, 0, 255);
     check_hand(2, 2, settings);
 
     // diagonal neighbors, the far corner and equal energies
-    expect_hand(90, 1, 15, 15, 6, 6, 255);
-    expect_hand(90, 0, 1007, 495, 62, 30, 255);
-    expect_hand(30, 0, 79, 0, 4, 0, 255);
-    expect_hand(30, 0, 79, 31, 4, 1, 255);
+    expect_hand(90, 1, 16, 16, 5, 5, 255);
+    expect_hand(90, 1, 1008, 496, 0, 0, 255);
+    expect_hand(30, 0, 80, 0, 0, 0, 255);
+    expect_hand(30, 0, 80, 32, 0, 0, 255);
     check_hand(3, 4, settings);
+
+    // single cells in the last column and the first, an equal pair
+    expect_hand(100, 1, 1008, 496, 0, 0, 255);
+    expect_hand(80, 1, 488, 320, 2, 0, 255);
+    expect_hand(37, 0, 0, 192, 0, 0, 255);
+    check_hand(5, 3, settings);
+
+    // E = 1 gives R = 2^32, the one reciprocal that needs bit 32
+    settings.seed_thr[0] = 10'd1;
+    settings.nbr_thr[0] = 10'd1;
+    expect_hand(1023, 1, 0, 0, 0, 0, 255);
+    expect_hand(1, 0, 1008, 496, 0, 0, 255);
+    check_hand(6, 2, settings);
+    settings = new();
 
     // codes: seed threshold 500 for code 1, neighbor threshold 40 for code 2
     settings.seed_thr[1] = 10'd500;
@@ -1069,8 +1083,8 @@ module topo_sector_tb;
     settings.code_enable = 1'b1;
     settings.code_table[57] = 64'h0000_2000_0021_0000;
     settings.code_table[101] = 64'h0000_0001_0000_0001;
-    expect_hand(520, 0, 639, 191, 39, 11, 255);
-    expect_hand(480, 0, 160, 111, 10, 6, 15);
+    expect_hand(520, 1, 640, 192, 0, 0, 255);
+    expect_hand(480, 0, 161, 112, 0, 0, 16);
     check_hand(4, 2, settings);
 
     // label allocation of the review patterns
@@ -1107,7 +1121,7 @@ module topo_sector_tb;
     pattern.saturation(0);
     result = topo_model_sector_event(settings, pattern.grid, sector);
     if (result.clusters != 2 || result.candidates[0][63:45] != {17'd131071, 2'b01}
-        || result.candidates[1] != {17'd73656, 2'b00, sector, 10'd63, 9'd55, 7'd57, 7'd45, 8'd255, 1'b0})
+        || result.candidates[1] != {17'd73656, 2'b00, sector, 10'd64, 9'd56, 7'd53, 7'd42, 8'd255, 1'b0})
       fail("model self-test: saturation");
     settings.tau_box_max = 7'd16;
     settings.tau_width_max = 7'd127;
@@ -1117,12 +1131,12 @@ module topo_sector_tb;
     settings = new();
     pattern.saturation(1);
     result = topo_model_sector_event(settings, pattern.grid, sector);
-    if (result.clusters != 1 || result.candidates[0] != {17'd130944, 2'b00, sector, 10'd951, 9'd375, 7'd101, 7'd127, 8'd255, 1'b0})
+    if (result.clusters != 1 || result.candidates[0] != {17'd130944, 2'b00, sector, 10'd952, 9'd376, 7'd41, 7'd127, 8'd255, 1'b0})
       fail($sformatf("model self-test: 128 cells %h", result.candidates[0]));
     pattern.saturation(2);
     result = topo_model_sector_event(settings, pattern.grid, sector);
     if (result.clusters != 2 || result.overflow_clusters != 1 || result.candidates[0][63:45] != {17'd131071, 2'b01}
-        || result.candidates[1] != {17'd641, 2'b00, sector, 10'd159, 9'd40, 7'd127, 7'd23, 8'd6, 1'b0})
+        || result.candidates[1] != {17'd641, 2'b00, sector, 10'd160, 9'd40, 7'd127, 7'd23, 8'd6, 1'b0})
       fail("model self-test: 129 cells");
 
     // frame order over sectors
@@ -1136,7 +1150,7 @@ module topo_sector_tb;
       results[2] = topo_model_sector_event(settings, pattern.grid, 3'd2);
       count = topo_model_frame(results, slots);
       if (count != 8 || slots[0][44:42] != 2 || slots[1][44:42] != 2 || slots[2][44:42] != 6
-          || slots[1][41:32] != 1007 || slots[7][31:23] != 31 || slots[8] != 0)
+          || slots[1][41:32] != 1008 || slots[7][31:23] != 32 || slots[8] != 0)
         fail($sformatf("model self-test: frame order %0d", count));
     end
     note("model self-test done");
@@ -1187,7 +1201,8 @@ module topo_sector_tb;
     register_test();
 
     // hand-worked grids through the design
-    for (int number = 0; number < 4; number++) begin
+    for (int number = 0; number < 6; number++) begin
+      if (number == 4) continue;
       pattern.hand(number);
       void'(send_event(pattern.grid, $sformatf("hand %0d", number)));
       send_idle(20);
@@ -1208,9 +1223,19 @@ module topo_sector_tb;
     for (int quarter = 0; quarter < 8; quarter++) access(1'b0, REG_CODE_DATA, 16'd0, sector);
     wait_accesses();
 
-    // broken index sequences
+    // lone cells of 1
     access(1'b1, REG_CONTROL, 16'd0, sector);
+    access(1'b1, REG_SEED_THR, 16'd1, sector);
+    access(1'b1, REG_NBR_THR, 16'd1, sector);
     wait_accesses();
+    pattern.hand(6);
+    void'(send_event(pattern.grid, "hand 6 with thresholds of 1"));
+    wait_quiet();
+    access(1'b1, REG_SEED_THR, 16'd16, sector);
+    access(1'b1, REG_NBR_THR, 16'd4, sector);
+    wait_accesses();
+
+    // broken index sequences
     pattern.hand(2);
     void'(send_event(pattern.grid, "missing word 37", 1, 37));
     void'(send_event(pattern.grid, "hand 2 after a break"));

@@ -284,12 +284,22 @@ package topo_sector_tb_pkg;
           grid[2][5] = 10'd30;
           grid[31][63] = 10'd90;
         end
-        default: begin
+        4: begin
           grid[7][10] = 10'd450;
           grid[7][11] = 10'd30;
           grid[7][13] = 10'd35;
           grid[12][40] = 10'd520;
           grid[12][44] = 10'd499;
+        end
+        5: begin
+          grid[31][63] = 10'd100;
+          grid[12][0] = 10'd37;
+          grid[20][30] = 10'd40;
+          grid[20][31] = 10'd40;
+        end
+        default: begin
+          grid[0][0] = 10'd1023;
+          grid[31][63] = 10'd1;
         end
       endcase
     endfunction
