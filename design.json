@@ -72,6 +72,8 @@
     "files": [
       "model/topo_model_pkg.sv",
       "tb/top/topo_top_tb_pkg.sv",
+      "tb/top/topo_top_pins.sv",
+      "tb/top/topo_top_bench_pkg.sv",
       "tb/top/topo_top_tb.sv"
     ],
     "inc": [],
@@ -86,7 +88,9 @@
       "+test=config",
       "+test=core_reset",
       "+test=link_reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,7 +75,7 @@
       "+test=review",
       "+test=dense",
       "+test=idle",
-      "+test=settings",
+      "+test=config",
       "+test=core_reset",
       "+test=link_reset",
       "+test=backpressure",

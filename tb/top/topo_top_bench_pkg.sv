@@ -1,0 +1,1168 @@
+// Stimulus, checking and tests of the top-level testbench
+package topo_top_bench_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import topo_model_pkg::*;
+  import topo_top_tb_pkg::*;
+
+  localparam int LATENCY_BOUND = 600;
+  localparam int RESPONSE_TIMEOUT = 4000;
+
+  typedef struct packed {
+    bit         valid;
+    bit         take_packet;
+    bit [127:0] word;
+  } link_item_t;
+
+  typedef struct packed {
+    bit        write;
+    bit [3:0]  dest;
+    bit [6:0]  addr;
+    bit [15:0] data;
+  } packet_t;
+
+  typedef struct {
+    int        tag;
+    bit        write;
+    bit [3:0]  dest;
+    bit [6:0]  addr;
+    bit [15:0] data;
+    bit        may_drop;
+    bit        check_data;
+  } expect_t;
+
+  class topo_top_bench;
+    virtual topo_top_pins pins;
+    string                test_name;
+    int                   seed;
+    real                  core_period_ns;
+    topo_top_random       stimulus;
+    topo_top_random       link_random;
+    topo_top_patterns     patterns;
+
+    function new(virtual topo_top_pins pins, string test_name, int seed, real core_period_ns);
+      this.pins = pins;
+      this.test_name = test_name;
+      this.seed = seed;
+      this.core_period_ns = core_period_ns;
+      stimulus = new(64'(seed) * 64'd7919 + 64'(test_name.len()));
+      link_random = new(64'(seed) + 64'd31);
+      patterns = new(stimulus);
+      next_event_id = 10'(1000 + seed * 7);
+      for (int s = 0; s < 8; s++) begin
+        shadow[s] = new();
+        shadow[s].sector_id = 3'(s);
+        shadow[s].cells_per_cycle = topo_pkg::CELLS_PER_CYCLE;
+        dropped_packets[s] = 0;
+      end
+    endfunction
+
+    // error reporting
+    int errors = 0;
+
+    function void fail(string text);
+      errors++;
+      if (errors > 20) return;
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+      if (errors == 20) begin
+        $display("BENCH FAIL: stopping after %0d errors", errors);
+        $finish;
+      end
+    endfunction
+
+    function void note(string text);
+      $display("NOTE %0.3f ns: %s", $realtime, text);
+    endfunction
+
+    // link words
+
+    link_item_t link_queue [8][$];
+    packet_t    packet_queue [8][$];
+    bit         idle_words_valid = 1'b1;
+    int         link_stall_percent = 0;
+
+    // Inputs change on the falling edge, half a period away from the sampling edge.
+    task drive_links();
+      forever begin
+        @(negedge pins.link_clk);
+        for (int k = 0; k < 8; k++) begin
+          link_item_t item;
+          bit         stall;
+          stall = link_stall_percent > 0 && link_queue[k].size() > 0 && link_random.chance(link_stall_percent);
+          if (!stall && link_queue[k].size() > 0) begin
+            item = link_queue[k].pop_front();
+          end else begin
+            item.valid = idle_words_valid && !stall;
+            item.take_packet = 1'b1;
+            item.word = '0;
+          end
+          if (item.valid && item.take_packet && !item.word[99] && packet_queue[k].size() > 0) begin
+            packet_t packet;
+            packet = packet_queue[k].pop_front();
+            item.word[127:99] = {packet.data, packet.addr, packet.dest, packet.write, 1'b1};
+          end
+          pins.link_valid[k] = item.valid;
+          pins.link_data[k] = item.valid ? item.word : {link_random.next(), link_random.next()};
+        end
+      end
+    endtask
+
+    function bit links_empty();
+      for (int k = 0; k < 8; k++) begin
+        if (link_queue[k].size() != 0 || packet_queue[k].size() != 0) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function void clear_links();
+      for (int k = 0; k < 8; k++) begin
+        link_queue[k].delete();
+        packet_queue[k].delete();
+      end
+    endfunction
+
+    function void queue_idle(int link, int count);
+      link_item_t item;
+      item.valid = 1'b1;
+      item.take_packet = 1'b0;
+      item.word = '0;
+      repeat (count) link_queue[link].push_back(item);
+    endfunction
+
+    // first word of each event at the pins, by EVENT_ID
+    real first_word_time [int];
+
+    task watch_links();
+      forever begin
+        @(posedge pins.link_clk);
+        for (int k = 0; k < 8; k++) begin
+          if (pins.link_valid[k] && pins.link_data[k][80] && pins.link_data[k][88:81] == 8'd0) begin
+            int id;
+            id = int'(pins.link_data[k][98:89]);
+            if (!first_word_time.exists(id)) first_word_time[id] = $realtime;
+          end
+        end
+      end
+    endtask
+
+    // configuration expectations
+
+    topo_sector_config shadow [8];
+    expect_t           expected_responses [16][8][$];
+    int                responses_pending = 0;
+    int                response_count [int];
+    bit [15:0]         response_value [int];
+    bit                response_error [int];
+    bit                dropped_tag [int];
+    int                dropped_packets [8];
+    int                next_tag = 1;
+    bit [15:0]         top_gap_cycles = 16'd64;
+    int                frames_seen = 0;
+    int                late_frames_seen = 0;
+
+    function void responders(bit write, bit [3:0] dest, ref int list [$]);
+      list.delete();
+      if (dest <= 4'd8) list.push_back(int'(dest));
+      else if (dest == 4'd15 && write) for (int s = 0; s < 8; s++) list.push_back(s);
+      else list.push_back(15);
+    endfunction
+
+    function int expect_packet(int origin, bit write, int dest, int addr, int data, bit may_drop, bit check_data);
+      int      who [$];
+      expect_t entry;
+      entry.tag = next_tag++;
+      entry.write = write;
+      entry.dest = 4'(dest);
+      entry.addr = 7'(addr);
+      entry.data = 16'(data);
+      entry.may_drop = may_drop;
+      entry.check_data = check_data;
+      responders(write, 4'(dest), who);
+      foreach (who[i]) begin
+        expected_responses[who[i]][origin].push_back(entry);
+        if (!may_drop) responses_pending++;
+      end
+      response_count[entry.tag] = 0;
+      return entry.tag;
+    endfunction
+
+    function int post_packet(int origin, bit write, int dest, int addr, int data, bit may_drop = 1'b0, bit check_data = 1'b1);
+      packet_t packet;
+      packet.write = write;
+      packet.dest = 4'(dest);
+      packet.addr = 7'(addr);
+      packet.data = 16'(data);
+      packet_queue[origin].push_back(packet);
+      return expect_packet(origin, write, dest, addr, data, may_drop, check_data);
+    endfunction
+
+    function bit [28:0] packet_bits(bit write, int dest, int addr, int data);
+      return {16'(data), 7'(addr), 4'(dest), write, 1'b1};
+    endfunction
+
+    function void note_drop(int origin, int tag);
+      if (!dropped_tag.exists(tag)) begin
+        dropped_tag[tag] = 1'b1;
+        dropped_packets[origin]++;
+      end
+    endfunction
+
+    // Unanswered packets that were allowed to drop count as dropped from here on.
+    function void settle_drops();
+      for (int r = 0; r < 16; r++) begin
+        for (int o = 0; o < 8; o++) begin
+          while (expected_responses[r][o].size() > 0 && expected_responses[r][o][0].may_drop) begin
+            note_drop(o, expected_responses[r][o][0].tag);
+            void'(expected_responses[r][o].pop_front());
+          end
+        end
+      end
+    endfunction
+
+    function bit [15:0] top_access(bit write, bit [6:0] addr, bit [15:0] data, output bit error);
+      error = 1'b0;
+      case (addr)
+        TOP_ID: begin
+          error = write;
+          return 16'h0180;
+        end
+        TOP_GAP_CYCLES: begin
+          if (write) top_gap_cycles = data;
+          return top_gap_cycles;
+        end
+        TOP_FRAMES: begin
+          error = write;
+          return 16'(frames_seen);
+        end
+        TOP_LATE_FRAMES: begin
+          error = write;
+          return 16'(late_frames_seen);
+        end
+        default: begin
+          error = 1'b1;
+          return '0;
+        end
+      endcase
+    endfunction
+
+    function void check_response(bit [63:0] word);
+      int        responder = int'(word[63:60]);
+      bit        write = word[59];
+      bit        error = word[58];
+      int        origin = int'(word[57:55]);
+      bit [6:0]  addr = word[54:48];
+      bit [15:0] data = word[47:32];
+      expect_t   entry;
+      bit        want_error;
+      bit [15:0] want_data;
+
+      if (word[31:0] != 32'd0) fail($sformatf("response with nonzero low bits: %s", response_text(word)));
+      if (responder > 8 && responder != 15) begin
+        fail($sformatf("response from responder %0d: %s", responder, response_text(word)));
+        return;
+      end
+
+      while (expected_responses[responder][origin].size() > 0
+             && expected_responses[responder][origin][0].may_drop
+             && (expected_responses[responder][origin][0].write != write
+                 || expected_responses[responder][origin][0].addr != addr)) begin
+        note_drop(origin, expected_responses[responder][origin][0].tag);
+        void'(expected_responses[responder][origin].pop_front());
+      end
+      if (expected_responses[responder][origin].size() == 0) begin
+        fail($sformatf("unexpected response: %s", response_text(word)));
+        return;
+      end
+      entry = expected_responses[responder][origin].pop_front();
+      if (!entry.may_drop) responses_pending--;
+      if (entry.write != write || entry.addr != addr) begin
+        fail($sformatf("response %s, expected write=%0b addr=0x%02h next from origin %0d",
+                       response_text(word), entry.write, entry.addr, origin));
+        return;
+      end
+
+      if (responder == 15) begin
+        want_error = 1'b1;
+        want_data = data;
+      end else if (responder == 8) begin
+        want_data = top_access(write, addr, entry.data, want_error);
+      end else begin
+        want_data = shadow[responder].access(write, addr, entry.data, want_error);
+      end
+      if (error != want_error) begin
+        fail($sformatf("response %s, expected error=%0b", response_text(word), want_error));
+      end else if (!want_error && entry.check_data && !(write && addr == REG_CODE_DATA && responder < 8)
+                   && data != want_data) begin
+        fail($sformatf("response %s, expected data=0x%04h", response_text(word), want_data));
+      end
+
+      response_count[entry.tag]++;
+      response_value[entry.tag] = data;
+      response_error[entry.tag] = error;
+    endfunction
+
+    // events
+
+    topo_top_event pending_events [$];
+    bit [9:0]      next_event_id;
+
+    function topo_top_event new_event();
+      topo_top_event ev = new();
+      ev.event_id = next_event_id;
+      next_event_id = next_event_id + 10'd1;
+      return ev;
+    endfunction
+
+    // results from the configuration in force when the event is queued
+    function void queue_event(topo_top_event ev);
+      bit [127:0] words [$];
+      link_item_t item;
+      ev.resolve(shadow);
+      item.valid = 1'b1;
+      item.take_packet = 1'b1;
+      for (int s = 0; s < 8; s++) begin
+        ev.words(s, words);
+        foreach (words[i]) begin
+          item.word = words[i];
+          link_queue[s].push_back(item);
+        end
+      end
+      pending_events.push_back(ev);
+    endfunction
+
+    function bit frames_required();
+      foreach (pending_events[i]) if (pending_events[i].frame_required) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // frame checking
+
+    bit        measure_workload = 1'b0;
+    int        latency_max = 0;
+    real       workload_headers [$];
+    bit [7:0]  reset_discard_due = '0;
+
+    function void check_frame(bit [63:0] header, bit [1:0] kinds [16], bit [63:0] words [16]);
+      bit [9:0]          id = header[63:54];
+      bit                late = header[48];
+      bit                missing = header[49];
+      int                index = -1;
+      topo_top_event     ev;
+      bit [7:0]          known = '0;
+      bit [7:0]          no_status = '0;
+      topo_sector_result included [8];
+      bit [63:0]         want [16];
+      int                want_count;
+      int                got_count = 0;
+      int                next_known = 0;
+      real               now = $realtime;
+
+      frames_seen++;
+      if (late && late_frames_seen < 65535) late_frames_seen++;
+      if (measure_workload) workload_headers.push_back(now - 16.0 * core_period_ns);
+
+      // match the event
+      foreach (pending_events[i]) begin
+        if (pending_events[i].event_id == id) begin
+          index = i;
+          break;
+        end
+      end
+      if (index < 0) begin
+        fail($sformatf("frame for event %0d, which is not expected", id));
+        return;
+      end
+      for (int i = 0; i < index; i++) begin
+        if (pending_events[i].frame_required) fail($sformatf("no frame for event %0d", pending_events[i].event_id));
+      end
+      ev = pending_events[index];
+      for (int i = 0; i <= index; i++) void'(pending_events.pop_front());
+      if (ev.frame_forbidden) begin
+        fail($sformatf("frame for event %0d, which was lost to a core reset", id));
+        return;
+      end
+
+      // header flags
+      for (int s = 0; s < 8; s++) no_status[s] = header[6 * s + FLAG_NO_STATUS];
+      if (header[53:50] != 4'd0) fail($sformatf("event %0d: header bits 53:50 are %b", id, header[53:50]));
+      if (missing != |no_status) fail($sformatf("event %0d: MISSING=%0b with NO_STATUS %b", id, missing, no_status));
+      if (missing && !late && (no_status & ~ev.silent) != 8'd0) fail($sformatf("event %0d: MISSING without LATE, NO_STATUS %b", id, no_status));
+      if (late && !ev.late_allowed) fail($sformatf("event %0d: frame is LATE", id));
+
+      for (int s = 0; s < 8; s++) begin
+        bit [5:0] flags = header[6 * s +: 6];
+        bit [5:0] allowed = ev.flags_allowed;
+        allowed[FLAG_CLUSTER_OVF] = 1'b1;
+        if (ev.drop_index[s] >= 0) begin
+          allowed[FLAG_FIFO_OVF] = 1'b1;
+          if (!flags[FLAG_FIFO_OVF] && !flags[FLAG_NO_STATUS]) fail($sformatf("event %0d sector %0d: broken index sequence without FIFO_OVF", id, s));
+        end
+        if (ev.silent[s]) begin
+          if (flags != 6'b100000) fail($sformatf("event %0d sector %0d: flags %b on a silent link, expected NO_STATUS alone", id, s, flags));
+          known[s] = 1'b1;
+          included[s] = null;
+          continue;
+        end
+        if (ev.link_discard) begin
+          if (flags != 6'b010000) fail($sformatf("event %0d sector %0d: flags %b, expected RESET_DISCARD alone", id, s, flags));
+          known[s] = 1'b1;
+          included[s] = null;
+          continue;
+        end
+        if (!flags[FLAG_FIFO_OVF] && !flags[FLAG_NO_STATUS] && flags[FLAG_LABEL_OVF] != ev.result[s].label_ovf) begin
+          fail($sformatf("event %0d sector %0d: LABEL_OVF=%0b, model needs %0d labels", id, s, flags[FLAG_LABEL_OVF], ev.result[s].labels));
+        end
+        allowed[FLAG_LABEL_OVF] = 1'b1;
+        allowed[FLAG_RESET_DISCARD] = 1'b1;
+        if ((flags & ~allowed) != 6'd0) begin
+          fail($sformatf("event %0d sector %0d: flags %b not expected", id, s, flags));
+          note($sformatf("event %0d sector %0d: %s", id, s, ev.density(s, shadow[s])));
+        end
+        if (!flags[FLAG_NO_STATUS]) begin
+          if (flags[FLAG_RESET_DISCARD] != reset_discard_due[s]) begin
+            fail($sformatf("event %0d sector %0d: RESET_DISCARD=%0b, expected %0b", id, s, flags[FLAG_RESET_DISCARD], reset_discard_due[s]));
+          end
+          reset_discard_due[s] = 1'b0;
+        end
+        if (flags[FLAG_FIFO_OVF]) begin
+          known[s] = 1'b1;
+          included[s] = null;
+        end else if (flags[FLAG_LABEL_OVF] || flags[FLAG_RUN_DROP] || flags[FLAG_NO_STATUS]) begin
+          included[s] = null;
+        end else begin
+          known[s] = 1'b1;
+          included[s] = ev.result[s];
+          if (flags[FLAG_CLUSTER_OVF] != ev.result[s].cluster_ovf) begin
+            fail($sformatf("event %0d sector %0d: CLUSTER_OVF=%0b, model %0b", id, s, flags[FLAG_CLUSTER_OVF], ev.result[s].cluster_ovf));
+          end
+        end
+      end
+      want_count = topo_model_frame(included, want);
+
+      // slots
+      for (int k = 0; k < 16; k++) begin
+        if (kinds[k] == OUT_CANDIDATE) begin
+          if (k != got_count) fail($sformatf("event %0d: candidate in slot %0d after an empty slot", id, k));
+          got_count++;
+        end else if (words[k] != 64'd0) begin
+          fail($sformatf("event %0d: empty slot %0d has payload %h", id, k, words[k]));
+        end
+      end
+      for (int k = 0; k < got_count; k++) begin
+        int sector = int'(candidate_sector(words[k]));
+        if (k > 0 && !candidate_not_after(words[k - 1], words[k])) begin
+          fail($sformatf("event %0d: slot %0d out of order: %s after %s", id, k, candidate_text(words[k]), candidate_text(words[k - 1])));
+        end
+        if (known[sector]) begin
+          if (next_known >= want_count) begin
+            fail($sformatf("event %0d slot %0d: %s, expected no more candidates", id, k, candidate_text(words[k])));
+          end else if (!candidate_match(words[k], want[next_known])) begin
+            fail($sformatf("event %0d slot %0d: %s, expected %s", id, k, candidate_text(words[k]), candidate_text(want[next_known])));
+          end
+          next_known++;
+        end
+      end
+      if (!late && got_count < 16 && next_known != want_count) begin
+        fail($sformatf("event %0d: %0d of %0d expected candidates", id, next_known, want_count));
+      end
+      if (got_count < ev.min_candidates) begin
+        fail($sformatf("event %0d: %0d candidates, at least %0d expected", id, got_count, ev.min_candidates));
+      end
+      if (ev.first_sector >= 0 && (got_count == 0 || int'(candidate_sector(words[0])) != ev.first_sector)) begin
+        fail($sformatf("event %0d: hottest candidate is not from sector %0d", id, ev.first_sector));
+      end
+      if (late) note($sformatf("event %0d: LATE frame with %0d of %0d candidates, header %h", id, got_count, want_count, header));
+
+      // latency from the first link word at the pins to the last frame word
+      if (first_word_time.exists(int'(id))) begin
+        int cycles = int'($ceil((now - first_word_time[int'(id)]) / core_period_ns - 0.001));
+        if (cycles > LATENCY_BOUND) fail($sformatf("event %0d: frame ends %0d cycles after its first link word", id, cycles));
+        if (measure_workload && cycles > latency_max) latency_max = cycles;
+        first_word_time.delete(int'(id));
+      end else begin
+        fail($sformatf("event %0d: frame without a first link word", id));
+      end
+    endfunction
+
+    // output monitor
+    bit         in_frame = 1'b0;
+    int         slot_count = 0;
+    bit [63:0]  frame_header;
+    bit [1:0]   slot_kind [16];
+    bit [63:0]  slot_word [16];
+    int         core_reset_edges = 0;
+
+    task watch_output();
+      forever begin
+        @(posedge pins.core_clk);
+        if (!pins.core_rst_n) begin
+          core_reset_edges++;
+          in_frame = 1'b0;
+          if (core_reset_edges > 3 && pins.out_valid) fail("out_valid during core reset");
+        end else begin
+          core_reset_edges = 0;
+          if (!pins.out_valid) begin
+            if (in_frame) begin
+              fail($sformatf("frame of event %0d stops after %0d slots", frame_header[63:54], slot_count));
+              in_frame = 1'b0;
+            end
+          end else begin
+            case (pins.out_data[65:64])
+              OUT_HEADER: begin
+                if (in_frame) fail("header inside a frame");
+                in_frame = 1'b1;
+                slot_count = 0;
+                frame_header = pins.out_data[63:0];
+              end
+              OUT_CANDIDATE, OUT_EMPTY: begin
+                if (!in_frame) begin
+                  fail($sformatf("slot word outside a frame: %h", pins.out_data));
+                end else begin
+                  slot_kind[slot_count] = pins.out_data[65:64];
+                  slot_word[slot_count] = pins.out_data[63:0];
+                  slot_count++;
+                  if (slot_count == 16) begin
+                    in_frame = 1'b0;
+                    check_frame(frame_header, slot_kind, slot_word);
+                  end
+                end
+              end
+              default: begin
+                if (in_frame) begin
+                  fail("configuration response inside a frame");
+                  in_frame = 1'b0;
+                end
+                check_response(pins.out_data[63:0]);
+              end
+            endcase
+          end
+        end
+      end
+    endtask
+
+    // waiting
+
+    task wait_core(int cycles);
+      repeat (cycles) @(posedge pins.core_clk);
+    endtask
+
+    task wait_links();
+      while (!links_empty()) @(posedge pins.link_clk);
+    endtask
+
+    task wait_quiet(int limit, int settle = 0);
+      int waited = 0;
+      wait_links();
+      while ((frames_required() || responses_pending > 0) && waited < limit) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("timed out with %0d pending events and %0d responses", pending_events.size(), responses_pending));
+        foreach (pending_events[i]) note($sformatf("pending event %0d required=%0b", pending_events[i].event_id, pending_events[i].frame_required));
+      end
+      wait_core(settle);
+    endtask
+
+    task wait_tag(int tag, int count);
+      int waited = 0;
+      while (response_count[tag] < count && waited < RESPONSE_TIMEOUT) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      if (waited >= RESPONSE_TIMEOUT) fail($sformatf("no response to packet %0d after %0d cycles", tag, waited));
+    endtask
+
+    task cfg_access(int origin, bit write, int dest, int addr, int data, output bit [15:0] value, output bit error);
+      int tag = post_packet(origin, write, dest, addr, data);
+      wait_tag(tag, (dest == 15 && write) ? 8 : 1);
+      value = response_value[tag];
+      error = response_error[tag];
+    endtask
+
+    task cfg_write(int origin, int dest, int addr, int data);
+      bit [15:0] value;
+      bit        error;
+      cfg_access(origin, 1'b1, dest, addr, data, value, error);
+    endtask
+
+    task cfg_read(int origin, int dest, int addr);
+      bit [15:0] value;
+      bit        error;
+      cfg_access(origin, 1'b0, dest, addr, 0, value, error);
+    endtask
+
+    task set_beam(bit level);
+      @(negedge pins.core_clk);
+      pins.beam_sync = level;
+    endtask
+
+    // resets
+
+    function void core_state_reset();
+      for (int s = 0; s < 8; s++) shadow[s].reset();
+      for (int r = 0; r < 16; r++) for (int o = 0; o < 8; o++) expected_responses[r][o].delete();
+      responses_pending = 0;
+      top_gap_cycles = 16'd64;
+      frames_seen = 0;
+      late_frames_seen = 0;
+      reset_discard_due = 8'hFF;
+    endfunction
+
+    task power_on_reset();
+      pins.core_rst_n = 1'b0;
+      pins.link_rst_n = 1'b0;
+      pins.beam_sync = 1'b0;
+      wait_core(24);
+      @(negedge pins.link_clk);
+      pins.link_rst_n = 1'b1;
+      @(negedge pins.core_clk);
+      pins.core_rst_n = 1'b1;
+      core_state_reset();
+      wait_core(24);
+    endtask
+
+    int restart_tags [8];
+
+    // Releases a reset just after a falling link edge and queues the restart
+    // event at once, so that its word 0 is sampled on the second rising link
+    // edge after the release. Link k carries a packet in word k (edges 2 to 9).
+    task release_with_restart(bit core_side, topo_top_event restart);
+      @(negedge pins.link_clk);
+      #0.05;
+      if (core_side) begin
+        pins.core_rst_n = 1'b1;
+        core_state_reset();
+      end else begin
+        pins.link_rst_n = 1'b1;
+      end
+      clear_links();
+      queue_event(restart);
+      for (int k = 0; k < 8; k++) begin
+        link_item_t item = link_queue[k][k];
+        item.word[127:99] = packet_bits(1'b0, k, REG_TAU_EMIN, 0);
+        item.take_packet = 1'b0;
+        link_queue[k][k] = item;
+        restart_tags[k] = expect_packet(k, 1'b0, k, REG_TAU_EMIN, 0, 1'b1, 1'b1);
+      end
+    endtask
+
+    function void report_restart(string what);
+      string accepted = "";
+      foreach (restart_tags[k]) accepted = {accepted, (response_count[restart_tags[k]] > 0) ? "1" : "0"};
+      note($sformatf("%s: packets on link edges 2 to 9 after release answered: %s", what, accepted));
+    endfunction
+
+    // Code table for the workload: rows 0 to 7 and 24 to 31 get their own
+    // thresholds and the middle rows alternate codes by link word. The table
+    // is a memory without reset, so every word is written before CODE_ENABLE
+    // is set. Broadcast writes stream from one link with at most three in
+    // flight, which the up queue holds.
+    task program_codes(int origin);
+      int tags [$];
+      cfg_write(origin, 15, REG_SEED_THR + 1, 24);
+      cfg_write(origin, 15, REG_NBR_THR + 1, 6);
+      cfg_write(origin, 15, REG_SEED_THR + 2, 40);
+      cfg_write(origin, 15, REG_NBR_THR + 2, 10);
+      cfg_write(origin, 15, REG_CODE_ADDR, 0);
+      for (int word = 0; word < 256; word++) begin
+        bit [7:0] code;
+        if (word < 64) code = 8'h11;
+        else if (word >= 192) code = 8'h22;
+        else code = (word % 2 == 1) ? 8'h12 : 8'h00;
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          tags.push_back(post_packet(origin, 1'b1, 15, REG_CODE_DATA, {code, code}));
+          if (tags.size() == 3) wait_tag(tags.pop_front(), 8);
+        end
+      end
+      while (tags.size() > 0) wait_tag(tags.pop_front(), 8);
+      cfg_write(origin, 15, REG_CONTROL, 1);
+    endtask
+
+    // Showers of more than about 150 cells may be dense enough to drop runs.
+    function topo_top_event physics_event(int low, int high, bit allow_huge);
+      topo_top_event ev = new_event();
+      topo_grid_t    grid;
+      for (int s = 0; s < 8; s++) begin
+        patterns.physics(grid, stimulus.range(low, high), allow_huge);
+        ev.grid[s] = grid;
+      end
+      ev.flags_allowed[FLAG_RUN_DROP] = allow_huge;
+      return ev;
+    endfunction
+
+    // event sent right after a reset, which may be lost or cut short
+    function topo_top_event restart_event(bit [5:0] flags_allowed);
+      topo_top_event ev = physics_event(6, 6, 1'b0);
+      ev.frame_required = 1'b0;
+      ev.late_allowed = 1'b1;
+      ev.flags_allowed = flags_allowed;
+      return ev;
+    endfunction
+
+    // tests
+
+    // Sustained frame period in core cycles: the least-squares slope of the
+    // header times over the event number, which one slow or fast event does
+    // not move much.
+    function real frame_period(real times [$]);
+      real count = real'(times.size());
+      real mean_index = (count - 1.0) / 2.0;
+      real mean_time = 0.0;
+      real covariance = 0.0;
+      real variance = 0.0;
+      foreach (times[i]) mean_time += times[i] / count;
+      foreach (times[i]) begin
+        covariance += (real'(i) - mean_index) * (times[i] - mean_time);
+        variance += (real'(i) - mean_index) * (real'(i) - mean_index);
+      end
+      return covariance / variance / core_period_ns;
+    endfunction
+
+    task test_workload();
+      int count = 40;
+      int period;
+      topo_top_event ev;
+
+      set_beam(1'b1);
+      program_codes(0);
+      for (int s = 0; s < 8; s++) cfg_write(s, s, REG_TAU_EMIN, 48 + 8 * s);
+      wait_quiet(2000);
+
+      // back-to-back events on all eight links
+      measure_workload = 1'b1;
+      $display("FIGURE workload_start_ns %0d", int'($realtime));
+      for (int e = 0; e < count; e++) begin
+        ev = physics_event(4, 14, 1'b0);
+        queue_event(ev);
+      end
+      for (int k = 0; k < 8; k++) begin
+        wait_core(500);
+        void'(post_packet(k, 1'b0, (k + 3) % 8, REG_TAU_EMIN, 0));
+        void'(post_packet(7 - k, 1'b0, 8, TOP_ID, 0));
+      end
+      wait_quiet(6000);
+      $display("FIGURE workload_end_ns %0d", int'($realtime));
+      measure_workload = 1'b0;
+
+      // counters after the run
+      for (int s = 0; s < 8; s++) begin
+        shadow[s].events = 16'(count);
+        cfg_read(s, s, REG_EVENTS);
+        cfg_read(s, s, REG_FIFO_OVFS);
+        cfg_read(s, s, REG_RUN_DROPS);
+        cfg_read(s, s, REG_LABEL_OVFS);
+      end
+      cfg_read(3, 8, TOP_FRAMES);
+      cfg_read(4, 8, TOP_LATE_FRAMES);
+
+      if (workload_headers.size() != count) begin
+        fail($sformatf("workload: %0d frames for %0d events", workload_headers.size(), count));
+      end else begin
+        period = int'(frame_period(workload_headers));
+        $display("FIGURE latency_cycles %0d", latency_max);
+        $display("FIGURE event_cycles %0d", period);
+        note($sformatf("sustained frame period %0.2f core cycles over %0d events", frame_period(workload_headers), count));
+      end
+    endtask
+
+    task test_idle();
+      topo_top_event ev;
+
+      set_beam(1'b1);
+      cfg_write(0, 8, TOP_GAP_CYCLES, 40);
+      for (int e = 0; e < 2; e++) queue_event(physics_event(4, 10, 1'b0));
+      wait_quiet(3000);
+
+      // gap with idle words, then a top register read wakes the top
+      set_beam(1'b0);
+      wait_core(800);
+      cfg_read(2, 8, TOP_FRAMES);
+      wait_core(300);
+
+      // wake on link words with pins.beam_sync still low, after a stretch of invalid cycles
+      idle_words_valid = 1'b0;
+      wait_core(300);
+      idle_words_valid = 1'b1;
+      queue_event(physics_event(4, 10, 1'b0));
+      wait_quiet(3000, 400);
+
+      // wake on a packet for a sector
+      cfg_read(5, 3, REG_TAU_EMIN);
+      wait_core(400);
+
+      // two dead links must not hold back the other sectors' candidates
+      ev = physics_event(4, 10, 1'b0);
+      ev.silent = 8'b0010_0100;
+      queue_event(ev);
+      wait_quiet(3000, 400);
+
+      // wake on pins.beam_sync
+      set_beam(1'b1);
+      wait_core(3);
+      queue_event(physics_event(4, 10, 1'b0));
+      wait_quiet(3000);
+
+      // Idle entry is due while the frame is still inside the top: the gap is
+      // two cycles and pins.beam_sync falls as the last link word leaves.
+      cfg_write(1, 8, TOP_GAP_CYCLES, 2);
+      for (int e = 0; e < 2; e++) queue_event(physics_event(4, 14, 1'b0));
+      wait_links();
+      set_beam(1'b0);
+      wait_quiet(3000);
+
+      // the same with a response in flight as the sectors go idle
+      queue_event(physics_event(2, 6, 1'b0));
+      wait_links();
+      void'(post_packet(6, 1'b0, 2, REG_SEED_THR + 3, 0));
+      wait_quiet(3000, 1500);
+
+      // pins.beam_sync pulses shorter than the gap around an event
+      cfg_write(1, 8, TOP_GAP_CYCLES, 100);
+      queue_event(physics_event(4, 10, 1'b0));
+      for (int k = 0; k < 6; k++) begin
+        set_beam(1'b1);
+        wait_core(stimulus.range(1, 30));
+        set_beam(1'b0);
+        wait_core(stimulus.range(20, 150));
+      end
+      wait_quiet(3000, 600);
+      cfg_read(0, 8, TOP_FRAMES);
+      cfg_read(0, 8, TOP_GAP_CYCLES);
+    endtask
+
+    task test_hot7();
+      topo_top_event ev;
+      topo_grid_t    grid;
+
+      set_beam(1'b1);
+      for (int e = 0; e < 3; e++) begin
+        ev = new_event();
+        for (int s = 0; s < 8; s++) begin
+          patterns.crowded(grid, 24, (s == 7) ? 1023 : 0);
+          ev.grid[s] = grid;
+        end
+        ev.late_allowed = 1'b1;
+        ev.first_sector = 7;
+        ev.min_candidates = 1;
+        queue_event(ev);
+      end
+      wait_quiet(4000);
+    endtask
+
+    task test_roots100();
+      topo_top_event ev;
+      topo_grid_t    grid;
+
+      set_beam(1'b1);
+      for (int e = 0; e < 3; e++) begin
+        ev = new_event();
+        for (int s = 0; s < 8; s++) begin
+          patterns.roots(grid, 100, (s == 0 && e < 2) ? 1023 : 0);
+          ev.grid[s] = grid;
+        end
+        ev.late_allowed = 1'b1;
+        ev.min_candidates = 1;
+        if (e < 2) ev.first_sector = 0;
+        queue_event(ev);
+      end
+      wait_quiet(4000);
+    endtask
+
+    task test_config();
+      int addresses [12] = '{7'h02, 7'h03, 7'h04, 7'h05, 7'h06, 7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h15, 7'h16};
+      int answered;
+
+      set_beam(1'b1);
+
+      // top registers
+      cfg_read(5, 8, TOP_ID);
+      cfg_read(5, 8, TOP_GAP_CYCLES);
+      cfg_read(5, 8, TOP_FRAMES);
+      cfg_read(5, 8, TOP_LATE_FRAMES);
+      cfg_write(2, 8, TOP_GAP_CYCLES, 200);
+      cfg_read(6, 8, TOP_GAP_CYCLES);
+      cfg_write(2, 8, TOP_FRAMES, 5);
+      cfg_write(2, 8, TOP_ID, 5);
+      cfg_read(2, 8, 7'h04);
+      cfg_read(2, 8, 7'h7F);
+
+      // identity and reset values of every sector
+      for (int s = 0; s < 8; s++) begin
+        cfg_read(s, s, REG_ID);
+        cfg_read(s, 7 - s, REG_TAU_CORE_MIN);
+        cfg_read(s, s, REG_NBR_THR + s);
+      end
+
+      // all eight links read sector 0 at once, four packets each
+      for (int o = 0; o < 8; o++) begin
+        for (int j = 0; j < 4; j++) void'(post_packet(o, 1'b0, 0, addresses[(o + j) % 12], 0));
+      end
+      wait_quiet(3000);
+      for (int s = 0; s < 8; s++) cfg_read(s, s, REG_CFG_DROPS);
+
+      // broadcast writes, broadcast read and bad destinations
+      cfg_write(3, 15, REG_TAU_EMIN, 100);
+      cfg_write(6, 15, REG_SEED_THR + 5, 33);
+      for (int s = 0; s < 8; s++) cfg_read((s + 1) % 8, s, REG_SEED_THR + 5);
+      cfg_read(2, 15, REG_TAU_EMIN);
+      for (int d = 9; d <= 14; d++) begin
+        cfg_read(d - 9, d, REG_TAU_EMIN);
+        cfg_write(d - 7, d, REG_TAU_EMIN, 3);
+      end
+      cfg_read(0, 0, REG_TAU_EMIN);
+
+      // read-only and unmapped sector addresses
+      cfg_write(1, 4, REG_ID, 5);
+      cfg_write(1, 4, REG_EVENTS, 5);
+      cfg_write(1, 4, REG_RESET_DISCARDS, 5);
+      cfg_read(1, 4, 7'h0F);
+      cfg_read(1, 4, 7'h30);
+      cfg_read(1, 4, 7'h7F);
+      cfg_write(1, 4, 7'h0F, 1);
+
+      // code table through the staging registers, across the address wrap
+      cfg_write(4, 4, REG_CODE_ADDR, 10'h3F8);
+      for (int k = 0; k < 12; k++) cfg_write(4, 4, REG_CODE_DATA, 16'hA000 + k);
+      cfg_read(4, 4, REG_CODE_ADDR);
+      cfg_write(4, 4, REG_CODE_ADDR, 10'h3F8);
+      for (int k = 0; k < 8; k++) cfg_read(4, 4, REG_CODE_DATA);
+      cfg_write(4, 4, REG_CODE_ADDR, 0);
+      for (int k = 0; k < 4; k++) cfg_read(4, 4, REG_CODE_DATA);
+      cfg_read(7, 4, REG_CODE_ADDR);
+
+      // Twelve reads back to back on every link overrun the up queues. Every
+      // packet is answered or counted in its sector's CFG_DROPS.
+      for (int o = 0; o < 8; o++) begin
+        for (int j = 0; j < 12; j++) void'(post_packet(o, 1'b0, 0, addresses[j], 0, 1'b1));
+      end
+      wait_links();
+      wait_core(3000);
+      settle_drops();
+      answered = 0;
+      for (int o = 0; o < 8; o++) answered += 12 - dropped_packets[o];
+      note($sformatf("overload: %0d of 96 packets answered", answered));
+      for (int s = 0; s < 8; s++) begin
+        shadow[s].cfg_drops = 16'(dropped_packets[s]);
+        cfg_read(s, s, REG_CFG_DROPS);
+      end
+
+      // configuration traffic while events stream
+      for (int e = 0; e < 3; e++) queue_event(physics_event(4, 12, 1'b0));
+      for (int k = 0; k < 24; k++) begin
+        int origin = stimulus.range(0, 7);
+        int dest = stimulus.range(0, 8);
+        wait_core(stimulus.range(20, 60));
+        void'(post_packet(origin, 1'b0, dest, (dest == 8) ? TOP_ID : REG_TAU_EMIN + stimulus.range(0, 4), 0));
+      end
+      wait_quiet(4000);
+      for (int s = 0; s < 8; s++) begin
+        shadow[s].events = 16'd3;
+        cfg_read(7 - s, s, REG_EVENTS);
+      end
+    endtask
+
+    task test_core_reset();
+      topo_top_event lost [3];
+      topo_top_event restart;
+      topo_top_event ev;
+
+      set_beam(1'b1);
+      cfg_write(2, 2, REG_TAU_EMIN, 90);
+      cfg_write(0, 8, TOP_GAP_CYCLES, 100);
+      wait_quiet(2000);
+
+      // reset in the middle of the third event
+      for (int e = 0; e < 3; e++) begin
+        lost[e] = physics_event(4, 12, 1'b0);
+        queue_event(lost[e]);
+      end
+      lost[1].frame_required = 1'b0;
+      lost[2].frame_required = 1'b0;
+      lost[2].frame_forbidden = 1'b1;
+      while (link_queue[0].size() > 156) @(posedge pins.link_clk);
+      @(negedge pins.core_clk);
+      pins.core_rst_n = 1'b0;
+      wait_core(30);
+
+      restart = restart_event(6'b100001);
+      release_with_restart(1'b1, restart);
+      for (int e = 0; e < 3; e++) begin
+        ev = physics_event(4, 12, 1'b0);
+        queue_event(ev);
+      end
+      wait_quiet(4000, 600);
+      report_restart("core reset in traffic");
+      if (reset_discard_due != 8'h00) fail($sformatf("no RESET_DISCARD seen for sectors %b", reset_discard_due));
+      settle_drops();
+      cfg_read(1, 2, REG_TAU_EMIN);
+      cfg_read(1, 8, TOP_GAP_CYCLES);
+      cfg_read(1, 8, TOP_FRAMES);
+
+      // reset while everything is idle and gated
+      cfg_write(4, 4, REG_TAU_EMIN, 77);
+      set_beam(1'b0);
+      wait_core(1500);
+      @(negedge pins.core_clk);
+      pins.core_rst_n = 1'b0;
+      wait_core(12);
+      restart = restart_event(6'b100001);
+      release_with_restart(1'b1, restart);
+      queue_event(physics_event(4, 12, 1'b0));
+      wait_quiet(4000, 600);
+      report_restart("core reset in idle");
+      if (reset_discard_due != 8'h00) fail($sformatf("no RESET_DISCARD seen for sectors %b", reset_discard_due));
+      settle_drops();
+      cfg_read(3, 4, REG_TAU_EMIN);
+      cfg_read(3, 8, TOP_FRAMES);
+    endtask
+
+    task test_link_reset();
+      topo_top_event ev [3];
+      topo_top_event restart;
+
+      set_beam(1'b1);
+      cfg_write(5, 5, REG_TAU_EMIN, 80);
+      wait_quiet(2000);
+
+      // reset in the middle of the third event
+      for (int e = 0; e < 3; e++) begin
+        ev[e] = physics_event(4, 12, 1'b0);
+        queue_event(ev[e]);
+      end
+      ev[2].link_discard = 1'b1;
+      while (link_queue[0].size() > 156) @(posedge pins.link_clk);
+      @(negedge pins.link_clk);
+      pins.link_rst_n = 1'b0;
+      clear_links();
+      repeat (8) @(posedge pins.link_clk);
+
+      restart = restart_event(6'b100001);
+      release_with_restart(1'b0, restart);
+      for (int e = 0; e < 3; e++) queue_event(physics_event(4, 12, 1'b0));
+      wait_quiet(4000, 600);
+      report_restart("link reset in traffic");
+      settle_drops();
+      cfg_read(0, 5, REG_TAU_EMIN);
+      for (int s = 0; s < 8; s++) begin
+        shadow[s].reset_discards = 16'd1;
+        cfg_read(s, s, REG_RESET_DISCARDS);
+      end
+
+      // reset while everything is idle and gated
+      set_beam(1'b0);
+      wait_core(1500);
+      @(negedge pins.link_clk);
+      pins.link_rst_n = 1'b0;
+      repeat (8) @(posedge pins.link_clk);
+      restart = restart_event(6'b100001);
+      release_with_restart(1'b0, restart);
+      queue_event(physics_event(4, 12, 1'b0));
+      wait_quiet(4000, 600);
+      report_restart("link reset in idle");
+      settle_drops();
+      cfg_read(6, 5, REG_TAU_EMIN);
+      for (int s = 0; s < 8; s++) cfg_read((s + 2) % 8, s, REG_RESET_DISCARDS);
+    endtask
+
+    bit beam_random = 1'b0;
+    bit beam_random_alive = 1'b0;
+
+    task test_random();
+      topo_top_event ev;
+
+      set_beam(1'b1);
+      cfg_write(0, 8, TOP_GAP_CYCLES, stimulus.range(1, 120));
+
+      beam_random_alive = 1'b1;
+      fork
+        while (beam_random_alive) begin
+          wait_core(link_random.range(30, 700));
+          if (beam_random) set_beam(!pins.beam_sync);
+        end
+      join_none
+
+      for (int group = 0; group < 3; group++) begin
+        int origin = stimulus.range(0, 7);
+        int events = stimulus.range(2, 3);
+
+        // new settings between groups, with every response back before events open
+        beam_random = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          int s = stimulus.range(0, 8);
+          int dest = (s == 8) ? 15 : s;
+          case (stimulus.range(0, 5))
+            0: cfg_write(origin, dest, REG_SEED_THR + (stimulus.chance(50) ? 0 : stimulus.range(1, 15)), stimulus.range(8, 60));
+            1: cfg_write(origin, dest, REG_NBR_THR + (stimulus.chance(50) ? 0 : stimulus.range(1, 15)), stimulus.range(2, 12));
+            2: cfg_write(origin, dest, REG_TAU_EMIN, stimulus.range(30, 400));
+            3: cfg_write(origin, dest, REG_TAU_WIDTH_MAX, stimulus.range(4, 40));
+            4: cfg_write(origin, dest, REG_TAU_BOX_MAX, stimulus.range(2, 12));
+            default: begin
+              cfg_write(origin, dest, REG_CODE_ADDR, stimulus.range(0, 255) << 2);
+              for (int q = 0; q < 4; q++) cfg_write(origin, dest, REG_CODE_DATA, 16'(stimulus.next()));
+            end
+          endcase
+        end
+        beam_random = 1'b1;
+
+        // skew between the links, set once per group
+        for (int k = 0; k < 8; k++) queue_idle(k, stimulus.range(0, 2));
+        link_stall_percent = stimulus.chance(50) ? 2 : 0;
+        for (int e = 0; e < events; e++) begin
+          ev = physics_event(2, 16, stimulus.chance(30));
+          if (stimulus.chance(30)) ev.drop_index[stimulus.range(0, 7)] = stimulus.range(1, 254);
+          else if (stimulus.chance(20)) ev.silent[stimulus.range(0, 7)] = 1'b1;
+          ev.late_allowed = link_stall_percent > 0;
+          queue_event(ev);
+        end
+        for (int k = 0; k < 6; k++) begin
+          int dest = stimulus.range(0, 8);
+          void'(post_packet(stimulus.range(0, 7), 1'b0, dest, (dest == 8) ? TOP_ID : REG_TAU_EMIN, 0));
+        end
+        wait_quiet(5000, stimulus.range(0, 800));
+        link_stall_percent = 0;
+      end
+      beam_random = 1'b0;
+      beam_random_alive = 1'b0;
+    endtask
+
+    task run();
+      note($sformatf("test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns));
+      pins.core_rst_n = 1'b0;
+      pins.link_rst_n = 1'b0;
+      pins.beam_sync = 1'b0;
+      pins.link_valid = '0;
+      pins.link_data = '0;
+      fork
+        drive_links();
+        watch_links();
+        watch_output();
+      join_none
+
+      power_on_reset();
+      case (test_name)
+        "workload": test_workload();
+        "idle": test_idle();
+        "hot7": test_hot7();
+        "roots100": test_roots100();
+        "config": test_config();
+        "core_reset": test_core_reset();
+        "link_reset": test_link_reset();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      wait_quiet(6000, 200);
+      settle_drops();
+      if (frames_required()) fail("events without frames at the end");
+      if (responses_pending != 0) fail($sformatf("%0d responses missing at the end", responses_pending));
+      note($sformatf("%0d frames, %0d late", frames_seen, late_frames_seen));
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    endtask
+  endclass
+
+endpackage
