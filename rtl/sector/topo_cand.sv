@@ -3,6 +3,8 @@
 // from flops. A pending response holds the engine off until the output
 // register is empty and then goes next. Status words get CFG_DROP and the
 // core-reset RESET_DISCARD ORed in, and the status counters are kept here.
+// The top's take of a response is reported a cycle late (response_sent) so
+// that cand_ready only feeds flops of this module.
 module topo_cand
   import topo_pkg::*;
 (
@@ -19,6 +21,7 @@ module topo_cand
   input  logic        response_valid,
   input  logic [63:0] response_data,
   output logic        response_take,
+  output logic        response_sent,
   input  logic        cfg_drop,
   output logic [15:0] count_events,
   output logic [15:0] count_fifo_ovfs,
@@ -30,6 +33,7 @@ module topo_cand
 );
 
   logic        skid_valid;
+  logic        response_held;
   logic [66:0] skid_data;
   logic        output_free;
   logic        result_take;
@@ -85,6 +89,19 @@ module topo_cand
         end
       end else if (result_take) begin
         skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  // response word in the output register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_held <= 1'b0;
+      response_sent <= 1'b0;
+    end else begin
+      response_sent <= response_held & cand_ready;
+      if (output_free) begin
+        response_held <= response_take;
       end
     end
   end

@@ -7,8 +7,10 @@ module topo_config_port (
   input  logic        dn_valid,
   input  logic [26:0] dn_data,
   input  logic        done,
+  input  logic        sent,
   output logic        dn_ready,
   output logic        pending,
+  output logic        busy,
   output logic        access_write,
   output logic [6:0]  access_addr,
   output logic [15:0] access_data,
@@ -16,22 +18,27 @@ module topo_config_port (
 );
 
   logic accept;
+  logic responding;
 
   assign accept = dn_valid & dn_ready;
 
+  // pending until the response is loaded into the candidate port, then
+  // responding until the top has taken it
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= 1'b0;
-    end else if (accept) begin
-      pending <= 1'b1;
-    end else if (done) begin
-      pending <= 1'b0;
+      responding <= 1'b0;
+    end else begin
+      pending <= accept | (pending & ~done);
+      responding <= done | (responding & ~sent);
     end
   end
 
   always_ff @(posedge clk) begin
-    dn_ready <= ~reset_next & ~accept & ~(pending & ~done);
+    dn_ready <= ~reset_next & ~accept & ~pending & ~(responding & ~sent);
   end
+
+  assign busy = pending | responding;
 
   always_ff @(posedge clk) begin
     if (accept) begin

@@ -96,6 +96,7 @@ module topo_sector (
 
   // configuration
   logic             access_pending;
+  logic             access_busy;
   logic             access_write;
   logic [6:0]       access_addr;
   logic [15:0]      access_data;
@@ -104,6 +105,8 @@ module topo_sector (
   logic             response_valid;
   logic [63:0]      response_data;
   logic             response_take;
+  logic             response_sent;
+  logic             response_done;
   logic             config_busy;
   logic             table_request;
   logic             table_write;
@@ -148,7 +151,7 @@ module topo_sector (
   );
 
   // clock gate, ungated branch
-  assign activity = fifo_not_empty | header_busy | engine_busy | access_pending | config_busy
+  assign activity = fifo_not_empty | header_busy | engine_busy | access_busy | config_busy
                   | up_busy | cand_busy;
 
   topo_clock u_clock (
@@ -320,8 +323,10 @@ module topo_sector (
     .dn_valid(cfg_dn_valid),
     .dn_data(cfg_dn_data),
     .done(access_done),
+    .sent(response_done),
     .dn_ready(cfg_dn_ready),
     .pending(access_pending),
+    .busy(access_busy),
     .access_write(access_write),
     .access_addr(access_addr),
     .access_data(access_data),
@@ -330,6 +335,7 @@ module topo_sector (
 
   // the gated side moves only on edges that the gate lets through
   assign access_done = response_take & clock_enable;
+  assign response_done = response_sent & clock_enable;
 
   topo_config u_config (
     .clk(core_gclk),
@@ -382,6 +388,7 @@ module topo_sector (
     .response_valid(response_valid),
     .response_data(response_data),
     .response_take(response_take),
+    .response_sent(response_sent),
     .cfg_drop(cfg_drop),
     .count_events(count_events),
     .count_fifo_ovfs(count_fifo_ovfs),

@@ -489,6 +489,31 @@ module topo_front_tb;
     end
   end
 
+  // cfg_dn stays closed from an access until the top takes its response, and
+  // sector_idle stays low from the cycle after the access
+  int access_age = -1;
+
+  always @(posedge core_clk) begin
+    if (dut.core_reset) begin
+      access_age = -1;
+    end else begin
+      if (access_age >= 0 && cfg_dn_ready) begin
+        fail($sformatf("cfg_dn_ready high %0d cycles after an access, response not taken",
+                       access_age));
+      end
+      if (access_age >= 1 && sector_idle) begin
+        fail("sector_idle high while a configuration access or response is pending");
+      end
+      if (cfg_dn_valid && cfg_dn_ready) begin
+        access_age = 0;
+      end else if (cand_valid && cand_ready && cand_data[66:65] == KIND_RESPONSE) begin
+        access_age = -1;
+      end else if (access_age >= 0) begin
+        access_age++;
+      end
+    end
+  end
+
   // packets on cfg_up
   int packets_forwarded = 0;
 
@@ -736,6 +761,31 @@ module topo_front_tb;
     check_register(7'h07, 16'd0);
     wait_quiet(200);
     check_asleep();
+
+    $display("-- response held on the candidate port");
+    cand_blocked = 1'b1;
+    @(posedge core_clk);
+    write_register(7'h02, 16'd77);
+    repeat (40) @(posedge core_clk);
+    if (!(cand_valid && cand_data[66:65] == KIND_RESPONSE) || access_age < 40) begin
+      fail("response not waiting on the candidate port");
+    end
+    @(negedge core_clk);
+    cand_blocked = 1'b0;
+    @(posedge core_clk iff (cand_valid && cand_ready));
+    cycles = 0;
+    @(posedge core_clk);
+    while (!cfg_dn_ready && cycles < 8) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (!cfg_dn_ready || cycles > 1) begin
+      fail($sformatf("cfg_dn_ready not high in the second cycle after the response was taken (%0d)",
+                     cycles + 1));
+    end
+    check_register(7'h02, 16'd77);
+    write_register(7'h02, 16'd64);
+    wait_quiet(200);
 
     $display("-- sustained traffic with packets and backpressure");
     random_ready = 1'b1;
