@@ -1,0 +1,40 @@
+# Scan flops in place of the plain ones
+
+# scan_replace crashes on this kit, so the swap is done on the database.
+# DFFHQNx1 to x3 have a twin with the same QN output (SDFHx1 to x3). Any other
+# flop or latch has none here and stops the run.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if { $scan_enable == "NULL" } {
+  utl::error FLW 121 "scan_en drives nothing, so the scan flops would have no enable"
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { [regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt] } {
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${vt}]
+    if { $scan_master == "NULL" } {
+      utl::error FLW 122 "SDFHx${drive}_ASAP7_75t_${vt} is not loaded"
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach pin {D CLK QN} {
+      lappend connections $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $connections {
+      if { $net != "NULL" } {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    incr swapped
+  } elseif { [regexp {^(DFF|DHL|DLL|SDFL)} $master_name] } {
+    utl::error FLW 123 "[$inst getName] ($master_name) has no scan flop twin"
+  }
+}
+puts "Scan swap: $swapped flops"

@@ -1,0 +1,61 @@
+# topo_top: eight sectors in two rows along a central spine
+export DESIGN_NAME = topo_top
+export DESIGN_NICKNAME = topo_top
+export PLATFORM = asap7
+
+FLOW_SCRIPTS = $(dir $(DESIGN_CONFIG))../scripts
+
+# libraries, with the placed sector's abstract and slow timing view
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(LAYOUT_VIEWS)/topo_sector.lef
+export ADDITIONAL_LIBS = $(LAYOUT_VIEWS)/topo_sector_slow.lib
+export GDS_ALLOW_EMPTY = fake.* topo_sector
+
+# floorplan: four sectors a row, channels of 10.8 um, a spine of 21.6 um
+SECTOR_SIZE := $(shell awk '/^ *SIZE / { print $$2, $$4; exit }' $(LAYOUT_VIEWS)/topo_sector.lef)
+export TOP_CHANNEL = 10.8
+export TOP_SPINE = 21.6
+export TOP_MARGIN = 2.16
+export DIE_AREA := $(shell echo $(SECTOR_SIZE) | awk '{ \
+  print 0, 0, 4 * $$1 + 3 * $(TOP_CHANNEL) + 2 * $(TOP_MARGIN), 2 * $$2 + $(TOP_SPINE) + 2 * $(TOP_MARGIN) }')
+export CORE_AREA := $(shell echo $(SECTOR_SIZE) | awk '{ \
+  print $(TOP_MARGIN), $(TOP_MARGIN), 4 * $$1 + 3 * $(TOP_CHANNEL) + $(TOP_MARGIN), 2 * $$2 + $(TOP_SPINE) + $(TOP_MARGIN) }')
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+# The floorplan's timing repair may also swap Vt. On the sector it moved
+# 88,000 cells to RVT in ten minutes and left placement 70 ps worse, so
+# synthesis keeps its Vt choice.
+export SKIP_VT_SWAP = 1
+
+# sectors, then the pins over them, both in the floorplan step
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# taps and power grid
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE = 25
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# routing layers: signals to M7, power on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+# Rows exist only in the spine, so an input buffer for a link port would sit
+# up to 150 um from both its pin and the sector pin 2 um below it. Only the
+# outputs, at the east end of the spine, get port buffers.
+export BUFFER_PORTS_ARGS = -outputs
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
+# The sorter's sixteen entries spread along the spine at 0.50; from 0.80 up
+# they pack at the east end, and higher densities gained no more than the
+# spread between placement seeds
+export PLACE_DENSITY = 0.80
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_THROUGH_SECTORS = 1

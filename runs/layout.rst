@@ -1,0 +1,31 @@
+Layout runs
+===========
+
+Every run stopped at placement, so hold, routing overflow and DRC are not
+known yet. Slack is taken at the slow corner with ideal clocks, 5% derates
+and the uncertainty of the constraints. "Global" means after global
+placement and the scan stitch, before any repair, and "detailed" after the
+flow's resize step and legalisation. Area is the standard-cell area without
+the macros. Figures on the stand-in netlist, or on views from an unrouted
+sector, are estimates.
+
+=====================  ===========  ==================  ==================  ===========  =========  =================================
+Run                    Stage        core_clk WNS / TNS  link_clk WNS        Overflow     Area um2   Record
+=====================  ===========  ==================  ==================  ===========  =========  =================================
+sector, stand-in       detailed     +15.7 / 0 ps        +468 ps             0.098 (gp)   3,412      sector_floorplan_stub.rst
+sector, Vt swap        detailed     -90.1 / -478.0 ps   +494 ps             0.099 (gp)   15,917     sector_vt_swap.rst
+sector, no Vt swap     detailed     -17.0 / -77.5 ps    +469 ps             0.099 (gp)   15,937     sector_vt_swap.rst
+sector, density 0.55   detailed     -78.9 / -1143 ps    +489 ps             0.099 (gp)   16,071     sector_density.rst
+sector, density 0.70   detailed     -17.1 / -41.8 ps    +471 ps             0.099 (gp)   16,067     sector_density.rst
+sector, later RTL      detailed     -94.3 / -1737 ps    +471 ps             0.099 (gp)   15,989     sector_density.rst
+top, first views       global       -49,380 ps          -293 ps             0.095 (gp)   4,134      sector_views.rst
+top, density 0.50      detailed     -212.2 / -27,590    +442 ps             0.099 (gp)   3,880      top_floorplan.rst
+top, density 0.80      detailed     -1.3 / -1.3 ps      +424 ps             0.099 (gp)   3,888      top_floorplan.rst
+top, new netlist       detailed     -145.9 / -33,417    +427 ps             0.098 (gp)   3,861      top_floorplan.rst
+top, later views       detailed     -30.6 / -142.5 ps   +105 ps             0.098 (gp)   3,824      top_floorplan.rst
+=====================  ===========  ==================  ==================  ===========  =========  =================================
+
+The sector RTL changed between the Vt runs (95,837 cells), the density runs
+(96,404 cells) and the last run (95,624 cells). The chain order
+(scan_chain_order.rst) and the CI gates (layout_gates.rst) have records of
+their own.
