@@ -5,7 +5,7 @@ Lirone-TOPO interface
 This document gives what is seen at the ports of ``topo_sector`` and
 ``topo_top`` and in their registers. The clustering function and the
 resolver's arithmetic, which define the contents of a candidate word, are in
-the section Function of doc/specification.rst.
+the section Function of the specification.
 
 All spine ports run on ``core_clk``. A word moves on a rising edge at which
 its valid and ready are both 1. Once a sender asserts valid it holds the word
@@ -207,8 +207,11 @@ Bits     Field   Meaning
 [0]      0
 =======  ======  ==============================================
 
-For an OVF cluster CX, CY, WX, WY and CF are unspecified, and benches ignore
-them.
+CX and CY are the means of the cluster at 1/16 cell. WX and WY are eight times
+its variances in cells squared, taken from the means at 1/4096 cell and a
+reciprocal rounded up, so a lone cell reads 0 anywhere in the sector. The
+formulas are in the specification. For an OVF cluster CX, CY, WX, WY and CF
+are unspecified, and benches ignore them.
 
 Status word
 -----------
@@ -275,7 +278,9 @@ Bits        Field       Meaning
 
 The six flags of sector k are, from bit 6k up: FIFO_OVF, LABEL_OVF, RUN_DROP,
 CLUSTER_OVF, RESET_DISCARD, and NO_STATUS (its status word had not arrived at
-the frame start).
+the frame start, whether the sector started the event or not). A sector that
+never started the event has NO_STATUS alone, and the header has MISSING set
+and LATE clear unless the frame also reached its deadline.
 
 Frame start
 -----------
@@ -285,7 +290,7 @@ sorter, or at the deadline, whichever is first. The deadline is
 ``FRAME_DELAY`` (568) cycles after the first ``event_start`` pulse of the
 event at a sector pin when that pulse comes from column 0. Pulses from the
 columns further east reach the formatter sooner and give a deadline a few
-cycles earlier. doc/specification.rst derives the bound. A frame that starts
+cycles earlier. The specification derives the bound. A frame that starts
 at the deadline before the merged end word sets LATE and increments
 ``LATE_FRAMES``, and the words of that event still in flight are taken and
 discarded.
@@ -411,10 +416,21 @@ order:
 An input counts as ended for event p also when it shows a status, candidate or
 end word of the other parity. All inputs count as ended once the formatter has
 closed event p at its deadline, and words of a closed event are then taken and
-discarded. Note that an input that shows nothing holds back all candidates
-behind its stage until the deadline. When a sector's link delivers nothing for
-an event, that event's frame starts at the deadline with MISSING, LATE and the
-sector's NO_STATUS set, and carries no candidate.
+discarded.
+
+A sector that never starts event p does not hold back the merge. The top
+keeps, for each event parity, a mask of the sectors whose ``event_start`` came
+within 64 cycles of the event's first ``event_start``. The window is counted
+at the formatter, where the starts meet at the east end, so seen from the
+sector pins it is 64 cycles give or take 3. An input counts as ended for event
+p when none of the sectors it carries is in the mask (for the west stream of
+stage c, none of its 2c sectors), or when all of its started sectors have
+ended. A sector in the mask always sends its status word, candidates and end
+word, an aborted event included, so the merge waits only for started sectors.
+Words of event p from a sector outside the mask are taken and dropped, and the
+sector gets NO_STATUS in the header. When a link delivers nothing for an
+event, the frame therefore carries the other sectors' candidates, and its
+header has MISSING without LATE.
 
 *Equal keys.* Two candidates with equal E go in sector order at the stages.
 Within one sector the stage keeps the sector's own order. The sorter puts a

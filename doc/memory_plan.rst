@@ -26,8 +26,8 @@ feature words B         1 x fakeregfile_128x64   ``feature_b0_pP_wb``, ``feature
 ======================  =======================  ===========================================
 
 Six planned macros per sector become twelve. Their area grows from 6 x 281 =
-1,685 um2 to 12 x 234 = 2,809 um2 per sector, which the floorplan in
-doc/specification.rst already includes.
+1,685 um2 to 12 x 234 = 2,809 um2 per sector, which the sector floorplan in
+the specification includes.
 
 A label is ``{a[0], a[6:1]}`` for allocation count ``a``. Label bit 6 selects
 the bank, and bits 5:0 are the address in it. Consecutive labels therefore
@@ -110,15 +110,16 @@ Other tables
 The link FIFO holds 64 words of 128 bits in two macros, bits 63:0 in one and
 bits 127:64 in the other, written on ``link_clk`` with a full mask and read on
 ``core_clk``. The address is the low 6 bits of a 7-bit pointer, which crosses
-to the other clock in Gray code. The floorplan places the FIFO pair by name
-with the first name in sort order on the west, where the pins of
-``link_data[63:0]`` are. The low half's instance name must therefore sort
-before the high half's.
+to the other clock in Gray code. The floorplan tells the two halves apart by
+tracing each macro's first write-data pin back to its ``link_data`` bit, and
+puts the low half on the west, where the pins of ``link_data[63:0]`` are, and
+the high half mirrored on the east. The instance names of the halves need no
+particular order.
 
 The code table is one single-port fakeram_256x64 without a write mask. The
 address is the link word's INDEX and byte k holds the code of cell k. The
 classifier reads it once per cell word, and configuration writes are staged in
-quarters through ``CODE_DATA`` (see doc/interface.rst).
+quarters through ``CODE_DATA`` (see the interface specification).
 
 Macros of one sector
 ====================

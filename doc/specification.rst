@@ -9,26 +9,27 @@ the ones that look like taus. Eight identical sector partitions
 per event and measure its clusters. The top (``topo_top``) merges the sectors'
 candidates into one sorted stream, keeps the 16 most energetic and sends them
 east as one frame per event. We build it in ASAP7 for 900 MHz at the SS corner
-(0.63 V, 100 C). It holds about 219,000 placed cells (26,000 in each sector
-and 11,000 in the top, estimates until the first synthesis) and 120 SRAM
-macros.
+(0.63 V, 100 C). It holds 120 SRAM macros. The first synthesis gave 96,741
+cells a sector and 18,820 in the top, about 793,000 in all, against a plan of
+26,000 a sector (see Size).
 
 The label tables were first planned in the two-clock 128x64 masked macro
 (fakeregfile_128x64), which the current memory release withdraws. The label
 tables now live in the 64x64 two-clock macro, split into two banks, at the
-original latency. The mapping is in doc/memory_plan.rst. Ports, words and
-registers are in doc/interface.rst, and the review findings with their tests
-are in doc/design_review.rst.
+original latency. The mapping is in the memory plan. Ports, words and
+registers are in the interface specification, and the review findings with
+their tests are in the design review.
 
 Function
 ========
 
-Each link word carries eight 10-bit cell energies of one row (see
-doc/interface.rst for the word). Each cell has an 8-bit code, with the seed
-code ``s`` in bits 3:0 and the neighbor code ``n`` in bits 7:4. The codes come
-from the code table when ``CONTROL.CODE_ENABLE`` is set and are 0 otherwise. A
-cell is a member when its energy is not zero and reaches ``NBR_THR[n]``, and a
-member is a seed when its energy also reaches ``SEED_THR[s]``.
+Each link word carries eight 10-bit cell energies of one row (the word is
+given in the interface specification). Each cell has an 8-bit code, with the
+seed code ``s`` in bits 3:0 and the neighbor code ``n`` in bits 7:4. The codes
+come from the code table when ``CONTROL.CODE_ENABLE`` is set and are 0
+otherwise. A cell is a member when its energy is not zero and reaches
+``NBR_THR[n]``, and a member is a seed when its energy also reaches
+``SEED_THR[s]``.
 
 A cluster is an 8-connected component of member cells (cells touch when their
 rows and columns each differ by at most one) that contains at least one seed.
@@ -55,14 +56,41 @@ Note that CORE is not zero exactly when the component holds a seed. The
 resolver uses this to tell a cluster from a seedless component.
 
 The resolver turns the sums into a candidate with one reciprocal per cluster.
-All divisions round down, and the results are bit exact::
+E is at least 1 for every cluster. All divisions round down, and the results
+are bit exact::
 
-    R  = (2^32 - 1) / max(E, 1)                         32 bits
-    cx = min(1023, SX * R / 2^28)                       column centroid x16
-    cy = min(511,  SY * R / 2^28)                       row centroid x16
-    wx = clamp(SXX * R / 2^29 - cx * cx / 32, 0, 127)   column variance x8
-    wy = clamp(SYY * R / 2^29 - cy * cy / 32, 0, 127)   row variance x8
-    cf = min(255, CORE * R / 2^24)                      core fraction x256
+    R  = ceil(2^32 / E) = (2^32 + E - 1) / E              33 bits, 2^32 for E = 1
+    mx = SX * R / 2^20                                    column mean in 1/4096 cell, 18 bits
+    my = SY * R / 2^20                                    row mean in 1/4096 cell, 17 bits
+    cx = min(1023, mx >> 8)                               column centroid x16
+    cy = min(511,  my >> 8)                               row centroid x16
+    wx = clamp(SXX * R / 2^29 - mx * mx / 2^21, 0, 127)   column variance x8
+    wy = clamp(SYY * R / 2^29 - my * my / 2^21, 0, 127)   row variance x8
+    cf = min(255, CORE * R / 2^24)                        core fraction x256
+
+The first formulas truncated the reciprocal, R = (2^32 - 1) / E, and took the
+widths from the centroids at 1/16 cell. A width is the small difference of two
+large terms, and the rounding of the centroid, squared at full scale, made it
+depend on the cluster's column. A lone cell at column 63 read wx = 62 instead
+of 0, and a 16 x 8 block read 101 for a true 42, so the tau test depended on
+where a cluster sat. With the reciprocal rounded up and the means kept at
+1/4096 cell, a lone cell reads wx = wy = 0 wherever it sits, because E x R
+exceeds 2^32 by less than E and that excess never reaches the kept bits.
+
+As an example, take the 16 x 8 block of 1023 in rows 16 to 31 and columns 56
+to 63, one of the hand-worked cases of the sector bench. It has E = 128 x 1023
+= 130,944, so R = ceil(32,800.03) = 32,801.
+
+* SX = 16,368 x (56 + ... + 63) = 7,791,168 gives mx = floor(243,719.20) =
+  243,719, which is 59.5 cells, and cx = 243,719 >> 8 = 952.
+* SXX = 16,368 x (56^2 + ... + 63^2) = 464,261,952 gives SXX x R / 2^29 =
+  28,364, and mx x mx / 2^21 = floor(28,323.63) = 28,323.
+* wx = 28,364 - 28,323 = 41. Eight times the true variance of eight columns
+  is 8 x (8^2 - 1) / 12 = 42. The old formulas gave 28,363 - 951^2 / 32 =
+  101.
+
+The reference model and both benches use these formulas. The resolver RTL
+still computes the first ones and is being updated.
 
 A cluster is a tau when it has not overflowed, ``E >= TAU_EMIN``,
 ``SEED >= TAU_SEED_MIN``, ``cf >= TAU_CORE_MIN``, both widths are at most
@@ -111,7 +139,7 @@ write stores whole sums, and a stored parent counts only while ``linked`` is
 set. Otherwise the label is its own root. Words left from two events earlier
 are therefore never read as data.
 
-Runs, chains and the record pool
+Runs, chains and the record line
 --------------------------------
 
 The labeler codes each row as runs, at most 32 a row, and compares them with
@@ -124,13 +152,19 @@ starts the extra runs with empty records. The tables are written only when a
 chain ends (a flush into the label's root) and at a union. A straight cluster
 or a stripe therefore costs one flush for all its rows.
 
-A partial record is 176 bits. One in each entry of both run buffers would take
-2 x 32 x 176 = 11,264 flops, about 12,500 with the run fields. That is 4,560
-um2 of scan flops (0.3645 um2 each) against 3,250 um2 for all of a sector's
-logic. The run buffers therefore hold only a pointer into one pool of about 34
-record slots, enough for the 32 runs a row can hold and the records being
-handed to the queues. The pool is about 6,000 flops. We recount the cells of
-each unit after the first synthesis and size the floorplan from that count.
+A partial record is 176 bits. The engine keeps the records in a line of 32
+slots, one for each pair of columns, that shifts with the row, so the slot of
+the row above is always at the head of the line when the labeler reaches its
+columns. The previous row itself is kept as a member bitmap and one label per
+column pair. A record whose chain ends moves into a flush window of 12 slots
+behind the head, and the two bank pipelines flush it from there one row later.
+
+The plan had a pool of about 34 record slots that the run buffers pointed to.
+Every read and every write of a record would then have gone through a 34-way
+multiplexer 176 bits wide. The shifting line keeps each record where the next
+row needs it, so it needs no wide read or write multiplexers. The line is
+32 x 176 = 5,632 flops, and the first synthesis record counts them with the
+labeler.
 
 Merge unit
 ----------
@@ -149,11 +183,11 @@ written. Only a link writes the two parent fields. Flushes and folds mask
 both, a label's first write included, because a first write of label 0x02 must
 not erase the parent of label 0x42 that bank 0 keeps at address 2.
 
-Unions in flight are forwarded to younger unions and to the run buffers, whose
+Unions in flight are forwarded to younger unions and to the record line, whose
 labels are rewritten to the winner. Each union also queues a fold of the
 loser's stored record into the winner's. Folds run in the order of their
-unions, and each root holds its whole cluster when the event closes. Each bank
-has a short queue for flushes, unions and folds and takes one
+unions, and each root holds its whole cluster when the event closes. Unions
+wait in a queue of 16 entries and issue one a cycle, and each bank takes one
 read-modify-write a cycle.
 
 Feature accumulators and resolver
@@ -186,8 +220,8 @@ candidate or an end word of the event, and then the one with the largest key
 goes. The stream that reaches the sorter is thus in the die order, and a cut
 at the frame deadline removes only the weakest candidates. The sorter does not
 need to tell the sectors its lowest key, because any candidate after its 16th
-is known to be lower. It is taken and discarded. The full stage rule is in
-doc/interface.rst.
+is known to be lower. It is taken and discarded. The full stage rule is in the
+interface specification.
 
 The sorter has 16 entries and takes one candidate a cycle with the key
 ``{E, ~sector}``. A new entry goes after entries with an equal key. The
@@ -203,6 +237,21 @@ The frame starts when the merged end word of the event reaches the sorter, or
 frame started at the deadline sets LATE. ``FRAME_DELAY`` is bounded under
 Latency.
 
+A sector whose link is dead or idle never starts the event, and it must not
+hold back the other seven sectors' candidates until the deadline. For each
+event parity the top therefore keeps a mask of the sectors whose
+``event_start`` came within 64 cycles of the event's first one. The window is
+counted at the formatter, where the starts meet at the east end, and starts
+from column 0 take 3 cycles longer to get there than those from column 3.
+Seen from the sector pins the window is thus 64 cycles give or take 3. In the
+column stages an input counts as ended when none of the sectors it carries is
+in the mask, or when all of its started sectors have ended. A sector in the
+mask always sends its status word, candidates and end word (an aborted event
+too), so the merge waits only for started sectors. Words of the event from a
+sector outside the mask are taken and dropped, and that sector gets NO_STATUS
+in the header. MISSING without LATE is then the normal header of an event with
+a silent sector.
+
 Each sector forwards the packets of its link word headers on its ``cfg_up``
 port, straight to the configuration router and apart from the candidate
 streams. The router takes one packet at a time, round robin over the eight
@@ -215,7 +264,7 @@ about one access per round trip of about 20 cycles.
 
 The beam-gap detector puts the top in idle after ``GAP_CYCLES`` cycles of
 ``beam_sync`` low, with all sectors idle and the top's own pipeline empty (see
-doc/interface.rst). Its wake logic is on the ungated branch.
+the interface specification). Its wake logic is on the ungated branch.
 
 Throughput
 ==========
@@ -243,9 +292,11 @@ holds 35 and 51 words, plus about 3 words of read-pointer synchronizer lag
 seen from the write side, within its 64. The link must leave the longer period
 between events.
 
-The specification's limit on ``event_cycles`` is 360 and only the setting of 8
-meets it. ``CELLS_PER_CYCLE`` is therefore 8, and the other rows show what a
-fallback to 7 or 6 would cost.
+The specification's limit on ``event_cycles`` is 360 cycles, and only the
+setting of 8 meets it. ``CELLS_PER_CYCLE`` therefore stays at 8. The first
+synthesis showed that 6 would save 6.7% of the sector, but it takes 448 cycles
+an event. The other rows show what a fallback to 7 or 6 would cost. The sector
+bench's workload run measured an ``event_cycles`` of 256.
 
 The resolver of event n holds its table set until its list has left, at most
 about 190 cycles after the event closes. The labeler needs that set again for
@@ -261,8 +312,7 @@ to the last word of its frame, and the specification's limit is 600.
 =============================================================  =====  =====  =====
 Step (cumulative cycle at the end of the step)                 at 8   at 7   at 6
 =============================================================  =====  =====  =====
-link register, FIFO write, pointer synchronizer, FIFO read     8      8      8
-``event_start`` at the sector pin                              9      9      9
+``event_start`` at the sector pin (sector gated)               9      9      9
 rest of the event (link-paced at 8, labeler-paced at 7 and 6)  367    424    456
 last row, final flushes (up to 32, two a cycle), fold drain    397    454    486
 reciprocal pipeline                                            407    464    496
@@ -271,17 +321,20 @@ frame deadline, 9 + ``FRAME_DELAY``                            577    577    577
 room for the root walk and the merged candidates               163    106    74
 =============================================================  =====  =====  =====
 
-``FRAME_DELAY`` counts from the ``event_start`` pulse at the sector pin. The
-pulse reaches the formatter from column 0 in 6 cycles, and the formatter
-counts the remaining 562. Pulses from the other columns arrive sooner and only
-make the deadline earlier. The first link word reaches ``event_start`` in
-about 9 cycles, and we budget 14 for the synchronizer's phase. A frame is 17
-words and can start one cycle late when a waiting response takes its turn. It
-therefore ends at most 18 cycles after its deadline, and ``FRAME_DELAY`` must
-be at most 600 - 14 - 18 = 568. The RTL uses 568, which ends the frame by
-cycle 595 on the nominal path and by 600 at the budget. The room does not
-depend on the FIFO path, because the deadline and the sector's work both start
-when word 0 leaves the FIFO.
+The front end's unit test measured 7 core cycles from the first link word at
+the pin to ``event_start``, and 9 when the sector's clock is gated, which is
+the figure the table uses. We budget 14 for it to cover the synchronizer's
+phase. ``FRAME_DELAY`` counts from the ``event_start`` pulse at the sector
+pin. The pulse reaches the formatter from column 0 in 6 cycles (pin, column
+register, three more columns, open flag), and the formatter counts the
+remaining 562. Pulses from the other columns arrive sooner and only make the
+deadline earlier. A frame is 17 words and can start one cycle late when a
+waiting response takes its turn. It therefore ends at most 18 cycles after its
+deadline, and ``FRAME_DELAY`` must be at most 600 - 14 - 18 = 568. The RTL
+uses 568, which ends the frame by cycle 595 on the gated path and by 600 at
+the budget. The room does not depend on the FIFO path, because the deadline
+and the sector's work both start when word 0 leaves the FIFO. The top bench's
+workload run measured a latency of 532 cycles.
 
 The frame is exact when the sorter holds the first 16 candidates of the die
 order at the deadline. After the walks start that takes about R + 25 cycles,
@@ -309,16 +362,18 @@ The merge word (PARENT 7, OTHER_PARENT 7, SEED 10, CORE 17, box 22, OVF 1)
 fills 64 bits. The feature record is 128 bits in two words, with E, SX and SY
 in word A (62 bits and 2 spare) and SXX, SYY and N in word B (64 bits). A
 partial record in the labeler holds the same fields without the parents, 176
-bits. The products in the resolver are at most 61 bits (SXX x R). For an exact
-cluster cx is at most 63 x 16 = 1008 and cy at most 31 x 16 = 496, and the
-clamps only guard rounding.
+bits. The widest product in the resolver is SXX x R, 29 by 33 bits. For an
+exact cluster mx is at most 63 x 4096 = 258,048 (18 bits) and my at most
+31 x 4096 = 126,976 (17 bits), so cx is at most 1008 and cy at most 496, and
+the clamps only guard rounding.
 
 Overload
 ========
 
 The link has no back-pressure. Each overload is therefore bounded and flagged,
 never stalled past the budget. Each case sets a bit in the status word (see
-doc/interface.rst), and the frame header carries the flags of all sectors.
+the interface specification), and the frame header carries the flags of all
+sectors.
 
 *FIFO.* A word that finds the FIFO full is dropped. When the read side sees
 the broken index sequence it discards the event with FIFO_OVF.
@@ -327,21 +382,29 @@ the broken index sequence it discards the event with FIFO_OVF.
 LABEL_OVF.
 
 *Flushes and unions.* A row boundary never stalls the labeler for more than 3
-cycles. Each bank retires one queued operation a cycle, which gives each bank
-T = 8 + 3 = 11 slots per row at 8 cells a cycle (14 at 6). A row drops work
-when the flushes, unions and folds it puts on one bank exceed T plus the free
-entries of that bank's queue (depth Q) at the row start. Over many rows the
-limit is 11.25 operations per bank and row, the link's row time. Labels
-alternate between banks, and an even pattern splits its work. A row can
-therefore end about 2 x (T + Q) chains or unions without a drop, for example
-about 30 with a 4-entry queue. The excess is dropped, counted in RUNS_DROPPED
-and flagged with RUN_DROP. The occupancy at which drops begin is measured by
-the dense-pattern runs of the sector bench (random occupancy and
-checkerboard), which report RUNS_DROPPED.
+cycles. Chain ends wait in the flush window for the two bank pipelines, and
+unions wait in the union queue of 16 entries, which issues one a cycle. Work
+that the window or the queue cannot take by the end of the stall is dropped,
+counted in RUNS_DROPPED and flagged with RUN_DROP. The engine's author
+measured where drops begin at 8 cells a cycle:
+
+======================================  ================  =========
+Pattern                                 Absorbed          Dropped
+======================================  ================  =========
+chain ends in one row, evenly spread    up to 24          28
+unions in one row                       up to 15          31
+random single cells, by occupancy       9%                15%
+======================================  ================  =========
+
+These figures come from the engine's unit test. Random single cells begin to
+drop somewhere between 9% and 15% occupancy. The RTL is still being improved,
+and the sector bench's dense run, which expects 32 one-cell stripes to pass
+without drops, fails on the current RTL.
 
 *Spine.* Words of an event that reach the top after its frame started are
 discarded. The frame still carries the 16 best candidates when they arrived in
-time (see Latency).
+time (see Latency). Words from a sector outside the event's start mask are
+discarded as well (see Top).
 
 *Configuration.* Packets beyond one per round trip wait in the 4-entry up
 queue of their sector and are dropped when it is full (CFG_DROP). A code table
@@ -349,60 +412,99 @@ access waits for a cycle without a classifier read. The classifier leaves at
 least 3 such cycles a row, and an access completes within one row time (about
 12 cycles) during an event and at once between events.
 
+Size
+====
+
+The first synthesis record gives the cell counts of the sector at each legal
+setting of ``CELLS_PER_CYCLE``:
+
+==================  ==========  ==========  ==========
+Cells               8 a cycle   7 a cycle   6 a cycle
+==================  ==========  ==========  ==========
+sector              96,741      102,695     90,223
+labeler             47,427      52,621      41,870
+resolver            21,405      21,378      21,531
+rest of the engine  17,618      18,603      16,547
+front end           10,291      10,093      10,275
+==================  ==========  ==========  ==========
+
+At 8 a cycle the sector is 3.7 times the planned 26,000 cells and over the
+specification's ceiling of 52,000. The labeler alone is larger than the
+planned sector, mostly through the record line and the cell window (5,632 and
+2,352 flops) with the multiplexers in front of them. The resolver adds 21,405.
+About 16,500 inverters sit on register outputs, because the kit's scan flops
+give only an inverted output. The setting moves the size by less than a
+tenth, so ``CELLS_PER_CYCLE`` stays at 8 (see Throughput) and the gap has to be
+closed in the labeler and the resolver. The top came to 18,820 cells, within
+its ceiling of 22,000.
+
+The sector's size is an open item. The floorplan below is sized from the
+current netlist and follows it when the sector shrinks.
+
 Floorplan
 =========
 
 Sector floorplan
 ----------------
 
+The sector is sized from its synthesized netlist at 52% utilization and an
+aspect ratio of 1.6:1. The latest placement (the layout runs record, run
+"sector, later RTL", a netlist of 95,624 cells) started from these areas:
+
 ================================  ======  ==========
 Item                              Count   Area (um2)
 ================================  ======  ==========
 fakeregfile_64x64 (8.36 x 28 um)  14      3,277
 fakeram_256x64 (16.72 x 42 um)    1       702
-standard cells (0.125 um2 each)   26,000  3,250
-total                                     7,229
+standard cells                    95,624  13,843
+total                                     17,822
 ================================  ======  ==========
 
-At 52% utilization the core needs 13,900 um2, which at 1.6:1 is 149 x 93 um.
-We take 150 x 94 um (14,100 um2, 51.3%) with the long side on the link edge.
-The cell count is an estimate, and the record pool alone is about 2,200 um2 of
-scan flops. If the first synthesis gives 40,000 cells, the core grows to
-17,300 um2 (166 x 104 um) and the die to about 705 x 230 um, still about 3:1.
+At 52% the core needs 34,265 um2, which at 1.6:1 is 234.1 x 146.3 um. With a
+margin of 2.16 um on each side the die is 238.5 x 150.7 um, with the long side
+on the link edge. The plan's estimate of 150 x 94 um rested on 26,000 cells.
 
 The FIFO pair sits back to back at the middle of the link edge with the code
 table below it. The twelve label macros stand in two groups of six, bank 0 at
 the west corner and bank 1 at the east, each as two columns of three (merge,
-feature A, feature B) with parity 0 at the core edge and parity 1 inside. A
-channel of 18 um between the columns holds the logic of the outer column, and
-the pins of the label macros face the labeler. The three macros of a column
-take 84 um of the 94 um height. The resolver and the spine pins are at the
-spine edge, with ``core_clk`` near its middle beside the root clock gate. Each
-macro has a 2 um halo, and no row sliver narrower than 14 um is left beside a
-macro.
+feature A, feature B) hanging from the link edge, with parity 0 at the core
+edge and parity 1 inside. A channel of 19 um between the columns holds the
+logic of the outer column, and the pins of the label macros face the labeler.
+The three macros of a column take 84 um of the 146 um core height. The link
+pins are on the north edge and the spine pins on the south edge, with
+``core_clk`` near its middle beside the root clock gate. Each macro has a 2 um
+halo, and no row sliver narrower than 14 um is left beside a macro. The sector
+places at a density of 0.70, the best of the densities tried in the sector
+density record.
 
 Top floorplan
 -------------
 
 Sectors 0 to 3 form the north row (west to east) and 4 to 7 the south row,
 mirrored about the x axis. All link edges are then on the die edge, and all
-spine edges face the spine. Four sectors and three channels of 12 um make 636
-um, and two rows of 94 um with a 20 um spine make 208 um. With the edge margin
-the die is about 640 x 215 um (0.138 mm2, 3:1). Each sector's link ports on
-the top sit directly over its link pins. The top's logic is in the spine, with
-the sorter, router and formatter at its east end next to the output pins on
-the east edge.
+spine edges face the spine. The die is derived from the sector's abstract.
+Four sectors, three channels of 10.8 um and two margins of 2.16 um make
+4 x 238.5 + 3 x 10.8 + 2 x 2.16 = 990.7 um. Two rows with a spine of 21.6 um
+make 2 x 150.7 + 21.6 + 2 x 2.16 = 327.3 um. The die is thus 990.7 x 327.3 um
+(0.324 mm2, 3.03:1), against the plan's estimate of 640 x 215 um. The channels
+carry only wires, because their rows are under 14 um and are removed. The
+top's logic is in the spine, with the sorter, router and formatter in a region
+at its east end next to the output pins on the east edge. Each top link pin
+stands on the M5 track of its sector's pin. The top places at a density of
+0.80 (the top floorplan record).
 
 Sectors route M1 to M6 with their supply pins on M6. The top routes signals up
-to M7, and M8 and M9 carry its power grid.
+to M7 and carries its power grid on M7 to M9, with M7 straps over the whole
+die that join each sector's M6 supply pins.
 
 Clocks, resets and scan
 =======================
 
 ``core_clk`` runs at 900 MHz and ``link_clk`` at 640 MHz, asynchronous to each
-other. All eight links share one ``link_clk``. The top's ``core_clk`` trunk
-runs along the spine to the eight sector clock pins, balanced to the sectors'
-insertion delay, and ``link_clk`` runs to the link edges.
+other. All eight links share one ``link_clk``. Both clocks enter the top in
+the channel between columns 1 and 2, ``core_clk`` from the north edge and
+``link_clk`` from the south, so their trees start at equal distance from every
+sector. The ``core_clk`` tree is balanced to the sectors' insertion delay.
 
 Each sector has one root gate on ``core_clk`` next to its clock pin. Its
 enable comes from a flop and is set while the FIFO holds words, an event or
@@ -428,7 +530,7 @@ time. Each is synchronized in its own domain by two plain flops on the ungated
 branch, and the synchronized level is used as a synchronous reset. No flop has
 an asynchronous set or reset. A reset of either domain alone also resets the
 FIFO from both sides through a synchronized request. What each reset does at
-the ports is in doc/interface.rst.
+the ports is in the interface specification.
 
 The design has full scan with eight chains, and no chain mixes clocks. In a
 sector chain 0 holds the ``link_clk`` flops and chains 1 to 7 the ``core_clk``
@@ -445,24 +547,27 @@ and each sector 0.5%. In the measured case below, a block's own drop was about
 0.2%, which leaves room in the 0.5%.
 
 The density is set by the sectors. Each draws 31 mW in its macros (14 x 2 mW
-and 3 mW, the figures the specification sets for IR analysis) plus its logic,
-about 56 mW in 0.0141 mm2 or 4 W/mm2. The logic share (about 25 mW) is an
-estimate until the power check runs on the sustained workload.
+and 3 mW, the figures the specification sets for IR analysis) plus its logic.
+The plan took 25 mW of logic for 26,000 cells in 0.0141 mm2, about 4 W/mm2.
+Scaled to the 96,741 cells of the first synthesis, the logic draws about
+93 mW, which gives about 124 mW in the placed 0.0359 mm2, or 3.5 W/mm2. Both
+are estimates until the power check runs on the sustained workload, and the
+derivation below keeps 4 W/mm2.
 
 The one measured case on this kit read 1.3% at 1.6 W/mm2, with feed points on
 the straps under 16 um pads at a bump pitch of 50 um. Static drop scales about
 with power density times the square of the pitch. At 4 W/mm2 and 50 um the
 drop would be 1.3 x 4 / 1.6 = 3.25%. For 2.0% the pitch must be at most 50 x
 sqrt(2.0 / 3.25) = 39 um. We place the feed points of each supply net on a 38
-um grid, which gives 3.25 x (38 / 50)^2 = 1.88%. The die average is lower than
-the sectors' 4 W/mm2, which adds margin.
+um grid, which gives 3.25 x (38 / 50)^2 = 1.88%.
 
-The scaling holds only if the top's M8 and M9 straps keep the metal share of
-the measured case, which keeps the grid's sheet resistance, and each bump
-lands on a strap crossing. We therefore run M9 straps vertically and M8 straps
-horizontally at 19 um, half the bump pitch, with the bumps aligned to the
-crossings. The IR check uses 2 mW for each 64x64 macro and 3 mW for the
-256x64.
+The scaling holds only if the top's upper straps keep the metal share of the
+measured case, which keeps the grid's sheet resistance, and each bump lands on
+a strap crossing. The derivation asked for M8 and M9 straps at 19 um, half the
+bump pitch. The grid as placed has M7, M8 and M9 straps at a 10.8 um pitch,
+and whether the 38 um feed grid lands on their crossings is settled with the
+IR check, which has not run. The IR check uses 2 mW for each 64x64 macro and 3
+mW for the 256x64.
 
 Modes and constraints
 =====================
@@ -504,21 +609,38 @@ A SystemVerilog reference model (``topo_model_pkg``) computes what each sector
 must send for an event and the frame of the die. A sector bench and a top
 bench, written from this specification by someone other than the RTL's author,
 check each output word against the model. Each bench drives the link words,
-the configuration packets and the resets, and prints its figures.
+the configuration packets and the resets, and prints its figures. Unit tests
+of the front end, the cluster engine and the top (``tests/unit/front``,
+``tests/unit/engine``, ``tests/unit/top``) run each part against a stand-in
+for its neighbors.
 
-=======================  ====================================================  =====
-Figure                   Meaning                                               Bound
-=======================  ====================================================  =====
-``event_cycles``         largest EVENT_CYCLES of the sustained run             360
-``latency_cycles``       largest time from an event's first link word at the   600
-                         top's pins to the last word of its frame
-=======================  ====================================================  =====
+=============  =============================================================
+Bench          Runs
+=============  =============================================================
+sector         workload, directed, review, dense, idle, config, core_reset,
+               link_reset, backpressure, random (seeds 1 and 2)
+top            workload, idle, hot7, roots100, config, core_reset,
+               link_reset, random (seeds 1 to 3)
+=============  =============================================================
 
-The runs cover the sustained workload (which also gives the activity for
-power), idle and wake, the dense and worst-case patterns, configuration
-traffic, and each reset alone in mid-traffic and with the clocks gated, with
-an access in the first cycle after it. doc/design_review.rst names the run
-that covers each finding.
+The sector bench cases and the top-level testbench runs list what each run
+sends, and the design review names the run that covers each finding. Every
+bench run fails on the current RTL, largely because the resolver still
+computes the first width formulas.
+
+=======================  ================================================  =====  ======================================
+Figure                   Meaning                                           Bound  Measured
+=======================  ================================================  =====  ======================================
+``event_cycles``         largest EVENT_CYCLES of the sustained run         360    256, sector bench, workload run
+``latency_cycles``       largest time from an event's first link word at   600    532, top bench, workload run
+                         the top's pins to the last word of its frame
+=======================  ================================================  =====  ======================================
+
+EVENT_CYCLES travels only in the sector status words, which end inside the
+top. The top bench therefore prints as ``event_cycles`` the frame period of
+its workload run, 360.04 cycles. That figure is a stand-in. It shows that the
+sectors keep pace with the link, not how many cycles they label. The sector
+bench measures the real figure.
 
 The RTL asserts that the union loop takes exactly 3 cycles, that no row
 boundary stalls the labeler for more than 3 cycles, and that the labeler never
@@ -538,6 +660,7 @@ project's own scripts measure the rest:
 * a short four-state simulation in which no control output is unknown after reset
 * that no netlist holds fakeregfile_128x64
 
-The first synthesis records the cell count of each unit in runs/. Nothing is
-synthesized or placed yet, and figures that rest on the macros' typical-only
-models are estimates.
+Both levels are synthesized and placed but not routed (the layout runs
+record). The sector netlist at 8 cells a cycle was proved equal to its RTL by
+equivalence checking. Figures that rest on the macros' typical-only models, or
+on the sector's views written at placement, are estimates.
