@@ -7,7 +7,8 @@
 // event, or when the formatter has closed the event, whose late words are
 // then dropped. It has also ended when every sector it carries is silent for
 // the event (no start within the mask window), and words from a silent sector
-// are dropped. Stream words carry the sector number above the port word.
+// are dropped. Stream words carry the sector number above the port word,
+// except the merged end word, which carries 0.
 module topo_column_stage
   import topo_pkg::*;
 #(
@@ -147,7 +148,10 @@ module topo_column_stage
       parity = head[i][CAND_BITS-3];
       sector = head[i][WORD_BITS-1:WORD_BITS-3];
       event_word = head_valid[i] && (kind != KIND_RESPONSE);
-      dropped = event_word && (!open_events[parity] || silent[{parity, sector}]);
+      // Merged end words from the west read sector 0, so they must survive a
+      // silent sector 0
+      dropped = event_word && (!open_events[parity]
+                               || (silent[{parity, sector}] && !(i == WEST && kind == KIND_END)));
       current = event_word && !dropped && (parity == current_parity_q);
       next_event = event_word && !dropped && (parity != current_parity_q);
       is_response[i] = head_valid[i] && (kind == KIND_RESPONSE);

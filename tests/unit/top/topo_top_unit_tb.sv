@@ -622,16 +622,19 @@ module topo_top_unit_tb;
       fail("beam_sync did not wake the top");
     end
 
-    // Silent link: one sector never starts the event. The frame holds the best
-    // 16 of the other seven and starts on the merged end word, not at the
-    // deadline.
+    // Silent links: sectors that never start the event. The frame holds the
+    // best 16 of the others and starts on the merged end word, not at the
+    // deadline. Every sector is tried alone, then all of column 0.
     begin
-      int     silent_sector [2];
-      longint late_frames;
-      silent_sector = '{6, 3};
-      for (int k = 0; k < 2; k++) begin
+      logic [7:0] silent_sets [$];
+      longint     late_frames;
+      for (int s = 0; s < 8; s++) begin
+        silent_sets.push_back(8'd1 << s);
+      end
+      silent_sets.push_back(8'h11);
+      foreach (silent_sets[k]) begin
         int event_id;
-        event_id = 19 + k;
+        event_id = 100 + k;
         late_frames = dut.u_router.late_frames_q;
         clear_lists();
         for (int s = 0; s < 8; s++) begin
@@ -639,20 +642,20 @@ module topo_top_unit_tb;
           for (int i = 0; i < 5; i++) begin
             lists[s].push_back(800 - 45 * i - 13 * ((s + k) % 8));
           end
-          if (s != silent_sector[k]) begin
+          if (!silent_sets[k][s]) begin
             sector_event(s, event_id, 220 + 5 * s, flags[s], lists[s]);
           end
         end
         wait_frame(frame, 2000);
-        check_frame(frame, event_id, lists, ~(8'd1 << silent_sector[k]), 1'b0, flags);
+        check_frame(frame, event_id, lists, ~silent_sets[k], 1'b0, flags);
         latency = int'(frame.header_cycle - first_start[event_id]);
-        $display("silent sector %0d: header %0d cycles after the first event start, %0d after the last end word",
-                 silent_sector[k], latency, frame.header_cycle - end_taken[event_id]);
+        $display("silent sectors %b: header %0d cycles after the first event start, %0d after the last end word",
+                 silent_sets[k], latency, frame.header_cycle - end_taken[event_id]);
         if (frame.header_cycle - end_taken[event_id] > 20) begin
-          fail("silent sector: frame did not start on the merged end word");
+          fail($sformatf("silent sectors %b: frame did not start on the merged end word", silent_sets[k]));
         end
         if (dut.u_router.late_frames_q != late_frames) begin
-          fail("silent sector: frame counted as late");
+          fail($sformatf("silent sectors %b: frame counted as late", silent_sets[k]));
         end
       end
     end
