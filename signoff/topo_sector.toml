@@ -21,75 +21,76 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
-# Port budgets of the partition, from the top's plan (constraints/topo_sector.func.sdc)
+# Port budgets of the partition, from the top's plan; the shift mode keeps the
+# functional budgets on the functional ports
 [[timing.port]]
 name = "link_valid"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "link_data*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "cand_ready"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "cfg_up_ready"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "cfg_dn_valid"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "cfg_dn_data*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "sector_id*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "cand_valid"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "cand_data*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "cfg_up_valid"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "cfg_up_data*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "cfg_dn_ready"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "event_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "sector_idle"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.333]
 
 [[timing.port]]
@@ -113,7 +114,7 @@ load_ff = 5.0
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "link_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "raw resets, each caught by the two flops of its own synchronizer"
 
 [[crossing]]

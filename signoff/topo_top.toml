@@ -67,3 +67,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "top flops join chains 1 to 7 during layout, and the RTL threads only the sector chains"
+
+# The hardened sector, from its placed layout
+[[macro]]
+name = "topo_sector"
+lef = "build/topo_sector/views/topo_sector.lef"
+lib = { slow = "build/topo_sector/views/topo_sector_slow.lib", typical = "build/topo_sector/views/topo_sector_typical.lib", fast = "build/topo_sector/views/topo_sector_fast.lib" }
