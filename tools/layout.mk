@@ -143,7 +143,12 @@ $(SECTOR_VIEWS)/topo_sector.lef: $(SECTOR_WORK)/place.done flow/scripts/write_vi
 
 $(SECTOR_VIEWS)/topo_sector_slow.lib $(SECTOR_VIEWS)/topo_sector_fast.lib: $(SECTOR_VIEWS)/topo_sector.lef ;
 
-layout-sector-views: $(SECTOR_VIEWS)/topo_sector.lef
+# The typical view serves the sign-off's power and typical timing at the top
+$(SECTOR_VIEWS)/topo_sector_typical.lib: $(SECTOR_VIEWS)/topo_sector.lef
+	$(SECTOR_FLOW) RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+	  RUN_LOG_NAME_STEM=views_typical CORNER=TC LAYOUT_VIEW_CORNER=typical run
+
+layout-sector-views: $(SECTOR_VIEWS)/topo_sector.lef $(SECTOR_VIEWS)/topo_sector_typical.lib
 
 # CI: the sector through global placement. It fails on a constraint that
 # matches nothing, an unconstrained endpoint, an illegal macro placement or
