@@ -39,7 +39,6 @@ module topo_cluster_engine
   localparam logic [2:0] SLOT_CLOSING = 3'd2;
   localparam logic [2:0] SLOT_READY = 3'd3;
   localparam logic [2:0] SLOT_RESOLVING = 3'd4;
-  localparam logic [2:0] SLOT_SENDING = 3'd5;
 
   // one event per table set
   typedef struct packed {
@@ -63,10 +62,6 @@ module topo_cluster_engine
   logic         labeling_parity;
   logic         labeling_sequence;
   logic         last_parity;
-
-  // order of closed events waiting for the resolver
-  logic [1:0]   closed_count;
-  logic [1:0]   closed_parity;
 
   // opening an event
   logic         word_ready;
@@ -480,8 +475,12 @@ module topo_cluster_engine
   logic [1:0]                send_step;
   logic [4:0]                send_index;
 
-  assign head_parity = closed_parity[0];
-  assign resolve_start = closed_count != 2'd0 && slot[head_parity].state == SLOT_READY && !slot[head_parity].discarded && !resolver_busy && !sending;
+  // Results leave in event order, so only the older of two events in flight
+  // may be resolved or sent. It keeps its slot until its end word has gone,
+  // which also keeps a discarded event from starting while the resolver is
+  // still finishing the one before.
+  assign head_parity = (slot[0].state != SLOT_FREE && slot[1].state != SLOT_FREE) ? !last_parity : slot[0].state == SLOT_FREE;
+  assign resolve_start = slot[head_parity].state == SLOT_READY && !slot[head_parity].discarded;
   assign resolve_parity = send_parity;
 
   topo_resolver u_resolver (
@@ -523,7 +522,7 @@ module topo_cluster_engine
   logic [4:0]                sent_candidates;
   logic [7:0]                sent_clusters;
 
-  assign send_discard_start = closed_count != 2'd0 && slot[head_parity].state == SLOT_READY && slot[head_parity].discarded && !resolver_busy && !sending;
+  assign send_discard_start = slot[head_parity].state == SLOT_READY && slot[head_parity].discarded;
   assign sent = slot[send_parity];
   assign sent_candidates = sent.discarded ? 5'd0 : candidates;
   assign sent_clusters = sent.discarded ? 8'd0 : clusters;
@@ -691,46 +690,27 @@ module topo_cluster_engine
     end
   end
 
-  // queue of closed events, oldest first
-  logic                      closes [2];
-  logic                      leaves;
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      closes[p] = slot[p].state == SLOT_CLOSING && quiet[p];
-    end
-  end
-  assign leaves = resolve_start || send_discard_start;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      closed_count <= 2'd0;
-    end else begin
-      logic [1:0] count;
-      logic [1:0] order;
-      count = closed_count;
-      order = closed_parity;
-      if (leaves) begin
-        order = {1'b0, order[1]};
-        count = count - 2'd1;
-      end
-      // if both close in one cycle, the event opened earlier goes first
-      for (int k = 0; k < 2; k++) begin
-        if (closes[k == 0 ? !last_parity : last_parity]) begin
-          order[count[0]] = (k == 0) ? !last_parity : last_parity;
-          count = count + 2'd1;
-        end
-      end
-      closed_count <= count;
-      closed_parity <= order;
-    end
-  end
-
   assign busy = labeling || chunk_valid || result_valid || slot[0].state != SLOT_FREE || slot[1].state != SLOT_FREE;
 
-  // at the link rate the table set of a new event is always free: events
-  // alternate parity, so only a repeated parity can wait here
-  assert property (@(posedge clk) disable iff (rst) opening_blocked |-> cell_event_id[0] == last_parity);
+  // At the link rate the table set of a new event is free. It can still be
+  // held by a repeated parity, by an aborted event that let the next one come
+  // early, or by result words that the port did not take.
+  logic                      result_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst || resolve_start || send_discard_start) begin
+      result_wait <= 1'b0;
+    end else if (result_valid && !result_ready) begin
+      result_wait <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    opening_blocked |-> cell_event_id[0] == last_parity || result_wait
+                        || (slot[0].state != SLOT_FREE && slot[0].discarded) || (slot[1].state != SLOT_FREE && slot[1].discarded));
+
+  // one event at a time in the resolver and the result words
+  assert property (@(posedge clk) disable iff (rst) resolve_start || send_discard_start |-> !resolver_busy && !resolver_done && !sending);
 
   // no row boundary holds the labeler more than 3 cycles
   logic [2:0]                boundary_run;

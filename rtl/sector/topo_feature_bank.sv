@@ -59,14 +59,18 @@ module topo_feature_bank
   assign read_parity = op_parity;
   assign read_address = op_address;
 
-  // add to the newest copy of the label
+  // Add to the newest copy of the label. The address compares are made when
+  // the operation is issued, against the two operations that will then sit
+  // in the later stages, to keep them off the adder path.
+  logic       a_from_b;
+  logic       a_from_l;
   cluster_t   base;
   cluster_t   result;
 
   always_comb begin
-    if (b_valid && b_write && b_parity == a_parity && b_address == a_address) begin
+    if (a_from_b) begin
       base = b_result;
-    end else if (l_valid && l_parity == a_parity && l_address == a_address) begin
+    end else if (a_from_l) begin
       base = l_result;
     end else if (a_first) begin
       base = cluster_empty();
@@ -89,6 +93,8 @@ module topo_feature_bank
   end
 
   always_ff @(posedge clk) begin
+    a_from_b <= a_valid && a_write && a_parity == op_parity && a_address == op_address;
+    a_from_l <= b_valid && b_write && b_parity == op_parity && b_address == op_address;
     a_write <= op_write;
     a_first <= op_first;
     a_parity <= op_parity;

@@ -170,8 +170,10 @@ module topo_labeler
   logic [S-1:0]  to_window;
   logic [S-1:0]  joined;
   chain_t        joined_record [S];
-  chain_t        item [S];
   chain_t        range_sum [S];
+
+  localparam int TERMS = 2 * S;
+  chain_t        term [TERMS];
 
   always_comb begin
     above = p1_boundary ? '0 : member_line[W-1:0];
@@ -206,12 +208,48 @@ module topo_labeler
           joined_record[p] = slot_line[q].record;
         end
       end
-      item[p] = chain_add(p1_sum[p], joined_record[p]);
     end
 
-    range_sum[0] = item[0];
-    for (int p = 1; p < S; p++) begin
-      range_sum[p] = pair_link[p-1] ? chain_add(range_sum[p-1], item[p]) : item[p];
+    // Each range sum adds the cells and joined records of every pair linked
+    // to it from the left as one sum of masked terms, which keeps the segment
+    // to a single carry chain instead of one addition per pair.
+    for (int p = 0; p < S; p++) begin
+      logic [S-1:0] in_range;
+      in_range = '0;
+      in_range[p] = 1'b1;
+      for (int j = p - 1; j >= 0; j--) begin
+        in_range[j] = in_range[j+1] && pair_link[j];
+      end
+      for (int j = 0; j < TERMS; j++) begin
+        term[j] = chain_empty();
+      end
+      for (int j = 0; j <= p; j++) begin
+        if (in_range[j]) begin
+          term[2*j] = p1_sum[j];
+          term[2*j+1] = joined_record[j];
+        end
+      end
+      range_sum[p] = chain_empty();
+      for (int j = 0; j < TERMS; j++) begin
+        range_sum[p].energy = range_sum[p].energy + term[j].energy;
+        range_sum[p].count = range_sum[p].count + term[j].count;
+        range_sum[p].sum_x = range_sum[p].sum_x + term[j].sum_x;
+        range_sum[p].sum_y = range_sum[p].sum_y + term[j].sum_y;
+        range_sum[p].sum_xx = range_sum[p].sum_xx + term[j].sum_xx;
+        range_sum[p].sum_yy = range_sum[p].sum_yy + term[j].sum_yy;
+        range_sum[p].core = range_sum[p].core + term[j].core;
+      end
+      // seed and box as a tree of comparisons
+      for (int width = 1; width < TERMS; width = width * 2) begin
+        for (int j = 0; j + width < TERMS; j = j + 2 * width) begin
+          term[j] = chain_add(term[j], term[j+width]);
+        end
+      end
+      range_sum[p].seed = term[0].seed;
+      range_sum[p].row_min = term[0].row_min;
+      range_sum[p].row_max = term[0].row_max;
+      range_sum[p].col_min = term[0].col_min;
+      range_sum[p].col_max = term[0].col_max;
     end
   end
 

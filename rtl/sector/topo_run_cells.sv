@@ -10,44 +10,56 @@ module topo_run_cells
   output chain_t                    pair_sum [CHUNK_PAIRS]
 );
 
-  chain_t single [CHUNK_PAIRS*2];
+  localparam int W = CHUNK_CELLS;
+  localparam int CELLS = CHUNK_PAIRS * 2;
+
+  // The column of cell k is number * W + k. The moments are split into a part
+  // that scales with the chunk number and constant multiples of the cell
+  // offset, so that no full product waits on the decoded column.
+  logic [CELLS-1:0] present;
+  logic [9:0]       value [CELLS];
+  logic [9:0]       core_value [CELLS];
+  logic [5:0]       column [CELLS];
+  logic [6:0]       number_square;
+  logic [9:0]       row_square;
 
   always_comb begin
-    for (int k = 0; k < CHUNK_PAIRS * 2; k++) begin
-      logic [9:0]  value;
-      logic [6:0]  column;
-      logic [11:0] column_square;
-      logic [9:0]  row_square;
-      logic [22:0] product_x;
-      logic [21:0] product_y;
-      logic [28:0] product_xx;
-      logic [26:0] product_yy;
-      single[k] = chain_empty();
-      value = (k < CHUNK_CELLS) ? energy[(k % CHUNK_CELLS)*10 +: 10] : 10'd0;
-      column = 7'(number * CHUNK_CELLS + k);
-      column_square = column[5:0] * column[5:0];
-      row_square = row * row;
-      product_x = value * column[5:0];
-      product_y = value * row;
-      product_xx = value * column_square;
-      product_yy = value * row_square;
-      if (k < CHUNK_CELLS && member[k % CHUNK_CELLS] && column < 7'd64) begin
-        single[k].energy = 21'(value);
-        single[k].count = 12'd1;
-        single[k].sum_x = product_x;
-        single[k].sum_y = product_y;
-        single[k].sum_xx = product_xx;
-        single[k].sum_yy = product_yy;
-        single[k].seed = value;
-        single[k].core = seed[k % CHUNK_CELLS] ? 21'(value) : 21'd0;
-        single[k].row_min = row;
-        single[k].row_max = row;
-        single[k].col_min = column[5:0];
-        single[k].col_max = column[5:0];
-      end
+    number_square = 7'(number * number);
+    row_square = 10'(row * row);
+    for (int k = 0; k < CELLS; k++) begin
+      logic [6:0] position;
+      position = 7'(number * W + k);
+      column[k] = position[5:0];
+      present[k] = k < W && member[k % W] && position < 7'd64;
+      value[k] = present[k] ? energy[(k % W)*10 +: 10] : 10'd0;
+      core_value[k] = seed[k % W] ? value[k] : 10'd0;
     end
+  end
+
+  always_comb begin
     for (int p = 0; p < CHUNK_PAIRS; p++) begin
-      pair_sum[p] = chain_add(single[2*p], single[2*p+1]);
+      logic [10:0] total;
+      logic [14:0] offset_sum;
+      logic [17:0] offset_square_sum;
+      total = 11'(value[2*p]) + 11'(value[2*p+1]);
+      offset_sum = 15'(value[2*p] * (2 * p)) + 15'(value[2*p+1] * (2 * p + 1));
+      offset_square_sum = 18'(value[2*p] * (4 * p * p)) + 18'(value[2*p+1] * ((2 * p + 1) * (2 * p + 1)));
+
+      pair_sum[p] = chain_empty();
+      pair_sum[p].energy = 21'(total);
+      pair_sum[p].count = 12'(present[2*p]) + 12'(present[2*p+1]);
+      pair_sum[p].sum_x = 23'(total * number * W) + 23'(offset_sum);
+      pair_sum[p].sum_y = 22'(total * row);
+      pair_sum[p].sum_xx = 29'(total * number_square * (W * W)) + 29'(offset_sum * number * (2 * W)) + 29'(offset_square_sum);
+      pair_sum[p].sum_yy = 27'(total * row_square);
+      pair_sum[p].seed = (value[2*p] > value[2*p+1]) ? value[2*p] : value[2*p+1];
+      pair_sum[p].core = 21'(core_value[2*p]) + 21'(core_value[2*p+1]);
+      if (present[2*p] || present[2*p+1]) begin
+        pair_sum[p].row_min = row;
+        pair_sum[p].row_max = row;
+        pair_sum[p].col_min = present[2*p] ? column[2*p] : column[2*p+1];
+        pair_sum[p].col_max = present[2*p+1] ? column[2*p+1] : column[2*p];
+      end
     end
   end
 

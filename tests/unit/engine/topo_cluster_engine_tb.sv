@@ -213,6 +213,14 @@ class event_grid;
     end
   endfunction
 
+  // isolated cells on even rows and columns, about one label each
+  function void scattered(int cells);
+    clear_grid();
+    for (int k = 0; k < cells; k++) begin
+      put(($urandom % 16) * 2, ($urandom % 32) * 2, 1 + $urandom % 1023, ($urandom % 100) < 80);
+    end
+  endfunction
+
   function void u_shapes();
     clear_grid();
     for (int u = 0; u < 6; u++) begin
@@ -401,10 +409,17 @@ module topo_cluster_engine_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  task automatic send_event(string name, bit no_drop, int gap_percent, int abort_at);
+  // Inputs change a little after the clock edge. Verilator can otherwise
+  // let the next word reach the engine in the same edge that took this one.
+  task automatic step();
+    @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic send_event(string name, bit no_drop, int gap_percent, int abort_at, bit back_to_back = 1'b0);
     int slot;
     int id;
-    while (cycle < last_start + 360) @(posedge clk);
+    while (!back_to_back && cycle < last_start + 360) step();
     last_start = cycle;
     slot = sent_events % SLOTS;
     id = next_id;
@@ -428,13 +443,13 @@ module topo_cluster_engine_tb;
         event_abort <= 1'b1;
         abort_by_reset <= w[0];
         expect_by_reset[slot] = w[0];
-        @(posedge clk);
+        step();
         event_abort <= 1'b0;
         return;
       end
       while (gap_percent > 0 && ($urandom % 100) < gap_percent) begin
         cell_valid <= 1'b0;
-        @(posedge clk);
+        step();
       end
       r = w / 8;
       g = w % 8;
@@ -447,7 +462,7 @@ module topo_cluster_engine_tb;
         cell_seed[k] <= grid.seed[r][8*g+k];
       end
       do begin
-        @(posedge clk);
+        step();
       end while (!ready_before_edge);
     end
     cell_valid <= 1'b0;
@@ -524,9 +539,29 @@ module topo_cluster_engine_tb;
     end
   end
 
+  // result port: always ready, ready three cycles in four, or held off
+  int          ready_mode = 0;
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      0: result_ready <= 1'b1;
+      1: result_ready <= ($urandom % 4) != 0;
+      default: result_ready <= 1'b0;
+    endcase
+  end
+
   task automatic idle(int cycles);
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) step();
   endtask
+
+  // a blocked input must end the run too
+  initial begin
+    int events;
+    if (!$value$plusargs("events=%d", events)) events = 40;
+    repeat ((23 + events) * 2000) @(posedge clk);
+    $display("BENCH FAIL watchdog: %0d of %0d events sent, %0d checked", sent_events, 23 + events, checked_events);
+    $finish;
+  end
 
   initial begin
     int events;
@@ -542,16 +577,18 @@ module topo_cluster_engine_tb;
     if ($value$plusargs("seed=%d", seed_value)) void'($urandom(seed_value));
     repeat (5) @(posedge clk);
     rst <= 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (3) step();
 
-    for (int t = 0; t < 16 + events; t++) begin
+    for (int t = 0; t < 23 + events; t++) begin
       string name;
       bit no_drop;
       int gap;
       int abort_at;
+      int next_after;
       no_drop = 1'b1;
       gap = 0;
       abort_at = -1;
+      next_after = 1;
       case (t)
         0: begin grid.single_cells(); name = "single cells"; end
         1: begin grid.u_shapes(); name = "u shapes"; end
@@ -569,6 +606,16 @@ module topo_cluster_engine_tb;
         13: begin grid.blob_grid(6); name = "after abort"; end
         14: begin grid.blob_grid(8); name = "aborted by reset"; no_drop = 1'b0; gap = 10; abort_at = 37; end
         15: begin grid.bars_twelve(); name = "twelve 2-cell bars again"; end
+        // an event completes, the next one opens at once and is aborted
+        // soon after, and the one after that has the aborted one's parity
+        16: begin grid.scattered(120); name = "many roots before a quick abort"; end
+        17: begin grid.random_grid(50, 30); name = "opened at once and aborted"; no_drop = 1'b0; gap = 30; abort_at = 20; next_after = 2; end
+        18: begin grid.random_grid(50, 30); name = "after the quick abort"; no_drop = 1'b0; gap = 30; end
+        19: begin grid.blob_grid(6); name = "blobs after the quick abort"; end
+        // results held off for two events, so that openings wait
+        20: begin grid.blob_grid(10); name = "results held off"; end
+        21: begin grid.blob_grid(10); name = "results still held off"; end
+        22: begin grid.blob_grid(10); name = "opened once results leave"; end
         default: begin
           no_drop = 1'b0;
           case (t % 4)
@@ -581,7 +628,18 @@ module topo_cluster_engine_tb;
       endcase
       // the stripe and bar events end with a full last row; leave room to flush it
       if (t == 7 || t == 8) idle(80);
-      send_event(name, no_drop, gap, abort_at);
+      if (t == 20) begin
+        ready_mode = 2;
+        fork
+          begin
+            idle(1200);
+            ready_mode = 1;
+          end
+        join_none
+      end
+      send_event(name, no_drop, gap, abort_at, t == 17 || t == 18);
+      // an event that never opens skips one id, so the next keeps the parity
+      next_id = (next_id + next_after - 1) % 1024;
     end
 
     fork
@@ -589,7 +647,7 @@ module topo_cluster_engine_tb;
         while (checked_events < sent_events) @(posedge clk);
       end
       begin
-        repeat (200000) @(posedge clk);
+        repeat (20000) @(posedge clk);
         $display("BENCH FAIL watchdog: %0d of %0d events checked", checked_events, sent_events);
         errors += 1;
       end
