@@ -6,7 +6,7 @@ SEED ?= 1
 EVENTS ?= 60
 ENGINE_TB_FILES := tests/unit/engine/engine_tb.f
 ENGINE_TB_TOP := topo_cluster_engine_tb
-ENGINE_BUILD := build/engine
+ENGINE_BUILD ?= build/engine
 
 .PHONY: unit-engine unit-engine-poppy unit-engine-verilator
 
