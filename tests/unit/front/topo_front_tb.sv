@@ -858,6 +858,11 @@ module topo_front_tb;
     repeat (1500) @(posedge core_clk);
     cand_blocked = 1'b0;
     wait_link_drained();
+
+    // The real engine stalls at the next event's first word, so the event
+    // that lost its tail stays open until a later data word shows the break
+    queue_event(0, -1);
+    wait_link_drained();
     wait_quiet(8000);
     drops_allowed = 1'b0;
     if (overflows_seen == events_before || outcomes.size() != 0) begin
