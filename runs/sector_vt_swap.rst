@@ -17,15 +17,15 @@ synthesis had planned.
 
 With ``SKIP_VT_SWAP = 1`` synthesis keeps its Vt choice:
 
-=======================  =====================  =====================
-Sector RTL, same netlist  Vt swap (default)      ``SKIP_VT_SWAP = 1``
-=======================  =====================  =====================
-floorplan repair         612 s                  4.6 s
-core_clk, global         -108.8 ps, TNS -1020.6  -20.9 ps, TNS -238.9
-core_clk, detailed       -90.1 ps, TNS -478.0   -17.0 ps, TNS -77.5
-failing endpoints        16                     10
-SLVT share of cells      9.7%                   9.4%
-=======================  =====================  =====================
+==========================  ========================  ========================
+Sector RTL, same netlist    Vt swap (default)         ``SKIP_VT_SWAP = 1``
+==========================  ========================  ========================
+floorplan repair            612 s                     4.6 s
+core_clk, global            -108.8 ps, TNS -1020.6    -20.9 ps, TNS -238.9
+core_clk, detailed          -90.1 ps, TNS -478.0      -17.0 ps, TNS -77.5
+failing endpoints           16                        10
+SLVT share of cells         9.7%                      9.4%
+==========================  ========================  ========================
 
 Both runs had a placement density of 0.55. The setting is in both levels'
 configurations. The RTL was still being written. The labeler's synthesis log
