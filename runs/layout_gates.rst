@@ -14,11 +14,11 @@ SDC with a false path to a      ``pin 'no_such_cell/D' not found``, then        
 pin that does not exist         ``layout: a constraint matches nothing``
 SDC without the spine output    ``GATE: unconstrained endpoint cand_data[0]`` and  2
 delays                          more
-code table moved to (0, 0) and  lies outside the core, overlaps                   2
+code table moved to (0, 0) and  lies outside the core, overlaps                    2
 a macro's VDD pin disconnected  u_feature_b0_p0_wa.u_macro, u_merge_b0_p0.
                                 u_macro/VDD is not on a POWER net
-placed DEF with link_data[5]    ``FAIL pin_sides 296 signal pins, 1 on a wrong     1
-moved to the south edge         edge {link_data[5]:south}``
+placed DEF with link_data[5]    FAIL pin_sides 296 signal pins, 1 on a wrong       1
+moved to the south edge         edge {link_data[5]:south}
 ==============================  =================================================  ========
 
 The last case is rebuilt from the placed DEF by ``make check-floorplan-broken``
