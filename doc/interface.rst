@@ -326,12 +326,16 @@ Address     Name                Access  Reset  Bits
 0x0C        RUN_DROPS           RO      0      dropped flushes and unions, saturating
 0x0D        CFG_DROPS           RO      0      dropped packets, saturating
 0x0E        RESET_DISCARDS      RO      0      events discarded by a link-domain reset, saturating
+0x0F        MAX_EVENT_CYCLES    RO      0      [9:0] largest EVENT_CYCLES of any status word
+                                               since the core reset, aborted events included
 0x10-0x1F   SEED_THR[0..15]     RW      16     [9:0]
 0x20-0x2F   NBR_THR[0..15]      RW      4      [9:0]
 ==========  ==================  ======  =====  ====================================================
 
-Bits above a field read as 0. The counters count from the status words that
-pass the candidate port.
+Bits above a field read as 0. The counters and MAX_EVENT_CYCLES follow the
+status words that pass the candidate port. Status words never leave the top,
+so MAX_EVENT_CYCLES is how a system, and the top-level testbench, reads the
+labeling time of the sustained run.
 
 The code table holds one 64-bit word per link-word position (word = INDEX),
 with the code of cell k in byte k. It has no write mask, so writes are staged

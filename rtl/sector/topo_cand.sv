@@ -2,7 +2,8 @@
 // one output register with a skid register behind it, so result_ready comes
 // from flops. A pending response holds the engine off until the output
 // register is empty and then goes next. Status words get CFG_DROP and the
-// core-reset RESET_DISCARD ORed in, and the status counters are kept here.
+// core-reset RESET_DISCARD ORed in, and the status counters and the largest
+// EVENT_CYCLES are kept here.
 // The top's take of a response is reported a cycle late (response_sent) so
 // that cand_ready only feeds flops of this module.
 module topo_cand
@@ -29,6 +30,7 @@ module topo_cand
   output logic [15:0] count_run_drops,
   output logic [15:0] count_cfg_drops,
   output logic [15:0] count_reset_discards,
+  output logic [9:0]  max_event_cycles,
   output logic        busy
 );
 
@@ -128,6 +130,14 @@ module topo_cand
       count_label_ovfs <= saturate(count_label_ovfs, {7'd0, result_data[49]});
       count_run_drops <= saturate(count_run_drops, result_data[24:17]);
       count_reset_discards <= saturate(count_reset_discards, {7'd0, result_data[52]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      max_event_cycles <= '0;
+    end else if (status_take & (result_data[34:25] > max_event_cycles)) begin
+      max_event_cycles <= result_data[34:25];
     end
   end
 

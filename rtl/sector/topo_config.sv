@@ -39,6 +39,7 @@ module topo_config
   input  logic [15:0]      count_run_drops,
   input  logic [15:0]      count_cfg_drops,
   input  logic [15:0]      count_reset_discards,
+  input  logic [9:0]       max_event_cycles,
   output logic             busy
 );
 
@@ -57,6 +58,7 @@ module topo_config
   localparam logic [6:0] ADDR_RUN_DROPS = 7'h0C;
   localparam logic [6:0] ADDR_CFG_DROPS = 7'h0D;
   localparam logic [6:0] ADDR_RESET_DISCARDS = 7'h0E;
+  localparam logic [6:0] ADDR_MAX_EVENT_CYCLES = 7'h0F;
 
   localparam logic [7:0] VERSION = 8'h01;
 
@@ -144,6 +146,10 @@ module topo_config
         end
         ADDR_RESET_DISCARDS: begin
           read_value = count_reset_discards;
+          read_only = 1'b1;
+        end
+        ADDR_MAX_EVENT_CYCLES: begin
+          read_value = {6'd0, max_event_cycles};
           read_only = 1'b1;
         end
         default: mapped = 1'b0;

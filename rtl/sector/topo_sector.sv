@@ -131,6 +131,7 @@ module topo_sector (
   logic [15:0] count_run_drops;
   logic [15:0] count_cfg_drops;
   logic [15:0] count_reset_discards;
+  logic [9:0]  max_event_cycles;
 
   // scan chains are stitched in layout
   assign scan_out = 8'd0;
@@ -370,6 +371,7 @@ module topo_sector (
     .count_run_drops(count_run_drops),
     .count_cfg_drops(count_cfg_drops),
     .count_reset_discards(count_reset_discards),
+    .max_event_cycles(max_event_cycles),
     .busy(config_busy)
   );
 
@@ -396,6 +398,7 @@ module topo_sector (
     .count_run_drops(count_run_drops),
     .count_cfg_drops(count_cfg_drops),
     .count_reset_discards(count_reset_discards),
+    .max_event_cycles(max_event_cycles),
     .busy(cand_busy)
   );
 

@@ -63,6 +63,7 @@ module topo_front_tb;
   logic [15:0] stage_model [3];
   logic [63:0] code_table [256];
   settings_t   snapshots [$];
+  logic [9:0]  max_cycles_seen = '0;
 
   task automatic reset_model();
     live.control = 1'b0;
@@ -104,6 +105,10 @@ module topo_front_tb;
       7'h09, 7'h0A, 7'h0B, 7'h0C, 7'h0D, 7'h0E: begin
         read_only = 1'b1;
         return 16'hxxxx;
+      end
+      7'h0F: begin
+        read_only = 1'b1;
+        return {6'd0, max_cycles_seen};
       end
       default: begin
         mapped = 1'b0;
@@ -403,6 +408,7 @@ module topo_front_tb;
   int          status_seen = 0;
   int          drop_flags_seen = 0;
   int          overflows_seen = 0;
+  int          below_max_seen = 0;
   logic [9:0]  start_ids [$];
   time         start_times [$];
 
@@ -451,6 +457,11 @@ module topo_front_tb;
                 fail("discarded event with candidates");
               end
               expect_core_flag = 1'b0;
+              if (cand_data[34:25] > max_cycles_seen) begin
+                max_cycles_seen = cand_data[34:25];
+              end else if (cand_data[34:25] < max_cycles_seen) begin
+                below_max_seen++;
+              end
               drop_flags_seen += cand_data[53];
               overflows_seen += cand_data[48];
               current_id = outcome.id;
@@ -617,6 +628,14 @@ module topo_front_tb;
     end
   endtask
 
+  // MAX_EVENT_CYCLES against the status words seen, and a write that must fail
+  task automatic check_max_cycles();
+    logic [15:0] value;
+    check_register(7'h0F, {6'd0, max_cycles_seen});
+    access(1'b1, 7'h0F, 16'hFFFF, 1'b1, value);
+    check_register(7'h0F, {6'd0, max_cycles_seen});
+  endtask
+
   task automatic write_table_word(input logic [7:0] word, input logic [63:0] data);
     write_register(7'h07, {6'd0, word, 2'd0});
     for (int q = 0; q < 4; q++) begin
@@ -705,6 +724,7 @@ module topo_front_tb;
       status_pending = -1;
       candidates_left = 0;
       expect_core_flag = 1'b1;
+      max_cycles_seen = '0;
       responses.delete();
       apply_pending = 1'b0;
     end
@@ -733,7 +753,8 @@ module topo_front_tb;
     end
     check_register(7'h13, 16'd16);
     check_register(7'h2F, 16'd4);
-    access(1'b0, 7'h0F, 16'd0, 1'b1, value);
+    check_max_cycles();
+    access(1'b0, 7'h3F, 16'd0, 1'b1, value);
     access(1'b1, 7'h30, 16'h1234, 1'b1, value);
     access(1'b1, 7'h00, 16'hFFFF, 1'b1, value);
     access(1'b1, 7'h09, 16'hFFFF, 1'b1, value);
@@ -810,6 +831,7 @@ module topo_front_tb;
     end
     check_register(7'h09, 16'(events_done));
     check_register(7'h0D, 16'd0);
+    check_max_cycles();
 
     $display("-- header cases");
     drops_allowed = 1'b1;
@@ -844,6 +866,7 @@ module topo_front_tb;
     end
     wait_link_drained();
     wait_quiet(4000);
+    check_max_cycles();
 
     // the engine stalls either on the marked word (stand-in) or because its
     // results cannot leave
@@ -869,6 +892,7 @@ module topo_front_tb;
       fail("overflow run: no overflow reported, or results missing");
     end
     check_register(7'h0A, 16'(overflows_seen));
+    check_max_cycles();
 
     $display("-- cfg_up full");
     packets_before = packets_forwarded;
@@ -945,6 +969,7 @@ module topo_front_tb;
     wait_quiet(4000);
     drops_allowed = 1'b0;
     check_register(7'h09, 16'd1);
+    check_max_cycles();
 
     $display("-- wake-up from idle");
     check_asleep();
@@ -992,14 +1017,18 @@ module topo_front_tb;
     check_asleep();
     reset_model();
     check_register(7'h09, 16'd0);
+    check_register(7'h0F, 16'd0);
     queue_event(0, -1);
     wait_link_drained();
     wait_quiet(4000);
+    check_max_cycles();
 
     $display("latency from link pin to event_start: at most %0d core cycles awake, %0d from idle",
              latency_awake, latency_idle);
     $display("events completed %0d, engine words checked %0d, packets forwarded %0d",
              events_done, words_checked, packets_forwarded);
+    $display("largest EVENT_CYCLES since the last core reset %0d, status words below the running largest %0d",
+             max_cycles_seen, below_max_seen);
     if (engine_expected.size() != 0 || outcomes.size() != 0) begin
       fail("model still expects engine words or results");
     end
