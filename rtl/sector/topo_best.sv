@@ -1,20 +1,23 @@
-// The 16 largest candidates of an event by energy. Candidates arrive in
-// allocation order, so a new one goes behind every entry of equal energy.
-module topo_best (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        clear,
-  input  logic        insert,
-  input  logic [63:0] word,
-  output logic [4:0]  count,
-  output logic [63:0] entry [16]
+// The 16 largest candidates of an event by energy, which is the top 17 bits
+// of an entry. Candidates arrive in allocation order, so a new one goes
+// behind every entry of equal energy.
+module topo_best #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             clear,
+  input  logic             insert,
+  input  logic [WIDTH-1:0] word,
+  output logic [4:0]       count,
+  output logic [WIDTH-1:0] entry [16]
 );
 
   logic [15:0] keep;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      keep[i] = 5'(i) < count && entry[i][63:47] >= word[63:47];
+      keep[i] = 5'(i) < count && entry[i][WIDTH-1 -: 17] >= word[WIDTH-1 -: 17];
     end
   end
 

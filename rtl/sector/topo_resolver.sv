@@ -3,6 +3,10 @@
 // reciprocal of its energy and turns the moments into centroids, widths and
 // core fraction, then applies the tau test. Clusters with a seed cell are
 // counted and the 16 largest are kept for the candidate words.
+//
+// We split every product into three 11-bit slices of the reciprocal and add
+// them a cycle later, and square the means in a stage of their own, so that
+// no multiplier runs into an adder in the same cycle.
 module topo_resolver
   import topo_chain_pkg::*;
 (
@@ -34,6 +38,14 @@ module topo_resolver
 );
 
   localparam int DIVIDE_STAGES = 11;
+  localparam int MOMENTS = 5;
+  localparam int SLICES = 3;
+  localparam int SLICE = 11;
+  localparam int MOMENT_X = 0;
+  localparam int MOMENT_Y = 1;
+  localparam int MOMENT_XX = 2;
+  localparam int MOMENT_YY = 3;
+  localparam int MOMENT_CORE = 4;
 
   typedef struct packed {
     logic        valid;
@@ -44,61 +56,118 @@ module topo_resolver
     logic [16:0] core;
     logic [16:0] energy;
     logic [9:0]  seed;
-    logic [5:0]  height;
-    logic [6:0]  width;
+    logic [4:0]  row_min;
+    logic [4:0]  row_max;
+    logic [5:0]  col_min;
+    logic [5:0]  col_max;
+    logic        overflow;
+  } record_t;
+
+  // Seed, energy and box go into one flag before the division, because the
+  // tau settings stay fixed while an event is resolved.
+  typedef struct packed {
+    logic        valid;
+    logic [22:0] sum_x;
+    logic [21:0] sum_y;
+    logic [28:0] sum_xx;
+    logic [26:0] sum_yy;
+    logic [16:0] core;
+    logic        shape_ok;
     logic        overflow;
   } moment_t;
 
   typedef struct packed {
     logic        valid;
     logic [16:0] energy;
-    logic [9:0]  seed;
-    logic [5:0]  height;
-    logic [6:0]  width;
+    logic        shape_ok;
     logic        overflow;
   } key_t;
 
-  // root walk
+  // next root, two-level search over groups of 16
   logic [127:0] pending;
   logic         walking;
-  logic [6:0]   next_count;
+  logic         issue_valid;
+  logic [6:0]   issue_label;
+
+  logic [7:0]   group_any;
+  logic [7:0]   group_first;
+  logic [15:0]  group_lowest [8];
+  logic [3:0]   group_offset [8];
+  logic [127:0] taken;
+  logic [6:0]   chosen;
   logic         found;
 
+  function automatic logic [15:0] lowest_of_16(logic [15:0] bits);
+    logic [15:0] prefix;
+    prefix = bits;
+    for (int level = 1; level < 16; level = level * 2) begin
+      prefix = prefix | (prefix << level);
+    end
+    return bits & ~(prefix << 1);
+  endfunction
+
+  function automatic logic [7:0] lowest_of_8(logic [7:0] bits);
+    logic [7:0] prefix;
+    prefix = bits;
+    for (int level = 1; level < 8; level = level * 2) begin
+      prefix = prefix | (prefix << level);
+    end
+    return bits & ~(prefix << 1);
+  endfunction
+
   always_comb begin
-    found = 1'b0;
-    next_count = 7'd0;
-    for (int a = 127; a >= 0; a--) begin
-      if (pending[a]) begin
-        found = 1'b1;
-        next_count = 7'(a);
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |pending[16*g +: 16];
+      group_lowest[g] = lowest_of_16(pending[16*g +: 16]);
+      group_offset[g] = '0;
+      for (int i = 0; i < 16; i++) begin
+        group_offset[g] = group_offset[g] | (group_lowest[g][i] ? 4'(i) : 4'd0);
       end
+    end
+    group_first = lowest_of_8(group_any);
+    found = |group_any;
+
+    chosen = '0;
+    for (int g = 0; g < 8; g++) begin
+      chosen = chosen | (group_first[g] ? {3'(g), group_offset[g]} : 7'd0);
+      taken[16*g +: 16] = group_first[g] ? group_lowest[g] : 16'd0;
     end
   end
 
-  assign read_enable = walking && found;
-  assign read_label = label_of(next_count);
-
+  // The label leaves from a flop, which keeps the search away from the
+  // tables' read enables.
   always_ff @(posedge clk) begin
     if (rst) begin
       walking <= 1'b0;
+      issue_valid <= 1'b0;
       pending <= '0;
     end else if (start) begin
       walking <= 1'b1;
+      issue_valid <= 1'b0;
       for (int a = 0; a < 128; a++) begin
         pending[a] <= written[label_of(7'(a))] && !linked[label_of(7'(a))];
       end
     end else if (walking) begin
-      if (found) begin
-        pending[next_count] <= 1'b0;
-      end else begin
+      issue_valid <= found;
+      pending <= pending & ~taken;
+      if (!found) begin
         walking <= 1'b0;
       end
+    end else begin
+      issue_valid <= 1'b0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    issue_label <= label_of(chosen);
+  end
+
+  assign read_enable = issue_valid;
+  assign read_label = issue_label;
+
   // record of the root
   logic         fetched;
-  moment_t      fetched_moment;
+  record_t      loaded;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,115 +177,153 @@ module topo_resolver
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     cluster_t record;
     record = cluster_unpack(read_merge, read_word_a, read_word_b);
-    fetched_moment.valid = fetched && record.core != 17'd0;
-    fetched_moment.sum_x = record.sum_x;
-    fetched_moment.sum_y = record.sum_y;
-    fetched_moment.sum_xx = record.sum_xx;
-    fetched_moment.sum_yy = record.sum_yy;
-    fetched_moment.core = record.core;
-    fetched_moment.energy = record.energy;
-    fetched_moment.seed = record.seed;
-    fetched_moment.height = 6'(record.row_max - record.row_min) + 6'd1;
-    fetched_moment.width = 7'(record.col_max - record.col_min) + 7'd1;
-    fetched_moment.overflow = record.overflow;
+    loaded.valid <= fetched && record.core != 17'd0;
+    loaded.sum_x <= record.sum_x;
+    loaded.sum_y <= record.sum_y;
+    loaded.sum_xx <= record.sum_xx;
+    loaded.sum_yy <= record.sum_yy;
+    loaded.core <= record.core;
+    loaded.energy <= record.energy;
+    loaded.seed <= record.seed;
+    loaded.row_min <= record.row_min;
+    loaded.row_max <= record.row_max;
+    loaded.col_min <= record.col_min;
+    loaded.col_max <= record.col_max;
+    loaded.overflow <= record.overflow;
+    if (rst) begin
+      loaded.valid <= 1'b0;
+    end
+  end
+
+  // shape test
+  moment_t      shaped;
+
+  always_comb begin
+    logic [6:0] height;
+    logic [6:0] width;
+    height = {2'd0, loaded.row_max} - {2'd0, loaded.row_min} + 7'd1;
+    width = {1'b0, loaded.col_max} - {1'b0, loaded.col_min} + 7'd1;
+    shaped.valid = loaded.valid;
+    shaped.sum_x = loaded.sum_x;
+    shaped.sum_y = loaded.sum_y;
+    shaped.sum_xx = loaded.sum_xx;
+    shaped.sum_yy = loaded.sum_yy;
+    shaped.core = loaded.core;
+    shaped.overflow = loaded.overflow;
+    shaped.shape_ok = !loaded.overflow && loaded.energy >= {1'b0, tau_emin} && loaded.seed >= tau_seed_min
+        && height <= tau_box_max && width <= tau_box_max;
   end
 
   // reciprocal, with the moments alongside
   logic         reciprocal_valid;
-  logic [31:0]  reciprocal;
+  logic [16:0]  reciprocal_energy;
+  logic [32:0]  reciprocal [MOMENTS];
   moment_t      delayed [DIVIDE_STAGES];
 
-  topo_reciprocal u_reciprocal (
+  topo_reciprocal #(
+    .COPIES(MOMENTS)
+  ) u_reciprocal (
     .clk(clk),
     .rst(rst),
-    .in_valid(fetched_moment.valid),
-    .divisor(fetched_moment.energy),
+    .in_valid(loaded.valid),
+    .divisor(loaded.energy),
     .out_valid(reciprocal_valid),
+    .out_divisor(reciprocal_energy),
     .quotient(reciprocal)
   );
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < DIVIDE_STAGES; s++) begin
-      delayed[s] <= (s == 0) ? fetched_moment : delayed[(s + DIVIDE_STAGES - 1) % DIVIDE_STAGES];
+      delayed[s] <= (s == 0) ? shaped : delayed[(s + DIVIDE_STAGES - 1) % DIVIDE_STAGES];
       if (rst) begin
         delayed[s].valid <= 1'b0;
       end
     end
   end
 
-  // products, in two halves of the reciprocal
-  key_t         product_key;
-  logic [38:0]  x_low;
-  logic [38:0]  x_high;
-  logic [37:0]  y_low;
-  logic [37:0]  y_high;
-  logic [44:0]  xx_low;
-  logic [44:0]  xx_high;
-  logic [42:0]  yy_low;
-  logic [42:0]  yy_high;
-  logic [32:0]  core_low;
-  logic [32:0]  core_high;
-
+  // products, one slice of the reciprocal each
   moment_t      entering;
+  logic [28:0]  operand [MOMENTS];
+  key_t         product_key;
+  logic [39:0]  part [MOMENTS][SLICES];
+
   assign entering = delayed[DIVIDE_STAGES-1];
 
+  always_comb begin
+    operand[MOMENT_X] = 29'(entering.sum_x);
+    operand[MOMENT_Y] = 29'(entering.sum_y);
+    operand[MOMENT_XX] = entering.sum_xx;
+    operand[MOMENT_YY] = 29'(entering.sum_yy);
+    operand[MOMENT_CORE] = 29'(entering.core);
+  end
+
   always_ff @(posedge clk) begin
-    product_key <= '{valid: entering.valid && reciprocal_valid, energy: entering.energy, seed: entering.seed, height: entering.height, width: entering.width, overflow: entering.overflow};
+    product_key <= '{valid: entering.valid && reciprocal_valid, energy: reciprocal_energy,
+                     shape_ok: entering.shape_ok, overflow: entering.overflow};
     if (rst) begin
       product_key.valid <= 1'b0;
     end
-    x_low <= entering.sum_x * reciprocal[15:0];
-    x_high <= entering.sum_x * reciprocal[31:16];
-    y_low <= entering.sum_y * reciprocal[15:0];
-    y_high <= entering.sum_y * reciprocal[31:16];
-    xx_low <= entering.sum_xx * reciprocal[15:0];
-    xx_high <= entering.sum_xx * reciprocal[31:16];
-    yy_low <= entering.sum_yy * reciprocal[15:0];
-    yy_high <= entering.sum_yy * reciprocal[31:16];
-    core_low <= entering.core * reciprocal[15:0];
-    core_high <= entering.core * reciprocal[31:16];
+    for (int m = 0; m < MOMENTS; m++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        part[m][k] <= operand[m] * reciprocal[m][SLICE*k +: SLICE];
+      end
+    end
   end
 
+  // sums of the slices
   key_t         sum_key;
-  logic [54:0]  x_product;
-  logic [53:0]  y_product;
-  logic [60:0]  xx_product;
-  logic [58:0]  yy_product;
-  logic [48:0]  core_product;
+  logic [61:0]  product [MOMENTS];
 
   always_ff @(posedge clk) begin
     sum_key <= product_key;
     if (rst) begin
       sum_key.valid <= 1'b0;
     end
-    x_product <= {16'd0, x_low} + {x_high, 16'd0};
-    y_product <= {16'd0, y_low} + {y_high, 16'd0};
-    xx_product <= {16'd0, xx_low} + {xx_high, 16'd0};
-    yy_product <= {16'd0, yy_low} + {yy_high, 16'd0};
-    core_product <= {16'd0, core_low} + {core_high, 16'd0};
+    for (int m = 0; m < MOMENTS; m++) begin
+      product[m] <= 62'(part[m][0]) + (62'(part[m][1]) << SLICE) + (62'(part[m][2]) << (2 * SLICE));
+    end
   end
 
-  // centroids and core fraction
+  // centroids, core fraction and squares of the means
   key_t         centroid_key;
   logic [9:0]   center_x;
   logic [8:0]   center_y;
   logic [7:0]   core_fraction;
-  logic [31:0]  second_x;
-  logic [31:0]  second_y;
+  logic         second_x_large;
+  logic         second_y_large;
+  logic [15:0]  second_x;
+  logic [13:0]  second_y;
+  logic [14:0]  square_x;
+  logic [12:0]  square_y;
 
+  // The means keep 18 and 17 bits, which hold every cluster of at most 128
+  // cells. A second moment above 2^16 (2^14 for rows) exceeds any square by
+  // more than 127, so only its low bits and a flag go on.
   always_ff @(posedge clk) begin
+    logic [17:0] mean_x;
+    logic [16:0] mean_y;
+    logic [35:0] mean_x_squared;
+    logic [33:0] mean_y_squared;
+    mean_x = product[MOMENT_X][37:20];
+    mean_y = product[MOMENT_Y][36:20];
+    mean_x_squared = mean_x * mean_x;
+    mean_y_squared = mean_y * mean_y;
     centroid_key <= sum_key;
     if (rst) begin
       centroid_key.valid <= 1'b0;
     end
-    center_x <= (x_product[54:28] > 27'd1023) ? 10'd1023 : x_product[37:28];
-    center_y <= (y_product[53:28] > 26'd511) ? 9'd511 : y_product[36:28];
-    core_fraction <= (core_product[48:24] > 25'd255) ? 8'd255 : core_product[31:24];
-    second_x <= xx_product[60:29];
-    second_y <= {2'd0, yy_product[58:29]};
+    center_x <= (product[MOMENT_X][61:38] != '0) ? 10'd1023 : product[MOMENT_X][37:28];
+    center_y <= (product[MOMENT_Y][61:37] != '0) ? 9'd511 : product[MOMENT_Y][36:28];
+    core_fraction <= (product[MOMENT_CORE][61:32] != '0) ? 8'd255 : product[MOMENT_CORE][31:24];
+    second_x_large <= product[MOMENT_XX][61:45] != '0;
+    second_y_large <= product[MOMENT_YY][61:43] != '0;
+    second_x <= product[MOMENT_XX][44:29];
+    second_y <= product[MOMENT_YY][42:29];
+    square_x <= mean_x_squared[35:21];
+    square_y <= mean_y_squared[33:21];
   end
 
   // widths
@@ -228,14 +335,10 @@ module topo_resolver
   logic [6:0]   width_y;
 
   always_ff @(posedge clk) begin
-    logic [19:0] square_x;
-    logic [17:0] square_y;
-    logic [32:0] spread_x;
-    logic [32:0] spread_y;
-    square_x = center_x * center_x;
-    square_y = center_y * center_y;
-    spread_x = {1'b0, second_x} - {18'd0, square_x[19:5]};
-    spread_y = {1'b0, second_y} - {20'd0, square_y[17:5]};
+    logic [16:0] spread_x;
+    logic [14:0] spread_y;
+    spread_x = {1'b0, second_x} - {2'd0, square_x};
+    spread_y = {1'b0, second_y} - {2'd0, square_y};
     width_key <= centroid_key;
     if (rst) begin
       width_key.valid <= 1'b0;
@@ -243,35 +346,57 @@ module topo_resolver
     width_center_x <= center_x;
     width_center_y <= center_y;
     width_core_fraction <= core_fraction;
-    width_x <= spread_x[32] ? 7'd0 : ((spread_x > 33'd127) ? 7'd127 : spread_x[6:0]);
-    width_y <= spread_y[32] ? 7'd0 : ((spread_y > 33'd127) ? 7'd127 : spread_y[6:0]);
+    if (second_x_large) begin
+      width_x <= 7'd127;
+    end else if (spread_x[16]) begin
+      width_x <= 7'd0;
+    end else begin
+      width_x <= (spread_x[15:7] != '0) ? 7'd127 : spread_x[6:0];
+    end
+    if (second_y_large) begin
+      width_y <= 7'd127;
+    end else if (spread_y[14]) begin
+      width_y <= 7'd0;
+    end else begin
+      width_y <= (spread_y[13:7] != '0) ? 7'd127 : spread_y[6:0];
+    end
   end
 
-  // tau test and candidate word
-  logic         tau;
-  logic [63:0]  word;
+  // tau test and candidate entry
+  localparam int ENTRY_WIDTH = 60;
+
+  logic                   tau;
+  logic [ENTRY_WIDTH-1:0] best_word;
+  logic [ENTRY_WIDTH-1:0] best_entry [16];
 
   always_comb begin
-    tau = !width_key.overflow;
-    tau = tau && width_key.energy >= {1'b0, tau_emin};
-    tau = tau && width_key.seed >= tau_seed_min;
+    tau = width_key.shape_ok;
     tau = tau && width_core_fraction >= tau_core_min;
     tau = tau && width_x <= tau_width_max;
     tau = tau && width_y <= tau_width_max;
-    tau = tau && {1'b0, width_key.height} <= tau_box_max;
-    tau = tau && width_key.width <= tau_box_max;
-    word = {width_key.energy, tau, width_key.overflow, sector_id, width_center_x, width_center_y, width_x, width_y, width_core_fraction, 1'b0};
+    best_word = {width_key.energy, tau, width_key.overflow, width_center_x, width_center_y, width_x, width_y,
+                 width_core_fraction};
   end
 
-  topo_best u_best (
+  // The sector number is the same for every entry, so it joins the word only
+  // on the way out.
+  topo_best #(
+    .WIDTH(ENTRY_WIDTH)
+  ) u_best (
     .clk(clk),
     .rst(rst),
     .clear(start),
     .insert(width_key.valid),
-    .word(word),
+    .word(best_word),
     .count(candidates),
-    .entry(candidate)
+    .entry(best_entry)
   );
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      candidate[i] = {best_entry[i][59:41], sector_id, best_entry[i][40:0], 1'b0};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -285,7 +410,8 @@ module topo_resolver
     end
   end
 
-  // busy from start until the last root has left the pipeline
+  // busy from start until the last root has left the pipeline, 17 cycles
+  // after its read
   logic [19:0]  in_flight;
 
   always_ff @(posedge clk) begin
@@ -298,7 +424,7 @@ module topo_resolver
 
   logic         busy_before;
 
-  assign busy = walking || in_flight != '0;
+  assign busy = walking || issue_valid || in_flight != '0;
   assign done = busy_before && !busy;
 
   always_ff @(posedge clk) begin
