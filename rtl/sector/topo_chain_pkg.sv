@@ -11,7 +11,7 @@ package topo_chain_pkg;
   localparam int LINE_PAIRS = ROW_CHUNKS * CHUNK_PAIRS;
 
   // Flush window behind the head of the record line, in chunks
-  localparam int FLUSH_CHUNKS = 3;
+  localparam int FLUSH_CHUNKS = 5;
   localparam int FLUSH_SLOTS = FLUSH_CHUNKS * CHUNK_PAIRS;
 
   // Partial record carried along a run chain. Sums are wide enough for a

@@ -132,6 +132,7 @@ module topo_cluster_engine
     .clk(clk),
     .rst(rst),
     .event_open(accept && opening),
+    .open_parity(cell_event_id[0]),
     .abort(event_abort),
     .event_sequence(labeling_sequence),
     .event_parity(labeling_parity),
@@ -207,12 +208,15 @@ module topo_cluster_engine
 
   assign update = '{valid: link_valid, parity: link_parity, loser: link_loser, winner: link_winner};
 
+  logic                      union_issued_parity;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       union_issued <= 1'b0;
     end else begin
       union_issued <= union_issue;
     end
+    union_issued_parity <= union_read_parity;
   end
 
   // folds: read the loser's record in its bank, then add it to the winner
@@ -246,9 +250,11 @@ module topo_cluster_engine
     .busy(fold_queue_busy)
   );
 
-  // bank operations: a union owns both merge tables in its read cycle and
-  // their write ports two cycles later, which is the write slot of a bank
-  // operation issued one cycle after it
+  // bank operations: a union owns both merge tables of its parity in its read
+  // cycle and their write ports two cycles later, which is the write slot of
+  // a bank operation issued one cycle after it. Operations on the other
+  // table set go ahead, so the last flushes of one event keep their pace
+  // while the next event starts its unions.
   logic [1:0]                op_valid;
   logic [1:0]                op_write;
   logic [1:0]                op_first;
@@ -258,6 +264,16 @@ module topo_cluster_engine
   logic [1:0]                op_fold_add;
   logic [1:0]                op_fold_read;
   logic [127:0]              written [2];
+
+  logic [1:0]                union_reading;
+  logic [1:0]                union_linking;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      union_reading[p] = union_issue && union_read_parity == 1'(p);
+      union_linking[p] = union_issued && union_issued_parity == 1'(p);
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -269,24 +285,22 @@ module topo_cluster_engine
       op_address[b] = flush_label[b][5:0];
       op_record[b] = flush_record[b];
       flush_take[b] = 1'b0;
-      if (!union_issue) begin
-        if (fold_adding && fold_target[6] == 1'(b) && !union_issued) begin
-          op_valid[b] = 1'b1;
-          op_write[b] = 1'b1;
-          op_fold_add[b] = 1'b1;
-          op_parity[b] = fold_parity;
-          op_address[b] = fold_target[5:0];
-          op_record[b] = fold_record;
-        end else if (!fold_reading && !fold_adding && fold_head_valid && fold_head_loser[6] == 1'(b)) begin
-          op_valid[b] = 1'b1;
-          op_fold_read[b] = 1'b1;
-          op_parity[b] = fold_head_parity;
-          op_address[b] = fold_head_loser[5:0];
-        end else if (flush_valid[b] && !union_issued) begin
-          op_valid[b] = 1'b1;
-          op_write[b] = 1'b1;
-          flush_take[b] = 1'b1;
-        end
+      if (fold_adding && fold_target[6] == 1'(b) && !union_reading[fold_parity] && !union_linking[fold_parity]) begin
+        op_valid[b] = 1'b1;
+        op_write[b] = 1'b1;
+        op_fold_add[b] = 1'b1;
+        op_parity[b] = fold_parity;
+        op_address[b] = fold_target[5:0];
+        op_record[b] = fold_record;
+      end else if (!fold_reading && !fold_adding && fold_head_valid && fold_head_loser[6] == 1'(b) && !union_reading[fold_head_parity]) begin
+        op_valid[b] = 1'b1;
+        op_fold_read[b] = 1'b1;
+        op_parity[b] = fold_head_parity;
+        op_address[b] = fold_head_loser[5:0];
+      end else if (flush_valid[b] && !union_reading[flush_parity[b]] && !union_linking[flush_parity[b]]) begin
+        op_valid[b] = 1'b1;
+        op_write[b] = 1'b1;
+        flush_take[b] = 1'b1;
       end
       op_first[b] = !written[op_parity[b]][{1'(b), op_address[b]}];
     end

@@ -13,6 +13,7 @@ module topo_labeler
   input  logic                      rst,
 
   input  logic                      event_open,
+  input  logic                      open_parity,
   input  logic                      abort,
   input  logic                      event_sequence,
   input  logic                      event_parity,
@@ -120,20 +121,27 @@ module topo_labeler
 
   // step control
   logic          drop_zone_busy;
+  logic          window_busy;
   logic          stall;
   logic          make_virtual;
   logic          advance;
 
   always_comb begin
     drop_zone_busy = 1'b0;
-    for (int i = 0; i < S; i++) begin
-      drop_zone_busy = drop_zone_busy | window[i].valid;
+    window_busy = 1'b0;
+    for (int i = 0; i < NF; i++) begin
+      window_busy = window_busy | window[i].valid;
+      if (i < S) begin
+        drop_zone_busy = drop_zone_busy | window[i].valid;
+      end
     end
   end
 
-  // Hold a new row for up to 3 cycles while flushes are about to fall out of
-  // the window or the union queue cannot take a chunk's unions.
-  assign stall = chunk_valid && chunk_number == 4'd0 && (drop_zone_busy || union_space < 5'(S)) && stall_count != 2'd3;
+  // Hold a new row for up to 3 cycles while flushes wait in the window or the
+  // union queue cannot take a chunk's unions. Waiting only for the drop zone
+  // is too late after a row of many chain ends, such as the last row of an
+  // event that the next event's first row pushes out at full speed.
+  assign stall = chunk_valid && chunk_number == 4'd0 && (window_busy || union_space < 5'(S)) && stall_count != 2'd3;
   assign chunk_take = chunk_valid && !stall;
   assign boundary_stall = chunk_valid && stall;
   // Empty steps flush the last row of an event. They are taken only before
@@ -513,8 +521,10 @@ module topo_labeler
       if (advance && !p2_virtual && !kill_p2) begin
         allocated[p2_parity] <= next_count;
       end
+      // The opening event's own count is cleared. The previous event can
+      // still be allocating labels in the second stage at this edge.
       if (event_open) begin
-        allocated[event_parity] <= 8'd0;
+        allocated[open_parity] <= 8'd0;
       end
 
       // lines shift one chunk per step; unions rewrite labels at any time

@@ -130,6 +130,8 @@ class event_grid;
       longint unsigned e;
       longint unsigned rcp;
       longint unsigned core;
+      longint unsigned mx;
+      longint unsigned my;
       longint cx;
       longint cy;
       longint wx;
@@ -145,17 +147,19 @@ class event_grid;
       if (ovf) overflows += 1;
       e = (cl_e[k] > 131071) ? 131071 : cl_e[k];
       core = (cl_core[k] > 131071) ? 131071 : cl_core[k];
-      rcp = 64'hffff_ffff / ((e == 0) ? 1 : e);
-      cx = ((cl_sx[k] & 64'h7f_ffff) * rcp) >> 28;
+      rcp = (64'h1_0000_0000 + e - 1) / ((e == 0) ? 1 : e);
+      mx = ((cl_sx[k] & 64'h7f_ffff) * rcp) >> 20;
+      my = ((cl_sy[k] & 64'h3f_ffff) * rcp) >> 20;
+      cx = mx >> 8;
       if (cx > 1023) cx = 1023;
-      cy = ((cl_sy[k] & 64'h3f_ffff) * rcp) >> 28;
+      cy = my >> 8;
       if (cy > 511) cy = 511;
       cf = (core * rcp) >> 24;
       if (cf > 255) cf = 255;
-      wx = longint'(((cl_sxx[k] & 64'h1fff_ffff) * rcp) >> 29) - (cx * cx) / 32;
+      wx = longint'(((cl_sxx[k] & 64'h1fff_ffff) * rcp) >> 29) - longint'((mx * mx) >> 21);
       if (wx < 0) wx = 0;
       if (wx > 127) wx = 127;
-      wy = longint'(((cl_syy[k] & 64'h7ff_ffff) * rcp) >> 29) - (cy * cy) / 32;
+      wy = longint'(((cl_syy[k] & 64'h7ff_ffff) * rcp) >> 29) - longint'((my * my) >> 21);
       if (wy < 0) wy = 0;
       if (wy > 127) wy = 127;
       tau = !ovf && e >= tau_emin && cl_seed[k] >= tau_seed_min && cf >= tau_core_min && wx <= tau_width_max && wy <= tau_width_max && (rmax[k] - rmin[k] + 1) <= tau_box_max && (cmax[k] - cmin[k] + 1) <= tau_box_max;
@@ -315,6 +319,42 @@ class event_grid;
       for (int c = 20; c <= 30; c++) put(4, c, 62, 1'b0);
       put(3, 20, 63, 1'b0);
       put(3, 30, 64, 1'b0);
+    end
+  endfunction
+
+  // one seed cell in row 0 and one cell in the last row
+  function void first_and_last(int c0, int e0, int c1, int e1, bit s1);
+    clear_grid();
+    put(0, c0, e0, 1'b1);
+    put(31, c1, e1, s1);
+  endfunction
+
+  // showers with a falling profile over lone members without a seed
+  function void showers(int count, int lone_percent);
+    clear_grid();
+    for (int r = 0; r < ROWS; r++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (($urandom % 100) < lone_percent) put(r, c, 4 + $urandom % 12, 1'b0);
+      end
+    end
+    for (int k = 0; k < count; k++) begin
+      int r0;
+      int c0;
+      int peak;
+      int radius;
+      r0 = $urandom % ROWS;
+      c0 = $urandom % COLUMNS;
+      peak = 20 + $urandom % 880;
+      radius = $urandom % 3;
+      for (int dr = -radius; dr <= radius; dr++) begin
+        for (int dc = -radius; dc <= radius; dc++) begin
+          int e;
+          e = (peak >> (2 * ((dr < 0 ? -dr : dr) + (dc < 0 ? -dc : dc)))) + $urandom % 4;
+          if (e >= 4 && r0 + dr >= 0 && r0 + dr < ROWS && c0 + dc >= 0 && c0 + dc < COLUMNS && e > energy[r0+dr][c0+dc]) begin
+            put(r0 + dr, c0 + dc, (e > 1023) ? 1023 : e, e >= 16);
+          end
+        end
+      end
     end
   endfunction
 
@@ -555,11 +595,13 @@ module topo_cluster_engine_tb;
   endtask
 
   // a blocked input must end the run too
+  localparam int DIRECTED = 47;
+
   initial begin
     int events;
     if (!$value$plusargs("events=%d", events)) events = 40;
-    repeat ((23 + events) * 2000) @(posedge clk);
-    $display("BENCH FAIL watchdog: %0d of %0d events sent, %0d checked", sent_events, 23 + events, checked_events);
+    repeat ((DIRECTED + events) * 2000) @(posedge clk);
+    $display("BENCH FAIL watchdog: %0d of %0d events sent, %0d checked", sent_events, DIRECTED + events, checked_events);
     $finish;
   end
 
@@ -579,13 +621,15 @@ module topo_cluster_engine_tb;
     rst <= 1'b0;
     repeat (3) step();
 
-    for (int t = 0; t < 23 + events; t++) begin
+    for (int t = 0; t < DIRECTED + events; t++) begin
       string name;
       bit no_drop;
       int gap;
       int abort_at;
       int next_after;
+      bit at_once;
       no_drop = 1'b1;
+      at_once = t == 17 || t == 18;
       gap = 0;
       abort_at = -1;
       next_after = 1;
@@ -616,6 +660,29 @@ module topo_cluster_engine_tb;
         20: begin grid.blob_grid(10); name = "results held off"; end
         21: begin grid.blob_grid(10); name = "results still held off"; end
         22: begin grid.blob_grid(10); name = "opened once results leave"; end
+        // a label opened in the last chunk or two of the event
+        23: begin grid.first_and_last(28, 627, 56, 4, 1'b0); name = "lone member at (31,56)"; end
+        24: begin grid.first_and_last(28, 627, 60, 50, 1'b1); name = "seed at (31,60)"; end
+        25: begin grid.first_and_last(44, 101, 50, 111, 1'b1); name = "seed at (31,50)"; end
+        26: begin grid.first_and_last(28, 627, 63, 50, 1'b1); name = "seed at (31,63)"; end
+        27: begin grid.first_and_last(28, 627, 42, 50, 1'b1); name = "seed at (31,42)"; end
+        28: begin grid.first_and_last(28, 627, 57, 50, 1'b1); name = "seed at (31,57), next at once"; end
+        29: begin grid.first_and_last(3, 200, 52, 90, 1'b1); name = "seed at (31,52), next at once"; at_once = 1'b1; end
+        30: begin grid.first_and_last(9, 300, 61, 70, 1'b1); name = "seed at (31,61) at once"; at_once = 1'b1; end
+        // last-row flushes overlap the next event
+        31: begin grid.stripes(); name = "32 one-cell stripes before a dense event"; end
+        32: begin grid.random_grid(25, 30); name = "random 25% at once after stripes"; no_drop = 1'b0; at_once = 1'b1; gap = 29; end
+        33: begin grid.stripes(); name = "32 one-cell stripes before stripes"; end
+        34: begin grid.stripes(); name = "32 one-cell stripes at once"; at_once = 1'b1; gap = 29; end
+        35: begin grid.checkerboard(); name = "checkerboard at once after stripes"; no_drop = 1'b0; at_once = 1'b1; gap = 29; end
+        36: begin grid.bars_twelve(); name = "twelve 2-cell bars after a checkerboard"; end
+        // sustained sparse events back to back, at the link rate and faster
+        37, 38, 39, 40, 41, 42, 43, 44, 45, 46: begin
+          grid.showers(6 + $urandom % 19, 2 + $urandom % 4);
+          name = $sformatf("showers at once %0d", t);
+          at_once = 1'b1;
+          gap = (t % 2 == 0) ? 29 : 0;
+        end
         default: begin
           no_drop = 1'b0;
           case (t % 4)
@@ -626,8 +693,6 @@ module topo_cluster_engine_tb;
           endcase
         end
       endcase
-      // the stripe and bar events end with a full last row; leave room to flush it
-      if (t == 7 || t == 8) idle(80);
       if (t == 20) begin
         ready_mode = 2;
         fork
@@ -637,7 +702,7 @@ module topo_cluster_engine_tb;
           end
         join_none
       end
-      send_event(name, no_drop, gap, abort_at, t == 17 || t == 18);
+      send_event(name, no_drop, gap, abort_at, at_once);
       // an event that never opens skips one id, so the next keeps the parity
       next_id = (next_id + next_after - 1) % 1024;
     end
