@@ -34,6 +34,7 @@ package topo_model_pkg;
   localparam bit [6:0] REG_RUN_DROPS = 7'h0C;
   localparam bit [6:0] REG_CFG_DROPS = 7'h0D;
   localparam bit [6:0] REG_RESET_DISCARDS = 7'h0E;
+  localparam bit [6:0] REG_MAX_EVENT_CYCLES = 7'h0F;
   localparam bit [6:0] REG_SEED_THR = 7'h10;
   localparam bit [6:0] REG_NBR_THR = 7'h20;
 
@@ -103,6 +104,7 @@ package topo_model_pkg;
     bit [15:0] run_drops;
     bit [15:0] cfg_drops;
     bit [15:0] reset_discards;
+    bit [9:0]  max_event_cycles;
 
     function new();
       reset();
@@ -126,6 +128,7 @@ package topo_model_pkg;
       run_drops = '0;
       cfg_drops = '0;
       reset_discards = '0;
+      max_event_cycles = '0;
     endfunction
 
     function topo_sector_config copy();
@@ -149,15 +152,21 @@ package topo_model_pkg;
       other.run_drops = run_drops;
       other.cfg_drops = cfg_drops;
       other.reset_discards = reset_discards;
+      other.max_event_cycles = max_event_cycles;
       return other;
     endfunction
 
     function bit mapped(bit [6:0] addr);
-      return (addr <= REG_RESET_DISCARDS) || (addr >= REG_SEED_THR && addr <= 7'h2F);
+      return (addr <= REG_MAX_EVENT_CYCLES) || (addr >= REG_SEED_THR && addr <= 7'h2F);
     endfunction
 
     function bit writable(bit [6:0] addr);
       return (addr >= REG_CONTROL && addr <= REG_CODE_DATA) || (addr >= REG_SEED_THR && addr <= 7'h2F);
+    endfunction
+
+    // EVENT_CYCLES of every status word, aborted events included
+    function void count_event_cycles(bit [9:0] cycles);
+      if (cycles > max_event_cycles) max_event_cycles = cycles;
     endfunction
 
     // register value without the CODE_DATA side effect
@@ -181,6 +190,7 @@ package topo_model_pkg;
         REG_RUN_DROPS: return run_drops;
         REG_CFG_DROPS: return cfg_drops;
         REG_RESET_DISCARDS: return reset_discards;
+        REG_MAX_EVENT_CYCLES: return 16'(max_event_cycles);
         default: return '0;
       endcase
     endfunction

@@ -161,6 +161,7 @@ module topo_sector_tb;
   bit [15:0] history_label_ovfs [$];
   bit [15:0] history_run_drops [$];
   bit [15:0] history_reset_discards [$];
+  bit [15:0] history_max_event_cycles [$];
 
   // candidate port state
   typedef enum {PORT_STATUS, PORT_LIST, PORT_END} port_state_t;
@@ -338,6 +339,9 @@ module topo_sector_tb;
     value = history_reset_discards[$];
     if (port_link_discard && value != 16'hFFFF) value++;
     history_reset_discards.push_back(value);
+    value = history_max_event_cycles[$];
+    if (16'(status[34:25]) > value) value = 16'(status[34:25]);
+    history_max_event_cycles.push_back(value);
   endfunction
 
   function automatic void clear_history();
@@ -346,6 +350,7 @@ module topo_sector_tb;
     history_label_ovfs = '{16'd0};
     history_run_drops = '{16'd0};
     history_reset_discards = '{16'd0};
+    history_max_event_cycles = '{16'd0};
   endfunction
 
   function automatic void take_status(bit [63:0] status, bit parity);
@@ -357,6 +362,7 @@ module topo_sector_tb;
     bit discarded;
     topo_tb_event event_record;
 
+    cfg.count_event_cycles(status[34:25]);
     if (started_events.size() == 0) begin
       fail($sformatf("status word with no event started: %s", describe_status(status)));
       port_event = null;
@@ -522,6 +528,7 @@ module topo_sector_tb;
       REG_FIFO_OVFS: return history_fifo_ovfs[index];
       REG_LABEL_OVFS: return history_label_ovfs[index];
       REG_RUN_DROPS: return history_run_drops[index];
+      REG_MAX_EVENT_CYCLES: return history_max_event_cycles[index];
       default: return history_reset_discards[index];
     endcase
   endfunction
@@ -535,7 +542,7 @@ module topo_sector_tb;
       fail($sformatf("response with no access pending: %h", word));
       return;
     end
-    counter = router_access.addr >= REG_EVENTS && router_access.addr <= REG_RESET_DISCARDS;
+    counter = router_access.addr >= REG_EVENTS && router_access.addr <= REG_MAX_EVENT_CYCLES;
     if (router_access.write && register_write_kind(router_access.addr)) begin
       cfg_before_write = cfg.copy();
       last_write_cycle = core_cycle;
@@ -554,6 +561,9 @@ module topo_sector_tb;
       int first = (router_statuses_at_accept > 0) ? router_statuses_at_accept - 1 : 0;
       for (int index = first; index < history_events.size(); index++)
         if (word[47:32] == counter_expected(router_access.addr, index)) found = 1'b1;
+      // The history moves on at the end word, but the register already holds
+      // a status word whose list is still on the port.
+      if (router_access.addr == REG_MAX_EVENT_CYCLES && word[47:32] == 16'(cfg.max_event_cycles)) found = 1'b1;
       if (!found)
         fail($sformatf("counter %h read %0d, expected %0d (or up to %0d status words later)", router_access.addr,
                        word[47:32], counter_expected(router_access.addr, first), history_events.size() - 1 - first));
@@ -908,6 +918,9 @@ module topo_sector_tb;
     read_register(REG_RESET_DISCARDS, value);
     read_register(REG_CFG_DROPS, value);
     if (value != 16'(packets_dropped)) fail($sformatf("CFG_DROPS %0d, %0d packets dropped", value, packets_dropped));
+    read_register(REG_MAX_EVENT_CYCLES, value);
+    if (value != 16'(cfg.max_event_cycles))
+      fail($sformatf("MAX_EVENT_CYCLES %0d, largest EVENT_CYCLES since the core reset %0d", value, cfg.max_event_cycles));
   endtask
 
   //--------------------------------------------------------------------------

@@ -8,6 +8,8 @@ package topo_top_bench_pkg;
   import topo_top_tb_pkg::*;
 
   localparam int LATENCY_BOUND = 600;
+  localparam int EVENT_PERIOD = 360;
+  localparam int ROW_CYCLES = (64 + topo_pkg::CELLS_PER_CYCLE - 1) / topo_pkg::CELLS_PER_CYCLE;
   localparam int RESPONSE_TIMEOUT = 4000;
 
   typedef struct packed {
@@ -721,9 +723,33 @@ package topo_top_bench_pkg;
       return covariance / variance / core_period_ns;
     endfunction
 
+    // Status words end inside the top, so the bench cannot predict
+    // MAX_EVENT_CYCLES and reads it without a data check.
+    task read_event_cycles(output int largest, output bit valid);
+      largest = 0;
+      valid = 1'b1;
+      for (int s = 0; s < 8; s++) begin
+        int        tag = post_packet(s, 1'b0, s, REG_MAX_EVENT_CYCLES, 0, 1'b0, 1'b0);
+        bit [15:0] value;
+        wait_tag(tag, 1);
+        if (response_count[tag] == 0 || response_error[tag]) begin
+          fail($sformatf("sector %0d: no valid response to the MAX_EVENT_CYCLES read", s));
+          valid = 1'b0;
+          continue;
+        end
+        value = response_value[tag];
+        note($sformatf("sector %0d: MAX_EVENT_CYCLES %0d", s, value));
+        if (value[15:10] != 6'd0) fail($sformatf("sector %0d: MAX_EVENT_CYCLES 0x%04h has bits 15:10 set", s, value));
+        if (int'(value) < 32 * ROW_CYCLES)
+          fail($sformatf("sector %0d: MAX_EVENT_CYCLES %0d, below the %0d cycles of one event", s, value, 32 * ROW_CYCLES));
+        if (int'(value) > largest) largest = int'(value);
+      end
+    endtask
+
     task test_workload();
       int count = 40;
-      int period;
+      int event_cycles;
+      bit event_cycles_valid;
       topo_top_event ev;
 
       set_beam(1'b1);
@@ -758,12 +784,16 @@ package topo_top_bench_pkg;
       cfg_read(3, 8, TOP_FRAMES);
       cfg_read(4, 8, TOP_LATE_FRAMES);
 
+      read_event_cycles(event_cycles, event_cycles_valid);
+      if (event_cycles_valid) begin
+        $display("FIGURE event_cycles %0d", event_cycles);
+        if (event_cycles > EVENT_PERIOD) fail($sformatf("event_cycles %0d over %0d", event_cycles, EVENT_PERIOD));
+      end
+
       if (workload_headers.size() != count) begin
         fail($sformatf("workload: %0d frames for %0d events", workload_headers.size(), count));
       end else begin
-        period = int'(frame_period(workload_headers));
         $display("FIGURE latency_cycles %0d", latency_max);
-        $display("FIGURE event_cycles %0d", period);
         note($sformatf("sustained frame period %0.2f core cycles over %0d events", frame_period(workload_headers), count));
       end
     endtask
@@ -918,10 +948,11 @@ package topo_top_bench_pkg;
       cfg_write(1, 4, REG_ID, 5);
       cfg_write(1, 4, REG_EVENTS, 5);
       cfg_write(1, 4, REG_RESET_DISCARDS, 5);
-      cfg_read(1, 4, 7'h0F);
+      cfg_read(1, 4, REG_MAX_EVENT_CYCLES);
+      cfg_write(1, 4, REG_MAX_EVENT_CYCLES, 1);
       cfg_read(1, 4, 7'h30);
       cfg_read(1, 4, 7'h7F);
-      cfg_write(1, 4, 7'h0F, 1);
+      cfg_write(1, 4, 7'h30, 1);
 
       // code table through the staging registers, across the address wrap
       cfg_write(4, 4, REG_CODE_ADDR, 10'h3F8);
