@@ -4,9 +4,10 @@
 // core fraction, then applies the tau test. Clusters with a seed cell are
 // counted and the 16 largest are kept for the candidate words.
 //
-// We split every product into three 11-bit slices of the reciprocal and add
-// them a cycle later, and square the means in a stage of their own, so that
-// no multiplier runs into an adder in the same cycle.
+// We split every product into tiles of an 8-bit part of the moment by an
+// 8-bit slice of the reciprocal, and add the tiles over three more cycles.
+// The squares of the means are split the same way, so that no stage holds
+// more than one small multiplier or one adder.
 module topo_resolver
   import topo_chain_pkg::*;
 (
@@ -37,10 +38,14 @@ module topo_resolver
   output logic [63:0]  candidate [16]
 );
 
-  localparam int DIVIDE_STAGES = 11;
+  // latency of topo_reciprocal, which the moments wait out
+  localparam int DIVIDE_STAGES = 16;
   localparam int MOMENTS = 5;
-  localparam int SLICES = 3;
-  localparam int SLICE = 11;
+  localparam int PARTS = 4;
+  localparam int PART = 8;
+  localparam int SLICES = 4;
+  localparam int SLICE = 8;
+  localparam int COPIES = 2;
   localparam int MOMENT_X = 0;
   localparam int MOMENT_Y = 1;
   localparam int MOMENT_XX = 2;
@@ -220,11 +225,11 @@ module topo_resolver
   // reciprocal, with the moments alongside
   logic         reciprocal_valid;
   logic [16:0]  reciprocal_energy;
-  logic [32:0]  reciprocal [MOMENTS];
+  logic [32:0]  reciprocal [MOMENTS*COPIES];
   moment_t      delayed [DIVIDE_STAGES];
 
   topo_reciprocal #(
-    .COPIES(MOMENTS)
+    .COPIES(MOMENTS * COPIES)
   ) u_reciprocal (
     .clk(clk),
     .rst(rst),
@@ -244,21 +249,37 @@ module topo_resolver
     end
   end
 
-  // products, one slice of the reciprocal each
+  // The moments leave the last delay stage in two kept copies, one for each
+  // pair of reciprocal slices, as the reciprocal has one copy for each pair
+  // of moment parts. No flop then drives more than 17 multiplier inputs.
   moment_t      entering;
-  logic [28:0]  operand [MOMENTS];
-  key_t         product_key;
-  logic [39:0]  part [MOMENTS][SLICES];
+  logic [31:0]  moment [MOMENTS];
+
+  (* keep *) logic [31:0] operand [MOMENTS][COPIES];
 
   assign entering = delayed[DIVIDE_STAGES-1];
 
   always_comb begin
-    operand[MOMENT_X] = 29'(entering.sum_x);
-    operand[MOMENT_Y] = 29'(entering.sum_y);
-    operand[MOMENT_XX] = entering.sum_xx;
-    operand[MOMENT_YY] = 29'(entering.sum_yy);
-    operand[MOMENT_CORE] = 29'(entering.core);
+    moment_t source;
+    source = delayed[DIVIDE_STAGES-2];
+    moment[MOMENT_X] = 32'(source.sum_x);
+    moment[MOMENT_Y] = 32'(source.sum_y);
+    moment[MOMENT_XX] = 32'(source.sum_xx);
+    moment[MOMENT_YY] = 32'(source.sum_yy);
+    moment[MOMENT_CORE] = 32'(source.core);
   end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MOMENTS; m++) begin
+      for (int c = 0; c < COPIES; c++) begin
+        operand[m][c] <= moment[m];
+      end
+    end
+  end
+
+  // tiles, one operand part by one reciprocal slice
+  key_t         product_key;
+  logic [16:0]  tile [MOMENTS][PARTS][SLICES];
 
   always_ff @(posedge clk) begin
     product_key <= '{valid: entering.valid && reciprocal_valid, energy: reciprocal_energy,
@@ -267,63 +288,137 @@ module topo_resolver
       product_key.valid <= 1'b0;
     end
     for (int m = 0; m < MOMENTS; m++) begin
-      for (int k = 0; k < SLICES; k++) begin
-        part[m][k] <= operand[m] * reciprocal[m][SLICE*k +: SLICE];
+      for (int i = 0; i < PARTS; i++) begin
+        for (int j = 0; j < SLICES - 1; j++) begin
+          tile[m][i][j] <= operand[m][j / 2][PART*i +: PART] * reciprocal[m*COPIES + i / 2][SLICE*j +: SLICE];
+        end
+        tile[m][i][SLICES-1] <= operand[m][1][PART*i +: PART] * reciprocal[m*COPIES + i / 2][32:SLICE*(SLICES-1)];
       end
     end
   end
 
-  // sums of the slices
-  key_t         sum_key;
-  logic [61:0]  product [MOMENTS];
+  // sums of the tiles of each part
+  key_t         quarter_key;
+  logic [40:0]  quarter [MOMENTS][PARTS];
 
   always_ff @(posedge clk) begin
-    sum_key <= product_key;
+    quarter_key <= product_key;
+    if (rst) begin
+      quarter_key.valid <= 1'b0;
+    end
+    for (int m = 0; m < MOMENTS; m++) begin
+      for (int i = 0; i < PARTS; i++) begin
+        quarter[m][i] <= 41'(tile[m][i][0]) + (41'(tile[m][i][1]) << SLICE) + (41'(tile[m][i][2]) << (2 * SLICE))
+            + (41'(tile[m][i][3]) << (3 * SLICE));
+      end
+    end
+  end
+
+  // sums of pairs of parts
+  key_t         half_key;
+  logic [48:0]  half [MOMENTS][2];
+
+  always_ff @(posedge clk) begin
+    half_key <= quarter_key;
+    if (rst) begin
+      half_key.valid <= 1'b0;
+    end
+    for (int m = 0; m < MOMENTS; m++) begin
+      for (int h = 0; h < 2; h++) begin
+        half[m][h] <= 49'(quarter[m][2*h]) + (49'(quarter[m][2*h + 1]) << PART);
+      end
+    end
+  end
+
+  // full products, and two copies of each mean for the squares
+  key_t         sum_key;
+  logic [61:0]  full [MOMENTS];
+  logic [61:0]  product [MOMENTS];
+
+  (* keep *) logic [17:0] mean_x [2];
+  (* keep *) logic [16:0] mean_y [2];
+
+  always_comb begin
+    for (int m = 0; m < MOMENTS; m++) begin
+      full[m] = 62'(half[m][0]) + (62'(half[m][1]) << (2 * PART));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_key <= half_key;
     if (rst) begin
       sum_key.valid <= 1'b0;
     end
     for (int m = 0; m < MOMENTS; m++) begin
-      product[m] <= 62'(part[m][0]) + (62'(part[m][1]) << SLICE) + (62'(part[m][2]) << (2 * SLICE));
+      product[m] <= full[m];
+    end
+    for (int c = 0; c < 2; c++) begin
+      mean_x[c] <= full[MOMENT_X][37:20];
+      mean_y[c] <= full[MOMENT_Y][36:20];
     end
   end
 
-  // centroids, core fraction and squares of the means
+  // centroids, core fraction and partial squares of the means
+  typedef struct packed {
+    logic [9:0]  center_x;
+    logic [8:0]  center_y;
+    logic [7:0]  core_fraction;
+    logic        second_x_large;
+    logic        second_y_large;
+    logic [15:0] second_x;
+    logic [13:0] second_y;
+  } centroid_t;
+
   key_t         centroid_key;
-  logic [9:0]   center_x;
-  logic [8:0]   center_y;
-  logic [7:0]   core_fraction;
-  logic         second_x_large;
-  logic         second_y_large;
-  logic [15:0]  second_x;
-  logic [13:0]  second_y;
-  logic [14:0]  square_x;
-  logic [12:0]  square_y;
+  centroid_t    centroid;
+  logic [17:0]  high_x;
+  logic [17:0]  cross_x;
+  logic [17:0]  low_x;
+  logic [15:0]  high_y;
+  logic [16:0]  cross_y;
+  logic [17:0]  low_y;
 
   // The means keep 18 and 17 bits, which hold every cluster of at most 128
   // cells. A second moment above 2^16 (2^14 for rows) exceeds any square by
   // more than 127, so only its low bits and a flag go on.
   always_ff @(posedge clk) begin
-    logic [17:0] mean_x;
-    logic [16:0] mean_y;
-    logic [35:0] mean_x_squared;
-    logic [33:0] mean_y_squared;
-    mean_x = product[MOMENT_X][37:20];
-    mean_y = product[MOMENT_Y][36:20];
-    mean_x_squared = mean_x * mean_x;
-    mean_y_squared = mean_y * mean_y;
     centroid_key <= sum_key;
     if (rst) begin
       centroid_key.valid <= 1'b0;
     end
-    center_x <= (product[MOMENT_X][61:38] != '0) ? 10'd1023 : product[MOMENT_X][37:28];
-    center_y <= (product[MOMENT_Y][61:37] != '0) ? 9'd511 : product[MOMENT_Y][36:28];
-    core_fraction <= (product[MOMENT_CORE][61:32] != '0) ? 8'd255 : product[MOMENT_CORE][31:24];
-    second_x_large <= product[MOMENT_XX][61:45] != '0;
-    second_y_large <= product[MOMENT_YY][61:43] != '0;
-    second_x <= product[MOMENT_XX][44:29];
-    second_y <= product[MOMENT_YY][42:29];
-    square_x <= mean_x_squared[35:21];
-    square_y <= mean_y_squared[33:21];
+    centroid.center_x <= (product[MOMENT_X][61:38] != '0) ? 10'd1023 : product[MOMENT_X][37:28];
+    centroid.center_y <= (product[MOMENT_Y][61:37] != '0) ? 9'd511 : product[MOMENT_Y][36:28];
+    centroid.core_fraction <= (product[MOMENT_CORE][61:32] != '0) ? 8'd255 : product[MOMENT_CORE][31:24];
+    centroid.second_x_large <= product[MOMENT_XX][61:45] != '0;
+    centroid.second_y_large <= product[MOMENT_YY][61:43] != '0;
+    centroid.second_x <= product[MOMENT_XX][44:29];
+    centroid.second_y <= product[MOMENT_YY][42:29];
+    high_x <= mean_x[0][17:9] * mean_x[0][17:9];
+    low_x <= mean_x[0][8:0] * mean_x[0][8:0];
+    cross_x <= mean_x[1][17:9] * mean_x[1][8:0];
+    high_y <= mean_y[0][16:9] * mean_y[0][16:9];
+    low_y <= mean_y[0][8:0] * mean_y[0][8:0];
+    cross_y <= mean_y[1][16:9] * mean_y[1][8:0];
+  end
+
+  // squares of the means
+  key_t         square_key;
+  centroid_t    squared;
+  logic [14:0]  square_x;
+  logic [12:0]  square_y;
+
+  always_ff @(posedge clk) begin
+    logic [35:0] whole_x;
+    logic [33:0] whole_y;
+    whole_x = (36'(high_x) << 18) + (36'(cross_x) << 10) + 36'(low_x);
+    whole_y = (34'(high_y) << 18) + (34'(cross_y) << 10) + 34'(low_y);
+    square_key <= centroid_key;
+    if (rst) begin
+      square_key.valid <= 1'b0;
+    end
+    squared <= centroid;
+    square_x <= whole_x[35:21];
+    square_y <= whole_y[33:21];
   end
 
   // widths
@@ -337,23 +432,23 @@ module topo_resolver
   always_ff @(posedge clk) begin
     logic [16:0] spread_x;
     logic [14:0] spread_y;
-    spread_x = {1'b0, second_x} - {2'd0, square_x};
-    spread_y = {1'b0, second_y} - {2'd0, square_y};
-    width_key <= centroid_key;
+    spread_x = {1'b0, squared.second_x} - {2'd0, square_x};
+    spread_y = {1'b0, squared.second_y} - {2'd0, square_y};
+    width_key <= square_key;
     if (rst) begin
       width_key.valid <= 1'b0;
     end
-    width_center_x <= center_x;
-    width_center_y <= center_y;
-    width_core_fraction <= core_fraction;
-    if (second_x_large) begin
+    width_center_x <= squared.center_x;
+    width_center_y <= squared.center_y;
+    width_core_fraction <= squared.core_fraction;
+    if (squared.second_x_large) begin
       width_x <= 7'd127;
     end else if (spread_x[16]) begin
       width_x <= 7'd0;
     end else begin
       width_x <= (spread_x[15:7] != '0) ? 7'd127 : spread_x[6:0];
     end
-    if (second_y_large) begin
+    if (squared.second_y_large) begin
       width_y <= 7'd127;
     end else if (spread_y[14]) begin
       width_y <= 7'd0;
@@ -388,6 +483,7 @@ module topo_resolver
     .clear(start),
     .insert(width_key.valid),
     .word(best_word),
+    .next_energy(square_key.energy),
     .count(candidates),
     .entry(best_entry)
   );
@@ -410,15 +506,17 @@ module topo_resolver
     end
   end
 
-  // busy from start until the last root has left the pipeline, 17 cycles
-  // after its read
-  logic [19:0]  in_flight;
+  // busy from start until the last root has left the pipeline, 25 cycles
+  // after its read, with three cycles to spare
+  localparam int FLIGHT = 28;
+
+  logic [FLIGHT-1:0] in_flight;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;
     end else begin
-      in_flight <= {in_flight[18:0], read_enable};
+      in_flight <= {in_flight[FLIGHT-2:0], read_enable};
     end
   end
 
