@@ -32,6 +32,17 @@ package topo_chain_pkg;
     logic [5:0]  col_max;
   } chain_t;
 
+  // Cell sums of one pair that do not depend on the chunk's place in the
+  // grid, formed ahead of the gearbox register at 8 cells a cycle
+  typedef struct packed {
+    logic [1:0]  present;
+    logic [10:0] total;
+    logic [14:0] offset_sum;
+    logic [17:0] offset_square_sum;
+    logic [10:0] core;
+    logic [9:0]  seed;
+  } pair_base_t;
+
   // Label record as the tables hold it
   typedef struct packed {
     logic [16:0] energy;
@@ -90,6 +101,30 @@ package topo_chain_pkg;
     result.row_max = (a.row_max > b.row_max) ? a.row_max : b.row_max;
     result.col_min = (a.col_min < b.col_min) ? a.col_min : b.col_min;
     result.col_max = (a.col_max > b.col_max) ? a.col_max : b.col_max;
+    return result;
+  endfunction
+
+  // Sums of pair p of a chunk, with cell offsets counted from the chunk's
+  // first column; cells past column 63 are left out
+  function automatic pair_base_t pair_base(logic [CHUNK_CELLS*10-1:0] energy, logic [CHUNK_CELLS-1:0] member,
+                                           logic [CHUNK_CELLS-1:0] seed, logic [3:0] number, int p);
+    pair_base_t  result;
+    logic [9:0]  value [2];
+    logic [9:0]  core_value [2];
+    for (int i = 0; i < 2; i++) begin
+      int         k;
+      logic [6:0] position;
+      k = 2 * p + i;
+      position = 7'(number * CHUNK_CELLS + k);
+      result.present[i] = k < CHUNK_CELLS && member[k % CHUNK_CELLS] && position < 7'd64;
+      value[i] = result.present[i] ? energy[(k % CHUNK_CELLS)*10 +: 10] : 10'd0;
+      core_value[i] = seed[k % CHUNK_CELLS] ? value[i] : 10'd0;
+    end
+    result.total = 11'(value[0]) + 11'(value[1]);
+    result.offset_sum = 15'(value[0] * (2 * p)) + 15'(value[1] * (2 * p + 1));
+    result.offset_square_sum = 18'(value[0] * (4 * p * p)) + 18'(value[1] * ((2 * p + 1) * (2 * p + 1)));
+    result.core = 11'(core_value[0]) + 11'(core_value[1]);
+    result.seed = (value[0] > value[1]) ? value[0] : value[1];
     return result;
   endfunction
 

@@ -78,9 +78,8 @@ module topo_cluster_engine
   // gearbox and labeler
   logic                      chunk_valid;
   logic                      chunk_take;
-  logic [CHUNK_CELLS*10-1:0] chunk_energy;
+  pair_base_t                chunk_pair [CHUNK_PAIRS];
   logic [CHUNK_CELLS-1:0]    chunk_member;
-  logic [CHUNK_CELLS-1:0]    chunk_seed;
   logic [4:0]                chunk_row;
   logic [3:0]                chunk_number;
   logic                      chunk_row_last;
@@ -99,9 +98,8 @@ module topo_cluster_engine
     .word_seed(cell_seed),
     .chunk_valid(chunk_valid),
     .chunk_take(chunk_take),
-    .chunk_energy(chunk_energy),
+    .chunk_pair(chunk_pair),
     .chunk_member(chunk_member),
-    .chunk_seed(chunk_seed),
     .chunk_row(chunk_row),
     .chunk_number(chunk_number),
     .chunk_row_last(chunk_row_last)
@@ -138,9 +136,8 @@ module topo_cluster_engine
     .event_parity(labeling_parity),
     .chunk_valid(chunk_valid),
     .chunk_take(chunk_take),
-    .chunk_energy(chunk_energy),
+    .chunk_pair(chunk_pair),
     .chunk_member(chunk_member),
-    .chunk_seed(chunk_seed),
     .chunk_row(chunk_row),
     .chunk_number(chunk_number),
     .chunk_row_last(chunk_row_last),

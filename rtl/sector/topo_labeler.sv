@@ -1,6 +1,7 @@
-// Run labeler. Chunks of a row pass two stages: the first joins the cells
-// with the records of the row above and sums them per segment (a segment is
-// a run of columns occupied in either row), the second carries the open
+// Run labeler. Chunks of a row pass two stages: the first sums the cells and
+// the joined records of the row above per segment (a segment is a run of
+// columns occupied in either row, and the joins are picked while the chunk is
+// still in the gearbox register), the second carries the open
 // segment across chunks, gives each closing segment its label (inherited,
 // or newly allocated in raster order), issues unions and writes the record
 // and label lines. The lines shift one chunk per step, so the row above is
@@ -20,9 +21,8 @@ module topo_labeler
 
   input  logic                      chunk_valid,
   output logic                      chunk_take,
-  input  logic [CHUNK_CELLS*10-1:0] chunk_energy,
+  input  pair_base_t                chunk_pair [CHUNK_PAIRS],
   input  logic [CHUNK_CELLS-1:0]    chunk_member,
-  input  logic [CHUNK_CELLS-1:0]    chunk_seed,
   input  logic [4:0]                chunk_row,
   input  logic [3:0]                chunk_number,
   input  logic                      chunk_row_last,
@@ -54,6 +54,12 @@ module topo_labeler
   localparam int NP = LINE_PAIRS;
   localparam int NC = LINE_CELLS;
   localparam int NF = FLUSH_SLOTS;
+
+  // The joins a step ahead read the slots behind the head, which the second
+  // stage never writes while a row has at least four chunks.
+  if (ROW_CHUNKS < 4) begin : g_short_row
+    $error("topo_labeler: a row needs at least four chunks");
+  end
 
   localparam logic [1:0] OWNER_NONE = 2'd0;
   localparam logic [1:0] OWNER_CHUNK = 2'd1;
@@ -89,6 +95,7 @@ module topo_labeler
   logic          p2_sequence;
   logic          p2_parity;
   chain_t        p2_range [S];
+  chain_t        p2_first_range;
   logic [S-1:0]  p2_link;
   logic [S-1:0]  p2_occupied;
   logic [S-1:0]  p2_current;
@@ -159,13 +166,123 @@ module topo_labeler
   chain_t        cell_sum [S];
 
   topo_run_cells u_cells (
-    .energy(chunk_energy),
-    .member(chunk_member),
-    .seed(chunk_seed),
+    .pair(chunk_pair),
     .number(chunk_number),
     .row(chunk_row),
     .pair_sum(cell_sum)
   );
+
+  // Joins for the next chunk are found a step ahead, from the slots that move
+  // to the head when the lines shift, and the joined records are registered.
+  // The first stage then starts its sums from registers only. The flags and
+  // records are cleared by an empty step or an abort rather than computed for
+  // them, which keeps the step control out of the selection.
+  localparam int TERMS = 2 * S;
+
+  logic          boundary_ahead;
+  logic [W-1:0]  occupied_ahead;
+  logic [S-1:0]  link_ahead;
+  logic [S-1:0]  usable_ahead;
+  logic [S-1:0]  joined_ahead;
+  logic [S-1:0]  range_ahead [S];
+  logic [S-1:0]  first_ahead;
+  chain_t        record_ahead [S];
+
+  logic [S-1:0]  usable;
+  logic [S-1:0]  joined;
+  logic [S-1:0]  range_mask [S];
+  logic [S-1:0]  first_mask;
+  chain_t        joined_record [S];
+
+  always_comb begin
+    boundary_ahead = chunk_row == 5'd0;
+    occupied_ahead = chunk_member | (boundary_ahead ? '0 : member_line[2*W-1:W]);
+    for (int p = 0; p < S; p++) begin
+      if (p < S - 1) begin
+        link_ahead[p] = occupied_ahead[(2*p+1) % W] & occupied_ahead[(2*p+2) % W];
+      end else begin
+        link_ahead[p] = 1'b0;
+      end
+    end
+
+    for (int p = 0; p < S; p++) begin
+      range_ahead[p] = '0;
+      range_ahead[p][p] = 1'b1;
+      for (int j = p - 1; j >= 0; j--) begin
+        range_ahead[p][j] = range_ahead[p][j+1] && link_ahead[j];
+      end
+    end
+
+    // the segment that holds pair 0, for a segment carried into the chunk
+    first_ahead[0] = 1'b1;
+    for (int j = 1; j < S; j++) begin
+      first_ahead[j] = first_ahead[j-1] && link_ahead[j-1];
+    end
+
+    for (int q = 0; q < S; q++) begin
+      usable_ahead[q] = slot_line[q+S].valid && !slot_line[q+S].flush && !boundary_ahead && slot_line[q+S].tag == event_sequence;
+    end
+
+    for (int p = 0; p < S; p++) begin
+      joined_ahead[p] = 1'b0;
+      record_ahead[p] = chain_empty();
+      for (int q = p; q < S; q++) begin
+        if (usable_ahead[q] && slot_line[q+S].owner == 2'(p)) begin
+          joined_ahead[p] = 1'b1;
+          record_ahead[p] = slot_line[q+S].record;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || kill_p1_next || make_virtual) begin
+      usable <= '0;
+      joined <= '0;
+      first_mask <= S'(1);
+      for (int p = 0; p < S; p++) begin
+        range_mask[p] <= S'(1) << p;
+        joined_record[p] <= chain_empty();
+      end
+    end else if (chunk_take) begin
+      usable <= usable_ahead;
+      joined <= joined_ahead;
+      first_mask <= first_ahead;
+      range_mask <= range_ahead;
+      joined_record <= record_ahead;
+    end
+  end
+
+  // Sum of the masked terms: the moments as one sum of all terms, which
+  // keeps a segment to a single carry chain, the seed and box as a tree
+  function automatic chain_t masked_sum(chain_t [TERMS-1:0] term, logic [TERMS-1:0] mask);
+    chain_t [TERMS-1:0] part;
+    chain_t             result;
+    for (int j = 0; j < TERMS; j++) begin
+      part[j] = mask[j] ? term[j] : chain_empty();
+    end
+    result = chain_empty();
+    for (int j = 0; j < TERMS; j++) begin
+      result.energy = result.energy + part[j].energy;
+      result.count = result.count + part[j].count;
+      result.sum_x = result.sum_x + part[j].sum_x;
+      result.sum_y = result.sum_y + part[j].sum_y;
+      result.sum_xx = result.sum_xx + part[j].sum_xx;
+      result.sum_yy = result.sum_yy + part[j].sum_yy;
+      result.core = result.core + part[j].core;
+    end
+    for (int width = 1; width < TERMS; width = width * 2) begin
+      for (int j = 0; j + width < TERMS; j = j + 2 * width) begin
+        part[j] = chain_add(part[j], part[j+width]);
+      end
+    end
+    result.seed = part[0].seed;
+    result.row_min = part[0].row_min;
+    result.row_max = part[0].row_max;
+    result.col_min = part[0].col_min;
+    result.col_max = part[0].col_max;
+    return result;
+  endfunction
 
   // first stage: row above, segments and segment sums
   logic [W-1:0]  above;
@@ -174,16 +291,14 @@ module topo_labeler
   logic [S-1:0]  pair_current;
   logic [S-1:0]  pair_above;
   logic [S-1:0]  pair_link;
-  logic [S-1:0]  usable;
   logic [S-1:0]  to_window;
-  logic [S-1:0]  joined;
-  chain_t        joined_record [S];
   chain_t        range_sum [S];
-
-  localparam int TERMS = 2 * S;
-  chain_t        term [TERMS];
+  chain_t        first_sum;
 
   always_comb begin
+    chain_t [TERMS-1:0] term;
+    logic [TERMS-1:0]   mask;
+
     above = p1_boundary ? '0 : member_line[W-1:0];
     occupied = p1_current | above;
     for (int p = 0; p < S; p++) begin
@@ -203,63 +318,90 @@ module topo_labeler
     end
 
     for (int q = 0; q < S; q++) begin
-      usable[q] = slot_line[q].valid && !slot_line[q].flush && !p1_boundary && slot_line[q].tag == p1_sequence;
       to_window[q] = slot_line[q].valid && !usable[q];
     end
 
+    // each range sums the cells and joined records of the pairs linked to
+    // it from the left
+    for (int j = 0; j < S; j++) begin
+      term[2*j] = p1_sum[j];
+      term[2*j+1] = joined_record[j];
+    end
     for (int p = 0; p < S; p++) begin
-      joined[p] = 1'b0;
-      joined_record[p] = chain_empty();
-      for (int q = p; q < S; q++) begin
-        if (usable[q] && slot_line[q].owner == 2'(p)) begin
-          joined[p] = 1'b1;
-          joined_record[p] = slot_line[q].record;
-        end
+      for (int j = 0; j < S; j++) begin
+        mask[2*j] = j <= p && range_mask[p][j];
+        mask[2*j+1] = j <= p && range_mask[p][j];
       end
+      range_sum[p] = masked_sum(term, mask);
     end
 
-    // Each range sum adds the cells and joined records of every pair linked
-    // to it from the left as one sum of masked terms, which keeps the segment
-    // to a single carry chain instead of one addition per pair.
-    for (int p = 0; p < S; p++) begin
-      logic [S-1:0] in_range;
-      in_range = '0;
-      in_range[p] = 1'b1;
-      for (int j = p - 1; j >= 0; j--) begin
-        in_range[j] = in_range[j+1] && pair_link[j];
+    // The second stage adds the carried record to the first segment's sum.
+    // That sum gets its own adder here, so that no selection by the links
+    // stands ahead of that addition.
+    for (int j = 0; j < S; j++) begin
+      mask[2*j] = first_mask[j];
+      mask[2*j+1] = first_mask[j];
+    end
+    first_sum = masked_sum(term, mask);
+  end
+
+  // flags and joined records against a direct join
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int q = 0; q < S; q++) begin
+        assert (usable[q] == (slot_line[q].valid && !slot_line[q].flush && !p1_boundary && slot_line[q].tag == p1_sequence))
+          else $error("topo_labeler: usable flag %0d is stale", q);
       end
-      for (int j = 0; j < TERMS; j++) begin
-        term[j] = chain_empty();
-      end
-      for (int j = 0; j <= p; j++) begin
-        if (in_range[j]) begin
-          term[2*j] = p1_sum[j];
-          term[2*j+1] = joined_record[j];
+      for (int p = 0; p < S; p++) begin
+        logic [S-1:0] linked;
+        logic         found;
+        chain_t       record;
+        linked = '0;
+        linked[p] = 1'b1;
+        for (int j = p - 1; j >= 0; j--) begin
+          linked[j] = linked[j+1] && pair_link[j];
         end
-      end
-      range_sum[p] = chain_empty();
-      for (int j = 0; j < TERMS; j++) begin
-        range_sum[p].energy = range_sum[p].energy + term[j].energy;
-        range_sum[p].count = range_sum[p].count + term[j].count;
-        range_sum[p].sum_x = range_sum[p].sum_x + term[j].sum_x;
-        range_sum[p].sum_y = range_sum[p].sum_y + term[j].sum_y;
-        range_sum[p].sum_xx = range_sum[p].sum_xx + term[j].sum_xx;
-        range_sum[p].sum_yy = range_sum[p].sum_yy + term[j].sum_yy;
-        range_sum[p].core = range_sum[p].core + term[j].core;
-      end
-      // seed and box as a tree of comparisons
-      for (int width = 1; width < TERMS; width = width * 2) begin
-        for (int j = 0; j + width < TERMS; j = j + 2 * width) begin
-          term[j] = chain_add(term[j], term[j+width]);
+        found = 1'b0;
+        record = chain_empty();
+        for (int q = p; q < S; q++) begin
+          if (usable[q] && slot_line[q].owner == 2'(p)) begin
+            found = 1'b1;
+            record = slot_line[q].record;
+          end
         end
+        assert (linked == range_mask[p] && found == joined[p] && record == joined_record[p])
+          else $error("topo_labeler: range or join of pair %0d is stale", p);
       end
-      range_sum[p].seed = term[0].seed;
-      range_sum[p].row_min = term[0].row_min;
-      range_sum[p].row_max = term[0].row_max;
-      range_sum[p].col_min = term[0].col_min;
-      range_sum[p].col_max = term[0].col_max;
     end
   end
+
+  // The carried record is added inside the loop of the second stage. Each sum
+  // is split in two halves and the upper half is formed for both carries, so
+  // that no carry runs the whole width.
+  function automatic logic [31:0] split_add(logic [31:0] a, logic [31:0] b, int low);
+    logic [31:0] mask;
+    logic [31:0] bottom;
+    logic [31:0] top_zero;
+    logic [31:0] top_one;
+    mask = (32'd1 << low) - 32'd1;
+    bottom = (a & mask) + (b & mask);
+    top_zero = (a >> low) + (b >> low);
+    top_one = (a >> low) + (b >> low) + 32'd1;
+    return (((bottom >> low) & 32'd1) != 32'd0 ? top_one << low : top_zero << low) | (bottom & mask);
+  endfunction
+
+  function automatic chain_t carry_add(chain_t a, chain_t b);
+    chain_t result;
+    result = chain_add(a, b);
+    result.energy = 21'(split_add(32'(a.energy), 32'(b.energy), 11));
+    result.count = 12'(split_add(32'(a.count), 32'(b.count), 6));
+    result.sum_x = 23'(split_add(32'(a.sum_x), 32'(b.sum_x), 12));
+    result.sum_y = 22'(split_add(32'(a.sum_y), 32'(b.sum_y), 11));
+    result.sum_xx = 29'(split_add(32'(a.sum_xx), 32'(b.sum_xx), 15));
+    result.sum_yy = 27'(split_add(32'(a.sum_yy), 32'(b.sum_yy), 14));
+    result.core = 21'(split_add(32'(a.core), 32'(b.core), 11));
+    return result;
+  endfunction
 
   // second stage: carry, labels, unions and closing segments
   logic          continues;
@@ -274,13 +416,15 @@ module topo_labeler
   logic [1:0]    state_run [S];
   logic [1:0]    owner_run [S];
   logic [6:0]    start_position [S];
-  chain_t        first_range;
   chain_t        first_total;
   logic [S-1:0]  needs_label;
   logic          late_needs_label;
   tag_t          late_label;
   tag_t          final_label [S];
   tag_t          closing_label [S];
+  logic [7:0]    base;
+  logic [7:0]    numbered [S+2];
+  logic [2:0]    rank;
   logic [7:0]    next_count;
   logic          overflow_found;
   logic [S-1:0]  record_write;
@@ -325,39 +469,44 @@ module topo_labeler
     end
 
     // the only record addition inside the loop
-    first_range = p2_range[S-1];
-    for (int p = S - 1; p >= 0; p--) begin
-      if (in_first[p] && ends[p]) begin
-        first_range = p2_range[p];
-      end
-    end
-    first_total = chain_add(carry_record, first_range);
+    first_total = carry_add(carry_record, p2_first_range);
 
-    // labels for new segments, in raster order
-    next_count = allocated[p2_parity];
+    // Labels for new segments, in raster order. A segment's label number is
+    // the count at the start of the chunk plus the number of new segments
+    // ahead of it. Every such sum is formed from the count alone and picked by
+    // that number, which keeps an adder off the label path. Numbers from 128
+    // on overflow, and the count stops at 128.
+    base = allocated[p2_parity];
+    for (int k = 0; k < S + 2; k++) begin
+      numbered[k] = base + 8'(k);
+    end
+    rank = '0;
     overflow_found = 1'b0;
     late_needs_label = late_close && carry_current && !carry_label.valid;
     late_label = carry_label;
     if (late_needs_label) begin
-      if (next_count[7]) begin
+      if (base[7]) begin
         overflow_found = 1'b1;
       end else begin
-        late_label = '{valid: 1'b1, parity: p2_parity, label: label_of(next_count[6:0])};
-        next_count = next_count + 8'd1;
+        late_label = '{valid: 1'b1, parity: p2_parity, label: label_of(base[6:0])};
       end
+      rank = rank + 3'd1;
     end
     for (int p = 0; p < S; p++) begin
+      logic [7:0] number;
+      number = numbered[rank];
       needs_label[p] = ends[p] && current_run[p] && !label_run[p].valid;
       final_label[p] = label_run[p];
       if (needs_label[p]) begin
-        if (next_count[7]) begin
+        if (number[7]) begin
           overflow_found = 1'b1;
         end else begin
-          final_label[p] = '{valid: 1'b1, parity: p2_parity, label: label_of(next_count[6:0])};
-          next_count = next_count + 8'd1;
+          final_label[p] = '{valid: 1'b1, parity: p2_parity, label: label_of(number[6:0])};
         end
+        rank = rank + 3'd1;
       end
     end
+    next_count = (numbered[rank] > 8'd128) ? 8'd128 : numbered[rank];
 
     // closing records, keyed by their last pair
     for (int p = 0; p < S; p++) begin
@@ -401,6 +550,21 @@ module topo_labeler
       OWNER_OLDER: next_owner_state = OWNER_OLDER;
       default: next_owner_state = OWNER_NONE;
     endcase
+  end
+
+  // first segment's sum against the range of its closing pair
+  always_ff @(posedge clk) begin
+    if (!rst && continues) begin
+      chain_t range;
+      range = p2_range[S-1];
+      for (int p = S - 1; p >= 0; p--) begin
+        if (in_first[p] && ends[p]) begin
+          range = p2_range[p];
+        end
+      end
+      assert (range == p2_first_range)
+        else $error("topo_labeler: first segment sum differs from its range");
+    end
   end
 
   // label line writes at this step, by position before the shift
@@ -620,6 +784,7 @@ module topo_labeler
       p2_sequence <= p1_sequence;
       p2_parity <= p1_parity;
       p2_link <= pair_link;
+      p2_first_range <= first_sum;
       p2_current <= pair_current;
       p2_item <= pair_current | joined;
       p2_occupied_first <= occupied[0];

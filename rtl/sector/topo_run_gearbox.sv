@@ -1,7 +1,8 @@
 // Gearbox from 8-cell link words to labeler chunks of CELLS_PER_CYCLE cells.
 // Cells of one row are packed into chunks from column 0; a row ends with a
 // short chunk when 64 is not a multiple of the chunk size, and cells of two
-// rows never share a chunk. At 8 cells a cycle it is a plain register.
+// rows never share a chunk. At 8 cells a cycle it is a plain register, which
+// holds the pair sums of the word rather than its cells.
 module topo_run_gearbox
   import topo_chain_pkg::*;
 (
@@ -19,9 +20,8 @@ module topo_run_gearbox
 
   output logic                      chunk_valid,
   input  logic                      chunk_take,
-  output logic [CHUNK_CELLS*10-1:0] chunk_energy,
+  output pair_base_t                chunk_pair [CHUNK_PAIRS],
   output logic [CHUNK_CELLS-1:0]    chunk_member,
-  output logic [CHUNK_CELLS-1:0]    chunk_seed,
   output logic [4:0]                chunk_row,
   output logic [3:0]                chunk_number,
   output logic                      chunk_row_last
@@ -31,17 +31,15 @@ module topo_run_gearbox
     if (CHUNK_CELLS == 8) begin : g_register
       // one word is one chunk, so a single register does
       logic        full;
-      logic [79:0] energy;
+      pair_base_t  pair [CHUNK_PAIRS];
       logic [7:0]  member;
-      logic [7:0]  seed;
       logic [4:0]  row;
       logic [2:0]  group;
       logic        accept;
 
       assign chunk_valid = full;
-      assign chunk_energy = energy;
+      assign chunk_pair = pair;
       assign chunk_member = member;
-      assign chunk_seed = seed;
       assign chunk_row = row;
       assign chunk_number = {1'b0, group};
       assign chunk_row_last = group == 3'd7;
@@ -60,9 +58,10 @@ module topo_run_gearbox
 
       always_ff @(posedge clk) begin
         if (accept) begin
-          energy <= word_energy;
+          for (int p = 0; p < CHUNK_PAIRS; p++) begin
+            pair[p] <= pair_base(word_energy, word_member, word_seed & word_member, {1'b0, word_group}, p);
+          end
           member <= word_member;
-          seed <= word_seed & word_member;
           row <= word_row;
           group <= word_group;
         end
@@ -91,9 +90,12 @@ module topo_run_gearbox
 
       assign chunk_valid = (fill >= 5'(CHUNK_CELLS)) || (row_complete && fill != 5'd0);
       assign last_chunk = row_complete && fill <= 5'(CHUNK_CELLS);
-      assign chunk_energy = energy[CHUNK_CELLS*10-1:0];
       assign chunk_member = member[CHUNK_CELLS-1:0];
-      assign chunk_seed = seed[CHUNK_CELLS-1:0];
+      always_comb begin
+        for (int p = 0; p < CHUNK_PAIRS; p++) begin
+          chunk_pair[p] = pair_base(energy[CHUNK_CELLS*10-1:0], member[CHUNK_CELLS-1:0], seed[CHUNK_CELLS-1:0], number, p);
+        end
+      end
       assign chunk_row = row;
       assign chunk_number = number;
       assign chunk_row_last = last_chunk;
