@@ -74,10 +74,11 @@ set_output_delay {*}$core_clock -max 667 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
 # Asynchronous resets
-# Each raw reset feeds only the first stage of its topo_sync. The bound keeps
-# that wire short. Our 600 ps and the top's 500 ps up to our pin add up to the
+# Each raw reset feeds only the first stage of its topo_sync, next to the pin,
+# where placement measured 71 ps. The top needs 900 ps to fan a reset out to
+# eight sectors across the die, so we keep 200 ps and the two add up to the
 # specification's 1.1 ns. Hold means nothing on an asynchronous edge.
-set_max_delay 600 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
+set_max_delay 200 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 
 # Crossings

@@ -58,12 +58,13 @@ set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
 # Asynchronous resets
 # The raw resets reach the top's own topo_sync and the reset pins of the eight
-# sectors. Within 500 ps here and the sector's 600 ps behind its pin, a reset
-# reaches every first stage within the 1.1 ns of the specification. Hold means
-# nothing on an asynchronous edge.
-set_max_delay 500 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
+# sectors. A reset crosses the 1.1 mm die here, so it gets 900 ps (placement
+# measured 709 ps to the farthest sector pin), and the sector keeps 200 ps
+# behind its pin: every first stage is reached within the 1.1 ns of the
+# specification. Hold means nothing on an asynchronous edge.
+set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 
 # The sectors' reset pins have no timing arc in their views, so the bound
 # names them as ends of its own.
-set_max_delay 500 -ignore_clock_latency -to [get_pins -hierarchical {*u_sector*/core_rst_n *u_sector*/link_rst_n}]
+set_max_delay 900 -ignore_clock_latency -to [get_pins -hierarchical {*u_sector*/core_rst_n *u_sector*/link_rst_n}]
