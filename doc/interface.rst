@@ -146,7 +146,10 @@ Bits     Field   Meaning
 
 A sector takes one access at a time. ``cfg_dn_ready`` is 0 while an access or
 its response is pending and while the core domain is in reset. The sector
-performs the access and sends one response on its candidate port.
+performs the access and sends one response on its candidate port. The response
+stays pending until the top takes it (``cand_valid`` and ``cand_ready``), and
+``cfg_dn_ready`` is 1 again on the second rising edge after that take, because
+``cand_ready`` is registered before it is used.
 
 Responses
 ---------
@@ -464,7 +467,10 @@ Resets
 
 Each reset is active low, may be asserted at any time, and is synchronized in
 its own domain. No port accepts a transfer while the logic behind it is in
-reset. In reset ``cand_valid``, ``cfg_up_valid``, ``cfg_dn_ready``,
+reset. Because the reset passes two synchronizer flops and a reset register
+before it reaches the port registers, the ports close by the fifth rising edge
+of their clock after the reset input falls; a transfer that completes in the
+first four edges is a normal transfer. In reset ``cand_valid``, ``cfg_up_valid``, ``cfg_dn_ready``,
 ``event_start`` and ``out_valid`` are 0, and link words are dropped.
 ``sector_idle`` is 0 while either domain's synchronized reset or the FIFO
 reset request is asserted, and for 4 cycles after.

@@ -199,6 +199,8 @@ module topo_sector_tb;
   int              accesses_done = 0;
   bit [15:0]       last_read_data;
   bit              ready_fault_seen = 1'b0;
+  longint          response_moved_cycle = -10;
+  bit              cand_hold = 1'b0;
   bit              idle_fault_seen = 1'b0;
   longint          link_reset_assert_cycle = -1;
 
@@ -572,6 +574,7 @@ module topo_sector_tb;
                      router_access.addr, word[47:32], expected_data));
     end
     last_read_data = word[47:32];
+    response_moved_cycle = core_cycle;
     router_state = ROUTER_IDLE;
     accesses_done++;
   endfunction
@@ -662,6 +665,13 @@ module topo_sector_tb;
 
     core_reset_checks();
 
+    // With its response gone and no other access pending, the sector must
+    // show cfg_dn_ready again. It registers cand_ready, so one cycle passes
+    // before its ready flop can see the move.
+    if (checks_enabled && core_cycle == response_moved_cycle + 2 && core_rst_n && link_rst_n
+        && $realtime > reset_quiet_time && !cfg_dn_ready)
+      fail("cfg_dn_ready still low two cycles after the response moved");
+
     // protocol of the output registers
     if (checks_enabled && core_rst_n) begin
       if (last_cand_stalled && (!cand_valid || cand_data != last_cand_data))
@@ -681,7 +691,7 @@ module topo_sector_tb;
     last_event_start = event_start;
 
     // candidate port
-    next_ready = policy_random.chance(cand_ready_percent);
+    next_ready = policy_random.chance(cand_ready_percent) && !cand_hold;
     cand_ready = next_ready;
     cand_take = cand_valid && next_ready && core_rst_n && checks_enabled;
     if (cand_take) take_cand_word(cand_data);
@@ -969,9 +979,14 @@ module topo_sector_tb;
     rider_packets.delete();
   endfunction
 
-  task automatic core_reset(int length);
-    flush_link();
+  task automatic core_reset(int length, bit keep_link = 1'b0);
+    if (!keep_link) flush_link();
     mark_in_flight(1'b0);
+    // Assert just after a falling edge, once the core step has counted it,
+    // so that the cycle count of the reset checks never depends on which
+    // process the simulator runs first.
+    @(negedge core_clk);
+    #0.01;
     core_rst_n = 1'b0;
     core_reset_assert_cycle = core_cycle;
     wait_cycles(length);
@@ -1209,6 +1224,8 @@ module topo_sector_tb;
     wait_accesses(40000);
   endtask
 
+  int edge_thresholds [2] = '{40, 100};
+
   task automatic run_directed();
     model_self_test();
     register_test();
@@ -1245,6 +1262,17 @@ module topo_sector_tb;
     void'(send_event(pattern.grid, "hand 6 with thresholds of 1"));
     wait_quiet();
     access(1'b1, REG_SEED_THR, 16'd16, sector);
+    access(1'b1, REG_NBR_THR, 16'd4, sector);
+    wait_accesses();
+
+    // neighbor thresholds with bit 5 set
+    foreach (edge_thresholds[k]) begin
+      access(1'b1, REG_NBR_THR, 16'(edge_thresholds[k]), sector);
+      wait_accesses();
+      pattern.threshold_edge(edge_thresholds[k]);
+      send_clean($sformatf("cell 7 at neighbor threshold %0d", edge_thresholds[k]));
+      wait_quiet();
+    end
     access(1'b1, REG_NBR_THR, 16'd4, sector);
     wait_accesses();
 
@@ -1291,6 +1319,23 @@ module topo_sector_tb;
     send_clean("back-to-back folds and flushes");
     pattern.shared_address();
     send_clean("labels 0x02 and 0x42");
+    for (int variant = 0; variant < 4; variant++) begin
+      pattern.clear();
+      pattern.flushed_arms(0, variant[1]);
+      pattern.flushed_arms(16, !variant[1]);
+      send_clean($sformatf("arms with a stored loser, variant %0d", variant));
+    end
+    for (int variant = 0; variant < 4; variant++) begin
+      pattern.clear();
+      pattern.folds_under_unions(0, variant[1]);
+      pattern.folds_under_unions(16, !variant[1]);
+      send_clean($sformatf("folds under a union burst, variant %0d", variant));
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      pattern.clear();
+      for (int burst = 0; burst < 4; burst++) pattern.union_burst(8 * burst, (burst + parity) % 4);
+      void'(send_event(pattern.grid, $sformatf("union bursts, parity %0d", parity)));
+    end
     pattern.tau_and_singles();
     send_clean("tau as label 0, 120 more roots");
     pattern.tau_combs(30);
@@ -1344,6 +1389,17 @@ module topo_sector_tb;
       note($sformatf("random %0d%% occupancy: %0d of 2 events with RUN_DROP (%0d runs), %0d with LABEL_OVF", percent,
                      run_drop_events - drops_before, runs_dropped_total - runs_before, label_ovf_events - label_before));
     end
+
+    // A word missing just after a stalled row boundary aborts the event while
+    // the labeler may still hold the word before it. Nothing of it may reach
+    // the next event.
+    for (int row = 3; row < 7; row++) begin
+      pattern.dot_rows();
+      void'(send_event(pattern.grid, $sformatf("dots, word %0d missing", 8 * row + 1), 1, 8 * row + 1));
+      pattern.realistic(stimulus_random, 12);
+      send_clean($sformatf("ordinary after dots broken at row %0d", row));
+    end
+    wait_quiet();
 
     // checkerboards flag their drops, and the tables serve ordinary events after them
     pattern.checkerboard(50);
@@ -1575,7 +1631,49 @@ module topo_sector_tb;
     end
   endtask
 
+  // A core reset in the middle of an event. Either the link goes on with the
+  // rest of it, whose words must be dropped until the next index 0, or it
+  // stops, and the next event opens with the ID after the cut one. The cut
+  // event takes ID 1023, so that the next one (ID 0, index 0) looks like the
+  // word that a header without its reset would expect.
+  task automatic reset_mid_event(int words_left, bit keep_link);
+    next_event_id = 10'd1023;
+    pattern.realistic(stimulus_random, 12);
+    void'(send_event(pattern.grid, "cut by a core reset"));
+    while (link_words.size() > words_left) @(negedge core_clk);
+    core_reset(6, keep_link);
+    if (!keep_link) send_idle(60);
+    pattern.realistic(stimulus_random, 12);
+    void'(send_event(pattern.grid, keep_link ? "after the rest of a cut event" : "after a cut event"));
+    wait_quiet();
+  endtask
+
+  // A core reset while held results keep the third event from opening, so
+  // that its first word waits inside the sector.
+  task automatic reset_while_blocked();
+    cand_hold = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      pattern.realistic(stimulus_random, 12);
+      void'(send_event(pattern.grid, $sformatf("held before a core reset %0d", k)));
+    end
+    wait_cycles(960);
+    core_reset(6);
+    cand_hold = 1'b0;
+    send_idle(60);
+    for (int k = 0; k < 2; k++) begin
+      pattern.realistic(stimulus_random, 12);
+      send_clean($sformatf("after a reset of a blocked sector %0d", k));
+    end
+    wait_quiet();
+  endtask
+
   task automatic run_reset(bit core_domain);
+    if (core_domain) begin
+      reset_mid_event(200, 1'b1);
+      reset_mid_event(60, 1'b1);
+      reset_mid_event(150, 1'b0);
+      reset_while_blocked();
+    end
     reset_case(core_domain, 1'b1, 0);
     reset_case(core_domain, 1'b0, 0);
     reset_case(core_domain, 1'b1, 2);
@@ -1602,6 +1700,25 @@ module topo_sector_tb;
     wait_quiet(60000);
     cand_ready_percent = 100;
     cfg_up_ready_percent = 100;
+    check_counters();
+
+    // Results held back for more than two event times while the link goes
+    // on. The third event finds its table set still in use and may lose words.
+    cand_hold = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      topo_tb_event event_record;
+      pattern.realistic(stimulus_random, 14);
+      event_record = send_event(pattern.grid, $sformatf("held results %0d", k));
+      if (k >= 2) begin
+        event_record.may_abort = 1'b1;
+        event_record.may_vanish = 1'b1;
+      end
+    end
+    wait_cycles(200);
+    access(1'b0, REG_TAU_EMIN, 16'd0, sector);
+    wait_cycles(1100);
+    cand_hold = 1'b0;
+    wait_quiet(60000);
     check_counters();
   endtask
 

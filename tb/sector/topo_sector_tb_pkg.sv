@@ -304,6 +304,81 @@ package topo_sector_tb_pkg;
       endcase
     endfunction
 
+    // Seeds in cell 6 of link words, each with a cell-7 neighbor just below
+    // the neighbor threshold, and one at it a row lower.
+    function void threshold_edge(int threshold);
+      clear();
+      for (int row = 0; row < rows - 1; row += 4) begin
+        for (int group = 0; group < 8; group++) begin
+          int column = 8 * group + 6;
+          grid[row][column] = 10'(200 + group);
+          grid[row][column + 1] = 10'(threshold - 1 - ((2 * row + group) % 24));
+          grid[row + 1][column + 1] = 10'(threshold);
+        end
+      end
+    endfunction
+
+    // Two arms joined by a bar at the bottom. The younger arm splits at its
+    // top and the short branch ends, so its record is stored before the union
+    // and must be folded into the older root. A lone cell ahead of the arms
+    // moves the loser to the other bank.
+    function void flushed_arms(int row_first, bit shift_bank);
+      if (shift_bank) grid[row_first][0] = 10'd33;
+      for (int arm = 0; arm < 4; arm++) begin
+        int left = 2 + 16 * arm;
+        int right = left + 5;
+        block(row_first, row_first + 10, left, left, 30 + arm);
+        block(row_first, row_first, right, right + 4, 40 + 2 * arm);
+        block(row_first + 1, row_first + 10, right, right, 21 + arm);
+        block(row_first + 1, row_first + 2, right + 4, right + 4, 50 + arm);
+        block(row_first + 11, row_first + 11, left, right, 25);
+      end
+    endfunction
+
+    // Two pairs of arms with a stored loser, and on the row of their bars a
+    // zigzag of single cells whose unions keep the union unit reading while
+    // the folds of the arms wait.
+    function void folds_under_unions(int row_first, bit shift_bank);
+      if (shift_bank) grid[row_first][0] = 10'd33;
+      for (int arm = 0; arm < 2; arm++) begin
+        int left = 2 + 16 * arm;
+        int right = left + 5;
+        block(row_first, row_first + 10, left, left, 30 + arm);
+        block(row_first, row_first, right, right + 4, 40 + 2 * arm);
+        block(row_first + 1, row_first + 10, right, right, 21 + arm);
+        block(row_first + 1, row_first + 2, right + 4, right + 4, 50 + arm);
+        block(row_first + 11, row_first + 11, left, right, 25);
+      end
+      for (int column = 30; column <= 62; column += 2) grid[row_first + 10][column] = 10'(column);
+      for (int column = 31; column <= 61; column += 2) grid[row_first + 11][column] = 10'(column - 10);
+    endfunction
+
+    // Row row_first + 4 makes a burst of unions. U (a bar with two legs) first
+    // loses to X at its left leg, while the unions of the cells between its
+    // legs keep that union waiting, and its right leg then meets V. The union
+    // with V reads U's stored parent. Lone cells ahead of X move U to each
+    // bank and address parity.
+    function void union_burst(int row_first, int lone_cells);
+      for (int lone = 0; lone < lone_cells; lone++) grid[row_first][2 * lone] = 10'd24;
+      block(row_first, row_first + 3, 26, 26, 30);
+      block(row_first, row_first, 28, 50, 22);
+      block(row_first + 1, row_first + 3, 28, 28, 23);
+      block(row_first + 1, row_first + 3, 50, 50, 24);
+      for (int column = 16; column <= 24; column += 2) grid[row_first + 3][column] = 10'(40 + column);
+      for (int column = 30; column <= 48; column += 2) grid[row_first + 3][column] = 10'(40 + column);
+      grid[row_first + 3][52] = 10'd97;
+      for (int column = 17; column <= 51; column += 2) grid[row_first + 4][column] = 10'(20 + column);
+    endfunction
+
+    // lone cells in every other column of every other row: each row boundary
+    // ends 32 chains, so the labeler stalls there
+    function void dot_rows();
+      clear();
+      for (int row = 0; row < rows; row += 2) begin
+        for (int column = 0; column < columns; column += 2) grid[row][column] = 10'(20 + column);
+      end
+    endfunction
+
     function void clear_rows(int row_first, int row_last);
       for (int row = row_first; row <= row_last; row++) grid[row] = '0;
     endfunction
