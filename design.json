@@ -90,7 +90,9 @@
       "+test=link_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=shapes",
+      "+test=sequence"
     ]
   },
   "spec": "doc/specification.rst",

@@ -397,7 +397,7 @@ package topo_top_bench_pkg;
         bit [5:0] flags = header[6 * s +: 6];
         bit [5:0] allowed = ev.flags_allowed;
         allowed[FLAG_CLUSTER_OVF] = 1'b1;
-        if (ev.drop_index[s] >= 0) begin
+        if (ev.drop_index[s] >= 0 || ev.id_change[s] >= 0) begin
           allowed[FLAG_FIFO_OVF] = 1'b1;
           if (!flags[FLAG_FIFO_OVF] && !flags[FLAG_NO_STATUS]) fail($sformatf("event %0d sector %0d: broken index sequence without FIFO_OVF", id, s));
         end
@@ -1098,6 +1098,80 @@ package topo_top_bench_pkg;
       for (int s = 0; s < 8; s++) cfg_read((s + 2) % 8, s, REG_RESET_DISCARDS);
     endtask
 
+    // Shapes whose runs start apart and join later. Two sectors carry shapes
+    // in each event, so that the frame shows nearly all of their clusters, and
+    // every sector takes its turn in events of both parities.
+    task test_shapes();
+      topo_top_event ev;
+      topo_grid_t    grid;
+      int            count = 16;
+
+      set_beam(1'b1);
+      for (int e = 0; e < count; e++) begin
+        ev = new_event();
+        for (int s = 0; s < 8; s++) begin
+          if (s == e % 8 || s == (e + 3) % 8) patterns.shapes(grid, 50);
+          else patterns.clear(grid);
+          ev.grid[s] = grid;
+        end
+        ev.min_candidates = 1;
+        queue_event(ev);
+      end
+      wait_quiet(6000);
+      for (int s = 0; s < 8; s++) begin
+        shadow[s].events = 16'(count);
+        cfg_read(s, s, REG_RUN_DROPS);
+        cfg_read(s, s, REG_EVENTS);
+      end
+    endtask
+
+    // Packet-only word in the middle of an event, with an EVENT_ID and INDEX
+    // of its own. It carries no event data, so the event must go on.
+    function void insert_packet_word(int link, int position, bit [9:0] event_id, bit [7:0] index);
+      link_item_t item;
+      int         dest = (position % 2 == 0) ? link : 8;
+      int         addr = (dest == 8) ? TOP_ID : REG_TAU_EMIN;
+      item.valid = 1'b1;
+      item.take_packet = 1'b0;
+      item.word = '0;
+      item.word[98:81] = {event_id, index};
+      item.word[127:99] = packet_bits(1'b0, dest, addr, 0);
+      link_queue[link].insert(position, item);
+      void'(expect_packet(link, 1'b0, dest, addr, 0, 1'b0, 1'b1));
+    endfunction
+
+    // EVENT_ID changing in the middle of an event on some links, and
+    // packet-only words inside events
+    task test_sequence();
+      topo_top_event ev;
+      int            count = 6;
+
+      set_beam(1'b1);
+      for (int e = 0; e < count; e++) begin
+        int start [8];
+        ev = physics_event(4, 10, 1'b0);
+        if (e == 0) ev.id_change[3] = 255;
+        if (e == 1) ev.id_change[0] = 1;
+        if (e < count - 1) begin
+          for (int k = 0; k < 2; k++) ev.id_change[stimulus.range(0, 7)] = stimulus.range(1, 254);
+        end
+        for (int s = 0; s < 8; s++) begin
+          start[s] = link_queue[s].size();
+          if (ev.id_change[s] >= 0) shadow[s].fifo_ovfs++;
+        end
+        queue_event(ev);
+        for (int s = 0; s < 8; s++) begin
+          if (ev.id_change[s] < 0) insert_packet_word(s, start[s] + stimulus.range(1, 255), ev.event_id + 10'(stimulus.range(1, 1023)), 8'(stimulus.range(0, 255)));
+        end
+      end
+      wait_quiet(5000);
+      for (int s = 0; s < 8; s++) begin
+        shadow[s].events = 16'(count);
+        cfg_read(s, s, REG_FIFO_OVFS);
+        cfg_read(s, s, REG_EVENTS);
+      end
+    endtask
+
     bit beam_random = 1'b0;
     bit beam_random_alive = 1'b0;
 
@@ -1182,6 +1256,8 @@ package topo_top_bench_pkg;
         "core_reset": test_core_reset();
         "link_reset": test_link_reset();
         "random": test_random();
+        "shapes": test_shapes();
+        "sequence": test_sequence();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

@@ -63,6 +63,9 @@ package topo_top_tb_pkg;
     // word index left out on a link (-1: none), which aborts that sector's event
     int                drop_index [8];
 
+    // word index from which a link sends another EVENT_ID (-1: none)
+    int                id_change [8];
+
     // links that carry idle words in place of this event
     bit [7:0]          silent = '0;
 
@@ -76,6 +79,7 @@ package topo_top_tb_pkg;
 
     function new();
       foreach (drop_index[k]) drop_index[k] = -1;
+      foreach (id_change[k]) id_change[k] = -1;
     endfunction
 
     // results under the given sector settings
@@ -94,6 +98,7 @@ package topo_top_tb_pkg;
       list.delete();
       for (int index = 0; index < 256; index++) begin
         if (silent[sector]) list.push_back(128'd0);
+        else if (id_change[sector] >= 0 && index >= id_change[sector]) list.push_back(topo_model_link_word(1'b1, 8'(index), event_id + 10'd37, copy));
         else if (index != drop_index[sector]) list.push_back(topo_model_link_word(1'b1, 8'(index), event_id, copy));
       end
     endfunction
@@ -216,6 +221,89 @@ package topo_top_tb_pkg;
           add(grid, 4 * i + 1, 5 * j + 1, random.range(100, 500));
           add(grid, 4 * i + 1, 5 * j + 2, random.range(10, 90));
           add(grid, 4 * i + 2, 5 * j + 2, random.range(10, 90));
+        end
+      end
+    endfunction
+
+    // One shape in the 7 x 15 corner of a tile, so that shapes in
+    // neighboring tiles never touch. Every shape joins runs that started
+    // apart, some after a branch of the loser has already ended.
+    function void shape(ref topo_grid_t grid, input int top, int left);
+      int kind = random.range(0, 4);
+      int height = random.range(3, 7);
+      case (kind)
+        // U: two arms and a bar along the bottom row
+        0: begin
+          int first = left + random.range(0, 4);
+          int second = first + random.range(2, 14 - (first - left));
+          int start = top + random.range(0, height - 2);
+          for (int row = top; row < top + height; row++) begin
+            add(grid, row, second, random.range(5, 300));
+            if (row >= start) add(grid, row, first, random.range(5, 300));
+          end
+          for (int column = first + 1; column < second; column++) add(grid, top + height - 1, column, random.range(5, 300));
+        end
+        // V: two diagonals that meet
+        1: begin
+          int half = random.range(2, 7);
+          int first = left + random.range(0, 14 - 2 * half);
+          for (int k = 0; k <= half; k++) begin
+            add(grid, top + k, first + k, random.range(5, 300));
+            add(grid, top + k, first + 2 * half - k, random.range(5, 300));
+          end
+        end
+        // comb: teeth four columns apart, some forked at the top, joined by a bar
+        2: begin
+          int teeth = random.range(2, 4);
+          int bottom = top + 6;
+          for (int j = 0; j < teeth; j++) begin
+            int column = left + 4 * j;
+            int start = top + random.range(0, 3);
+            if (random.chance(60) && column + 2 < left + 15) begin
+              add(grid, start, column + 1, random.range(5, 300));
+              add(grid, start, column + 2, random.range(5, 300));
+              add(grid, start + 1, column + 2, random.range(5, 300));
+            end
+            for (int row = start; row <= bottom; row++) add(grid, row, column, random.range(5, 300));
+          end
+          for (int column = left + 1; column < left + 4 * (teeth - 1); column++) add(grid, bottom, column, random.range(5, 300));
+        end
+        // U whose younger arm widens and goes on below the bar as a second run
+        3: begin
+          int first = left + random.range(0, 3);
+          int second = first + random.range(2, 5);
+          int meet = top + random.range(3, 5);
+          for (int row = top + 1; row <= meet; row++) add(grid, row, first, random.range(5, 300));
+          for (int row = top + 2; row < meet; row++) add(grid, row, second, random.range(5, 300));
+          for (int column = second + 1; column <= second + 4; column++) add(grid, meet - 1, column, random.range(5, 300));
+          for (int column = first + 1; column <= second + 1; column++) add(grid, meet, column, random.range(5, 300));
+          for (int column = second + 3; column <= second + 4; column++) add(grid, meet, column, random.range(5, 300));
+          for (int row = meet + 1; row <= top + 6; row++) begin
+            add(grid, row, first, random.range(5, 300));
+            add(grid, row, second + 4, random.range(5, 300));
+          end
+        end
+        // maze: lattice points with random links to the right and down
+        default: begin
+          for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 8; j++) begin
+              if (random.chance(75)) begin
+                add(grid, top + 2 * i, left + 2 * j, random.range(5, 300));
+                if (j < 7 && random.chance(45)) add(grid, top + 2 * i, left + 2 * j + 1, random.range(5, 300));
+                if (i < 3 && random.chance(45)) add(grid, top + 2 * i + 1, left + 2 * j, random.range(5, 300));
+              end
+            end
+          end
+        end
+      endcase
+    endfunction
+
+    // shapes in a random share of the sixteen 8 x 16 tiles
+    function void shapes(ref topo_grid_t grid, input int percent);
+      clear(grid);
+      for (int tile_row = 0; tile_row < 4; tile_row++) begin
+        for (int tile_column = 0; tile_column < 4; tile_column++) begin
+          if (random.chance(percent)) shape(grid, 8 * tile_row, 16 * tile_column);
         end
       end
     endfunction
