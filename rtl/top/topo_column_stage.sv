@@ -68,6 +68,7 @@ module topo_column_stage
     .in_ready(north_ready),
     .head_valid(head_valid[NORTH]),
     .head_data(north_head),
+    .head_next(),
     .pop(pop[NORTH]),
     .empty(input_empty[NORTH])
   );
@@ -84,6 +85,7 @@ module topo_column_stage
     .in_ready(south_ready),
     .head_valid(head_valid[SOUTH]),
     .head_data(south_head),
+    .head_next(),
     .pop(pop[SOUTH]),
     .empty(input_empty[SOUTH])
   );
@@ -104,6 +106,7 @@ module topo_column_stage
       .in_ready(west_ready),
       .head_valid(head_valid[WEST]),
       .head_data(head[WEST]),
+      .head_next(),
       .pop(pop[WEST]),
       .empty(input_empty[WEST])
     );
@@ -166,23 +169,50 @@ module topo_column_stage
     end
   end
 
+  // Key compare as a tree of (greater, equal) pairs. The plain operator was
+  // built as a ripple through all 20 bits, which left no room for the pops.
+  function automatic logic at_least(input logic [19:0] a, input logic [19:0] b);
+    logic [31:0] greater;
+    logic [31:0] equal;
+    greater = '0;
+    equal = '1;
+    for (int i = 0; i < 20; i++) begin
+      greater[i] = a[i] & ~b[i];
+      equal[i] = ~(a[i] ^ b[i]);
+    end
+    for (int width = 16; width >= 1; width /= 2) begin
+      for (int i = 0; i < width; i++) begin
+        greater[i] = greater[2*i+1] | (equal[2*i+1] & greater[2*i]);
+        equal[i] = equal[2*i+1] & equal[2*i];
+      end
+    end
+    return greater[0] | equal[0];
+  endfunction
+
   // Largest key among the candidates shown
   logic [19:0] key [3];
+  logic        south_over_north;
+  logic        west_over_north;
+  logic        west_over_south;
   logic [2:0]  wins;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       key[i] = {head[i][63:47], ~head[i][WORD_BITS-1:WORD_BITS-3]};
     end
+    south_over_north = at_least(key[SOUTH], key[NORTH]);
+    west_over_north = at_least(key[WEST], key[NORTH]);
+    west_over_south = at_least(key[WEST], key[SOUTH]);
+
     wins[NORTH] = is_candidate[NORTH]
-                && (!is_candidate[SOUTH] || key[NORTH] > key[SOUTH])
-                && (!is_candidate[WEST] || key[NORTH] > key[WEST]);
+                && (!is_candidate[SOUTH] || !south_over_north)
+                && (!is_candidate[WEST] || !west_over_north);
     wins[SOUTH] = is_candidate[SOUTH]
-                && (!is_candidate[NORTH] || key[SOUTH] >= key[NORTH])
-                && (!is_candidate[WEST] || key[SOUTH] > key[WEST]);
+                && (!is_candidate[NORTH] || south_over_north)
+                && (!is_candidate[WEST] || !west_over_south);
     wins[WEST] = is_candidate[WEST]
-               && (!is_candidate[NORTH] || key[WEST] >= key[NORTH])
-               && (!is_candidate[SOUTH] || key[WEST] >= key[SOUTH]);
+               && (!is_candidate[NORTH] || west_over_north)
+               && (!is_candidate[SOUTH] || west_over_south);
   end
 
   // Round robin among responses

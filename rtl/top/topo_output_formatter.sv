@@ -28,9 +28,10 @@ module topo_output_formatter
   output logic                 response_arrived,
   output logic [7:0]           response_fill,
 
-  output logic                 insert,
-  output logic [2:0]           insert_sector,
-  output logic [63:0]          insert_payload,
+  output logic                 push,
+  output logic [2:0]           push_sector,
+  output logic [63:0]          push_payload,
+  output logic [1:0][19:0]     push_keys,
   output logic                 shift_out,
   input  logic                 sorter_head_valid,
   input  logic [63:0]          sorter_head_payload,
@@ -71,6 +72,7 @@ module topo_output_formatter
   // Input queue
   logic                 head_valid;
   logic [WORD_BITS-1:0] head;
+  logic [WORD_BITS-1:0] head_next;
   logic                 pop;
   logic                 queue_empty;
 
@@ -86,6 +88,7 @@ module topo_output_formatter
     .in_ready(in_ready),
     .head_valid(head_valid),
     .head_data(head),
+    .head_next(head_next),
     .pop(pop),
     .empty(queue_empty)
   );
@@ -191,6 +194,7 @@ module topo_output_formatter
     .pop(response_pop),
     .head_valid(response_valid),
     .head_data(response_head),
+    .head_next(),
     .valid_next(),
     .valid_now(response_fill)
   );
@@ -215,30 +219,29 @@ module topo_output_formatter
     end
   end
 
-  // Candidates reach the sorter through a register. The last one is inserted
-  // at the edge that loads the header, before the first slot is read.
-  logic        insert_q;
-  logic [2:0]  insert_sector_q;
-  logic [63:0] insert_payload_q;
+  // The sorter registers a candidate with its compare outcome at the edge
+  // that takes it from the queue, and inserts it one edge later. The last one
+  // is inserted at the edge that loads the header, before the first slot is
+  // read.
+  assign push = take_candidate;
+  assign push_sector = head_sector;
+  assign push_payload = head_payload;
+
+  // The sorter compares the key of the head word with all its entries at
+  // once. Two copies of that key follow the head of the queue, each feeding
+  // half of the compares, to keep that load off the head register.
+  logic [1:0][19:0] key_copy_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      insert_q <= 1'b0;
-    end else begin
-      insert_q <= take_candidate;
+    for (int copy = 0; copy < 2; copy++) begin
+      key_copy_q[copy] <= {head_next[63:47], ~head_next[WORD_BITS-1:WORD_BITS-3]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_candidate) begin
-      insert_sector_q <= head_sector;
-      insert_payload_q <= head_payload;
-    end
-  end
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !push || key_copy_q == {2{head_payload[63:47], ~head_sector}});
 
-  assign insert = insert_q;
-  assign insert_sector = insert_sector_q;
-  assign insert_payload = insert_payload_q;
+  assign push_keys = key_copy_q;
 
   // Event state
   always_ff @(posedge clk) begin
@@ -366,7 +369,7 @@ module topo_output_formatter
   assign open_events = open_q;
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
-  assign empty = queue_empty && !insert_q && !frame_active_q && !response_valid && !out_valid_q
+  assign empty = queue_empty && !frame_active_q && !response_valid && !out_valid_q
                && (open_q == 2'b00) && sorter_empty;
 
 endmodule

@@ -10,6 +10,7 @@ module topo_shift_queue #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic [WIDTH-1:0] head_next,
   output logic [DEPTH-1:0] valid_next,
   output logic [DEPTH-1:0] valid_now
 );
@@ -67,6 +68,17 @@ module topo_shift_queue #(
 
   // A push into a full queue would be lost
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !pop && valid_q[DEPTH-1]));
+
+  // What entry 0 takes at the next edge, for copies of the head kept elsewhere
+  always_comb begin
+    if (write_here[0]) begin
+      head_next = push_data;
+    end else if (pop && DEPTH > 1) begin
+      head_next = entry_q[1 % DEPTH];
+    end else begin
+      head_next = entry_q[0];
+    end
+  end
 
   assign head_valid = valid_q[0];
   assign head_data = entry_q[0];

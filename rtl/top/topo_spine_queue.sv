@@ -14,6 +14,7 @@ module topo_spine_queue #(
   output logic             in_ready,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic [WIDTH-1:0] head_next,
   input  logic             pop,
   output logic             empty
 );
@@ -67,6 +68,7 @@ module topo_spine_queue #(
     .pop(pop),
     .head_valid(head_valid),
     .head_data(head_data),
+    .head_next(head_next),
     .valid_next(valid_next),
     .valid_now(valid_now)
   );

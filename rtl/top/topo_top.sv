@@ -452,9 +452,10 @@ module topo_top
   logic        router_response_ready;
   logic        response_arrived;
   logic [7:0]  response_fill;
-  logic        insert;
-  logic [2:0]  insert_sector;
-  logic [63:0] insert_payload;
+  logic        push;
+  logic [2:0]  push_sector;
+  logic [63:0] push_payload;
+  logic [39:0] push_keys;
   logic        shift_out;
   logic        sorter_head_valid;
   logic [63:0] sorter_head_payload;
@@ -467,9 +468,10 @@ module topo_top
   topo_insertion_sorter u_sorter (
     .clk(sorter_clk),
     .rst(rst),
-    .insert(insert),
-    .insert_sector(insert_sector),
-    .insert_payload(insert_payload),
+    .push(push),
+    .push_sector(push_sector),
+    .push_payload(push_payload),
+    .push_keys(push_keys),
     .shift_out(shift_out),
     .head_valid(sorter_head_valid),
     .head_payload(sorter_head_payload),
@@ -513,9 +515,10 @@ module topo_top
     .router_response_ready(router_response_ready),
     .response_arrived(response_arrived),
     .response_fill(response_fill),
-    .insert(insert),
-    .insert_sector(insert_sector),
-    .insert_payload(insert_payload),
+    .push(push),
+    .push_sector(push_sector),
+    .push_payload(push_payload),
+    .push_keys(push_keys),
     .shift_out(shift_out),
     .sorter_head_valid(sorter_head_valid),
     .sorter_head_payload(sorter_head_payload),
