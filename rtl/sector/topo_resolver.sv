@@ -279,7 +279,8 @@ module topo_resolver
 
   // tiles, one operand part by one reciprocal slice
   key_t         product_key;
-  logic [16:0]  tile [MOMENTS][PARTS][SLICES];
+  logic [15:0]  tile [MOMENTS][PARTS][SLICES-1];
+  logic [16:0]  top_tile [MOMENTS][PARTS];
 
   always_ff @(posedge clk) begin
     product_key <= '{valid: entering.valid && reciprocal_valid, energy: reciprocal_energy,
@@ -292,12 +293,13 @@ module topo_resolver
         for (int j = 0; j < SLICES - 1; j++) begin
           tile[m][i][j] <= operand[m][j / 2][PART*i +: PART] * reciprocal[m*COPIES + i / 2][SLICE*j +: SLICE];
         end
-        tile[m][i][SLICES-1] <= operand[m][1][PART*i +: PART] * reciprocal[m*COPIES + i / 2][32:SLICE*(SLICES-1)];
+        top_tile[m][i] <= operand[m][1][PART*i +: PART] * reciprocal[m*COPIES + i / 2][32:SLICE*(SLICES-1)];
       end
     end
   end
 
-  // sums of the tiles of each part
+  // Tiles two slices apart do not overlap, so the four tiles of a part go
+  // side by side into two words and the stage keeps a single carry chain.
   key_t         quarter_key;
   logic [40:0]  quarter [MOMENTS][PARTS];
 
@@ -308,8 +310,7 @@ module topo_resolver
     end
     for (int m = 0; m < MOMENTS; m++) begin
       for (int i = 0; i < PARTS; i++) begin
-        quarter[m][i] <= 41'(tile[m][i][0]) + (41'(tile[m][i][1]) << SLICE) + (41'(tile[m][i][2]) << (2 * SLICE))
-            + (41'(tile[m][i][3]) << (3 * SLICE));
+        quarter[m][i] <= 41'({tile[m][i][2], tile[m][i][0]}) + (41'({top_tile[m][i], tile[m][i][1]}) << SLICE);
       end
     end
   end
@@ -401,7 +402,7 @@ module topo_resolver
     cross_y <= mean_y[1][16:9] * mean_y[1][8:0];
   end
 
-  // squares of the means
+  // squares of the means, the outer partial squares side by side
   key_t         square_key;
   centroid_t    squared;
   logic [14:0]  square_x;
@@ -410,8 +411,8 @@ module topo_resolver
   always_ff @(posedge clk) begin
     logic [35:0] whole_x;
     logic [33:0] whole_y;
-    whole_x = (36'(high_x) << 18) + (36'(cross_x) << 10) + 36'(low_x);
-    whole_y = (34'(high_y) << 18) + (34'(cross_y) << 10) + 34'(low_y);
+    whole_x = {high_x, low_x} + (36'(cross_x) << 10);
+    whole_y = {high_y, low_y} + (34'(cross_y) << 10);
     square_key <= centroid_key;
     if (rst) begin
       square_key.valid <= 1'b0;
