@@ -22,7 +22,7 @@ help:
 lock:
 	$(SIGNOFF) lock
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function: function-sector function-top
 
