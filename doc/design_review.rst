@@ -4,18 +4,34 @@ Lirone-TOPO design review
 
 The architecture plan, now the specification, was reviewed against the
 requirements before any design work, by reviewers who had no part in it. Each
-finding below comes with the case that fails and the change it led to.
-Findings R1 to R11 came from the first reading, and R12 to R17 from a second
-reading of the fixed plan. A1 and A2 came up during the design work, and
-both amended the specification. Each high and medium finding has a test or a
-run.
+finding below comes with the case that broke the plan and the change it led
+to. Findings R1 to R11 came from the first reading, and R12 to R17 from a
+second reading of the fixed plan. A1 and A2 came up during the design work,
+and both amended the specification. Each high and medium finding has a test
+or a run.
 
 The tests are runs of the sector bench, runs of the top bench, and the unit
 tests of the front end, the cluster engine and the top (``tests/unit/front``,
 ``tests/unit/engine``, ``tests/unit/top``). The sector bench cases and the
-top-level testbench runs list what each run sends. Every bench run fails on
-the current RTL, largely because the resolver still computes the first width
-formulas (A2), so no bench run counts as coverage yet.
+top-level testbench runs list what each run sends. All 11 sector bench runs
+and all 12 top bench runs (workload, idle, hot7, roots100, config, core_reset,
+link_reset, random with three seeds, shapes and sequence) pass on the current
+RTL. R17 is the one finding whose fix is still open. The four-state simulation
+of R1, the scan shift simulation of R10 and the IR check of R11 are runs of
+the next stage.
+
+The mutation check runs each bench against single faults put into the RTL.
+Both benches are at the pass mark:
+
+=============  ==============  =======================
+Bench          Mutants caught  Caught in control logic
+=============  ==============  =======================
+sector bench   28 of 30        15 of 20
+top bench      26 of 30        14 of 20
+=============  ==============  =======================
+
+The top's survivors are unreachable (OVF_CLUSTERS bit 7), invisible at the
+pins (idle gating) or not yet proved either way.
 
 .. list-table::
    :header-rows: 1
@@ -39,20 +55,20 @@ formulas (A2), so no bench run counts as coverage yet.
      - Sector bench, runs core_reset and link_reset (each reset alone in
        traffic and gated, then an access and an event) and idle (wake by
        link words, a ``cfg_dn`` access and a packet-only word). Top bench,
-       runs core_reset, link_reset and idle. All fail on the current RTL.
-       Four-state simulation after reset, a run of the next stage.
+       runs core_reset, link_reset and idle. Four-state simulation after
+       reset, a run of the next stage.
    * - R2
      - Twelve 2-cell vertical bars over all 32 rows put 12 table reads a row
        on bank 0 against 8 + 3 cycles, and 32 one-cell stripes need 32, so
        runs drop in every event.
      - high
      - Run chains carry partial records, and the tables are written only at
-       chain ends and unions. Labels alternate between banks. The density at
-       which drops begin is measured with the engine's unit test and given in
-       the specification.
-     - Engine unit test (drop density). Sector bench, run dense (bars,
-       stripes, random occupancy of 10 to 25%, checkerboards), which fails on
-       the current RTL.
+       chain ends and unions. Labels alternate between banks. Chain ends wait
+       in a 20-slot flush window. The density at which drops begin is
+       measured with the engine's unit test and given in the specification.
+     - Engine unit test (drop density, random cells clean up to 21%). Sector
+       bench, run dense (bars, stripes, also with the next event at once,
+       random occupancy of 10 to 25%, checkerboards).
    * - R3
      - Event 0 links label 5 under 2, leaving parent 2 in bank 1 word 5.
        Event 2 on the same tables unions labels 3 and 5, reads the stale
@@ -63,18 +79,18 @@ formulas (A2), so no bench run counts as coverage yet.
        opens. A stored parent counts only while ``linked`` is set, and a first
        write stores whole sums.
      - Sector bench, runs review (stale parent) and dense (ordinary events
-       two after a dense one). Both fail on the current RTL.
+       two after a dense one).
    * - R4
      - A tau in rows 0 to 3 takes label 0 and four combs take labels 1 to
        120. A walk from the highest label that folds children at up to 2
        cycles a label stops at its 176-cycle deadline near label 19, so the
        tau is never sent.
      - high
-     - Folds move to union time, queued in the order the unions were made. The resolver walks
-       only roots, one a cycle, and the frame deadline replaces the walk
-       deadline.
+     - Folds move to union time, queued in the order the unions were made.
+       The resolver walks only roots, one a cycle, and the frame deadline
+       replaces the walk deadline.
      - Sector bench, run review (tau as label 0, combs up to label 120 and
-       past 128), which fails on the current RTL.
+       past 128).
    * - R5
      - All sectors resolve together. Under fixed west-first priority the
        frame ends near cycle 610, and sector 7's hottest candidate never
@@ -83,8 +99,8 @@ formulas (A2), so no bench run counts as coverage yet.
      - Each sector sends at most its 16 best in descending order. Column
        stages merge in key order (R14), the frame is timed from
        ``event_start`` (R15), and late words are dropped and flagged.
-     - Top bench, runs hot7 and workload (``latency_cycles``, 532 measured).
-       Both fail on the current RTL.
+     - Top bench, runs hot7 and workload (``latency_cycles``, 541
+       measured).
    * - R6
      - At 6 cells a cycle labeling ends near cycle 456 and the frame near
        670. At 7 an event misses the 360-cycle period.
@@ -92,10 +108,10 @@ formulas (A2), so no bench run counts as coverage yet.
      - Latency worked at 6, 7 and 8 against a frame deadline. Periods of 19
        and 20 crossings at 7 and 6. We build at 8, the only setting that meets
        the specification's 360 cycles.
-     - Sector bench, run workload (``event_cycles``, 256 measured). Top
-       bench, run workload (``latency_cycles``, 532 measured, and the frame
-       period as a stand-in for ``event_cycles``). Both fail on the current
-       RTL.
+     - Sector bench, run workload (``event_cycles``, 262 measured). Top
+       bench, run workload (``latency_cycles``, 541 measured, and
+       ``event_cycles`` from MAX_EVENT_CYCLES, 260 to 262 across the
+       sectors).
    * - R7
      - Label 4 is folded into label 3 in one bank. The fold's write lands on
        the edge of the next read of word 3, which returns the record without
@@ -103,8 +119,8 @@ formulas (A2), so no bench run counts as coverage yet.
      - medium
      - Every read-modify-write path forwards the writes in flight.
      - Sector bench, run review (teeth folded into one bar in consecutive
-       cycles, teeth of one label ending on one row), which fails on the
-       current RTL.
+       cycles, teeth of one label ending on one row, stored records folded
+       into a union's winner in both banks and parities).
    * - R8
      - The last sector goes idle after ``beam_sync`` has been low longer than
        the gap, and the top's gate closes with a 17-word frame inside. It
@@ -112,9 +128,8 @@ formulas (A2), so no bench run counts as coverage yet.
      - medium
      - Idle also needs the top's own pipeline empty. A falling
        ``sector_idle``, a rising ``beam_sync`` or a packet wakes the top.
-     - Top bench, run idle (idle due with a frame inside the top), which
-       fails on the current RTL. Top unit test (idle with a frame in
-       flight), which passes.
+     - Top bench, run idle (idle due with a frame inside the top). Top unit
+       test (idle with a frame in flight).
    * - R9
      - A 16 x 16 block of 1023 in rows 16 to 31, columns 48 to 63 needs 132
        bits of record, and 72 seed cells of 1023 saturate a 16-bit core, so
@@ -125,7 +140,7 @@ formulas (A2), so no bench run counts as coverage yet.
        flag carried through folds, and a defined result for a flagged
        cluster.
      - Sector bench, run review (16 x 16 block, 72-cell seed block, 128 and
-       129 cells of 1023), which fails on the current RTL.
+       129 cells of 1023).
    * - R10
      - Top scan chain 0 threads the sectors' ``link_clk`` chains and then
        top flops on ``core_clk``.
@@ -148,8 +163,7 @@ formulas (A2), so no bench run counts as coverage yet.
        router holds one packet in flight and takes the next after all its
        responses reach the response queue. Responses use the candidate path,
        which never waits for the router.
-     - Top bench, run config (all eight links read sector 0 at once), which
-       fails on the current RTL.
+     - Top bench, run config (all eight links read sector 0 at once).
    * - R13
      - Allocations 4 and 5 are labels 0x02 and 0x42, and 0x42 unions with
        0x41 and 0x43. The chain of 0x02 ends and its first flush rewrites
@@ -159,7 +173,7 @@ formulas (A2), so no bench run counts as coverage yet.
      - Only a link writes the two parent fields. Every flush and fold, a
        label's first write included, masks both.
      - Sector bench, run review (labels 0x02 and 0x42 as allocations 4 and
-       5), which fails on the current RTL.
+       5).
    * - R14
      - Every sector has 100 roots, sector 0's candidates at 2000 and all
        others at 500. Round-robin merging lets about two of the 2000s reach
@@ -168,7 +182,7 @@ formulas (A2), so no bench run counts as coverage yet.
      - Each column stage forwards the candidate with the largest key once
        every input shows a candidate or its end word. The merged stream is
        sorted, so truncation removes the weakest.
-     - Top bench, run roots100, which fails on the current RTL.
+     - Top bench, run roots100.
    * - R15
      - The top first learns of an event from its first candidate or status
        word, near cycles 415 to 534, so it cannot start the frame by cycle
@@ -178,9 +192,9 @@ formulas (A2), so no bench run counts as coverage yet.
        ``FRAME_DELAY`` (at most 568) after the first ``event_start``, or
        earlier at the merged end word. No lowest-key port is needed, because
        every candidate after the sorter's 16th is lower.
-     - Top bench, run workload (``latency_cycles``, 532 measured), which
-       fails on the current RTL. Top unit test (a sector that loses the
-       event, header 569 cycles after the first start), which passes.
+     - Top bench, run workload (``latency_cycles``, 541 measured). Top unit
+       test (a sector that loses the event, header 569 cycles after the first
+       start).
    * - R16
      - A packet in every link word during sustained traffic asks for code
        table accesses faster than the single port can take them, with an
@@ -192,16 +206,18 @@ formulas (A2), so no bench run counts as coverage yet.
        dropped, counted (``CFG_DROPS``) and flagged (CFG_DROP).
      - Sector bench, run config (a packet burst that overflows the up
        queue). Top bench, run config (twelve reads per link back to back).
-       Both fail on the current RTL.
    * - R17
      - Partial records in both run buffers need about 12,500 flops, about
        4,560 um2 of scan flops against 3,250 um2 for all of a sector's logic.
      - medium, because it breaks the floorplan, not the function
      - Records ride a line of 32 column-pair slots that shifts with the
-       row, with a 12-slot flush window, in place of the planned pool of 34
+       row, with a 20-slot flush window, in place of the planned pool of 34
        slots. The floorplan is sized from the synthesized netlist.
-     - First synthesis record: 96,741 cells a sector, 47,427 of them in the
-       labeler, over the ceiling of 52,000. Open.
+     - Open, and the next work. The sector synthesizes to about 125,000
+       cells (124,972, of them 26,032 registers), about 53,500 in the
+       labeler and about 26,000 in the resolver before its reciprocal and
+       best list. That is 4.8 times the plan, over the ceiling of 52,000 and
+       over the 78,000 of sign-off's size check.
    * - A1
      - A sector whose link is dead or idle never starts the event. Its input
        to the column stages shows nothing, every candidate behind it waits
@@ -211,15 +227,14 @@ formulas (A2), so no bench run counts as coverage yet.
        cycles of the first start. An input with no sector in the mask counts
        as ended, words from a sector outside it are dropped, and the sector
        gets NO_STATUS.
-     - Top bench, run idle (two dead links), which fails on the current RTL.
-       Top unit test (each sector silent in turn, and pairs), which passes.
+     - Top bench, run idle (two dead links). Top unit test (each sector
+       silent in turn, and pairs).
    * - A2
      - The truncated reciprocal and the centroid at 1/16 cell make the width
        depend on the cluster's column. A lone cell at column 63 reads
        wx = 62, and a 16 x 8 block reads 101 for a true 42, so the tau test
        depends on where a cluster sits.
      - medium
-     - Fixed in the model. R rounded up and means at 1/4096 cell for the
-       widths. The RTL update is pending.
-     - Sector bench, run directed (hand-worked corner cell, pair and block),
-       which fails on the current RTL.
+     - Fixed. R rounded up and means at 1/4096 cell for the widths, in the
+       model and in the resolver.
+     - Sector bench, run directed (hand-worked corner cell, pair and block).

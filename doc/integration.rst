@@ -23,9 +23,11 @@ top          990.7 x 327.3        four sectors a row, 10.8 um channels, 21.6 um 
                                   2.16 um margin (3.03:1)
 ===========  ===================  =====================================================
 
-The specification derives both. The sector's size is an open item, because the
-sector is 3.7 times its planned cell count, and the top's die follows the
-sector's abstract when it changes.
+The specification derives both. Both dies were sized from a sector netlist of
+about 96,000 cells. The sector now synthesizes to about 125,000 cells, 4.8
+times its planned count, and its size is open. The sector's die is sized
+again from the netlist of that work, and the top's die follows the sector's
+abstract.
 
 Sectors route M1 to M6. The top routes signals up to M7 and carries its power
 grid on M7 to M9. The block therefore uses all routing layers up to M9 over
@@ -116,11 +118,18 @@ macro timing figures are estimates until SS views of the macros are available.
 Status
 ======
 
-Both levels are synthesized and placed, and nothing is routed yet. Hold,
-routing congestion, DRC, IR drop and the final views are not known, and
-neither level is signed off. The layout runs record gives the slack of each
-placement, which still moves by tens of picoseconds between runs. The top
-placed at -30.6 ps on ``core_clk`` with the latest sector views, before the
-clock tree and timing repair. The resolver RTL does not yet compute the
-revised width formulas, so every bench run fails on the current RTL (see the
-design review).
+All runs of the sector bench and the top bench pass on the current RTL (see
+the design review). Both levels are synthesized and placed, and nothing is
+routed yet. Hold, routing congestion, DRC, IR drop and the final views are not
+known, and neither level is signed off. The layout runs record gives the slack
+of each placement, which still moves by tens of picoseconds between runs. The
+top placed at -30.6 ps on ``core_clk`` with the sector views of that record,
+before the clock tree and timing repair.
+
+Those placements predate the latest timing work. The resolver's pipeline was
+deepened, the labeler's sequence compare moved a cycle early and the top
+sorter split into a compare and an insert cycle, after placement had shown
+those paths 100 to 300 ps short. The worst slacks that synthesis last gave
+were -43 ps in the resolver, -7 ps in the labeler and +180 ps in the sorter.
+The sector grew to about 125,000 cells on the way, and both levels are placed
+again once the size work has settled.

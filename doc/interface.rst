@@ -387,7 +387,7 @@ other's words. The table must be loaded from one link at a time.
 *Configuration router.* The router serves the ``cfg_up`` ports round robin,
 sector 0 first after reset, and holds one packet in flight. It takes the next
 packet only after all responses of the current one (1, or 8 for a broadcast)
-has reached the formatter's response queue. The order between packets of
+have reached the formatter's response queue. The order between packets of
 different links is the router's acceptance order and is otherwise free.
 Packets of one link keep their link order. The eight responses of a broadcast
 write may arrive at the output in any order.
@@ -398,7 +398,7 @@ event opened. A write whose response is sent before an event opens applies to
 that event.
 
 *Unions in flight.* A union links the younger root under the older. Unions in
-the 3-cycle loop are forwarded to younger unions and to the run buffers, whose
+the 3-cycle loop are forwarded to younger unions and to the record line, whose
 labels are rewritten to the winner, so the result equals performing the unions
 one at a time in the order the unions were made. A union of two labels that
 already share a root writes nothing. Only a link writes the parent fields, and
@@ -469,9 +469,10 @@ Each reset is active low, may be asserted at any time, and is synchronized in
 its own domain. No port accepts a transfer while the logic behind it is in
 reset. Because the reset passes two synchronizer flops and a reset register
 before it reaches the port registers, the ports close by the fifth rising edge
-of their clock after the reset input falls; a transfer that completes in the
-first four edges is a normal transfer. In reset ``cand_valid``, ``cfg_up_valid``, ``cfg_dn_ready``,
-``event_start`` and ``out_valid`` are 0, and link words are dropped.
+of their clock after the reset input falls. A transfer that completes in the
+first four edges is a normal transfer. In reset ``cand_valid``,
+``cfg_up_valid``, ``cfg_dn_ready``, ``event_start`` and ``out_valid`` are 0,
+and link words are dropped.
 ``sector_idle`` is 0 while either domain's synchronized reset or the FIFO
 reset request is asserted, and for 4 cycles after.
 

@@ -9,9 +9,9 @@ the ones that look like taus. Eight identical sector partitions
 per event and measure its clusters. The top (``topo_top``) merges the sectors'
 candidates into one sorted stream, keeps the 16 most energetic and sends them
 east as one frame per event. We build it in ASAP7 for 900 MHz at the SS corner
-(0.63 V, 100 C). It holds 120 SRAM macros. The first synthesis gave 96,741
-cells a sector and 18,820 in the top, about 793,000 in all, against a plan of
-26,000 a sector (see Size).
+(0.63 V, 100 C). It holds 120 SRAM macros. A sector now synthesizes to about
+125,000 cells and the top to about 18,750, about 1.02 million in all, against
+a plan of 26,000 a sector. The sector's size is open (see Size).
 
 The label tables were first planned in the two-clock 128x64 masked macro
 (fakeregfile_128x64), which the current memory release withdraws. The label
@@ -89,8 +89,7 @@ to 63, one of the hand-worked cases of the sector bench. It has E = 128 x 1023
   is 8 x (8^2 - 1) / 12 = 42. The old formulas gave 28,363 - 951^2 / 32 =
   101.
 
-The reference model and both benches use these formulas. The resolver RTL
-still computes the first ones and is being updated.
+The reference model, both benches and the resolver use these formulas.
 
 A cluster is a tau when it has not overflowed, ``E >= TAU_EMIN``,
 ``SEED >= TAU_SEED_MIN``, ``cf >= TAU_CORE_MIN``, both widths are at most
@@ -156,8 +155,15 @@ A partial record is 176 bits. The engine keeps the records in a line of 32
 slots, one for each pair of columns, that shifts with the row, so the slot of
 the row above is always at the head of the line when the labeler reaches its
 columns. The previous row itself is kept as a member bitmap and one label per
-column pair. A record whose chain ends moves into a flush window of 12 slots
-behind the head, and the two bank pipelines flush it from there one row later.
+column pair. A record whose chain ends moves into a flush window of 20 slots
+(five chunks of eight cells) behind the head, and the two bank pipelines flush
+it from there one row later. A row's first chunk stalls while any flush still
+waits in the window, which keeps the row boundary within its 3 stall cycles
+(see Overload).
+
+The window first held 12 slots, and 32 one-cell stripes followed at once by
+the next event overran it and dropped flushes. With 20 slots they run clean,
+at a cost of about 9,000 cells in record flops and their multiplexers.
 
 The plan had a pool of about 34 record slots that the run buffers pointed to.
 Every read and every write of a record would then have gone through a 34-way
@@ -188,7 +194,9 @@ labels are rewritten to the winner. Each union also queues a fold of the
 loser's stored record into the winner's. Folds run in the order of their
 unions, and each root holds its whole cluster when the event closes. Unions
 wait in a queue of 16 entries and issue one a cycle, and each bank takes one
-read-modify-write a cycle.
+read-modify-write a cycle. A union holds back only the bank operations of its
+own event parity, so the flushes and folds of the two table sets (an event
+closing while the next one opens) go on past it.
 
 Feature accumulators and resolver
 ---------------------------------
@@ -208,6 +216,16 @@ status word, the candidates in the sector's order and the end word. An
 overflowed cluster keeps its saturated E for sorting, has its tau flag cleared
 and is counted in the status word.
 
+The reciprocal R = ceil(2^32 / E) is a restoring division of 16 stages. The
+first stage makes 3 quotient bits, while the remainder is still narrow, and
+each later stage makes 2, with one subtraction a stage. Each product is summed
+from 8 x 8 tiles of the moment and of R over three stages, and the squares of
+the means are split the same way. A root takes 25 cycles from its table read
+to the best-16 list, and the resolver takes a new root every cycle. The first
+resolver took 17 cycles, with three quotient bits a stage, and its reciprocal
+and products missed the 1.111 ns period. The deeper pipeline costs about
+11,000 cells.
+
 Top
 ===
 
@@ -224,9 +242,14 @@ is known to be lower. It is taken and discarded. The full stage rule is in the
 interface specification.
 
 The sorter has 16 entries and takes one candidate a cycle with the key
-``{E, ~sector}``. A new entry goes after entries with an equal key. The
-formatter sends one frame per event (a header and 16 slot words) and sends
-configuration responses between frames.
+``{E, ~sector}``. A new entry goes after entries with an equal key. The sorter
+works in two cycles. In the compare cycle the candidate is compared with all
+16 entries and with the candidate still waiting, and the results are
+registered as land and move bits for each entry. In the insert cycle the
+entries shift from those flops. A candidate still reaches the list two edges
+after it is taken, as it did with the single-cycle sorter, so ``FRAME_DELAY``
+stays at 568. The formatter sends one frame per event (a header and 16 slot
+words) and sends configuration responses between frames.
 
 Each sector has registered ``event_start`` and ``event_id`` outputs.
 ``event_start`` pulses when word 0 of an event leaves the sector's FIFO, and
@@ -295,11 +318,13 @@ between events.
 The specification's limit on ``event_cycles`` is 360 cycles, and only the
 setting of 8 meets it. ``CELLS_PER_CYCLE`` therefore stays at 8. The first
 synthesis showed that 6 would save 6.7% of the sector, but it takes 448 cycles
-an event. The other rows show what a fallback to 7 or 6 would cost. The sector
-bench's workload run measured an ``event_cycles`` of 256.
+an event. The other rows show what a fallback to 7 or 6 would cost. In the
+sustained runs a sector labels an event in 260 to 262 cycles (see
+Verification). The engine's unit test, which feeds cells at the full rate of 8
+a cycle, reads 283 to 289, within the 352 of the table.
 
 The resolver of event n holds its table set until its list has left, at most
-about 190 cycles after the event closes. The labeler needs that set again for
+about 200 cycles after the event closes. The labeler needs that set again for
 event n + 2, 720 cycles after event n opens at 8 (900 at 6). It does not wait
 for it at link rate, and the engine asserts this.
 
@@ -315,10 +340,10 @@ Step (cumulative cycle at the end of the step)                 at 8   at 7   at 
 ``event_start`` at the sector pin (sector gated)               9      9      9
 rest of the event (link-paced at 8, labeler-paced at 7 and 6)  367    424    456
 last row, final flushes (up to 32, two a cycle), fold drain    397    454    486
-reciprocal pipeline                                            407    464    496
-sector pin flop, top input register, 4 column stages, sorter   414    471    503
+reciprocal pipeline and best list (about 25)                   422    479    511
+sector pin flop, top input register, 4 column stages, sorter   429    486    518
 frame deadline, 9 + ``FRAME_DELAY``                            577    577    577
-room for the root walk and the merged candidates               163    106    74
+room for the root walk and the merged candidates               148    91     59
 =============================================================  =====  =====  =====
 
 The front end's unit test measured 7 core cycles from the first link word at
@@ -333,19 +358,26 @@ waiting response takes its turn. It therefore ends at most 18 cycles after its
 deadline, and ``FRAME_DELAY`` must be at most 600 - 14 - 18 = 568. The RTL
 uses 568, which ends the frame by cycle 595 on the gated path and by 600 at
 the budget. The room does not depend on the FIFO path, because the deadline
-and the sector's work both start when word 0 leaves the FIFO. The top bench's
-workload run measured a latency of 532 cycles.
+and the sector's work both start when word 0 leaves the FIFO. The measured
+latency comes from the top bench's workload run, which reads 541 cycles on
+the current RTL and read 533 before the resolver was deepened.
 
 The frame is exact when the sorter holds the first 16 candidates of the die
 order at the deadline. After the walks start that takes about R + 25 cycles,
 where R is the largest root count of any sector (one status word per sector
 ahead of 16 candidates, and one cycle to read back the first candidate). The
-frame is exact for up to 138 roots at 8, 81 at 7 and 49 at 6. At 8 that covers
-every event, because a sector has at most 128 labels. It starts early, without
-LATE, when the whole merged stream (8 status words, every candidate and the
-end word) fits as well. A LATE frame with 16 filled slots is still exact. In
-the worst case of the final flushes, 32 chains left in one bank take 16 cycles
-more, which leaves 122 roots at 8.
+frame is exact for up to 123 roots at 8, 66 at 7 and 34 at 6. It starts
+early, without LATE, when the whole merged stream (8 status words, every
+candidate and the end word) fits as well. A LATE frame with 16 filled slots is
+still exact. In the worst case of the final flushes, 32 chains left in one
+bank take 16 cycles more, which leaves 107 roots at 8.
+
+Before the resolver was deepened the room at 8 was 163 cycles, enough for
+the 128 roots a sector can hold, and it is now 5 roots short of that. A sector
+with more than 123 roots can make the frame start at the deadline with LATE.
+Because the merged stream arrives in die order, such a frame still holds a
+prefix of that order and loses only its weakest slots. The top bench's
+roots100 run, with 100 roots in every sector, stays within the room.
 
 Field widths
 ============
@@ -382,24 +414,24 @@ the broken index sequence it discards the event with FIFO_OVF.
 LABEL_OVF.
 
 *Flushes and unions.* A row boundary never stalls the labeler for more than 3
-cycles. Chain ends wait in the flush window for the two bank pipelines, and
-unions wait in the union queue of 16 entries, which issues one a cycle. Work
-that the window or the queue cannot take by the end of the stall is dropped,
-counted in RUNS_DROPPED and flagged with RUN_DROP. The engine's author
-measured where drops begin at 8 cells a cycle:
+cycles. Chain ends wait in the 20-slot flush window for the two bank
+pipelines, and unions wait in the union queue of 16 entries, which issues one
+a cycle. Work that the window or the queue cannot take by the end of the stall
+is dropped, counted in RUNS_DROPPED and flagged with RUN_DROP. The engine's
+unit test measures where drops begin at 8 cells a cycle:
 
-======================================  ================  =========
-Pattern                                 Absorbed          Dropped
-======================================  ================  =========
-chain ends in one row, evenly spread    up to 24          28
-unions in one row                       up to 15          31
-random single cells, by occupancy       9%                15%
-======================================  ================  =========
+======================================  ==========================  ===================
+Pattern                                 Absorbed                    Dropped
+======================================  ==========================  ===================
+chain ends in one row, evenly spread    up to 28                    8 of 32
+unions in one row                       up to 13, the most tested   none seen
+random single cells, by occupancy       up to 21%                   from 24%
+======================================  ==========================  ===================
 
-These figures come from the engine's unit test. Random single cells begin to
-drop somewhere between 9% and 15% occupancy. The RTL is still being improved,
-and the sector bench's dense run, which expects 32 one-cell stripes to pass
-without drops, fails on the current RTL.
+With the 12-slot window random single cells dropped from 12% occupancy. The
+patterns of finding R2 in the design review (32 one-cell stripes, twelve
+2-cell bars) now run without drops, also when the next event follows at once,
+and the sector bench's dense run checks them.
 
 *Spine.* Words of an event that reach the top after its frame started are
 discarded. The frame still carries the 16 best candidates when they arrived in
@@ -415,6 +447,20 @@ least 3 such cycles a row, and an access completes within one row time (about
 Size
 ====
 
+A sector now synthesizes to about 125,000 cells (124,972 after the labeler's
+timing split, 26,032 of them registers), 4.8 times the planned 26,000. That is
+over the specification's ceiling of 52,000 and over the 78,000 that sign-off's
+size check allows for the synthesized netlist. The top comes to about 18,750
+cells, within its ceiling of 22,000. The sector's size is open, and bringing
+it down is the next work.
+
+Most of the cells sit in two units. The labeler holds about 53,500, mostly in
+the record line, the flush window and the cell window (2,352 flops) with the
+multiplexers in front of them. The resolver holds about 26,000, and its
+reciprocal and best-16 list come on top of that. In the first synthesis about
+16,500 inverters sat on register outputs, because the kit's scan flops give
+only an inverted output.
+
 The first synthesis record gives the cell counts of the sector at each legal
 setting of ``CELLS_PER_CYCLE``:
 
@@ -428,18 +474,12 @@ rest of the engine  17,618      18,603      16,547
 front end           10,291      10,093      10,275
 ==================  ==========  ==========  ==========
 
-At 8 a cycle the sector is 3.7 times the planned 26,000 cells and over the
-specification's ceiling of 52,000. The labeler alone is larger than the
-planned sector, mostly through the record line and the cell window (5,632 and
-2,352 flops) with the multiplexers in front of them. The resolver adds 21,405.
-About 16,500 inverters sit on register outputs, because the kit's scan flops
-give only an inverted output. The setting moves the size by less than a
-tenth, so ``CELLS_PER_CYCLE`` stays at 8 (see Throughput) and the gap has to be
-closed in the labeler and the resolver. The top came to 18,820 cells, within
-its ceiling of 22,000.
-
-The sector's size is an open item. The floorplan below is sized from the
-current netlist and follows it when the sector shrinks.
+Since then the sector has grown by about 28,000 cells. The deeper resolver
+pipeline added about 11,000 and the 20-slot flush window about 9,000, and
+most of the rest came with the labeler's timing split, which registers the
+sequence flags, masks and records a cycle early. The setting moves the size by
+less than a tenth, so ``CELLS_PER_CYCLE`` stays at 8 (see Throughput) and the
+gap has to be closed in the labeler and the resolver.
 
 Floorplan
 =========
@@ -463,6 +503,11 @@ total                                     17,822
 At 52% the core needs 34,265 um2, which at 1.6:1 is 234.1 x 146.3 um. With a
 margin of 2.16 um on each side the die is 238.5 x 150.7 um, with the long side
 on the link edge. The plan's estimate of 150 x 94 um rested on 26,000 cells.
+
+The floorplan has not yet followed the growth to about 125,000 cells. At the
+same average cell area they would need about 42,500 um2 of core at 52%, a
+quarter more than now. The sector and the top are sized again from the netlist
+that comes out of the size work.
 
 The FIFO pair sits back to back at the middle of the link edge with the code
 table below it. The twelve label macros stand in two groups of six, bank 0 at
@@ -528,9 +573,12 @@ same rules. Clock gates, synchronizers and SRAMs sit behind the wrappers
 ``core_rst_n`` and ``link_rst_n`` are active low and may be asserted at any
 time. Each is synchronized in its own domain by two plain flops on the ungated
 branch, and the synchronized level is used as a synchronous reset. No flop has
-an asynchronous set or reset. A reset of either domain alone also resets the
-FIFO from both sides through a synchronized request. What each reset does at
-the ports is in the interface specification.
+an asynchronous set or reset. A reset passes the two synchronizer flops and a
+reset register before it reaches the port registers, so the ports close by
+the fifth rising edge of their clock after the reset input falls. A reset of
+either domain alone also resets the FIFO from both sides through a
+synchronized request. What each reset does at the ports is in the interface
+specification.
 
 The design has full scan with eight chains, and no chain mixes clocks. In a
 sector chain 0 holds the ``link_clk`` flops and chains 1 to 7 the ``core_clk``
@@ -550,7 +598,9 @@ The density is set by the sectors. Each draws 31 mW in its macros (14 x 2 mW
 and 3 mW, the figures the specification sets for IR analysis) plus its logic.
 The plan took 25 mW of logic for 26,000 cells in 0.0141 mm2, about 4 W/mm2.
 Scaled to the 96,741 cells of the first synthesis, the logic draws about
-93 mW, which gives about 124 mW in the placed 0.0359 mm2, or 3.5 W/mm2. Both
+93 mW, which gives about 124 mW in the placed 0.0359 mm2, or 3.5 W/mm2. At
+about 125,000 cells the logic would draw about 120 mW, and in a die grown with
+the netlist (about 0.044 mm2) the density stays near 3.4 W/mm2. All of these
 are estimates until the power check runs on the sustained workload, and the
 derivation below keeps 4 W/mm2.
 
@@ -586,8 +636,9 @@ asynchronous. Paths between them exist only through the FIFO's Gray pointers
 and reset requests into the first synchronizer stage. Each is bounded by a
 maximum delay of 1.1 ns, just under the faster period, which keeps the bits of
 a pointer within one capture edge of each other. A raw reset reaches all first
-stages within the same 1.1 ns (500 ps in the top and 600 ps behind the sector
-pin).
+stages within the same 1.1 ns, split as 900 ps in the top and 200 ps behind
+the sector pin. The split follows the die. At placement the farthest sector
+reset pin was 709 ps from the top's port, while a sector used 71 ps inside.
 
 At the top the link inputs have 700 ps of input delay on ``link_clk`` (SerDes
 at the die edge), ``beam_sync`` 500 ps on ``core_clk``, and ``out_valid`` and
@@ -620,27 +671,27 @@ Bench          Runs
 sector         workload, directed, review, dense, idle, config, core_reset,
                link_reset, backpressure, random (seeds 1 and 2)
 top            workload, idle, hot7, roots100, config, core_reset,
-               link_reset, random (seeds 1 to 3)
+               link_reset, random (seeds 1 to 3), shapes, sequence
 =============  =============================================================
 
 The sector bench cases and the top-level testbench runs list what each run
-sends, and the design review names the run that covers each finding. Every
-bench run fails on the current RTL, largely because the resolver still
-computes the first width formulas.
+sends, and the design review names the run that covers each finding. All 11
+sector runs and all 12 top runs pass on the current RTL.
 
 =======================  ================================================  =====  ======================================
 Figure                   Meaning                                           Bound  Measured
 =======================  ================================================  =====  ======================================
-``event_cycles``         largest EVENT_CYCLES of the sustained run         360    256, sector bench, workload run
-``latency_cycles``       largest time from an event's first link word at   600    532, top bench, workload run
+``event_cycles``         largest EVENT_CYCLES of the sustained run         360    262, workload runs of both benches
+``latency_cycles``       largest time from an event's first link word at   600    541, top bench, workload run
                          the top's pins to the last word of its frame
 =======================  ================================================  =====  ======================================
 
 EVENT_CYCLES travels only in the sector status words, which end inside the
-top. The top bench therefore prints as ``event_cycles`` the frame period of
-its workload run, 360.04 cycles. That figure is a stand-in. It shows that the
-sectors keep pace with the link, not how many cycles they label. The sector
-bench measures the real figure.
+top. At the end of its workload run the top bench therefore reads
+MAX_EVENT_CYCLES (sector register 0x0F) from every sector and prints the
+largest value as ``event_cycles``. The eight sectors read 260 to 262 in the
+sustained run. The sector bench checks the register against the largest
+EVENT_CYCLES of its own status words.
 
 The RTL asserts that the union loop takes exactly 3 cycles, that no row
 boundary stalls the labeler for more than 3 cycles, and that the labeler never
@@ -660,7 +711,13 @@ project's own scripts measure the rest:
 * a short four-state simulation in which no control output is unknown after reset
 * that no netlist holds fakeregfile_128x64
 
+The mutation check puts single faults into the RTL and runs each bench
+against them. Both benches reach its pass mark, and the design review gives
+the counts.
+
 Both levels are synthesized and placed but not routed (the layout runs
-record). The sector netlist at 8 cells a cycle was proved equal to its RTL by
-equivalence checking. Figures that rest on the macros' typical-only models, or
-on the sector's views written at placement, are estimates.
+record), and the recorded placements predate the resolver's deeper pipeline,
+the labeler's timing split and the two-cycle sorter. An earlier sector netlist
+at 8 cells a cycle was proved equal to its RTL by equivalence checking (the
+first synthesis record). Figures that rest on the macros' typical-only models,
+or on the sector's views written at placement, are estimates.
