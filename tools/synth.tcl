@@ -65,6 +65,11 @@ read_rtl {*}$options {*}$sources
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The estimate of layout ran about 100 ps kinder than placement on the wide
+# adders, which then came out as ripple chains; a 12% derate between
+# registers makes synthesis build them faster
+set_layout_estimate -figures {derate 0.12}
+
 file mkdir $out
 file delete -force $out/stages
 synthesize -stages $out/stages
