@@ -23,6 +23,8 @@ top, density 0.50      detailed     -212.2 / -27,590    +442 ps             0.09
 top, density 0.80      detailed     -1.3 / -1.3 ps      +424 ps             0.099 (gp)   3,888      top_floorplan.rst
 top, new netlist       detailed     -145.9 / -33,417    +427 ps             0.098 (gp)   3,861      top_floorplan.rst
 top, later views       detailed     -30.6 / -142.5 ps   +105 ps             0.098 (gp)   3,824      top_floorplan.rst
+sector, 3802682        detailed     -37.1 / -134.4 ps   +406 ps             n/a          20,999     timing_closure.rst
+top, 3802682           detailed     -81.5 / -1,411 ps   +340 ps             n/a          4,051      timing_closure.rst
 =====================  ===========  ==================  ==================  ===========  =========  =================================
 
 The sector RTL changed between the Vt runs (95,837 cells), the density runs
