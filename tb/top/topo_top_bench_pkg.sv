@@ -899,6 +899,80 @@ package topo_top_bench_pkg;
         queue_event(ev);
       end
       wait_quiet(4000);
+
+      // column 0
+      key_pairs(0, 4, 4, 1'b0);
+
+      // column 1, west against north in full
+      key_pairs(0, 1, 9, 1'b1);
+      key_pairs(4, 1, 9, 1'b0);
+      key_pairs(1, 0, 4, 1'b0);
+      key_pairs(1, 4, 4, 1'b0);
+
+      // column 1, south
+      key_pairs(0, 5, 4, 1'b0);
+      key_pairs(4, 5, 4, 1'b0);
+      key_pairs(1, 5, 4, 1'b0);
+
+      // columns 2 and 3
+      key_pairs(1, 2, 4, 1'b0);
+      key_pairs(4, 6, 4, 1'b0);
+      key_pairs(2, 6, 4, 1'b0);
+      key_pairs(2, 3, 4, 1'b0);
+      key_pairs(5, 7, 4, 1'b0);
+      key_pairs(3, 7, 4, 1'b0);
+    endtask
+
+    // The compare of one column stage decides the 16th slot. The first sector
+    // carries 15 hotter roots ahead of its test root, the second sector one
+    // test root and every other sector one cold root, so the sorter is full
+    // when the loser of the compare arrives and drops it.
+    function void key_event(int first, int second, int first_energy, int second_energy);
+      topo_top_event ev = new_event();
+      topo_grid_t    grid;
+      bit [63:0]     slots [16];
+      int            winner = (first_energy > second_energy || (first_energy == second_energy && first < second)) ? first : second;
+      for (int s = 0; s < 8; s++) begin
+        patterns.clear(grid);
+        if (s == first) begin
+          for (int k = 0; k < 15; k++) grid[2 * k][4] = 10'(1000 - 5 * k);
+          grid[30][40] = 10'(first_energy);
+        end else if (s == second) begin
+          grid[30][40] = 10'(second_energy);
+        end else begin
+          grid[10][20] = 10'(20 + s);
+        end
+        ev.grid[s] = grid;
+      end
+      ev.min_candidates = 16;
+      ev.first_sector = first;
+      queue_event(ev);
+
+      // the model must show the compare deciding slot 15
+      void'(topo_model_frame(ev.result, slots));
+      if (int'(candidate_sector(slots[15])) != winner || int'(candidate_energy(slots[15])) != (winner == first ? first_energy : second_energy))
+        fail($sformatf("event %0d: slot 15 of the model is %s, not the test root of sector %0d", ev.event_id, candidate_text(slots[15]), winner));
+    endfunction
+
+    // Test energies that agree above bit k and differ at it, each sector
+    // ahead in turn, then one tie. With borrow set, a second pair has every
+    // bit below k against the winner (512 against 511 for k = 9).
+    task key_pairs(int first, int second, int top_bit, bit borrow);
+      int base = 341;
+      for (int k = 0; k <= top_bit; k++) begin
+        int low = base & ~(1 << k);
+        int high = low | (1 << k);
+        key_event(first, second, high, low);
+        key_event(first, second, low, high);
+        if (borrow && k > 0) begin
+          high = (base | (1 << k)) & ~((1 << k) - 1);
+          low = high - 1;
+          key_event(first, second, high, low);
+          key_event(first, second, low, high);
+        end
+      end
+      key_event(first, second, base, base);
+      wait_quiet(4000);
     endtask
 
     task test_config();
