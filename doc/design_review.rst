@@ -21,17 +21,21 @@ of R1, the scan shift simulation of R10 and the IR check of R11 are runs of
 the next stage.
 
 The mutation check runs each bench against single faults put into the RTL.
-Both benches are at the pass mark:
+The sector bench is above the pass mark of 26 and 14; the top bench is one
+short in the draw over all modules:
 
 =============  ==============  =======================
 Bench          Mutants caught  Caught in control logic
 =============  ==============  =======================
 sector bench   28 of 30        15 of 20
-top bench      26 of 30        14 of 20
+top bench      25 of 30        14 of 20
 =============  ==============  =======================
 
 The top's survivors are unreachable (OVF_CLUSTERS bit 7), invisible at the
-pins (idle gating) or not yet proved either way.
+pins (idle gating of the top and of sector 3's clock), a pair index in the
+labeler's union search and a pair-equality term of column 1's key compare,
+which the roots100 run's bit-by-bit key events did not catch. Both are not
+proved either way, because the check's own proofs ran out of memory.
 
 .. list-table::
    :header-rows: 1

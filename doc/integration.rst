@@ -121,15 +121,11 @@ Status
 All runs of the sector bench and the top bench pass on the current RTL (see
 the design review). Both levels are synthesized and placed, and nothing is
 routed yet. Hold, routing congestion, DRC, IR drop and the final views are not
-known, and neither level is signed off. The layout runs record gives the slack
-of each placement, which still moves by tens of picoseconds between runs. The
-top placed at -30.6 ps on ``core_clk`` with the sector views of that record,
-before the clock tree and timing repair.
-
-Those placements predate the latest timing work. The resolver's pipeline was
-deepened, the labeler's sequence compare moved a cycle early and the top
-sorter split into a compare and an insert cycle, after placement had shown
-those paths 100 to 300 ps short. The worst slacks that synthesis last gave
-were -43 ps in the resolver, -7 ps in the labeler and +180 ps in the sorter.
-The sector grew to about 125,000 cells on the way, and both levels are placed
-again once the size work has settled.
+known, and neither level is signed off. The record of placed timing after the
+engine fixes gives the last placements: the sector at -37.1 ps on
+``core_clk`` with 12 failing endpoints, and the top at -81.5 ps with 48, both
+before the clock tree and timing repair. The top's misses are its output
+register against the 450 ps output budget, the sorter's compare flops and the
+sectors' scan ports, which functional mode still times. The sector
+synthesizes to 126,976 cells, 4.9 times the plan, and reducing it is the next
+work on the RTL.

@@ -712,12 +712,12 @@ project's own scripts measure the rest:
 * that no netlist holds fakeregfile_128x64
 
 The mutation check puts single faults into the RTL and runs each bench
-against them. Both benches reach its pass mark, and the design review gives
-the counts.
+against them. The sector bench reaches its pass mark and the top bench is one
+mutant short; the design review gives the counts and the survivors.
 
-Both levels are synthesized and placed but not routed (the layout runs
-record), and the recorded placements predate the resolver's deeper pipeline,
-the labeler's timing split and the two-cycle sorter. An earlier sector netlist
+Both levels are synthesized and placed but not routed (the record of placed
+timing after the engine fixes). The sector meets the placement target at
+-37.1 ps and the top misses it at -81.5 ps. An earlier sector netlist
 at 8 cells a cycle was proved equal to its RTL by equivalence checking (the
 first synthesis record). Figures that rest on the macros' typical-only models,
 or on the sector's views written at placement, are estimates.

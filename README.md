@@ -29,13 +29,13 @@ views are estimates.
 | sector size | about 26,000 cells | 126,976 cells after synthesis: open | runs/timing_closure.rst (3802682) |
 | top size | about 11,000 cells | 20,660 cells after synthesis | runs/timing_closure.rst (3802682) |
 | CELLS_PER_CYCLE | 6 to 8 | 8 | runs/first_synthesis.rst (3934e92) |
-| event period | 360 cycles | 262 cycles (sector and top sustained runs) | benches, test=workload (c385dad) |
-| event latency | 600 cycles | 541 cycles (top sustained run) | top bench, test=workload (c385dad) |
+| event period | 360 cycles | 262 cycles (sector and top sustained runs) | sign-off bench check, test=workload (038b2b5) |
+| event latency | 600 cycles | 541 cycles (top sustained run) | sign-off bench check, test=workload (038b2b5) |
 | SLVT share | at most 25% | 12.1% of sector cells after synthesis, 4.5% after placement | runs/timing_closure.rst (3802682) |
 | sector utilization at start | 52% | 52% (58.3% after scan, taps and repair) | runs/timing_closure.rst (3802682) |
 | top channels | at most 12 um | 10.8 um | runs/top_floorplan.rst (64ed23b) |
 | withdrawn macro | in no netlist | none in the synthesized and placed netlists | make check-withdrawn |
-| mutants | 26 of 30, 14 of 20 in control | sector 28 and 15, top 26 and 14 | doc/design_review.rst (c385dad) |
+| mutants | 26 of 30, 14 of 20 in control | sector 28 and 15; top 25 and 14, one short | sign-off mutation check (038b2b5) |
 | idle power, IR drop, hold, routing | see the specification | not measured yet | |
 
 ## Status
