@@ -57,7 +57,7 @@ Open:
   four-state simulations, idle power and the full sign-off run come next.
   The open items are listed in signoff/pending.
 
-Figures in this README come from commits up to 096ad20.
+Each figure comes from the commit named beside it; the README is current at the commit that last changed it.
 
 ## Using it
 
