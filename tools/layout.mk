@@ -35,6 +35,8 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(abspath $(2)) \
   SDC_FILE=$(abspath $(3)) \
+  LAYOUT_SDC=$(abspath $(3)) \
+  SET_RC_TCL=$(abspath flow/scripts/set_rc.tcl) \
   LAYOUT_VIEWS=$(SECTOR_VIEWS) \
   SKIP_REPORT_METRICS=1
 
@@ -85,9 +87,53 @@ define layout_global
 	touch $@
 endef
 
+# Placement with setup repair before the tree
+# $(1) level, $(2) flow command
+define layout_place
+	rm -f $(call layout_results,$(1))/3_4_* $(call layout_results,$(1))/3_5_* $(call layout_results,$(1))/3_place.* $@
+	$(2) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call layout_script,$(2),flow/scripts/place_repair.tcl,3_5_place_dp,3_6_repair)
+	$(call layout_script,$(2),flow/scripts/write_def.tcl,3_place,3_def)
+	$(call layout_script,$(2),flow/scripts/report_stage.tcl,3_place,3_timing)
+	touch $@
+endef
+
+# Clock tree with repair, global route, detailed route, and the final
+# database with its GDS
+# $(1) level, $(2) flow command
+define layout_cts
+	rm -f $(call layout_results,$(1))/4_* $@
+	$(2) do-4_1_cts do-4_cts
+	$(call layout_script,$(2),flow/scripts/report_stage.tcl,4_cts,4_timing)
+	touch $@
+endef
+
+define layout_grt
+	rm -f $(call layout_results,$(1))/5_* $@
+	$(2) do-5_1_grt
+	$(call layout_script,$(2),flow/scripts/report_stage.tcl,5_1_grt,5_1_timing)
+	touch $@
+endef
+
+define layout_route
+	rm -f $(call layout_results,$(1))/5_2_* $(call layout_results,$(1))/5_3_* $(call layout_results,$(1))/5_route.* $@
+	$(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+endef
+
+define layout_final
+	rm -f $(call layout_results,$(1))/6_* $@
+	$(2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(2) do-gds
+	$(call layout_script,$(2),flow/scripts/report_stage.tcl,6_final,6_timing)
+	touch $@
+endef
+
 FORCE:
 
 .PHONY: layout-sector-floorplan layout-sector-global layout-sector-place layout-sector-views \
+  layout-sector-cts layout-sector-grt layout-sector-route layout-sector-final \
+  layout-top-cts layout-top-grt layout-top-route layout-top-final layout-top-views \
   layout-top-floorplan layout-top-global layout-top-place layout-ci check-floorplan-sector check-floorplan-top \
   layout-sector-run layout-top-run check-floorplan-broken layout-pictures
 
@@ -105,7 +151,9 @@ SECTOR_FLOORPLAN_INPUTS = $(SECTOR_NETLIST) $(SECTOR_SDC) flow/topo_sector/confi
   flow/scripts/sector_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/sector_macros.tcl \
   flow/scripts/macro_util.tcl flow/scripts/tapcell.tcl flow/scripts/sector_pdn.tcl \
   $(LAYOUT_PLATFORM_STAMP)
-SECTOR_PLACE_INPUTS = flow/topo_sector/config.mk flow/scripts/scan_stitch.tcl
+SECTOR_PLACE_INPUTS = flow/topo_sector/config.mk flow/scripts/scan_stitch.tcl flow/scripts/sector_regions.tcl \
+  flow/scripts/place_repair.tcl flow/scripts/set_rc.tcl
+SECTOR_CTS_INPUTS = flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl
 
 $(SECTOR_WORK)/floorplan.key: $(SECTOR_FLOORPLAN_INPUTS) FORCE
 	$(call layout_key,$@,$(SECTOR_FLOORPLAN_INPUTS))
@@ -119,11 +167,23 @@ $(SECTOR_WORK)/floorplan.done: $(SECTOR_WORK)/floorplan.key
 $(SECTOR_WORK)/global.done: $(SECTOR_WORK)/floorplan.done $(SECTOR_WORK)/place.key
 	$(call layout_global,topo_sector,$(SECTOR_FLOW))
 
+$(SECTOR_WORK)/cts.key: $(SECTOR_CTS_INPUTS) FORCE
+	$(call layout_key,$@,$(SECTOR_CTS_INPUTS))
+
 $(SECTOR_WORK)/place.done: $(SECTOR_WORK)/global.done
-	$(SECTOR_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(call layout_script,$(SECTOR_FLOW),flow/scripts/write_def.tcl,3_place,3_def)
-	$(call layout_script,$(SECTOR_FLOW),flow/scripts/report_stage.tcl,3_place,3_timing)
-	touch $@
+	$(call layout_place,topo_sector,$(SECTOR_FLOW))
+
+$(SECTOR_WORK)/cts.done: $(SECTOR_WORK)/place.done $(SECTOR_WORK)/cts.key
+	$(call layout_cts,topo_sector,$(SECTOR_FLOW))
+
+$(SECTOR_WORK)/grt.done: $(SECTOR_WORK)/cts.done
+	$(call layout_grt,topo_sector,$(SECTOR_FLOW))
+
+$(SECTOR_WORK)/route.done: $(SECTOR_WORK)/grt.done
+	$(call layout_route,topo_sector,$(SECTOR_FLOW))
+
+$(SECTOR_WORK)/final.done: $(SECTOR_WORK)/route.done
+	$(call layout_final,topo_sector,$(SECTOR_FLOW))
 
 $(SECTOR_RESULTS)/2_floorplan.def: $(SECTOR_WORK)/floorplan.done ;
 $(SECTOR_RESULTS)/3_3_place_gp.def: $(SECTOR_WORK)/global.done ;
@@ -132,21 +192,26 @@ $(SECTOR_RESULTS)/3_place.def: $(SECTOR_WORK)/place.done ;
 layout-sector-floorplan: $(SECTOR_WORK)/floorplan.done
 layout-sector-global: $(SECTOR_WORK)/global.done
 layout-sector-place: $(SECTOR_WORK)/place.done
+layout-sector-cts: $(SECTOR_WORK)/cts.done
+layout-sector-grt: $(SECTOR_WORK)/grt.done
+layout-sector-route: $(SECTOR_WORK)/route.done
+layout-sector-final: $(SECTOR_WORK)/final.done
 
-# Abstract and timing views for the top, one corner per session
-$(SECTOR_VIEWS)/topo_sector.lef: $(SECTOR_WORK)/place.done flow/scripts/write_views.tcl
+# Abstract and timing views of the routed sector for the top, one corner a
+# session: with several corners loaded the fast view gets the slow delays
+SECTOR_VIEW_FLOW = $(SECTOR_FLOW) CORNERS= RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+  LAYOUT_VIEW_OUT=$(SECTOR_VIEWS)
+
+$(SECTOR_VIEWS)/topo_sector.lef: $(SECTOR_WORK)/final.done flow/scripts/write_views.tcl
 	@mkdir -p $(SECTOR_VIEWS)
-	$(SECTOR_FLOW) RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
-	  RUN_LOG_NAME_STEM=views_slow CORNER=WC LAYOUT_VIEW_CORNER=slow run
-	$(SECTOR_FLOW) RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
-	  RUN_LOG_NAME_STEM=views_fast CORNER=BC LAYOUT_VIEW_CORNER=fast run
+	$(SECTOR_VIEW_FLOW) RUN_LOG_NAME_STEM=views_slow CORNER=WC LAYOUT_VIEW_CORNER=slow run
+	$(SECTOR_VIEW_FLOW) RUN_LOG_NAME_STEM=views_fast CORNER=BC LAYOUT_VIEW_CORNER=fast run
 
 $(SECTOR_VIEWS)/topo_sector_slow.lib $(SECTOR_VIEWS)/topo_sector_fast.lib: $(SECTOR_VIEWS)/topo_sector.lef ;
 
 # The typical view serves the sign-off's power and typical timing at the top
 $(SECTOR_VIEWS)/topo_sector_typical.lib: $(SECTOR_VIEWS)/topo_sector.lef
-	$(SECTOR_FLOW) RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
-	  RUN_LOG_NAME_STEM=views_typical CORNER=TC LAYOUT_VIEW_CORNER=typical run
+	$(SECTOR_VIEW_FLOW) RUN_LOG_NAME_STEM=views_typical CORNER=TC LAYOUT_VIEW_CORNER=typical run
 
 layout-sector-views: $(SECTOR_VIEWS)/topo_sector.lef $(SECTOR_VIEWS)/topo_sector_typical.lib
 
@@ -179,7 +244,9 @@ TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) flow/topo_top/config.mk \
   flow/scripts/macro_util.tcl flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
   flow/scripts/top_pdn.tcl $(SECTOR_VIEWS)/topo_sector.lef $(SECTOR_VIEWS)/topo_sector_slow.lib \
   $(LAYOUT_PLATFORM_STAMP)
-TOP_PLACE_INPUTS = flow/topo_top/config.mk flow/scripts/scan_stitch.tcl flow/scripts/top_regions.tcl
+TOP_PLACE_INPUTS = flow/topo_top/config.mk flow/scripts/scan_stitch.tcl flow/scripts/top_regions.tcl \
+  flow/scripts/place_repair.tcl flow/scripts/set_rc.tcl $(SECTOR_VIEWS)/topo_sector_fast.lib
+TOP_CTS_INPUTS = flow/scripts/cts_repair.tcl
 
 $(TOP_WORK)/floorplan.key: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call layout_key,$@,$(TOP_FLOORPLAN_INPUTS))
@@ -193,11 +260,23 @@ $(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.key
 $(TOP_WORK)/global.done: $(TOP_WORK)/floorplan.done $(TOP_WORK)/place.key
 	$(call layout_global,topo_top,$(TOP_FLOW))
 
+$(TOP_WORK)/cts.key: $(TOP_CTS_INPUTS) FORCE
+	$(call layout_key,$@,$(TOP_CTS_INPUTS))
+
 $(TOP_WORK)/place.done: $(TOP_WORK)/global.done
-	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(call layout_script,$(TOP_FLOW),flow/scripts/write_def.tcl,3_place,3_def)
-	$(call layout_script,$(TOP_FLOW),flow/scripts/report_stage.tcl,3_place,3_timing)
-	touch $@
+	$(call layout_place,topo_top,$(TOP_FLOW))
+
+$(TOP_WORK)/cts.done: $(TOP_WORK)/place.done $(TOP_WORK)/cts.key
+	$(call layout_cts,topo_top,$(TOP_FLOW))
+
+$(TOP_WORK)/grt.done: $(TOP_WORK)/cts.done
+	$(call layout_grt,topo_top,$(TOP_FLOW))
+
+$(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
+	$(call layout_route,topo_top,$(TOP_FLOW))
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/route.done
+	$(call layout_final,topo_top,$(TOP_FLOW))
 
 $(TOP_RESULTS)/3_3_place_gp.def: $(TOP_WORK)/global.done ;
 $(TOP_RESULTS)/3_place.def: $(TOP_WORK)/place.done ;
@@ -205,6 +284,26 @@ $(TOP_RESULTS)/3_place.def: $(TOP_WORK)/place.done ;
 layout-top-floorplan: $(TOP_WORK)/floorplan.done
 layout-top-global: $(TOP_WORK)/global.done
 layout-top-place: $(TOP_WORK)/place.done
+layout-top-cts: $(TOP_WORK)/cts.done
+layout-top-grt: $(TOP_WORK)/grt.done
+layout-top-route: $(TOP_WORK)/route.done
+layout-top-final: $(TOP_WORK)/final.done
+
+# Views of the routed top for hand-off, one corner a session
+TOP_VIEWS = $(abspath $(LAYOUT_BUILD)/topo_top/views)
+TOP_VIEW_FLOW = $(TOP_FLOW) CORNERS= RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+  LAYOUT_VIEW_OUT=$(TOP_VIEWS)
+
+$(TOP_VIEWS)/topo_top.lef: $(TOP_WORK)/final.done flow/scripts/write_views.tcl
+	@mkdir -p $(TOP_VIEWS)
+	$(TOP_VIEW_FLOW) RUN_LOG_NAME_STEM=views_slow CORNER=WC LAYOUT_VIEW_CORNER=slow \
+	  ADDITIONAL_LIBS=$(SECTOR_VIEWS)/topo_sector_slow.lib run
+	$(TOP_VIEW_FLOW) RUN_LOG_NAME_STEM=views_typical CORNER=TC LAYOUT_VIEW_CORNER=typical \
+	  ADDITIONAL_LIBS=$(SECTOR_VIEWS)/topo_sector_typical.lib run
+	$(TOP_VIEW_FLOW) RUN_LOG_NAME_STEM=views_fast CORNER=BC LAYOUT_VIEW_CORNER=fast \
+	  ADDITIONAL_LIBS=$(SECTOR_VIEWS)/topo_sector_fast.lib run
+
+layout-top-views: $(TOP_VIEWS)/topo_top.lef
 
 layout-top-run:
 	$(call layout_script,$(TOP_FLOW),$(LAYOUT_SCRIPT),$(LAYOUT_STAGE),$(basename $(notdir $(LAYOUT_SCRIPT))))
