@@ -3,6 +3,7 @@
 # make test       what CI runs on every landing
 # make synth      netlists of both levels
 # make place      both levels through placement
+# make handoff    GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels
 # make signoff    every level from a clean checkout through the sign-off runs
 
 SHELL := /bin/bash
@@ -10,13 +11,15 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 include scripts/project.mk
+include scripts/gate.mk
 include $(sort $(wildcard tools/*.mk))
 
 .DEFAULT_GOAL := help
-.PHONY: help test lock function function-sector function-top early early-sector early-top place
+.PHONY: help test lock function function-sector function-top early early-sector early-top place \
+  handoff signoff signoff-sector signoff-top
 
 help:
-	@sed -n '3,7p' Makefile
+	@sed -n '3,8p' Makefile
 
 # sign-off's own checks that need only the sources
 lock:
@@ -45,7 +48,7 @@ place: layout-sector-place layout-top-place
 
 # Every step runs, so that one CI log shows all that fails; the target fails
 # if any step did.
-TEST_STEPS = function synth-sector layout-ci layout-sector-views synth-top check-withdrawn equiv-sector-layout early check-floorplan-sector
+TEST_STEPS = function synth-sector layout-ci synth-top check-withdrawn equiv-sector-layout early check-floorplan-sector
 
 test:
 	@failed=""; \
@@ -55,3 +58,43 @@ test:
 	done; \
 	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; \
 	echo "test: every step passed"
+
+# Hand-off views of both levels
+HANDOFF = build/handoff
+SECTOR_FINAL = build/topo_sector/layout/results/asap7/topo_sector/base
+TOP_FINAL = build/topo_top/layout/results/asap7/topo_top/base
+PIN_ORDER = PLATFORM=$(PLATFORM_COPY) openroad -no_init -no_splash -exit scripts/pin_order.tcl
+
+handoff: layout-sector-views layout-top-views
+	@mkdir -p $(HANDOFF)/topo_sector $(HANDOFF)/topo_top
+	cp $(SECTOR_FINAL)/6_final.gds $(SECTOR_FINAL)/6_final.v $(SECTOR_FINAL)/6_final.spef \
+	  build/topo_sector/views/*.lef build/topo_sector/views/*.lib \
+	  constraints/topo_sector.func.sdc constraints/topo_sector.shift.sdc $(HANDOFF)/topo_sector/
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
+	  build/topo_top/views/*.lef build/topo_top/views/*.lib \
+	  constraints/topo_top.func.sdc constraints/topo_top.shift.sdc $(HANDOFF)/topo_top/
+	LEFS="$(PLATFORM_COPY)/lef/fakeregfile_64x64.lef $(PLATFORM_COPY)/lef/fakeram_256x64.lef" \
+	  DEF=$(SECTOR_FINAL)/6_final.def OUT=$(HANDOFF)/topo_sector/pin_order.txt $(PIN_ORDER)
+	LEFS=build/topo_sector/views/topo_sector.lef \
+	  DEF=$(TOP_FINAL)/6_final.def OUT=$(HANDOFF)/topo_top/pin_order.txt $(PIN_ORDER)
+	@ls -l $(HANDOFF)/topo_sector $(HANDOFF)/topo_top
+
+# Every level to GDS, the sign-off command on the sector and then the top,
+# and the project's own checks. Every step runs; the target fails if any did.
+SIGNOFF_STEPS = layout-sector-final layout-sector-views signoff-sector layout-top-final \
+  signoff-top handoff check-withdrawn $(PROJECT_CHECKS)
+
+signoff-sector:
+	$(SIGNOFF) run signoff/topo_sector.toml -j $(SIGNOFF_CORES)
+
+signoff-top:
+	$(SIGNOFF) run signoff/topo_top.toml -j $(SIGNOFF_CORES)
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"

@@ -4,6 +4,8 @@ design = "designs/topo_sector.json"
 
 [files]
 synth = "build/topo_sector/synth/topo_sector.v"
+def = "build/topo_sector/layout/results/asap7/topo_sector/base/6_final.def"
+gds = "build/topo_sector/layout/results/asap7/topo_sector/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,6 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/topo_top/synth/topo_top.v"
+def = "build/topo_top/layout/results/asap7/topo_top/base/6_final.def"
+gds = "build/topo_top/layout/results/asap7/topo_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -68,8 +70,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "top flops join chains 1 to 7 during layout, and the RTL threads only the sector chains"
 
-# The hardened sector, from its placed layout
+# The hardened sector, from its routed layout
 [[macro]]
 name = "topo_sector"
 lef = "build/topo_sector/views/topo_sector.lef"
+gds = "build/topo_sector/layout/results/asap7/topo_sector/base/6_final.gds"
 lib = { slow = "build/topo_sector/views/topo_sector_slow.lib", typical = "build/topo_sector/views/topo_sector_typical.lib", fast = "build/topo_sector/views/topo_sector_fast.lib" }

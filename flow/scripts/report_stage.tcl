@@ -3,7 +3,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(LAYOUT_STAGE)
 set sdc [expr { [file exists $::env(RESULTS_DIR)/$stage.sdc] ? "$stage.sdc" : "2_floorplan.sdc" }]
 load_design $stage.odb $sdc
-estimate_parasitics -placement
+
+# Placement estimates up to the tree, the global routes after it, and
+# extraction once routed
+if { [string match 5_1* $stage] } {
+  estimate_parasitics -global_routing
+} elseif { [regexp {^(5_[23]|5_route|6_)} $stage] } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 set report [open $::env(REPORTS_DIR)/$stage.timing.txt w]
 foreach clock {core_clk link_clk} {
@@ -24,6 +34,8 @@ foreach clock {core_clk link_clk} {
     puts $report [format "%s worst_slack_ps %.1f tns_ps %.1f failing %d" $clock $worst $total $failing]
   }
 }
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts $report [format "hold worst_slack_ps %.1f" $hold]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

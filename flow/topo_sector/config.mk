@@ -14,6 +14,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Repair sees setup at the slow corner and hold at the fast one. The memories
+# have a typical view only, so both corners read it.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # floorplan
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.625
@@ -45,7 +51,20 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # placement: of densities 0.55 to 0.75, 0.70 gave the best slack
 export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/sector_regions.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8
+
+# timing repair after placement
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# clock tree: memories join the register tree after it is built, and the
+# constraints are read again before repair so that port budgets count from
+# the registers' mean clock arrival
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_macro_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl

@@ -12,6 +12,12 @@ export ADDITIONAL_LEFS = $(LAYOUT_VIEWS)/topo_sector.lef
 export ADDITIONAL_LIBS = $(LAYOUT_VIEWS)/topo_sector_slow.lib
 export GDS_ALLOW_EMPTY = fake.* topo_sector
 
+# Repair sees setup at the slow corner and hold at the fast one, each with
+# the sector's view of that corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LAYOUT_VIEWS)/topo_sector_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LAYOUT_VIEWS)/topo_sector_fast.lib
+
 # floorplan: four sectors a row, channels of 10.8 um, a spine of 21.6 um
 SECTOR_SIZE := $(shell awk '/^ *SIZE / { print $$2, $$4; exit }' $(LAYOUT_VIEWS)/topo_sector.lef)
 export TOP_CHANNEL = 10.8
@@ -59,3 +65,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_THROUGH_SECTORS = 1
+
+# timing repair after placement
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree: the constraints are read again before repair so that port
+# budgets count from the registers' mean clock arrival
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# M8 and M9 carry no resistance in the platform, so the flow's own drop
+# analysis stops; the grid's drop is judged at sign-off with the bumps
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
