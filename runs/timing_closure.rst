@@ -60,12 +60,33 @@ across the spine to ``u_sector7/scan_in[7]``). A region that held the output
 register within 12 um of the east edge made it worse (-322 ps), because the
 logic feeding that register stayed in the wider region, and was dropped.
 
+Setup repair on the legal placement
+-----------------------------------
+
+Both levels had stopped after the flow's placement stages, which buffer for
+slew and load but size nothing for slack before the clock tree. The missing
+step was a setup repair on the legal placement (``flow/scripts/place_repair.tcl``,
+ideal clocks, 10 ps setup margin, no Vt swap), followed by detailed placement.
+It runs on the same netlists as the table above (RTL of 502405f), with the
+repair corners (slow for setup, fast for hold) loaded, at commit 8b45fbe.
+
+=========  ==============================  ==============================
+Level      Before the repair               After the repair
+=========  ==============================  ==============================
+sector     -42.5 ps, TNS -788.2, 47 ends   +86.5 ps, 0 failing
+top        35 failing endpoints            +71.9 ps, 0 failing
+=========  ==============================  ==============================
+
+At the sector the repair sized 54,637 cells (39,194 up), rebuilt 1,896 cones
+and moved 2,768 buffers, for 0.6% less cell area. The top's output register,
+whose ``QN`` drove the port through a weak inverter, was upsized along with
+its buffers, and the scan ports between sectors were buffered. The top ran
+with the sector's views from its placed database, since the routed sector did
+not exist yet. These are still ideal-clock figures; the routed figures are in
+``runs/first_pass.rst``.
+
 Not done
 --------
 
-Clock trees, hold, repair after the tree and routing were not run, so these
-slacks are estimates at placement. The register files and the code table
-have typical views only, so their paths are estimates too. The output
-register of the top and the sector scan paths are the next fixes: the
-output register wants its feeding logic moved with it, and the scan ports
-between sectors want the chain ends placed next to the pins.
+The figures above are estimates at placement. The register files and the
+code table have typical views only, so their paths are estimates too.

@@ -23,8 +23,8 @@ views are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core_clk, sector | 1.111 ns; placement within 55 ps | -37.1 ps WNS, 12 failing endpoints, after detailed placement | runs/timing_closure.rst (3802682) |
-| core_clk, top | 1.111 ns; placement within 55 ps | -81.5 ps WNS, 48 failing endpoints: missed | runs/timing_closure.rst (3802682) |
+| core_clk, sector | 1.111 ns; placement within 55 ps | +86.5 ps WNS after setup repair on the legal placement | runs/timing_closure.rst (8b45fbe) |
+| core_clk, top | 1.111 ns; placement within 55 ps | +71.9 ps WNS after setup repair on the legal placement | runs/timing_closure.rst (8b45fbe) |
 | link_clk | 1.5625 ns | +406 ps sector, +340 ps top | runs/timing_closure.rst (3802682) |
 | sector size | about 26,000 cells | 126,976 cells after synthesis: open | runs/timing_closure.rst (3802682) |
 | top size | about 11,000 cells | 20,660 cells after synthesis | runs/timing_closure.rst (3802682) |
@@ -51,8 +51,6 @@ Open:
 - The sector is 4.9 times its planned size, over the specification's ceiling
   of 52,000 cells. The labeler (59,700 cells) and the resolver (35,500) hold
   most of it (runs/timing_closure.rst, runs/first_synthesis.rst).
-- The top misses the placed timing target by 27 ps, on its output register,
-  the sorter's compare flops and the sectors' scan ports.
 - Clock trees, routing, GDS, hand-off views, IR drop, the scan-shift and
   four-state simulations, idle power and the full sign-off run come next.
   The open items are listed in signoff/pending.
@@ -67,7 +65,7 @@ The test command, which CI runs on every landing:
 
 It runs sign-off's lock, design, bench and mutation checks at both levels,
 synthesis, the sector through global placement with its layout gates, the
-sector's placed views, the withdrawn-macro check, equivalence of the placed
+withdrawn-macro check, equivalence of the placed
 sector with its RTL, the early sign-off runs of both levels and the
 floorplan and scan check. `make help` lists the other targets.
 
