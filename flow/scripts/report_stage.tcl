@@ -11,6 +11,9 @@ if { [string match 5_1* $stage] } {
 } elseif { [regexp {^(5_[23]|5_route|6_)} $stage] } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # Timing sees the extraction only once it is read back
+  write_spef $::env(RESULTS_DIR)/${stage}_report.spef
+  read_spef $::env(RESULTS_DIR)/${stage}_report.spef
 } else {
   estimate_parasitics -placement
 }
@@ -50,6 +53,10 @@ foreach inst [$block getInsts] {
   set area [expr { [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu) }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
+  } elseif { [regexp {^(FILLER|DECAP)} [$master getName]] } {
+    continue
+  } elseif { [regexp {^TAPCELL} [$master getName]] } {
+    set cell_area [expr { $cell_area + $area }]
   } else {
     set cell_area [expr { $cell_area + $area }]
     incr cells

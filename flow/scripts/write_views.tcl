@@ -17,6 +17,9 @@ load_design 6_final.odb 6_final_views.sdc
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Timing sees the extraction only once it is read back
+write_spef $::env(RESULTS_DIR)/6_final_views.spef
+read_spef $::env(RESULTS_DIR)/6_final_views.spef
 
 # The model carries no source latency; the top's tree balances the sectors
 set_clock_latency -source 0 [all_clocks]
