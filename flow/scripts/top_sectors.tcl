@@ -1,6 +1,7 @@
 # Sectors in two rows of four along the spine, north row 0 to 3 and south
 # row 4 to 7 from west to east. The south row is mirrored about the x axis,
-# so every link edge faces the die edge and every spine edge the spine.
+# so every link edge faces the die edge and every spine edge the spine. A
+# strip of rows between each row and the die edge holds link_clk buffers.
 
 source [file join [file dirname [info script]] macro_util.tcl]
 
@@ -11,6 +12,7 @@ set core_lx [expr { [$core xMin] / double($dbu) }]
 set core_ly [expr { [$core yMin] / double($dbu) }]
 set core_ux [expr { [$core xMax] / double($dbu) }]
 set core_uy [expr { [$core yMax] / double($dbu) }]
+set edge $::env(TOP_EDGE)
 
 for { set number 0 } { $number < 8 } { incr number } {
   set inst [$block findInst u_sector$number]
@@ -23,9 +25,9 @@ for { set number 0 } { $number < 8 } { incr number } {
   set column [expr { $number % 4 }]
   set x [expr { $core_lx + $column * ($core_ux - $core_lx - $width) / 3.0 }]
   if { $number < 4 } {
-    put_macro $inst $x [expr { $core_uy - $height }] R0
+    put_macro $inst $x [expr { $core_uy - $edge - $height }] R0
   } else {
-    put_macro $inst $x $core_ly MX
+    put_macro $inst $x [expr { $core_ly + $edge }] MX
   }
   add_halo $inst
 }

@@ -18,15 +18,18 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LAYOUT_VIEWS)/topo_sector_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LAYOUT_VIEWS)/topo_sector_fast.lib
 
-# floorplan: four sectors a row, channels of 10.8 um, a spine of 21.6 um
+# floorplan: four sectors a row, channels of 10.8 um, a spine of 43.2 um, and
+# a strip of rows along the north and south edges for the link clock's
+# buffers
 SECTOR_SIZE := $(shell awk '/^ *SIZE / { print $$2, $$4; exit }' $(LAYOUT_VIEWS)/topo_sector.lef)
 export TOP_CHANNEL = 10.8
-export TOP_SPINE = 21.6
+export TOP_SPINE = 43.2
+export TOP_EDGE = 5.4
 export TOP_MARGIN = 2.16
 export DIE_AREA := $(shell echo $(SECTOR_SIZE) | awk '{ \
-  print 0, 0, 4 * $$1 + 3 * $(TOP_CHANNEL) + 2 * $(TOP_MARGIN), 2 * $$2 + $(TOP_SPINE) + 2 * $(TOP_MARGIN) }')
+  print 0, 0, 4 * $$1 + 3 * $(TOP_CHANNEL) + 2 * $(TOP_MARGIN), 2 * $$2 + $(TOP_SPINE) + 2 * $(TOP_EDGE) + 2 * $(TOP_MARGIN) }')
 export CORE_AREA := $(shell echo $(SECTOR_SIZE) | awk '{ \
-  print $(TOP_MARGIN), $(TOP_MARGIN), 4 * $$1 + 3 * $(TOP_CHANNEL) + $(TOP_MARGIN), 2 * $$2 + $(TOP_SPINE) + $(TOP_MARGIN) }')
+  print $(TOP_MARGIN), $(TOP_MARGIN), 4 * $$1 + 3 * $(TOP_CHANNEL) + $(TOP_MARGIN), 2 * $$2 + $(TOP_SPINE) + 2 * $(TOP_EDGE) + $(TOP_MARGIN) }')
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
 # The floorplan's timing repair may also swap Vt. On the sector it moved
