@@ -558,9 +558,11 @@ configuration access is pending. A short ungated branch ahead of the gate
 carries the flops that must see the clock while the sector sleeps. These are
 the enable flop, the reset synchronizer, the FIFO write-pointer synchronizer
 with the occupancy compare, and the ``cfg_dn`` pin flops with
-``cfg_dn_ready``. Units that idle for long stretches inside an event, such as
-the resolver, have their own gates below the root gate. The ``link_valid``
-flop is ungated and only the link data register is gated by it.
+``cfg_dn_ready``. The plan also put gates below the root gate for units that
+idle inside an event, such as the resolver. The RTL has none: the idle
+target rests on the root gate alone, and the units below it hold their
+registers through enables. The ``link_valid`` flop is ungated and only the
+link data register is gated by it.
 
 Each gate enable is forced on while either domain's synchronized reset or the
 FIFO reset request is asserted and for 4 cycles after, to make a reset reach
