@@ -12,11 +12,13 @@ SIGNOFF_CORES ?= 8
 
 include scripts/project.mk
 include scripts/gate.mk
+include scripts/power.mk
 include $(sort $(wildcard tools/*.mk))
+include scripts/checks.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help test lock function function-sector function-top early early-sector early-top place \
-  handoff signoff signoff-sector signoff-top
+  handoff signoff signoff-sector signoff-top bump-sources
 
 help:
 	@sed -n '3,8p' Makefile
@@ -98,3 +100,8 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The top's supply feed points for the drop analysis, from its floorplan
+bump-sources: $(TOP_FINAL)/2_floorplan.def
+	PLATFORM=$(PLATFORM_COPY) LEFS=build/topo_sector/views/topo_sector.lef DEF=$< \
+	  OUT=signoff/topo_top.bumps.toml openroad -no_init -no_splash -exit scripts/bump_sources.tcl

@@ -30,9 +30,20 @@ set core_clock [at_mean_arrival core_clk]
 set link_clock [at_mean_arrival link_clk]
 
 # Links from the SerDes at the die edge
-set link_inputs [get_ports {link*_valid link*_data[*]}]
-set_input_delay {*}$link_clock -max 700 $link_inputs
-set_input_delay {*}$link_clock -min 0 $link_inputs
+# The SerDes are aligned to link_clk as the link registers see it, and those
+# registers sit inside the sectors, where the mean arrival of the top's own
+# registers cannot look (the top has none on link_clk). Once the tree exists,
+# each link is timed from its own sector's link_clk pin, and the sector's
+# view adds the rest of the way to its registers.
+for { set sector 0 } { $sector < 8 } { incr sector } {
+  set link_inputs [get_ports "link${sector}_valid link${sector}_data[*]"]
+  set link_reference $link_clock
+  if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+    set link_reference [list -clock link_clk -reference_pin [get_pins u_sector$sector/link_clk]]
+  }
+  set_input_delay {*}$link_reference -max 700 $link_inputs
+  set_input_delay {*}$link_reference -min 0 $link_inputs
+}
 
 # Beam synchronization
 set_input_delay {*}$core_clock -max 500 [get_ports beam_sync]
@@ -45,10 +56,18 @@ set_output_delay {*}$core_clock -min 0 $outputs
 
 # Scan ports at the tester's 100 MHz
 # Chain 0 runs on link_clk and chains 1 to 7 on core_clk.
-set_input_delay {*}$link_clock -max 4000 [get_ports {scan_in[0]}]
-set_input_delay {*}$link_clock -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$link_clock -max 4000 [get_ports {scan_out[0]}]
-set_output_delay {*}$link_clock -min 0 [get_ports {scan_out[0]}]
+# Chain 0 enters sector 0 and leaves sector 4, so its ports are timed from
+# those sectors' link_clk pins as the links are
+set chain0_in $link_clock
+set chain0_out $link_clock
+if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+  set chain0_in [list -clock link_clk -reference_pin [get_pins u_sector0/link_clk]]
+  set chain0_out [list -clock link_clk -reference_pin [get_pins u_sector4/link_clk]]
+}
+set_input_delay {*}$chain0_in -max 4000 [get_ports {scan_in[0]}]
+set_input_delay {*}$chain0_in -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$chain0_out -max 4000 [get_ports {scan_out[0]}]
+set_output_delay {*}$chain0_out -min 0 [get_ports {scan_out[0]}]
 set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_clock -max 4000 $core_scan_inputs

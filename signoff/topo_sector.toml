@@ -2,6 +2,9 @@
 include = "signoff/topo_sector.limits.toml"
 design = "designs/topo_sector.json"
 
+# 145,000 cells and 15 memories: every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/topo_sector/synth/topo_sector.v"
 def = "build/topo_sector/layout/results/asap7/topo_sector/base/6_final.def"

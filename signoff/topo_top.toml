@@ -1,6 +1,9 @@
 # Top level: eight sector partitions along the spine, the sorter and the output
-include = "signoff/topo_top.limits.toml"
+include = ["signoff/topo_top.limits.toml", "signoff/topo_top.bumps.toml"]
 design = "design.json"
+
+# eight hardened sectors around 25,000 cells of its own
+patience = 3
 
 [files]
 synth = "build/topo_top/synth/topo_top.v"

@@ -10,7 +10,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(LAYOUT_VIEWS)/topo_sector.lef
 export ADDITIONAL_LIBS = $(LAYOUT_VIEWS)/topo_sector_slow.lib
-export GDS_ALLOW_EMPTY = fake.* topo_sector
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(LAYOUT_SECTOR_GDS)
 
 # Repair sees setup at the slow corner and hold at the fast one, each with
 # the sector's view of that corner
