@@ -38,6 +38,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LAYOUT_SDC=$(abspath $(3)) \
   SET_RC_TCL=$(abspath flow/scripts/set_rc.tcl) \
   LAYOUT_VIEWS=$(SECTOR_VIEWS) \
+  LAYOUT_SECTOR_GDS=$(call layout_results,topo_sector)/6_final.gds \
   SKIP_REPORT_METRICS=1
 
 # A script in the flow's environment on a saved stage
