@@ -1,0 +1,202 @@
+# The project's own checks of the final layout and its timing, for the
+# targets that the sign-off command does not measure
+#
+# make check-vt check-utilization      DEFs of stage CHECKS_STAGE (6_final)
+# make check-clock-tree check-flat-timing
+#                                      the sign-off runs' final.v and SPEF, or
+#                                      with CHECKS_TIMING=placed, estimates
+#                                      from the placed DEFs
+# make check-vt-broken check-utilization-broken check-clock-tree-broken
+# make check-flat-timing-broken        each check on a bad input
+
+CHECKS_BUILD := build/checks
+CHECKS_PLATFORM = $(abspath $(PLATFORM_COPY))
+CHECKS_OPENROAD = QT_QPA_PLATFORM=offscreen TMPDIR=/tmp openroad -no_init -no_splash -exit
+CHECKS_THREADS ?= 4
+CHECKS_STA = TMPDIR=/tmp sta -no_init -threads $(CHECKS_THREADS) -exit
+
+# Layout inputs
+CHECKS_STAGE ?= 6_final
+CHECKS_SECTOR_RESULTS ?= build/topo_sector/layout/results/asap7/topo_sector/base
+CHECKS_TOP_RESULTS ?= build/topo_top/layout/results/asap7/topo_top/base
+CHECKS_SECTOR_DEF ?= $(CHECKS_SECTOR_RESULTS)/$(CHECKS_STAGE).def
+CHECKS_TOP_DEF ?= $(CHECKS_TOP_RESULTS)/$(CHECKS_STAGE).def
+CHECKS_SECTOR_START ?= $(CHECKS_SECTOR_RESULTS)/1_2_yosys.v
+CHECKS_SECTOR_VIEWS ?= build/topo_sector/views
+CHECKS_SECTOR_LEF ?= $(CHECKS_SECTOR_VIEWS)/topo_sector.lef
+
+# Timing inputs. CORNER in a SPEF path stands for SS, TT or FF.
+CHECKS_TIMING ?= signoff
+CHECKS_SECTOR_SIGNOFF ?= build/signoff/topo_sector
+CHECKS_TOP_SIGNOFF ?= build/signoff/topo_top
+ifeq ($(CHECKS_TIMING),placed)
+CHECKS_PLACED_SECTOR_DEF ?= $(CHECKS_SECTOR_RESULTS)/3_place.def
+CHECKS_PLACED_TOP_DEF ?= $(CHECKS_TOP_RESULTS)/3_place.def
+CHECKS_SECTOR_NETLIST ?= $(CHECKS_BUILD)/estimated/topo_sector.v
+CHECKS_TOP_NETLIST ?= $(CHECKS_BUILD)/estimated/topo_top.v
+CHECKS_SECTOR_SPEF ?= $(CHECKS_BUILD)/estimated/topo_sector.spef
+CHECKS_TOP_SPEF ?= $(CHECKS_BUILD)/estimated/topo_top.spef
+CHECKS_SECTOR_PARASITICS ?= estimated
+CHECKS_TOP_PARASITICS ?= estimated
+CHECKS_FLAT_CLOCKS ?= ideal
+else
+CHECKS_SECTOR_NETLIST ?= $(CHECKS_SECTOR_SIGNOFF)/layout/final.v
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_SIGNOFF)/layout/final.v
+CHECKS_SECTOR_SPEF ?= $(CHECKS_SECTOR_SIGNOFF)/parasitics/CORNER.spef
+CHECKS_TOP_SPEF ?= $(CHECKS_TOP_SIGNOFF)/parasitics/CORNER.spef
+CHECKS_SECTOR_PARASITICS ?= extracted
+CHECKS_TOP_PARASITICS ?= extracted
+CHECKS_FLAT_CLOCKS ?= propagated
+endif
+CHECKS_CLOCK_TABLE ?= runs/clock_tree.rst
+
+.PHONY: check-vt check-vt-broken check-utilization check-utilization-broken \
+  check-clock-tree check-clock-tree-broken check-flat-timing check-flat-timing-broken checks-estimate
+
+# ---------------------------------------------------------------- Vt
+
+CHECKS_VT_SECTOR = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_LEVEL=topo_sector CHECK_DEF=$(CHECKS_SECTOR_DEF) \
+  $(CHECKS_OPENROAD) scripts/check_vt.tcl
+CHECKS_VT_TOP = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_LEVEL=topo_top CHECK_DEF=$(1) \
+  CHECK_LEFS=$(CHECKS_SECTOR_LEF) $(CHECKS_OPENROAD) scripts/check_vt.tcl
+
+check-vt:
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=0; \
+	$(CHECKS_VT_SECTOR) > $(CHECKS_BUILD)/vt_sector.txt 2>&1 || failed=1; \
+	grep -hE '^(PASS|FAIL)|^check_vt' $(CHECKS_BUILD)/vt_sector.txt; \
+	$(call CHECKS_VT_TOP,$(CHECKS_TOP_DEF)) > $(CHECKS_BUILD)/vt_top.txt 2>&1 || failed=1; \
+	grep -hE '^(PASS|FAIL)|^check_vt' $(CHECKS_BUILD)/vt_top.txt; \
+	exit $$failed
+
+# Every RVT cell of the top turned into SLVT must fail the share
+check-vt-broken:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") } { print }' $(CHECKS_TOP_DEF) > $(CHECKS_BUILD)/cases/vt_slvt.def
+	@if $(call CHECKS_VT_TOP,$(CHECKS_BUILD)/cases/vt_slvt.def) > $(CHECKS_BUILD)/cases/vt_slvt.txt 2>&1; then \
+	  echo "check-vt-broken: the all-SLVT DEF passed, so the check is broken"; exit 1; fi
+	@grep -E '^FAIL slvt_share' $(CHECKS_BUILD)/cases/vt_slvt.txt
+	@echo "check-vt-broken: the all-SLVT DEF fails as it must"
+
+# ---------------------------------------------------------------- utilization and channels
+
+CHECKS_UTILIZATION_TOP = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_LEVEL=topo_top CHECK_DEF=$(1) \
+  CHECK_LEFS=$(CHECKS_SECTOR_LEF) CHECK_CONFIG=$(abspath flow/topo_top/config.mk) \
+  $(CHECKS_OPENROAD) scripts/check_utilization.tcl
+
+check-utilization:
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=0; \
+	CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_LEVEL=topo_sector CHECK_DEF=$(CHECKS_SECTOR_DEF) \
+	  CHECK_NETLIST=$(CHECKS_SECTOR_START) CHECK_CONFIG=$(abspath flow/topo_sector/config.mk) \
+	  $(CHECKS_OPENROAD) scripts/check_utilization.tcl > $(CHECKS_BUILD)/utilization_sector.txt 2>&1 || failed=1; \
+	grep -hE '^(PASS|FAIL)|^check_utilization' $(CHECKS_BUILD)/utilization_sector.txt; \
+	$(call CHECKS_UTILIZATION_TOP,$(CHECKS_TOP_DEF)) > $(CHECKS_BUILD)/utilization_top.txt 2>&1 || failed=1; \
+	grep -hE '^(PASS|FAIL)|^check_utilization' $(CHECKS_BUILD)/utilization_top.txt; \
+	exit $$failed
+
+# u_sector1 moved 1.5 um east widens its west channel past 12 um
+check-utilization-broken:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	awk '/^ *- u_sector1 topo_sector / && /FIXED|PLACED/ { \
+	  for (field = 1; field < NF; field++) if ($$field == "(") { $$(field + 1) += 1500; break } \
+	  print "    " $$0; next } { print }' $(CHECKS_TOP_DEF) > $(CHECKS_BUILD)/cases/channel_wide.def
+	@! cmp -s $(CHECKS_TOP_DEF) $(CHECKS_BUILD)/cases/channel_wide.def || { echo "check-utilization-broken: no sector was moved"; exit 1; }
+	@if $(call CHECKS_UTILIZATION_TOP,$(CHECKS_BUILD)/cases/channel_wide.def) > $(CHECKS_BUILD)/cases/channel_wide.txt 2>&1; then \
+	  echo "check-utilization-broken: the wide channel passed, so the check is broken"; exit 1; fi
+	@grep -E '^FAIL channel u_sector0 to u_sector1 ' $(CHECKS_BUILD)/cases/channel_wide.txt
+	@echo "check-utilization-broken: the wide channel fails as it must"
+
+# ---------------------------------------------------------------- placement estimates
+
+$(CHECKS_BUILD)/estimated/topo_sector.v $(CHECKS_BUILD)/estimated/topo_sector.spef &: $(CHECKS_PLACED_SECTOR_DEF) scripts/flat_estimate.tcl
+	@mkdir -p $(dir $@)
+	CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_DEF=$< \
+	  CHECK_NETLIST=$(CHECKS_BUILD)/estimated/topo_sector.v CHECK_SPEF=$(CHECKS_BUILD)/estimated/topo_sector.spef \
+	  $(CHECKS_OPENROAD) scripts/flat_estimate.tcl > $(CHECKS_BUILD)/estimated/topo_sector.log 2>&1 || \
+	  { tail -5 $(CHECKS_BUILD)/estimated/topo_sector.log; exit 1; }
+
+$(CHECKS_BUILD)/estimated/topo_top.v $(CHECKS_BUILD)/estimated/topo_top.spef &: $(CHECKS_PLACED_TOP_DEF) scripts/flat_estimate.tcl
+	@mkdir -p $(dir $@)
+	CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_DEF=$< CHECK_LEFS=$(CHECKS_SECTOR_LEF) \
+	  CHECK_LIBS=$(CHECKS_SECTOR_VIEWS)/topo_sector_slow.lib \
+	  CHECK_NETLIST=$(CHECKS_BUILD)/estimated/topo_top.v CHECK_SPEF=$(CHECKS_BUILD)/estimated/topo_top.spef \
+	  $(CHECKS_OPENROAD) scripts/flat_estimate.tcl > $(CHECKS_BUILD)/estimated/topo_top.log 2>&1 || \
+	  { tail -5 $(CHECKS_BUILD)/estimated/topo_top.log; exit 1; }
+
+ifeq ($(CHECKS_TIMING),placed)
+CHECKS_TIMING_INPUTS = $(CHECKS_SECTOR_NETLIST) $(CHECKS_TOP_NETLIST)
+endif
+checks-estimate: $(CHECKS_TIMING_INPUTS)
+
+# ---------------------------------------------------------------- clock trees
+
+# $(1) level, $(2) corner, $(3) netlist, $(4) SPEF, $(5) parasitics, $(6) more Liberty
+checks_clock = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_LEVEL=$(1) CHECK_CORNER=$(2) \
+  CHECK_NETLIST=$(3) CHECK_SPEF=$(subst CORNER,$(2),$(4)) CHECK_LIBS="$(6)" \
+  CHECK_SDC=$(abspath constraints/$(1).func.sdc) CHECK_PARASITICS=$(5) \
+  CHECK_RESULT=$(CHECKS_BUILD)/clock_tree/$(1)_$(2).tsv $(CHECKS_STA) scripts/check_clock_tree.tcl
+
+check-clock-tree: $(CHECKS_TIMING_INPUTS)
+	@mkdir -p $(CHECKS_BUILD)/clock_tree
+	@rm -f $(CHECKS_BUILD)/clock_tree/*.tsv
+	@failed=0; \
+	for corner in SS TT FF; do \
+	  case $$corner in SS) view=slow ;; TT) view=typical ;; FF) view=fast ;; esac; \
+	  $(call checks_clock,topo_sector,$$corner,$(CHECKS_SECTOR_NETLIST),$(CHECKS_SECTOR_SPEF),$(CHECKS_SECTOR_PARASITICS),) \
+	    > $(CHECKS_BUILD)/clock_tree/topo_sector_$$corner.txt 2>&1 || failed=1; \
+	  grep -hE '^(PASS|FAIL)|^check_clock_tree: ' $(CHECKS_BUILD)/clock_tree/topo_sector_$$corner.txt; \
+	  $(call checks_clock,topo_top,$$corner,$(CHECKS_TOP_NETLIST),$(CHECKS_TOP_SPEF),$(CHECKS_TOP_PARASITICS),$(CHECKS_SECTOR_VIEWS)/topo_sector_$$view.lib) \
+	    > $(CHECKS_BUILD)/clock_tree/topo_top_$$corner.txt 2>&1 || failed=1; \
+	  grep -hE '^(PASS|FAIL)|^check_clock_tree: ' $(CHECKS_BUILD)/clock_tree/topo_top_$$corner.txt; \
+	done; \
+	CHECK_TABLE_INPUTS="$(CHECKS_SECTOR_NETLIST) and $(CHECKS_TOP_NETLIST) with $(notdir $(CHECKS_SECTOR_SPEF)) and $(notdir $(CHECKS_TOP_SPEF))" \
+	  tclsh scripts/check_clock_tree_table.tcl $(CHECKS_CLOCK_TABLE) \
+	  $(foreach level,topo_sector topo_top,$(foreach corner,SS TT FF,$(CHECKS_BUILD)/clock_tree/$(level)_$(corner).tsv)) || failed=1; \
+	exit $$failed
+
+# One register behind eight buffers must fail the skew bound
+check-clock-tree-broken:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@if CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_LEVEL=clock_skew CHECK_CORNER=TT \
+	  CHECK_NETLIST=tests/cases/clock_skew.v CHECK_SPEF=tests/cases/clock_skew.spef \
+	  CHECK_SDC=tests/cases/clock_skew.sdc CHECK_PARASITICS=case CHECK_RESULT=$(CHECKS_BUILD)/cases/clock_skew.tsv \
+	  $(CHECKS_STA) scripts/check_clock_tree.tcl > $(CHECKS_BUILD)/cases/clock_skew.txt 2>&1; then \
+	  echo "check-clock-tree-broken: the skewed case passed, so the check is broken"; exit 1; fi
+	@grep -E '^FAIL skew clock_skew TT core_clk' $(CHECKS_BUILD)/cases/clock_skew.txt
+	@echo "check-clock-tree-broken: the skewed case fails as it must"
+
+# ---------------------------------------------------------------- flat timing
+
+# $(1) mode, $(2) corner, $(3) top SPEF, $(4) result stem
+checks_flat = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_CORNER=$(2) CHECK_MODE=$(1) \
+  CHECK_SDC=$(abspath constraints/topo_top.$(1).sdc) \
+  CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_SECTOR_NETLIST=$(CHECKS_SECTOR_NETLIST) \
+  CHECK_TOP_SPEF=$(subst CORNER,$(2),$(3)) CHECK_SECTOR_SPEF=$(subst CORNER,$(2),$(CHECKS_SECTOR_SPEF)) \
+  CHECK_SECTOR_PARASITICS=$(CHECKS_SECTOR_PARASITICS) CHECK_TOP_PARASITICS=$(CHECKS_TOP_PARASITICS) \
+  CHECK_CLOCKS=$(CHECKS_FLAT_CLOCKS) \
+  CHECK_RESULT=$(4).tsv $(CHECKS_STA) scripts/flat_timing.tcl > $(4).txt 2>&1
+
+check-flat-timing: $(CHECKS_TIMING_INPUTS)
+	@mkdir -p $(CHECKS_BUILD)/flat_timing
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    $(call checks_flat,$$mode,$$corner,$(CHECKS_TOP_SPEF),$(CHECKS_BUILD)/flat_timing/$${mode}_$$corner) || failed=1; \
+	    grep -hE '^(PASS|FAIL)|^flat_timing: ' $(CHECKS_BUILD)/flat_timing/$${mode}_$$corner.txt; \
+	  done; \
+	done; \
+	exit $$failed
+
+# The top's SPEF with every capacitance 200 times larger must fail setup
+CHECKS_BROKEN_SPEF = $(CHECKS_BUILD)/cases/top_heavy_CORNER.spef
+check-flat-timing-broken: $(CHECKS_TIMING_INPUTS)
+	@mkdir -p $(CHECKS_BUILD)/cases
+	awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } \
+	  cap && NF >= 3 && $$NF ~ /^[0-9.eE+-]+$$/ { $$NF = $$NF * 200 } { print }' \
+	  $(subst CORNER,SS,$(CHECKS_TOP_SPEF)) > $(subst CORNER,SS,$(CHECKS_BROKEN_SPEF))
+	@if $(call checks_flat,func,SS,$(CHECKS_BROKEN_SPEF),$(CHECKS_BUILD)/cases/flat_heavy); then \
+	  echo "check-flat-timing-broken: the heavy wires passed, so the check is broken"; exit 1; fi
+	@grep -E '^FAIL setup func SS' $(CHECKS_BUILD)/cases/flat_heavy.txt
+	@echo "check-flat-timing-broken: the heavy wires fail as they must"
