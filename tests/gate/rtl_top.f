@@ -1,0 +1,2 @@
+-f tests/gate/rtl_sector.f
+-f rtl/top/top.f
