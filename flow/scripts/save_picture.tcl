@@ -1,4 +1,4 @@
-# Picture of a placed DEF
+# Picture of a placed or routed DEF
 set platform $::env(LAYOUT_PLATFORM)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

@@ -66,7 +66,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 export PLACE_DENSITY = 0.80
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAINS = 8
 export SCAN_THROUGH_SECTORS = 1
 
