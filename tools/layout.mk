@@ -152,7 +152,7 @@ SECTOR_FLOORPLAN_INPUTS = $(SECTOR_NETLIST) $(SECTOR_SDC) flow/topo_sector/confi
   flow/scripts/sector_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/sector_macros.tcl \
   flow/scripts/macro_util.tcl flow/scripts/tapcell.tcl flow/scripts/sector_pdn.tcl \
   $(LAYOUT_PLATFORM_STAMP)
-SECTOR_PLACE_INPUTS = flow/topo_sector/config.mk flow/scripts/scan_stitch.tcl flow/scripts/sector_regions.tcl \
+SECTOR_PLACE_INPUTS = flow/topo_sector/config.mk flow/scripts/scan_stitch.tcl flow/scripts/sector_regions.tcl flow/scripts/post_global_place.tcl \
   flow/scripts/place_repair.tcl flow/scripts/set_rc.tcl
 SECTOR_CTS_INPUTS = flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl
 
@@ -245,7 +245,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) flow/topo_top/config.mk \
   flow/scripts/macro_util.tcl flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
   flow/scripts/top_pdn.tcl $(SECTOR_VIEWS)/topo_sector.lef $(SECTOR_VIEWS)/topo_sector_slow.lib \
   $(LAYOUT_PLATFORM_STAMP)
-TOP_PLACE_INPUTS = flow/topo_top/config.mk flow/scripts/scan_stitch.tcl flow/scripts/top_regions.tcl \
+TOP_PLACE_INPUTS = flow/topo_top/config.mk flow/scripts/scan_stitch.tcl flow/scripts/top_regions.tcl flow/scripts/post_global_place.tcl \
   flow/scripts/place_repair.tcl flow/scripts/set_rc.tcl $(SECTOR_VIEWS)/topo_sector_fast.lib
 TOP_CTS_INPUTS = flow/scripts/cts_repair.tcl
 
@@ -350,16 +350,18 @@ check-floorplan-broken: $(SECTOR_RESULTS)/3_3_place_gp.def
 	  echo "check-floorplan-broken: the moved pin passed, so the check is broken"; exit 1; fi
 	@grep -E '^FAIL pin_sides .*link_data\[5\]:south' $(LAYOUT_BROKEN_DEF:.def=.txt)
 
-# Pictures of both placed levels for runs/images: drawn fine enough for the
-# cells to show, then scaled down to a small file
+# Pictures of both levels for runs/images: drawn fine enough for the cells
+# to show, then scaled down to a small file
 LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
   openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl
+LAYOUT_PICTURE_STAGE ?= 6_final
+LAYOUT_PICTURE_NAME = $(if $(filter 6_final,$(LAYOUT_PICTURE_STAGE)),route,place)
 
-layout-pictures: $(SECTOR_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
+layout-pictures: $(SECTOR_RESULTS)/$(LAYOUT_PICTURE_STAGE).def $(TOP_RESULTS)/$(LAYOUT_PICTURE_STAGE).def
 	@mkdir -p $(SECTOR_WORK)/pictures runs/images
-	LAYOUT_DEF=$(SECTOR_RESULTS)/3_place.def LAYOUT_RESOLUTION=0.08 \
+	LAYOUT_DEF=$(SECTOR_RESULTS)/$(LAYOUT_PICTURE_STAGE).def LAYOUT_RESOLUTION=0.08 \
 	  LAYOUT_IMAGE=$(SECTOR_WORK)/pictures/topo_sector.png $(LAYOUT_PICTURE) > $(SECTOR_WORK)/pictures/sector.log 2>&1
-	convert $(SECTOR_WORK)/pictures/topo_sector.png -resize 30% -colors 48 PNG8:runs/images/topo_sector_place.png
-	LAYOUT_DEF=$(TOP_RESULTS)/3_place.def LAYOUT_RESOLUTION=0.2 LAYOUT_LEFS=$(SECTOR_VIEWS)/topo_sector.lef \
+	convert $(SECTOR_WORK)/pictures/topo_sector.png -resize 30% -colors 48 PNG8:runs/images/topo_sector_$(LAYOUT_PICTURE_NAME).png
+	LAYOUT_DEF=$(TOP_RESULTS)/$(LAYOUT_PICTURE_STAGE).def LAYOUT_RESOLUTION=0.2 LAYOUT_LEFS=$(SECTOR_VIEWS)/topo_sector.lef \
 	  LAYOUT_IMAGE=$(SECTOR_WORK)/pictures/topo_top.png $(LAYOUT_PICTURE) > $(SECTOR_WORK)/pictures/top.log 2>&1
-	convert $(SECTOR_WORK)/pictures/topo_top.png -resize 20% -colors 48 PNG8:runs/images/topo_top_place.png
+	convert $(SECTOR_WORK)/pictures/topo_top.png -resize 20% -colors 48 PNG8:runs/images/topo_top_$(LAYOUT_PICTURE_NAME).png
