@@ -18,6 +18,8 @@ INSTANCE = re.compile(r"^ (\w+) (\\\S+ |[^\s(]+) \((.*?)\);$", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(((?:[^()]|\([^()]*\))*)\)")
 ASSIGN = re.compile(r"^ assign (\S+) = (\\\S+ |\S+);$", re.M)
 OUTPUT_PINS = {"Y", "QN", "H", "L", "GCLK", "CON", "SN"}
+# Buffers, including the hold buffers that repair inserts
+BUFFERS = ("BUF", "HB")
 
 
 def fail(message):
@@ -98,7 +100,7 @@ def successor(netlist, flop):
                 fail(f"{flop} feeds {len(found)} scan inputs")
             return found[0]
         buffered = {pins["Y"] for name, pins in netlist.connections.items()
-                    if netlist.cell(name).startswith("BUF") and pins.get("A") in nets}
+                    if netlist.cell(name).startswith(BUFFERS) and pins.get("A") in nets}
         if not buffered:
             break
         nets = buffered
@@ -186,7 +188,7 @@ def main():
             cell = netlist.cell(name)
             if cell.startswith("SDFH"):
                 break
-            if not cell.startswith(("BUF", "INV")) or len(path) > 16:
+            if not cell.startswith(BUFFERS + ("INV",)) or len(path) > 16:
                 fail(f"{args.port} is driven through {cell} {name}, not a buffer or inverter")
             net = plain(netlist.pins(name)["A"])
         result = netlist.set_pins({name: {"D": ""}})

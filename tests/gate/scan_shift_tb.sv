@@ -177,9 +177,9 @@ module gate_scan_tb;
         if (TAP_CHAIN[index] == chain) chain_errors += errors[index];
       end
       if (runs[chain]) begin
-        $display("SCAN %s: chain %0d (%s) length %0d, %0d bits checked at scan_out, %0d mismatches",
+        $display("SCAN %s: chain %0d (%s) length %0d, %0d bits checked at scan_out, %0d mismatches there, %0d at other taps",
                  name, chain, is_link_chain(chain) ? "link_clk" : "core_clk", CHAIN_LENGTH[chain],
-                 checked[chain], chain_errors);
+                 checked[chain], errors[out_tap[chain]], chain_errors - errors[out_tap[chain]]);
         if (checked[chain] < samples) begin
           $display("SCAN %s: chain %0d had too few bits checked", name, chain);
           chain_errors++;
