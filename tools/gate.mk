@@ -18,7 +18,7 @@ define gate_sim
 	@log=$(GATE_LOGS)/$(1).log; start=$$(date +%s); \
 	timeout $(GATE_TIMEOUT_S) $(GATE_POPPY) sim -nospecify --timescale 1ns/1ps --threads $(GATE_THREADS) \
 	  +seed=$(GATE_SEED) $(4) > $$log 2>&1; status=$$?; \
-	grep -E '^$(2) ' $$log | grep -vE ' 0 (mismatches|taps moved)$$' | head -40; \
+	grep -E '^$(2) ' $$log | grep -vE ' 0 mismatches there, 0 at other taps$$| 0 taps moved$$' | head -40; \
 	verdict=$$(grep -oE '^$(2) (PASS|FAIL)' $$log | tail -n 1); \
 	echo "gate: $(1) ended in $$(( $$(date +%s) - start )) s, exit $$status, verdict '$$verdict' ($$log)"; \
 	if [ "$(3)" = pass ]; then \
