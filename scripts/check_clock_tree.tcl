@@ -50,8 +50,8 @@ if { [llength $annotation] == 3 } {
 }
 
 # Late arrivals of the rising edge at each clock pin, with the derates of the
-# SDC. Skew is the latest less the earliest register. Macro and block clock
-# pins are listed, but not judged.
+# SDC. Skew is the latest less the earliest register. Clock pins of SRAMs
+# and sectors are listed, but not judged.
 set rows {}
 set measured 0
 foreach clock [all_clocks] {
@@ -64,11 +64,14 @@ foreach clock [all_clocks] {
   }
 
   set arrivals {}
+  set named {}
   set macro_arrivals {}
   set unreached 0
   foreach pin [all_registers -rise_clock $name -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    set macro [get_property [get_cells -of_objects $pin] is_macro]
+    # SRAMs and sectors are timed as registers, but only standard cells
+    # count here
+    set macro [expr { ![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]] }]
     # A block's view lists each clock pin under every clock
     if { $macro && $name ni [lmap pin_clock [get_property $pin clocks] { get_name $pin_clock }] } {
       continue
@@ -79,15 +82,17 @@ foreach clock [all_clocks] {
       lappend macro_arrivals $arrival
     } else {
       lappend arrivals $arrival
+      lappend named [list $arrival [get_full_name $pin]]
     }
   }
   if { [llength $macro_arrivals] } {
-    puts [format "check_clock_tree: %s %s %s: %d macro clock pins from %.1f to %.1f ps (not judged)" \
+    puts [format "check_clock_tree: %s %s %s: %d SRAM or sector clock pins from %.1f to %.1f ps (not judged)" \
       $level $corner $name [llength $macro_arrivals] \
       [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
   }
   if { [llength $arrivals] == 0 } {
     puts "check_clock_tree: $level $corner $name: no registers at this level"
+    lappend rows [list $level $corner $name 0 "" "" "" "" $bound none [llength $macro_arrivals] $parasitics]
     continue
   }
 
@@ -100,6 +105,9 @@ foreach clock [all_clocks] {
   result $ok skew [format "%s %s %s: %.1f ps over %d registers (earliest %.1f, latest %.1f, mean insertion %.1f), bound %.1f ps%s" \
     $level $corner $name $skew [llength $arrivals] $earliest $latest $mean $bound \
     [expr { $unreached ? ", $unreached clock pins without an arrival" : "" }]]
+  set named [lsort -real -index 0 $named]
+  puts [format "check_clock_tree: %s %s %s: earliest at %s, latest at %s" $level $corner $name \
+    [lindex $named 0 1] [lindex $named end 1]]
   lappend rows [list $level $corner $name [llength $arrivals] $earliest $latest $mean $skew $bound \
     [expr { $ok ? "PASS" : "FAIL" }] [llength $macro_arrivals] $parasitics]
 }

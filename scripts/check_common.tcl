@@ -87,13 +87,17 @@ proc read_corner_libraries { platform corner } {
   }
 }
 
-# Short commit of the checkout, with a mark when files differ from it
+# Short commit of the checkout, with a mark when the checks' own files or
+# the constraints differ from it
 proc checkout_commit { } {
   if { [catch { exec git rev-parse --short HEAD } commit] } {
     return unknown
   }
-  if { ![catch { exec git status --porcelain --untracked-files=no } changes] && $changes != "" } {
-    append commit " (with local changes)"
+  set paths {scripts/checks.mk scripts/check_common.tcl scripts/check_vt.tcl scripts/check_utilization.tcl
+    scripts/check_clock_tree.tcl scripts/check_clock_tree_table.tcl scripts/flat_estimate.tcl
+    scripts/flat_timing.tcl constraints}
+  if { ![catch { exec git status --porcelain -- {*}$paths } changes] && $changes != "" } {
+    append commit " with local changes to the checks or constraints"
   }
   return $commit
 }

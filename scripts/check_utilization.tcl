@@ -159,7 +159,7 @@ if { $level == "topo_top" } {
     }
   }
   set spine_area [expr { [dict get $areas logic] + [dict get $areas tap] }]
-  puts [format "check_utilization: spine rows %.2f%% used: %d standard cells %.1f um2 and %d taps %.1f um2\
+  puts [format "check_utilization: top rows %.2f%% used: %d standard cells %.1f um2 and %d taps %.1f um2\
     over %.1f um2 of rows; %d fill and decap cells (%.1f um2) and the sectors left out" \
     [expr { 100.0 * $spine_area / $row_area }] [dict get $counts logic] [dict get $areas logic] \
     [dict get $counts tap] [dict get $areas tap] $row_area [dict get $counts spacer] [dict get $areas spacer]]

@@ -151,7 +151,7 @@ check-clock-tree: $(CHECKS_TIMING_INPUTS)
 	    > $(CHECKS_BUILD)/clock_tree/topo_top_$$corner.txt 2>&1 || failed=1; \
 	  grep -hE '^(PASS|FAIL)|^check_clock_tree: ' $(CHECKS_BUILD)/clock_tree/topo_top_$$corner.txt; \
 	done; \
-	CHECK_TABLE_INPUTS="$(CHECKS_SECTOR_NETLIST) and $(CHECKS_TOP_NETLIST) with $(notdir $(CHECKS_SECTOR_SPEF)) and $(notdir $(CHECKS_TOP_SPEF))" \
+	CHECK_TABLE_INPUTS="the sector from $(CHECKS_SECTOR_NETLIST) with $(CHECKS_SECTOR_SPEF), the top from $(CHECKS_TOP_NETLIST) with $(CHECKS_TOP_SPEF)" \
 	  tclsh scripts/check_clock_tree_table.tcl $(CHECKS_CLOCK_TABLE) \
 	  $(foreach level,topo_sector topo_top,$(foreach corner,SS TT FF,$(CHECKS_BUILD)/clock_tree/$(level)_$(corner).tsv)) || failed=1; \
 	exit $$failed
