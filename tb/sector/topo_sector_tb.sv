@@ -1319,6 +1319,10 @@ module topo_sector_tb;
     send_clean("back-to-back folds and flushes");
     pattern.shared_address();
     send_clean("labels 0x02 and 0x42");
+    for (int variant = 0; variant < 2; variant++) begin
+      pattern.bridges(stimulus_random);
+      send_clean($sformatf("bridges at every column pair, variant %0d", variant));
+    end
     for (int variant = 0; variant < 4; variant++) begin
       pattern.clear();
       pattern.flushed_arms(0, variant[1]);

@@ -379,6 +379,49 @@ package topo_sector_tb_pkg;
       end
     endfunction
 
+    // A bar with an arm down each end, and between the arms a younger shape
+    // that forks into two legs. One leg ends, which stores the younger
+    // label's record in the tables, and the other goes on until a run from
+    // the left arm joins it, seven rows below the bar. The right arm holds
+    // the older label at another column pair of the row above the join.
+    function void bridge(topo_random source, int top, int left, int middle, int right, bit keep_right);
+      int kept = keep_right ? middle + 1 : middle - 1;
+      for (int column = left; column <= right; column++) grid[top][column] = 10'(source.range(5, 300));
+      for (int row = top + 1; row <= top + 5; row++) begin
+        grid[row][left] = 10'(source.range(5, 300));
+        grid[row][right] = 10'(source.range(5, 300));
+      end
+      grid[top + 2][middle] = 10'(source.range(5, 300));
+      for (int row = top + 3; row <= top + 4; row++) begin
+        grid[row][middle - 1] = 10'(source.range(5, 300));
+        grid[row][middle + 1] = 10'(source.range(5, 300));
+      end
+      grid[top + 5][kept] = 10'(source.range(5, 300));
+      for (int column = left; column <= kept; column++) grid[top + 6][column] = 10'(source.range(5, 300));
+    endfunction
+
+    // Eight bridges in four bands of eight rows, the first of a band in
+    // chunks 0 to 3 and the second further east. Offsets are from the first
+    // column of the chunk, and put the join at each column pair of the chunk
+    // with an arm at each pair that differs from it in one index bit.
+    function void bridges(topo_random source);
+      int left [8] = '{-4, 2, -3, 4, 0, 0, 0, 0};
+      int middle [8] = '{-1, 7, 0, 7, 3, 3, 3, 3};
+      int right [8] = '{2, 10, 4, 10, 6, 6, 6, 6};
+      bit keep_right [8] = '{1, 0, 1, 0, 0, 1, 1, 0};
+      clear();
+      for (int k = 0; k < 8; k++) begin
+        int low = (k % 2 == 0) ? 0 : 4;
+        int high = (k % 2 == 0) ? 3 : 7;
+        int start;
+        if (left[k] < 0) low = 1;
+        if (right[k] > 7) high = 6;
+        if (k % 2 == 1 && k >= 4) low = 5;
+        start = 8 * source.range(low, high);
+        bridge(source, 8 * (k / 2), start + left[k], start + middle[k], start + right[k], keep_right[k]);
+      end
+    endfunction
+
     function void clear_rows(int row_first, int row_last);
       for (int row = row_first; row <= row_last; row++) grid[row] = '0;
     endfunction

@@ -861,6 +861,15 @@ package topo_top_bench_pkg;
       wait_quiet(3000, 600);
       cfg_read(0, 8, TOP_FRAMES);
       cfg_read(0, 8, TOP_GAP_CYCLES);
+
+      // the longest GAP_CYCLES, reached at the end of a gap of 66,000 cycles
+      cfg_write(3, 8, TOP_GAP_CYCLES, 16'hFFFF);
+      set_beam(1'b0);
+      wait_core(66000);
+      set_beam(1'b1);
+      queue_event(physics_event(4, 10, 1'b0));
+      wait_quiet(3000);
+      cfg_read(3, 8, TOP_FRAMES);
     endtask
 
     task test_hot7();
@@ -879,7 +888,22 @@ package topo_top_bench_pkg;
         ev.min_candidates = 1;
         queue_event(ev);
       end
+
+      // 140 lone roots in sector 2 need more than 128 labels
+      ev = new_event();
+      for (int s = 0; s < 8; s++) begin
+        if (s == 2) patterns.roots(grid, 140, 0);
+        else patterns.crowded(grid, 24, (s == 7) ? 1023 : 0);
+        ev.grid[s] = grid;
+      end
+      ev.late_allowed = 1'b1;
+      ev.first_sector = 7;
+      ev.min_candidates = 1;
+      queue_event(ev);
+      if (!ev.result[2].label_ovf) fail($sformatf("event %0d: the model needs only %0d labels in sector 2", ev.event_id, ev.result[2].labels));
       wait_quiet(4000);
+      shadow[2].label_ovfs = 16'd1;
+      cfg_read(5, 2, REG_LABEL_OVFS);
     endtask
 
     task test_roots100();
@@ -1054,6 +1078,13 @@ package topo_top_bench_pkg;
         cfg_read(s, s, REG_CFG_DROPS);
       end
 
+      // tau limits of their own in two sectors for the events below
+      cfg_write(2, 2, REG_TAU_SEED_MIN, 40);
+      cfg_write(2, 2, REG_TAU_CORE_MIN, 200);
+      cfg_write(6, 6, REG_TAU_SEED_MIN, 9);
+      cfg_write(6, 6, REG_TAU_CORE_MIN, 60);
+      cfg_write(4, 4, REG_CODE_ADDR, 10'h3F8);
+
       // configuration traffic while events stream
       for (int e = 0; e < 3; e++) queue_event(physics_event(4, 12, 1'b0));
       for (int k = 0; k < 24; k++) begin
@@ -1062,9 +1093,23 @@ package topo_top_bench_pkg;
         wait_core(stimulus.range(20, 60));
         void'(post_packet(origin, 1'b0, dest, (dest == 8) ? TOP_ID : REG_TAU_EMIN + stimulus.range(0, 4), 0));
       end
+
+      // Code table reads, which wait for a cycle without a classifier read,
+      // and broadcast writes of the value in force, which wait for an empty
+      // response queue, while frames leave. One broadcast at a time keeps
+      // the up queues from overflowing.
+      for (int e = 0; e < 2; e++) queue_event(physics_event(4, 12, 1'b0));
+      for (int k = 0; k < 8; k++) begin
+        int tag;
+        wait_core(stimulus.range(20, 60));
+        void'(post_packet(4, 1'b0, 4, REG_CODE_DATA, 0));
+        void'(post_packet(k, 1'b0, (k + 1) % 8, REG_TAU_CORE_MIN, 0));
+        tag = post_packet(1, 1'b1, 15, REG_TAU_BOX_MAX, 8);
+        wait_tag(tag, 8);
+      end
       wait_quiet(4000);
       for (int s = 0; s < 8; s++) begin
-        shadow[s].events = 16'd3;
+        shadow[s].events = 16'd5;
         cfg_read(7 - s, s, REG_EVENTS);
       end
     endtask
@@ -1172,9 +1217,10 @@ package topo_top_bench_pkg;
       for (int s = 0; s < 8; s++) cfg_read((s + 2) % 8, s, REG_RESET_DISCARDS);
     endtask
 
-    // Shapes whose runs start apart and join later. Two sectors carry shapes
-    // in each event, so that the frame shows nearly all of their clusters, and
-    // every sector takes its turn in events of both parities.
+    // Shapes whose runs start apart and join later, then bridges. Two sectors
+    // carry shapes or bridges in each event, so that the frame shows nearly
+    // all of their clusters, and every sector takes its turn in events of
+    // both parities.
     task test_shapes();
       topo_top_event ev;
       topo_grid_t    grid;
@@ -1191,9 +1237,21 @@ package topo_top_bench_pkg;
         ev.min_candidates = 1;
         queue_event(ev);
       end
+
+      // bridges, two sectors an event, each sector in events of both parities
+      for (int e = 0; e < 8; e++) begin
+        ev = new_event();
+        for (int s = 0; s < 8; s++) begin
+          if (s == e || s == (e + 3) % 8) patterns.bridges(grid);
+          else patterns.clear(grid);
+          ev.grid[s] = grid;
+        end
+        ev.min_candidates = 1;
+        queue_event(ev);
+      end
       wait_quiet(6000);
       for (int s = 0; s < 8; s++) begin
-        shadow[s].events = 16'(count);
+        shadow[s].events = 16'(count + 8);
         cfg_read(s, s, REG_RUN_DROPS);
         cfg_read(s, s, REG_EVENTS);
       end

@@ -308,6 +308,50 @@ package topo_top_tb_pkg;
       end
     endfunction
 
+    // A bar from left to right with an arm down each end, and between the
+    // arms a younger shape that forks into two legs. One leg ends, which
+    // stores the younger label's record in the tables, and the other goes on
+    // until a run from the left arm joins it, seven rows below the bar. The
+    // right arm holds the older label at another column pair of the row
+    // above the join.
+    function void bridge(ref topo_grid_t grid, input int top, int left, int middle, int right, bit keep_right);
+      int kept = keep_right ? middle + 1 : middle - 1;
+      for (int column = left; column <= right; column++) add(grid, top, column, random.range(5, 300));
+      for (int row = top + 1; row <= top + 5; row++) begin
+        add(grid, row, left, random.range(5, 300));
+        add(grid, row, right, random.range(5, 300));
+      end
+      add(grid, top + 2, middle, random.range(5, 300));
+      for (int row = top + 3; row <= top + 4; row++) begin
+        add(grid, row, middle - 1, random.range(5, 300));
+        add(grid, row, middle + 1, random.range(5, 300));
+      end
+      add(grid, top + 5, kept, random.range(5, 300));
+      for (int column = left; column <= kept; column++) add(grid, top + 6, column, random.range(5, 300));
+    endfunction
+
+    // Eight bridges in four bands of eight rows, the first of a band in
+    // chunks 0 to 3 and the second further east. Offsets are from the first
+    // column of the chunk, and put the join at each column pair of the chunk
+    // with an arm at each pair that differs from it in one index bit.
+    function void bridges(ref topo_grid_t grid);
+      int left [8] = '{-4, 2, -3, 4, 0, 0, 0, 0};
+      int middle [8] = '{-1, 7, 0, 7, 3, 3, 3, 3};
+      int right [8] = '{2, 10, 4, 10, 6, 6, 6, 6};
+      bit keep_right [8] = '{1, 0, 1, 0, 0, 1, 1, 0};
+      clear(grid);
+      for (int k = 0; k < 8; k++) begin
+        int low = (k % 2 == 0) ? 0 : 4;
+        int high = (k % 2 == 0) ? 3 : 7;
+        int start;
+        if (left[k] < 0) low = 1;
+        if (right[k] > 7) high = 6;
+        if (k % 2 == 1 && k >= 4) low = 5;
+        start = 8 * random.range(low, high);
+        bridge(grid, 8 * (k / 2), start + left[k], start + middle[k], start + right[k], keep_right[k]);
+      end
+    endfunction
+
     // Single-cell roots on a checkered lattice (four columns apart, odd rows
     // shifted by two), so no two roots touch. Energies come from a narrow range
     // to give many equal keys within and across sectors.
