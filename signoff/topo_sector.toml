@@ -138,3 +138,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained during layout, and the RTL ties scan_out low"
+
+# Coverage
+[[coverage.exclude]]
+module = "topo_cluster_engine"
+text = ["wait_run != 3'd7"]
+reason = "wait_run exists only for the assertion that cells never wait 3 cycles for the labeler, and it can reach 7 only after that assertion has failed"

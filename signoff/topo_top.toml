@@ -79,3 +79,9 @@ name = "topo_sector"
 lef = "build/topo_sector/views/topo_sector.lef"
 gds = "build/topo_sector/layout/results/asap7/topo_sector/base/6_final.gds"
 lib = { slow = "build/topo_sector/views/topo_sector_slow.lib", typical = "build/topo_sector/views/topo_sector_typical.lib", fast = "build/topo_sector/views/topo_sector_fast.lib" }
+
+# Coverage
+[[coverage.exclude]]
+module = "topo_cluster_engine"
+text = ["wait_run != 3'd7"]
+reason = "wait_run exists only for the assertion that cells never wait 3 cycles for the labeler, and it can reach 7 only after that assertion has failed"
