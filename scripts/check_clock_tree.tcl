@@ -44,7 +44,7 @@ set annotation [annotation_counts]
 if { [llength $annotation] == 3 } {
   lassign $annotation unannotated loaded partial
   result [expr { $loaded == 0 }] parasitics \
-    "$level $corner: $loaded loaded drivers without parasitics ($unannotated with unloaded ones), $partial partly annotated"
+    "$level $corner: $unannotated drivers without parasitics, $loaded of them with loads, $partial partly annotated"
 } else {
   result 0 parasitics "$level $corner: the annotation report could not be read"
 }

@@ -107,7 +107,7 @@ set annotation [annotation_counts]
 if { [llength $annotation] == 3 } {
   lassign $annotation unannotated loaded partial
   result [expr { $loaded == 0 }] parasitics \
-    "$loaded loaded drivers without parasitics ($unannotated with unloaded ones), $partial partly annotated"
+    "$unannotated drivers without parasitics, $loaded of them with loads, $partial partly annotated"
 } else {
   result 0 parasitics "the annotation report could not be read"
 }
