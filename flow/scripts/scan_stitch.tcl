@@ -186,8 +186,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
 
   if { $through_sectors } {
+    # The port's old net, from the last sector's scan_out, becomes the
+    # start of the top's own part of the chain. It keeps no port's name, or
+    # a Verilog writer would join it to the port again.
     set previous [$out_port getNet]
     $out_port disconnect
+    $previous rename "scan_chain_top_$chain"
   } else {
     set previous [port_net $block "scan_in\[$chain\]"]
   }
@@ -217,6 +221,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     }
   }
   $out_port connect $previous
+
+  # The port was tied low when the port buffers went in, so it gets its own
+  set pin_box [$out_port getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$previous getName] \
+    -location [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }] [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu }]] \
+    -buffer_name scan_out_buffer_$chain -net_name scan_out_net_$chain
 
   if { $chain == 0 } { set clock link_clk } else { set clock core_clk }
   puts $report "chain $chain $clock $length [[lindex $flops 0] getName] [[lindex $flops end] getName]"

@@ -1,0 +1,102 @@
+First pass through clock trees and routing
+==========================================
+
+The placed design of the trial netlist went on through clock tree
+synthesis, global and detailed routing and the final database with its GDS,
+at both levels, with the layout stages in ``tools/layout.mk``. The sector is
+hardened first, its abstract and timing views are written from its routed
+database one corner a session, and the top is then built with those views
+and the sector's GDS. Slacks in the table are the flow's own, at the slow
+corner for setup and the fast corner for hold, from ``report_stage.tcl``:
+placement estimates up to the tree, global-route estimates after it, and
+extraction read back as SPEF once routed. The sign-off figures are in
+``runs/signoff.rst``.
+
+Runs
+----
+
+=====  =======  ============  ===============  ==========  =========  ===========  ========  =====  ============
+Run    Level    Stage         WNS core_clk     TNS         Hold WNS   Overflow     DRC       Area   Commit
+=====  =======  ============  ===============  ==========  =========  ===========  ========  =====  ============
+S1     sector   GDS           +60.0 ps         0           +2.9 ps    0            0         59.9%  8b45fbe
+T1     top      global route  n/a              n/a         n/a        14,456       n/a       91.5%  8b45fbe
+T2     top      GDS merge     n/a              n/a         n/a        0            n/a       84.9%  25ffaf9
+T3     top      GDS merge     -163.3 ps        -5,644.4    -4.2 ps    0            0         84.8%  6e36e22
+T4     top      placement     -600.8 ps        -685,092    +10.7 ps   n/a          n/a       84.5%  6e36e22
+T5     top      GDS           -215.0 ps        -8,417.6    +1.1 ps    0            0         84.8%  c33cc79 (*)
+T6     top      GDS           +145.0 ps        0           +9.6 ps    5            0         84.7%  d85febc
+=====  =======  ============  ===============  ==========  =========  ===========  ========  =====  ============
+
+(*) T5 ran with the change of d85febc's port buffers but without its
+region change. Area is the utilization of the core by cells and macros,
+fill left out. The top's runs used the views of S1. Overflow is in tracks
+at the end of global routing, DRC the detailed router's violation count.
+
+Sector
+------
+
+S1 reached GDS in 6 minutes 48 seconds on 8 threads, from floorplan to
+GDS. The tree has 760 buffers on ``core_clk`` (25,802 sinks, 10 levels) and
+6 on ``link_clk``. Its memories are taken off the clock net before the tree
+is built and put on the nearest register leaf afterwards
+(``cts_macro_clocks.tcl``, ``cts_repair.tcl``): all 29 memory clock pins
+went onto leaves. Repair after the tree inserted 5,042 hold buffers at the
+fast corner. The detailed router ended with no violation.
+
+The first report of the routed sector read a hold miss of -44.4 ps at the
+``cfg_dn`` inputs. The extraction had not reached the timer: this tool
+times a routed database by its extraction only once the SPEF is written and
+read back, so the report had timed every wire at zero. With the SPEF read
+back the same path holds by +2.9 ps, and the views are written the same way.
+The ungated branch of ``core_clk`` (the ``cfg_dn`` pin flops and the other
+flops that run while the sector sleeps) is 36 ps later than the gated tree
+at the fast corner, since the tree builder matched it to its own estimate
+of the gated tree with a chain of eight single-fanout buffers.
+
+Top
+---
+
+T1 overflowed in global routing by 14,456 tracks, nearly all on horizontal
+layers in the spine between x = 700 and 850 um, where the sorter, router
+and formatter sit at a density of 0.80 in a 21.6 um spine. Its ``link_clk``
+ran unbuffered along the die edge to the sectors' link edges, since the top
+had rows only in the spine, and reached them with 556 ps of slew. The spine
+was widened to 43.2 um and a strip of rows 5.4 um high was added along the
+north and south edges (25ffaf9). The die is now 1102.0 x 394.5 um (2.79:1).
+
+T2 routed, but every link input carried up to 24 hold buffers (the top's
+cells went from 23,190 to 40,267), and hold still failed by 178 ps at the
+slow corner. The link inputs were timed from the ideal ``link_clk`` edge,
+since the top has no register on ``link_clk`` for the mean arrival to
+count from, while the sectors' link registers see the clock 420 ps later.
+The SerDes are aligned to ``link_clk`` as the link registers see it, so
+each link is now timed from its own sector's ``link_clk`` pin, and the
+sector's view adds the way to its registers (6e36e22). The GDS merge also
+failed, because the sector's GDS was not passed to it.
+
+T3 met ``link_clk`` and hold within 5 ps, but ``out_data`` missed by up to
+163 ps: the output buffers sat 270 um west of their pins, and the wire ran
+through the south strip. T4 tried a region for the formatter within 64.8 um
+of the east edge, and the formatter's ``ready`` then crossed to column 3's
+queue through 780 ps of wire (-600.8 ps at placement), so it was dropped.
+T5 moved the port buffers next to their pins and held them there, and the
+repair buffers in between still went through the south strip.
+
+The cause was the placement region of the sorter, router and formatter.
+In this placer an inclusive region also keeps every other cell out, so the
+repair and port buffers were legalized west of the region or in the strips.
+The region now pulls its units east during global placement and is removed
+right after it (``post_global_place.tcl``), and the port buffers stay beside
+their pins (d85febc). T6 met every target of the flow: core_clk +145.0 ps,
+link_clk +383.9 ps, hold +9.6 ps, no router violation. The ``core_clk``
+tree reaches the sectors' clock pins 340 ps before the top's registers,
+which is the sectors' own insertion delay in their views; link_clk reaches
+the eight sectors within 20 ps.
+
+Not done in this pass
+---------------------
+
+The sector was not rebuilt with the changes of d85febc before the sign-off
+run of S1 started, so the top of T6 and the sector of S1 differ in their
+flow by the port buffers and the root gate's region. Both are rebuilt
+together for the next sign-off run.
