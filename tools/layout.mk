@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_BUILD ?= build
 LAYOUT_PLATFORM ?= $(abspath build/platform/asap7)
 LAYOUT_PLATFORM_STAMP ?= build/platform/asap7.stamp
-LAYOUT_CORES ?= 4
+LAYOUT_CORES ?= 8
 LAYOUT_PNR ?= /usr/local/bin/laypnr
 
 # DFFHQx4 has no scan twin; the platform's own list is replaced on purpose
