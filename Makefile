@@ -82,7 +82,11 @@ handoff: layout-sector-views layout-top-views
 	@ls -l $(HANDOFF)/topo_sector $(HANDOFF)/topo_top
 
 # Every level to GDS, the sign-off command on the sector and then the top,
-# and the project's own checks. Every step runs; the target fails if any did.
+# and the project's own checks, each with its bad input that must fail.
+# Every step runs; the target fails if any did.
+PROJECT_CHECKS += check-vt check-vt-broken check-utilization check-utilization-broken \
+  check-clock-tree check-clock-tree-broken check-flat-timing check-flat-timing-broken \
+  check-idle-power check-idle-power-broken
 SIGNOFF_STEPS = layout-sector-final layout-sector-views signoff-sector layout-top-final \
   signoff-top handoff check-withdrawn $(PROJECT_CHECKS)
 
