@@ -488,26 +488,23 @@ Sector floorplan
 ----------------
 
 The sector is sized from its synthesized netlist at 52% utilization and an
-aspect ratio of 1.6:1. The latest placement (the layout runs record, run
-"sector, later RTL", a netlist of 95,624 cells) started from these areas:
+aspect ratio of 1.6:1. The netlist of commit 3802682 (126,976 cells, 25,972
+of them registers) gives these areas:
 
-================================  ======  ==========
-Item                              Count   Area (um2)
-================================  ======  ==========
-fakeregfile_64x64 (8.36 x 28 um)  14      3,277
-fakeram_256x64 (16.72 x 42 um)    1       702
-standard cells                    95,624  13,843
-total                                     17,822
-================================  ======  ==========
+================================  =======  ==========
+Item                              Count    Area (um2)
+================================  =======  ==========
+fakeregfile_64x64 (8.36 x 28 um)  14       3,277
+fakeram_256x64 (16.72 x 42 um)    1        702
+standard cells                    126,976  18,251
+total                                      22,230
+================================  =======  ==========
 
-At 52% the core needs 34,265 um2, which at 1.6:1 is 234.1 x 146.3 um. With a
-margin of 2.16 um on each side the die is 238.5 x 150.7 um, with the long side
-on the link edge. The plan's estimate of 150 x 94 um rested on 26,000 cells.
-
-The floorplan has not yet followed the growth to about 125,000 cells. At the
-same average cell area they would need about 42,500 um2 of core at 52%, a
-quarter more than now. The sector and the top are sized again from the netlist
-that comes out of the size work.
+At 52% the core needs 42,750 um2, which at 1.6:1 is 262.0 x 163.6 um after
+rounding to rows and sites. With a margin of 2.16 um on each side the die is
+266.3 x 168.1 um, with the long side on the link edge. The plan's estimate of
+150 x 94 um rested on 26,000 cells. After scan, the tree and repair the
+routed sector holds about 145,000 cells at 60% of its core.
 
 The FIFO pair sits back to back at the middle of the link edge with the code
 table below it. The twelve label macros stand in two groups of six, bank 0 at
@@ -526,17 +523,25 @@ Top floorplan
 -------------
 
 Sectors 0 to 3 form the north row (west to east) and 4 to 7 the south row,
-mirrored about the x axis. All link edges are then on the die edge, and all
-spine edges face the spine. The die is derived from the sector's abstract.
-Four sectors, three channels of 10.8 um and two margins of 2.16 um make
-4 x 238.5 + 3 x 10.8 + 2 x 2.16 = 990.7 um. Two rows with a spine of 21.6 um
-make 2 x 150.7 + 21.6 + 2 x 2.16 = 327.3 um. The die is thus 990.7 x 327.3 um
-(0.324 mm2, 3.03:1), against the plan's estimate of 640 x 215 um. The channels
-carry only wires, because their rows are under 14 um and are removed. The
-top's logic is in the spine, with the sorter, router and formatter in a region
-at its east end next to the output pins on the east edge. Each top link pin
-stands on the M5 track of its sector's pin. The top places at a density of
-0.80 (the top floorplan record).
+mirrored about the x axis. All link edges face the die edge, and all spine
+edges face the spine. The die is derived from the routed sector's abstract
+(266.3 x 168.1 um). Four sectors, three channels of 10.8 um and two margins
+of 2.16 um make 4 x 266.3 + 3 x 10.8 + 2 x 2.16 = 1102.0 um. Two rows, a
+spine of 43.2 um, two edge strips of 5.4 um and two margins make
+2 x 168.1 + 43.2 + 2 x 5.4 + 2 x 2.16 = 394.5 um. The die is thus
+1102.0 x 394.5 um (0.435 mm2, 2.79:1), against the plan's estimate of
+640 x 215 um.
+
+The channels carry only wires, because their rows are under 14 um and are
+removed. The top's logic is in the spine. A spine of 21.6 um overflowed in
+global routing by half at its east end, where the sorter, router and
+formatter sit, so it was doubled (the first pass record). The edge strips
+hold rows along the north and south die edges, where the ``link_clk`` tree
+drives the sectors' link edges. The sorter, router and formatter are pulled
+to the east end of the spine, next to the output pins on the east edge, by a
+region that is removed after global placement. Each top link pin stands on
+the M5 track of its sector's pin. The top places at a density of 0.80 (the
+top floorplan record).
 
 Sectors route M1 to M6 with their supply pins on M6. The top routes signals up
 to M7 and carries its power grid on M7 to M9, with M7 straps over the whole
@@ -644,7 +649,14 @@ reset pin was 709 ps from the top's port, while a sector used 71 ps inside.
 
 At the top the link inputs have 700 ps of input delay on ``link_clk`` (SerDes
 at the die edge), ``beam_sync`` 500 ps on ``core_clk``, and ``out_valid`` and
-``out_data`` 450 ps of output delay. In shift, the scan ports have 4.0 ns each
+``out_data`` 450 ps of output delay. The SerDes are aligned to ``link_clk``
+as the link registers see it, and those registers are inside the sectors,
+where the mean arrival of the top's own registers cannot count from (the top
+has no register on ``link_clk``). Once the tree is built, each link's input
+delay therefore counts from its own sector's ``link_clk`` pin, and the
+sector's timing view adds the way from the pin to its registers. Counted from
+the ideal edge, every link input needed up to 24 hold buffers for the 420 ps
+of the top's tree. In shift, the scan ports have 4.0 ns each
 way. Each port is driven by a BUFx2 and loaded with 5 fF. The spine ports of a
 sector are flops at the pin, and so are the top flops facing a sector. The
 sector's constraints give the outside of each spine port 333 ps (0.3 of the
