@@ -121,6 +121,9 @@ proc annotation_counts { } {
       set pin [get_ports -quiet $name]
     }
     set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] == 0 } {
+      continue
+    }
     if { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
          [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] } {
       incr loaded
