@@ -117,11 +117,12 @@ proc annotation_counts { } {
   foreach name [split [string trim $section] "\n"] {
     set name [string trim $name]
     set pin [get_pins -quiet $name]
-    if { [llength $pin] == 0 } {
-      set pin [get_ports -quiet $name]
+    if { [llength $pin] } {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if { [llength $net] == 0 } {
+    if { [llength $net] == 0 || $net == "NULL" } {
       continue
     }
     if { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
