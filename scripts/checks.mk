@@ -178,15 +178,20 @@ checks_flat = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_CORNER=$(2) CHECK_MODE=$(1
   CHECK_CLOCKS=$(CHECKS_FLAT_CLOCKS) \
   CHECK_RESULT=$(4).tsv $(CHECKS_STA) scripts/flat_timing.tcl > $(4).txt 2>&1
 
+# A whole run takes four sessions of up to 8 GB each; CHECKS_FLAT_RUNS can
+# take a part of them while working, and a partial run fails
+CHECKS_FLAT_RUNS ?= func_SS func_FF shift_SS shift_FF
+
 check-flat-timing: $(CHECKS_TIMING_INPUTS)
 	@mkdir -p $(CHECKS_BUILD)/flat_timing
 	@failed=0; \
-	for mode in func shift; do \
-	  for corner in SS FF; do \
-	    $(call checks_flat,$$mode,$$corner,$(CHECKS_TOP_SPEF),$(CHECKS_BUILD)/flat_timing/$${mode}_$$corner) || failed=1; \
-	    grep -hE '^(PASS|FAIL)|^flat_timing: ' $(CHECKS_BUILD)/flat_timing/$${mode}_$$corner.txt; \
-	  done; \
+	for run in $(CHECKS_FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  $(call checks_flat,$$mode,$$corner,$(CHECKS_TOP_SPEF),$(CHECKS_BUILD)/flat_timing/$$run) || failed=1; \
+	  grep -hE '^(PASS|FAIL)|^flat_timing: ' $(CHECKS_BUILD)/flat_timing/$$run.txt; \
 	done; \
+	if [ "$(CHECKS_FLAT_RUNS)" != "func_SS func_FF shift_SS shift_FF" ]; then \
+	  echo "FAIL flat_timing: only $(CHECKS_FLAT_RUNS) were run"; failed=1; fi; \
 	exit $$failed
 
 # The top's SPEF with every capacitance 200 times larger must fail setup

@@ -60,8 +60,8 @@ if { $linked != 8 } {
   exit 1
 }
 
-# Each net is reduced as it is read, which keeps the eight sectors within
-# about 8 GB; the delay calculator reduces every net the same way.
+# Each net is reduced as it is read, to save memory with eight sectors. The
+# delay calculator reduces every net the same way.
 read_spef -reduce $top_spef
 foreach number {0 1 2 3 4 5 6 7} {
   read_spef -reduce -path u_sector$number $sector_spef
