@@ -1,7 +1,4 @@
 # Clock skew and insertion delay of one level at one corner (sta)
-#   CHECK_PLATFORM=... CHECK_LEVEL=... CHECK_CORNER=SS|TT|FF CHECK_NETLIST=... CHECK_SPEF=...
-#   CHECK_SDC=... CHECK_PARASITICS=extracted|estimated|case CHECK_RESULT=out.tsv [CHECK_LIBS=...]
-#   sta -no_init -exit check_clock_tree.tcl
 
 source [file join [file dirname [info script]] check_common.tcl]
 

@@ -1,8 +1,6 @@
 # Utilization and top channels of a level's final layout, from its DEF read
 # with the LEFs. The placed floorplan has its own CI check
 # (check_floorplan.tcl), whose conventions this one follows.
-#   CHECK_PLATFORM=... CHECK_LEVEL=... CHECK_DEF=... CHECK_CONFIG=... [CHECK_NETLIST=...] [CHECK_LEFS=...]
-#   openroad -no_init -no_splash -exit check_utilization.tcl
 
 source [file join [file dirname [info script]] check_common.tcl]
 
@@ -138,8 +136,8 @@ if { $level == "topo_top" } {
       lappend channels [list "u_sector[lindex $row end] to core edge" [$last xMax] [$core xMax] $last $last]
     }
 
-    # A cell in a channel means that rows were left there; cells of the
-    # spine and of the die margin are outside every channel box.
+    # A cell in a channel means that rows were left there. Cells of the
+    # spine and of the die margin lie outside every channel box.
     foreach channel $channels {
       lassign $channel name from to west_box east_box
       set width [um [expr { $to - $from }]]

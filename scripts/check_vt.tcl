@@ -1,6 +1,4 @@
 # SLVT share of a level's layout, from its DEF read with the LEFs
-#   CHECK_PLATFORM=... CHECK_LEVEL=... CHECK_DEF=... [CHECK_LEFS=...] [CHECK_MAX_SLVT=25]
-#   openroad -no_init -no_splash -exit check_vt.tcl
 
 source [file join [file dirname [info script]] check_common.tcl]
 

@@ -1,13 +1,5 @@
 # The project's own checks of the final layout and its timing, for the
 # targets that the sign-off command does not measure
-#
-# make check-vt check-utilization      DEFs of stage CHECKS_STAGE (6_final)
-# make check-clock-tree check-flat-timing
-#                                      the sign-off runs' final.v and SPEF, or
-#                                      with CHECKS_TIMING=placed, estimates
-#                                      from the placed DEFs
-# make check-vt-broken check-utilization-broken check-clock-tree-broken
-# make check-flat-timing-broken        each check on a bad input
 
 CHECKS_BUILD := build/checks
 CHECKS_PLATFORM = $(abspath $(PLATFORM_COPY))
@@ -25,7 +17,9 @@ CHECKS_SECTOR_START ?= $(CHECKS_SECTOR_RESULTS)/1_2_yosys.v
 CHECKS_SECTOR_VIEWS ?= build/topo_sector/views
 CHECKS_SECTOR_LEF ?= $(CHECKS_SECTOR_VIEWS)/topo_sector.lef
 
-# Timing inputs. CORNER in a SPEF path stands for SS, TT or FF.
+# Timing inputs: the sign-off runs' final.v and SPEF, or with
+# CHECKS_TIMING=placed, netlists and estimated SPEF from the placed DEFs.
+# CORNER in a SPEF path stands for SS, TT or FF.
 CHECKS_TIMING ?= signoff
 CHECKS_SECTOR_SIGNOFF ?= build/signoff/topo_sector
 CHECKS_TOP_SIGNOFF ?= build/signoff/topo_top
@@ -178,8 +172,8 @@ checks_flat = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_CORNER=$(2) CHECK_MODE=$(1
   CHECK_CLOCKS=$(CHECKS_FLAT_CLOCKS) \
   CHECK_RESULT=$(4).tsv $(CHECKS_STA) scripts/flat_timing.tcl > $(4).txt 2>&1
 
-# A whole run takes four sessions of up to 8 GB each; CHECKS_FLAT_RUNS can
-# take a part of them while working, and a partial run fails
+# A whole run takes four sessions of up to 8 GB each. CHECKS_FLAT_RUNS can
+# take a part of them while working, and a partial run fails.
 CHECKS_FLAT_RUNS ?= func_SS func_FF shift_SS shift_FF
 
 check-flat-timing: $(CHECKS_TIMING_INPUTS)

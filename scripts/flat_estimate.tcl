@@ -1,7 +1,5 @@
 # Netlist and placement-estimated SPEF of a placed level, which stand in for
 # the sign-off run's final.v and extracted SPEF until the design is routed
-#   CHECK_PLATFORM=... CHECK_DEF=... CHECK_NETLIST=... CHECK_SPEF=... [CHECK_LEFS=...]
-#   openroad -no_init -no_splash -exit flat_estimate.tcl
 
 source [file join [file dirname [info script]] check_common.tcl]
 

@@ -1,10 +1,5 @@
 # Flat timing of the top with its eight sectors linked, one mode and one
 # corner a session (sta)
-#   CHECK_PLATFORM=... CHECK_CORNER=SS|FF CHECK_MODE=func|shift CHECK_SDC=...
-#   CHECK_TOP_NETLIST=... CHECK_SECTOR_NETLIST=... CHECK_TOP_SPEF=... CHECK_SECTOR_SPEF=...
-#   CHECK_SECTOR_PARASITICS=... CHECK_TOP_PARASITICS=extracted|estimated
-#   CHECK_CLOCKS=propagated|ideal CHECK_RESULT=out.tsv
-#   sta -no_init -exit flat_timing.tcl
 
 source [file join [file dirname [info script]] check_common.tcl]
 
@@ -124,7 +119,7 @@ result [expr { [llength $registers] > 0 && [dict size $clocked] == [llength $reg
   "[dict size $clocked] of [llength $registers] registers reached by a clock"
 
 # Worst slack and failing endpoints. A path whose ends lie in different
-# sectors, or in a sector and the top, crosses the hierarchy; the others
+# sectors, or in a sector and the top, crosses the hierarchy. The others
 # are also timed by each level's own sign-off.
 proc part_of { pin } {
   return [expr { [regexp {^(u_sector[0-7])/} [get_full_name $pin] -> part] ? $part : "top" }]
