@@ -40,9 +40,12 @@ if {[file extension $layout] eq ".def"} {
     read_verilog $layout
     link_design $::env(DESIGN)
     read_sdc $::env(SDC)
+    # A routed netlist has its clock trees, so the clock pins see their real
+    # slews, on which the flops' internal power depends
     if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         read_spef $::env(SPEF)
-        set parasitics "read from $::env(SPEF)"
+        set_propagated_clock [all_clocks]
+        set parasitics "read from $::env(SPEF), clocks propagated"
     } else {
         set parasitics "none"
     }
