@@ -112,6 +112,10 @@ $(eval $(call power_window,top,busy,workload,$(POWER_BUSY_CYCLES)))
 $(eval $(call power_window,top,idle,idle,$(POWER_IDLE_CYCLES)))
 $(eval $(call power_window,sector_open,idle,idle,$(POWER_IDLE_CYCLES)))
 
+# A sector's report holds about 7 GB, so those run one at a time
+$(POWER)/sector/idle/power.txt: | $(POWER)/sector/busy/power.txt
+$(POWER)/sector_open/idle/power.txt: | $(POWER)/sector/idle/power.txt
+
 POWER_CHECK = python3 scripts/power_check.py --limit $(POWER_LIMIT) --sectors $(POWER_SECTORS) \
   --window-cycles $(POWER_BUSY_CYCLES),$(POWER_IDLE_CYCLES)
 
