@@ -53,13 +53,14 @@ if {[file extension $layout] eq ".def"} {
 
 read_saif -scope $::env(SCOPE) $::env(SAIF)
 
+report_activity_annotation > $::env(OUT).annotation
+report_activity_annotation -report_unannotated > $::env(OUT).unannotated
+report_power -digits 4 > $::env(OUT).power
+
+# The summary goes last, so that a run that dies leaves no target behind
 set out [open $::env(OUT) w]
 puts $out "corner $corner"
 puts $out "layout $layout"
 puts $out "parasitics $parasitics"
 puts $out "activity $::env(SAIF)"
 close $out
-
-report_activity_annotation > $::env(OUT).annotation
-report_activity_annotation -report_unannotated > $::env(OUT).unannotated
-report_power -digits 4 > $::env(OUT).power
