@@ -8,23 +8,28 @@ idles at 1.4% of its sustained standard-cell power. The limit is met with a
 wide margin, because each sector's root gate stops almost all of its 26,000
 flops and of its clock tree.
 
-The judged figures come from one run at the typical corner (TT, 0.7 V,
-25 C), at commit 903bcd3 (scripts) with 69380fd (the simulator settings). It
-took 9 minutes::
+The judged figures are at the typical corner (TT, 0.7 V, 25 C) and come
+from this command at commit 16ded6d::
 
     make -j 4 check-idle-power check-idle-power-broken POWER_POPPY_THREADS=1 \
       POWER_SECTOR_LAYOUT=build/power/inputs/topo_sector/6_final.v \
       POWER_TOP_LAYOUT=build/power/inputs/topo_top/6_final.v \
       POWER_SECTOR_VIEWS=build/power/inputs/views
 
+That run lost the open-gate report. Three sector reports ran at once, took
+about 21 GB, and one was killed for memory. The sector's reports now run one
+at a time (80b9b04), and the open-gate report was made again at 23d1dbd. The
+three commits compute the same figures. Each run took about 9 minutes.
+
 How we measured
 ---------------
 
 The netlists are the routed ones with their SPEF. The sector's (144,796
-cells, 25,972 flops, 1 clock gate) was written by the layout flow on top of
-fee3ac7, whose flow changes were committed in 833396e. The top's (35,544
-cells, 5,935 flops, 7 clock gates, the sectors as blocks) was written on top
-of da4f879. Both were copied to ``build/power/inputs`` before the run, with
+cells, 25,972 flops, 1 clock gate) was written by the layout flow while HEAD
+was fee3ac7, and the top's (35,544 cells, 5,935 flops, 7 clock gates, the
+sectors as blocks) while HEAD was da4f879. The working trees those runs used
+were not recorded, so the netlists are tied to these commits only loosely.
+Both were copied to ``build/power/inputs`` before the run, with
 the sector's views that the top reads, because the layout runs rewrite them.
 The defaults of the layout variables are the ``6_final.v`` files of the layout.
 
@@ -41,7 +46,8 @@ dumps the nets of the netlist's own module and picks the windows by itself:
 
 It counts the rising edges of every gated clock in the window.
 ``scripts/power_saif.py`` cuts the window out of the dump and writes SAIF on
-the cells' pins, which ``report_power`` reads (``scripts/power_report.tcl``).
+the cells' pins, which ``report_power`` reads (``scripts/power_report.tcl``)
+with the clocks propagated through the routed trees.
 Every bench run passed on the netlist (``BENCH PASS``), the sector's workload
 with all 20 events checked against the model and the top's with
 ``latency_cycles`` 541, as in RTL. No net was at x in any window.
@@ -71,10 +77,10 @@ power in their Liberty view, so they read 0 there.
 =======  ==========  ==========  =============  ======  ======  ======  ===========
 Level    Window      Sequential  Combinational  Clock   Cells   Macros  Idle share
 =======  ==========  ==========  =============  ======  ======  ======  ===========
-sector   sustained   30.266      5.933          12.255  48.454  70.736
-sector   idle        0.226       0.105          0.253   0.584   5.377   1.2%
-top      sustained   6.739       0.560          4.152   11.451  0
-top      idle        0.077       0.043          0.755   0.875   0       7.6%
+sector   sustained   29.128      5.933          12.431  47.492  70.736
+sector   idle        0.222       0.105          0.255   0.582   5.377   1.2%
+top      sustained   6.531       0.560          4.163   11.254  0
+top      idle        0.075       0.043          0.769   0.888   0       7.9%
 =======  ==========  ==========  =============  ======  ======  ======  ===========
 
 All figures are in mW. The chip's figure is eight sectors and the top:
@@ -82,8 +88,8 @@ All figures are in mW. The chip's figure is eight sectors and the top:
 =========  ===========  =============
 Window     Cells (mW)   Share
 =========  ===========  =============
-sustained  399.081
-idle       5.545        1.4% (limit 15%)
+sustained  391.188
+idle       5.542        1.4% (limit 15%)
 =========  ===========  =============
 
 From the check's summary::
@@ -91,14 +97,14 @@ From the check's summary::
     sector idle: pins annotated from SAIF 613031, unannotated 303
     sector idle window: gates closed throughout 1 of 1
     top idle window: gates closed throughout 7 of 7
-    chip (8 sectors and the top): sustained 399.081 mW, idle 5.545 mW, idle/sustained 1.4% (limit 15%)
+    chip (8 sectors and the top): sustained 391.188 mW, idle 5.542 mW, idle/sustained 1.4% (limit 15%)
     check-idle-power: PASS
 
 What stays on in idle is what the design leaves ungated. In the sector that
 is the root of the ``core_clk`` tree ahead of the gate, the ungated branch
 and the whole ``link_clk`` domain, whose flops and the FIFO's write clock run
 on idle words. At the top it is mostly the clock trees that carry
-``core_clk`` and ``link_clk`` to the eight sector pins (0.755 of its 0.875 mW).
+``core_clk`` and ``link_clk`` to the eight sector pins (0.769 of its 0.888 mW).
 Leakage is about 0.13 mW a sector at this corner. The 303 pins without
 activity are the unused outputs of full adders (``CON`` and ``SN``), which
 are on no net.
@@ -109,29 +115,29 @@ The bad input
 ``check-idle-power-broken`` measures the sector's idle window on a copy of
 the netlist whose gate enable is tied high, with the same window taken from
 the gate's enable flop. The gate then gives 512 edges in the window, the
-sector idles at 41.838 mW (86.3%) and the chip at 84.1%. The check fails on
+sector idles at 40.852 mW (86.0%) and the chip at 83.8%. The check fails on
 both counts, and the target passes only because it fails on the limit::
 
     FAIL: sector: clock gates open in the idle window: u_clock.u_gate.u_icg
-    FAIL: chip idle standard-cell power is 84.1% of sustained, over the 15% limit
+    FAIL: chip idle standard-cell power is 83.8% of sustained, over the 15% limit
 
 The slow corner
 ---------------
 
 For information we ran the same check at SS (0.63 V, 100 C) with
-``POWER_CORNER=SS POWER=build/power/ss``, on the same commits and netlists.
+``POWER_CORNER=SS POWER=build/power/ss``, at 23d1dbd on the same netlists.
 The windows and toggles were the same. Leakage grows to about 1.0 mW a
 sector, and the chip idles at 3.8%, still within the limit.
 
 =======  ==========  =======  =====  ============
 Level    Window      Cells    Clock  Idle share
 =======  ==========  =======  =====  ============
-sector   sustained   39.100   9.664
-sector   idle        1.386    0.261  3.5%
-top      sustained   9.390    3.305
-top      idle        1.028    0.630  11.0%
-chip     sustained   322.193
-chip     idle        12.117          3.8%
+sector   sustained   38.405   9.840
+sector   idle        1.385    0.261  3.6%
+top      sustained   9.237    3.312
+top      idle        1.037    0.639  11.2%
+chip     sustained   316.480
+chip     idle        12.115          3.8%
 =======  ==========  =======  =====  ============
 
 Figures are in mW, the macros (typical view only) as at TT.
