@@ -124,7 +124,9 @@ proved either way, because the check's own proofs ran out of memory.
      - Every read-modify-write path forwards the writes in flight.
      - Sector bench, run review (teeth folded into one bar in consecutive
        cycles, teeth of one label ending on one row, stored records folded
-       into a union's winner in both banks and parities).
+       into a union's winner in both banks and parities, bridges that join
+       a label with a stored record at each column pair of a chunk). Top
+       bench, run shapes (the same bridges in every sector).
    * - R8
      - The last sector goes idle after ``beam_sync`` has been low longer than
        the gap, and the top's gate closes with a 17-word frame inside. It
@@ -209,7 +211,8 @@ proved either way, because the check's own proofs ran out of memory.
        least 3 a row). Excess packets wait in the 4-entry up queue, then are
        dropped, counted (``CFG_DROPS``) and flagged (CFG_DROP).
      - Sector bench, run config (a packet burst that overflows the up
-       queue). Top bench, run config (twelve reads per link back to back).
+       queue). Top bench, run config (twelve reads per link back to back,
+       code table reads while events stream).
    * - R17
      - Partial records in both run buffers need about 12,500 flops, about
        4,560 um2 of scan flops against 3,250 um2 for all of a sector's logic.
