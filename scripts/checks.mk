@@ -188,14 +188,16 @@ check-flat-timing: $(CHECKS_TIMING_INPUTS)
 	  echo "FAIL flat_timing: only $(CHECKS_FLAT_RUNS) were run"; failed=1; fi; \
 	exit $$failed
 
-# The top's SPEF with every capacitance 200 times larger must fail setup
+# The top's SPEF with every capacitance 200 times larger must fail setup.
+# It runs at FF because the functional session at SS outgrew the memory
+# at hand when the routed levels were linked.
 CHECKS_BROKEN_SPEF = $(CHECKS_BUILD)/cases/top_heavy_CORNER.spef
 check-flat-timing-broken: $(CHECKS_TIMING_INPUTS)
 	@mkdir -p $(CHECKS_BUILD)/cases
 	awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } \
 	  cap && NF >= 3 && $$NF ~ /^[0-9.eE+-]+$$/ { $$NF = $$NF * 200 } { print }' \
-	  $(subst CORNER,SS,$(CHECKS_TOP_SPEF)) > $(subst CORNER,SS,$(CHECKS_BROKEN_SPEF))
-	@if $(call checks_flat,func,SS,$(CHECKS_BROKEN_SPEF),$(CHECKS_BUILD)/cases/flat_heavy); then \
+	  $(subst CORNER,FF,$(CHECKS_TOP_SPEF)) > $(subst CORNER,FF,$(CHECKS_BROKEN_SPEF))
+	@if $(call checks_flat,func,FF,$(CHECKS_BROKEN_SPEF),$(CHECKS_BUILD)/cases/flat_heavy); then \
 	  echo "check-flat-timing-broken: the heavy wires passed, so the check is broken"; exit 1; fi
-	@grep -E '^FAIL setup func SS' $(CHECKS_BUILD)/cases/flat_heavy.txt
+	@grep -E '^FAIL setup func FF' $(CHECKS_BUILD)/cases/flat_heavy.txt
 	@echo "check-flat-timing-broken: the heavy wires fail as they must"
