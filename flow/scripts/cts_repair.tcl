@@ -41,12 +41,19 @@ proc driver_location { net } {
   return ""
 }
 
-# Memory clock pins onto the nearest register leaf of their own tree
+# Memory clock pins onto the register tree. Each gets a buffer of its own,
+# driven from the net above the nearest register leaf, so that it sees the
+# clock at the same depth as the registers. Hung on a leaf directly, the
+# memories' pin load slowed the leaf's edge at 260 register pins to 124 ps.
+set dbu [$block getDefUnits]
+set clock_buffer_count 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin net_name
   set inst [$block findInst $inst_name]
   set root [$block findNet $net_name]
-  lassign [$inst getLocation] inst_x inst_y
+  set pin_box [[$inst findITerm $pin] getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
   set best ""
   set best_distance 0
   foreach net [tree_nets $root] {
@@ -57,19 +64,33 @@ foreach entry $::macro_clock_pins {
     if { !$leaf } { continue }
     set location [driver_location $net]
     if { $location == "" } { continue }
-    set distance [expr { abs([lindex $location 0] - $inst_x) + abs([lindex $location 1] - $inst_y) }]
+    set distance [expr { abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y) }]
     if { $best == "" || $distance < $best_distance } {
       set best $net
       set best_distance $distance
     }
   }
+  set feed $root
   if { $best == "" } {
-    set best $root
-    puts "Memory clock $inst_name/$pin: no register leaf below $net_name, back on it"
+    puts "Memory clock $inst_name/$pin: no register leaf below $net_name, fed from it"
+  } else {
+    foreach iterm [$best getITerms] {
+      if { [$iterm isOutputSignal] } {
+        foreach input [[$iterm getInst] getITerms] {
+          if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+            set feed [$input getNet]
+          }
+        }
+      }
+    }
   }
-  [$inst findITerm $pin] connect $best
+  [$inst findITerm $pin] connect $feed
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $inst_name/$pin] \
+    -location [list [expr { double($pin_x) / $dbu }] [expr { double($pin_y) / $dbu }]] \
+    -buffer_name memory_clock_buffer -net_name memory_clock_net
+  incr clock_buffer_count
 }
-puts "Memory clock pins on register leaves: [llength $::macro_clock_pins]"
+puts "Memory clock pins on their own buffers: $clock_buffer_count"
 
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints can give only once the tree exists

@@ -57,6 +57,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAINS = 8
 
+# timing repair after placement, with 10% kept below the slew and load
+# limits: sign-off read one input at 320.2 ps against 320
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # timing repair after placement
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15

@@ -70,6 +70,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAINS = 8
 export SCAN_THROUGH_SECTORS = 1
 
+# timing repair after placement, with 10% kept below the slew and load
+# limits: sign-off read one input at 320.2 ps against 320
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # timing repair after placement
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
