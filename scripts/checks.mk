@@ -188,16 +188,16 @@ check-flat-timing: $(CHECKS_TIMING_INPUTS)
 	  echo "FAIL flat_timing: only $(CHECKS_FLAT_RUNS) were run"; failed=1; fi; \
 	exit $$failed
 
-# The top's SPEF with every capacitance 200 times larger must fail setup.
-# It runs at FF because the functional session at SS outgrew the memory
-# at hand when the routed levels were linked.
-CHECKS_BROKEN_SPEF = $(CHECKS_BUILD)/cases/top_heavy_CORNER.spef
-check-flat-timing-broken: $(CHECKS_TIMING_INPUTS)
+# A small linked design whose paths from the top into every sector cannot
+# meet a 50 ps clock must fail setup across the hierarchy
+check-flat-timing-broken:
 	@mkdir -p $(CHECKS_BUILD)/cases
-	awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } \
-	  cap && NF >= 3 && $$NF ~ /^[0-9.eE+-]+$$/ { $$NF = $$NF * 200 } { print }' \
-	  $(subst CORNER,FF,$(CHECKS_TOP_SPEF)) > $(subst CORNER,FF,$(CHECKS_BROKEN_SPEF))
-	@if $(call checks_flat,func,FF,$(CHECKS_BROKEN_SPEF),$(CHECKS_BUILD)/cases/flat_heavy); then \
-	  echo "check-flat-timing-broken: the heavy wires passed, so the check is broken"; exit 1; fi
-	@grep -E '^FAIL setup func FF' $(CHECKS_BUILD)/cases/flat_heavy.txt
-	@echo "check-flat-timing-broken: the heavy wires fail as they must"
+	@if CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_CORNER=FF CHECK_MODE=func CHECK_SDC=tests/cases/flat_top.sdc \
+	  CHECK_TOP_NETLIST=tests/cases/flat_top.v CHECK_SECTOR_NETLIST=tests/cases/flat_sector.v \
+	  CHECK_TOP_SPEF=tests/cases/flat_top.spef CHECK_SECTOR_SPEF=tests/cases/flat_sector.spef \
+	  CHECK_SECTOR_PARASITICS=case CHECK_TOP_PARASITICS=case CHECK_CLOCKS=ideal \
+	  CHECK_RESULT=$(CHECKS_BUILD)/cases/flat_case.tsv \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_BUILD)/cases/flat_case.txt 2>&1; then \
+	  echo "check-flat-timing-broken: the slow case passed, so the check is broken"; exit 1; fi
+	@grep -E '^FAIL setup func FF: .*\(8 on paths across the hierarchy\)' $(CHECKS_BUILD)/cases/flat_case.txt
+	@echo "check-flat-timing-broken: the slow case fails as it must"

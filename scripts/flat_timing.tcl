@@ -15,7 +15,7 @@ set sector_parasitics [check_input CHECK_SECTOR_PARASITICS name]
 set top_parasitics [check_input CHECK_TOP_PARASITICS name]
 set clocks [check_input CHECK_CLOCKS name]
 set result_file [check_input CHECK_RESULT name]
-if { $sector_parasitics ni {extracted estimated} || $top_parasitics ni {extracted estimated} ||
+if { $sector_parasitics ni {extracted estimated case} || $top_parasitics ni {extracted estimated case} ||
      $clocks ni {propagated ideal} } {
   puts "FAIL input parasitics $sector_parasitics and $top_parasitics, or clocks $clocks, are not known values"
   exit 1
