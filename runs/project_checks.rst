@@ -226,8 +226,8 @@ Target                        Bad input                                       Re
 ============================  ==============================================  ==========================================
 
 The flat case also fails its items on parasitics and hold, because its SPEFs
-are written by hand for part of the nets and its hold paths are unbounded
-by design. The target looks for the setup line alone.
+are written by hand for part of the nets and its input ``d`` reaches the
+launch flop with no delay. The target looks for the setup line alone.
 
 Not checked, and weaknesses
 ---------------------------
