@@ -159,6 +159,12 @@ write address (99), the carried label's rewrite (101), the fold add enable
 (104) and the idle force count (108). We did not work on them, because that
 bar was already met.
 
+The sector's own mutation check (``signoff run signoff/topo_sector.toml
+--only mutants -j 4``), run again on 20d52bd with the bridge events in its
+review run, still catches 28 of 30 and 15 of 20, with two more proved
+equivalent, as before. Its RTL, bench and configuration there are those of
+e9d8c88.
+
 Weaknesses and gaps
 -------------------
 
@@ -167,8 +173,6 @@ Weaknesses and gaps
   (``topo_union_unit.sv:151-152``). The review run's union bursts were meant
   to reach it. Survivors 99, 101 and 104 sit on the same parent and fold
   paths.
-* The sector's mutation check was not rerun after its review run gained the
-  bridge events. Its last figures are 28 and 15.
 * The top-level testbench runs page does not yet list the new cases, and the
   design review's mutation table, the specification's Verification section
   and the README still give the top as one mutant short.
