@@ -90,11 +90,15 @@ PROJECT_CHECKS += check-vt check-vt-broken check-utilization check-utilization-b
 SIGNOFF_STEPS = layout-sector-final layout-sector-views signoff-sector layout-top-final \
   signoff-top handoff check-withdrawn $(PROJECT_CHECKS)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_FLAGS ?=
+
 signoff-sector:
-	$(SIGNOFF) run signoff/topo_sector.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/topo_sector.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/topo_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/topo_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff:
 	@failed=""; \
