@@ -16,26 +16,28 @@ tests of the front end, the cluster engine and the top (``tests/unit/front``,
 top-level testbench runs list what each run sends. All 11 sector bench runs
 and all 12 top bench runs (workload, idle, hot7, roots100, config, core_reset,
 link_reset, random with three seeds, shapes and sequence) pass on the current
-RTL. R17 is the one finding whose fix is still open. The four-state simulation
-of R1, the scan shift simulation of R10 and the IR check of R11 are runs of
-the next stage.
+RTL. R17 is the one finding whose fix is still open. The four-state
+simulation of R1 and the scan shift simulation of R10 pass at both levels on
+the routed netlists (the gate simulation record). The IR check of R11 runs
+in sign-off with the top fed from bumps on a 38 um grid (the sign-off
+record).
 
 The mutation check runs each bench against single faults put into the RTL.
-The sector bench is above the pass mark of 26 and 14; the top bench is one
-short in the draw over all modules:
+Both benches reach the pass mark of 26 and 14 (the coverage record):
 
 =============  ==============  =======================
 Bench          Mutants caught  Caught in control logic
 =============  ==============  =======================
 sector bench   28 of 30        15 of 20
-top bench      25 of 30        14 of 20
+top bench      26 of 30        14 of 20
 =============  ==============  =======================
 
-The top's survivors are unreachable (OVF_CLUSTERS bit 7), invisible at the
-pins (idle gating of the top and of sector 3's clock), a pair index in the
-labeler's union search and a pair-equality term of column 1's key compare,
-which the roots100 run's bit-by-bit key events did not catch. Both are not
-proved either way, because the check's own proofs ran out of memory.
+The bridge events added to the top's shapes run catch the labeler's pair
+index. The top's four survivors are an unreachable counter bit (OVF_CLUSTERS
+bit 7, since a sector holds at most 15 clusters of over 128 cells), column
+1's tie compare (two keys of one sector never meet there), and the idle
+gating of the top and of sector 3's clock, which changes nothing at the pins.
+None is proved redundant, because the check's own proofs ran out of memory.
 
 .. list-table::
    :header-rows: 1

@@ -726,12 +726,10 @@ project's own scripts measure the rest:
 * that no netlist holds fakeregfile_128x64
 
 The mutation check puts single faults into the RTL and runs each bench
-against them. The sector bench reaches its pass mark and the top bench is one
-mutant short; the design review gives the counts and the survivors.
+against them. Both benches reach the pass mark, and line and branch coverage
+is above 96% at both levels (the coverage record); the design review gives
+the survivors.
 
-Both levels are synthesized and placed but not routed (the record of placed
-timing after the engine fixes). The sector meets the placement target at
--37.1 ps and the top misses it at -81.5 ps. An earlier sector netlist
-at 8 cells a cycle was proved equal to its RTL by equivalence checking (the
-first synthesis record). Figures that rest on the macros' typical-only models,
-or on the sector's views written at placement, are estimates.
+Both levels are routed to GDS (the first pass record) and have been through
+the sign-off command in full (the sign-off record). Figures that rest on the
+macros' typical-only models are estimates.
