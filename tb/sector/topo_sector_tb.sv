@@ -198,6 +198,7 @@ module topo_sector_tb;
   bit              router_direct_turn = 1'b0;
   int              accesses_done = 0;
   bit [15:0]       last_read_data;
+  bit              code_word_written [256];
   bit              ready_fault_seen = 1'b0;
   longint          response_moved_cycle = -10;
   bit              cand_hold = 1'b0;
@@ -539,6 +540,7 @@ module topo_sector_tb;
     bit [15:0] expected_data;
     bit        expected_error;
     bit        counter;
+    bit        unwritten_code_read = 1'b0;
     if (parity != 1'b0) fail("response with parity bit set");
     if (router_state != ROUTER_WAIT) begin
       fail($sformatf("response with no access pending: %h", word));
@@ -548,6 +550,13 @@ module topo_sector_tb;
     if (router_access.write && register_write_kind(router_access.addr)) begin
       cfg_before_write = cfg.copy();
       last_write_cycle = core_cycle;
+    end
+    // The code table is not reset, so a CODE_DATA read of a word that no
+    // write has reached returns whatever the memory holds. Its data is not
+    // compared; the rest of the response still is.
+    if (router_access.addr == REG_CODE_DATA) begin
+      if (router_access.write && cfg.code_addr[1:0] == 2'd3) code_word_written[cfg.code_addr[9:2]] = 1'b1;
+      if (!router_access.write) unwritten_code_read = !code_word_written[cfg.code_addr[9:2]];
     end
     expected_data = cfg.access(router_access.write, router_access.addr, router_access.data, expected_error);
     if (word[63:60] != {1'b0, sector} || word[59] != router_access.write || word[58] != expected_error
@@ -569,7 +578,7 @@ module topo_sector_tb;
       if (!found)
         fail($sformatf("counter %h read %0d, expected %0d (or up to %0d status words later)", router_access.addr,
                        word[47:32], counter_expected(router_access.addr, first), history_events.size() - 1 - first));
-    end else if (word[47:32] != expected_data) begin
+    end else if (word[47:32] != expected_data && !unwritten_code_read) begin
       fail($sformatf("response to %s of %h: data %h, expected %h", router_access.write ? "write" : "read",
                      router_access.addr, word[47:32], expected_data));
     end
