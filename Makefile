@@ -15,6 +15,7 @@ include scripts/gate.mk
 include scripts/power.mk
 include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
+include scripts/top_ir.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help test lock function function-sector function-top early early-sector early-top place \
