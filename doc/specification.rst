@@ -733,3 +733,12 @@ the survivors.
 Both levels are routed to GDS (the first pass record) and have been through
 the sign-off command in full (the sign-off record). Figures that rest on the
 macros' typical-only models are estimates.
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that added this section. The routed levels
+went through the sign-off command in full, coverage is above 96% of lines and
+branches at both levels, and both mutation draws reach their mark. An RTL
+change from here on needs a reason from a report, a review or a failing test,
+and is made as an ECO with its own sign-off configuration.
