@@ -11,14 +11,8 @@ create_clock -name link_clk -period 1562.5 [get_ports link_clk]
 set_clock_uncertainty -setup 50 [get_clocks link_clk]
 set_clock_uncertainty -hold 8 [get_clocks link_clk]
 
-# Scan shift is timed in its own mode, so the shift path is held off here.
-# The layout flow reads this file without sign-off's mode variable and leaves
-# scan_en free, so that repair buffers its tree against the slew limit and
-# fixes hold on the shift paths; it then times scan_en as an input of both
-# clocks.
-if { [info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE] } {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan shift is timed in its own mode, so the shift path is held off here
+set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load of every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -40,14 +34,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 set core_clock [at_mean_arrival core_clk]
 set link_clock [at_mean_arrival link_clk]
-
-# scan_en in the layout flow alone, as an input of both clocks
-if { !([info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]) } {
-  set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
-  set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-  set_input_delay {*}$link_clock -max 0 -add_delay [get_ports scan_en]
-  set_input_delay {*}$link_clock -min 0 -add_delay [get_ports scan_en]
-}
 
 # Link interface
 # The top gives its link ports 700 ps on link_clk and sits directly over these

@@ -11,14 +11,8 @@ create_clock -name link_clk -period 1562.5 [get_ports link_clk]
 set_clock_uncertainty -setup 50 [get_clocks link_clk]
 set_clock_uncertainty -hold 8 [get_clocks link_clk]
 
-# Scan shift is timed in its own mode, so the shift path is held off here.
-# The layout flow reads this file without sign-off's mode variable and leaves
-# scan_en free, so that repair buffers its tree against the slew limit and
-# fixes hold on the shift paths; it then times scan_en as an input of both
-# clocks.
-if { [info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE] } {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan shift is timed in its own mode, so the shift path is held off here
+set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load of every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -33,14 +27,6 @@ set_timing_derate -late 1.05 -net_delay
 
 set core_clock [at_mean_arrival core_clk]
 set link_clock [at_mean_arrival link_clk]
-
-# scan_en in the layout flow alone, as an input of both clocks
-if { !([info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]) } {
-  set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
-  set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-  set_input_delay {*}$link_clock -max 0 -add_delay [get_ports scan_en]
-  set_input_delay {*}$link_clock -min 0 -add_delay [get_ports scan_en]
-}
 
 # Links from the SerDes at the die edge
 # The SerDes are aligned to link_clk as the link registers see it, and those

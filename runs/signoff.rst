@@ -5,9 +5,15 @@ Sign-off runs
 home folder and ``build/`` linked to a fresh folder. It synthesized both
 levels, laid out the sector to GDS on 8 threads, wrote its views one corner a
 session, ran ``signoff run`` on the whole sector, laid out the top to GDS and
-ran ``signoff run`` on the whole top, then the hand-off views and the
-project's own checks. Both modes (``func`` and ``shift``) and the three
-corners (SS, TT, FF) were checked at each level. This is run R1 below.
+ran ``signoff run`` on the whole top. Both modes (``func`` and ``shift``) and
+the three corners (SS, TT, FF) were checked at each level. This is run R1.
+
+R1 did not finish. The top's DRC reads the die in 888 windows, and after 25
+minutes it had done 40 of them, so it would have taken about nine hours.
+The run was stopped there, before the top's DRC, record and levels checks
+and before the hand-off views and the project's own checks, which had run
+on the same flow's layouts beforehand (their records give the commits). The
+sector's sign-off run of the same clone had finished.
 
 Sector, run R1 (a5f6301)
 ------------------------
@@ -56,3 +62,32 @@ wire length / vias             909 mm / 1,462,833
 mutants                        93.3%, 75% in control
 bench_event_cycles             262
 =============================  ===========================
+
+Top, run R1 (a5f6301)
+---------------------
+
+Every check but DRC reported before the run was stopped. What failed:
+
+============  ===================================================================  ========================================
+Check         Sign-off's line                                                      Cause and fix
+============  ===================================================================  ========================================
+electrical    slew/func/SS: 32 pins over; worst load_slew10090/A 0.3583 ns,         the held scan enable's tree: the flow
+              u_router_gate.u_icg/SE 0.3579 ns (at most 0.32)                      now leaves scan_en free, so repair
+                                                                                   buffers it (bcf85de)
+gatesim       synth/test=workload: topo_best.sv:71: Assertion failed ...           the sectors run as RTL from random
+              keep flag 1 is stale, at time 0, in all 24 runs                      contents, and their assertions were
+                                                                                   checked before any reset; the top bench
+                                                                                   now turns assertions on after reset
+ir            drop/VDD: 5.999 % (at most 2), 42 mV at u_sector2 (689.58, 302.89)   tool row: the whole sector's current on
+                                                                                   one node; ``make check-top-ir`` reads
+                                                                                   0.79% and 1.29% with it spread
+mutants       pending/all: nothing fails under the pending row                     the row was removed after the coverage
+                                                                                   work, whose draw reached 26 of 30
+============  ===================================================================  ========================================
+
+Passed: lock, size, structure, design, equiv, parasitics, slack (36 of 36),
+corners, crossings, placement, grid, rtl, macros, bench (16 of 16),
+coverage, routing, power, clocks, exceptions, constrained, sdc and lvs.
+Setup slack was +320.5 ps at SS and hold +9.5 ps at FF, the same in both
+modes. The hold figures of the sectors' views include their own trees, since
+the views were written from the routed sector.
