@@ -91,3 +91,17 @@ coverage, routing, power, clocks, exceptions, constrained, sdc and lvs.
 Setup slack was +320.5 ps at SS and hold +9.5 ps at FF, the same in both
 modes. The hold figures of the sectors' views include their own trees, since
 the views were written from the routed sector.
+
+Run R2 (43bf6d2), stopped
+-------------------------
+
+R2 took the fixes that R1 called for on a clean clone of 43bf6d2. One of
+them left ``scan_en`` free in the layout flow, with an input delay on both
+clocks, so that repair would buffer its tree. That made the scan-enable pin
+of every flop a crossing from the other clock, which the flow then tried to
+meet: its routed sector read -374.4 ps on core_clk with 27,718 failing
+endpoints and 159,492 cells, and the top -467.0 ps. The sector's sign-off
+run of R2 was also killed by the machine running out of memory, with two
+sign-off runs side by side. R2 was stopped and the change reverted
+(e7bac7e). The top's 32 slews on the held enable's tree are listed as open
+until a run shows them gone.
