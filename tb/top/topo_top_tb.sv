@@ -8,6 +8,8 @@ module topo_top_tb;
 
   localparam real LINK_HIGH_NS = 0.781;
   localparam real WATCHDOG_NS = 200000.0;
+  // The ports close by the fifth rising edge after a reset input falls
+  localparam int RESET_EDGES = 5;
 
   topo_top_pins pins ();
 
@@ -52,6 +54,11 @@ module topo_top_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.111;
+
+    // The RTL's assertions are guarded by its reset registers, which start
+    // with any value in a gate-level run. They stay off until both clocks have
+    // had RESET_EDGES rising edges in reset; the guards hold from the third.
+    $assertoff(0);
     pins.core_clk = 1'b0;
     pins.link_clk = 1'b0;
 
@@ -81,6 +88,24 @@ module topo_top_tb;
           #(odd ? 0.782 : 0.781);
           odd = !odd;
         end
+      end
+      // assertions on once both resets hold
+      begin
+        int core_edges;
+        int link_edges;
+        core_edges = 0;
+        link_edges = 0;
+        fork
+          while (core_edges < RESET_EDGES) begin
+            @(posedge pins.core_clk);
+            core_edges = pins.core_rst_n ? 0 : core_edges + 1;
+          end
+          while (link_edges < RESET_EDGES) begin
+            @(posedge pins.link_clk);
+            link_edges = pins.link_rst_n ? 0 : link_edges + 1;
+          end
+        join
+        $asserton(0);
       end
       begin
         #(WATCHDOG_NS);
