@@ -105,3 +105,36 @@ run of R2 was also killed by the machine running out of memory, with two
 sign-off runs side by side. R2 was stopped and the change reverted
 (e7bac7e). The top's 32 slews on the held enable's tree are listed as open
 until a run shows them gone.
+
+Run R3 (e7bac7e, top bench of 05cd3b8)
+--------------------------------------
+
+R3 is a clean clone of e7bac7e, which holds every fix that R1 called for
+except the scan enable change. Its steps ran one at a time, so that no two
+sign-off runs shared the machine: the sector to GDS and its views, the
+sector's sign-off run in full with ``--record``, the top to GDS, and the
+top's sign-off run. The top bench's assertion change (05cd3b8) was pulled
+into the clone after the sector's run had started and before the top's. The
+top's run left out DRC, which would take about nine hours at this die size
+(R1), and the mutation draw, which the coverage record ran on the same RTL
+and benches at 5014851 (26 of 30, 14 of 20); both stand in the pending list.
+
+The sector's verdict was SIGNOFF OPEN, with 27 checks passed and only its
+size open:
+
+=============================  ===========================  ===========================
+Figure                         R1 (a5f6301)                 R3 (e7bac7e)
+=============================  ===========================  ===========================
+setup slack, func, SS          +49.7 ps                     +62.6 ps
+setup slack, shift, SS         +122.2 ps                    +122.5 ps
+hold slack (worst)             +11.1 ps                     +8.0 ps
+clock latency / skew           280 ps / 60.3 ps             282 ps / 28.1 ps
+clock slew at registers (TT)   123.8 ps (limit 60): fail    34.0 ps
+worst slew                     320.2 ps (limit 320): fail   within the limit
+static drop                    1.19%: fail                  0.463% (3.24 mV, limit 0.5%)
+gate simulation                20 of 22                     22 of 22
+power at TT (workload)         148.8 mW                     148.9 mW, 101.1 of it in the memories
+placed cells / utilization     142,140 / 59.3%              140,831 / 59.0%
+wire length / vias             909 mm / 1,462,833           911 mm / 1,471,921
+mutants                        93.3%, 75% in control        93.3%, 75% in control
+=============================  ===========================  ===========================
