@@ -138,3 +138,40 @@ placed cells / utilization     142,140 / 59.3%              140,831 / 59.0%
 wire length / vias             909 mm / 1,462,833           911 mm / 1,471,921
 mutants                        93.3%, 75% in control        93.3%, 75% in control
 =============================  ===========================  ===========================
+
+The top's run ended SIGNOFF PARTIAL, with 25 checks passed, ``ir`` open
+under its tool row, ``levels`` open because the sector's run is open (on its
+size), and DRC and mutants not run:
+
+=============================  ===========================  ===========================
+Figure                         R1 (a5f6301)                 R3 (e7bac7e)
+=============================  ===========================  ===========================
+setup slack, func, SS          +320.5 ps                    +163.2 ps
+setup slack, shift, SS         +320.5 ps                    +370.5 ps
+hold slack (worst)             +9.5 ps                      +10.0 ps
+clock latency / skew           n/a                          561 ps / 46.7 ps
+worst slew                     358.3 ps (limit 320): fail   within the limit
+gate simulation                0 of 24                      24 of 24
+static drop (sign-off)         6.0% at a sector's centre    3.95% at a sector's centre
+power at TT (workload)         n/a                          1,201.8 mW with the sectors
+placed cells / utilization     33,146 / 84.7%               30,499 / 84.7%
+wire length / vias             n/a                          416 mm / 300,220
+all levels' cells              n/a                          1,027,513
+latency / event period         541 / 262 cycles             541 / 262 cycles
+=============================  ===========================  ===========================
+
+The project's own checks on R3's layouts, run in the same clone after the
+sign-off runs (``make`` targets of the same names, each with its bad input,
+which failed as it must):
+
+=======================  ===============================================================
+Check                    R3
+=======================  ===============================================================
+check-vt                 SLVT 4.00% of the sector's 140,831 cells, 2.38% of the top's
+check-utilization        sector started at 52.04%; ten top channels of 10.82 um at most
+check-top-ir             0.754% on VDD, 1.251% on VSS, sector current spread (limit 2.0%)
+check-scan               every chain of both levels shifts, lengths as the layout reports
+check-reset-x            no control output unknown after reset, gates and RTL, both levels
+check-idle-power         chip idle at 1.4% of sustained standard-cell power (TT, limit 15%)
+check-withdrawn          no netlist holds fakeregfile_128x64
+=======================  ===============================================================
