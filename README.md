@@ -18,62 +18,56 @@ routed sector is in runs/images/topo_sector_route.png.
 
 ## Targets and results
 
-Each figure names the run that gave it and the commit it was run on. R1 is
-the `make signoff` run on a clean clone of a5f6301 (runs/signoff.rst): both
-levels to GDS, the sign-off command in full on each, then the project's own
-checks. The fixes that R1 asked for are committed after it, and their own
-figures name the runs that measured them. Paths through the memories rest on
-their typical-only views and are estimates.
+Each figure names the run that gave it and the commit it was run on. R3 is
+the sign-off run on a clean clone of e7bac7e (runs/signoff.rst): both levels
+rebuilt to GDS, the sign-off command in full on the sector and on the top
+without its DRC (about nine hours at this die size) and its mutation draw,
+then the project's own checks on the same layouts. R1 (a5f6301) was the
+first such run, and the fixes between the two are in the same record. Paths
+through the memories rest on their typical-only views and are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core_clk, sector | 1.111 ns at SS | +49.7 ps setup (SS), +11.1 ps hold (FF), both modes, all corners | sign-off R1 (a5f6301) |
-| core_clk, top | 1.111 ns at SS | +320.5 ps setup (SS), +9.5 ps hold (FF), both modes, all corners | sign-off R1 (a5f6301) |
-| link_clk | 1.5625 ns | met at both levels in R1 | sign-off R1 (a5f6301) |
+| core_clk, sector | 1.111 ns at SS | +62.6 ps setup (SS), +8.0 ps hold, both modes, all corners | sign-off R3 (e7bac7e) |
+| core_clk, top | 1.111 ns at SS | +163.2 ps setup (SS), +10.0 ps hold, both modes, all corners | sign-off R3 (e7bac7e) |
+| link_clk | 1.5625 ns | met at both levels | sign-off R3 (e7bac7e) |
 | placed timing | within 55 ps | +86.5 ps sector, +71.9 ps top, after setup repair at placement | runs/timing_closure.rst (8b45fbe) |
-| sector size | about 26,000 cells; check allows 78,000 | 125,982 logic cells, 142,140 placed: open | sign-off R1 (a5f6301) |
-| top size | about 11,000 cells | 33,146 placed cells (routed) | runs/project_checks.rst (routed top of d85febc) |
+| sector size | about 26,000 cells; check allows 78,000 | 125,982 logic cells, 140,831 placed: open | sign-off R3 (e7bac7e) |
+| top size | about 11,000 cells | 19,657 logic cells, 30,499 placed | sign-off R3 (e7bac7e) |
+| all cells | about 219,000 placed | 1,027,513 over both levels | sign-off R3 (e7bac7e) |
 | CELLS_PER_CYCLE | 6 to 8 | 8 | runs/first_synthesis.rst (3934e92) |
-| event period | 360 cycles | 262 cycles | sign-off bench, test=workload, R1 (a5f6301) |
-| event latency | 600 cycles | 541 cycles (top sustained run) | sign-off bench check, test=workload (038b2b5) |
-| SLVT share | at most 25% | 3.9% sector, 2.8% top | runs/project_checks.rst (70cc4c3) |
-| utilization at start | 52% | 52.0% (59.9% routed) | runs/project_checks.rst (70cc4c3) |
-| top channels | at most 12 um | 10.8 um | runs/project_checks.rst (70cc4c3) |
-| static IR, sector | 0.5% | 1.19% in R1: missed; the denser grid of 5014851 is not yet measured | sign-off R1 (a5f6301) |
-| static IR, top | 2.0% | 6.0% at a sector's centre in sign-off (its whole current on one node: tool row); 0.79% VDD, 1.29% VSS with the sectors' current spread over their pins | sign-off R1; runs/top_ir.rst (43bf6d2) |
-| idle power | at most 15% of sustained | 1.4% of standard-cell power (chip, TT) | runs/idle_power.rst (7a18a34) |
-| scan shift, every chain | passes | passes at both levels, 8 chains | runs/gate_simulation.rst (e75f9dd) |
-| four-state reset | no control output unknown | passes at both levels | runs/gate_simulation.rst (e75f9dd) |
-| coverage | 90% lines and branches | sector 99.7% / 98.6%, top 99.0% / 97.4% | runs/coverage.rst (e9d8c88) |
-| mutants | 26 of 30, 14 of 20 in control | sector 28 and 15; top 26 and 14 | runs/coverage.rst (5014851) |
-| withdrawn macro | in no netlist | none in the synthesized, placed and routed netlists | make check-withdrawn |
+| event period | 360 cycles | 262 cycles | sign-off bench, test=workload, R3 (e7bac7e) |
+| event latency | 600 cycles | 541 cycles | sign-off bench, test=workload, R3 (e7bac7e) |
+| SLVT share | at most 25% | 4.0% sector, 2.4% top | make check-vt, R3 (e7bac7e) |
+| utilization at start | 52% | 52.0% (59.0% routed) | make check-utilization, sign-off R3 (e7bac7e) |
+| top channels | at most 12 um | 10.82 um | make check-utilization, R3 (e7bac7e) |
+| static IR, sector | 0.5% | 0.463% (3.24 mV) | sign-off R3 (e7bac7e) |
+| static IR, top | 2.0% | 0.75% VDD, 1.25% VSS with each sector's current over its pins; sign-off reads 3.95% with it on one node (tool row) | make check-top-ir, sign-off R3 (e7bac7e) |
+| idle power | at most 15% of sustained | 1.4% of standard-cell power (chip, TT) | make check-idle-power, R3 (e7bac7e) |
+| scan shift, every chain | passes | passes at both levels | make check-scan, R3 (e7bac7e) |
+| four-state reset | no control output unknown | passes at both levels | make check-reset-x, R3 (e7bac7e) |
+| coverage | 90% lines and branches | sector 99.7% / 98.6%, top 99.0% / 97.4% | runs/coverage.rst (e9d8c88); sign-off R3 passes |
+| mutants | 26 of 30, 14 of 20 in control | sector 28 and 15 (R3); top 26 and 14 | sign-off R3; runs/coverage.rst (5014851) |
+| withdrawn macro | in no netlist | none | make check-withdrawn, R3 (e7bac7e) |
 
 ## Status
 
 Closed: the specification with its review table, the reference model, the
 whole RTL at full size, both testbenches, coverage and mutants at both
 levels, constraints by mode, both levels through clock trees and routing to
-GDS with no router violation, the hand-off views, the full sign-off runs at
-both levels, and the project's own checks (scan shift, four-state reset,
-idle power, Vt share, utilization, clock trees, flat timing, the top's drop
-with spread sector current). The RTL is frozen: after this point an RTL change
-needs a reason from a report, a review or a failing test.
+GDS with no router violation, the hand-off views, the sign-off runs, and the
+project's own checks. The sector's sign-off run R3 is open only on its
+size. The RTL is frozen: after this point an RTL change needs a reason from
+a report, a review or a failing test.
 
 Not signed off. Open (signoff/pending lists each with its figure):
 
 - The sector is 4.9 times its planned size, over the specification's ceiling
   of 52,000 cells. The labeler and the resolver hold most of it.
-- R1 missed, and commits after it address: the sector's drop (1.19% against
-  0.5%), its clock slew at 260 register pins beside memories (124 ps against
-  60 ps at TT), one slew of 320.2 ps against 320 ps, 32 slews on the top's
-  scan enable tree, and the gate simulations (a bench read of an unwritten
-  code-table word at the sector, and assertions checked before reset at the
-  top). The second `make signoff` run on the fixed commit was started and its
-  result is in runs/signoff.rst as far as it had come.
+- The top's DRC has not run to its end (about nine hours at this die size).
 - The sign-off drop check lumps each sector's current on one node at the
-  top, which reads 6.0%; the project's own network check stands in.
-- The project's skew check reads 66.6 ps on the sector's core_clk at SS
-  against its own 55.6 ps bound (sign-off's clock checks pass).
+  top; the project's own network check stands in.
+- The top's run is open on ``levels`` while the sector's run is open.
 
 Each figure comes from the commit named beside it; the README is current at the commit that last changed it.
 
