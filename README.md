@@ -82,8 +82,8 @@ synthesis, the sector through global placement with its layout gates, the
 withdrawn-macro check, equivalence of the placed sector with its RTL, the
 early sign-off runs of both levels and the floorplan and scan check.
 `make signoff` rebuilds both levels to GDS from the committed files and runs
-the sign-off command and the project's own checks (about two and a half
-hours on 15 cores), and `make handoff` collects GDS, LEF, Liberty, netlist,
+the sign-off command and the project's own checks (about two hours on 15
+cores without the top's DRC, which adds about nine; runs/signoff.rst), and `make handoff` collects GDS, LEF, Liberty, netlist,
 SPEF, SDC and pin order of both levels. `make help` lists the other
 targets.
 
