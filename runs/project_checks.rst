@@ -251,3 +251,24 @@ Not checked, and weaknesses
   The layout's repair brings them in, since the layout's dont-use list does
   not name them. The Vt check reports the count but does not judge it.
 * The Vt share counts cells, not area or leakage.
+
+On run R3's layouts
+-------------------
+
+The same checks ran again on the layouts of sign-off run R3 (e7bac7e),
+with the sign-off runs' own netlists and extracted SPEFs. The memories now
+have clock buffers of their own, and the sector's core_clk spread fell from
+66.6 ps to 30.5 ps at SS:
+
+============  ==========  ========  ========  ========
+Level         Clock       SS        TT        FF
+============  ==========  ========  ========  ========
+topo_sector   core_clk    30.5 ps   25.4 ps   23.0 ps
+topo_sector   link_clk    4.8 ps    4.5 ps    4.4 ps
+topo_top      core_clk    49.0 ps   45.1 ps   42.5 ps
+============  ==========  ========  ========  ========
+
+All pass the 55.6 ps bound (78.1 ps on link_clk), and the bad input fails
+at 123.4 ps. SLVT is 4.00% of the sector's cells and 2.38% of the top's,
+the sector started at 52.04%, and the ten channels are 10.82 um at most
+(runs/signoff.rst).
