@@ -68,6 +68,9 @@ Not signed off. Open (signoff/pending lists each with its figure):
 - The sign-off drop check lumps each sector's current on one node at the
   top; the project's own network check stands in.
 - The top's run is open on ``levels`` while the sector's run is open.
+- Flat timing on R3's sign-off netlists fails its annotation item (64 loaded
+  drivers without parasitics once the sectors are linked), and its setup and
+  hold sessions had not finished when the session ended.
 
 Each figure comes from the commit named beside it; the README is current at the commit that last changed it.
 
