@@ -56,7 +56,7 @@ Closed: the specification with its review table, the reference model, the
 whole RTL at full size, both testbenches, coverage and mutants at both
 levels, constraints by mode, both levels through clock trees and routing to
 GDS with no router violation, the hand-off views, the sign-off runs, and the
-project's own checks. The sector's sign-off run R3 is open only on its
+project's own checks but flat timing. The sector's sign-off run R3 is open only on its
 size. The RTL is frozen: after this point an RTL change needs a reason from
 a report, a review or a failing test.
 
