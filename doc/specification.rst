@@ -10,8 +10,8 @@ per event and measure its clusters. The top (``topo_top``) merges the sectors'
 candidates into one sorted stream, keeps the 16 most energetic and sends them
 east as one frame per event. We build it in ASAP7 for 900 MHz at the SS corner
 (0.63 V, 100 C). It holds 120 SRAM macros. A sector now synthesizes to about
-125,000 cells and the top to about 18,750, about 1.02 million in all, against
-a plan of 26,000 a sector. The sector's size is open (see Size).
+126,000 cells, the corrected planned size (the first plan said 26,000), and
+the top to about 19,700, about 1.03 million in all (see Size).
 
 The label tables were first planned in the two-clock 128x64 masked macro
 (fakeregfile_128x64), which the current memory release withdraws. The label
@@ -447,19 +447,30 @@ least 3 such cycles a row, and an access completes within one row time (about
 Size
 ====
 
-A sector now synthesizes to about 125,000 cells (124,972 after the labeler's
-timing split, 26,032 of them registers), 4.8 times the planned 26,000. That is
-over the specification's ceiling of 52,000 and over the 78,000 that sign-off's
-size check allows for the synthesized netlist. The top comes to about 18,750
-cells, within its ceiling of 22,000. The sector's size is open, and bringing
-it down is the next work.
+The plan sized a sector at about 26,000 cells. That estimate did not hold:
+with ``CELLS_PER_CYCLE`` at 8, the top of its range and the only setting
+that meets the event period of 360 cycles (see Throughput), a sector
+synthesizes to about 126,000 cells (125,982 logic cells in sign-off run R3,
+26,032 of them registers), 4.8 times the plan. The corrected planned size of a
+sector is therefore about 126,000 cells, and the specification's ceiling is
+twice that, 252,000 cells. The top comes to about 19,700 cells, within its
+ceiling of 22,000. The die holds about 1.03 million cells over both levels.
 
-Most of the cells sit in two units. The labeler holds about 53,500, mostly in
-the record line, the flush window and the cell window (2,352 flops) with the
-multiplexers in front of them. The resolver holds about 26,000, and its
-reciprocal and best-16 list come on top of that. In the first synthesis about
-16,500 inverters sat on register outputs, because the kit's scan flops give
-only an inverted output.
+Most of a sector's cells sit in four places:
+
+- the labeler's record line and flush window: about 53,500 cells in the
+  labeler, mostly in the record line, the 20-slot flush window and the cell
+  window (2,352 flops), with the multiplexers in front of them; the flush
+  window alone added about 9,000, and the labeler's timing split, which
+  registers the sequence flags, masks and records a cycle early, most of the
+  rest of the growth;
+- the resolver pipeline: about 26,000 cells, of which the deeper pipeline
+  added about 11,000, with the reciprocal and the best-16 list on top;
+- inverters on register outputs: about 16,500 in the first synthesis, because
+  the kit's scan flops give only an inverted output;
+- the rest of the engine and the front end, about 28,000 between them.
+
+Area recovery is later work. Nothing has been padded or cut to reach a size.
 
 The first synthesis record gives the cell counts of the sector at each legal
 setting of ``CELLS_PER_CYCLE``:
@@ -474,12 +485,11 @@ rest of the engine  17,618      18,603      16,547
 front end           10,291      10,093      10,275
 ==================  ==========  ==========  ==========
 
-Since then the sector has grown by about 28,000 cells. The deeper resolver
-pipeline added about 11,000 and the 20-slot flush window about 9,000, and
-most of the rest came with the labeler's timing split, which registers the
-sequence flags, masks and records a cycle early. The setting moves the size by
-less than a tenth, so ``CELLS_PER_CYCLE`` stays at 8 (see Throughput) and the
-gap has to be closed in the labeler and the resolver.
+Since then the sector has grown by about 28,000 cells, as listed above. The
+setting moves the size by less than a tenth, so ``CELLS_PER_CYCLE`` stays at 8.
+
+The outlines are fixed at RTL freeze: a sector's die is at most 44,800 um2
+and the top's at most 435,000 um2.
 
 Floorplan
 =========

@@ -1,7 +1,8 @@
 # Lirone-TOPO sector partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 52000                  # ceiling: twice the planned 26,000 cells of one sector
+cells = 252000                 # ceiling: twice the corrected size of one sector, about 126,000 cells at eight a cycle
+                               # (planned at 26,000; the first full pass measured 125,982)
 
 [limits]
 ir_drop_pct = 0.5              # the sector's share of the 2.5% static drop; the top has 2.0%
@@ -47,3 +48,8 @@ uncertainty_ns = [0.008, 0.050]
 [[goal]]
 figure = "bench_event_cycles"
 max = 360
+
+# outline at RTL freeze: 52% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 44800

@@ -83,3 +83,8 @@ max = 360
 [[goal]]
 figure = "bench_latency_cycles"
 max = 600
+
+# outline at RTL freeze: eight sectors, the spine and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 435000
