@@ -38,17 +38,19 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LAYOUT_SDC=$(abspath $(3)) \
   SET_RC_TCL=$(abspath flow/scripts/set_rc.tcl) \
   LAYOUT_VIEWS=$(SECTOR_VIEWS) \
-  LAYOUT_SECTOR_GDS=$(call layout_results,topo_sector)/6_final.gds \
+  LAYOUT_SECTOR_GDS=$(abspath $(LAYOUT_BUILD)/topo_sector/views/topo_sector_merge.gds) \
   SKIP_REPORT_METRICS=1
 
 # A script in the flow's environment on a saved stage
 # $(1) flow command, $(2) script, $(3) stage, $(4) log name
 layout_script = $(1) RUN_SCRIPT=$(abspath $(2)) LAYOUT_STAGE=$(3) RUN_LOG_NAME_STEM=$(4) run
 
-# Rewrites $(1) with the checksums of $(2) only when they changed
+# Rewrites $(1) with the checksums of $(2) only when they changed. Paths are
+# kept relative to the checkout, so that a new checkout at another place
+# keeps the stages of a build folder that it takes over.
 define layout_key
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new
+	@sha256sum $(2) | sed 's| $(CURDIR)/| |' > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "layout: inputs of $(notdir $(1)) changed"; fi
 endef
 
@@ -203,7 +205,10 @@ layout-sector-final: $(SECTOR_WORK)/final.done
 SECTOR_VIEW_FLOW = $(SECTOR_FLOW) CORNERS= RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
   LAYOUT_VIEW_OUT=$(SECTOR_VIEWS)
 
-$(SECTOR_VIEWS)/topo_sector.lef: $(SECTOR_WORK)/final.done flow/scripts/write_views.tcl
+$(SECTOR_WORK)/views.key: flow/scripts/write_views.tcl FORCE
+	$(call layout_key,$@,flow/scripts/write_views.tcl)
+
+$(SECTOR_VIEWS)/topo_sector.lef: $(SECTOR_WORK)/final.done $(SECTOR_WORK)/views.key
 	@mkdir -p $(SECTOR_VIEWS)
 	$(SECTOR_VIEW_FLOW) RUN_LOG_NAME_STEM=views_slow CORNER=WC LAYOUT_VIEW_CORNER=slow run
 	$(SECTOR_VIEW_FLOW) RUN_LOG_NAME_STEM=views_fast CORNER=BC LAYOUT_VIEW_CORNER=fast run
@@ -276,7 +281,20 @@ $(TOP_WORK)/grt.done: $(TOP_WORK)/cts.done
 $(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
 	$(call layout_route,topo_top,$(TOP_FLOW))
 
-$(TOP_WORK)/final.done: $(TOP_WORK)/route.done
+# The sector's GDS as the top's merge reads it: library cells left empty and
+# the sector's vias renamed, so that no shape is added twice
+TOP_FINAL_INPUTS = flow/scripts/sector_merge_gds.py
+SECTOR_MERGE_GDS = $(SECTOR_VIEWS)/topo_sector_merge.gds
+
+$(TOP_WORK)/final.key: $(TOP_FINAL_INPUTS) FORCE
+	$(call layout_key,$@,$(TOP_FINAL_INPUTS))
+
+$(SECTOR_MERGE_GDS): $(SECTOR_WORK)/final.done $(TOP_WORK)/final.key
+	@mkdir -p $(dir $@)
+	klayout -b -r flow/scripts/sector_merge_gds.py -rd in_gds=$(SECTOR_RESULTS)/6_final.gds -rd out_gds=$@ \
+	  -rd libs="$(wildcard $(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_[RL]_220121a.gds $(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds)"
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/route.done $(SECTOR_MERGE_GDS)
 	$(call layout_final,topo_top,$(TOP_FLOW))
 
 $(TOP_RESULTS)/3_3_place_gp.def: $(TOP_WORK)/global.done ;
@@ -295,7 +313,10 @@ TOP_VIEWS = $(abspath $(LAYOUT_BUILD)/topo_top/views)
 TOP_VIEW_FLOW = $(TOP_FLOW) CORNERS= RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
   LAYOUT_VIEW_OUT=$(TOP_VIEWS)
 
-$(TOP_VIEWS)/topo_top.lef: $(TOP_WORK)/final.done flow/scripts/write_views.tcl
+$(TOP_WORK)/views.key: flow/scripts/write_views.tcl FORCE
+	$(call layout_key,$@,flow/scripts/write_views.tcl)
+
+$(TOP_VIEWS)/topo_top.lef: $(TOP_WORK)/final.done $(TOP_WORK)/views.key
 	@mkdir -p $(TOP_VIEWS)
 	$(TOP_VIEW_FLOW) RUN_LOG_NAME_STEM=views_slow CORNER=WC LAYOUT_VIEW_CORNER=slow \
 	  ADDITIONAL_LIBS=$(SECTOR_VIEWS)/topo_sector_slow.lib run
