@@ -5,9 +5,9 @@
 # that stays x would count as no toggle.
 
 POWER_POPPY ?= poppy
-POWER_POPPY_THREADS ?= 2
+POWER_SIM_THREADS ?= 2
 
 # $(1) file list, $(2) plusargs, $(3) log
 power_simulate = $(POWER_POPPY) sim -f $(1) --top power_harness --seed 1 \
-  --threads $(POWER_POPPY_THREADS) --build-threads $(POWER_POPPY_THREADS) \
+  --threads $(POWER_SIM_THREADS) --build-threads $(POWER_SIM_THREADS) \
   --x-initial 0 $(2) > $(3) 2>&1
