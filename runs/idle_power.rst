@@ -11,7 +11,7 @@ flops and of its clock tree.
 The judged figures are at the typical corner (TT, 0.7 V, 25 C) and come
 from this command at commit 16ded6d::
 
-    make -j 4 check-idle-power check-idle-power-broken POWER_POPPY_THREADS=1 \
+    make -j 4 check-idle-power check-idle-power-broken POWER_SIM_THREADS=1 \
       POWER_SECTOR_LAYOUT=build/power/inputs/topo_sector/6_final.v \
       POWER_TOP_LAYOUT=build/power/inputs/topo_top/6_final.v \
       POWER_SECTOR_VIEWS=build/power/inputs/views
