@@ -3,129 +3,392 @@ Lirone-TOPO integration notes
 =============================
 
 Lirone-TOPO is delivered as one hard block, ``topo_top``, which contains eight
-instances of the hardened sector ``topo_sector``. The chip sees only the top's
-ports, listed in the interface specification.
+instances of the hardened sector ``topo_sector``. The chip sees only the
+top's ports, which the interface specification lists. These notes give what
+the chip must provide around the block and what it may rely on. Unless a
+figure names another run, it comes from sign-off run R3 on a clean clone of
+commit e7bac7e.
 
-Levels
-======
+The block
+=========
 
 ``topo_sector`` is hardened once and placed eight times, as ``u_sector0`` to
 ``u_sector3`` in the north row (west to east, orientation R0) and
 ``u_sector4`` to ``u_sector7`` in the south row, mirrored about the x axis
-(MX).
+(MX). Column c holds sectors c and c + 4, and the spine of top logic runs
+between the rows.
 
-===========  ===================  =====================================================
-Block        Die (um)             Derived from
-===========  ===================  =====================================================
-sector       238.5 x 150.7        synthesized netlist at 52% utilization, 1.6:1, 2.16 um
-                                  margin
-top          990.7 x 327.3        four sectors a row, 10.8 um channels, 21.6 um spine,
-                                  2.16 um margin (3.03:1)
-===========  ===================  =====================================================
+======  ==============  ========================  ==========================================
+Level   Die (um)        Routing                   Supply pins
+======  ==============  ========================  ==========================================
+sector  266.3 x 168.1   M1 to M6                  61 horizontal M6 straps per net, 2.7 um
+                                                  apart, across the whole core
+top     1102.0 x 394.5  signals to M7, power      102 vertical M9 straps per net, 10.8 um
+                        grid on M7 to M9          apart, across the whole core
+======  ==============  ========================  ==========================================
 
-The specification derives both. Both dies were sized from a sector netlist of
-about 96,000 cells. The sector now synthesizes to about 125,000 cells, 4.8
-times its planned count, and its size is open. The sector's die is sized
-again from the netlist of that work, and the top's die follows the sector's
-abstract.
+The specification derives both dies (section Floorplan). Sectors route up to
+M6. The top routes signals up to M7 and carries its power grid on M7 to M9,
+with M7 straps over the whole die that join each sector's M6 supply pins. The
+block therefore uses every routing layer up to M9 over its whole area, so the
+chip must not route over it.
 
-Sectors route M1 to M6. The top routes signals up to M7 and carries its power
-grid on M7 to M9. The block therefore uses all routing layers up to M9 over
-its whole area.
+Clocks
+======
 
-Views
-=====
+``core_clk`` and ``link_clk`` are asynchronous to each other, and all eight
+links share ``link_clk``. In operation both clocks must run continuously, in
+idle and in reset as well, because the reset synchronizers, the FIFO reset
+handshake, the beam-gap wake logic and each sector's FIFO occupancy compare
+work on the ungated clocks.
 
-``make`` builds, for the sector and for the top:
+============  ====================  ==========  ===============  ===============
+Clock         Functional mode       Shift mode  Setup            Hold
+                                                uncertainty      uncertainty
+============  ====================  ==========  ===============  ===============
+``core_clk``  900 MHz (1.111 ns)    100 MHz     33 ps            8 ps
+``link_clk``  640 MHz (1.5625 ns)   100 MHz     50 ps            8 ps
+============  ====================  ==========  ===============  ===============
 
-* GDS (the top's merged with the sectors')
-* the synthesized and the final netlist
-* LEF, Liberty timing views per corner and SPEF
-* the constraints of each mode (``func`` and ``shift``)
-* the pin order
+Both clocks enter in the channel between columns 1 and 2, so their trees
+start at equal distance from every sector. The top's trees add these delays
+from the clock pins, in the functional timing of sign-off run R3:
 
-So far the sector's abstract and its slow and fast timing views are written
-at placement, from a session with its own clock tree that is not kept. Their
-figures are estimates until the routed sector writes them again. The memory
-plan maps each table from the withdrawn macro to the macros in use.
+================================================  =============  =============  =============
+Arrival after the top's clock pin                 SS             TT             FF
+================================================  =============  =============  =============
+``core_clk`` at the top's registers (mean)        561 ps         420 ps         340 ps
+``link_clk`` at the eight sectors' pins           386 to 408 ps  300 to 319 ps  249 to 267 ps
+``link_clk`` on to a sector's registers (mean)    +110 ps        +78 ps         +60 ps
+================================================  =============  =============  =============
 
-Clocks and resets
-=================
+Aligning the link SerDes
+------------------------
 
-``core_clk`` (900 MHz) and ``link_clk`` (640 MHz) are asynchronous to each
-other, and all eight links share ``link_clk``. The chip must align the link
-SerDes to that one clock, with the link words valid 700 ps after its edge at
-the pins. ``beam_sync`` is sampled on ``core_clk`` with 500 ps of input delay.
-``out_valid`` and ``out_data`` leave 450 ps before the next edge at the
-neighbor, and the output port has no back-pressure. The readout must accept a
-word in any cycle.
+The SerDes must be aligned to ``link_clk`` as each sector's link registers
+see it, and those registers sit inside the sectors. The top has no register
+of its own on ``link_clk``. Once the clock tree is built, the constraints
+therefore time each link's inputs from its own sector's ``link_clk`` pin
+(``u_sectorN/link_clk`` for ``linkN_valid`` and ``linkN_data``), and the
+sector's timing view adds the way on to its registers. A link word may change
+at the top's pins from the edge at that sector pin until 700 ps after it, and
+must then hold until the next edge reaches the pin.
+
+At SS the edge reaches the sector pins 386 to 408 ps after the top's
+``link_clk`` pin. A SerDes launched from the edge at the top's pin would
+therefore change its word about 400 ps too early, inside the hold window of
+the sector's registers. The chip must delay each SerDes launch to the edge at
+its own sector's pin, for example by clocking the SerDes from a branch
+balanced to that pin. For link 6 at SS, the words may then change between 386
+and 1,086 ps after the edge at the top's pin.
+
+A launch that lags the edge at the pin costs setup slack, of which every link
+has more than 400 ps at SS in R3. A launch that leads it costs hold slack, of
+which every link has less than 18 ps at FF (+14.4 ps on ``link7_data[29]``).
+The eight pins lie within 22 ps of each other at every corner. One common
+branch can therefore serve all eight links if it is balanced to the latest
+pin (``u_sector0``), but not if it is balanced to an earlier one.
+
+The constraints count from the sector pins because, counted from the ideal
+edge at the top's pin, every link input needed up to 24 hold buffers for the
+420 ps of the top's tree (the specification, section Modes and constraints).
+
+Ports and their budgets
+=======================
+
+Every port is driven through a BUFx2 and loaded with 5 fF in the constraints.
+The ``core_clk`` budgets count from the mean arrival at the top's registers
+(561 ps at SS), and the link budgets from each sector's ``link_clk`` pin. The
+output port has no back-pressure, so the readout must accept a word in any
+cycle. ``beam_sync`` is not synchronized inside and must come from the
+``core_clk`` domain.
+
+================================  ==============================  ====================  =========================
+Port                              Clock reference                 Outside the top       R3 worst slack (setup at
+                                                                  (max, min)            SS, hold at FF)
+================================  ==============================  ====================  =========================
+``linkN_valid``, ``linkN_data``   ``link_clk`` at                 input 700 ps, 0 ps    +406.3 ps, +14.4 ps
+                                  ``u_sectorN/link_clk``
+``beam_sync``                     ``core_clk``, top registers     input 500 ps, 0 ps    +230.5 ps, +76.6 ps
+``out_valid``, ``out_data``       ``core_clk``, top registers     output 450 ps, 0 ps   +235.5 ps, +102.6 ps
+``scan_in``, functional mode      chain 0 ``link_clk`` at         input 400 ps, 0 ps    +234.6 ps, +49.0 ps
+                                  ``u_sector0/link_clk``, chains
+                                  1 to 7 ``core_clk``
+``scan_out``, functional mode     chain 0 ``link_clk`` at         output 400 ps, 0 ps   +343.1 ps, +105.4 ps
+                                  ``u_sector4/link_clk``, chains
+                                  1 to 7 ``core_clk``
+``scan_in``, ``scan_out``, shift  as above, at 100 MHz            4.0 ns each way       met
+``core_rst_n``, ``link_rst_n``    none                            900 ps to the         +370.5 ps
+                                                                  sector pins and the
+                                                                  top's synchronizer
+``scan_en``                       none, held by case analysis     not timed
+================================  ==============================  ====================  =========================
+
+The scan ports stay timed in the functional mode, because a flop's scan
+input is checked whatever ``scan_en`` holds. ``scan_en`` itself is held at 0
+in the functional mode and at 1 in the shift mode, so no path from it is
+timed. A tester must change it with margin, for example while the clocks are
+stopped.
+
+Inside the block the top gives each sector these budgets, which the sector's
+own constraints carry and flat timing across the hierarchy checks:
+
+==============================  =================================================
+Sector ports                    Outside the sector
+==============================  =================================================
+link inputs                     800 ps on ``link_clk`` (the top's 700 ps, its
+                                buffer and wire)
+spine inputs and outputs        333 ps on ``core_clk`` (0.3 of the period)
+scan ports                      667 ps in the functional mode, 5.5 ns in shift
+raw resets                      200 ps from the pin to the first synchronizer
+                                stage
+==============================  =================================================
+
+Resets
+======
 
 ``core_rst_n`` and ``link_rst_n`` are active low and may be asserted and
-released at any time. The block synchronizes each in its own domain. A reset
-of either domain alone is allowed and its effect at the ports is given in the
-interface specification. In the ``shift`` mode both clocks run at 100 MHz
-with ``scan_en`` at 1, through eight chains from ``scan_in`` to ``scan_out``.
+released at any time, in any order. Each is synchronized in its own domain by
+two plain flops and used as a synchronous reset, and no flop has an
+asynchronous set or reset. A reset therefore acts only while its clock runs,
+and a reset of either domain also resets the FIFO from both sides through a
+request and acknowledge pair, which needs the other clock as well. The chip
+must keep both clocks running through every reset. The resets must be free
+of glitches, because a glitch that meets a clock edge is taken as a reset.
 
-Pin sides
-=========
+The ports close by the fifth rising edge of their clock after a reset input
+falls. A reset pulse is seen only when it spans a rising edge at the first
+synchronizer flop, so it should cover at least two edges of its own clock.
+At power-up the top-level testbench holds both resets low for 24 core cycles
+with both clocks running, releases ``link_rst_n`` and then ``core_rst_n``, and
+waits 24 core cycles before the first link word. The sector bench releases
+both together after 16 cycles. The four-state reset check of R3 holds both
+for 32 core cycles, and no control output is unknown after it at either
+level.
 
-The pins stand as placed in the top floorplan:
+The top's own logic leaves reset four cycles after its synchronizer releases,
+and its clock gates are held open four cycles more, so the top starts a few
+cycles after the sectors. Link words that arrive while a FIFO reset request
+is still in flight are dropped, and an event that loses words this way is
+discarded with FIFO_OVF. The first status word of each sector after any core
+reset carries RESET_DISCARD, whether or not an event was lost, so the first
+frame after power-up shows RESET_DISCARD for every sector that sent one.
 
-==========  ===============================================================
-Edge        Pins
-==========  ===============================================================
-north       ``link0_*`` to ``link3_*``, each on the M5 track of its sector's
-            pin, and ``core_clk`` in the channel between columns 1 and 2
-south       ``link4_*`` to ``link7_*``, each on the M5 track of its sector's
-            pin, and ``link_clk`` with ``link_rst_n`` in the channel between
-            columns 1 and 2
-east        ``out_valid`` and ``out_data``, on the spine
-west        ``core_rst_n``, ``beam_sync``, ``scan_en``, ``scan_in`` and
-            ``scan_out``, on the spine
-==========  ===============================================================
+A reset of one domain alone does the following (the interface specification
+has the port-level detail):
 
-Both clocks enter in the middle channel, so their trees start at equal
-distance from every sector. ``link_rst_n`` stands beside ``link_clk`` on the
-south edge, and the other reset is on the west edge. The scan chains start at
-sector 0 and end at sector 4, both at the west end of the spine.
-
-A sector has its link pins on its north edge, with ``link_data[63:0]``,
-``link_valid``, ``link_rst_n`` and ``link_clk`` west of the FIFO pair and
-``link_data[127:64]`` east of it. All other pins are on its south edge, which
-faces the spine, with ``core_clk`` near the middle. In the south row the
-mirrored sectors face the die's south edge with their link pins.
+======================  =========================================  =========================================
+Reset                   Each sector                                Top and output port
+======================  =========================================  =========================================
+``core_rst_n`` alone    core logic, registers and counters to      top logic, ``GAP_CYCLES``, ``FRAMES`` and
+                        their reset values, FIFO cleared from      ``LATE_FRAMES`` to reset values, frames,
+                        both sides, the event in flight and the    responses and the router's packet in
+                        up queue lost, code table kept             flight lost. The first frame belongs to
+                                                                   the first event started after the reset.
+``link_rst_n`` alone    link receiver and FIFO cleared from both   the event in flight ends with a frame
+                        sides, the event in flight discarded with  that carries RESET_DISCARD for every
+                        a status word (RESET_DISCARD,              sector and no candidates
+                        ``RESET_DISCARDS`` counted), core
+                        registers kept
+======================  =========================================  =========================================
 
 Power
 =====
 
-The static IR-drop limit of 2.5% is split into 0.5% inside each sector and
-2.0% in the top. The top's grid is to be fed from bumps on a 38 um grid per
-supply net, landing on strap crossings. The derivation is in the
-specification. As placed, the top has M7, M8 and M9 straps at a 10.8 um pitch
-over the whole die, and the M7 straps join each sector's M6 supply pins. IR
-analysis takes 2 mW for each 64x64 macro and 3 mW for the 256x64, and it has
-not run at either level.
+The static drop limit is 2.5% of 0.7 V on each rail, split between the
+levels. The drops of the two levels add, and the top carries the current of
+the whole die.
+
+=================  ======  =========  =============================================  =========================
+Level              Share   Limit      R3                                             Checked by
+=================  ======  =========  =============================================  =========================
+sector             0.5%    3.5 mV     0.463% (3.24 mV), fed at all its M6 pins       sign-off
+top                2.0%    14.0 mV    0.754% on VDD (5.28 mV at ``u_sector0``),      the project's network
+                                      1.251% on VSS (8.76 mV at ``u_sector4``)       check of the top grid
+both, worst case   2.5%    17.5 mV    1.71% (12.0 mV)                                sum of the two
+=================  ======  =========  =============================================  =========================
+
+The sign-off command's own drop row for the top reads 3.95%, because it puts
+each sector's whole current on one node at the sector's centre. In silicon a
+sector draws its current through every via where a top M7 strap crosses one
+of its M6 supply pins (11,834 crossings a net over the die), and the
+project's network check spreads it there. That row stays open in the pending
+list.
+
+The figures assume these feed points, which the chip's bumps must provide:
+
+- A 38 um grid of bumps for each supply net. VDD bumps stand at x = 19 + 38i
+  and y = 19 + 38j um (i = 0 to 28, j = 0 to 9), and VSS bumps half a pitch
+  off, at x = 38 + 38i and y = 38 + 38j um. That is 290 bumps a net, and the
+  last VSS column lies on the east edge.
+- Each bump is a 16 um pad landing on the top's M9 straps. It feeds every M9
+  strap of its net under the pad at three points 6.5 um apart along the
+  strap, 1,290 feed points on VDD and 1,260 on VSS.
+- The load is 149.0 mW for each sector (its workload power at TT in R3,
+  212.9 mA) and 20 mW for the top's own cells, 1,731 mA a net in all, or
+  about 6 mA a bump on average.
+
+The bumps, the package and the chip's own grid are outside these figures, so
+their drop must come out of the chip's budget, not the block's. The 38 um
+pitch follows from the specification's scaling of one measured case (section
+Power grid and IR drop). A feed grid with one bump in four instead fails the
+top's share, at 5.1% on VDD and 3.5% on VSS (R3).
+
+Scan
+====
+
+The block has full scan with eight chains, and no chain mixes clocks. Chain 0
+holds the ``link_clk`` flops and chains 1 to 7 the ``core_clk`` flops. Chain
+k enters at ``scan_in[k]``, threads chain k of sectors 0, 1, 2, 3, 7, 6, 5
+and 4 in that order, then the top's own flops (chains 1 to 7 only), and
+leaves at ``scan_out[k]``. Both ends are at the west end of the spine.
+
+============  ==========  ==================  ==========  ======================
+Chain         Clock       Flops per sector    Top flops   Length at the top
+============  ==========  ==================  ==========  ======================
+0             link_clk    170                 0           1,360
+1 to 6        core_clk    3,686               848         30,336
+7             core_clk    3,686               847         30,335
+============  ==========  ==================  ==========  ======================
+
+The chains are stitched by placement after the first global placement, so
+the order inside a sector or the top follows the layout, not the RTL. Each
+flop passes its inverted output to the next, so a bit is inverted once for
+every flop it passes. Shift runs both clocks at 100 MHz with ``scan_en`` at
+1, which opens every clock gate. A full load of the longest chain takes
+30,336 shift cycles, about 303 us. In R3 the scan shift check passes every
+chain at both levels, with both clocks shifting in reset and with each clock
+alone out of reset, where the chains of the other clock hold.
+
+Beam-gap idle
+=============
+
+The top goes idle when ``beam_sync`` has been low for ``GAP_CYCLES`` cycles
+(top register 0x01, 64 after reset), all eight ``sector_idle`` are 1, and the
+column stages, sorter, router, formatter and response queue are empty. Idle
+closes the clock gates of the top's logic. A falling ``sector_idle``, a
+rising ``beam_sync`` or a ``cfg_up_valid`` wakes it, and its gates open in the
+next cycle. A sector closes its own root gate whenever nothing is in flight,
+whatever ``beam_sync`` does. Idle changes no word at any port, so the chip
+needs no handshake around it, but both clocks must keep running for the wake
+logic. During a gap the links may keep sending idle words or packets. In R3
+the chip idles at 1.4% of its sustained standard-cell power (TT), against a
+limit of 15%.
+
+Configuration access
+====================
+
+There is no separate configuration port. A packet rides in the header bits
+of a link word (PKT_VALID, PKT_WRITE, PKT_DEST, PKT_ADDR and PKT_DATA), in a
+data word or in a word without event data, on any link. The top's router
+takes one packet at a time from the eight sectors, round robin, and serves it
+from the top registers or sends it down to one or all sectors. Each request
+gets one response (a broadcast write one from each sector), which leaves on
+``out_data`` as kind 3 between frames.
+
+A few rules matter to the chip's software:
+
+- One packet is in flight over the whole die, which allows about one access
+  per round trip of about 20 cycles. Each sector queues at most 4 packets,
+  and a packet that finds its queue full is dropped and flagged with
+  CFG_DROP.
+- Register values are sampled when an event opens, so a write applies to the
+  first event that opens after its response is sent.
+- The code table is loaded with one ``CODE_ADDR`` write of 0 and 1,024
+  ``CODE_DATA`` writes, from one link at a time, because the staging of its
+  quarters belongs to the sector and not to the link. Codes meant for whole
+  events must be written between events or with CODE_ENABLE at 0.
+- Packets in words that never enter a FIFO (FIFO full, or a reset) are lost
+  without a count.
+
+Pin order
+=========
+
+``make handoff`` writes the pin order of each level into ``pin_order.txt``
+beside its views, one line per pin shape with its edge, name, layer,
+direction, use and centre in um. Lines are sorted by edge and then along the
+edge, west to east or south to north, and the supply straps are listed shape
+by shape. The positions below are those of the final layouts of R3.
+
+The top's signal pins are 0.192 um long and stand on the die edge:
+
+=====  =====  =======================================================================
+Edge   Layer  Pins, in order along the edge
+=====  =====  =======================================================================
+north  M5     for each of ``link0`` to ``link3``, ``data[0]`` to ``data[63]``, then
+              ``valid``, then ``data[64]`` to ``data[127]``, 0.384 um apart, each on
+              the M5 track of its sector's pin, and ``core_clk`` at x = 551.052 um,
+              in the channel between columns 1 and 2
+south  M5     the same for ``link4`` to ``link7``, at the x of ``link0`` to
+              ``link3``, and ``link_clk`` at x = 551.052 um with ``link_rst_n``
+              0.384 um east of it
+east   M4     ``out_valid``, then ``out_data[0]`` to ``out_data[65]``, 0.192 um
+              apart from y = 190.812 um, at the east end of the spine
+west   M4     ``core_rst_n``, ``beam_sync``, ``scan_en``, ``scan_in[0]`` to
+              ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``, 0.192 um
+              apart from y = 195.420 um, at the west end of the spine
+=====  =====  =======================================================================
+
+Link 0, for example, has ``link0_data[0]`` at x = 98.220 um, ``link0_valid``
+at 122.796 um and ``link0_data[127]`` at 170.892 um. The 24 um gap between
+the two halves of a link lines up with the sector's FIFO pair. The VDD and VSS
+pins are the M9 straps.
+
+A sector has its link pins on its north edge and all others on its south
+edge, which faces the spine. In the south row the mirrored sectors face the
+die's south edge with their link pins. All sector pins are on M5, 0.384 um
+apart:
+
+=====  =======================================================================
+Edge   Pins, west to east
+=====  =======================================================================
+north  ``link_data[0]`` to ``link_data[63]`` from x = 96.060 um, ``link_valid``,
+       ``link_rst_n``, ``link_clk``, then ``link_data[64]`` to
+       ``link_data[127]`` from x = 144.540 um, east of the FIFO pair
+south  ``scan_in``, ``scan_en``, ``cfg_dn_valid``, ``cfg_dn_ready``,
+       ``cfg_dn_data``, ``cfg_up_valid``, ``cfg_up_ready``, ``cfg_up_data``,
+       ``core_clk`` (x = 133.164 um), ``core_rst_n``, ``cand_valid``,
+       ``cand_ready``, ``cand_data``, ``event_start``, ``event_id``,
+       ``sector_idle``, ``sector_id``, ``scan_out``, each bus from bit 0, from
+       x = 105.900 to 168.876 um
+=====  =======================================================================
+
+Hand-off views
+==============
+
+``make handoff`` collects, for the sector and for the top:
+
+- the final GDS (the top's merged with the sectors')
+- the final netlist and its SPEF
+- the LEF abstract and Liberty timing views for each corner
+- the constraints of each mode (``func`` and ``shift``)
+- the pin order
+
+The sector's abstract and timing views are written from the routed sector,
+with its own clock tree, and the top reads those. The macros' Liberty views
+are typical only, so every path through a memory is an estimate at SS and FF
+(see the memory plan).
 
 Withdrawn macro
 ===============
 
 The block uses no fakeregfile_128x64. The label tables are in
-fakeregfile_64x64 and the code table in fakeram_256x64, 120 macros in all. The
-build removes the withdrawn macro from its copy of the kit, and a check fails
-if any netlist holds it. The macros' Liberty views are typical-only, and the
-macro timing figures are estimates until SS views of the macros are available.
+fakeregfile_64x64 and the code table in fakeram_256x64, 120 macros in all,
+whose instance names the memory plan lists. The build removes the withdrawn
+macro from its copy of the kit, and a check fails if any netlist holds it. In
+R3 no netlist does.
 
 Status
 ======
 
-All runs of the sector bench and the top bench pass on the current RTL (see
-the design review). Both levels are synthesized and placed, and nothing is
-routed yet. Hold, routing congestion, DRC, IR drop and the final views are not
-known, and neither level is signed off. The record of placed timing after the
-engine fixes gives the last placements: the sector at -37.1 ps on
-``core_clk`` with 12 failing endpoints, and the top at -81.5 ps with 48, both
-before the clock tree and timing repair. The top's misses are its output
-register against the 450 ps output budget, the sorter's compare flops and the
-sectors' scan ports, which functional mode still times. The sector
-synthesizes to 126,976 cells, 4.9 times the plan, and reducing it is the next
-work on the RTL.
+The sector's sign-off run R3 was open only on its size, which the corrected
+plan of about 126,000 cells a sector (ceiling 252,000) now covers, and the
+top's run is partial. What is still open affects the chip as follows:
+
+- The top's DRC has not run to its end, which takes about nine hours at this
+  die size.
+- The sign-off drop check of the top lumps each sector's current on one node,
+  and the project's network check stands in for it.
+- Flat timing of the linked sign-off netlists fails its annotation item (64
+  loaded drivers without parasitics), so the sector budgets above are checked
+  only level by level.

@@ -2,154 +2,424 @@
 Lirone-TOPO memory plan
 =======================
 
-The label tables were planned in the two-clock 128x64 masked register file
-(fakeregfile_128x64, 8.36 x 33.6 um), one macro per table and event parity,
-addressed by the whole 7-bit label. The current memory release withdraws that
-macro. We split each label table into two banks of the 64x64 two-clock
-register file (fakeregfile_64x64, 8.36 x 28 um), selected by label bit 6 and
-addressed by label bits 5:0. Both macros register their read data on the clock
-edge and write with a bit mask, so the pipelines keep their latency. The link
-FIFO and the code table were already on 64x64 and 256x64 macros and do not
-change.
+A sector keeps its label tables, its link FIFO and its code table in SRAM
+macros. The label tables were planned in the two-clock 128x64 masked register
+file (fakeregfile_128x64), one macro per table and event parity, addressed by
+the whole 7-bit label. The current memory release withdraws that macro, so we
+split each label table into two banks of the 64x64 two-clock register file
+(fakeregfile_64x64), selected by label bit 6 and addressed by label bits 5:0.
+Both register files register their read data and write through a bit mask,
+so the pipelines keep the latency of the plan. The link FIFO and the code
+table were on 64x64 and 256x64 macros from the start and did not change.
 
-Mapping
-=======
+A sector holds 15 macros and the die 120. The instance names below are those
+of the routed netlists of sign-off run R3 (commit e7bac7e).
 
-For each event parity p (``EVENT_ID[0]``):
+Macros
+======
 
-======================  =======================  ===========================================
-Table                   Planned macro            Macros now (instance path contains)
-======================  =======================  ===========================================
-merge words             1 x fakeregfile_128x64   ``merge_b0_pP``, ``merge_b1_pP``
-feature words A         1 x fakeregfile_128x64   ``feature_b0_pP_wa``, ``feature_b1_pP_wa``
-feature words B         1 x fakeregfile_128x64   ``feature_b0_pP_wb``, ``feature_b1_pP_wb``
-======================  =======================  ===========================================
+=====================  ================  ===========================================  ============================
+Macro                  Size (um)         Ports                                        Used for
+=====================  ================  ===========================================  ============================
+fakeregfile_64x64      8.36 x 28         one masked write port on ``wclk``, one       link FIFO, label tables
+                                         read port on ``rclk``, 64 words of 64 bits
+fakeram_256x64         16.72 x 42        one port on ``clk``, no write mask,          code table
+                                         256 words of 64 bits
+fakeregfile_128x64     8.36 x 33.6       as the 64x64 macro, 128 words                the plan's label tables,
+                                                                                      withdrawn
+=====================  ================  ===========================================  ============================
 
-Six planned macros per sector become twelve. Their area grows from 6 x 281 =
-1,685 um2 to 12 x 234 = 2,809 um2 per sector, which the sector floorplan in
-the specification includes.
+The RTL reaches each macro through a wrapper, and the macro inside is always
+named ``u_macro``. Ports of ``topo_sram_2clk_64x64``:
 
-A label is ``{a[0], a[6:1]}`` for allocation count ``a``. Label bit 6 selects
-the bank, and bits 5:0 are the address in it. Consecutive labels therefore
-fall in alternate banks. Allocations 4 and 5, for example, are labels 0x02 and
-0x42, stored at address 2 of ``merge_b0_pP`` and of ``merge_b1_pP``.
+===========  ===  =====  ====================================================
+Port         Dir  Width  Meaning
+===========  ===  =====  ====================================================
+``wr_clk``   in   1      write clock
+``wr_en``    in   1      write the word at ``wr_addr`` on this edge
+``wr_addr``  in   6      write address
+``wr_data``  in   64     write data
+``wr_mask``  in   64     a bit is written where its mask bit is 1
+``rd_clk``   in   1      read clock
+``rd_en``    in   1      read the word at ``rd_addr`` on this edge
+``rd_addr``  in   6      read address
+``rd_data``  out  64     word read on the last enabled edge, held otherwise
+===========  ===  =====  ====================================================
 
-The labeler reads and writes the set of the event it is labeling, and the
-resolver reads the other set and writes its candidate words back into it. The
-two use different macros and never meet.
+``topo_sram_sp_256x64`` has ``clk``, ``enable``, ``write``, ``addr`` (8 bits),
+``wr_data`` and ``rd_data``. A write returns the old word on ``rd_data``.
+
+Read data leaves the macro on the edge after the address, so every reader
+takes its data one cycle after it asks. A read and a write of the same word on
+the same edge return the old word. The read-modify-write paths therefore
+forward the writes still in flight instead of reading them back.
+
+The Liberty views of both macros are typical only (0.7 V, 25 C), with a flat
+218 ps access and 50 ps of setup and hold. The constraints derate the macros
+by 10% either way in place of slow and fast views. Every macro timing figure
+here is therefore an estimate for the SS corner.
+
+Label tables
+============
+
+Each event uses one set of label tables, chosen by its event parity ``p``
+(``EVENT_ID[0]``). The union unit and the two bank pipelines (flushes and
+folds) write the set of the event they belong to, and the resolver reads the
+set of a closed event. While one event is labeled in its set, the last
+flushes and folds of the event before it drain into the other set, and the
+resolver then reads that set. An event's set is never cleared. Instead the ``written`` and ``linked`` vectors of its parity
+(128 flops each) are cleared when the event opens. A label's first write
+stores whole sums, and a stored parent counts only while the label is linked,
+so a word left from two events earlier is never read as data.
+
+For each parity ``p`` the three planned macros map as follows:
+
+===============  ========================  ================================  ================================
+Table            Planned, address label    Now, label bit 6 = 0              Now, label bit 6 = 1
+===============  ========================  ================================  ================================
+merge words      1 x fakeregfile_128x64    ``u_merge_b0_pP``                 ``u_merge_b1_pP``
+feature words A  1 x fakeregfile_128x64    ``u_feature_b0_pP_wa``            ``u_feature_b1_pP_wa``
+feature words B  1 x fakeregfile_128x64    ``u_feature_b0_pP_wb``            ``u_feature_b1_pP_wb``
+===============  ========================  ================================  ================================
+
+In every new macro the address is label bits 5:0. Six planned macros per
+sector become twelve, and their area grows from 6 x 281 = 1,685 um2 to
+12 x 234 = 2,809 um2, which the sector floorplan of the specification
+includes.
+
+A label is ``{a[0], a[6:1]}`` for allocation count ``a``, so consecutive
+labels fall in alternate banks and the table traffic spreads over both. For
+example, allocations 4 and 5 become labels 0x02 and 0x42. Both are stored at
+address 2, the first in ``u_merge_b0_pP`` and the second in
+``u_merge_b1_pP``, and likewise in the feature macros.
 
 Word layouts
-============
+------------
 
 Merge word:
 
-=======  =============  ==============================================
+=======  =============  =================================================
 Bits     Field          Meaning
-=======  =============  ==============================================
-[6:0]    PARENT         parent of this label
-[13:7]   OTHER_PARENT   parent of the label at this address in the other bank
+=======  =============  =================================================
+[6:0]    PARENT         parent of the label at this address in this bank
+[13:7]   OTHER_PARENT   parent of the label at this address in the other
+                        bank
 [23:14]  SEED           largest cell energy
 [40:24]  CORE           sum of the seed cells' energies
 [45:41]  RMIN           row minimum
 [50:46]  RMAX           row maximum
 [56:51]  CMIN           column minimum
 [62:57]  CMAX           column maximum
-[63]     OVF            overflow, sticky through folds
-=======  =============  ==============================================
+[63]     OVF            more than 128 cells, sticky through folds
+=======  =============  =================================================
 
-Feature word A holds E in [16:0], SX in [39:17] and SY in [61:40], with
-[63:62] at 0. Feature word B holds SXX in [28:0], SYY in [55:29] and N in
-[63:56].
+Feature words:
 
-Write masks
-===========
+=====  =======  =====  ======================
+Word   Bits     Field  Meaning
+=====  =======  =====  ======================
+A      [16:0]   E      energy sum
+A      [39:17]  SX     column moment
+A      [61:40]  SY     row moment
+A      [63:62]         0
+B      [28:0]   SXX    column second moment
+B      [55:29]  SYY    row second moment
+B      [63:56]  N      cell count
+=====  =======  =====  ======================
 
-The wrapper's mask writes a bit where the mask bit is 1. Only a link writes
-the parent fields. All other writes mask both of them, a label's first write
-included. A first write of label 0x02 must not erase the parent of label 0x42,
-which bank 0 keeps at address 2.
+Writes and masks
+----------------
 
-=========================================  ===================================  ===============
-Write                                      Merge word mask                      Feature words
-=========================================  ===================================  ===============
-link of loser L at address x in bank b     [6:0] in bank b and [13:7] in the    not written
-                                           other bank, both at word x
-flush, fold, first write of a label        [63:14]                              all 64 bits
-resolver's candidate word                  not written                          all 64 bits
-=========================================  ===================================  ===============
+The merge macros have two writers, the union unit's link and the bank
+pipelines, and the feature macros one. The two feature words of a label are
+always written together, at the same address and with a full mask.
 
-The link's two writes go to different macros in the same cycle.
+========================  ==============  ==========================================  ===============
+Write                     From            Merge word                                  Feature words
+========================  ==============  ==========================================  ===============
+link of loser L           union unit,     at ``L[5:0]`` in both banks, mask [6:0] in  not written
+                          cycle 3         bank ``L[6]`` and [13:7] in the other, the
+                                          winner in both fields
+flush or fold into L      bank pipeline   at ``L[5:0]`` in bank ``L[6]``, mask        all 64 bits
+                          ``L[6]``        [63:14]
+fold read of a loser      bank pipeline   read only                                   read only
+resolver                                  read only                                   read only
+========================  ==============  ==========================================  ===============
 
-Union read
-==========
+A flush into a label whose ``written`` bit is clear is the label's first
+write, which starts from an empty record instead of the stale word. Only a
+link writes the parent fields. Every other write masks both of them, a
+label's first write included, because bank 0 keeps the parent of label 0x42
+at address 2 and a first write of label 0x02 must not erase it. The link's two
+writes go to different macros in the same cycle. The feature masks are tied
+to all ones in the RTL.
 
-A union reads one word from each bank's merge macro in the same cycle. For
-labels x and y in different banks, each bank reads its own label's word and
-the PARENT field is used. For two labels in bank b, bank b reads x and takes
-PARENT, and the other bank reads address y and takes OTHER_PARENT. Two labels
-in one bank always have different addresses. A stored parent counts only while
-the label's ``linked`` bit is set, otherwise the label is its own root. The
-result then passes the forwarding mux for the unions in flight and the 7-bit
-root compare.
+Read ports and the read multiplexer
+-----------------------------------
 
-Cycle 1 of the union loop must fit the macro's 218 ps access, the bank and
-field mux (four ways of 7 bits), the ``linked`` select, the forwarding mux,
-the compare and the flop setup into 1.111 - 0.033 = 1.078 ns. With the 10%
-late derate that the constraints put on the macros, the access counts as 240
-ps and leaves 0.84 ns. The read address must arrive 50 ps ahead of the edge. A
-read and a write of one word on the same edge return the old word. The
-read-modify-write paths therefore forward the writes in flight.
+Each macro has one read port. The engine schedules its readers so that two of
+them never want the same macro in one cycle. A union takes both merge macros
+of its parity for its read and their write ports for its link in cycle 3, so
+no bank operation of that parity starts in the union's read cycle, and none
+that writes starts in the cycle after. The resolver reads only a closed
+event, whose unions, flushes and folds have all drained. Should two
+requests meet anyway, the read port goes to the union unit, then to the bank
+pipeline, then to the resolver, and the write port of a merge macro to the
+link.
 
-The Liberty views of both macros are typical-only (0.7 V, 25 C) with a flat
-218 ps access and 50 ps setup and hold. The macro timing figures here are
-therefore estimates for the SS corner.
+==================  =========================================  ==========================================
+Reader              Macros and address                         Data select, from flops of the read cycle
+==================  =========================================  ==========================================
+union unit          both merge macros of its parity, the       parity, then bank of the first label,
+                    first label's own bank at its address      then PARENT or OTHER_PARENT, then the
+                    and the other bank at the second label's   ``linked`` bit (eight 7-bit sources for
+                    address                                    each root)
+bank pipeline b     merge, A and B of bank b, at the label's   parity of the operation
+                    address
+resolver            merge, A and B of bank ``L[6]`` of the     bank and parity, four ways of 192 bits
+                    closed event's parity, at ``L[5:0]``
+==================  =========================================  ==========================================
+
+A union reads one word from each bank's merge macro in the same cycle. The
+first label always comes from its own bank and uses PARENT. The second label
+is read from the other bank, as its own word with PARENT when it lives there,
+or as the word at its address with OTHER_PARENT when both labels share a
+bank. For example, a union of 0x02
+and 0x42 reads address 2 of both banks and takes PARENT from each. A union of
+0x02 and 0x05, both in bank 0, reads address 2 of bank 0 for 0x02 and address
+5 of bank 1, whose OTHER_PARENT is the parent of 0x05. Two labels of one bank
+always have different addresses, so one cycle is enough. A stored parent
+counts only while the label's ``linked`` bit is set, otherwise the label is
+its own root. The root then passes the forwarding of the unions in flight and
+the 7-bit compare.
+
+Cycle 1 of the union loop must fit the macro's access, the select above, the
+forwarding and the compare into 1.111 - 0.033 = 1.078 ns. With the 10% late
+derate the access counts as 240 ps, which leaves 0.84 ns, and the read
+address must arrive 50 ps ahead of the edge. In sign-off run R3 the paths
+around the label macros close at SS in the functional mode as follows, against
++62.6 ps for the whole sector:
+
+=====================================================  ============
+Path                                                   Setup slack
+=====================================================  ============
+read address into a merge macro                        +121.3 ps
+merge macro read data into a bank pipeline             +73.9 ps
+union cycle 1, into the root compare flops             +101.9 ps
+feature macro read data into the resolver              +288.2 ps
+=====================================================  ============
 
 Other tables
 ============
 
-The link FIFO holds 64 words of 128 bits in two macros, bits 63:0 in one and
-bits 127:64 in the other, written on ``link_clk`` with a full mask and read on
-``core_clk``. The address is the low 6 bits of a 7-bit pointer, which crosses
-to the other clock in Gray code. The floorplan tells the two halves apart by
-tracing each macro's first write-data pin back to its ``link_data`` bit, and
-puts the low half on the west, where the pins of ``link_data[63:0]`` are, and
-the high half mirrored on the east. The instance names of the halves need no
-particular order.
+Link FIFO
+---------
 
-The code table is one single-port fakeram_256x64 without a write mask. The
-address is the link word's INDEX and byte k holds the code of cell k. The
-classifier reads it once per cell word, and configuration writes are staged in
-quarters through ``CODE_DATA`` (see the interface specification).
+The link FIFO holds 64 words of 128 bits in two macros, bits 63:0 in
+``u_fifo.u_ram_lo`` and bits 127:64 in ``u_fifo.u_ram_hi``. Both are written
+on ``link_clk`` with a full mask and read on the gated ``core_clk``. The
+address is the low 6 bits of a 7-bit pointer, which crosses to the other
+clock in Gray code. A word is read only once the synchronized write pointer
+shows it, so it has settled in the macro.
+
+The floorplan tells the halves apart by tracing each macro's first
+write-data pin back to its ``link_data`` bit, not by name. It puts the low
+half on the west, facing the pins of ``link_data[63:0]``, and the high half
+mirrored on the east, facing those of ``link_data[127:64]``.
+
+Code table
+----------
+
+The code table is one single-port fakeram_256x64 without a write mask, on the
+gated ``core_clk``. The address is the link word's INDEX, and byte k holds
+the code of cell k. The classifier reads one word for every cell word, and a
+configuration access takes the port only in a cycle without such a read.
+Configuration writes are staged in four 16-bit quarters through
+``CODE_DATA``, and the fourth writes the whole word (see the interface
+specification). The contents are not reset.
 
 Macros of one sector
 ====================
 
-Macro instances inside the wrappers are named ``u_macro``, and the floorplan
-finds each macro by the name fragment below in its instance path.
+The sector's final netlist is flat, so each instance name below is one
+escaped identifier with the hierarchy kept as dots, for example
+``\u_fifo.u_ram_lo.u_macro``. The floorplan finds each macro by a fragment of
+that name. All ``core_clk`` pins are on the clock behind the sector's root
+gate. Clocks are given as write and read clock, and the place is the
+lower-left corner in the sector of run R3, in um, with the orientation.
 
-===  ===============================  =========================  ===================  =====================
-#    Instance path contains           Wrapper                    Macro                Clocks (write, read)
-===  ===============================  =========================  ===================  =====================
-1    ``fifo`` (bits 63:0)             ``topo_sram_2clk_64x64``   fakeregfile_64x64    link_clk, core_clk
-2    ``fifo`` (bits 127:64)           ``topo_sram_2clk_64x64``   fakeregfile_64x64    link_clk, core_clk
-3    ``code_table``                   ``topo_sram_sp_256x64``    fakeram_256x64       core_clk
-4    ``merge_b0_p0``                  ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-5    ``merge_b0_p1``                  ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-6    ``merge_b1_p0``                  ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-7    ``merge_b1_p1``                  ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-8    ``feature_b0_p0_wa``             ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-9    ``feature_b0_p0_wb``             ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-10   ``feature_b0_p1_wa``             ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-11   ``feature_b0_p1_wb``             ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-12   ``feature_b1_p0_wa``             ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-13   ``feature_b1_p0_wb``             ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-14   ``feature_b1_p1_wa``             ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-15   ``feature_b1_p1_wb``             ``topo_sram_2clk_64x64``   fakeregfile_64x64    core_clk, core_clk
-===  ===============================  =========================  ===================  =====================
+===  ==================================================  =================  ==========  ====================
+#    Instance in the sector's final netlist (R3)         Table              Clocks      Place (x, y, orient)
+===  ==================================================  =================  ==========  ====================
+1    ``u_fifo.u_ram_lo.u_macro``                         FIFO, bits 63:0    link, core  124.804, 137.760, R0
+2    ``u_fifo.u_ram_hi.u_macro``                         FIFO, bits 127:64  link, core  133.164, 137.760, MY
+3    ``u_classifier.u_code_table.u_macro``               code table         core        124.804, 95.664, MY
+4    ``u_engine.u_tables.u_merge_b0_p0.u_macro``         merge, b0, p0      core, core  2.160, 137.760, MY
+5    ``u_engine.u_tables.u_merge_b0_p1.u_macro``         merge, b0, p1      core, core  29.520, 137.760, MY
+6    ``u_engine.u_tables.u_merge_b1_p0.u_macro``         merge, b1, p0      core, core  255.808, 137.760, R0
+7    ``u_engine.u_tables.u_merge_b1_p1.u_macro``         merge, b1, p1      core, core  228.448, 137.760, R0
+8    ``u_engine.u_tables.u_feature_b0_p0_wa.u_macro``    feature A, b0, p0  core, core  2.160, 109.680, MY
+9    ``u_engine.u_tables.u_feature_b0_p0_wb.u_macro``    feature B, b0, p0  core, core  2.160, 81.600, MY
+10   ``u_engine.u_tables.u_feature_b0_p1_wa.u_macro``    feature A, b0, p1  core, core  29.520, 109.680, MY
+11   ``u_engine.u_tables.u_feature_b0_p1_wb.u_macro``    feature B, b0, p1  core, core  29.520, 81.600, MY
+12   ``u_engine.u_tables.u_feature_b1_p0_wa.u_macro``    feature A, b1, p0  core, core  255.808, 109.680, R0
+13   ``u_engine.u_tables.u_feature_b1_p0_wb.u_macro``    feature B, b1, p0  core, core  255.808, 81.600, R0
+14   ``u_engine.u_tables.u_feature_b1_p1_wa.u_macro``    feature A, b1, p1  core, core  228.448, 109.680, R0
+15   ``u_engine.u_tables.u_feature_b1_p1_wb.u_macro``    feature B, b1, p1  core, core  228.448, 81.600, R0
+===  ==================================================  =================  ==========  ====================
 
-The ``core_clk`` macros run on the clock behind the sector's root gate. A
-sector holds 14 fakeregfile_64x64 and one fakeram_256x64 (3,979 um2), and the
-die holds 120 macros, 112 of the first and 8 of the second. The top has none.
+A sector thus holds 14 fakeregfile_64x64 and one fakeram_256x64, 3,979 um2
+of macros. Bank 0 stands at the west corner and bank 1 at the east, each as
+two columns of merge, feature A and feature B hanging from the link edge,
+with parity 0 at the core edge and a 19 um channel to the parity 1 column.
+
+Macros of the die
+=================
+
+The top holds no macro of its own. Its final netlist instantiates the
+hardened sector eight times, as ``u_sector0`` to ``u_sector7``, so the die
+holds 8 x 15 = 120 macros, 112 fakeregfile_64x64 and 8 fakeram_256x64. A
+macro's path in the die is the sector instance followed by its name in the
+sector, for example ``u_sector6/u_engine.u_tables.u_feature_b1_p0_wb.u_macro``.
+
+=========  =========  ===========  ======================
+Sector     Row        Orientation  Lower left in top (um)
+=========  =========  ===========  ======================
+u_sector0  north      R0           2.160, 218.833
+u_sector1  north      R0           279.312, 218.833
+u_sector2  north      R0           556.416, 218.833
+u_sector3  north      R0           833.520, 218.833
+u_sector4  south      MX           2.160, 7.560
+u_sector5  south      MX           279.312, 7.560
+u_sector6  south      MX           556.416, 7.560
+u_sector7  south      MX           833.520, 7.560
+=========  =========  ===========  ======================
+
+The 120 instances, sector by sector in the order of the table above:
+
+.. code-block:: text
+
+   u_sector0/u_fifo.u_ram_lo.u_macro
+   u_sector0/u_fifo.u_ram_hi.u_macro
+   u_sector0/u_classifier.u_code_table.u_macro
+   u_sector0/u_engine.u_tables.u_merge_b0_p0.u_macro
+   u_sector0/u_engine.u_tables.u_merge_b0_p1.u_macro
+   u_sector0/u_engine.u_tables.u_merge_b1_p0.u_macro
+   u_sector0/u_engine.u_tables.u_merge_b1_p1.u_macro
+   u_sector0/u_engine.u_tables.u_feature_b0_p0_wa.u_macro
+   u_sector0/u_engine.u_tables.u_feature_b0_p0_wb.u_macro
+   u_sector0/u_engine.u_tables.u_feature_b0_p1_wa.u_macro
+   u_sector0/u_engine.u_tables.u_feature_b0_p1_wb.u_macro
+   u_sector0/u_engine.u_tables.u_feature_b1_p0_wa.u_macro
+   u_sector0/u_engine.u_tables.u_feature_b1_p0_wb.u_macro
+   u_sector0/u_engine.u_tables.u_feature_b1_p1_wa.u_macro
+   u_sector0/u_engine.u_tables.u_feature_b1_p1_wb.u_macro
+   u_sector1/u_fifo.u_ram_lo.u_macro
+   u_sector1/u_fifo.u_ram_hi.u_macro
+   u_sector1/u_classifier.u_code_table.u_macro
+   u_sector1/u_engine.u_tables.u_merge_b0_p0.u_macro
+   u_sector1/u_engine.u_tables.u_merge_b0_p1.u_macro
+   u_sector1/u_engine.u_tables.u_merge_b1_p0.u_macro
+   u_sector1/u_engine.u_tables.u_merge_b1_p1.u_macro
+   u_sector1/u_engine.u_tables.u_feature_b0_p0_wa.u_macro
+   u_sector1/u_engine.u_tables.u_feature_b0_p0_wb.u_macro
+   u_sector1/u_engine.u_tables.u_feature_b0_p1_wa.u_macro
+   u_sector1/u_engine.u_tables.u_feature_b0_p1_wb.u_macro
+   u_sector1/u_engine.u_tables.u_feature_b1_p0_wa.u_macro
+   u_sector1/u_engine.u_tables.u_feature_b1_p0_wb.u_macro
+   u_sector1/u_engine.u_tables.u_feature_b1_p1_wa.u_macro
+   u_sector1/u_engine.u_tables.u_feature_b1_p1_wb.u_macro
+   u_sector2/u_fifo.u_ram_lo.u_macro
+   u_sector2/u_fifo.u_ram_hi.u_macro
+   u_sector2/u_classifier.u_code_table.u_macro
+   u_sector2/u_engine.u_tables.u_merge_b0_p0.u_macro
+   u_sector2/u_engine.u_tables.u_merge_b0_p1.u_macro
+   u_sector2/u_engine.u_tables.u_merge_b1_p0.u_macro
+   u_sector2/u_engine.u_tables.u_merge_b1_p1.u_macro
+   u_sector2/u_engine.u_tables.u_feature_b0_p0_wa.u_macro
+   u_sector2/u_engine.u_tables.u_feature_b0_p0_wb.u_macro
+   u_sector2/u_engine.u_tables.u_feature_b0_p1_wa.u_macro
+   u_sector2/u_engine.u_tables.u_feature_b0_p1_wb.u_macro
+   u_sector2/u_engine.u_tables.u_feature_b1_p0_wa.u_macro
+   u_sector2/u_engine.u_tables.u_feature_b1_p0_wb.u_macro
+   u_sector2/u_engine.u_tables.u_feature_b1_p1_wa.u_macro
+   u_sector2/u_engine.u_tables.u_feature_b1_p1_wb.u_macro
+   u_sector3/u_fifo.u_ram_lo.u_macro
+   u_sector3/u_fifo.u_ram_hi.u_macro
+   u_sector3/u_classifier.u_code_table.u_macro
+   u_sector3/u_engine.u_tables.u_merge_b0_p0.u_macro
+   u_sector3/u_engine.u_tables.u_merge_b0_p1.u_macro
+   u_sector3/u_engine.u_tables.u_merge_b1_p0.u_macro
+   u_sector3/u_engine.u_tables.u_merge_b1_p1.u_macro
+   u_sector3/u_engine.u_tables.u_feature_b0_p0_wa.u_macro
+   u_sector3/u_engine.u_tables.u_feature_b0_p0_wb.u_macro
+   u_sector3/u_engine.u_tables.u_feature_b0_p1_wa.u_macro
+   u_sector3/u_engine.u_tables.u_feature_b0_p1_wb.u_macro
+   u_sector3/u_engine.u_tables.u_feature_b1_p0_wa.u_macro
+   u_sector3/u_engine.u_tables.u_feature_b1_p0_wb.u_macro
+   u_sector3/u_engine.u_tables.u_feature_b1_p1_wa.u_macro
+   u_sector3/u_engine.u_tables.u_feature_b1_p1_wb.u_macro
+   u_sector4/u_fifo.u_ram_lo.u_macro
+   u_sector4/u_fifo.u_ram_hi.u_macro
+   u_sector4/u_classifier.u_code_table.u_macro
+   u_sector4/u_engine.u_tables.u_merge_b0_p0.u_macro
+   u_sector4/u_engine.u_tables.u_merge_b0_p1.u_macro
+   u_sector4/u_engine.u_tables.u_merge_b1_p0.u_macro
+   u_sector4/u_engine.u_tables.u_merge_b1_p1.u_macro
+   u_sector4/u_engine.u_tables.u_feature_b0_p0_wa.u_macro
+   u_sector4/u_engine.u_tables.u_feature_b0_p0_wb.u_macro
+   u_sector4/u_engine.u_tables.u_feature_b0_p1_wa.u_macro
+   u_sector4/u_engine.u_tables.u_feature_b0_p1_wb.u_macro
+   u_sector4/u_engine.u_tables.u_feature_b1_p0_wa.u_macro
+   u_sector4/u_engine.u_tables.u_feature_b1_p0_wb.u_macro
+   u_sector4/u_engine.u_tables.u_feature_b1_p1_wa.u_macro
+   u_sector4/u_engine.u_tables.u_feature_b1_p1_wb.u_macro
+   u_sector5/u_fifo.u_ram_lo.u_macro
+   u_sector5/u_fifo.u_ram_hi.u_macro
+   u_sector5/u_classifier.u_code_table.u_macro
+   u_sector5/u_engine.u_tables.u_merge_b0_p0.u_macro
+   u_sector5/u_engine.u_tables.u_merge_b0_p1.u_macro
+   u_sector5/u_engine.u_tables.u_merge_b1_p0.u_macro
+   u_sector5/u_engine.u_tables.u_merge_b1_p1.u_macro
+   u_sector5/u_engine.u_tables.u_feature_b0_p0_wa.u_macro
+   u_sector5/u_engine.u_tables.u_feature_b0_p0_wb.u_macro
+   u_sector5/u_engine.u_tables.u_feature_b0_p1_wa.u_macro
+   u_sector5/u_engine.u_tables.u_feature_b0_p1_wb.u_macro
+   u_sector5/u_engine.u_tables.u_feature_b1_p0_wa.u_macro
+   u_sector5/u_engine.u_tables.u_feature_b1_p0_wb.u_macro
+   u_sector5/u_engine.u_tables.u_feature_b1_p1_wa.u_macro
+   u_sector5/u_engine.u_tables.u_feature_b1_p1_wb.u_macro
+   u_sector6/u_fifo.u_ram_lo.u_macro
+   u_sector6/u_fifo.u_ram_hi.u_macro
+   u_sector6/u_classifier.u_code_table.u_macro
+   u_sector6/u_engine.u_tables.u_merge_b0_p0.u_macro
+   u_sector6/u_engine.u_tables.u_merge_b0_p1.u_macro
+   u_sector6/u_engine.u_tables.u_merge_b1_p0.u_macro
+   u_sector6/u_engine.u_tables.u_merge_b1_p1.u_macro
+   u_sector6/u_engine.u_tables.u_feature_b0_p0_wa.u_macro
+   u_sector6/u_engine.u_tables.u_feature_b0_p0_wb.u_macro
+   u_sector6/u_engine.u_tables.u_feature_b0_p1_wa.u_macro
+   u_sector6/u_engine.u_tables.u_feature_b0_p1_wb.u_macro
+   u_sector6/u_engine.u_tables.u_feature_b1_p0_wa.u_macro
+   u_sector6/u_engine.u_tables.u_feature_b1_p0_wb.u_macro
+   u_sector6/u_engine.u_tables.u_feature_b1_p1_wa.u_macro
+   u_sector6/u_engine.u_tables.u_feature_b1_p1_wb.u_macro
+   u_sector7/u_fifo.u_ram_lo.u_macro
+   u_sector7/u_fifo.u_ram_hi.u_macro
+   u_sector7/u_classifier.u_code_table.u_macro
+   u_sector7/u_engine.u_tables.u_merge_b0_p0.u_macro
+   u_sector7/u_engine.u_tables.u_merge_b0_p1.u_macro
+   u_sector7/u_engine.u_tables.u_merge_b1_p0.u_macro
+   u_sector7/u_engine.u_tables.u_merge_b1_p1.u_macro
+   u_sector7/u_engine.u_tables.u_feature_b0_p0_wa.u_macro
+   u_sector7/u_engine.u_tables.u_feature_b0_p0_wb.u_macro
+   u_sector7/u_engine.u_tables.u_feature_b0_p1_wa.u_macro
+   u_sector7/u_engine.u_tables.u_feature_b0_p1_wb.u_macro
+   u_sector7/u_engine.u_tables.u_feature_b1_p0_wa.u_macro
+   u_sector7/u_engine.u_tables.u_feature_b1_p0_wb.u_macro
+   u_sector7/u_engine.u_tables.u_feature_b1_p1_wa.u_macro
+   u_sector7/u_engine.u_tables.u_feature_b1_p1_wb.u_macro
 
 The build takes a copy of the kit without fakeregfile_128x64, and a check
-fails if any netlist holds it.
+fails if any netlist holds it. In run R3 neither final netlist does.
+
