@@ -224,8 +224,8 @@ Bits     Field           Meaning
 =======  ==============  ==================================================================
 [63:54]  EVENT_ID        event number
 [53]     CFG_DROP        a packet was dropped (up queue full) since the previous status word
-[52]     RESET_DISCARD   an event was discarded by a reset of either domain since the
-                         previous status word
+[52]     RESET_DISCARD   first status word after a core-domain reset, or an event
+                         discarded by a link-domain reset (see below)
 [51]     CLUSTER_OVF     at least one cluster has more than 128 cells
 [50]     RUN_DROP        flushes or unions were dropped at a row boundary
 [49]     LABEL_OVF       the event needed more than 128 labels
@@ -242,8 +242,11 @@ Bits     Field           Meaning
 
 A discarded event (FIFO_OVF, abort, or a link-domain reset) still sends a
 status word with its flags and CLUSTERS = CANDIDATES = 0, and then its end
-word, so the top never waits for it. An event lost to a core-domain reset
-sends nothing, and RESET_DISCARD is set in the next status word.
+word, so the top never waits for it. After a link-domain reset the event's only
+flag is RESET_DISCARD, and EVENT_CYCLES and RUNS_DROPPED are 0. An event lost
+to a core-domain reset sends nothing. The first status word after every
+core-domain reset, power-up included, has RESET_DISCARD set, whether or not an
+event was lost.
 
 End word
 --------
@@ -348,8 +351,8 @@ table word ``CODE_ADDR[9:2]`` as ``{stage3, stage2, stage1, stage0}``. A
 ``CODE_DATA`` read returns bits [16q+15:16q] of the table word. After each
 ``CODE_DATA`` access ``CODE_ADDR`` increments by one and wraps from 1023 to 0.
 Loading the whole table therefore takes one ``CODE_ADDR`` write of 0 and 1024
-``CODE_DATA`` writes. The stages reset to 0, and the table contents are not
-reset.
+``CODE_DATA`` writes. Neither the stages nor the table contents are reset, so
+quarters 0 to 2 of a word must be written before its quarter 3.
 
 Top registers
 -------------
@@ -480,8 +483,9 @@ reset request is asserted, and for 4 cycles after.
 values, registers and counters included. The code table keeps its contents.
 The FIFO read side is reset, and a synchronized request resets the write side.
 Link words are dropped until both sides are out of reset. The event in flight
-is lost without a status word, packets in the up queue are lost, and the next
-status word has RESET_DISCARD.
+is lost without a status word, and packets in the up queue are lost. The next
+status word has RESET_DISCARD, as after every core reset, and
+``RESET_DISCARDS`` does not count it.
 
 *link_rst_n alone, at a sector.* The link receiver and the FIFO write side are
 reset, and a synchronized request resets the read side. Words and packets in
@@ -494,7 +498,8 @@ are dropped until both sides are out of reset.
 eight sectors. Frames, responses and the router's packet in flight are lost,
 and ``GAP_CYCLES``, ``FRAMES`` and ``LATE_FRAMES`` return to their reset
 values. The first frame after the reset belongs to the first event whose
-``event_start`` the top sees after it.
+``event_start`` the top sees after it, and it has RESET_DISCARD for every
+sector whose status word it carries.
 
 *link_rst_n at the top.* It resets the link side of all eight sectors. Each
 sector discards its event in flight, if it has one, as above. That event's
@@ -511,7 +516,8 @@ Idle
 ====
 
 ``sector_idle`` is 1 when the FIFO is empty, no event is being labeled or
-resolved, and no candidate-port word or configuration access is pending.
+resolved, and no candidate-port word, ``cfg_up`` packet or configuration
+access is pending.
 
 The top goes idle when ``beam_sync`` has been low for ``GAP_CYCLES`` cycles,
 all eight ``sector_idle`` are 1, and the column stages, sorter, router,

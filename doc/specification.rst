@@ -34,7 +34,8 @@ otherwise. A cell is a member when its energy is not zero and reaches
 A cluster is an 8-connected component of member cells (cells touch when their
 rows and columns each differ by at most one) that contains at least one seed.
 Components without a seed are dropped. For each cluster we keep the sums
-below, each saturating at the all-ones value of its field.
+below. E, N and CORE saturate at the all-ones value of their fields, and the
+four moments wrap, which can only happen once N is above 128 and OVF is set.
 
 =====  ====  ===========================  =================================  ===========  =========
 Field  Bits  Definition                   Worst case at 128 cells            Field limit  Fails at
@@ -151,15 +152,17 @@ starts the extra runs with empty records. The tables are written only when a
 chain ends (a flush into the label's root) and at a union. A straight cluster
 or a stripe therefore costs one flush for all its rows.
 
-A partial record is 176 bits. The engine keeps the records in a line of 32
-slots, one for each pair of columns, that shifts with the row, so the slot of
-the row above is always at the head of the line when the labeler reaches its
-columns. The previous row itself is kept as a member bitmap and one label per
-column pair. A record whose chain ends moves into a flush window of 20 slots
-(five chunks of eight cells) behind the head, and the two bank pipelines flush
-it from there one row later. A row's first chunk stalls while any flush still
-waits in the window, which keeps the row boundary within its 3 stall cycles
-(see Overload).
+A partial record is 187 bits. It has the record's fields without the parents
+and OVF, with E and CORE at 21 bits and N at 12, and it saturates only when it
+is added into the table. The engine keeps the records in a line of 32 slots,
+one for each pair of columns, that shifts with the row, so the slot of the row
+above is always at the head of the line when the labeler reaches its columns.
+The previous row itself is kept as a member bitmap and one label per column
+pair. A record whose chain ends moves into a flush window of 20 slots (five
+chunks of eight cells) behind the head, and the two bank pipelines flush it
+from there one row later. A row's first chunk stalls while any flush still
+waits in the window or the union queue has fewer than four free entries, for at
+most 3 cycles (see Overload).
 
 The window first held 12 slots, and 32 one-cell stripes followed at once by
 the next event overran it and dropped flushes. With 20 slots they run clean,
@@ -167,9 +170,10 @@ at a cost of about 9,000 cells in record flops and their multiplexers.
 
 The plan had a pool of about 34 record slots that the run buffers pointed to.
 Every read and every write of a record would then have gone through a 34-way
-multiplexer 176 bits wide. The shifting line keeps each record where the next
-row needs it, so it needs no wide read or write multiplexers. The line is
-32 x 176 = 5,632 flops, and the first synthesis record counts them with the
+multiplexer as wide as a record. The shifting line keeps each record where the
+next row needs it, so it needs no wide read or write multiplexers. Each of its
+32 slots holds a record with its label, parity and flags, 200 bits, so the
+line is 6,400 flops, and the first synthesis record counts them with the
 labeler.
 
 Merge unit
@@ -180,14 +184,16 @@ address in the other bank (OTHER_PARENT), SEED, CORE, the box and OVF. With
 the second parent field, one cycle can read the parents of any two labels, one
 from each macro, even when both labels are in one bank.
 
-The union loop takes exactly 3 cycles. In cycle 1 both words are read, the
-bank and field are selected, and the 7-bit roots are compared into a flop. In
+The union loop takes exactly 3 cycles. In cycle 1 both words are read, and each
+label's parent is selected by parity, bank and field (PARENT or OTHER_PARENT),
+so each root has eight 7-bit sources. The ``linked`` bit then picks the stored
+parent or the label itself, and the two roots are compared into a flop. In
 cycle 2 the older root wins, which keeps each parent older than its child. In
 cycle 3 the loser's parent is written into both banks at its address with the
 bit mask, and ``linked`` is set. When the roots are already equal, nothing is
-written. Only a link writes the two parent fields. Flushes and folds mask
-both, a label's first write included, because a first write of label 0x02 must
-not erase the parent of label 0x42 that bank 0 keeps at address 2.
+written. Only a link writes the two parent fields. Flushes and folds mask both,
+a label's first write included, because a first write of label 0x02 must not
+erase the parent of label 0x42 that bank 0 keeps at address 2.
 
 Unions in flight are forwarded to younger unions and to the record line, whose
 labels are rewritten to the winner. Each union also queues a fold of the
@@ -203,18 +209,18 @@ Feature accumulators and resolver
 
 Feature word A holds E, SX and SY, and word B holds SXX, SYY and N. The
 read-modify-write paths (flush and fold) forward the writes still in flight.
-Back-to-back updates of one label are thus exact without stalls. A sum that
-saturates sets OVF, which folds carry to the root.
+Back-to-back updates of one label are thus exact without stalls. An update
+that takes N above 128 sets OVF, which folds carry to the root.
 
 When the event closes, the last chains are flushed and the fold queue drains.
 The resolver then walks the roots (``written`` and not ``linked``) in
 allocation order, one a cycle, and drops those without a seed (CORE of zero).
-Each cluster goes through one pipelined reciprocal and the products above. It
-writes each candidate word back into the root's feature words and keeps the
-keys (E and label) of the 16 largest in flops. After the walk it sends the
-status word, the candidates in the sector's order and the end word. An
-overflowed cluster keeps its saturated E for sorting, has its tau flag cleared
-and is counted in the status word.
+Each cluster goes through one pipelined reciprocal and the products above. The
+resolver has only a read port on the tables and writes nothing back. It keeps
+the 16 largest candidates, whole words without the sector number, in a list of
+flops sorted by E. After the walk it sends the status word, the candidates in
+the sector's order and the end word. An overflowed cluster keeps its saturated
+E for sorting, has its tau flag cleared and is counted in the status word.
 
 The reciprocal R = ceil(2^32 / E) is a restoring division of 16 stages. The
 first stage makes 3 quotient bits, while the remainder is still narrow, and
@@ -393,8 +399,9 @@ overflowed cluster, with E saturated at 131,071.
 The merge word (PARENT 7, OTHER_PARENT 7, SEED 10, CORE 17, box 22, OVF 1)
 fills 64 bits. The feature record is 128 bits in two words, with E, SX and SY
 in word A (62 bits and 2 spare) and SXX, SYY and N in word B (64 bits). A
-partial record in the labeler holds the same fields without the parents, 176
-bits. The widest product in the resolver is SXX x R, 29 by 33 bits. For an
+partial record in the labeler holds the same fields without the parents and
+OVF, and with wider E, N and CORE, 187 bits (see Runs, chains and the record
+line). The widest product in the resolver is SXX x R, 29 by 33 bits. For an
 exact cluster mx is at most 63 x 4096 = 258,048 (18 bits) and my at most
 31 x 4096 = 126,976 (17 bits), so cx is at most 1008 and cy at most 496, and
 the clamps only guard rounding.
@@ -514,20 +521,21 @@ At 52% the core needs 42,750 um2, which at 1.6:1 is 262.0 x 163.6 um after
 rounding to rows and sites. With a margin of 2.16 um on each side the die is
 266.3 x 168.1 um, with the long side on the link edge. The plan's estimate of
 150 x 94 um rested on 26,000 cells. After scan, the tree and repair the
-routed sector holds about 145,000 cells at 60% of its core.
+routed sector of sign-off run R3 (e7bac7e) holds 140,831 cells at 59.0% of its
+core.
 
 The FIFO pair sits back to back at the middle of the link edge with the code
 table below it. The twelve label macros stand in two groups of six, bank 0 at
-the west corner and bank 1 at the east, each as two columns of three (merge,
-feature A, feature B) hanging from the link edge, with parity 0 at the core
-edge and parity 1 inside. A channel of 19 um between the columns holds the
-logic of the outer column, and the pins of the label macros face the labeler.
-The three macros of a column take 84 um of the 146 um core height. The link
-pins are on the north edge and the spine pins on the south edge, with
-``core_clk`` near its middle beside the root clock gate. Each macro has a 2 um
-halo, and no row sliver narrower than 14 um is left beside a macro. The sector
-places at a density of 0.70, the best of the densities tried in the sector
-density record.
+the west corner and bank 1 at the east, each as two columns of three hanging
+from the link edge (merge, then feature A, then feature B), with parity 0 at
+the core edge and parity 1 inside. A channel of 19 um between the columns
+holds the logic of the outer column, and the pins of the label macros face the
+labeler. In the R3 layout the three macros of a column take 84.2 um of the
+163.6 um core height. The link pins are on the north edge and the spine pins
+on the south edge, with ``core_clk`` near its middle beside the root clock
+gate. Each macro has a 2 um halo, and no row sliver narrower than 14 um is
+left beside a macro. The sector places at a density of 0.70, the best of the
+densities tried in the sector density record.
 
 Top floorplan
 -------------
@@ -568,8 +576,8 @@ sector. The ``core_clk`` tree is balanced to the sectors' insertion delay.
 
 Each sector has one root gate on ``core_clk`` next to its clock pin. Its
 enable comes from a flop and is set while the FIFO holds words, an event or
-its resolution is in flight, a candidate-port word is waiting, or a
-configuration access is pending. A short ungated branch ahead of the gate
+its resolution is in flight, a candidate-port word or a ``cfg_up`` packet is
+waiting, or a configuration access is pending. A short ungated branch ahead of the gate
 carries the flops that must see the clock while the sector sleeps. These are
 the enable flop, the reset synchronizer, the FIFO write-pointer synchronizer
 with the occupancy compare, and the ``cfg_dn`` pin flops with
@@ -608,18 +616,17 @@ Power grid and IR drop
 
 The specification allows 2.5% static drop per rail, and the drops of the two
 levels add. The top carries the current of the whole die, and we give it 2.0%
-and each sector 0.5%. In the measured case below, a block's own drop was about
-0.2%, which leaves room in the 0.5%.
+and each sector 0.5%.
 
-The density is set by the sectors. Each draws 31 mW in its macros (14 x 2 mW
-and 3 mW, the figures the specification sets for IR analysis) plus its logic.
-The plan took 25 mW of logic for 26,000 cells in 0.0141 mm2, about 4 W/mm2.
-Scaled to the 96,741 cells of the first synthesis, the logic draws about
-93 mW, which gives about 124 mW in the placed 0.0359 mm2, or 3.5 W/mm2. At
-about 125,000 cells the logic would draw about 120 mW, and in a die grown with
-the netlist (about 0.044 mm2) the density stays near 3.4 W/mm2. All of these
-are estimates until the power check runs on the sustained workload, and the
-derivation below keeps 4 W/mm2.
+The density is set by the sectors. The plan counted 2 mW for each 64x64 macro
+and 3 mW for the 256x64, 31 mW a sector, and 25 mW of logic for 26,000 cells
+in 0.0141 mm2, about 4 W/mm2, and the feed grid below is derived from that
+figure. In sign-off run R3 (e7bac7e) the power check gave a sector 148.9 mW at
+TT on the sustained workload, 101.1 mW of it in its 15 macros, which is
+3.3 W/mm2 over the 0.0448 mm2 die. Each macro counts 5.5 to 6.9 mW there. That
+is the power of its own view on the workload (2.5 mW for the code table,
+4.3 mW for a FIFO macro and 4.9 mW for a label macro) plus the planned 2 mW,
+or 3 mW for the 256x64, which the sector's sign-off limits add to every macro.
 
 The one measured case on this kit read 1.3% at 1.6 W/mm2, with feed points on
 the straps under 16 um pads at a bump pitch of 50 um. Static drop scales about
@@ -631,10 +638,24 @@ um grid, which gives 3.25 x (38 / 50)^2 = 1.88%.
 The scaling holds only if the top's upper straps keep the metal share of the
 measured case, which keeps the grid's sheet resistance, and each bump lands on
 a strap crossing. The derivation asked for M8 and M9 straps at 19 um, half the
-bump pitch. The grid as placed has M7, M8 and M9 straps at a 10.8 um pitch,
-and whether the 38 um feed grid lands on their crossings is settled with the
-IR check, which has not run. The IR check uses 2 mW for each 64x64 macro and 3
-mW for the 256x64.
+bump pitch. The grid as placed has M7, M8 and M9 straps at a 10.8 um pitch.
+Each bump feeds every M9 strap under its pad, which gives 1,290 feed points on
+VDD and 1,260 on VSS, with the VSS bumps half a pitch off those of VDD.
+
+R3 measured the drops below. The sector's figures come from sign-off, with
+the sector fed at its 61 M6 supply pins on each net. At the top, sign-off's
+drop check puts each sector's whole current on one node at its centre and
+reads 3.95% on VDD and 3.83% on VSS. That check stays open as a limitation of
+the tool, and ``make check-top-ir`` stands in for it. It spreads each sector's
+current over the 1,464 crossings of the top's M7 straps with the sector's M6
+pins on each net.
+
+=====  ==================  ===========================  ==========
+Rail   Sector (0.5%)       Top, current spread (2.0%)   Sum (2.5%)
+=====  ==================  ===========================  ==========
+VDD    0.434% (3.04 mV)    0.754% (5.28 mV)             1.19%
+VSS    0.463% (3.24 mV)    1.251% (8.76 mV)             1.71%
+=====  ==================  ===========================  ==========
 
 Modes and constraints
 =====================
@@ -666,13 +687,18 @@ has no register on ``link_clk``). Once the tree is built, each link's input
 delay therefore counts from its own sector's ``link_clk`` pin, and the
 sector's timing view adds the way from the pin to its registers. Counted from
 the ideal edge, every link input needed up to 24 hold buffers for the 420 ps
-of the top's tree. In shift, the scan ports have 4.0 ns each
-way. Each port is driven by a BUFx2 and loaded with 5 fF. The spine ports of a
-sector are flops at the pin, and so are the top flops facing a sector. The
-sector's constraints give the outside of each spine port 333 ps (0.3 of the
-period, for the top flop and about 150 ps of wire) and its link inputs 800 ps
-(the top's 700 ps plus its buffer and wire). In shift, a sector's scan ports
-have 667 ps outside. Flat timing across the hierarchy checks these budgets.
+of the top's tree. Each port is driven by a BUFx2 and loaded with 5 fF. The
+spine ports of a sector are flops at the pin, and so are the top flops facing
+a sector. The sector's constraints give the outside of each spine port 333 ps
+(0.3 of the period, for the top flop and about 150 ps of wire) and its link
+inputs 800 ps (the top's 700 ps plus its buffer and wire).
+
+The scan ports are timed in both modes, because a flop's scan input is
+checked whatever ``scan_en`` holds. In shift, the top's scan ports have 4.0 ns
+each way, and a sector's have 5.5 ns outside (4.5 ns for the other sector's
+side and 1 ns for the top's wire). In the functional mode a sector's scan
+ports have 667 ps outside and the top's have 400 ps, which leaves 267 ps for
+the top's wire. Flat timing across the hierarchy checks these budgets.
 
 SLVT cells are at most 25% of the cells and LVT is unrestricted. Each timing
 exception has a written reason in the constraints.
@@ -722,10 +748,10 @@ boundary stalls the labeler for more than 3 cycles, and that the labeler never
 waits for a table set the resolver still holds. These assertions are active in
 all runs.
 
-The sign-off command checks the benches on RTL and netlists, coverage,
-mutants, equivalence, clock-domain crossings, timing in both modes at both
-corners, electrical rules, the power grid, static IR drop, DRC and LVS. The
-project's own scripts measure the rest:
+The sign-off command checks the benches on RTL and netlists, coverage, mutants,
+equivalence, clock-domain crossings, timing in both modes at all three corners
+(SS, TT and FF), electrical rules, the power grid, static IR drop, DRC and LVS.
+The project's own scripts measure the rest:
 
 * idle standard-cell power against sustained power (at most 15%)
 * the SLVT share (at most 25% of cells)
@@ -740,15 +766,19 @@ against them. Both benches reach the pass mark, and line and branch coverage
 is above 96% at both levels (the coverage record); the design review gives
 the survivors.
 
-Both levels are routed to GDS (the first pass record) and have been through
-the sign-off command in full (the sign-off record). Figures that rest on the
-macros' typical-only models are estimates.
+Both levels are routed to GDS (the first pass record). In sign-off run R3
+(e7bac7e) the sector went through the sign-off command in full. The top went
+through all of it but its DRC, which takes about nine hours at this die size,
+and its mutation draw, which the coverage record ran on the same RTL (the
+sign-off record). Figures that rest on the macros' typical-only models are
+estimates.
 
 RTL freeze
 ==========
 
 The RTL is frozen from the commit that added this section. The routed levels
-went through the sign-off command in full, coverage is above 96% of lines and
-branches at both levels, and both mutation draws reach their mark. An RTL
-change from here on needs a reason from a report, a review or a failing test,
-and is made as an ECO with its own sign-off configuration.
+went through the sign-off command, the top without its DRC and mutation draw,
+coverage is above 96% of lines and branches at both levels, and both mutation
+draws reach their mark. An RTL change from here on needs a reason from a
+report, a review or a failing test, and is made as an ECO with its own sign-off
+configuration.
