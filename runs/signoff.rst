@@ -175,3 +175,52 @@ check-reset-x            no control output unknown after reset, gates and RTL, b
 check-idle-power         chip idle at 1.4% of sustained standard-cell power (TT, limit 15%)
 check-withdrawn          no netlist holds fakeregfile_128x64
 =======================  ===============================================================
+
+Closure runs
+============
+
+Top DRC alone, D1 (1c9b7b1 layout)
+----------------------------------
+
+The top's DRC had never run to its end: R1 did 40 of its 888 windows in
+25 minutes while the top's other checks shared the machine, about nine
+hours in all, and R3 left it out. Two things made it slow. Every window is
+checked flat by the kit's KLayout deck on one core, about 95 to 125 s for a
+10 um window of the spine's dense logic. And the top's merged GDS drew every
+standard cell twice, because the merge read the cell libraries and then the
+sector's whole GDS, and added the sector's copy of each library cell and
+via to the cell of the same name (INVx1: 51 shapes in the library, 102 in
+R3's top GDS). One R1 window took 126 s as drawn and 96 s with the doubles
+removed. The merge now reads a copy of the sector's GDS with its library
+cells empty and its vias renamed (``flow/scripts/sector_merge_gds.py``),
+and the merged GDS holds each cell once.
+
+D1 ran ``signoff run signoff/topo_top.toml --only drc -j 15`` on the routed
+top rebuilt with that merge. Nothing else of sign-off ran beside it, but
+the project's own flat timing and view scripts (about four cores) did.
+
+=================================  ==============================
+Step                               D1
+=================================  ==============================
+reading the layout, cutting 888    20 min (04:10 to 04:30)
+windows
+888 windows, 15 side by side       53 min, about 1,000 an hour
+whole check                        72.6 min (4,357 s in the check)
+rules beyond stock                 none (drc_violations 0)
+stock markers, not judged          796,060 in 15 rules
+=================================  ==============================
+
+Sign-off's lines::
+
+    pass gds/wires | 0 wires, vias or pins of the database are missing from the GDS
+    pass gds/cells | 0 cells differ between the GDS and the database
+    pass deck | ran 258 rules; markers in .../topo_top-drc/drc/violations.txt
+    note: the deck ran on 888 of the die's 4440 windows; --seed draws others
+    note: 796060 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The run failed only on its pending row (``nothing fails under the pending
+row topo_top:drc: remove the row``), which is removed. The windows' own
+reports also hold GCUT.AUX.1, M4.W.5, M2.A.1 and V1.M2.EN.2 markers, as the
+sector's do; they lie in the margin around each window, where a cell's
+shapes are cut off from their neighbours, and sign-off does not count them.
+Only a fifth of the windows is drawn, so the other 3,552 are unchecked.
