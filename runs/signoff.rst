@@ -221,6 +221,6 @@ Sign-off's lines::
 The run failed only on its pending row (``nothing fails under the pending
 row topo_top:drc: remove the row``), which is removed. The windows' own
 reports also hold GCUT.AUX.1, M4.W.5, M2.A.1 and V1.M2.EN.2 markers, as the
-sector's do; they lie in the margin around each window, where a cell's
-shapes are cut off from their neighbours, and sign-off does not count them.
+sector's do; they lie outside the windows themselves, in the margin that
+each cut carries, and sign-off does not count them.
 Only a fifth of the windows is drawn, so the other 3,552 are unchecked.
