@@ -3,7 +3,7 @@
 # make test       what CI runs on every landing
 # make synth      netlists of both levels
 # make place      both levels through placement
-# make handoff    GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels
+# make handoff    GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels (check-views reads them back)
 # make signoff    every level from a clean checkout through the sign-off runs
 
 SHELL := /bin/bash
@@ -15,6 +15,7 @@ include scripts/gate.mk
 include scripts/power.mk
 include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
+include scripts/views.mk
 include scripts/top_ir.mk
 
 .DEFAULT_GOAL := help
@@ -51,7 +52,8 @@ place: layout-sector-place layout-top-place
 
 # Every step runs, so that one CI log shows all that fails; the target fails
 # if any step did.
-TEST_STEPS = function synth-sector layout-ci synth-top check-withdrawn equiv-sector-layout early check-floorplan-sector
+TEST_STEPS = function synth-sector layout-ci synth-top check-withdrawn equiv-sector-layout early check-floorplan-sector \
+  check-views-broken
 
 test:
 	@failed=""; \
@@ -62,24 +64,52 @@ test:
 	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; \
 	echo "test: every step passed"
 
-# Hand-off views of both levels
-HANDOFF = build/handoff
-SECTOR_FINAL = build/topo_sector/layout/results/asap7/topo_sector/base
-TOP_FINAL = build/topo_top/layout/results/asap7/topo_top/base
-PIN_ORDER = PLATFORM=$(PLATFORM_COPY) openroad -no_init -no_splash -exit scripts/pin_order.tcl
+# Hand-off views of both levels. The netlist and the SPEF of each corner are
+# the ones that the sign-off run timed, so make signoff-sector and
+# signoff-top must have run; a missing file stops the target.
+HANDOFF ?= build/handoff
+HANDOFF_INPUTS ?= layout-sector-views layout-top-views
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_BUILD ?= build
+SECTOR_FINAL ?= build/topo_sector/layout/results/asap7/topo_sector/base
+TOP_FINAL ?= build/topo_top/layout/results/asap7/topo_top/base
+PIN_ORDER = PLATFORM=$(PLATFORM_COPY) openroad -no_init -no_splash -threads 1 -exit scripts/pin_order.tcl
 
-handoff: layout-sector-views layout-top-views
-	@mkdir -p $(HANDOFF)/topo_sector $(HANDOFF)/topo_top
-	cp $(SECTOR_FINAL)/6_final.gds $(SECTOR_FINAL)/6_final.v $(SECTOR_FINAL)/6_final.spef \
-	  build/topo_sector/views/*.lef build/topo_sector/views/*.lib \
-	  constraints/topo_sector.func.sdc constraints/topo_sector.shift.sdc $(HANDOFF)/topo_sector/
-	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
-	  build/topo_top/views/*.lef build/topo_top/views/*.lib \
-	  constraints/topo_top.func.sdc constraints/topo_top.shift.sdc $(HANDOFF)/topo_top/
+# $(1) level, $(2) its final layout folder
+handoff_files = $(2)/6_final.gds $(2)/6_final.def \
+  $(HANDOFF_BUILD)/$(1)/views/$(1).lef \
+  $(foreach view,slow typical fast,$(HANDOFF_BUILD)/$(1)/views/$(1)_$(view).lib) \
+  $(HANDOFF_SIGNOFF)/$(1)/layout/final.v \
+  $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef) \
+  constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+# $(1) level, $(2) its final layout folder
+define handoff_level
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(HANDOFF_BUILD)/$(1)/views/$(1).lef $(HANDOFF_BUILD)/$(1)/views/$(1)_slow.lib \
+	  $(HANDOFF_BUILD)/$(1)/views/$(1)_typical.lib $(HANDOFF_BUILD)/$(1)/views/$(1)_fast.lib \
+	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	cp $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	for corner in SS TT FF; do \
+	  cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
+	done
+endef
+
+handoff: $(HANDOFF_INPUTS)
+	@missing=0; \
+	for file in $(call handoff_files,topo_sector,$(SECTOR_FINAL)) $(call handoff_files,topo_top,$(TOP_FINAL)); do \
+	  if [ ! -s $$file ]; then echo "handoff: $$file is missing"; missing=1; fi; \
+	done; \
+	exit $$missing
+	$(call handoff_level,topo_sector,$(SECTOR_FINAL))
+	$(call handoff_level,topo_top,$(TOP_FINAL))
 	LEFS="$(PLATFORM_COPY)/lef/fakeregfile_64x64.lef $(PLATFORM_COPY)/lef/fakeram_256x64.lef" \
 	  DEF=$(SECTOR_FINAL)/6_final.def OUT=$(HANDOFF)/topo_sector/pin_order.txt $(PIN_ORDER)
-	LEFS=build/topo_sector/views/topo_sector.lef \
+	LEFS=$(HANDOFF_BUILD)/topo_sector/views/topo_sector.lef \
 	  DEF=$(TOP_FINAL)/6_final.def OUT=$(HANDOFF)/topo_top/pin_order.txt $(PIN_ORDER)
+	cd $(HANDOFF) && sha256sum topo_sector/* topo_top/* > SHA256SUMS
 	@ls -l $(HANDOFF)/topo_sector $(HANDOFF)/topo_top
 
 # Every level to GDS, the sign-off command on the sector and then the top,
@@ -87,7 +117,7 @@ handoff: layout-sector-views layout-top-views
 # Every step runs; the target fails if any did.
 PROJECT_CHECKS += check-vt check-vt-broken check-utilization check-utilization-broken \
   check-clock-tree check-clock-tree-broken check-flat-timing check-flat-timing-broken \
-  check-idle-power check-idle-power-broken
+  check-idle-power check-idle-power-broken check-views check-views-broken
 SIGNOFF_STEPS = layout-sector-final layout-sector-views signoff-sector layout-top-final \
   signoff-top handoff check-withdrawn $(PROJECT_CHECKS)
 
