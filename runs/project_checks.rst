@@ -169,17 +169,10 @@ a look in the layout flow.
 Flat timing
 ~~~~~~~~~~~
 
-The flat runs had to use ideal clocks. With propagated clocks the first
-session grew past 7.8 GB while the constraints computed the mean clock
-arrival over the 214,000 registers of the linked design, and it was killed
-(SIGKILL) before it reported, on a machine that other runs left short of
-memory. With ideal clocks a session took 10 to 12 minutes and 7.4 GB on 4
-threads. The functional session at SS was killed the same way twice more,
-once in ``check-flat-timing`` and once as the first form of the bad input
-(the top's SPEF with every capacitance 200 times larger), and a last try
-was stopped to free the memory. That form, moved to FF, was killed too. The
-functional mode at SS therefore has no flat result, and the bad input is
-now a small committed case.
+On the flow's own extraction the flat runs had to use ideal clocks. With
+propagated clocks the functional session at SS was killed for memory each
+time, and with ideal clocks a session took 10 to 12 minutes and 7.4 GB on 4
+threads:
 
 =====  ======  =================  ======================  =================  =====================
 Mode   Corner  Setup WNS (ps)     Setup failing           Hold WNS (ps)      Hold failing
@@ -191,18 +184,171 @@ shift  SS      +387.4             0                       +41.0              0
 shift  FF      +627.0             0                       +15.5              0
 =====  ======  =================  ======================  =================  =====================
 
-No path fails in the three sessions that reported, so none fails across
-the hierarchy either. Which path sets each WNS was not reported, because the
-script prints paths only on a miss. Because the clocks are ideal, these
-slacks leave out the skew between a sector's registers and the top's, which
-the clock check above measures apart. The item on parasitics fails in all
-three sessions::
+Those sessions also failed the item on parasitics, for the reasons found on
+run R3's netlists below.
 
-    FAIL parasitics 4196 drivers without parasitics, 28 of them with loads, 1303 partly annotated
+The annotation on run R3's netlists
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Two of the 28 are the top's ``scan_out`` buffers above. The other 26 appear
-only with the sectors linked (the sector alone has none and the top alone
-two), and they were not traced.
+On run R3's sign-off netlists and SPEFs the item failed::
+
+    FAIL parasitics 2936 drivers without parasitics, 64 of them with loads, 1295 partly annotated
+
+No name differs between the netlists and the SPEFs. Every net of the
+sector's SPEF is found at its instance path, escaped names and bus bits
+included, and a session that only links and reads the SPEFs names no
+missing net. The failures are the nets that leave a sector. Each level
+extracts its own half of such a net: the sector's SPEF runs from the driver
+or load to the port (``*P event_id[1]``), and the top's from the instance pin
+(``u_sector0:event_id[1]``) on. For ``u_sector0/event_id[1]`` the sector's
+half holds 0.36 fF and the top's 3.88 fF.
+
+The reader joins the two halves at the sector pin, but only while both are
+full networks. The check read every SPEF with ``-reduce``, which reduces a
+net to a driver model as soon as it is read, so each side lost the other's
+pins. After the first reads 2,263 drivers were partly annotated:
+
+=========================================  =======
+Drivers                                    Count
+=========================================  =======
+sector output buffers (``outputN``)        904
+sector scan-out buffers                    64
+top hold buffers                           1,032
+top rebuffers, slew and other buffers      225
+top tie cells                              24
+top clock leaf buffers                     14
+=========================================  =======
+
+Some lines of the annotation report, each driver with the load that its
+model lacks::
+
+     u_sector0/output1566/Y
+      rebuffer1279/A
+     u_sector0/scan_out_buffer_012052/Y
+      load_slew10027/A
+     hold4993/Y
+      u_sector5/input1346/A
+     rebuffer1000/Y
+      u_sector7/load_slew12063/A
+     u_sector0_38/L
+      u_sector0/hold23957/A
+     clkbuf_leaf_0_core_clk/Y
+      u_sector4/clkbuf_0_core_clk/A
+
+The script then read the top's SPEF a second time, after the constraints,
+so that the port loads would be seen. That second read dropped the models of
+the 968 sector outputs, which turned them from partly annotated into
+drivers without parasitics (1,968 + 968 = 2,936 and 2,263 - 968 = 1,295).
+The count of loaded drivers looked for loads on the driver's own net, which
+for a sector output ends at the hierarchical pin. It found only the 64
+scan-out buffers, whose nets also feed a ``load_slew`` buffer inside the
+sector. Their 904 neighbours were counted as unloaded.
+
+The check now splits the sector's SPEF into its 296 nets on ports, read in
+full, and its 149,227 inner nets, read with ``-reduce``, each at the
+instance path ``u_sector0`` to ``u_sector7``. The top's SPEF is read once and
+in full, so the delay calculator sees the constraints' port loads without a
+second read. A driver counts as loaded when the timing graph has a wire
+from it to a pin or port at any level. The item now passes::
+
+    PASS parasitics 1968 drivers without parasitics, 0 of them with loads, 0 partly annotated
+
+The 1,968 are 246 per sector, all unconnected: 1,392 ``CON`` and 512 ``SN``
+outputs of half adders and 64 ``rdata_out`` bits of the feature tables'
+macros. R3's top netlist assigns ``scan_out[1]`` to ``scan_out[6]`` from the
+nets of the top's own scan-out buffers (``assign scan_out[1] = _0023_;``), and
+those nets are annotated too.
+
+Propagated clocks
+^^^^^^^^^^^^^^^^^
+
+A session with propagated clocks does not fit in 10 GB, for two reasons
+found in the R3 runs and in the sector alone. Neither is the timing of the
+paths themselves.
+
+Once ``::clock_tree_built`` is set, the constraints' ``at_mean_arrival`` times
+the whole design and then walks every register's clock pin in Tcl, over all
+registers for each of the two clocks and once more to rank ``core_clk``.
+Each pin, edge and path that the walk touches stays behind as a Tcl object.
+On the sector alone (25,987 registers) reading its functional constraints
+took 60 s and 0.43 GB and left 678,000 such objects, about 26 per register.
+The linked design has 213,831 registers.
+
+Clock reconvergence pessimism removal, which the timer does by default and
+only on propagated clocks, gives the data of every launching register path
+tags of its own. On the sector alone the tags grew from 28 to about 104,000,
+and the search took 76 s instead of 49 s and 0.45 GB more. It does not
+change a clock arrival, so the check turns it off while the constraints are
+read and back on for the analysis. The sector's setup WNS was +62.6 ps this
+way, as in its sign-off.
+
+The first R3 session in the functional mode at SS, with the removal on
+throughout, was still growing at 45 MB/s inside the constraints' timing
+when it was stopped at 9.7 GB, just under the budget. The second, with the
+removal off while the constraints were read, went as follows until it was
+stopped the same way:
+
+==========================================  ========  ========
+Step                                        Time      Memory
+==========================================  ========  ========
+sectors linked                              0:22      1.7 GB
+SPEFs read (the sector's split once)        8:21      3.0 GB
+annotation checked, timing graph built      9:03      6.3 GB
+design timed inside the constraints         15:18     7.6 GB
+register walk, stopped                      16:19     9.7 GB
+==========================================  ========  ========
+
+Scaled from the sector's figures, the walk adds about 3 GB on the linked
+design and the removal about 4 GB in the final search, so a propagated
+session needs about 14 GB. No propagated session has run to its end, and
+the flat check has no result with propagated clocks on run R3.
+
+With ideal clocks
+^^^^^^^^^^^^^^^^^
+
+With ideal clocks the constraints skip the walk. The functional sessions
+at SS and FF on R3's netlists and SPEFs ran to their end in about 17
+minutes and 8.0 GB each on 4 threads, with the check as described here on
+top of 7ab8203 (``make check-flat-timing CHECKS_FLAT_CLOCKS=ideal
+CHECKS_FLAT_RUNS=func_SS``, then ``func_FF``, each failing as a partial
+run). Every item passed, for example at SS::
+
+    PASS parasitics 1968 drivers without parasitics, 0 of them with loads, 0 partly annotated
+    PASS clocked 213831 of 213831 registers reached by a clock
+    PASS setup func SS: WNS 71.7 ps, 0 failing endpoints (0 on paths across the hierarchy)
+    PASS hold func SS: WNS 30.4 ps, 0 failing endpoints (0 on paths across the hierarchy)
+
+======  ======  ====================  ==========  =========================================================
+Corner  Check   Paths                 Slack (ps)  Start and end
+======  ======  ====================  ==========  =========================================================
+SS      setup   across the hierarchy  +242.2      ``g_column[3].u_stage.u_south_queue.ready_q`` to
+                                                  ``u_sector7/u_cand.cand_data[2]``
+SS      setup   inside a sector       +71.7       ``u_sector0/u_engine.u_resolver.operand[4][1][1]`` to
+                                                  ``top_tile[4][0][15]``
+SS      setup   inside the top        +359.0      ``core_rst_n`` to ``u_reset_sync.stage1``
+SS      hold    across the hierarchy  +143.3      ``u_sector2/u_classifier.event_id[0]`` to
+                                                  ``g_column[2].u_segment.north_id_q[0]``
+SS      hold    inside a sector       +40.2       ``u_sector0/u_fifo.u_write_gray_sync.stage1[3]`` to
+                                                  ``stage1[4]`` (scan input)
+SS      hold    inside the top        +30.4       ``g_column[2].u_segment.silent_q[13]`` to
+                                                  ``silent_q[1]`` (scan input)
+FF      setup   across the hierarchy  +477.0      ``scan_in[7]`` to
+                                                  ``u_sector0/u_engine.u_labeler.slot_line[14][13]`` (scan input)
+FF      setup   inside a sector       +384.3      ``u_sector0/u_engine.u_tables.u_feature_b1_p0_wa.u_macro``
+                                                  to ``u_sector0/u_engine.u_bank1.b_result[159]``
+FF      setup   inside the top        +607.6      ``core_rst_n`` to ``u_reset_sync.stage1``
+FF      hold    across the hierarchy  +63.5       ``u_sector2/u_up_queue.up_data[9]`` to
+                                                  ``g_column[2].u_segment.north_packet_q[9]``
+FF      hold    inside a sector       +14.4       ``u_sector0/u_engine.u_labeler.allocated[1][3]`` to
+                                                  ``allocated[1][0]`` (scan input)
+FF      hold    inside the top        +11.7       ``g_column[2].u_segment.silent_q[13]`` to
+                                                  ``silent_q[1]`` (scan input)
+======  ======  ====================  ==========  =========================================================
+
+These slacks leave out clock skew and insertion delay, so they are no
+stand-in for the propagated run. An earlier try at SS was killed at 7.9 GB
+by the machine's memory guard while another job used most of the memory.
+The shift sessions were not run.
 
 Bad inputs
 ----------

@@ -172,8 +172,11 @@ checks_flat = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_CORNER=$(2) CHECK_MODE=$(1
   CHECK_CLOCKS=$(CHECKS_FLAT_CLOCKS) \
   CHECK_RESULT=$(4).tsv $(CHECKS_STA) scripts/flat_timing.tcl > $(4).txt 2>&1
 
-# A whole run takes four sessions of up to 8 GB each. CHECKS_FLAT_RUNS can
-# take a part of them while working, and a partial run fails.
+# The four sessions run one after another. On run R3 a session with ideal
+# clocks took 18 minutes and 8 GB on 4 threads, and one with propagated
+# clocks needs about 14 GB (see Flat timing in the record of the project
+# checks). CHECKS_FLAT_RUNS can take a part of them while working, and a
+# partial run fails.
 CHECKS_FLAT_RUNS ?= func_SS func_FF shift_SS shift_FF
 
 check-flat-timing: $(CHECKS_TIMING_INPUTS)

@@ -36,6 +36,28 @@ if { $clocks == "ideal" } {
   puts "flat_timing: note: ideal clocks, so skew and insertion delay are left out"
 }
 
+# Time and memory of each step
+set started [clock seconds]
+proc progress { step } {
+  global started
+  set memory ""
+  if { ![catch { open /proc/self/status r } status] } {
+    foreach line [split [read $status] "\n"] {
+      if { [regexp {^(VmRSS|VmHWM):\s+(\d+) kB} $line -> key kilobytes] } {
+        dict set memory $key [format %.1f [expr { $kilobytes / 1048576.0 }]]
+      }
+    }
+    close $status
+  }
+  set elapsed [expr { [clock seconds] - $started }]
+  set line [format "flat_timing: %s after %d:%02d, %d path tags" $step [expr { $elapsed / 60 }] [expr { $elapsed % 60 }] \
+    [sta::tag_count]]
+  if { [dict size $memory] == 2 } {
+    append line ", [dict get $memory VmRSS] GB, peak [dict get $memory VmHWM] GB"
+  }
+  puts $line
+}
+
 # The sector's Verilog module, not its Liberty view, stands for each sector
 read_corner_libraries $platform $corner
 read_verilog $sector_netlist
@@ -54,20 +76,137 @@ if { $linked != 8 } {
   puts "flat_timing: $failures failed"
   exit 1
 }
+progress linked
 
-# Each net is reduced as it is read, to save memory with eight sectors. The
-# delay calculator reduces every net the same way.
-read_spef -reduce $top_spef
-foreach number {0 1 2 3 4 5 6 7} {
-  read_spef -reduce -path u_sector$number $sector_spef
+# Parasitics
+# A net that leaves a sector is extracted in two halves, the sector's from
+# its driver or loads to the pin and the top's from the pin on. The reader
+# joins the halves at the sector pin only while both stay full networks, and
+# a reduced half leaves the other side's pins unannotated. The sector's SPEF
+# is therefore split into the nets on its ports, read in full, and the inner
+# nets, reduced as they are read to save memory with eight sectors. The top's
+# SPEF is read in full and never read again, since a second read drops the
+# joined nets of every sector output.
+proc split_spef { spef inner_file boundary_file } {
+  set source [open $spef r]
+  set inner [open $inner_file w]
+  set boundary [open $boundary_file w]
+  foreach channel [list $source $inner $boundary] {
+    fconfigure $channel -buffersize 1048576
+  }
+  set line ""
+  while { [gets $source line] >= 0 && ![string match {\*D_NET *} $line] } {
+    puts $inner $line
+    puts $boundary $line
+  }
+  set nets 0
+  set port_nets 0
+  while { [string match {\*D_NET *} $line] } {
+    set lines [list $line]
+    set on_port 0
+    set line ""
+    while { [gets $source line] >= 0 && ![string match {\*D_NET *} $line] } {
+      if { [string match {\*P *} $line] } {
+        set on_port 1
+      }
+      lappend lines $line
+    }
+    puts [expr { $on_port ? $boundary : $inner }] [join $lines "\n"]
+    incr nets
+    incr port_nets $on_port
+  }
+  foreach channel [list $source $inner $boundary] {
+    close $channel
+  }
+  return [list $nets $port_nets]
 }
+
+set spef_stem [file rootname $result_file]
+set sector_inner ${spef_stem}_sector_inner.spef
+set sector_boundary ${spef_stem}_sector_ports.spef
+lassign [split_spef $sector_spef $sector_inner $sector_boundary] nets port_nets
+puts "flat_timing: sector SPEF split into $port_nets nets on ports and [expr { $nets - $port_nets }] inner nets"
+result [expr { $nets > 0 && $port_nets > 0 }] sector_spef "$nets nets, $port_nets of them on the sector's ports"
+read_spef $top_spef
+foreach number {0 1 2 3 4 5 6 7} {
+  read_spef -path u_sector$number $sector_boundary
+  read_spef -reduce -path u_sector$number $sector_inner
+}
+file delete $sector_inner $sector_boundary
+progress "parasitics read"
+
+# Annotation
+# A driver counts as loaded when its timing graph has a wire to a load pin
+# or port anywhere in the hierarchy, since a sector output's own net ends at
+# the sector pin.
+proc wire_loads { pin } {
+  set loads 0
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while { [$edges has_next] } {
+      if { [[$edges next] role] == "wire" } {
+        incr loads
+      }
+    }
+    $edges finish
+  }
+  return $loads
+}
+
+with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+if { [regexp {Found (\d+) unannotated drivers\.(.*?)Found (\d+) partially unannotated drivers\.(.*)$} $report \
+        -> unannotated unannotated_list partial partial_list] } {
+  set loaded {}
+  foreach name [split [string trim $unannotated_list] "\n"] {
+    set pin [get_pins -quiet [string trim $name]]
+    if { [llength $pin] != 1 && [llength [get_ports -quiet [string trim $name]]] == 1 } {
+      set pin [sta::get_port_pin [get_ports [string trim $name]]]
+    }
+    if { [llength $pin] != 1 } {
+      lappend loaded "[string trim $name] (not found)"
+    } elseif { [wire_loads $pin] > 0 } {
+      lappend loaded [string trim $name]
+    }
+  }
+  set partial_drivers {}
+  foreach line [split $partial_list "\n"] {
+    if { [regexp {^ (\S.*)$} $line -> name] } {
+      lappend partial_drivers [string trim $name]
+    }
+  }
+  if { [llength $partial_drivers] != $partial } {
+    result 0 parasitics "the annotation report lists [llength $partial_drivers] partly annotated drivers and counts $partial"
+  } else {
+    result [expr { [llength $loaded] == 0 && $partial == 0 }] parasitics \
+      "$unannotated drivers without parasitics, [llength $loaded] of them with loads, $partial partly annotated"
+  }
+  foreach {kind names} [list "without parasitics, with loads" $loaded "partly annotated" $partial_drivers] {
+    if { [llength $names] } {
+      puts "flat_timing: [llength $names] drivers $kind, first: [lrange $names 0 9]"
+    }
+  }
+} else {
+  result 0 parasitics "the annotation report could not be read"
+}
+progress "annotation checked"
+
+# Constraints
+# Once the tree is built the constraints time the whole design to find each
+# clock's mean arrival. Clock arrivals do not depend on reconvergence
+# pessimism removal, which gives the data of every launching register tags
+# of its own (28 tags grow to about 104,000 in one sector), so it is off
+# while the constraints are read and back on for the analysis.
+set crpr [sta::crpr_enabled]
 if { $clocks == "propagated" } {
   set ::clock_tree_built 1
+  sta::set_crpr_enabled 0
 }
 read_sdc $sdc
 if { $clocks == "propagated" } {
   set_propagated_clock [all_clocks]
+  sta::set_crpr_enabled $crpr
 }
+progress "constraints read"
 
 # Inside the sectors
 # The top's constraints end at the sector pins, so the sector's own
@@ -95,18 +234,6 @@ foreach clock {link_clk core_clk} {
 }
 set_max_delay 1100 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}] -to $first_stages
 
-# The SDC's port loads are timed wrongly until the top's SPEF is read again
-read_spef -reduce $top_spef
-
-set annotation [annotation_counts]
-if { [llength $annotation] == 3 } {
-  lassign $annotation unannotated loaded partial
-  result [expr { $loaded == 0 }] parasitics \
-    "$unannotated drivers without parasitics, $loaded of them with loads, $partial partly annotated"
-} else {
-  result 0 parasitics "the annotation report could not be read"
-}
-
 # Every register inside the sectors must see a clock
 set registers [all_registers -edge_triggered -cells]
 set clocked [dict create]
@@ -117,21 +244,43 @@ foreach clock [all_clocks] {
 }
 result [expr { [llength $registers] > 0 && [dict size $clocked] == [llength $registers] }] clocked \
   "[dict size $clocked] of [llength $registers] registers reached by a clock"
+unset clocked registers
+progress "clocks checked"
 
-# Worst slack and failing endpoints. A path whose ends lie in different
-# sectors, or in a sector and the top, crosses the hierarchy. The others
-# are also timed by each level's own sign-off.
+# Worst slack and failing endpoints
+# A path whose pins lie in more than one part (the top or one sector)
+# crosses the hierarchy. The others are also timed by each level's own
+# sign-off.
 proc part_of { pin } {
   return [expr { [regexp {^(u_sector[0-7])/} [get_full_name $pin] -> part] ? $part : "top" }]
 }
+
+proc path_parts { path } {
+  set parts {}
+  foreach point [get_property $path points] {
+    set part [part_of [get_property $point pin]]
+    if { $part ni $parts } {
+      lappend parts $part
+    }
+  }
+  return $parts
+}
+
+proc path_line { path } {
+  return [format "%+.1f ps, %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 set rows {}
 foreach {check side} {setup max hold min} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   if { abs($worst) > 1e6 } {
     result 0 $check "$mode $corner: no constrained path"
-    lappend rows [list $mode $corner $check none 0 0 FAIL $parasitics $clocks]
+    dict set rows $check [list $mode $corner $check none 0 0 FAIL]
     continue
   }
+  progress "$check timed"
+
   set failing [dict create]
   set crossing 0
   foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
@@ -146,16 +295,50 @@ foreach {check side} {setup max hold min} {
   set ok [expr { $worst >= 0 }]
   result $ok $check [format "%s %s: WNS %.1f ps, %d failing endpoints (%d on paths across the hierarchy)" \
     $mode $corner $worst [dict size $failing] $crossing]
-  lappend rows [list $mode $corner $check [format %.1f $worst] [dict size $failing] $crossing \
-    [expr { $ok ? "PASS" : "FAIL" }] $parasitics $clocks]
+  dict set rows $check [list $mode $corner $check [format %.1f $worst] [dict size $failing] $crossing \
+    [expr { $ok ? "PASS" : "FAIL" }]]
   if { !$ok } {
     report_checks -path_delay $side -group_path_count 3 -endpoint_path_count 1 -slack_max 0 -digits 1
   }
 }
 
+# Worst path through a sector pin, and worst paths that stay in one part
+set boundary {}
+foreach number {0 1 2 3 4 5 6 7} {
+  lappend boundary {*}[get_pins u_sector$number/*]
+}
+foreach {check side} {setup max hold min} {
+  if { [lindex [dict get $rows $check] 3] == "none" } {
+    dict lappend rows $check none none none
+    continue
+  }
+  set across [lindex [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack] 0]
+  set across_line none
+  if { $across != "" } {
+    set across_line [path_line $across]
+  }
+  puts "flat_timing: $check $mode $corner across the hierarchy: $across_line"
+  set inside {sector none top none}
+  foreach count {200 5000} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+      set parts [path_parts $path]
+      set kind [expr { $parts == "top" ? "top" : "sector" }]
+      if { [llength $parts] == 1 && [dict get $inside $kind] == "none" } {
+        dict set inside $kind [path_line $path]
+      }
+    }
+    if { "none" ni [dict values $inside] } { break }
+  }
+  puts "flat_timing: $check $mode $corner inside a sector: [dict get $inside sector]"
+  puts "flat_timing: $check $mode $corner inside the top: [dict get $inside top]"
+  dict lappend rows $check $across_line [dict get $inside sector] [dict get $inside top]
+  progress "$check paths sorted"
+}
+
 set out [open $result_file w]
-foreach row $rows {
-  puts $out [join $row "\t"]
+foreach row [dict values $rows] {
+  puts $out [join [concat $row [list $parasitics $clocks]] "\t"]
 }
 close $out
 
