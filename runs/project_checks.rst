@@ -303,6 +303,20 @@ design and the removal about 4 GB in the final search, so a propagated
 session needs about 14 GB. No propagated session has run to its end, and
 the flat check has no result with propagated clocks on run R3.
 
+The router's own timer reads the same netlists and SPEFs far faster. With
+the check run in it (``CHECKS_STA`` set to the router on 4 threads, the
+script unchanged but for an optional tag count), the functional session at
+SS had linked the sectors, read every SPEF and passed the annotation item
+after 30 s at 3.1 GB. It then stopped on the constraints::
+
+    [ERROR STA-3437] set_input_delay: no clock is timed at u_sector0/link_clk, a pin of a module.
+
+The top's constraints time the link inputs from each sector's ``link_clk``
+pin, which in the linked design is a pin of a module, and that timer takes
+no reference pin there. Moving the reference to a leaf pin inside the sector
+would change the constraint, so this way stays untried until the reference
+can be named as it is.
+
 With ideal clocks
 ^^^^^^^^^^^^^^^^^
 

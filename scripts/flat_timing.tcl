@@ -50,8 +50,10 @@ proc progress { step } {
     close $status
   }
   set elapsed [expr { [clock seconds] - $started }]
-  set line [format "flat_timing: %s after %d:%02d, %d path tags" $step [expr { $elapsed / 60 }] [expr { $elapsed % 60 }] \
-    [sta::tag_count]]
+  set line [format "flat_timing: %s after %d:%02d" $step [expr { $elapsed / 60 }] [expr { $elapsed % 60 }]]
+  if { [llength [info commands sta::tag_count]] } {
+    append line ", [sta::tag_count] path tags"
+  }
   if { [dict size $memory] == 2 } {
     append line ", [dict get $memory VmRSS] GB, peak [dict get $memory VmHWM] GB"
   }
