@@ -160,9 +160,10 @@ all levels' cells              n/a                          1,027,513
 latency / event period         541 / 262 cycles             541 / 262 cycles
 =============================  ===========================  ===========================
 
-The project's own checks on R3's layouts, run in the same clone after the
-sign-off runs (``make`` targets of the same names, each with its bad input,
-which failed as it must):
+The project's own checks on R3's layouts, run in the same clone
+(``make`` targets of the same names, each with its bad input, which failed
+as it must). check-top-ir ran before the top's sign-off run had ended, the
+others after it:
 
 =======================  ===============================================================
 Check                    R3
