@@ -2,10 +2,13 @@
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the view is made from a copy of the constraints without set_driving_cell.
+# Both modes hold scan_en constant, which left it without an arc in the
+# view; the copy leaves it free, so that the chip can time it.
 set sdc_in [open $::env(RESULTS_DIR)/6_final.sdc]
 set sdc_out [open $::env(RESULTS_DIR)/6_final_views.sdc w]
 foreach line [split [read $sdc_in] "\n"] {
-  if { ![string match set_driving_cell* [string trim $line]] } {
+  set command [string trim $line]
+  if { ![string match set_driving_cell* $command] && ![string match "set_case_analysis *scan_en*" $command] } {
     puts $sdc_out $line
   }
 }
