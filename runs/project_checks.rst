@@ -303,6 +303,21 @@ design and the removal about 4 GB in the final search, so a propagated
 session needs about 14 GB. No propagated session has run to its end, and
 the flat check has no result with propagated clocks on run R3.
 
+A third session at SS, run alone beside R4's top sign-off run on 2 threads
+(``make check-flat-timing CHECKS_THREADS=2 CHECKS_FLAT_RUNS=func_SS``, on
+R3's sign-off netlists and SPEFs, at 1395bf9), got through the constraints
+and the clock items and then crashed::
+
+    flat_timing: constraints read after 20:44, 0 path tags, 10.0 GB, peak 10.0 GB
+    PASS first_stages 160 first synchronizer stages inside the sectors
+    PASS clocked 213831 of 213831 registers reached by a clock
+    flat_timing: clocks checked after 20:49, 0 path tags, 10.0 GB, peak 10.0 GB
+    /bin/bash: line 2: 28822 Segmentation fault      CHECK_PLATFORM=... sta ... scripts/flat_timing.tcl
+
+The timer died 29.6 minutes in, in the search for the worst paths, with
+about 26 GB of the machine free a minute later and no kill in the memory guard's log, so it was not stopped for memory. The check
+failed as it must. No propagated session has a result.
+
 The router's own timer reads the same netlists and SPEFs far faster. With
 the check run in it (``CHECKS_STA`` set to the router on 4 threads, the
 script unchanged but for an optional tag count), the functional session at

@@ -225,3 +225,35 @@ reports also hold GCUT.AUX.1, M4.W.5, M2.A.1 and V1.M2.EN.2 markers, as the
 sector's do; they lie outside the windows themselves, in the margin that
 each cut carries, and sign-off does not count them.
 Only a fifth of the windows is drawn, so the other 3,552 are unchecked.
+
+Run R4 (4708fdd), make signoff
+------------------------------
+
+R4 is ``make signoff SIGNOFF_CORES=15 SIGNOFF_FLAGS=--record`` on a clean
+clone of 4708fdd, whose build folder was a copy of R3's. The stages are
+keyed on their inputs' content, so no layout stage ran again except the
+top's final one, which merged the sector's GDS anew; the sector's sign-off
+run started two minutes in. The routed DEFs of both levels are the same as
+R3's. The changes since R3 that the run saw are the corrected planned size
+of a sector in the locked limits, the top's GDS merge and the removal of the
+``size`` and ``topo_top:drc`` rows from the pending list.
+
+The sector's verdict was SIGNOFF PASS, with 28 checks passed in 48 minutes
+on 15 cores::
+
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  drc          3 of 3 items passed, 1424 s
+    PASS  ir           2 of 2 items passed, 1908 s
+    SIGNOFF PASS topo_sector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are R3's, since the layout is the same: setup +62.6 ps (func,
+SS), hold +8.0 ps (FF), drop 0.463%, clock slew 34.0 ps, skew 28.1 ps,
+148.9 mW, 140,831 placed cells at 59.0%, 125,982 logic cells against the
+size check's 1.5 times 252,000.
+
+The sector's hold of +8.0 ps at FF is the input path from ``cfg_dn_data[17]``
+to ``u_config_port.access_data[14]``. Its margin comes from the flow's hold
+repair after the clock tree, which aims at 15 ps (``HOLD_SLACK_MARGIN`` in
+the sector's settings). Routing takes some of it back: the flow's own timing
+of the final database reads +8.4 ps worst hold
+(``6_final.timing.txt``), and sign-off +8.0 ps.
