@@ -257,3 +257,39 @@ repair after the clock tree, which aims at 15 ps (``HOLD_SLACK_MARGIN`` in
 the sector's settings). Routing takes some of it back: the flow's own timing
 of the final database reads +8.4 ps worst hold
 (``6_final.timing.txt``), and sign-off +8.0 ps.
+
+The top's run ended SIGNOFF OPEN in 70 minutes, with 28 checks passed and
+only ``ir`` open under its tool row. Its DRC and mutation draw ran in full
+this time, and ``levels`` passed now that the sector's run passes::
+
+    PASS  mutants      2 of 2 items passed, 999 s
+    PASS  drc          3 of 3 items passed, 4184 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN topo_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+    open ir: drop/VDD 3.9519 % (at most 2), 27.7 mV at u_sector2 (689.58, 302.89)
+             drop/VSS 3.83 % (at most 2), 26.8 mV at u_sector3 (966.684, 302.506)
+
+=============================  ===========================  ===========================
+Figure                         R3 (e7bac7e)                 R4 (4708fdd)
+=============================  ===========================  ===========================
+verdict                        PARTIAL (drc, mutants not    OPEN (ir, tool row)
+                               run; ir, levels open)
+setup slack, func / shift, SS  +163.2 / +370.5 ps           +163.2 / +370.5 ps
+hold slack (worst)             +10.0 ps                     +10.0 ps
+clock latency / skew / slew    561 / 46.7 / 32.8 ps         561 / 46.7 / 32.8 ps
+DRC                            not run                      0 beyond stock (796,060
+                                                            stock markers, 888 windows)
+mutants                        not run (26 of 30, 14 of     26 of 30, 14 of 20 in control
+                               20 in the coverage record)
+static drop (sign-off)         3.95% at a sector's centre   3.95% at a sector's centre
+power at TT (workload)         1,201.8 mW                   1,201.8 mW
+latency / event period         541 / 262 cycles             541 / 262 cycles
+=============================  ===========================  ===========================
+
+``--record`` wrote the figures of both runs to ``runs/signoff.csv``, where
+they equal R3's, so the file is unchanged. ``make handoff`` then collected
+both levels' views in under a minute, with the top's three Liberty views
+written for the first time (R4 ran the hand-off target of 4708fdd, before
+the SPEF of each corner and the view check were added).

@@ -18,62 +18,78 @@ routed sector is in runs/images/topo_sector_route.png.
 
 ## Targets and results
 
-Each figure names the run that gave it and the commit it was run on. R3 is
-the sign-off run on a clean clone of e7bac7e (runs/signoff.rst): both levels
-rebuilt to GDS, the sign-off command in full on the sector and on the top
-without its DRC (about nine hours at this die size) and its mutation draw,
-then the project's own checks on the same layouts. R1 (a5f6301) was the
-first such run, and the fixes between the two are in the same record. Paths
-through the memories rest on their typical-only views and are estimates.
+Each figure names the run that gave it and the commit it was run on. R4 is
+`make signoff` on a clean clone of 4708fdd (runs/signoff.rst): both levels'
+layouts taken over from an earlier build of the same sources (no stage ran
+again but the top's GDS merge), the sign-off command in full on the sector
+and on the top, the hand-off and the project's own checks. The routed
+databases of R4 are the same as those of R3 (e7bac7e), so figures of the
+project's checks from R3 hold for R4's layouts. Paths through the memories
+rest on their typical-only views and are estimates.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core_clk, sector | 1.111 ns at SS | +62.6 ps setup (SS), +8.0 ps hold, both modes, all corners | sign-off R3 (e7bac7e) |
-| core_clk, top | 1.111 ns at SS | +163.2 ps setup (SS), +10.0 ps hold, both modes, all corners | sign-off R3 (e7bac7e) |
-| link_clk | 1.5625 ns | met at both levels | sign-off R3 (e7bac7e) |
+| core_clk, sector | 1.111 ns at SS | +62.6 ps setup (SS), +8.0 ps hold, both modes, all corners | sign-off R4 (4708fdd) |
+| core_clk, top | 1.111 ns at SS | +163.2 ps setup (SS), +10.0 ps hold, both modes, all corners | sign-off R4 (4708fdd) |
+| link_clk | 1.5625 ns | met at both levels | sign-off R4 (4708fdd) |
+| across the hierarchy | met, flat | no propagated-clock result; ideal clocks: +71.7 ps setup, +11.7 ps hold | make check-flat-timing on R3's netlists (bc62a80, ad4a2d3) |
 | placed timing | within 55 ps | +86.5 ps sector, +71.9 ps top, after setup repair at placement | runs/timing_closure.rst (8b45fbe) |
-| sector size | about 126,000 cells (corrected plan), ceiling 252,000 | 125,982 logic cells, 140,831 placed | sign-off R3 (e7bac7e) |
-| top size | about 11,000 cells | 19,657 logic cells, 30,499 placed | sign-off R3 (e7bac7e) |
-| all cells | about 219,000 placed | 1,027,513 over both levels | sign-off R3 (e7bac7e) |
+| sector size | about 126,000 cells (corrected plan), ceiling 252,000 | 125,982 logic cells, 140,831 placed | sign-off R4 (4708fdd) |
+| top size | about 11,000 cells | 19,657 logic cells, 30,499 placed | sign-off R4 (4708fdd) |
+| all cells | about 219,000 placed | 1,027,513 over both levels | sign-off R4 (4708fdd) |
+| outlines | sector 44,800 um2, top 435,000 um2 | 44,764 um2, 434,726 um2 | sign-off R4 (4708fdd) |
 | CELLS_PER_CYCLE | 6 to 8 | 8 | runs/first_synthesis.rst (3934e92) |
-| event period | 360 cycles | 262 cycles | sign-off bench, test=workload, R3 (e7bac7e) |
-| event latency | 600 cycles | 541 cycles | sign-off bench, test=workload, R3 (e7bac7e) |
+| event period | 360 cycles | 262 cycles | sign-off bench, test=workload, R4 (4708fdd) |
+| event latency | 600 cycles | 541 cycles | sign-off bench, test=workload, R4 (4708fdd) |
+| DRC | no rule beyond stock | none at either level (top: 888 of 4,440 windows drawn) | sign-off R4 (4708fdd); top alone D1 |
 | SLVT share | at most 25% | 4.0% sector, 2.4% top | make check-vt, R3 (e7bac7e) |
-| utilization at start | 52% | 52.0% (59.0% routed) | make check-utilization, sign-off R3 (e7bac7e) |
+| utilization at start | 52% | 52.0% (59.0% routed) | make check-utilization, sign-off R4 (4708fdd) |
 | top channels | at most 12 um | 10.82 um | make check-utilization, R3 (e7bac7e) |
-| static IR, sector | 0.5% | 0.463% (3.24 mV) | sign-off R3 (e7bac7e) |
-| static IR, top | 2.0% | 0.75% VDD, 1.25% VSS with each sector's current over its pins; sign-off reads 3.95% with it on one node (tool row) | make check-top-ir, sign-off R3 (e7bac7e) |
+| static IR, sector | 0.5% | 0.463% (3.24 mV) | sign-off R4 (4708fdd) |
+| static IR, top | 2.0% | 0.754% VDD, 1.251% VSS with each sector's current over its pins; sign-off reads 3.95% with it on one node (tool row) | make check-top-ir, R3 (e7bac7e); sign-off R4 |
+| static IR, both levels | 2.5% | 1.19% VDD, 1.71% VSS | runs/top_ir.rst, R3 (e7bac7e) |
 | idle power | at most 15% of sustained | 1.4% of standard-cell power (chip, TT) | make check-idle-power, R3 (e7bac7e) |
 | scan shift, every chain | passes | passes at both levels | make check-scan, R3 (e7bac7e) |
 | four-state reset | no control output unknown | passes at both levels | make check-reset-x, R3 (e7bac7e) |
-| coverage | 90% lines and branches | sector 99.7% / 98.6%, top 99.0% / 97.4% | runs/coverage.rst (e9d8c88); sign-off R3 passes |
-| mutants | 26 of 30, 14 of 20 in control | sector 28 and 15 (R3); top 26 and 14 | sign-off R3; runs/coverage.rst (5014851) |
+| coverage | 90% lines and branches | sector 99.7% / 98.6%, top 99.0% / 97.4% | sign-off R4 (4708fdd) |
+| mutants | 26 of 30, 14 of 20 in control | sector 28 and 15, top 26 and 14 | sign-off R4 (4708fdd) |
 | withdrawn macro | in no netlist | none | make check-withdrawn, R3 (e7bac7e) |
+| hand-off views | read back clean | all but the Liberty's arcs: no arc on scan_en (fixed in the views' script at 1395bf9, not yet rebuilt) | make check-views on R3's views |
 
 ## Status
+
+Signed off: the sector (`SIGNOFF PASS topo_sector`, 28 checks, R4).
+
+Not signed off: the top (`SIGNOFF OPEN topo_top`, 28 checks passed, open on
+`ir` under its tool row, R4), and so the design as a whole. signoff/pending
+lists each open item with its figure and cause:
+
+- The sign-off drop check lumps each sector's current on one node at its
+  centre and reads 3.95% at the top; the project's own network check
+  stands in (0.754% and 1.251%, 1.19% and 1.71% with the sector's own drop).
+- Flat timing across the hierarchy has no result with propagated clocks:
+  the linked design's constraints take over 20 minutes and 10 GB in sta, and
+  the one session that got past them crashed in the timer. With ideal
+  clocks its functional sessions pass.
+- The hand-off Liberty had no arc on scan_en. The views' script now leaves
+  scan_en free (1395bf9); the views and the top are rebuilt at the next
+  layout run, and the next `make signoff` must confirm it.
 
 Closed: the specification with its review table, the reference model, the
 whole RTL at full size, both testbenches, coverage and mutants at both
 levels, constraints by mode, both levels through clock trees and routing to
-GDS with no router violation, the hand-off views, the sign-off runs, and the
-project's own checks but flat timing. The sector's sign-off run R3 was open only on its
-size, against the first plan of 26,000 cells. The plan is now corrected to
-about 126,000 cells a sector with a ceiling of 252,000 (specification, Size:
-record line and flush window in the labeler, the resolver pipeline and the
-inverters on the scan flops' outputs), and area recovery is later work. The RTL is frozen: after this point an RTL change needs a reason from
-a report, a review or a failing test.
+GDS with no router violation and no DRC rule beyond stock (the top's DRC ran
+to its end, alone in 73 minutes, run D1, and again in R4), the hand-off
+views with their read-back check, the memory plan and integration notes,
+and the project's own checks but flat timing. The RTL is frozen: after this
+point an RTL change needs a reason from a report, a review or a failing
+test. The sector's planned size is corrected to about 126,000 cells with a
+ceiling of 252,000 (specification, Size: the labeler's record line and
+flush window, the resolver pipeline and the inverters on the scan flops'
+outputs), and area recovery is later work.
 
-Not signed off. Open (signoff/pending lists each with its figure):
-
-- The top's DRC has not run to its end (about nine hours at this die size).
-- The sign-off drop check lumps each sector's current on one node at the
-  top; the project's own network check stands in.
-- The top's run is open on ``levels`` while the sector's run is open.
-- Flat timing on R3's sign-off netlists fails its annotation item (64 loaded
-  drivers without parasitics once the sectors are linked), and its setup and
-  hold sessions had not finished when the session ended.
-
-Each figure comes from the commit named beside it; the README is current at the commit that last changed it.
+Each figure comes from the commit named beside it; the README is current at
+the commit that last changed it.
 
 ## Using it
 
@@ -84,12 +100,30 @@ The test command, which CI runs on every landing:
 It runs sign-off's lock, design, bench and mutation checks at both levels,
 synthesis, the sector through global placement with its layout gates, the
 withdrawn-macro check, equivalence of the placed sector with its RTL, the
-early sign-off runs of both levels and the floorplan and scan check.
-`make signoff` rebuilds both levels to GDS from the committed files and runs
-the sign-off command and the project's own checks (about two hours on 15
-cores without the top's DRC, which adds about nine; runs/signoff.rst), and `make handoff` collects GDS, LEF, Liberty, netlist,
-SPEF, SDC and pin order of both levels. `make help` lists the other
-targets.
+early sign-off runs of both levels, the floorplan and scan check and the
+view check's bad case.
+
+`make signoff` builds both levels to GDS from the committed files, runs the
+sign-off command on the sector and then on the top, collects the hand-off
+and runs the project's own checks. Every layout stage is keyed on the
+content of its inputs, so a new checkout whose `build/` holds an earlier
+build of the same sources goes straight to the sign-off runs. Measured in
+R4 on this machine (15 cores, 48 GB, `SIGNOFF_CORES=15`):
+
+| part | time | run |
+|---|---|---|
+| layout stages taken over from the kept build | under a minute | R4 |
+| sector sign-off run | 56 min | R4 |
+| top sign-off run, DRC its longest check | 70 min | R4 |
+| top DRC alone (888 windows, 15 side by side) | 73 min | D1 |
+| hand-off, with the top's views | 1 min | R4 |
+| project checks | see runs/signoff.rst | R4 |
+
+From an empty `build/` synthesis and both levels' layouts are built first.
+`make handoff` collects GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode and
+pin order of both levels, and `make check-views` reads each back. `make
+help` lists the other targets.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS is signed off. The EDA tools that each step uses, with
