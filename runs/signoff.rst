@@ -293,3 +293,32 @@ they equal R3's, so the file is unchanged. ``make handoff`` then collected
 both levels' views in under a minute, with the top's three Liberty views
 written for the first time (R4 ran the hand-off target of 4708fdd, before
 the SPEF of each corner and the view check were added).
+
+R4 then ran the project's own checks on the same layouts, each with its
+bad input, which failed as it must:
+
+=======================  ===============================================================
+Check                    R4
+=======================  ===============================================================
+check-withdrawn          no netlist holds fakeregfile_128x64
+check-scan               every chain of both levels shifts (top lengths 1,360 and 30,336
+                         or 30,335)
+check-reset-x            no control output unknown after reset, gates and RTL
+check-top-ir             0.754% on VDD, 1.251% on VSS, sector current spread (limit 2.0%)
+check-vt                 SLVT 4.00% of the sector's cells, 2.38% of the top's
+check-utilization        sector started at 52.04%; top channels of 10.82 um at most
+check-clock-tree         every skew within its bound at SS, TT and FF (sector core_clk
+                         30.5 ps at SS, top 49.0 ps)
+check-flat-timing        stopped by hand as it started: the script at 4708fdd still had
+                         the annotation fault, and a propagated session takes over 30
+                         minutes, so the step failed (``Terminated``); its bad case
+                         failed as it must
+check-idle-power         chip idle at 1.4% of sustained standard-cell power (TT, limit 15%)
+=======================  ===============================================================
+
+``make signoff`` took 181 minutes and ended with ``signoff: failed:
+check-flat-timing``, the one step that did not pass. Its parts: 9 s before
+the sector's sign-off run began, 56 minutes for that run, 70 for the top's
+(its DRC was the longest check, 70 minutes of windows and cutting beside the
+others), under a minute for the hand-off, and 54 minutes for the project's
+checks, of which the idle power check took 33.

@@ -23,8 +23,7 @@ Each figure names the run that gave it and the commit it was run on. R4 is
 layouts taken over from an earlier build of the same sources (no stage ran
 again but the top's GDS merge), the sign-off command in full on the sector
 and on the top, the hand-off and the project's own checks. The routed
-databases of R4 are the same as those of R3 (e7bac7e), so figures of the
-project's checks from R3 hold for R4's layouts. Paths through the memories
+databases of R4 are the same as those of R3 (e7bac7e). Paths through the memories
 rest on their typical-only views and are estimates.
 
 | target | specification | measured | run (commit) |
@@ -32,7 +31,7 @@ rest on their typical-only views and are estimates.
 | core_clk, sector | 1.111 ns at SS | +62.6 ps setup (SS), +8.0 ps hold, both modes, all corners | sign-off R4 (4708fdd) |
 | core_clk, top | 1.111 ns at SS | +163.2 ps setup (SS), +10.0 ps hold, both modes, all corners | sign-off R4 (4708fdd) |
 | link_clk | 1.5625 ns | met at both levels | sign-off R4 (4708fdd) |
-| across the hierarchy | met, flat | no propagated-clock result; ideal clocks: +71.7 ps setup, +11.7 ps hold | make check-flat-timing on R3's netlists (bc62a80, ad4a2d3) |
+| across the hierarchy | met, flat | no propagated-clock result; ideal clocks: +71.7 ps setup, +11.7 ps hold | make check-flat-timing on R3's sign-off netlists (8e4af29, ad4a2d3) |
 | placed timing | within 55 ps | +86.5 ps sector, +71.9 ps top, after setup repair at placement | runs/timing_closure.rst (8b45fbe) |
 | sector size | about 126,000 cells (corrected plan), ceiling 252,000 | 125,982 logic cells, 140,831 placed | sign-off R4 (4708fdd) |
 | top size | about 11,000 cells | 19,657 logic cells, 30,499 placed | sign-off R4 (4708fdd) |
@@ -42,18 +41,18 @@ rest on their typical-only views and are estimates.
 | event period | 360 cycles | 262 cycles | sign-off bench, test=workload, R4 (4708fdd) |
 | event latency | 600 cycles | 541 cycles | sign-off bench, test=workload, R4 (4708fdd) |
 | DRC | no rule beyond stock | none at either level (top: 888 of 4,440 windows drawn) | sign-off R4 (4708fdd); top alone D1 |
-| SLVT share | at most 25% | 4.0% sector, 2.4% top | make check-vt, R3 (e7bac7e) |
+| SLVT share | at most 25% | 4.0% sector, 2.4% top | make check-vt, R4 (4708fdd) |
 | utilization at start | 52% | 52.0% (59.0% routed) | make check-utilization, sign-off R4 (4708fdd) |
-| top channels | at most 12 um | 10.82 um | make check-utilization, R3 (e7bac7e) |
+| top channels | at most 12 um | 10.82 um | make check-utilization, R4 (4708fdd) |
 | static IR, sector | 0.5% | 0.463% (3.24 mV) | sign-off R4 (4708fdd) |
-| static IR, top | 2.0% | 0.754% VDD, 1.251% VSS with each sector's current over its pins; sign-off reads 3.95% with it on one node (tool row) | make check-top-ir, R3 (e7bac7e); sign-off R4 |
-| static IR, both levels | 2.5% | 1.19% VDD, 1.71% VSS | runs/top_ir.rst, R3 (e7bac7e) |
-| idle power | at most 15% of sustained | 1.4% of standard-cell power (chip, TT) | make check-idle-power, R3 (e7bac7e) |
-| scan shift, every chain | passes | passes at both levels | make check-scan, R3 (e7bac7e) |
-| four-state reset | no control output unknown | passes at both levels | make check-reset-x, R3 (e7bac7e) |
+| static IR, top | 2.0% | 0.754% VDD, 1.251% VSS with each sector's current over its pins; sign-off reads 3.95% with it on one node (tool row) | make check-top-ir and sign-off, R4 (4708fdd) |
+| static IR, both levels | 2.5% | 1.19% VDD, 1.71% VSS | sign-off and make check-top-ir, R4 (4708fdd); runs/top_ir.rst |
+| idle power | at most 15% of sustained | 1.4% of standard-cell power (chip, TT) | make check-idle-power, R4 (4708fdd) |
+| scan shift, every chain | passes | passes at both levels | make check-scan, R4 (4708fdd) |
+| four-state reset | no control output unknown | passes at both levels | make check-reset-x, R4 (4708fdd) |
 | coverage | 90% lines and branches | sector 99.7% / 98.6%, top 99.0% / 97.4% | sign-off R4 (4708fdd) |
 | mutants | 26 of 30, 14 of 20 in control | sector 28 and 15, top 26 and 14 | sign-off R4 (4708fdd) |
-| withdrawn macro | in no netlist | none | make check-withdrawn, R3 (e7bac7e) |
+| withdrawn macro | in no netlist | none | make check-withdrawn, R4 (4708fdd) |
 | hand-off views | read back clean | all but the Liberty's arcs: no arc on scan_en (fixed in the views' script at 1395bf9, not yet rebuilt) | make check-views on R3's views |
 
 ## Status
@@ -117,7 +116,8 @@ R4 on this machine (15 cores, 48 GB, `SIGNOFF_CORES=15`):
 | top sign-off run, DRC its longest check | 70 min | R4 |
 | top DRC alone (888 windows, 15 side by side) | 73 min | D1 |
 | hand-off, with the top's views | 1 min | R4 |
-| project checks | see runs/signoff.rst | R4 |
+| project checks, flat timing stopped at its start | 54 min | R4 |
+| whole `make signoff` | 181 min | R4 |
 
 From an empty `build/` synthesis and both levels' layouts are built first.
 `make handoff` collects GDS, LEF,
