@@ -191,3 +191,20 @@ Not checked
 - The pin order comes from the same DEF as the LEF and GDS, so the pin
   check finds views that drift from the layout, not a pin order that is
   wrong for the chip. The integration notes give the intended order.
+
+Views with scan_en free
+-----------------------
+
+The views are now written from a copy of the constraints that drops the
+case analysis on ``scan_en`` as well as ``set_driving_cell``
+(``flow/scripts/write_views.tcl``, 1395bf9). Written that way from R4's
+routed databases (the same as R3's) into a scratch folder, all six views
+pass the Liberty reads::
+
+    PASS liberty_arcs topo_sector topo_sector_slow.lib: 588 arcs on 294 non-clock ports (clocks core_clk link_clk); 0 without an arc
+    PASS liberty_arcs topo_top topo_top_slow.lib: 2238 arcs on 1119 non-clock ports (clocks core_clk link_clk); 0 without an arc
+
+and likewise at TT and FF. The four new arcs of the sector are the setup and
+hold of ``scan_en`` to ``core_clk`` and to ``link_clk``. Since the sector's
+views change, the top is laid out again at the next layout run, so the whole
+check has yet to run on a hand-off built that way.
