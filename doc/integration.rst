@@ -381,14 +381,16 @@ R3 no netlist does.
 Status
 ======
 
-The sector's sign-off run R3 was open only on its size, which the corrected
-plan of about 126,000 cells a sector (ceiling 252,000) now covers, and the
-top's run is partial. What is still open affects the chip as follows:
+In ``make signoff`` run R4 (4708fdd) the sector signs off (SIGNOFF PASS) and
+the top is open only on the sign-off drop check, under a tool row. What is
+still open affects the chip as follows:
 
-- The top's DRC has not run to its end, which takes about nine hours at this
-  die size.
 - The sign-off drop check of the top lumps each sector's current on one node,
-  and the project's network check stands in for it.
-- Flat timing of the linked sign-off netlists fails its annotation item (64
-  loaded drivers without parasitics), so the sector budgets above are checked
-  only level by level.
+  and the project's network check stands in for it (0.754% on VDD and 1.251%
+  on VSS at the top, 1.19% and 1.71% with the sector's own drop).
+- Flat timing of the linked sign-off netlists has no result with propagated
+  clocks, so the sector budgets above are checked level by level, and flat
+  only with ideal clocks (no path fails).
+- The Liberty views of R4's layouts have no arc on ``scan_en``. The views'
+  script now leaves it free, and views written that way have setup and hold
+  arcs on it; they come with the next layout run.
