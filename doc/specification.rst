@@ -766,19 +766,18 @@ against them. Both benches reach the pass mark, and line and branch coverage
 is above 96% at both levels (the coverage record); the design review gives
 the survivors.
 
-Both levels are routed to GDS (the first pass record). In sign-off run R3
-(e7bac7e) the sector went through the sign-off command in full. The top went
-through all of it but its DRC, which takes about nine hours at this die size,
-and its mutation draw, which the coverage record ran on the same RTL (the
-sign-off record). Figures that rest on the macros' typical-only models are
-estimates.
+Both levels are routed to GDS (the first pass record). In ``make signoff``
+run R4 (4708fdd) both levels went through the sign-off command in full, the
+top's DRC and mutation draw included (the sign-off record). The sector signs
+off; the top is open only on the drop check, which lumps each sector's
+current at its centre, and the project's own network check stands in for
+it. Figures that rest on the macros' typical-only models are estimates.
 
 RTL freeze
 ==========
 
 The RTL is frozen from the commit that added this section. The routed levels
-went through the sign-off command, the top without its DRC and mutation draw,
-coverage is above 96% of lines and branches at both levels, and both mutation
+went through the sign-off command, coverage is above 96% of lines and branches at both levels, and both mutation
 draws reach their mark. An RTL change from here on needs a reason from a
 report, a review or a failing test, and is made as an ECO with its own sign-off
 configuration.
