@@ -777,7 +777,8 @@ RTL freeze
 ==========
 
 The RTL is frozen from the commit that added this section. The routed levels
-went through the sign-off command, coverage is above 96% of lines and branches at both levels, and both mutation
+went through the sign-off command, the top without its DRC and mutation draw,
+coverage is above 96% of lines and branches at both levels, and both mutation
 draws reach their mark. An RTL change from here on needs a reason from a
 report, a review or a failing test, and is made as an ECO with its own sign-off
 configuration.
