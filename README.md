@@ -70,17 +70,22 @@ lists each open item with its figure and cause:
   the linked design's constraints take over 20 minutes and 10 GB in sta, and
   the one session that got past them crashed in the timer. With ideal
   clocks its functional sessions pass.
-- The hand-off Liberty had no arc on scan_en. The views' script now leaves
-  scan_en free (1395bf9); the views and the top are rebuilt at the next
-  layout run, and the next `make signoff` must confirm it.
+- The hand-off Liberty of R4's layouts has no arc on scan_en, so the view
+  check fails its arc read at both levels. The views' script now leaves
+  scan_en free (1395bf9), and views written so from R4's databases pass
+  that read; the views and the top are rebuilt at the next layout run, and
+  the next `make signoff` must show the whole check passing.
+- Release 1.0 has not been made: it needs that run on a clean clone and
+  `signoff run --release` at both levels.
 
 Closed: the specification with its review table, the reference model, the
 whole RTL at full size, both testbenches, coverage and mutants at both
 levels, constraints by mode, both levels through clock trees and routing to
 GDS with no router violation and no DRC rule beyond stock (the top's DRC ran
 to its end, alone in 73 minutes, run D1, and again in R4), the hand-off
-views with their read-back check, the memory plan and integration notes,
-and the project's own checks but flat timing. The RTL is frozen: after this
+target and its read-back check (which passes every read but the Liberty's
+arcs), the memory plan and integration notes, and the project's own checks
+but flat timing and the view check. The RTL is frozen: after this
 point an RTL change needs a reason from a report, a review or a failing
 test. The sector's planned size is corrected to about 126,000 cells with a
 ceiling of 252,000 (specification, Size: the labeler's record line and
