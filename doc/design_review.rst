@@ -3,7 +3,7 @@ Lirone-TOPO design review
 =========================
 
 The architecture plan, now the specification, was reviewed against the
-requirements before any design work, by reviewers who had no part in it. Each
+requirements before any design work. Each
 finding below comes with the case that broke the plan and the change it led
 to. Findings R1 to R11 came from the first reading, and R12 to R17 from a
 second reading of the fixed plan. A1 and A2 came up during the design work,
@@ -16,7 +16,7 @@ tests of the front end, the cluster engine and the top (``tests/unit/front``,
 top-level testbench runs list what each run sends. All 11 sector bench runs
 and all 12 top bench runs (workload, idle, hot7, roots100, config, core_reset,
 link_reset, random with three seeds, shapes and sequence) pass on the current
-RTL. R17 is the one finding whose fix is still open. The four-state
+RTL. R17 is closed by the corrected planned size. The four-state
 simulation of R1 and the scan shift simulation of R10 pass at both levels on
 the routed netlists (the gate simulation record). The IR check of R11 runs
 in sign-off with the top fed from bumps on a 38 um grid (the sign-off
@@ -154,14 +154,16 @@ None is proved redundant, because the check's own proofs ran out of memory.
        top flops on ``core_clk``.
      - medium
      - Top flops join chains 1 to 7 only.
-     - Scan shift simulation through every chain, a run of the next stage.
+     - Scan shift simulation through every chain at both levels (make
+       check-scan, R4 at 4708fdd).
    * - R11
      - The die draws about 4 W/mm2. The one measured case, 1.3% at
        1.6 W/mm2 with 50 um bumps, scales past a 1.5% share for the top.
      - medium
      - Split 0.5% per sector and 2.0% for the top. Bump pitch of 38 um and
        M8 and M9 straps derived from the budget.
-     - IR check at both levels, a run of the next stage.
+     - Sign-off's drop check at the sector (0.463%, R4 at 4708fdd) and
+       make check-top-ir at the top (0.754% VDD, 1.251% VSS, R4).
    * - R12
      - All eight links send reads to sector 0. On one common stream each
        response waits behind requests, and the configuration router cannot
@@ -226,9 +228,9 @@ None is proved redundant, because the check's own proofs ran out of memory.
        cells (125,982 in sign-off run R3, 26,032 registers), about 53,500 in
        the labeler and about 26,000 in the resolver before its reciprocal and
        best list, 4.8 times the first plan. The planned size is now about
-       126,000 cells a sector and the ceiling 252,000 (specification, Size);
-       the size check of sign-off run R3 and of each later run tests it.
-       Area recovery is later work.
+       126,000 cells a sector and the ceiling 252,000 (specification, Size).
+       Sign-off's size check passes in run R4 (4708fdd). Area recovery is
+       later work.
    * - A1
      - A sector whose link is dead or idle never starts the event. Its input
        to the column stages shows nothing, every candidate behind it waits
