@@ -318,6 +318,14 @@ The timer died 29.6 minutes in, in the search for the worst paths, with
 about 26 GB of the machine free a minute later and no kill in the memory guard's log, so it was not stopped for memory. The check
 failed as it must. No propagated session has a result.
 
+To see whether turning the removal off and on again was to blame, a fourth
+session at SS ran with it on throughout (the check at 193b3f7 with that one
+line taken out, in a scratch clone, 4 threads, nothing else on the machine).
+It read the constraints in 22:40 at 17.2 GB, passed the clock items at
+22:45 and crashed the same way 27.6 minutes in (``Segmentation fault``), so
+the crash does not come from that switch. It comes after the clock items,
+where the script restates the sectors' own exceptions and starts the search.
+
 The router's own timer reads the same netlists and SPEFs far faster. With
 the check run in it (``CHECKS_STA`` set to the router on 4 threads, the
 script unchanged but for an optional tag count), the functional session at
