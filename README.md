@@ -68,7 +68,7 @@ lists each open item with its figure and cause:
   stands in (0.754% and 1.251%, 1.19% and 1.71% with the sector's own drop).
 - Flat timing across the hierarchy has no result with propagated clocks:
   the linked design's constraints take over 20 minutes and 10 GB in sta, and
-  the one session that got past them crashed in the timer. With ideal
+  both sessions that got past them crashed in the timer. With ideal
   clocks its functional sessions pass.
 - The hand-off Liberty of R4's layouts has no arc on scan_en, so the view
   check fails its arc read at both levels. The views' script now leaves
