@@ -53,7 +53,7 @@ rest on their typical-only views and are estimates.
 | coverage | 90% lines and branches | sector 99.7% / 98.6%, top 99.0% / 97.4% | sign-off R4 (4708fdd) |
 | mutants | 26 of 30, 14 of 20 in control | sector 28 and 15, top 26 and 14 | sign-off R4 (4708fdd) |
 | withdrawn macro | in no netlist | none | make check-withdrawn, R4 (4708fdd) |
-| hand-off views | read back clean | all but the Liberty's arcs: no arc on scan_en (fixed in the views' script at 1395bf9, not yet rebuilt) | make check-views on R3's views |
+| hand-off views | read back clean | all but the Liberty's arcs: no arc on scan_en (fixed in the views' script at 1395bf9, not yet rebuilt) | make check-views on R3's views (2cf3be6); views rewritten from R4's databases (1395bf9, runs/handoff.rst) |
 
 ## Status
 
@@ -114,15 +114,15 @@ content of its inputs, so a new checkout whose `build/` holds an earlier
 build of the same sources goes straight to the sign-off runs. Measured in
 R4 on this machine (15 cores, 48 GB, `SIGNOFF_CORES=15`):
 
-| part | time | run |
+| part | time | run (commit) |
 |---|---|---|
-| layout stages taken over from the kept build | under a minute | R4 |
-| sector sign-off run | 56 min | R4 |
-| top sign-off run, DRC its longest check | 70 min | R4 |
-| top DRC alone (888 windows, 15 side by side) | 73 min | D1 |
-| hand-off, with the top's views | 1 min | R4 |
-| project checks, flat timing stopped at its start | 54 min | R4 |
-| whole `make signoff` | 181 min | R4 |
+| layout stages taken over from the kept build | under a minute | R4 (4708fdd) |
+| sector sign-off run | 56 min | R4 (4708fdd) |
+| top sign-off run, DRC its longest check | 70 min | R4 (4708fdd) |
+| top DRC alone (888 windows, 15 side by side) | 73 min | D1 (layout of 1c9b7b1) |
+| hand-off, with the top's views | 1 min | R4 (4708fdd) |
+| project checks, flat timing stopped at its start | 54 min | R4 (4708fdd) |
+| whole `make signoff` | 181 min | R4 (4708fdd) |
 
 From an empty `build/` synthesis and both levels' layouts are built first.
 `make handoff` collects GDS, LEF,
