@@ -109,8 +109,38 @@ handoff: $(HANDOFF_INPUTS)
 	  DEF=$(SECTOR_FINAL)/6_final.def OUT=$(HANDOFF)/topo_sector/pin_order.txt $(PIN_ORDER)
 	LEFS=$(HANDOFF_BUILD)/topo_sector/views/topo_sector.lef \
 	  DEF=$(TOP_FINAL)/6_final.def OUT=$(HANDOFF)/topo_top/pin_order.txt $(PIN_ORDER)
+	$(MAKE) --no-print-directory handoff-resolve
 	cd $(HANDOFF) && sha256sum topo_sector/* topo_top/* > SHA256SUMS
 	@ls -l $(HANDOFF)/topo_sector $(HANDOFF)/topo_top
+
+# The constraints as resolved on each level's routed layout, which the chip
+# reads without the sign-off command's helper: each mean-arrival reference
+# becomes the register pin that the helper chose in the level's own session
+# at SS, read as sign-off reads it, with the cells' LEF (scripts/resolve_sdc.tcl).
+# The four sessions run side by side.
+HANDOFF_OPENROAD = TMPDIR=/tmp openroad -no_init -no_splash -threads 1 -exit
+
+# $(1) level, $(2) mode. The top reads the sector's SS Liberty and its LEF.
+handoff_resolve = CHECK_PLATFORM=$(abspath $(PLATFORM_COPY)) CHECK_LEVEL=$(1) CHECK_CORNER=SS \
+  CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef \
+  CHECK_LIBS="$(if $(filter topo_top,$(1)),$(HANDOFF)/topo_sector/topo_sector_slow.lib)" \
+  CHECK_LEFS="$(if $(filter topo_top,$(1)),$(HANDOFF)/topo_sector/topo_sector.lef)" \
+  CHECK_SDC=constraints/$(1).$(2).sdc CHECK_OUT=$(HANDOFF)/$(1)/$(1).$(2).resolved.sdc \
+  $(HANDOFF_OPENROAD) scripts/resolve_sdc.tcl > $(HANDOFF)/logs/resolve_$(1)_$(2).log 2>&1
+
+.PHONY: handoff-resolve
+handoff-resolve:
+	@mkdir -p $(HANDOFF)/logs
+	@failed=0; pids=""; \
+	for mode in func shift; do \
+	  ( $(call handoff_resolve,topo_sector,$$mode) ) & pids="$$pids $$!"; \
+	  ( $(call handoff_resolve,topo_top,$$mode) ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for log in $(HANDOFF)/logs/resolve_*.log; do \
+	  grep -hE '^(PASS|FAIL)|^resolve_sdc: ' $$log || { echo "FAIL resolve: $$log has no result"; tail -3 $$log; failed=1; }; \
+	done; \
+	exit $$failed
 
 # Every level to GDS, the sign-off command on the sector and then the top,
 # and the project's own checks, each with its bad input that must fail.

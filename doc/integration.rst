@@ -361,11 +361,45 @@ Hand-off views
 - the final GDS (the top's merged with the sectors')
 - the final netlist and its SPEF
 - the LEF abstract and Liberty timing views for each corner
-- the constraints of each mode (``func`` and ``shift``)
+- the constraints of each mode (``func`` and ``shift``), twice: the source
+  (``NAME.MODE.sdc``) and the resolved copy (``NAME.MODE.resolved.sdc``)
 - the pin order
 
 The sector's abstract and timing views are written from the routed sector,
-with its own clock tree, and the top reads those. The macros' Liberty views
+with its own clock tree, and the top reads those.
+
+Which constraints the chip reads
+--------------------------------
+
+The chip's timer reads ``NAME.MODE.resolved.sdc``. The source constraints
+are the ones the layout and the sign-off runs read. They take each port
+budget from the clock's mean arrival on the layout, through a helper file
+that the sign-off command provides and that they source on their first
+line. The chip's timer has neither the file nor the routed level's own
+session, so ``make handoff`` reads the source constraints once more on each
+level's routed netlist with its SS parasitics, as sign-off reads them after
+the tree (the cells with their LEF, so that the memories and the sectors are
+no sinks of the tree), and writes a copy (``scripts/resolve_sdc.tcl``) in
+which:
+
+- each mean-arrival reference is the register clock pin that the helper
+  chose there, named in a ``-reference_pin``, and a clock that reaches no
+  register of the level keeps its bare edge (``link_clk`` at the top, whose
+  links are timed from each sector's ``link_clk`` pin);
+- no file is sourced, and the first line sets ``::clock_tree_built``, so the
+  branches written for the routed layout are taken;
+- the clocks are propagated at the point where the helper propagated them;
+- every other line is the source's.
+
+``make check-views`` reads each resolved copy without the helper, fails on
+one that still sources a file or calls the helper, and compares the worst
+slack per clock and per port group with the source's at SS on the same
+netlist and parasitics. The helper picks the register nearest the mean at
+the one corner loaded, so sign-off's own sessions at TT and FF choose other
+registers of the same clock (their ``effective.sdc`` names them); the
+resolved copy keeps the SS choice at every corner, and its budgets at TT and
+FF count from a register whose arrival lies that register's distance from the
+mean at those corners. The macros' Liberty views
 are typical only, so every path through a memory is an estimate at SS and FF
 (see the memory plan).
 

@@ -77,13 +77,37 @@ proc corner_libraries { platform corner } {
 }
 
 # The kit's timing groups on output ports draw a warning a cell (STA 1212),
-# which only openroad can suppress
-proc read_corner_libraries { platform corner } {
+# which only openroad can suppress.
+#
+# With icg_timed set, the clock gates' arcs from CLK to GCLK lose their
+# condition "(ENA) + (!ENA * SE)": with scan_en held at 1 the timer finds the
+# condition undecided and passes no edge, so every register behind a gate
+# would have no clock in the shift mode. The copies are written to TMPDIR.
+proc read_corner_libraries { platform corner { icg_timed 0 } } {
   if { [info commands suppress_message] != "" } {
     suppress_message STA 1212
   }
   foreach library [corner_libraries $platform $corner] {
-    read_liberty $library
+    if { $icg_timed && [string match *_SEQ_* [file tail $library]] } {
+      set source [open $library r]
+      set text [read $source]
+      close $source
+      set count [regsub -all {(timing_type : combinational_(?:rise|fall);\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
+        $text {\1} text]
+      if { $count == 0 } {
+        puts "FAIL input [file tail $library] has no clock gate arc with the scan enable's condition"
+        exit 1
+      }
+      set temp [expr { [info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp" }]
+      set library [file join $temp "icg_timed_[pid]_[file tail $library]"]
+      set copy [open $library w]
+      puts -nonewline $copy $text
+      close $copy
+      read_liberty $library
+      file delete $library
+    } else {
+      read_liberty $library
+    }
   }
 }
 

@@ -2,6 +2,7 @@
 # Read-back of a level's hand-off pins and Liberty
 #   check_views.py pins --level NAME --pin-order FILE --lef FILE --gds FILE --layer-map LYT
 #   check_views.py liberty --level NAME --netlist FILE --liberty FILE --sdc FILE...
+#   check_views.py slacks --level NAME --mode MODE --source FILE --resolved FILE
 import argparse
 import re
 import sys
@@ -512,6 +513,41 @@ def check_liberty(args):
            f"{len(without)} without an arc{' (' + show(without) + ')' if without else ''}")
 
 
+# ---------------------------------------------------------------- slacks
+
+# Rows of scripts/sdc_slack.tcl: kind, name, side (max or min), worst slack
+# in ps or 'none'
+def read_slacks(path):
+    rows = {}
+    for number, line in enumerate(read_text(path, "sdc_same").splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[2] not in ("max", "min") or \
+                (fields[3] != "none" and not re.fullmatch(r"-?\d+\.\d", fields[3])):
+            stop("sdc_same", f"{path} line {number} cannot be read: {line!r}")
+        rows[tuple(fields[:3])] = fields[3]
+    if not rows:
+        stop("sdc_same", f"{path} holds no slack")
+    return rows
+
+
+def check_slacks(args):
+    source = read_slacks(args.source)
+    resolved = read_slacks(args.resolved)
+    keys = sorted(set(source) | set(resolved))
+    differ = [key for key in keys if source.get(key) != resolved.get(key)]
+    for key in differ[:20]:
+        print(f"check_views: {args.level} {args.mode} {' '.join(key)}: "
+              f"{source.get(key, 'missing')} ps with the source, {resolved.get(key, 'missing')} ps resolved")
+    timed = sum(1 for key in keys if source.get(key, "none") != "none")
+    worst = {side: min((float(value) for key, value in source.items() if key[2] == side and value != "none"),
+                       default=None) for side in ("max", "min")}
+    shown = ", ".join(f"worst {'setup' if side == 'max' else 'hold'} {value:+.1f} ps"
+                      for side, value in worst.items() if value is not None)
+    result(not differ and timed > 0, "sdc_same",
+           f"{args.level} {args.mode}: {len(keys)} worst slacks per clock and port group, {timed} timed, "
+           f"{len(differ)} differ ({shown})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -526,9 +562,16 @@ def main():
     liberty.add_argument("--netlist", required=True)
     liberty.add_argument("--liberty", required=True)
     liberty.add_argument("--sdc", required=True, nargs="+")
+    slacks = commands.add_parser("slacks")
+    slacks.add_argument("--level", required=True)
+    slacks.add_argument("--mode", required=True)
+    slacks.add_argument("--source", required=True)
+    slacks.add_argument("--resolved", required=True)
     args = parser.parse_args()
     if args.command == "pins":
         check_pins(args)
+    elif args.command == "slacks":
+        check_slacks(args)
     else:
         check_liberty(args)
     return 1 if failures else 0
