@@ -163,20 +163,26 @@ check-clock-tree-broken:
 
 # ---------------------------------------------------------------- flat timing
 
+# The timer of the linked design (tools/ names it; sta by default). With
+# propagated clocks it reads the top's constraints as make handoff resolved
+# them on the top's own routed layout, and with ideal clocks the source.
+CHECKS_FLAT_TIMER ?= $(CHECKS_STA)
+checks_flat_sdc = $(if $(filter propagated,$(CHECKS_FLAT_CLOCKS)),$(abspath $(HANDOFF))/topo_top/topo_top.$(1).resolved.sdc,$(abspath constraints/topo_top.$(1).sdc))
+
 # $(1) mode, $(2) corner, $(3) top SPEF, $(4) result stem
 checks_flat = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_CORNER=$(2) CHECK_MODE=$(1) \
-  CHECK_SDC=$(abspath constraints/topo_top.$(1).sdc) \
+  CHECK_SDC=$(call checks_flat_sdc,$(1)) \
   CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_SECTOR_NETLIST=$(CHECKS_SECTOR_NETLIST) \
   CHECK_TOP_SPEF=$(subst CORNER,$(2),$(3)) CHECK_SECTOR_SPEF=$(subst CORNER,$(2),$(CHECKS_SECTOR_SPEF)) \
   CHECK_SECTOR_PARASITICS=$(CHECKS_SECTOR_PARASITICS) CHECK_TOP_PARASITICS=$(CHECKS_TOP_PARASITICS) \
   CHECK_CLOCKS=$(CHECKS_FLAT_CLOCKS) \
-  CHECK_RESULT=$(4).tsv $(CHECKS_STA) scripts/flat_timing.tcl > $(4).txt 2>&1
+  CHECK_RESULT=$(4).tsv $(CHECKS_FLAT_TIMER) scripts/flat_timing.tcl > $(4).txt 2>&1
 
-# The four sessions run one after another. On run R3 a session with ideal
-# clocks took 18 minutes and 8 GB on 4 threads, and one with propagated
-# clocks needs about 14 GB (see Flat timing in the record of the project
-# checks). CHECKS_FLAT_RUNS can take a part of them while working, and a
-# partial run fails.
+# The four sessions run one after another; in the router's timer a session
+# with propagated clocks took under a minute and 5 GB on 4 threads on run
+# R4's layouts (see Flat timing in the record of the project checks).
+# CHECKS_FLAT_RUNS can take a part of them while working, and a partial run
+# fails.
 CHECKS_FLAT_RUNS ?= func_SS func_FF shift_SS shift_FF
 
 check-flat-timing: $(CHECKS_TIMING_INPUTS)
@@ -192,15 +198,22 @@ check-flat-timing: $(CHECKS_TIMING_INPUTS)
 	exit $$failed
 
 # A small linked design whose paths from the top into every sector cannot
-# meet a 50 ps clock must fail setup across the hierarchy
+# meet a 50 ps clock must fail setup across the hierarchy, and with
+# propagated clocks its constraints, which are not resolved on a layout,
+# must be refused
+flat_case = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_CORNER=FF CHECK_MODE=func CHECK_SDC=tests/cases/flat_top.sdc \
+  CHECK_TOP_NETLIST=tests/cases/flat_top.v CHECK_SECTOR_NETLIST=tests/cases/flat_sector.v \
+  CHECK_TOP_SPEF=tests/cases/flat_top.spef CHECK_SECTOR_SPEF=tests/cases/flat_sector.spef \
+  CHECK_SECTOR_PARASITICS=case CHECK_TOP_PARASITICS=case CHECK_CLOCKS=$(1) \
+  CHECK_RESULT=$(CHECKS_BUILD)/cases/$(2).tsv \
+  $(CHECKS_FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS_BUILD)/cases/$(2).txt 2>&1
+
 check-flat-timing-broken:
 	@mkdir -p $(CHECKS_BUILD)/cases
-	@if CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_CORNER=FF CHECK_MODE=func CHECK_SDC=tests/cases/flat_top.sdc \
-	  CHECK_TOP_NETLIST=tests/cases/flat_top.v CHECK_SECTOR_NETLIST=tests/cases/flat_sector.v \
-	  CHECK_TOP_SPEF=tests/cases/flat_top.spef CHECK_SECTOR_SPEF=tests/cases/flat_sector.spef \
-	  CHECK_SECTOR_PARASITICS=case CHECK_TOP_PARASITICS=case CHECK_CLOCKS=ideal \
-	  CHECK_RESULT=$(CHECKS_BUILD)/cases/flat_case.tsv \
-	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_BUILD)/cases/flat_case.txt 2>&1; then \
+	@if $(call flat_case,ideal,flat_case); then \
 	  echo "check-flat-timing-broken: the slow case passed, so the check is broken"; exit 1; fi
 	@grep -E '^FAIL setup func FF: .*\(8 on paths across the hierarchy\)' $(CHECKS_BUILD)/cases/flat_case.txt
-	@echo "check-flat-timing-broken: the slow case fails as it must"
+	@if $(call flat_case,propagated,flat_case_unresolved); then \
+	  echo "check-flat-timing-broken: the unresolved constraints passed, so the check is broken"; exit 1; fi
+	@grep -E '^FAIL constraints flat_top.sdc is not resolved on a routed layout' $(CHECKS_BUILD)/cases/flat_case_unresolved.txt
+	@echo "check-flat-timing-broken: the slow case fails as it must, and the unresolved constraints are refused"

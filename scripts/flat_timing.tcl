@@ -193,20 +193,63 @@ if { [regexp {Found (\d+) unannotated drivers\.(.*?)Found (\d+) partially unanno
 progress "annotation checked"
 
 # Constraints
-# Once the tree is built the constraints time the whole design to find each
-# clock's mean arrival. Clock arrivals do not depend on reconvergence
-# pessimism removal, which gives the data of every launching register tags
-# of its own (28 tags grow to about 104,000 in one sector), so it is off
-# while the constraints are read and back on for the analysis.
-set crpr [sta::crpr_enabled]
-if { $clocks == "propagated" } {
-  set ::clock_tree_built 1
-  sta::set_crpr_enabled 0
+# With propagated clocks the session reads the top's constraints as resolved
+# on the top's own routed layout (make handoff): each port budget is taken
+# from the register pin that the top's own session chose, as the budgets
+# mean, and no mean arrival is taken over the linked sectors. The resolved
+# constraints time the links from a sector's link_clk pin. In the linked
+# design that is a module pin, which has no timing node of its own, and the
+# router's timer refuses it as a reference pin. Inside the sector its net
+# has one load, the first buffer of the sector's tree, whose arrival is the
+# pin's plus the sector's wire to it; the session reads a copy of the
+# constraints that names that leaf pin.
+set sdc_file [open $sdc r]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set module_refs [regexp -all -inline {\-reference_pin \[get_pins (u_sector[^/\s\]]*)/(\w+)\]} $sdc_text]
+set module_ports [lsort -unique [lmap {match inst port} $module_refs { set port }]]
+if { $clocks == "propagated" && ![regexp -line {^set ::clock_tree_built 1$} $sdc_text] } {
+  result 0 constraints "[file tail $sdc] is not resolved on a routed layout, so it would take the mean arrival over the linked sectors"
+  puts "flat_timing: $failures failed"
+  exit 1
 }
-read_sdc $sdc
+set leaf_of {}
+foreach port $module_ports {
+  set loads {}
+  foreach number {0 1 2 3 4 5 6 7} {
+    set net [get_nets -quiet u_sector$number/$port]
+    set leaves {}
+    if { [llength $net] == 1 } {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if { ![get_property $pin is_hierarchical] && [get_property $pin direction] == "input" &&
+             [string match u_sector$number/* [get_full_name $pin]] } {
+          lappend leaves [string range [get_full_name $pin] [string length u_sector$number/] end]
+        }
+      }
+    }
+    lappend loads [lsort $leaves]
+  }
+  set leaf [lindex $loads 0]
+  if { [llength $leaf] != 1 || [llength [lsort -unique $loads]] != 1 } {
+    result 0 reference_pins "a sector's $port pin drives [llength $leaf] leaf loads inside the sector ($loads), not one"
+    puts "flat_timing: $failures failed"
+    exit 1
+  }
+  dict set leaf_of $port [lindex $leaf 0]
+}
+set flat_sdc [file rootname $result_file]_flat.sdc
+set flat_text [regsub -all {(\-reference_pin \[get_pins u_sector[^/\s\]]*)/(\w+)\]} $sdc_text {\1/@@\2@@]}]
+dict for {port leaf} $leaf_of {
+  set flat_text [string map [list "/@@${port}@@\]" "/$leaf\]"] $flat_text]
+}
+set sdc_file [open $flat_sdc w]
+puts -nonewline $sdc_file $flat_text
+close $sdc_file
+result [expr { ![string match *@@* $flat_text] }] reference_pins \
+  "[llength $module_refs] reference pins on a sector's module pin, each named by the leaf load of its net:[join [lmap {port leaf} $leaf_of { string cat " $port as $leaf" }] ,]"
+read_sdc $flat_sdc
 if { $clocks == "propagated" } {
   set_propagated_clock [all_clocks]
-  sta::set_crpr_enabled $crpr
 }
 progress "constraints read"
 
@@ -321,6 +364,11 @@ foreach {check side} {setup max hold min} {
     set across_line [path_line $across]
   }
   puts "flat_timing: $check $mode $corner across the hierarchy: $across_line"
+  foreach number {0 1 2 3 4 5 6 7} {
+    set path [lindex [find_timing_paths -path_delay $side -through [get_pins u_sector$number/*] -group_path_count 1 \
+      -endpoint_path_count 1 -sort_by_slack] 0]
+    puts "flat_timing: $check $mode $corner across u_sector$number: [expr { $path == "" ? "none" : [path_line $path] }]"
+  }
   set inside {sector none top none}
   foreach count {200 5000} {
     foreach path [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
