@@ -20,7 +20,9 @@ RTL. R17 is closed by the corrected planned size. The four-state
 simulation of R1 and the scan shift simulation of R10 pass at both levels on
 the routed netlists (the gate simulation record). The IR check of R11 runs
 in sign-off with the top fed from bumps on a 38 um grid (the sign-off
-record).
+record). It passes at the sector; at the top sign-off's drop check is open
+under its tool row, and make check-top-ir stands in (the record of the
+top's drop).
 
 The mutation check runs each bench against single faults put into the RTL.
 Both benches reach the pass mark of 26 and 14 (the coverage record):
@@ -62,7 +64,8 @@ None is proved redundant, because the check's own proofs ran out of memory.
        traffic and gated, then an access and an event) and idle (wake by
        link words, a ``cfg_dn`` access and a packet-only word). Top bench,
        runs core_reset, link_reset and idle. Four-state simulation after
-       reset, a run of the next stage.
+       reset at both levels, gates and RTL (make check-reset-x, R4 at
+       4708fdd).
    * - R2
      - Twelve 2-cell vertical bars over all 32 rows put 12 table reads a row
        on bank 0 against 8 + 3 cycles, and 32 one-cell stripes need 32, so
@@ -128,7 +131,8 @@ None is proved redundant, because the check's own proofs ran out of memory.
        cycles, teeth of one label ending on one row, stored records folded
        into a union's winner in both banks and parities, bridges that join
        a label with a stored record at each column pair of a chunk). Top
-       bench, run shapes (the same bridges in every sector).
+       bench, run shapes (bridges in two sectors an event, every sector in
+       events of both parities).
    * - R8
      - The last sector goes idle after ``beam_sync`` has been low longer than
        the gap, and the top's gate closes with a 17-word frame inside. It
@@ -250,4 +254,6 @@ None is proved redundant, because the check's own proofs ran out of memory.
      - medium
      - Fixed. R rounded up and means at 1/4096 cell for the widths, in the
        model and in the resolver.
-     - Sector bench, run directed (hand-worked corner cell, pair and block).
+     - Sector bench, run directed (hand-worked corner cell and pair), and
+       run review (the 16 x 8 block of 1023, whose widths the self-test
+       works out by hand).

@@ -126,9 +126,11 @@ Port                              Clock reference                 Outside the to
 
 The scan ports stay timed in the functional mode, because a flop's scan
 input is checked whatever ``scan_en`` holds. ``scan_en`` itself is held at 0
-in the functional mode and at 1 in the shift mode, so no path from it is
-timed. A tester must change it with margin, for example while the clocks are
-stopped.
+in the functional mode and at 1 in the shift mode, so the constraints time
+no path from it. The Liberty views are written with ``scan_en`` free, so they
+carry its setup and hold against both clocks, and a chip that drives it
+while the clocks run must meet those arcs. A tester can instead change it
+with margin, for example while the clocks are stopped.
 
 Inside the block the top gives each sector these budgets, which the sector's
 own constraints carry and flat timing across the hierarchy checks:
@@ -374,8 +376,7 @@ Which constraints the chip reads
 The chip's timer reads ``NAME.MODE.resolved.sdc``. The source constraints
 are the ones the layout and the sign-off runs read. They take each port
 budget from the clock's mean arrival on the layout, through a helper file
-that the sign-off command provides and that they source on their first
-line. The chip's timer has neither the file nor the routed level's own
+that the sign-off command provides and that they source near their top. The chip's timer has neither the file nor the routed level's own
 session, so ``make handoff`` reads the source constraints once more on each
 level's routed netlist with its SS parasitics, as sign-off reads them after
 the tree (the cells with their LEF, so that the memories and the sectors are
@@ -386,8 +387,8 @@ which:
   chose there, named in a ``-reference_pin``, and a clock that reaches no
   register of the level keeps its bare edge (``link_clk`` at the top, whose
   links are timed from each sector's ``link_clk`` pin);
-- no file is sourced, and the first line sets ``::clock_tree_built``, so the
-  branches written for the routed layout are taken;
+- no file is sourced, and the first command sets ``::clock_tree_built``, so
+  the branches written for the routed layout are taken;
 - the clocks are propagated at the point where the helper propagated them;
 - every other line is the source's.
 
@@ -399,7 +400,16 @@ the one corner loaded, so sign-off's own sessions at TT and FF choose other
 registers of the same clock (their ``effective.sdc`` names them); the
 resolved copy keeps the SS choice at every corner, and its budgets at TT and
 FF count from a register whose arrival lies that register's distance from the
-mean at those corners. The macros' Liberty views
+mean at those corners.
+
+The sector's core runs on one root clock gate (ICGx1), whose clock arc to
+GCLK in the kit's Liberty holds only when ``(ENA) + (!ENA * SE)``. With
+``scan_en`` held at 1 in the shift mode, OpenSTA leaves that condition
+undecided and passes no edge, so every register behind the gate has no clock
+and the shift mode's budgets and checks lose most of the sector. The
+resolved copies were written and compared with that condition taken off the
+gate's arcs, as sign-off takes it off. A chip timer must do the same, or
+time the shift mode with another way through the gate. The macros' Liberty views
 are typical only, so every path through a memory is an estimate at SS and FF
 (see the memory plan).
 

@@ -708,8 +708,8 @@ Verification
 
 A SystemVerilog reference model (``topo_model_pkg``) computes what each sector
 must send for an event and the frame of the die. A sector bench and a top
-bench, written from this specification by someone other than the RTL's author,
-check each output word against the model. Each bench drives the link words,
+bench, written from this specification apart from the RTL, check each output
+word against the model. Each bench drives the link words,
 the configuration packets and the resets, and prints its figures. Unit tests
 of the front end, the cluster engine and the top (``tests/unit/front``,
 ``tests/unit/engine``, ``tests/unit/top``) run each part against a stand-in
@@ -757,6 +757,9 @@ The project's own scripts measure the rest:
 * the SLVT share (at most 25% of cells)
 * utilization, keep-outs, pin sides, macro orientation, chains and routing layers
 * flat timing across the hierarchy
+* clock skew per clock and corner (at most 5% of the period or 30 ps, the larger)
+* the top's static drop with each sector's current spread over its supply pins
+* the hand-off views, read back, and the resolved constraints against the source
 * a scan shift simulation through every chain
 * a short four-state simulation in which no control output is unknown after reset
 * that no netlist holds fakeregfile_128x64

@@ -166,7 +166,8 @@ Weaknesses and what was not checked
 -----------------------------------
 
 * The runs are zero delay, so they say nothing about hold or setup in shift.
-  The shift-mode constraints cover that in timing, which we did not run.
+  The shift-mode constraints cover that in timing, which these runs did not
+  do. Sign-off times the shift mode at both levels (the sign-off record).
 * The chain reports name only the ends of each chain. Two flops swapped in
   the middle of a chain keep its length and ends, and no shift test can see
   them. Test patterns need the full chain order, which the layout does not

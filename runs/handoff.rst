@@ -22,6 +22,8 @@ File (NAME is topo_sector or topo_top)  Source
 ``NAME_SS.spef``, ``_TT.spef``,         the sign-off run's extraction, ``parasitics/CORNER.spef``
 ``_FF.spef``
 ``NAME.func.sdc``, ``NAME.shift.sdc``   constraints of each mode, unchanged
+``NAME.func.resolved.sdc``,             the same, resolved on the routed level (below): what the chip's
+``NAME.shift.resolved.sdc``             timer reads
 ``pin_order.txt``                       pin order written by ``scripts/pin_order.tcl`` from the final DEF
 ``SHA256SUMS``                          checksums of all the above
 ======================================  ==================================================================
@@ -70,9 +72,18 @@ Result               Reads                                 Passes when
 ``liberty_arcs``     each Liberty view                     arc on every port that is not a clock
 ``spef_read``,       sta, the netlist with the SPEF of     no warning while reading, and every net with a
 ``spef_nets``        each corner                           driver and a load annotated, none partly
-``sdc_read``         sta, the netlist with the SDC of      no warning or error while reading, and at least
-                     each mode at SS                       one clock
+``sdc_read``         openroad, the netlist with its SS     no warning or error while reading each mode's
+                     SPEF and the cells' LEF               source and resolved SDC
+``sdc_alone``        the resolved SDC's text               no line that sources a file or calls the
+                                                           mean-arrival helper
+``sdc_same``         the worst setup and hold slack per    the same at SS under the source and the
+                     clock and per port bus, from both     resolved SDC, each figure to 0.1 ps
+                     sessions
 ===================  ====================================  ================================================
+
+The source SDC is also timed at FF in each mode, and each session prints
+the worst setup and hold of the paths into each clock (``check_views: ...
+at FF, paths to link_clk: ...``).
 
 The edge of a shape is the nearest die edge, with ties broken as in
 ``scripts/pin_order.tcl``. The GDS labels a supply once, not on each of its
@@ -90,7 +101,8 @@ clocks are the ports that either mode's SDC names in ``create_clock``
 A driver whose net has no load, or no net at all (an unused carry output,
 say), has no wire, so the SPEF may leave it out. Such drivers are counted in
 the ``spef_nets`` line. The top reads the sector's hand-off Liberty of the
-same corner, and its SDC sessions the slow one.
+same corner, its SDC sessions at SS the slow one, and its FF session the
+fast one.
 
 Results on R3
 -------------
@@ -129,13 +141,14 @@ and the sector's SPEF sessions peaked at 1.8 GB.
 No arc on scan_en
 ~~~~~~~~~~~~~~~~~
 
-The views are written under the functional constraints, which hold
+R3's views were written under the functional constraints, which hold
 ``scan_en`` at 0 by case analysis, so the model keeps its capacitance and no
 timing group. The shift constraints hold it at 1, so no mode of this project
 times ``scan_en`` at all, and a chip that holds it the same way loses
 nothing. The check still fails on it, because the rule is an arc on every
 port. Two ways out are a view written with ``scan_en`` left free, or a rule
-that excuses a port every mode holds constant. Neither change is made here.
+that excuses a port every mode holds constant. The first was made later (see
+Views with scan_en free below).
 
 The bad case
 ------------
@@ -175,6 +188,64 @@ The make variables point both targets at such a folder::
       HANDOFF_BUILD=$OUT SECTOR_FINAL=... TOP_FINAL=... PLATFORM_COPY=$R3/platform/asap7
     make check-views VIEWS_HANDOFF=$OUT/handoff VIEWS_BUILD=$OUT/checks PLATFORM_COPY=$R3/platform/asap7
 
+Resolved constraints
+--------------------
+
+The source SDC of each mode takes every port budget from the clock's mean
+arrival on the layout (``at_mean_arrival``), through a helper file of the
+sign-off command that its first line sources. The chip's timer has neither
+that file nor the level's session, so ``make handoff`` writes a resolved
+copy of each (``scripts/resolve_sdc.tcl``, openroad). The session reads the
+hand-off netlist with its SS SPEF, the cells' LEF (so that the helper knows
+the memories and the sectors as macros and leaves their clock pins out of
+the mean, as sign-off does) and the SS Liberty with the clock gates' arcs
+from CLK to GCLK taken unconditionally. Without that last change the shift
+mode, which holds ``scan_en`` at 1, left every register behind the sector's
+clock gate without a clock, and the helper chose ``u_config_port.access_data[0]``
+where sign-off chose ``u_cand.skid_data[6]``. The copy replaces each
+``[at_mean_arrival CLOCK]`` by the register pin that the helper chose,
+drops the ``source`` line, sets ``::clock_tree_built`` first and propagates
+the clocks where the helper did.
+
+On R4's layouts (a copy of its sign-off netlists and SPEFs, at 633608b) the
+choices were sign-off's own at SS, as its ``timing/MODE/SS/effective.sdc``
+names them:
+
+===========  ======  ============  ===============================================
+Level        Mode    Clock         Reference pin
+===========  ======  ============  ===============================================
+topo_sector  both    ``core_clk``  ``u_cand.skid_data[6]$_DFFE_PP_/CLK``
+topo_sector  both    ``link_clk``  ``u_fifo.u_read_gray_sync.stage2[2]$_DFF_P_/CLK``
+topo_top     both    ``core_clk``  ``u_sorter.payload_q[5][37]$_DFFE_PP_/CLK``
+topo_top     both    ``link_clk``  none: the top has no register on it, so its
+                                   budgets count from the clock's edge
+===========  ======  ============  ===============================================
+
+At TT and FF sign-off's sessions chose other ``core_clk`` registers (the
+sector ``u_engine.u_resolver.u_best.entry[330]`` at TT and
+``u_engine.u_labeler.slot_line[22][176]`` at FF, the top
+``u_sorter.pending_payload_q[44]`` and ``u_sorter.payload_q[7][29]``); the
+resolved copy keeps the SS register at every corner.
+
+The resolved copies gave the source's worst slack per clock and per port
+bus at SS in every case::
+
+    PASS sdc_same topo_sector func: 48 worst slacks per clock and port group, 40 timed, 0 differ (worst setup +62.6 ps, worst hold +31.2 ps)
+    PASS sdc_same topo_sector shift: 48 worst slacks per clock and port group, 40 timed, 0 differ (worst setup +122.5 ps, worst hold +31.2 ps)
+    PASS sdc_same topo_top func: 56 worst slacks per clock and port group, 48 timed, 0 differ (worst setup +163.2 ps, worst hold +26.5 ps)
+    PASS sdc_same topo_top shift: 56 worst slacks per clock and port group, 48 timed, 0 differ (worst setup +370.5 ps, worst hold +26.5 ps)
+
+The untimed groups are the clock ports, ``scan_en`` and the resets' hold.
+At FF the source gave the hold that sign-off gave (sector +8.0 ps, top
++10.0 ps). The whole check, with the six sessions of a level side by side,
+took 12 min 10 s there. Its bad case now also holds a resolved SDC that
+sources the helper, and two slack tables that differ in one figure and one
+row::
+
+    FAIL sdc_alone views_case views_case.resolved.sdc: 2 lines source a file or call the mean-arrival helper
+    check_views: views_case func input d max: 598.2 ps with the source, 597.2 ps resolved
+    FAIL sdc_same views_case func: 5 worst slacks per clock and port group, 5 timed, 2 differ (worst setup +598.2 ps, worst hold +35.0 ps)
+
 Not checked
 -----------
 
@@ -183,11 +254,15 @@ Not checked
 - The three SPEF files of a level are identical, so a corner's extraction is
   not told apart from another's. No delay, resistance or capacitance is
   judged.
-- The top's flow extraction (``6_final.spef``) was said to leave the nets of
-  two scan output buffers (``output136``, ``output137``) without parasitics.
+- The project checks record found that the top's flow extraction
+  (``6_final.spef``) of an older top left the nets of two scan output
+  buffers (``output136``, ``output137``) without parasitics.
   Neither name occurs in R3's top netlist, and read with ``6_final.v`` that
   file too annotated every loaded net, so the check never saw them. The
   hand-off does not use that file.
+- The resolved SDC is compared with the source at SS only. Its budgets at
+  TT and FF count from the SS register, not from the one that sign-off's
+  session at that corner chooses.
 - The pin order comes from the same DEF as the LEF and GDS, so the pin
   check finds views that drift from the layout, not a pin order that is
   wrong for the chip. The integration notes give the intended order.

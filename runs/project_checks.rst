@@ -24,8 +24,8 @@ Target                 Script                                Reads              
 ``check-clock-tree``   ``check_clock_tree.tcl`` (sta), then  the final netlist and SPEF of each level     skew of every clock at most 5% of its
                        ``check_clock_tree_table.tcl``        and its functional constraints, one corner   period or 30 ps, whichever is larger
                                                              a session
-``check-flat-timing``  ``flat_timing.tcl`` (sta)             the top's final netlist with the sector's    no negative setup or hold slack
-                                                             linked into all eight instances, each with
+``check-flat-timing``  ``flat_timing.tcl`` (the router's     the top's final netlist with the sector's    no negative setup or hold slack
+                       timer)                                linked into all eight instances, each with
                                                              its own SPEF, both modes at SS and FF
 =====================  ====================================  ===========================================  ==========================================
 
@@ -56,8 +56,10 @@ SRAM and sector clock pins are listed but not judged. A falling-edge
 register would fail the check as unmeasured (there are none). Each run
 writes the generated table ``runs/clock_tree.rst``.
 
-The flat check reads the top's functional and shift constraints unchanged.
-They end at the sector pins, so the script restates the sector's own
+The flat check reads the top's functional and shift constraints as the
+hand-off resolved them on the top's own layout, with the sectors' link_clk
+pins renamed to the leaf pin behind them (see Flat timing below). They end
+at the sector pins, so the script restates the sector's own
 exceptions for the linked sectors: 10% derates on the SRAM views, and 1.1 ns
 with no hold check on the FIFO crossings into the first synchronizer stages.
 From the raw reset ports to those stages it applies the specification's
@@ -65,14 +67,15 @@ whole 1.1 ns in place of the split of 900 and 200 ps between the levels. It
 fails if a sector is not linked from its netlist, if a driver with loads has
 no parasitics, or if a register has no clock. It prints setup and hold WNS
 and failing endpoints per mode and corner, with the number of those
-endpoints whose worst path crosses the hierarchy. The SPEFs are read with
+endpoints whose worst path crosses the hierarchy, and the worst path
+through each sector's pins. The sector's inner nets are read with
 ``-reduce`` to save memory.
 
 Inputs of this record
 ---------------------
 
-No sign-off run has left ``final.v`` and SPEF at either level yet. Every
-check ran on copies of the layout flow's results, taken into
+When the first runs below were made, no sign-off run had left ``final.v``
+and SPEF at either level. Those checks ran on copies of the layout flow's results, taken into
 ``build/checks/`` while other runs went on in the shared build folder:
 
 * the routed sector (``6_final.def``, ``6_final.v`` and the flow's own
@@ -101,9 +104,9 @@ scripts were written, and each output line says which parasitics it had.
 Results
 -------
 
-Every run on the routed levels used the checks as they stand at commit
+The first runs on the routed levels used the checks as they stood at commit
 70cc4c3. The commits after it changed only comments, wording and the flat
-check's bad input (1bacd20).
+check's bad input (1bacd20). The later sections name their own commits.
 
 SLVT share and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,8 +166,9 @@ The two drivers are ``output136`` and ``output137``, the port buffers of
 straight from inner nets and hangs the port buffers and their hold buffers
 (``hold12141``, ``hold13901``) on nets of their own, while the SPEF names
 the buffers on the inner nets. The SPEF reader warns of it (STA 1651). The
-top's netlist and extraction disagree at these two scan outputs, which needs
-a look in the layout flow.
+top's netlist and extraction disagreed at these two scan outputs. The record
+Scan-out port nets and the top's final SPEF gives the cause and the fix
+(5115407), which R3 and later layouts carry.
 
 Flat timing
 ~~~~~~~~~~~
@@ -300,10 +304,10 @@ register walk, stopped                      16:19     9.7 GB
 
 Scaled from the sector's figures, the walk adds about 3 GB on the linked
 design and the removal about 4 GB in the final search, so a propagated
-session needs about 14 GB. No propagated session has run to its end, and
-the flat check has no result with propagated clocks on run R3.
+session needs about 14 GB. At that point no propagated session had run to
+its end, and the flat check had no result with propagated clocks on run R3.
 
-A third session at SS, run alone beside R4's top sign-off run on 2 threads
+A third session at SS, run beside R4's top sign-off run with no other job, on 2 threads
 (``make check-flat-timing CHECKS_THREADS=2 CHECKS_FLAT_RUNS=func_SS``, on
 R3's sign-off netlists and SPEFs, at 1395bf9), got through the constraints
 and the clock items and then crashed::
@@ -316,7 +320,7 @@ and the clock items and then crashed::
 
 The timer died 29.6 minutes in, in the search for the worst paths, with
 about 26 GB of the machine free a minute later and no kill in the memory guard's log, so it was not stopped for memory. The check
-failed as it must. No propagated session has a result.
+failed as it must. No propagated session in sta had a result.
 
 To see whether turning the removal off and on again was to blame, a fourth
 session at SS ran with it on throughout (the check at 193b3f7 with that one
@@ -327,7 +331,7 @@ the crash does not come from that switch. It comes after the clock items,
 where the script restates the sectors' own exceptions and starts the search.
 
 The router's own timer reads the same netlists and SPEFs far faster. With
-the check run in it (``CHECKS_STA`` set to the router on 4 threads, the
+the check run in it (``CHECKS_STA``, the timer variable at that commit, set to the router on 4 threads, the
 script unchanged but for an optional tag count), the functional session at
 SS had linked the sectors, read every SPEF and passed the annotation item
 after 30 s at 3.1 GB. It then stopped on the constraints::
@@ -336,9 +340,8 @@ after 30 s at 3.1 GB. It then stopped on the constraints::
 
 The top's constraints time the link inputs from each sector's ``link_clk``
 pin, which in the linked design is a pin of a module, and that timer takes
-no reference pin there. Moving the reference to a leaf pin inside the sector
-would change the constraint, so this way stays untried until the reference
-can be named as it is.
+no reference pin there. The section The fix below names the leaf pin
+behind it instead.
 
 With ideal clocks
 ^^^^^^^^^^^^^^^^^
@@ -387,6 +390,109 @@ stand-in for the propagated run. An earlier try at SS was killed at 7.9 GB
 by the machine's memory guard while another job used most of the memory.
 The shift sessions were not run.
 
+The cause of the crash
+^^^^^^^^^^^^^^^^^^^^^^
+
+The functional session at SS was run once more under gdb, with the check,
+constraints and netlists of the earlier sessions (a frozen copy of the check
+at eb707e2 on R4's sign-off netlists and SPEFs, 4 threads, nothing else on
+the machine). It read the constraints in 15:07 at 10.0 GB, passed the clock
+items at 15:11 and died in the first search for the worst setup slack. The
+timer's binary has no symbols, so the frames are addresses::
+
+    Thread 4 "sta" received signal SIGSEGV, Segmentation fault.
+    #0  0x0000555555784ad1 in ?? ()
+    #1  0x0000555555785375 in ?? ()
+    #2  0x0000555555788239 in ?? ()
+    #3  0x000055555574bb46 in ?? ()
+    #4  0x00005555557cf22e in ?? ()
+    #5  0x00007ffff7ae1224 in ?? () from /lib/x86_64-linux-gnu/libstdc++.so.6
+    #6  0x00007ffff789e8d1 in start_thread (...) at ./nptl/pthread_create.c:448
+
+The main thread was inside the Tcl command that started the search
+(``sta::worst_slack_cmd``), waiting for its workers. The last constraint
+that the session read which the earlier, ideal-clock sessions never used
+is the link inputs' reference pin, ``u_sectorN/link_clk``, which in the
+linked design is a pin of a module. The router's timer refuses the same
+line (STA-3437, see above).
+
+``tests/cases/module_pin_reference.tcl`` is the small input: the flat
+check's bad case (eight linked sectors of six cells), propagated clocks,
+and one input delay whose reference pin is ``u_sector0/core_clk``. sta dies
+with exit 139 in the timing update, with the same three top frames, on one
+thread as on four. With ``u_sector0/capture/CLK``, a leaf pin on the same
+net inside the sector, it times the design. A module pin has no timing node
+of its own, and sign-off reads a layout flat, so a constraint must name
+ports and leaf pins. The fault was in our constraints as the flat check
+read them, not in the timer's handling of a correct input, although the
+timer crashes where the router's timer stops with an error.
+
+The fix
+^^^^^^^
+
+The check now changes two things in what it reads, both in its input and
+neither in a constraint's meaning:
+
+* With propagated clocks it reads the top's constraints as ``make handoff``
+  resolved them on the top's own routed layout (``topo_top.MODE.resolved.sdc``,
+  see the hand-off record). The port budgets then count from the register
+  pins that the top's own session chose, as they do at the top's sign-off,
+  and no mean arrival is taken over the 213,831 linked registers. A source
+  SDC with propagated clocks is refused (``FAIL constraints``).
+* Each ``-reference_pin`` on a sector's module pin is renamed to the one
+  leaf load of that pin's net inside the sector. For ``link_clk`` that is
+  ``clkbuf_0_link_clk/A``, the first buffer of the sector's tree, whose
+  arrival is the pin's plus the sector's own wire to it. The check fails if
+  the pin drives more or fewer than one leaf, or not the same leaf in every
+  sector.
+
+It now runs in the router's timer, which ``tools/flat_timing.mk`` names
+(sta only without that include), and which reads
+the linked design with its SPEFs in 30 s. With ideal clocks on R3's
+netlists the two timers agree (func SS setup +71.6 ps against +71.7 ps in sta,
+hold +30.4 ps in both). On the flat check's bad case they differ (setup
+-86.0 ps against -64.9 ps), whose hand-written SPEFs hold only lumped
+capacitances; both fail it as they must.
+
+On R4's layouts
+^^^^^^^^^^^^^^^
+
+``make check-flat-timing`` at 59d9169, on R4's sign-off netlists and SPEFs
+with the top's constraints resolved on R4's top (``HANDOFF`` pointed at a
+copy), ran all four sessions with propagated clocks in 2 min 59 s, at most
+4.6 GB, and passed every item::
+
+    PASS reference_pins 9 reference pins on a sector's module pin, each named by the leaf load of its net: link_clk as clkbuf_0_link_clk/A
+    PASS clocked 213831 of 213831 registers reached by a clock
+    PASS setup func SS: WNS 58.9 ps, 0 failing endpoints (0 on paths across the hierarchy)
+    PASS hold func FF: WNS 10.0 ps, 0 failing endpoints (0 on paths across the hierarchy)
+
+=====  ======  ===============  ===============  ===============  ===============  ===============  ===============
+Mode   Corner  Setup across     Setup inside a   Setup inside     Hold across      Hold inside a    Hold inside
+                                sector           the top                           sector           the top
+=====  ======  ===============  ===============  ===============  ===============  ===============  ===============
+func   SS      +229.7           +58.9            +370.4           +75.9            +36.5            +26.5
+func   FF      +473.1           +351.9           +609.8           +14.3            +12.9            +10.0
+shift  SS      +357.0           +860.4           +370.4           +75.9            +36.5            +26.5
+shift  FF      +686.8           +991.4           +609.8           +14.3            +12.9            +10.0
+=====  ======  ===============  ===============  ===============  ===============  ===============  ===============
+
+Slacks in ps. The worst hold across a sector's boundary is a link input at
+FF (``link3_data[1]`` to ``u_sector3/u_link_rx.word_data[1]``, +14.3 ps), and
+the worst setup inside a sector at SS is +58.9 ps in ``u_sector1``'s
+resolver, 3.7 ps under the sector's own sign-off (+62.6 ps), where the
+top's tree and wire feed the sector's clock pin. In the shift sessions the
+worst hold inside a sector lies behind the sector's root clock gate
+(``u_engine``), so the router's timer passes the clock through the gate with
+``scan_en`` at 1, which sta does not do with the kit's Liberty (see the
+hand-off record, section Resolved constraints).
+
+The item ``reference_pins`` counts wrongly. It prints the length of the list
+of regular-expression matches, which holds three entries a match, so "9
+reference pins" means the three ``-reference_pin`` lines of the top's
+constraints (the link loop and chain 0 in and out), which name 10 pins
+once the loop has run. The count does not decide the item.
+
 Bad inputs
 ----------
 
@@ -402,10 +508,12 @@ Target                        Bad input                                       Re
                               further east                                    12.321 um``
 ``check-clock-tree-broken``   ``tests/cases/clock_skew.v``: one register      ``FAIL skew clock_skew TT core_clk:
                               behind eight buffers, the other on the port     123.4 ps``
-``check-flat-timing-broken``  ``tests/cases/flat_top.v`` and                  ``FAIL setup func FF: WNS -64.9 ps, 8
+``check-flat-timing-broken``  ``tests/cases/flat_top.v`` and                  ``FAIL setup func FF: WNS -86.0 ps, 8
                               ``flat_sector.v``: one top flop feeds a         failing endpoints (8 on paths across the
-                              register four buffers inside each of eight      hierarchy)``
+                              register four buffers inside each of eight      hierarchy)`` (-64.9 ps in sta)
                               linked sectors, with a 50 ps clock
+                              the same case with propagated clocks and its    ``FAIL constraints flat_top.sdc is not
+                              source constraints, not resolved on a layout    resolved on a routed layout``
 ============================  ==============================================  ==========================================
 
 The flat case also fails its items on parasitics and hold, because its SPEFs
@@ -415,14 +523,17 @@ launch flop with no delay. The target looks for the setup line alone.
 Not checked, and weaknesses
 ---------------------------
 
-* Nothing here is a sign-off figure. The SPEFs are the layout flow's own
-  extraction with one RC set for all corners, not the sign-off run's.
-* The flat check has no result for the functional mode at SS, and its
-  sessions ran with ideal clocks. A flat run of the routed levels with
-  propagated clocks needs more memory than one session was given here, or
-  a lighter way to the mean clock arrival than the constraints' own.
-* The flat check's 28 loaded drivers without parasitics were traced only
-  at the top (the two ``scan_out`` buffers).
+* The first runs read the layout flow's own extraction with one RC set for
+  all corners. From R3 on, the checks read the sign-off runs' ``final.v``
+  and SPEF, but their figures are still the project's own, not sign-off's.
+* The flat check's budgets count from the registers that the top's own
+  session chose at SS, in all four sessions. At FF the top's sign-off
+  chooses another register of ``core_clk`` (the hand-off record, section
+  Resolved constraints, names it).
+* The reference pin of the links is the sector's first tree buffer, so the
+  flat session adds the sector's few picoseconds of wire from its pin to
+  that buffer to the link budget, which the top's own session with the
+  sector's view does not.
 * SRAM and sector clock pins are not judged by the skew check.
 * The flat check restates the sector's exceptions in its own script, so a
   change to the sector's crossing constraints must be made there too. The

@@ -33,3 +33,7 @@ The sector's clock latency in the view is therefore an estimate from a tree
 that the real flow will build again, and the top must balance against the
 routed sector's views later. The fast view was written the same way and not
 yet used.
+
+This record describes the views of the placed sector. The views are now
+written from the routed sector's database with its own clock tree
+(``flow/scripts/write_views.tcl``), so the view script builds no tree.

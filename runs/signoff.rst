@@ -233,13 +233,13 @@ R4 is ``make signoff SIGNOFF_CORES=15 SIGNOFF_FLAGS=--record`` on a clean
 clone of 4708fdd, whose build folder was a copy of R3's. The stages are
 keyed on their inputs' content, so no layout stage ran again except the
 top's final one, which merged the sector's GDS anew; the sector's sign-off
-run started two minutes in. The routed DEFs of both levels are the same as
+run started 9 s in. The routed DEFs of both levels are the same as
 R3's. The changes since R3 that the run saw are the corrected planned size
 of a sector in the locked limits, the top's GDS merge and the removal of the
 ``size`` and ``topo_top:drc`` rows from the pending list.
 
-The sector's verdict was SIGNOFF PASS, with 28 checks passed in 48 minutes
-on 15 cores::
+The sector's verdict was SIGNOFF PASS, with 28 checks passed, in a run of
+56 minutes on 15 cores::
 
     PASS  size         2 of 2 items passed, 68 s
     PASS  drc          3 of 3 items passed, 1424 s
@@ -309,7 +309,7 @@ check-vt                 SLVT 4.00% of the sector's cells, 2.38% of the top's
 check-utilization        sector started at 52.04%; top channels of 10.82 um at most
 check-clock-tree         every skew within its bound at SS, TT and FF (sector core_clk
                          30.5 ps at SS, top 49.0 ps)
-check-flat-timing        stopped by hand as it started: the script at 4708fdd still had
+check-flat-timing        stopped as it started: the script at 4708fdd still had
                          the annotation fault, and a propagated session takes over 30
                          minutes, so the step failed (``Terminated``); its bad case
                          failed as it must

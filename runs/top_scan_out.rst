@@ -5,8 +5,9 @@ The top's scan chains run through the sectors and end on the top's own
 core_clk flops. After global placement the stitch takes each scan_out port
 off its old net (sector 4's scan output, through its port buffer), hangs the
 top's part of the chain on that net and puts the port on the last flop's
-output behind a new BUFx2. The hand-off uses the flow's own ``6_final.v``
-and ``6_final.spef``, so the two must name every net alike.
+output behind a new BUFx2. The hand-off then took the flow's own
+``6_final.v`` and ``6_final.spef``, so the two had to name every net alike.
+It now takes the sign-off run's netlist and extraction.
 
 Symptom
 -------
