@@ -7,7 +7,9 @@ instances of the hardened sector ``topo_sector``. The chip sees only the
 top's ports, which the interface specification lists. These notes give what
 the chip must provide around the block and what it may rely on. Unless a
 figure names another run, it comes from sign-off run R3 on a clean clone of
-commit e7bac7e.
+commit e7bac7e. The release run R5 (5a1c221) laid out both levels anew and
+got the same routed DEFs byte for byte, so R3's layout figures are the
+release's.
 
 The block
 =========
@@ -425,16 +427,15 @@ R3 no netlist does.
 Status
 ======
 
-In ``make signoff`` run R4 (4708fdd) the sector signs off (SIGNOFF PASS) and
-the top is open only on the sign-off drop check, under a tool row. What is
-still open affects the chip as follows:
+In the release run R5 (5a1c221) the sector signs off (SIGNOFF PASS) and
+the top is open only on the sign-off drop check, under a tool row. The
+sign-off drop check of the top puts each sector's current on the line
+through its centre, and the project's network check stands in for it
+(0.754% on VDD and 1.251% on VSS at the top, 1.19% and 1.71% with the
+sector's own drop, against 2.5%).
 
-- The sign-off drop check of the top lumps each sector's current on one node,
-  and the project's network check stands in for it (0.754% on VDD and 1.251%
-  on VSS at the top, 1.19% and 1.71% with the sector's own drop).
-- Flat timing of the linked sign-off netlists has no result with propagated
-  clocks, so the sector budgets above are checked level by level, and flat
-  only with ideal clocks (no path fails).
-- The Liberty views of R4's layouts have no arc on ``scan_en``. The views'
-  script now leaves it free, and views written that way have setup and hold
-  arcs on it; they come with the next layout run.
+Flat timing of the linked sign-off netlists with propagated clocks meets
+every path at SS and FF in both modes, with the budgets above resolved on
+the top's own layout: the worst hold across a sector's boundary is +14.3 ps
+at FF on a link input, and the worst setup +229.7 ps at SS. The hand-off's
+Liberty views carry arcs on ``scan_en``, and every view reads back clean.

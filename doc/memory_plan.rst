@@ -13,7 +13,8 @@ so the pipelines keep the latency of the plan. The link FIFO and the code
 table were on 64x64 and 256x64 macros from the start and did not change.
 
 A sector holds 15 macros and the die 120. The instance names below are those
-of the routed netlists of sign-off run R3 (commit e7bac7e).
+of the routed netlists of sign-off run R3 (commit e7bac7e), which the
+release run R5 (5a1c221) built again unchanged.
 
 Macros
 ======

@@ -769,12 +769,12 @@ against them. Both benches reach the pass mark, and line and branch coverage
 is above 96% at both levels (the coverage record); the design review gives
 the survivors.
 
-Both levels are routed to GDS (the first pass record). In ``make signoff``
-run R4 (4708fdd) both levels went through the sign-off command in full, the
-top's DRC and mutation draw included (the sign-off record). The sector signs
-off; the top is open only on the drop check, which lumps each sector's
-current at its centre, and the project's own network check stands in for
-it. Figures that rest on the macros' typical-only models are estimates.
+Both levels are routed to GDS (the first pass record). In the release run
+R5 (5a1c221), ``make signoff`` from an empty build, both levels went through
+the sign-off command in full (the sign-off record), with the same routed
+layouts as R3. The sector signs off; the top is open only on the drop
+check, which puts each sector's current on the line through its centre, and
+the project's own network check stands in for it. Figures that rest on the macros' typical-only models are estimates.
 
 RTL freeze
 ==========

@@ -3,9 +3,10 @@ Hand-off views and their read-back
 
 ``make handoff`` collects the views of both levels into ``build/handoff/``,
 one folder a level, and ``make check-views`` reads each view back once
-against the netlist or the pin order. Both were run on the views of sign-off
-run R3 (e7bac7e). Every view reads back clean except the Liberty, which has
-no arc on ``scan_en`` at either level.
+against the netlist or the pin order. Both were first run on the views of
+sign-off run R3 (e7bac7e), where every view read back clean except the
+Liberty, which had no arc on ``scan_en`` at either level. In the release
+run R5 every read passes (Results on the release run R5 below).
 
 What the hand-off holds
 -----------------------
@@ -245,6 +246,34 @@ row::
     FAIL sdc_alone views_case views_case.resolved.sdc: 2 lines source a file or call the mean-arrival helper
     check_views: views_case func input d max: 598.2 ps with the source, 597.2 ps resolved
     FAIL sdc_same views_case func: 5 worst slacks per clock and port group, 5 timed, 2 differ (worst setup +598.2 ps, worst hold +35.0 ps)
+
+Results on the release run R5
+-----------------------------
+
+In the release run R5 (5a1c221) the views were written with ``scan_en``
+free and the top laid out again on the sector's new views (its routed DEF
+came out as R4's). ``make check-views`` passed all 48 reads, 24 a level, in
+10 min 43 s::
+
+    PASS liberty_arcs topo_sector topo_sector_slow.lib: 588 arcs on 294 non-clock ports (clocks core_clk link_clk); 0 without an arc
+    PASS liberty_arcs topo_top topo_top_slow.lib: 2238 arcs on 1119 non-clock ports (clocks core_clk link_clk); 0 without an arc
+    PASS sdc_same topo_sector func: 48 worst slacks per clock and port group, 40 timed, 0 differ (worst setup +62.6 ps, worst hold +31.2 ps)
+    PASS sdc_same topo_top shift: 56 worst slacks per clock and port group, 48 timed, 0 differ (worst setup +370.5 ps, worst hold +26.5 ps)
+
+The resolved references were the ones in the table above, and the worst
+slack of the paths into each clock was:
+
+===========  ========  ===================  ===================
+Level        Clock     Setup at SS (func)   Hold at FF (func)
+===========  ========  ===================  ===================
+topo_sector  core_clk  +62.6 ps             +8.0 ps
+topo_sector  link_clk  +139.5 ps            +14.6 ps
+topo_top     core_clk  +163.2 ps            +10.0 ps
+topo_top     link_clk  +406.3 ps            +14.4 ps
+===========  ========  ===================  ===================
+
+At the top the paths into ``link_clk`` are the link inputs into the sectors'
+views.
 
 Not checked
 -----------

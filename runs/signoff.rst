@@ -322,3 +322,82 @@ the sector's sign-off run began, 56 minutes for that run, 70 for the top's
 (its DRC was the longest check, 70 minutes of windows and cutting beside the
 others), under a minute for the hand-off, and 54 minutes for the project's
 checks, of which the idle power check took 33.
+
+Release run R5 (5a1c221)
+------------------------
+
+R5 is the release run: ``make signoff SIGNOFF_CORES=15 SIGNOFF_FLAGS=--record``
+on a clean clone of 5a1c221, with an empty home folder and ``build/`` linked
+to an empty folder, alone on the machine. It synthesized both levels, laid
+them out to GDS, wrote the views, ran the sign-off command in full on the
+sector and then on the top, collected the hand-off and ran every project
+check. The router keeps a cache of its own results outside ``build/``, so
+the layout stages took minutes. The sector's views changed since R4 (their
+Liberty now has arcs on ``scan_en``), so the top was laid out again on them.
+Its routed DEF came out the same as R4's byte for byte, because the top's
+layout holds ``scan_en`` by case analysis. The sector's DEF is R4's as well.
+
+==================================  ========  ==========
+Part                                Start     Time
+==================================  ========  ==========
+sector synthesis and layout to GDS  10:49:42  5 min 15 s
+sector views, one corner a session  10:54:57  43 s
+sector sign-off run                 10:55:40  44 min 16 s
+top layout to GDS                   11:39:56  2 min 45 s
+top sign-off run                    11:42:41  59 min 11 s
+hand-off with resolved constraints  12:41:52  3 min 39 s
+project checks                      12:45:31  59 min 3 s
+whole ``make signoff``              10:49:42  174 min 52 s
+==================================  ========  ==========
+
+The sector signs off again::
+
+    PASS  slack        36 of 36 items passed, 940 s
+    PASS  drc          3 of 3 items passed, 1299 s
+    PASS  ir           2 of 2 items passed, 2207 s
+    SIGNOFF PASS topo_sector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top ends open on its drop check alone, under its tool row::
+
+    OPEN  ir           0 of 2 items passed, 1238 s
+    PASS  drc          3 of 3 items passed, 3541 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN topo_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+With both layouts unchanged, every figure of both runs equals R4's: sector
+setup +62.6 ps (func, SS), hold +8.0 ps (FF), drop 0.463%, 125,982 logic
+cells; top setup +163.2 ps, hold +10.0 ps, drop 3.95% at a sector's centre
+(tool row), 26 of 30 mutants and 14 of 20 in control, latency 541 cycles
+and event period 262 cycles, no DRC rule beyond stock (796,060 stock
+markers). The top's DRC took 59 minutes in place of R4's 70. ``--record``
+wrote both levels' figures to ``runs/signoff.csv``, unchanged.
+
+``make handoff`` collected both levels' views and wrote the four resolved
+constraint files; each resolved reference is sign-off's own choice at SS
+(the hand-off record). The project checks then ran, each with its bad
+input, which failed as it must, and ``make signoff`` ended ``signoff: every
+step passed``:
+
+=======================  ===============================================================
+Check                    R5
+=======================  ===============================================================
+check-withdrawn          no netlist holds fakeregfile_128x64
+check-scan               every chain of both levels shifts
+check-reset-x            no control output unknown after reset, gates and RTL
+check-top-ir             0.754% on VDD, 1.251% on VSS, sector current spread (limit 2.0%)
+check-vt                 SLVT 4.00% of the sector's cells, 2.38% of the top's
+check-utilization        sector started at 52.04%; top channels of 10.82 um at most
+check-clock-tree         every skew within its bound at SS, TT and FF (sector core_clk
+                         30.5 ps at SS, top 49.0 ps), 13 min 40 s
+check-flat-timing        all four sessions with propagated clocks pass (func SS setup
+                         +58.9 ps, hold at FF +10.0 ps, +14.3 ps across a sector's
+                         boundary), 3 min 16 s
+check-idle-power         chip idle at 1.4% of sustained standard-cell power (5.4 of
+                         398.8 mW at TT, limit 15%), 18 min 55 s
+check-views              48 of 48 reads pass at both levels, with the Liberty's arcs
+                         on ``scan_en`` and the resolved constraints' slacks equal to
+                         the source's, 10 min 43 s
+=======================  ===============================================================
+
+The flat sessions' figures are in the project checks record (section On
+R4's layouts, whose layouts R5 repeats): every figure there recurs in R5.
