@@ -213,7 +213,8 @@ both, worst case   2.5%    17.5 mV    1.71% (12.0 mV)                           
 =================  ======  =========  =============================================  =========================
 
 The sign-off command's own drop row for the top reads 3.95%, because it puts
-each sector's whole current on one node at the sector's centre. In silicon a
+each sector's whole current on the sector's pins along the line through its
+centre, where no M7 strap of the top runs. In silicon a
 sector draws its current through every via where a top M7 strap crosses one
 of its M6 supply pins (11,834 crossings a net over the die), and the
 project's network check spreads it there. That row stays open in the pending
@@ -229,8 +230,9 @@ The figures assume these feed points, which the chip's bumps must provide:
   strap of its net under the pad at three points 6.5 um apart along the
   strap, 1,290 feed points on VDD and 1,260 on VSS.
 - The load is 149.0 mW for each sector (its workload power at TT in R3,
-  212.9 mA) and 20 mW for the top's own cells, 1,731 mA a net in all, or
-  about 6 mA a bump on average.
+  212.9 mA) and 9.8 mW for the top's own cells (the top's sign-off power
+  less the eight sectors), about 1,717 mA a net in all, or about 6 mA a bump
+  on average.
 
 The bumps, the package and the chip's own grid are outside these figures, so
 their drop must come out of the chip's budget, not the block's. The 38 um

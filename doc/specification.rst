@@ -644,7 +644,7 @@ VDD and 1,260 on VSS, with the VSS bumps half a pitch off those of VDD.
 
 R3 measured the drops below. The sector's figures come from sign-off, with
 the sector fed at its 61 M6 supply pins on each net. At the top, sign-off's
-drop check puts each sector's whole current on one node at its centre and
+drop check puts each sector's whole current on the line through its centre and
 reads 3.95% on VDD and 3.83% on VSS. That check stays open as a limitation of
 the tool, and ``make check-top-ir`` stands in for it. It spreads each sector's
 current over the 1,464 crossings of the top's M7 straps with the sector's M6

@@ -90,9 +90,10 @@ So the files bear out the cause in the pending row, with one refinement. The
 sector's current is one terminal at its centre, but in the grid it is tied to
 all 61 pins at the centre's x rather than to a single node. The effect is the
 one the row describes: the current comes up in the middle of the sector
-instead of over its 1,464 crossings. The row's count of some 750 crossings
-matches the routed top checked at commit 43bf6d2 (744 a sector). Both the
-current file and ``make check-top-ir`` count 1,464 in R3.
+instead of over its 1,464 crossings. The row then gave some 750 crossings,
+the count of the routed top checked at commit 43bf6d2 (744 a sector); it
+now gives 1,464, the count of both the current file and ``make
+check-top-ir`` in R3, and the line through the centre.
 
 In run R1 (a5f6301) the same check read 6.0% (42 mV at u_sector2), and the
 top's own cells saw at most 1.98%.
@@ -147,8 +148,9 @@ Run R3
 of e7bac7e on R3's routed top (DEF written at 00:58 UTC on 21 December). They
 ran at 01:08 UTC, before the top's sign-off run had written its report, so
 the top's own cells took the 20 mW default. That report later gave the top
-1,201.8 mW, of which 1,191.0 mW are the sectors, which leaves 10.8 mW for the
-top's own cells. The default is therefore on the high side. The check's
+1,201.8 mW, of which the check takes 1,192.0 mW for the sectors (149.0 mW
+each), which leaves 9.8 mW for the top's own cells. The default is therefore
+on the high side, and later runs take the 9.8 mW from the report. The check's
 verdict lines were::
 
     PASS drop/VDD: 5.28 mV (0.754%, at most 2.0%) at u_sector0 pin crossing (263.160, 378.490)

@@ -1,4 +1,4 @@
-// Bad input of the view check: a flop and two gates, whose other views each
+// Bad input of the view check: a flop and three gates, whose other views each
 // carry one fault
 module views_case (clk, d, en, q, y);
   input clk;
