@@ -1,4 +1,4 @@
-# Lirone-TOPO: sector partition and top, from RTL to placed database
+# Lirone-TOPO: sector partition and top, from RTL to GDS, sign-off and hand-off
 #
 # make test       what CI runs on every landing
 # make synth      netlists of both levels

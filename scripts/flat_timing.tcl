@@ -1,5 +1,5 @@
 # Flat timing of the top with its eight sectors linked, one mode and one
-# corner a session (sta)
+# corner a session, in the timer that tools/flat_timing.mk names
 
 source [file join [file dirname [info script]] check_common.tcl]
 
@@ -246,7 +246,7 @@ set sdc_file [open $flat_sdc w]
 puts -nonewline $sdc_file $flat_text
 close $sdc_file
 result [expr { ![string match *@@* $flat_text] }] reference_pins \
-  "[llength $module_refs] reference pins on a sector's module pin, each named by the leaf load of its net:[join [lmap {port leaf} $leaf_of { string cat " $port as $leaf" }] ,]"
+  "[expr { [llength $module_refs] / 3 }] reference pins on a sector's module pin, each named by the leaf load of its net:[join [lmap {port leaf} $leaf_of { string cat " $port as $leaf" }] ,]"
 read_sdc $flat_sdc
 if { $clocks == "propagated" } {
   set_propagated_clock [all_clocks]

@@ -2,7 +2,7 @@
 include = ["signoff/topo_top.limits.toml", "signoff/topo_top.bumps.toml"]
 design = "design.json"
 
-# eight hardened sectors around 25,000 cells of its own
+# eight hardened sectors around some 20,000 logic cells of its own
 patience = 3
 
 [files]
