@@ -229,10 +229,10 @@ The figures assume these feed points, which the chip's bumps must provide:
 - Each bump is a 16 um pad landing on the top's M9 straps. It feeds every M9
   strap of its net under the pad at three points 6.5 um apart along the
   strap, 1,290 feed points on VDD and 1,260 on VSS.
-- The load is 149.0 mW for each sector (its workload power at TT in R3,
-  212.9 mA) and 9.8 mW for the top's own cells (the top's sign-off power
-  less the eight sectors), about 1,717 mA a net in all, or about 6 mA a bump
-  on average.
+- The load is 149 mW for each sector (its workload power at TT in R3,
+  148.9 mW, rounded up), 212.9 mA at 0.7 V, and 9.8 mW for the top's own
+  cells (the top's sign-off power less the eight sectors), about 1,717 mA a
+  net in all, or about 6 mA a bump on average.
 
 The bumps, the package and the chip's own grid are outside these figures, so
 their drop must come out of the chip's budget, not the block's. The 38 um
@@ -379,27 +379,28 @@ Which constraints the chip reads
 
 The chip's timer reads ``NAME.MODE.resolved.sdc``. The source constraints
 are the ones the layout and the sign-off runs read. They take each port
-budget from the clock's mean arrival on the layout, through a helper file
-that the sign-off command provides and that they source near their top. The chip's timer has neither the file nor the routed level's own
-session, so ``make handoff`` reads the source constraints once more on each
+budget from the clock's mean arrival on the layout, through a procedure file
+that the sign-off command provides and that they source near their top. The
+chip's timer has neither the file nor the routed level's own session, so
+``make handoff`` reads the source constraints once more on each
 level's routed netlist with its SS parasitics, as sign-off reads them after
 the tree (the cells with their LEF, so that the memories and the sectors are
 no sinks of the tree), and writes a copy (``scripts/resolve_sdc.tcl``) in
 which:
 
-- each mean-arrival reference is the register clock pin that the helper
+- each mean-arrival reference is the register clock pin that the procedure
   chose there, named in a ``-reference_pin``, and a clock that reaches no
   register of the level keeps its bare edge (``link_clk`` at the top, whose
   links are timed from each sector's ``link_clk`` pin);
 - no file is sourced, and the first command sets ``::clock_tree_built``, so
   the branches written for the routed layout are taken;
-- the clocks are propagated at the point where the helper propagated them;
+- the clocks are propagated at the point where the procedure propagated them;
 - every other line is the source's.
 
-``make check-views`` reads each resolved copy without the helper, fails on
-one that still sources a file or calls the helper, and compares the worst
+``make check-views`` reads each resolved copy without the procedure, fails on
+one that still sources a file or calls the procedure, and compares the worst
 slack per clock and per port group with the source's at SS on the same
-netlist and parasitics. The helper picks the register nearest the mean at
+netlist and parasitics. The procedure picks the register nearest the mean at
 the one corner loaded, so sign-off's own sessions at TT and FF choose other
 registers of the same clock (their ``effective.sdc`` names them); the
 resolved copy keeps the SS choice at every corner, and its budgets at TT and

@@ -69,8 +69,9 @@ Port                   Dir  Width     Clock      Meaning
 
 The output port has no ready. Chain k enters ``u_sector0.scan_in[k]``, runs
 through sectors 1, 2, 3, 7, 6 and 5, and leaves ``u_sector4.scan_out[k]``.
-Chain 0 goes from there to ``scan_out[0]``. Chains 1 to 7 pass the top's own
-flops first, which join them in layout, and then leave at ``scan_out[k]``.
+Chain 0 goes from there to ``scan_out[0]``. Chains 1 to 7 then pass the
+top's own flops, which join them in layout, before they leave at
+``scan_out[k]``.
 
 Link word
 =========

@@ -647,8 +647,8 @@ the sector fed at its 61 M6 supply pins on each net. At the top, sign-off's
 drop check puts each sector's whole current on the line through its centre and
 reads 3.95% on VDD and 3.83% on VSS. That check stays open as a limitation of
 the tool, and ``make check-top-ir`` stands in for it. It spreads each sector's
-current over the 1,464 crossings of the top's M7 straps with the sector's M6
-pins on each net.
+current over the crossings of the top's M7 straps with the sector's M6 pins
+(1,464 or 1,525 a sector on each net, by where the straps fall).
 
 =====  ==================  ===========================  ==========
 Rail   Sector (0.5%)       Top, current spread (2.0%)   Sum (2.5%)

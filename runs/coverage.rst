@@ -173,9 +173,8 @@ Weaknesses and gaps
   (``topo_union_unit.sv:151-152``). The review run's union bursts were meant
   to reach it. Survivors 99, 101 and 104 sit on the same parent and fold
   paths.
-* The top-level testbench runs page does not yet list the new cases, and the
-  design review's mutation table, the specification's Verification section
-  and the README still give the top as one mutant short.
 * ``roots100`` takes 13 s of the top bench's 23 s of simulation.
-* The mutation check was not run again after the pending row was removed,
-  because the two runs allowed for it were spent.
+* The mutation check was not run again in this record's work. The sign-off
+  runs R4 and R5 ran it in full at the top and drew 26 of 30 and 14 of 20
+  again (the sign-off record), and the review table, the specification and
+  the README give those figures.

@@ -10,7 +10,7 @@ and the sector's GDS. Slacks in the table are the flow's own, at the slow
 corner for setup and the fast corner for hold, from ``report_stage.tcl``:
 placement estimates up to the tree, global-route estimates after it, and
 extraction read back as SPEF once routed. The sign-off figures are in
-``runs/signoff.rst``.
+the record Sign-off runs.
 
 Runs
 ----

@@ -26,8 +26,7 @@ Netlists and models
 -------------------
 
 The figures below come from commit e75f9dd with the default netlists, run
-on 20 December. The netlists were written by layout runs in the shared build
-folder from the RTL of 2c9ecba (the last RTL change). Their flow settings were
+on 20 December. The netlists were written by layout runs in the same build folder from the RTL of 2c9ecba (the last RTL change). Their flow settings were
 not all committed at the time, so no single commit reproduces them.
 
 =======  =======================  ===========  ==========  ==============================

@@ -76,7 +76,7 @@ Result               Reads                                 Passes when
 ``sdc_read``         openroad, the netlist with its SS     no warning or error while reading each mode's
                      SPEF and the cells' LEF               source and resolved SDC
 ``sdc_alone``        the resolved SDC's text               no line that sources a file or calls the
-                                                           mean-arrival helper
+                                                           mean-arrival procedure
 ``sdc_same``         the worst setup and hold slack per    the same at SS under the source and the
                      clock and per port bus, from both     resolved SDC, each figure to 0.1 ps
                      sessions
@@ -193,20 +193,20 @@ Resolved constraints
 --------------------
 
 The source SDC of each mode takes every port budget from the clock's mean
-arrival on the layout (``at_mean_arrival``), through a helper file of the
+arrival on the layout (``at_mean_arrival``), through a procedure file of the
 sign-off command that its first line sources. The chip's timer has neither
 that file nor the level's session, so ``make handoff`` writes a resolved
 copy of each (``scripts/resolve_sdc.tcl``, openroad). The session reads the
-hand-off netlist with its SS SPEF, the cells' LEF (so that the helper knows
+hand-off netlist with its SS SPEF, the cells' LEF (so that the procedure knows
 the memories and the sectors as macros and leaves their clock pins out of
 the mean, as sign-off does) and the SS Liberty with the clock gates' arcs
 from CLK to GCLK taken unconditionally. Without that last change the shift
 mode, which holds ``scan_en`` at 1, left every register behind the sector's
-clock gate without a clock, and the helper chose ``u_config_port.access_data[0]``
+clock gate without a clock, and the procedure chose ``u_config_port.access_data[0]``
 where sign-off chose ``u_cand.skid_data[6]``. The copy replaces each
-``[at_mean_arrival CLOCK]`` by the register pin that the helper chose,
+``[at_mean_arrival CLOCK]`` by the register pin that the procedure chose,
 drops the ``source`` line, sets ``::clock_tree_built`` first and propagates
-the clocks where the helper did.
+the clocks where the procedure did.
 
 On R4's layouts (a copy of its sign-off netlists and SPEFs, at 633608b) the
 choices were sign-off's own at SS, as its ``timing/MODE/SS/effective.sdc``
@@ -240,7 +240,7 @@ The untimed groups are the clock ports, ``scan_en`` and the resets' hold.
 At FF the source gave the hold that sign-off gave (sector +8.0 ps, top
 +10.0 ps). The whole check, with the six sessions of a level side by side,
 took 12 min 10 s there. Its bad case now also holds a resolved SDC that
-sources the helper, and two slack tables that differ in one figure and one
+sources the procedure, and two slack tables that differ in one figure and one
 row::
 
     FAIL sdc_alone views_case views_case.resolved.sdc: 2 lines source a file or call the mean-arrival helper
@@ -309,6 +309,5 @@ pass the Liberty reads::
     PASS liberty_arcs topo_top topo_top_slow.lib: 2238 arcs on 1119 non-clock ports (clocks core_clk link_clk); 0 without an arc
 
 and likewise at TT and FF. The four new arcs of the sector are the setup and
-hold of ``scan_en`` to ``core_clk`` and to ``link_clk``. Since the sector's
-views change, the top is laid out again at the next layout run, so the whole
-check has yet to run on a hand-off built that way.
+hold of ``scan_en`` to ``core_clk`` and to ``link_clk``. The whole check on
+a hand-off built that way is in the section on the release run above.

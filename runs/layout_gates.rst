@@ -46,4 +46,6 @@ the grid check reports each of them as cut off.
 Sign-off's early run on the same placed DEF (``make early-sector``) passed the
 tap rule on 105,013 of 105,908 cells that lie on a row, and the constrained
 and exceptions items. Its sdc item failed only because the sign-off
-configuration gives no port budgets for the shift mode yet.
+configuration then gave no port budgets for the shift mode. The sector's
+configuration has given them for every port since, and the early runs in
+``make test`` pass.

@@ -76,7 +76,7 @@ Inputs of this record
 
 When the first runs below were made, no sign-off run had left ``final.v``
 and SPEF at either level. Those checks ran on copies of the layout flow's results, taken into
-``build/checks/`` while other runs went on in the shared build folder:
+``build/checks/`` while other runs went on in the same build folder:
 
 * the routed sector (``6_final.def``, ``6_final.v`` and the flow's own
   extraction ``6_final.spef``), written at 22:01 on 20 December by the flow
@@ -155,7 +155,8 @@ the top, ``core_clk`` reaches the sector pins at 328 to 353 ps, and with the
 sector's own 315 ps the sectors' registers see it close to the top's mean of
 658 ps, as the specification's balance to the sectors' insertion delay asks.
 ``link_clk`` passes at both levels, and the top has no ``link_clk``
-registers of its own. The full table is ``runs/clock_tree.rst``.
+registers of its own. The full table is the generated clock-tree table
+that the check writes.
 
 The top's item on parasitics fails at every corner::
 
@@ -496,7 +497,8 @@ The item ``reference_pins`` counts wrongly. It prints the length of the list
 of regular-expression matches, which holds three entries a match, so "9
 reference pins" means the three ``-reference_pin`` lines of the top's
 constraints (the link loop and chain 0 in and out), which name 10 pins
-once the loop has run. The count does not decide the item.
+once the loop has run. The count does not decide the item. Since 9e15dbb it
+divides by three and prints 3.
 
 Bad inputs
 ----------
@@ -570,4 +572,4 @@ topo_top      core_clk    49.0 ps   45.1 ps   42.5 ps
 All pass the 55.6 ps bound (78.1 ps on link_clk), and the bad input fails
 at 123.4 ps. SLVT is 4.00% of the sector's cells and 2.38% of the top's,
 the sector started at 52.04%, and the ten channels are 10.82 um at most
-(runs/signoff.rst).
+(the record Sign-off runs).

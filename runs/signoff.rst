@@ -331,8 +331,9 @@ on a clean clone of 5a1c221, with an empty home folder and ``build/`` linked
 to an empty folder, alone on the machine. It synthesized both levels, laid
 them out to GDS, wrote the views, ran the sign-off command in full on the
 sector and then on the top, collected the hand-off and ran every project
-check. The router keeps a cache of its own results outside ``build/``, so
-the layout stages took minutes. The sector's views changed since R4 (their
+check. The layout stages took minutes. (An earlier version of this record
+put that down to a cache of the router's results outside ``build/``. There
+is none: R6 below laid both levels out as fast on a new machine.) The sector's views changed since R4 (their
 Liberty now has arcs on ``scan_en``), so the top was laid out again on them.
 Its routed DEF came out the same as R4's byte for byte, because the top's
 layout holds ``scan_en`` by case analysis. The sector's DEF is R4's as well.

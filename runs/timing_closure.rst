@@ -83,7 +83,7 @@ whose ``QN`` drove the port through a weak inverter, was upsized along with
 its buffers, and the scan ports between sectors were buffered. The top ran
 with the sector's views from its placed database, since the routed sector did
 not exist yet. These are still ideal-clock figures; the routed figures are in
-``runs/first_pass.rst``.
+the record First pass through clock trees and routing.
 
 Not done
 --------
