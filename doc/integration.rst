@@ -7,9 +7,9 @@ instances of the hardened sector ``topo_sector``. The chip sees only the
 top's ports, which the interface specification lists. These notes give what
 the chip must provide around the block and what it may rely on. Unless a
 figure names another run, it comes from sign-off run R3 on a clean clone of
-commit e7bac7e. The release run R5 (5a1c221) laid out both levels anew and
-got the same routed DEFs byte for byte, so R3's layout figures are the
-release's.
+commit e7bac7e. Run R5 (5a1c221) laid out both levels anew and got the
+same routed DEFs byte for byte, and the release run R6 (9e15dbb) got every
+sign-off figure of R3 again, so R3's layout figures are the release's.
 
 The block
 =========
@@ -430,7 +430,7 @@ R3 no netlist does.
 Status
 ======
 
-In the release run R5 (5a1c221) the sector signs off (SIGNOFF PASS) and
+In the release run R6 (9e15dbb) the sector signs off (SIGNOFF PASS) and
 the top is open only on the sign-off drop check, under a tool row. The
 sign-off drop check of the top puts each sector's current on the line
 through its centre, and the project's network check stands in for it

@@ -13,8 +13,9 @@ so the pipelines keep the latency of the plan. The link FIFO and the code
 table were on 64x64 and 256x64 macros from the start and did not change.
 
 A sector holds 15 macros and the die 120. The instance names below are those
-of the routed netlists of sign-off run R3 (commit e7bac7e), which the
-release run R5 (5a1c221) built again unchanged.
+of the routed netlists of sign-off run R3 (commit e7bac7e), which R5
+(5a1c221) built again unchanged and the release run R6 (9e15dbb) built again
+with the same figures.
 
 Macros
 ======

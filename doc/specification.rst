@@ -770,11 +770,12 @@ is above 96% at both levels (the coverage record); the design review gives
 the survivors.
 
 Both levels are routed to GDS (the first pass record). In the release run
-R5 (5a1c221), ``make signoff`` from an empty build, both levels went through
-the sign-off command in full (the sign-off record), with the same routed
-layouts as R3. The sector signs off; the top is open only on the drop
-check, which puts each sector's current on the line through its centre, and
-the project's own network check stands in for it. Figures that rest on the macros' typical-only models are estimates.
+R6 (9e15dbb), ``make signoff`` from an empty build, both levels went through
+the sign-off command in full (the sign-off record), with R3's figures. The
+sector signs off. The top is open only on the drop check, which puts each
+sector's current on the line through its centre, and the project's own
+network check stands in for it. Figures that rest on the macros'
+typical-only models are estimates.
 
 RTL freeze
 ==========

@@ -5,8 +5,8 @@ Hand-off views and their read-back
 one folder a level, and ``make check-views`` reads each view back once
 against the netlist or the pin order. Both were first run on the views of
 sign-off run R3 (e7bac7e), where every view read back clean except the
-Liberty, which had no arc on ``scan_en`` at either level. In the release
-run R5 every read passes (Results on the release run R5 below).
+Liberty, which had no arc on ``scan_en`` at either level. In R5 and in the
+release run R6 every read passes (Results on the release run R5 below).
 
 What the hand-off holds
 -----------------------
@@ -253,7 +253,8 @@ Results on the release run R5
 In the release run R5 (5a1c221) the views were written with ``scan_en``
 free and the top laid out again on the sector's new views (its routed DEF
 came out as R4's). ``make check-views`` passed all 48 reads, 24 a level, in
-10 min 43 s::
+10 min 43 s. The release run R6 (9e15dbb) passed the same 48 reads with the
+same figures, in 17 min 19 s::
 
     PASS liberty_arcs topo_sector topo_sector_slow.lib: 588 arcs on 294 non-clock ports (clocks core_clk link_clk); 0 without an arc
     PASS liberty_arcs topo_top topo_top_slow.lib: 2238 arcs on 1119 non-clock ports (clocks core_clk link_clk); 0 without an arc

@@ -488,10 +488,11 @@ worst hold inside a sector lies behind the sector's root clock gate
 ``scan_en`` at 1, which sta does not do with the kit's Liberty (see the
 hand-off record, section Resolved constraints).
 
-In the release run R5 (``make signoff`` at 5a1c221 from an empty build,
-the sign-off record), whose routed layouts are R4's byte for byte, the four
-sessions took 3 min 16 s and gave every figure of the table above again,
-with the top's constraints resolved by R5's own hand-off.
+In R5 (``make signoff`` at 5a1c221 from an empty build, the sign-off
+record), whose routed layouts are R4's byte for byte, the four sessions took
+3 min 16 s and gave every figure of the table above again, with the top's
+constraints resolved by R5's own hand-off. The release run R6 (9e15dbb) gave
+them once more, in 3 min 36 s.
 
 The item ``reference_pins`` counts wrongly. It prints the length of the list
 of regular-expression matches, which holds three entries a match, so "9
