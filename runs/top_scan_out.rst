@@ -71,7 +71,10 @@ left without parasitics.
 The sector's ports need no rename, since its scan_out ports were tied and
 their old nets are deleted. Its R3 netlist leaves 246 outputs without
 parasitics (174 ``CON`` and 64 ``SN`` pins of adders and ``rdata_out[62]``
-and ``rdata_out[63]`` of eight register files), and none of them has a load.
+and ``rdata_out[63]`` of the four feature-A register files, whose top two
+bits are spare), and none of them has a load. (This record said eight
+register files until R6, where the four were counted in the sector's
+netlist.)
 
 Not checked
 -----------
