@@ -64,6 +64,12 @@ Arrival after the top's clock pin                 SS             TT             
 ``link_clk`` on to a sector's registers (mean)    +110 ps        +78 ps         +60 ps
 ================================================  =============  =============  =============
 
+The ``core_clk`` row is sign-off's own mean arrival (its ``clock_arrival``
+figure, the same in R6), from which the port budgets count. The clock-tree
+record gives a larger mean over all 5,935 registers (597.4 ps at SS), as it
+takes each register's late arrival with the 5% derate. That accounts for
+about 28 ps of the 36 ps between them, and the rest was not traced.
+
 Aligning the link SerDes
 ------------------------
 
