@@ -161,7 +161,8 @@ None is proved redundant, because the check's own proofs ran out of memory.
      - Scan shift simulation through every chain at both levels (make
        check-scan, R4 at 4708fdd).
    * - R11
-     - The die draws about 4 W/mm2. The one measured case, 1.3% at
+     - The die draws about 4 W/mm2. The one measured case in the sign-off
+       command's notes on closing (section asap7), 1.3% at
        1.6 W/mm2 with 50 um bumps, scales past a 1.5% share for the top.
      - medium
      - Split 0.5% per sector and 2.0% for the top. Bump pitch of 38 um and

@@ -460,8 +460,8 @@ that meets the event period of 360 cycles (see Throughput), a sector
 synthesizes to about 126,000 cells (125,982 logic cells in sign-off run R3,
 26,032 of them registers), 4.8 times the plan. The corrected planned size of a
 sector is therefore about 126,000 cells, and the specification's ceiling is
-twice that, 252,000 cells. The top comes to about 19,700 cells, within its
-ceiling of 22,000. The die holds about 1.03 million cells over both levels.
+twice that, 252,000 cells. The top comes to about 19,700 cells (19,657
+logic cells in the release run R6), within its ceiling of 22,000. The die holds about 1.03 million cells over both levels.
 
 Most of a sector's cells sit in four places:
 
@@ -628,9 +628,10 @@ is the power of its own view on the workload (2.5 mW for the code table,
 4.3 mW for a FIFO macro and 4.9 mW for a label macro) plus the planned 2 mW,
 or 3 mW for the 256x64, which the sector's sign-off limits add to every macro.
 
-The one measured case on this kit read 1.3% at 1.6 W/mm2, with feed points on
-the straps under 16 um pads at a bump pitch of 50 um. Static drop scales about
-with power density times the square of the pitch. At 4 W/mm2 and 50 um the
+The one measured case on this kit, in the sign-off command's notes on
+closing (section asap7, at 20,000 cells and more), read 1.3% at 1.6 W/mm2,
+with feed points on the straps under 16 um pads at a bump pitch of 50 um.
+Static drop scales about with power density times the square of the pitch. At 4 W/mm2 and 50 um the
 drop would be 1.3 x 4 / 1.6 = 3.25%. For 2.0% the pitch must be at most 50 x
 sqrt(2.0 / 3.25) = 39 um. We place the feed points of each supply net on a 38
 um grid, which gives 3.25 x (38 / 50)^2 = 1.88%.
