@@ -402,3 +402,121 @@ check-views              48 of 48 reads pass at both levels, with the Liberty's 
 
 The flat sessions' figures are in the project checks record (section On
 R4's layouts, whose layouts R5 repeats): every figure there recurs in R5.
+
+R5 did not reach ``signoff run --release``: its machine was shut down during
+the sector's release run, and the build went with it. The release is
+therefore made again, whole, as R6.
+
+Release run R6 (9e15dbb)
+------------------------
+
+R6 is the release run of 1.0: ``make signoff SIGNOFF_CORES=15
+SIGNOFF_FLAGS=--record`` on a clean clone of 9e15dbb, with an empty home
+folder and ``build/`` linked to an empty folder, on a new machine with
+nothing left of earlier runs, alone on it, started at 14:03:18. Then, on the
+same build, the layout pictures and ``signoff run signoff/NAME.toml
+--release`` at the sector and then at the top. Since 5a1c221 the commits
+changed a count that flat timing prints, the tool-presence list and
+comments, so R6 repeats R5 in everything that is judged.
+
+==================================  ========  ===========
+Part                                Start     Time
+==================================  ========  ===========
+sector synthesis and layout to GDS  14:03:19  5 min 25 s
+sector views, one corner a session  14:08:44  43 s
+sector sign-off run                 14:09:27  55 min 46 s
+top layout to GDS                   15:05:13  3 min 20 s
+top sign-off run                    15:08:33  65 min 8 s
+hand-off with resolved constraints  16:13:41  3 min 19 s
+project checks                      16:17:00  70 min 44 s
+whole ``make signoff``              14:03:18  204 min 26 s
+layout pictures                     17:27:44  45 s
+``--release``, sector               17:28:29  49 min 48 s
+``--release``, top                  18:18:17  61 min 54 s
+==================================  ========  ===========
+
+The layout stages took as long as in R5 on a machine with no earlier result,
+so nothing of the router's is kept between runs. The sign-off runs and the
+project checks took 10 to 26% longer than in R5 for the same work and the
+same figures (sector run 55.8 against 44.3 minutes, top run 65.1 against
+59.2, project checks 70.7 against 59.1). The cause was not looked into.
+
+The sector signs off::
+
+    PASS  drc          3 of 3 items passed, 1316 s
+    PASS  slack        36 of 36 items passed, 1555 s
+    PASS  ir           2 of 2 items passed, 2014 s
+    SIGNOFF PASS topo_sector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top ends open on its drop check alone, under its tool row. The check
+still puts each sector's current on one terminal, as it did in R3 to R5::
+
+    OPEN  ir           0 of 2 items passed, 1483 s
+            fail drop/VDD: 3.9519 % (at most 2), 27.7 mV at u_sector2 (689.58, 302.89) [open: tool: ...]
+            fail drop/VSS: 3.83 % (at most 2), 26.8 mV at u_sector3 (966.684, 302.506) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 3899 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN topo_top (not signed off): 28 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure of both runs equals R5's (and so R4's): sector setup +62.6 ps
+(func, SS), hold +8.0 ps (FF), drop 0.463% (3.24 mV), 125,982 logic cells
+and 140,831 placed, 28 of 30 mutants and 15 of 20 in control, coverage
+99.7% of lines and 98.6% of branches; top setup +163.2 ps, hold +10.0 ps,
+19,657 logic cells and 30,499 placed, 26 of 30 mutants and 14 of 20 in
+control, coverage 99.0% and 97.4%, latency 541 cycles and event period 262
+cycles, no DRC rule beyond stock (66,240 stock markers in the sector,
+796,060 in the top). ``--record`` wrote 14 figures of the sector and 17 of
+the top to ``runs/signoff.csv``, unchanged.
+
+The hand-off and the project checks gave R5's figures, each bad input
+failing as it must, and ``make signoff`` ended ``signoff: every step
+passed``:
+
+=======================  ===============================================================
+Check                    R6
+=======================  ===============================================================
+check-withdrawn          no netlist holds fakeregfile_128x64
+check-scan               every chain of both levels shifts
+check-reset-x            no control output unknown after reset, gates and RTL
+check-top-ir             0.754% on VDD, 1.251% on VSS, sector current spread (limit 2.0%)
+check-vt                 SLVT 4.00% of the sector's cells, 2.38% of the top's
+check-utilization        sector started at 52.04%; top channels of 10.82 um at most
+check-clock-tree         every skew within its bound at SS, TT and FF (sector core_clk
+                         30.5 ps at SS, top 49.0 ps), 14 min 12 s
+check-flat-timing        all four sessions with propagated clocks pass (func SS setup
+                         +58.9 ps, hold at FF +10.0 ps, +14.3 ps across a sector's
+                         boundary), 3 reference pins now counted once, 3 min 36 s
+check-idle-power         chip idle at 1.4% of sustained standard-cell power (5.4 of
+                         398.8 mW at TT, limit 15%), 21 min 51 s
+check-views              48 of 48 reads pass at both levels, the resolved constraints'
+                         slacks equal to the source's, 17 min 19 s
+=======================  ===============================================================
+
+``signoff run --release`` at the sector passed every check, the record
+check among them (its main figures within 2% of ``runs/signoff.csv``)::
+
+    PASS  slack        36 of 36 items passed, 1371 s
+    PASS  ir           2 of 2 items passed, 1933 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS topo_sector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At the top it failed on the drop check and on nothing else. Under
+``--release`` no item may stay open, so the tool row no longer holds it::
+
+    FAIL  ir           0 of 2 items passed, 1466 s
+            fail drop/VDD: 3.9519 % (at most 2), 27.7 mV at u_sector2 (689.58, 302.89) [open: tool: ...]
+            fail drop/VSS: 3.83 % (at most 2), 26.8 mV at u_sector3 (966.684, 302.506) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 3704 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL topo_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+What ``--release`` lists is therefore the one open row of ``signoff/pending``.
+
+In both of the top's runs the mutation check passed (26 of 30, 14 of 20 in
+control), but its follow-up on the survivors did not run. The check notes
+that the survivors were not tried for equivalence, nor for differences that
+no output uses, because yosys exited with -9, and the kernel's log shows it
+killed for memory at 17 to 36 GB while the rest of the run shared the
+machine. The draw's figures rest on simulation alone, as they did before;
+the follow-up was not tried again with fewer jobs. The sector's runs show no
+such note.

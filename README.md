@@ -7,93 +7,96 @@ cluster with one reciprocal. The top (`topo_top`) merges the sectors'
 candidates along a spine, keeps the 16 most energetic and sends them east as
 one frame per event. It is built in ASAP7 for 900 MHz at the SS corner, on a
 memory release without fakeregfile_128x64: every label table lives in
-fakeregfile_64x64, 120 macros in all.
+fakeregfile_64x64, and the die holds 120 macros in all.
 
 ![routed top](runs/images/topo_top_route.png)
 
-The routed top: sectors 0 to 3 in the north row, 4 to 7 mirrored in the
-south row, the spine of top logic between them, a strip of rows along each
-long edge for the link clock, and the output pins on the east edge. The
-routed sector is in runs/images/topo_sector_route.png.
+The routed top of the release run R6: sectors 0 to 3 in the north row, 4 to 7
+mirrored in the south row, the spine of top logic between them, a strip of
+rows along each long edge for the link clock, and the output pins on the
+east edge. The routed sector is in runs/images/topo_sector_route.png.
 
 ## Targets and results
 
-Each figure names the run that gave it and the commit it was run on. R4 is
-`make signoff` on a clean clone of 4708fdd (runs/signoff.rst): both levels'
-layouts taken over from an earlier build of the same sources (no stage ran
-again but the top's GDS merge), the sign-off command in full on the sector
-and on the top, the hand-off and the project's own checks. The routed
-databases of R4 are the same as those of R3 (e7bac7e). Paths through the memories
-rest on their typical-only views and are estimates.
+R6 is the release run: `make signoff` on a clean clone of 9e15dbb with
+`build/` linked to an empty folder on a new machine, alone on it, then
+`signoff run --release` at both levels on the same build (the record Sign-off
+runs, section Release run R6). It built both levels from the committed files,
+ran the sign-off command in full on the sector and the top, collected the
+hand-off and ran every project check. Paths through the memories rest on
+their typical-only views and are estimates.
 
-| target | specification | measured | run (commit) |
+| target | specification or limit | measured | run (commit) |
 |---|---|---|---|
-| core_clk, sector | 1.111 ns at SS | +62.6 ps setup (SS), +8.0 ps hold, both modes, all corners | sign-off R4 (4708fdd) |
-| core_clk, top | 1.111 ns at SS | +163.2 ps setup (SS), +10.0 ps hold, both modes, all corners | sign-off R4 (4708fdd) |
-| link_clk | 1.5625 ns | met at both levels | sign-off R4 (4708fdd) |
-| across the hierarchy | met, flat | no propagated-clock result; ideal clocks: +71.7 ps setup, +11.7 ps hold | make check-flat-timing on R3's sign-off netlists (8e4af29, ad4a2d3) |
-| placed timing | within 55 ps | +86.5 ps sector, +71.9 ps top, after setup repair at placement | runs/timing_closure.rst (8b45fbe) |
-| sector size | about 126,000 cells (corrected plan), ceiling 252,000 | 125,982 logic cells, 140,831 placed | sign-off R4 (4708fdd) |
-| top size | about 11,000 cells | 19,657 logic cells, 30,499 placed | sign-off R4 (4708fdd) |
-| all cells | about 219,000 placed | 1,027,513 over both levels | sign-off R4 (4708fdd) |
-| outlines | sector 44,800 um2, top 435,000 um2 | 44,764 um2, 434,726 um2 | sign-off R4 (4708fdd) |
-| CELLS_PER_CYCLE | 6 to 8 | 8 | runs/first_synthesis.rst (3934e92) |
-| event period | 360 cycles | 262 cycles | sign-off bench, test=workload, R4 (4708fdd) |
-| event latency | 600 cycles | 541 cycles | sign-off bench, test=workload, R4 (4708fdd) |
-| DRC | no rule beyond stock | none at either level (top: 888 of 4,440 windows drawn) | sign-off R4 (4708fdd); top alone D1 |
-| SLVT share | at most 25% | 4.0% sector, 2.4% top | make check-vt, R4 (4708fdd) |
-| utilization at start | 52% | 52.0% (59.0% routed) | make check-utilization, sign-off R4 (4708fdd) |
-| top channels | at most 12 um | 10.82 um | make check-utilization, R4 (4708fdd) |
-| static IR, sector | 0.5% | 0.463% (3.24 mV) | sign-off R4 (4708fdd) |
-| static IR, top | 2.0% | 0.754% VDD, 1.251% VSS with each sector's current over its pins; sign-off reads 3.95% with it on one node (tool row) | make check-top-ir and sign-off, R4 (4708fdd) |
-| static IR, both levels | 2.5% | 1.19% VDD, 1.71% VSS | sign-off and make check-top-ir, R4 (4708fdd); runs/top_ir.rst |
-| idle power | at most 15% of sustained | 1.4% of standard-cell power (chip, TT) | make check-idle-power, R4 (4708fdd) |
-| scan shift, every chain | passes | passes at both levels | make check-scan, R4 (4708fdd) |
-| four-state reset | no control output unknown | passes at both levels | make check-reset-x, R4 (4708fdd) |
-| coverage | 90% lines and branches | sector 99.7% / 98.6%, top 99.0% / 97.4% | sign-off R4 (4708fdd) |
-| mutants | 26 of 30, 14 of 20 in control | sector 28 and 15, top 26 and 14 | sign-off R4 (4708fdd) |
-| withdrawn macro | in no netlist | none | make check-withdrawn, R4 (4708fdd) |
-| hand-off views | read back clean | all but the Liberty's arcs: no arc on scan_en (fixed in the views' script at 1395bf9, not yet rebuilt) | make check-views on R3's views (2cf3be6); views rewritten from R4's databases (1395bf9, runs/handoff.rst) |
+| core_clk, sector | 1.111 ns at SS | +62.6 ps setup (func, SS), +8.0 ps hold (FF), both modes, all corners | sign-off, R6 (9e15dbb) |
+| core_clk, top | 1.111 ns at SS | +163.2 ps setup (func, SS), +10.0 ps hold (FF), both modes, all corners | sign-off, R6 (9e15dbb) |
+| link_clk | 1.5625 ns | sector +139.5 ps setup (SS), +14.6 ps hold (FF); top, into the sectors' views, +406.3 ps setup (SS), +14.4 ps hold (FF) | make check-views, R6 (9e15dbb) |
+| across the hierarchy | met, flat | all four sessions met with propagated clocks; worst setup +58.9 ps (func, SS, inside a sector), worst hold +10.0 ps (FF, inside the top), across a sector boundary +229.7 ps setup and +14.3 ps hold | make check-flat-timing, R6 (9e15dbb) |
+| placed timing | within 55 ps | +86.5 ps sector, +71.9 ps top, after setup repair at placement | the record Placed timing after the engine fixes (8b45fbe) |
+| sector size | about 126,000 cells (corrected plan), ceiling 252,000 | 125,982 logic cells, 140,831 placed | sign-off, R6 (9e15dbb) |
+| top size | about 11,000 cells of its own planned, ceiling 22,000 | 19,657 logic cells, 30,499 placed | sign-off, R6 (9e15dbb) |
+| all cells | about 1.03 million logic cells (corrected plan) | 1,027,513 logic cells over both levels | sign-off, R6 (9e15dbb) |
+| outlines | sector 44,800 um2, top 435,000 um2 | 44,764 um2, 434,726 um2 | sign-off, R6 (9e15dbb) |
+| CELLS_PER_CYCLE | 6 to 8 | 8 | the first synthesis record (3934e92) |
+| event period | 360 cycles | 262 cycles | sign-off bench, test=workload, R6 (9e15dbb) |
+| event latency | 600 cycles | 541 cycles | sign-off bench, test=workload, R6 (9e15dbb) |
+| DRC | no rule beyond stock | none at either level (top: 888 of 4,440 windows drawn) | sign-off, R6 (9e15dbb) |
+| SLVT share | at most 25% | 4.0% sector, 2.4% top | make check-vt, R6 (9e15dbb) |
+| utilization at start | 52% | 52.0% (59.0% routed) | make check-utilization and sign-off, R6 (9e15dbb) |
+| top channels | at most 12 um | 10.82 um | make check-utilization, R6 (9e15dbb) |
+| clock skew | 5% of the period or 30 ps | sector core_clk 30.5 ps, top 49.0 ps at SS (bound 55.6 ps) | make check-clock-tree, R6 (9e15dbb) |
+| static IR, sector | 0.5% | 0.463% (3.24 mV) | sign-off, R6 (9e15dbb) |
+| static IR, top | 2.0% | 0.754% VDD, 1.251% VSS with each sector's current over its pins; sign-off reads 3.95% with it on one terminal at the sector's centre (tool row) | make check-top-ir and sign-off, R6 (9e15dbb) |
+| static IR, both levels | 2.5% | 1.19% VDD, 1.71% VSS | sign-off and make check-top-ir, R6 (9e15dbb) |
+| idle power | at most 15% of sustained | 1.4% of standard-cell power (chip at TT: 5.4 of 398.8 mW) | make check-idle-power, R6 (9e15dbb) |
+| scan shift, every chain | passes | passes at both levels | make check-scan, R6 (9e15dbb) |
+| four-state reset | no control output unknown | passes at both levels | make check-reset-x, R6 (9e15dbb) |
+| coverage | 90% lines and branches (sign-off limit) | sector 99.7% / 98.6%, top 99.0% / 97.4% | sign-off, R6 (9e15dbb) |
+| mutants | 85% caught, 70% in control (sign-off limits) | sector 28 of 30 and 15 of 20, top 26 of 30 and 14 of 20 | sign-off, R6 (9e15dbb) |
+| withdrawn macro | in no netlist | none | make check-withdrawn, R6 (9e15dbb) |
+| hand-off views | read back clean | 48 of 48 reads pass at both levels; the resolved constraints give the source's worst slack per clock and port group | make check-views, R6 (9e15dbb) |
 
-## Status
+## Release 1.0
 
-Signed off: the sector (`SIGNOFF PASS topo_sector`, 28 checks, R4).
+Release 1.0 is the design as built by R6 on commit 9e15dbb. The commits
+after it change only records, documents and the tools' README.
 
-Not signed off: the top (`SIGNOFF OPEN topo_top`, 28 checks passed, open on
-`ir` under its tool row, R4), and so the design as a whole. signoff/pending
-lists each open item with its figure and cause:
+Signed off: the sector. R6's sign-off run gives `SIGNOFF PASS topo_sector`
+(28 checks), and its `--release` run the same (29 checks, the record
+among them).
 
-- The sign-off drop check lumps each sector's current on one node at its
-  centre and reads 3.95% at the top; the project's own network check
-  stands in (0.754% and 1.251%, 1.19% and 1.71% with the sector's own drop).
-- Flat timing across the hierarchy has no result with propagated clocks:
-  the linked design's constraints take over 20 minutes and 10 GB in sta, and
-  both sessions that got past them crashed in the timer. With ideal
-  clocks its functional sessions pass.
-- The hand-off Liberty of R4's layouts has no arc on scan_en, so the view
-  check fails its arc read at both levels. The views' script now leaves
-  scan_en free (1395bf9), and views written so from R4's databases pass
-  that read; the views and the top are rebuilt at the next layout run, and
-  the next `make signoff` must show the whole check passing.
-- Release 1.0 has not been made: it needs that run on a clean clone and
-  `signoff run --release` at both levels.
+Not signed off: the top, and so the design as a whole. Its sign-off run
+ends `SIGNOFF OPEN topo_top` (28 checks passed) and its `--release` run
+`SIGNOFF FAIL topo_top` (29 passed), each on the static drop check alone,
+which is the one failure that `--release` lists. The check puts each
+hardened sector's whole current (213 mA) on one terminal at the sector's
+centre, on a line where no M7 strap of the top runs, and reads 3.95% on VDD
+and 3.83% on VSS. In the layout a sector draws through 1,464 or 1,525
+crossings of the top's M7 straps on each net. The project's network check,
+with the current spread over them, reads 0.754% and 1.251% at the top, and
+1.19% and 1.71% with the sector's own drop, against 2.5% (the record Static
+drop of the top's grid with the sectors' current on their pins).
+signoff/pending holds that row alone, as a fault of the tool.
+
+One weakness shows in the top's runs: the mutation check passes, but its
+follow-up on its survivors (equivalence, differences no output uses)
+was stopped by the kernel for memory, so the survivors rest on simulation
+alone (the record Sign-off runs, section Release run R6).
+
+In the sustained workload of the top's testbench the die takes an event every
+262 cycles (specification: 360) and sends each frame 541 cycles after
+its event starts (specification: 600).
 
 Closed: the specification with its review table, the reference model, the
 whole RTL at full size, both testbenches, coverage and mutants at both
 levels, constraints by mode, both levels through clock trees and routing to
-GDS with no router violation and no DRC rule beyond stock (the top's DRC ran
-to its end, alone in 73 minutes, run D1, and again in R4), the hand-off
-target and its read-back check (which passes every read but the Liberty's
-arcs), the memory plan and integration notes, and the project's own checks
-but flat timing and the view check. The RTL is frozen: after this
-point an RTL change needs a reason from a report, a review or a failing
-test. The sector's planned size is corrected to about 126,000 cells with a
-ceiling of 252,000 (specification, Size: the labeler's record line and
-flush window, the resolver pipeline and the inverters on the scan flops'
-outputs), and area recovery is later work.
-
-Each figure comes from the commit named beside it; the README is current at
-the commit that last changed it.
+GDS with no router violation and no DRC rule beyond stock, flat timing with
+propagated clocks at SS and FF in both modes, the hand-off with its resolved
+constraints and its read-back, the memory plan and integration notes, and
+every project check. The RTL is frozen: an RTL change needs a reason from a
+report, a review or a failing test. The sector's planned size is corrected
+to about 126,000 cells (specification, Size), and area recovery is later
+work.
 
 ## Using it
 
@@ -112,27 +115,44 @@ sign-off command on the sector and then on the top, collects the hand-off
 and runs the project's own checks. Every layout stage is keyed on the
 content of its inputs, so a new checkout whose `build/` holds an earlier
 build of the same sources goes straight to the sign-off runs. Measured in
-R4 on this machine (15 cores, 48 GB, `SIGNOFF_CORES=15`):
+the release run R6 from an empty `build/` on a new machine (15 cores,
+48 GB, `SIGNOFF_CORES=15`):
 
 | part | time | run (commit) |
 |---|---|---|
-| layout stages taken over from the kept build | under a minute | R4 (4708fdd) |
-| sector sign-off run | 56 min | R4 (4708fdd) |
-| top sign-off run, DRC its longest check | 70 min | R4 (4708fdd) |
-| top DRC alone (888 windows, 15 side by side) | 73 min | D1 (layout of 1c9b7b1) |
-| hand-off, with the top's views | 1 min | R4 (4708fdd) |
-| project checks, flat timing stopped at its start | 54 min | R4 (4708fdd) |
-| whole `make signoff` | 181 min | R4 (4708fdd) |
+| sector synthesis and layout to GDS | 5 min | R6 (9e15dbb) |
+| sector views, one corner a session | 43 s | R6 (9e15dbb) |
+| sector sign-off run | 56 min | R6 (9e15dbb) |
+| top layout to GDS | 3 min | R6 (9e15dbb) |
+| top sign-off run (DRC 65 min of it) | 65 min | R6 (9e15dbb) |
+| hand-off, with the resolved constraints | 3 min | R6 (9e15dbb) |
+| project checks (idle power 22 min, views 17, clock trees 14, flat timing 4) | 71 min | R6 (9e15dbb) |
+| whole `make signoff` | 204 min | R6 (9e15dbb) |
+| `signoff run --release`, sector | 50 min | R6 (9e15dbb) |
+| `signoff run --release`, top | 62 min | R6 (9e15dbb) |
 
-From an empty `build/` synthesis and both levels' layouts are built first.
-`make handoff` collects GDS, LEF,
-Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode and
-pin order of both levels, and `make check-views` reads each back. `make
-help` lists the other targets.
+`make handoff` collects the GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF at each corner, the constraints of each mode as written and as
+resolved on the routed layout, and the pin order of both levels. `make help`
+lists the main targets. The project's own checks, each with a bad input
+that must fail (`make NAME-broken`), and the records that explain them:
+
+| target | checks | record |
+|---|---|---|
+| check-withdrawn | no netlist holds fakeregfile_128x64 | Sign-off runs |
+| check-scan | a shift through every chain of both levels | Gate-level scan shift and reset simulations |
+| check-reset-x | no control output unknown after reset, gates and RTL | Gate-level scan shift and reset simulations |
+| check-top-ir | the top's drop with each sector's current on its pins | Static drop of the top's grid with the sectors' current on their pins |
+| check-vt, check-utilization | SLVT share, start utilization and top channels | Project checks of the final layout and flat timing |
+| check-clock-tree | skew at SS, TT and FF on the routed trees | Project checks of the final layout and flat timing |
+| check-flat-timing | the top with its eight sectors linked, four propagated sessions | Project checks of the final layout and flat timing |
+| check-idle-power | idle against sustained power | Idle power against sustained load |
+| check-views | every hand-off view read back, resolved constraints against the source | Hand-off views and their read-back |
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS is signed off. The EDA tools that each step uses, with
-their versions, are in tools/README.rst. `build/` holds every result and is
+their versions, are in tools/README.rst. The layout pictures need
+ImageMagick (Debian's imagemagick). `build/` holds every result and is
 rebuilt from the committed files.
 
 | folder | holds |
@@ -142,7 +162,7 @@ rebuilt from the committed files.
 | tests/ | directed cases and the units' own tests |
 | constraints/ | constraints of each level by mode |
 | flow/ | layout settings and scripts of each level |
-| scripts/ | the project's own checks and helpers |
+| scripts/ | the project's own checks and their scripts |
 | tools/ | what names the EDA tools |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | doc/ | specification, interface, memory plan, review table, integration notes |
