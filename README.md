@@ -59,7 +59,8 @@ their typical-only views and are estimates.
 ## Release 1.0
 
 Release 1.0 is the design as built by R6 on commit 9e15dbb. The commits
-after it change only records, documents and the tools' README.
+after it change only records, documents, the wording of the pending row and
+the tools' README.
 
 Signed off: the sector. R6's sign-off run gives `SIGNOFF PASS topo_sector`
 (28 checks), and its `--release` run the same (29 checks, the record
