@@ -217,3 +217,17 @@ check-flat-timing-broken:
 	  echo "check-flat-timing-broken: the unresolved constraints passed, so the check is broken"; exit 1; fi
 	@grep -E '^FAIL constraints flat_top.sdc is not resolved on a routed layout' $(CHECKS_BUILD)/cases/flat_case_unresolved.txt
 	@echo "check-flat-timing-broken: the slow case fails as it must, and the unresolved constraints are refused"
+
+# Cells of each synthesized level by group and kind, for the area record. The
+# census stops on a line it can't read, and must be seen to on a cut netlist.
+CENSUS_CASE := tests/cases/census_truncated.v
+
+.PHONY: census
+census: $(SECTOR_SYNTH)/topo_sector.v $(TOP_SYNTH)/topo_top.v
+	@if scripts/cell_census.py --groups scripts/cell_census_groups.txt $(CENSUS_CASE) >/dev/null 2>&1; then \
+	  echo "census: $(CENSUS_CASE) was read, so the census is broken"; exit 1; fi
+	scripts/cell_census.py --groups scripts/cell_census_groups.txt --by-unit $(SECTOR_SYNTH)/topo_sector.v \
+	  > $(SECTOR_SYNTH)/census.rst
+	scripts/cell_census.py --groups scripts/cell_census_top_groups.txt --by-unit $(TOP_SYNTH)/topo_top.v \
+	  > $(TOP_SYNTH)/census.rst
+	@tail -4 $(SECTOR_SYNTH)/census.rst
