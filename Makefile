@@ -116,29 +116,45 @@ handoff: $(HANDOFF_INPUTS)
 # The constraints as resolved on each level's routed layout, which the chip
 # reads without the sign-off command's helper: each mean-arrival reference
 # becomes the register pin that the helper chose in the level's own session
-# at SS, read as sign-off reads it, with the cells' LEF (scripts/resolve_sdc.tcl).
-# The four sessions run side by side.
+# at that corner, read as sign-off reads it, with the cells' LEF
+# (scripts/resolve_sdc.tcl). Sign-off picks that pin afresh at each corner,
+# so each level, mode and corner has its own copy, NAME.MODE.CORNER.resolved.sdc.
+# The twelve sessions run HANDOFF_RESOLVE_JOBS at a time; a sector session
+# takes about 3 GB and 4 minutes.
 HANDOFF_OPENROAD = TMPDIR=/tmp openroad -no_init -no_splash -threads 1 -exit
+HANDOFF_RESOLVE_JOBS ?= 4
 
-# $(1) level, $(2) mode. The top reads the sector's SS Liberty and its LEF.
-handoff_resolve = CHECK_PLATFORM=$(abspath $(PLATFORM_COPY)) CHECK_LEVEL=$(1) CHECK_CORNER=SS \
-  CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef \
-  CHECK_LIBS="$(if $(filter topo_top,$(1)),$(HANDOFF)/topo_sector/topo_sector_slow.lib)" \
+# $(1) level, $(2) mode, $(3) corner, $(4) Liberty view of that corner. The
+# top reads the sector's Liberty of the corner and its LEF.
+handoff_resolve = CHECK_PLATFORM=$(abspath $(PLATFORM_COPY)) CHECK_LEVEL=$(1) CHECK_CORNER=$(3) \
+  CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+  CHECK_LIBS="$(if $(filter topo_top,$(1)),$(HANDOFF)/topo_sector/topo_sector_$(4).lib)" \
   CHECK_LEFS="$(if $(filter topo_top,$(1)),$(HANDOFF)/topo_sector/topo_sector.lef)" \
-  CHECK_SDC=constraints/$(1).$(2).sdc CHECK_OUT=$(HANDOFF)/$(1)/$(1).$(2).resolved.sdc \
-  $(HANDOFF_OPENROAD) scripts/resolve_sdc.tcl > $(HANDOFF)/logs/resolve_$(1)_$(2).log 2>&1
+  CHECK_SDC=constraints/$(1).$(2).sdc CHECK_OUT=$(HANDOFF)/$(1)/$(1).$(2).$(3).resolved.sdc \
+  $(HANDOFF_OPENROAD) scripts/resolve_sdc.tcl > $(HANDOFF)/logs/resolve_$(1)_$(2)_$(3).log 2>&1
 
 .PHONY: handoff-resolve
 handoff-resolve:
 	@mkdir -p $(HANDOFF)/logs
+	@rm -f $(HANDOFF)/logs/resolve_*.log $(HANDOFF)/*/*.resolved.sdc
 	@failed=0; pids=""; \
-	for mode in func shift; do \
-	  ( $(call handoff_resolve,topo_sector,$$mode) ) & pids="$$pids $$!"; \
-	  ( $(call handoff_resolve,topo_top,$$mode) ) & pids="$$pids $$!"; \
+	for corner in SS TT FF; do \
+	  case $$corner in SS) view=slow ;; TT) view=typical ;; FF) view=fast ;; esac; \
+	  for mode in func shift; do \
+	    $(foreach level,topo_sector topo_top, \
+	    while [ $$(jobs -rp | wc -l) -ge $(HANDOFF_RESOLVE_JOBS) ]; do wait -n; done; \
+	    ( $(call handoff_resolve,$(level),$${mode},$${corner},$${view}) ) & pids="$$pids $$!";) \
+	  done; \
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
-	for log in $(HANDOFF)/logs/resolve_*.log; do \
-	  grep -hE '^(PASS|FAIL)|^resolve_sdc: ' $$log || { echo "FAIL resolve: $$log has no result"; tail -3 $$log; failed=1; }; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    for level in topo_sector topo_top; do \
+	      log=$(HANDOFF)/logs/resolve_$${level}_$${mode}_$$corner.log; \
+	      grep -hE '^(PASS|FAIL)|^resolve_sdc: ' $$log || { echo "FAIL resolve: $$log has no result"; tail -3 $$log; }; \
+	      grep -q '^PASS resolve ' $$log || failed=1; \
+	    done; \
+	  done; \
 	done; \
 	exit $$failed
 

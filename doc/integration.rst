@@ -373,8 +373,9 @@ Hand-off views
 - the final GDS (the top's merged with the sectors')
 - the final netlist and its SPEF
 - the LEF abstract and Liberty timing views for each corner
-- the constraints of each mode (``func`` and ``shift``), twice: the source
-  (``NAME.MODE.sdc``) and the resolved copy (``NAME.MODE.resolved.sdc``)
+- the constraints of each mode (``func`` and ``shift``): the source
+  (``NAME.MODE.sdc``) and a resolved copy for each corner
+  (``NAME.MODE.CORNER.resolved.sdc``, with CORNER one of SS, TT and FF)
 - the pin order
 
 The sector's abstract and timing views are written from the routed sector,
@@ -383,35 +384,76 @@ with its own clock tree, and the top reads those.
 Which constraints the chip reads
 --------------------------------
 
-The chip's timer reads ``NAME.MODE.resolved.sdc``. The source constraints
-are the ones the layout and the sign-off runs read. They take each port
-budget from the clock's mean arrival on the layout, through a procedure file
-that the sign-off command provides and that they source near their top. The
-chip's timer has neither the file nor the routed level's own session, so
-``make handoff`` reads the source constraints once more on each
-level's routed netlist with its SS parasitics, as sign-off reads them after
-the tree (the cells with their LEF, so that the memories and the sectors are
-no sinks of the tree), and writes a copy (``scripts/resolve_sdc.tcl``) in
+The chip's timer reads the resolved copy of the mode and corner that it
+times, for example ``topo_top.func.FF.resolved.sdc`` in the functional mode
+at FF. The source constraints are the ones the layout and the sign-off runs
+read. They take each port budget from the clock's mean arrival on the
+layout, through a procedure file that the sign-off command provides and that
+they source near their top. The chip's timer has neither the file nor the
+routed level's own session, so ``make handoff`` reads the source constraints
+once more on each level's routed netlist, at each corner with that corner's
+parasitics and Liberty, as sign-off reads them after the tree (the cells
+with their LEF, so that the memories and the sectors are no sinks of the
+tree), and writes a copy for each corner (``scripts/resolve_sdc.tcl``) in
 which:
 
 - each mean-arrival reference is the register clock pin that the procedure
-  chose there, named in a ``-reference_pin``, and a clock that reaches no
-  register of the level keeps its bare edge (``link_clk`` at the top, whose
-  links are timed from each sector's ``link_clk`` pin);
+  chose at that corner, named in a ``-reference_pin``, and a clock that
+  reaches no register of the level keeps its bare edge (``link_clk`` at the
+  top, whose links are timed from each sector's ``link_clk`` pin);
 - no file is sourced, and the first command sets ``::clock_tree_built``, so
   the branches written for the routed layout are taken;
 - the clocks are propagated at the point where the procedure propagated them;
 - every other line is the source's.
 
+The procedure picks the register nearest the mean at the one corner loaded,
+and sign-off times each corner in a session of its own, so the reference
+register changes with the corner. Each copy names the register of its own
+corner, which is the one that sign-off's session at that corner chose (its
+``effective.sdc``). These are the choices on the layouts of R6 (9e15dbb),
+the same in both modes. The last column shows where the SS register lies at
+each corner, which is how far the budgets would move if the SS copy were
+used at every corner.
+
+======  ============  ======  ============  ===================================================  ===============
+Level   Clock         Corner  Mean arrival  Reference register                                   SS register
+                                                                                                 from the mean
+======  ============  ======  ============  ===================================================  ===============
+sector  ``core_clk``  SS      281.7 ps      ``u_cand.skid_data[6]$_DFFE_PP_``                    0.0 ps
+sector  ``core_clk``  TT      210.9 ps      ``u_engine.u_resolver.u_best.entry[330]$_DFFE_PP_``  +0.5 ps
+sector  ``core_clk``  FF      170.7 ps      ``u_engine.u_labeler.slot_line[22][176]$_DFFE_PP_``  +1.0 ps
+sector  ``link_clk``  SS      109.7 ps      ``u_fifo.u_read_gray_sync.stage2[2]$_DFF_P_``        -0.5 ps
+sector  ``link_clk``  TT      78.1 ps       the same                                             -0.4 ps
+sector  ``link_clk``  FF      59.9 ps       the same                                             -0.2 ps
+top     ``core_clk``  SS      561.3 ps      ``u_sorter.payload_q[5][37]$_DFFE_PP_``              0.0 ps
+top     ``core_clk``  TT      420.2 ps      ``u_sorter.pending_payload_q[44]$_DFFE_PP_``         -0.6 ps
+top     ``core_clk``  FF      340.3 ps      ``u_sorter.payload_q[7][29]$_DFFE_PP_``              -1.5 ps
+======  ============  ======  ============  ===================================================  ===============
+
 ``make check-views`` reads each resolved copy without the procedure, fails on
 one that still sources a file or calls the procedure, and compares the worst
-slack per clock and per port group with the source's at SS on the same
-netlist and parasitics. The procedure picks the register nearest the mean at
-the one corner loaded, so sign-off's own sessions at TT and FF choose other
-registers of the same clock (their ``effective.sdc`` names them); the
-resolved copy keeps the SS choice at every corner, and its budgets at TT and
-FF count from a register whose arrival lies that register's distance from the
-mean at those corners.
+slack per clock and per port group with the source's at the copy's corner,
+on the same netlist, parasitics and Liberty. In R6 (9e15dbb) every one of the
+twelve comparisons agrees in all its figures (48 at the sector, 56 at the
+top), with these worst slacks:
+
+======  =====  ====================  ====================  ====================
+Level   Mode   SS (setup, hold)      TT (setup, hold)      FF (setup, hold)
+======  =====  ====================  ====================  ====================
+sector  func   +62.6 ps, +31.2 ps    +147.8 ps, +15.4 ps   +160.9 ps, +8.0 ps
+sector  shift  +122.5 ps, +31.2 ps   +147.8 ps, +15.4 ps   +160.9 ps, +8.0 ps
+top     func   +163.2 ps, +26.5 ps   +324.5 ps, +15.8 ps   +378.4 ps, +10.0 ps
+top     shift  +370.5 ps, +26.5 ps   +527.2 ps, +15.8 ps   +609.9 ps, +10.0 ps
+======  =====  ====================  ====================  ====================
+
+The comparison does catch a copy of the wrong corner. Read at TT and FF in
+the functional mode, the SS copy differs from the source in 31 of the
+sector's 48 figures and 11 of the top's 56, by up to 1.1 ps at the sector
+and 1.7 ps at the top. It would give the sector's worst hold at FF as
++8.9 ps instead of +8.0 ps.
+
+The flat timing check reads the copy of its session's corner, so its FF
+budgets count from the FF register.
 
 The sector's core runs on one root clock gate (ICGx1), whose clock arc to
 GCLK in the kit's Liberty holds only when ``(ENA) + (!ENA * SE)``. With

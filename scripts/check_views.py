@@ -2,7 +2,7 @@
 # Read-back of a level's hand-off pins and Liberty
 #   check_views.py pins --level NAME --pin-order FILE --lef FILE --gds FILE --layer-map LYT
 #   check_views.py liberty --level NAME --netlist FILE --liberty FILE --sdc FILE...
-#   check_views.py slacks --level NAME --mode MODE --source FILE --resolved FILE
+#   check_views.py slacks --level NAME --mode MODE --corner CORNER --source FILE --resolved FILE
 import argparse
 import re
 import sys
@@ -536,7 +536,7 @@ def check_slacks(args):
     keys = sorted(set(source) | set(resolved))
     differ = [key for key in keys if source.get(key) != resolved.get(key)]
     for key in differ[:20]:
-        print(f"check_views: {args.level} {args.mode} {' '.join(key)}: "
+        print(f"check_views: {args.level} {args.mode} {args.corner} {' '.join(key)}: "
               f"{source.get(key, 'missing')} ps with the source, {resolved.get(key, 'missing')} ps resolved")
     timed = sum(1 for key in keys if source.get(key, "none") != "none")
     worst = {side: min((float(value) for key, value in source.items() if key[2] == side and value != "none"),
@@ -544,7 +544,7 @@ def check_slacks(args):
     shown = ", ".join(f"worst {'setup' if side == 'max' else 'hold'} {value:+.1f} ps"
                       for side, value in worst.items() if value is not None)
     result(not differ and timed > 0, "sdc_same",
-           f"{args.level} {args.mode}: {len(keys)} worst slacks per clock and port group, {timed} timed, "
+           f"{args.level} {args.mode} {args.corner}: {len(keys)} worst slacks per clock and port group, {timed} timed, "
            f"{len(differ)} differ ({shown})")
 
 
@@ -565,6 +565,7 @@ def main():
     slacks = commands.add_parser("slacks")
     slacks.add_argument("--level", required=True)
     slacks.add_argument("--mode", required=True)
+    slacks.add_argument("--corner", required=True)
     slacks.add_argument("--source", required=True)
     slacks.add_argument("--resolved", required=True)
     args = parser.parse_args()

@@ -165,13 +165,14 @@ check-clock-tree-broken:
 
 # The timer of the linked design (tools/ names it; sta by default). With
 # propagated clocks it reads the top's constraints as make handoff resolved
-# them on the top's own routed layout, and with ideal clocks the source.
+# them on the top's own routed layout at the session's corner, and with ideal
+# clocks the source.
 CHECKS_FLAT_TIMER ?= $(CHECKS_STA)
-checks_flat_sdc = $(if $(filter propagated,$(CHECKS_FLAT_CLOCKS)),$(abspath $(HANDOFF))/topo_top/topo_top.$(1).resolved.sdc,$(abspath constraints/topo_top.$(1).sdc))
+checks_flat_sdc = $(if $(filter propagated,$(CHECKS_FLAT_CLOCKS)),$(abspath $(HANDOFF))/topo_top/topo_top.$(1).$(2).resolved.sdc,$(abspath constraints/topo_top.$(1).sdc))
 
 # $(1) mode, $(2) corner, $(3) top SPEF, $(4) result stem
 checks_flat = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_CORNER=$(2) CHECK_MODE=$(1) \
-  CHECK_SDC=$(call checks_flat_sdc,$(1)) \
+  CHECK_SDC=$(call checks_flat_sdc,$(1),$(2)) \
   CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_SECTOR_NETLIST=$(CHECKS_SECTOR_NETLIST) \
   CHECK_TOP_SPEF=$(subst CORNER,$(2),$(3)) CHECK_SECTOR_SPEF=$(subst CORNER,$(2),$(CHECKS_SECTOR_SPEF)) \
   CHECK_SECTOR_PARASITICS=$(CHECKS_SECTOR_PARASITICS) CHECK_TOP_PARASITICS=$(CHECKS_TOP_PARASITICS) \

@@ -1,7 +1,7 @@
 # Worst slack per clock and per port group of a level's routed netlist with
 # its parasitics under one mode's constraints, for comparing the source and
 # the resolved constraints of the hand-off (openroad)
-#   CHECK_PLATFORM=... CHECK_LEVEL=... CHECK_CORNER=SS CHECK_NETLIST=...
+#   CHECK_PLATFORM=... CHECK_LEVEL=... CHECK_CORNER=SS|TT|FF CHECK_NETLIST=...
 #   [CHECK_LIBS=...] [CHECK_LEFS=...] CHECK_SPEF=... CHECK_SDC=... CHECK_SDC_KIND=source|resolved
 #   CHECK_RESULT=... openroad -no_init -exit sdc_slack.tcl
 #

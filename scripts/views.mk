@@ -26,12 +26,16 @@ views_sta = CHECK_PLATFORM=$(VIEWS_PLATFORM) CHECK_LEVEL=$(1) CHECK_CORNER=$(2) 
 
 # Worst slack per clock and port group under one mode's source or resolved
 # constraints: $(1) level, $(2) netlist, $(3) SPEF, $(4) more Liberty, $(5)
-# SDC, $(6) source or resolved, $(7) result stem, $(8) corner (SS if
-# empty). The two are compared at SS; the source is also timed at FF, for
-# each clock's hold.
-views_slack = CHECK_PLATFORM=$(VIEWS_PLATFORM) CHECK_LEVEL=$(1) CHECK_CORNER=$(or $(8),SS) CHECK_NETLIST=$(2) \
+# SDC, $(6) source or resolved, $(7) result stem, $(8) corner. The two are
+# compared at each corner, the resolved copy of that corner against the
+# source.
+views_slack = CHECK_PLATFORM=$(VIEWS_PLATFORM) CHECK_LEVEL=$(1) CHECK_CORNER=$(8) CHECK_NETLIST=$(2) \
   CHECK_SPEF=$(3) CHECK_LIBS="$(4)" CHECK_LEFS="$(if $(filter topo_top,$(1)),$(VIEWS_HANDOFF)/topo_sector/topo_sector.lef)" \
   CHECK_SDC=$(5) CHECK_SDC_KIND=$(6) CHECK_RESULT=$(7).tsv $(VIEWS_OPENROAD) scripts/sdc_slack.tcl > $(7).txt 2>&1
+
+# The twelve slack sessions of a level run VIEWS_JOBS at a time; a sector
+# session takes about 3 GB and 4 to 5 minutes.
+VIEWS_JOBS ?= 6
 
 # $(1) level. The top reads the sector's hand-off Liberty of each corner.
 define views_level
@@ -47,30 +51,32 @@ define views_level
 	  libs=$(if $(filter topo_top,$(1)),$(VIEWS_HANDOFF)/topo_sector/topo_sector_$$view.lib); \
 	  $(call views_run,$(VIEWS_BUILD)/$(1)_$$corner.txt,$(call views_sta,$(1),$$corner,$$stem.v,$$libs,CHECK_SPEF=$${stem}_$$corner.spef),spef_read spef_nets); \
 	done; \
-	libs=$(if $(filter topo_top,$(1)),$(VIEWS_HANDOFF)/topo_sector/topo_sector_slow.lib); \
 	pids=""; \
-	for mode in func shift; do \
-	  for kind in source resolved; do \
-	    sdc=$$stem.$$mode.sdc; if [ $$kind = resolved ]; then sdc=$$stem.$$mode.resolved.sdc; fi; \
-	    ( $(call views_slack,$(1),$$stem.v,$${stem}_SS.spef,$$libs,$$sdc,$$kind,$(VIEWS_BUILD)/$(1)_$${mode}_$$kind) ) & \
-	    pids="$$pids $$!"; \
+	for corner in SS TT FF; do \
+	  case $$corner in SS) view=slow ;; TT) view=typical ;; FF) view=fast ;; esac; \
+	  libs=$(if $(filter topo_top,$(1)),$(VIEWS_HANDOFF)/topo_sector/topo_sector_$$view.lib); \
+	  for mode in func shift; do \
+	    for kind in source resolved; do \
+	      sdc=$$stem.$$mode.sdc; if [ $$kind = resolved ]; then sdc=$$stem.$$mode.$$corner.resolved.sdc; fi; \
+	      while [ $$(jobs -rp | wc -l) -ge $(VIEWS_JOBS) ]; do wait -n; done; \
+	      ( $(call views_slack,$(1),$$stem.v,$${stem}_$$corner.spef,$$libs,$$sdc,$$kind,$(VIEWS_BUILD)/$(1)_$${mode}_$${corner}_$$kind,$$corner) ) & \
+	      pids="$$pids $$!"; \
+	    done; \
 	  done; \
-	done; \
-	for mode in func shift; do \
-	  ( $(call views_slack,$(1),$$stem.v,$${stem}_FF.spef,$(if $(filter topo_top,$(1)),$(VIEWS_HANDOFF)/topo_sector/topo_sector_fast.lib),$$stem.$$mode.sdc,source,$(VIEWS_BUILD)/$(1)_$${mode}_source_FF,FF) ) & \
-	    pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
-	grep -h 'at FF, paths to' $(VIEWS_BUILD)/$(1)_*_source_FF.txt || failed=1; \
-	for mode in func shift; do \
-	  for kind in source resolved; do \
-	    log=$(VIEWS_BUILD)/$(1)_$${mode}_$$kind.txt; \
-	    grep -hE '^(PASS|FAIL)|^check_views: ' $$log || tail -3 $$log; \
-	    results="sdc_read"; if [ $$kind = resolved ]; then results="sdc_alone sdc_read"; fi; \
-	    for name in $$results; do grep -q "^PASS $$name " $$log || failed=1; done; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    for kind in source resolved; do \
+	      log=$(VIEWS_BUILD)/$(1)_$${mode}_$${corner}_$$kind.txt; \
+	      grep -hE '^(PASS|FAIL)|^check_views: ' $$log || tail -3 $$log; \
+	      results="sdc_read"; if [ $$kind = resolved ]; then results="sdc_alone sdc_read"; fi; \
+	      for name in $$results; do grep -q "^PASS $$name " $$log || failed=1; done; \
+	    done; \
+	    $(call views_run,$(VIEWS_BUILD)/$(1)_$${mode}_$${corner}_same.txt,python3 scripts/check_views.py slacks --level $(1) --mode $$mode \
+	      --corner $$corner --source $(VIEWS_BUILD)/$(1)_$${mode}_$${corner}_source.tsv \
+	      --resolved $(VIEWS_BUILD)/$(1)_$${mode}_$${corner}_resolved.tsv,sdc_same); \
 	  done; \
-	  $(call views_run,$(VIEWS_BUILD)/$(1)_$${mode}_same.txt,python3 scripts/check_views.py slacks --level $(1) --mode $$mode \
-	    --source $(VIEWS_BUILD)/$(1)_$${mode}_source.tsv --resolved $(VIEWS_BUILD)/$(1)_$${mode}_resolved.tsv,sdc_same); \
 	done; \
 	exit $$failed
 endef
@@ -97,8 +103,8 @@ check-views-broken:
 	$(call views_liberty,views_case,$(VIEWS_CASE),$(VIEWS_CASE).lib,$(VIEWS_CASE).sdc) > $(VIEWS_BUILD)/cases/liberty.txt 2>&1 && failed=1; \
 	$(call views_sta,views_case,TT,$(VIEWS_CASE).v,,CHECK_SPEF=$(VIEWS_CASE).spef) > $(VIEWS_BUILD)/cases/spef.txt 2>&1 && failed=1; \
 	$(call views_sta,views_case,SS,$(VIEWS_CASE).v,,CHECK_SDC=$(VIEWS_CASE).sdc) > $(VIEWS_BUILD)/cases/sdc.txt 2>&1 && failed=1; \
-	$(call views_slack,views_case,$(VIEWS_CASE).v,$(VIEWS_CASE).spef,,$(VIEWS_CASE).resolved.sdc,resolved,$(VIEWS_BUILD)/cases/alone) && failed=1; \
-	python3 scripts/check_views.py slacks --level views_case --mode func --source $(VIEWS_CASE)_source.tsv \
+	$(call views_slack,views_case,$(VIEWS_CASE).v,$(VIEWS_CASE).spef,,$(VIEWS_CASE).resolved.sdc,resolved,$(VIEWS_BUILD)/cases/alone,SS) && failed=1; \
+	python3 scripts/check_views.py slacks --level views_case --mode func --corner SS --source $(VIEWS_CASE)_source.tsv \
 	  --resolved $(VIEWS_CASE)_resolved.tsv > $(VIEWS_BUILD)/cases/same.txt 2>&1 && failed=1; \
 	if [ $$failed -ne 0 ]; then echo "check-views-broken: a read of the bad case passed, so the check is broken"; exit 1; fi
 	grep -E '^FAIL lef_pins views_case: .* 1 on another side or layer' $(VIEWS_BUILD)/cases/pins.txt
@@ -113,6 +119,6 @@ check-views-broken:
 	grep -E '^FAIL sdc_read views_case views_case.sdc: ' $(VIEWS_BUILD)/cases/sdc.txt
 	grep -E '^FAIL sdc_alone views_case views_case.resolved.sdc: 2 lines source a file or call the mean-arrival helper' \
 	  $(VIEWS_BUILD)/cases/alone.txt
-	grep -E '^check_views: views_case func input d max: 598.2 ps with the source, 597.2 ps resolved' $(VIEWS_BUILD)/cases/same.txt
-	grep -E '^FAIL sdc_same views_case func: .* 2 differ' $(VIEWS_BUILD)/cases/same.txt
+	grep -E '^check_views: views_case func SS input d max: 598.2 ps with the source, 597.2 ps resolved' $(VIEWS_BUILD)/cases/same.txt
+	grep -E '^FAIL sdc_same views_case func SS: .* 2 differ' $(VIEWS_BUILD)/cases/same.txt
 	@echo "check-views-broken: the bad case fails each read as it must"
