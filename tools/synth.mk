@@ -8,6 +8,9 @@ SYNTH_MK := tools/synth.mk
 SYNTH_GATESYN ?= gatesyn
 SYNTH_THREADS ?= 4
 
+# Fewest register bits behind one inferred clock gate, in the sector only
+SECTOR_GATE_BITS ?= 16
+
 COMMON_SOURCES ?= rtl/common/topo_pkg.sv $(filter-out rtl/common/topo_pkg.sv,$(wildcard rtl/common/*.sv))
 SECTOR_FILES ?= $(COMMON_SOURCES) rtl/sector/front.f rtl/sector/engine.f
 TOP_FILES ?= $(COMMON_SOURCES) rtl/top/top.f
@@ -34,9 +37,9 @@ define synth_list
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-# $(1) top, $(2) output folder, $(3) SDC, $(4) block Liberty
+# $(1) top, $(2) output folder, $(3) SDC, $(4) block Liberty, $(5) bits a clock gate
 define synth_run
-	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_FILES=$(2)/sources.f SYNTH_BLOCK_LIBS='$(4)' \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_FILES=$(2)/sources.f SYNTH_BLOCK_LIBS='$(4)' SYNTH_GATE_BITS=$(5) \
 	SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(SYNTH_GATESYN) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -20 $(2)/synth.log; exit 1; }
@@ -60,8 +63,8 @@ $(TOP_SYNTH)/sources.f: FORCE
 	$(call synth_list,$@,$(TOP_FILES))
 
 $(SECTOR_SYNTH)/topo_sector.v: $(SECTOR_SYNTH)/sources.f $(call synth_sources,$(SECTOR_FILES)) \
-    constraints/topo_sector.func.sdc tools/synth.tcl $(PLATFORM_STAMP) scripts/netlist_cells.tcl
-	$(call synth_run,topo_sector,$(SECTOR_SYNTH),constraints/topo_sector.func.sdc,)
+    constraints/topo_sector.func.sdc tools/synth.tcl tools/synth.mk $(PLATFORM_STAMP) scripts/netlist_cells.tcl
+	$(call synth_run,topo_sector,$(SECTOR_SYNTH),constraints/topo_sector.func.sdc,,$(SECTOR_GATE_BITS))
 
 # Ports of the sector, for its budget view
 $(TOP_SYNTH)/topo_sector.ports.json: $(SECTOR_SYNTH)/sources.f $(call synth_sources,$(SECTOR_FILES))

@@ -30,10 +30,9 @@ read_lef [list \
 flow_source $platform/setRC.tcl
 
 # Cells the layout flow also bars: fractional drives crowd the routing, scan
-# flops are swapped in during layout, clock gates come from the RTL alone, and
-# DFFHQx4 has no scan twin. SLVT stays out of registers and latches, so the
-# flops stay on the primary Vt.
-set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* \
+# flops are swapped in during layout, and DFFHQx4 has no scan twin. SLVT
+# stays out of registers and latches, so the flops stay on the primary Vt.
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* \
     DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
@@ -42,6 +41,16 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Where the level asks for it, register sets that share an enable get a clock
+# gate in place of a hold gate on every bit, and layout ties the gates' test
+# enable to scan_en. The link receiver keeps its hold gates: a gate there
+# would delay the link registers' clock, which the die edge's input timing
+# counts from.
+if { [info exists ::env(SYNTH_GATE_BITS)] && $::env(SYNTH_GATE_BITS) ne "" } {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $::env(SYNTH_GATE_BITS) \
+        -except {u_link_rx u_link_rx/*}
+}
 
 # Cells are grouped by module after a flat optimisation, for the counts
 set_keep_hierarchy -all -across
