@@ -38,3 +38,32 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Scan swap: $swapped flops"
+
+# Gates that synthesis inferred come with the test enable tied low; scan
+# shift needs them open, so they take scan_en like the gates of the RTL
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match "ICG*" [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  }
+}
+set opened 0
+foreach inst $gates {
+  set test_pin [$inst findITerm SE]
+  set test_net [$test_pin getNet]
+  if { $test_net == $scan_enable } {
+    continue
+  }
+  set driver [$test_net getFirstOutput]
+  if { $driver == "NULL" || ![string match "TIELO*" [[[$driver getInst] getMaster] getName]] } {
+    utl::error FLW 124 "[$inst getName] has its test enable on [$test_net getName], neither scan_en nor a tie"
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  if { [llength [$test_net getITerms]] == 1 } {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $test_net
+  }
+  incr opened
+}
+puts "Scan swap: $opened inferred clock gates opened by scan_en"

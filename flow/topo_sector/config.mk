@@ -57,9 +57,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAINS = 8
 
-# timing repair after placement, with 10% kept below the slew and load
-# limits: sign-off read one input at 320.2 ps against 320
-export SLEW_MARGIN = 10
+# timing repair after placement, with margins below the slew and load
+# limits. Sign-off read one input at 320.2 ps against 320 with no margin, and
+# with the clock gates that synthesis adds 21 pins at up to 381 ps with 10%,
+# where the flow's estimate after global routing had them within the limit.
+export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
 
 # timing repair after placement
