@@ -258,3 +258,93 @@ None is proved redundant, because the check's own proofs ran out of memory.
      - Sector bench, run directed (hand-worked corner cell and pair), and
        run review (the 16 x 8 block of 1023, whose widths the self-test
        works out by hand).
+
+Review of the area changes
+--------------------------
+
+The changes for area (saturating partial records, slots without labels, a
+16-slot flush window whose stall may fall on any chunk, a resolver that reads
+each root twice and keeps only E and the label in its list, and clock gates
+from synthesis) were written into the specification first. A reviewer who had
+no part in them read only the requirements and the changed specification and
+worked the cases below through it. C1 to C7 are the faults found. The bench
+and the reference model are locked while area is recovered, so a case that
+they lack is listed, not added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Event n joins labels 0x00 and 0x40 in its last row while event n+1
+       opens at once and gives its first two runs the same labels. The
+       union's rewrite reaches the label line, turns event n+1's 0x40 into
+       0x00, and two clusters leave as one, unflagged.
+     - high as written
+     - The text left out the event parity that each label-line entry
+       carries. A rewrite changes only labels of the union's own parity, as
+       in the RTL. The specification now says so.
+     - Sector bench, run dense (events back to back); no run was shown to
+       hold this exact pair of events, which the locked bench lacks.
+   * - C2
+     - A chain of the losing label moves into the flush window before its
+       union resolves, keeps the loser's label, and is flushed after the
+       loser's fold, so its cells are lost unflagged.
+     - medium as written
+     - The window's labels take every union rewrite, as in the RTL, so such
+       a chain is flushed into the winner. The specification now says so.
+     - Sector bench, runs dense and random (unions in every row); no run
+       was shown to hold this exact timing.
+   * - C3
+     - The new word layout moved SEED and the box out of the merge macros
+       and SY into them, against the requirements' split of the merge unit
+       and the feature accumulators.
+     - medium
+     - The layout stays as released. The resolver reads word A first and
+       the merge word and word B 16 cycles later, which keeps the two reads
+       on different macros with the released layout, at a cost of about
+       1,600 cells (a 53-bit delay line in place of 14 bits).
+     - Memory plan, word layouts. Both benches pass on the RTL.
+   * - C4
+     - 32 stripes ending in the last row followed by an event whose first
+       row ends 32 chains, or 32 chains of one label ending together in one
+       bank, drop flushes that the text counted as clean.
+     - low
+     - The Overload section states both limits. The drops are counted and
+       flagged, which the bench checks against each other.
+     - Worst-case count in the review. No bench run holds either pattern.
+   * - C5
+     - The Size section still named the 20-slot window, and the Overload
+       table was not measured for 16 slots.
+     - low
+     - Both rewritten, the table measured again (see Overload).
+     - The area recovery record.
+   * - C6
+     - The delay line was given as 14 bits, and the text did not say how E
+       reaches the list.
+     - low
+     - With the released layout the line carries a valid bit, the label, SX
+       and SY (53 bits), and E rides with the reciprocal.
+     - Specification, Feature accumulators and resolver.
+   * - C7
+     - The text gated every set of four bits at both levels, where the flow
+       gates sets of 16 bits in the sector alone.
+     - low
+     - Text corrected to the flow.
+     - Specification, Clocks, resets and scan.
+
+The reviewer also worked these cases without finding a fault: the stall
+budget (11 cycles a row against the link's 11.25, 352 against 360 an event),
+the saturating records (the 16 x 16 block of 1023, 129 cells of 1023),
+back-to-back flushes of one label, the 129th label, both resets in
+mid-event and between the resolver's two reads, the table ports of the walk,
+the write-back before the next event of the same parity, the latency room,
+and scan and reset through the synthesis clock gates. For the last, the scan
+shift simulation must run on the netlist after layout, because synthesis ties
+the gates' test enable low.
+

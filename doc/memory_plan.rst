@@ -133,8 +133,9 @@ Writes and masks
 ----------------
 
 The merge macros have two writers, the union unit's link and the bank
-pipelines, and the feature macros one. The two feature words of a label are
-always written together, at the same address and with a full mask.
+pipelines, and the feature macros two, the bank pipelines and, for word A of
+a closed event, the resolver. A bank pipeline writes the two feature words of
+a label together, at the same address and with a full mask.
 
 ========================  ==============  ==========================================  ===============
 Write                     From            Merge word                                  Feature words
@@ -145,7 +146,10 @@ link of loser L           union unit,     at ``L[5:0]`` in both banks, mask [6:0
 flush or fold into L      bank pipeline   at ``L[5:0]`` in bank ``L[6]``, mask        all 64 bits
                           ``L[6]``        [63:14]
 fold read of a loser      bank pipeline   read only                                   read only
-resolver                                  read only                                   read only
+candidate of root L       resolver, 25    read only                                   word A at
+                          cycles after                                                ``L[5:0]`` in
+                          its first read                                              bank ``L[6]``,
+                                                                                      all 64 bits
 ========================  ==============  ==========================================  ===============
 
 A flush into a label whose ``written`` bit is clear is the label's first
@@ -155,6 +159,14 @@ label's first write included, because bank 0 keeps the parent of label 0x42
 at address 2 and a first write of label 0x02 must not erase it. The link's two
 writes go to different macros in the same cycle. The feature masks are tied
 to all ones in the RTL.
+
+The resolver writes the candidate fields of each root with a seed into its
+word A, over E, SX and SY, once the walk has read that word for the last time
+(bits 42:0: CF, WY, WX, CY, CX, OVF and TAU, as ``topo_resolver`` packs them,
+and zeros above). The word is read back when the list is sent. The next event
+of that parity writes the label afresh at its first write, which starts from
+an empty record whatever the word holds. An engine assertion checks that no
+bank pipeline writes the same macro in the same cycle.
 
 Read ports and the read multiplexer
 -----------------------------------
@@ -178,9 +190,19 @@ union unit          both merge macros of its parity, the       parity, then bank
                     address                                    each root)
 bank pipeline b     merge, A and B of bank b, at the label's   parity of the operation
                     address
-resolver            merge, A and B of bank ``L[6]`` of the     bank and parity, four ways of 192 bits
-                    closed event's parity, at ``L[5:0]``
+resolver, first     A of bank ``L[6]`` of the closed event's   bank and parity, four ways of 64 bits
+read                parity, at ``L[5:0]``
+resolver, second    merge and B of bank ``M[6]``, at           bank and parity, four ways of 128 bits
+read                ``M[5:0]``, for the root M issued 16
+                    cycles earlier
+resolver, list      A of the listed root's bank, one cycle     as the first read
+read-back           ahead of the candidate port
 ==================  =========================================  ==========================================
+
+The two reads of the walk use different macros, A for the first and merge and
+B for the second, so two roots in flight never want the same macro whatever
+their banks. The list is read back through word A's port after the walk's
+last write-back.
 
 A union reads one word from each bank's merge macro in the same cycle. The
 first label always comes from its own bank and uses PARENT. The second label

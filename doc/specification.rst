@@ -152,29 +152,48 @@ starts the extra runs with empty records. The tables are written only when a
 chain ends (a flush into the label's root) and at a union. A straight cluster
 or a stripe therefore costs one flush for all its rows.
 
-A partial record is 187 bits. It has the record's fields without the parents
-and OVF, with E and CORE at 21 bits and N at 12, and it saturates only when it
-is added into the table. The engine keeps the records in a line of 32 slots,
-one for each pair of columns, that shifts with the row, so the slot of the row
-above is always at the head of the line when the labeler reaches its columns.
-The previous row itself is kept as a member bitmap and one label per column
-pair. A record whose chain ends moves into a flush window of 20 slots (five
-chunks of eight cells) behind the head, and the two bank pipelines flush it
-from there one row later. A row's first chunk stalls while any flush still
-waits in the window or the union queue has fewer than four free entries, for at
-most 3 cycles (see Overload).
+A partial record is 175 bits. It has the record's fields without the parents
+and OVF, at the widths of the table. E, N and CORE saturate in the record as
+they do in the table, and the moments wrap in the same way. A saturating sum
+of values that are never negative may saturate at every step and still give
+the same result, so the tables receive the same words as from records wide
+enough for a whole grid. For example, a chain of the 16 x 16 block of 1023
+reaches 131,071 after nine of its rows and stays there, and the table holds
+131,071 either way.
+
+The engine keeps the records in a line of 32 slots, one for each pair of
+columns, that shifts with the row, so the slot of the row above is always at
+the head of the line when the labeler reaches its columns. The previous row
+itself is kept as a member bitmap and one label per column pair with its event
+parity, and a union rewrites only labels of its own parity. A slot holds
+no label of its own. Wherever a slot holds a record, the label line holds that
+record's label at the same place, because both are written in the same step
+and both take every union rewrite. A record whose chain ends moves into a
+flush window of 16 slots (four chunks of eight cells) behind the head, with
+its label and parity from the label line. In the window its label takes every
+later union rewrite as the line's labels do, so a chain that ends while its
+union is in flight is flushed into the winner. The two bank pipelines flush
+the record from there one row later.
+
+The labeler may stall for 3 cycles a row, counted from one row's first chunk
+to the next. A row's first chunk stalls while any flush still waits in the
+window or the union queue has fewer than four free entries, and any chunk
+stalls while a record waits in the oldest chunk of the window, so that the
+stall goes where a flush would otherwise be dropped (see Overload).
 
 The window first held 12 slots, and 32 one-cell stripes followed at once by
-the next event overran it and dropped flushes. With 20 slots they run clean,
-at a cost of about 9,000 cells in record flops and their multiplexers.
+the next event overran it and dropped flushes. With 20 slots and the stall on
+the first chunk alone they ran clean, at a cost of about 9,000 cells. A window
+of 16 slots with that stall ran the stripes clean but dropped runs in the top
+bench's shapes run. With the stall spent where a record waits last, the
+16-slot window runs both benches clean.
 
 The plan had a pool of about 34 record slots that the run buffers pointed to.
 Every read and every write of a record would then have gone through a 34-way
 multiplexer as wide as a record. The shifting line keeps each record where the
 next row needs it, so it needs no wide read or write multiplexers. Each of its
-32 slots holds a record with its label, parity and flags, 200 bits, so the
-line is 6,400 flops, and the first synthesis record counts them with the
-labeler.
+slots holds a record and its flags, 180 bits. Slots 28 to 31 are always empty
+when the line shifts, so the line keeps 28 records in about 5,000 flops.
 
 Merge unit
 ----------
@@ -208,19 +227,36 @@ Feature accumulators and resolver
 ---------------------------------
 
 Feature word A holds E, SX and SY, and word B holds SXX, SYY and N. The
-read-modify-write paths (flush and fold) forward the writes still in flight.
-Back-to-back updates of one label are thus exact without stalls. An update
-that takes N above 128 sets OVF, which folds carry to the root.
+read-modify-write paths (flush and fold) forward the writes still in flight. Back-to-back updates of one
+label are thus exact without stalls. An update that takes N above 128 sets
+OVF, which folds carry to the root.
 
 When the event closes, the last chains are flushed and the fold queue drains.
 The resolver then walks the roots (``written`` and not ``linked``) in
-allocation order, one a cycle, and drops those without a seed (CORE of zero).
-Each cluster goes through one pipelined reciprocal and the products above. The
-resolver has only a read port on the tables and writes nothing back. It keeps
-the 16 largest candidates, whole words without the sector number, in a list of
-flops sorted by E. After the walk it sends the status word, the candidates in
-the sector's order and the end word. An overflowed cluster keeps its saturated
-E for sorting, has its tau flag cleared and is counted in the status word.
+allocation order, one a cycle. It reads feature word A of each root and
+starts the reciprocal of E. Sixteen cycles later, as the reciprocal nears its
+end, it reads the root's merge word and word B, makes the shape flag from E,
+SEED, the box and OVF, and drops the root if it has no seed (CORE of zero).
+Only the label and SX and SY wait for the reciprocal, in a delay line of 53
+bits (a valid bit, the label, SX and SY), and E rides with the reciprocal. The
+first read uses only the word A macros and the second only the merge and word
+B macros, and nothing else reads a closed event's tables during the walk, so
+the two reads never meet on a macro and the walk keeps its rate whatever the
+banks of the roots.
+
+The resolver keeps E and the label of the 16 largest candidates in a list of
+flops sorted by E. The rest of a candidate word (tau, OVF, the centroids, the
+widths and the core fraction) is written into word A of its root as the root
+leaves the pipeline, over its E, SX and SY, because the walk has read that
+word for the last time and the closed event's tables have no other writer.
+Roots without a seed are not written back. Word A then holds a result, not an
+accumulator, until the next event of that parity writes the label afresh. After the walk the resolver
+sends the status word, then the candidates in the sector's order, reading each
+word back from the tables one cycle before the port takes it, and the end
+word. The next event of the same parity overwrites these words at its first
+writes, as it does every word of its set. An overflowed cluster keeps its
+saturated E for sorting, has its tau flag cleared and is counted in the
+status word.
 
 The reciprocal R = ceil(2^32 / E) is a restoring division of 16 stages. The
 first stage makes 3 quotient bits, while the remainder is still narrow, and
@@ -302,7 +338,7 @@ The link delivers one word per ``link_clk`` cycle (1.5625 ns, 1.406 core
 cycles). A row of eight words therefore arrives every 11.25 core cycles, and
 an event of 256 words takes 400 ns, which is 360 core cycles or 16 bunch
 crossings of 25 ns. The labeler takes ``ceil(64 / CELLS_PER_CYCLE)`` cycles a
-row plus at most 3 stall cycles at each of the 32 row boundaries.
+row plus at most 3 stall cycles a row.
 
 =========  ========  =====  ===========  ====================  ======
 Cells a    Row       Stall  Labeling,    Event period          Margin
@@ -399,9 +435,9 @@ overflowed cluster, with E saturated at 131,071.
 The merge word (PARENT 7, OTHER_PARENT 7, SEED 10, CORE 17, box 22, OVF 1)
 fills 64 bits. The feature record is 128 bits in two words, with E, SX and SY
 in word A (62 bits and 2 spare) and SXX, SYY and N in word B (64 bits). A
-partial record in the labeler holds the same fields without the parents and
-OVF, and with wider E, N and CORE, 187 bits (see Runs, chains and the record
-line). The widest product in the resolver is SXX x R, 29 by 33 bits. For an
+partial record in the labeler holds the same fields at the same widths
+without the parents and OVF, 175 bits (see Runs, chains and the record line).
+The widest product in the resolver is SXX x R, 29 by 33 bits. For an
 exact cluster mx is at most 63 x 4096 = 258,048 (18 bits) and my at most
 31 x 4096 = 126,976 (17 bits), so cx is at most 1008 and cy at most 496, and
 the clamps only guard rounding.
@@ -420,25 +456,35 @@ the broken index sequence it discards the event with FIFO_OVF.
 *Labels.* The 129th label is not allocated and its runs are dropped with
 LABEL_OVF.
 
-*Flushes and unions.* A row boundary never stalls the labeler for more than 3
-cycles. Chain ends wait in the 20-slot flush window for the two bank
-pipelines, and unions wait in the union queue of 16 entries, which issues one
-a cycle. Work that the window or the queue cannot take by the end of the stall
-is dropped, counted in RUNS_DROPPED and flagged with RUN_DROP. The engine's
-unit test measures where drops begin at 8 cells a cycle:
+*Flushes and unions.* The labeler stalls for at most 3 cycles a row. Chain
+ends wait in the 16-slot flush window for the two bank pipelines, and unions
+wait in the union queue of 16 entries, which issues one a cycle. Work that the
+window or the queue cannot take within the stall is dropped, counted in
+RUNS_DROPPED and flagged with RUN_DROP. At 8 cells a cycle drops begin as
+follows:
 
-======================================  ==========================  ===================
+======================================  ==========================  ======================
 Pattern                                 Absorbed                    Dropped
-======================================  ==========================  ===================
-chain ends in one row, evenly spread    up to 28                    8 of 32
+======================================  ==========================  ======================
+chain ends in one row, evenly spread    up to 32                    none seen
 unions in one row                       up to 13, the most tested   none seen
-random single cells, by occupancy       up to 21%                   from 24%
-======================================  ==========================  ===================
+random single cells, by occupancy       up to 16%                   from 17% (1 in 1,000)
+======================================  ==========================  ======================
 
-With the 12-slot window random single cells dropped from 12% occupancy. The
-patterns of finding R2 in the design review (32 one-cell stripes, twelve
-2-cell bars) now run without drops, also when the next event follows at once,
-and the sector bench's dense run checks them.
+These figures come from a testbench of the engine that feeds cells at full
+rate with an event every 360 cycles and 1,000 events a step for the random
+cells. That bench is not kept in the repository, and the engine's unit test
+checks function only. Measured the same way, the 20-slot window of release 1.0
+absorbed up to 30 chain ends in a row and dropped random cells from 10%
+occupancy. Its earlier table, with 21%, came from a few events a step.
+
+The patterns of finding R2 in the design review (32 one-cell stripes, twelve
+2-cell bars) run without drops, also when the next event follows at once with
+the stripes again, and the sector bench's dense run checks them. The window
+does not absorb every pattern. When the stripes end in the last row and the
+next event's first row ends 32 chains of its own, 64 flushes meet in about 22
+cycles, and when 32 chains of one label end together, all their flushes go to
+one bank. Both drop flushes, which are counted and flagged.
 
 *Spine.* Words of an event that reach the top after its frame started are
 discarded. The frame still carries the 16 best candidates when they arrived in
@@ -583,17 +629,30 @@ the enable flop, the reset synchronizer, the FIFO write-pointer synchronizer
 with the occupancy compare, and the ``cfg_dn`` pin flops with
 ``cfg_dn_ready``. The plan also put gates below the root gate for units that
 idle inside an event, such as the resolver. The RTL has none: the idle
-target rests on the root gate alone, and the units below it hold their
-registers through enables. The ``link_valid`` flop is ungated and only the
-link data register is gated by it.
+target rests on the root gate alone. The ``link_valid`` flop is ungated and
+only the link data register is gated by it.
 
-Each gate enable is forced on while either domain's synchronized reset or the
-FIFO reset request is asserted and for 4 cycles after, to make a reset reach
-the flops behind a closed gate. ``scan_en`` opens all gates through its test
-enable. Enables come from flops and close at 900 MHz without SLVT cells. The
-top gates its column stages, sorter, router and formatter in idle under the
-same rules. Clock gates, synchronizers and SRAMs sit behind the wrappers
-``topo_clock_gate``, ``topo_sync`` and ``topo_sram_*``.
+Each gate enable of the RTL is forced on while either domain's synchronized
+reset or the FIFO reset request is asserted and for 4 cycles after, to make a
+reset reach the flops behind a closed gate. ``scan_en`` opens all gates through
+its test enable. These enables come from flops and close at 900 MHz without
+SLVT cells. The top gates its column stages, sorter, router and formatter in
+idle under the same rules. Clock gates, synchronizers and SRAMs sit behind the
+wrappers ``topo_clock_gate``, ``topo_sync`` and ``topo_sram_*``.
+
+Below these gates, synthesis turns register enables of the sector into clock
+gates. Every set of 16 or more register bits that loads under one enable gets
+an integrated clock gate (ICGx1) in place of a hold gate in front of each
+flop, about 1,000 gates over 15,000 bits. The link receiver is left out,
+because a gate there would delay the clock of the link registers, from which
+the die edge's input timing counts. The top has no such gates: its own 600
+gated sets added 680 hold endpoints, and the hold repair ran out of buffers.
+The enable of such a gate is the registers' whole
+load condition, their synchronous reset included, so a reset still reaches
+every flop behind it. Layout connects the test enable of each of these gates
+to ``scan_en``, which synthesis leaves tied low, so scan shift reaches every
+flop. Their enables come from logic, not from flops, and sign-off times them
+against the gate's setup and hold in every mode and corner.
 
 ``core_rst_n`` and ``link_rst_n`` are active low and may be asserted at any
 time. Each is synchronized in its own domain by two plain flops on the ungated
@@ -744,8 +803,8 @@ largest value as ``event_cycles``. The eight sectors read 260 to 262 in the
 sustained run. The sector bench checks the register against the largest
 EVENT_CYCLES of its own status words.
 
-The RTL asserts that the union loop takes exactly 3 cycles, that no row
-boundary stalls the labeler for more than 3 cycles, and that the labeler never
+The RTL asserts that the union loop takes exactly 3 cycles, that the labeler
+stalls for at most 3 cycles between the first chunks of two rows, and that the labeler never
 waits for a table set the resolver still holds. These assertions are active in
 all runs.
 
