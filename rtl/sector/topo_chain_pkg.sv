@@ -11,26 +11,34 @@ package topo_chain_pkg;
   localparam int LINE_PAIRS = ROW_CHUNKS * CHUNK_PAIRS;
 
   // Flush window behind the head of the record line, in chunks
-  localparam int FLUSH_CHUNKS = 5;
+  localparam int FLUSH_CHUNKS = 4;
   localparam int FLUSH_SLOTS = FLUSH_CHUNKS * CHUNK_PAIRS;
 
-  // Partial record carried along a run chain. Sums are wide enough for a
-  // whole grid, so partial sums never saturate; saturation happens once, in
-  // the table.
+  // Partial record carried along a run chain. E, N and CORE saturate at the
+  // table's widths, which leaves the table's sums unchanged because a
+  // saturating sum of non-negative terms can be saturated at every step.
   typedef struct packed {
-    logic [20:0] energy;
-    logic [11:0] count;
+    logic [16:0] energy;
+    logic [7:0]  count;
     logic [22:0] sum_x;
     logic [21:0] sum_y;
     logic [28:0] sum_xx;
     logic [26:0] sum_yy;
     logic [9:0]  seed;
-    logic [20:0] core;
+    logic [16:0] core;
     logic [4:0]  row_min;
     logic [4:0]  row_max;
     logic [5:0]  col_min;
     logic [5:0]  col_max;
   } chain_t;
+
+  function automatic logic [16:0] saturate_17(logic [19:0] value);
+    return (value[19:17] != 3'd0) ? 17'h1ffff : value[16:0];
+  endfunction
+
+  function automatic logic [7:0] saturate_8(logic [10:0] value);
+    return (value[10:8] != 3'd0) ? 8'hff : value[7:0];
+  endfunction
 
   // Cell sums of one pair that do not depend on the chunk's place in the
   // grid, formed ahead of the gearbox register at 8 cells a cycle
@@ -89,14 +97,14 @@ package topo_chain_pkg;
 
   function automatic chain_t chain_add(chain_t a, chain_t b);
     chain_t result;
-    result.energy = a.energy + b.energy;
-    result.count = a.count + b.count;
+    result.energy = saturate_17(20'(a.energy) + 20'(b.energy));
+    result.count = saturate_8(11'(a.count) + 11'(b.count));
     result.sum_x = a.sum_x + b.sum_x;
     result.sum_y = a.sum_y + b.sum_y;
     result.sum_xx = a.sum_xx + b.sum_xx;
     result.sum_yy = a.sum_yy + b.sum_yy;
     result.seed = (a.seed > b.seed) ? a.seed : b.seed;
-    result.core = a.core + b.core;
+    result.core = saturate_17(20'(a.core) + 20'(b.core));
     result.row_min = (a.row_min < b.row_min) ? a.row_min : b.row_min;
     result.row_max = (a.row_max > b.row_max) ? a.row_max : b.row_max;
     result.col_min = (a.col_min < b.col_min) ? a.col_min : b.col_min;
@@ -139,38 +147,38 @@ package topo_chain_pkg;
   // Table record plus a partial record, saturating E, N and CORE
   function automatic cluster_t cluster_add(cluster_t a, chain_t b);
     cluster_t result;
-    logic [21:0] energy;
-    logic [12:0] count;
-    logic [21:0] core;
-    energy = {5'd0, a.energy} + {1'b0, b.energy};
-    count = {5'd0, a.count} + {1'b0, b.count};
-    core = {5'd0, a.core} + {1'b0, b.core};
-    result.energy = (energy > 22'h01ffff) ? 17'h1ffff : energy[16:0];
-    result.count = (count > 13'd255) ? 8'hff : count[7:0];
+    logic [17:0] energy;
+    logic [8:0]  count;
+    logic [17:0] core;
+    energy = {1'b0, a.energy} + {1'b0, b.energy};
+    count = {1'b0, a.count} + {1'b0, b.count};
+    core = {1'b0, a.core} + {1'b0, b.core};
+    result.energy = energy[17] ? 17'h1ffff : energy[16:0];
+    result.count = count[8] ? 8'hff : count[7:0];
     result.sum_x = a.sum_x + b.sum_x;
     result.sum_y = a.sum_y + b.sum_y;
     result.sum_xx = a.sum_xx + b.sum_xx;
     result.sum_yy = a.sum_yy + b.sum_yy;
     result.seed = (a.seed > b.seed) ? a.seed : b.seed;
-    result.core = (core > 22'h01ffff) ? 17'h1ffff : core[16:0];
+    result.core = core[17] ? 17'h1ffff : core[16:0];
     result.row_min = (a.row_min < b.row_min) ? a.row_min : b.row_min;
     result.row_max = (a.row_max > b.row_max) ? a.row_max : b.row_max;
     result.col_min = (a.col_min < b.col_min) ? a.col_min : b.col_min;
     result.col_max = (a.col_max > b.col_max) ? a.col_max : b.col_max;
-    result.overflow = a.overflow | (count > 13'd128);
+    result.overflow = a.overflow | (count > 9'd128);
     return result;
   endfunction
 
   function automatic chain_t cluster_to_chain(cluster_t a);
     chain_t result;
-    result.energy = {4'd0, a.energy};
-    result.count = {4'd0, a.count};
+    result.energy = a.energy;
+    result.count = a.count;
     result.sum_x = a.sum_x;
     result.sum_y = a.sum_y;
     result.sum_xx = a.sum_xx;
     result.sum_yy = a.sum_yy;
     result.seed = a.seed;
-    result.core = {4'd0, a.core};
+    result.core = a.core;
     result.row_min = a.row_min;
     result.row_max = a.row_max;
     result.col_min = a.col_min;

@@ -428,6 +428,11 @@ module topo_cluster_engine
   logic                      resolve_read_enable;
   logic                      resolve_parity;
   logic [6:0]                resolve_label;
+  logic                      again_read_enable;
+  logic [6:0]                again_label;
+  logic                      resolve_write_enable;
+  logic [6:0]                resolve_write_label;
+  logic [63:0]               resolve_write_word;
   logic [63:0]               resolve_merge;
   logic [63:0]               resolve_word_a;
   logic [63:0]               resolve_word_b;
@@ -457,6 +462,11 @@ module topo_cluster_engine
     .resolve_read_enable(resolve_read_enable),
     .resolve_parity(resolve_parity),
     .resolve_label(resolve_label),
+    .again_read_enable(again_read_enable),
+    .again_label(again_label),
+    .resolve_write_enable(resolve_write_enable),
+    .resolve_write_label(resolve_write_label),
+    .resolve_write_word(resolve_write_word),
     .resolve_merge(resolve_merge),
     .resolve_word_a(resolve_word_a),
     .resolve_word_b(resolve_word_b)
@@ -479,7 +489,8 @@ module topo_cluster_engine
   logic [7:0]                clusters;
   logic [7:0]                overflow_clusters;
   logic [4:0]                candidates;
-  logic [63:0]               candidate [16];
+  logic [63:0]               list_word;
+  logic [4:0]                next_index;
   logic                      head_parity;
   logic                      sending;
   logic                      send_parity;
@@ -508,6 +519,13 @@ module topo_cluster_engine
     .tau_box_max(slot[send_parity].box_max),
     .read_enable(resolve_read_enable),
     .read_label(resolve_label),
+    .again_enable(again_read_enable),
+    .again_label(again_label),
+    .write_enable(resolve_write_enable),
+    .write_label(resolve_write_label),
+    .write_word(resolve_write_word),
+    .list_read(sending),
+    .list_index(next_index[3:0]),
     .read_merge(resolve_merge),
     .read_word_a(resolve_word_a),
     .read_word_b(resolve_word_b),
@@ -516,7 +534,7 @@ module topo_cluster_engine
     .clusters(clusters),
     .overflow_clusters(overflow_clusters),
     .candidates(candidates),
-    .candidate(candidate)
+    .list_word(list_word)
   );
 
   // result words: status, candidates, end of list
@@ -559,7 +577,7 @@ module topo_cluster_engine
       end
       STEP_CANDIDATE: begin
         word_kind = KIND_CANDIDATE;
-        word_data = candidate[send_index[3:0]];
+        word_data = list_word;
       end
       default: begin
         word_kind = KIND_END;
@@ -586,6 +604,16 @@ module topo_cluster_engine
       result_kind <= word_kind;
       result_parity <= sent.event_id[0];
       result_data <= word_data;
+    end
+  end
+
+  // The list word of the next index is read a cycle ahead.
+  always_comb begin
+    next_index = send_index;
+    if (resolver_done || send_discard_start) begin
+      next_index = 5'd0;
+    end else if (word_taken && send_step == STEP_CANDIDATE) begin
+      next_index = send_index + 5'd1;
     end
   end
 
@@ -720,23 +748,35 @@ module topo_cluster_engine
     opening_blocked |-> cell_event_id[0] == last_parity || result_wait
                         || (slot[0].state != SLOT_FREE && slot[0].discarded) || (slot[1].state != SLOT_FREE && slot[1].discarded));
 
+  // The resolver's reads and its write-back use the closed event's tables,
+  // which no bank pipeline reads or writes during the walk. A meeting would
+  // lose one of the two accesses: a bank read takes the read port from the
+  // resolver, and the resolver's write takes word A's write port from a bank.
+  for (genvar b = 0; b < 2; b++) begin : g_resolver_alone
+    assert property (@(posedge clk) disable iff (rst)
+      resolve_write_enable && resolve_write_label[6] == 1'(b) |-> !(bank_write_enable[b] && bank_write_parity[b] == resolve_parity));
+    assert property (@(posedge clk) disable iff (rst)
+      (resolve_read_enable && resolve_label[6] == 1'(b)) || (again_read_enable && again_label[6] == 1'(b))
+      |-> !(bank_read_enable[b] && bank_read_parity[b] == resolve_parity));
+  end
+
   // one event at a time in the resolver and the result words
   assert property (@(posedge clk) disable iff (rst) resolve_start || send_discard_start |-> !resolver_busy && !resolver_done && !sending);
 
-  // no row boundary holds the labeler more than 3 cycles
-  logic [2:0]                boundary_run;
+  // at most 3 stall cycles from one row's first chunk to the next
+  logic [2:0]                row_stalls;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      boundary_run <= 3'd0;
+      row_stalls <= 3'd0;
+    end else if (chunk_take && chunk_number == 4'd0) begin
+      row_stalls <= 3'd0;
     end else if (boundary_stall) begin
-      boundary_run <= boundary_run + 3'd1;
-    end else begin
-      boundary_run <= 3'd0;
+      row_stalls <= row_stalls + 3'd1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) boundary_stall |-> boundary_run < 3'd3);
+  assert property (@(posedge clk) disable iff (rst) boundary_stall |-> row_stalls < 3'd3);
 
   generate
     if (CELLS_PER_CYCLE == 8) begin : g_ready_check

@@ -72,11 +72,64 @@ module topo_labeler
     logic [6:0] label;
   } tag_t;
 
+  // A record in the line takes its label from the label line, which always
+  // holds the same label for the pair of a valid record.
+  typedef struct packed {
+    logic        valid;
+    logic        flush;
+    logic [1:0]  owner;
+    logic        tag;
+    chain_t      record;
+  } line_slot_t;
+
+  function automatic line_slot_t line_part(slot_t slot);
+    return '{valid: slot.valid, flush: slot.flush, owner: slot.owner, tag: slot.tag, record: slot.record};
+  endfunction
+
   // lines and flush window
   logic [NC-1:0] member_line;
   tag_t          label_line [NP];
-  slot_t         slot_line [NP];
+  line_slot_t    slot_line [NP];
   slot_t         window [NF];
+
+  // Cell sums of one pair, at most two cells, held only as wide as they get
+  typedef struct packed {
+    logic [10:0] energy;
+    logic [1:0]  count;
+    logic [16:0] sum_x;
+    logic [15:0] sum_y;
+    logic [22:0] sum_xx;
+    logic [20:0] sum_yy;
+    logic [9:0]  seed;
+    logic [10:0] core;
+    logic [4:0]  row_min;
+    logic [4:0]  row_max;
+    logic [5:0]  col_min;
+    logic [5:0]  col_max;
+  } pair_sum_t;
+
+  function automatic pair_sum_t pair_narrow(chain_t a);
+    return '{energy: 11'(a.energy), count: 2'(a.count), sum_x: 17'(a.sum_x), sum_y: 16'(a.sum_y),
+             sum_xx: 23'(a.sum_xx), sum_yy: 21'(a.sum_yy), seed: a.seed, core: 11'(a.core),
+             row_min: a.row_min, row_max: a.row_max, col_min: a.col_min, col_max: a.col_max};
+  endfunction
+
+  function automatic chain_t pair_wide(pair_sum_t a);
+    chain_t result;
+    result.energy = 17'(a.energy);
+    result.count = 8'(a.count);
+    result.sum_x = 23'(a.sum_x);
+    result.sum_y = 22'(a.sum_y);
+    result.sum_xx = 29'(a.sum_xx);
+    result.sum_yy = 27'(a.sum_yy);
+    result.seed = a.seed;
+    result.core = 17'(a.core);
+    result.row_min = a.row_min;
+    result.row_max = a.row_max;
+    result.col_min = a.col_min;
+    result.col_max = a.col_max;
+    return result;
+  endfunction
 
   // first stage
   logic          p1_virtual;
@@ -86,7 +139,7 @@ module topo_labeler
   logic          p1_sequence;
   logic          p1_parity;
   logic [W-1:0]  p1_current;
-  chain_t        p1_sum [S];
+  pair_sum_t     p1_sum [S];
 
   // second stage
   logic          p2_virtual;
@@ -148,7 +201,11 @@ module topo_labeler
   // union queue cannot take a chunk's unions. Waiting only for the drop zone
   // is too late after a row of many chain ends, such as the last row of an
   // event that the next event's first row pushes out at full speed.
-  assign stall = chunk_valid && chunk_number == 4'd0 && (window_busy || union_space < 5'(S)) && stall_count != 2'd3;
+  // The three stall cycles of a row go to its first chunk while anything
+  // waits in the window, or to any chunk while a record waits in the drop
+  // zone. The count restarts when a row's first chunk is taken.
+  assign stall = chunk_valid && stall_count != 2'd3
+                 && ((chunk_number == 4'd0 && (window_busy || union_space < 5'(S))) || drop_zone_busy);
   assign chunk_take = chunk_valid && !stall;
   assign boundary_stall = chunk_valid && stall;
   // Empty steps flush the last row of an event. They are taken only before
@@ -258,19 +315,28 @@ module topo_labeler
   function automatic chain_t masked_sum(chain_t [TERMS-1:0] term, logic [TERMS-1:0] mask);
     chain_t [TERMS-1:0] part;
     chain_t             result;
+    logic [19:0]        energy;
+    logic [10:0]        count;
+    logic [19:0]        core;
     for (int j = 0; j < TERMS; j++) begin
       part[j] = mask[j] ? term[j] : chain_empty();
     end
     result = chain_empty();
+    energy = '0;
+    count = '0;
+    core = '0;
     for (int j = 0; j < TERMS; j++) begin
-      result.energy = result.energy + part[j].energy;
-      result.count = result.count + part[j].count;
+      energy = energy + 20'(part[j].energy);
+      count = count + 11'(part[j].count);
       result.sum_x = result.sum_x + part[j].sum_x;
       result.sum_y = result.sum_y + part[j].sum_y;
       result.sum_xx = result.sum_xx + part[j].sum_xx;
       result.sum_yy = result.sum_yy + part[j].sum_yy;
-      result.core = result.core + part[j].core;
+      core = core + 20'(part[j].core);
     end
+    result.energy = saturate_17(energy);
+    result.count = saturate_8(count);
+    result.core = saturate_17(core);
     for (int width = 1; width < TERMS; width = width * 2) begin
       for (int j = 0; j + width < TERMS; j = j + 2 * width) begin
         part[j] = chain_add(part[j], part[j+width]);
@@ -324,7 +390,7 @@ module topo_labeler
     // each range sums the cells and joined records of the pairs linked to
     // it from the left
     for (int j = 0; j < S; j++) begin
-      term[2*j] = p1_sum[j];
+      term[2*j] = pair_wide(p1_sum[j]);
       term[2*j+1] = joined_record[j];
     end
     for (int p = 0; p < S; p++) begin
@@ -335,14 +401,14 @@ module topo_labeler
       range_sum[p] = masked_sum(term, mask);
     end
 
-    // The second stage adds the carried record to the first segment's sum.
-    // That sum gets its own adder here, so that no selection by the links
-    // stands ahead of that addition.
-    for (int j = 0; j < S; j++) begin
-      mask[2*j] = first_mask[j];
-      mask[2*j+1] = first_mask[j];
+    // The first segment's sum is the range sum of its last pair, picked by
+    // the registered mask.
+    first_sum = '0;
+    for (int p = 0; p < S; p++) begin
+      if (first_mask[p] && (p == S - 1 || !first_mask[(p + 1) % S])) begin
+        first_sum = first_sum | range_sum[p];
+      end
     end
-    first_sum = masked_sum(term, mask);
   end
 
   // flags and joined records against a direct join
@@ -393,13 +459,13 @@ module topo_labeler
   function automatic chain_t carry_add(chain_t a, chain_t b);
     chain_t result;
     result = chain_add(a, b);
-    result.energy = 21'(split_add(32'(a.energy), 32'(b.energy), 11));
-    result.count = 12'(split_add(32'(a.count), 32'(b.count), 6));
+    result.energy = saturate_17(20'(split_add(32'(a.energy), 32'(b.energy), 9)));
+    result.count = saturate_8(11'(split_add(32'(a.count), 32'(b.count), 4)));
     result.sum_x = 23'(split_add(32'(a.sum_x), 32'(b.sum_x), 12));
     result.sum_y = 22'(split_add(32'(a.sum_y), 32'(b.sum_y), 11));
     result.sum_xx = 29'(split_add(32'(a.sum_xx), 32'(b.sum_xx), 15));
     result.sum_yy = 27'(split_add(32'(a.sum_yy), 32'(b.sum_yy), 14));
-    result.core = 21'(split_add(32'(a.core), 32'(b.core), 11));
+    result.core = saturate_17(20'(split_add(32'(a.core), 32'(b.core), 9)));
     return result;
   endfunction
 
@@ -666,7 +732,11 @@ module topo_labeler
         window[i].valid <= 1'b0;
       end
     end else begin
-      stall_count <= stall ? stall_count + 2'd1 : 2'd0;
+      if (chunk_take && chunk_number == 4'd0) begin
+        stall_count <= 2'd0;
+      end else if (stall) begin
+        stall_count <= stall_count + 2'd1;
+      end
 
       if (abort) begin
         between_events <= 1'b1;
@@ -693,8 +763,8 @@ module topo_labeler
 
       // lines shift one chunk per step; unions rewrite labels at any time
       for (int i = 0; i < NP; i++) begin
-        tag_t  tag;
-        slot_t slot;
+        tag_t       tag;
+        line_slot_t slot;
         if (advance) begin
           if (i + S < NP) begin
             tag = label_line[(i + S) % NP];
@@ -703,10 +773,10 @@ module topo_labeler
             end
             slot = slot_line[(i + S) % NP];
             if (i + S >= NP - S && record_write[(i + 2 * S - NP) % S] && !kill_p2) begin
-              slot = close_slot[(i + 2 * S - NP) % S];
+              slot = line_part(close_slot[(i + 2 * S - NP) % S]);
             end
             if (i + S == NP - S - 1 && late_write && !kill_p2) begin
-              slot = late_slot;
+              slot = line_part(late_slot);
             end
           end else begin
             tag = '0;
@@ -718,7 +788,6 @@ module topo_labeler
           slot = slot_line[i];
         end
         tag.label = rewrite(rewrite_in, tag.parity, tag.label);
-        slot.label = rewrite(rewrite_in, slot.parity, slot.label);
         label_line[i] <= tag;
         slot_line[i] <= slot;
       end
@@ -730,8 +799,13 @@ module topo_labeler
             slot = window[(i + S) % NF];
             slot.valid = slot.valid && !taken[(i + S) % NF];
           end else begin
-            slot = slot_line[(i + S - NF) % NP];
             slot.valid = to_window[(i + S - NF) % S];
+            slot.flush = slot_line[(i + S - NF) % NP].flush;
+            slot.owner = slot_line[(i + S - NF) % NP].owner;
+            slot.tag = slot_line[(i + S - NF) % NP].tag;
+            slot.parity = label_line[(i + S - NF) % NP].parity;
+            slot.label = label_line[(i + S - NF) % NP].label;
+            slot.record = slot_line[(i + S - NF) % NP].record;
           end
         end else begin
           slot = window[i];
@@ -777,7 +851,7 @@ module topo_labeler
       p1_sequence <= event_sequence;
       p1_parity <= event_parity;
       for (int p = 0; p < S; p++) begin
-        p1_sum[p] <= make_virtual ? chain_empty() : cell_sum[p];
+        p1_sum[p] <= pair_narrow(make_virtual ? chain_empty() : cell_sum[p]);
       end
 
       p2_last <= p1_last;

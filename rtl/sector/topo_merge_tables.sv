@@ -32,6 +32,11 @@ module topo_merge_tables (
   input  logic        resolve_read_enable,
   input  logic        resolve_parity,
   input  logic [6:0]  resolve_label,
+  input  logic        again_read_enable,
+  input  logic [6:0]  again_label,
+  input  logic        resolve_write_enable,
+  input  logic [6:0]  resolve_write_label,
+  input  logic [63:0] resolve_write_word,
   output logic [63:0] resolve_merge,
   output logic [63:0] resolve_word_a,
   output logic [63:0] resolve_word_b
@@ -52,10 +57,14 @@ module topo_merge_tables (
 
   logic        feature_read_enable [2][2];
   logic [5:0]  feature_read_address [2][2];
+  logic        feature_b_read_enable [2][2];
+  logic [5:0]  feature_b_read_address [2][2];
   logic [63:0] feature_a_read_data [2][2];
   logic [63:0] feature_b_read_data [2][2];
   logic        feature_write_enable [2][2];
   logic [5:0]  feature_write_address [2][2];
+  logic        feature_a_write_enable [2][2];
+  logic [5:0]  feature_a_write_address [2][2];
   logic [63:0] feature_a_write_data [2][2];
   logic [63:0] feature_b_write_data [2][2];
 
@@ -73,14 +82,24 @@ module topo_merge_tables (
         end else if (bank_read_enable[b] && bank_read_parity[b] == 1'(p)) begin
           merge_read_enable[b][p] = 1'b1;
           merge_read_address[b][p] = bank_read_address[b];
-        end else if (resolve_read_enable && resolve_parity == 1'(p) && resolve_label[6] == 1'(b)) begin
+        end else if (again_read_enable && resolve_parity == 1'(p) && again_label[6] == 1'(b)) begin
           merge_read_enable[b][p] = 1'b1;
+          merge_read_address[b][p] = again_label[5:0];
         end
+        feature_b_read_enable[b][p] = 1'b0;
+        feature_b_read_address[b][p] = again_label[5:0];
         if (bank_read_enable[b] && bank_read_parity[b] == 1'(p)) begin
           feature_read_enable[b][p] = 1'b1;
           feature_read_address[b][p] = bank_read_address[b];
-        end else if (resolve_read_enable && resolve_parity == 1'(p) && resolve_label[6] == 1'(b)) begin
-          feature_read_enable[b][p] = 1'b1;
+          feature_b_read_enable[b][p] = 1'b1;
+          feature_b_read_address[b][p] = bank_read_address[b];
+        end else begin
+          if (resolve_read_enable && resolve_parity == 1'(p) && resolve_label[6] == 1'(b)) begin
+            feature_read_enable[b][p] = 1'b1;
+          end
+          if (again_read_enable && resolve_parity == 1'(p) && again_label[6] == 1'(b)) begin
+            feature_b_read_enable[b][p] = 1'b1;
+          end
         end
 
         // writes: a link sets the loser's parent in both banks
@@ -98,7 +117,14 @@ module topo_merge_tables (
         end
         feature_write_enable[b][p] = bank_write_enable[b] && bank_write_parity[b] == 1'(p);
         feature_write_address[b][p] = bank_write_address[b];
+        feature_a_write_enable[b][p] = feature_write_enable[b][p];
+        feature_a_write_address[b][p] = bank_write_address[b];
         feature_a_write_data[b][p] = bank_write_word_a[b];
+        if (resolve_write_enable && resolve_parity == 1'(p) && resolve_write_label[6] == 1'(b)) begin
+          feature_a_write_enable[b][p] = 1'b1;
+          feature_a_write_address[b][p] = resolve_write_label[5:0];
+          feature_a_write_data[b][p] = resolve_write_word;
+        end
         feature_b_write_data[b][p] = bank_write_word_b[b];
       end
     end
@@ -109,12 +135,14 @@ module topo_merge_tables (
   logic [1:0]  bank_parity_q;
   logic        resolve_parity_q;
   logic        resolve_bank_q;
+  logic        again_bank_q;
 
   always_ff @(posedge clk) begin
     union_parity_q <= union_read_parity;
     bank_parity_q <= bank_read_parity;
     resolve_parity_q <= resolve_parity;
     resolve_bank_q <= resolve_label[6];
+    again_bank_q <= again_label[6];
   end
 
   always_comb begin
@@ -124,9 +152,9 @@ module topo_merge_tables (
       bank_read_word_a[b] = feature_a_read_data[b][bank_parity_q[b]];
       bank_read_word_b[b] = feature_b_read_data[b][bank_parity_q[b]];
     end
-    resolve_merge = merge_read_data[resolve_bank_q][resolve_parity_q];
+    resolve_merge = merge_read_data[again_bank_q][resolve_parity_q];
     resolve_word_a = feature_a_read_data[resolve_bank_q][resolve_parity_q];
-    resolve_word_b = feature_b_read_data[resolve_bank_q][resolve_parity_q];
+    resolve_word_b = feature_b_read_data[again_bank_q][resolve_parity_q];
   end
 
   // macros
@@ -180,8 +208,8 @@ module topo_merge_tables (
 
   topo_sram_2clk_64x64 u_feature_b0_p0_wa (
     .wr_clk(clk),
-    .wr_en(feature_write_enable[0][0]),
-    .wr_addr(feature_write_address[0][0]),
+    .wr_en(feature_a_write_enable[0][0]),
+    .wr_addr(feature_a_write_address[0][0]),
     .wr_data(feature_a_write_data[0][0]),
     .wr_mask(64'hffff_ffff_ffff_ffff),
     .rd_clk(clk),
@@ -197,15 +225,15 @@ module topo_merge_tables (
     .wr_data(feature_b_write_data[0][0]),
     .wr_mask(64'hffff_ffff_ffff_ffff),
     .rd_clk(clk),
-    .rd_en(feature_read_enable[0][0]),
-    .rd_addr(feature_read_address[0][0]),
+    .rd_en(feature_b_read_enable[0][0]),
+    .rd_addr(feature_b_read_address[0][0]),
     .rd_data(feature_b_read_data[0][0])
   );
 
   topo_sram_2clk_64x64 u_feature_b0_p1_wa (
     .wr_clk(clk),
-    .wr_en(feature_write_enable[0][1]),
-    .wr_addr(feature_write_address[0][1]),
+    .wr_en(feature_a_write_enable[0][1]),
+    .wr_addr(feature_a_write_address[0][1]),
     .wr_data(feature_a_write_data[0][1]),
     .wr_mask(64'hffff_ffff_ffff_ffff),
     .rd_clk(clk),
@@ -221,15 +249,15 @@ module topo_merge_tables (
     .wr_data(feature_b_write_data[0][1]),
     .wr_mask(64'hffff_ffff_ffff_ffff),
     .rd_clk(clk),
-    .rd_en(feature_read_enable[0][1]),
-    .rd_addr(feature_read_address[0][1]),
+    .rd_en(feature_b_read_enable[0][1]),
+    .rd_addr(feature_b_read_address[0][1]),
     .rd_data(feature_b_read_data[0][1])
   );
 
   topo_sram_2clk_64x64 u_feature_b1_p0_wa (
     .wr_clk(clk),
-    .wr_en(feature_write_enable[1][0]),
-    .wr_addr(feature_write_address[1][0]),
+    .wr_en(feature_a_write_enable[1][0]),
+    .wr_addr(feature_a_write_address[1][0]),
     .wr_data(feature_a_write_data[1][0]),
     .wr_mask(64'hffff_ffff_ffff_ffff),
     .rd_clk(clk),
@@ -245,15 +273,15 @@ module topo_merge_tables (
     .wr_data(feature_b_write_data[1][0]),
     .wr_mask(64'hffff_ffff_ffff_ffff),
     .rd_clk(clk),
-    .rd_en(feature_read_enable[1][0]),
-    .rd_addr(feature_read_address[1][0]),
+    .rd_en(feature_b_read_enable[1][0]),
+    .rd_addr(feature_b_read_address[1][0]),
     .rd_data(feature_b_read_data[1][0])
   );
 
   topo_sram_2clk_64x64 u_feature_b1_p1_wa (
     .wr_clk(clk),
-    .wr_en(feature_write_enable[1][1]),
-    .wr_addr(feature_write_address[1][1]),
+    .wr_en(feature_a_write_enable[1][1]),
+    .wr_addr(feature_a_write_address[1][1]),
     .wr_data(feature_a_write_data[1][1]),
     .wr_mask(64'hffff_ffff_ffff_ffff),
     .rd_clk(clk),
@@ -269,8 +297,8 @@ module topo_merge_tables (
     .wr_data(feature_b_write_data[1][1]),
     .wr_mask(64'hffff_ffff_ffff_ffff),
     .rd_clk(clk),
-    .rd_en(feature_read_enable[1][1]),
-    .rd_addr(feature_read_address[1][1]),
+    .rd_en(feature_b_read_enable[1][1]),
+    .rd_addr(feature_b_read_address[1][1]),
     .rd_data(feature_b_read_data[1][1])
   );
 

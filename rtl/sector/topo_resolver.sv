@@ -26,6 +26,14 @@ module topo_resolver
 
   output logic         read_enable,
   output logic [6:0]   read_label,
+  output logic         again_enable,
+  output logic [6:0]   again_label,
+  output logic         write_enable,
+  output logic [6:0]   write_label,
+  output logic [63:0]  write_word,
+
+  input  logic         list_read,
+  input  logic [3:0]   list_index,
   input  logic [63:0]  read_merge,
   input  logic [63:0]  read_word_a,
   input  logic [63:0]  read_word_b,
@@ -35,7 +43,7 @@ module topo_resolver
   output logic [7:0]   clusters,
   output logic [7:0]   overflow_clusters,
   output logic [4:0]   candidates,
-  output logic [63:0]  candidate [16]
+  output logic [63:0]  list_word
 );
 
   // latency of topo_reciprocal, which the moments wait out
@@ -52,37 +60,27 @@ module topo_resolver
   localparam int MOMENT_YY = 3;
   localparam int MOMENT_CORE = 4;
 
+  // The first read takes feature word A alone. Word B and the merge word
+  // are read again when the reciprocal is ready, so that only the label and
+  // the first moments wait for it.
   typedef struct packed {
     logic        valid;
+    logic [6:0]  label;
     logic [22:0] sum_x;
     logic [21:0] sum_y;
-    logic [28:0] sum_xx;
-    logic [26:0] sum_yy;
-    logic [16:0] core;
     logic [16:0] energy;
-    logic [9:0]  seed;
-    logic [4:0]  row_min;
-    logic [4:0]  row_max;
-    logic [5:0]  col_min;
-    logic [5:0]  col_max;
-    logic        overflow;
   } record_t;
 
-  // Seed, energy and box go into one flag before the division, because the
-  // tau settings stay fixed while an event is resolved.
   typedef struct packed {
     logic        valid;
+    logic [6:0]  label;
     logic [22:0] sum_x;
     logic [21:0] sum_y;
-    logic [28:0] sum_xx;
-    logic [26:0] sum_yy;
-    logic [16:0] core;
-    logic        shape_ok;
-    logic        overflow;
   } moment_t;
 
   typedef struct packed {
     logic        valid;
+    logic [6:0]  label;
     logic [16:0] energy;
     logic        shape_ok;
     logic        overflow;
@@ -167,60 +165,41 @@ module topo_resolver
     issue_label <= label_of(chosen);
   end
 
-  assign read_enable = issue_valid;
-  assign read_label = issue_label;
+  // After the walk the same port reads the candidate words of the list back.
+  logic [6:0]   list_label;
 
-  // record of the root
+  assign read_enable = issue_valid || list_read;
+  assign read_label = issue_valid ? issue_label : list_label;
+
+  // word A of the root
   logic         fetched;
+  logic [6:0]   fetched_label;
   record_t      loaded;
+  moment_t      shaped;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetched <= 1'b0;
     end else begin
-      fetched <= read_enable;
+      fetched <= issue_valid;
     end
+    fetched_label <= read_label;
   end
 
   always_ff @(posedge clk) begin
     cluster_t record;
     record = cluster_unpack(read_merge, read_word_a, read_word_b);
-    loaded.valid <= fetched && record.core != 17'd0;
+    loaded.valid <= fetched;
+    loaded.label <= fetched_label;
     loaded.sum_x <= record.sum_x;
     loaded.sum_y <= record.sum_y;
-    loaded.sum_xx <= record.sum_xx;
-    loaded.sum_yy <= record.sum_yy;
-    loaded.core <= record.core;
     loaded.energy <= record.energy;
-    loaded.seed <= record.seed;
-    loaded.row_min <= record.row_min;
-    loaded.row_max <= record.row_max;
-    loaded.col_min <= record.col_min;
-    loaded.col_max <= record.col_max;
-    loaded.overflow <= record.overflow;
     if (rst) begin
       loaded.valid <= 1'b0;
     end
   end
 
-  // shape test
-  moment_t      shaped;
-
-  always_comb begin
-    logic [6:0] height;
-    logic [6:0] width;
-    height = {2'd0, loaded.row_max} - {2'd0, loaded.row_min} + 7'd1;
-    width = {1'b0, loaded.col_max} - {1'b0, loaded.col_min} + 7'd1;
-    shaped.valid = loaded.valid;
-    shaped.sum_x = loaded.sum_x;
-    shaped.sum_y = loaded.sum_y;
-    shaped.sum_xx = loaded.sum_xx;
-    shaped.sum_yy = loaded.sum_yy;
-    shaped.core = loaded.core;
-    shaped.overflow = loaded.overflow;
-    shaped.shape_ok = !loaded.overflow && loaded.energy >= {1'b0, tau_emin} && loaded.seed >= tau_seed_min
-        && height <= tau_box_max && width <= tau_box_max;
-  end
+  assign shaped = '{valid: loaded.valid, label: loaded.label, sum_x: loaded.sum_x, sum_y: loaded.sum_y};
 
   // reciprocal, with the moments alongside
   logic         reciprocal_valid;
@@ -259,14 +238,34 @@ module topo_resolver
 
   assign entering = delayed[DIVIDE_STAGES-1];
 
+  // word B and the merge word, read two stages before the products
+  assign again_enable = delayed[DIVIDE_STAGES-3].valid;
+  assign again_label = delayed[DIVIDE_STAGES-3].label;
+
+  cluster_t     again;
+  logic         seeded;
+  logic         overflow_seen;
+  logic [9:0]   seed_seen;
+  logic [6:0]   height_seen;
+  logic [6:0]   width_seen;
+
   always_comb begin
     moment_t source;
     source = delayed[DIVIDE_STAGES-2];
+    again = cluster_unpack(read_merge, read_word_a, read_word_b);
     moment[MOMENT_X] = 32'(source.sum_x);
     moment[MOMENT_Y] = 32'(source.sum_y);
-    moment[MOMENT_XX] = 32'(source.sum_xx);
-    moment[MOMENT_YY] = 32'(source.sum_yy);
-    moment[MOMENT_CORE] = 32'(source.core);
+    moment[MOMENT_XX] = 32'(again.sum_xx);
+    moment[MOMENT_YY] = 32'(again.sum_yy);
+    moment[MOMENT_CORE] = 32'(again.core);
+  end
+
+  always_ff @(posedge clk) begin
+    seeded <= again.core != 17'd0;
+    overflow_seen <= again.overflow;
+    seed_seen <= again.seed;
+    height_seen <= {2'd0, again.row_max} - {2'd0, again.row_min} + 7'd1;
+    width_seen <= {1'b0, again.col_max} - {1'b0, again.col_min} + 7'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -283,8 +282,10 @@ module topo_resolver
   logic [16:0]  top_tile [MOMENTS][PARTS];
 
   always_ff @(posedge clk) begin
-    product_key <= '{valid: entering.valid && reciprocal_valid, energy: reciprocal_energy,
-                     shape_ok: entering.shape_ok, overflow: entering.overflow};
+    product_key <= '{valid: entering.valid && reciprocal_valid && seeded, label: entering.label, energy: reciprocal_energy,
+                     shape_ok: !overflow_seen && reciprocal_energy >= {1'b0, tau_emin} && seed_seen >= tau_seed_min
+                               && height_seen <= tau_box_max && width_seen <= tau_box_max,
+                     overflow: overflow_seen};
     if (rst) begin
       product_key.valid <= 1'b0;
     end
@@ -459,7 +460,10 @@ module topo_resolver
   end
 
   // tau test and candidate entry
-  localparam int ENTRY_WIDTH = 60;
+  // The list keeps energy and label. The rest of the candidate word goes
+  // into feature word A of the root, which the walk has read for the last
+  // time, and comes back from there when the list is sent.
+  localparam int ENTRY_WIDTH = 24;
 
   logic                   tau;
   logic [ENTRY_WIDTH-1:0] best_word;
@@ -470,12 +474,13 @@ module topo_resolver
     tau = tau && width_core_fraction >= tau_core_min;
     tau = tau && width_x <= tau_width_max;
     tau = tau && width_y <= tau_width_max;
-    best_word = {width_key.energy, tau, width_key.overflow, width_center_x, width_center_y, width_x, width_y,
-                 width_core_fraction};
+    best_word = {width_key.energy, width_key.label};
   end
 
-  // The sector number is the same for every entry, so it joins the word only
-  // on the way out.
+  assign write_enable = width_key.valid;
+  assign write_label = width_key.label;
+  assign write_word = {21'd0, tau, width_key.overflow, width_center_x, width_center_y, width_x, width_y, width_core_fraction};
+
   topo_best #(
     .WIDTH(ENTRY_WIDTH)
   ) u_best (
@@ -489,11 +494,15 @@ module topo_resolver
     .entry(best_entry)
   );
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      candidate[i] = {best_entry[i][59:41], sector_id, best_entry[i][40:0], 1'b0};
-    end
+  logic [16:0]  list_energy;
+
+  assign list_label = best_entry[list_index][6:0];
+
+  always_ff @(posedge clk) begin
+    list_energy <= best_entry[list_index][23:7];
   end
+
+  assign list_word = {list_energy, read_word_a[42:41], sector_id, read_word_a[40:0], 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -517,7 +526,7 @@ module topo_resolver
     if (rst) begin
       in_flight <= '0;
     end else begin
-      in_flight <= {in_flight[FLIGHT-2:0], read_enable};
+      in_flight <= {in_flight[FLIGHT-2:0], issue_valid};
     end
   end
 

@@ -26,15 +26,15 @@ module topo_run_cells
       second_column = 7'(number * W + 2 * p + 1);
 
       pair_sum[p] = chain_empty();
-      pair_sum[p].energy = 21'(pair[p].total);
-      pair_sum[p].count = 12'(pair[p].present[0]) + 12'(pair[p].present[1]);
+      pair_sum[p].energy = 17'(pair[p].total);
+      pair_sum[p].count = 8'(pair[p].present[0]) + 8'(pair[p].present[1]);
       pair_sum[p].sum_x = 23'(pair[p].total * number * W) + 23'(pair[p].offset_sum);
       pair_sum[p].sum_y = 22'(pair[p].total * row);
       pair_sum[p].sum_xx = 29'(pair[p].total * number_square * (W * W)) + 29'(pair[p].offset_sum * number * (2 * W))
                            + 29'(pair[p].offset_square_sum);
       pair_sum[p].sum_yy = 27'(pair[p].total * row_square);
       pair_sum[p].seed = pair[p].seed;
-      pair_sum[p].core = 21'(pair[p].core);
+      pair_sum[p].core = 17'(pair[p].core);
       if (pair[p].present != 2'b00) begin
         pair_sum[p].row_min = row;
         pair_sum[p].row_max = row;
