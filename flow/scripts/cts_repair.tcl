@@ -99,16 +99,10 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
-
-# Both modes hold scan_en constant, so its tree shows repair no slew at all,
-# while sign-off reads slews on it as on any net. With the clock gates that
-# synthesis adds, one test enable read 371 ps against 320 ps. The tree is
-# repaired once with the constant lifted.
+# Layout leaves scan_en free, as after the floorplan
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
 
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

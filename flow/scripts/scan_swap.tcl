@@ -67,3 +67,10 @@ foreach inst $gates {
   incr opened
 }
 puts "Scan swap: $opened inferred clock gates opened by scan_en"
+
+# Both modes hold scan_en constant, which hides its tree from repair: with
+# the constant, the test enable of a clock gate read 279 ps in the flow and
+# 371 ps without it, against 320 ps in sign-off. From here on layout times
+# scan_en as a free input, so its tree is repaired like any net and the shift
+# paths get hold repair; sign-off's modes hold it again.
+unset_case_analysis [get_ports scan_en]
