@@ -157,6 +157,7 @@ SECTOR_FLOORPLAN_INPUTS = $(SECTOR_NETLIST) $(SECTOR_SDC) flow/topo_sector/confi
 SECTOR_PLACE_INPUTS = flow/topo_sector/config.mk flow/scripts/scan_stitch.tcl flow/scripts/sector_regions.tcl flow/scripts/post_global_place.tcl \
   flow/scripts/place_repair.tcl flow/scripts/set_rc.tcl
 SECTOR_CTS_INPUTS = flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl
+SECTOR_FINAL_INPUTS = flow/scripts/final_slew_eco.tcl
 
 $(SECTOR_WORK)/floorplan.key: $(SECTOR_FLOORPLAN_INPUTS) FORCE
 	$(call layout_key,$@,$(SECTOR_FLOORPLAN_INPUTS))
@@ -185,7 +186,10 @@ $(SECTOR_WORK)/grt.done: $(SECTOR_WORK)/cts.done
 $(SECTOR_WORK)/route.done: $(SECTOR_WORK)/grt.done
 	$(call layout_route,topo_sector,$(SECTOR_FLOW))
 
-$(SECTOR_WORK)/final.done: $(SECTOR_WORK)/route.done
+$(SECTOR_WORK)/final.key: $(SECTOR_FINAL_INPUTS) FORCE
+	$(call layout_key,$@,$(SECTOR_FINAL_INPUTS))
+
+$(SECTOR_WORK)/final.done: $(SECTOR_WORK)/route.done $(SECTOR_WORK)/final.key
 	$(call layout_final,topo_sector,$(SECTOR_FLOW))
 
 $(SECTOR_RESULTS)/2_floorplan.def: $(SECTOR_WORK)/floorplan.done ;
