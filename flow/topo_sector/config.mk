@@ -75,3 +75,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# slew ECO on the routed sector
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_slew_eco.tcl
