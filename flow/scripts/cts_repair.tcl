@@ -99,7 +99,12 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Layout leaves scan_en free, as after the floorplan
+# Both modes hold scan_en constant, which hides its tree from repair: with
+# the constant, the test enable of a clock gate read 279 ps in the flow and
+# 371 ps without it, against 320 ps in sign-off. From the tree on, layout
+# leaves scan_en free and without a budget, so the later repairs see the
+# slews of its tree. Before the tree it stays held: as a timed input it made
+# 24,000 test enables miss setup in placement, which repair could not mend.
 unset_case_analysis [get_ports scan_en]
 
 repair_timing_helper

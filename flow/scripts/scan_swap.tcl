@@ -67,18 +67,3 @@ foreach inst $gates {
   incr opened
 }
 puts "Scan swap: $opened inferred clock gates opened by scan_en"
-
-# Both modes hold scan_en constant, which hides its tree from repair: with
-# the constant, the test enable of a clock gate read 279 ps in the flow and
-# 371 ps without it, against 320 ps in sign-off. From here on layout times
-# scan_en as a free input, so its tree is repaired like any net and the shift
-# paths get hold repair; sign-off's modes hold it again. It arrives half a
-# core period after the edge, either way, so that no test enable is left
-# unconstrained and yet its tree is no path for setup or hold repair to
-# chase: with the 667 ps of the other scan ports, 24,000 test enables missed
-# setup by up to 1.1 ns in placement, and repair spent itself on them.
-unset_case_analysis [get_ports scan_en]
-foreach clock {core_clk link_clk} {
-  set_input_delay -clock $clock -max 555 -add_delay [get_ports scan_en]
-  set_input_delay -clock $clock -min 555 -add_delay [get_ports scan_en]
-}
