@@ -509,21 +509,33 @@ sector is therefore about 126,000 cells, and the specification's ceiling is
 twice that, 252,000 cells. The top comes to about 19,700 cells (19,657
 logic cells in the release run R6), within its ceiling of 22,000. The die holds about 1.03 million cells over both levels.
 
-Most of a sector's cells sit in four places:
+Release 1.1 takes the sector back toward the plan with the same function,
+clocks, throughput and latency (the area recovery record). Synthesis turns
+register enables into clock gates (see Clocks, resets and scan), and the RTL
+changes of the sections above save the rest: saturating partial records,
+slots without labels, a 16-slot flush window, and a resolver that carries
+less through its delay line and its list. The sector now synthesizes to
+94,414 cells, 22,446 of them registers. Its cells sit as follows (``make
+census``):
 
-- the labeler's record line and flush window: about 53,500 cells in the
-  labeler, mostly in the record line, the 20-slot flush window and the cell
-  window (2,352 flops), with the multiplexers in front of them; the flush
-  window alone added about 9,000, and the labeler's timing split, which
-  registers the sequence flags, masks and records a cycle early, most of the
-  rest of the growth;
-- the resolver pipeline: about 26,000 cells, of which the deeper pipeline
-  added about 11,000, with the reciprocal and the best-16 list on top;
-- inverters on register outputs: about 16,500 in the first synthesis, because
-  the kit's scan flops give only an inverted output;
-- the rest of the engine and the front end, about 28,000 between them.
+=============================  ===========  ===========
+Group                          Release 1.0  Release 1.1
+=============================  ===========  ===========
+labeler record line            22,027       13,047
+labeler flush window           14,402       6,382
+labeler chunk stages           24,587       16,611
+resolver products and moments  21,071       21,192
+resolver delay line, list      8,107        3,219
+feature banks and tables       9,816        9,124
+everything else                26,966       24,839
+total                          126,976      94,414
+=============================  ===========  ===========
 
-Area recovery is later work. Nothing has been padded or cut to reach a size.
+About 16,000 inverters still sit directly on register outputs, because the
+kit's scan flops give only an inverted output. Synthesis could store the
+complement in 10,000 registers and save about 14,000 cells, but sign-off's
+register check then fails on most of the sector (the area recovery record).
+Nothing has been padded or cut to reach a size.
 
 The first synthesis record gives the cell counts of the sector at each legal
 setting of ``CELLS_PER_CYCLE``:
@@ -759,6 +771,15 @@ each way, and a sector's have 5.5 ns outside (4.5 ns for the other sector's
 side and 1 ns for the top's wire). In the functional mode a sector's scan
 ports have 667 ps outside and the top's have 400 ps, which leaves 267 ps for
 the top's wire. Flat timing across the hierarchy checks these budgets.
+
+Layout holds ``scan_en`` at 0 until the clock tree is built and leaves it free
+and without a budget after that, while sign-off holds it in each mode. Held
+constant to the end, its tree showed the flow's repair no slew, and after the
+synthesis clock gates joined it, sign-off read test-enable pins at up to
+488 ps against 320 ps. Timed as an input before the tree, it made 24,000 test
+enables miss setup in placement. Before the sector's final database a slew
+ECO moves the driver of each net within 10% of the slew limit to the SLVT twin
+of its cell, which has the same footprint, so no wire changes.
 
 SLVT cells are at most 25% of the cells and LVT is unrestricted. Each timing
 exception has a written reason in the constraints.

@@ -25,10 +25,28 @@ T3     top      GDS merge     -163.3 ps        -5,644.4    -4.2 ps    0         
 T4     top      placement     -600.8 ps        -685,092    +10.7 ps   n/a          n/a       84.5%  6e36e22
 T5     top      GDS           -215.0 ps        -8,417.6    +1.1 ps    0            0         84.8%  c33cc79 (*)
 T6     top      GDS           +145.0 ps        0           +9.6 ps    5            0         84.7%  d85febc
+S2     sector   GDS           +19.5 ps         0           +11.7 ps   n/a          0         n/a    (1)
+S3     sector   GDS           +58.5 ps         0           +8.9 ps    n/a          0         65.4%  (2)
+T7     top      GDS           +133.7 ps        0           -99.9 ps   0            0         n/a    (3)
+S4     sector   GDS           +49.8 ps         0           +12.7 ps   n/a          2         n/a    (4)
+T8     top      GDS           +110.9 ps        0           -57.6 ps   0            0         n/a    (5)
+T9     top      GDS           +126.8 ps        0           +7.2 ps    0            0         84.2%  (6)
+S5     sector   GDS           +61.7 ps         0           +11.7 ps   n/a          0         n/a    db1aa29
+S6     sector   GDS           +52.8 ps         0           +12.3 ps   n/a          0         61.0%  (7)
+S7     sector   GDS           +61.3 ps         0           +11.8 ps   n/a          0         61.2%  (8)
+S8     sector   GDS           +66.2 ps         0           +8.8 ps    n/a          0         62.7%  dcb4568
+T10    top      GDS           +127.2 ps        0           +8.1 ps    0            0         83.5%  dcb4568
 =====  =======  ============  ===============  ==========  =========  ===========  ========  =====  ============
 
 (*) T5 ran with the change of d85febc's port buffers but without its
-region change. Area is the utilization of the core by cells and macros,
+region change. S2 to S8 and T7 to T9 are the area recovery runs (the record
+Area recovery of the sector), on the RTL of 8bc7b89 up to S5 and with the
+area changes from S6: (1) clock gates of four bits or more; (2) the same
+with the free register policy; (3) the top of S2, its own enables gated as
+well; (4) gates of 16 bits, not in the link receiver, slew margin 10%; (5)
+the top of S4, gated; (6) the top of S4, not gated; (7) the area RTL with
+the table relayout, flow of db1aa29; (8) the same with scan_en free in
+layout. Area is the utilization of the core by cells and macros,
 fill left out. The top's runs used the views of S1. Overflow is in tracks
 at the end of global routing, DRC the detailed router's violation count.
 

@@ -520,3 +520,48 @@ killed for memory at 17 to 36 GB while the rest of the run shared the
 machine. The draw's figures rest on simulation alone, as they did before;
 the follow-up was not tried again with fewer jobs. The sector's runs show no
 such note.
+
+Sector run R7 (a985d5c), area changes
+-------------------------------------
+
+R7 is the sector's sign-off run on the RTL and flow of the area work (the
+record Area recovery of the sector): ``make synth-sector layout-sector-views
+signoff-sector SIGNOFF_CORES=12`` on the working build of a985d5c, the top
+not run. It took 30 minutes for the sign-off run, beside the CI steps of a
+clean clone. Two earlier starts on dcb4568 and 1e87cc3 are not counted: the
+first was stopped by the kernel for memory during its rtl check while a CI
+run and a layout shared the machine, and the second read -71.4 ps in the
+labeler's first stage after ``scan_en`` was timed in placement, which
+a985d5c undid.
+
+The sector ends open on the record check alone, because ``runs/signoff.csv``
+still holds release 1.0's figures (a row in ``signoff/pending``)::
+
+    PASS  electrical   13 of 13 items passed, 438 s
+    PASS  slack        36 of 36 items passed, 451 s
+    PASS  drc          3 of 3 items passed, 968 s
+    PASS  ir           2 of 2 items passed, 1071 s
+    PASS  mutants      2 of 2 items passed, 1192 s
+    PASS  rtl          7 of 7 items passed, 1782 s
+    SIGNOFF OPEN topo_sector (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=========================  ====================  ====================
+Figure                     R6 (9e15dbb)          R7 (a985d5c)
+=========================  ====================  ====================
+logic cells                125,982               93,857
+placed cells               140,831               119,250
+registers                  25,972                22,446
+die                        266.3 x 168.1 um      239.5 x 151.3 um
+setup, func SS             +62.6 ps              +109.0 ps
+hold, FF                   +8.0 ps               +12.2 ps
+static drop                0.463%                0.354% (2.48 mV)
+power (TT, workload)       148.9 mW              139.8 mW
+mutants                    28 of 30, 15 of 20    27 of 30, 14 of 20
+coverage, lines/branches   99.7% / 98.6%         99.9% / 99.0%
+event period (bench)       262 cycles            262 cycles
+DRC beyond stock           none                  none
+=========================  ====================  ====================
+
+The top was laid out on the sector of dcb4568 (T10 in the first pass
+record, die 994.8 x 361.0 um) but not signed off in this work, so its
+levels, latency and drop figures stay those of R6.

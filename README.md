@@ -58,9 +58,10 @@ their typical-only views and are estimates.
 
 ## Release 1.0
 
-Release 1.0 is the design as built by R6 on commit 9e15dbb. The commits
-after it change only records, documents, the wording of the pending row and
-the tools' README.
+Release 1.0 is the design as built by R6 on commit 9e15dbb, and
+`git checkout 9e15dbb` followed by `make signoff` rebuilds it. Main has since
+moved on toward release 1.1 (next section), so its RTL, synthesis and layout
+are no longer those of 1.0.
 
 Signed off: the sector. R6's sign-off run gives `SIGNOFF PASS topo_sector`
 (28 checks), and its `--release` run the same (29 checks, the record
@@ -94,10 +95,60 @@ levels, constraints by mode, both levels through clock trees and routing to
 GDS with no router violation and no DRC rule beyond stock, flat timing with
 propagated clocks at SS and FF in both modes, the hand-off with its resolved
 constraints and its read-back, the memory plan and integration notes, and
-every project check. The RTL is frozen: an RTL change needs a reason from a
-report, a review or a failing test. The sector's planned size is corrected
-to about 126,000 cells (specification, Size), and area recovery is later
-work.
+every project check. At 9e15dbb the sector's planned size was corrected to
+about 126,000 cells (specification, Size).
+
+## Toward release 1.1
+
+Release 1.1 takes the sector back toward its planned size with the same
+function, clocks, throughput and latency, on smaller outlines. The work so
+far (the record Area recovery of the sector):
+
+- Where the cells are: `make census` counts a synthesized netlist by group
+  and kind. R6's sector held 126,976 cells, 61,142 in the labeler and
+  35,494 in the resolver, with 20,571 inverters on register outputs.
+- Synthesis turns the sector's register enables of 16 bits or more into
+  clock gates (not in the link receiver, not at the top), and layout ties
+  their test enable to `scan_en`, leaves `scan_en` free from the clock tree
+  on so that its tree gets slew repair, and moves the drivers of nets near
+  the slew limit to SLVT before the final database: 108,087 cells on the
+  unchanged RTL.
+- The RTL changes for area (commit 12c30bd), written into the specification
+  first and reviewed (findings C1 to C7 in the review table): saturating
+  partial records, line slots without labels, a 16-slot flush window whose
+  stall may fall on any chunk, pair sums at their width, and a resolver that
+  reads each root twice and keeps only E and the label in its list. Both
+  locked benches pass unchanged, with an event every 262 cycles and frames
+  541 cycles after the event starts, as in 1.0.
+- Storing register complements (the free register policy) would save about
+  14,000 cells more, but sign-off's register check then fails on most of the
+  sector, so it is not used.
+
+| figure | release 1.0 (R6, 9e15dbb) | main so far | run (commit) |
+|---|---|---|---|
+| sector cells from synthesis | 126,976 | 94,414 | synthesis, R7 (a985d5c) |
+| sector logic cells (sign-off size) | 125,982 | 93,857 (bar 95,000) | sign-off, R7 (a985d5c) |
+| sector placed cells | 140,831 | 119,250 | sign-off, R7 (a985d5c) |
+| sector die | 266.3 x 168.1 um (44,764 um2) | 239.5 x 151.3 um (36,242 um2) | sign-off, R7 (a985d5c) |
+| sector core_clk | +62.6 ps setup (func, SS), +8.0 ps hold (FF) | +109.0 ps setup, +12.2 ps hold | sign-off, R7 (a985d5c) |
+| sector static drop | 0.463% | 0.354% | sign-off, R7 (a985d5c) |
+| sector power, TT workload | 148.9 mW | 139.8 mW | sign-off, R7 (a985d5c) |
+| sector mutants | 28 of 30, 15 of 20 | 27 of 30, 14 of 20 | sign-off, R7 (a985d5c) |
+| top die, from the sector and the 1.0 channels | 1102.0 x 394.5 um | 994.8 x 361.0 um | layout, T10 (dcb4568) |
+| top core_clk, flow after routing | +145.0 ps setup, +9.6 ps hold (T6) | +127.2 ps setup, +8.1 ps hold | layout, T10 (dcb4568) |
+
+R7, the sector's sign-off run on a985d5c, passes 28 checks and is open only
+on the record check, because `runs/signoff.csv` holds 1.0's figures until the
+1.1 release run renews it (a row in `signoff/pending`). The routed sector of
+R7 is in runs/images/topo_sector_route_r7.png. The top has been laid out on
+the new sector (T10 in the first pass record) but not signed off, so the
+targets table above keeps R6's top figures.
+
+Open for 1.1: the outlines derived in the specification (the sector still
+starts at 52% of the flow's own sizing, and the top takes its die from the
+sector), the top's sign-off on the new sector, the top's mutation follow-up
+with the memory it needs, CI time, and the release run with `--release` at
+both levels. Until then the design's release is 1.0.
 
 ## Using it
 
