@@ -565,3 +565,15 @@ DRC beyond stock           none                  none
 The top was laid out on the sector of dcb4568 (T10 in the first pass
 record, die 994.8 x 361.0 um) but not signed off in this work, so its
 levels, latency and drop figures stay those of R6.
+
+The top's mutation check was run again on the RTL of a985d5c alone on the
+machine with three jobs (``signoff run signoff/topo_top.toml -j 3 --only
+mutants``, 24 minutes), to give its follow-up on the survivors the memory it
+had lacked in R6. It passes at 26 of 30 and 14 of 20 in control, but the
+follow-up was stopped by the kernel again: the check starts its two proofs
+side by side whatever the job count, and they reached about 30 GB and 24 GB
+of the machine's 48. The survivors therefore still rest on simulation alone.
+Among the control survivors are three of the new labeler code (the label
+line's write, a window label bit and the carried label's rewrite), which the
+top's bench does not reach in its draw; the sector's bench, whose draw holds
+other mutants, is the one that exercises the labeler.

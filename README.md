@@ -146,9 +146,11 @@ targets table above keeps R6's top figures.
 
 Open for 1.1: the outlines derived in the specification (the sector still
 starts at 52% of the flow's own sizing, and the top takes its die from the
-sector), the top's sign-off on the new sector, the top's mutation follow-up
-with the memory it needs, CI time, and the release run with `--release` at
-both levels. Until then the design's release is 1.0.
+sector), the top's sign-off on the new sector, CI time, and the release run
+with `--release` at both levels. Until then the design's release is 1.0.
+The top's mutation check on the new RTL, run alone, passes (26 of 30, 14 of
+20), but its follow-up on the survivors still runs out of memory: its two
+proofs take about 54 GB together (the record Sign-off runs, R7).
 
 ## Using it
 
