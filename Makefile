@@ -36,7 +36,17 @@ function: function-sector function-top
 function-sector:
 	$(SIGNOFF) run signoff/topo_sector.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/function_sector
 
+# The mutation check tries its survivors by two proofs on the whole design
+# flattened to gates, and every mutant waits for them. On the top the two
+# take about 54 GB together, more than the machine has, so the kernel stops
+# one or both and the check takes 24 to 35 minutes (the record Sign-off runs,
+# R7). Each process of the top's run is held to FUNCTION_TOP_PROCESS_GB
+# (empty for no limit), so that the proofs stop within two minutes and the
+# survivors rest on simulation alone.
+FUNCTION_TOP_PROCESS_GB ?= 8
+
 function-top:
+	$(if $(FUNCTION_TOP_PROCESS_GB),ulimit -v $$(( $(FUNCTION_TOP_PROCESS_GB) * 1024 * 1024 ));) \
 	$(SIGNOFF) run signoff/topo_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/function_top
 
 # constraints and taps before routing
@@ -51,15 +61,47 @@ early-top:
 place: layout-sector-place layout-top-place
 
 # Every step runs, so that one CI log shows all that fails; the target fails
-# if any step did.
-TEST_STEPS = function synth-sector layout-ci synth-top check-withdrawn equiv-sector-layout early check-floorplan-sector \
-  check-views-broken
+# if any step did. The steps run in three lanes side by side, each into its
+# own log under build/test, and the logs are printed in order at the end.
+# The build lane's steps share make's prerequisites (the source lists, the
+# platform copy, the layout keys), so they run one after another.
+TEST_LOGS = build/test
+TEST_BUILD_STEPS = synth-sector synth-top layout-ci check-withdrawn equiv-sector-layout early-sector \
+  check-floorplan-sector check-views-broken
+TEST_STEPS = function-sector function-top early-top $(TEST_BUILD_STEPS)
 
+# Threads of each lane, 15 in all. The early runs time each mode and corner
+# in a session of one thread, six sessions a level.
+TEST_BUILD_CORES ?= 6
+TEST_SECTOR_CORES ?= 6
+TEST_TOP_CORES ?= 3
+
+# $(1) step, $(2) its settings. The step's log goes to STEP.log, its exit
+# status and seconds to STEP.status.
+test_step = start=$$(date +%s); \
+  $(MAKE) --no-print-directory $(1) $(2) > $(TEST_LOGS)/$(1).log 2>&1; status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  echo "$$status $$seconds" > $(TEST_LOGS)/$(1).status; \
+  echo "test: $(1) ended with exit $$status after $$seconds s"
+
+# early-top waits in the top's lane for the top's netlist from the build lane
 test:
+	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
+	@( for step in $(TEST_BUILD_STEPS); do \
+	    $(call test_step,$$step,SIGNOFF_CORES=$(TEST_BUILD_CORES) LAYOUT_CORES=$(TEST_BUILD_CORES)); \
+	  done ) & \
+	( $(call test_step,function-sector,SIGNOFF_CORES=$(TEST_SECTOR_CORES)) ) & \
+	( $(call test_step,function-top,SIGNOFF_CORES=$(TEST_TOP_CORES)); \
+	  until [ -e $(TEST_LOGS)/synth-top.status ]; do sleep 10; done; \
+	  $(call test_step,early-top,SIGNOFF_CORES=$(TEST_TOP_CORES)) ) & \
+	wait
 	@failed=""; \
 	for step in $(TEST_STEPS); do \
-	  echo "=== make $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  status=none; seconds=0; \
+	  [ -e $(TEST_LOGS)/$$step.status ] && read status seconds < $(TEST_LOGS)/$$step.status; \
+	  echo "=== make $$step ($$seconds s)"; \
+	  cat $(TEST_LOGS)/$$step.log; \
+	  [ "$$status" = 0 ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; \
 	echo "test: every step passed"

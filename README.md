@@ -146,8 +146,8 @@ targets table above keeps R6's top figures.
 
 Open for 1.1: the outlines derived in the specification (the sector still
 starts at 52% of the flow's own sizing, and the top takes its die from the
-sector), the top's sign-off on the new sector, CI time, and the release run
-with `--release` at both levels. Until then the design's release is 1.0.
+sector), the top's sign-off on the new sector, and the release run with
+`--release` at both levels. Until then the design's release is 1.0.
 The top's mutation check on the new RTL, run alone, passes (26 of 30, 14 of
 20), but its follow-up on the survivors still runs out of memory: its two
 proofs take about 54 GB together (the record Sign-off runs, R7).
@@ -162,7 +162,19 @@ It runs sign-off's lock, design, bench and mutation checks at both levels,
 synthesis, the sector through global placement with its layout gates, the
 withdrawn-macro check, equivalence of the placed sector with its RTL, the
 early sign-off runs of both levels, the floorplan and scan check and the
-view check's bad case.
+view check's bad case. The steps run in three lanes side by side, 15
+threads in all: the build of the sector with the checks that read it, the
+sector's function checks, and the top's function checks with its early run.
+Each step writes its own log under `build/test`, and the logs are printed
+in order at the end with the list of steps that failed. The top's mutation
+check holds each of its processes to 8 GB, so its two proofs on the
+survivors, which need more memory than the machine has, stop within two
+minutes and the survivors rest on simulation alone. It gives the same
+verdict and survivors as the run without a limit (the record Sign-off runs,
+R7). On a clean clone of 265b8fb with this Makefile and an empty `build/`,
+alone on a 15-core, 48 GB machine, `make test` took 6 min (the sector's
+function checks 353 s, the top's 226 s, the build lane 267 s), where the
+steps one after another had taken 55 min on 8bc7b89.
 
 `make signoff` builds both levels to GDS from the committed files, runs the
 sign-off command on the sector and then on the top, collects the hand-off
