@@ -11,6 +11,20 @@ if { $scan_enable == "NULL" } {
   utl::error FLW 121 "scan_en drives nothing, so the scan flops would have no enable"
 }
 
+# Exceptions that name a pin of a flop to be swapped would be dropped with
+# the flop, so they are taken out here and the constraints are read again
+# once every flop is swapped.
+set plain_pins {}
+foreach inst [$block getInsts] {
+  if { [regexp {^DFFHQNx[123]_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]] } {
+    lappend plain_pins [$inst getName]/D
+  }
+}
+if { [llength $plain_pins] > 0 } {
+  sta::unset_path_exceptions -to [get_pins $plain_pins]
+  sta::unset_path_exceptions -hold -to [get_pins $plain_pins]
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -67,3 +81,6 @@ foreach inst $gates {
   incr opened
 }
 puts "Scan swap: $opened inferred clock gates opened by scan_en"
+
+# exceptions on the scan flops
+read_sdc $::env(LAYOUT_SDC)
