@@ -54,10 +54,13 @@ define layout_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "layout: inputs of $(notdir $(1)) changed"; fi
 endef
 
-# Fails when a log shows a constraint that matched nothing
+# Fails when a log shows a constraint that matched nothing, or an exception
+# that the stage's written constraints dropped or bound to remade objects
 define layout_sdc_gate
 	@if grep -hE 'STA-[0-9]+\] .*(not found|does nothing)' $(1); then \
 	  echo "layout: a constraint matches nothing (lines above)"; exit 1; fi
+	@if grep -hE 'STA-(3139|3560)\]' $(1); then \
+	  echo "layout: the written constraints lost or rebound an exception (lines above)"; exit 1; fi
 endef
 
 # Fails unless the gate script passed on a stage
@@ -75,6 +78,7 @@ define layout_floorplan
 	$(2) do-1_synth
 	$(call layout_sdc_gate,$(call layout_logs,$(1))/1_synth.log)
 	$(2) do-floorplan
+	$(call layout_sdc_gate,$(call layout_logs,$(1))/2_1_floorplan.log)
 	$(call layout_script,$(2),flow/scripts/write_def.tcl,2_floorplan,2_def)
 	touch $@
 endef
@@ -256,7 +260,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) flow/topo_top/config.mk \
   $(LAYOUT_PLATFORM_STAMP)
 TOP_PLACE_INPUTS = flow/topo_top/config.mk flow/scripts/scan_stitch.tcl flow/scripts/top_regions.tcl flow/scripts/post_global_place.tcl \
   flow/scripts/place_repair.tcl flow/scripts/set_rc.tcl $(SECTOR_VIEWS)/topo_sector_fast.lib
-TOP_CTS_INPUTS = flow/scripts/cts_repair.tcl
+TOP_CTS_INPUTS = flow/scripts/cts_repair.tcl flow/scripts/top_clock_pins.tcl
 
 $(TOP_WORK)/floorplan.key: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call layout_key,$@,$(TOP_FLOORPLAN_INPUTS))
