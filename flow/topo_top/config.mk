@@ -19,13 +19,14 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LAYOUT_VIEWS)/topo_sector_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LAYOUT_VIEWS)/topo_sector_fast.lib
 
-# floorplan: four sectors a row, channels of 10.8 um, a spine of 43.2 um, and
-# a strip of rows along the north and south edges for the link clock's
-# buffers
+# floorplan: four sectors a row and two rows about a spine, sized in the
+# specification's Top floorplan section. A channel keeps the two sectors'
+# row halos apart and carries only the clock trunks. The edge strips hold
+# four rows for the link inputs' hold buffers beyond a sector's row halo.
 SECTOR_SIZE := $(shell awk '/^ *SIZE / { print $$2, $$4; exit }' $(LAYOUT_VIEWS)/topo_sector.lef)
-export TOP_CHANNEL = 10.8
-export TOP_SPINE = 43.2
-export TOP_EDGE = 5.4
+export TOP_CHANNEL = 2.16
+export TOP_SPINE = 32.4
+export TOP_EDGE = 2.16
 export TOP_MARGIN = 2.16
 export DIE_AREA := $(shell echo $(SECTOR_SIZE) | awk '{ \
   print 0, 0, 4 * $$1 + 3 * $(TOP_CHANNEL) + 2 * $(TOP_MARGIN), 2 * $$2 + $(TOP_SPINE) + 2 * $(TOP_EDGE) + 2 * $(TOP_MARGIN) }')
@@ -84,6 +85,9 @@ export HOLD_SLACK_MARGIN = 10
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_clock_pins.tcl
 
 # M8 and M9 carry no resistance in the platform, so the flow's own drop
 # analysis stops; the grid's drop is judged at sign-off with the bumps
