@@ -67,8 +67,8 @@ place: layout-sector-place layout-top-place
 # platform copy, the layout keys), so they run one after another.
 TEST_LOGS = build/test
 TEST_BUILD_STEPS = synth-sector synth-top layout-ci check-withdrawn equiv-sector-layout early-sector \
-  check-floorplan-sector check-views-broken
-TEST_STEPS = function-sector function-top early-top $(TEST_BUILD_STEPS)
+  check-floorplan-sector check-views-broken check-crossing-bounds-broken
+TEST_STEPS = function-sector unit-engine-load function-top early-top $(TEST_BUILD_STEPS)
 
 # Threads of each lane, 15 in all. The early runs time each mode and corner
 # in a session of one thread, six sessions a level.
@@ -90,7 +90,8 @@ test:
 	@( for step in $(TEST_BUILD_STEPS); do \
 	    $(call test_step,$$step,SIGNOFF_CORES=$(TEST_BUILD_CORES) LAYOUT_CORES=$(TEST_BUILD_CORES)); \
 	  done ) & \
-	( $(call test_step,function-sector,SIGNOFF_CORES=$(TEST_SECTOR_CORES)) ) & \
+	( $(call test_step,function-sector,SIGNOFF_CORES=$(TEST_SECTOR_CORES)); \
+	  $(call test_step,unit-engine-load,) ) & \
 	( $(call test_step,function-top,SIGNOFF_CORES=$(TEST_TOP_CORES)); \
 	  until [ -e $(TEST_LOGS)/synth-top.status ]; do sleep 10; done; \
 	  $(call test_step,early-top,SIGNOFF_CORES=$(TEST_TOP_CORES)) ) & \
@@ -205,7 +206,8 @@ handoff-resolve:
 # Every step runs; the target fails if any did.
 PROJECT_CHECKS += check-vt check-vt-broken check-utilization check-utilization-broken \
   check-clock-tree check-clock-tree-broken check-flat-timing check-flat-timing-broken \
-  check-idle-power check-idle-power-broken check-views check-views-broken
+  check-idle-power check-idle-power-broken check-views check-views-broken \
+  check-crossing-bounds check-crossing-bounds-broken
 SIGNOFF_STEPS = layout-sector-final layout-sector-views signoff-sector layout-top-final \
   signoff-top handoff check-withdrawn $(PROJECT_CHECKS)
 

@@ -267,9 +267,10 @@ The changes for area (saturating partial records, slots without labels, a
 each root twice and keeps only E and the label in its list, and clock gates
 from synthesis) were written into the specification first. A reviewer who had
 no part in them read only the requirements and the changed specification and
-worked the cases below through it. C1 to C7 are the faults found. The bench
-and the reference model are locked while area is recovered, so a case that
-they lack is listed, not added.
+worked the cases below through it. C1 to C7 are the faults found. The sector
+and top benches and the reference model stay locked, so the cases that they
+lack run in the engine's load testbench (``tests/unit/engine``), which checks
+each event against the reference model and the status flags.
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +290,11 @@ they lack is listed, not added.
      - The text left out the event parity that each label-line entry
        carries. A rewrite changes only labels of the union's own parity, as
        in the RTL. The specification now says so.
-     - Sector bench, run dense (events back to back); no run was shown to
-       hold this exact pair of events, which the locked bench lacks.
+     - Engine load testbench, case C1 (the record Overload of the cluster
+       engine). Event n links 0x40 under 0x00 behind eleven other unions of
+       its last row while event n+1, sent back to back, holds its own 0x00
+       and 0x40 in the label line. Both events match the reference model
+       without a flag.
    * - C2
      - A chain of the losing label moves into the flush window before its
        union resolves, keeps the loser's label, and is flushed after the
@@ -298,8 +302,10 @@ they lack is listed, not added.
      - medium as written
      - The window's labels take every union rewrite, as in the RTL, so such
        a chain is flushed into the winner. The specification now says so.
-     - Sector bench, runs dense and random (unions in every row); no run
-       was shown to hold this exact timing.
+     - Engine load testbench, case C2. In two of its four events the
+       loser's ended chain waits in the flush window, not yet taken, when its
+       union links. All four events match the reference model without a
+       flag.
    * - C3
      - The new word layout moved SEED and the box out of the merge macros
        and SY into them, against the requirements' split of the merge unit
@@ -315,15 +321,21 @@ they lack is listed, not added.
        row ends 32 chains, or 32 chains of one label ending together in one
        bank, drop flushes that the text counted as clean.
      - low
-     - The Overload section states both limits. The drops are counted and
-       flagged, which the bench checks against each other.
-     - Worst-case count in the review. No bench run holds either pattern.
+     - The Overload section states the measured limits. The drops are
+       counted and flagged, which the load testbench checks against the lost
+       energy.
+     - Engine load testbench, cases C4a and C4b. The stripes followed at
+       once by 32 chain ends drop nothing, and both events match the
+       reference model, so the first pattern was counted wrong in the review.
+       The 32 chains of one label drop 15 flushes, RUNS_DROPPED reads 15 and
+       RUN_DROP is set.
    * - C5
      - The Size section still named the 20-slot window, and the Overload
        table was not measured for 16 slots.
      - low
      - Both rewritten, the table measured again (see Overload).
-     - The area recovery record.
+     - The record Overload of the cluster engine (``make -f tools/unit_engine.mk
+       unit-engine-load-table``).
    * - C6
      - The delay line was given as 14 bits, and the text did not say how E
        reaches the list.
@@ -346,5 +358,11 @@ mid-event and between the resolver's two reads, the table ports of the walk,
 the write-back before the next event of the same parity, the latency room,
 and scan and reset through the synthesis clock gates. For the last, the scan
 shift simulation must run on the netlist after layout, because synthesis ties
-the gates' test enable low.
+the gates' test enable low. The load testbench's case stall holds the stall
+budget: five rows that each ask for far more than 3 stall cycles after their
+first chunk stall for at most 3, measured at the engine's ready, and their 75
+dropped flushes are counted and flagged. On a scratch copy of the labeler
+whose stall count restarts inside the row, the survivor of the sector's
+mutation draw, the case fails with 10 stall cycles in one row
+(``make -f tools/unit_engine.mk unit-engine-stall-mutant``).
 

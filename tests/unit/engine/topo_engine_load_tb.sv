@@ -1,0 +1,975 @@
+// Cluster engine load testbench with the review cases of the area changes
+`timescale 1ns/1ps
+
+package topo_engine_load_pkg;
+
+  import topo_model_pkg::*;
+
+  localparam int EVENT_PERIOD = 360;
+  localparam int STALL_BUDGET = 3;
+
+  typedef enum int {CHECK_REFERENCE, CHECK_CLUSTER_COUNT, CHECK_COMBS} check_t;
+
+  // comb: a bar row of BAR_ENERGY, then 32 legs on the even columns, one
+  // row of FIRST_LEG_ENERGY and one of LEG_ENERGY (127 cells, one label)
+  localparam int BAR_ENERGY = 5;
+  localparam int FIRST_LEG_ENERGY = 4;
+  localparam int LEG_ENERGY = 64;
+  localparam int COMB_LEGS = 32;
+
+  class load_event;
+    string             name;
+    int                group;
+    int                id;
+    check_t            check;
+    bit                must_be_clean;
+    topo_sector_result expected;
+    int                flushes;
+    int                unions;
+    int                comb_rows [$];
+    bit                status_seen;
+    bit [63:0]         status;
+    bit [63:0]         words [$];
+  endclass
+
+  // one directed case, or one size step of a pattern
+  class load_group;
+    string name;
+    string pattern;
+    int    size;
+    int    checked;
+    int    flushes;
+    int    unions;
+    int    runs_dropped;
+    int    drop_events;
+    int    label_overflows;
+    int    unflagged;
+    int    failures;
+    int    worst_stall;
+    int    worst_cycles;
+    bit    covered;
+    string notes [$];
+
+    function new(string name, string pattern, int size);
+      this.name = name;
+      this.pattern = pattern;
+      this.size = size;
+    endfunction
+
+    function void fail(string text);
+      failures += 1;
+      if (notes.size() < 6) notes.push_back(text);
+    endfunction
+  endclass
+
+  // number lists such as 1-32 or 1,13,31
+  function automatic void parse_list(string text, ref int values [$]);
+    int start;
+    values.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        string item;
+        int dash;
+        item = text.substr(start, i - 1);
+        dash = -1;
+        for (int k = 0; k < item.len(); k++) begin
+          if (item[k] == "-") dash = k;
+        end
+        if (dash > 0) begin
+          int low;
+          int high;
+          low = item.substr(0, dash - 1).atoi();
+          high = item.substr(dash + 1, item.len() - 1).atoi();
+          for (int v = low; v <= high; v++) values.push_back(v);
+        end else if (item.len() > 0) begin
+          values.push_back(item.atoi());
+        end
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit listed(string text, string name);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (text.substr(start, i - 1) == name || text.substr(start, i - 1) == "all") return 1'b1;
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Chain ends and unions the grid asks of the labeler: a run without a
+  // member below ends its chain, and a run that meets runs of different
+  // clusters above needs one union for each further cluster
+  function automatic void count_work(topo_mask_t member, output int flushes, output int unions);
+    int parent [1024];
+    int above_first [$];
+    int above_last [$];
+    int above_node [$];
+    int nodes;
+    flushes = 0;
+    unions = 0;
+    nodes = 0;
+    for (int row = 0; row < 32; row++) begin
+      int first [$];
+      int last [$];
+      int node [$];
+      bit continued [$];
+      int column;
+      first.delete();
+      last.delete();
+      node.delete();
+      continued.delete();
+      column = 0;
+      while (column < 64) begin
+        if (!member[row][column]) begin
+          column++;
+        end else begin
+          first.push_back(column);
+          while (column < 64 && member[row][column]) column++;
+          last.push_back(column - 1);
+        end
+      end
+      foreach (above_first[a]) continued.push_back(1'b0);
+      foreach (first[k]) begin
+        int roots [$];
+        roots.delete();
+        parent[nodes] = nodes;
+        node.push_back(nodes);
+        foreach (above_first[a]) begin
+          if (above_first[a] <= last[k] + 1 && above_last[a] >= first[k] - 1) begin
+            int root;
+            bit known;
+            continued[a] = 1'b1;
+            root = above_node[a];
+            while (parent[root] != root) root = parent[root];
+            known = 1'b0;
+            foreach (roots[i]) if (roots[i] == root) known = 1'b1;
+            if (!known) roots.push_back(root);
+          end
+        end
+        if (roots.size() > 0) begin
+          parent[nodes] = roots[0];
+          for (int i = 1; i < roots.size(); i++) begin
+            parent[roots[i]] = roots[0];
+            unions++;
+          end
+        end
+        nodes++;
+      end
+      foreach (continued[a]) if (!continued[a]) flushes++;
+      above_first = first;
+      above_last = last;
+      above_node = node;
+    end
+    flushes += above_first.size();
+  endfunction
+
+  function automatic int energy_field(bit [63:0] word);
+    return int'(word[63:47]);
+  endfunction
+
+  function automatic int row_of(bit [63:0] word);
+    return int'(word[31:23]) / 16;
+  endfunction
+
+  // Numbers of lost records that explain a comb's energy deficit. Every
+  // leg record holds the same sum and one record holds the rest. The legs
+  // may carry their last row only (the bar's record goes with one leg or
+  // on its own) or both rows, as a split at the first leg row would give.
+  function automatic void comb_losses(int deficit, int total, ref bit counts [$]);
+    int leg_sum [3];
+    int leg_records [3];
+    leg_sum[0] = LEG_ENERGY;
+    leg_records[0] = COMB_LEGS - 1;
+    leg_sum[1] = LEG_ENERGY + FIRST_LEG_ENERGY;
+    leg_records[1] = COMB_LEGS - 1;
+    leg_sum[2] = LEG_ENERGY;
+    leg_records[2] = COMB_LEGS;
+    counts.delete();
+    for (int i = 0; i <= COMB_LEGS + 1; i++) counts.push_back(1'b0);
+    for (int reading = 0; reading < 3; reading++) begin
+      for (int rest_lost = 0; rest_lost < 2; rest_lost++) begin
+        int legs_lost;
+        legs_lost = deficit - rest_lost * (total - leg_records[reading] * leg_sum[reading]);
+        if (legs_lost >= 0 && legs_lost % leg_sum[reading] == 0 && legs_lost / leg_sum[reading] <= leg_records[reading]) begin
+          counts[rest_lost + legs_lost / leg_sum[reading]] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+endpackage
+
+module topo_engine_load_tb;
+
+  import topo_model_pkg::*;
+  import topo_engine_load_pkg::*;
+
+  logic        clk = 1'b0;
+  logic        rst = 1'b1;
+  logic [2:0]  sector_id = 3'd3;
+  logic [15:0] tau_emin;
+  logic [9:0]  tau_seed_min;
+  logic [7:0]  tau_core_min;
+  logic [6:0]  tau_width_max;
+  logic [6:0]  tau_box_max;
+  logic        cell_valid = 1'b0;
+  logic        cell_ready;
+  logic [7:0]  cell_index = '0;
+  logic [9:0]  cell_event_id = '0;
+  logic [79:0] cell_energy = '0;
+  logic [7:0]  cell_member = '0;
+  logic [7:0]  cell_seed = '0;
+  logic        result_valid;
+  logic [1:0]  result_kind;
+  logic        result_parity;
+  logic [63:0] result_data;
+  logic        busy;
+
+  always #0.5 clk = !clk;
+
+  topo_cluster_engine dut (
+    .clk(clk),
+    .rst(rst),
+    .sector_id(sector_id),
+    .tau_emin(tau_emin),
+    .tau_seed_min(tau_seed_min),
+    .tau_core_min(tau_core_min),
+    .tau_width_max(tau_width_max),
+    .tau_box_max(tau_box_max),
+    .cell_valid(cell_valid),
+    .cell_ready(cell_ready),
+    .cell_index(cell_index),
+    .cell_event_id(cell_event_id),
+    .cell_energy(cell_energy),
+    .cell_member(cell_member),
+    .cell_seed(cell_seed),
+    .event_abort(1'b0),
+    .abort_by_reset(1'b0),
+    .result_valid(result_valid),
+    .result_ready(1'b1),
+    .result_kind(result_kind),
+    .result_parity(result_parity),
+    .result_data(result_data),
+    .busy(busy)
+  );
+
+  topo_sector_config config_model;
+  topo_sector_model  sector_model;
+  topo_grid_t        grid;
+  load_group         groups [$];
+  load_event         pending [$];
+  int                next_id = 0;
+  int                sent_events = 0;
+  int                checked_events = 0;
+  int                bench_errors = 0;
+  longint            cycle = 0;
+  longint            last_start = -100000;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic step();
+    @(posedge clk);
+    #0.1;
+  endtask
+
+  // port values as the clock edge sees them
+  bit        ready_seen;
+  bit        valid_seen;
+  int        index_seen;
+  load_event event_shown;
+  load_event event_driven;
+
+  always @(negedge clk) begin
+    ready_seen = cell_ready;
+    valid_seen = cell_valid;
+    index_seen = cell_index;
+    event_shown = event_driven;
+  end
+
+  // Stall cycles of each row, counted as the labeler counts them: from the
+  // take of one row's first chunk to the take of the next. At 8 cells a
+  // cycle the engine holds one word, so a cycle in which it holds a word and
+  // shows no ready is a stall. The bench keeps cell_index at 0 while idle,
+  // which keeps ready tied to the word register between events.
+  bit        word_held = 1'b0;
+  int        held_index;
+  load_event held_event;
+  load_event row_event;
+  int        row_number;
+  int        row_stalls = 0;
+  int        worst_row_stalls = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      word_held = 1'b0;
+    end else begin
+      if (word_held && !ready_seen) begin
+        row_stalls += 1;
+        if (row_stalls > worst_row_stalls) worst_row_stalls = row_stalls;
+        if (row_event != null) begin
+          load_group group;
+          group = groups[row_event.group];
+          if (row_stalls > group.worst_stall) group.worst_stall = row_stalls;
+          if (row_stalls == STALL_BUDGET + 1) begin
+            group.fail($sformatf("%s: row %0d stalls more than %0d cycles", row_event.name, row_number, STALL_BUDGET));
+          end
+        end
+      end
+      if (word_held && ready_seen && held_index % 8 == 0) begin
+        row_stalls = 0;
+        row_event = held_event;
+        row_number = held_index / 8;
+      end
+      if (valid_seen && ready_seen) begin
+        word_held = 1'b1;
+        held_index = index_seen;
+        held_event = event_shown;
+      end else if (ready_seen) begin
+        word_held = 1'b0;
+      end
+    end
+  end
+
+  // review hazards seen inside the engine, for coverage only
+  bit c1_window_hit = 1'b0;
+  bit c2_window_hit = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.link_valid) begin
+      for (int i = 0; i < topo_chain_pkg::LINE_PAIRS; i++) begin
+        if (dut.u_labeler.label_line[i].valid && dut.u_labeler.label_line[i].parity != dut.link_parity
+            && dut.u_labeler.label_line[i].label == dut.link_loser) begin
+          c1_window_hit = 1'b1;
+        end
+      end
+      for (int i = 0; i < topo_chain_pkg::FLUSH_SLOTS; i++) begin
+        if (dut.u_labeler.window[i].valid && !dut.u_labeler.taken[i] && dut.u_labeler.window[i].parity == dut.link_parity
+            && dut.u_labeler.window[i].label == dut.link_loser) begin
+          c2_window_hit = 1'b1;
+        end
+      end
+    end
+  end
+
+  // event grids
+  // Draws go through a variable, because Verilator filled a grid with about
+  // 7% of cells instead of 25% when the draw was compared in place.
+  function automatic int random_energy(int low);
+    int draw;
+    draw = $urandom % (1024 - low);
+    return low + draw;
+  endfunction
+
+  function automatic void clear_grid();
+    for (int row = 0; row < 32; row++) grid[row] = '0;
+  endfunction
+
+  function automatic void put(int row, int column, int energy);
+    if (row >= 0 && row < 32 && column >= 0 && column < 64) grid[row][column] = 10'(energy);
+  endfunction
+
+  function automatic void stripe(int column, int first_row, int last_row);
+    for (int row = first_row; row <= last_row; row++) put(row, column, random_energy(16));
+  endfunction
+
+  function automatic void comb(int top);
+    for (int column = 0; column < 63; column++) put(top, column, BAR_ENERGY);
+    for (int leg = 0; leg < COMB_LEGS; leg++) begin
+      put(top + 1, 2 * leg, FIRST_LEG_ENERGY);
+      put(top + 2, 2 * leg, LEG_ENERGY);
+    end
+  endfunction
+
+  // chains that end in row 15, spread evenly over the row
+  function automatic void chain_grid(int chains);
+    clear_grid();
+    for (int k = 0; k < chains; k++) stripe(2 * ((k * 32) / chains), 0, 15);
+  endfunction
+
+  // 32 stripes joined at evenly spread gaps of row 15
+  function automatic void union_grid(int joins);
+    clear_grid();
+    for (int k = 0; k < 32; k++) stripe(2 * k, 0, 31);
+    for (int k = 0; k < joins; k++) put(15, 2 * ((k * 31) / joins) + 1, random_energy(4));
+  endfunction
+
+  function automatic void random_grid(int percent);
+    clear_grid();
+    for (int row = 0; row < 32; row++) begin
+      for (int column = 0; column < 64; column++) begin
+        int draw;
+        draw = $urandom % 100;
+        if (draw < percent) put(row, column, random_energy(4));
+      end
+    end
+  endfunction
+
+  // sending
+  function automatic load_event new_event(string name, int group, check_t check = CHECK_REFERENCE, bit must_be_clean = 1'b0);
+    load_event entry;
+    entry = new();
+    entry.name = name;
+    entry.group = group;
+    entry.check = check;
+    entry.must_be_clean = must_be_clean;
+    entry.id = next_id;
+    next_id = (next_id + 1) % 1024;
+    return entry;
+  endfunction
+
+  task automatic send_event(load_event entry, bit at_once = 1'b0);
+    topo_mask_t member;
+    topo_mask_t seed;
+    sector_model.grid = grid;
+    entry.expected = sector_model.run(config_model, sector_id);
+    member = sector_model.member;
+    seed = sector_model.seed;
+    count_work(member, entry.flushes, entry.unions);
+    groups[entry.group].flushes += entry.flushes;
+    groups[entry.group].unions += entry.unions;
+
+    while (!at_once && cycle < last_start + EVENT_PERIOD) step();
+    last_start = cycle;
+    pending.push_back(entry);
+    sent_events += 1;
+    event_driven = entry;
+    for (int w = 0; w < 256; w++) begin
+      int row;
+      int part;
+      row = w / 8;
+      part = w % 8;
+      cell_valid <= 1'b1;
+      cell_index <= 8'(w);
+      cell_event_id <= 10'(entry.id);
+      for (int k = 0; k < 8; k++) begin
+        cell_energy[10*k +: 10] <= grid[row][8*part+k];
+        cell_member[k] <= member[row][8*part+k];
+        cell_seed[k] <= seed[row][8*part+k];
+      end
+      do begin
+        step();
+      end while (!ready_seen);
+    end
+    cell_valid <= 1'b0;
+    cell_index <= '0;
+  endtask
+
+  task automatic drain();
+    longint limit;
+    limit = cycle + 4000;
+    while (checked_events < sent_events && cycle < limit) step();
+    repeat (EVENT_PERIOD) step();
+  endtask
+
+  // result checks
+  function automatic bit same_candidate(bit [63:0] word, bit [63:0] wanted);
+    bit [63:0] mask;
+    // an overflowed cluster has only E specified
+    mask = wanted[45] ? 64'hffff_e000_0000_0000 : '1;
+    return ((word ^ wanted) & mask) == 0;
+  endfunction
+
+  function automatic bit matches_reference(load_event entry, output string why);
+    bit [63:0] status;
+    topo_sector_result expected;
+    status = entry.status;
+    expected = entry.expected;
+    why = "";
+    if (status[47:40] != expected.status_clusters() || status[39:35] != expected.status_candidates()
+        || status[51] != expected.cluster_ovf || status[16:9] != expected.status_overflow_clusters()) begin
+      why = $sformatf("status %h, reference %0d clusters, %0d candidates, %0d overflowed", status,
+                      expected.clusters, expected.candidates.size(), expected.overflow_clusters);
+      return 1'b0;
+    end
+    foreach (expected.candidates[i]) begin
+      if (!same_candidate(entry.words[i], expected.candidates[i])) begin
+        why = $sformatf("candidate %0d is %h, reference %h", i, entry.words[i], expected.candidates[i]);
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // every dropped flush takes one whole single-chain cluster
+  function automatic void check_cluster_count(load_event entry, load_group group);
+    bit [63:0] unmatched [$];
+    int missing;
+    unmatched = entry.expected.all_candidates;
+    missing = int'(entry.expected.clusters) - int'(entry.status[47:40]);
+    if (missing != int'(entry.status[24:17])) begin
+      group.fail($sformatf("%s: %0d clusters missing, RUNS_DROPPED %0d", entry.name, missing, entry.status[24:17]));
+    end
+    foreach (entry.words[i]) begin
+      int found;
+      found = -1;
+      foreach (unmatched[k]) if (found < 0 && unmatched[k] == entry.words[i]) found = k;
+      if (found < 0) begin
+        group.fail($sformatf("%s: candidate %h is no cluster of the reference", entry.name, entry.words[i]));
+      end else begin
+        unmatched.delete(found);
+      end
+      if (i > 0 && energy_field(entry.words[i]) > energy_field(entry.words[i-1])) begin
+        group.fail($sformatf("%s: candidates out of order", entry.name));
+      end
+    end
+  endfunction
+
+  // each comb's energy deficit must be made of lost leg records, and the
+  // losses of all combs must add up to RUNS_DROPPED
+  function automatic void check_combs(load_event entry, load_group group);
+    int energy [$];
+    bit totals [$];
+    int present;
+    foreach (entry.comb_rows[c]) energy.push_back(-1);
+    foreach (entry.words[i]) begin
+      int row;
+      int comb_index;
+      row = row_of(entry.words[i]);
+      comb_index = -1;
+      foreach (entry.comb_rows[c]) if (row >= entry.comb_rows[c] && row <= entry.comb_rows[c] + 2) comb_index = c;
+      if (comb_index < 0 || energy[comb_index] >= 0) begin
+        group.fail($sformatf("%s: candidate %h belongs to no comb", entry.name, entry.words[i]));
+        return;
+      end
+      energy[comb_index] = energy_field(entry.words[i]);
+    end
+    present = 0;
+    foreach (energy[c]) if (energy[c] >= 0) present++;
+    if (present != int'(entry.status[47:40])) begin
+      group.fail($sformatf("%s: CLUSTERS %0d with %0d combs left", entry.name, entry.status[47:40], present));
+    end
+    totals.push_back(1'b1);
+    foreach (entry.comb_rows[c]) begin
+      int total;
+      bit counts [$];
+      bit sums [$];
+      bit explained;
+      sums.delete();
+      total = 0;
+      foreach (entry.expected.records[r]) begin
+        if (entry.expected.records[r].row_min == entry.comb_rows[c]) total = int'(entry.expected.records[r].energy);
+      end
+      comb_losses(total - ((energy[c] < 0) ? 0 : energy[c]), total, counts);
+      for (int s = 0; s < totals.size() + counts.size(); s++) sums.push_back(1'b0);
+      foreach (totals[a]) foreach (counts[b]) if (totals[a] && counts[b]) sums[a+b] = 1'b1;
+      totals = sums;
+      explained = 1'b0;
+      foreach (counts[k]) explained |= counts[k];
+      if (!explained) begin
+        group.fail($sformatf("%s: comb at row %0d has E %0d of %0d, which no set of lost records explains",
+                             entry.name, entry.comb_rows[c], energy[c], total));
+      end
+    end
+    if (entry.status[24:17] >= totals.size() || !totals[entry.status[24:17]]) begin
+      group.fail($sformatf("%s: RUNS_DROPPED %0d does not match the combs' lost energy", entry.name, entry.status[24:17]));
+    end
+  endfunction
+
+  function automatic void check_event(load_event entry);
+    load_group group;
+    bit [63:0] status;
+    bit        run_drop;
+    bit        label_overflow;
+    int        dropped;
+    string     why;
+    group = groups[entry.group];
+    status = entry.status;
+    run_drop = status[50];
+    label_overflow = status[49];
+    dropped = int'(status[24:17]);
+    group.checked += 1;
+    group.runs_dropped += dropped;
+    if (run_drop) group.drop_events += 1;
+    if (label_overflow) group.label_overflows += 1;
+    if (int'(status[34:25]) > group.worst_cycles) group.worst_cycles = int'(status[34:25]);
+
+    if (status[63:54] != 10'(entry.id) || status[48] || status[52] || status[8:0] != 0) begin
+      group.fail($sformatf("%s: status %h for event %0d", entry.name, status, entry.id));
+    end
+    if (run_drop != (dropped != 0)) begin
+      group.fail($sformatf("%s: RUN_DROP %0d with RUNS_DROPPED %0d", entry.name, run_drop, dropped));
+    end
+    if (label_overflow != entry.expected.label_ovf) begin
+      group.fail($sformatf("%s: LABEL_OVF %0d, reference needs %0d labels", entry.name, label_overflow, entry.expected.labels));
+    end
+    if (entry.words.size() != int'(status[39:35])) begin
+      group.fail($sformatf("%s: %0d candidate words for CANDIDATES %0d", entry.name, entry.words.size(), status[39:35]));
+    end
+    if (!run_drop && !label_overflow) begin
+      if (!matches_reference(entry, why)) begin
+        group.unflagged += 1;
+        group.fail($sformatf("%s: unflagged difference, %s", entry.name, why));
+      end
+    end else if (entry.must_be_clean) begin
+      group.fail($sformatf("%s: flagged (status %h) where the reference needs no drop", entry.name, status));
+    end
+    if (run_drop && entry.check == CHECK_CLUSTER_COUNT) check_cluster_count(entry, group);
+    if (run_drop && entry.check == CHECK_COMBS) check_combs(entry, group);
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst && result_valid) begin
+      load_event entry;
+      if (pending.size() == 0) begin
+        $display("BENCH ERROR result word %h with no event in flight", result_data);
+        bench_errors += 1;
+      end else begin
+        entry = pending[0];
+        case (result_kind)
+          KIND_STATUS: begin
+            entry.status = result_data;
+            entry.status_seen = 1'b1;
+            if (result_parity != entry.id[0]) groups[entry.group].fail($sformatf("%s: status parity %0d", entry.name, result_parity));
+          end
+          KIND_CANDIDATE: entry.words.push_back(result_data);
+          KIND_END: begin
+            if (!entry.status_seen || result_data != {10'(entry.id), 54'd0}) begin
+              groups[entry.group].fail($sformatf("%s: end word %h", entry.name, result_data));
+            end
+            check_event(entry);
+            void'(pending.pop_front());
+            checked_events += 1;
+          end
+          default: begin
+            $display("BENCH ERROR response kind from the engine");
+            bench_errors += 1;
+          end
+        endcase
+      end
+    end
+  end
+
+  // directed cases
+  function automatic int add_group(string name, string pattern = "", int size = 0);
+    load_group group;
+    group = new(name, pattern, size);
+    groups.push_back(group);
+    return groups.size() - 1;
+  endfunction
+
+  // Event n joins its first two labels (0x00 and 0x40) late in its last
+  // row, behind eleven other unions, so that the link comes while event
+  // n+1 already holds its own 0x00 and 0x40 in the label line.
+  task automatic case_c1(int group);
+    load_event entry;
+    clear_grid();
+    stripe(40, 0, 31);
+    stripe(50, 0, 31);
+    for (int k = 0; k < 12; k++) stripe(2 * k, 1, 31);
+    for (int column = 0; column <= 22; column++) put(31, column, random_energy(16));
+    for (int column = 40; column <= 50; column++) put(31, column, random_energy(16));
+    entry = new_event("C1 event n", group, CHECK_REFERENCE, 1'b1);
+    send_event(entry);
+    clear_grid();
+    stripe(0, 0, 3);
+    stripe(4, 0, 3);
+    entry = new_event("C1 event n+1", group, CHECK_REFERENCE, 1'b1);
+    send_event(entry, 1'b1);
+  endtask
+
+  // Label 0x40 splits into two legs. The left leg joins 0x00 in the bridge
+  // row behind 7 to 10 unions of the same row, and the right leg ends one
+  // row earlier, so its record reaches the flush window before the union is
+  // linked. Seven more unions after it keep the union unit issuing, which
+  // holds the flush back until the link has passed.
+  task automatic case_c2(int group);
+    load_event entry;
+    for (int variant = 0; variant < 4; variant++) begin
+      int bridge_row;
+      int preload;
+      bridge_row = 10 + 5 * variant;
+      preload = 8 + variant;
+      clear_grid();
+      stripe(30, 0, bridge_row);
+      for (int row = 0; row <= 2; row++) for (int column = 40; column <= 42 + variant; column++) put(row, column, random_energy(16));
+      stripe(40, 3, bridge_row);
+      stripe(42 + variant, 3, bridge_row - 1);
+      for (int k = 0; k < preload; k++) stripe(2 * k, 1, bridge_row);
+      for (int k = 0; k < 8; k++) stripe(48 + 2 * k, 1, bridge_row);
+      for (int column = 0; column <= 2 * preload - 2; column++) put(bridge_row, column, random_energy(16));
+      for (int column = 30; column <= 40; column++) put(bridge_row, column, random_energy(16));
+      for (int column = 48; column <= 62; column++) put(bridge_row, column, random_energy(16));
+      entry = new_event($sformatf("C2 join in row %0d behind %0d unions", bridge_row, preload - 1), group, CHECK_REFERENCE, 1'b1);
+      send_event(entry);
+    end
+  endtask
+
+  task automatic case_c4a(int group);
+    load_event entry;
+    clear_grid();
+    for (int k = 0; k < 32; k++) stripe(2 * k, 0, 31);
+    entry = new_event("C4a 32 stripes to the last row", group, CHECK_CLUSTER_COUNT);
+    send_event(entry);
+    clear_grid();
+    for (int k = 0; k < 32; k++) put(0, 2 * k, random_energy(16));
+    entry = new_event("C4a 32 chains end in row 0, at once", group, CHECK_CLUSTER_COUNT);
+    send_event(entry, 1'b1);
+  endtask
+
+  task automatic case_c4b(int group);
+    load_event entry;
+    clear_grid();
+    comb(8);
+    entry = new_event("C4b 32 legs of one label end in row 10", group, CHECK_COMBS);
+    entry.comb_rows.push_back(8);
+    send_event(entry);
+  endtask
+
+  // five combs, each of whose flush rows asks for far more than 3 stall
+  // cycles after its first chunk
+  task automatic case_stall(int group);
+    load_event entry;
+    clear_grid();
+    for (int c = 0; c < 5; c++) comb(1 + 6 * c);
+    entry = new_event("stall, five combs", group, CHECK_COMBS);
+    for (int c = 0; c < 5; c++) entry.comb_rows.push_back(1 + 6 * c);
+    send_event(entry);
+  endtask
+
+  // result lines
+  int table_file = 0;
+
+  function automatic void table_line(string line);
+    $display("%s", line);
+    if (table_file != 0) $fdisplay(table_file, "%s", line);
+  endfunction
+
+  function automatic string left(string text, int width);
+    string result;
+    result = text;
+    while (result.len() < width) result = {result, " "};
+    return result;
+  endfunction
+
+  function automatic string right(int value, int width);
+    string result;
+    result = $sformatf("%0d", value);
+    while (result.len() < width) result = {" ", result};
+    return result;
+  endfunction
+
+  function automatic string group_line(load_group group);
+    return {left(group.pattern, 24), right(group.size, 5), right(group.checked, 8), right(group.flushes, 9),
+            right(group.unions, 8), right(group.runs_dropped, 9), right(group.drop_events, 9),
+            right(group.label_overflows, 10), right(group.unflagged, 10), right(group.worst_stall, 7),
+            right(group.worst_cycles, 8)};
+  endfunction
+
+  // absorbed up to the last step before the first drop, dropped from there
+  function automatic string pattern_summary(string pattern, string unit);
+    int clean;
+    int first_drop;
+    string text;
+    clean = -1;
+    first_drop = -1;
+    foreach (groups[g]) begin
+      if (groups[g].pattern == pattern) begin
+        if (groups[g].drop_events == 0 && first_drop < 0) clean = groups[g].size;
+        if (groups[g].drop_events != 0 && first_drop < 0) first_drop = g;
+      end
+    end
+    if (clean < 0 && first_drop < 0) return "";
+    if (clean < 0) begin
+      text = {left(pattern, 24), " absorbed at no step"};
+    end else begin
+      text = $sformatf("%s absorbed up to %0d%s", left(pattern, 24), clean, unit);
+    end
+    if (first_drop < 0) return {text, ", none seen dropped"};
+    return {text, $sformatf(", dropped from %0d%s (%0d of %0d events, %0d runs dropped)", groups[first_drop].size, unit,
+                            groups[first_drop].drop_events, groups[first_drop].checked, groups[first_drop].runs_dropped)};
+  endfunction
+
+  initial begin
+    string cases;
+    string chain_text;
+    string union_text;
+    string random_text;
+    string table_name;
+    int    seed_value;
+    int    step_events;
+    int    random_events;
+    int    chain_steps [$];
+    int    union_steps [$];
+    int    random_steps [$];
+    int    directed [$];
+    string directed_names [$];
+    string directed_labels [$];
+    string coverage [int];
+    string hazard;
+    bit    load_failed;
+    bit    all_passed;
+    string verdict;
+    string reached;
+
+    directed_names = '{"c1", "c2", "c4a", "c4b", "stall"};
+    directed_labels = '{"C1", "C2", "C4a", "C4b", "stall"};
+    if (!$value$plusargs("cases=%s", cases)) cases = "all";
+    if (!$value$plusargs("chains=%s", chain_text)) chain_text = "1-32";
+    if (!$value$plusargs("unions=%s", union_text)) union_text = "1-31";
+    if (!$value$plusargs("random=%s", random_text)) random_text = "1-25";
+    if (!$value$plusargs("events=%d", step_events)) step_events = 20;
+    if (!$value$plusargs("random_events=%d", random_events)) random_events = 1000;
+    if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
+    void'($urandom(seed_value));
+    parse_list(chain_text, chain_steps);
+    parse_list(union_text, union_steps);
+    parse_list(random_text, random_steps);
+    if ($value$plusargs("table=%s", table_name)) begin
+      table_file = $fopen(table_name, "w");
+      if (table_file == 0) begin
+        $display("BENCH FAIL cannot write %s", table_name);
+        $finish;
+      end
+    end
+
+    config_model = new();
+    config_model.sector_id = sector_id;
+    sector_model = new();
+    tau_emin = config_model.tau_emin;
+    tau_seed_min = config_model.tau_seed_min;
+    tau_core_min = config_model.tau_core_min;
+    tau_width_max = config_model.tau_width_max;
+    tau_box_max = config_model.tau_box_max;
+    repeat (5) @(posedge clk);
+    rst <= 1'b0;
+    repeat (3) step();
+
+    foreach (directed_names[k]) begin
+      if (listed(cases, directed_names[k])) begin
+        int group;
+        group = add_group(directed_labels[k]);
+        directed.push_back(group);
+        c1_window_hit = 1'b0;
+        c2_window_hit = 1'b0;
+        case (directed_names[k])
+          "c1": case_c1(group);
+          "c2": case_c2(group);
+          "c4a": case_c4a(group);
+          "c4b": case_c4b(group);
+          default: case_stall(group);
+        endcase
+        drain();
+        // a drop shows that a row wanted more stall cycles than it got
+        hazard = "";
+        groups[group].covered = 1'b1;
+        case (directed_names[k])
+          "c1": begin
+            hazard = "the link met the next event's label";
+            groups[group].covered = c1_window_hit;
+          end
+          "c2": begin
+            hazard = "the link met the loser's chain in the window";
+            groups[group].covered = c2_window_hit;
+          end
+          "stall": begin
+            hazard = "rows asked for more than the budget";
+            groups[group].covered = groups[group].drop_events != 0;
+          end
+          default: ;
+        endcase
+        if (hazard != "") coverage[group] = groups[group].covered ? {", ", hazard} : {", NOT REACHED: ", hazard};
+      end
+    end
+
+    if (listed(cases, "chains")) begin
+      foreach (chain_steps[s]) begin
+        int group;
+        group = add_group("chains", "chain ends in one row", chain_steps[s]);
+        for (int e = 0; e < step_events; e++) begin
+          chain_grid(chain_steps[s]);
+          send_event(new_event($sformatf("%0d chain ends", chain_steps[s]), group));
+        end
+      end
+      drain();
+    end
+    if (listed(cases, "unions")) begin
+      foreach (union_steps[s]) begin
+        int group;
+        group = add_group("unions", "unions in one row", union_steps[s]);
+        for (int e = 0; e < step_events; e++) begin
+          union_grid(union_steps[s]);
+          send_event(new_event($sformatf("%0d unions", union_steps[s]), group));
+        end
+      end
+      drain();
+    end
+    if (listed(cases, "random")) begin
+      foreach (random_steps[s]) begin
+        int group;
+        group = add_group("random", "random cells, percent", random_steps[s]);
+        for (int e = 0; e < random_events; e++) begin
+          random_grid(random_steps[s]);
+          send_event(new_event($sformatf("random %0d%%", random_steps[s]), group));
+        end
+      end
+      drain();
+    end
+
+    if (sent_events == 0) begin
+      $display("BENCH ERROR no case selected by +cases=%s", cases);
+      bench_errors += 1;
+    end
+    if (checked_events != sent_events) begin
+      $display("BENCH ERROR %0d of %0d events returned", checked_events, sent_events);
+      bench_errors += 1;
+    end
+
+    all_passed = bench_errors == 0;
+    foreach (directed[d]) begin
+      load_group group;
+      group = groups[directed[d]];
+      if (!group.covered) group.fail("case did not reach its hazard");
+      verdict = group.failures == 0 ? "PASS" : "FAIL";
+      reached = coverage.exists(directed[d]) ? coverage[directed[d]] : "";
+      $display("CASE %s %s: %0d events, RUNS_DROPPED %0d in %0d events, worst row stall %0d%s", left(group.name, 5),
+               verdict, group.checked, group.runs_dropped, group.drop_events, group.worst_stall, reached);
+      foreach (group.notes[n]) $display("  %s", group.notes[n]);
+      if (group.failures != 0) all_passed = 1'b0;
+    end
+
+    if (listed(cases, "chains") || listed(cases, "unions") || listed(cases, "random")) begin
+      table_line($sformatf("Overload of the cluster engine at 8 cells a cycle, an event every %0d cycles, seed %0d", EVENT_PERIOD, seed_value));
+      table_line("");
+      table_line("size: chain ends or unions in the row, or percent of the grid's cells occupied");
+      table_line("flushes, unions: chain ends and unions the grids ask of the labeler, counted from the grid");
+      table_line("dropped: sum of RUNS_DROPPED; flagged: events with RUN_DROP; LABEL_OVF: events with LABEL_OVF,");
+      table_line("which are not compared with the reference; unflagged: events that differ from the reference");
+      table_line("without a flag; stall: most stall cycles of a row; cycles: largest EVENT_CYCLES");
+      table_line("");
+      table_line({left("pattern", 24), "  size  events  flushes  unions  dropped  flagged  LABEL_OVF  unflagged  stall  cycles"});
+      load_failed = 1'b0;
+      foreach (groups[g]) begin
+        if (groups[g].pattern != "") begin
+          table_line(group_line(groups[g]));
+          if (groups[g].failures != 0) load_failed = 1'b1;
+        end
+      end
+      table_line("");
+      foreach (groups[g]) begin
+        if (groups[g].pattern != "") foreach (groups[g].notes[n]) table_line({"  ", groups[g].notes[n]});
+      end
+      if (listed(cases, "chains")) table_line(pattern_summary("chain ends in one row", ""));
+      if (listed(cases, "unions")) table_line(pattern_summary("unions in one row", ""));
+      if (listed(cases, "random")) table_line(pattern_summary("random cells, percent", "%"));
+      $display("CASE load  %s: %0d steps, worst row stall %0d", load_failed ? "FAIL" : "PASS",
+               groups.size() - directed.size(), worst_row_stalls);
+      if (load_failed) all_passed = 1'b0;
+    end
+    if (table_file != 0) $fclose(table_file);
+
+    $display("events %0d checked %0d", sent_events, checked_events);
+    if (all_passed) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
