@@ -232,3 +232,37 @@ census: $(SECTOR_SYNTH)/topo_sector.v $(TOP_SYNTH)/topo_top.v
 	scripts/cell_census.py --groups scripts/cell_census_top_groups.txt --by-unit $(TOP_SYNTH)/topo_top.v \
 	  > $(TOP_SYNTH)/census.rst
 	@tail -4 $(SECTOR_SYNTH)/census.rst
+
+# ---------------------------------------------------------------- crossing bounds
+
+.PHONY: check-crossing-bounds check-crossing-bounds-broken
+
+# $(1) level, $(2) mode, $(3) netlist, $(4) more Liberty, $(5) SDC, $(6) result stem
+checks_crossing = CHECK_PLATFORM=$(CHECKS_PLATFORM) CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_NETLIST=$(3) \
+  CHECK_LIBS="$(4)" CHECK_SDC=$(5) CHECK_RESULT=$(6).tsv $(CHECKS_STA) scripts/crossing_bounds.tcl > $(6).txt 2>&1
+
+# A run without its PASS line fails, whatever sta returned
+checks_crossing_show = awk '/^group / { table = 1 } table || /^(PASS|FAIL)|^crossing_bounds: /' $(1).txt; \
+  grep -qE '^PASS crossing_bounds ' $(1).txt || failed=1
+
+check-crossing-bounds: $(CHECKS_TIMING_INPUTS)
+	@mkdir -p $(CHECKS_BUILD)/crossing_bounds
+	@rm -f $(CHECKS_BUILD)/crossing_bounds/*.tsv $(CHECKS_BUILD)/crossing_bounds/*.txt
+	@failed=0; \
+	for mode in func shift; do \
+	  stem=$(CHECKS_BUILD)/crossing_bounds/topo_sector_$$mode; \
+	  $(call checks_crossing,topo_sector,$$mode,$(CHECKS_SECTOR_NETLIST),,$(abspath constraints)/topo_sector.$$mode.sdc,$$stem) || failed=1; \
+	  $(call checks_crossing_show,$$stem); \
+	  stem=$(CHECKS_BUILD)/crossing_bounds/topo_top_$$mode; \
+	  $(call checks_crossing,topo_top,$$mode,$(CHECKS_TOP_NETLIST),$(CHECKS_SECTOR_VIEWS)/topo_sector_slow.lib,$(abspath constraints)/topo_top.$$mode.sdc,$$stem) || failed=1; \
+	  $(call checks_crossing_show,$$stem); \
+	done; \
+	exit $$failed
+
+# A register on core_clk that feeds a first stage on core_clk must fail
+check-crossing-bounds-broken:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@if $(call checks_crossing,crossing_same_clock,func,tests/cases/crossing_same_clock.v,,tests/cases/crossing_same_clock.sdc,$(CHECKS_BUILD)/cases/crossing_same_clock); then \
+	  echo "check-crossing-bounds-broken: the same-clock case passed, so the check is broken"; exit 1; fi
+	@grep -E '^FAIL crossing_bounds crossing_same_clock func: 1 same clock' $(CHECKS_BUILD)/cases/crossing_same_clock.txt
+	@echo "check-crossing-bounds-broken: the same-clock case fails as it must"
