@@ -86,6 +86,9 @@ set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 
-# The sectors' reset pins have no timing arc in their views, so the bound
-# names them as ends of its own.
+# The sectors' views check each reset pin against the sector's clock, with a
+# setup time of about -259 ps at SS (the sector's way to its first stage less
+# its clock insertion), so this bound holds the pin at about 1.16 ns. Flat
+# timing holds the whole way from the port to each first stage to the 900 ps
+# above.
 set_max_delay 900 -ignore_clock_latency -to [get_pins -hierarchical {*u_sector*/core_rst_n *u_sector*/link_rst_n}]
