@@ -90,11 +90,12 @@ check-utilization:
 	grep -hE '^(PASS|FAIL)|^check_utilization' $(CHECKS_BUILD)/utilization_top.txt; \
 	exit $$failed
 
-# u_sector1 moved 1.5 um east widens its west channel past 12 um
+# u_sector1 moved 12 um east widens its west channel past 12 um, whatever the
+# channel was
 check-utilization-broken:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	awk '/^ *- u_sector1 topo_sector / && /FIXED|PLACED/ { \
-	  for (field = 1; field < NF; field++) if ($$field == "(") { $$(field + 1) += 1500; break } \
+	  for (field = 1; field < NF; field++) if ($$field == "(") { $$(field + 1) += 12000; break } \
 	  print "    " $$0; next } { print }' $(CHECKS_TOP_DEF) > $(CHECKS_BUILD)/cases/channel_wide.def
 	@! cmp -s $(CHECKS_TOP_DEF) $(CHECKS_BUILD)/cases/channel_wide.def || { echo "check-utilization-broken: no sector was moved"; exit 1; }
 	@if $(call CHECKS_UTILIZATION_TOP,$(CHECKS_BUILD)/cases/channel_wide.def) > $(CHECKS_BUILD)/cases/channel_wide.txt 2>&1; then \
