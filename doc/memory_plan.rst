@@ -13,9 +13,9 @@ so the pipelines keep the latency of the plan. The link FIFO and the code
 table were on 64x64 and 256x64 macros from the start and did not change.
 
 A sector holds 15 macros and the die 120. The instance names below are those
-of the routed netlists of sign-off run R3 (commit e7bac7e), which R5
-(5a1c221) built again unchanged and the release run R6 (9e15dbb) built again
-with the same figures.
+of the routed netlists of sign-off run R8, the area sector and the resized
+top. They are the names of release 1.0 (R3 to R6) too, since the area
+changes kept every table.
 
 Macros
 ======
@@ -270,26 +270,26 @@ escaped identifier with the hierarchy kept as dots, for example
 ``\u_fifo.u_ram_lo.u_macro``. The floorplan finds each macro by a fragment of
 that name. All ``core_clk`` pins are on the clock behind the sector's root
 gate. Clocks are given as write and read clock, and the place is the
-lower-left corner in the sector of run R3, in um, with the orientation.
+lower-left corner in the sector of run R8, in um, with the orientation.
 
 ===  ==================================================  =================  ==========  ====================
-#    Instance in the sector's final netlist (R3)         Table              Clocks      Place (x, y, orient)
+#    Instance in the sector's final netlist (R8)         Table              Clocks      Place (x, y, orient)
 ===  ==================================================  =================  ==========  ====================
-1    ``u_fifo.u_ram_lo.u_macro``                         FIFO, bits 63:0    link, core  124.804, 137.760, R0
-2    ``u_fifo.u_ram_hi.u_macro``                         FIFO, bits 127:64  link, core  133.164, 137.760, MY
-3    ``u_classifier.u_code_table.u_macro``               code table         core        124.804, 95.664, MY
-4    ``u_engine.u_tables.u_merge_b0_p0.u_macro``         merge, b0, p0      core, core  2.160, 137.760, MY
-5    ``u_engine.u_tables.u_merge_b0_p1.u_macro``         merge, b0, p1      core, core  29.520, 137.760, MY
-6    ``u_engine.u_tables.u_merge_b1_p0.u_macro``         merge, b1, p0      core, core  255.808, 137.760, R0
-7    ``u_engine.u_tables.u_merge_b1_p1.u_macro``         merge, b1, p1      core, core  228.448, 137.760, R0
-8    ``u_engine.u_tables.u_feature_b0_p0_wa.u_macro``    feature A, b0, p0  core, core  2.160, 109.680, MY
-9    ``u_engine.u_tables.u_feature_b0_p0_wb.u_macro``    feature B, b0, p0  core, core  2.160, 81.600, MY
-10   ``u_engine.u_tables.u_feature_b0_p1_wa.u_macro``    feature A, b0, p1  core, core  29.520, 109.680, MY
-11   ``u_engine.u_tables.u_feature_b0_p1_wb.u_macro``    feature B, b0, p1  core, core  29.520, 81.600, MY
-12   ``u_engine.u_tables.u_feature_b1_p0_wa.u_macro``    feature A, b1, p0  core, core  255.808, 109.680, R0
-13   ``u_engine.u_tables.u_feature_b1_p0_wb.u_macro``    feature B, b1, p0  core, core  255.808, 81.600, R0
-14   ``u_engine.u_tables.u_feature_b1_p1_wa.u_macro``    feature A, b1, p1  core, core  228.448, 109.680, R0
-15   ``u_engine.u_tables.u_feature_b1_p1_wb.u_macro``    feature B, b1, p1  core, core  228.448, 81.600, R0
+1    ``u_fifo.u_ram_lo.u_macro``                         FIFO, bits 63:0    link, core  111.385, 121.008, R0
+2    ``u_fifo.u_ram_hi.u_macro``                         FIFO, bits 127:64  link, core  119.745, 121.008, MY
+3    ``u_classifier.u_code_table.u_macro``               code table         core        111.385, 78.912, MY
+4    ``u_engine.u_tables.u_merge_b0_p0.u_macro``         merge, b0, p0      core, core  2.160, 121.008, MY
+5    ``u_engine.u_tables.u_merge_b0_p1.u_macro``         merge, b0, p1      core, core  29.520, 121.008, MY
+6    ``u_engine.u_tables.u_merge_b1_p0.u_macro``         merge, b1, p0      core, core  228.970, 121.008, R0
+7    ``u_engine.u_tables.u_merge_b1_p1.u_macro``         merge, b1, p1      core, core  201.610, 121.008, R0
+8    ``u_engine.u_tables.u_feature_b0_p0_wa.u_macro``    feature A, b0, p0  core, core  2.160, 92.928, MY
+9    ``u_engine.u_tables.u_feature_b0_p0_wb.u_macro``    feature B, b0, p0  core, core  2.160, 64.848, MY
+10   ``u_engine.u_tables.u_feature_b0_p1_wa.u_macro``    feature A, b0, p1  core, core  29.520, 92.928, MY
+11   ``u_engine.u_tables.u_feature_b0_p1_wb.u_macro``    feature B, b0, p1  core, core  29.520, 64.848, MY
+12   ``u_engine.u_tables.u_feature_b1_p0_wa.u_macro``    feature A, b1, p0  core, core  228.970, 92.928, R0
+13   ``u_engine.u_tables.u_feature_b1_p0_wb.u_macro``    feature B, b1, p0  core, core  228.970, 64.848, R0
+14   ``u_engine.u_tables.u_feature_b1_p1_wa.u_macro``    feature A, b1, p1  core, core  201.610, 92.928, R0
+15   ``u_engine.u_tables.u_feature_b1_p1_wb.u_macro``    feature B, b1, p1  core, core  201.610, 64.848, R0
 ===  ==================================================  =================  ==========  ====================
 
 A sector thus holds 14 fakeregfile_64x64 and one fakeram_256x64, 3,979 um2

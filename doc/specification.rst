@@ -466,25 +466,40 @@ follows:
 ======================================  ==========================  ======================
 Pattern                                 Absorbed                    Dropped
 ======================================  ==========================  ======================
-chain ends in one row, evenly spread    up to 32                    none seen
-unions in one row                       up to 13, the most tested   none seen
-random single cells, by occupancy       up to 16%                   from 17% (1 in 1,000)
+chain ends in one row, evenly spread    up to 32, all a row holds   none seen
+unions in one row, evenly spread        up to 23                    from 24, in every event
+random single cells, by occupancy       up to 17%                   from 18% (2 in 1,000)
 ======================================  ==========================  ======================
 
-These figures come from a testbench of the engine that feeds cells at full
-rate with an event every 360 cycles and 1,000 events a step for the random
-cells. That bench is not kept in the repository, and the engine's unit test
-checks function only. Measured the same way, the 20-slot window of release 1.0
-absorbed up to 30 chain ends in a row and dropped random cells from 10%
-occupancy. Its earlier table, with 21%, came from a few events a step.
+These figures come from the engine's load testbench in ``tests/unit/engine``,
+and ``make -f tools/unit_engine.mk unit-engine-load-table`` measures them
+again and writes one line per step to ``build/engine_load/overload_table.txt``
+(the record Overload of the cluster engine). The bench feeds 8 cells a
+cycle, opens an event every 360 cycles and checks each event against the
+reference model. Chain ends are 1 to 32 single-cell stripes that end in row
+15. Unions are 1 to 31 joins spread evenly over row 15 of 32 full-height
+stripes. Both run 20 events
+a step, and random cells run 1,000 events a step. Every event without
+RUN_DROP or LABEL_OVF matched the reference exactly, every event with a drop
+had RUNS_DROPPED above zero, and no row stalled for more than 3 cycles. At 24
+unions one run is dropped in every event, and at 31 six are. Random drops are
+rare at first. Other seeds put the first one between 15% and 18%, always at 1
+or 2 events in 1,000, and at 25% 27 events in 1,000 drop runs. From 8%
+occupancy on, random events start to need more than 128 labels and set
+LABEL_OVF, and from 13% on all of them do, so those events are compared only
+for their flags. Measured with an earlier bench that was not kept, the
+20-slot window of release 1.0 absorbed up to 30 chain ends in a row and
+dropped random cells from 10% occupancy.
 
 The patterns of finding R2 in the design review (32 one-cell stripes, twelve
 2-cell bars) run without drops, also when the next event follows at once with
-the stripes again, and the sector bench's dense run checks them. The window
-does not absorb every pattern. When the stripes end in the last row and the
-next event's first row ends 32 chains of its own, 64 flushes meet in about 22
-cycles, and when 32 chains of one label end together, all their flushes go to
-one bank. Both drop flushes, which are counted and flagged.
+the stripes again, and the sector bench's dense run checks them. Stripes that
+end in the last row, followed at once by an event whose first row ends 32
+chains of its own, also run clean, because the second event's chain ends
+reach the window after the first event's have left it. The window does not
+absorb every pattern. When 32 chains of one label end together, all their
+flushes go to one bank, and the load testbench's case C4b drops 15 of the 32,
+which RUNS_DROPPED counts and RUN_DROP flags.
 
 *Spine.* Words of an event that reach the top after its frame started are
 discarded. The frame still carries the 16 best candidates when they arrived in
@@ -563,24 +578,33 @@ Sector floorplan
 ----------------
 
 The sector is sized from its synthesized netlist at 52% utilization and an
-aspect ratio of 1.6:1. The netlist of commit 3802682 (126,976 cells, 25,972
-of them registers) gives these areas:
+aspect ratio of 1.6:1. The area netlist (94,399 cells, 22,446 of them
+registers, in sign-off run R8) gives these areas:
 
 ================================  =======  ==========
 Item                              Count    Area (um2)
 ================================  =======  ==========
 fakeregfile_64x64 (8.36 x 28 um)  14       3,277
 fakeram_256x64 (16.72 x 42 um)    1        702
-standard cells                    126,976  18,251
-total                                      22,230
+standard cells                             13,998
+total                                      17,978
 ================================  =======  ==========
 
-At 52% the core needs 42,750 um2, which at 1.6:1 is 262.0 x 163.6 um after
-rounding to rows and sites. With a margin of 2.16 um on each side the die is
-266.3 x 168.1 um, with the long side on the link edge. The plan's estimate of
-150 x 94 um rested on 26,000 cells. After scan, the tree and repair the
-routed sector of sign-off run R3 (e7bac7e) holds 140,831 cells at 59.0% of its
-core.
+At 52% the core needs 17,978 / 0.52 = 34,572 um2. At 1.6:1 its height is
+sqrt(34,572 / 1.6) = 147.0 um, which rounds to 544 rows of 0.27 um
+(146.88 um), and its width is 34,572 / 146.88 = 235.4 um, which rounds to
+4,355 sites of 0.054 um (235.17 um). The core is thus 235.17 x 146.88 um
+(34,542 um2, 52.05% at the start). With a margin of 2.16 um on each side the
+die is 239.51 x 151.32 um (36,242 um2), with the long side on the link edge.
+The flow sizes the core from the same two figures (52% and an aspect ratio
+of 0.625), and in R8 its floorplan gave exactly this rectangle, from
+(2.160, 2.160) to (237.330, 149.040) um.
+
+The rectangle also holds what follows synthesis. Scan flops raise the cell
+area to 19,617 um2 (56.8%) at the floorplan, and after the tree, repair and
+routing R8 holds 119,250 cells of 17,843 um2, 4,618 taps and the macros,
+63.6% of the core. The 15 macros with their 2 um halos take 6,490 um2, 18.8%
+of the core.
 
 The FIFO pair sits back to back at the middle of the link edge with the code
 table below it. The twelve label macros stand in two groups of six, bank 0 at
@@ -588,36 +612,74 @@ the west corner and bank 1 at the east, each as two columns of three hanging
 from the link edge (merge, then feature A, then feature B), with parity 0 at
 the core edge and parity 1 inside. A channel of 19 um between the columns
 holds the logic of the outer column, and the pins of the label macros face the
-labeler. In the R3 layout the three macros of a column take 84.2 um of the
-163.6 um core height. The link pins are on the north edge and the spine pins
-on the south edge, with ``core_clk`` near its middle beside the root clock
-gate. Each macro has a 2 um halo, and no row sliver narrower than 14 um is
-left beside a macro. The sector places at a density of 0.70, the best of the
-densities tried in the sector density record.
+labeler. A column takes 84.16 um of the 146.88 um core height, which leaves
+62.7 um below it for the labeler, and a group is 35.7 um wide, so the two
+groups and the FIFO pair take 88 um of the 235 um link edge. The link pins
+are on the north edge and the spine pins on the south edge, with ``core_clk``
+near its middle beside the root clock gate. Each macro has a 2 um halo, and
+no row sliver narrower than 14 um is left beside a macro. The sector places
+at a density of 0.70, the best of the densities tried in the sector density
+record.
 
 Top floorplan
 -------------
 
 Sectors 0 to 3 form the north row (west to east) and 4 to 7 the south row,
 mirrored about the x axis. All link edges face the die edge, and all spine
-edges face the spine. The die is derived from the routed sector's abstract
-(266.3 x 168.1 um). Four sectors, three channels of 10.8 um and two margins
-of 2.16 um make 4 x 266.3 + 3 x 10.8 + 2 x 2.16 = 1102.0 um. Two rows, a
-spine of 43.2 um, two edge strips of 5.4 um and two margins make
-2 x 168.1 + 43.2 + 2 x 5.4 + 2 x 2.16 = 394.5 um. The die is thus
-1102.0 x 394.5 um (0.435 mm2, 2.79:1), against the plan's estimate of
-640 x 215 um.
+edges face the spine. The die follows from the routed sector's abstract
+(239.51 x 151.32 um) and from what the channels, the spine and the edge
+strips must hold. ``scripts/top_outline_figures.py`` measures these from a
+routed top, and the figures below come from R8.
 
-The channels carry only wires, because their rows are under 14 um and are
-removed. The top's logic is in the spine. A spine of 21.6 um overflowed in
-global routing by half at its east end, where the sorter, router and
-formatter sit, so it was doubled (the first pass record). The edge strips
-hold rows along the north and south die edges, where the ``link_clk`` tree
-drives the sectors' link edges. The sorter, router and formatter are pulled
-to the east end of the spine, next to the output pins on the east edge, by a
-region that is removed after global placement. Each top link pin stands on
-the M5 track of its sector's pin. The top places at a density of 0.80 (the
-top floorplan record).
+*Channels.* A sector has pins only on its link and spine edges, so no pin
+faces a channel, and a channel's rows are under 14 um and removed. In the
+layouts of R8 and its trials no channel was crossed by more than two nets,
+the clock trunks between columns 1 and 2. A channel is therefore the two
+sectors' row halos of 1.08 um, 2.16 um wide, which still leaves 45 M5 tracks
+and 33 M7 tracks for the trunks.
+
+*Edge strips.* Each strip holds the hold buffers of its four sectors' link
+inputs, which stand next to the pins because the sectors' link registers are
+clocked late by their own tree, and the ``link_clk`` leaf buffers. In R8
+these are 2,236 cells of 206 um2 in the south strip and 2,234 cells of
+208 um2 in the north. Four rows (1.08 um) along the 964 um core give
+1,042 um2 of rows a strip, 20% used. With a sector's row halo the strip is
+2.16 um. One M6 strap of each supply net falls in each strip's rows.
+
+*Spine.* The spine holds the top's own logic, 4,318 um2 of cells in R8
+(3,513 of logic and registers, 745 of hold and repair buffers and 60 of
+clock buffers), most of it in the east half, where the stages of columns 2
+and 3, the router, the sorter and the formatter sit. At the placer's density
+of 0.80 these cells need 5,400 um2 of rows, only 5.6 um of spine. The wires
+size the spine. Each sector's candidate and configuration buses drop into it
+from about 160 pins, and everything that moves east runs along it on M2, M4
+and M6. At the worst vertical cut (x = 750 um) 666 nets run along the spine,
+175 on M2, 304 on M4 and 187 on M6. Global routing fills at most 75% of a
+layer's tracks, which gives 16.7 nets a micron on M2, 15.6 on M4 and 10.0 on
+M6 after its straps (0.77 um of every 5.4 um), 42 nets a micron in all, so
+666 nets need 15.8 um of rows at full use. Trials with 21.6 um of spine ended
+global routing 26 tracks over in the sorter's area, and with 27.0 um 3 tracks
+over in the stage of column 2. At 32.4 um, six strap pitches with 30.2 um of
+rows between the halos, the worst cut uses about half of the tracks. Global
+routing then ends one track over on M2 in the stage of column 2, and detailed
+routing routes it without a violation.
+
+Four sectors, three channels and two margins make
+4 x 239.51 + 3 x 2.16 + 2 x 2.16 = 968.85 um. Two rows, the spine, two strips
+and two margins make 2 x 151.32 + 32.4 + 2 x 2.16 + 2 x 2.16 = 343.67 um. The
+die is thus 968.85 x 343.67 um (0.333 mm2, 2.82:1). Release 1.0 had a larger
+sector, channels of 10.8 um, a spine of 43.2 um and strips of 5.4 um
+(1102.0 x 394.5 um, 0.435 mm2), and the top's cells used 8.5% of its rows,
+against 15.7% now.
+
+The sorter, router and formatter are pulled to the east end of the spine,
+next to the output pins on the east edge, by a region that is removed after
+global placement. Each top link pin stands on the M5 track of its sector's
+pin. The top places at a density of 0.80 (the top floorplan record). Tree
+nets that end on a sector's clock pin keep the default routing rule. With the
+tree's double spacing such a net needs three tracks where it enters the pin,
+and the sector's abstract leaves one, so global routing counted two tracks
+over at each of these pins.
 
 Sectors route M1 to M6 with their supply pins on M6. The top routes signals up
 to M7 and carries its power grid on M7 to M9, with M7 straps over the whole

@@ -36,6 +36,14 @@ S6     sector   GDS           +52.8 ps         0           +12.3 ps   n/a       
 S7     sector   GDS           +61.3 ps         0           +11.8 ps   n/a          0         61.2%  (8)
 S8     sector   GDS           +66.2 ps         0           +8.8 ps    n/a          0         62.7%  dcb4568
 T10    top      GDS           +127.2 ps        0           +8.1 ps    0            0         83.5%  dcb4568
+S9     sector   GDS           +102.6 ps        0           +12.3 ps   832          0         63.6%  f287636
+T11    top      GDS           +144.6 ps        0           +6.6 ps    3            0         83.5%  (9)
+T12    top      GDS           +124.4 ps        0           +8.3 ps    26           0         93.1%  (9)
+T13    top      GDS           +126.4 ps        0           +3.8 ps    1            0         91.6%  (9)
+T14    top      GDS           +125.0 ps        0           +4.4 ps    3            0         91.2%  (9)
+T15    top      GDS           +127.9 ps        0           +4.7 ps    3            0         91.6%  (9)
+T16    top      GDS           +106.5 ps        0           +8.3 ps    1            0         90.1%  cceca23
+T17    top      GDS           +140.1 ps        0           +6.1 ps    3            0         n/a    (9)
 =====  =======  ============  ===============  ==========  =========  ===========  ========  =====  ============
 
 (*) T5 ran with the change of d85febc's port buffers but without its
@@ -46,7 +54,10 @@ with the free register policy; (3) the top of S2, its own enables gated as
 well; (4) gates of 16 bits, not in the link receiver, slew margin 10%; (5)
 the top of S4, gated; (6) the top of S4, not gated; (7) the area RTL with
 the table relayout, flow of db1aa29; (8) the same with scan_en free in
-layout. Area is the utilization of the core by cells and macros,
+layout; (9) the outline trials of the record Top outline of release 1.1,
+on the sector of S9 (T16 is the outline kept). S9's overflow is the global
+router's, which detailed routing closes with no violation. Area is the
+utilization of the core by cells and macros,
 fill left out. The top's runs used the views of S1. Overflow is in tracks
 at the end of global routing, DRC the detailed router's violation count.
 
