@@ -11,10 +11,14 @@ TOP_IR_LEF ?= build/topo_sector/views/topo_sector.lef
 TOP_IR_BUMPS ?= signoff/topo_top.bumps.toml
 TOP_IR_LIMITS ?= signoff/topo_top.limits.toml
 TOP_IR_TABLE ?= runs/top_ir_drop.rst
-# Each sector's sign-off power on the sustained workload. The top's own
-# cells take power_mw of the top's sign-off report less the sectors, or 20 mW
-# when there is no report; a number here overrides both.
-TOP_IR_SECTOR_MW ?= 149
+# Each sector's sign-off power on the sustained workload, rounded up to a
+# milliwatt, from the sector's sign-off report (none without it, which stops
+# the check). The top's own cells take power_mw of the top's sign-off report
+# less the sectors, or 20 mW when there is no report; a number here
+# overrides both.
+TOP_IR_SECTOR_REPORT ?= build/signoff/topo_sector/report.json
+TOP_IR_SECTOR_MW ?= $(shell python3 -c 'import json, math, sys; \
+  print(math.ceil(json.load(open(sys.argv[1]))["figures"]["power_mw"]))' $(TOP_IR_SECTOR_REPORT) 2>/dev/null)
 TOP_IR_TOP_MW ?=
 TOP_IR_REPORT ?= build/signoff/topo_top/report.json
 # The bump grid of scripts/bump_sources.tcl: VSS sits half a pitch off VDD
