@@ -754,9 +754,10 @@ and each sector 0.5%.
 The density is set by the sectors. The plan counted 2 mW for each 64x64 macro
 and 3 mW for the 256x64, 31 mW a sector, and 25 mW of logic for 26,000 cells
 in 0.0141 mm2, about 4 W/mm2, and the feed grid below is derived from that
-figure. In sign-off run R3 (e7bac7e) the power check gave a sector 148.9 mW at
+figure. In sign-off run R8 the power check gave the area sector 139.8 mW at
 TT on the sustained workload, 101.1 mW of it in its 15 macros, which is
-3.3 W/mm2 over the 0.0448 mm2 die. Each macro counts 5.5 to 6.9 mW there. That
+3.9 W/mm2 over the 0.0362 mm2 die (release 1.0: 148.9 mW over 0.0448 mm2,
+3.3 W/mm2). Each macro counts 5.5 to 6.9 mW there. That
 is the power of its own view on the workload (2.5 mW for the code table,
 4.3 mW for a FIFO macro and 4.9 mW for a label macro) plus the planned 2 mW,
 or 3 mW for the 256x64, which the sector's sign-off limits add to every macro.
@@ -773,22 +774,26 @@ The scaling holds only if the top's upper straps keep the metal share of the
 measured case, which keeps the grid's sheet resistance, and each bump lands on
 a strap crossing. The derivation asked for M8 and M9 straps at 19 um, half the
 bump pitch. The grid as placed has M7, M8 and M9 straps at a 10.8 um pitch.
-Each bump feeds every M9 strap under its pad, which gives 1,290 feed points on
-VDD and 1,260 on VSS, with the VSS bumps half a pitch off those of VDD.
+Each bump feeds every M9 strap under its pad where the strap runs, which gives
+999 feed points on VDD and 925 on VSS on the die of release 1.1, with the VSS
+bumps half a pitch off those of VDD.
 
-R3 measured the drops below. The sector's figures come from sign-off, with
-the sector fed at its 61 M6 supply pins on each net. At the top, sign-off's
+R8 measured the drops below. The sector's figures come from sign-off, with
+the sector fed at its 55 M6 supply pins on each net. At the top, sign-off's
 drop check puts each sector's whole current on the line through its centre and
-reads 3.95% on VDD and 3.83% on VSS. That check stays open as a limitation of
-the tool, and ``make check-top-ir`` stands in for it. It spreads each sector's
-current over the crossings of the top's M7 straps with the sector's M6 pins
-(1,464 or 1,525 a sector on each net, by where the straps fall).
+reads 4.18% on VDD and 4.32% on VSS (3.95% and 3.83% on release 1.0's top).
+That check stays open as a limitation of the tool, and ``make check-top-ir``
+stands in for it. It spreads each sector's current over the crossings of the
+top's M7 straps with the sector's M6 pins (9,460 on VDD and 9,570 on VSS over
+the die). The top's share is higher than in release 1.0 (0.754% and 1.251%).
+The smaller die has a fifth fewer crossings (11,834 a net in 1.0) and a
+quarter fewer feed points for 6% less current (1,612 mA a net against 1,717).
 
 =====  ==================  ===========================  ==========
 Rail   Sector (0.5%)       Top, current spread (2.0%)   Sum (2.5%)
 =====  ==================  ===========================  ==========
-VDD    0.434% (3.04 mV)    0.754% (5.28 mV)             1.19%
-VSS    0.463% (3.24 mV)    1.251% (8.76 mV)             1.71%
+VDD    0.345% (2.42 mV)    1.023% (7.16 mV)             1.37%
+VSS    0.354% (2.48 mV)    1.653% (11.57 mV)            2.01%
 =====  ==================  ===========================  ==========
 
 Modes and constraints
@@ -856,7 +861,10 @@ word against the model. Each bench drives the link words,
 the configuration packets and the resets, and prints its figures. Unit tests
 of the front end, the cluster engine and the top (``tests/unit/front``,
 ``tests/unit/engine``, ``tests/unit/top``) run each part against a stand-in
-for its neighbors.
+for its neighbors. The engine's load testbench feeds it at full rate,
+measures the Overload table and runs the cases C1, C2 and C4 of the design
+review and a row that asks for more than 3 stall cycles, each against the
+reference model and the status flags.
 
 =============  =============================================================
 Bench          Runs
@@ -906,6 +914,7 @@ The project's own scripts measure the rest:
 * a scan shift simulation through every chain
 * a short four-state simulation in which no control output is unknown after reset
 * that no netlist holds fakeregfile_128x64
+* that every path under a crossing bound is a crossing or a raw reset
 
 The mutation check puts single faults into the RTL and runs each bench
 against them. Both benches reach the pass mark, and line and branch coverage
@@ -918,7 +927,11 @@ the sign-off command in full (the sign-off record), with R3's figures. The
 sector signs off. The top is open only on the drop check, which puts each
 sector's current on the line through its centre, and the project's own
 network check stands in for it. Figures that rest on the macros'
-typical-only models are estimates.
+typical-only models are estimates. On the area RTL and the derived
+outlines, run R8 took both levels through the sign-off command in full: the
+sector is open only on its record of release 1.0's figures, and the top on
+that record, on its levels check, which waits for the sector, and on the
+same drop check.
 
 RTL freeze
 ==========
