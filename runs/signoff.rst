@@ -577,3 +577,127 @@ Among the control survivors are three of the new labeler code (the label
 line's write, a window label bit and the carried label's rewrite), which the
 top's bench does not reach in its draw; the sector's bench, whose draw holds
 other mutants, is the one that exercises the labeler.
+
+Run R8, the area sector and the resized top
+-------------------------------------------
+
+R8 takes both levels of main through the sign-off command and the project's
+checks, as a rehearsal of the 1.1 release run: the sector of S9 (the DEF of
+R7 again, byte for byte) and the top on its derived outline (T16 in the
+first pass record, the record Top outline of release 1.1). It ran on the
+working build of a new machine whose cache had been emptied, so every level
+was built again from the committed files of 19b1762 and of the commits that
+followed, one part at a time, not by one ``make signoff`` on a clean clone.
+
+=====================================  =========  ========  ==========================================
+Part                                   Threads    Time      Verdict
+=====================================  =========  ========  ==========================================
+sector sign-off, first                 8          25 min    OPEN, on the record row alone
+top sign-off, first                    10         40 min    FAIL: levels, record; ir open
+sector sign-off (R8)                   12         23 min    OPEN, on the record row alone
+top sign-off (R8)                      14         35 min    OPEN: ir (tool row), levels, record
+hand-off and project checks            4 to 6     about     every check passes (below)
+                                                  45 min
+=====================================  =========  ========  ==========================================
+
+The first top run failed its levels check (``no run of its own has judged
+this GDS``): the sector had been laid out again after its first run, with
+the same DEF but a new GDS, whose timestamps differ. Without a judged
+sector the top counted none of the sectors' power (10.3 mW for the die),
+so its drop check read 0.37% on VDD and stopped on VSS at a feed point that
+lay beyond the ends of the M9 straps (``power.sources: ['M9', 36.56,
+342.0] lies on no wire of VSS``). The feed points are now kept to where
+each strap runs (bb0e063). The sector was then run again on its final GDS
+and the top after it, which is R8.
+
+The sector ends as R7 did::
+
+    PASS  ir           2 of 2 items passed, 859 s
+    PASS  mutants      2 of 2 items passed, 943 s
+    PASS  rtl          7 of 7 items passed, 1405 s
+    OPEN  record       8 of 16 items passed, 0 s
+    SIGNOFF OPEN topo_sector (not signed off): 28 passed; open: record; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+The top is open on three checks, each listed::
+
+    PASS  drc          3 of 3 items passed, 1891 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail topo_sector: build/signoff/topo_sector/report.json says OPEN
+    OPEN  ir           0 of 2 items passed, 573 s
+            fail drop/VDD: 4.1793 % (at most 2), 29.3 mV at u_sector6 (605.265, 79.679) [open: tool: ...]
+            fail drop/VSS: 4.3201 % (at most 2), 30.2 mV at u_sector5 (363.585, 80.063) [open: tool: ...]
+    OPEN  record       13 of 19 items passed, 0 s
+    SIGNOFF OPEN topo_top (not signed off): 27 passed; open: ir, levels, record; not applicable: frozen,
+      antenna, rebuilt, faults
+
+Levels is open because the sector's own run is open on its record row, and
+it closes with it. The drop check was tried again with this version of the
+sign-off command (1.6d) and still puts each sector's whole current on one
+terminal at the sector's centre; ``make check-top-ir`` stands in.
+
+=========================  ====================  ====================
+Figure, top                R6 (9e15dbb)          R8
+=========================  ====================  ====================
+logic cells                19,657                19,814
+placed cells               30,499                33,463
+die                        1102.0 x 394.5 um     968.9 x 343.7 um
+setup, func SS             +163.2 ps             +123.9 ps
+hold, FF                   +10.0 ps              +8.8 ps
+power (TT, workload)       1,201.8 mW            1,128.5 mW
+event latency (bench)      541 cycles            541 cycles
+mutants                    26 of 30, 14 of 20    26 of 30, 14 of 20
+coverage, lines/branches   99.0% / 97.4%         99.3% / 98.1%
+DRC beyond stock           none                  none (679 of 3,395 windows)
+all cells, both levels     1,027,513             770,670
+=========================  ====================  ====================
+
+The sector's figures are R7's (the record's R7 table): 93,857 logic cells,
++109.0 ps setup, +12.2 ps hold, 0.354% drop, 139.8 mW. The top's mutation
+check passes, but its follow-up on the survivors was again stopped by the
+kernel for memory (``yosys exited with -9``), so the survivors rest on
+simulation alone.
+
+Project checks on R8's layouts
+------------------------------
+
+=============================  ==============================================================
+Check                          R8
+=============================  ==============================================================
+check-vt                       10.18% SLVT in the sector, 1.23% in the top
+check-utilization              52.05% at the start, 63.6% routed; channels 2.07 to 2.17 um;
+                               the top's rows 15.65% used
+check-crossing-bounds          20 paths into 20 first stages, 17 into the top's 17 bounded
+                               pins, none inside one clock, both modes at both levels
+check-clock-tree               core_clk skew at SS 40.9 ps in the sector, 33.9 ps in the top
+                               (bound 55.6 ps); link_clk 3.9 ps
+check-flat-timing              four sessions met; worst setup +9.8 ps (func SS, inside a
+                               sector), worst hold +4.3 ps (func FF, inside a sector)
+check-idle-power               2.1% (sector 1.9%, top 7.2%, limit 15%)
+check-top-ir                   1.023% on VDD, 1.653% on VSS (limit 2.0%)
+check-scan                     every chain shifts at both levels (top: 1,360 and 26,271 to
+                               26,312 flops a chain)
+check-reset-x                  no control output unknown 48 cycles after reset, at both levels,
+                               on the routed netlists and the RTL
+check-views                    80 of 80 reads pass; the resolved constraints agree with the
+                               source in every figure at every corner
+=============================  ==============================================================
+
+Each check's bad input failed as it must. Three checks needed a fix first,
+each at its cause: the utilization check's bad case moved a sector by
+1.5 um, which left a 2.16 um channel under 12 um, so it passed (it now
+moves it 12 um, 211a006); the idle power window waited for all 836 clock
+gates of the sector, the 835 that synthesis inferred among them, to be off
+at once, which never happened (it now waits for the RTL's own gates,
+dc8a9dc); and the top's drop check took release 1.0's sector power (it now
+takes the sector's report, 5b84b72). The clock-tree, crossing-bound,
+utilization, idle-power and flat-timing checks read the first top run's
+outputs, on the same top DEF as R8.
+
+Flat timing's worst setup inside a sector, +9.8 ps on
+``u_engine.u_resolver.tile[4][3][0][8]`` to ``quarter[4][3][35]`` in
+``u_sector3``, reads +181.9 ps in the sector alone with the sector's full
+SPEF and its resolved constraints at SS. In the flat session each full adder
+on the path is 7 to 10 ps slower (the data path takes 1,035 ps against
+864 ps). The flat session reads the sector's inner nets reduced, which is
+the likely cause; it was not traced further.

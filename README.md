@@ -11,146 +11,103 @@ fakeregfile_64x64, and the die holds 120 macros in all.
 
 ![routed top](runs/images/topo_top_route.png)
 
-The routed top of the release run R6: sectors 0 to 3 in the north row, 4 to 7
-mirrored in the south row, the spine of top logic between them, a strip of
-rows along each long edge for the link clock, and the output pins on the
-east edge. The routed sector is in runs/images/topo_sector_route.png.
+The routed top of sign-off run R8 on main: sectors 0 to 3 in the north row,
+4 to 7 mirrored in the south row, the spine of top logic between them, four
+rows along each long edge for the link inputs, and the output pins on the
+east edge. The routed sector is in runs/images/topo_sector_route.png, and
+release 1.0's layouts in the same folder with the suffix `_r6`.
 
 ## Targets and results
 
-R6 is the release run: `make signoff` on a clean clone of 9e15dbb with
-`build/` linked to an empty folder on a new machine, alone on it, then
-`signoff run --release` at both levels on the same build (the record Sign-off
-runs, section Release run R6). It built both levels from the committed files,
-ran the sign-off command in full on the sector and the top, collected the
-hand-off and ran every project check. Paths through the memories rest on
-their typical-only views and are estimates.
+R8 is the sign-off run of main for release 1.1: the area sector and the top
+on its derived outline, each through the sign-off command in full, then the
+hand-off and every project check, on the working build of dc8a9dc with the pending rows of 43d9910 (the
+record Sign-off runs, section Run R8). It is a rehearsal, not the release
+run, which builds from an empty folder on a clean clone. Release 1.0 (R6,
+9e15dbb) is beside it. Paths through the memories rest on their
+typical-only views and are estimates.
 
-| target | specification or limit | measured | run (commit) |
-|---|---|---|---|
-| core_clk, sector | 1.111 ns at SS | +62.6 ps setup (func, SS), +8.0 ps hold (FF), both modes, all corners | sign-off, R6 (9e15dbb) |
-| core_clk, top | 1.111 ns at SS | +163.2 ps setup (func, SS), +10.0 ps hold (FF), both modes, all corners | sign-off, R6 (9e15dbb) |
-| link_clk | 1.5625 ns | sector +139.5 ps setup (SS), +14.6 ps hold (FF); top, into the sectors' views, +406.3 ps setup (SS), +14.4 ps hold (FF) | make check-views, R6 (9e15dbb) |
-| across the hierarchy | met, flat | all four sessions met with propagated clocks; worst setup +58.9 ps (func, SS, inside a sector), worst hold +10.0 ps (FF, inside the top), across a sector boundary +229.7 ps setup and +14.3 ps hold | make check-flat-timing, R6 (9e15dbb) |
-| placed timing | within 55 ps | +86.5 ps sector, +71.9 ps top, after setup repair at placement | the record Placed timing after the engine fixes (8b45fbe) |
-| sector size | about 126,000 cells (corrected plan), ceiling 252,000 | 125,982 logic cells, 140,831 placed | sign-off, R6 (9e15dbb) |
-| top size | about 11,000 cells of its own planned, ceiling 22,000 | 19,657 logic cells, 30,499 placed | sign-off, R6 (9e15dbb) |
-| all cells | about 1.03 million logic cells (corrected plan) | 1,027,513 logic cells over both levels | sign-off, R6 (9e15dbb) |
-| outlines | sector 44,800 um2, top 435,000 um2 | 44,764 um2, 434,726 um2 | sign-off, R6 (9e15dbb) |
-| CELLS_PER_CYCLE | 6 to 8 | 8 | the first synthesis record (3934e92) |
-| event period | 360 cycles | 262 cycles | sign-off bench, test=workload, R6 (9e15dbb) |
-| event latency | 600 cycles | 541 cycles | sign-off bench, test=workload, R6 (9e15dbb) |
-| DRC | no rule beyond stock | none at either level (top: 888 of 4,440 windows drawn) | sign-off, R6 (9e15dbb) |
-| SLVT share | at most 25% | 4.0% sector, 2.4% top | make check-vt, R6 (9e15dbb) |
-| utilization at start | 52% | 52.0% (59.0% routed) | make check-utilization and sign-off, R6 (9e15dbb) |
-| top channels | at most 12 um | 10.82 um | make check-utilization, R6 (9e15dbb) |
-| clock skew | 5% of the period or 30 ps | sector core_clk 30.5 ps, top 49.0 ps at SS (bound 55.6 ps) | make check-clock-tree, R6 (9e15dbb) |
-| static IR, sector | 0.5% | 0.463% (3.24 mV) | sign-off, R6 (9e15dbb) |
-| static IR, top | 2.0% | 0.754% VDD, 1.251% VSS with each sector's current over its pins; sign-off reads 3.95% with it on one terminal at the sector's centre (tool row) | make check-top-ir and sign-off, R6 (9e15dbb) |
-| static IR, both levels | 2.5% | 1.19% VDD, 1.71% VSS | sign-off and make check-top-ir, R6 (9e15dbb) |
-| idle power | at most 15% of sustained | 1.4% of standard-cell power (chip at TT: 5.4 of 398.8 mW) | make check-idle-power, R6 (9e15dbb) |
-| scan shift, every chain | passes | passes at both levels | make check-scan, R6 (9e15dbb) |
-| four-state reset | no control output unknown | passes at both levels | make check-reset-x, R6 (9e15dbb) |
-| coverage | 90% lines and branches (sign-off limit) | sector 99.7% / 98.6%, top 99.0% / 97.4% | sign-off, R6 (9e15dbb) |
-| mutants | 85% caught, 70% in control (sign-off limits) | sector 28 of 30 and 15 of 20, top 26 of 30 and 14 of 20 | sign-off, R6 (9e15dbb) |
-| withdrawn macro | in no netlist | none | make check-withdrawn, R6 (9e15dbb) |
-| hand-off views | read back clean | 48 of 48 reads pass at both levels; the resolved constraints give the source's worst slack per clock and port group | make check-views, R6 (9e15dbb) |
+| target | specification or limit | main, R8 | release 1.0, R6 (9e15dbb) | measured by |
+|---|---|---|---|---|
+| core_clk, sector | 1.111 ns at SS | +109.0 ps setup (func, SS), +12.2 ps hold (FF) | +62.6 ps, +8.0 ps | sign-off |
+| core_clk, top | 1.111 ns at SS | +123.9 ps setup (func, SS), +8.8 ps hold (FF) | +163.2 ps, +10.0 ps | sign-off |
+| link_clk | 1.5625 ns | sector +140.1 ps setup (SS), +14.7 ps hold (FF); top, into the sectors' views, +439.2 ps setup (SS), +12.9 ps hold (FF) | +139.5 ps, +14.6 ps; +406.3 ps, +14.4 ps | make check-views |
+| across the hierarchy | met, flat | all four sessions met with propagated clocks; worst setup +9.8 ps (func, SS, inside a sector), worst hold +4.3 ps (FF, inside a sector); across a sector boundary +205.8 ps setup and +12.3 ps hold | +58.9 ps, +10.0 ps; +229.7 ps, +14.3 ps | make check-flat-timing |
+| placed timing | within about 5% of the period | +102.6 ps sector (flow, routed), +88.6 ps top placed | +86.5 ps, +71.9 ps placed | the flow's reports (S9, T16) |
+| sector size | about 26,000 cells planned; bar for 1.1: 95,000 | 93,857 logic cells, 119,250 placed | 125,982, 140,831 | sign-off |
+| top size | about 11,000 cells of its own planned, ceiling 22,000 | 19,814 logic cells, 33,463 placed | 19,657, 30,499 | sign-off |
+| all cells | about 219,000 (plan) | 770,670 logic cells over both levels | 1,027,513 | sign-off |
+| outlines | sector 44,800 um2, top 435,000 um2 | 36,242 um2 (239.5 x 151.3 um), 332,967 um2 (968.9 x 343.7 um, 2.82:1) | 44,764, 434,726 | sign-off |
+| CELLS_PER_CYCLE | 6 to 8 | 8 | 8 | the first synthesis record (3934e92) |
+| event period | 360 cycles | 262 cycles | 262 | sign-off bench, test=workload |
+| event latency | 600 cycles | 541 cycles | 541 | sign-off bench, test=workload |
+| DRC | no rule beyond stock | none at either level (top: 679 of 3,395 windows drawn) | none | sign-off |
+| SLVT share | at most 25% | 10.2% sector, 1.2% top | 4.0%, 2.4% | make check-vt |
+| utilization at start | 52% | 52.05% (63.6% routed) | 52.0% (59.0%) | make check-utilization and sign-off |
+| top channels | at most 12 um | 2.17 um | 10.82 um | make check-utilization |
+| clock skew | 5% of the period or 30 ps | sector core_clk 40.9 ps, top 33.9 ps at SS (bound 55.6 ps) | 30.5 ps, 49.0 ps | make check-clock-tree |
+| static IR, sector | 0.5% | 0.354% (2.48 mV) | 0.463% | sign-off |
+| static IR, top | 2.0% | 1.023% VDD, 1.653% VSS with each sector's current over its pins; sign-off reads 4.18% and 4.32% with it on one terminal at the sector's centre (tool row) | 0.754% VDD, 1.251% VSS | make check-top-ir; sign-off's own check is open (tool row) |
+| static IR, both levels | 2.5% | 1.37% VDD, 2.01% VSS | 1.19% VDD, 1.71% VSS | sign-off and make check-top-ir |
+| idle power | at most 15% of sustained | 2.1% of standard-cell power (chip at TT: 6.8 of 326.5 mW) | 1.4% | make check-idle-power |
+| scan shift, every chain | passes | passes at both levels (top chains of 1,360 and 26,271 to 26,312 flops) | passes | make check-scan |
+| four-state reset | no control output unknown | passes at both levels, gates and RTL | passes | make check-reset-x |
+| coverage | 90% lines and branches (sign-off limit) | sector 99.9% / 99.0%, top 99.3% / 98.1% | 99.7% / 98.6%, 99.0% / 97.4% | sign-off |
+| mutants | 85% caught, 70% in control (sign-off limits) | sector 27 of 30 and 14 of 20, top 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20, 26 of 30 and 14 of 20 | sign-off |
+| withdrawn macro | in no netlist | none | none | make check-withdrawn |
+| crossing bounds | only crossings | 20 paths into the sector's first stages and 17 into the top's bounded reset pins, none inside one clock, both modes | not checked | make check-crossing-bounds |
+| hand-off views | read back clean | 80 of 80 reads pass at both levels (LEF, GDS, Liberty at three corners, SPEF, constraints); the resolved constraints give the source's worst slack per clock and port group at every corner | 48 of 48 | make check-views |
+
+## Status at this commit
+
+Nothing on main is signed off yet. The sector's sign-off run ends
+`SIGNOFF OPEN topo_sector` (28 checks passed), open only on the record
+check: `runs/signoff.csv` holds release 1.0's figures until the 1.1 release
+run renews it with `--record` (the row `topo_sector:record` in
+`signoff/pending`). The top's run ends `SIGNOFF OPEN topo_top` (27 passed),
+open on the same record row (`topo_top:record`), on its levels check, which
+waits for the sector's own run to say PASS, and on the static drop under its
+tool row. That check still puts each sector's whole current on one terminal
+at the sector's centre, where no M7 strap of the top runs, and reads
+4.18% on VDD and 4.32% on VSS. `make check-top-ir` stands in, with the
+current spread over the sectors' supply pins.
+
+Closed for release 1.1 at this commit: the area RTL (reviewed, findings C1
+to C7), the sector at 93,857 logic cells, the sector's and the top's
+outlines derived in the specification and built, both levels through the
+sign-off command, the hand-off, every project check, the engine's load
+testbench with the review's cases, and the crossing-bound check. Open: the
+release run itself (`make signoff` from an empty build on a clean clone,
+then `--release` at both levels), which renews `runs/signoff.csv`.
+
+Weaknesses that stay open:
+
+- The top's mutation check passes, but its follow-up on the survivors was
+  stopped by the kernel for memory (R7 measured its two proofs at about 30
+  and 24 GB side by side), so the survivors rest on simulation alone.
+- Global routing of the top ends one track over on M2 in the stage of
+  column 2, which the detailed router closes without a violation (the record
+  Top outline of release 1.1). The sector's global routing ends 832 tracks
+  over, also closed by the detailed router.
+- Flat timing reads +9.8 ps on a resolver path inside a sector that reads
+  +181.9 ps in the sector alone with its full parasitics: in the flat session
+  each full adder on it is 7 to 10 ps slower. The cause is not traced; the
+  flat session reads the sector's inner nets reduced.
 
 ## Release 1.0
 
 Release 1.0 is the design as built by R6 on commit 9e15dbb, and
-`git checkout 9e15dbb` followed by `make signoff` rebuilds it. Main has since
-moved on toward release 1.1 (next section), so its RTL, synthesis and layout
-are no longer those of 1.0.
+`git checkout 9e15dbb` followed by `make signoff` rebuilds it. In R6 the
+sector signs off (`SIGNOFF PASS topo_sector`, 28 checks, and the same with
+`--release`), and the top ends `SIGNOFF OPEN topo_top` (28 passed) and
+`SIGNOFF FAIL topo_top` with `--release`, each on the static drop check
+alone under its tool row. Its sector had 125,982 logic cells on a
+266.3 x 168.1 um die, and its top a 1102.0 x 394.5 um die.
 
-Signed off: the sector. R6's sign-off run gives `SIGNOFF PASS topo_sector`
-(28 checks), and its `--release` run the same (29 checks, the record
-among them).
-
-Not signed off: the top, and so the design as a whole. Its sign-off run
-ends `SIGNOFF OPEN topo_top` (28 checks passed) and its `--release` run
-`SIGNOFF FAIL topo_top` (29 passed), each on the static drop check alone,
-which is the one failure that `--release` lists. The check puts each
-hardened sector's whole current (213 mA) on one terminal at the sector's
-centre, on a line where no M7 strap of the top runs, and reads 3.95% on VDD
-and 3.83% on VSS. In the layout a sector draws through 1,464 or 1,525
-crossings of the top's M7 straps on each net. The project's network check,
-with the current spread over them, reads 0.754% and 1.251% at the top, and
-1.19% and 1.71% with the sector's own drop, against 2.5% (the record Static
-drop of the top's grid with the sectors' current on their pins).
-signoff/pending holds that row alone, as a fault of the tool.
-
-One weakness shows in the top's runs: the mutation check passes, but its
-follow-up on its survivors (equivalence, differences no output uses)
-was stopped by the kernel for memory, so the survivors rest on simulation
-alone (the record Sign-off runs, section Release run R6).
-
-In the sustained workload of the top's testbench the die takes an event every
-262 cycles (specification: 360) and sends each frame 541 cycles after
-its event starts (specification: 600).
-
-Closed: the specification with its review table, the reference model, the
-whole RTL at full size, both testbenches, coverage and mutants at both
-levels, constraints by mode, both levels through clock trees and routing to
-GDS with no router violation and no DRC rule beyond stock, flat timing with
-propagated clocks at SS and FF in both modes, the hand-off with its resolved
-constraints and its read-back, the memory plan and integration notes, and
-every project check. At 9e15dbb the sector's planned size was corrected to
-about 126,000 cells (specification, Size).
-
-## Toward release 1.1
-
-Release 1.1 takes the sector back toward its planned size with the same
-function, clocks, throughput and latency, on smaller outlines. The work so
-far (the record Area recovery of the sector):
-
-- Where the cells are: `make census` counts a synthesized netlist by group
-  and kind. R6's sector held 126,976 cells, 61,142 in the labeler and
-  35,494 in the resolver, with 20,571 inverters on register outputs.
-- Synthesis turns the sector's register enables of 16 bits or more into
-  clock gates (not in the link receiver, not at the top), and layout ties
-  their test enable to `scan_en`, leaves `scan_en` free from the clock tree
-  on so that its tree gets slew repair, and moves the drivers of nets near
-  the slew limit to SLVT before the final database: 108,087 cells on the
-  unchanged RTL.
-- The RTL changes for area (commit 12c30bd), written into the specification
-  first and reviewed (findings C1 to C7 in the review table): saturating
-  partial records, line slots without labels, a 16-slot flush window whose
-  stall may fall on any chunk, pair sums at their width, and a resolver that
-  reads each root twice and keeps only E and the label in its list. Both
-  locked benches pass unchanged, with an event every 262 cycles and frames
-  541 cycles after the event starts, as in 1.0.
-- Storing register complements (the free register policy) would save about
-  14,000 cells more, but sign-off's register check then fails on most of the
-  sector, so it is not used.
-
-| figure | release 1.0 (R6, 9e15dbb) | main so far | run (commit) |
-|---|---|---|---|
-| sector cells from synthesis | 126,976 | 94,414 | synthesis, R7 (a985d5c) |
-| sector logic cells (sign-off size) | 125,982 | 93,857 (bar 95,000) | sign-off, R7 (a985d5c) |
-| sector placed cells | 140,831 | 119,250 | sign-off, R7 (a985d5c) |
-| sector die | 266.3 x 168.1 um (44,764 um2) | 239.5 x 151.3 um (36,242 um2) | sign-off, R7 (a985d5c) |
-| sector core_clk | +62.6 ps setup (func, SS), +8.0 ps hold (FF) | +109.0 ps setup, +12.2 ps hold | sign-off, R7 (a985d5c) |
-| sector static drop | 0.463% | 0.354% | sign-off, R7 (a985d5c) |
-| sector power, TT workload | 148.9 mW | 139.8 mW | sign-off, R7 (a985d5c) |
-| sector mutants | 28 of 30, 15 of 20 | 27 of 30, 14 of 20 | sign-off, R7 (a985d5c) |
-| top die, from the sector and the 1.0 channels | 1102.0 x 394.5 um | 994.8 x 361.0 um | layout, T10 (dcb4568) |
-| top core_clk, flow after routing | +145.0 ps setup, +9.6 ps hold (T6) | +127.2 ps setup, +8.1 ps hold | layout, T10 (dcb4568) |
-
-R7, the sector's sign-off run on a985d5c, passes 28 checks and is open only
-on the record check, because `runs/signoff.csv` holds 1.0's figures until the
-1.1 release run renews it (a row in `signoff/pending`). The routed sector of
-R7 is in runs/images/topo_sector_route_r7.png. The top has been laid out on
-the new sector (T10 in the first pass record) but not signed off, so the
-targets table above keeps R6's top figures.
-
-Open for 1.1: the outlines derived in the specification (the sector still
-starts at 52% of the flow's own sizing, and the top takes its die from the
-sector), the top's sign-off on the new sector, and the release run with
-`--release` at both levels. Until then the design's release is 1.0.
-The top's mutation check on the new RTL, run alone, passes (26 of 30, 14 of
-20), but its follow-up on the survivors still runs out of memory: its two
-proofs take about 54 GB together (the record Sign-off runs, R7).
+Main differs from 1.0 in the sector's RTL for area (the record Area
+recovery of the sector), synthesis clock gates in the sector, the layout
+steps that go with them, the outlines, the engine's load testbench, the
+crossing-bound check, and the records of this work.
 
 ## Using it
 
@@ -161,10 +118,12 @@ The test command, which CI runs on every landing:
 It runs sign-off's lock, design, bench and mutation checks at both levels,
 synthesis, the sector through global placement with its layout gates, the
 withdrawn-macro check, equivalence of the placed sector with its RTL, the
-early sign-off runs of both levels, the floorplan and scan check and the
-view check's bad case. The steps run in three lanes side by side, 15
+early sign-off runs of both levels, the floorplan and scan check, the bad
+cases of the view and crossing-bound checks, and the engine's load
+testbench with the review's cases. The steps run in three lanes side by side, 15
 threads in all: the build of the sector with the checks that read it, the
-sector's function checks, and the top's function checks with its early run.
+sector's function checks with the engine's load testbench, and the top's
+function checks with its early run.
 Each step writes its own log under `build/test`, and the logs are printed
 in order at the end with the list of steps that failed. The top's mutation
 check holds each of its processes to 8 GB, so its two proofs on the
@@ -196,6 +155,10 @@ the release run R6 from an empty `build/` on a new machine (15 cores,
 | whole `make signoff` | 204 min | R6 (9e15dbb) |
 | `signoff run --release`, sector | 50 min | R6 (9e15dbb) |
 | `signoff run --release`, top | 62 min | R6 (9e15dbb) |
+| sector synthesis and layout to GDS, 8 threads | 5 min | R8 |
+| top layout to GDS, 8 threads | 2 min | R8 |
+| sector sign-off run, 12 threads | 23 min | R8 |
+| top sign-off run, 14 threads (DRC 32 min of it) | 35 min | R8 |
 
 `make handoff` collects the GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF at each corner, the constraints of each mode as written and as
@@ -214,6 +177,7 @@ that must fail (`make NAME-broken`), and the records that explain them:
 | check-flat-timing | the top with its eight sectors linked, four propagated sessions | Project checks of the final layout and flat timing |
 | check-idle-power | idle against sustained power | Idle power against sustained load |
 | check-views | every hand-off view read back, resolved constraints against the source | Hand-off views and their read-back |
+| check-crossing-bounds | every path that a crossing bound covers is a crossing or a raw reset | Constraints as layout and sign-off read them |
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS is signed off. The EDA tools that each step uses, with
