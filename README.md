@@ -130,10 +130,11 @@ check holds each of its processes to 8 GB, so its two proofs on the
 survivors, which need more memory than the machine has, stop within two
 minutes and the survivors rest on simulation alone. It gives the same
 verdict and survivors as the run without a limit (the record Sign-off runs,
-R7). On a clean clone of 265b8fb with this Makefile and an empty `build/`,
-alone on a 15-core, 48 GB machine, `make test` took 6 min (the sector's
-function checks 353 s, the top's 226 s, the build lane 267 s), where the
-steps one after another had taken 55 min on 8bc7b89.
+R7). `.ci/run` on a clean clone of 988dfa9 with an empty home folder and an
+empty `build/`, alone on a 15-core, 48 GB machine, passed every step in
+7 min (the sector's function checks 384 s and the load testbench 39 s, the
+top's function checks 239 s and its early run 61 s, the build lane about
+290 s), where the steps one after another had taken 55 min on 8bc7b89.
 
 `make signoff` builds both levels to GDS from the committed files, runs the
 sign-off command on the sector and then on the top, collects the hand-off
