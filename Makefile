@@ -29,7 +29,8 @@ help:
 lock:
 	$(SIGNOFF) lock
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage counts in every landing from the RTL freeze on
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function: function-sector function-top
 

@@ -115,7 +115,7 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs sign-off's lock, design, bench and mutation checks at both levels,
+It runs sign-off's lock, design, bench, coverage and mutation checks at both levels,
 synthesis, the sector through global placement with its layout gates, the
 withdrawn-macro check, equivalence of the placed sector with its RTL, the
 early sign-off runs of both levels, the floorplan and scan check, the bad
