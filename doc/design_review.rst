@@ -196,7 +196,8 @@ None is proved redundant, because the check's own proofs ran out of memory.
      - high, because the frame loses the strongest candidates
      - Each column stage forwards the candidate with the largest key once
        every input shows a candidate or its end word. The merged stream is
-       sorted, so truncation removes the weakest.
+       sorted, so a frame cut at its deadline holds a prefix of the die
+       order, which is empty while a started sector has sent nothing.
      - Top bench, run roots100.
    * - R15
      - The top first learns of an event from its first candidate or status

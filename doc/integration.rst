@@ -179,9 +179,9 @@ level.
 
 The top's own logic leaves reset four cycles after its synchronizer releases,
 and its clock gates are held open four cycles more, so the top starts a few
-cycles after the sectors. Link words that arrive while a FIFO reset request
-is still in flight are dropped, and an event that loses words this way is
-discarded with FIFO_OVF. The first status word of each sector after any core
+cycles after the sectors. Link words that arrive before the FIFO reset
+handshake has ended are dropped (the interface specification gives the first
+edge at which a word is surely taken). The first status word of each sector after any core
 reset carries RESET_DISCARD, whether or not an event was lost, so the first
 frame after power-up shows RESET_DISCARD for every sector that sent one.
 
@@ -196,11 +196,12 @@ Reset                   Each sector                                Top and outpu
                         both sides, the event in flight and the    responses and the router's packet in
                         up queue lost, code table kept             flight lost. The first frame belongs to
                                                                    the first event started after the reset.
-``link_rst_n`` alone    link receiver and FIFO cleared from both   the event in flight ends with a frame
-                        sides, the event in flight discarded with  that carries RESET_DISCARD for every
-                        a status word (RESET_DISCARD,              sector and no candidates
-                        ``RESET_DISCARDS`` counted), core
-                        registers kept
+``link_rst_n`` alone    link receiver and FIFO cleared from both   the discarded event's frame carries
+                        sides, an event whose last word is still   RESET_DISCARD and no candidates for
+                        in the FIFO discarded with a status word   each sector that discarded it
+                        (RESET_DISCARD, ``RESET_DISCARDS``
+                        counted), an event already read out
+                        completed, core registers kept
 ======================  =========================================  =========================================
 
 Power

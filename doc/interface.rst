@@ -105,7 +105,10 @@ A data word whose INDEX is not the expected one (0 with no event open,
 otherwise the previous plus one), or whose EVENT_ID differs from the open
 event's, aborts the open event, which is discarded with FIFO_OVF. A data word
 with INDEX 0 then opens a new event, and any other INDEX is dropped until the
-next INDEX 0.
+next INDEX 0. An INDEX 0 word with the open event's own EVENT_ID thus aborts
+that event (FIFO_OVF) and opens it again. The event's frame then shows the
+flags of the sector's first status word, and the top drops the words of the
+reopened copy.
 
 Configuration
 =============
@@ -200,7 +203,7 @@ Candidate word
 =======  ======  ==============================================
 Bits     Field   Meaning
 =======  ======  ==============================================
-[63:47]  E       energy sum (17 bits, saturated for OVF)
+[63:47]  E       energy sum (17 bits, saturating at 131,071)
 [46]     TAU     tau flag
 [45]     OVF     more than 128 cells
 [44:42]  SECTOR  sector number
@@ -301,7 +304,8 @@ columns further east reach the formatter sooner and give a deadline a few
 cycles earlier. The specification derives the bound. A frame that starts
 at the deadline before the merged end word sets LATE and increments
 ``LATE_FRAMES``, and the words of that event still in flight are taken and
-discarded.
+discarded. A start of an event whose frame has been sent opens nothing, and
+its words are taken and dropped.
 
 Registers
 =========
@@ -457,7 +461,11 @@ for a response. Responses from the spine and from the router wait in one
 8-entry response queue. When a frame ends and a response is waiting, the
 response gets the next cycle, and a frame due in that cycle starts one cycle
 later. A response at the head of the queue therefore waits at most one frame
-(17 cycles).
+(17 cycles). Before it reaches the queue, a sector's response waits until the
+candidate port's output register is free. A candidate or end word that the
+column stages hold there for the merge can keep it waiting until that event's
+deadline, for up to about ``FRAME_DELAY`` (568) cycles, and the router takes
+no other packet meanwhile.
 
 *FIFO.* A link word that finds the FIFO full is dropped, and the event is
 discarded with FIFO_OVF when the read side sees the index break.
@@ -491,10 +499,12 @@ status word has RESET_DISCARD, as after every core reset, and
 
 *link_rst_n alone, at a sector.* The link receiver and the FIFO write side are
 reset, and a synchronized request resets the read side. Words and packets in
-the FIFO are lost. The sector discards the event in flight, sends a status
-word with RESET_DISCARD (CLUSTERS = CANDIDATES = 0) and its end word, and
-increments ``RESET_DISCARDS``. Core registers keep their values. Link words
-are dropped until both sides are out of reset.
+the FIFO are lost. The open event, whose first word has left the FIFO but
+whose last word has not, is discarded. The sector sends its status word with
+RESET_DISCARD (CLUSTERS = CANDIDATES = 0) and its end word, and increments
+``RESET_DISCARDS``. An event whose words have all been read completes
+normally, even while it is still being labeled or resolved. Core registers
+keep their values. Link words are dropped until both sides are out of reset.
 
 *core_rst_n at the top.* It resets the top's logic and the core domain of all
 eight sectors. Frames, responses and the router's packet in flight are lost,
@@ -504,15 +514,29 @@ values. The first frame after the reset belongs to the first event whose
 sector whose status word it carries.
 
 *link_rst_n at the top.* It resets the link side of all eight sectors. Each
-sector discards its event in flight, if it has one, as above. That event's
-frame carries RESET_DISCARD for all sectors and no candidates.
+sector discards its open event, if it has one, and completes an event whose
+words have all been read, as above. In the frame of a discarded event, each
+sector that discarded it has RESET_DISCARD and no candidates.
 
-*After a reset.* A link word or a ``cfg_dn`` access in the first cycle after
-the synchronized reset is released is accepted normally, as far as the FIFO is
-ready. Words that arrive while the FIFO reset request is still in flight are
-dropped, and an event that loses words this way is discarded with FIFO_OVF.
-Each clock gate is forced open during a reset and for 4 cycles after, so a
-reset reaches flops behind a closed gate.
+*After a reset.* A ``cfg_dn`` access in the first cycle after the synchronized
+reset is released is accepted normally. A link word is accepted when it
+arrives on the fourth or a later ``link_clk`` edge after ``link_rst_n`` rises,
+or on the sixth or a later ``link_clk`` edge after ``core_rst_n`` rises, at
+every phase of the two clocks. Earlier words may be dropped, and an event
+whose word 0 is dropped does not start at that sector. After ``link_rst_n``
+rises, the link reset and the write side's FIFO reset request end at the third
+``link_clk`` edge (two synchronizer flops and the reset register), so the
+receiver registers words from the fourth. After ``core_rst_n`` rises, the read
+side's request ends at the third ``core_clk`` edge, at most 3.33 ns later and
+so after at most three ``link_clk`` edges. The write side opens on the third
+``link_clk`` edge after that ``core_clk`` edge (two synchronizer flops and a
+follow flop), which is at most the sixth, and takes the word that arrives on
+it. These figures hold when ``link_rst_n`` was held low for at least 6
+``link_clk`` cycles and ``core_rst_n`` for at least 11 ``core_clk`` cycles. A
+shorter reset keeps the write side closed until the FIFO reset handshake that
+it started has finished, and a synchronizer flop that resolves late adds at
+most one edge. Each clock gate is forced open during a reset and for 4 cycles
+after, so a reset reaches flops behind a closed gate.
 
 Idle
 ====

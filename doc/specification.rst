@@ -277,11 +277,11 @@ stage c - 1, and stage 3 feeds the sorter and the formatter at the east end.
 Each stage has one output register and passes one word a cycle. Responses go
 first, then status words. A candidate goes only when every input shows a
 candidate or an end word of the event, and then the one with the largest key
-goes. The stream that reaches the sorter is thus in the die order, and a cut
-at the frame deadline removes only the weakest candidates. The sorter does not
-need to tell the sectors its lowest key, because any candidate after its 16th
-is known to be lower. It is taken and discarded. The full stage rule is in the
-interface specification.
+goes. The stream that reaches the sorter is thus in the die order, and a frame
+cut at its deadline holds a prefix of that order (see Latency). The sorter does
+not need to tell the sectors its lowest key, because any candidate after its
+16th is known to be lower. It is taken and discarded. The full stage rule is in
+the interface specification.
 
 The sorter has 16 entries and takes one candidate a cycle with the key
 ``{E, ~sector}``. A new entry goes after entries with an equal key. The sorter
@@ -417,9 +417,11 @@ bank take 16 cycles more, which leaves 107 roots at 8.
 Before the resolver was deepened the room at 8 was 163 cycles, enough for
 the 128 roots a sector can hold, and it is now 5 roots short of that. A sector
 with more than 123 roots can make the frame start at the deadline with LATE.
-Because the merged stream arrives in die order, such a frame still holds a
-prefix of that order and loses only its weakest slots. The top bench's
-roots100 run, with 100 roots in every sector, stays within the room.
+A LATE frame holds the candidates that reached the sorter before the deadline.
+Because the merged stream arrives in die order, they are a prefix of that
+order, and the prefix is empty while a started sector has sent nothing, as
+when it is still in its walk or its link pauses inside the event. The top
+bench's roots100 run, with 100 roots in every sector, stays within the room.
 
 Field widths
 ============
@@ -936,9 +938,10 @@ same drop check.
 RTL freeze
 ==========
 
-The RTL is frozen from the commit that added this section. The routed levels
+The RTL is frozen at the commit that the README names, which holds the fixes
+of function faults, and both levels are laid out from it. The routed levels
 went through the sign-off command, the top without its DRC and mutation draw,
 coverage is above 96% of lines and branches at both levels, and both mutation
-draws reach their mark. An RTL change from here on needs a reason from a
-report, a review or a failing test, and is made as an ECO with its own sign-off
-configuration.
+draws reach their mark. A later RTL change needs a reason from a report, a
+review or a failing test, and is made as an ECO on that frozen design, with its
+patch under ``eco/`` and its own sign-off configuration.
