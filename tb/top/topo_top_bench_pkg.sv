@@ -401,6 +401,10 @@ package topo_top_bench_pkg;
           allowed[FLAG_FIFO_OVF] = 1'b1;
           if (!flags[FLAG_FIFO_OVF] && !flags[FLAG_NO_STATUS]) fail($sformatf("event %0d sector %0d: broken index sequence without FIFO_OVF", id, s));
         end
+        if (ev.cut[s]) begin
+          allowed[FLAG_FIFO_OVF] = 1'b1;
+          if (!flags[FLAG_FIFO_OVF] || flags[FLAG_NO_STATUS]) fail($sformatf("event %0d sector %0d: flags %b for an event cut after %0d words, expected FIFO_OVF and a status word", id, s, flags, ev.length[s]));
+        end
         if (ev.silent[s]) begin
           if (flags != 6'b100000) fail($sformatf("event %0d sector %0d: flags %b on a silent link, expected NO_STATUS alone", id, s, flags));
           known[s] = 1'b1;
@@ -1217,10 +1221,10 @@ package topo_top_bench_pkg;
       for (int s = 0; s < 8; s++) cfg_read((s + 2) % 8, s, REG_RESET_DISCARDS);
     endtask
 
-    // Shapes whose runs start apart and join later, then bridges. Two sectors
-    // carry shapes or bridges in each event, so that the frame shows nearly
-    // all of their clusters, and every sector takes its turn in events of
-    // both parities.
+    // Shapes whose runs start apart and join later, then bridges, then a
+    // light pattern. Two sectors carry shapes or bridges in each event, so
+    // that the frame shows nearly all of their clusters, and every sector
+    // takes its turn in events of both parities.
     task test_shapes();
       topo_top_event ev;
       topo_grid_t    grid;
@@ -1249,9 +1253,21 @@ package topo_top_bench_pkg;
         ev.min_candidates = 1;
         queue_event(ev);
       end
+
+      // a light pattern in every sector at eight link phases, which must drop no run
+      patterns.light(grid);
+      for (int e = 0; e < 8; e++) begin
+        ev = new_event();
+        for (int s = 0; s < 8; s++) begin
+          ev.grid[s] = grid;
+          queue_idle(s, e);
+        end
+        ev.min_candidates = 16;
+        queue_event(ev);
+      end
       wait_quiet(6000);
       for (int s = 0; s < 8; s++) begin
-        shadow[s].events = 16'(count + 8);
+        shadow[s].events = 16'(count + 16);
         cfg_read(s, s, REG_RUN_DROPS);
         cfg_read(s, s, REG_EVENTS);
       end
@@ -1272,8 +1288,9 @@ package topo_top_bench_pkg;
       void'(expect_packet(link, 1'b0, dest, addr, 0, 1'b0, 1'b1));
     endfunction
 
-    // EVENT_ID changing in the middle of an event on some links, and
-    // packet-only words inside events
+    // EVENT_ID changing in the middle of an event on some links,
+    // packet-only words inside events, a link that pauses inside an event,
+    // and events cut short
     task test_sequence();
       topo_top_event ev;
       int            count = 6;
@@ -1302,6 +1319,81 @@ package topo_top_bench_pkg;
         cfg_read(s, s, REG_FIFO_OVFS);
         cfg_read(s, s, REG_EVENTS);
       end
+
+      link_pause(1, 1'b1);
+      link_pause(4, 1'b0);
+      cut_short();
+      for (int s = 0; s < 8; s++) cfg_read(s, s, REG_FIFO_OVFS);
+    endtask
+
+    // eight compact showers in every sector
+    function topo_top_event sparse_event();
+      topo_top_event ev = new_event();
+      topo_grid_t    grid;
+      for (int s = 0; s < 8; s++) begin
+        patterns.crowded(grid, 8, 0);
+        ev.grid[s] = grid;
+      end
+      ev.min_candidates = 16;
+      return ev;
+    endfunction
+
+    // link cycles with link_valid at 0, at a place in a link's queue
+    function void queue_gap(int link, int position, int count);
+      link_item_t item;
+      item.valid = 1'b0;
+      item.take_packet = 1'b0;
+      item.word = '0;
+      repeat (count) link_queue[link].insert(position, item);
+    endfunction
+
+    // Link 3 stops for 200 link cycles after the first words of an event,
+    // and goes on with the rest of it or, without resume, with the next
+    // event. The other links send the event whole and pause as long. The
+    // event before it has long finished in every sector, so its frame must
+    // be exact and on time.
+    task link_pause(int position, bit resume);
+      topo_top_event previous = sparse_event();
+      topo_top_event paused = sparse_event();
+      int            start;
+
+      queue_event(previous);
+      start = link_queue[3].size();
+      paused.late_allowed = 1'b1;
+      paused.flags_allowed[FLAG_NO_STATUS] = 1'b1;
+      paused.min_candidates = 0;
+      if (!resume) begin
+        paused.length[3] = position;
+        paused.flags_allowed[FLAG_FIFO_OVF] = 1'b1;
+        shadow[3].fifo_ovfs++;
+      end
+      queue_event(paused);
+      queue_gap(3, start + position, resume ? 200 : 456 - position);
+      for (int k = 0; k < 8; k++) if (k != 3) queue_gap(k, link_queue[k].size(), 200);
+      queue_event(sparse_event());
+      wait_quiet(4000);
+    endtask
+
+    // Events cut short on every link after 1, 3 and 40 words, each followed
+    // in the next link cycle by a whole event, whose word 0 aborts the cut
+    // event and opens its own.
+    task cut_short();
+      int cuts [3] = '{1, 3, 40};
+
+      queue_event(sparse_event());
+      foreach (cuts[i]) begin
+        topo_top_event ev = sparse_event();
+        ev.min_candidates = 0;
+        ev.cut = 8'hFF;
+        for (int s = 0; s < 8; s++) begin
+          ev.length[s] = cuts[i];
+          shadow[s].fifo_ovfs++;
+        end
+        queue_event(ev);
+        queue_event(sparse_event());
+        queue_event(sparse_event());
+      end
+      wait_quiet(4000);
     endtask
 
     bit beam_random = 1'b0;

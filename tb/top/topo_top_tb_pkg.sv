@@ -66,6 +66,12 @@ package topo_top_tb_pkg;
     // word index from which a link sends another EVENT_ID (-1: none)
     int                id_change [8];
 
+    // words a link sends of this event, from word 0
+    int                length [8];
+
+    // links that cut the event short, which their sectors must discard with FIFO_OVF
+    bit [7:0]          cut = '0;
+
     // links that carry idle words in place of this event
     bit [7:0]          silent = '0;
 
@@ -80,6 +86,7 @@ package topo_top_tb_pkg;
     function new();
       foreach (drop_index[k]) drop_index[k] = -1;
       foreach (id_change[k]) id_change[k] = -1;
+      foreach (length[k]) length[k] = 256;
     endfunction
 
     // results under the given sector settings
@@ -96,7 +103,7 @@ package topo_top_tb_pkg;
     function void words(int sector, ref bit [127:0] list [$]);
       topo_grid_t copy = grid[sector];
       list.delete();
-      for (int index = 0; index < 256; index++) begin
+      for (int index = 0; index < length[sector]; index++) begin
         if (silent[sector]) list.push_back(128'd0);
         else if (id_change[sector] >= 0 && index >= id_change[sector]) list.push_back(topo_model_link_word(1'b1, 8'(index), event_id + 10'd37, copy));
         else if (index != drop_index[sector]) list.push_back(topo_model_link_word(1'b1, 8'(index), event_id, copy));
@@ -349,6 +356,28 @@ package topo_top_tb_pkg;
         if (k % 2 == 1 && k >= 4) low = 5;
         start = 8 * random.range(low, high);
         bridge(grid, 8 * (k / 2), start + left[k], start + middle[k], start + right[k], keep_right[k]);
+      end
+    endfunction
+
+    // Rows 22 to 29 of a light pattern of 37 cells in ten clusters (# is
+    // 200, o is 10). Its rows end at most six chains and make at most four
+    // unions.
+    function void light(ref topo_grid_t grid);
+      string rows [8] = '{
+        "...............#.o...##.........................................",
+        "................#...#.#.........#...............................",
+        "....................#.o.........................................",
+        "..............#...#.#.#.o.......#...............................",
+        "................#...#.#.#.......................................",
+        "..............o.#.#.o.#.#.......................................",
+        "................................#.o.#.#.###.....................",
+        ".................................o.o.#.#........................"};
+      clear(grid);
+      foreach (rows[r]) begin
+        for (int column = 0; column < COLUMNS; column++) begin
+          if (rows[r][column] == "#") add(grid, 22 + r, column, 200);
+          else if (rows[r][column] == "o") add(grid, 22 + r, column, 10);
+        end
       end
     endfunction
 

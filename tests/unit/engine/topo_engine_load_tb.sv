@@ -732,6 +732,34 @@ module topo_engine_load_tb;
     send_event(entry);
   endtask
 
+  // Rows 22 to 29 of a light pattern of 37 cells in ten clusters (# is 200,
+  // o is 10). No row ends more than six chains or makes more than four
+  // unions, so nothing may drop, where it stands or moved 8 columns left.
+  task automatic case_light(int group);
+    string rows [8] = '{
+      "...............#.o...##.........................................",
+      "................#...#.#.........#...............................",
+      "....................#.o.........................................",
+      "..............#...#.#.#.o.......#...............................",
+      "................#...#.#.#.......................................",
+      "..............o.#.#.o.#.#.......................................",
+      "................................#.o.#.#.###.....................",
+      ".................................o.o.#.#........................"};
+    int shifts [2] = '{0, -8};
+    load_event entry;
+    foreach (shifts[k]) begin
+      clear_grid();
+      foreach (rows[r]) begin
+        for (int column = 0; column < 64; column++) begin
+          if (rows[r][column] == "#") put(22 + r, column + shifts[k], 200);
+          else if (rows[r][column] == "o") put(22 + r, column + shifts[k], 10);
+        end
+      end
+      entry = new_event($sformatf("light pattern moved %0d columns", shifts[k]), group, CHECK_REFERENCE, 1'b1);
+      send_event(entry);
+    end
+  endtask
+
   // result lines
   int table_file = 0;
 
@@ -807,8 +835,8 @@ module topo_engine_load_tb;
     string verdict;
     string reached;
 
-    directed_names = '{"c1", "c2", "c4a", "c4b", "stall"};
-    directed_labels = '{"C1", "C2", "C4a", "C4b", "stall"};
+    directed_names = '{"c1", "c2", "c4a", "c4b", "stall", "light"};
+    directed_labels = '{"C1", "C2", "C4a", "C4b", "stall", "light"};
     if (!$value$plusargs("cases=%s", cases)) cases = "all";
     if (!$value$plusargs("chains=%s", chain_text)) chain_text = "1-32";
     if (!$value$plusargs("unions=%s", union_text)) union_text = "1-31";
@@ -852,6 +880,7 @@ module topo_engine_load_tb;
           "c2": case_c2(group);
           "c4a": case_c4a(group);
           "c4b": case_c4b(group);
+          "light": case_light(group);
           default: case_stall(group);
         endcase
         drain();
