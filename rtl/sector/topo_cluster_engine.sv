@@ -57,22 +57,68 @@ module topo_cluster_engine
     logic [6:0]  box_max;
   } event_t;
 
+  // A table set is picked when an event opens, and its slot keeps the
+  // event's EVENT_ID, so the sets need not follow the event parity. The
+  // status of a truncated event can leave its slot for the pending queue, so
+  // that the next event takes its set while an older event still holds the
+  // other one.
+  localparam int PENDING_DEPTH = 2;
+
   event_t       slot [2];
   logic         labeling;
   logic         labeling_parity;
   logic         labeling_sequence;
   logic         last_parity;
+  logic         last_event_parity;
+
+  event_t       pending [PENDING_DEPTH];
+  logic [1:0]   pending_count;
+  logic         pending_hold;
+  logic         pending_older;
 
   // opening an event
   logic         word_ready;
   logic         opening;
+  logic         open_set;
+  logic         set_reuse;
+  logic         set_settle;
+  logic         set_blocked;
   logic         opening_blocked;
+  logic         opening_drain;
+  logic         drain_hold;
+  logic         drain_wait;
   logic         accept;
 
   assign opening = !labeling && cell_index == 8'd0;
-  assign opening_blocked = cell_valid && opening && slot[cell_event_id[0]].state != SLOT_FREE;
+
+  // Sets: a free one, the event's own parity first. With both held, the
+  // newer set is taken once its truncated event has settled and its status
+  // has moved to the pending queue.
+  always_comb begin
+    open_set = cell_event_id[0];
+    set_reuse = 1'b0;
+    set_settle = 1'b0;
+    set_blocked = 1'b0;
+    if (slot[cell_event_id[0]].state == SLOT_FREE) begin
+      open_set = cell_event_id[0];
+    end else if (slot[!cell_event_id[0]].state == SLOT_FREE) begin
+      open_set = !cell_event_id[0];
+    end else begin
+      open_set = last_parity;
+      if (!slot[last_parity].discarded || pending_count == 2'(PENDING_DEPTH)) begin
+        set_blocked = 1'b1;
+      end else if (slot[last_parity].state != SLOT_READY || (pending_count != 2'd0 && !pending_hold)) begin
+        set_settle = 1'b1;
+      end else begin
+        set_reuse = 1'b1;
+      end
+    end
+  end
+
+  assign opening_blocked = cell_valid && opening && set_blocked;
+  assign opening_drain = cell_valid && opening && !set_blocked && !set_settle && drain_hold;
   // words outside an event are taken and dropped
-  assign cell_ready = labeling ? word_ready : (opening ? word_ready && !opening_blocked : 1'b1);
+  assign cell_ready = labeling ? word_ready : (opening ? word_ready && !set_blocked && !set_settle && !drain_hold : 1'b1);
   assign accept = cell_valid && cell_ready;
 
   // gearbox and labeler
@@ -89,7 +135,7 @@ module topo_cluster_engine
     .clk(clk),
     .rst(rst),
     .clear(event_abort),
-    .word_valid(cell_valid && (labeling || (opening && !opening_blocked))),
+    .word_valid(cell_valid && (labeling || (opening && !set_blocked && !set_settle && !drain_hold))),
     .word_ready(word_ready),
     .word_group(cell_index[2:0]),
     .word_row(cell_index[7:3]),
@@ -122,6 +168,7 @@ module topo_cluster_engine
   logic [3:0]                flush_drops [2];
   logic                      drain_busy;
   logic [1:0]                flush_pending;
+  logic [1:0]                drop_pending;
   logic                      last_chunk_taken;
 
   assign last_chunk_taken = chunk_take && chunk_row == 5'd31 && chunk_row_last;
@@ -130,7 +177,8 @@ module topo_cluster_engine
     .clk(clk),
     .rst(rst),
     .event_open(accept && opening),
-    .open_parity(cell_event_id[0]),
+    .open_parity(open_set),
+    .open_waiting(cell_valid && opening && !set_blocked && !set_settle),
     .abort(event_abort),
     .event_sequence(labeling_sequence),
     .event_parity(labeling_parity),
@@ -157,7 +205,10 @@ module topo_cluster_engine
     .label_overflow(label_overflow),
     .flush_drops(flush_drops),
     .drain_busy(drain_busy),
-    .flush_pending(flush_pending)
+    .drain_hold(drain_hold),
+    .drain_wait(drain_wait),
+    .flush_pending(flush_pending),
+    .drop_pending(drop_pending)
   );
 
   // unions
@@ -176,9 +227,12 @@ module topo_cluster_engine
   logic [3:0]                fold_room;
   logic [1:0]                clear_tables;
 
-  assign clear_tables[0] = accept && opening && !cell_event_id[0];
-  assign clear_tables[1] = accept && opening && cell_event_id[0];
+  assign clear_tables[0] = accept && opening && !open_set;
+  assign clear_tables[1] = accept && opening && open_set;
 
+  // A union waits while a flush of its set sits in the drop zone. The flush
+  // can take its bank only in a cycle in which no union of its set reads or
+  // links, so unions back to back would hold it there until it is dropped.
   topo_union_unit u_union (
     .clk(clk),
     .rst(rst),
@@ -189,7 +243,7 @@ module topo_cluster_engine
     .request_parity(union_request_parity),
     .space(union_space),
     .drops(union_drops),
-    .issue_allowed(fold_room >= 4'd3),
+    .issue_allowed(fold_room >= 4'd3 && !drop_pending[union_read_parity]),
     .issue(union_issue),
     .read_enable(union_read_enable),
     .read_parity(union_read_parity),
@@ -496,13 +550,20 @@ module topo_cluster_engine
   logic                      send_parity;
   logic [1:0]                send_step;
   logic [4:0]                send_index;
+  logic                      send_pending;
+  logic                      pending_turn;
+  logic                      pending_start;
 
   // Results leave in event order, so only the older of two events in flight
   // may be resolved or sent. It keeps its slot until its end word has gone,
   // which also keeps a discarded event from starting while the resolver is
-  // still finishing the one before.
+  // still finishing the one before. Pending statuses come after the event
+  // that held the other set when they were queued, and before every slot
+  // once that event has gone.
   assign head_parity = (slot[0].state != SLOT_FREE && slot[1].state != SLOT_FREE) ? !last_parity : slot[0].state == SLOT_FREE;
-  assign resolve_start = slot[head_parity].state == SLOT_READY && !slot[head_parity].discarded;
+  assign pending_turn = pending_count != 2'd0 && !pending_hold;
+  assign resolve_start = slot[head_parity].state == SLOT_READY && !slot[head_parity].discarded && !pending_turn && !send_pending;
+  assign pending_start = pending_turn && !send_pending && !sending && !resolver_busy && !resolver_done;
   assign resolve_parity = send_parity;
 
   topo_resolver u_resolver (
@@ -551,8 +612,8 @@ module topo_cluster_engine
   logic [4:0]                sent_candidates;
   logic [7:0]                sent_clusters;
 
-  assign send_discard_start = slot[head_parity].state == SLOT_READY && slot[head_parity].discarded;
-  assign sent = slot[send_parity];
+  assign send_discard_start = slot[head_parity].state == SLOT_READY && slot[head_parity].discarded && !pending_turn && !send_pending;
+  assign sent = send_pending ? pending[0] : slot[send_parity];
   assign sent_candidates = sent.discarded ? 5'd0 : candidates;
   assign sent_clusters = sent.discarded ? 8'd0 : clusters;
 
@@ -610,7 +671,7 @@ module topo_cluster_engine
   // The list word of the next index is read a cycle ahead.
   always_comb begin
     next_index = send_index;
-    if (resolver_done || send_discard_start) begin
+    if (resolver_done || send_discard_start || pending_start) begin
       next_index = 5'd0;
     end else if (word_taken && send_step == STEP_CANDIDATE) begin
       next_index = send_index + 5'd1;
@@ -622,7 +683,7 @@ module topo_cluster_engine
       sending <= 1'b0;
       send_step <= STEP_STATUS;
       send_index <= 5'd0;
-    end else if (resolver_done || send_discard_start) begin
+    end else if (resolver_done || send_discard_start || pending_start) begin
       sending <= 1'b1;
       send_step <= STEP_STATUS;
       send_index <= 5'd0;
@@ -650,6 +711,41 @@ module topo_cluster_engine
     end
   end
 
+  // pending statuses of truncated events
+  logic                      older_end;
+
+  assign older_end = sent_end && !send_pending && send_parity == pending_older;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_pending <= 1'b0;
+      pending_count <= 2'd0;
+      pending_hold <= 1'b0;
+      pending_older <= 1'b0;
+    end else begin
+      if (pending_start) begin
+        send_pending <= 1'b1;
+      end else if (sent_end) begin
+        send_pending <= 1'b0;
+      end
+
+      if (accept && opening && set_reuse) begin
+        pending[pending_count[0]] <= slot[open_set];
+        pending_count <= pending_count + 2'd1;
+        pending_older <= !open_set;
+      end else if (sent_end && send_pending) begin
+        pending[0] <= pending[1];
+        pending_count <= pending_count - 2'd1;
+      end
+
+      if (older_end) begin
+        pending_hold <= 1'b0;
+      end else if (accept && opening && set_reuse) begin
+        pending_hold <= 1'b1;
+      end
+    end
+  end
+
   // event slots
   logic                      sent_end;
 
@@ -661,28 +757,30 @@ module topo_cluster_engine
       labeling_parity <= 1'b0;
       labeling_sequence <= 1'b0;
       last_parity <= 1'b1;
+      last_event_parity <= 1'b1;
       slot[0].state <= SLOT_FREE;
       slot[1].state <= SLOT_FREE;
     end else begin
       // open on the first word, close on the last chunk or an abort
       if (accept && opening) begin
         labeling <= 1'b1;
-        labeling_parity <= cell_event_id[0];
+        labeling_parity <= open_set;
         labeling_sequence <= !labeling_sequence;
-        last_parity <= cell_event_id[0];
-        slot[cell_event_id[0]].state <= SLOT_OPEN;
-        slot[cell_event_id[0]].event_id <= cell_event_id;
-        slot[cell_event_id[0]].discarded <= 1'b0;
-        slot[cell_event_id[0]].by_reset <= 1'b0;
-        slot[cell_event_id[0]].label_overflow <= 1'b0;
-        slot[cell_event_id[0]].runs_dropped <= 8'd0;
-        slot[cell_event_id[0]].run_drop <= 1'b0;
-        slot[cell_event_id[0]].cycles <= 10'd0;
-        slot[cell_event_id[0]].emin <= tau_emin;
-        slot[cell_event_id[0]].seed_min <= tau_seed_min;
-        slot[cell_event_id[0]].core_min <= tau_core_min;
-        slot[cell_event_id[0]].width_max <= tau_width_max;
-        slot[cell_event_id[0]].box_max <= tau_box_max;
+        last_parity <= open_set;
+        last_event_parity <= cell_event_id[0];
+        slot[open_set].state <= SLOT_OPEN;
+        slot[open_set].event_id <= cell_event_id;
+        slot[open_set].discarded <= 1'b0;
+        slot[open_set].by_reset <= 1'b0;
+        slot[open_set].label_overflow <= 1'b0;
+        slot[open_set].runs_dropped <= 8'd0;
+        slot[open_set].run_drop <= 1'b0;
+        slot[open_set].cycles <= 10'd0;
+        slot[open_set].emin <= tau_emin;
+        slot[open_set].seed_min <= tau_seed_min;
+        slot[open_set].core_min <= tau_core_min;
+        slot[open_set].width_max <= tau_width_max;
+        slot[open_set].box_max <= tau_box_max;
       end else if (accept && cell_index == 8'd255) begin
         labeling <= 1'b0;
       end
@@ -691,7 +789,7 @@ module topo_cluster_engine
       end
 
       for (int p = 0; p < 2; p++) begin
-        if (!(accept && opening && cell_event_id[0] == 1'(p))) begin
+        if (!(accept && opening && open_set == 1'(p))) begin
           if (slot[p].state == SLOT_OPEN && labeling_parity == 1'(p) && (event_abort || last_chunk_taken)) begin
             slot[p].state <= SLOT_CLOSING;
             if (event_abort) begin
@@ -705,7 +803,7 @@ module topo_cluster_engine
           if (slot[p].state == SLOT_READY && (resolve_start || send_discard_start) && head_parity == 1'(p)) begin
             slot[p].state <= SLOT_RESOLVING;
           end
-          if (slot[p].state == SLOT_RESOLVING && sent_end && send_parity == 1'(p)) begin
+          if (slot[p].state == SLOT_RESOLVING && sent_end && !send_pending && send_parity == 1'(p)) begin
             slot[p].state <= SLOT_FREE;
           end
 
@@ -729,11 +827,13 @@ module topo_cluster_engine
     end
   end
 
-  assign busy = labeling || chunk_valid || result_valid || slot[0].state != SLOT_FREE || slot[1].state != SLOT_FREE;
+  assign busy = labeling || chunk_valid || result_valid || slot[0].state != SLOT_FREE || slot[1].state != SLOT_FREE
+                || pending_count != 2'd0;
 
-  // At the link rate the table set of a new event is free. It can still be
-  // held by a repeated parity, by an aborted event that let the next one come
-  // early, or by result words that the port did not take.
+  // At the link rate a table set is free for a new event, or taken from a
+  // truncated one. Both can still be held after a repeated parity, by result
+  // words that the port did not take, or with the pending queue full after
+  // truncated events in a row.
   logic                      result_wait;
 
   always_ff @(posedge clk) begin
@@ -745,8 +845,24 @@ module topo_cluster_engine
   end
 
   assert property (@(posedge clk) disable iff (rst)
-    opening_blocked |-> cell_event_id[0] == last_parity || result_wait
-                        || (slot[0].state != SLOT_FREE && slot[0].discarded) || (slot[1].state != SLOT_FREE && slot[1].discarded));
+    opening_blocked |-> cell_event_id[0] == last_event_parity || result_wait || pending_count == 2'(PENDING_DEPTH));
+
+  // the next event's first word waits for the drain: 8 steps and 3 stalls
+  logic [3:0]                drain_run;
+
+  always_ff @(posedge clk) begin
+    if (rst || !opening_drain) begin
+      drain_run <= 4'd0;
+    end else if (drain_run != 4'hf) begin
+      drain_run <= drain_run + 4'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) opening_drain |-> drain_run < 4'(ROW_CHUNKS + 3));
+
+  // a pending status is queued only behind an older event, never sent twice
+  assert property (@(posedge clk) disable iff (rst) accept && opening && set_reuse |-> slot[!open_set].state != SLOT_FREE);
+  assert property (@(posedge clk) disable iff (rst) pending_start |-> pending_count != 2'd0);
 
   // The resolver's reads and its write-back use the closed event's tables,
   // which no bank pipeline reads or writes during the walk. A meeting would
@@ -761,7 +877,8 @@ module topo_cluster_engine
   end
 
   // one event at a time in the resolver and the result words
-  assert property (@(posedge clk) disable iff (rst) resolve_start || send_discard_start |-> !resolver_busy && !resolver_done && !sending);
+  assert property (@(posedge clk) disable iff (rst)
+    resolve_start || send_discard_start || pending_start |-> !resolver_busy && !resolver_done && !sending && !send_pending);
 
   // at most 3 stall cycles from one row's first chunk to the next
   logic [2:0]                row_stalls;
@@ -771,24 +888,24 @@ module topo_cluster_engine
       row_stalls <= 3'd0;
     end else if (chunk_take && chunk_number == 4'd0) begin
       row_stalls <= 3'd0;
-    end else if (boundary_stall) begin
+    end else if (boundary_stall || drain_wait) begin
       row_stalls <= row_stalls + 3'd1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) boundary_stall |-> row_stalls < 3'd3);
+  assert property (@(posedge clk) disable iff (rst) boundary_stall || drain_wait |-> row_stalls < 3'd3);
 
   generate
     if (CELLS_PER_CYCLE == 8) begin : g_ready_check
       logic [2:0] wait_run;
       always_ff @(posedge clk) begin
-        if (rst || !cell_valid || cell_ready || opening_blocked) begin
+        if (rst || !cell_valid || cell_ready || opening) begin
           wait_run <= 3'd0;
         end else if (wait_run != 3'd7) begin
           wait_run <= wait_run + 3'd1;
         end
       end
-      assert property (@(posedge clk) disable iff (rst) cell_valid && !cell_ready && !opening_blocked |-> wait_run < 3'd3);
+      assert property (@(posedge clk) disable iff (rst) cell_valid && !cell_ready && !opening |-> wait_run < 3'd3);
     end
   endgenerate
 

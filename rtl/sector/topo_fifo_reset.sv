@@ -2,8 +2,11 @@
 // the far side follows by holding its own half of the FIFO in reset, and the
 // request stays up until the far side has acknowledged and the local reset
 // has ended. The far side's request is followed here in the same way. The
-// acknowledge leaves two cycles after the pointers were cleared, so the far
-// side never sees it ahead of the cleared pointer.
+// acknowledge rises one cycle after the pointers were cleared, and both cross
+// under the same bound, so they can reach the far side's synchronizers in the
+// same edge. The far side acts on the acknowledge only from acknowledge_seen,
+// one flop after its synchronizer, by when the cleared pointer has passed its
+// own.
 module topo_fifo_reset (
   input  logic clk,
   input  logic reset_next,

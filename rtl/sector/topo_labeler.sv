@@ -15,6 +15,7 @@ module topo_labeler
 
   input  logic                      event_open,
   input  logic                      open_parity,
+  input  logic                      open_waiting,
   input  logic                      abort,
   input  logic                      event_sequence,
   input  logic                      event_parity,
@@ -46,7 +47,10 @@ module topo_labeler
   output logic [1:0]                label_overflow,
   output logic [3:0]                flush_drops [2],
   output logic                      drain_busy,
-  output logic [1:0]                flush_pending
+  output logic                      drain_hold,
+  output logic                      drain_wait,
+  output logic [1:0]                flush_pending,
+  output logic [1:0]                drop_pending
 );
 
   localparam int W = CHUNK_CELLS;
@@ -208,10 +212,18 @@ module topo_labeler
                  && ((chunk_number == 4'd0 && (window_busy || union_space < 5'(S))) || drop_zone_busy);
   assign chunk_take = chunk_valid && !stall;
   assign boundary_stall = chunk_valid && stall;
-  // Empty steps flush the last row of an event. They are taken only before
-  // the next event's first chunk, because inside an event an extra step would
-  // shift the lines out of line with the rows.
-  assign make_virtual = !chunk_valid && drain_count != 4'd0 && !drop_zone_busy && between_events;
+
+  // Empty steps flush the last row of an event. They are taken only between
+  // events, because inside an event an extra step would shift the lines out
+  // of line with the rows. The next event's first word waits for all but the
+  // last of them and is itself the last, so that the drain never waits for
+  // the next event's words. While that word waits, a step waits for the drop
+  // zone only within the row's 3 stall cycles.
+  assign drain_hold = drain_count > 4'd1;
+  assign make_virtual = !chunk_valid && drain_count != 4'd0 && between_events
+                        && (!drop_zone_busy || (open_waiting && stall_count == 2'd3))
+                        && !(event_open && drain_count == 4'd1);
+  assign drain_wait = open_waiting && drain_hold && !make_virtual;
   assign advance = chunk_take || make_virtual;
 
   assign kill_p2 = abort && p2_sequence == event_sequence && !p2_virtual;
@@ -681,6 +693,12 @@ module topo_labeler
     for (int p = 0; p < 2; p++) begin
       flush_drops[p] = 4'd0;
       flush_pending[p] = 1'b0;
+      drop_pending[p] = 1'b0;
+      for (int i = 0; i < S; i++) begin
+        if (window[i].valid && window[i].parity == 1'(p)) begin
+          drop_pending[p] = 1'b1;
+        end
+      end
       for (int i = 0; i < NF; i++) begin
         if (window[i].valid && window[i].parity == 1'(p)) begin
           flush_pending[p] = 1'b1;
@@ -734,7 +752,7 @@ module topo_labeler
     end else begin
       if (chunk_take && chunk_number == 4'd0) begin
         stall_count <= 2'd0;
-      end else if (stall) begin
+      end else if (stall || (drain_wait && stall_count != 2'd3)) begin
         stall_count <= stall_count + 2'd1;
       end
 

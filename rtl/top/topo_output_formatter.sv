@@ -1,11 +1,14 @@
 // Frame timing and the output port. The first event start seen for each event
-// parity opens that event with its EVENT_ID and starts its deadline count. The
-// frame of the oldest open event starts when its merged end word arrives or at
-// the deadline, whichever is first: one header, then the sorter's entries, then
-// empty slots up to 16. Status words fill the header flags, candidates go into
-// the sorter, and responses wait in their own queue until no frame is running.
-// Sectors that have not started an event within 64 cycles of its opening are
-// reported west as silent, so that the column stages stop waiting for them.
+// parity opens that event with its EVENT_ID and starts its deadline count. A
+// start of a newer event while its parity is still open waits as the pending
+// event of that parity, with its own count and start mask, and takes the
+// parity over when the open event's frame starts. The frame of the oldest open
+// event starts when its merged end word arrives or at the deadline, whichever
+// is first: one header, then the sorter's entries, then empty slots up to 16.
+// Status words fill the header flags, candidates go into the sorter, and
+// responses wait in their own queue until no frame is running. Sectors that
+// have not started an event within 64 cycles of its first start are reported
+// west as silent, so that the column stages stop waiting for them.
 module topo_output_formatter
   import topo_pkg::*;
 (
@@ -116,6 +119,12 @@ module topo_output_formatter
   logic        frame_active_q;
   logic [3:0]  slot_q;
 
+  // Pending events by parity
+  logic [1:0]  pending_q;
+  logic [9:0]  pending_id_q [2];
+  logic [9:0]  pending_countdown_q [2];
+  logic [7:0]  pending_started_q [2];
+
   logic        expired;
   logic        head_event;
   logic        head_open;
@@ -125,6 +134,13 @@ module topo_output_formatter
   logic        start;
   logic [1:0]  opening;
   logic [1:0]  open_after_start;
+  logic [1:0]  repeated;
+  logic [1:0]  own_start;
+  logic [1:0]  deferring;
+  logic [1:0]  joining;
+  logic [1:0]  closing;
+  logic [1:0]  handover;
+  logic        handover_first;
 
   assign expired = (countdown_q[next_parity_q] == 10'd0);
   assign head_event = head_valid && (head_kind != KIND_RESPONSE);
@@ -142,28 +158,64 @@ module topo_output_formatter
   assign start_on_deadline = may_start && expired && !start_on_end;
   assign start = start_on_end || start_on_deadline;
 
-  // A repeated start of the event just sent, from a later sector, opens nothing
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      opening[p] = start_valid[p] && !open_q[p]
-                 && !(last_valid_q[p] && last_id_q[p] == start_id[10*p +: 10]);
-    end
-  end
-
-  // Start mask
+  // Start mask windows
   logic [1:0] window_open;
+  logic [1:0] pending_window;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       window_open[p] = open_q[p] && (countdown_q[p] > WINDOW_END);
+      pending_window[p] = pending_q[p] && (pending_countdown_q[p] > WINDOW_END);
       silent[8*p +: 8] = (open_q[p] && !window_open[p]) ? ~started_q[p] : 8'd0;
     end
   end
 
+  // Sort the starts. A repeated start of the event just sent, from a later
+  // sector, opens nothing, and so does a start of a third event of the parity
+  // while one is already pending.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      repeated[p] = last_valid_q[p] && (last_id_q[p] == start_id[10*p +: 10]);
+      opening[p] = start_valid[p] && !open_q[p] && !repeated[p];
+      own_start[p] = start_valid[p] && open_q[p] && (event_id_q[p] == start_id[10*p +: 10]);
+      deferring[p] = start_valid[p] && open_q[p] && !pending_q[p] && !repeated[p]
+                   && (event_id_q[p] != start_id[10*p +: 10]);
+      joining[p] = start_valid[p] && pending_window[p]
+                 && (pending_id_q[p] == start_id[10*p +: 10]);
+      closing[p] = start && (next_parity_q == p[0]);
+      handover[p] = closing[p] && (pending_q[p] || deferring[p]);
+    end
+  end
+
+  // Pending event as it takes the parity over, counted down as if it had
+  // opened at its first start
+  logic [9:0] handover_id [2];
+  logic [9:0] handover_countdown [2];
+  logic [7:0] handover_started [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (pending_q[p]) begin
+        handover_id[p] = pending_id_q[p];
+        handover_countdown[p] = (pending_countdown_q[p] != 10'd0) ? pending_countdown_q[p] - 10'd1 : 10'd0;
+        handover_started[p] = pending_started_q[p] | (joining[p] ? start_sectors[8*p +: 8] : 8'd0);
+      end else begin
+        handover_id[p] = start_id[10*p +: 10];
+        handover_countdown[p] = DEADLINE_COUNT;
+        handover_started[p] = start_sectors[8*p +: 8];
+      end
+    end
+  end
+
+  // The pending event goes next unless the other parity holds an older one
+  assign handover_first = !open_q[!next_parity_q]
+                        || (pending_q[next_parity_q]
+                            && pending_countdown_q[next_parity_q] < countdown_q[!next_parity_q]);
+
   always_comb begin
     open_after_start = open_q;
     if (start) begin
-      open_after_start[next_parity_q] = 1'b0;
+      open_after_start[next_parity_q] = handover[next_parity_q];
     end
   end
 
@@ -209,7 +261,11 @@ module topo_output_formatter
       pop = response_room;
     end else if (head_event && !head_open) begin
       pop = 1'b1;
-    end else if (head_open && head_kind == KIND_STATUS) begin
+    end else if (head_open && !head_is_next) begin
+      // A word of the younger open event ahead of the older one's frame is a
+      // late word of the event that had the parity before it, so drop it
+      pop = 1'b1;
+    end else if (head_is_next && head_kind == KIND_STATUS) begin
       pop = 1'b1;
     end else if (head_is_next && head_kind == KIND_CANDIDATE && !frame_active_q && !start) begin
       pop = 1'b1;
@@ -249,10 +305,13 @@ module topo_output_formatter
       open_q <= '0;
       last_valid_q <= '0;
       next_parity_q <= 1'b0;
+      pending_q <= '0;
       for (int p = 0; p < 2; p++) begin
         countdown_q[p] <= '0;
         status_seen_q[p] <= '0;
         started_q[p] <= '0;
+        pending_countdown_q[p] <= '0;
+        pending_started_q[p] <= '0;
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -261,23 +320,44 @@ module topo_output_formatter
           countdown_q[p] <= DEADLINE_COUNT;
           status_seen_q[p] <= '0;
           started_q[p] <= start_sectors[8*p +: 8];
+        end else if (handover[p]) begin
+          last_valid_q[p] <= 1'b1;
+          countdown_q[p] <= handover_countdown[p];
+          status_seen_q[p] <= '0;
+          started_q[p] <= handover_started[p];
         end else begin
-          if (window_open[p]) begin
+          if (window_open[p] && own_start[p]) begin
             started_q[p] <= started_q[p] | start_sectors[8*p +: 8];
           end
-          if (start && next_parity_q == p[0]) begin
+          if (closing[p]) begin
             open_q[p] <= 1'b0;
             last_valid_q[p] <= 1'b1;
           end
           if (open_q[p] && countdown_q[p] != 10'd0) begin
             countdown_q[p] <= countdown_q[p] - 10'd1;
           end
-          if (head_open && head_kind == KIND_STATUS && head_parity == p[0]) begin
+          if (head_is_next && head_kind == KIND_STATUS && head_parity == p[0]) begin
             status_seen_q[p][head_sector] <= 1'b1;
           end
         end
+
+        if (handover[p]) begin
+          pending_q[p] <= 1'b0;
+        end else if (deferring[p]) begin
+          pending_q[p] <= 1'b1;
+          pending_countdown_q[p] <= DEADLINE_COUNT;
+          pending_started_q[p] <= start_sectors[8*p +: 8];
+        end else begin
+          if (pending_q[p] && pending_countdown_q[p] != 10'd0) begin
+            pending_countdown_q[p] <= pending_countdown_q[p] - 10'd1;
+          end
+          if (joining[p]) begin
+            pending_started_q[p] <= pending_started_q[p] | start_sectors[8*p +: 8];
+          end
+        end
       end
-      if (start) begin
+
+      if (start && !(handover[next_parity_q] && handover_first)) begin
         next_parity_q <= !next_parity_q;
       end
       if (open_after_start == 2'b00) begin
@@ -290,6 +370,19 @@ module topo_output_formatter
     end
   end
 
+  // Pending event checks
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (pending_q & ~open_q) == 2'b00);
+
+  for (genvar p = 0; p < 2; p++) begin : g_pending_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      pending_q[p] |-> pending_id_q[p] != event_id_q[p]
+                       && pending_countdown_q[p] >= countdown_q[p]);
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    open_q != 2'b00 |-> open_q[next_parity_q]);
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (opening[p]) begin
@@ -297,11 +390,19 @@ module topo_output_formatter
         for (int k = 0; k < 8; k++) begin
           flags_q[p][k] <= '0;
         end
-      end else if (head_open && head_kind == KIND_STATUS && head_parity == p[0]) begin
+      end else if (handover[p]) begin
+        event_id_q[p] <= handover_id[p];
+        for (int k = 0; k < 8; k++) begin
+          flags_q[p][k] <= '0;
+        end
+      end else if (head_is_next && head_kind == KIND_STATUS && head_parity == p[0]) begin
         flags_q[p][head_sector] <= head_payload[52:48];
       end
-      if (start && next_parity_q == p[0]) begin
+      if (closing[p]) begin
         last_id_q[p] <= event_id_q[p];
+      end
+      if (deferring[p]) begin
+        pending_id_q[p] <= start_id[10*p +: 10];
       end
     end
   end
@@ -370,6 +471,6 @@ module topo_output_formatter
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
   assign empty = queue_empty && !frame_active_q && !response_valid && !out_valid_q
-               && (open_q == 2'b00) && sorter_empty;
+               && (open_q == 2'b00) && (pending_q == 2'b00) && sorter_empty;
 
 endmodule

@@ -104,9 +104,9 @@ module topo_top_unit_tb;
     return payload;
   endfunction
 
-  // One sector's list for one event: start, wait, status, candidates, end
-  task automatic sector_event(input int n, input int event_id, input int wait_cycles,
-                              input logic [5:0] flags, input int energies[$]);
+  // One sector's list for one event: status, candidates, end
+  task automatic sector_list(input int n, input int event_id, input logic [5:0] flags,
+                             input int energies[$]);
     logic [63:0] status;
     logic [63:0] end_word;
     logic        parity;
@@ -117,15 +117,21 @@ module topo_top_unit_tb;
     status[39:35] = 5'(energies.size());
     end_word = '0;
     end_word[63:54] = 10'(event_id);
-    link_queue[n].push_back(command(4'd3, 76'd1));
-    link_queue[n].push_back(command(4'd1, 76'(event_id)));
-    link_queue[n].push_back(command(4'd4, 76'(wait_cycles)));
     link_queue[n].push_back(command(4'd2, {9'd0, KIND_STATUS, parity, status}));
     foreach (energies[i]) begin
       link_queue[n].push_back(command(4'd2, {9'd0, KIND_CANDIDATE, parity,
                                              candidate_payload(energies[i], n, i, event_id)}));
     end
     link_queue[n].push_back(command(4'd2, {9'd0, KIND_END, parity, end_word}));
+  endtask
+
+  // One sector's event: start, wait, list
+  task automatic sector_event(input int n, input int event_id, input int wait_cycles,
+                              input logic [5:0] flags, input int energies[$]);
+    link_queue[n].push_back(command(4'd3, 76'd1));
+    link_queue[n].push_back(command(4'd1, 76'(event_id)));
+    link_queue[n].push_back(command(4'd4, 76'(wait_cycles)));
+    sector_list(n, event_id, flags, energies);
     link_queue[n].push_back(command(4'd3, 76'd0));
   endtask
 
@@ -724,6 +730,126 @@ module topo_top_unit_tb;
     end
     wait_frame(frame, 2000);
     check_frame(frame, 23, lists, 8'hFF, 1'b0, flags);
+
+    // Start while the parity is open: event 41 is cut short, so event 42
+    // starts before the frame of event 40 and must wait for it. The starts of
+    // event 42 are spread over about 14 cycles, and every sector must be in
+    // its frame.
+    begin
+      int         early [3][8][$];
+      logic [5:0] cut_flags [8];
+      frame_t     first_frame;
+      for (int s = 0; s < 8; s++) begin
+        early[0][s] = '{620 - 7 * s, 410 - s, 95};
+        early[2][s] = '{330 + 9 * s, 120 - s};
+        cut_flags[s] = 6'h01;
+        link_queue[s].push_back(command(4'd3, 76'd1));
+        link_queue[s].push_back(command(4'd1, 76'd40));
+        link_queue[s].push_back(command(4'd4, 76'(200 + s)));
+        link_queue[s].push_back(command(4'd1, 76'd41));
+        link_queue[s].push_back(command(4'd4, 76'(180 + s)));
+        link_queue[s].push_back(command(4'd1, 76'd42));
+        link_queue[s].push_back(command(4'd4, 76'(60 - 2 * s)));
+        sector_list(s, 40, 6'd0, early[0][s]);
+        sector_list(s, 41, cut_flags[s], early[1][s]);
+        link_queue[s].push_back(command(4'd4, 76'd100));
+        sector_list(s, 42, 6'd0, early[2][s]);
+        link_queue[s].push_back(command(4'd3, 76'd0));
+      end
+      for (int e = 0; e < 3; e++) begin
+        for (int s = 0; s < 8; s++) begin
+          lists[s] = early[e][s];
+          flags[s] = (e == 1) ? cut_flags[s] : 6'd0;
+        end
+        wait_frame(frame, 2000);
+        check_frame(frame, 40 + e, lists, 8'hFF, 1'b0, flags);
+        if (e == 0) begin
+          first_frame = frame;
+        end
+      end
+      latency = int'(frame.header_cycle - first_start[42]);
+      $display("start while open: event 42 started %0d cycles after event 40 and %0d before its frame, header %0d cycles after its first start",
+               first_start[42] - first_start[40], first_frame.header_cycle - first_start[42], latency);
+      if (first_frame.header_cycle - first_start[42] < 20) begin
+        fail("start while open: event 42 did not start before the frame of event 40");
+      end
+      if (latency > 569) begin
+        fail($sformatf("start while open: header of event 42 at %0d cycles", latency));
+      end
+    end
+
+    // A pending event is older than an event of the other parity that opens
+    // after it: with no start of event 45, the frames go 44, 46, 47
+    begin
+      int order [3];
+      int skipped [3][8][$];
+      order = '{44, 46, 47};
+      for (int s = 0; s < 8; s++) begin
+        for (int e = 0; e < 3; e++) begin
+          skipped[e][s] = '{200 * e + 10 * s + 50, 25 + e};
+        end
+        link_queue[s].push_back(command(4'd3, 76'd1));
+        link_queue[s].push_back(command(4'd1, 76'd44));
+        link_queue[s].push_back(command(4'd4, 76'd150));
+        link_queue[s].push_back(command(4'd1, 76'd46));
+        link_queue[s].push_back(command(4'd4, 76'd60));
+        link_queue[s].push_back(command(4'd1, 76'd47));
+        link_queue[s].push_back(command(4'd4, 76'd80));
+        for (int e = 0; e < 3; e++) begin
+          sector_list(s, order[e], 6'd0, skipped[e][s]);
+          link_queue[s].push_back(command(4'd4, 76'd30));
+        end
+        link_queue[s].push_back(command(4'd3, 76'd0));
+      end
+      for (int e = 0; e < 3; e++) begin
+        for (int s = 0; s < 8; s++) begin
+          lists[s] = skipped[e][s];
+          flags[s] = 6'd0;
+        end
+        wait_frame(frame, 2000);
+        check_frame(frame, order[e], lists, 8'hFF, 1'b0, flags);
+      end
+    end
+
+    // The frame of event 50 goes at its deadline while event 52 is pending,
+    // and sector 3 sends its list of event 50 only after that. Those late
+    // words must not end up in the frame of event 51 or 52.
+    begin
+      int         overdue [3][8][$];
+      logic [7:0] present [3];
+      logic [5:0] no_flags [8];
+      present = '{8'b1111_0111, 8'hFF, 8'hFF};
+      for (int s = 0; s < 8; s++) begin
+        no_flags[s] = 6'd0;
+        overdue[0][s] = '{620 - 7 * s, 95};
+        overdue[1][s] = '{200 + s};
+        overdue[2][s] = '{330 + 9 * s, 120 - s};
+        link_queue[s].push_back(command(4'd3, 76'd1));
+        link_queue[s].push_back(command(4'd1, 76'd50));
+        link_queue[s].push_back(command(4'd4, 76'd200));
+        link_queue[s].push_back(command(4'd1, 76'd51));
+        link_queue[s].push_back(command(4'd4, 76'd180));
+        link_queue[s].push_back(command(4'd1, 76'd52));
+        link_queue[s].push_back(command(4'd4, 76'((s == 3) ? 300 : 60)));
+        for (int e = 0; e < 3; e++) begin
+          sector_list(s, 50 + e, 6'd0, overdue[e][s]);
+        end
+        link_queue[s].push_back(command(4'd3, 76'd0));
+      end
+      for (int e = 0; e < 3; e++) begin
+        for (int s = 0; s < 8; s++) begin
+          lists[s] = overdue[e][s];
+        end
+        wait_frame(frame, 3000);
+        check_frame(frame, 50 + e, lists, present[e], e == 0, no_flags);
+        latency = int'(frame.header_cycle - first_start[50 + e]);
+        $display("late frame before a pending event: header of event %0d %0d cycles after its first start",
+                 50 + e, latency);
+        if (latency > 569) begin
+          fail($sformatf("late frame before a pending event: header of event %0d at %0d cycles", 50 + e, latency));
+        end
+      end
+    end
 
     // A bare event start from a sector that stays idle wakes the sleeping top,
     // which must stay awake while the start crosses the spine and until the
