@@ -734,7 +734,7 @@ module topo_engine_load_tb;
 
   // Rows 22 to 29 of a light pattern of 37 cells in ten clusters (# is 200,
   // o is 10). No row ends more than six chains or makes more than four
-  // unions, so nothing may drop, where it stands or moved 8 columns left.
+  // unions, and nothing may drop, where it stands or moved 8 columns left.
   task automatic case_light(int group);
     string rows [8] = '{
       "...............#.o...##.........................................",
@@ -758,6 +758,724 @@ module topo_engine_load_tb;
       entry = new_event($sformatf("light pattern moved %0d columns", shifts[k]), group, CHECK_REFERENCE, 1'b1);
       send_event(entry);
     end
+  endtask
+
+  // Arrangements of chain ends and unions. Each pair of columns holds at
+  // most one of two things: a leg down to the row in which its chain ends,
+  // or a stripe down to the last row. Legs hang from a comb bar in row 1, so
+  // that their chain ends share one label and so one bank, or start alone in
+  // row 3 with labels of their own. Stripes start in row 3, in column order,
+  // and a bridge over the columns between two stripes makes one union at the
+  // right one, which is younger and loses. A forked stripe has an arm on the
+  // next pair that ends two rows above the bridge or earlier and stores a
+  // record in its label, so the union it loses queues a fold.
+  int    arrangement_leg [32];
+  bit    arrangement_shared [32];
+  bit    arrangement_stripe [32];
+  int    arrangement_fork [32];
+  bit    arrangement_gap [32];
+  int    arrangement_bridge_left [$];
+  int    arrangement_bridge_right [$];
+  int    arrangement_bridge_row [$];
+
+  // chain ends and unions of each row, as the grid asks them
+  int    grid_ends [32];
+  int    grid_unions [32];
+
+  function automatic void arrangement_clear();
+    for (int pair = 0; pair < 32; pair++) begin
+      arrangement_leg[pair] = -1;
+      arrangement_shared[pair] = 1'b0;
+      arrangement_stripe[pair] = 1'b0;
+      arrangement_fork[pair] = -1;
+      arrangement_gap[pair] = 1'b0;
+    end
+    arrangement_bridge_left.delete();
+    arrangement_bridge_right.delete();
+    arrangement_bridge_row.delete();
+  endfunction
+
+  function automatic void arrangement_grid();
+    int first_leg;
+    int last_leg;
+    clear_grid();
+    first_leg = 32;
+    last_leg = -1;
+    for (int pair = 0; pair < 32; pair++) begin
+      if (arrangement_leg[pair] >= 0) begin
+        stripe(2 * pair, arrangement_shared[pair] ? 2 : 3, arrangement_leg[pair]);
+        if (arrangement_shared[pair]) begin
+          if (pair < first_leg) first_leg = pair;
+          last_leg = pair;
+        end
+      end
+      if (arrangement_stripe[pair]) stripe(2 * pair, 3, 31);
+      if (arrangement_fork[pair] >= 0) begin
+        put(arrangement_fork[pair] - 1, 2 * pair + 1, random_energy(16));
+        put(arrangement_fork[pair] - 1, 2 * pair + 2, random_energy(16));
+        put(arrangement_fork[pair], 2 * pair + 2, random_energy(16));
+      end
+    end
+    for (int column = 2 * first_leg; column <= 2 * last_leg; column++) put(1, column, random_energy(16));
+    foreach (arrangement_bridge_row[b]) begin
+      for (int column = 2 * arrangement_bridge_left[b] + 1; column < 2 * arrangement_bridge_right[b]; column++) begin
+        put(arrangement_bridge_row[b], column, random_energy(16));
+      end
+    end
+  endfunction
+
+  // Same counting as count_work, kept by row
+  function automatic void arrangement_work(topo_mask_t member);
+    int parent [1024];
+    int above_first [$];
+    int above_last [$];
+    int above_node [$];
+    int nodes;
+    nodes = 0;
+    for (int row = 0; row < 32; row++) begin
+      grid_ends[row] = 0;
+      grid_unions[row] = 0;
+    end
+    for (int row = 0; row < 32; row++) begin
+      int first [$];
+      int last [$];
+      int node [$];
+      bit continued [$];
+      int column;
+      column = 0;
+      while (column < 64) begin
+        if (!member[row][column]) begin
+          column++;
+        end else begin
+          first.push_back(column);
+          while (column < 64 && member[row][column]) column++;
+          last.push_back(column - 1);
+        end
+      end
+      foreach (above_first[a]) continued.push_back(1'b0);
+      foreach (first[k]) begin
+        int roots [$];
+        parent[nodes] = nodes;
+        node.push_back(nodes);
+        foreach (above_first[a]) begin
+          if (above_first[a] <= last[k] + 1 && above_last[a] >= first[k] - 1) begin
+            int root;
+            bit known;
+            continued[a] = 1'b1;
+            root = above_node[a];
+            while (parent[root] != root) root = parent[root];
+            known = 1'b0;
+            foreach (roots[i]) if (roots[i] == root) known = 1'b1;
+            if (!known) roots.push_back(root);
+          end
+        end
+        if (roots.size() > 0) begin
+          parent[nodes] = roots[0];
+          for (int i = 1; i < roots.size(); i++) begin
+            parent[roots[i]] = roots[0];
+            grid_unions[row]++;
+          end
+        end
+        nodes++;
+      end
+      foreach (continued[a]) if (!continued[a]) grid_ends[row - 1]++;
+      above_first = first;
+      above_last = last;
+      above_node = node;
+    end
+    grid_ends[31] += above_first.size();
+  endfunction
+
+  // pairs by distance from a focus, shuffled within the spread
+  function automatic void pick_pairs(int focus, int spread, ref int order [$]);
+    int key [32];
+    order.delete();
+    for (int pair = 0; pair < 32; pair++) begin
+      int distance;
+      distance = pair > focus ? pair - focus : focus - pair;
+      key[pair] = distance * 64 + (spread > 0 ? int'($urandom % (64 * spread)) : 0);
+    end
+    for (int pair = 0; pair < 32; pair++) order.push_back(pair);
+    order.sort() with (key[item]);
+  endfunction
+
+  // legs that end in one row near a focus pair
+  function automatic bit place_ends(int row, int chains, int focus, int spread, bit shared);
+    int order [$];
+    int placed;
+    pick_pairs(focus, spread, order);
+    placed = 0;
+    foreach (order[i]) begin
+      int pair;
+      pair = order[i];
+      if (placed < chains && arrangement_leg[pair] < 0 && !arrangement_stripe[pair] && !arrangement_gap[pair]) begin
+        arrangement_leg[pair] = row;
+        arrangement_shared[pair] = shared;
+        placed++;
+      end
+    end
+    return placed == chains;
+  endfunction
+
+  // A bridge row with `unions` unions near a focus pair: stripes to the
+  // right of the focus, or to the left, taking free pairs and passing legs
+  // that end at least two rows above the bridge. Gaps and passed legs lie
+  // under the bridge. With `fold`, a stripe that loses and has a free pair on
+  // its right gets a fork, one arm in each of rows 4, 6, 8, 10 and 12.
+  int arrangement_arm_row;
+
+  function automatic bit place_unions(int row, int unions, int focus, int spread, bit leftward, bit fold);
+    int chosen [$];
+    int pair;
+    int step;
+    step = leftward ? -1 : 1;
+    pair = focus;
+    while (chosen.size() < unions + 1 && pair >= 0 && pair < 32) begin
+      bit free;
+      bit passable;
+      free = arrangement_leg[pair] < 0 && !arrangement_stripe[pair] && !arrangement_gap[pair];
+      passable = (arrangement_leg[pair] >= 0 && arrangement_leg[pair] <= row - 2) || free;
+      if (chosen.size() > 0 && !passable) return 1'b0;
+      if (free && (chosen.size() == 0 || spread == 0 || $urandom % (spread + 1) == 0)) begin
+        chosen.push_back(pair);
+      end else if (chosen.size() > 0) begin
+        if (free) arrangement_gap[pair] = 1'b1;
+      end
+      pair += step;
+    end
+    if (chosen.size() < unions + 1) return 1'b0;
+    if (leftward) chosen.reverse();
+    foreach (chosen[i]) arrangement_stripe[chosen[i]] = 1'b1;
+    for (int i = 1; i < chosen.size(); i++) begin
+      arrangement_bridge_left.push_back(chosen[i-1]);
+      arrangement_bridge_right.push_back(chosen[i]);
+      arrangement_bridge_row.push_back(row);
+      if (fold && chosen[i] < 31 && arrangement_arm_row <= 12) begin
+        int next;
+        next = chosen[i] + 1;
+        if (arrangement_leg[next] < 0 && !arrangement_stripe[next]) begin
+          arrangement_fork[chosen[i]] = arrangement_arm_row;
+          arrangement_gap[next] = 1'b1;
+          arrangement_arm_row += 2;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A staircase: stripes on free neighboring pairs, the rightmost forked,
+  // and one bridge a row from the right, each between the next stripe to
+  // the left and the cluster so far. The cluster so far is the younger and
+  // holds a record, so every union of the staircase queues a fold.
+  function automatic bit place_staircase(int row, int rows, int focus);
+    int first;
+    first = -1;
+    for (int start = focus; start + rows + 1 < 32 && first < 0; start++) begin
+      bit free;
+      free = 1'b1;
+      for (int pair = start; pair <= start + rows + 1; pair++) begin
+        if (arrangement_leg[pair] >= 0 || arrangement_stripe[pair] || arrangement_gap[pair]) free = 1'b0;
+      end
+      if (free) first = start;
+    end
+    if (first < 0 || arrangement_arm_row > 12) return 1'b0;
+    for (int pair = first; pair <= first + rows; pair++) arrangement_stripe[pair] = 1'b1;
+    arrangement_fork[first + rows] = arrangement_arm_row;
+    arrangement_gap[first + rows + 1] = 1'b1;
+    arrangement_arm_row += 2;
+    for (int k = 0; k < rows; k++) begin
+      arrangement_bridge_left.push_back(first + rows - k - 1);
+      arrangement_bridge_right.push_back(first + rows - k);
+      arrangement_bridge_row.push_back(row + k);
+    end
+    return 1'b1;
+  endfunction
+
+  // One placement for `unions` unions and `chains` chain ends in each loaded
+  // row. Variants 0 to 4 put the heaviest load at a row boundary: chain ends
+  // in the last chunks of one row and the first chunks of the next, and
+  // unions likewise two rows lower (one or three rows lower in variants 2
+  // and 3, own labels in variant 1, folds in variant 4). Variant 5 places
+  // one chain end a row in order of their chunks, so that no 8 consecutive
+  // chunks hold two, and a folding union in each of five rows around them.
+  // Later variants draw the rows, chunks, spreads, banks and folds at
+  // random, half of them at a row boundary, with one chain end a row also
+  // in chunk order, and with staircases for up to three unions a row.
+  function automatic bit arrangement_place(int unions, int chains, int variant);
+    int  end_row;
+    int  end_rows;
+    bit  shared;
+    int  union_row;
+    int  union_rows;
+    int  spread;
+    bit  fold;
+    bit  boundary;
+    bit  ordered;
+    bit  staircase;
+    bit  placed;
+    arrangement_clear();
+    arrangement_arm_row = 4;
+    end_row = 15;
+    end_rows = 2;
+    shared = variant != 1;
+    union_row = end_row + (variant == 2 ? 1 : variant == 3 ? 3 : 2);
+    union_rows = 2;
+    spread = variant == 4 ? 1 : 0;
+    fold = variant == 4;
+    boundary = 1'b1;
+    ordered = 1'b0;
+    staircase = 1'b0;
+    if (variant == 5) begin
+      end_row = 16;
+      end_rows = 8;
+      union_row = 15 + $urandom % 5;
+      union_rows = 5;
+      spread = 1;
+      fold = 1'b1;
+      boundary = 1'b0;
+      ordered = chains == 1;
+    end else if (variant > 5) begin
+      end_row = 15 + $urandom % 8;
+      end_rows = 1 + $urandom % 3;
+      shared = $urandom % 3 != 0;
+      union_row = end_row + $urandom % 4;
+      union_rows = 1 + $urandom % 3;
+      spread = $urandom % 4;
+      fold = $urandom % 2;
+      boundary = $urandom % 2;
+      if (boundary) begin
+        end_rows = 2;
+        union_rows = 2;
+      end
+      ordered = chains == 1 && $urandom % 3 == 0;
+      staircase = unions <= 3 && $urandom % 3 == 0;
+    end
+    if (ordered) begin
+      end_rows = 2 + $urandom % 7;
+      if (end_row + end_rows > 30) end_rows = 30 - end_row;
+    end
+    if (unions == 0) union_rows = 0;
+    if (chains == 0) end_rows = 0;
+
+    // chain ends first, then bridges that may pass over ended legs
+    placed = 1'b1;
+    if (ordered) begin
+      int chunk;
+      chunk = 0;
+      for (int k = 0; k < end_rows; k++) begin
+        chunk += $urandom % 2;
+        if (chunk > 7) chunk = 7;
+        placed &= place_ends(end_row + k, 1, 4 * chunk + $urandom % 4, 1, shared);
+      end
+    end else begin
+      for (int k = 0; k < end_rows; k++) begin
+        int focus;
+        if (boundary) focus = k == 0 ? (variant < 5 ? 31 : 24 + $urandom % 8) : (variant < 5 ? 0 : $urandom % 8);
+        else focus = $urandom % 32;
+        placed &= place_ends(end_row + k, chains, focus, spread, shared);
+      end
+    end
+    if (staircase && union_rows > 0) begin
+      int steps;
+      steps = 2 + $urandom % 7;
+      if (union_row + steps > 30) steps = 30 - union_row;
+      for (int k = 0; k < unions; k++) placed &= place_staircase(union_row, steps, $urandom % 32);
+      union_rows = 0;
+    end
+    for (int k = 0; k < union_rows; k++) begin
+      int focus;
+      bit leftward;
+      if (boundary) begin
+        focus = k == 0 ? (variant < 5 ? 31 : 24 + $urandom % 8) : (variant < 5 ? 0 : $urandom % 8);
+        leftward = k == 0;
+      end else begin
+        focus = $urandom % 32;
+        leftward = $urandom % 2;
+      end
+      placed &= place_unions(union_row + k, unions, focus, spread, leftward, fold);
+    end
+    return placed;
+  endfunction
+
+  // most unions and chain ends of one row in the grid
+  function automatic void arrangement_load(output int unions, output int chains);
+    unions = 0;
+    chains = 0;
+    for (int row = 0; row < 30; row++) begin
+      if (grid_unions[row] > unions) unions = grid_unions[row];
+      if (grid_ends[row] > chains) chains = grid_ends[row];
+    end
+  endfunction
+
+  class arrangement_run;
+    load_event entry;
+    int        unions;
+    int        chains;
+    int        spaced;
+    int        excess;
+    string     text;
+    int        requests_seen;
+    int        entries_seen;
+    int        folds_seen;
+    int        flush_drops;
+    int        union_drops;
+    int        requests_at [256];
+    int        entries_at [256];
+  endclass
+
+  // What the engine was asked, from its own signals, in the event being
+  // labeled: union requests by the chunk in the labeler's second stage, and
+  // records that enter the flush window by the chunk two rows above its first
+  // stage, which is where their chains ended. The signals are read between
+  // clock edges, as the port values are. The counts stay in module variables
+  // and go to the event's run between events, because Verilator dropped the
+  // counting when this block wrote to the run itself.
+  bit monitor_on = 1'b0;
+  int monitor_requests;
+  int monitor_entries;
+  int monitor_folds;
+  int monitor_flush_drops;
+  int monitor_union_drops;
+  int monitor_requests_at [256];
+  int monitor_entries_at [256];
+  int stage_first = -1;
+  int stage_second = -1;
+
+  always @(negedge clk) begin
+    if (!rst && monitor_on) begin
+      monitor_requests += $countones(dut.union_request);
+      if (dut.fold_push) monitor_folds += 1;
+      monitor_flush_drops += dut.flush_drops[0] + dut.flush_drops[1];
+      monitor_union_drops += dut.union_drops[0] + dut.union_drops[1];
+      if (dut.u_labeler.advance) begin
+        monitor_entries += $countones(dut.u_labeler.to_window);
+        if (stage_second >= 0 && stage_second < 256) monitor_requests_at[stage_second] += $countones(dut.union_request);
+        if (stage_first >= 16 && stage_first < 272) monitor_entries_at[stage_first - 16] += $countones(dut.u_labeler.to_window);
+        stage_second = stage_first;
+        stage_first = dut.u_labeler.chunk_take ? 8 * int'(dut.u_labeler.chunk_row) + int'(dut.u_labeler.chunk_number)
+                                               : stage_first + 1;
+      end
+    end
+  end
+
+  function automatic void monitor_take(arrangement_run run);
+    run.requests_seen = monitor_requests;
+    run.entries_seen = monitor_entries;
+    run.folds_seen = monitor_folds;
+    run.flush_drops = monitor_flush_drops;
+    run.union_drops = monitor_union_drops;
+    run.requests_at = monitor_requests_at;
+    run.entries_at = monitor_entries_at;
+    monitor_requests = 0;
+    monitor_entries = 0;
+    monitor_folds = 0;
+    monitor_flush_drops = 0;
+    monitor_union_drops = 0;
+    foreach (monitor_requests_at[i]) begin
+      monitor_requests_at[i] = 0;
+      monitor_entries_at[i] = 0;
+    end
+  endfunction
+
+  // Loads over rows 0 to 29, since the chains that end in the last two rows
+  // leave in the drain between events: the most unions and chain ends of one
+  // row, the most chain ends in any 8 consecutive chunks, and the largest
+  // excess of chain ends in n consecutive chunks over n.
+  function automatic void engine_load(arrangement_run run);
+    run.unions = 0;
+    run.chains = 0;
+    run.spaced = 0;
+    run.excess = 0;
+    for (int row = 0; row < 30; row++) begin
+      int unions;
+      int chains;
+      unions = 0;
+      chains = 0;
+      for (int chunk = 0; chunk < 8; chunk++) begin
+        unions += run.requests_at[8 * row + chunk];
+        chains += run.entries_at[8 * row + chunk];
+      end
+      if (unions > run.unions) run.unions = unions;
+      if (chains > run.chains) run.chains = chains;
+    end
+    for (int first = 0; first < 240; first++) begin
+      int total;
+      total = 0;
+      for (int n = 1; n <= 24 && first + n <= 240; n++) begin
+        total += run.entries_at[first + n - 1];
+        if (n <= 8 && total > run.spaced) run.spaced = total;
+        if (total - n > run.excess) run.excess = total - n;
+      end
+    end
+    run.text = "";
+    for (int row = 0; row < 30; row++) begin
+      string ends;
+      string unions;
+      bit any;
+      ends = "";
+      unions = "";
+      any = 1'b0;
+      for (int chunk = 0; chunk < 8; chunk++) begin
+        int count;
+        count = run.entries_at[8 * row + chunk];
+        ends = {ends, count == 0 ? "." : $sformatf("%0d", count)};
+        if (count != 0) any = 1'b1;
+        count = run.requests_at[8 * row + chunk];
+        unions = {unions, count == 0 ? "." : $sformatf("%0d", count)};
+        if (count != 0) any = 1'b1;
+      end
+      if (any) run.text = {run.text, $sformatf(" r%0d %s %s", row, ends, unions)};
+    end
+  endfunction
+
+  function automatic bit asked(string text, string name);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (text.substr(start, i - 1) == name) return 1'b1;
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  arrangement_run arrangement_runs [$];
+  int             arrangement_skipped = 0;
+
+  // Loads inside the argued bound: (0) no union and at most n + 3 chain ends
+  // in any n consecutive chunks, (1) at most one chain end and seven unions
+  // a row with no fold, (2) at most one chain end in any 8 consecutive
+  // chunks and one union a row.
+  function automatic int bound_case(arrangement_run run);
+    if (run.unions == 0 && run.excess <= 3) return 0;
+    if (run.chains <= 1 && run.unions <= 7 && run.folds_seen == 0) return 1;
+    if (run.spaced <= 1 && run.unions <= 1) return 2;
+    return -1;
+  endfunction
+
+  task automatic case_arrangements(int group, int union_loads [$], int chain_loads [$], int per_load);
+    foreach (union_loads[u]) begin
+      foreach (chain_loads[c]) begin
+        for (int variant = 0; variant < per_load; variant++) begin
+          arrangement_run run;
+          load_event      entry;
+          bit             placed;
+          int             unions;
+          int             chains;
+          placed = 1'b0;
+          for (int attempt = 0; attempt < 100 && !placed; attempt++) begin
+            placed = arrangement_place(union_loads[u], chain_loads[c], variant);
+            if (placed) begin
+              arrangement_grid();
+              sector_model.grid = grid;
+              void'(sector_model.run(config_model, sector_id));
+              arrangement_work(sector_model.member);
+              arrangement_load(unions, chains);
+              placed = unions == union_loads[u] && chains == chain_loads[c];
+            end
+            if (variant < 5) break;
+          end
+          if (!placed) begin
+            arrangement_skipped++;
+            continue;
+          end
+
+          while (cycle < last_start + EVENT_PERIOD) step();
+          if (arrangement_runs.size() != 0) monitor_take(arrangement_runs[$]);
+          monitor_on = 1'b1;
+          run = new();
+          entry = new_event($sformatf("%0d unions, %0d chain ends, variant %0d", unions, chains, variant), group);
+          run.entry = entry;
+          send_event(entry);
+          arrangement_runs.push_back(run);
+        end
+      end
+    end
+  endtask
+
+  function automatic string run_text(arrangement_run run);
+    return $sformatf("%s: %0d chain ends in 8 chunks, excess %0d, %0d folds, %0d flushes and %0d unions dropped;%s",
+                     run.entry.name, run.spaced, run.excess, run.folds_seen, run.flush_drops, run.union_drops, run.text);
+  endfunction
+
+  function automatic int count_runs(int spaced, int unions, output int folding, output int flushes, output int queued);
+    int total;
+    total = 0;
+    folding = 0;
+    flushes = 0;
+    queued = 0;
+    foreach (arrangement_runs[i]) begin
+      if (arrangement_runs[i].entry.status_seen && arrangement_runs[i].spaced == spaced && arrangement_runs[i].unions == unions) begin
+        total++;
+        if (arrangement_runs[i].folds_seen != 0) folding++;
+        if (arrangement_runs[i].flush_drops != 0) flushes++;
+        if (arrangement_runs[i].union_drops != 0) queued++;
+      end
+    end
+    return total;
+  endfunction
+
+  // Events that dropped runs by load, the first drop of each load, and the
+  // events inside each case of the bound, which must not drop.
+  function automatic int arrangement_report(int group);
+    int    events [int];
+    int    dropped [int];
+    int    runs [int];
+    int    first [int];
+    int    case_events [3];
+    int    case_drops [3];
+    int    most_unions;
+    int    most_chains;
+    int    asked_more;
+    int    lost;
+    string line;
+    string case_names [3];
+    case_names = '{"no unions, at most n + 3 chain ends in n chunks",
+                   "at most 7 unions and one chain end a row, no fold",
+                   "at most one union a row and one chain end in 8 chunks"};
+    case_events = '{0, 0, 0};
+    case_drops = '{0, 0, 0};
+    most_unions = 0;
+    most_chains = 0;
+    asked_more = 0;
+    lost = 0;
+    foreach (arrangement_runs[i]) begin
+      arrangement_run run;
+      int key;
+      int bound;
+      run = arrangement_runs[i];
+      if (!run.entry.status_seen) begin
+        lost++;
+        continue;
+      end
+      engine_load(run);
+      if (run.unions > most_unions) most_unions = run.unions;
+      if (run.chains > most_chains) most_chains = run.chains;
+      if (run.requests_seen != run.entry.unions || run.entries_seen != run.entry.flushes) asked_more++;
+      key = run.unions * 100 + run.chains;
+      if (!events.exists(key)) begin
+        events[key] = 0;
+        dropped[key] = 0;
+        runs[key] = 0;
+      end
+      events[key]++;
+      bound = bound_case(run);
+      if (bound >= 0) case_events[bound]++;
+      if (run.entry.status[50]) begin
+        dropped[key]++;
+        runs[key] += int'(run.entry.status[24:17]);
+        if (!first.exists(key)) first[key] = i;
+        if (bound >= 0) begin
+          case_drops[bound]++;
+          groups[group].fail($sformatf("dropped inside the bound, %s", run_text(run)));
+        end
+      end
+    end
+
+    // loads as the engine saw them
+    $display("");
+    $display("Arrangements: events that dropped runs, of events run, by the most unions and chain ends of one row");
+    $display("in rows 0 to 29, as the engine asked them");
+    line = "unions \\ chain ends";
+    for (int c = 0; c <= most_chains; c++) line = {line, right(c, 9)};
+    $display("%s", line);
+    for (int u = 0; u <= most_unions; u++) begin
+      line = left($sformatf("%0d", u), 19);
+      for (int c = 0; c <= most_chains; c++) begin
+        int key;
+        key = u * 100 + c;
+        if (!events.exists(key)) line = {line, "        -"};
+        else line = {line, right(dropped[key], 4), "/", left($sformatf("%0d", events[key]), 4)};
+      end
+      $display("%s", line);
+    end
+
+    // First drops of the smallest dropping loads, those with no smaller
+    // dropping load in both counts, with chain ends and unions by chunk of
+    // each loaded row.
+    $display("");
+    for (int u = 0; u <= most_unions; u++) begin
+      for (int c = 0; c <= most_chains; c++) begin
+        int key;
+        bit smallest;
+        key = u * 100 + c;
+        smallest = first.exists(key);
+        for (int below = 0; below <= u; below++) begin
+          for (int fewer = 0; fewer <= c; fewer++) begin
+            if ((below != u || fewer != c) && first.exists(below * 100 + fewer)) smallest = 1'b0;
+          end
+        end
+        if (smallest) begin
+          $display("first drop at %0d unions, %0d chain ends a row (%0d runs in %0d events), %s", u, c, runs[key],
+                   dropped[key], run_text(arrangement_runs[first[key]]));
+        end
+      end
+    end
+
+    // unions against chain ends spaced one or two in 8 chunks
+    for (int spaced = 1; spaced <= 2; spaced++) begin
+      $display("");
+      $display("at most %0d chain end%s in any 8 chunks, by unions a row: events with folds, dropping flushes,", spaced,
+               spaced == 1 ? "" : "s");
+      $display("dropping unions, of events run");
+      for (int u = 0; u <= most_unions; u++) begin
+        int total;
+        int folding;
+        int flushes;
+        int queued;
+        total = count_runs(spaced, u, folding, flushes, queued);
+        if (total != 0) $display("  %2d: %0d, %0d, %0d of %0d", u, folding, flushes, queued, total);
+      end
+    end
+
+    // chain ends alone
+    $display("");
+    $display("no unions, by the most chain ends in n consecutive chunks less n: events that dropped, of events run");
+    for (int excess = 0; excess <= 28; excess++) begin
+      int total;
+      int drops;
+      total = 0;
+      drops = 0;
+      foreach (arrangement_runs[i]) begin
+        if (arrangement_runs[i].entry.status_seen && arrangement_runs[i].unions == 0 && arrangement_runs[i].excess == excess) begin
+          total++;
+          if (arrangement_runs[i].entry.status[50]) drops++;
+        end
+      end
+      if (total != 0) $display("  %2d: %0d of %0d", excess, drops, total);
+    end
+
+    $display("");
+    foreach (case_names[k]) $display("bound %0d, %s: %0d of %0d events dropped", k, case_names[k], case_drops[k], case_events[k]);
+    $display("%0d events, %0d placements not made, %0d events in which the engine asked more than the grid's count",
+             arrangement_runs.size(), arrangement_skipped, asked_more);
+    $display("CASE arrangements %s: %0d events, %0d inside the bound, %0d of them dropping",
+             groups[group].failures == 0 && lost == 0 ? "PASS" : "FAIL", arrangement_runs.size() - lost,
+             case_events[0] + case_events[1] + case_events[2], case_drops[0] + case_drops[1] + case_drops[2]);
+    foreach (groups[group].notes[n]) $display("  %s", groups[group].notes[n]);
+    if (lost != 0) $display("  %0d events returned no status", lost);
+    return groups[group].failures + lost;
+  endfunction
+
+  // +cases=arrangements
+  task automatic run_arrangements(output int errors);
+    int    group;
+    int    union_loads [$];
+    int    chain_loads [$];
+    int    per_load;
+    string text;
+    if (!$value$plusargs("arrangement_unions=%s", text)) text = "0-8";
+    parse_list(text, union_loads);
+    if (!$value$plusargs("arrangement_chains=%s", text)) text = "0-6";
+    parse_list(text, chain_loads);
+    if (!$value$plusargs("arrangement_events=%d", per_load)) per_load = 50;
+    group = add_group("arrangements");
+    case_arrangements(group, union_loads, chain_loads, per_load);
+    drain();
+    if (arrangement_runs.size() != 0) monitor_take(arrangement_runs[$]);
+    monitor_on = 1'b0;
+    errors = arrangement_report(group);
   endtask
 
   // result lines
@@ -940,6 +1658,11 @@ module topo_engine_load_tb;
       drain();
     end
 
+    if (asked(cases, "arrangements")) begin
+      int errors;
+      run_arrangements(errors);
+      bench_errors += errors;
+    end
     if (sent_events == 0) begin
       $display("BENCH ERROR no case selected by +cases=%s", cases);
       bench_errors += 1;
