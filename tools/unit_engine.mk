@@ -30,6 +30,10 @@ unit-engine-verilator: $(ENGINE_BUILD)/verilator/engine_tb
 # full sweep of the Overload table in Poppy (about 30 s):
 #   make -f tools/unit_engine.mk unit-engine-load
 #   make -f tools/unit_engine.mk unit-engine-load-table
+# The search of chain ends and unions at chosen chunks, against the loads
+# that the Overload section says are absorbed in any arrangement (about
+# 15 s a seed, not in make test):
+#   make -f tools/unit_engine.mk unit-engine-load-arrangements SEED=2
 # The stall case against a labeler whose stall count restarts inside the row
 # must fail:
 #   make -f tools/unit_engine.mk unit-engine-stall-mutant
@@ -39,7 +43,8 @@ ENGINE_LOAD_TOP := topo_engine_load_tb
 ENGINE_LOAD_SHORT := +chains=1,16,32 +unions=1,13,23,24,31 +random=1,17,25 +events=5 +random_events=40
 ENGINE_LOAD_RESULTS := grep -E '^(CASE|BENCH|  )'
 
-.PHONY: unit-engine-load unit-engine-load-poppy unit-engine-load-verilator unit-engine-load-table unit-engine-stall-mutant
+.PHONY: unit-engine-load unit-engine-load-poppy unit-engine-load-verilator unit-engine-load-table unit-engine-load-arrangements \
+  unit-engine-stall-mutant
 
 unit-engine-load: unit-engine-load-poppy unit-engine-load-verilator
 
@@ -68,6 +73,13 @@ unit-engine-load-table:
 	  > $(ENGINE_LOAD_BUILD)/poppy_table.log 2>&1; status=$$?; $(ENGINE_LOAD_RESULTS) $(ENGINE_LOAD_BUILD)/poppy_table.log; \
 	  test $$status -eq 0 && grep -qx "BENCH PASS" $(ENGINE_LOAD_BUILD)/poppy_table.log && test -s $(ENGINE_LOAD_BUILD)/overload_table.txt
 	cat $(ENGINE_LOAD_BUILD)/overload_table.txt
+
+unit-engine-load-arrangements:
+	mkdir -p $(ENGINE_LOAD_BUILD)
+	poppy sim --threads 4 -f $(ENGINE_LOAD_FILES) --top $(ENGINE_LOAD_TOP) --seed $(SEED) +seed=$(SEED) +cases=arrangements \
+	  > $(ENGINE_LOAD_BUILD)/poppy_arrangements_seed$(SEED).log 2>&1; status=$$?; \
+	  grep -E '^(CASE|BENCH|  )' $(ENGINE_LOAD_BUILD)/poppy_arrangements_seed$(SEED).log | tail -n 40; \
+	  test $$status -eq 0 && grep -qx "BENCH PASS" $(ENGINE_LOAD_BUILD)/poppy_arrangements_seed$(SEED).log
 
 unit-engine-stall-mutant:
 	sh tests/unit/engine/stall_restart_mutant.sh
