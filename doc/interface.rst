@@ -305,7 +305,11 @@ cycles earlier. The specification derives the bound. A frame that starts
 at the deadline before the merged end word sets LATE and increments
 ``LATE_FRAMES``, and the words of that event still in flight are taken and
 discarded. A start of an event whose frame has been sent opens nothing, and
-its words are taken and dropped.
+its words are taken and dropped. Frames leave in event order. A start of a
+newer event while an event of the same parity is still open (it comes after a
+truncated event) waits as that parity's pending event, with its own deadline
+counted from its first start, and opens when the open event's frame starts. A
+further start of that parity while one is pending opens nothing.
 
 Registers
 =========
@@ -470,10 +474,20 @@ no other packet meanwhile.
 *FIFO.* A link word that finds the FIFO full is dropped, and the event is
 discarded with FIFO_OVF when the read side sees the index break.
 
-*Table sets.* The labeler and the resolver use different table sets (event
-parity), so they never meet on a macro. The labeler waits if the resolver
-still holds the set the next event needs, which cannot happen at link rate and
-is asserted.
+*Table sets.* An event takes a free table set when it opens, the set of its
+own parity first, so the labeler and the resolver never meet on a macro. When
+both sets are held and the newer holds a truncated event, the next event takes
+that set once the truncated event's last flushes have left, and the truncated
+event's status and end word wait in a pending queue of two, so that the words
+still leave in event order. The labeler waits for a set only after a repeated
+parity, while the candidate port holds a result back, or with the pending
+queue full (three truncated events in a row behind an event that is still
+resolved). At link rate nothing else makes it wait, and this is asserted.
+
+*Event boundary.* The next event's first word waits until the last row of the
+event before has been flushed: up to 8 empty steps, and within the 3 stall
+cycles of that row. Its words are therefore never needed to finish the event
+before, and a link pause in them holds back nothing of that event.
 
 Resets
 ======

@@ -130,11 +130,15 @@ each cluster's first cell, which is the order of positions above. The 129th
 label of an event is not allocated and the runs that need it are dropped.
 
 Each event uses six tables (one merge word and two feature words per label in
-each bank), chosen by the event parity ``EVENT_ID[0]``. The labeler fills one
-set while the resolver reads the other, as the light-spot position paper
-alternates its tables between frames (Fig. 9). Two flop vectors per parity,
-``written`` and ``linked`` (128 bits each), are cleared when an event of that
-parity opens, and the tables themselves are never cleared. A label's first
+each bank), a table set. An event takes a free set when it opens, the one of
+its event parity ``EVENT_ID[0]`` first, and the set's slot keeps the EVENT_ID.
+The labeler fills one set while the resolver reads the other, as the
+light-spot position paper alternates its tables between frames (Fig. 9). A
+truncated event's set goes to the next event once its last flushes have left,
+and its status waits in a pending queue of two entries, so that results still
+leave in event order (see Throughput). Two flop vectors per set, ``written``
+and ``linked`` (128 bits each), are cleared when an event opens in that set,
+and the tables themselves are never cleared. A label's first
 write stores whole sums, and a stored parent counts only while ``linked`` is
 set. Otherwise the label is its own root. Words left from two events earlier
 are therefore never read as data.
@@ -164,13 +168,13 @@ reaches 131,071 after nine of its rows and stays there, and the table holds
 The engine keeps the records in a line of 32 slots, one for each pair of
 columns, that shifts with the row, so the slot of the row above is always at
 the head of the line when the labeler reaches its columns. The previous row
-itself is kept as a member bitmap and one label per column pair with its event
-parity, and a union rewrites only labels of its own parity. A slot holds
+itself is kept as a member bitmap and one label per column pair with its
+table set, and a union rewrites only labels of its own set. A slot holds
 no label of its own. Wherever a slot holds a record, the label line holds that
 record's label at the same place, because both are written in the same step
 and both take every union rewrite. A record whose chain ends moves into a
 flush window of 16 slots (four chunks of eight cells) behind the head, with
-its label and parity from the label line. In the window its label takes every
+its label and table set from the label line. In the window its label takes every
 later union rewrite as the line's labels do, so a chain that ends while its
 union is in flight is flushed into the winner. The two bank pipelines flush
 the record from there one row later.
@@ -179,7 +183,11 @@ The labeler may stall for 3 cycles a row, counted from one row's first chunk
 to the next. A row's first chunk stalls while any flush still waits in the
 window or the union queue has fewer than four free entries, and any chunk
 stalls while a record waits in the oldest chunk of the window, so that the
-stall goes where a flush would otherwise be dropped (see Overload).
+stall goes where a flush would otherwise be dropped (see Overload). After the
+last row of an event the labeler takes 8 empty steps to flush it, and the
+next event's first word waits for them, within the same 3 stall cycles,
+because inside an event an extra step would put the lines out of step with
+the rows.
 
 The window first held 12 slots, and 32 one-cell stripes followed at once by
 the next event overran it and dropped flushes. With 20 slots and the stall on
@@ -220,8 +228,11 @@ loser's stored record into the winner's. Folds run in the order of their
 unions, and each root holds its whole cluster when the event closes. Unions
 wait in a queue of 16 entries and issue one a cycle, and each bank takes one
 read-modify-write a cycle. A union holds back only the bank operations of its
-own event parity, so the flushes and folds of the two table sets (an event
-closing while the next one opens) go on past it.
+own table set, so the flushes and folds of the two table sets (an event
+closing while the next one opens) go on past it. A union is not issued while a
+flush of its set waits in the drop zone, the oldest chunk of the flush window,
+so that unions back to back cannot keep that flush from its bank until the
+next step drops it.
 
 Feature accumulators and resolver
 ---------------------------------
@@ -250,11 +261,11 @@ widths and the core fraction) is written into word A of its root as the root
 leaves the pipeline, over its E, SX and SY, because the walk has read that
 word for the last time and the closed event's tables have no other writer.
 Roots without a seed are not written back. Word A then holds a result, not an
-accumulator, until the next event of that parity writes the label afresh. After the walk the resolver
+accumulator, until the next event in that set writes the label afresh. After the walk the resolver
 sends the status word, then the candidates in the sector's order, reading each
 word back from the tables one cycle before the port takes it, and the end
-word. The next event of the same parity overwrites these words at its first
-writes, as it does every word of its set. An overflowed cluster keeps its
+word. The next event in the same set overwrites these words at its first
+writes, as it does every word of the set. An overflowed cluster keeps its
 saturated E for sorting, has its tau flag cleared and is counted in the
 status word.
 
@@ -300,7 +311,11 @@ the cycle of the first ``event_start`` and the ``event_id`` that came with it.
 The frame starts when the merged end word of the event reaches the sorter, or
 ``FRAME_DELAY`` cycles after that first ``event_start``, whichever is first. A
 frame started at the deadline sets LATE. ``FRAME_DELAY`` is bounded under
-Latency.
+Latency. After a truncated event, the next event of the same parity can start
+while that parity is still open. Its start then waits as the parity's pending
+event, with its own count and mask, and takes the parity over when the open
+event's frame starts. Its words come only after that, because a sector sends
+them after labeling all 256 words of the event.
 
 A sector whose link is dead or idle never starts the event, and it must not
 hold back the other seven sectors' candidates until the deadline. For each
@@ -338,20 +353,23 @@ The link delivers one word per ``link_clk`` cycle (1.5625 ns, 1.406 core
 cycles). A row of eight words therefore arrives every 11.25 core cycles, and
 an event of 256 words takes 400 ns, which is 360 core cycles or 16 bunch
 crossings of 25 ns. The labeler takes ``ceil(64 / CELLS_PER_CYCLE)`` cycles a
-row plus at most 3 stall cycles a row.
+row plus at most 3 stall cycles a row. At the end of an event it takes as many
+empty steps as a row has chunks, to flush the last row, before the next
+event's first chunk, which is the last step of that flush.
 
 =========  ========  =====  ===========  ====================  ======
 Cells a    Row       Stall  Labeling,    Event period          Margin
 cycle      cycles    bound  cycles       (crossings, cycles)   cycles
 =========  ========  =====  ===========  ====================  ======
-8          8         3      352          16, 360               8
-7          10        3      416          19, 427.5             11.5
-6          11        3      448          20, 450               2
+8          8         3      360          16, 360               0
+7          10        3      426          19, 427.5             1.5
+6          11        3      459          21, 472.5             13.5
 =========  ========  =====  ===========  ====================  ======
 
-At 8 the labeler needs at most 11 cycles a row against the link's 11.25 and
-keeps pace, and the FIFO holds only a few words. At 7 and 6 it is slower than
-the link within an event. When the last word of an event arrives, 360 x 8 / 13
+At 8 the labeler needs at most 11 cycles a row against the link's 11.25, and
+8 more at the event boundary, which the 32 rows win back, so it keeps pace and
+the FIFO holds only a few words. At 7 and 6 it is slower than the link within
+an event. When the last word of an event arrives, 360 x 8 / 13
 = 222 words have been labeled at 7 and 360 x 8 / 14 = 206 at 6. The FIFO then
 holds 35 and 51 words, plus about 3 words of read-pointer synchronizer lag
 seen from the write side, within its 64. The link must leave the longer period
@@ -359,16 +377,23 @@ between events.
 
 The specification's limit on ``event_cycles`` is 360 cycles, and only the
 setting of 8 meets it. ``CELLS_PER_CYCLE`` therefore stays at 8. The first
-synthesis showed that 6 would save 6.7% of the sector, but it takes 448 cycles
+synthesis showed that 6 would save 6.7% of the sector, but it takes 459 cycles
 an event. The other rows show what a fallback to 7 or 6 would cost. In the
 sustained runs a sector labels an event in 260 to 262 cycles (see
-Verification). The engine's unit test, which feeds cells at the full rate of 8
-a cycle, reads 283 to 289, within the 352 of the table.
+Verification). EVENT_CYCLES counts from the event's first chunk, so the empty
+steps ahead of it are not in that figure. The engine's unit test, which feeds
+cells at the full rate of 8 a cycle, reads 283 to 289 (seeds 1 to 5), within the 352 cycles
+of 32 rows and their stalls.
 
 The resolver of event n holds its table set until its list has left, at most
-about 200 cycles after the event closes. The labeler needs that set again for
-event n + 2, 720 cycles after event n opens at 8 (900 at 6). It does not wait
-for it at link rate, and the engine asserts this.
+about 200 cycles after the event closes. An event takes the other set, which
+at link rate is free again 720 cycles after event n opens at 8 (900 at 6). A
+truncated event n + 1 lets event n + 2 open as soon as about 361 cycles after
+event n. Event n + 2 then takes the set of event n + 1 once its last flushes
+have left, and the status of event n + 1 waits in the pending queue until
+event n's list has gone. The engine asserts that it waits for a set only after
+a repeated parity, while the port holds a result back, or with the pending
+queue full.
 
 Latency
 =======
@@ -462,15 +487,81 @@ LABEL_OVF.
 ends wait in the 16-slot flush window for the two bank pipelines, and unions
 wait in the union queue of 16 entries, which issues one a cycle. Work that the
 window or the queue cannot take within the stall is dropped, counted in
-RUNS_DROPPED and flagged with RUN_DROP. At 8 cells a cycle drops begin as
-follows:
+RUNS_DROPPED and flagged with RUN_DROP.
+
+The loads below count what the labeler asks. A chain end is a record that
+leaves the record line unjoined: every run with no member cell in the row
+below, and also a run whose cells below all lie in chunks before the chunk of
+its own last cell. A chain that ends in row r enters the window one chunk
+after its own while row r + 2 is labeled, and is dropped unless a bank takes
+it within four steps. A run asks for one union for each pair of columns in
+which the row above holds a label other than the first one the run meets, so
+a run that meets a three-pair run of another label asks for three. A union
+queues a fold when its losing label, the later one in raster order, already
+holds a stored record.
+
+Nothing is dropped, in any arrangement, while rows 0 to 29 of an event stay
+within one of the loads below. Chains that end in rows 30 and 31 leave in the
+flush after the event. Chunks are counted across row ends, so the last chunk
+of a row and the first chunk of the next are consecutive.
+
+====  ====================  ===============================================
+Load  Unions a row          Chain ends
+====  ====================  ===============================================
+A     none                  at most n + 3 in any n consecutive chunks
+B     at most 7, no fold    at most one a row
+C     at most 1             at most one in any 8 consecutive chunks
+====  ====================  ===============================================
+
+Load A takes, for example, any two chain ends a row. A record stays 4 steps
+in the window, which gives it 4 cycles and the stall cycles of those steps,
+and each bank takes one flush a cycle, oldest first. Without unions, n + 3
+chain ends in n chunks therefore find their cycles even when all go to one
+bank. A union takes both banks of its table set in its read cycle and the
+next, so unions one or two cycles apart can keep a flush from its bank until
+it reaches the drop zone. There union issue waits, and the flush loses at most
+the link cycle of the last union and, with folds, two of the next three cycles
+to the read and the add of a fold, which go first. The 3 stall cycles of the
+row cover this when no other record reaches the drop zone within the same
+row's stalls (load C). Without folds a flush needs at most two of them, and a
+second record in the row is taken in its step's own cycle, because the held
+union unit does not link then (load B). The hold costs the union queue at most
+one issue cycle a row, so 7 unions a row never fill it, and at one union a row
+every fold ends within its row, so the fold queue never holds union issue.
+
+The engine's load testbench checks the table with its case arrangements
+(``make -f tools/unit_engine.mk unit-engine-load-arrangements``). It builds
+grids whose rows make chosen numbers of unions and chain ends at chosen
+chunks, packed at a row boundary or drawn at random, with chain ends of one
+label or of many, with and without folds, and it counts the loads from the
+engine's own signals. In 28,414 events over four seeds, 9,691 of them within
+the table, no event within the table dropped a run. Beyond the table the
+following was measured, and the smallest dropping loads all met at a row
+boundary, with chain ends in the last chunk of one row and the first chunk of
+the next.
+
+========================  ==============================  ====================
+Unions a row              Chain ends a row absorbed       First drop
+========================  ==============================  ====================
+none                      up to 5                         6
+1, no fold                up to 2                         3
+1, with folds             up to 1                         2
+2 to 10, no fold          up to 1                         2
+2 to 10, with folds       one in any 8 chunks             1 a row
+11 or more                none                            queue full
+========================  ==============================  ====================
+
+With at most one chain end in any 8 chunks no flush was dropped at any count
+up to 16 unions a row, and the union queue overflowed from 11 unions a row
+when two rows met at a boundary. Spread evenly over a row, loads go much
+further, and for three such patterns drops begin as follows:
 
 ======================================  ==========================  ======================
 Pattern                                 Absorbed                    Dropped
 ======================================  ==========================  ======================
 chain ends in one row, evenly spread    up to 32, all a row holds   none seen
 unions in one row, evenly spread        up to 23                    from 24, in every event
-random single cells, by occupancy       up to 17%                   from 18% (2 in 1,000)
+random single cells, by occupancy       up to 20%                   from 21% (1 in 1,000)
 ======================================  ==========================  ======================
 
 These figures come from the engine's load testbench in ``tests/unit/engine``,
@@ -485,11 +576,11 @@ a step, and random cells run 1,000 events a step. Every event without
 RUN_DROP or LABEL_OVF matched the reference exactly, every event with a drop
 had RUNS_DROPPED above zero, and no row stalled for more than 3 cycles. At 24
 unions one run is dropped in every event, and at 31 six are. Random drops are
-rare at first. Other seeds put the first one between 15% and 18%, always at 1
-or 2 events in 1,000, and at 25% 27 events in 1,000 drop runs. From 8%
-occupancy on, random events start to need more than 128 labels and set
-LABEL_OVF, and from 13% on all of them do, so those events are compared only
-for their flags. Measured with an earlier bench that was not kept, the
+rare and depend on the seed. Seeds 2 to 4 put the first one at 15%, 18% and
+11%, always in 1 event of 1,000, and at 25% 3 to 8 events in 1,000 drop runs.
+From 8% occupancy on, random events start to need more than 128 labels and
+set LABEL_OVF, and from 13% on all of them do, so those events are compared
+only for their flags. Measured with an earlier bench that was not kept, the
 20-slot window of release 1.0 absorbed up to 30 chain ends in a row and
 dropped random cells from 10% occupancy.
 
@@ -897,9 +988,21 @@ sustained run. The sector bench checks the register against the largest
 EVENT_CYCLES of its own status words.
 
 The RTL asserts that the union loop takes exactly 3 cycles, that the labeler
-stalls for at most 3 cycles between the first chunks of two rows, and that the labeler never
-waits for a table set the resolver still holds. These assertions are active in
-all runs.
+stalls for at most 3 cycles between the first chunks of two rows, the waits of
+the next event's first word for the last row's flush included, that this word
+waits at most 11 cycles for that flush, that the labeler waits for a table set
+only after a repeated parity, while the port holds a result back or with the
+pending queue full, and, at the top, that a pending event start stands only
+behind an open event of its parity. These assertions are active in all runs.
+
+Three cases at the top's ports have their own checks. The top bench's
+sequence run pauses one link for 200 cycles after the next event's first word
+(and cuts it after four words), and requires the event before to come exact
+and not LATE. It also cuts events after 1, 3 and 40 words with the next event
+in the following link cycle, and requires every later event's frame, exact and
+within its deadline. The shapes run and the engine's load testbench (case
+light) send a light pattern whose last rows raise unions next to an older
+chain end, and require no drop.
 
 The sign-off command checks the benches on RTL and netlists, coverage, mutants,
 equivalence, clock-domain crossings, timing in both modes at all three corners
