@@ -23,9 +23,9 @@ between the rows.
 ======  ==============  ========================  ==========================================
 Level   Die (um)        Routing                   Supply pins
 ======  ==============  ========================  ==========================================
-sector  239.5 x 151.3   M1 to M6                  55 horizontal M6 straps per net, 2.7 um
+sector  239.6 x 151.4   M1 to M6                  55 horizontal M6 straps per net, 2.7 um
                                                   apart, across the whole core
-top     968.9 x 343.7   signals to M7, power      89 (VDD) or 90 (VSS) vertical M9 straps, 10.8 um
+top     969.4 x 343.8   signals to M7, power      89 (VDD) or 90 (VSS) vertical M9 straps, 10.8 um
                         grid on M7 to M9          apart, across the whole core
 ======  ==============  ========================  ==========================================
 
@@ -212,20 +212,20 @@ levels. The drops of the two levels add, and the top carries the current of
 the whole die.
 
 =================  ======  =========  =============================================  =========================
-Level              Share   Limit      R8                                             Checked by
+Level              Share   Limit      R9                                             Checked by
 =================  ======  =========  =============================================  =========================
 sector             0.5%    3.5 mV     0.354% (2.48 mV), fed at all its M6 pins       sign-off
-top                2.0%    14.0 mV    1.023% on VDD (7.16 mV at ``u_sector3``),      the project's network
-                                      1.653% on VSS (11.57 mV at ``u_sector4``)      check of the top grid
-both, worst case   2.5%    17.5 mV    2.01% (14.1 mV)                                sum of the two
+top                2.0%    14.0 mV    1.779% on VDD (12.46 mV at ``u_sector3``),     the project's network
+                                      1.649% on VSS (11.54 mV at ``u_sector4``)      check of the top grid
+both, worst case   2.5%    17.5 mV    2.12% (14.9 mV)                                sum of the two
 =================  ======  =========  =============================================  =========================
 
-The sign-off command's own drop row for the top reads 4.18% on VDD and 4.32%
+The sign-off command's own drop row for the top reads 4.13% on VDD and 4.34%
 on VSS, because it puts each sector's whole current on the sector's pins
 along the line through its centre, where no M7 strap of the top runs. In
 silicon a sector draws its current through every via where a top M7 strap
-crosses one of its M6 supply pins (9,460 crossings on VDD and 9,570 on VSS
-over the die), and the project's network check spreads it there. That row
+crosses one of its M6 supply pins (9,570 crossings on each net over the
+die), and the project's network check spreads it there. That row
 stays open in the pending list.
 
 The figures assume these feed points, which the chip's bumps must provide:
@@ -481,14 +481,11 @@ R8 no netlist does.
 Status
 ======
 
-The block of these notes is not released yet. In R8 the sector is open only
-on its record, which still holds release 1.0's figures until the 1.1
-release run renews it, and the top on the same record, on its levels check,
-which waits for the sector's run, and on the sign-off drop check under a
-tool row. That check puts each sector's current on the line through its
-centre, and the project's network check stands in for it (1.023% on VDD and
-1.653% on VSS at the top, 1.37% and 2.01% with the sector's own drop,
-against 2.5%). Release 1.0 (R6, 9e15dbb) signed off its sector and was open
+In R9, on the RTL of aa918dc, the sector signs off, and the top is open only
+on the sign-off drop check under a tool row. That check puts each sector's
+current on the line through its centre, and the project's network check
+stands in for it (1.779% on VDD and 1.649% on VSS at the top, 2.12% and
+2.00% with the sector's own drop, against 2.5%). Release 1.0 (R6, 9e15dbb) signed off its sector and was open
 on the top's drop check alone.
 
 Flat timing of the linked sign-off netlists with propagated clocks meets

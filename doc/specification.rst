@@ -671,32 +671,32 @@ Sector floorplan
 ----------------
 
 The sector is sized from its synthesized netlist at 52% utilization and an
-aspect ratio of 1.6:1. The area netlist (94,399 cells, 22,446 of them
-registers, in sign-off run R8) gives these areas:
+aspect ratio of 1.6:1. The synthesized netlist of sign-off run R9 (94,698
+cells, 22,515 of them registers) gives these areas:
 
 ================================  =======  ==========
 Item                              Count    Area (um2)
 ================================  =======  ==========
 fakeregfile_64x64 (8.36 x 28 um)  14       3,277
 fakeram_256x64 (16.72 x 42 um)    1        702
-standard cells                             13,998
-total                                      17,978
+standard cells                             14,019
+total                                      17,999
 ================================  =======  ==========
 
-At 52% the core needs 17,978 / 0.52 = 34,572 um2. At 1.6:1 its height is
-sqrt(34,572 / 1.6) = 147.0 um, which rounds to 544 rows of 0.27 um
-(146.88 um), and its width is 34,572 / 146.88 = 235.4 um, which rounds to
-4,355 sites of 0.054 um (235.17 um). The core is thus 235.17 x 146.88 um
-(34,542 um2, 52.05% at the start). With a margin of 2.16 um on each side the
-die is 239.51 x 151.32 um (36,242 um2), with the long side on the link edge.
-The flow sizes the core from the same two figures (52% and an aspect ratio
-of 0.625), and in R8 its floorplan gave exactly this rectangle, from
-(2.160, 2.160) to (237.330, 149.040) um.
+At 52% the core needs 17,999 / 0.52 = 34,613 um2. At 1.6:1 its height is
+sqrt(34,613 / 1.6) = 147.1 um, which rounds down to 544 rows of 0.27 um
+(146.88 um), and its width is 34,613 / 147.1 = 235.3 um, which rounds down to
+4,357 sites of 0.054 um (235.28 um). The core is thus 235.28 x 146.88 um
+(34,558 um2, 52.08% at the start). With margins of about 2.2 um the die is
+239.65 x 151.40 um (36,283 um2), with the long side on the link edge. The
+flow sizes the core from the same two figures (52% and an aspect ratio of
+0.625), and in R9 its floorplan gave exactly this rectangle, from
+(2.160, 2.160) to (237.438, 149.040) um.
 
 The rectangle also holds what follows synthesis. Scan flops raise the cell
-area to 19,617 um2 (56.8%) at the floorplan, and after the tree, repair and
-routing R8 holds 119,250 cells of 17,843 um2, 4,618 taps and the macros,
-63.6% of the core. The 15 macros with their 2 um halos take 6,490 um2, 18.8%
+area to 19,654 um2 (56.9%) at the floorplan, and after the tree, repair and
+routing R9 holds 119,583 cells of 17,785 um2, the taps and the macros,
+63.4% of the core. The 15 macros with their 2 um halos take 6,490 um2, 18.8%
 of the core.
 
 The FIFO pair sits back to back at the middle of the link edge with the code
@@ -720,9 +720,10 @@ Top floorplan
 Sectors 0 to 3 form the north row (west to east) and 4 to 7 the south row,
 mirrored about the x axis. All link edges face the die edge, and all spine
 edges face the spine. The die follows from the routed sector's abstract
-(239.51 x 151.32 um) and from what the channels, the spine and the edge
-strips must hold. ``scripts/top_outline_figures.py`` measures these from a
-routed top, and the figures below come from R8.
+(239.65 x 151.40 um in R9) and from what the channels, the spine and the
+edge strips must hold. ``scripts/top_outline_figures.py`` measures these from
+a routed top, and the figures below come from R8, whose sector was 0.14 um
+narrower and 0.09 um lower.
 
 *Channels.* A sector has pins only on its link and spine edges, so no pin
 faces a channel, and a channel's rows are under 14 um and removed. In the
@@ -758,9 +759,9 @@ routing then ends one track over on M2 in the stage of column 2, and detailed
 routing routes it without a violation.
 
 Four sectors, three channels and two margins make
-4 x 239.51 + 3 x 2.16 + 2 x 2.16 = 968.85 um. Two rows, the spine, two strips
-and two margins make 2 x 151.32 + 32.4 + 2 x 2.16 + 2 x 2.16 = 343.67 um. The
-die is thus 968.85 x 343.67 um (0.333 mm2, 2.82:1). Release 1.0 had a larger
+4 x 239.65 + 3 x 2.16 + 2 x 2.16 = 969.40 um. Two rows, the spine, two strips
+and two margins make 2 x 151.40 + 32.4 + 2 x 2.16 + 2 x 2.16 = 343.84 um. The
+die is thus 969.40 x 343.84 um (0.333 mm2, 2.82:1). Release 1.0 had a larger
 sector, channels of 10.8 um, a spine of 43.2 um and strips of 5.4 um
 (1102.0 x 394.5 um, 0.435 mm2), and the top's cells used 8.5% of its rows,
 against 15.7% now.
@@ -871,22 +872,25 @@ Each bump feeds every M9 strap under its pad where the strap runs, which gives
 999 feed points on VDD and 925 on VSS on the die of release 1.1, with the VSS
 bumps half a pitch off those of VDD.
 
-R8 measured the drops below. The sector's figures come from sign-off, with
+R9 measured the drops below. The sector's figures come from sign-off, with
 the sector fed at its 55 M6 supply pins on each net. At the top, sign-off's
 drop check puts each sector's whole current on the line through its centre and
-reads 4.18% on VDD and 4.32% on VSS (3.95% and 3.83% on release 1.0's top).
+reads 4.13% on VDD and 4.34% on VSS (3.95% and 3.83% on release 1.0's top).
 That check stays open as a limitation of the tool, and ``make check-top-ir``
 stands in for it. It spreads each sector's current over the crossings of the
-top's M7 straps with the sector's M6 pins (9,460 on VDD and 9,570 on VSS over
-the die). The top's share is higher than in release 1.0 (0.754% and 1.251%).
-The smaller die has a fifth fewer crossings (11,834 a net in 1.0) and a
-quarter fewer feed points for 6% less current (1,612 mA a net against 1,717).
+top's M7 straps with the sector's M6 pins (9,570 on each net over the die).
+The top's share is higher than in release 1.0 (0.754% and 1.251%). The
+smaller die has a fifth fewer crossings (11,834 a net in 1.0) and a quarter
+fewer feed points for 6% less current (1,611 mA a net against 1,717). The
+worst VDD point is the east edge of sectors 3 and 7, whose pins now reach one
+more M7 strap there (R8, with a sector 0.14 um narrower, read 1.023%), and
+no bump feeds that strap near the sectors.
 
 =====  ==================  ===========================  ==========
 Rail   Sector (0.5%)       Top, current spread (2.0%)   Sum (2.5%)
 =====  ==================  ===========================  ==========
-VDD    0.345% (2.42 mV)    1.023% (7.16 mV)             1.37%
-VSS    0.354% (2.48 mV)    1.653% (11.57 mV)            2.01%
+VDD    0.345% (2.42 mV)    1.779% (12.46 mV)            2.12%
+VSS    0.354% (2.48 mV)    1.649% (11.54 mV)            2.00%
 =====  ==================  ===========================  ==========
 
 Modes and constraints
@@ -1032,19 +1036,17 @@ the sign-off command in full (the sign-off record), with R3's figures. The
 sector signs off. The top is open only on the drop check, which puts each
 sector's current on the line through its centre, and the project's own
 network check stands in for it. Figures that rest on the macros'
-typical-only models are estimates. On the area RTL and the derived
-outlines, run R8 took both levels through the sign-off command in full: the
-sector is open only on its record of release 1.0's figures, and the top on
-that record, on its levels check, which waits for the sector, and on the
-same drop check.
+typical-only models are estimates. On the RTL of aa918dc, run R9 took both
+levels from an empty build through the sign-off command in full: the sector
+signs off, and the top is open only on the same drop check.
 
 RTL freeze
 ==========
 
-The RTL is frozen at the commit that the README names, which holds the fixes
-of function faults, and both levels are laid out from it. The routed levels
-went through the sign-off command, the top without its DRC and mutation draw,
-coverage is above 96% of lines and branches at both levels, and both mutation
-draws reach their mark. A later RTL change needs a reason from a report, a
+The RTL is frozen at aa918dc, which holds the mends of three function faults
+seen at the top's ports, and both levels are laid out from it (run R9). Both
+routed levels went through the sign-off command in full, coverage is above
+97% of lines and branches at both levels, and both mutation draws reach their
+mark. A later RTL change needs a reason from a report, a
 review or a failing test, and is made as an ECO on that frozen design, with its
 patch under ``eco/`` and its own sign-off configuration.

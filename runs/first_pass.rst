@@ -44,6 +44,8 @@ T14    top      GDS           +125.0 ps        0           +4.4 ps    3         
 T15    top      GDS           +127.9 ps        0           +4.7 ps    3            0         91.6%  (9)
 T16    top      GDS           +106.5 ps        0           +8.3 ps    1            0         90.1%  cceca23
 T17    top      GDS           +140.1 ps        0           +6.1 ps    3            0         n/a    (9)
+S10    sector   GDS           +95.0 ps         0           +12.6 ps   726          0         63.4%  aa918dc
+T18    top      GDS           +122.7 ps        0           +6.6 ps    0            0         90.1%  aa918dc
 =====  =======  ============  ===============  ==========  =========  ===========  ========  =====  ============
 
 (*) T5 ran with the change of d85febc's port buffers but without its
@@ -56,7 +58,11 @@ the top of S4, gated; (6) the top of S4, not gated; (7) the area RTL with
 the table relayout, flow of db1aa29; (8) the same with scan_en free in
 layout; (9) the outline trials of the record Top outline of release 1.1,
 on the sector of S9 (T16 is the outline kept). S9's overflow is the global
-router's, which detailed routing closes with no violation. Area is the
+router's, which detailed routing closes with no violation, and so is S10's.
+S10 and T18 are the layouts of sign-off run R9, on the RTL of aa918dc (the
+mends of the last row's flush, the table sets of truncated events, the
+formatter's pending start and the union hold), built from an empty build on
+a clean clone of 614fadc. Area is the
 utilization of the core by cells and macros,
 fill left out. The top's runs used the views of S1. Overflow is in tracks
 at the end of global routing, DRC the detailed router's violation count.
