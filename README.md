@@ -11,7 +11,7 @@ fakeregfile_64x64, and the die holds 120 macros in all.
 
 ![routed top](runs/images/topo_top_route.png)
 
-The routed top of sign-off run R8 on main: sectors 0 to 3 in the north row,
+The routed top of sign-off run R9 on main: sectors 0 to 3 in the north row,
 4 to 7 mirrored in the south row, the spine of top logic between them, four
 rows along each long edge for the link inputs, and the output pins on the
 east edge. The routed sector is in runs/images/topo_sector_route.png, and
@@ -19,80 +19,110 @@ release 1.0's layouts in the same folder with the suffix `_r6`.
 
 ## Targets and results
 
-R8 is the sign-off run of main for release 1.1: the area sector and the top
-on its derived outline, each through the sign-off command in full, then the
-hand-off and every project check, on the working build of dc8a9dc with the pending rows of 43d9910 (the
-record Sign-off runs, section Run R8). It is a rehearsal, not the release
-run, which builds from an empty folder on a clean clone. Release 1.0 (R6,
-9e15dbb) is beside it. Paths through the memories rest on their
-typical-only views and are estimates.
+R9 is the sign-off run of main: `make signoff` from an empty build on a
+clean clone of 614fadc, whose RTL is that of aa918dc, with `--record`, so
+that `runs/signoff.csv` now holds its figures (the record Sign-off runs,
+section Run R9). R8, the run of release 1.1's area RTL before the mends of
+aa918dc, and release 1.0 (R6, 9e15dbb) are beside it. Paths through the
+memories rest on their typical-only views and are estimates.
 
-| target | specification or limit | main, R8 | release 1.0, R6 (9e15dbb) | measured by |
-|---|---|---|---|---|
-| core_clk, sector | 1.111 ns at SS | +109.0 ps setup (func, SS), +12.2 ps hold (FF) | +62.6 ps, +8.0 ps | sign-off |
-| core_clk, top | 1.111 ns at SS | +123.9 ps setup (func, SS), +8.8 ps hold (FF) | +163.2 ps, +10.0 ps | sign-off |
-| link_clk | 1.5625 ns | sector +140.1 ps setup (SS), +14.7 ps hold (FF); top, into the sectors' views, +439.2 ps setup (SS), +12.9 ps hold (FF) | +139.5 ps, +14.6 ps; +406.3 ps, +14.4 ps | make check-views |
-| across the hierarchy | met, flat | all four sessions met with propagated clocks; worst setup +9.8 ps (func, SS, inside a sector), worst hold +4.3 ps (FF, inside a sector); across a sector boundary +205.8 ps setup and +12.3 ps hold | +58.9 ps, +10.0 ps; +229.7 ps, +14.3 ps | make check-flat-timing |
-| placed timing | within about 5% of the period | +102.6 ps sector (flow, routed), +88.6 ps top placed | +86.5 ps, +71.9 ps placed | the flow's reports (S9, T16) |
-| sector size | about 26,000 cells planned; bar for 1.1: 95,000 | 93,857 logic cells, 119,250 placed | 125,982, 140,831 | sign-off |
-| top size | about 11,000 cells of its own planned, ceiling 22,000 | 19,814 logic cells, 33,463 placed | 19,657, 30,499 | sign-off |
-| all cells | about 219,000 (plan) | 770,670 logic cells over both levels | 1,027,513 | sign-off |
-| outlines | sector 44,800 um2, top 435,000 um2 | 36,242 um2 (239.5 x 151.3 um), 332,967 um2 (968.9 x 343.7 um, 2.82:1) | 44,764, 434,726 | sign-off |
-| CELLS_PER_CYCLE | 6 to 8 | 8 | 8 | the first synthesis record (3934e92) |
-| event period | 360 cycles | 262 cycles | 262 | sign-off bench, test=workload |
-| event latency | 600 cycles | 541 cycles | 541 | sign-off bench, test=workload |
-| DRC | no rule beyond stock | none at either level (top: 679 of 3,395 windows drawn) | none | sign-off |
-| SLVT share | at most 25% | 10.2% sector, 1.2% top | 4.0%, 2.4% | make check-vt |
-| utilization at start | 52% | 52.05% (63.6% routed) | 52.0% (59.0%) | make check-utilization and sign-off |
-| top channels | at most 12 um | 2.17 um | 10.82 um | make check-utilization |
-| clock skew | 5% of the period or 30 ps | sector core_clk 40.9 ps, top 33.9 ps at SS (bound 55.6 ps) | 30.5 ps, 49.0 ps | make check-clock-tree |
-| static IR, sector | 0.5% | 0.354% (2.48 mV) | 0.463% | sign-off |
-| static IR, top | 2.0% | 1.023% VDD, 1.653% VSS with each sector's current over its pins; sign-off reads 4.18% and 4.32% with it on one terminal at the sector's centre (tool row) | 0.754% VDD, 1.251% VSS | make check-top-ir; sign-off's own check is open (tool row) |
-| static IR, both levels | 2.5% | 1.37% VDD, 2.01% VSS | 1.19% VDD, 1.71% VSS | sign-off and make check-top-ir |
-| idle power | at most 15% of sustained | 2.1% of standard-cell power (chip at TT: 6.8 of 326.5 mW) | 1.4% | make check-idle-power |
-| scan shift, every chain | passes | passes at both levels (top chains of 1,360 and 26,271 to 26,312 flops) | passes | make check-scan |
-| four-state reset | no control output unknown | passes at both levels, gates and RTL | passes | make check-reset-x |
-| coverage | 90% lines and branches (sign-off limit) | sector 99.9% / 99.0%, top 99.3% / 98.1% | 99.7% / 98.6%, 99.0% / 97.4% | sign-off |
-| mutants | 85% caught, 70% in control (sign-off limits) | sector 27 of 30 and 14 of 20, top 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20, 26 of 30 and 14 of 20 | sign-off |
-| withdrawn macro | in no netlist | none | none | make check-withdrawn |
-| crossing bounds | only crossings | 20 paths into the sector's first stages and 17 into the top's bounded reset pins, none inside one clock, both modes | not checked | make check-crossing-bounds |
-| hand-off views | read back clean | 80 of 80 reads pass at both levels (LEF, GDS, Liberty at three corners, SPEF, constraints); the resolved constraints give the source's worst slack per clock and port group at every corner | 48 of 48 | make check-views |
+| target | specification or limit | main, R9 (614fadc) | R8 (dc8a9dc) | release 1.0, R6 (9e15dbb) | measured by |
+|---|---|---|---|---|---|
+| core_clk, sector | 1.111 ns at SS | +99.8 ps setup (func, SS), +12.5 ps hold (FF) | +109.0 ps, +12.2 ps | +62.6 ps, +8.0 ps | sign-off |
+| core_clk, top | 1.111 ns at SS | +135.5 ps setup (func, SS), +7.4 ps hold (FF) | +123.9 ps, +8.8 ps | +163.2 ps, +10.0 ps | sign-off |
+| link_clk | 1.5625 ns | sector +139.0 ps setup (SS), +14.6 ps hold (FF); top +316.6 ps setup (func, SS), +13.6 ps hold (FF) | sector +140.1 ps, +14.7 ps; top +439.2 ps, +12.9 ps | +139.5 ps, +14.6 ps; +406.3 ps, +14.4 ps | make check-views |
+| across the hierarchy | met, flat | fails in the flat session: worst setup -2.2 ps at func SS on 21 resolver endpoints inside a sector (0 across the hierarchy), which read over +99 ps in the sector alone; worst hold +2.1 ps (FF, inside a sector); across a sector boundary +213.1 ps setup and +13.6 ps hold | +9.8 ps, +4.3 ps inside a sector; +205.8 ps, +12.3 ps across | +58.9 ps, +10.0 ps; +229.7 ps, +14.3 ps | make check-flat-timing |
+| placed timing | within about 5% of the period | +95.0 ps sector, +122.7 ps top (flow, routed) | +102.6 ps sector routed, +88.6 ps top placed | +86.5 ps, +71.9 ps placed | the flow's reports (S10, T18) |
+| sector size | about 26,000 cells planned; bar for 1.1: 95,000 | 94,273 logic cells, 119,583 placed | 93,857, 119,250 | 125,982, 140,831 | sign-off |
+| top size | about 11,000 cells of its own planned, ceiling 22,000 | 20,181 logic cells, 35,094 placed | 19,814, 33,463 | 19,657, 30,499 | sign-off |
+| all cells | about 219,000 (plan) | 774,365 logic cells over both levels | 770,670 | 1,027,513 | sign-off |
+| outlines | sector 44,800 um2, top 435,000 um2 | 36,283 um2 (239.6 x 151.4 um), 333,319 um2 (969.4 x 343.8 um, 2.82:1) | 36,242, 332,967 | 44,764, 434,726 | sign-off |
+| CELLS_PER_CYCLE | 6 to 8 | 8 | 8 | 8 | the first synthesis record (3934e92) |
+| event period | 360 cycles | 262 cycles | 262 | 262 | sign-off bench, test=workload |
+| event latency | 600 cycles | 539 cycles | 541 | 541 | sign-off bench, test=workload |
+| DRC | no rule beyond stock | none at either level | none | none | sign-off |
+| SLVT share | at most 25% | 10.0% sector, 1.4% top | 10.2%, 1.2% | 4.0%, 2.4% | make check-vt |
+| utilization at start | 52% | 52.08% (63.4% routed) | 52.05% (63.6%) | 52.0% (59.0%) | make check-utilization and sign-off |
+| top channels | at most 12 um | 2.18 um | 2.17 um | 10.82 um | make check-utilization |
+| clock skew | 5% of the period or 30 ps | sector core_clk 36.1 ps, top 43.7 ps at SS (bound 55.6 ps) | 40.9 ps, 33.9 ps | 30.5 ps, 49.0 ps | make check-clock-tree |
+| static IR, sector | 0.5% | 0.354% (2.48 mV) | 0.354% | 0.463% | sign-off |
+| static IR, top | 2.0% | 1.779% VDD, 1.649% VSS with each sector's current over its pins; sign-off reads 4.13% and 4.34% with it on one terminal at the sector's centre (tool row) | 1.023%, 1.653% | 0.754%, 1.251% | make check-top-ir; sign-off's own check is open (tool row) |
+| static IR, both levels | 2.5% | 2.12% VDD, 2.00% VSS | 1.37%, 2.01% | 1.19%, 1.71% | sign-off and make check-top-ir |
+| idle power | at most 15% of sustained | 2.0% of standard-cell power (chip at TT: 6.6 of 325.4 mW) | 2.1% | 1.4% | make check-idle-power |
+| scan shift, every chain | passes | sector passes (8 chains, 170 to 3,193 flops); top FAIL: its simulation (chains of 1,360 and 26,347 to 26,401 flops) ran past the check's 900 s time-out | passes | passes | make check-scan |
+| four-state reset | no control output unknown | passes at both levels, gates and RTL | passes | passes | make check-reset-x |
+| coverage | 90% lines and branches (sign-off limit) | sector 99.2% / 98.2%, top 99.4% / 97.9% | 99.9% / 99.0%, 99.3% / 98.1% | 99.7% / 98.6%, 99.0% / 97.4% | sign-off |
+| mutants | 85% caught, 70% in control (sign-off limits) | sector 26 of 30 and 15 of 20, top 27 of 30 and 14 of 20 | 27 and 14, 26 and 14 | 28 and 15, 26 and 14 | sign-off |
+| withdrawn macro | in no netlist | none | none | none | make check-withdrawn |
+| crossing bounds | only crossings | 20 paths into the sector's first stages and 17 into the top's bounded reset pins, none inside one clock, both modes | passes | not checked | make check-crossing-bounds |
+| hand-off views | read back clean | 80 of 80 reads pass at both levels (LEF, GDS, Liberty at three corners, SPEF, constraints); the resolved constraints give the source's worst slack per clock and port group at every corner | 80 of 80 | 48 of 48 | make check-views |
 
 ## Status at this commit
 
-Nothing on main is signed off yet. The sector's sign-off run ends
-`SIGNOFF OPEN topo_sector` (28 checks passed), open only on the record
-check: `runs/signoff.csv` holds release 1.0's figures until the 1.1 release
-run renews it with `--record` (the row `topo_sector:record` in
-`signoff/pending`). The top's run ends `SIGNOFF OPEN topo_top` (27 passed),
-open on the same record row (`topo_top:record`), on its levels check, which
-waits for the sector's own run to say PASS, and on the static drop under its
-tool row. That check still puts each sector's whole current on one terminal
-at the sector's centre, where no M7 strap of the top runs, and reads
-4.18% on VDD and 4.32% on VSS. `make check-top-ir` stands in, with the
-current spread over the sectors' supply pins.
+The sector signs off: its run in R9 ends `SIGNOFF PASS topo_sector` (28
+checks passed). The top's run ends `SIGNOFF OPEN topo_top` (28 passed),
+open only on the static drop check under its tool row in `signoff/pending`,
+so the design as a whole is not signed off. That check still puts each
+sector's whole current on one terminal at the sector's centre, where no M7
+strap of the top runs, and reads 4.13% on VDD and 4.34% on VSS.
+`make check-top-ir` stands in, with the current spread over the sectors'
+supply pins: 1.779% and 1.649% against the top's 2.0%. Both levels' record
+rows have left `signoff/pending`, since R9 wrote `runs/signoff.csv`.
 
-Closed for release 1.1 at this commit: the area RTL (reviewed, findings C1
-to C7), the sector at 93,857 logic cells, the sector's and the top's
-outlines derived in the specification and built, both levels through the
-sign-off command, the hand-off, every project check, the engine's load
-testbench with the review's cases, and the crossing-bound check. Open: the
-release run itself (`make signoff` from an empty build on a clean clone,
-then `--release` at both levels), which renews `runs/signoff.csv`.
+The RTL is frozen at aa918dc (the specification, section RTL freeze), which
+mends three faults seen at the top's ports: a link pause in an event's
+first row held back the list of the event before, an event that followed a
+truncated one at once got no frame, and a light pattern dropped runs. Each
+has a bench case that failed on the RTL before (af84d4a) and passes on
+aa918dc. R9 laid both levels out anew from it; no ECO script or patch was
+needed. Closed at this commit: those mends with their bench cases, the
+documents' port behaviour, coverage in CI, and both levels through the
+sign-off command. Every project check ran on R9's layouts with its bad
+input, and every one passes except flat timing, which fails inside a sector,
+and the top's scan shift, whose simulation ran past its time-out (below).
 
 Weaknesses that stay open:
 
-- The top's mutation check passes, but its follow-up on the survivors was
-  stopped by the kernel for memory (R7 measured its two proofs at about 30
-  and 24 GB side by side), so the survivors rest on simulation alone.
-- Global routing of the top ends one track over on M2 in the stage of
-  column 2, which the detailed router closes without a violation (the record
-  Top outline of release 1.1). The sector's global routing ends 832 tracks
-  over, also closed by the detailed router.
-- Flat timing reads +9.8 ps on a resolver path inside a sector that reads
-  +181.9 ps in the sector alone with its full parasitics: in the flat session
-  each full adder on it is 7 to 10 ps slower. The cause is not traced; the
-  flat session reads the sector's inner nets reduced.
+- The top's mutation check passes (27 of 30, and 14 of 20 in control, the
+  bar), but its follow-up on the survivors was stopped by the kernel for
+  memory, so the survivors rest on simulation alone. Two survivors are in
+  this round's code: at the top a pending status that never waits for the
+  older event (`pending_hold`, which matters only while that event is still
+  closing when the next one opens), and in the sector the next event's
+  word taken as not waiting while the last row's flush runs
+  (`open_waiting`, which matters only with the drop zone busy and the
+  row's stall cycles spent). No bench run reaches either case yet.
+- The loads that the labeler absorbs in any arrangement are small (the
+  specification, section Overload: one union and two chain ends a row can
+  already drop where they meet at a row boundary). They are argued from the
+  RTL and searched in 28,414 events, not proved.
+- With three truncated events in a row the pending queue is full and the
+  next event waits for a table set, so the FIFO can overflow; at the top a
+  third start of a parity while one is pending opens nothing. When a frame
+  goes at its deadline while its event's words are still on the way, the
+  pending event of the same parity takes the parity over, and no event of
+  the other parity is open, those late words go into the pending event's
+  frame, because the column stages tell events apart by parity alone.
+- The top's drop with the sectors' current on their pins rose from 1.023%
+  (R8) to 1.779% on VDD: the wider sector's pins now reach the last M7
+  strap at the east edge of sectors 3 and 7, which has no feed point near.
+- The sector's global routing ends 726 tracks over, which the detailed
+  router closes without a violation; the top's ends with none.
+- Flat timing fails inside a sector: the flat timing session of the top with
+  its eight sectors reads -2.2 ps of setup at func SS on 21 resolver
+  endpoints (`u_resolver.quarter` to `u_resolver.half`), paths that meet
+  with over +99 ps in the sector's own sign-off run. R8 read +9.8 ps on the
+  same kind of path against +181.9 ps alone, with each full adder 7 to
+  10 ps slower in the flat session. The cause is not traced; the flat
+  session reads the sector's inner nets reduced. No path across a sector
+  boundary fails.
+- The top's scan shift simulation ran past the check's 900 s time-out in
+  each of three tries on R9 (beside the top's DRC, then on 2 and on 6
+  threads beside the hand-off and view checks), where the whole check took
+  12 minutes in R8; the top's chains did not shift within that time, so
+  the check fails. Its sector part passes.
+- The integration notes give R8's figures where they name no other run;
+  their power and status sections give R9's.
 
 ## Release 1.0
 
@@ -106,8 +136,9 @@ alone under its tool row. Its sector had 125,982 logic cells on a
 
 Main differs from 1.0 in the sector's RTL for area (the record Area
 recovery of the sector), synthesis clock gates in the sector, the layout
-steps that go with them, the outlines, the engine's load testbench, the
-crossing-bound check, and the records of this work.
+steps that go with them, the outlines, the mends of aa918dc with their
+bench cases, the engine's load testbench, the crossing-bound check,
+coverage in CI, and the records of this work.
 
 ## Using it
 
@@ -130,11 +161,12 @@ check holds each of its processes to 8 GB, so its two proofs on the
 survivors, which need more memory than the machine has, stop within two
 minutes and the survivors rest on simulation alone. It gives the same
 verdict and survivors as the run without a limit (the record Sign-off runs,
-R7). `.ci/run` on a clean clone of 988dfa9 with an empty home folder and an
-empty `build/`, alone on a 15-core, 48 GB machine, passed every step in
-7 min (the sector's function checks 384 s and the load testbench 39 s, the
-top's function checks 239 s and its early run 61 s, the build lane about
-290 s), where the steps one after another had taken 55 min on 8bc7b89.
+R7). `.ci/run` on a clean clone of 08c26f1 with an empty home folder and an
+empty `build/`, on a 15-core, 48 GB machine beside one scan simulation of
+R9, passed every step in 18 min: the sector's function checks with coverage
+724 s and the load testbench 273 s, the top's function checks with coverage
+892 s and its early run 212 s, the build lane about 1,050 s. The commits
+after it change only documents, records and the pending list.
 
 `make signoff` builds both levels to GDS from the committed files, runs the
 sign-off command on the sector and then on the top, collects the hand-off
@@ -160,6 +192,11 @@ the release run R6 from an empty `build/` on a new machine (15 cores,
 | top layout to GDS, 8 threads | 2 min | R8 |
 | sector sign-off run, 12 threads | 23 min | R8 |
 | top sign-off run, 14 threads (DRC 32 min of it) | 35 min | R8 |
+| sector synthesis and layout to GDS, 8 threads | 7 min | R9 (614fadc) |
+| top synthesis and layout to GDS, 8 threads | 4 min | R9 (614fadc) |
+| sector sign-off run, 12 threads (rtl check 58 min) | 58 min | R9 (614fadc) |
+| top sign-off run, 12 threads (DRC last, at 96 min) | 97 min | R9 (614fadc) |
+| hand-off and project checks, four lanes | about 25 min | R9 (614fadc) |
 
 `make handoff` collects the GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF at each corner, the constraints of each mode as written and as
