@@ -22,7 +22,7 @@ release 1.0's layouts in the same folder with the suffix `_r6`.
 R9 is the sign-off run of main: `make signoff` from an empty build on a
 clean clone of 614fadc, whose RTL is that of aa918dc, with `--record`, so
 that `runs/signoff.csv` now holds its figures (the record Sign-off runs,
-section Run R9). R8, the run of release 1.1's area RTL before the mends of
+section Run R9). R8, the run of the area RTL before the mends of
 aa918dc, and release 1.0 (R6, 9e15dbb) are beside it. Paths through the
 memories rest on their typical-only views and are estimates.
 
