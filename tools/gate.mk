@@ -7,6 +7,9 @@
 # against it.
 
 GATE_POPPY ?= poppy
+# Poppy compiles in threads of its own beside the run (4.5 cores seen while
+# --threads asked for 1) unless --build-threads caps them, so both take
+# GATE_THREADS
 GATE_THREADS ?= 2
 GATE_TIMEOUT_S ?= 900
 GATE_SEED ?= 1
@@ -17,7 +20,7 @@ define gate_sim
 	@mkdir -p $(GATE_LOGS)
 	@log=$(GATE_LOGS)/$(1).log; start=$$(date +%s); \
 	timeout $(GATE_TIMEOUT_S) $(GATE_POPPY) sim -nospecify --timescale 1ns/1ps --threads $(GATE_THREADS) \
-	  +seed=$(GATE_SEED) $(4) > $$log 2>&1; status=$$?; \
+	  --build-threads $(GATE_THREADS) +seed=$(GATE_SEED) $(4) > $$log 2>&1; status=$$?; \
 	grep -E '^$(2) ' $$log | grep -vE ' 0 mismatches there, 0 at other taps$$| 0 taps moved$$' | head -40; \
 	verdict=$$(grep -oE '^$(2) (PASS|FAIL)' $$log | tail -n 1); \
 	echo "gate: $(1) ended in $$(( $$(date +%s) - start )) s, exit $$status, verdict '$$verdict' ($$log)"; \
