@@ -46,9 +46,12 @@ writes the combinational models under the L and SL names as well. The flops
 are our own models (``tests/gate/asap7_flops.sv``), with QN = !(SE ? SI : D)
 as the kit's Liberty gives it, updated in the nonblocking region. The kit's
 flop primitives update in the active region, and behind a clock tree in zero
-delay they can take their neighbour's new value in the same step. The ICG and
-the two memories use the project's models in ``models/``. Every run is zero
-delay with timing checks off.
+delay they can take their neighbour's new value in the same step. The clock
+gate is our own too (``tests/gate/asap7_icg.sv``): the latch and AND of the
+project's model, built from a user-defined primitive and a gate primitive,
+which the simulator runs about five times faster (see Scan shift on R9's
+netlists). The two memories use the project's models in ``models/``. Every
+run is zero delay with timing checks off.
 
 Scan shift
 ----------
@@ -161,6 +164,68 @@ them. Only the taps at the end flops and at the sector pins do::
     SCAN A both clocks, resets asserted: chain 3 (core_clk) length 30336, 65 bits checked at scan_out, 0 mismatches there, 84478 at other taps
     SCAN A both clocks, resets asserted: u_sector2.scan_in[3] is x after 7372 edges, expected 1
 
+Scan shift on R9's netlists
+---------------------------
+
+On R9's routed netlists the top's shift (chains of 1,360 and 26,347 to
+26,401 flops) ran past the 900 s time-out three times, while the sector
+passed. The bench had not changed since the runs above. Its log ends after
+the first pass with every tap clean, so no chain was lost and nothing waited
+for a pattern. The bench makes a fixed 54,357 shift edges (26,466 in each of
+the first two passes, 1,425 in the third), and the run was simply slow.
+
+The cause is the clock gates. Synthesis now gates the sector's register
+enables of 16 bits or more, so each sector holds 838 gates and the top 6,704,
+where the netlists of the first runs had only the RTL's own. The project's
+model of the gate keeps its enable in a procedural latch, and the simulator
+runs that slowly. We measured it with runs of the top that end at a set time
+(2 threads, with the machine loaded to 7 to 11 of its 15 cores):
+
+=============================================  ===========  ===========  ========
+Clock gate model                               1,000 edges  4,000 edges  Per edge
+=============================================  ===========  ===========  ========
+procedural latch (the project's model)         43.0 s       167.2 s      41.4 ms
+primitive latch (``tests/gate/asap7_icg.sv``)  10.0 s       35.9 s       8.6 ms
+=============================================  ===========  ===========  ========
+
+At 41 ms an edge the top needs about 37 minutes, which fits the three
+time-outs and a fourth try that had not ended after 30 minutes. The sector
+alone showed the same ratio (7.6 ms against 1.6 ms an edge, and 1.35 ms with
+a plain AND gate that drops the latch). A sector run of 1,000 edges toggled
+64 million nets, nearly all of them flop clock pins, so an edge costs the
+tree and its gates rather than the data. Starting the flops from 0 instead
+of X was no faster, and on the loaded machine 4 threads were slower than 2.
+
+The gate-level runs now use our own model, the same latch (transparent
+while the clock is low) and AND built from primitives. The latch also goes
+unknown when the clock is unknown and the enable differs from the held
+value. The simulator also compiled in threads of its own beside each run,
+up to 4.5 cores while the run asked for 1 or 2, so its build threads are now
+held to ``GATE_THREADS`` too.
+
+========================  =============================  =================================================================
+Target                    R9                             Now, on R9's netlists
+========================  =============================  =================================================================
+``check-scan-sector``     pass                           pass, 11 s
+``check-scan-top``        FAIL, past the 900 s time-out  pass, 341 s
+``check-scan-broken``     stopped before it ended        each copy fails (open SI 10 s, head swap 15 s, thread swap 336 s)
+``check-reset-x``         pass                           pass, logs unchanged
+``check-reset-x-broken``  both copies fail               both copies fail
+========================  =============================  =================================================================
+
+Every chain had at least 65 bits checked at ``scan_out`` in each pass that
+ran it, with no mismatch and no tap moving while its clock was stopped. The
+thread swap failed at the sector taps only, as before::
+
+    SCAN A both clocks, resets asserted: chain 3 (core_clk) length 26401, 65 bits checked at scan_out, 0 mismatches there, 73980 at other taps
+
+The work of an edge did grow with the gates: the top now takes about 6 ms
+an edge against 0.9 ms in the first runs (56 s for 62,227 edges), so the
+900 s time-out is kept and leaves about 2.6 times the 341 s. R8's shift,
+with the same gates, took 12 minutes for the whole check. None of R8's
+netlists remain and the load on its machine is not known, so that figure
+was not reproduced.
+
 Weaknesses and what was not checked
 -----------------------------------
 
@@ -186,7 +251,7 @@ Weaknesses and what was not checked
 * One run of the top's thread-swap copy on four threads, with the machine
   loaded to about 15 cores, stalled until the 30-minute time-out and failed.
   Reruns took 39 to 59 s. The targets now use two threads and a 900 s
-  time-out.
+  time-out, and the simulator's own build threads are held to the same count.
 * The placed top DEF holds nets named ``scan_out[1]`` to ``scan_out[7]``
   that are no longer on those ports (the scan stitch reuses the port's old
   net at the start of the top's segment). OpenROAD's Verilog writer prints

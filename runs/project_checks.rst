@@ -69,7 +69,10 @@ no parasitics, or if a register has no clock. It prints setup and hold WNS
 and failing endpoints per mode and corner, with the number of those
 endpoints whose worst path crosses the hierarchy, and the worst path
 through each sector's pins. The sector's inner nets are read with
-``-reduce`` to save memory.
+``-reduce`` to save memory. Delays are calculated as sign-off's timer
+calculates them. The router's timer by default times the inputs of a gate
+that carry one signal as switching together, and ``tools/flat_timing.mk``
+turns that off (see On R9's layouts).
 
 Inputs of this record
 ---------------------
@@ -553,6 +556,9 @@ Not checked, and weaknesses
   The layout's repair brings them in, since the layout's dont-use list does
   not name them. The Vt check reports the count but does not judge it.
 * The Vt share counts cells, not area or leakage.
+* The flat check times the inputs of a gate one by one, as sign-off does.
+  Timed as switching together, R9's resolver misses setup inside the
+  sectors by 2.2 ps at SS (see On R9's layouts).
 
 On run R3's layouts
 -------------------
@@ -574,3 +580,93 @@ All pass the 55.6 ps bound (78.1 ps on link_clk), and the bad input fails
 at 123.4 ps. SLVT is 4.00% of the sector's cells and 2.38% of the top's,
 the sector started at 52.04%, and the ten channels are 10.82 um at most
 (the record Sign-off runs).
+
+On R9's layouts
+---------------
+
+On R9's sign-off netlists and SPEFs the flat check failed setup at func SS
+inside the sectors, while the sector's own sign-off met it with +99.8 ps on
+the same SPEF and corner::
+
+    FAIL setup func SS: WNS -2.2 ps, 21 failing endpoints (0 on paths across the hierarchy)
+    flat_timing: setup func SS inside a sector: -2.2 ps, u_sector0/u_engine.u_resolver.quarter[0][3][0]$_DFF_P_/QN to u_sector0/u_engine.u_resolver.half[0][1][43]$_DFF_P_/D
+
+Hold at func FF inside a sector read +2.1 ps against +12.5 ps alone. R8 saw
+the same kind of gap (+9.8 ps flat against +181.9 ps alone, on full adders
+that were 7 to 10 ps slower each), which fits the cause below, although
+R8's layouts no longer exist to show it.
+
+The flat session sees the sector exactly as a session of the sector alone
+in the same timer does. With the sector's sign-off netlist, its SPEF read in
+full and its constraints as resolved at SS, the router's timer gave the same
+path -1.9 ps, with the same delay at every stage as in the flat report. So
+the parasitics of the eight copies, the slews and loads at their pins, the
+libraries, derates and constraints are not the cause. The clock is not
+either: the flat launch and capture arrive at 683.1 and 597.2 ps with 57.9 ps
+of reconvergence credit, alone at 384.0 and 330.9 ps with 25.0 ps, which is
+28 ps of skew both ways. Reading the inner nets reduced changed nothing.
+
+Sign-off's timer, reading the sector's routed database with the same SPEF
+and constraints (WNS +99.8 ps, as at sign-off), gives that path +127.9 ps.
+Stage by stage, along the same edges, the two differ only at gates with two
+inputs that carry one signal: the majority gates and full adders of the
+resolver's adders and a few gates behind them.
+
+=========================  ===========  ==============  ====================
+Stage                      Cell         Sign-off timer  Router's timer,
+                                        (ps)            default (ps)
+=========================  ===========  ==============  ====================
+``_30153_/Y``              MAJx2        30.8            36.9
+``_30154_/CON``            FAx1         24.6            28.9
+``_30156_/CON``            FAx1         33.1            40.3
+``_43683_/Y``              MAJx2        32.4            39.3
+``_43707_/Y``              OR2x2        24.9            30.6
+``_43710_/Y``              OAI21xp5     13.2            18.2
+``half[0][1][43]/D``       arrival      1284.2          1369.4
+=========================  ===========  ==============  ====================
+
+The router's timer by default times such inputs as switching together. For
+``_30153_`` its delay report gives the table's 29.3 ps plus 5.8 ps for the
+joint switch, 36.9 ps with the 5% derate. Sign-off's timer takes each input
+alone. The check is meant to time the design as sign-off does, so
+``tools/flat_timing.mk`` now gives the session the timer's setting for
+inputs one by one, which the script runs after linking. With it the sector
+alone in the router's timer gives the figures of its sign-off: setup WNS
++99.9 ps at SS (sign-off +99.8 ps), the path above +127.8 ps, and hold WNS
++12.5 ps at FF (sign-off +12.5 ps).
+
+The functional session at SS had a second fault. Its search for the worst
+hold path inside one part needed 5,000 paths, met paths of two points (a
+flop's output wired straight into the next scan input) and stopped with a
+script error, so it wrote no result file. The router's timer gives the
+points of such a path as bare path objects and refuses their pin property.
+The script now asks those points for their pin directly. With R9's timer
+setting the session then runs to its end and fails on setup alone.
+
+``make check-flat-timing`` on R9's netlists, SPEFs and resolved
+constraints ran the four sessions in 3 min 38 s on 4 threads, at most
+3.7 GB, and passed every item:
+
+=====  ======  ========================  ==============  ================  ==============
+Mode   Corner  Setup WNS, R9 (ps)        Setup WNS now   Hold WNS, R9      Hold WNS now
+                                         (ps)            (ps)              (ps)
+=====  ======  ========================  ==============  ================  ==============
+func   SS      -2.2 (21 endpoints)       +99.9           +19.5             +25.7
+func   FF      +327.8                    +327.8          +2.1              +7.4
+shift  SS      +364.0                    +364.0          +25.7             +25.7
+shift  FF      +650.1                    +650.1          +7.4              +7.4
+=====  ======  ========================  ==============  ================  ==============
+
+The worst setup inside a sector is now the sector's own worst path, from the
+feature table's macro to ``u_engine.u_bank0.b_result[76]`` (+99.9 ps in
+``u_sector2``), and the worst hold inside a sector +12.5 ps at FF. The worst
+hold of all is the top's own, +7.4 ps at FF, as at the top's sign-off. The
+worst setup across the hierarchy is +213.1 ps at SS and the worst hold
++13.7 ps at FF (``link2_data[91]`` into ``u_sector2``). The bad case still
+fails as it must (``FAIL setup func FF: WNS -86.0 ps, 8 failing endpoints
+(8 on paths across the hierarchy)``), and the unresolved constraints are
+still refused.
+
+The design meets flat timing as sign-off times it. Timed with joint
+switching, it would miss setup inside the sectors by 2.2 ps, which no
+sign-off check asks for.

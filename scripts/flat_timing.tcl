@@ -66,6 +66,13 @@ read_verilog $sector_netlist
 read_verilog $top_netlist
 link_design topo_top
 
+# Settings of the timer that its make include names, so that delays are
+# calculated as at sign-off
+if { [info exists ::env(CHECK_TIMER_SETTINGS)] && $::env(CHECK_TIMER_SETTINGS) != "" } {
+  puts "flat_timing: timer settings: $::env(CHECK_TIMER_SETTINGS)"
+  eval $::env(CHECK_TIMER_SETTINGS)
+}
+
 set linked 0
 foreach number {0 1 2 3 4 5 6 7} {
   set inst [get_cells -quiet u_sector$number]
@@ -300,10 +307,20 @@ proc part_of { pin } {
   return [expr { [regexp {^(u_sector[0-7])/} [get_full_name $pin] -> part] ? $part : "top" }]
 }
 
+# A path of two points (a flop's output straight into the next scan input)
+# gives its points as bare path objects, whose property the router's timer
+# refuses, so their own pin method is asked instead
+proc point_pin { point } {
+  if { [catch { get_property $point pin } pin] } {
+    set pin [$point pin]
+  }
+  return $pin
+}
+
 proc path_parts { path } {
   set parts {}
   foreach point [get_property $path points] {
-    set part [part_of [get_property $point pin]]
+    set part [part_of [point_pin $point]]
     if { $part ni $parts } {
       lappend parts $part
     }

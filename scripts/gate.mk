@@ -39,9 +39,9 @@ $(GATE_TOP_V): $(GATE_TOP_NETLIST) $(GATE_SECTOR_LEF) scripts/gate_netlist.tcl $
 endif
 
 # Cell models: the kit's combinational cells at every threshold voltage, our
-# own flops, and the project's ICG and macro models
+# own flops and clock gate, and the project's macro models
 GATE_CELLS_V := $(GATE)/cells/asap7_cells.v
-GATE_CELLS = tests/gate/asap7_flops.sv $(GATE_CELLS_V) models/ICGx1_ASAP7_75t_L.sv \
+GATE_CELLS = tests/gate/asap7_flops.sv tests/gate/asap7_icg.sv $(GATE_CELLS_V) \
   models/fakeram_256x64.sv models/fakeregfile_64x64.sv
 
 $(GATE_CELLS_V): scripts/gate_cells.sh $(PLATFORM_STAMP)
