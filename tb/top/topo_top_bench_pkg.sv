@@ -11,6 +11,7 @@ package topo_top_bench_pkg;
   localparam int EVENT_PERIOD = 360;
   localparam int ROW_CYCLES = (64 + topo_pkg::CELLS_PER_CYCLE - 1) / topo_pkg::CELLS_PER_CYCLE;
   localparam int RESPONSE_TIMEOUT = 4000;
+  localparam real LINK_PERIOD_NS = 1.5625;
 
   typedef struct packed {
     bit         valid;
@@ -401,6 +402,11 @@ package topo_top_bench_pkg;
           allowed[FLAG_FIFO_OVF] = 1'b1;
           if (!flags[FLAG_FIFO_OVF] && !flags[FLAG_NO_STATUS]) fail($sformatf("event %0d sector %0d: broken index sequence without FIFO_OVF", id, s));
         end
+        if (ev.cut[s] && ev.status_optional && flags == 6'b100000) begin
+          known[s] = 1'b1;
+          included[s] = null;
+          continue;
+        end
         if (ev.cut[s]) begin
           allowed[FLAG_FIFO_OVF] = 1'b1;
           if (!flags[FLAG_FIFO_OVF] || flags[FLAG_NO_STATUS]) fail($sformatf("event %0d sector %0d: flags %b for an event cut after %0d words, expected FIFO_OVF and a status word", id, s, flags, ev.length[s]));
@@ -556,6 +562,22 @@ package topo_top_bench_pkg;
 
     task wait_links();
       while (!links_empty()) @(posedge pins.link_clk);
+    endtask
+
+    // Idle words on every link ahead of the next event, so that its word 0
+    // is sampled at the given eighth of the core period. Each link cycle
+    // moves the phase on by 0.41 core cycles.
+    task align_link_phase(int eighth);
+      real edge_time;
+      int  count = 0;
+      wait_links();
+      @(posedge pins.link_clk);
+      edge_time = $realtime + LINK_PERIOD_NS;
+      while (int'($floor(8.0 * (edge_time / core_period_ns - $floor(edge_time / core_period_ns)))) != eighth && count < 64) begin
+        edge_time += LINK_PERIOD_NS;
+        count++;
+      end
+      for (int k = 0; k < 8; k++) queue_idle(k, count);
     endtask
 
     task wait_quiet(int limit, int settle = 0);
@@ -1254,20 +1276,23 @@ package topo_top_bench_pkg;
         queue_event(ev);
       end
 
-      // a light pattern in every sector at eight link phases, which must drop no run
-      patterns.light(grid);
-      for (int e = 0; e < 8; e++) begin
-        ev = new_event();
-        for (int s = 0; s < 8; s++) begin
-          ev.grid[s] = grid;
-          queue_idle(s, e);
+      // two light patterns in every sector at eight link phases, which must drop no run
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        if (pattern == 0) patterns.light(grid);
+        else patterns.light_upper(grid);
+        for (int e = 0; e < 8; e++) begin
+          ev = new_event();
+          for (int s = 0; s < 8; s++) begin
+            ev.grid[s] = grid;
+            queue_idle(s, e);
+          end
+          ev.min_candidates = 16;
+          queue_event(ev);
         end
-        ev.min_candidates = 16;
-        queue_event(ev);
       end
       wait_quiet(6000);
       for (int s = 0; s < 8; s++) begin
-        shadow[s].events = 16'(count + 16);
+        shadow[s].events = 16'(count + 24);
         cfg_read(s, s, REG_RUN_DROPS);
         cfg_read(s, s, REG_EVENTS);
       end
@@ -1320,10 +1345,34 @@ package topo_top_bench_pkg;
         cfg_read(s, s, REG_EVENTS);
       end
 
-      link_pause(1, 1'b1);
       link_pause(4, 1'b0);
       cut_short();
       for (int s = 0; s < 8; s++) cfg_read(s, s, REG_FIFO_OVFS);
+
+      // The cases below turn on the cycle in which the next event's word 0
+      // meets the end of the event before, so each runs at several phases
+      // of the link clock. A cut event's status may be replaced by a newer
+      // one's, so FIFO_OVFS is not read after them.
+      for (int eighth = 0; eighth < 8; eighth++) begin
+        align_link_phase(eighth);
+        link_pause(1, 1'b1);
+      end
+      for (int eighth = 0; eighth < 8; eighth += 2) begin
+        align_link_phase(eighth);
+        link_pause(3, 1'b0);
+      end
+      for (int eighth = 1; eighth < 8; eighth += 2) begin
+        align_link_phase(eighth);
+        cut_in_a_row(1);
+      end
+      for (int eighth = 0; eighth < 8; eighth += 4) begin
+        align_link_phase(eighth);
+        cut_in_a_row(3);
+      end
+      for (int eighth = 1; eighth < 8; eighth += 2) begin
+        align_link_phase(eighth);
+        cut_then_whole(40);
+      end
     endtask
 
     // eight compact showers in every sector
@@ -1393,6 +1442,43 @@ package topo_top_bench_pkg;
         queue_event(sparse_event());
         queue_event(sparse_event());
       end
+      wait_quiet(4000);
+    endtask
+
+    // Three events cut short after the same number of words, in consecutive
+    // link cycles between a whole event and two more. The cut events need no
+    // frame, and the second and third may lose their statuses to a newer cut
+    // event, but a frame that is sent must be exact and in order. Every whole
+    // event must be framed, exact and within the latency bound.
+    task cut_in_a_row(int words);
+      queue_event(sparse_event());
+      for (int k = 0; k < 3; k++) begin
+        topo_top_event ev = sparse_event();
+        ev.min_candidates = 0;
+        ev.cut = 8'hFF;
+        ev.frame_required = 1'b0;
+        if (k > 0) begin
+          ev.status_optional = 1'b1;
+          ev.late_allowed = 1'b1;
+        end
+        for (int s = 0; s < 8; s++) ev.length[s] = words;
+        queue_event(ev);
+      end
+      queue_event(sparse_event());
+      queue_event(sparse_event());
+      wait_quiet(4000);
+    endtask
+
+    // A whole event, one cut short, the next from the following link cycle
+    // and two more. The cut event's frame needs every sector's status.
+    task cut_then_whole(int words);
+      topo_top_event ev = sparse_event();
+      queue_event(sparse_event());
+      ev.min_candidates = 0;
+      ev.cut = 8'hFF;
+      for (int s = 0; s < 8; s++) ev.length[s] = words;
+      queue_event(ev);
+      repeat (3) queue_event(sparse_event());
       wait_quiet(4000);
     endtask
 

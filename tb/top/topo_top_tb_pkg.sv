@@ -83,6 +83,9 @@ package topo_top_tb_pkg;
     int                min_candidates = 0;
     int                first_sector = -1;
 
+    // a cut event whose status a sector may replace with a newer one's
+    bit                status_optional = 1'b0;
+
     function new();
       foreach (drop_index[k]) drop_index[k] = -1;
       foreach (id_change[k]) id_change[k] = -1;
@@ -377,6 +380,29 @@ package topo_top_tb_pkg;
         for (int column = 0; column < COLUMNS; column++) begin
           if (rows[r][column] == "#") add(grid, 22 + r, column, 200);
           else if (rows[r][column] == "o") add(grid, 22 + r, column, 10);
+        end
+      end
+    endfunction
+
+    // Rows 3 to 11 of a light pattern of 63 member cells (# is 200, o is 10,
+    // and the comma is 1, below the neighbor threshold)
+    function void light_upper(ref topo_grid_t grid);
+      string rows [9] = '{
+        ".........................#####o,##..............................",
+        ".........................#.#.#.#.#..............................",
+        ".................#....#..#.o.#.#.#..............................",
+        ".................#....#..#.#.#.o.#..............................",
+        "...........#.....o....o..#.#.o.#.#..............................",
+        ".................o....#..#.#.o.#.#..............................",
+        ".................#....o..#.o.#.#.#..............................",
+        ".........#..#..#.o##oo#.........................................",
+        ".........o..#..##.#............................................."};
+      clear(grid);
+      foreach (rows[r]) begin
+        for (int column = 0; column < COLUMNS; column++) begin
+          if (rows[r][column] == "#") add(grid, 3 + r, column, 200);
+          else if (rows[r][column] == "o") add(grid, 3 + r, column, 10);
+          else if (rows[r][column] == ",") add(grid, 3 + r, column, 1);
         end
       end
     endfunction

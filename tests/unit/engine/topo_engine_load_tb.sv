@@ -7,6 +7,8 @@ package topo_engine_load_pkg;
 
   localparam int EVENT_PERIOD = 360;
   localparam int STALL_BUDGET = 3;
+  // the next event's first word waits for the last row's 8 flush steps and its stalls
+  localparam int FLUSH_WAIT = 8 + STALL_BUDGET;
 
   typedef enum int {CHECK_REFERENCE, CHECK_CLUSTER_COUNT, CHECK_COMBS} check_t;
 
@@ -296,7 +298,9 @@ module topo_engine_load_tb;
   // take of one row's first chunk to the take of the next. At 8 cells a
   // cycle the engine holds one word, so a cycle in which it holds a word and
   // shows no ready is a stall. The bench keeps cell_index at 0 while idle,
-  // which keeps ready tied to the word register between events.
+  // which keeps ready tied to the word register between events. An event's
+  // first word that comes right after the event before may wait for the
+  // last row's flush, and that wait is held to FLUSH_WAIT instead.
   bit        word_held = 1'b0;
   int        held_index;
   load_event held_event;
@@ -304,12 +308,18 @@ module topo_engine_load_tb;
   int        row_number;
   int        row_stalls = 0;
   int        worst_row_stalls = 0;
+  int        flush_waits = 0;
 
   always @(posedge clk) begin
     if (rst) begin
       word_held = 1'b0;
     end else begin
-      if (word_held && !ready_seen) begin
+      if (word_held && !ready_seen && valid_seen && index_seen == 0) begin
+        flush_waits += 1;
+        if (flush_waits == FLUSH_WAIT + 1 && held_event != null) begin
+          groups[held_event.group].fail($sformatf("%s: first word waits more than %0d cycles", held_event.name, FLUSH_WAIT));
+        end
+      end else if (word_held && !ready_seen) begin
         row_stalls += 1;
         if (row_stalls > worst_row_stalls) worst_row_stalls = row_stalls;
         if (row_event != null) begin
@@ -330,6 +340,7 @@ module topo_engine_load_tb;
         word_held = 1'b1;
         held_index = index_seen;
         held_event = event_shown;
+        flush_waits = 0;
       end else if (ready_seen) begin
         word_held = 1'b0;
       end
@@ -423,7 +434,9 @@ module topo_engine_load_tb;
     return entry;
   endfunction
 
-  task automatic send_event(load_event entry, bit at_once = 1'b0);
+  // A link phase of 0 to 31 sends the words at link rate, 32 words in 45
+  // cycles, with word w due (45 w + link_phase) / 32 cycles after word 0.
+  task automatic send_event(load_event entry, bit at_once = 1'b0, int link_phase = -1);
     topo_mask_t member;
     topo_mask_t seed;
     sector_model.grid = grid;
@@ -444,6 +457,10 @@ module topo_engine_load_tb;
       int part;
       row = w / 8;
       part = w % 8;
+      if (link_phase >= 0 && w > 0) begin
+        cell_valid <= 1'b0;
+        while (cycle < last_start + (45 * w + link_phase) / 32) step();
+      end
       cell_valid <= 1'b1;
       cell_index <= 8'(w);
       cell_event_id <= 10'(entry.id);
@@ -735,7 +752,19 @@ module topo_engine_load_tb;
   // Rows 22 to 29 of a light pattern of 37 cells in ten clusters (# is 200,
   // o is 10). No row ends more than six chains or makes more than four
   // unions, and nothing may drop, where it stands or moved 8 columns left.
+  // Then rows 3 to 11 of a pattern of 63 cells (the comma is 1, below the
+  // neighbor threshold), at full rate and at eight link phases.
   task automatic case_light(int group);
+    string upper [9] = '{
+      ".........................#####o,##..............................",
+      ".........................#.#.#.#.#..............................",
+      ".................#....#..#.o.#.#.#..............................",
+      ".................#....#..#.#.#.o.#..............................",
+      "...........#.....o....o..#.#.o.#.#..............................",
+      ".................o....#..#.#.o.#.#..............................",
+      ".................#....o..#.o.#.#.#..............................",
+      ".........#..#..#.o##oo#.........................................",
+      ".........o..#..##.#............................................."};
     string rows [8] = '{
       "...............#.o...##.........................................",
       "................#...#.#.........#...............................",
@@ -757,6 +786,20 @@ module topo_engine_load_tb;
       end
       entry = new_event($sformatf("light pattern moved %0d columns", shifts[k]), group, CHECK_REFERENCE, 1'b1);
       send_event(entry);
+    end
+    clear_grid();
+    foreach (upper[r]) begin
+      for (int column = 0; column < 64; column++) begin
+        if (upper[r][column] == "#") put(3 + r, column, 200);
+        else if (upper[r][column] == "o") put(3 + r, column, 10);
+        else if (upper[r][column] == ",") put(3 + r, column, 1);
+      end
+    end
+    entry = new_event("upper light pattern at full rate", group, CHECK_REFERENCE, 1'b1);
+    send_event(entry);
+    for (int phase = 0; phase < 32; phase += 4) begin
+      entry = new_event($sformatf("upper light pattern, link phase %0d", phase), group, CHECK_REFERENCE, 1'b1);
+      send_event(entry, 1'b0, phase);
     end
   endtask
 
@@ -885,6 +928,74 @@ module topo_engine_load_tb;
     end
     grid_ends[31] += above_first.size();
   endfunction
+
+  // Random events of about a given number of cells, built of combs (a bar
+  // with teeth on every second column), U shapes and vertical lines at
+  // random places, and kept where the event needs at most 128 labels and no
+  // row makes more than 3 unions or ends more than 8 chains
+  function automatic bit sparse_grid(int cells, output int placed);
+    topo_sector_result result;
+    placed = 0;
+    clear_grid();
+    while (placed < cells) begin
+      int top;
+      int left;
+      int kind;
+      int width;
+      int height;
+      top = $urandom % 32;
+      left = $urandom % 64;
+      kind = $urandom % 3;
+      width = 4 + $urandom % 9;
+      height = 2 + $urandom % 6;
+      case (kind)
+        0: begin
+          for (int k = 0; k < width; k++) placed += sparse_put(top, left + k);
+          for (int k = 0; k < width; k += 2) for (int r = 1; r <= height; r++) placed += sparse_put(top + r, left + k);
+        end
+        1: begin
+          for (int r = 0; r < height; r++) begin
+            placed += sparse_put(top + r, left);
+            placed += sparse_put(top + r, left + width - 1);
+          end
+          for (int k = 0; k < width; k++) placed += sparse_put(top + height, left + k);
+        end
+        default: for (int r = 0; r < height; r++) placed += sparse_put(top + r, left);
+      endcase
+    end
+    sector_model.grid = grid;
+    result = sector_model.run(config_model, sector_id);
+    if (result.label_ovf) return 1'b0;
+    arrangement_work(sector_model.member);
+    for (int row = 0; row < 32; row++) begin
+      if (grid_unions[row] > 3 || grid_ends[row] > 8) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int sparse_put(int row, int column);
+    if (row < 0 || row >= 32 || column < 0 || column >= 64 || grid[row][column] != 0) return 0;
+    put(row, column, random_energy(4));
+    return 1;
+  endfunction
+
+  // Half of the events go at full rate and half at link rate, at varied
+  // phases. Drops in these events are rare, so a search runs many of them
+  // with +sparse_events.
+  task automatic case_sparse(int group);
+    int sizes [2] = '{169, 254};
+    int count;
+    load_event entry;
+    if (!$value$plusargs("sparse_events=%d", count)) count = 16;
+    foreach (sizes[k]) begin
+      for (int e = 0; e < count; e++) begin
+        int placed;
+        while (!sparse_grid(sizes[k], placed)) ;
+        entry = new_event($sformatf("%0d random cells, event %0d", placed, e), group, CHECK_REFERENCE, 1'b1);
+        send_event(entry, 1'b0, (e % 2 == 0) ? -1 : 4 * ((e / 2) % 8));
+      end
+    end
+  endtask
 
   // pairs by distance from a focus, shuffled within the spread
   function automatic void pick_pairs(int focus, int spread, ref int order [$]);
@@ -1553,8 +1664,8 @@ module topo_engine_load_tb;
     string verdict;
     string reached;
 
-    directed_names = '{"c1", "c2", "c4a", "c4b", "stall", "light"};
-    directed_labels = '{"C1", "C2", "C4a", "C4b", "stall", "light"};
+    directed_names = '{"c1", "c2", "c4a", "c4b", "stall", "light", "sparse"};
+    directed_labels = '{"C1", "C2", "C4a", "C4b", "stall", "light", "sparse"};
     if (!$value$plusargs("cases=%s", cases)) cases = "all";
     if (!$value$plusargs("chains=%s", chain_text)) chain_text = "1-32";
     if (!$value$plusargs("unions=%s", union_text)) union_text = "1-31";
@@ -1599,6 +1710,7 @@ module topo_engine_load_tb;
           "c4a": case_c4a(group);
           "c4b": case_c4b(group);
           "light": case_light(group);
+          "sparse": case_sparse(group);
           default: case_stall(group);
         endcase
         drain();
