@@ -2,9 +2,11 @@
 // parity opens that event with its EVENT_ID and starts its deadline count. A
 // start of a newer event while its parity is still open waits as the pending
 // event of that parity, with its own count and start mask, and takes the
-// parity over when the open event's frame starts. The frame of the oldest open
-// event starts when its merged end word arrives or at the deadline, whichever
-// is first: one header, then the sorter's entries, then empty slots up to 16.
+// parity over when the open event's frame starts. A start newer still replaces
+// the pending event. The frame of the oldest open event starts when its merged
+// end word arrives, when a word of a later event shows that its own words are
+// over, or at the deadline, whichever is first: one header, then the sorter's
+// entries, then empty slots up to 16.
 // Status words fill the header flags, candidates go into the sorter, and
 // responses wait in their own queue until no frame is running. Sectors that
 // have not started an event within 64 cycles of its first start are reported
@@ -130,6 +132,7 @@ module topo_output_formatter
   logic        head_open;
   logic        head_is_next;
   logic        start_on_end;
+  logic        start_on_later;
   logic        start_on_deadline;
   logic        start;
   logic [1:0]  opening;
@@ -137,6 +140,7 @@ module topo_output_formatter
   logic [1:0]  repeated;
   logic [1:0]  own_start;
   logic [1:0]  deferring;
+  logic [1:0]  replacing;
   logic [1:0]  joining;
   logic [1:0]  closing;
   logic [1:0]  handover;
@@ -147,6 +151,28 @@ module topo_output_formatter
   assign head_open = head_event && open_q[head_parity];
   assign head_is_next = head_open && (head_parity == next_parity_q);
 
+  // Status and end words by EVENT_ID. The column stages merge by parity alone,
+  // so a cut event that the sectors kept and this formatter replaced reaches
+  // here under the parity of a newer event, and its words must not count for
+  // that event.
+  logic [9:0] head_id;
+  logic       head_marked;
+  logic       head_own;
+  logic       head_later;
+  logic       status_taken;
+
+  assign head_id = head_payload[63:54];
+  assign head_marked = head_event && (head_kind == KIND_STATUS || head_kind == KIND_END);
+  assign head_own = head_id == event_id_q[head_parity];
+  assign status_taken = head_is_next && head_kind == KIND_STATUS && head_own;
+
+  // A word of another event held here comes after every word of the next event,
+  // because the sectors send in event order. It then waits at the head until
+  // the next event's frame has started.
+  assign head_later = head_marked
+                    && ((open_q[head_parity] && !head_is_next && head_own)
+                        || (pending_q[head_parity] && head_id == pending_id_q[head_parity]));
+
   // A waiting response gets one cycle between two frames, so that back-to-back
   // frames cannot hold it for longer than one frame
   logic response_turn_q;
@@ -154,48 +180,74 @@ module topo_output_formatter
 
   assign may_start = !frame_active_q && open_q[next_parity_q]
                    && !(response_turn_q && response_fill[0]);
-  assign start_on_end = may_start && head_is_next && (head_kind == KIND_END);
-  assign start_on_deadline = may_start && expired && !start_on_end;
-  assign start = start_on_end || start_on_deadline;
+  assign start_on_end = may_start && head_is_next && (head_kind == KIND_END) && head_own;
+  assign start_on_later = may_start && head_later;
+  assign start_on_deadline = may_start && expired && !start_on_end && !start_on_later;
+  assign start = start_on_end || start_on_later || start_on_deadline;
 
-  // Start mask windows
+  // Start mask windows. Two starts of one parity that meet in a spine segment
+  // leave with the newer EVENT_ID and both masks, so a sector that started
+  // the pending event may have started the open one unseen. It is not
+  // reported silent, to avoid dropping its words of the open event.
   logic [1:0] window_open;
   logic [1:0] pending_window;
+  logic [7:0] started_either [2];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       window_open[p] = open_q[p] && (countdown_q[p] > WINDOW_END);
       pending_window[p] = pending_q[p] && (pending_countdown_q[p] > WINDOW_END);
-      silent[8*p +: 8] = (open_q[p] && !window_open[p]) ? ~started_q[p] : 8'd0;
+      started_either[p] = started_q[p] | (pending_q[p] ? pending_started_q[p] : 8'd0);
+      silent[8*p +: 8] = (open_q[p] && !window_open[p]) ? ~started_either[p] : 8'd0;
     end
   end
 
+  // EVENT_ID a is later than b, within half the number range
+  function automatic logic later_id(input logic [9:0] a, input logic [9:0] b);
+    logic [9:0] distance;
+    distance = a - b;
+    return (distance != 10'd0) && !distance[9];
+  endfunction
+
   // Sort the starts. A repeated start of the event just sent, from a later
-  // sector, opens nothing, and so does a start of a third event of the parity
-  // while one is already pending.
+  // sector, opens nothing. Only a start later than the events held for its
+  // parity defers or replaces, because a start of a replaced event can still
+  // come from a column further west.
+  //
+  // The replaced event is always a cut one. A complete event holds the link
+  // for 360 cycles, and the new start comes within 568 cycles of the open
+  // event's first start, before its deadline. Had the pending event been
+  // complete, it would have started less than 208 cycles after the open
+  // event, which would then be cut. A cut event's status and end word follow
+  // the list of the newest complete event ahead of it, and that list leaves by
+  // its own deadline, at most 208 cycles after the open event started, so the
+  // open event would have closed before the new start.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       repeated[p] = last_valid_q[p] && (last_id_q[p] == start_id[10*p +: 10]);
       opening[p] = start_valid[p] && !open_q[p] && !repeated[p];
       own_start[p] = start_valid[p] && open_q[p] && (event_id_q[p] == start_id[10*p +: 10]);
-      deferring[p] = start_valid[p] && open_q[p] && !pending_q[p] && !repeated[p]
-                   && (event_id_q[p] != start_id[10*p +: 10]);
+      deferring[p] = start_valid[p] && open_q[p] && !pending_q[p]
+                   && later_id(start_id[10*p +: 10], event_id_q[p]);
+      replacing[p] = start_valid[p] && open_q[p] && pending_q[p]
+                   && later_id(start_id[10*p +: 10], pending_id_q[p]);
       joining[p] = start_valid[p] && pending_window[p]
                  && (pending_id_q[p] == start_id[10*p +: 10]);
       closing[p] = start && (next_parity_q == p[0]);
-      handover[p] = closing[p] && (pending_q[p] || deferring[p]);
+      handover[p] = closing[p] && (pending_q[p] || deferring[p] || replacing[p]);
     end
   end
 
   // Pending event as it takes the parity over, counted down as if it had
-  // opened at its first start
+  // opened at its first start. A start that replaces it in that cycle takes
+  // the parity over itself.
   logic [9:0] handover_id [2];
   logic [9:0] handover_countdown [2];
   logic [7:0] handover_started [2];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      if (pending_q[p]) begin
+      if (pending_q[p] && !replacing[p]) begin
         handover_id[p] = pending_id_q[p];
         handover_countdown[p] = (pending_countdown_q[p] != 10'd0) ? pending_countdown_q[p] - 10'd1 : 10'd0;
         handover_started[p] = pending_started_q[p] | (joining[p] ? start_sectors[8*p +: 8] : 8'd0);
@@ -209,7 +261,7 @@ module topo_output_formatter
 
   // The pending event goes next unless the other parity holds an older one
   assign handover_first = !open_q[!next_parity_q]
-                        || (pending_q[next_parity_q]
+                        || (pending_q[next_parity_q] && !replacing[next_parity_q]
                             && pending_countdown_q[next_parity_q] < countdown_q[!next_parity_q]);
 
   always_comb begin
@@ -261,6 +313,8 @@ module topo_output_formatter
       pop = response_room;
     end else if (head_event && !head_open) begin
       pop = 1'b1;
+    end else if (head_later) begin
+      pop = 1'b0;
     end else if (head_open && !head_is_next) begin
       // A word of the younger open event ahead of the older one's frame is a
       // late word of the event that had the parity before it, so drop it
@@ -270,8 +324,8 @@ module topo_output_formatter
     end else if (head_is_next && head_kind == KIND_CANDIDATE && !frame_active_q && !start) begin
       pop = 1'b1;
       take_candidate = 1'b1;
-    end else if (start_on_end) begin
-      pop = 1'b1;
+    end else if (head_is_next && head_kind == KIND_END) begin
+      pop = start_on_end || !head_own;
     end
   end
 
@@ -336,14 +390,14 @@ module topo_output_formatter
           if (open_q[p] && countdown_q[p] != 10'd0) begin
             countdown_q[p] <= countdown_q[p] - 10'd1;
           end
-          if (head_is_next && head_kind == KIND_STATUS && head_parity == p[0]) begin
+          if (status_taken && head_parity == p[0]) begin
             status_seen_q[p][head_sector] <= 1'b1;
           end
         end
 
         if (handover[p]) begin
           pending_q[p] <= 1'b0;
-        end else if (deferring[p]) begin
+        end else if (deferring[p] || replacing[p]) begin
           pending_q[p] <= 1'b1;
           pending_countdown_q[p] <= DEADLINE_COUNT;
           pending_started_q[p] <= start_sectors[8*p +: 8];
@@ -395,13 +449,13 @@ module topo_output_formatter
         for (int k = 0; k < 8; k++) begin
           flags_q[p][k] <= '0;
         end
-      end else if (head_is_next && head_kind == KIND_STATUS && head_parity == p[0]) begin
+      end else if (status_taken && head_parity == p[0]) begin
         flags_q[p][head_sector] <= head_payload[52:48];
       end
       if (closing[p]) begin
         last_id_q[p] <= event_id_q[p];
       end
-      if (deferring[p]) begin
+      if (deferring[p] || replacing[p]) begin
         pending_id_q[p] <= start_id[10*p +: 10];
       end
     end

@@ -143,6 +143,62 @@ module topo_top_unit_tb;
     link_queue[n].push_back(command(4'd3, 76'd0));
   endtask
 
+  // Link plans laid out by link cycle, for events whose words must keep their
+  // link timing. Free cycles carry a word that the stand-in ignores.
+  logic [127:0] plan [8][$];
+
+  task automatic plan_at(input int n, input int at, input logic [127:0] word);
+    int slot;
+    slot = at;
+    while (plan[n].size() <= slot) begin
+      plan[n].push_back('0);
+    end
+    while (plan[n][slot] != '0) begin
+      slot++;
+      if (plan[n].size() <= slot) begin
+        plan[n].push_back('0);
+      end
+    end
+    plan[n][slot] = word;
+  endtask
+
+  task automatic plan_list(input int n, input int at, input int event_id, input logic [5:0] flags,
+                           input int energies[$]);
+    logic [63:0] status;
+    logic [63:0] end_word;
+    logic        parity;
+    parity = event_id[0];
+    status = '0;
+    status[63:54] = 10'(event_id);
+    status[53:48] = flags;
+    status[39:35] = 5'(energies.size());
+    end_word = '0;
+    end_word[63:54] = 10'(event_id);
+    plan_at(n, at, command(4'd2, {9'd0, KIND_STATUS, parity, status}));
+    foreach (energies[i]) begin
+      plan_at(n, at + 1 + i, command(4'd2, {9'd0, KIND_CANDIDATE, parity,
+                                            candidate_payload(energies[i], n, i, event_id)}));
+    end
+    plan_at(n, at + 1 + energies.size(), command(4'd2, {9'd0, KIND_END, parity, end_word}));
+  endtask
+
+  typedef struct {
+    int cuts;
+    int cut_words;
+    int keep;
+  } cut_run_t;
+
+  task automatic send_plans();
+    for (int n = 0; n < 8; n++) begin
+      link_queue[n].push_back(command(4'd3, 76'd1));
+      for (int i = 0; i < plan[n].size(); i++) begin
+        link_queue[n].push_back(plan[n][i]);
+      end
+      link_queue[n].push_back(command(4'd3, 76'd0));
+      plan[n].delete();
+    end
+  endtask
+
   // Output monitor
   typedef struct {
     logic [63:0] header;
@@ -848,6 +904,147 @@ module topo_top_unit_tb;
         if (latency > 569) begin
           fail($sformatf("late frame before a pending event: header of event %0d at %0d cycles", 50 + e, latency));
         end
+      end
+    end
+
+    // Runs of cut events between complete ones, each cut event starting in
+    // the link cycle after the last word of the one before. Event A is
+    // complete, then come a number of events cut after a number of words,
+    // then the complete events E and F. With keep 0 each sector sends A's
+    // list after E has begun and then the oldest and the newest cut status,
+    // as its pending queue keeps them. With keep 1 it sends every cut status.
+    // With keep 2 A's list leaves during the run, while the sectors still send
+    // only the oldest and newest cut status, so the top holds cut events that
+    // no sector sends. E and F must always be framed exactly and in time.
+    begin
+      cut_run_t   cut_runs [$];
+      int         first_id;
+      first_id = 200;
+      cut_runs.push_back('{3, 1, 0});
+      cut_runs.push_back('{3, 3, 0});
+      cut_runs.push_back('{3, 1, 1});
+      cut_runs.push_back('{3, 3, 1});
+      cut_runs.push_back('{5, 1, 0});
+      cut_runs.push_back('{5, 3, 1});
+      cut_runs.push_back('{10, 1, 0});
+      cut_runs.push_back('{10, 3, 1});
+      cut_runs.push_back('{20, 1, 0});
+      cut_runs.push_back('{20, 3, 0});
+      cut_runs.push_back('{20, 1, 1});
+      cut_runs.push_back('{5, 40, 2});
+      cut_runs.push_back('{6, 40, 2});
+      foreach (cut_runs[r]) begin
+        int         cuts;
+        int         cut_words;
+        int         keep;
+        int         a_id;
+        int         e_id;
+        int         f_id;
+        int         e_slot;
+        int         f_slot;
+        int         a_list_slot;
+        int         full [3][8][$];
+        int         no_candidates [8][$];
+        logic [5:0] cut_flags [8];
+        logic [5:0] no_flags [8];
+        int         expected_ids [$];
+        int         expected_kind [$];
+        expected_ids.delete();
+        expected_kind.delete();
+        cuts = cut_runs[r].cuts;
+        cut_words = cut_runs[r].cut_words;
+        keep = cut_runs[r].keep;
+        a_id = first_id;
+        e_id = first_id + cuts + 1;
+        f_id = first_id + cuts + 2;
+        e_slot = 256 + cuts * cut_words;
+        f_slot = e_slot + 256;
+        a_list_slot = (keep == 2) ? 256 + cut_words + 20 : e_slot + 20;
+        for (int s = 0; s < 8; s++) begin
+          cut_flags[s] = 6'h01;
+          no_flags[s] = 6'd0;
+          no_candidates[s].delete();
+          full[0][s] = '{900 - 11 * s - r, 400 + s, 120};
+          full[1][s] = '{700 + 13 * s, 350 - s, 80 + s, 20};
+          full[2][s] = '{500 - 7 * s, 260};
+          plan_at(s, 0, command(4'd1, 76'(a_id)));
+          for (int k = 1; k <= cuts; k++) begin
+            plan_at(s, 256 + (k - 1) * cut_words, command(4'd1, 76'(a_id + k)));
+          end
+          plan_at(s, e_slot, command(4'd1, 76'(e_id)));
+          plan_at(s, f_slot, command(4'd1, 76'(f_id)));
+          plan_list(s, a_list_slot, a_id, 6'd0, full[0][s]);
+          for (int k = 1; k <= cuts; k++) begin
+            int at;
+            // A cut status leaves once the next event has begun
+            at = 256 + k * cut_words + 8;
+            if (at < a_list_slot + 6) begin
+              at = a_list_slot + 6;
+            end
+            if (keep == 1 || k == 1 || k == cuts) begin
+              plan_list(s, at, a_id + k, cut_flags[s], no_candidates[s]);
+            end
+          end
+          plan_list(s, e_slot + 286, e_id, 6'd0, full[1][s]);
+          plan_list(s, f_slot + 286, f_id, 6'd0, full[2][s]);
+          plan_at(s, f_slot + 300, '0);
+        end
+        send_plans();
+
+        // Frames expected in order: A, the oldest and newest cut events, E, F
+        expected_ids.push_back(a_id);
+        expected_kind.push_back(0);
+        expected_ids.push_back(a_id + 1);
+        expected_kind.push_back(3);
+        if (keep == 2) begin
+          // The second and third cut events take their parities over at the
+          // frames of A and of the first one, and no sector sends them
+          for (int k = 2; k <= 3; k++) begin
+            expected_ids.push_back(a_id + k);
+            expected_kind.push_back(4);
+          end
+        end
+        if (cuts > 1) begin
+          expected_ids.push_back(a_id + cuts);
+          expected_kind.push_back(3);
+        end
+        expected_ids.push_back(e_id);
+        expected_kind.push_back(1);
+        expected_ids.push_back(f_id);
+        expected_kind.push_back(2);
+
+        foreach (expected_ids[i]) begin
+          int id;
+          id = expected_ids[i];
+          wait_frame(frame, 3000);
+          if (frame.header[63:54] != 10'(id)) begin
+            fail($sformatf("cut run %0d x %0d (keep %0d): frame of event %0d, expected %0d",
+                           cuts, cut_words, keep, frame.header[63:54], id));
+          end
+          case (expected_kind[i])
+            0: check_frame(frame, id, full[0], 8'hFF, 1'b0, no_flags);
+            1: check_frame(frame, id, full[1], 8'hFF, 1'b0, no_flags);
+            2: check_frame(frame, id, full[2], 8'hFF, 1'b0, no_flags);
+            3: check_frame(frame, id, no_candidates, 8'hFF, 1'b0, cut_flags);
+            default: check_frame(frame, id, no_candidates, 8'h00, 1'b0, no_flags);
+          endcase
+          if (id == e_id || id == f_id) begin
+            latency = int'(frame.header_cycle - first_start[id]);
+            $display("cut run %0d x %0d (keep %0d): header of event %0d %0d cycles after its first start",
+                     cuts, cut_words, keep, id, latency);
+            if (latency > 569) begin
+              fail($sformatf("cut run %0d x %0d (keep %0d): header of event %0d at %0d cycles",
+                             cuts, cut_words, keep, id, latency));
+            end
+          end
+        end
+        wait_cycles(400);
+        if (frames.size() != 0) begin
+          fail($sformatf("cut run %0d x %0d (keep %0d): %0d frames more than expected, the first of event %0d",
+                         cuts, cut_words, keep, frames.size(), frames[0].header[63:54]));
+          frames.delete();
+        end
+        first_id += cuts + 4;
       end
     end
 
