@@ -59,9 +59,10 @@ module topo_cluster_engine
 
   // A table set is picked when an event opens, and its slot keeps the
   // event's EVENT_ID, so the sets need not follow the event parity. The
-  // status of a truncated event can leave its slot for the pending queue, so
+  // status of a truncated event leaves its slot for the pending queue, so
   // that the next event takes its set while an older event still holds the
-  // other one.
+  // other one. A truncated event never holds a set: with the queue full its
+  // status replaces the newest entry, whose event then sends nothing.
   localparam int PENDING_DEPTH = 2;
 
   event_t       slot [2];
@@ -84,16 +85,20 @@ module topo_cluster_engine
   logic         set_settle;
   logic         set_blocked;
   logic         opening_blocked;
+  logic         opening_settle;
   logic         opening_drain;
   logic         drain_hold;
   logic         drain_wait;
+  logic         last_row_open;
+  logic         boundary_hold;
   logic         accept;
 
   assign opening = !labeling && cell_index == 8'd0;
 
   // Sets: a free one, the event's own parity first. With both held, the
   // newer set is taken once its truncated event has settled and its status
-  // has moved to the pending queue.
+  // has moved to the pending queue. Statuses not held behind the older event
+  // leave first, so that the queue holds one kind at a time.
   always_comb begin
     open_set = cell_event_id[0];
     set_reuse = 1'b0;
@@ -105,7 +110,7 @@ module topo_cluster_engine
       open_set = !cell_event_id[0];
     end else begin
       open_set = last_parity;
-      if (!slot[last_parity].discarded || pending_count == 2'(PENDING_DEPTH)) begin
+      if (!slot[last_parity].discarded) begin
         set_blocked = 1'b1;
       end else if (slot[last_parity].state != SLOT_READY || (pending_count != 2'd0 && !pending_hold)) begin
         set_settle = 1'b1;
@@ -115,10 +120,15 @@ module topo_cluster_engine
     end
   end
 
+  // The last row's hold looks at cell_valid, so that ready still follows the
+  // word register in the cycle in which the last chunk is taken.
+  assign boundary_hold = drain_hold || (cell_valid && last_row_open);
+
   assign opening_blocked = cell_valid && opening && set_blocked;
-  assign opening_drain = cell_valid && opening && !set_blocked && !set_settle && drain_hold;
+  assign opening_settle = cell_valid && opening && !set_blocked && set_settle;
+  assign opening_drain = cell_valid && opening && !set_blocked && !set_settle && boundary_hold;
   // words outside an event are taken and dropped
-  assign cell_ready = labeling ? word_ready : (opening ? word_ready && !set_blocked && !set_settle && !drain_hold : 1'b1);
+  assign cell_ready = labeling ? word_ready : (opening ? word_ready && !set_blocked && !set_settle && !boundary_hold : 1'b1);
   assign accept = cell_valid && cell_ready;
 
   // gearbox and labeler
@@ -135,7 +145,7 @@ module topo_cluster_engine
     .clk(clk),
     .rst(rst),
     .clear(event_abort),
-    .word_valid(cell_valid && (labeling || (opening && !set_blocked && !set_settle && !drain_hold))),
+    .word_valid(cell_valid && (labeling || (opening && !set_blocked && !set_settle && !boundary_hold))),
     .word_ready(word_ready),
     .word_group(cell_index[2:0]),
     .word_row(cell_index[7:3]),
@@ -172,6 +182,19 @@ module topo_cluster_engine
   logic                      last_chunk_taken;
 
   assign last_chunk_taken = chunk_take && chunk_row == 5'd31 && chunk_row_last;
+
+  // The next event's first word waits from the acceptance of word 255 until
+  // the last row drains, because the drain count is loaded only when the
+  // last chunk is taken.
+  always_ff @(posedge clk) begin
+    if (rst || event_abort) begin
+      last_row_open <= 1'b0;
+    end else if (accept && labeling && cell_index == 8'd255) begin
+      last_row_open <= 1'b1;
+    end else if (last_chunk_taken) begin
+      last_row_open <= 1'b0;
+    end
+  end
 
   topo_labeler u_labeler (
     .clk(clk),
@@ -230,9 +253,22 @@ module topo_cluster_engine
   assign clear_tables[0] = accept && opening && !open_set;
   assign clear_tables[1] = accept && opening && open_set;
 
-  // A union waits while a flush of its set sits in the drop zone. The flush
-  // can take its bank only in a cycle in which no union of its set reads or
-  // links, so unions back to back would hold it there until it is dropped.
+  // An aborted event's tables are never read, so its queued unions and folds
+  // are dropped at the abort. Only the union loop and a fold already started
+  // finish, and the links of that loop queue no fold.
+  logic                      work_discard;
+
+  assign work_discard = event_abort && slot[labeling_parity].state == SLOT_OPEN;
+
+  // A union waits while a flush of its set is offered to a bank or sits in
+  // the drop zone. The flush can take its bank only in a cycle in which no
+  // union of its set reads or links, so unions back to back would hold it
+  // until it is dropped.
+  logic                      flush_offered;
+
+  assign flush_offered = (flush_valid[0] && flush_parity[0] == union_read_parity)
+                         || (flush_valid[1] && flush_parity[1] == union_read_parity);
+
   topo_union_unit u_union (
     .clk(clk),
     .rst(rst),
@@ -243,7 +279,9 @@ module topo_cluster_engine
     .request_parity(union_request_parity),
     .space(union_space),
     .drops(union_drops),
-    .issue_allowed(fold_room >= 4'd3 && !drop_pending[union_read_parity]),
+    .discard(work_discard),
+    .discard_parity(labeling_parity),
+    .issue_allowed(fold_room >= 4'd3 && !drop_pending[union_read_parity] && !flush_offered),
     .issue(union_issue),
     .read_enable(union_read_enable),
     .read_parity(union_read_parity),
@@ -296,6 +334,8 @@ module topo_cluster_engine
     .head_loser(fold_head_loser),
     .head_winner(fold_head_winner),
     .pop(fold_pop),
+    .discard(work_discard),
+    .discard_parity(labeling_parity),
     .rewrite_in(update),
     .room(fold_room),
     .busy(fold_queue_busy)
@@ -363,7 +403,7 @@ module topo_cluster_engine
   logic                      loser_written_now;
 
   assign loser_written_now = op_valid[link_loser[6]] && op_write[link_loser[6]] && op_parity[link_loser[6]] == link_parity && op_address[link_loser[6]] == link_loser[5:0];
-  assign fold_push = link_valid && (written[link_parity][link_loser] || loser_written_now);
+  assign fold_push = link_valid && (written[link_parity][link_loser] || loser_written_now) && !slot[link_parity].discarded;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -564,6 +604,8 @@ module topo_cluster_engine
   assign pending_turn = pending_count != 2'd0 && !pending_hold;
   assign resolve_start = slot[head_parity].state == SLOT_READY && !slot[head_parity].discarded && !pending_turn && !send_pending;
   assign pending_start = pending_turn && !send_pending && !sending && !resolver_busy && !resolver_done;
+  // A pending status belongs to no set, and send_parity then names a set
+  // that a newer event may be labeling, so its words read no list.
   assign resolve_parity = send_parity;
 
   topo_resolver u_resolver (
@@ -585,7 +627,7 @@ module topo_cluster_engine
     .write_enable(resolve_write_enable),
     .write_label(resolve_write_label),
     .write_word(resolve_write_word),
-    .list_read(sending),
+    .list_read(sending && !send_pending),
     .list_index(next_index[3:0]),
     .read_merge(resolve_merge),
     .read_word_a(resolve_word_a),
@@ -713,8 +755,10 @@ module topo_cluster_engine
 
   // pending statuses of truncated events
   logic                      older_end;
+  logic                      reuse_older_end;
 
   assign older_end = sent_end && !send_pending && send_parity == pending_older;
+  assign reuse_older_end = sent_end && !send_pending && send_parity == !open_set;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -730,18 +774,24 @@ module topo_cluster_engine
       end
 
       if (accept && opening && set_reuse) begin
-        pending[pending_count[0]] <= slot[open_set];
-        pending_count <= pending_count + 2'd1;
+        if (pending_count == 2'(PENDING_DEPTH)) begin
+          pending[PENDING_DEPTH-1] <= slot[open_set];
+        end else begin
+          pending[pending_count[0]] <= slot[open_set];
+          pending_count <= pending_count + 2'd1;
+        end
         pending_older <= !open_set;
       end else if (sent_end && send_pending) begin
         pending[0] <= pending[1];
         pending_count <= pending_count - 2'd1;
       end
 
-      if (older_end) begin
+      // The older event's end word can leave in the cycle of the reuse, and
+      // the statuses then wait for nothing.
+      if (accept && opening && set_reuse) begin
+        pending_hold <= !reuse_older_end;
+      end else if (older_end) begin
         pending_hold <= 1'b0;
-      end else if (accept && opening && set_reuse) begin
-        pending_hold <= 1'b1;
       end
     end
   end
@@ -831,9 +881,8 @@ module topo_cluster_engine
                 || pending_count != 2'd0;
 
   // At the link rate a table set is free for a new event, or taken from a
-  // truncated one. Both can still be held after a repeated parity, by result
-  // words that the port did not take, or with the pending queue full after
-  // truncated events in a row.
+  // truncated one. Both can still be held after a repeated parity or by
+  // result words that the port did not take.
   logic                      result_wait;
 
   always_ff @(posedge clk) begin
@@ -845,9 +894,10 @@ module topo_cluster_engine
   end
 
   assert property (@(posedge clk) disable iff (rst)
-    opening_blocked |-> cell_event_id[0] == last_event_parity || result_wait || pending_count == 2'(PENDING_DEPTH));
+    opening_blocked |-> cell_event_id[0] == last_event_parity || result_wait);
 
-  // the next event's first word waits for the drain: 8 steps and 3 stalls
+  // the next event's first word waits for the last chunk, 8 empty steps and
+  // 3 stalls
   logic [3:0]                drain_run;
 
   always_ff @(posedge clk) begin
@@ -858,7 +908,35 @@ module topo_cluster_engine
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) opening_drain |-> drain_run < 4'(ROW_CHUNKS + 3));
+  assert property (@(posedge clk) disable iff (rst) opening_drain |-> drain_run < 4'(ROW_CHUNKS + 4));
+
+  // A truncated event settles once its records have left the flush window.
+  // The window and the label line hold at most 48 of them (16 and 32 pairs),
+  // and at worst all go to one bank at a take a cycle (48), then the drain's
+  // last step (1), the bank pipeline (2) and the step into SLOT_READY (1)
+  // follow. The union loop (3) and a fold in progress (6) end meanwhile,
+  // since the queued unions and folds were dropped at the abort. Two pending
+  // statuses and their end words, each pair with its start, take 6 more
+  // before the queue holds the new entry. That is 58 cycles. At 640 MHz
+  // against 900 MHz the link brings 42 words in that time, so a FIFO of 64
+  // words that also holds the few words of sustained running and those of
+  // the drain wait before (12 cycles, 9 words) keeps about 10 words spare.
+  // The bound assumes that no fold of the older set still holds a bank, and
+  // a result that the port holds back lengthens the wait without bound.
+  localparam int SETTLE_BOUND = 58;
+
+  logic [5:0]                settle_run;
+
+  always_ff @(posedge clk) begin
+    if (rst || !opening_settle || result_wait) begin
+      settle_run <= 6'd0;
+    end else if (settle_run != 6'h3f) begin
+      settle_run <= settle_run + 6'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) opening_settle && !result_wait |-> settle_run < 6'(SETTLE_BOUND));
+
 
   // a pending status is queued only behind an older event, never sent twice
   assert property (@(posedge clk) disable iff (rst) accept && opening && set_reuse |-> slot[!open_set].state != SLOT_FREE);
@@ -895,17 +973,24 @@ module topo_cluster_engine
 
   assert property (@(posedge clk) disable iff (rst) boundary_stall || drain_wait |-> row_stalls < 3'd3);
 
+  // A first word may also wait for a set, for the settling of a truncated
+  // event and for the drain, each bounded above. Any other wait is the
+  // labeler's, within its stalls.
+  logic                      first_word_wait;
+
+  assign first_word_wait = opening_blocked || opening_settle || opening_drain;
+
   generate
     if (CELLS_PER_CYCLE == 8) begin : g_ready_check
       logic [2:0] wait_run;
       always_ff @(posedge clk) begin
-        if (rst || !cell_valid || cell_ready || opening) begin
+        if (rst || !cell_valid || cell_ready || first_word_wait) begin
           wait_run <= 3'd0;
         end else if (wait_run != 3'd7) begin
           wait_run <= wait_run + 3'd1;
         end
       end
-      assert property (@(posedge clk) disable iff (rst) cell_valid && !cell_ready && !opening |-> wait_run < 3'd3);
+      assert property (@(posedge clk) disable iff (rst) cell_valid && !cell_ready && !first_word_wait |-> wait_run < 3'd3);
     end
   endgenerate
 

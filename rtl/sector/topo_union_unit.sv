@@ -3,7 +3,8 @@
 // the parent kept in the other bank), links the younger root under the older
 // one in the next, and writes the loser's parent into both banks in the
 // third. The link is broadcast so that every label holder, this queue
-// included, rewrites the loser to the winner.
+// included, rewrites the loser to the winner. A discard drops the queued
+// requests of one table set, which always sit behind those of the other.
 module topo_union_unit
   import topo_chain_pkg::*;
 (
@@ -18,6 +19,9 @@ module topo_union_unit
   input  logic                   request_parity,
   output logic [4:0]             space,
   output logic [3:0]             drops [2],
+
+  input  logic                   discard,
+  input  logic                   discard_parity,
 
   input  logic                   issue_allowed,
   output logic                   issue,
@@ -74,10 +78,32 @@ module topo_union_unit
   logic [4:0]    rank [S];
   logic [4:0]    accepted;
   logic [4:0]    room;
+  logic [4:0]    kept;
+  logic [4:0]    tail;
+  logic          request_kept;
+  entry_t        issued;
 
-  assign issue = issue_allowed && count != 5'd0;
+  assign issued = queue[head];
+  assign issue = issue_allowed && count != 5'd0 && !(discard && issued.parity == discard_parity);
   assign room = 5'(DEPTH) - count;
   assign space = room;
+
+  // A discard keeps the other set's entries, the oldest ones. Requests of
+  // the discarded set are not taken, but those that find the queue full still
+  // count as drops, so that RUNS_DROPPED does not depend on the discard.
+  always_comb begin
+    kept = 5'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [3:0] offset;
+      offset = 4'(i) - head;
+      if ({1'b0, offset} < count && queue[i].parity != discard_parity) begin
+        kept = kept + 5'd1;
+      end
+    end
+  end
+
+  assign tail = discard ? kept : count;
+  assign request_kept = !(discard && request_parity == discard_parity);
 
   always_comb begin
     logic [4:0] position;
@@ -104,7 +130,7 @@ module topo_union_unit
       count <= 5'd0;
     end else begin
       head <= issue ? head + 4'd1 : head;
-      count <= count + accepted - (issue ? 5'd1 : 5'd0);
+      count <= tail + (request_kept ? accepted : 5'd0) - (issue ? 5'd1 : 5'd0);
     end
   end
 
@@ -113,9 +139,9 @@ module topo_union_unit
       entry_t entry;
       logic [3:0] offset;
       entry = queue[i];
-      offset = 4'(i) - head - count[3:0];
+      offset = 4'(i) - head - tail[3:0];
       for (int p = 0; p < S; p++) begin
-        if (request_valid[p] && rank[p] < room && {1'b0, offset} == rank[p]) begin
+        if (request_valid[p] && request_kept && rank[p] < room && {1'b0, offset} == rank[p]) begin
           entry = '{parity: request_parity, first: request_first[p], second: request_second[p]};
         end
       end
@@ -127,9 +153,6 @@ module topo_union_unit
 
   // read both parents: the first label from its own bank, the second from
   // the other macro (its own word, or the copy beside the first label's bank)
-  entry_t        issued;
-
-  assign issued = queue[head];
   assign read_enable = issue;
   assign read_parity = issued.parity;
   assign read_address[0] = issued.first[6] ? issued.second[5:0] : issued.first[5:0];
@@ -215,6 +238,20 @@ module topo_union_unit
     end
     if (s3_valid) begin
       busy[s3_parity] = 1'b1;
+    end
+  end
+
+  // the discarded set's requests are the newest in the queue
+  always_ff @(posedge clk) begin
+    if (!rst && discard) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        logic [3:0] offset;
+        offset = 4'(i) - head;
+        if ({1'b0, offset} < kept) begin
+          assert (queue[i].parity != discard_parity)
+            else $error("topo_union_unit: a discarded request is ahead of a kept one");
+        end
+      end
     end
   end
 
