@@ -73,9 +73,10 @@ None is proved redundant, because the check's own proofs ran out of memory.
      - high
      - Run chains carry partial records, and the tables are written only at
        chain ends and unions. Labels alternate between banks. Chain ends wait
-       in a 20-slot flush window. The density at which drops begin is
-       measured with the engine's unit test and given in the specification.
-     - Engine unit test (drop density, random cells clean up to 21%). Sector
+       in a 16-slot flush window. The density at which drops begin is
+       measured with the engine's load testbench and given in the
+       specification.
+     - Engine load testbench (the Overload table of the specification). Sector
        bench, run dense (bars, stripes, also with the next event at once,
        random occupancy of 10 to 25%, checkerboards).
    * - R3
@@ -206,7 +207,8 @@ None is proved redundant, because the check's own proofs ran out of memory.
      - high, because the latency bound cannot be met
      - Registered ``event_start`` and ``event_id`` outputs. The frame starts
        ``FRAME_DELAY`` (at most 568) after the first ``event_start``, or
-       earlier at the merged end word. No lowest-key port is needed, because
+       earlier at the merged end word or at a status or end word of a later
+       event that the top holds. No lowest-key port is needed, because
        every candidate after the sorter's 16th is lower.
      - Top bench, run workload (``latency_cycles``, 541 measured). Top unit
        test (a sector that loses the event, header 569 cycles after the first
@@ -228,7 +230,7 @@ None is proved redundant, because the check's own proofs ran out of memory.
        4,560 um2 of scan flops against 3,250 um2 for all of a sector's logic.
      - medium, because it breaks the floorplan, not the function
      - Records ride a line of 32 column-pair slots that shifts with the
-       row, with a 20-slot flush window, in place of the planned pool of 34
+       row, with a 16-slot flush window, in place of the planned pool of 34
        slots. The floorplan is sized from the synthesized netlist.
      - Closed by a corrected plan. The sector synthesizes to about 126,000
        cells (125,982 in sign-off run R3, 26,032 registers), about 53,500 in
@@ -245,7 +247,8 @@ None is proved redundant, because the check's own proofs ran out of memory.
      - Fixed. A mask per event parity of the sectors that started within 64
        cycles of the first start. An input with no sector in the mask counts
        as ended, words from a sector outside it are dropped, and the sector
-       gets NO_STATUS.
+       gets NO_STATUS. A sector that started the parity's pending event
+       counts as started for the open one.
      - Top bench, run idle (two dead links). Top unit test (each sector
        silent in turn, and pairs).
    * - A2

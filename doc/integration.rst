@@ -200,7 +200,8 @@ Reset                   Each sector                                Top and outpu
                         sides, an event whose last word is still   RESET_DISCARD and no candidates for
                         in the FIFO discarded with a status word   each sector that discarded it
                         (RESET_DISCARD, ``RESET_DISCARDS``
-                        counted), an event already read out
+                        counted) unless a later discarded event
+                        replaces it, an event already read out
                         completed, core registers kept
 ======================  =========================================  =========================================
 

@@ -98,8 +98,9 @@ the FIFO. A packet may ride in a data word or in a word with DATA = 0.
 
 An event is 256 data words with INDEX 0 to 255 in order and one EVENT_ID. In
 sustained running the link sends them back to back (256 link cycles, 360 core
-cycles) and the next event follows at once. Data words of two events never
-interleave, and idle or packet-only words may come between events.
+cycles) and the next event follows at once, its word 0 in the link cycle after
+word 255. Data words of two events never interleave, and idle or packet-only
+words, or cycles with ``link_valid`` = 0, may come between any two words.
 
 A data word whose INDEX is not the expected one (0 with no event open,
 otherwise the previous plus one), or whose EVENT_ID differs from the open
@@ -108,7 +109,9 @@ with INDEX 0 then opens a new event, and any other INDEX is dropped until the
 next INDEX 0. An INDEX 0 word with the open event's own EVENT_ID thus aborts
 that event (FIFO_OVF) and opens it again. The event's frame then shows the
 flags of the sector's first status word, and the top drops the words of the
-reopened copy.
+reopened copy. Any number of events may be cut short in a row. Each complete
+event after them is labeled and framed as usual, while a sector need not send
+the status of every cut event (see Table sets under Where requests meet).
 
 Configuration
 =============
@@ -186,7 +189,8 @@ Candidate port
 ``cand_data[66:65]`` gives the kind, and ``cand_data[64]`` is EVENT_ID[0] of
 the word's event (0 for responses). For each event a sector sends one status
 word, then CANDIDATES candidate words (0 to 16) in the sector's order, then
-one end word. Responses may come between any two of these words.
+one end word, in event order, with the one exception given under Status word.
+Responses may come between any two of these words.
 
 ====  ==================
 Kind  Word
@@ -247,11 +251,16 @@ Bits     Field           Meaning
 
 A discarded event (FIFO_OVF, abort, or a link-domain reset) still sends a
 status word with its flags and CLUSTERS = CANDIDATES = 0, and then its end
-word, so the top never waits for it. After a link-domain reset the event's only
-flag is RESET_DISCARD, and EVENT_CYCLES and RUNS_DROPPED are 0. An event lost
-to a core-domain reset sends nothing. The first status word after every
-core-domain reset, power-up included, has RESET_DISCARD set, whether or not an
-event was lost.
+word, so the top never waits for it. The exception is a discarded event whose
+status is replaced in the sector's pending queue by that of a later discarded
+event (see Table sets under Where requests meet). It sends nothing, neither a
+status word nor an end word. RUNS_DROPPED of a discarded event counts the
+flushes and unions dropped before and after the abort, but not the queued
+unions and folds that the abort itself discards. After a link-domain reset
+the event's only flag is RESET_DISCARD, and EVENT_CYCLES and RUNS_DROPPED
+are 0. An event lost to a core-domain reset sends nothing. The first status
+word after every core-domain reset, power-up included, has RESET_DISCARD set,
+whether or not an event was lost.
 
 End word
 --------
@@ -297,19 +306,41 @@ Frame start
 -----------
 
 The frame of an event starts when the merged end word of the event reaches the
-sorter, or at the deadline, whichever is first. The deadline is
-``FRAME_DELAY`` (568) cycles after the first ``event_start`` pulse of the
-event at a sector pin when that pulse comes from column 0. Pulses from the
-columns further east reach the formatter sooner and give a deadline a few
-cycles earlier. The specification derives the bound. A frame that starts
-at the deadline before the merged end word sets LATE and increments
-``LATE_FRAMES``, and the words of that event still in flight are taken and
-discarded. A start of an event whose frame has been sent opens nothing, and
-its words are taken and dropped. Frames leave in event order. A start of a
-newer event while an event of the same parity is still open (it comes after a
-truncated event) waits as that parity's pending event, with its own deadline
-counted from its first start, and opens when the open event's frame starts. A
-further start of that parity while one is pending opens nothing.
+sorter, when a word of a later event shows that its own words are over, or at
+the deadline, whichever is first. The deadline is ``FRAME_DELAY`` (568) cycles
+after the first ``event_start`` pulse of the event at a sector pin when that
+pulse comes from column 0. Pulses from the columns further east reach the
+formatter sooner and give a deadline a few cycles earlier. The specification
+derives the bound. A frame that starts at the deadline before the merged end
+word sets LATE and increments ``LATE_FRAMES``, and the words of that event
+still in flight are taken and discarded. A start of an event whose frame has
+been sent opens nothing, and its words are taken and dropped. Frames leave in
+event order.
+
+A start of a newer event while an event of the same parity is still open (it
+comes after a truncated event) waits as that parity's pending event, with its
+own deadline counted from its first start, and opens when the open event's
+frame starts. A start of a later event still replaces the pending event, which
+then gets no frame. Only a start whose EVENT_ID is later than those the top
+holds for its parity defers or replaces, because a start of a replaced event
+can still arrive from a column further west. The replaced event is always one
+that was cut short (the specification, section Top, gives the reason).
+
+Status and end words count for an event only when they carry its EVENT_ID.
+The column stages merge by parity alone, so the words of an event that the
+sectors kept and the top replaced arrive under the parity of a newer event,
+and they are taken and dropped. The sectors send in event order, so a status
+or end word of another event that the top holds open or pending shows that
+the next frame's event has sent all it will send. That word waits, and the
+next frame starts at once. Such a frame has LATE clear and is not counted in
+``LATE_FRAMES``, and each sector whose status word did not come has
+NO_STATUS, so MISSING is set.
+
+A sector that started the pending event of a parity is not reported silent
+for the open event of that parity, even when its start of the open event was
+not seen. Two starts of one parity that meet in a spine segment leave it with
+the newer EVENT_ID and both masks, and the sector's words of the open event
+must not be dropped.
 
 Registers
 =========
@@ -349,7 +380,10 @@ Address     Name                Access  Reset  Bits
 ==========  ==================  ======  =====  ====================================================
 
 Bits above a field read as 0. The counters and MAX_EVENT_CYCLES follow the
-status words that pass the candidate port. Status words never leave the top,
+status words that pass the candidate port, so an event whose status was
+replaced (see Status word) is counted in none of them, EVENTS included. A run
+of events cut short in a row can therefore add less than its length to
+EVENTS and FIFO_OVFS. Status words never leave the top,
 so MAX_EVENT_CYCLES is how a system, and the top-level testbench, reads the
 labeling time of the sustained run.
 
@@ -445,8 +479,9 @@ at the formatter, where the starts meet at the east end, so seen from the
 sector pins it is 64 cycles give or take 3. An input counts as ended for event
 p when none of the sectors it carries is in the mask (for the west stream of
 stage c, none of its 2c sectors), or when all of its started sectors have
-ended. A sector in the mask always sends its status word, candidates and end
-word, an aborted event included, so the merge waits only for started sectors.
+ended. A sector in the mask sends its status word, candidates and end word,
+an aborted event included unless its status was replaced (see Status word), so
+the merge waits only for started sectors.
 Words of event p from a sector outside the mask are taken and dropped, and the
 sector gets NO_STATUS in the header. When a link delivers nothing for an
 event, the frame therefore carries the other sectors' candidates, and its
@@ -475,18 +510,25 @@ no other packet meanwhile.
 discarded with FIFO_OVF when the read side sees the index break.
 
 *Table sets.* An event takes a free table set when it opens, the set of its
-own parity first, so the labeler and the resolver never meet on a macro. When
-both sets are held and the newer holds a truncated event, the next event takes
-that set once the truncated event's last flushes have left, and the truncated
-event's status and end word wait in a pending queue of two, so that the words
-still leave in event order. The labeler waits for a set only after a repeated
-parity, while the candidate port holds a result back, or with the pending
-queue full (three truncated events in a row behind an event that is still
-resolved). At link rate nothing else makes it wait, and this is asserted.
+own parity first, so the labeler and the resolver never meet on a macro. A
+truncated event never holds a set. When both sets are held and the newer
+holds a truncated event, the next event's first word waits until that event
+has settled, which takes at most 58 cycles while the candidate port takes
+every word, because the abort drops the event's queued unions and folds. The
+next event then takes the set, and the truncated event's status and end word
+wait in a pending queue of two entries. They read no table, and they leave
+right after the end word of the event that held the other set when they were
+queued, so the words still leave in event order. When the queue is full, the
+new status replaces the newer entry, whose event then sends nothing. Of a run
+of events cut short one after the other, a sector thus sends the oldest that
+had to wait and the newest. Apart from the settling, the labeler waits for a
+set only after a repeated parity or while the candidate port holds a result
+back, and this is asserted.
 
-*Event boundary.* The next event's first word waits until the last row of the
-event before has been flushed: up to 8 empty steps, and within the 3 stall
-cycles of that row. Its words are therefore never needed to finish the event
+*Event boundary.* The next event's first word is held from the acceptance of
+word 255 of the event before until that event's last row has been flushed
+(its last chunk, 8 empty steps and at most the 3 stall cycles of that row,
+12 cycles at most). Its words are therefore never needed to finish the event
 before, and a link pause in them holds back nothing of that event.
 
 Resets
@@ -516,7 +558,8 @@ reset, and a synchronized request resets the read side. Words and packets in
 the FIFO are lost. The open event, whose first word has left the FIFO but
 whose last word has not, is discarded. The sector sends its status word with
 RESET_DISCARD (CLUSTERS = CANDIDATES = 0) and its end word, and increments
-``RESET_DISCARDS``. An event whose words have all been read completes
+``RESET_DISCARDS``, unless a later discarded event replaces that status (see
+Status word). An event whose words have all been read completes
 normally, even while it is still being labeled or resolved. Core registers
 keep their values. Link words are dropped until both sides are out of reset.
 

@@ -133,15 +133,27 @@ Each event uses six tables (one merge word and two feature words per label in
 each bank), a table set. An event takes a free set when it opens, the one of
 its event parity ``EVENT_ID[0]`` first, and the set's slot keeps the EVENT_ID.
 The labeler fills one set while the resolver reads the other, as the
-light-spot position paper alternates its tables between frames (Fig. 9). A
-truncated event's set goes to the next event once its last flushes have left,
-and its status waits in a pending queue of two entries, so that results still
-leave in event order (see Throughput). Two flop vectors per set, ``written``
-and ``linked`` (128 bits each), are cleared when an event opens in that set,
-and the tables themselves are never cleared. A label's first
-write stores whole sums, and a stored parent counts only while ``linked`` is
-set. Otherwise the label is its own root. Words left from two events earlier
-are therefore never read as data.
+light-spot position paper alternates its tables between frames (Fig. 9).
+
+A truncated event never holds a set. Its tables are never read, so the abort
+drops its queued unions and folds, and only the union loop and a fold already
+started finish (the links of that loop queue no fold). Once its last flushes
+have left, the next event takes its set, and its status and end word wait in a
+pending queue of two entries. They are sent right after the end word of the
+event that held the other set when they were queued, so results still leave in
+event order. A pending status belongs to no set, and the set that the sender
+last named may already be labeled by a newer event, so pending words read no
+list. When a truncated event settles with the queue full, its status replaces
+the newer entry, whose event then sends nothing. Of a run of events cut short
+one after the other, a sector thus sends the oldest pending one and the newest
+(see Top for their frames). How long the next event waits for the set is given
+under Throughput.
+
+Two flop vectors per set, ``written`` and ``linked`` (128 bits each), are
+cleared when an event opens in that set, and the tables themselves are never
+cleared. A label's first write stores whole sums, and a stored parent counts
+only while ``linked`` is set. Otherwise the label is its own root. Words left
+from two events earlier are therefore never read as data.
 
 Runs, chains and the record line
 --------------------------------
@@ -184,10 +196,13 @@ to the next. A row's first chunk stalls while any flush still waits in the
 window or the union queue has fewer than four free entries, and any chunk
 stalls while a record waits in the oldest chunk of the window, so that the
 stall goes where a flush would otherwise be dropped (see Overload). After the
-last row of an event the labeler takes 8 empty steps to flush it, and the
-next event's first word waits for them, within the same 3 stall cycles,
-because inside an event an extra step would put the lines out of step with
-the rows.
+last row of an event the labeler takes 8 empty steps to flush it, because
+inside an event an extra step would put the lines out of step with the rows.
+The next event's first word waits for them, within the same 3 stall cycles.
+It is held from the moment word 255 is accepted, because the count of empty
+steps is loaded only when the last chunk is taken. A first word taken in
+between would leave the last row to be pushed out by the next event's own
+chunks, and a pause in its link would then hold back the event before.
 
 The window first held 12 slots, and 32 one-cell stripes followed at once by
 the next event overran it and dropped flushes. With 20 slots and the stall on
@@ -230,9 +245,10 @@ wait in a queue of 16 entries and issue one a cycle, and each bank takes one
 read-modify-write a cycle. A union holds back only the bank operations of its
 own table set, so the flushes and folds of the two table sets (an event
 closing while the next one opens) go on past it. A union is not issued while a
-flush of its set waits in the drop zone, the oldest chunk of the flush window,
-so that unions back to back cannot keep that flush from its bank until the
-next step drops it.
+flush of its set is offered to a bank or waits in the drop zone, the oldest
+chunk of the flush window. A flush can take its bank only in a cycle in which
+no union of its set reads or links, so unions back to back would otherwise
+keep it from its bank until the next step drops it.
 
 Feature accumulators and resolver
 ---------------------------------
@@ -301,8 +317,8 @@ works in two cycles. In the compare cycle the candidate is compared with all
 registered as land and move bits for each entry. In the insert cycle the
 entries shift from those flops. A candidate still reaches the list two edges
 after it is taken, as it did with the single-cycle sorter, so ``FRAME_DELAY``
-stays at 568. The formatter sends one frame per event (a header and 16 slot
-words) and sends configuration responses between frames.
+stays at 568. The formatter sends one frame for each event that it opens (a
+header and 16 slot words) and sends configuration responses between frames.
 
 Each sector has registered ``event_start`` and ``event_id`` outputs.
 ``event_start`` pulses when word 0 of an event leaves the sector's FIFO, and
@@ -314,23 +330,44 @@ frame started at the deadline sets LATE. ``FRAME_DELAY`` is bounded under
 Latency. After a truncated event, the next event of the same parity can start
 while that parity is still open. Its start then waits as the parity's pending
 event, with its own count and mask, and takes the parity over when the open
-event's frame starts. Its words come only after that, because a sector sends
-them after labeling all 256 words of the event.
+event's frame starts. A start later still replaces the pending event, which
+gets no frame.
+
+The replaced event is always a truncated one. The new start comes within 568
+cycles of the open event's first start, or the open event would have closed
+at its deadline. A complete pending event holds the link for 360 cycles, so
+it would have started less than 208 cycles after the open event and cut that
+event short. The open event's status and end word would then follow the list
+of the newest complete event ahead of it, which leaves by its own deadline,
+at most 208 cycles after the open event started. The open event would thus
+have closed before the new start.
+
+A complete pending event's words come only after the open event's frame has
+started, because a sector sends them after labeling all 256 words of the
+event. Words of a cut event can come sooner. Since the sectors send in event
+order, a status or end word of the pending event, or of the younger open
+event, shows that the next event's words are over, and that event's frame
+starts at once, without LATE. The column stages tell events apart by parity
+alone, so the formatter counts status and end words only for the event of
+their own EVENT_ID, and drops those of a cut event that it replaced.
 
 A sector whose link is dead or idle never starts the event, and it must not
 hold back the other seven sectors' candidates until the deadline. For each
 event parity the top therefore keeps a mask of the sectors whose
 ``event_start`` came within 64 cycles of the event's first one. The window is
 counted at the formatter, where the starts meet at the east end, and starts
-from column 0 take 3 cycles longer to get there than those from column 3.
-Seen from the sector pins the window is thus 64 cycles give or take 3. In the
+from column 0 take 3 cycles longer to get there than those from column 3. Seen
+from the sector pins the window is thus 64 cycles give or take 3. In the
 column stages an input counts as ended when none of the sectors it carries is
 in the mask, or when all of its started sectors have ended. A sector in the
-mask always sends its status word, candidates and end word (an aborted event
-too), so the merge waits only for started sectors. Words of the event from a
-sector outside the mask are taken and dropped, and that sector gets NO_STATUS
-in the header. MISSING without LATE is then the normal header of an event with
-a silent sector.
+mask sends its status word, candidates and end word (an aborted event too,
+unless its status was replaced), so the merge waits only for started sectors.
+Two starts of one parity that meet in a spine segment leave it with the later
+EVENT_ID and both masks, so a sector that started the pending event is not
+reported silent for the open one. Words of the event from a sector outside the
+mask are taken and dropped, and that sector gets NO_STATUS in the header.
+MISSING without LATE is then the normal header of an event with a silent
+sector.
 
 Each sector forwards the packets of its link word headers on its ``cfg_up``
 port, straight to the configuration router and apart from the candidate
@@ -368,12 +405,15 @@ cycle      cycles    bound  cycles       (crossings, cycles)   cycles
 
 At 8 the labeler needs at most 11 cycles a row against the link's 11.25, and
 8 more at the event boundary, which the 32 rows win back, so it keeps pace and
-the FIFO holds only a few words. At 7 and 6 it is slower than the link within
-an event. When the last word of an event arrives, 360 x 8 / 13
-= 222 words have been labeled at 7 and 360 x 8 / 14 = 206 at 6. The FIFO then
-holds 35 and 51 words, plus about 3 words of read-pointer synchronizer lag
-seen from the write side, within its 64. The link must leave the longer period
-between events.
+the FIFO holds only a few words. The next event's first word waits from the
+acceptance of word 255 for the last chunk, the empty steps and the last
+row's stalls, at most 12 cycles, and that wait lies inside the labeling
+budget of 256 + 8 + 32 x 3 = 360 cycles. At 7 and 6 the labeler is slower
+than the link within an event. When the last word of an event arrives,
+360 x 8 / 13 = 222 words have been labeled at 7 and 360 x 8 / 14 = 206 at 6.
+The FIFO then holds 35 and 51 words, plus about 3 words of read-pointer
+synchronizer lag seen from the write side, within its 64. The link must leave
+the longer period between events.
 
 The specification's limit on ``event_cycles`` is 360 cycles, and only the
 setting of 8 meets it. ``CELLS_PER_CYCLE`` therefore stays at 8. The first
@@ -389,11 +429,27 @@ The resolver of event n holds its table set until its list has left, at most
 about 200 cycles after the event closes. An event takes the other set, which
 at link rate is free again 720 cycles after event n opens at 8 (900 at 6). A
 truncated event n + 1 lets event n + 2 open as soon as about 361 cycles after
-event n. Event n + 2 then takes the set of event n + 1 once its last flushes
-have left, and the status of event n + 1 waits in the pending queue until
-event n's list has gone. The engine asserts that it waits for a set only after
-a repeated parity, while the port holds a result back, or with the pending
-queue full.
+event n. Event n + 2 then takes the set of event n + 1 once that event has
+settled, and the status of event n + 1 waits in the pending queue until
+event n's list has gone.
+
+Settling takes at most 58 cycles. The flush window and the label line hold
+at most 48 records (16 and 32), which at worst all go to one bank at one a
+cycle (48). The drain's last step (1), the bank pipeline (2) and the step
+into the ready state (1) follow. The union loop (3) and a fold in progress
+(6) end meanwhile, because the abort has dropped the queued unions and
+folds. Pending statuses whose older event has gone leave before a new entry
+joins them, and two of them with their end words take 6 cycles more. In 58
+cycles the link brings 42 words, so the 64-word FIFO, which also holds the
+few words of sustained running and the 9 words that arrive during the drain
+wait before, keeps about 10 words spare. The bound assumes that no fold of
+the older event still holds a bank. A result that the candidate port holds
+back lengthens the wait without bound. After a repeated parity both sets can
+hold complete events, and the next event then waits until the older one's
+list has left. The engine asserts that a set held by a complete event makes
+the next event wait only in these two cases, and that the wait for a
+truncated event to settle stays within 58 cycles while the port takes every
+word.
 
 Latency
 =======
@@ -513,21 +569,23 @@ B     at most 7, no fold    at most one a row
 C     at most 1             at most one in any 8 consecutive chunks
 ====  ====================  ===============================================
 
-Load A takes, for example, any two chain ends a row. A record stays 4 steps
-in the window, which gives it 4 cycles and the stall cycles of those steps,
-and each bank takes one flush a cycle, oldest first. Without unions, n + 3
-chain ends in n chunks therefore find their cycles even when all go to one
-bank. A union takes both banks of its table set in its read cycle and the
-next, so unions one or two cycles apart can keep a flush from its bank until
-it reaches the drop zone. There union issue waits, and the flush loses at most
-the link cycle of the last union and, with folds, two of the next three cycles
-to the read and the add of a fold, which go first. The 3 stall cycles of the
-row cover this when no other record reaches the drop zone within the same
-row's stalls (load C). Without folds a flush needs at most two of them, and a
-second record in the row is taken in its step's own cycle, because the held
-union unit does not link then (load B). The hold costs the union queue at most
-one issue cycle a row, so 7 unions a row never fill it, and at one union a row
-every fold ends within its row, so the fold queue never holds union issue.
+Load A takes, for example, any two chain ends a row. A record stays 4 steps in
+the window, which gives it 4 cycles and the stall cycles of those steps, and
+each bank takes one flush a cycle, oldest first. Without unions, n + 3 chain
+ends in n chunks therefore find their cycles even when all go to one bank. A
+union takes both banks of its table set in its read cycle and the next, so
+union issue waits while a flush of its set is offered to a bank (see Merge
+unit). The flush then loses at most the link cycle of the last union and, with
+folds, two of the next three cycles to the read and the add of a fold, which
+go first. The 3 stall cycles of the row cover this when no other record
+reaches the drop zone within the same row's stalls (load C). Without folds a
+flush needs at most two of them, and a second record in the row is taken in
+its step's own cycle, because the held union unit does not link then (load B).
+The hold then costs the union queue at most two issue cycles for each flush of
+its set, the cycle in which the flush is first offered and the one in which a
+link delays it, so at one chain end a row 7 unions never fill the queue. At
+one union a row every fold ends within its row, so the fold queue never holds
+union issue.
 
 The engine's load testbench checks the table with its case arrangements
 (``make -f tools/unit_engine.mk unit-engine-load-arrangements``). It builds
@@ -554,35 +612,36 @@ none                      up to 5                         6
 With at most one chain end in any 8 chunks no flush was dropped at any count
 up to 16 unions a row, and the union queue overflowed from 11 unions a row
 when two rows met at a boundary. Spread evenly over a row, loads go much
-further, and for three such patterns drops begin as follows:
+further. For two such patterns, and for random cells in the table's run
+(seed 1), drops begin as follows:
 
 ======================================  ==========================  ======================
 Pattern                                 Absorbed                    Dropped
 ======================================  ==========================  ======================
 chain ends in one row, evenly spread    up to 32, all a row holds   none seen
 unions in one row, evenly spread        up to 23                    from 24, in every event
-random single cells, by occupancy       up to 20%                   from 21% (1 in 1,000)
+random single cells, seed 1             up to 20%                   from 21% (1 in 1,000)
 ======================================  ==========================  ======================
 
 These figures come from the engine's load testbench in ``tests/unit/engine``,
 and ``make -f tools/unit_engine.mk unit-engine-load-table`` measures them
 again and writes one line per step to ``build/engine_load/overload_table.txt``
-(the record Overload of the cluster engine). The bench feeds 8 cells a
-cycle, opens an event every 360 cycles and checks each event against the
-reference model. Chain ends are 1 to 32 single-cell stripes that end in row
-15. Unions are 1 to 31 joins spread evenly over row 15 of 32 full-height
-stripes. Both run 20 events
-a step, and random cells run 1,000 events a step. Every event without
-RUN_DROP or LABEL_OVF matched the reference exactly, every event with a drop
-had RUNS_DROPPED above zero, and no row stalled for more than 3 cycles. At 24
-unions one run is dropped in every event, and at 31 six are. Random drops are
-rare and depend on the seed. Seeds 2 to 4 put the first one at 15%, 18% and
-11%, always in 1 event of 1,000, and at 25% 3 to 8 events in 1,000 drop runs.
-From 8% occupancy on, random events start to need more than 128 labels and
-set LABEL_OVF, and from 13% on all of them do, so those events are compared
-only for their flags. Measured with an earlier bench that was not kept, the
-20-slot window of release 1.0 absorbed up to 30 chain ends in a row and
-dropped random cells from 10% occupancy.
+(the record Overload of the cluster engine). The bench feeds 8 cells a cycle,
+opens an event every 360 cycles and checks each event against the reference
+model. Chain ends are 1 to 32 single-cell stripes that end in row 15. Unions
+are 1 to 31 joins spread evenly over row 15 of 32 full-height stripes. Both
+run 20 events a step, and random cells run 1,000 events a step. Every event
+without RUN_DROP or LABEL_OVF matched the reference exactly, every event with
+a drop had RUNS_DROPPED above zero, and no row stalled for more than 3 cycles.
+At 24 unions one run is dropped in every event, and at 31 six are. The random
+row measures seed 1 and is no bound, because random drops are rare and depend
+on the seed. Seeds 2 to 4 put the first one at 15%, 18% and 11%, always in 1
+event of 1,000, and at 25% 3 to 8 events in 1,000 drop runs. From 8% occupancy
+on, random events start to need more than 128 labels and set LABEL_OVF, and
+from 13% on all of them do, so those events are compared only for their flags.
+Measured with an earlier bench that was not kept, the 20-slot window of
+release 1.0 absorbed up to 30 chain ends in a row and dropped random cells
+from 10% occupancy.
 
 The patterns of finding R2 in the design review (32 one-cell stripes, twelve
 2-cell bars) run without drops, also when the next event follows at once with
@@ -958,10 +1017,11 @@ word against the model. Each bench drives the link words,
 the configuration packets and the resets, and prints its figures. Unit tests
 of the front end, the cluster engine and the top (``tests/unit/front``,
 ``tests/unit/engine``, ``tests/unit/top``) run each part against a stand-in
-for its neighbors. The engine's load testbench feeds it at full rate,
-measures the Overload table and runs the cases C1, C2 and C4 of the design
-review and a row that asks for more than 3 stall cycles, each against the
-reference model and the status flags.
+for its neighbors. The engine's load testbench feeds it at full rate, or at
+link rate with a chosen phase of the link clock, measures the Overload table
+and runs the cases C1, C2 and C4 of the design review, a row that asks for
+more than 3 stall cycles, light patterns and random sparse events, each
+against the reference model and the status flags.
 
 =============  =============================================================
 Bench          Runs
@@ -994,19 +1054,42 @@ EVENT_CYCLES of its own status words.
 The RTL asserts that the union loop takes exactly 3 cycles, that the labeler
 stalls for at most 3 cycles between the first chunks of two rows, the waits of
 the next event's first word for the last row's flush included, that this word
-waits at most 11 cycles for that flush, that the labeler waits for a table set
-only after a repeated parity, while the port holds a result back or with the
-pending queue full, and, at the top, that a pending event start stands only
-behind an open event of its parity. These assertions are active in all runs.
+waits at most 12 cycles for the last chunk and that flush, that a table set
+held by a complete event makes the labeler wait only after a repeated parity
+or while the port holds a result back, that the wait for a truncated event to
+settle stays within 58 cycles while the port takes every word, that any other
+wait for a cell word lasts at most 3 cycles, that the unions and folds that an
+abort discards stand behind every one that it keeps, and, at the top, that a
+pending event start stands only behind an open event of its parity. These
+assertions are active in all runs.
 
-Three cases at the top's ports have their own checks. The top bench's
-sequence run pauses one link for 200 cycles after the next event's first word
-(and cuts it after four words), and requires the event before to come exact
-and not LATE. It also cuts events after 1, 3 and 40 words with the next event
-in the following link cycle, and requires every later event's frame, exact and
-within its deadline. The shapes run and the engine's load testbench (case
-light) send a light pattern whose last rows raise unions next to an older
-chain end, and require no drop.
+Cases at the event boundary and at light loads have checks of their own. In
+the second half of its sequence run the top bench sends events whose word 0
+comes in the link cycle after the last word of the event before, most of
+them at four or eight chosen phases of the link clock against the core clock
+(the top-level testbench runs list them):
+
+* One link pauses for 200 link cycles after the next event's word 0, or sends
+  only its first 3 words and stays quiet until the event after. The event
+  before must be exact and not LATE, with all eight status words.
+* Three events cut after 1 or 3 words follow one another between a whole
+  event and two more. Every whole event must be framed exactly and within
+  600 cycles of its first word, and a frame of a cut event must be exact and
+  in order.
+* Events cut after 1, 3 and 40 words, each followed at once by whole events,
+  and an event cut after 40 words followed by three whole events. The cut
+  event's frame must hold every sector's status with FIFO_OVF.
+
+The top's unit test sends runs of 3 to 20 cut events between complete ones,
+with stand-in sectors that send every cut status or only the oldest and the
+newest, also while the list of the complete event ahead leaves during the
+run, and requires the complete events after the run framed exactly and in
+time. The shapes run and the load testbench's case light send two light
+patterns (rows 22 to 29 and rows 3 to 11) eight times at varied link phase,
+and require no drop. The load testbench's case sparse sends random events of
+about 169 and 254 cells with at most 3 unions and 8 chain ends a row, half at
+full rate and half at link rate, and requires each to match the reference
+model without a drop.
 
 The sign-off command checks the benches on RTL and netlists, coverage, mutants,
 equivalence, clock-domain crossings, timing in both modes at all three corners
@@ -1043,10 +1126,15 @@ signs off, and the top is open only on the same drop check.
 RTL freeze
 ==========
 
-The RTL is frozen at aa918dc, which holds the mends of three function faults
-seen at the top's ports, and both levels are laid out from it (run R9). Both
-routed levels went through the sign-off command in full, coverage is above
-97% of lines and branches at both levels, and both mutation draws reach their
-mark. A later RTL change needs a reason from a report, a
-review or a failing test, and is made as an ECO on that frozen design, with its
-patch under ``eco/`` and its own sign-off configuration.
+The RTL was frozen at aa918dc, and both levels are laid out from it (run R9).
+Both routed levels went through the sign-off command in full, coverage is
+above 97% of lines and branches at both levels, and both mutation draws reach
+their mark. The RTL has changed since, in the top's formatter at d27ea31
+(pending events, frame start on a later event's word) and in the sector's
+cluster engine, union unit and fold queue at 5fbed75 (event boundary, table
+sets, union issue), to mend faults seen at the top's ports with legal input.
+These changes are not yet laid out, so R9 and its figures belong to aa918dc.
+They are to be laid out once, as an ECO on the routed databases or as a new
+run of both levels. A later RTL change needs a reason from a report, a review
+or a failing test, and is made as an ECO on the frozen design, with its patch
+under ``eco/`` and its own sign-off configuration.
