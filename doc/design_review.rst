@@ -109,7 +109,7 @@ None is proved redundant, because the check's own proofs ran out of memory.
      - Each sector sends at most its 16 best in descending order. Column
        stages merge in key order (R14), the frame is timed from
        ``event_start`` (R15), and late words are dropped and flagged.
-     - Top bench, runs hot7 and workload (``latency_cycles``, 541
+     - Top bench, runs hot7 and workload (``latency_cycles``, 539
        measured).
    * - R6
      - At 6 cells a cycle labeling ends near cycle 456 and the frame near
@@ -119,8 +119,8 @@ None is proved redundant, because the check's own proofs ran out of memory.
        and 20 crossings at 7 and 6. We build at 8, the only setting that meets
        the specification's 360 cycles.
      - Sector bench, run workload (``event_cycles``, 262 measured). Top
-       bench, run workload (``latency_cycles``, 541 measured, and
-       ``event_cycles`` from MAX_EVENT_CYCLES, 260 to 262 across the
+       bench, run workload (``latency_cycles``, 539 measured, and
+       ``event_cycles`` from MAX_EVENT_CYCLES, 259 to 260 across the
        sectors).
    * - R7
      - Label 4 is folded into label 3 in one bank. The fold's write lands on
@@ -210,7 +210,7 @@ None is proved redundant, because the check's own proofs ran out of memory.
        earlier at the merged end word or at a status or end word of a later
        event that the top holds. No lowest-key port is needed, because
        every candidate after the sorter's 16th is lower.
-     - Top bench, run workload (``latency_cycles``, 541 measured). Top unit
+     - Top bench, run workload (``latency_cycles``, 539 measured). Top unit
        test (a sector that loses the event, header 569 cycles after the first
        start).
    * - R16

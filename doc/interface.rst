@@ -381,11 +381,11 @@ Address     Name                Access  Reset  Bits
 
 Bits above a field read as 0. The counters and MAX_EVENT_CYCLES follow the
 status words that pass the candidate port, so an event whose status was
-replaced (see Status word) is counted in none of them, EVENTS included. A run
-of events cut short in a row can therefore add less than its length to
-EVENTS and FIFO_OVFS. Status words never leave the top,
-so MAX_EVENT_CYCLES is how a system, and the top-level testbench, reads the
-labeling time of the sustained run.
+replaced (see Status word) is counted in none of them, EVENTS included, and a
+run of events cut short in a row can add less than its length to EVENTS and
+FIFO_OVFS. Status words never leave the top, so MAX_EVENT_CYCLES is how a
+system, and the top-level testbench, reads the labeling time of the sustained
+run.
 
 The code table holds one 64-bit word per link-word position (word = INDEX),
 with the code of cell k in byte k. It has no write mask, so writes are staged
@@ -474,18 +474,19 @@ discarded.
 
 A sector that never starts event p does not hold back the merge. The top
 keeps, for each event parity, a mask of the sectors whose ``event_start`` came
-within 64 cycles of the event's first ``event_start``. The window is counted
-at the formatter, where the starts meet at the east end, so seen from the
-sector pins it is 64 cycles give or take 3. An input counts as ended for event
-p when none of the sectors it carries is in the mask (for the west stream of
-stage c, none of its 2c sectors), or when all of its started sectors have
-ended. A sector in the mask sends its status word, candidates and end word,
-an aborted event included unless its status was replaced (see Status word), so
-the merge waits only for started sectors.
-Words of event p from a sector outside the mask are taken and dropped, and the
-sector gets NO_STATUS in the header. When a link delivers nothing for an
-event, the frame therefore carries the other sectors' candidates, and its
-header has MISSING without LATE.
+within 64 cycles of the event's first ``event_start``, together with the
+sectors that started a pending event of that parity (see Frame start). The
+window is counted at the formatter, where the starts meet at the east end, so
+seen from the sector pins it is 64 cycles give or take 3. An input counts as
+ended for event p when none of the sectors it carries is in the mask (for the
+west stream of stage c, none of its 2c sectors), or when all of its started
+sectors have ended. A sector in the mask sends its status word, candidates and
+end word, an aborted event included unless its status was replaced (see Status
+word), so the merge waits only for started sectors. Words of event p from a
+sector outside the mask are taken and dropped, and the sector gets NO_STATUS
+in the header. When a link delivers nothing for an event, the frame therefore
+carries the other sectors' candidates, and its header has MISSING without
+LATE.
 
 *Equal keys.* Two candidates with equal E go in sector order at the stages.
 Within one sector the stage keeps the sector's own order. The sorter puts a

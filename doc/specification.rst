@@ -324,14 +324,15 @@ Each sector has registered ``event_start`` and ``event_id`` outputs.
 ``event_start`` pulses when word 0 of an event leaves the sector's FIFO, and
 ``event_id`` carries that event's number. For each event parity the top keeps
 the cycle of the first ``event_start`` and the ``event_id`` that came with it.
-The frame starts when the merged end word of the event reaches the sorter, or
-``FRAME_DELAY`` cycles after that first ``event_start``, whichever is first. A
-frame started at the deadline sets LATE. ``FRAME_DELAY`` is bounded under
-Latency. After a truncated event, the next event of the same parity can start
-while that parity is still open. Its start then waits as the parity's pending
-event, with its own count and mask, and takes the parity over when the open
-event's frame starts. A start later still replaces the pending event, which
-gets no frame.
+The frame starts when the merged end word of the event reaches the sorter,
+when a word of a later event shows that the event's words are over (see
+below), or ``FRAME_DELAY`` cycles after that first ``event_start``, whichever
+is first. A frame started at the deadline sets LATE. ``FRAME_DELAY`` is
+bounded under Latency. After a truncated event, the next event of the same
+parity can start while that parity is still open. Its start then waits as the
+parity's pending event, with its own count and mask, and takes the parity over
+when the open event's frame starts. A start later still replaces the pending
+event, which gets no frame.
 
 The replaced event is always a truncated one. The new start comes within 568
 cycles of the open event's first start, or the open event would have closed
@@ -344,12 +345,11 @@ have closed before the new start.
 
 A complete pending event's words come only after the open event's frame has
 started, because a sector sends them after labeling all 256 words of the
-event. Words of a cut event can come sooner. Since the sectors send in event
-order, a status or end word of the pending event, or of the younger open
-event, shows that the next event's words are over, and that event's frame
-starts at once, without LATE. The column stages tell events apart by parity
-alone, so the formatter counts status and end words only for the event of
-their own EVENT_ID, and drops those of a cut event that it replaced.
+event. Words of a cut event can come sooner, and the column stages tell
+events apart by parity alone. The formatter therefore counts status and end
+words only for the event of their own EVENT_ID, and a status or end word of
+another event that it holds starts the next frame at once, because the
+sectors send in event order (see Frame start in the interface specification).
 
 A sector whose link is dead or idle never starts the event, and it must not
 hold back the other seven sectors' candidates until the deadline. For each
@@ -419,7 +419,7 @@ The specification's limit on ``event_cycles`` is 360 cycles, and only the
 setting of 8 meets it. ``CELLS_PER_CYCLE`` therefore stays at 8. The first
 synthesis showed that 6 would save 6.7% of the sector, but it takes 459 cycles
 an event. The other rows show what a fallback to 7 or 6 would cost. In the
-sustained runs a sector labels an event in 260 to 262 cycles (see
+sustained runs a sector labels an event in 259 to 262 cycles (see
 Verification). EVENT_CYCLES counts from the event's first chunk, so the empty
 steps ahead of it are not in that figure. The engine's unit test, which feeds
 cells at the full rate of 8 a cycle, reads 283 to 289 (seeds 1 to 5), within the 352 cycles
@@ -482,7 +482,7 @@ deadline, and ``FRAME_DELAY`` must be at most 600 - 14 - 18 = 568. The RTL
 uses 568, which ends the frame by cycle 595 on the gated path and by 600 at
 the budget. The room does not depend on the FIFO path, because the deadline
 and the sector's work both start when word 0 leaves the FIFO. The measured
-latency comes from the top bench's workload run, which reads 541 cycles on
+latency comes from the top bench's workload run, which reads 539 cycles on
 the current RTL and read 533 before the resolver was deepened.
 
 The frame is exact when the sorter holds the first 16 candidates of the die
@@ -581,11 +581,10 @@ go first. The 3 stall cycles of the row cover this when no other record
 reaches the drop zone within the same row's stalls (load C). Without folds a
 flush needs at most two of them, and a second record in the row is taken in
 its step's own cycle, because the held union unit does not link then (load B).
-The hold then costs the union queue at most two issue cycles for each flush of
-its set, the cycle in which the flush is first offered and the one in which a
-link delays it, so at one chain end a row 7 unions never fill the queue. At
-one union a row every fold ends within its row, so the fold queue never holds
-union issue.
+Without folds the hold costs the union queue at most two issue cycles for each
+flush of its set, the cycle in which the flush is first offered and, when the
+link of an earlier union delays it, the next one. At one union a row every
+fold ends within its row, so the fold queue never holds union issue.
 
 The engine's load testbench checks the table with its case arrangements
 (``make -f tools/unit_engine.mk unit-engine-load-arrangements``). It builds
@@ -1039,17 +1038,17 @@ sector runs and all 12 top runs pass on the current RTL.
 =======================  ================================================  =====  ======================================
 Figure                   Meaning                                           Bound  Measured
 =======================  ================================================  =====  ======================================
-``event_cycles``         largest EVENT_CYCLES of the sustained run         360    262, workload runs of both benches
-``latency_cycles``       largest time from an event's first link word at   600    541, top bench, workload run
+``event_cycles``         largest EVENT_CYCLES of the sustained run         360    262, sector bench, workload run
+``latency_cycles``       largest time from an event's first link word at   600    539, top bench, workload run
                          the top's pins to the last word of its frame
 =======================  ================================================  =====  ======================================
 
 EVENT_CYCLES travels only in the sector status words, which end inside the
 top. At the end of its workload run the top bench therefore reads
 MAX_EVENT_CYCLES (sector register 0x0F) from every sector and prints the
-largest value as ``event_cycles``. The eight sectors read 260 to 262 in the
-sustained run. The sector bench checks the register against the largest
-EVENT_CYCLES of its own status words.
+largest value as ``event_cycles``. The eight sectors read 259 to 260 in that
+run, and the sector bench's workload run reads 262. The sector bench checks
+the register against the largest EVENT_CYCLES of its own status words.
 
 The RTL asserts that the union loop takes exactly 3 cycles, that the labeler
 stalls for at most 3 cycles between the first chunks of two rows, the waits of
@@ -1129,12 +1128,9 @@ RTL freeze
 The RTL was frozen at aa918dc, and both levels are laid out from it (run R9).
 Both routed levels went through the sign-off command in full, coverage is
 above 97% of lines and branches at both levels, and both mutation draws reach
-their mark. The RTL has changed since, in the top's formatter at d27ea31
-(pending events, frame start on a later event's word) and in the sector's
-cluster engine, union unit and fold queue at 5fbed75 (event boundary, table
-sets, union issue), to mend faults seen at the top's ports with legal input.
-These changes are not yet laid out, so R9 and its figures belong to aa918dc.
-They are to be laid out once, as an ECO on the routed databases or as a new
-run of both levels. A later RTL change needs a reason from a report, a review
-or a failing test, and is made as an ECO on the frozen design, with its patch
-under ``eco/`` and its own sign-off configuration.
+their mark. The RTL has changed since, in the top's formatter at d27ea31 and
+in the sector's cluster engine, union unit and fold queue at 5fbed75. These
+changes are not laid out yet, so R9 and its figures belong to aa918dc. A
+later RTL change needs a reason from a report, a review or a failing test, and
+is laid out either as an ECO on the routed databases, with its patch and its
+own sign-off configuration, or as a new run of both levels.
