@@ -591,11 +591,12 @@ The engine's load testbench checks the table with its case arrangements
 grids whose rows make chosen numbers of unions and chain ends at chosen
 chunks, packed at a row boundary or drawn at random, with chain ends of one
 label or of many, with and without folds, and it counts the loads from the
-engine's own signals. In 28,414 events over four seeds, 9,691 of them within
-the table, no event within the table dropped a run. Beyond the table the
-following was measured, and the smallest dropping loads all met at a row
-boundary, with chain ends in the last chunk of one row and the first chunk of
-the next.
+engine's own signals. On the RTL of 5fbed75, in 12,283 events over seeds 1
+to 4, 3,019 of them within the table, no event within the table dropped a run.
+Beyond the table the following was measured on the RTL of aa918dc, before
+union issue also waited for a flush offered to a bank, and the smallest
+dropping loads all met at a row boundary, with chain ends in the last chunk of
+one row and the first chunk of the next.
 
 ========================  ==============================  ====================
 Unions a row              Chain ends a row absorbed       First drop
@@ -619,7 +620,7 @@ Pattern                                 Absorbed                    Dropped
 ======================================  ==========================  ======================
 chain ends in one row, evenly spread    up to 32, all a row holds   none seen
 unions in one row, evenly spread        up to 23                    from 24, in every event
-random single cells, seed 1             up to 20%                   from 21% (1 in 1,000)
+random single cells, seed 1             up to 25%, the last step    none seen
 ======================================  ==========================  ======================
 
 These figures come from the engine's load testbench in ``tests/unit/engine``,
@@ -632,10 +633,11 @@ are 1 to 31 joins spread evenly over row 15 of 32 full-height stripes. Both
 run 20 events a step, and random cells run 1,000 events a step. Every event
 without RUN_DROP or LABEL_OVF matched the reference exactly, every event with
 a drop had RUNS_DROPPED above zero, and no row stalled for more than 3 cycles.
-At 24 unions one run is dropped in every event, and at 31 six are. The random
-row measures seed 1 and is no bound, because random drops are rare and depend
-on the seed. Seeds 2 to 4 put the first one at 15%, 18% and 11%, always in 1
-event of 1,000, and at 25% 3 to 8 events in 1,000 drop runs. From 8% occupancy
+At 24 unions one run is dropped in every event. The table's rows were
+measured on the RTL of 5fbed75. The random row measures seed 1 and is no
+bound, because random drops are rare and depend on the seed. On the RTL of
+aa918dc seed 1 first dropped at 21%, and seeds 2 to 4 at 15%, 18% and 11%,
+always in 1 event of 1,000. From 8% occupancy
 on, random events start to need more than 128 labels and set LABEL_OVF, and
 from 13% on all of them do, so those events are compared only for their flags.
 Measured with an earlier bench that was not kept, the 20-slot window of
