@@ -159,6 +159,7 @@ SECTOR_FLOORPLAN_INPUTS = $(SECTOR_NETLIST) $(SECTOR_SDC) flow/topo_sector/confi
   flow/scripts/macro_util.tcl flow/scripts/tapcell.tcl flow/scripts/sector_pdn.tcl \
   $(LAYOUT_PLATFORM_STAMP)
 SECTOR_PLACE_INPUTS = flow/topo_sector/config.mk flow/scripts/scan_stitch.tcl flow/scripts/sector_regions.tcl flow/scripts/post_global_place.tcl \
+  flow/scripts/sector_post_global_place.tcl \
   flow/scripts/place_repair.tcl flow/scripts/set_rc.tcl
 SECTOR_CTS_INPUTS = flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl
 SECTOR_FINAL_INPUTS = flow/scripts/final_slew_eco.tcl
