@@ -54,7 +54,7 @@ export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/sector_regions.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/sector_post_global_place.tcl
 export SCAN_CHAINS = 8
 
 # timing repair after placement, with margins below the slew and load
