@@ -1414,6 +1414,24 @@ module topo_sector_tb;
     end
     wait_quiet();
 
+    // An event whose last rows queue folds is followed at once by one that
+    // loses an early word. Its abort must keep the older event's folds. A
+    // one-fold event ahead moves the queue head on by five folds a turn, so
+    // that the kept fold sits in every slot once.
+    for (int turn = 0; turn < 8; turn++) begin
+      pattern.clear();
+      pattern.flushed_arms(0, 1'b0, 3);
+      send_clean($sformatf("one arm pair, turn %0d", turn));
+      pattern.clear();
+      pattern.flushed_arms(20, turn[0]);
+      send_clean($sformatf("arms joined on the last row, turn %0d", turn));
+      pattern.realistic(stimulus_random, 12);
+      void'(send_event(pattern.grid, $sformatf("ordinary, word %0d missing", 1 + turn % 2), 1, 1 + turn % 2));
+      pattern.realistic(stimulus_random, 12);
+      send_clean($sformatf("ordinary after an abort, turn %0d", turn));
+    end
+    wait_quiet();
+
     // checkerboards flag their drops, and the tables serve ordinary events after them
     pattern.checkerboard(50);
     void'(send_event(pattern.grid, "checkerboard"));

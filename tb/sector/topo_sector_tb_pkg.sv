@@ -322,9 +322,9 @@ package topo_sector_tb_pkg;
     // top and the short branch ends, so its record is stored before the union
     // and must be folded into the older root. A lone cell ahead of the arms
     // moves the loser to the other bank.
-    function void flushed_arms(int row_first, bit shift_bank);
+    function void flushed_arms(int row_first, bit shift_bank, int first_arm = 0);
       if (shift_bank) grid[row_first][0] = 10'd33;
-      for (int arm = 0; arm < 4; arm++) begin
+      for (int arm = first_arm; arm < 4; arm++) begin
         int left = 2 + 16 * arm;
         int right = left + 5;
         block(row_first, row_first + 10, left, left, 30 + arm);

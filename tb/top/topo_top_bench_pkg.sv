@@ -346,6 +346,7 @@ package topo_top_bench_pkg;
     int        latency_max = 0;
     real       workload_headers [$];
     bit [7:0]  reset_discard_due = '0;
+    int        frame_latency [int];
 
     function void check_frame(bit [63:0] header, bit [1:0] kinds [16], bit [63:0] words [16]);
       bit [9:0]          id = header[63:54];
@@ -492,6 +493,7 @@ package topo_top_bench_pkg;
         int cycles = int'($ceil((now - first_word_time[int'(id)]) / core_period_ns - 0.001));
         if (cycles > LATENCY_BOUND) fail($sformatf("event %0d: frame ends %0d cycles after its first link word", id, cycles));
         if (measure_workload && cycles > latency_max) latency_max = cycles;
+        frame_latency[int'(id)] = cycles;
         first_word_time.delete(int'(id));
       end else begin
         fail($sformatf("event %0d: frame without a first link word", id));
@@ -824,8 +826,35 @@ package topo_top_bench_pkg;
       end
     endtask
 
+    // An event that link 0 cuts after 3 words and follows only after the
+    // deadline, sent at a fixed link phase once every sector has gated its
+    // clock. Returns the latency of its frame.
+    task automatic deadline_frame(bit [7:0] silent, output int latency);
+      topo_top_event ev;
+      int            id;
+
+      wait_quiet(4000, 400);
+      align_link_phase(2);
+      ev = sparse_event();
+      ev.silent = silent;
+      ev.late_allowed = 1'b1;
+      ev.flags_allowed[FLAG_NO_STATUS] = 1'b1;
+      ev.flags_allowed[FLAG_FIFO_OVF] = 1'b1;
+      ev.min_candidates = 0;
+      ev.length[0] = 3;
+      shadow[0].fifo_ovfs++;
+      id = int'(ev.event_id);
+      queue_event(ev);
+      queue_gap(0, link_queue[0].size(), 453);
+      for (int k = 1; k < 8; k++) queue_gap(k, link_queue[k].size(), 200);
+      queue_event(sparse_event());
+      wait_quiet(4000);
+      latency = frame_latency.exists(id) ? frame_latency[id] : -1;
+    endtask
+
     task test_idle();
       topo_top_event ev;
+      int            deadline_latency [2];
 
       set_beam(1'b1);
       cfg_write(0, 8, TOP_GAP_CYCLES, 40);
@@ -887,6 +916,17 @@ package topo_top_bench_pkg;
       wait_quiet(3000, 600);
       cfg_read(0, 8, TOP_FRAMES);
       cfg_read(0, 8, TOP_GAP_CYCLES);
+
+      // Frames sent at the deadline follow the first event_start that reaches
+      // the formatter, which comes from column 3. Sector 3 sleeps like the
+      // others between events, so its frame ends as late as one in which
+      // sector 7 alone starts column 3.
+      deadline_frame(8'h00, deadline_latency[0]);
+      deadline_frame(8'h08, deadline_latency[1]);
+      if (deadline_latency[1] != deadline_latency[0]) begin
+        fail($sformatf("deadline frame %0d cycles after the first link word with sector 3 silent, %0d with it sending",
+                       deadline_latency[1], deadline_latency[0]));
+      end
 
       // the longest GAP_CYCLES, reached at the end of a gap of 66,000 cycles
       cfg_write(3, 8, TOP_GAP_CYCLES, 16'hFFFF);
@@ -1485,10 +1525,33 @@ package topo_top_bench_pkg;
     bit beam_random = 1'b0;
     bit beam_random_alive = 1'b0;
 
+    // Sector 3 loses a word while a fold of its arms waits at the head of
+    // the fold queue. The positions are those at which the abort meets such
+    // a fold on fresh tables. An ordinary event follows each.
+    task abort_at_folds();
+      int            positions [4] = '{94, 99, 102, 105};
+      topo_top_event ev;
+      topo_grid_t    grid;
+
+      foreach (positions[i]) begin
+        ev = new_event();
+        for (int s = 0; s < 8; s++) begin
+          if (s == 3) patterns.flushed_arms(grid);
+          else patterns.clear(grid);
+          ev.grid[s] = grid;
+        end
+        ev.drop_index[3] = positions[i];
+        queue_event(ev);
+        queue_event(physics_event(4, 10, 1'b0));
+        wait_quiet(4000);
+      end
+    endtask
+
     task test_random();
       topo_top_event ev;
 
       set_beam(1'b1);
+      if (seed == 1) abort_at_folds();
       cfg_write(0, 8, TOP_GAP_CYCLES, stimulus.range(1, 120));
 
       beam_random_alive = 1'b1;

@@ -340,6 +340,26 @@ package topo_top_tb_pkg;
       for (int column = left; column <= kept; column++) add(grid, top + 6, column, random.range(5, 300));
     endfunction
 
+    // Four pairs of arms joined by a bar, in rows 0 to 11 and again in rows
+    // 16 to 27. The younger arm forks at its top and the short branch ends,
+    // so each join folds a stored record into the older root. A lone cell
+    // ahead of the second band moves the losers to the other bank.
+    function void flushed_arms(ref topo_grid_t grid);
+      clear(grid);
+      add(grid, 16, 0, 33);
+      for (int top = 0; top <= 16; top += 16) begin
+        for (int arm = 0; arm < 4; arm++) begin
+          int left = 2 + 16 * arm;
+          int right = left + 5;
+          for (int row = top; row <= top + 10; row++) add(grid, row, left, 30 + arm);
+          for (int column = right; column <= right + 4; column++) add(grid, top, column, 40 + 2 * arm);
+          for (int row = top + 1; row <= top + 10; row++) add(grid, row, right, 21 + arm);
+          for (int row = top + 1; row <= top + 2; row++) add(grid, row, right + 4, 50 + arm);
+          for (int column = left; column <= right; column++) add(grid, top + 11, column, 25);
+        end
+      end
+    endfunction
+
     // Eight bridges in four bands of eight rows, the first of a band in
     // chunks 0 to 3 and the second further east. Offsets are from the first
     // column of the chunk, and put the join at each column pair of the chunk
