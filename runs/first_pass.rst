@@ -46,6 +46,9 @@ T16    top      GDS           +106.5 ps        0           +8.3 ps    1         
 T17    top      GDS           +140.1 ps        0           +6.1 ps    3            0         n/a    (9)
 S10    sector   GDS           +95.0 ps         0           +12.6 ps   726          0         63.4%  aa918dc
 T18    top      GDS           +122.7 ps        0           +6.6 ps    0            0         90.1%  aa918dc
+S11    sector   GDS           +70.8 ps         0           +11.2 ps   1,189        0         63.3%  5fbed75
+T19    top      GDS           +70.0 ps         0           +9.5 ps    3            0         90.2%  5fbed75
+S12    sector   GDS           +69.4 ps         0           +11.5 ps   1,068        0         63.0%  5d65b27
 =====  =======  ============  ===============  ==========  =========  ===========  ========  =====  ============
 
 (*) T5 ran with the change of d85febc's port buffers but without its
@@ -62,7 +65,9 @@ router's, which detailed routing closes with no violation, and so is S10's.
 S10 and T18 are the layouts of sign-off run R9, on the RTL of aa918dc (the
 mends of the last row's flush, the table sets of truncated events, the
 formatter's pending start and the union hold), built from an empty build on
-a clean clone of 614fadc. Area is the
+a clean clone of 614fadc. S11 and T19 are the layouts of run R10, on the
+RTL of 5fbed75 (clean clone of 5fbed75), and S12 is the sector of 5d65b27,
+whose only change gives core_rst_n its port buffer back. Area is the
 utilization of the core by cells and macros,
 fill left out. The top's runs used the views of S1. Overflow is in tracks
 at the end of global routing, DRC the detailed router's violation count.
