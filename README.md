@@ -19,10 +19,12 @@ release 1.0's layouts in the same folder with the suffix `_r6`.
 
 ## Targets and results
 
-R9 is the sign-off run of main: `make signoff` from an empty build on a
-clean clone of 614fadc, whose RTL is that of aa918dc, with `--record`, so
-that `runs/signoff.csv` now holds its figures (the record Sign-off runs,
-section Run R9). R8, the run of the area RTL before the mends of
+R9 is the last complete sign-off run: `make signoff` from an empty build on
+a clean clone of 614fadc, whose RTL is that of aa918dc, with `--record`, so
+that `runs/signoff.csv` holds its figures (the record Sign-off runs, section
+Run R9). Main's RTL has changed since (d27ea31 and 5fbed75), and its layout
+run R10 did not complete sign-off (Status below), so the R9 column is of
+aa918dc, not of main. R8, the run of the area RTL before the mends of
 aa918dc, and release 1.0 (R6, 9e15dbb) are beside it. Paths through the
 memories rest on their typical-only views and are estimates.
 
@@ -31,7 +33,7 @@ memories rest on their typical-only views and are estimates.
 | core_clk, sector | 1.111 ns at SS | +99.8 ps setup (func, SS), +12.5 ps hold (FF) | +109.0 ps, +12.2 ps | +62.6 ps, +8.0 ps | sign-off |
 | core_clk, top | 1.111 ns at SS | +135.5 ps setup (func, SS), +7.4 ps hold (FF) | +123.9 ps, +8.8 ps | +163.2 ps, +10.0 ps | sign-off |
 | link_clk | 1.5625 ns | sector +139.0 ps setup (SS), +14.6 ps hold (FF); top +316.6 ps setup (func, SS), +13.6 ps hold (FF) | sector +140.1 ps, +14.7 ps; top +439.2 ps, +12.9 ps | +139.5 ps, +14.6 ps; +406.3 ps, +14.4 ps | make check-views |
-| across the hierarchy | met, flat | fails in the flat session: worst setup -2.2 ps at func SS on 21 resolver endpoints inside a sector (0 across the hierarchy), which read over +99 ps in the sector alone; worst hold +2.1 ps (FF, inside a sector); across a sector boundary +213.1 ps setup and +13.6 ps hold | +9.8 ps, +4.3 ps inside a sector; +205.8 ps, +12.3 ps across | +58.9 ps, +10.0 ps; +229.7 ps, +14.3 ps | make check-flat-timing |
+| across the hierarchy | met, flat | met on R9's layouts with the corrected check (6c9dd9b): +99.9 ps setup inside a sector, +213.1 ps across (func SS), worst hold +7.4 ps (top, FF); the uncorrected check read -2.2 ps inside a sector | +9.8 ps, +4.3 ps inside a sector; +205.8 ps, +12.3 ps across | +58.9 ps, +10.0 ps; +229.7 ps, +14.3 ps | make check-flat-timing |
 | placed timing | within about 5% of the period | +95.0 ps sector, +122.7 ps top (flow, routed) | +102.6 ps sector routed, +88.6 ps top placed | +86.5 ps, +71.9 ps placed | the flow's reports (S10, T18) |
 | sector size | about 26,000 cells planned; bar for 1.1: 95,000 | 94,273 logic cells, 119,583 placed | 93,857, 119,250 | 125,982, 140,831 | sign-off |
 | top size | about 11,000 cells of its own planned, ceiling 22,000 | 20,181 logic cells, 35,094 placed | 19,814, 33,463 | 19,657, 30,499 | sign-off |
@@ -49,7 +51,7 @@ memories rest on their typical-only views and are estimates.
 | static IR, top | 2.0% | 1.779% VDD, 1.649% VSS with each sector's current over its pins; sign-off reads 4.13% and 4.34% with it on one terminal at the sector's centre (tool row) | 1.023%, 1.653% | 0.754%, 1.251% | make check-top-ir; sign-off's own check is open (tool row) |
 | static IR, both levels | 2.5% | 2.12% VDD, 2.00% VSS | 1.37%, 2.01% | 1.19%, 1.71% | sign-off and make check-top-ir |
 | idle power | at most 15% of sustained | 2.0% of standard-cell power (chip at TT: 6.6 of 325.4 mW) | 2.1% | 1.4% | make check-idle-power |
-| scan shift, every chain | passes | sector passes (8 chains, 170 to 3,193 flops); top FAIL: its simulation (chains of 1,360 and 26,347 to 26,401 flops) ran past the check's 900 s time-out | passes | passes | make check-scan |
+| scan shift, every chain | passes | both levels pass on R9's netlists (top in 341 s) and on R10's (top in 348 s, chains of 1,360 to 26,401 flops) with the primitive clock-gate model of 6c9dd9b | passes | passes | make check-scan |
 | four-state reset | no control output unknown | passes at both levels, gates and RTL | passes | passes | make check-reset-x |
 | coverage | 90% lines and branches (sign-off limit) | sector 99.2% / 98.2%, top 99.4% / 97.9% | 99.9% / 99.0%, 99.3% / 98.1% | 99.7% / 98.6%, 99.0% / 97.4% | sign-off |
 | mutants | 85% caught, 70% in control (sign-off limits) | sector 26 of 30 and 15 of 20, top 27 of 30 and 14 of 20 | 27 and 14, 26 and 14 | 28 and 15, 26 and 14 | sign-off |
@@ -59,70 +61,71 @@ memories rest on their typical-only views and are estimates.
 
 ## Status at this commit
 
-The sector signs off: its run in R9 ends `SIGNOFF PASS topo_sector` (28
-checks passed). The top's run ends `SIGNOFF OPEN topo_top` (28 passed),
-open only on the static drop check under its tool row in `signoff/pending`,
-so the design as a whole is not signed off. That check still puts each
-sector's whole current on one terminal at the sector's centre, where no M7
-strap of the top runs, and reads 4.13% on VDD and 4.34% on VSS.
-`make check-top-ir` stands in, with the current spread over the sectors'
-supply pins: 1.779% and 1.649% against the top's 2.0%. Both levels' record
-rows have left `signoff/pending`, since R9 wrote `runs/signoff.csv`.
+The design is not signed off. R9, on the RTL of aa918dc, is the last run in
+which both levels went through the sign-off command: the sector passed and
+the top was open only on the drop check's tool row. Since then the RTL has
+been mended again (formatter at d27ea31, sector at 5fbed75) for four faults
+seen at the top's ports: a link pause right after an event's first word
+still held back the event before, a complete event after three cut events
+got no frame, the pending queue could send a status out of order or read a
+set that a newer event labels, and light patterns still dropped runs. Each
+has a bench case that fails on the RTL of 71c2070 and passes now (d0f0d2a),
+and every bench run, the engine's load testbench and the Overload table pass
+on 5fbed75 (event period 262, latency 539).
 
-The RTL is frozen at aa918dc (the specification, section RTL freeze), which
-mends three faults seen at the top's ports: a link pause in an event's
-first row held back the list of the event before, an event that followed a
-truncated one at once got no frame, and a light pattern dropped runs. Each
-has a bench case that failed on the RTL before (af84d4a) and passes on
-aa918dc. R9 laid both levels out anew from it; no ECO script or patch was
-needed. Closed at this commit: those mends with their bench cases, the
-documents' port behaviour, coverage in CI, and both levels through the
-sign-off command. Every project check ran on R9's layouts with its bad
-input, and every one passes except flat timing, which fails inside a sector,
-and the top's scan shift, whose simulation ran past its time-out (below).
+Run R10 laid both levels of 5fbed75 out (flow: sector +70.8 ps, top +70.0 ps
+setup) but did not complete sign-off (the record Sign-off runs, Run R10).
+The sector's run was killed for memory after 29 minutes, having failed one
+item, `port_buffers` on `core_rst_n`, whose buffer the placement's repair
+had taken off. 5d65b27 mends that in the flow (layout S12, not yet through
+sign-off). The top's run failed on levels and on mutants, and its power and
+drop figures rest on the missing sector run. The benches of 7038d65 bring
+both mutation checks back over their bar (26 of 30 at each level). What is
+open is therefore a full `make signoff` of main, listed in
+`signoff/pending`.
+
+The two project checks that failed on R9 were faults of the checks: the
+flat session timed a gate's inputs as switching together, which the
+sign-off's timer does not (with that off it reads the sector's own +99.9 ps),
+and the gate-level clock-gate model made the top's scan simulation five
+times slower per edge. Both pass on R9's layouts, and the scan check also on
+R10's. No ECO script or patch exists to keep: the layouts were redone.
 
 Weaknesses that stay open:
 
-- The top's mutation check passes (27 of 30, and 14 of 20 in control, the
-  bar), but its follow-up on the survivors was stopped by the kernel for
-  memory, so the survivors rest on simulation alone. Two survivors are in
-  this round's code: at the top a pending status that never waits for the
-  older event (`pending_hold`, which matters only while that event is still
-  closing when the next one opens), and in the sector the next event's
-  word taken as not waiting while the last row's flush runs
-  (`open_waiting`, which matters only with the drop zone busy and the
-  row's stall cycles spent). No bench run reaches either case yet.
+- The settle wait after a cut event is asserted at 58 cycles on the
+  assumption that no fold of the older event still holds a bank. A long
+  fold tail of the older event with a cut event's full line of records at
+  one bank could take about 100 cycles and overflow the FIFO. No bench
+  reaches it.
+- A run of cut events keeps only the oldest pending status and the newest
+  at each sector, and the top replaces its pending event in the same way.
+  Where sectors disagree, a kept cut event's frame can show a sector
+  NO_STATUS, and two different events of one parity meeting in one column
+  merge are not handled. That the replaced event is always a cut one is
+  argued in the RTL, not proved.
+- Late candidate words of a deadline frame can still go into a pending frame
+  of the same parity when no event of the other parity is open, because the
+  column stages tell events apart by parity (status and end words are now
+  checked by EVENT_ID).
+- Mutation survivors without a test: at the sector the next event's word
+  held as not waiting (0), link forwarding to queued unions (6), the union
+  read address (17) and a feature macro's write clock (26, likely
+  equivalent); at the top the fold queue's head discard (5, caught in the
+  four-state simulator but not in the sign-off's), the compare tree's
+  equality (24) and the idle gap (26), which the ports may not show, and an
+  unreachable count bit (1).
 - The loads that the labeler absorbs in any arrangement are small (the
-  specification, section Overload: one union and two chain ends a row can
-  already drop where they meet at a row boundary). They are argued from the
-  RTL and searched in 28,414 events, not proved.
-- With three truncated events in a row the pending queue is full and the
-  next event waits for a table set, so the FIFO can overflow; at the top a
-  third start of a parity while one is pending opens nothing. When a frame
-  goes at its deadline while its event's words are still on the way, the
-  pending event of the same parity takes the parity over, and no event of
-  the other parity is open, those late words go into the pending event's
-  frame, because the column stages tell events apart by parity alone.
-- The top's drop with the sectors' current on their pins rose from 1.023%
-  (R8) to 1.779% on VDD: the wider sector's pins now reach the last M7
-  strap at the east edge of sectors 3 and 7, which has no feed point near.
-- The sector's global routing ends 726 tracks over, which the detailed
-  router closes without a violation; the top's ends with none.
-- Flat timing fails inside a sector: the flat timing session of the top with
-  its eight sectors reads -2.2 ps of setup at func SS on 21 resolver
-  endpoints (`u_resolver.quarter` to `u_resolver.half`), paths that meet
-  with over +99 ps in the sector's own sign-off run. R8 read +9.8 ps on the
-  same kind of path against +181.9 ps alone, with each full adder 7 to
-  10 ps slower in the flat session. The cause is not traced; the flat
-  session reads the sector's inner nets reduced. No path across a sector
-  boundary fails.
-- The top's scan shift simulation ran past the check's 900 s time-out in
-  each of three tries on R9 (beside the top's DRC, then on 2 and on 6
-  threads beside the hand-off and view checks), where the whole check took
-  12 minutes in R8; the top's chains did not shift within that time, so
-  the check fails. Its sector part passes.
-- The integration notes give R8's figures where they name no other run;
-  their power and status sections give R9's.
+  specification, section Overload), searched in 12,283 events on 5fbed75,
+  not proved. In scratch grids fed at link rate, complete events with 23
+  unions in a row flagged RUN_DROP, on 5fbed75 as before it; not traced.
+- The flat check times a gate's inputs one at a time, as sign-off does.
+  Timed with joint switching, R9's resolver missed by 2.2 ps inside a sector.
+- The top's drop with the sectors' current on their pins rose to 1.779% on
+  VDD in R9 (R8 1.023%), near the east edge of sectors 3 and 7.
+- The sector's global routing ends over 1,000 tracks over, which the
+  detailed router closes without a violation.
+- The integration notes give R8's and R9's figures, not R10's.
 
 ## Release 1.0
 
@@ -136,8 +139,8 @@ alone under its tool row. Its sector had 125,982 logic cells on a
 
 Main differs from 1.0 in the sector's RTL for area (the record Area
 recovery of the sector), synthesis clock gates in the sector, the layout
-steps that go with them, the outlines, the mends of aa918dc with their
-bench cases, the engine's load testbench, the crossing-bound check,
+steps that go with them, the outlines, the mends of aa918dc and 5fbed75 with
+their bench cases, the engine's load testbench, the crossing-bound check,
 coverage in CI, and the records of this work.
 
 ## Using it
