@@ -1131,8 +1131,10 @@ The RTL was frozen at aa918dc, and both levels are laid out from it (run R9).
 Both routed levels went through the sign-off command in full, coverage is
 above 97% of lines and branches at both levels, and both mutation draws reach
 their mark. The RTL has changed since, in the top's formatter at d27ea31 and
-in the sector's cluster engine, union unit and fold queue at 5fbed75. These
-changes are not laid out yet, so R9 and its figures belong to aa918dc. A
+in the sector's cluster engine, union unit and fold queue at 5fbed75. Run
+R10 laid both levels of 5fbed75 out, but its sign-off did not complete, so
+R9 and its figures still belong to aa918dc and the RTL of 5fbed75 has no
+sign-off yet. A
 later RTL change needs a reason from a report, a review or a failing test, and
 is laid out either as an ECO on the routed databases, with its patch and its
 own sign-off configuration, or as a new run of both levels.
