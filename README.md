@@ -80,9 +80,13 @@ item, `port_buffers` on `core_rst_n`, whose buffer the placement's repair
 had taken off. 5d65b27 mends that in the flow (layout S12, not yet through
 sign-off). The top's run failed on levels and on mutants, and its power and
 drop figures rest on the missing sector run. The benches of 7038d65 bring
-both mutation checks back over their bar (26 of 30 at each level). What is
-open is therefore a full `make signoff` of main, listed in
-`signoff/pending`.
+both mutation checks back over their bar (26 of 30 at each level). The project
+checks ran on R10's layouts and pass, except `check-top-ir`, which could not
+run without the sector run's power report and so fails. What is open is
+therefore a full `make signoff` of main, listed in `signoff/pending`.
+`.ci/run` on a clean clone of 4acc7b7 (empty home folder, empty `build/`)
+passed every step in about 20 minutes; the commits after it change only
+documents, records and the pending list.
 
 The two project checks that failed on R9 were faults of the checks: the
 flat session timed a gate's inputs as switching together, which the
