@@ -11,7 +11,7 @@ fakeregfile_64x64, and the die holds 120 macros in all.
 
 ![routed top](runs/images/topo_top_route.png)
 
-The routed top of sign-off run R9 on main: sectors 0 to 3 in the north row,
+The routed top of sign-off run R9 (RTL of aa918dc): sectors 0 to 3 in the north row,
 4 to 7 mirrored in the south row, the spine of top logic between them, four
 rows along each long edge for the link inputs, and the output pins on the
 east edge. The routed sector is in runs/images/topo_sector_route.png, and
@@ -28,7 +28,7 @@ aa918dc, not of main. R8, the run of the area RTL before the mends of
 aa918dc, and release 1.0 (R6, 9e15dbb) are beside it. Paths through the
 memories rest on their typical-only views and are estimates.
 
-| target | specification or limit | main, R9 (614fadc) | R8 (dc8a9dc) | release 1.0, R6 (9e15dbb) | measured by |
+| target | specification or limit | R9 (614fadc, RTL of aa918dc) | R8 (dc8a9dc) | release 1.0, R6 (9e15dbb) | measured by |
 |---|---|---|---|---|---|
 | core_clk, sector | 1.111 ns at SS | +99.8 ps setup (func, SS), +12.5 ps hold (FF) | +109.0 ps, +12.2 ps | +62.6 ps, +8.0 ps | sign-off |
 | core_clk, top | 1.111 ns at SS | +135.5 ps setup (func, SS), +7.4 ps hold (FF) | +123.9 ps, +8.8 ps | +163.2 ps, +10.0 ps | sign-off |
