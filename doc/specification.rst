@@ -558,8 +558,12 @@ holds a stored record.
 
 Nothing is dropped, in any arrangement, while rows 0 to 29 of an event stay
 within one of the loads below. Chains that end in rows 30 and 31 leave in the
-flush after the event. Chunks are counted across row ends, so the last chunk
-of a row and the first chunk of the next are consecutive.
+flush after the event. With the link idle after the event, the flush waits
+until every one of them has left. When the next event follows at once, as in
+sustained running, the flush gets no more than a row's 3 stall cycles, and
+nothing is dropped while rows 30 and 31 together end at most 9 chains whose
+labels go to the same bank. Chunks are counted across row ends, so the last
+chunk of a row and the first chunk of the next are consecutive.
 
 ====  ====================  ===============================================
 Load  Unions a row          Chain ends
@@ -591,12 +595,16 @@ The engine's load testbench checks the table with its case arrangements
 grids whose rows make chosen numbers of unions and chain ends at chosen
 chunks, packed at a row boundary or drawn at random, with chain ends of one
 label or of many, with and without folds, and it counts the loads from the
-engine's own signals. On the RTL of 5fbed75, in 12,283 events over seeds 1
-to 4, 3,019 of them within the table, no event within the table dropped a run.
-Beyond the table the following was measured on the RTL of aa918dc, before
-union issue also waited for a flush offered to a bank, and the smallest
-dropping loads all met at a row boundary, with chain ends in the last chunk of
-one row and the first chunk of the next.
+engine's own signals. The search leaves the link idle after each event. On
+the RTL of 5fbed75, in 12,283 events over seeds 1 to 4, 3,019 of them within
+the table, no event within the table dropped a run. With each event followed
+at once instead, the search of seed 1 (3,068 events, 762 within the table)
+dropped within the table only in 8 events whose rows 30 and 31 ended 16 or 24
+chains of one bank. Beyond the table the following was measured on the RTL of
+aa918dc, also with the link idle after each event, before union issue also
+waited for a flush offered to a bank, and the smallest dropping loads all met
+at a row boundary, with chain ends in the last chunk of one row and the first
+chunk of the next.
 
 ========================  ==============================  ====================
 Unions a row              Chain ends a row absorbed       First drop
@@ -615,29 +623,38 @@ when two rows met at a boundary. Spread evenly over a row, loads go much
 further. For two such patterns, and for random cells in the table's run
 (seed 1), drops begin as follows:
 
-======================================  ==========================  ======================
-Pattern                                 Absorbed                    Dropped
-======================================  ==========================  ======================
-chain ends in one row, evenly spread    up to 32, all a row holds   none seen
-unions in one row, evenly spread        up to 23                    from 24, in every event
-random single cells, seed 1             up to 25%, the last step    none seen
-======================================  ==========================  ======================
+======================================  ============================================  ======================
+Pattern                                 Absorbed                                      Dropped
+======================================  ============================================  ======================
+chain ends in one row, evenly spread    up to 32, all a row holds                     none seen
+unions in one row, evenly spread        up to 23, with the link idle after the event  from 24, in every event
+random single cells, seed 1             up to 25%, the last step                      none seen
+======================================  ============================================  ======================
 
 These figures come from the engine's load testbench in ``tests/unit/engine``,
 and ``make -f tools/unit_engine.mk unit-engine-load-table`` measures them
 again and writes one line per step to ``build/engine_load/overload_table.txt``
-(the record Overload of the cluster engine). The bench feeds 8 cells a cycle,
-opens an event every 360 cycles and checks each event against the reference
-model. Chain ends are 1 to 32 single-cell stripes that end in row 15. Unions
-are 1 to 31 joins spread evenly over row 15 of 32 full-height stripes. Both
-run 20 events a step, and random cells run 1,000 events a step. Every event
-without RUN_DROP or LABEL_OVF matched the reference exactly, every event with
-a drop had RUNS_DROPPED above zero, and no row stalled for more than 3 cycles.
-At 24 unions one run is dropped in every event. The table's rows were
-measured on the RTL of 5fbed75. The random row measures seed 1 and is no
-bound, because random drops are rare and depend on the seed. On the RTL of
-aa918dc seed 1 first dropped at 21%, and seeds 2 to 4 at 15%, 18% and 11%,
-always in 1 event of 1,000. From 8% occupancy
+(the record Overload of the cluster engine). The bench feeds 8 cells a cycle
+and opens an event every 360 cycles. An event takes 256 to 285 cycles, so the
+link is idle for at least 75 cycles after each one. Each event is checked
+against the reference model. Chain ends are 1 to 32 single-cell stripes that
+end in row 15. Unions are 1 to 31 joins spread evenly over row 15 of 32
+full-height stripes. Both run 20 events a step, and random cells run 1,000
+events a step. Every event without RUN_DROP or LABEL_OVF matched the
+reference exactly, every event with a drop had RUNS_DROPPED above zero, and no
+row stalled for more than 3 cycles. With the link idle after each event, 24
+unions drop one run in every event. When the next event follows at once, the
+same pattern drops runs in every event at 3, 5, 7, 8, 11, 14, 15, 16, 21 and
+23 joins and from 24 on, and it runs clean at the other counts. Below 24 these
+are the counts at which more than 18 of the 32 chains that end in row 31 go to
+one bank, the limit for such chain ends spread evenly (see below). A joined
+stripe keeps the oldest label of its group and labels alternate between the
+banks, so at 23 joins 31 of the 32 go to one bank. The rows for chain ends and
+random cells hold also with each event followed at once (random cells at 200
+events a step). The table's rows were measured on the RTL of 5fbed75. The
+random row measures seed 1 and is no bound, because random drops are rare and
+depend on the seed. On the RTL of aa918dc seed 1 first dropped at 21%, and
+seeds 2 to 4 at 15%, 18% and 11%, always in 1 event of 1,000. From 8% occupancy
 on, random events start to need more than 128 labels and set LABEL_OVF, and
 from 13% on all of them do, so those events are compared only for their flags.
 Measured with an earlier bench that was not kept, the 20-slot window of
@@ -653,6 +670,27 @@ reach the window after the first event's have left it. The window does not
 absorb every pattern. When 32 chains of one label end together, all their
 flushes go to one bank, and the load testbench's case C4b drops 15 of the 32,
 which RUNS_DROPPED counts and RUN_DROP flags.
+
+At the end of an event the bound for one bank is lower when the next event
+follows at once. It was measured with teeth of one label that hang from a bar
+of 64 cells in row 28 or 29 and end in row 30, in row 31 or in either, so that
+rows 0 to 29 end no chain and make no union. Spread evenly over the row, 18
+teeth run clean and every further tooth drops one run, so 32 teeth drop 14 in
+every event. Packed at the right end of the row, 14 teeth run clean, and packed
+into the first three chunks only 9 do. As many stripes with labels of their
+own, which alternate between the banks, run clean up to 32. In 12,836 random
+arrangements of such teeth under one or two labels, no event with at most 9
+chain ends for each bank dropped, and every event with 19 or more for one bank
+did. With the link idle after each event, none of these patterns drops.
+
+The figures for events followed at once hold for the sector RTL of 5fbed75,
+which the current design keeps. They were taken with a copy of the engine's load testbench
+whose send task starts each event at once after the one before, eight events
+a step with the link idle after the last, at 8 cells a cycle. At link rate, at
+eight phases of the link clock, evenly spread and right-packed teeth and the
+union pattern drop at the same counts, and 1,404 random arrangements at four
+phases show the same bound of 9. The repository's load testbench does not run
+these patterns.
 
 *Spine.* Words of an event that reach the top after its frame started are
 discarded. The frame still carries the 16 best candidates when they arrived in

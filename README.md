@@ -121,8 +121,13 @@ Weaknesses that stay open:
   unreachable count bit (1).
 - The loads that the labeler absorbs in any arrangement are small (the
   specification, section Overload), searched in 12,283 events on 5fbed75,
-  not proved. In scratch grids fed at link rate, complete events with 23
-  unions in a row flagged RUN_DROP, on 5fbed75 as before it; not traced.
+  not proved, with the link idle after each event. When the next event
+  follows at once, the flush after an event gets no more than a row's 3
+  stall cycles, and more than 9 chains of one bank that end in rows 30 and 31
+  can drop runs (RUN_DROP). Events of 32 full-height stripes with 23 joins
+  in one row drop for this reason, because 31 of the 32 chains that end in
+  their last row go to one bank. The repository's load testbench leaves the
+  link idle after each event and does not measure these drops.
 - The flat check times a gate's inputs one at a time, as sign-off does.
   Timed with joint switching, R9's resolver missed by 2.2 ps inside a sector.
 - The top's drop with the sectors' current on their pins rose to 1.779% on
