@@ -19,7 +19,8 @@ VERILATOR_DIR := $(SIM_BUILD)/verilator
 VERILATOR_BIN := $(VERILATOR_DIR)/$(BENCH_TOP)
 
 # A run passes when its own last line is BENCH PASS and no line says BENCH
-# FAIL. Lines of the simulator's closing report start with "- ".
+# FAIL. Lines of the simulator's closing report start with "- ", and Poppy's
+# count of repeated warnings ("poppy: warning: N more like") can come last.
 .PHONY: sim-verilator sim-poppy sim-verilator-build sim-clean
 
 sim-verilator-build:
@@ -49,7 +50,7 @@ sim-poppy:
 	  log=$(SIM_BUILD)/poppy_$$(echo $$run | tr '=,' '_-').log; \
 	  poppy sim -f $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) --threads $(THREADS) \
 	    $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || [ "$$(grep -v -e '^- ' -e '^poppy: ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
 	    echo "FAIL $$run ($$log)"; echo $$run >> $(SIM_BUILD)/failed_runs; \
 	  else echo "PASS $$run"; fi; \
 	done
