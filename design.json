@@ -92,7 +92,11 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=shapes",
-      "+test=sequence"
+      "+test=sequence",
+      "+test=split_cuts +link=0",
+      "+test=split_cuts +link=3",
+      "+test=staggered_cuts",
+      "+test=late_words"
     ]
   },
   "spec": "doc/specification.rst",

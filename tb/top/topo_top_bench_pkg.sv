@@ -335,6 +335,15 @@ package topo_top_bench_pkg;
       pending_events.push_back(ev);
     endfunction
 
+    // Sectors that may show NO_STATUS alone in an event's frame, LATE or
+    // not: a status replaced in the sector, a start outside the mask window
+    // or an end word held back past the deadline.
+    bit [7:0] status_may_lack [int];
+
+    function bit [7:0] lacking(topo_top_event ev);
+      return status_may_lack.exists(int'(ev.event_id)) ? status_may_lack[int'(ev.event_id)] : 8'd0;
+    endfunction
+
     function bit frames_required();
       foreach (pending_events[i]) if (pending_events[i].frame_required) return 1'b1;
       return 1'b0;
@@ -347,6 +356,7 @@ package topo_top_bench_pkg;
     real       workload_headers [$];
     bit [7:0]  reset_discard_due = '0;
     int        frame_latency [int];
+    bit        frame_late [int];
 
     function void check_frame(bit [63:0] header, bit [1:0] kinds [16], bit [63:0] words [16]);
       bit [9:0]          id = header[63:54];
@@ -362,6 +372,7 @@ package topo_top_bench_pkg;
       int                got_count = 0;
       int                next_known = 0;
       real               now = $realtime;
+      bit [7:0]          may_lack;
 
       frames_seen++;
       if (late && late_frames_seen < 65535) late_frames_seen++;
@@ -382,6 +393,7 @@ package topo_top_bench_pkg;
         if (pending_events[i].frame_required) fail($sformatf("no frame for event %0d", pending_events[i].event_id));
       end
       ev = pending_events[index];
+      may_lack = lacking(ev);
       for (int i = 0; i <= index; i++) void'(pending_events.pop_front());
       if (ev.frame_forbidden) begin
         fail($sformatf("frame for event %0d, which was lost to a core reset", id));
@@ -392,7 +404,7 @@ package topo_top_bench_pkg;
       for (int s = 0; s < 8; s++) no_status[s] = header[6 * s + FLAG_NO_STATUS];
       if (header[53:50] != 4'd0) fail($sformatf("event %0d: header bits 53:50 are %b", id, header[53:50]));
       if (missing != |no_status) fail($sformatf("event %0d: MISSING=%0b with NO_STATUS %b", id, missing, no_status));
-      if (missing && !late && (no_status & ~ev.silent) != 8'd0) fail($sformatf("event %0d: MISSING without LATE, NO_STATUS %b", id, no_status));
+      if (missing && !late && (no_status & ~ev.silent & ~may_lack) != 8'd0) fail($sformatf("event %0d: MISSING without LATE, NO_STATUS %b", id, no_status));
       if (late && !ev.late_allowed) fail($sformatf("event %0d: frame is LATE", id));
 
       for (int s = 0; s < 8; s++) begin
@@ -403,7 +415,7 @@ package topo_top_bench_pkg;
           allowed[FLAG_FIFO_OVF] = 1'b1;
           if (!flags[FLAG_FIFO_OVF] && !flags[FLAG_NO_STATUS]) fail($sformatf("event %0d sector %0d: broken index sequence without FIFO_OVF", id, s));
         end
-        if (ev.cut[s] && ev.status_optional && flags == 6'b100000) begin
+        if (((ev.cut[s] && ev.status_optional) || may_lack[s]) && flags == 6'b100000) begin
           known[s] = 1'b1;
           included[s] = null;
           continue;
@@ -486,6 +498,7 @@ package topo_top_bench_pkg;
       if (ev.first_sector >= 0 && (got_count == 0 || int'(candidate_sector(words[0])) != ev.first_sector)) begin
         fail($sformatf("event %0d: hottest candidate is not from sector %0d", id, ev.first_sector));
       end
+      frame_late[int'(id)] = late;
       if (late) note($sformatf("event %0d: LATE frame with %0d of %0d candidates, header %h", id, got_count, want_count, header));
 
       // latency from the first link word at the pins to the last frame word
@@ -1522,6 +1535,169 @@ package topo_top_bench_pkg;
       wait_quiet(4000);
     endtask
 
+    function void note_frames(string what, topo_top_event events [7]);
+      string text = "";
+      foreach (events[e]) begin
+        int id = int'(events[e].event_id);
+        text = {text, $sformatf(" %c ", 8'(65 + e))};
+        if (!frame_latency.exists(id)) text = {text, "none"};
+        else if (frame_late[id]) text = {text, $sformatf("%0d LATE", frame_latency[id])};
+        else text = {text, $sformatf("%0d", frame_latency[id])};
+      end
+      note($sformatf("%s, core cycles from the first link word to the end of the frame:%s", what, text));
+    endfunction
+
+    // An event cut on every link, whose frame may be missing or LATE. The
+    // given sectors may also lack their status word in a frame without LATE.
+    function void cut_everywhere(topo_top_event ev, bit [7:0] may_lack);
+      ev.cut = 8'hFF;
+      ev.frame_required = 1'b0;
+      ev.late_allowed = 1'b1;
+      ev.min_candidates = 0;
+      status_may_lack[int'(ev.event_id)] = may_lack;
+    endfunction
+
+    // Links that disagree on their cuts. With t the link cycle of A's word 0,
+    // every link sends A whole and word 0 of B at t+256. The split link then
+    // sends word 0 of C, D and E and stays silent up to t+514, while the
+    // other links send C whole and word 0 of D and E at t+513 and t+514. F
+    // and G follow whole on every link from t+515.
+    task split_cuts(int split);
+      topo_top_event ev [7];
+
+      for (int e = 0; e < 7; e++) ev[e] = sparse_event();
+      for (int s = 0; s < 8; s++) begin
+        ev[1].length[s] = 1;
+        ev[3].length[s] = 1;
+        ev[4].length[s] = 1;
+      end
+
+      // B, D and E are cut everywhere. The split link's sector may lose its
+      // status of B, C or D to a newer one, and D and E started there 359
+      // cycles ahead of the other sectors.
+      cut_everywhere(ev[1], 8'd1 << split);
+      cut_everywhere(ev[3], 8'hFF);
+      cut_everywhere(ev[4], 8'hFF);
+
+      // C is complete in seven sectors and needs its frame
+      ev[2].length[split] = 1;
+      ev[2].cut = 8'd1 << split;
+      status_may_lack[int'(ev[2].event_id)] = 8'd1 << split;
+
+      for (int e = 0; e < 5; e++) queue_event(ev[e]);
+      queue_gap(split, link_queue[split].size(), 255);
+      queue_event(ev[5]);
+      queue_event(ev[6]);
+      wait_quiet(6000, 400);
+      note_frames($sformatf("split link %0d", split), ev);
+    endtask
+
+    task test_split_cuts();
+      int split;
+
+      if (!$value$plusargs("link=%d", split)) split = 0;
+      note($sformatf("split link %0d", split));
+      set_beam(1'b1);
+      queue_event(sparse_event());
+      wait_quiet(4000);
+      for (int eighth = 0; eighth < 8; eighth += 2) begin
+        align_link_phase(eighth);
+        split_cuts(split);
+      end
+    endtask
+
+    // Every link cuts B after 1 to 4 words. Links 3 to 7 send C whole, cut D
+    // after 1 to 4 words and send E whole. Links 0 to 2 cut C and D after 1
+    // to 4 words each and send E whole at once, about 256 link cycles ahead
+    // of the others. F and G follow whole and aligned once the last E is over.
+    task staggered_cuts();
+      topo_top_event ev [7];
+      int            longest = 0;
+
+      for (int e = 0; e < 7; e++) ev[e] = sparse_event();
+      for (int s = 0; s < 8; s++) begin
+        ev[1].length[s] = stimulus.range(1, 4);
+        if (s < 3) ev[2].length[s] = stimulus.range(1, 4);
+        ev[3].length[s] = stimulus.range(1, 4);
+      end
+      cut_everywhere(ev[1], 8'b0000_0111);
+      cut_everywhere(ev[3], 8'hFF);
+      ev[2].cut = 8'b0000_0111;
+      status_may_lack[int'(ev[2].event_id)] = 8'b0000_0111;
+
+      // sectors 3 to 7 start E outside its mask window
+      status_may_lack[int'(ev[4].event_id)] = 8'b1111_1000;
+
+      for (int e = 0; e < 5; e++) queue_event(ev[e]);
+      foreach (link_queue[k]) if (link_queue[k].size() > longest) longest = link_queue[k].size();
+      foreach (link_queue[k]) queue_gap(k, link_queue[k].size(), longest - link_queue[k].size());
+      queue_event(ev[5]);
+      queue_event(ev[6]);
+      wait_quiet(6000, 400);
+      note_frames("staggered cuts", ev);
+    endtask
+
+    task test_staggered_cuts();
+      set_beam(1'b1);
+      queue_event(sparse_event());
+      wait_quiet(4000);
+      for (int eighth = 1; eighth < 8; eighth += 2) begin
+        align_link_phase(eighth);
+        staggered_cuts();
+      end
+    endtask
+
+    // One link pauses for 200 link cycles after word 4 of an event, so that
+    // its sector's end word reaches the top only after the deadline. The next
+    // EVENT_ID is lost on every link, so no event of the other parity is open
+    // when the held words come, and the event after has the same parity. With
+    // pending set, the other links send that event at once, and it is pending
+    // at the deadline while their candidates of the held event still wait in
+    // the column stages. Otherwise every link pauses and it opens after the
+    // deadline. The hottest shower rides in the words that come late.
+    task late_words(int held, bit pending);
+      topo_top_event late = sparse_event();
+      topo_top_event following;
+      topo_grid_t    grid;
+      int            start = link_queue[held].size();
+      int            hot = pending ? (held + 3) % 8 : held;
+
+      patterns.crowded(grid, 8, 1023);
+      late.grid[hot] = grid;
+      late.late_allowed = 1'b1;
+      late.min_candidates = 0;
+      status_may_lack[int'(late.event_id)] = 8'd1 << held;
+      queue_event(late);
+      queue_gap(held, start + 4, 200);
+      next_event_id = next_event_id + 10'd1;
+
+      following = sparse_event();
+      if (pending) begin
+        status_may_lack[int'(following.event_id)] = 8'd1 << held;
+        queue_event(following);
+        foreach (link_queue[k]) if (k != held) queue_gap(k, link_queue[k].size(), 200);
+      end else begin
+        foreach (link_queue[k]) if (k != held) queue_gap(k, link_queue[k].size(), 200);
+        queue_event(following);
+      end
+      queue_event(sparse_event());
+      wait_quiet(4000, 400);
+
+      if (!frame_late.exists(int'(late.event_id)) || !frame_late[int'(late.event_id)]) begin
+        fail($sformatf("event %0d: the held sector %0d did not make the frame LATE", late.event_id, held));
+      end
+    endtask
+
+    task test_late_words();
+      set_beam(1'b1);
+      queue_event(sparse_event());
+      wait_quiet(4000);
+      late_words(5, 1'b0);
+      late_words(2, 1'b0);
+      late_words(1, 1'b1);
+      late_words(6, 1'b1);
+    endtask
+
     bit beam_random = 1'b0;
     bit beam_random_alive = 1'b0;
 
@@ -1631,6 +1807,9 @@ package topo_top_bench_pkg;
         "random": test_random();
         "shapes": test_shapes();
         "sequence": test_sequence();
+        "split_cuts": test_split_cuts();
+        "staggered_cuts": test_staggered_cuts();
+        "late_words": test_late_words();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

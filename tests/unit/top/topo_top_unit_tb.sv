@@ -441,6 +441,195 @@ module topo_top_unit_tb;
     end
   endtask
 
+  // Each sector's start cycle of each event
+  longint sector_start [8][1024];
+
+  always @(posedge core_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (dut.event_start[n] === 1'b1) begin
+        sector_start[n][dut.event_id[n]] = cycle;
+      end
+    end
+  end
+
+  // Scripts timed in core cycles. A long pause ahead of them lets every word
+  // arrive before the first command runs, so that every stand-in then runs
+  // one command a cycle in step with the others, and a pause of N takes
+  // N + 1 cycles. script_cycle counts from the first command after it.
+  logic [127:0] script_words [8][$];
+  int           script_cycle [8];
+
+  task automatic script_clear();
+    for (int n = 0; n < 8; n++) begin
+      script_words[n].delete();
+      script_cycle[n] = 0;
+    end
+  endtask
+
+  task automatic script(input int n, input logic [127:0] word);
+    script_words[n].push_back(word);
+    script_cycle[n]++;
+  endtask
+
+  task automatic script_at(input int n, input int at);
+    if (at < script_cycle[n]) begin
+      fail($sformatf("script of sector %0d is at cycle %0d, past %0d", n, script_cycle[n], at));
+    end else if (at > script_cycle[n]) begin
+      script(n, command(4'd4, 76'(at - script_cycle[n] - 1)));
+      script_cycle[n] = at;
+    end
+  endtask
+
+  task automatic script_list(input int n, input int event_id, input logic [5:0] status_flags,
+                             input int energies[$]);
+    logic [63:0] status;
+    logic [63:0] end_word;
+    logic        parity;
+    parity = event_id[0];
+    status = '0;
+    status[63:54] = 10'(event_id);
+    status[53:48] = status_flags;
+    status[39:35] = 5'(energies.size());
+    end_word = '0;
+    end_word[63:54] = 10'(event_id);
+    script(n, command(4'd2, {9'd0, KIND_STATUS, parity, status}));
+    foreach (energies[i]) begin
+      script(n, command(4'd2, {9'd0, KIND_CANDIDATE, parity,
+                               candidate_payload(energies[i], n, i, event_id)}));
+    end
+    script(n, command(4'd2, {9'd0, KIND_END, parity, end_word}));
+  endtask
+
+  task automatic script_send();
+    int longest;
+    longest = 0;
+    for (int n = 0; n < 8; n++) begin
+      if (script_words[n].size() > longest) begin
+        longest = script_words[n].size();
+      end
+    end
+    for (int n = 0; n < 8; n++) begin
+      link_queue[n].push_back(command(4'd3, 76'd1));
+      link_queue[n].push_back(command(4'd4, 76'(2 * longest + 20)));
+      foreach (script_words[n][i]) begin
+        link_queue[n].push_back(script_words[n][i]);
+      end
+      link_queue[n].push_back(command(4'd3, 76'd0));
+    end
+  endtask
+
+  // Two events of one parity whose starts meet in one spine segment: C from
+  // sectors 0 and 4, coming from the west, and E from the segment's own
+  // sector, which starts C, D and E on consecutive link words and loses all
+  // three. The other sectors complete C and start E and F about 360 cycles
+  // later, and D just before E if with_d is set. C's frame must hold every
+  // sector's list, and only the own sector may show a status in the frames
+  // of D and E. Without D, no word of the other parity comes ahead of the
+  // late E statuses.
+  task automatic meeting_case(input int own, input int c_id, input logic with_d);
+    int         column;
+    int         d_id;
+    int         e_id;
+    int         f_id;
+    int         c_lists [8][$];
+    int         f_lists [8][$];
+    int         no_candidates [8][$];
+    logic [5:0] c_flags [8];
+    logic [5:0] cut_flags [8];
+    logic [5:0] no_flags [8];
+    int         ids [4];
+    int         start;
+
+    column = own % 4;
+    d_id = c_id + 1;
+    e_id = c_id + 2;
+    f_id = c_id + 3;
+    start = 10;
+    script_clear();
+    for (int s = 0; s < 8; s++) begin
+      c_lists[s].delete();
+      f_lists[s].delete();
+      no_candidates[s].delete();
+      c_flags[s] = 6'd0;
+      cut_flags[s] = 6'h01;
+      no_flags[s] = 6'd0;
+      f_lists[s] = '{650 - 9 * s, 300 + s, 90};
+      if (s == own) begin
+        c_flags[s] = 6'h01;
+        script_at(s, start + column - 2);
+        script(s, command(4'd1, 76'(c_id)));
+        script(s, command(4'd1, 76'(d_id)));
+        script(s, command(4'd1, 76'(e_id)));
+        script_at(s, start + 40);
+        script_list(s, c_id, cut_flags[s], no_candidates[s]);
+        script_list(s, d_id, cut_flags[s], no_candidates[s]);
+        script_at(s, start + 362);
+        script(s, command(4'd1, 76'(f_id)));
+        script_at(s, start + 372);
+        script_list(s, e_id, cut_flags[s], no_candidates[s]);
+      end else begin
+        c_lists[s] = '{900 - 20 * s, 500 - s, 120 + s};
+        script_at(s, start);
+        script(s, command(4'd1, 76'(c_id)));
+        script_at(s, start + 250);
+        script_list(s, c_id, 6'd0, c_lists[s]);
+        script_at(s, start + 359);
+        if (with_d) begin
+          script(s, command(4'd1, 76'(d_id)));
+        end
+        script_at(s, start + 360);
+        script(s, command(4'd1, 76'(e_id)));
+        script_at(s, start + 362);
+        script(s, command(4'd1, 76'(f_id)));
+        script_at(s, start + 372);
+        if (with_d) begin
+          script_list(s, d_id, cut_flags[s], no_candidates[s]);
+        end
+        script_list(s, e_id, cut_flags[s], no_candidates[s]);
+      end
+      script_at(s, start + 600);
+      script_list(s, f_id, 6'd0, f_lists[s]);
+    end
+    script_send();
+
+    ids = '{c_id, d_id, e_id, f_id};
+    foreach (ids[i]) begin
+      wait_frame(frame, 3000);
+      if (frame.header[63:54] != 10'(ids[i])) begin
+        fail($sformatf("meeting in column %0d: frame of event %0d, expected %0d",
+                       column, frame.header[63:54], ids[i]));
+      end
+      case (i)
+        0: check_frame(frame, c_id, c_lists, 8'hFF, 1'b0, c_flags);
+        1, 2: check_frame(frame, ids[i], no_candidates, 8'd1 << own, 1'b0, cut_flags);
+        default: check_frame(frame, f_id, f_lists, 8'hFF, 1'b0, no_flags);
+      endcase
+    end
+
+    // The case tests nothing unless the two starts met
+    if (sector_start[own][e_id] - sector_start[0][c_id] != column
+        || sector_start[4][c_id] != sector_start[0][c_id]) begin
+      fail($sformatf("meeting in column %0d: E started %0d cycles after C in sector 0, expected %0d",
+                     column, sector_start[own][e_id] - sector_start[0][c_id], column));
+    end
+    $display("meeting in column %0d: sector %0d started E %0d cycles after sectors 0 and 4 started C",
+             column, own, sector_start[own][e_id] - sector_start[0][c_id]);
+    wait_cycles(400);
+    if (frames.size() != 0) begin
+      fail($sformatf("meeting in column %0d: %0d frames more than expected", column, frames.size()));
+      frames.delete();
+    end
+  endtask
+
+  task automatic meeting_starts();
+    meeting_case(3, 400, 1'b0);
+    meeting_case(5, 410, 1'b0);
+    meeting_case(6, 420, 1'b0);
+    meeting_case(3, 430, 1'b1);
+    meeting_case(5, 440, 1'b1);
+    meeting_case(6, 450, 1'b1);
+  endtask
+
   // Watchdog
   initial begin
     #200000;
@@ -464,6 +653,13 @@ module topo_top_unit_tb;
     wait_cycles(20);
     if ($isunknown(dut.cand_ready) || $isunknown(dut.cfg_up_ready) || $isunknown(dut.cfg_dn_valid)) begin
       fail("unknown control output after reset");
+    end
+
+    // Meeting starts run alone, on their own plusarg
+    if ($test$plusargs("meeting_starts")) begin
+      meeting_starts();
+      $display("%s", (errors == 0) ? "BENCH PASS" : $sformatf("BENCH FAIL %0d errors", errors));
+      $finish;
     end
 
     // Equal keys across sectors
@@ -914,8 +1110,8 @@ module topo_top_unit_tb;
     // list after E has begun and then the oldest and the newest cut status,
     // as its pending queue keeps them. With keep 1 it sends every cut status.
     // With keep 2 A's list leaves during the run, while the sectors still send
-    // only the oldest and newest cut status, so the top holds cut events that
-    // no sector sends. E and F must always be framed exactly and in time.
+    // only the oldest and newest cut status. A, E and F must be framed exactly
+    // and in time, and cut frames come between A and E in event order.
     begin
       cut_run_t   cut_runs [$];
       int         first_id;
@@ -947,10 +1143,16 @@ module topo_top_unit_tb;
         int         no_candidates [8][$];
         logic [5:0] cut_flags [8];
         logic [5:0] no_flags [8];
-        int         expected_ids [$];
-        int         expected_kind [$];
-        expected_ids.delete();
-        expected_kind.delete();
+        logic [7:0] cut_sent [32];
+        logic       cut_framed [32];
+        logic       cut_required [32];
+        int         held_cuts;
+        int         sent_cuts;
+        int         framed_cuts;
+        int         last_cut;
+        longint     last_header;
+        int         id;
+        string      framed_list;
         cuts = cut_runs[r].cuts;
         cut_words = cut_runs[r].cut_words;
         keep = cut_runs[r].keep;
@@ -960,6 +1162,10 @@ module topo_top_unit_tb;
         e_slot = 256 + cuts * cut_words;
         f_slot = e_slot + 256;
         a_list_slot = (keep == 2) ? 256 + cut_words + 20 : e_slot + 20;
+        for (int k = 0; k < 32; k++) begin
+          cut_sent[k] = 8'd0;
+          cut_framed[k] = 1'b0;
+        end
         for (int s = 0; s < 8; s++) begin
           cut_flags[s] = 6'h01;
           no_flags[s] = 6'd0;
@@ -983,6 +1189,7 @@ module topo_top_unit_tb;
             end
             if (keep == 1 || k == 1 || k == cuts) begin
               plan_list(s, at, a_id + k, cut_flags[s], no_candidates[s]);
+              cut_sent[k][s] = 1'b1;
             end
           end
           plan_list(s, e_slot + 286, e_id, 6'd0, full[1][s]);
@@ -991,52 +1198,87 @@ module topo_top_unit_tb;
         end
         send_plans();
 
-        // Frames expected in order: A, the oldest and newest cut events, E, F
-        expected_ids.push_back(a_id);
-        expected_kind.push_back(0);
-        expected_ids.push_back(a_id + 1);
-        expected_kind.push_back(3);
-        if (keep == 2) begin
-          // The second and third cut events take their parities over at the
-          // frames of A and of the first one, and no sector sends them
-          for (int k = 2; k <= 3; k++) begin
-            expected_ids.push_back(a_id + k);
-            expected_kind.push_back(4);
+        // Expected cut frames (interface, Frame start). A cut event that no
+        // sector sends must get no frame, because the status of the newest one
+        // ends it long before its deadline. Beside A and E, six of the eight
+        // places are left for cut events, so a run of up to 6 is held whole.
+        // A longer run replaces cut events but keeps the oldest and the newest,
+        // and A's list comes only after E has begun, so exactly 6 stay held.
+        // A held event whose status is sent must be framed.
+        held_cuts = (cuts < 6) ? cuts : 6;
+        sent_cuts = 0;
+        for (int k = 0; k < 32; k++) begin
+          cut_required[k] = (cut_sent[k] != 8'd0) && (k == 1 || k == cuts || cuts <= 6);
+          if (k >= 1 && k <= cuts && cut_sent[k] != 8'd0) begin
+            sent_cuts++;
           end
         end
-        if (cuts > 1) begin
-          expected_ids.push_back(a_id + cuts);
-          expected_kind.push_back(3);
-        end
-        expected_ids.push_back(e_id);
-        expected_kind.push_back(1);
-        expected_ids.push_back(f_id);
-        expected_kind.push_back(2);
 
-        foreach (expected_ids[i]) begin
-          int id;
-          id = expected_ids[i];
+        // A, then cut frames in event order, then E and F
+        last_cut = a_id;
+        last_header = 0;
+        for (int w = 0; w < 3; w++) begin
+          id = (w == 0) ? a_id : ((w == 1) ? e_id : f_id);
           wait_frame(frame, 3000);
-          if (frame.header[63:54] != 10'(id)) begin
+
+          // Cut frames, between A and E only
+          while (w == 1 && frame.header_cycle > last_header
+                 && int'(frame.header[63:54]) > a_id && int'(frame.header[63:54]) < e_id) begin
+            int   cut_id;
+            logic late;
+            cut_id = int'(frame.header[63:54]);
+            last_header = frame.header_cycle;
+            if (cut_id <= last_cut) begin
+              fail($sformatf("cut run %0d x %0d (keep %0d): frame of cut event %0d after that of %0d",
+                             cuts, cut_words, keep, cut_id, last_cut));
+            end
+            last_cut = cut_id;
+            cut_framed[cut_id - a_id] = 1'b1;
+            if (cut_sent[cut_id - a_id] == 8'd0) begin
+              fail($sformatf("cut run %0d x %0d (keep %0d): frame of cut event %0d, which no sector sent",
+                             cuts, cut_words, keep, cut_id));
+            end
+
+            // LATE only from the deadline on. A start from column 3 reaches the
+            // formatter 3 cycles sooner than one from column 0 (specification,
+            // Top), so the deadline can come 565 cycles after the first start.
+            late = frame.header[48] && (frame.header_cycle - first_start[cut_id] >= 565);
+            check_frame(frame, cut_id, no_candidates, cut_sent[cut_id - a_id], late, cut_flags);
+            wait_frame(frame, 3000);
+          end
+
+          if (int'(frame.header[63:54]) != id) begin
             fail($sformatf("cut run %0d x %0d (keep %0d): frame of event %0d, expected %0d",
                            cuts, cut_words, keep, frame.header[63:54], id));
           end
-          case (expected_kind[i])
-            0: check_frame(frame, id, full[0], 8'hFF, 1'b0, no_flags);
-            1: check_frame(frame, id, full[1], 8'hFF, 1'b0, no_flags);
-            2: check_frame(frame, id, full[2], 8'hFF, 1'b0, no_flags);
-            3: check_frame(frame, id, no_candidates, 8'hFF, 1'b0, cut_flags);
-            default: check_frame(frame, id, no_candidates, 8'h00, 1'b0, no_flags);
-          endcase
-          if (id == e_id || id == f_id) begin
-            latency = int'(frame.header_cycle - first_start[id]);
-            $display("cut run %0d x %0d (keep %0d): header of event %0d %0d cycles after its first start",
-                     cuts, cut_words, keep, id, latency);
-            if (latency > 569) begin
-              fail($sformatf("cut run %0d x %0d (keep %0d): header of event %0d at %0d cycles",
-                             cuts, cut_words, keep, id, latency));
-            end
+          check_frame(frame, id, full[w], 8'hFF, 1'b0, no_flags);
+          last_header = frame.header_cycle;
+          latency = int'(frame.header_cycle - first_start[id]);
+          $display("cut run %0d x %0d (keep %0d): header of event %0d %0d cycles after its first start",
+                   cuts, cut_words, keep, id, latency);
+          if (latency > 569) begin
+            fail($sformatf("cut run %0d x %0d (keep %0d): header of event %0d at %0d cycles",
+                           cuts, cut_words, keep, id, latency));
           end
+        end
+
+        framed_list = "";
+        framed_cuts = 0;
+        for (int k = 1; k <= cuts; k++) begin
+          if (cut_framed[k]) begin
+            framed_list = {framed_list, $sformatf(" %0d", a_id + k)};
+            framed_cuts++;
+          end else if (cut_required[k]) begin
+            fail($sformatf("cut run %0d x %0d (keep %0d): no frame of cut event %0d",
+                           cuts, cut_words, keep, a_id + k));
+          end
+        end
+        $display("cut run %0d x %0d (keep %0d): cut events %0d to %0d, framed:%s",
+                 cuts, cut_words, keep, a_id + 1, a_id + cuts,
+                 (framed_list == "") ? " none" : framed_list);
+        if (sent_cuts == cuts && framed_cuts != held_cuts) begin
+          fail($sformatf("cut run %0d x %0d (keep %0d): %0d cut frames, expected %0d",
+                         cuts, cut_words, keep, framed_cuts, held_cuts));
         end
         wait_cycles(400);
         if (frames.size() != 0) begin
