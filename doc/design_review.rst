@@ -244,11 +244,10 @@ None is proved redundant, because the check's own proofs ran out of memory.
        to the column stages shows nothing, every candidate behind it waits
        for the deadline, and the frame goes out empty with LATE.
      - high
-     - Fixed. A mask per event parity of the sectors that started within 64
+     - Fixed. A mask per held event of the sectors that started within 64
        cycles of the first start. An input with no sector in the mask counts
        as ended, words from a sector outside it are dropped, and the sector
-       gets NO_STATUS. A sector that started the parity's pending event
-       counts as started for the open one.
+       gets NO_STATUS.
      - Top bench, run idle (two dead links). Top unit test (each sector
        silent in turn, and pairs).
    * - A2

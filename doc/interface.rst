@@ -111,7 +111,10 @@ that event (FIFO_OVF) and opens it again. The event's frame then shows the
 flags of the sector's first status word, and the top drops the words of the
 reopened copy. Any number of events may be cut short in a row. Each complete
 event after them is labeled and framed as usual, while a sector need not send
-the status of every cut event (see Table sets under Where requests meet).
+the status of every cut event (see Table sets under Where requests meet). The
+links need not cut the same events: the top keeps events apart by EVENT_ID, so
+an event that one link cuts and another sends whole is framed with the whole
+link's candidates (see Frame start).
 
 Configuration
 =============
@@ -189,7 +192,8 @@ Candidate port
 ``cand_data[66:65]`` gives the kind, and ``cand_data[64]`` is EVENT_ID[0] of
 the word's event (0 for responses). For each event a sector sends one status
 word, then CANDIDATES candidate words (0 to 16) in the sector's order, then
-one end word, in event order, with the one exception given under Status word.
+one end word. Events follow in the order in which the sector started them,
+with the one exception given under Status word.
 Responses may come between any two of these words.
 
 ====  ==================
@@ -305,42 +309,47 @@ and LATE clear unless the frame also reached its deadline.
 Frame start
 -----------
 
-The frame of an event starts when the merged end word of the event reaches the
-sorter, when a word of a later event shows that its own words are over, or at
-the deadline, whichever is first. The deadline is ``FRAME_DELAY`` (568) cycles
-after the first ``event_start`` pulse of the event at a sector pin when that
-pulse comes from column 0. Pulses from the columns further east reach the
-formatter sooner and give a deadline a few cycles earlier. The specification
-derives the bound. A frame that starts at the deadline before the merged end
-word sets LATE and increments ``LATE_FRAMES``, and the words of that event
-still in flight are taken and discarded. A start of an event whose frame has
-been sent opens nothing, and its words are taken and dropped. Frames leave in
-event order.
+Each sector's ``event_start`` reaches the formatter on its own, with that
+sector's ``event_id``. The first start of an EVENT_ID that the top does not
+hold opens that event and starts its deadline count, and the top holds up to
+eight events at once. Events are framed one at a time, in the order in which
+they opened, which is EVENT_ID order while the links send in step. The column
+stages merge only the event whose frame is next, which the formatter names by
+its EVENT_ID.
 
-A start of a newer event while an event of the same parity is still open (it
-comes after a truncated event) waits as that parity's pending event, with its
-own deadline counted from its first start, and opens when the open event's
-frame starts. A start of a later event still replaces the pending event, which
-then gets no frame. Only a start whose EVENT_ID is later than those the top
-holds for its parity defers or replaces, because a start of a replaced event
-can still arrive from a column further west. The replaced event is always one
-that was cut short (the specification, section Top, gives the reason).
+The frame of the next event starts when its merged end word reaches the
+sorter or at its deadline, whichever is first. The deadline is
+``FRAME_DELAY`` (568) cycles after the first ``event_start`` pulse of the event
+at a sector pin when that pulse comes from column 0. Pulses from the columns
+further east reach the formatter sooner and give a deadline a few cycles
+earlier. The specification derives the bound. A frame that starts at the
+deadline before the merged end word sets LATE and increments ``LATE_FRAMES``,
+and the words of that event still in flight are taken and discarded. A late
+start of one of the two events framed last opens nothing.
 
-Status and end words count for an event only when they carry its EVENT_ID.
-The column stages merge by parity alone, so the words of an event that the
-sectors kept and the top replaced arrive under the parity of a newer event,
-and they are taken and dropped. The sectors send in event order, so a status
-or end word of another event that the top holds open or pending shows that
-the next frame's event has sent all it will send. That word waits, and the
-next frame starts at once. Such a frame has LATE clear and is not counted in
-``LATE_FRAMES``, and each sector whose status word did not come has
-NO_STATUS, so MISSING is set.
+Status and end words count for an event only when they carry its EVENT_ID, and
+a candidate belongs to the status word before it from the same sector. Words
+of an event that the top does not hold are taken and dropped. A sector sends
+its words in the order in which it started the events, so once an input shows
+a word of a later event, that sector has sent all it will send of the next
+one. The merged end word then goes as soon as every started sector has moved
+on, and each sector whose status word did not come has NO_STATUS, so the
+header has MISSING with LATE clear. An event whose merged end word comes with
+no status word at all gets no frame: every sector that started it cut it short
+and had its status replaced (see Status word).
 
-A sector that started the pending event of a parity is not reported silent
-for the open event of that parity, even when its start of the open event was
-not seen. Two starts of one parity that meet in a spine segment leave it with
-the newer EVENT_ID and both masks, and the sector's words of the open event
-must not be dropped.
+When all eight places are taken, the start of a new event replaces a held
+event that was cut short on every sector that started it. The top sees that a
+sector has cut an event short when the sector starts another event within 350
+cycles, because a whole event holds the link for 256 link cycles (360
+cycles). Of such events the newest that is at least 4 cycles old is replaced,
+but never the oldest one, so the top keeps the oldest and the newest of a run
+of cut events, as the sectors keep their statuses. The replaced event gets no
+frame. A start that finds no place waits, one for each sector, and the wait
+counts into its deadline. A newer start from the same sector takes the place
+of the waiting one, whose event that sector has then cut short. An event that
+a sector started within the mask window and sent whole is therefore never
+replaced, and its frame carries that sector's words.
 
 Registers
 =========
@@ -455,34 +464,35 @@ flushes and folds mask them, a label's first write included.
 writes in flight, so back-to-back flushes or folds into one label are exact,
 without stalls. Folds run in the order the unions were made.
 
-*Column stages.* For one event of parity p, each stage applies these rules in
-order:
+*Column stages.* Each stage merges event e, the one whose frame is next, and
+tells words apart by EVENT_ID (a candidate takes the EVENT_ID of the status
+word before it on its input). It applies these rules in order:
 
 #. A response goes first, as soon as any input shows one, round robin among
    the inputs, and never waits.
-#. A status word goes next, as soon as any input shows one. The west stream
-   of stage c carries 2c status words per event.
-#. A candidate goes only when every input shows a candidate or an end word of
-   event p. The candidate with the largest key (E, then lower sector) goes.
-#. When every input shows an end word, one end word goes on and the inputs'
-   end words are taken.
+#. A status word of e goes next, as soon as any input shows one. The west
+   stream of stage c carries 2c status words per event.
+#. A candidate of e goes only when every input shows a candidate of e or has
+   ended e. The candidate with the largest key (E, then lower sector) goes.
+#. When every input has ended e, one end word of e goes on, and the inputs'
+   end words of e are taken.
 
-An input counts as ended for event p also when it shows a status, candidate or
-end word of the other parity. All inputs count as ended once the formatter has
-closed event p at its deadline, and words of a closed event are then taken and
-discarded.
+An input has ended e when it shows the end word of e or a word of a later
+event. Words of earlier events are taken and dropped. Once the end word of e
+has gone on, late words of e are dropped and a word of any other event waits
+until the formatter names the next event. When the formatter frames e at its
+deadline, it names the next event, and the words of e still in the stages are
+taken and discarded.
 
-A sector that never starts event p does not hold back the merge. The top
-keeps, for each event parity, a mask of the sectors whose ``event_start`` came
-within 64 cycles of the event's first ``event_start``, together with the
-sectors that started a pending event of that parity (see Frame start). The
-window is counted at the formatter, where the starts meet at the east end, so
-seen from the sector pins it is 64 cycles give or take 3. An input counts as
-ended for event p when none of the sectors it carries is in the mask (for the
-west stream of stage c, none of its 2c sectors), or when all of its started
-sectors have ended. A sector in the mask sends its status word, candidates and
+A sector that never starts event e does not hold back the merge. The top
+keeps, for each event that it holds, a mask of the sectors whose
+``event_start`` came within 64 cycles of the event's first ``event_start``.
+The window is counted at the formatter, where the starts meet at the east
+end, so seen from the sector pins it is 64 cycles give or take 3. An input
+has also ended e when none of the sectors it carries is in the mask (for the
+west stream of stage c, none of its 2c sectors). A sector in the mask sends its status word, candidates and
 end word, an aborted event included unless its status was replaced (see Status
-word), so the merge waits only for started sectors. Words of event p from a
+word), so the merge waits only for started sectors. Words of event e from a
 sector outside the mask are taken and dropped, and the sector gets NO_STATUS
 in the header. When a link delivers nothing for an event, the frame therefore
 carries the other sectors' candidates, and its header has MISSING without
@@ -519,7 +529,8 @@ every word, because the abort drops the event's queued unions and folds. The
 next event then takes the set, and the truncated event's status and end word
 wait in a pending queue of two entries. They read no table, and they leave
 right after the end word of the event that held the other set when they were
-queued, so the words still leave in event order. When the queue is full, the
+queued, so the words still leave in the order in which the sector started
+the events. When the queue is full, the
 new status replaces the newer entry, whose event then sends nothing. Of a run
 of events cut short one after the other, a sector thus sends the oldest that
 had to wait and the newest. Apart from the settling, the labeler waits for a

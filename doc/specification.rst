@@ -141,13 +141,13 @@ started finish (the links of that loop queue no fold). Once its last flushes
 have left, the next event takes its set, and its status and end word wait in a
 pending queue of two entries. They are sent right after the end word of the
 event that held the other set when they were queued, so results still leave in
-event order. A pending status belongs to no set, and the set that the sender
-last named may already be labeled by a newer event, so pending words read no
-list. When a truncated event settles with the queue full, its status replaces
-the newer entry, whose event then sends nothing. Of a run of events cut short
-one after the other, a sector thus sends the oldest pending one and the newest
-(see Top for their frames). How long the next event waits for the set is given
-under Throughput.
+the order in which the sector started the events. A pending status belongs to
+no set, and the set that the sender last named may already be labeled by a
+newer event, so pending words read no list. When a truncated event settles with
+the queue full, its status replaces the newer entry, whose event then sends
+nothing. Of a run of events cut short one after the other, a sector thus sends
+the oldest pending one and the newest (see Top for their frames). How long the
+next event waits for the set is given under Throughput.
 
 Two flop vectors per set, ``written`` and ``linked`` (128 bits each), are
 cleared when an event opens in that set, and the tables themselves are never
@@ -317,57 +317,80 @@ works in two cycles. In the compare cycle the candidate is compared with all
 registered as land and move bits for each entry. In the insert cycle the
 entries shift from those flops. A candidate still reaches the list two edges
 after it is taken, as it did with the single-cycle sorter, so ``FRAME_DELAY``
-stays at 568. The formatter sends one frame for each event that it opens (a
-header and 16 slot words) and sends configuration responses between frames.
+stays at 568. The formatter sends one frame for each event that it holds (a
+header and 16 slot words), unless no sector sent the event's status, and
+sends configuration responses between frames.
 
 Each sector has registered ``event_start`` and ``event_id`` outputs.
 ``event_start`` pulses when word 0 of an event leaves the sector's FIFO, and
-``event_id`` carries that event's number. For each event parity the top keeps
-the cycle of the first ``event_start`` and the ``event_id`` that came with it.
-The frame starts when the merged end word of the event reaches the sorter,
-when a word of a later event shows that the event's words are over (see
-below), or ``FRAME_DELAY`` cycles after that first ``event_start``, whichever
-is first. A frame started at the deadline sets LATE. ``FRAME_DELAY`` is
-bounded under Latency. After a truncated event, the next event of the same
-parity can start while that parity is still open. Its start then waits as the
-parity's pending event, with its own count and mask, and takes the parity over
-when the open event's frame starts. A start later still replaces the pending
-event, which gets no frame.
+``event_id`` carries that event's number. Each sector's start keeps a field
+of its own on the spine, so starts that meet in a segment never merge, and
+the formatter sees every start with its sector and EVENT_ID. The formatter
+holds up to eight events in slots, each with its EVENT_ID, the cycle of its
+first ``event_start`` as a deadline count, and its start mask. It frames them
+one at a time in the order in which they opened. The frame of the next one
+starts when its merged end word reaches the sorter or ``FRAME_DELAY`` cycles
+after its first ``event_start``, whichever is first, and a frame started at
+the deadline sets LATE. ``FRAME_DELAY`` is bounded under Latency.
 
-The replaced event is always a truncated one. The new start comes within 568
-cycles of the open event's first start, or the open event would have closed
-at its deadline. A complete pending event holds the link for 360 cycles, so
-it would have started less than 208 cycles after the open event and cut that
-event short. The open event's status and end word would then follow the list
-of the newest complete event ahead of it, which leaves by its own deadline,
-at most 208 cycles after the open event started. The open event would thus
-have closed before the new start.
+The formatter names the next event to the column stages by its EVENT_ID, and
+the stages merge that event alone. Status and end words carry the EVENT_ID,
+and each stage input and the formatter keep the EVENT_ID of the last status
+word they took, which a candidate after it belongs to. A sector sends its
+events in the order in which it started them, so an input that shows a word
+of a later event has sent all of the next one. Words of an earlier event are
+dropped, which also takes care of the late words of a frame started at its
+deadline. Once every input has ended the event, the stage sends one merged
+end word, with an end word of the event among its inputs or not. When the
+merged end word reaches the formatter and no sector has sent a status word,
+every sector that started the event cut it short and had its status
+replaced, and the event is dropped without a frame.
 
-A complete pending event's words come only after the open event's frame has
-started, because a sector sends them after labeling all 256 words of the
-event. Words of a cut event can come sooner, and the column stages tell
-events apart by parity alone. The formatter therefore counts status and end
-words only for the event of their own EVENT_ID, and a status or end word of
-another event that it holds starts the next frame at once, because the
-sectors send in event order (see Frame start in the interface specification).
+With the links in step, a run of cut events fills the slots, and a new start
+then needs a slot that the top may give up. The top may give up an event
+only when every sector that started it has cut it short, so that no sector
+can have sent it whole. A sector shows this by starting another event within
+350 cycles, while a whole event holds its link for 256 link cycles, 360
+cycles. A new start replaces the newest such event that is at least 4 cycles
+old, because starts of one event from column 0 reach the formatter up to 3
+cycles after those from column 3. The oldest such event is kept, so the top
+keeps the oldest and the newest status of a run, as the sectors do (see
+Labels and banks). A start that finds no slot waits, one for each sector, and
+its wait is taken off its deadline count. A newer start from the same sector
+replaces a waiting one, whose event that sector has then cut short.
+
+Links that disagree on their cuts are the reason for the slots. In the
+arrangement below, link 0 cuts events C, D and E after their first word while
+links 1 to 7 send C whole and cut D and E 256 link cycles later. The formatter
+holds A, B, C, D and E at once, C is framed with the candidates of sectors 1
+to 7 and sector 0's FIFO_OVF (or NO_STATUS, where sector 0 replaced C's
+status), and the starts of D and E from sectors 1 to 7
+come after the mask window, so those sectors have NO_STATUS in the frames of
+D and E:
+
+======  =========================  ==============================
+Event   Link 0                     Links 1 to 7
+======  =========================  ==============================
+A       whole                      whole
+B       first word only            first word only
+C       first word only            whole
+D, E    first word only            first word only, 256 later
+F       whole                      whole
+======  =========================  ==============================
 
 A sector whose link is dead or idle never starts the event, and it must not
 hold back the other seven sectors' candidates until the deadline. For each
-event parity the top therefore keeps a mask of the sectors whose
+event it holds, the top therefore keeps a mask of the sectors whose
 ``event_start`` came within 64 cycles of the event's first one. The window is
-counted at the formatter, where the starts meet at the east end, and starts
-from column 0 take 3 cycles longer to get there than those from column 3. Seen
-from the sector pins the window is thus 64 cycles give or take 3. In the
-column stages an input counts as ended when none of the sectors it carries is
-in the mask, or when all of its started sectors have ended. A sector in the
-mask sends its status word, candidates and end word (an aborted event too,
-unless its status was replaced), so the merge waits only for started sectors.
-Two starts of one parity that meet in a spine segment leave it with the later
-EVENT_ID and both masks, so a sector that started the pending event is not
-reported silent for the open one. Words of the event from a sector outside the
-mask are taken and dropped, and that sector gets NO_STATUS in the header.
-MISSING without LATE is then the normal header of an event with a silent
-sector.
+counted at the formatter, and starts from column 0 take 3 cycles longer to
+get there than those from column 3. Seen from the sector pins the window is
+thus 64 cycles give or take 3. In the column stages an input counts as ended
+when none of the sectors it carries is in the mask of the next event. A
+sector in the mask sends its status word, candidates and end word (an aborted
+event too, unless its status was replaced), so the merge waits only for
+started sectors. Words of the event from a sector outside the mask are taken
+and dropped, and that sector gets NO_STATUS in the header. MISSING without
+LATE is then the normal header of an event with a silent sector.
 
 Each sector forwards the packets of its link word headers on its ``cfg_up``
 port, straight to the configuration router and apart from the candidate
@@ -1098,9 +1121,9 @@ held by a complete event makes the labeler wait only after a repeated parity
 or while the port holds a result back, that the wait for a truncated event to
 settle stays within 58 cycles while the port takes every word, that any other
 wait for a cell word lasts at most 3 cycles, that the unions and folds that an
-abort discards stand behind every one that it keeps, and, at the top, that a
-pending event start stands only behind an open event of its parity. These
-assertions are active in all runs.
+abort discards stand behind every one that it keeps, and, at the top, that
+the formatter holds each EVENT_ID in one slot at most and names one next
+event at most. These assertions are active in all runs.
 
 Cases at the event boundary and at light loads have checks of their own. In
 the second half of its sequence run the top bench sends events whose word 0

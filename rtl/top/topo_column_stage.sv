@@ -1,14 +1,18 @@
 // One column of the result spine. It merges the candidate ports of its north
 // and south sectors with the stream from the column to the west and passes one
-// word a cycle east. Responses go first, then status words of the current
-// event. A candidate goes only when every input shows a candidate or has ended
-// the event, and then the largest key wins, so the merged stream stays sorted.
-// An input has ended the event when it shows the end word, a word of the next
-// event, or when the formatter has closed the event, whose late words are
-// then dropped. It has also ended when every sector it carries is silent for
-// the event (no start within the mask window), and words from a silent sector
-// are dropped. Stream words carry the sector number above the port word,
-// except the merged end word, which carries 0.
+// word a cycle east, for the event that the formatter frames next, which it
+// names by EVENT_ID. Responses go first, then status words of that event. A
+// candidate goes only when every input shows a candidate or has ended the
+// event, and then the largest key wins, so the merged stream stays sorted.
+// Words are told apart by EVENT_ID: status and end words carry it, and a
+// candidate belongs to the status word before it on its input. An input has
+// ended the event when it shows its end word or a word of a later event, or
+// when every sector it carries is silent for the event (no start within the
+// mask window). Words of earlier events, and words of the event from a silent
+// sector, are dropped, but once the merged end word has gone every word of
+// another event waits. Once every input has ended, one merged end word goes
+// on. Stream words carry the sector number above the port word, except the
+// merged end word, which carries 0.
 module topo_column_stage
   import topo_pkg::*;
 #(
@@ -28,8 +32,9 @@ module topo_column_stage
   input  logic [CAND_BITS+2:0]  west_data,
   output logic                  west_ready,
 
-  input  logic [1:0]            open_events,
-  input  logic [15:0]           silent,
+  input  logic                  current_valid,
+  input  logic [9:0]            current_id,
+  input  logic [7:0]            silent,
 
   output logic                  out_valid,
   output logic [CAND_BITS+2:0]  out_data,
@@ -117,52 +122,70 @@ module topo_column_stage
     assign input_empty[WEST] = 1'b1;
   end
 
+  // EVENT_ID a is later than b, within half the number range
+  function automatic logic later_id(input logic [9:0] a, input logic [9:0] b);
+    logic [9:0] distance;
+    distance = a - b;
+    return (distance != 10'd0) && !distance[9];
+  endfunction
+
+  // EVENT_ID of the candidates on each input, from the status word before them
+  logic [9:0] list_id_q [3];
+  logic [2:0] list_known_q;
+
+  // The merged end word of the current event has gone east
+  logic       sent_end_q;
+  logic [9:0] sent_id_q;
+  logic       finished;
+
+  assign finished = sent_end_q && (sent_id_q == current_id);
+
   // Classify the heads against the current event
-  logic       current_parity_q;
-  logic       current_open;
   logic [2:0] is_response;
   logic [2:0] is_status;
   logic [2:0] is_candidate;
   logic [2:0] is_end;
   logic [2:0] is_stale;
   logic [2:0] has_ended;
-  logic [7:0] silent_now;
   logic [2:0] input_silent;
-
-  assign current_open = open_events[current_parity_q];
 
   // Silent stays low until the mask window has closed, so an input never
   // ends early on a sector that may still start
-  assign silent_now = silent[8*current_parity_q +: 8];
-  assign input_silent[NORTH] = silent_now[COLUMN];
-  assign input_silent[SOUTH] = silent_now[COLUMN + 4];
-  assign input_silent[WEST] = &(silent_now | ~WEST_SECTORS);
+  assign input_silent[NORTH] = silent[COLUMN];
+  assign input_silent[SOUTH] = silent[COLUMN + 4];
+  assign input_silent[WEST] = &(silent | ~WEST_SECTORS);
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       logic [1:0] kind;
-      logic       parity;
       logic [2:0] sector;
       logic       event_word;
-      logic       dropped;
+      logic       marked;
+      logic [9:0] word_id;
+      logic       known;
+      logic       later;
       logic       current;
-      logic       next_event;
+      logic       silent_word;
       kind = head[i][CAND_BITS-1:CAND_BITS-2];
-      parity = head[i][CAND_BITS-3];
       sector = head[i][WORD_BITS-1:WORD_BITS-3];
       event_word = head_valid[i] && (kind != KIND_RESPONSE);
+      marked = (kind == KIND_STATUS) || (kind == KIND_END);
+      word_id = marked ? head[i][63:54] : list_id_q[i];
+      known = marked || list_known_q[i];
+      // Once the merged end word has gone, a word of another event waits for
+      // the formatter to name its event
+      later = event_word && current_valid && known && (word_id != current_id)
+            && (finished || later_id(word_id, current_id));
+      current = event_word && current_valid && known && (word_id == current_id) && !finished;
       // Merged end words from the west read sector 0, so they must survive a
       // silent sector 0
-      dropped = event_word && (!open_events[parity]
-                               || (silent[{parity, sector}] && !(i == WEST && kind == KIND_END)));
-      current = event_word && !dropped && (parity == current_parity_q);
-      next_event = event_word && !dropped && (parity != current_parity_q);
+      silent_word = silent[sector] && !(i == WEST && kind == KIND_END);
       is_response[i] = head_valid[i] && (kind == KIND_RESPONSE);
-      is_status[i] = current && (kind == KIND_STATUS);
-      is_candidate[i] = current && (kind == KIND_CANDIDATE);
-      is_end[i] = current && (kind == KIND_END);
-      is_stale[i] = dropped;
-      has_ended[i] = is_end[i] || next_event || !current_open || input_silent[i];
+      is_status[i] = current && !silent_word && (kind == KIND_STATUS);
+      is_candidate[i] = current && !silent_word && (kind == KIND_CANDIDATE);
+      is_end[i] = current && !silent_word && (kind == KIND_END);
+      is_stale[i] = event_word && !later && !(current && !silent_word);
+      has_ended[i] = is_end[i] || later || input_silent[i];
     end
     if (!HAS_WEST) begin
       has_ended[WEST] = 1'b1;
@@ -273,10 +296,8 @@ module topo_column_stage
   logic                 send_status;
   logic                 send_candidate;
   logic                 send_end;
-  logic                 skip_event;
   logic [2:0]           pick;
   logic [WORD_BITS-1:0] picked_word;
-  logic [9:0]           end_event_id;
 
   assign advance = !out_valid || out_ready;
   assign all_ended = &has_ended;
@@ -285,10 +306,8 @@ module topo_column_stage
   assign send_status = !send_response && (|is_status);
   assign send_candidate = !send_response && !send_status
                         && (&(is_candidate | has_ended)) && (|is_candidate);
-  assign send_end = !send_response && !send_status && all_ended && (|is_end);
-
-  // Every input moved on without an end word of this event: nothing to merge
-  assign skip_event = all_ended && !(|is_end) && open_events[!current_parity_q];
+  assign send_end = !send_response && !send_status && all_ended
+                  && current_valid && !finished;
 
   always_comb begin
     if (send_response) begin
@@ -305,15 +324,6 @@ module topo_column_stage
     for (int i = 0; i < 3; i++) begin
       if (pick[i]) begin
         picked_word = picked_word | head[i];
-      end
-    end
-  end
-
-  always_comb begin
-    end_event_id = '0;
-    for (int i = 2; i >= 0; i--) begin
-      if (is_end[i]) begin
-        end_event_id = head[i][63:54];
       end
     end
   end
@@ -337,14 +347,20 @@ module topo_column_stage
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
-      current_parity_q <= 1'b0;
+      sent_end_q <= 1'b0;
+      list_known_q <= '0;
       last_response_q <= 2'd2;
     end else begin
       if (advance) begin
         out_valid_q <= send_response || send_status || send_candidate || send_end;
       end
-      if ((advance && send_end) || skip_event) begin
-        current_parity_q <= !current_parity_q;
+      if (advance && send_end) begin
+        sent_end_q <= 1'b1;
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (pop[i] && head[i][CAND_BITS-1:CAND_BITS-2] == KIND_STATUS) begin
+          list_known_q[i] <= 1'b1;
+        end
       end
       if (advance && send_response) begin
         last_response_q <= response_pick[WEST] ? 2'd2 : (response_pick[SOUTH] ? 2'd1 : 2'd0);
@@ -353,9 +369,20 @@ module topo_column_stage
   end
 
   always_ff @(posedge clk) begin
+    if (advance && send_end) begin
+      sent_id_q <= current_id;
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (pop[i] && head[i][CAND_BITS-1:CAND_BITS-2] == KIND_STATUS) begin
+        list_id_q[i] <= head[i][63:54];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (advance) begin
       if (send_end) begin
-        out_data_q <= {3'd0, KIND_END, current_parity_q, end_event_id, 54'd0};
+        out_data_q <= {3'd0, KIND_END, current_id[0], current_id, 54'd0};
       end else begin
         out_data_q <= picked_word;
       end

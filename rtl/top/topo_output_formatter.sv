@@ -1,16 +1,11 @@
-// Frame timing and the output port. The first event start seen for each event
-// parity opens that event with its EVENT_ID and starts its deadline count. A
-// start of a newer event while its parity is still open waits as the pending
-// event of that parity, with its own count and start mask, and takes the
-// parity over when the open event's frame starts. A start newer still replaces
-// the pending event. The frame of the oldest open event starts when its merged
-// end word arrives, when a word of a later event shows that its own words are
-// over, or at the deadline, whichever is first: one header, then the sorter's
-// entries, then empty slots up to 16.
-// Status words fill the header flags, candidates go into the sorter, and
-// responses wait in their own queue until no frame is running. Sectors that
-// have not started an event within 64 cycles of its first start are reported
-// west as silent, so that the column stages stop waiting for them.
+// Frame timing and the output port. Every EVENT_ID that a sector starts takes
+// one of eight slots with its own deadline count and start mask, and the
+// events are framed one at a time in the order they opened, each when its
+// merged end word arrives or at its deadline. The column stages merge only the
+// next event, which we name to them by EVENT_ID, together with the sectors
+// that have not started it within 64 cycles. An event that no sector sent a
+// status for gets no frame, and with every slot taken a new start replaces an
+// event that each of its sectors has cut short.
 module topo_output_formatter
   import topo_pkg::*;
 (
@@ -21,11 +16,11 @@ module topo_output_formatter
   input  logic [CAND_BITS+2:0] in_data,
   output logic                 in_ready,
 
-  input  logic [1:0]           start_valid,
-  input  logic [19:0]          start_id,
-  input  logic [15:0]          start_sectors,
-  output logic [1:0]           open_events,
-  output logic [15:0]          silent,
+  input  logic [7:0]           start_valid,
+  input  logic [79:0]          start_id,
+  output logic                 current_valid,
+  output logic [9:0]           current_id,
+  output logic [7:0]           silent,
 
   input  logic                 router_response_valid,
   input  logic [63:0]          router_response,
@@ -72,6 +67,15 @@ module topo_output_formatter
   localparam int MASK_WINDOW = 64;
   localparam logic [9:0] WINDOW_END = DEADLINE_COUNT - 10'(MASK_WINDOW - 1);
 
+  // A whole event holds the link for 256 link cycles, 360 core cycles, so a
+  // sector that starts again sooner has cut its previous event short
+  localparam int EVENT_SLOTS = 8;
+  localparam logic [8:0] CUT_CYCLES = 9'd350;
+
+  // Starts of one event from column 0 arrive up to 3 cycles after those from
+  // column 3, so an event is replaced only once it is 4 cycles old
+  localparam logic [9:0] SETTLED = DEADLINE_COUNT - 10'd4;
+
   localparam int WORD_BITS = CAND_BITS + 3;
 
   // Input queue
@@ -100,107 +104,14 @@ module topo_output_formatter
 
   logic [2:0]  head_sector;
   logic [1:0]  head_kind;
-  logic        head_parity;
   logic [63:0] head_payload;
 
   assign head_sector = head[WORD_BITS-1:WORD_BITS-3];
   assign head_kind = head[CAND_BITS-1:CAND_BITS-2];
-  assign head_parity = head[CAND_BITS-3];
   assign head_payload = head[63:0];
 
-  // Events by parity
-  logic [1:0]  open_q;
-  logic [9:0]  event_id_q [2];
-  logic [9:0]  last_id_q [2];
-  logic [1:0]  last_valid_q;
-  logic [9:0]  countdown_q [2];
-  logic [4:0]  flags_q [2][8];
-  logic [7:0]  status_seen_q [2];
-  logic [7:0]  started_q [2];
-  logic        next_parity_q;
   logic        frame_active_q;
   logic [3:0]  slot_q;
-
-  // Pending events by parity
-  logic [1:0]  pending_q;
-  logic [9:0]  pending_id_q [2];
-  logic [9:0]  pending_countdown_q [2];
-  logic [7:0]  pending_started_q [2];
-
-  logic        expired;
-  logic        head_event;
-  logic        head_open;
-  logic        head_is_next;
-  logic        start_on_end;
-  logic        start_on_later;
-  logic        start_on_deadline;
-  logic        start;
-  logic [1:0]  opening;
-  logic [1:0]  open_after_start;
-  logic [1:0]  repeated;
-  logic [1:0]  own_start;
-  logic [1:0]  deferring;
-  logic [1:0]  replacing;
-  logic [1:0]  joining;
-  logic [1:0]  closing;
-  logic [1:0]  handover;
-  logic        handover_first;
-
-  assign expired = (countdown_q[next_parity_q] == 10'd0);
-  assign head_event = head_valid && (head_kind != KIND_RESPONSE);
-  assign head_open = head_event && open_q[head_parity];
-  assign head_is_next = head_open && (head_parity == next_parity_q);
-
-  // Status and end words by EVENT_ID. The column stages merge by parity alone,
-  // so a cut event that the sectors kept and this formatter replaced reaches
-  // here under the parity of a newer event, and its words must not count for
-  // that event.
-  logic [9:0] head_id;
-  logic       head_marked;
-  logic       head_own;
-  logic       head_later;
-  logic       status_taken;
-
-  assign head_id = head_payload[63:54];
-  assign head_marked = head_event && (head_kind == KIND_STATUS || head_kind == KIND_END);
-  assign head_own = head_id == event_id_q[head_parity];
-  assign status_taken = head_is_next && head_kind == KIND_STATUS && head_own;
-
-  // A word of another event held here comes after every word of the next event,
-  // because the sectors send in event order. It then waits at the head until
-  // the next event's frame has started.
-  assign head_later = head_marked
-                    && ((open_q[head_parity] && !head_is_next && head_own)
-                        || (pending_q[head_parity] && head_id == pending_id_q[head_parity]));
-
-  // A waiting response gets one cycle between two frames, so that back-to-back
-  // frames cannot hold it for longer than one frame
-  logic response_turn_q;
-  logic may_start;
-
-  assign may_start = !frame_active_q && open_q[next_parity_q]
-                   && !(response_turn_q && response_fill[0]);
-  assign start_on_end = may_start && head_is_next && (head_kind == KIND_END) && head_own;
-  assign start_on_later = may_start && head_later;
-  assign start_on_deadline = may_start && expired && !start_on_end && !start_on_later;
-  assign start = start_on_end || start_on_later || start_on_deadline;
-
-  // Start mask windows. Two starts of one parity that meet in a spine segment
-  // leave with the newer EVENT_ID and both masks, so a sector that started
-  // the pending event may have started the open one unseen. It is not
-  // reported silent, to avoid dropping its words of the open event.
-  logic [1:0] window_open;
-  logic [1:0] pending_window;
-  logic [7:0] started_either [2];
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      window_open[p] = open_q[p] && (countdown_q[p] > WINDOW_END);
-      pending_window[p] = pending_q[p] && (pending_countdown_q[p] > WINDOW_END);
-      started_either[p] = started_q[p] | (pending_q[p] ? pending_started_q[p] : 8'd0);
-      silent[8*p +: 8] = (open_q[p] && !window_open[p]) ? ~started_either[p] : 8'd0;
-    end
-  end
 
   // EVENT_ID a is later than b, within half the number range
   function automatic logic later_id(input logic [9:0] a, input logic [9:0] b);
@@ -209,67 +120,192 @@ module topo_output_formatter
     return (distance != 10'd0) && !distance[9];
   endfunction
 
-  // Sort the starts. A repeated start of the event just sent, from a later
-  // sector, opens nothing. Only a start later than the events held for its
-  // parity defers or replaces, because a start of a replaced event can still
-  // come from a column further west.
-  //
-  // The replaced event is always a cut one. A complete event holds the link
-  // for 360 cycles, and the new start comes within 568 cycles of the open
-  // event's first start, before its deadline. Had the pending event been
-  // complete, it would have started less than 208 cycles after the open
-  // event, which would then be cut. A cut event's status and end word follow
-  // the list of the newest complete event ahead of it, and that list leaves by
-  // its own deadline, at most 208 cycles after the open event started, so the
-  // open event would have closed before the new start.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      repeated[p] = last_valid_q[p] && (last_id_q[p] == start_id[10*p +: 10]);
-      opening[p] = start_valid[p] && !open_q[p] && !repeated[p];
-      own_start[p] = start_valid[p] && open_q[p] && (event_id_q[p] == start_id[10*p +: 10]);
-      deferring[p] = start_valid[p] && open_q[p] && !pending_q[p]
-                   && later_id(start_id[10*p +: 10], event_id_q[p]);
-      replacing[p] = start_valid[p] && open_q[p] && pending_q[p]
-                   && later_id(start_id[10*p +: 10], pending_id_q[p]);
-      joining[p] = start_valid[p] && pending_window[p]
-                 && (pending_id_q[p] == start_id[10*p +: 10]);
-      closing[p] = start && (next_parity_q == p[0]);
-      handover[p] = closing[p] && (pending_q[p] || deferring[p] || replacing[p]);
-    end
-  end
+  // Event slots
+  logic [EVENT_SLOTS-1:0] slot_valid_q;
+  logic [9:0]             slot_id_q [EVENT_SLOTS];
+  logic [9:0]             slot_countdown_q [EVENT_SLOTS];
+  logic [7:0]             slot_started_q [EVENT_SLOTS];
+  logic [7:0]             slot_cut_q [EVENT_SLOTS];
+  logic [7:0]             slot_latest_q [EVENT_SLOTS];
+  logic [EVENT_SLOTS-1:0] slot_older_q [EVENT_SLOTS];
+  logic [1:0]             framed_valid_q;
+  logic [9:0]             framed_id_q [2];
 
-  // Pending event as it takes the parity over, counted down as if it had
-  // opened at its first start. A start that replaces it in that cycle takes
-  // the parity over itself.
-  logic [9:0] handover_id [2];
-  logic [9:0] handover_countdown [2];
-  logic [7:0] handover_started [2];
+  // Next event, the first one opened of those held
+  logic [EVENT_SLOTS-1:0] window_open;
+  logic [EVENT_SLOTS-1:0] next_slot;
+  logic                   next_valid;
+  logic [9:0]             next_id;
+  logic [9:0]             next_countdown;
+  logic [7:0]             next_started;
+  logic                   next_window;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      if (pending_q[p] && !replacing[p]) begin
-        handover_id[p] = pending_id_q[p];
-        handover_countdown[p] = (pending_countdown_q[p] != 10'd0) ? pending_countdown_q[p] - 10'd1 : 10'd0;
-        handover_started[p] = pending_started_q[p] | (joining[p] ? start_sectors[8*p +: 8] : 8'd0);
-      end else begin
-        handover_id[p] = start_id[10*p +: 10];
-        handover_countdown[p] = DEADLINE_COUNT;
-        handover_started[p] = start_sectors[8*p +: 8];
+    next_id = '0;
+    next_countdown = '0;
+    next_started = '0;
+    next_window = 1'b0;
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      window_open[k] = slot_countdown_q[k] > WINDOW_END;
+      next_slot[k] = slot_valid_q[k]
+                   && (&(slot_older_q[k] | ~slot_valid_q | (EVENT_SLOTS'(1) << k)));
+      if (next_slot[k]) begin
+        next_id = next_id | slot_id_q[k];
+        next_countdown = next_countdown | slot_countdown_q[k];
+        next_started = next_started | slot_started_q[k];
+        next_window = next_window | window_open[k];
       end
     end
+    next_valid = |slot_valid_q;
   end
 
-  // The pending event goes next unless the other parity holds an older one
-  assign handover_first = !open_q[!next_parity_q]
-                        || (pending_q[next_parity_q] && !replacing[next_parity_q]
-                            && pending_countdown_q[next_parity_q] < countdown_q[!next_parity_q]);
+  assign current_valid = next_valid;
+  assign current_id = next_id;
+  assign silent = (next_valid && !next_window) ? ~next_started : 8'd0;
+
+  // Starts, each sector's newest one waiting while it finds no slot
+  logic [7:0]             hold_valid_q;
+  logic [9:0]             hold_id_q [8];
+  logic [9:0]             hold_wait_q [8];
+  logic [8:0]             since_start_q [8];
+  logic [7:0]             offer_valid;
+  logic [9:0]             offer_id [8];
+  logic [9:0]             offer_wait [8];
+  logic [EVENT_SLOTS-1:0] match [8];
+  logic [7:0]             matched;
+  logic [7:0]             stale;
+  logic [7:0]             fresh;
+  logic [7:0]             joining;
+  logic [7:0]             processed;
+  logic                   new_any;
+  logic [9:0]             new_id;
+  logic [9:0]             new_wait;
+  logic [EVENT_SLOTS-1:0] free_slot;
+  logic [EVENT_SLOTS-1:0] replaceable;
+  logic [EVENT_SLOTS-1:0] target;
+  logic                   allocate;
+
 
   always_comb begin
-    open_after_start = open_q;
-    if (start) begin
-      open_after_start[next_parity_q] = handover[next_parity_q];
+    for (int s = 0; s < 8; s++) begin
+      offer_valid[s] = start_valid[s] || hold_valid_q[s];
+      offer_id[s] = start_valid[s] ? start_id[10*s +: 10] : hold_id_q[s];
+      offer_wait[s] = start_valid[s] ? 10'd0 : hold_wait_q[s];
+      for (int k = 0; k < EVENT_SLOTS; k++) begin
+        match[s][k] = slot_valid_q[k] && (slot_id_q[k] == offer_id[s]);
+      end
+      matched[s] = |match[s];
+      // A late start of one of the last two events framed opens nothing
+      stale[s] = (framed_valid_q[0] && offer_id[s] == framed_id_q[0])
+               || (framed_valid_q[1] && offer_id[s] == framed_id_q[1]);
+      fresh[s] = offer_valid[s] && !matched[s] && !stale[s];
+    end
+
+    // One new event a cycle, the lowest sector's
+    new_any = 1'b0;
+    new_id = '0;
+    new_wait = '0;
+    for (int s = 7; s >= 0; s--) begin
+      if (fresh[s]) begin
+        new_any = 1'b1;
+        new_id = offer_id[s];
+        new_wait = offer_wait[s];
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      joining[s] = fresh[s] && (offer_id[s] == new_id);
+    end
+
+    // A free slot first, else the newest event that every starter has cut
+    // short, but never the oldest such event. Sectors keep the oldest and the
+    // newest status of a run of cut events, and so does this choice.
+    target = '0;
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      free_slot[k] = !slot_valid_q[k];
+      replaceable[k] = slot_valid_q[k] && (slot_countdown_q[k] <= SETTLED)
+                     && ((slot_started_q[k] & ~slot_cut_q[k]) == 8'd0);
+    end
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      logic [EVENT_SLOTS-1:0] older_replaceable;
+      logic [EVENT_SLOTS-1:0] newer_replaceable;
+      for (int j = 0; j < EVENT_SLOTS; j++) begin
+        older_replaceable[j] = replaceable[j] && (j != k) && slot_older_q[j][k];
+        newer_replaceable[j] = replaceable[j] && (j != k) && slot_older_q[k][j];
+      end
+      if (replaceable[k] && (older_replaceable != '0) && (newer_replaceable == '0)) begin
+        target = EVENT_SLOTS'(1) << k;
+      end
+    end
+    for (int k = EVENT_SLOTS - 1; k >= 0; k--) begin
+      if (free_slot[k]) begin
+        target = EVENT_SLOTS'(1) << k;
+      end
+    end
+    allocate = new_any && (target != '0);
+
+    for (int s = 0; s < 8; s++) begin
+      processed[s] = offer_valid[s] && (matched[s] || stale[s] || (allocate && joining[s]));
     end
   end
+
+  logic [9:0] new_countdown;
+
+  assign new_countdown = (new_wait < DEADLINE_COUNT) ? DEADLINE_COUNT - new_wait : 10'd0;
+
+  // Status and end words by EVENT_ID. A candidate belongs to the status word
+  // before it in the stream.
+  logic [9:0] list_id_q;
+  logic       list_known_q;
+  logic [9:0] head_id;
+  logic       head_known;
+  logic       head_event;
+  logic       head_current;
+  logic       head_later;
+
+  assign head_event = head_valid && (head_kind != KIND_RESPONSE);
+  assign head_id = (head_kind == KIND_CANDIDATE) ? list_id_q : head_payload[63:54];
+  assign head_known = (head_kind != KIND_CANDIDATE) || list_known_q;
+  assign head_current = head_event && next_valid && head_known && (head_id == next_id);
+  assign head_later = head_event && next_valid && head_known && later_id(head_id, next_id);
+
+  // Header flags of the next event, kept with its EVENT_ID so that they
+  // start empty whenever the next event changes
+  logic [4:0] flags_q [8];
+  logic [7:0] status_seen_q;
+  logic [9:0] flags_id_q;
+  logic       flags_fresh;
+  logic [4:0] flags_now [8];
+  logic [7:0] status_seen_now;
+  logic       status_taken;
+
+  assign flags_fresh = (flags_id_q == next_id);
+  assign status_seen_now = flags_fresh ? status_seen_q : 8'd0;
+  assign status_taken = head_current && (head_kind == KIND_STATUS);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      flags_now[k] = flags_fresh ? flags_q[k] : 5'd0;
+    end
+  end
+
+  // Frame start. A waiting response gets one cycle between two frames, so
+  // that back-to-back frames cannot hold it for longer than one frame.
+  logic response_turn_q;
+  logic may_start;
+  logic end_arrived;
+  logic discard;
+  logic start_on_end;
+  logic start_on_deadline;
+  logic start;
+  logic [EVENT_SLOTS-1:0] closing;
+
+  assign end_arrived = head_current && (head_kind == KIND_END);
+  assign discard = end_arrived && (status_seen_now == 8'd0);
+  assign may_start = !frame_active_q && next_valid && !(response_turn_q && response_fill[0]);
+  assign start_on_end = may_start && end_arrived && !discard;
+  assign start_on_deadline = may_start && (next_countdown == 10'd0) && !end_arrived;
+  assign start = start_on_end || start_on_deadline;
+  assign closing = (start || discard) ? next_slot : '0;
 
   // Response queue, without bits 31:0, which are always 0
   logic        response_push;
@@ -311,21 +347,15 @@ module topo_output_formatter
     take_candidate = 1'b0;
     if (spine_response) begin
       pop = response_room;
-    end else if (head_event && !head_open) begin
+    end else if (head_event && !head_current && !head_later) begin
       pop = 1'b1;
-    end else if (head_later) begin
-      pop = 1'b0;
-    end else if (head_open && !head_is_next) begin
-      // A word of the younger open event ahead of the older one's frame is a
-      // late word of the event that had the parity before it, so drop it
+    end else if (status_taken) begin
       pop = 1'b1;
-    end else if (head_is_next && head_kind == KIND_STATUS) begin
-      pop = 1'b1;
-    end else if (head_is_next && head_kind == KIND_CANDIDATE && !frame_active_q && !start) begin
+    end else if (head_current && head_kind == KIND_CANDIDATE && !frame_active_q && !start) begin
       pop = 1'b1;
       take_candidate = 1'b1;
-    end else if (head_is_next && head_kind == KIND_END) begin
-      pop = start_on_end || !head_own;
+    end else if (end_arrived) begin
+      pop = start_on_end || discard;
     end
   end
 
@@ -356,108 +386,105 @@ module topo_output_formatter
   // Event state
   always_ff @(posedge clk) begin
     if (rst) begin
-      open_q <= '0;
-      last_valid_q <= '0;
-      next_parity_q <= 1'b0;
-      pending_q <= '0;
-      for (int p = 0; p < 2; p++) begin
-        countdown_q[p] <= '0;
-        status_seen_q[p] <= '0;
-        started_q[p] <= '0;
-        pending_countdown_q[p] <= '0;
-        pending_started_q[p] <= '0;
+      slot_valid_q <= '0;
+      framed_valid_q <= 1'b0;
+      hold_valid_q <= '0;
+      list_known_q <= 1'b0;
+      status_seen_q <= '0;
+      for (int s = 0; s < 8; s++) begin
+        since_start_q[s] <= CUT_CYCLES;
       end
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (opening[p]) begin
-          open_q[p] <= 1'b1;
-          countdown_q[p] <= DEADLINE_COUNT;
-          status_seen_q[p] <= '0;
-          started_q[p] <= start_sectors[8*p +: 8];
-        end else if (handover[p]) begin
-          last_valid_q[p] <= 1'b1;
-          countdown_q[p] <= handover_countdown[p];
-          status_seen_q[p] <= '0;
-          started_q[p] <= handover_started[p];
-        end else begin
-          if (window_open[p] && own_start[p]) begin
-            started_q[p] <= started_q[p] | start_sectors[8*p +: 8];
-          end
-          if (closing[p]) begin
-            open_q[p] <= 1'b0;
-            last_valid_q[p] <= 1'b1;
-          end
-          if (open_q[p] && countdown_q[p] != 10'd0) begin
-            countdown_q[p] <= countdown_q[p] - 10'd1;
-          end
-          if (status_taken && head_parity == p[0]) begin
-            status_seen_q[p][head_sector] <= 1'b1;
-          end
+      for (int k = 0; k < EVENT_SLOTS; k++) begin
+        if (allocate && target[k]) begin
+          slot_valid_q[k] <= 1'b1;
+        end else if (closing[k]) begin
+          slot_valid_q[k] <= 1'b0;
         end
+      end
+      if (start || discard) begin
+        framed_valid_q <= {framed_valid_q[0], 1'b1};
+      end
 
-        if (handover[p]) begin
-          pending_q[p] <= 1'b0;
-        end else if (deferring[p] || replacing[p]) begin
-          pending_q[p] <= 1'b1;
-          pending_countdown_q[p] <= DEADLINE_COUNT;
-          pending_started_q[p] <= start_sectors[8*p +: 8];
-        end else begin
-          if (pending_q[p] && pending_countdown_q[p] != 10'd0) begin
-            pending_countdown_q[p] <= pending_countdown_q[p] - 10'd1;
-          end
-          if (joining[p]) begin
-            pending_started_q[p] <= pending_started_q[p] | start_sectors[8*p +: 8];
-          end
+      for (int s = 0; s < 8; s++) begin
+        hold_valid_q[s] <= offer_valid[s] && !processed[s];
+        if (processed[s]) begin
+          since_start_q[s] <= '0;
+        end else if (since_start_q[s] < CUT_CYCLES) begin
+          since_start_q[s] <= since_start_q[s] + 9'd1;
         end
       end
 
-      if (start && !(handover[next_parity_q] && handover_first)) begin
-        next_parity_q <= !next_parity_q;
+      if (pop && head_kind == KIND_STATUS) begin
+        list_known_q <= 1'b1;
       end
-      if (open_after_start == 2'b00) begin
-        if (opening[0]) begin
-          next_parity_q <= 1'b0;
-        end else if (opening[1]) begin
-          next_parity_q <= 1'b1;
-        end
+      status_seen_q <= status_seen_now;
+      if (status_taken) begin
+        status_seen_q[head_sector] <= 1'b1;
       end
     end
   end
 
-  // Pending event checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (pending_q & ~open_q) == 2'b00);
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      if (allocate && target[k]) begin
+        slot_id_q[k] <= new_id;
+        slot_countdown_q[k] <= new_countdown;
+        slot_started_q[k] <= joining;
+        slot_cut_q[k] <= '0;
+        slot_latest_q[k] <= joining;
+        for (int j = 0; j < EVENT_SLOTS; j++) begin
+          if (j != k) begin
+            slot_older_q[k][j] <= 1'b0;
+            slot_older_q[j][k] <= 1'b1;
+          end
+        end
+      end else begin
+        if (slot_countdown_q[k] != 10'd0) begin
+          slot_countdown_q[k] <= slot_countdown_q[k] - 10'd1;
+        end
+        for (int s = 0; s < 8; s++) begin
+          if (processed[s]) begin
+            if (slot_latest_q[k][s] && since_start_q[s] < CUT_CYCLES) begin
+              slot_cut_q[k][s] <= 1'b1;
+            end
+            slot_latest_q[k][s] <= match[s][k];
+            if (match[s][k] && window_open[k]) begin
+              slot_started_q[k][s] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+    if (start || discard) begin
+      framed_id_q[0] <= next_id;
+      framed_id_q[1] <= framed_id_q[0];
+    end
 
-  for (genvar p = 0; p < 2; p++) begin : g_pending_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      pending_q[p] |-> pending_id_q[p] != event_id_q[p]
-                       && pending_countdown_q[p] >= countdown_q[p]);
+    for (int s = 0; s < 8; s++) begin
+      hold_id_q[s] <= offer_id[s];
+      hold_wait_q[s] <= (offer_wait[s] < DEADLINE_COUNT) ? offer_wait[s] + 10'd1 : offer_wait[s];
+    end
+
+    if (pop && head_kind == KIND_STATUS) begin
+      list_id_q <= head_payload[63:54];
+    end
+    flags_id_q <= next_id;
+    for (int k = 0; k < 8; k++) begin
+      flags_q[k] <= flags_now[k];
+    end
+    if (status_taken) begin
+      flags_q[head_sector] <= head_payload[52:48];
+    end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    open_q != 2'b00 |-> open_q[next_parity_q]);
+  // Slot checks
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(next_slot));
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (opening[p]) begin
-        event_id_q[p] <= start_id[10*p +: 10];
-        for (int k = 0; k < 8; k++) begin
-          flags_q[p][k] <= '0;
-        end
-      end else if (handover[p]) begin
-        event_id_q[p] <= handover_id[p];
-        for (int k = 0; k < 8; k++) begin
-          flags_q[p][k] <= '0;
-        end
-      end else if (status_taken && head_parity == p[0]) begin
-        flags_q[p][head_sector] <= head_payload[52:48];
-      end
-      if (closing[p]) begin
-        last_id_q[p] <= event_id_q[p];
-      end
-      if (deferring[p] || replacing[p]) begin
-        pending_id_q[p] <= start_id[10*p +: 10];
-      end
+  for (genvar k = 0; k < EVENT_SLOTS; k++) begin : g_slot_check
+    for (genvar j = k + 1; j < EVENT_SLOTS; j++) begin : g_pair
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        slot_valid_q[k] && slot_valid_q[j] |-> slot_id_q[k] != slot_id_q[j]);
     end
   end
 
@@ -466,13 +493,13 @@ module topo_output_formatter
   logic [7:0]  missing;
 
   always_comb begin
-    missing = ~status_seen_q[next_parity_q];
+    missing = ~status_seen_now;
     header = '0;
-    header[63:54] = event_id_q[next_parity_q];
+    header[63:54] = next_id;
     header[49] = |missing;
     header[48] = start_on_deadline;
     for (int k = 0; k < 8; k++) begin
-      header[6*k +: 5] = flags_q[next_parity_q][k];
+      header[6*k +: 5] = flags_now[k];
       header[6*k + 5] = missing[k];
     end
   end
@@ -521,10 +548,9 @@ module topo_output_formatter
 
   assign frame_started = start;
   assign frame_late = start_on_deadline;
-  assign open_events = open_q;
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
   assign empty = queue_empty && !frame_active_q && !response_valid && !out_valid_q
-               && (open_q == 2'b00) && (pending_q == 2'b00) && sorter_empty;
+               && (slot_valid_q == '0) && (hold_valid_q == '0) && sorter_empty;
 
 endmodule

@@ -1,6 +1,6 @@
 // Spine registers of one column: event starts and configuration requests run
-// east to the formatter and router, configuration accesses, grants, the open
-// events and the silent sectors run west. Every bit is registered once per
+// east to the formatter and router, configuration accesses, grants, the event
+// being merged and its silent sectors run west. Every bit is registered once per
 // column, and the sector-side bits of these registers are the flops at the
 // sector pins.
 module topo_spine_segment
@@ -11,23 +11,23 @@ module topo_spine_segment
   input  logic                   clk,
   input  logic                   rst,
 
-  // event starts
+  // event starts, one field a sector
   input  logic                   north_start,
   input  logic                   south_start,
   input  logic [9:0]             north_event_id,
   input  logic [9:0]             south_event_id,
-  input  logic [1:0]             west_start_valid,
-  input  logic [19:0]            west_start_id,
-  output logic [1:0]             east_start_valid,
-  output logic [19:0]            east_start_id,
-  input  logic [15:0]            west_start_sectors,
-  output logic [15:0]            east_start_sectors,
+  input  logic [7:0]             west_start_valid,
+  input  logic [79:0]            west_start_id,
+  output logic [7:0]             east_start_valid,
+  output logic [79:0]            east_start_id,
 
-  // open events and silent sectors
-  input  logic [1:0]             east_open,
-  output logic [1:0]             open_events,
-  input  logic [15:0]            east_silent,
-  output logic [15:0]            silent,
+  // event being merged and its silent sectors
+  input  logic                   east_current_valid,
+  input  logic [9:0]             east_current_id,
+  output logic                   current_valid,
+  output logic [9:0]             current_id,
+  input  logic [7:0]             east_silent,
+  output logic [7:0]             silent,
 
   // configuration requests
   input  logic                   north_up_valid,
@@ -68,11 +68,12 @@ module topo_spine_segment
   localparam logic [3:0] ROW_MASK = 4'((1 << (COLUMN + 1)) - 1);
   localparam logic [7:0] REACH = {ROW_MASK, ROW_MASK};
 
-  // Event starts
+  // Event starts. Each sector keeps its own field up to the formatter, so two
+  // starts that meet here are never merged.
   logic [9:0]  north_id_q;
   logic [9:0]  south_id_q;
-  logic [1:0]  start_valid_q;
-  logic [19:0] start_id_q;
+  logic [7:0]  start_valid_q;
+  logic [79:0] start_id_q;
 
   always_ff @(posedge clk) begin
     north_id_q <= north_event_id;
@@ -80,13 +81,15 @@ module topo_spine_segment
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (north_start && north_id_q[0] == p[0]) begin
-        start_id_q[10*p +: 10] <= north_id_q;
-      end else if (south_start && south_id_q[0] == p[0]) begin
-        start_id_q[10*p +: 10] <= south_id_q;
+    for (int s = 0; s < 8; s++) begin
+      if (s == NORTH) begin
+        start_id_q[10*s +: 10] <= north_id_q;
+      end else if (s == SOUTH) begin
+        start_id_q[10*s +: 10] <= south_id_q;
+      end else if (REACH[s]) begin
+        start_id_q[10*s +: 10] <= west_start_id[10*s +: 10];
       end else begin
-        start_id_q[10*p +: 10] <= west_start_id[10*p +: 10];
+        start_id_q[10*s +: 10] <= '0;
       end
     end
   end
@@ -95,10 +98,14 @@ module topo_spine_segment
     if (rst) begin
       start_valid_q <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        start_valid_q[p] <= (north_start && north_id_q[0] == p[0])
-                         || (south_start && south_id_q[0] == p[0])
-                         || west_start_valid[p];
+      for (int s = 0; s < 8; s++) begin
+        if (s == NORTH) begin
+          start_valid_q[s] <= north_start;
+        end else if (s == SOUTH) begin
+          start_valid_q[s] <= south_start;
+        end else begin
+          start_valid_q[s] <= REACH[s] && west_start_valid[s];
+        end
       end
     end
   end
@@ -106,43 +113,27 @@ module topo_spine_segment
   assign east_start_valid = start_valid_q;
   assign east_start_id = start_id_q;
 
-  // Started sectors by parity, bit 8p + sector
-  logic [15:0] own_starts;
-  logic [15:0] start_sectors_q;
-
-  always_comb begin
-    own_starts = '0;
-    for (int p = 0; p < 2; p++) begin
-      own_starts[8*p + NORTH] = north_start && north_id_q[0] == p[0];
-      own_starts[8*p + SOUTH] = south_start && south_id_q[0] == p[0];
-    end
-  end
+  // Event being merged and silent sectors
+  logic       current_valid_q;
+  logic [9:0] current_id_q;
+  logic [7:0] silent_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_sectors_q <= '0;
-    end else begin
-      start_sectors_q <= own_starts | west_start_sectors;
-    end
-  end
-
-  assign east_start_sectors = start_sectors_q;
-
-  // Open events and silent sectors
-  logic [1:0]  open_q;
-  logic [15:0] silent_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      open_q <= '0;
+      current_valid_q <= 1'b0;
       silent_q <= '0;
     end else begin
-      open_q <= east_open;
+      current_valid_q <= east_current_valid;
       silent_q <= east_silent;
     end
   end
 
-  assign open_events = open_q;
+  always_ff @(posedge clk) begin
+    current_id_q <= east_current_id;
+  end
+
+  assign current_valid = current_valid_q;
+  assign current_id = current_id_q;
   assign silent = silent_q;
 
   // Configuration requests

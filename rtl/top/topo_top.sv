@@ -348,11 +348,11 @@ module topo_top
   logic                   stream_valid [5];
   logic [WORD_BITS-1:0]   stream_data [5];
   logic                   stream_ready [5];
-  logic [1:0]             start_valid [5];
-  logic [19:0]            start_id [5];
-  logic [1:0]             open_events [5];
-  logic [15:0]            start_sectors [5];
-  logic [15:0]            silent [5];
+  logic [7:0]             start_valid [5];
+  logic [79:0]            start_id [5];
+  logic                   current_valid [5];
+  logic [9:0]             current_id [5];
+  logic [7:0]             silent [5];
   logic [7:0]             request [5];
   logic [7:0]             grant [5];
   logic                   packet_valid [5];
@@ -367,7 +367,6 @@ module topo_top
   assign stream_data[0] = '0;
   assign start_valid[0] = '0;
   assign start_id[0] = '0;
-  assign start_sectors[0] = '0;
   assign request[0] = '0;
   assign packet_valid[0] = 1'b0;
   assign packet[0] = '0;
@@ -387,10 +386,10 @@ module topo_top
       .west_start_id(start_id[c]),
       .east_start_valid(start_valid[c + 1]),
       .east_start_id(start_id[c + 1]),
-      .west_start_sectors(start_sectors[c]),
-      .east_start_sectors(start_sectors[c + 1]),
-      .east_open(open_events[c + 1]),
-      .open_events(open_events[c]),
+      .east_current_valid(current_valid[c + 1]),
+      .east_current_id(current_id[c + 1]),
+      .current_valid(current_valid[c]),
+      .current_id(current_id[c]),
       .east_silent(silent[c + 1]),
       .silent(silent[c]),
       .north_up_valid(cfg_up_valid[c]),
@@ -437,7 +436,8 @@ module topo_top
       .west_valid(stream_valid[c]),
       .west_data(stream_data[c]),
       .west_ready(stream_ready[c]),
-      .open_events(open_events[c]),
+      .current_valid(current_valid[c]),
+      .current_id(current_id[c]),
       .silent(silent[c]),
       .out_valid(stream_valid[c + 1]),
       .out_data(stream_data[c + 1]),
@@ -507,8 +507,8 @@ module topo_top
     .in_ready(stream_ready[4]),
     .start_valid(start_valid[4]),
     .start_id(start_id[4]),
-    .start_sectors(start_sectors[4]),
-    .open_events(open_events[4]),
+    .current_valid(current_valid[4]),
+    .current_id(current_id[4]),
     .silent(silent[4]),
     .router_response_valid(router_response_valid),
     .router_response(router_response),
