@@ -92,11 +92,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=shapes",
-      "+test=sequence",
-      "+test=split_cuts +link=0",
-      "+test=split_cuts +link=3",
-      "+test=staggered_cuts",
-      "+test=late_words"
+      "+test=sequence"
     ]
   },
   "spec": "doc/specification.rst",

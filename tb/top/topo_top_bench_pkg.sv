@@ -1372,6 +1372,7 @@ package topo_top_bench_pkg;
     task test_sequence();
       topo_top_event ev;
       int            count = 6;
+      int            split_links [2] = '{0, 3};
 
       set_beam(1'b1);
       for (int e = 0; e < count; e++) begin
@@ -1426,6 +1427,24 @@ package topo_top_bench_pkg;
         align_link_phase(eighth);
         cut_then_whole(40);
       end
+
+      // Links that disagree on their cuts, and the late words of a frame
+      // sent at its deadline
+      wait_quiet(4000);
+      foreach (split_links[i]) begin
+        for (int eighth = 0; eighth < 8; eighth += 2) begin
+          align_link_phase(eighth);
+          split_cuts(split_links[i]);
+        end
+      end
+      for (int eighth = 1; eighth < 8; eighth += 2) begin
+        align_link_phase(eighth);
+        staggered_cuts();
+      end
+      late_words(5, 1'b0);
+      late_words(2, 1'b0);
+      late_words(1, 1'b1);
+      late_words(6, 1'b1);
     endtask
 
     // eight compact showers in every sector
