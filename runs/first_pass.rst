@@ -49,6 +49,8 @@ T18    top      GDS           +122.7 ps        0           +6.6 ps    0         
 S11    sector   GDS           +70.8 ps         0           +11.2 ps   1,189        0         63.3%  5fbed75
 T19    top      GDS           +70.0 ps         0           +9.5 ps    3            0         90.2%  5fbed75
 S12    sector   GDS           +69.4 ps         0           +11.5 ps   1,068        0         63.0%  5d65b27
+T20    top      GDS           +56.5 ps         0           +7.9 ps    77           0         90.4%  6ec9d33
+T21    top      GDS           +56.5 ps         0           +7.9 ps    77           0         90.4%  dd3d69b
 =====  =======  ============  ===============  ==========  =========  ===========  ========  =====  ============
 
 (*) T5 ran with the change of d85febc's port buffers but without its
@@ -67,7 +69,12 @@ mends of the last row's flush, the table sets of truncated events, the
 formatter's pending start and the union hold), built from an empty build on
 a clean clone of 614fadc. S11 and T19 are the layouts of run R10, on the
 RTL of 5fbed75 (clean clone of 5fbed75), and S12 is the sector of 5d65b27,
-whose only change gives core_rst_n its port buffer back. Area is the
+whose only change gives core_rst_n its port buffer back. Run R11 built S12
+again from an empty build (clean clone of 8a6cc28), with the same figures.
+T20 is R11's top on the RTL of 6ec9d33, whose formatter, column stages and
+spine keep events apart by EVENT_ID, and T21 is T20 with the clock ECO of
+879d3e1 (two leaf buffers of the tree on RVT), which the flow's report does
+not tell apart. Area is the
 utilization of the core by cells and macros,
 fill left out. The top's runs used the views of S1. Overflow is in tracks
 at the end of global routing, DRC the detailed router's violation count.
