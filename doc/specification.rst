@@ -1181,21 +1181,20 @@ the sign-off command in full (the sign-off record), with R3's figures. The
 sector signs off. The top is open only on the drop check, which puts each
 sector's current on the line through its centre, and the project's own
 network check stands in for it. Figures that rest on the macros'
-typical-only models are estimates. On the RTL of aa918dc, run R9 took both
-levels from an empty build through the sign-off command in full: the sector
-signs off, and the top is open only on the same drop check.
+typical-only models are estimates. On the RTL of 6ec9d33, run R11 took both
+levels through the sign-off command in full: the sector signs off, and the
+top is open only on the same drop check.
 
 RTL freeze
 ==========
 
-The RTL was frozen at aa918dc, and both levels are laid out from it (run R9).
-Both routed levels went through the sign-off command in full, coverage is
-above 97% of lines and branches at both levels, and both mutation draws reach
-their mark. The RTL has changed since, in the top's formatter at d27ea31 and
-in the sector's cluster engine, union unit and fold queue at 5fbed75. Run
-R10 laid both levels of 5fbed75 out, but its sign-off did not complete, so
-R9 and its figures still belong to aa918dc and the RTL of 5fbed75 has no
-sign-off yet. A
-later RTL change needs a reason from a report, a review or a failing test, and
-is laid out either as an ECO on the routed databases, with its patch and its
-own sign-off configuration, or as a new run of both levels.
+The RTL is frozen at 6ec9d33: the sector's RTL is that of 5fbed75, and the top
+keeps events apart by EVENT_ID. Both levels are laid out from it in run R11,
+the top with the clock ECO of its final stage (879d3e1), and both routed levels
+went through the sign-off command in full (the sign-off record, Run R11): the
+sector signs off, and the top is open only on the drop check's tool row.
+Coverage is above 97% of lines and branches at both levels, and both mutation
+draws reach their mark. A later RTL change needs a reason from a report, a
+review or a failing test, and is laid out either as an ECO on the routed
+databases, with its patch and its own sign-off configuration, or as a new run
+of both levels.
