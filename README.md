@@ -69,8 +69,9 @@ check, whose tool row in `signoff/pending` stays: the command puts each
 sector's whole current on one terminal at its centre, where no M7 strap
 runs, and reads 3.95% and 4.35%. `make check-top-ir` stands in with the
 current spread over the sector's supply pins (1.657% and 1.627%, 2.00% and
-1.98% with the sector's own drop, against 2.5%). The design is therefore
-signed off but for that one tool row. Every project check passes on R11's
+1.98% with the sector's own drop, against 2.5%). Only SIGNOFF PASS counts,
+so the top, and with it the design, is not signed off, and that tool row is
+the one item between it and a pass. Every project check passes on R11's
 layouts with its bad input failing.
 
 6ec9d33 keeps events apart by EVENT_ID at the top, so that links that
@@ -87,13 +88,18 @@ older run (event period 260, latency 539). The top's layout T21 carries a
 clock ECO of its final stage (879d3e1, hooked in by dd3d69b): two leaf
 buffers of the core_clk tree on RVT, which brought the top's skew at SS
 from 57.5 ps to 51.5 ps, under the 55.6 ps bound. It runs in every build
-of the top from this commit on. `.ci/run` on a clean clone of dd3d69b
+of the top from dd3d69b on, names the two buffers of this layout, and stops
+the build if either is missing, so a new top layout needs it derived again. `.ci/run` on a clean clone of dd3d69b
 (empty home folder, empty `build/`) passed every step in 14 minutes; the
 commits after it change only documents, records, pictures and the pending
 list.
 
 Weaknesses that stay open:
 
+- The top has 25,240 logic cells, above the 22,000 that the limits name as
+  its plan (sign-off's bar is 33,000). The EVENT_ID framing added about
+  5,000 (event slots, a start field per sector on the spine, the stages'
+  compares).
 - The settle wait after a cut event is asserted at 58 cycles on the
   assumption that no fold of the older event still holds a bank. A long
   fold tail of the older event with a cut event's full line of records at
@@ -177,12 +183,12 @@ check holds each of its processes to 8 GB, so its two proofs on the
 survivors, which need more memory than the machine has, stop within two
 minutes and the survivors rest on simulation alone. It gives the same
 verdict and survivors as the run without a limit (the record Sign-off runs,
-R7). `.ci/run` on a clean clone of 08c26f1 with an empty home folder and an
-empty `build/`, on a 15-core, 48 GB machine beside one scan simulation of
-R9, passed every step in 18 min: the sector's function checks with coverage
-724 s and the load testbench 273 s, the top's function checks with coverage
-892 s and its early run 212 s, the build lane about 1,050 s. The commits
-after it change only documents, records and the pending list.
+R7). `.ci/run` on a clean clone of dd3d69b with an empty home folder and an
+empty `build/`, on a 15-core, 48 GB machine beside the top's sign-off run of
+R11, passed every step in 14 min: the sector's function checks with coverage
+645 s and the load testbench 192 s, the top's function checks with coverage
+658 s and its early run 87 s, the build lane about 610 s. The commits after
+it change only documents, records, pictures and the pending list.
 
 `make signoff` builds both levels to GDS from the committed files, runs the
 sign-off command on the sector and then on the top, collects the hand-off
