@@ -366,6 +366,13 @@ module topo_sector_tb;
     topo_tb_event event_record;
 
     cfg.count_event_cycles(status[34:25]);
+
+    // cut events whose status a later cut event replaced
+    while (started_events.size() > 1 && started_events[0].status_may_vanish && started_events[0].event_id != status[63:54]) begin
+      event_record = started_events.pop_front();
+      note($sformatf("event %0d (id %0d, %s) sent no status", event_record.number, event_record.event_id, event_record.name));
+    end
+
     if (started_events.size() == 0) begin
       fail($sformatf("status word with no event started: %s", describe_status(status)));
       port_event = null;
@@ -687,7 +694,9 @@ module topo_sector_tb;
         fail($sformatf("cand word changed or withdrawn while stalled: %h -> %0d %h", last_cand_data, cand_valid, cand_data));
       if (last_up_stalled && (!cfg_up_valid || cfg_up_data != last_up_data))
         fail("cfg_up word changed or withdrawn while stalled");
-      if (event_start && last_event_start) fail("event_start longer than one cycle");
+      // Events cut after one word can leave the FIFO in consecutive cycles,
+      // each with a pulse of its own and its own EVENT_ID.
+      if (event_start && last_event_start && event_id == last_event_id) fail("event_start longer than one cycle");
       if (!event_start && event_id_known && event_id != last_event_id) fail("event_id changed between event_start pulses");
     end
 
@@ -1748,6 +1757,41 @@ module topo_sector_tb;
     wait_cycles(200);
     access(1'b0, REG_TAU_EMIN, 16'd0, sector);
     wait_cycles(1100);
+    cand_hold = 1'b0;
+    wait_quiet(60000);
+    check_counters();
+
+    cut_run_held();
+  endtask
+
+  // A whole event of three clusters, then six events cut after 1 to 4 words
+  // back to back and a whole event. The port holds the first list back until
+  // the fourth cut event starts, takes it, and then closes for 150 cycles,
+  // so the cut events' statuses wait at the port as the whole event after
+  // them arrives. That event must lose no word.
+  task automatic cut_run_held();
+    topo_tb_event cuts [$];
+    int           ended;
+
+    cand_hold = 1'b1;
+    pattern.clear();
+    pattern.block(4, 5, 10, 11, 300);
+    pattern.block(12, 13, 40, 42, 200);
+    pattern.block(25, 25, 60, 61, 100);
+    void'(send_event(pattern.grid, "whole before a run of cuts"));
+    for (int k = 0; k < 6; k++) begin
+      cuts.push_back(send_event(pattern.grid, $sformatf("cut %0d of a run", k), 3, stimulus_random.range(1, 4)));
+      cuts[k].status_may_vanish = 1'b1;
+    end
+    pattern.realistic(stimulus_random, 10);
+    void'(send_event(pattern.grid, "whole after a run of cuts"));
+
+    ended = events_ended;
+    while (cuts[3].start_cycle == 0) wait_cycles(1);
+    cand_hold = 1'b0;
+    while (events_ended == ended) wait_cycles(1);
+    cand_hold = 1'b1;
+    wait_cycles(150);
     cand_hold = 1'b0;
     wait_quiet(60000);
     check_counters();

@@ -42,6 +42,7 @@ package topo_sector_tb_pkg;
     bit               may_reset_discard;
     bit               must_reset_discard;
     bit               expect_no_drop;
+    bit               status_may_vanish;
     realtime          first_word_time;
     realtime          last_word_time;
     bit               first_sent;

@@ -349,6 +349,18 @@ package topo_top_bench_pkg;
       return 1'b0;
     endfunction
 
+    // Every sector that starts the event discards it, so the top may frame
+    // it as soon as the statuses are in, ahead of older events.
+    function bit discarded_everywhere(topo_top_event ev);
+      for (int s = 0; s < 8; s++) begin
+        if (!ev.silent[s] && !ev.cut[s] && ev.drop_index[s] < 0 && ev.id_change[s] < 0 && !ev.link_discard) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // discarded events passed over by a later frame, whose own frame may still come
+    topo_top_event passed_events [int];
+
     // frame checking
 
     bit        measure_workload = 1'b0;
@@ -373,6 +385,7 @@ package topo_top_bench_pkg;
       int                next_known = 0;
       real               now = $realtime;
       bit [7:0]          may_lack;
+      bit                ahead = 1'b0;
 
       frames_seen++;
       if (late && late_frames_seen < 65535) late_frames_seen++;
@@ -385,16 +398,25 @@ package topo_top_bench_pkg;
           break;
         end
       end
-      if (index < 0) begin
+      if (index < 0 && passed_events.exists(int'(id))) begin
+        ev = passed_events[int'(id)];
+        passed_events.delete(int'(id));
+      end else if (index < 0) begin
         fail($sformatf("frame for event %0d, which is not expected", id));
         return;
+      end else if (index > 0 && discarded_everywhere(pending_events[index])) begin
+        ev = pending_events[index];
+        for (int i = 0; i < index; i++) if (pending_events[i].frame_required) ahead = 1'b1;
+        pending_events.delete(index);
+      end else begin
+        for (int i = 0; i < index; i++) begin
+          if (pending_events[i].frame_required) fail($sformatf("no frame for event %0d", pending_events[i].event_id));
+          else if (discarded_everywhere(pending_events[i])) passed_events[int'(pending_events[i].event_id)] = pending_events[i];
+        end
+        ev = pending_events[index];
+        for (int i = 0; i <= index; i++) void'(pending_events.pop_front());
       end
-      for (int i = 0; i < index; i++) begin
-        if (pending_events[i].frame_required) fail($sformatf("no frame for event %0d", pending_events[i].event_id));
-      end
-      ev = pending_events[index];
       may_lack = lacking(ev);
-      for (int i = 0; i <= index; i++) void'(pending_events.pop_front());
       if (ev.frame_forbidden) begin
         fail($sformatf("frame for event %0d, which was lost to a core reset", id));
         return;
@@ -491,6 +513,9 @@ package topo_top_bench_pkg;
       end
       if (!late && got_count < 16 && next_known != want_count) begin
         fail($sformatf("event %0d: %0d of %0d expected candidates", id, next_known, want_count));
+      end
+      if (ahead && (late || got_count != 0)) begin
+        fail($sformatf("event %0d: frame ahead of older events with LATE=%0b and %0d candidates", id, late, got_count));
       end
       if (got_count < ev.min_candidates) begin
         fail($sformatf("event %0d: %0d candidates, at least %0d expected", id, got_count, ev.min_candidates));
@@ -1445,6 +1470,20 @@ package topo_top_bench_pkg;
       late_words(2, 1'b0);
       late_words(1, 1'b1);
       late_words(6, 1'b1);
+
+      // long runs of cut events, on every link and on some
+      for (int eighth = 1; eighth < 8; eighth += 2) begin
+        align_link_phase(eighth);
+        cut_run();
+      end
+      align_link_phase(4);
+      cut_run_split(5, 4);
+      align_link_phase(0);
+      cut_run_split(3, 4);
+      cut_latency(1, 3);
+      cut_latency(6, 4);
+      cut_stairs(1'b1);
+      lone_whole();
     endtask
 
     // eight compact showers in every sector
@@ -1554,7 +1593,7 @@ package topo_top_bench_pkg;
       wait_quiet(4000);
     endtask
 
-    function void note_frames(string what, topo_top_event events [7]);
+    function void note_frame_list(string what, topo_top_event events [$]);
       string text = "";
       foreach (events[e]) begin
         int id = int'(events[e].event_id);
@@ -1564,6 +1603,12 @@ package topo_top_bench_pkg;
         else text = {text, $sformatf("%0d", frame_latency[id])};
       end
       note($sformatf("%s, core cycles from the first link word to the end of the frame:%s", what, text));
+    endfunction
+
+    function void note_frames(string what, topo_top_event events [7]);
+      topo_top_event list [$];
+      foreach (events[e]) list.push_back(events[e]);
+      note_frame_list(what, list);
     endfunction
 
     // An event cut on every link, whose frame may be missing or LATE. The
@@ -1717,6 +1762,260 @@ package topo_top_bench_pkg;
       late_words(6, 1'b1);
     endtask
 
+    // compact showers, few of them, in every sector
+    function topo_top_event light_event(int showers);
+      topo_top_event ev = new_event();
+      topo_grid_t    grid;
+      for (int s = 0; s < 8; s++) begin
+        patterns.crowded(grid, showers, 0);
+        ev.grid[s] = grid;
+      end
+      return ev;
+    endfunction
+
+    // A link that sends no word of the event, so its sector never starts it
+    function void leave_out(topo_top_event ev, int link);
+      ev.silent[link] = 1'b1;
+      ev.length[link] = 0;
+    endfunction
+
+    // link_valid at 0 on the shorter links, then two whole events that start
+    // together on every link
+    function void close_run(ref topo_top_event events [$]);
+      int longest = 0;
+      foreach (link_queue[k]) if (link_queue[k].size() > longest) longest = link_queue[k].size();
+      foreach (link_queue[k]) queue_gap(k, link_queue[k].size(), longest - link_queue[k].size());
+      repeat (2) begin
+        topo_top_event ev = sparse_event();
+        queue_event(ev);
+        events.push_back(ev);
+      end
+    endfunction
+
+    // A whole event, then B to G cut after 1 to 4 words on every link, each
+    // from the link cycle after the last word of the one before. H and two
+    // or three more follow whole, and H must be framed exactly and in time.
+    task cut_run();
+      topo_top_event events [$];
+      string         cuts = "";
+
+      events.push_back(sparse_event());
+      for (int e = 0; e < 6; e++) begin
+        topo_top_event ev = sparse_event();
+        int            words = stimulus.range(1, 4);
+        for (int s = 0; s < 8; s++) ev.length[s] = words;
+        cut_everywhere(ev, 8'hFF);
+        events.push_back(ev);
+        cuts = {cuts, $sformatf(" %0d", words)};
+      end
+      repeat (stimulus.range(3, 4)) events.push_back(sparse_event());
+      foreach (events[e]) queue_event(events[e]);
+      wait_quiet(6000, 400);
+      note_frame_list($sformatf("cut run of%s words", cuts), events);
+    endtask
+
+    // Every link cuts B. The whole link sends C whole and nothing more until
+    // the links line up again, while the other links cut C and the given
+    // number of events after it, each after 1 to 4 words, and then send
+    // their whole event at once.
+    task cut_run_split(int whole, int more);
+      topo_top_event events [$];
+      topo_top_event ev;
+      bit [7:0]      others = ~(8'd1 << whole);
+
+      events.push_back(sparse_event());
+      ev = sparse_event();
+      for (int s = 0; s < 8; s++) ev.length[s] = stimulus.range(1, 4);
+      cut_everywhere(ev, 8'hFF);
+      events.push_back(ev);
+
+      // C, complete on the whole link alone
+      ev = sparse_event();
+      for (int s = 0; s < 8; s++) if (others[s]) ev.length[s] = stimulus.range(1, 4);
+      ev.cut = others;
+      ev.min_candidates = 0;
+      status_may_lack[int'(ev.event_id)] = others;
+      events.push_back(ev);
+
+      for (int e = 0; e < more; e++) begin
+        ev = sparse_event();
+        for (int s = 0; s < 8; s++) ev.length[s] = stimulus.range(1, 4);
+        cut_everywhere(ev, 8'hFF);
+        ev.cut = others;
+        leave_out(ev, whole);
+        events.push_back(ev);
+      end
+      ev = sparse_event();
+      leave_out(ev, whole);
+      events.push_back(ev);
+
+      foreach (events[e]) queue_event(events[e]);
+      close_run(events);
+      wait_quiet(6000, 400);
+      note_frame_list($sformatf("cut run, link %0d whole, %0d cut after C", whole, more), events);
+    endtask
+
+    task test_cut_run();
+      set_beam(1'b1);
+      queue_event(sparse_event());
+      wait_quiet(4000);
+      for (int eighth = 0; eighth < 8; eighth++) begin
+        align_link_phase(eighth);
+        cut_run();
+      end
+      align_link_phase(1);
+      cut_run_split(2, 4);
+      align_link_phase(6);
+      cut_run_split(7, 4);
+      align_link_phase(3);
+      cut_run_split(0, 4);
+      align_link_phase(4);
+      cut_run_split(5, 1);
+    endtask
+
+    // From idle links, the whole link sends A with 100 lone roots in its
+    // sector. In the same link cycles the other links send word 0 of A and
+    // of the next cut events, one a link cycle, and then a light event whole
+    // at once. That event must be framed exactly and in time, although A's
+    // frame takes long.
+    task cut_latency(int whole, int cuts);
+      topo_top_event events [$];
+      topo_top_event ev;
+      topo_grid_t    grid;
+      bit [7:0]      others = ~(8'd1 << whole);
+
+      wait_quiet(4000, 200);
+      ev = light_event(4);
+      patterns.roots(grid, 100, 0);
+      ev.grid[whole] = grid;
+      for (int s = 0; s < 8; s++) if (others[s]) ev.length[s] = 1;
+      ev.cut = others;
+      ev.late_allowed = 1'b1;
+      ev.min_candidates = 16;
+      status_may_lack[int'(ev.event_id)] = others;
+      events.push_back(ev);
+
+      for (int e = 1; e < cuts; e++) begin
+        ev = light_event(4);
+        for (int s = 0; s < 8; s++) ev.length[s] = 1;
+        cut_everywhere(ev, 8'hFF);
+        ev.cut = others;
+        leave_out(ev, whole);
+        events.push_back(ev);
+      end
+      ev = light_event(4);
+      leave_out(ev, whole);
+      events.push_back(ev);
+
+      foreach (events[e]) queue_event(events[e]);
+      close_run(events);
+      wait_quiet(6000, 400);
+      note_frame_list($sformatf("link %0d whole with 100 roots, %0d cut", whole, cuts), events);
+    endtask
+
+    task test_cut_latency();
+      set_beam(1'b1);
+      queue_event(sparse_event());
+      wait_quiet(4000);
+      cut_latency(0, 3);
+      cut_latency(5, 3);
+      cut_latency(3, 4);
+      cut_latency(6, 4);
+    endtask
+
+    // From idle links, light events in a staircase. Link k (0 to 6) sends
+    // word 0 of events 1 to k and then event k + 1 whole, and link 7 word 0
+    // of events 1 to 8 and then event 9 whole, with event 10 whole after it
+    // when asked. The word 0s come together on all links, 1 or 5 link cycles
+    // apart. Each event sent whole must carry its sector's words.
+    task cut_stairs(bit tenth);
+      topo_top_event events [$];
+      int            last_cut [8] = '{0, 1, 2, 3, 4, 5, 6, 8};
+
+      wait_quiet(4000, 200);
+      for (int n = 1; n <= (tenth ? 10 : 9); n++) begin
+        topo_top_event ev = light_event(3);
+        bit [7:0]      cutting = '0;
+        bit [7:0]      whole = '0;
+        for (int k = 0; k < 8; k++) begin
+          if (n <= last_cut[k]) begin
+            cutting[k] = 1'b1;
+            ev.length[k] = 1;
+          end else if (n == last_cut[k] + 1 || (k == 7 && n == 10)) begin
+            whole[k] = 1'b1;
+          end else begin
+            leave_out(ev, k);
+          end
+        end
+        if (whole == 8'd0) cut_everywhere(ev, 8'hFF);
+        ev.cut = cutting;
+        ev.min_candidates = 0;
+        status_may_lack[int'(ev.event_id)] = cutting;
+        events.push_back(ev);
+      end
+
+      // word 0s of the cut events 1 or 5 link cycles apart
+      foreach (events[e]) begin
+        queue_event(events[e]);
+        if (e < 8) begin
+          int gap = stimulus.chance(50) ? 0 : 4;
+          for (int k = 0; k < 8; k++) if (events[e].cut[k]) queue_gap(k, link_queue[k].size(), gap);
+        end
+      end
+      close_run(events);
+      wait_quiet(6000, 400);
+      note_frame_list($sformatf("stairs of %0d events", tenth ? 10 : 9), events);
+    endtask
+
+    task test_cut_stairs();
+      set_beam(1'b1);
+      queue_event(sparse_event());
+      wait_quiet(4000);
+      cut_stairs(1'b0);
+      cut_stairs(1'b1);
+      cut_stairs(1'b1);
+    endtask
+
+    // From idle links, link 0 sends A whole. Links 1 to 7 send word 0 of A
+    // and of the next four events in consecutive link cycles, and then the
+    // sixth event whole at once.
+    task lone_whole();
+      topo_top_event events [$];
+      topo_top_event ev;
+
+      wait_quiet(4000, 200);
+      ev = sparse_event();
+      for (int s = 1; s < 8; s++) ev.length[s] = 1;
+      ev.cut = 8'hFE;
+      ev.min_candidates = 0;
+      status_may_lack[int'(ev.event_id)] = 8'hFE;
+      events.push_back(ev);
+
+      for (int e = 1; e < 5; e++) begin
+        ev = sparse_event();
+        for (int s = 1; s < 8; s++) ev.length[s] = 1;
+        cut_everywhere(ev, 8'hFF);
+        ev.cut = 8'hFE;
+        leave_out(ev, 0);
+        events.push_back(ev);
+      end
+      ev = sparse_event();
+      leave_out(ev, 0);
+      events.push_back(ev);
+
+      foreach (events[e]) queue_event(events[e]);
+      close_run(events);
+      wait_quiet(6000, 400);
+      note_frame_list("link 0 whole, the others cut five", events);
+    endtask
+
+    task test_lone_whole();
+      set_beam(1'b1);
+      queue_event(sparse_event());
+      wait_quiet(4000);
+      lone_whole();
+    endtask
+
     bit beam_random = 1'b0;
     bit beam_random_alive = 1'b0;
 
@@ -1829,6 +2128,10 @@ package topo_top_bench_pkg;
         "split_cuts": test_split_cuts();
         "staggered_cuts": test_staggered_cuts();
         "late_words": test_late_words();
+        "cut_run": test_cut_run();
+        "cut_latency": test_cut_latency();
+        "cut_stairs": test_cut_stairs();
+        "lone_whole": test_lone_whole();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
