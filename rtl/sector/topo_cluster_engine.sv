@@ -3,8 +3,9 @@
 // pipelines keep the label tables, and once an event is closed (its last row
 // drained, every queue of its parity empty) the resolver walks its roots and
 // the engine sends the status word, the candidates and the end-of-list word.
-// Each event uses the table set of its parity, so labeling of one event
-// overlaps the resolution of the previous one.
+// Each event uses a table set, its own parity's when free, so labeling of one
+// event overlaps the resolution of the previous one. An aborted event gives
+// up its set at once and its status waits in a small queue.
 module topo_cluster_engine
   import topo_pkg::*;
   import topo_chain_pkg::*;
@@ -59,10 +60,10 @@ module topo_cluster_engine
 
   // A table set is picked when an event opens, and its slot keeps the
   // event's EVENT_ID, so the sets need not follow the event parity. The
-  // status of a truncated event leaves its slot for the pending queue, so
-  // that the next event takes its set while an older event still holds the
-  // other one. A truncated event never holds a set: with the queue full its
-  // status replaces the newest entry, whose event then sends nothing.
+  // status of a truncated event leaves its slot for the pending queue in the
+  // cycle after the abort, and the next event can take that set at once. A
+  // truncated event never holds a set: with the queue full its status
+  // replaces the newest entry, whose event then sends nothing.
   localparam int PENDING_DEPTH = 2;
 
   event_t       slot [2];
@@ -72,20 +73,20 @@ module topo_cluster_engine
   logic         last_parity;
   logic         last_event_parity;
 
+  // Each pending status waits for the end word of the complete event that
+  // held the other set when it was queued, if any
   event_t       pending [PENDING_DEPTH];
   logic [1:0]   pending_count;
-  logic         pending_hold;
-  logic         pending_older;
+  logic [PENDING_DEPTH-1:0] pending_hold;
+  logic [PENDING_DEPTH-1:0] pending_hold_set;
 
   // opening an event
   logic         word_ready;
   logic         opening;
   logic         open_set;
-  logic         set_reuse;
-  logic         set_settle;
+  logic [1:0]   set_free;
   logic         set_blocked;
   logic         opening_blocked;
-  logic         opening_settle;
   logic         opening_drain;
   logic         drain_hold;
   logic         drain_wait;
@@ -95,28 +96,18 @@ module topo_cluster_engine
 
   assign opening = !labeling && cell_index == 8'd0;
 
-  // Sets: a free one, the event's own parity first. With both held, the
-  // newer set is taken once its truncated event has settled and its status
-  // has moved to the pending queue. Statuses not held behind the older event
-  // leave first, so that the queue holds one kind at a time.
+  // Sets: a free one, the event's own parity first. A truncated event frees
+  // its set in the cycle after the abort, when its status moves to the
+  // pending queue, so only two complete events can hold both sets.
   always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      set_free[p] = slot[p].state == SLOT_FREE || (slot[p].state == SLOT_CLOSING && slot[p].discarded);
+    end
     open_set = cell_event_id[0];
-    set_reuse = 1'b0;
-    set_settle = 1'b0;
     set_blocked = 1'b0;
-    if (slot[cell_event_id[0]].state == SLOT_FREE) begin
-      open_set = cell_event_id[0];
-    end else if (slot[!cell_event_id[0]].state == SLOT_FREE) begin
+    if (!set_free[cell_event_id[0]]) begin
       open_set = !cell_event_id[0];
-    end else begin
-      open_set = last_parity;
-      if (!slot[last_parity].discarded) begin
-        set_blocked = 1'b1;
-      end else if (slot[last_parity].state != SLOT_READY || (pending_count != 2'd0 && !pending_hold)) begin
-        set_settle = 1'b1;
-      end else begin
-        set_reuse = 1'b1;
-      end
+      set_blocked = !set_free[!cell_event_id[0]];
     end
   end
 
@@ -125,10 +116,9 @@ module topo_cluster_engine
   assign boundary_hold = drain_hold || (cell_valid && last_row_open);
 
   assign opening_blocked = cell_valid && opening && set_blocked;
-  assign opening_settle = cell_valid && opening && !set_blocked && set_settle;
-  assign opening_drain = cell_valid && opening && !set_blocked && !set_settle && boundary_hold;
+  assign opening_drain = cell_valid && opening && !set_blocked && boundary_hold;
   // words outside an event are taken and dropped
-  assign cell_ready = labeling ? word_ready : (opening ? word_ready && !set_blocked && !set_settle && !boundary_hold : 1'b1);
+  assign cell_ready = labeling ? word_ready : (opening ? word_ready && !set_blocked && !boundary_hold : 1'b1);
   assign accept = cell_valid && cell_ready;
 
   // gearbox and labeler
@@ -145,7 +135,7 @@ module topo_cluster_engine
     .clk(clk),
     .rst(rst),
     .clear(event_abort),
-    .word_valid(cell_valid && (labeling || (opening && !set_blocked && !set_settle && !boundary_hold))),
+    .word_valid(cell_valid && (labeling || (opening && !set_blocked && !boundary_hold))),
     .word_ready(word_ready),
     .word_group(cell_index[2:0]),
     .word_row(cell_index[7:3]),
@@ -201,7 +191,7 @@ module topo_cluster_engine
     .rst(rst),
     .event_open(accept && opening),
     .open_parity(open_set),
-    .open_waiting(cell_valid && opening && !set_blocked && !set_settle),
+    .open_waiting(cell_valid && opening && !set_blocked),
     .abort(event_abort),
     .event_sequence(labeling_sequence),
     .event_parity(labeling_parity),
@@ -249,9 +239,14 @@ module topo_cluster_engine
   logic [1:0]                union_busy;
   logic [3:0]                fold_room;
   logic [1:0]                clear_tables;
+  logic [1:0]                stale;
 
-  assign clear_tables[0] = accept && opening && !open_set;
-  assign clear_tables[1] = accept && opening && open_set;
+  // The tables' written and linked flags stay clear while an aborted event's
+  // last union, fold or bank write still runs in its set, because the next
+  // event may already have opened there. That event's own first flush or
+  // union comes a row later, after the stale work has ended (asserted).
+  assign clear_tables[0] = (accept && opening && !open_set) || stale[0];
+  assign clear_tables[1] = (accept && opening && open_set) || stale[1];
 
   // An aborted event's tables are never read, so its queued unions and folds
   // are dropped at the abort. Only the union loop and a fold already started
@@ -295,7 +290,9 @@ module topo_cluster_engine
     .busy(union_busy)
   );
 
-  assign update = '{valid: link_valid, parity: link_parity, loser: link_loser, winner: link_winner};
+  // An aborted event's last links rewrite no label, since the next event in
+  // the set may already hold the same labels in the lines
+  assign update = '{valid: link_valid && !stale[link_parity], parity: link_parity, loser: link_loser, winner: link_winner};
 
   logic                      union_issued_parity;
 
@@ -403,7 +400,8 @@ module topo_cluster_engine
   logic                      loser_written_now;
 
   assign loser_written_now = op_valid[link_loser[6]] && op_write[link_loser[6]] && op_parity[link_loser[6]] == link_parity && op_address[link_loser[6]] == link_loser[5:0];
-  assign fold_push = link_valid && (written[link_parity][link_loser] || loser_written_now) && !slot[link_parity].discarded;
+  assign fold_push = link_valid && (written[link_parity][link_loser] || loser_written_now) && !slot[link_parity].discarded
+                     && !stale[link_parity];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -568,11 +566,27 @@ module topo_cluster_engine
 
   // closing: the drain has passed and nothing of the parity is in flight
   logic [1:0]                quiet;
+  logic [1:0]                work_idle;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      quiet[p] = !drain_busy && !flush_pending[p] && !union_busy[p] && !fold_queue_busy[p] && !bank_busy[0][p] && !bank_busy[1][p];
-      quiet[p] = quiet[p] && !((fold_reading || fold_adding) && fold_parity == 1'(p));
+      work_idle[p] = !union_busy[p] && !fold_queue_busy[p] && !bank_busy[0][p] && !bank_busy[1][p];
+      work_idle[p] = work_idle[p] && !((fold_reading || fold_adding) && fold_parity == 1'(p));
+      quiet[p] = !drain_busy && !flush_pending[p] && work_idle[p];
+    end
+  end
+
+  // stale work of an aborted event: its union loop, a fold already started
+  // and the bank operations already taken
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst) begin
+        stale[p] <= 1'b0;
+      end else if (work_discard && labeling_parity == 1'(p)) begin
+        stale[p] <= 1'b1;
+      end else if (work_idle[p]) begin
+        stale[p] <= 1'b0;
+      end
     end
   end
 
@@ -595,14 +609,13 @@ module topo_cluster_engine
   logic                      pending_start;
 
   // Results leave in event order, so only the older of two events in flight
-  // may be resolved or sent. It keeps its slot until its end word has gone,
-  // which also keeps a discarded event from starting while the resolver is
-  // still finishing the one before. Pending statuses come after the event
-  // that held the other set when they were queued, and before every slot
-  // once that event has gone.
+  // may be resolved or sent. It keeps its slot until its end word has gone.
+  // A pending status comes after the complete event that held the other set
+  // when it was queued, and before every event still in a set once that
+  // event has gone.
   assign head_parity = (slot[0].state != SLOT_FREE && slot[1].state != SLOT_FREE) ? !last_parity : slot[0].state == SLOT_FREE;
-  assign pending_turn = pending_count != 2'd0 && !pending_hold;
-  assign resolve_start = slot[head_parity].state == SLOT_READY && !slot[head_parity].discarded && !pending_turn && !send_pending;
+  assign pending_turn = pending_count != 2'd0 && !pending_hold[0];
+  assign resolve_start = slot[head_parity].state == SLOT_READY && !pending_turn && !send_pending;
   assign pending_start = pending_turn && !send_pending && !sending && !resolver_busy && !resolver_done;
   // A pending status belongs to no set, and send_parity then names a set
   // that a newer event may be labeling, so its words read no list.
@@ -645,7 +658,6 @@ module topo_cluster_engine
   localparam logic [1:0] STEP_CANDIDATE = 2'd1;
   localparam logic [1:0] STEP_END = 2'd2;
 
-  logic                      send_discard_start;
   logic                      word_valid;
   logic [1:0]                word_kind;
   logic [63:0]               word_data;
@@ -654,7 +666,6 @@ module topo_cluster_engine
   logic [4:0]                sent_candidates;
   logic [7:0]                sent_clusters;
 
-  assign send_discard_start = slot[head_parity].state == SLOT_READY && slot[head_parity].discarded && !pending_turn && !send_pending;
   assign sent = send_pending ? pending[0] : slot[send_parity];
   assign sent_candidates = sent.discarded ? 5'd0 : candidates;
   assign sent_clusters = sent.discarded ? 8'd0 : clusters;
@@ -713,7 +724,7 @@ module topo_cluster_engine
   // The list word of the next index is read a cycle ahead.
   always_comb begin
     next_index = send_index;
-    if (resolver_done || send_discard_start || pending_start) begin
+    if (resolver_done || pending_start) begin
       next_index = 5'd0;
     end else if (word_taken && send_step == STEP_CANDIDATE) begin
       next_index = send_index + 5'd1;
@@ -725,7 +736,7 @@ module topo_cluster_engine
       sending <= 1'b0;
       send_step <= STEP_STATUS;
       send_index <= 5'd0;
-    end else if (resolver_done || send_discard_start || pending_start) begin
+    end else if (resolver_done || pending_start) begin
       sending <= 1'b1;
       send_step <= STEP_STATUS;
       send_index <= 5'd0;
@@ -748,24 +759,37 @@ module topo_cluster_engine
   end
 
   always_ff @(posedge clk) begin
-    if (resolve_start || send_discard_start) begin
+    if (resolve_start) begin
       send_parity <= head_parity;
     end
   end
 
   // pending statuses of truncated events
-  logic                      older_end;
-  logic                      reuse_older_end;
+  logic [1:0]                queue_now;
+  logic                      queue_parity;
+  logic                      slot_end;
+  logic [1:0]                count_after;
+  logic                      queued_hold;
 
-  assign older_end = sent_end && !send_pending && send_parity == pending_older;
-  assign reuse_older_end = sent_end && !send_pending && send_parity == !open_set;
+  // A truncated event's slot passes its status to the queue in the cycle
+  // after the abort. It waits for the other set's event, which is older,
+  // unless that event's end word leaves in the same cycle.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      queue_now[p] = slot[p].state == SLOT_CLOSING && slot[p].discarded;
+    end
+  end
+
+  assign queue_parity = queue_now[1];
+  assign slot_end = sent_end && !send_pending;
+  assign queued_hold = slot[!queue_parity].state != SLOT_FREE && !(slot_end && send_parity == !queue_parity);
+  assign count_after = pending_count - 2'((sent_end && send_pending) ? 1 : 0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       send_pending <= 1'b0;
       pending_count <= 2'd0;
-      pending_hold <= 1'b0;
-      pending_older <= 1'b0;
+      pending_hold <= '0;
     end else begin
       if (pending_start) begin
         send_pending <= 1'b1;
@@ -773,25 +797,33 @@ module topo_cluster_engine
         send_pending <= 1'b0;
       end
 
-      if (accept && opening && set_reuse) begin
-        if (pending_count == 2'(PENDING_DEPTH)) begin
-          pending[PENDING_DEPTH-1] <= slot[open_set];
-        end else begin
-          pending[pending_count[0]] <= slot[open_set];
-          pending_count <= pending_count + 2'd1;
+      // An end word of a set's event frees the statuses queued behind it
+      for (int i = 0; i < PENDING_DEPTH; i++) begin
+        if (slot_end && pending_hold_set[i] == send_parity) begin
+          pending_hold[i] <= 1'b0;
         end
-        pending_older <= !open_set;
-      end else if (sent_end && send_pending) begin
-        pending[0] <= pending[1];
-        pending_count <= pending_count - 2'd1;
       end
 
-      // The older event's end word can leave in the cycle of the reuse, and
-      // the statuses then wait for nothing.
-      if (accept && opening && set_reuse) begin
-        pending_hold <= !reuse_older_end;
-      end else if (older_end) begin
-        pending_hold <= 1'b0;
+      if (sent_end && send_pending) begin
+        pending[0] <= pending[1];
+        pending_hold[0] <= pending_hold[1];
+        pending_hold_set[0] <= pending_hold_set[1];
+      end
+
+      // with the queue full the newest entry is replaced
+      if (|queue_now) begin
+        if (count_after == 2'(PENDING_DEPTH)) begin
+          pending[PENDING_DEPTH-1] <= slot[queue_parity];
+          pending_hold[PENDING_DEPTH-1] <= queued_hold;
+          pending_hold_set[PENDING_DEPTH-1] <= !queue_parity;
+        end else begin
+          pending[count_after[0]] <= slot[queue_parity];
+          pending_hold[count_after[0]] <= queued_hold;
+          pending_hold_set[count_after[0]] <= !queue_parity;
+        end
+        pending_count <= (count_after == 2'(PENDING_DEPTH)) ? count_after : count_after + 2'd1;
+      end else begin
+        pending_count <= count_after;
       end
     end
   end
@@ -847,10 +879,12 @@ module topo_cluster_engine
               slot[p].by_reset <= abort_by_reset;
             end
           end
-          if (slot[p].state == SLOT_CLOSING && quiet[p]) begin
+          if (slot[p].state == SLOT_CLOSING && slot[p].discarded) begin
+            slot[p].state <= SLOT_FREE;
+          end else if (slot[p].state == SLOT_CLOSING && quiet[p]) begin
             slot[p].state <= SLOT_READY;
           end
-          if (slot[p].state == SLOT_READY && (resolve_start || send_discard_start) && head_parity == 1'(p)) begin
+          if (slot[p].state == SLOT_READY && resolve_start && head_parity == 1'(p)) begin
             slot[p].state <= SLOT_RESOLVING;
           end
           if (slot[p].state == SLOT_RESOLVING && sent_end && !send_pending && send_parity == 1'(p)) begin
@@ -878,18 +912,21 @@ module topo_cluster_engine
   end
 
   assign busy = labeling || chunk_valid || result_valid || slot[0].state != SLOT_FREE || slot[1].state != SLOT_FREE
-                || pending_count != 2'd0;
+                || pending_count != 2'd0 || (|stale);
 
-  // At the link rate a table set is free for a new event, or taken from a
-  // truncated one. Both can still be held after a repeated parity or by
-  // result words that the port did not take.
+  // At the link rate a table set is free for a new event. Both can still be
+  // held by complete events after a repeated parity or by result words that
+  // the port did not take. A word held in the output register counts even
+  // in the cycle in which the next event's results start.
   logic                      result_wait;
 
   always_ff @(posedge clk) begin
-    if (rst || resolve_start || send_discard_start) begin
+    if (rst) begin
       result_wait <= 1'b0;
     end else if (result_valid && !result_ready) begin
       result_wait <= 1'b1;
+    end else if (resolve_start) begin
+      result_wait <= 1'b0;
     end
   end
 
@@ -910,36 +947,34 @@ module topo_cluster_engine
 
   assert property (@(posedge clk) disable iff (rst) opening_drain |-> drain_run < 4'(ROW_CHUNKS + 4));
 
-  // A truncated event settles once its records have left the flush window.
-  // The window and the label line hold at most 48 of them (16 and 32 pairs),
-  // and at worst all go to one bank at a take a cycle (48), then the drain's
-  // last step (1), the bank pipeline (2) and the step into SLOT_READY (1)
-  // follow. The union loop (3) and a fold in progress (6) end meanwhile,
-  // since the queued unions and folds were dropped at the abort. Two pending
-  // statuses and their end words, each pair with its start, take 6 more
-  // before the queue holds the new entry. That is 58 cycles. At 640 MHz
-  // against 900 MHz the link brings 42 words in that time, so a FIFO of 64
-  // words that also holds the few words of sustained running and those of
-  // the drain wait before (12 cycles, 9 words) keeps about 10 words spare.
-  // The bound assumes that no fold of the older set still holds a bank, and
-  // a result that the port holds back lengthens the wait without bound.
-  localparam int SETTLE_BOUND = 58;
-
-  logic [5:0]                settle_run;
-
-  always_ff @(posedge clk) begin
-    if (rst || !opening_settle || result_wait) begin
-      settle_run <= 6'd0;
-    end else if (settle_run != 6'h3f) begin
-      settle_run <= settle_run + 6'd1;
-    end
+  // An aborted event's stale work ends before the event that opens next in
+  // its set makes its own first flush or union, a row later, so that the
+  // flags held clear meanwhile lose nothing of it
+  for (genvar p = 0; p < 2; p++) begin : g_stale_alone
+    assert property (@(posedge clk) disable iff (rst)
+      stale[p] |-> !(flush_valid[0] && flush_parity[0] == 1'(p)) && !(flush_valid[1] && flush_parity[1] == 1'(p))
+                   && !((|union_request) && union_request_parity == 1'(p)));
   end
 
-  assert property (@(posedge clk) disable iff (rst) opening_settle && !result_wait |-> settle_run < 6'(SETTLE_BOUND));
+  // The stale work is the union loop (3 cycles), a fold already started
+  // (6) and the bank operations already taken (2), which overlap
+  localparam int STALE_BOUND = 7;
 
+  logic [3:0]                stale_run [2];
 
-  // a pending status is queued only behind an older event, never sent twice
-  assert property (@(posedge clk) disable iff (rst) accept && opening && set_reuse |-> slot[!open_set].state != SLOT_FREE);
+  for (genvar p = 0; p < 2; p++) begin : g_stale_bound
+    always_ff @(posedge clk) begin
+      if (rst || !stale[p]) begin
+        stale_run[p] <= 4'd0;
+      end else if (stale_run[p] != 4'hf) begin
+        stale_run[p] <= stale_run[p] + 4'd1;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst) stale[p] |-> stale_run[p] < 4'(STALE_BOUND));
+  end
+
+  // a pending status is never sent twice
   assert property (@(posedge clk) disable iff (rst) pending_start |-> pending_count != 2'd0);
 
   // The resolver's reads and its write-back use the closed event's tables,
@@ -956,7 +991,7 @@ module topo_cluster_engine
 
   // one event at a time in the resolver and the result words
   assert property (@(posedge clk) disable iff (rst)
-    resolve_start || send_discard_start || pending_start |-> !resolver_busy && !resolver_done && !sending && !send_pending);
+    resolve_start || pending_start |-> !resolver_busy && !resolver_done && !sending && !send_pending);
 
   // at most 3 stall cycles from one row's first chunk to the next
   logic [2:0]                row_stalls;
@@ -973,12 +1008,11 @@ module topo_cluster_engine
 
   assert property (@(posedge clk) disable iff (rst) boundary_stall || drain_wait |-> row_stalls < 3'd3);
 
-  // A first word may also wait for a set, for the settling of a truncated
-  // event and for the drain, each bounded above. Any other wait is the
-  // labeler's, within its stalls.
+  // A first word may also wait for a set and for the drain, each bounded
+  // above. Any other wait is the labeler's, within its stalls.
   logic                      first_word_wait;
 
-  assign first_word_wait = opening_blocked || opening_settle || opening_drain;
+  assign first_word_wait = opening_blocked || opening_drain;
 
   generate
     if (CELLS_PER_CYCLE == 8) begin : g_ready_check

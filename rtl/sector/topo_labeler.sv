@@ -762,9 +762,8 @@ module topo_labeler
         between_events <= chunk_row == 5'd31 && chunk_row_last;
       end
 
-      if (abort) begin
-        drain_count <= 4'(ROW_CHUNKS + 1);
-      end else if (chunk_take && chunk_row == 5'd31 && chunk_row_last) begin
+      // An abort needs no drain, since its records are dropped below
+      if (chunk_take && chunk_row == 5'd31 && chunk_row_last) begin
         drain_count <= 4'(ROW_CHUNKS + 1);
       end else if (advance && drain_count != 4'd0) begin
         drain_count <= drain_count - 4'd1;
@@ -805,6 +804,11 @@ module topo_labeler
           tag = label_line[i];
           slot = slot_line[i];
         end
+        // the aborted event's labels and records are never read
+        if (abort && tag.parity == event_parity) begin
+          tag.valid = 1'b0;
+          slot.valid = 1'b0;
+        end
         tag.label = rewrite(rewrite_in, tag.parity, tag.label);
         label_line[i] <= tag;
         slot_line[i] <= slot;
@@ -828,6 +832,9 @@ module topo_labeler
         end else begin
           slot = window[i];
           slot.valid = slot.valid && !taken[i];
+        end
+        if (abort && slot.parity == event_parity) begin
+          slot.valid = 1'b0;
         end
         slot.label = rewrite(rewrite_in, slot.parity, slot.label);
         window[i] <= slot;
