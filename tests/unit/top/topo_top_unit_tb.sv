@@ -212,6 +212,7 @@ module topo_top_unit_tb;
   int          slots_left = 0;
   longint      last_frame_end = 0;
   int          responses_right_after_frame = 0;
+  logic        response_at [longint];
 
   // The synchronous reset reaches the port a few cycles after core_rst_n falls
   int reset_cycles = 0;
@@ -241,6 +242,7 @@ module topo_top_unit_tb;
         slots_left = 16;
       end else if (out_data[65:64] == OUT_RESPONSE) begin
         responses.push_back(out_data[63:0]);
+        response_at[cycle] = 1'b1;
         if (cycle == last_frame_end + 1) begin
           responses_right_after_frame++;
         end
@@ -538,6 +540,9 @@ module topo_top_unit_tb;
     logic [5:0] cut_flags [8];
     logic [5:0] no_flags [8];
     int         ids [4];
+    logic       cut_everywhere [4];
+    logic       framed [4];
+    string      order;
     int         start;
 
     column = own % 4;
@@ -592,16 +597,40 @@ module topo_top_unit_tb;
     end
     script_send();
 
+    // C and F go in opening order. D and E are cut short by every sector that
+    // started them, so their frames may go ahead of any older event.
     ids = '{c_id, d_id, e_id, f_id};
-    foreach (ids[i]) begin
+    cut_everywhere = '{1'b0, 1'b1, 1'b1, 1'b0};
+    framed = '{1'b0, 1'b0, 1'b0, 1'b0};
+    order = "";
+    for (int n = 0; n < 4; n++) begin
+      int which;
+      int oldest;
       wait_frame(frame, 3000);
-      if (frame.header[63:54] != 10'(ids[i])) begin
-        fail($sformatf("meeting in column %0d: frame of event %0d, expected %0d",
-                       column, frame.header[63:54], ids[i]));
+      order = {order, $sformatf(" %0d", frame.header[63:54])};
+      which = -1;
+      oldest = -1;
+      foreach (ids[i]) begin
+        if (!framed[i] && frame.header[63:54] == 10'(ids[i])) begin
+          which = i;
+        end
+        if (!framed[i] && oldest < 0) begin
+          oldest = i;
+        end
       end
-      case (i)
+      if (which < 0) begin
+        fail($sformatf("meeting in column %0d: frame of event %0d, expected one of C to F once",
+                       column, frame.header[63:54]));
+        continue;
+      end
+      if (which != oldest && !cut_everywhere[which]) begin
+        fail($sformatf("meeting in column %0d: frame of event %0d ahead of event %0d",
+                       column, ids[which], ids[oldest]));
+      end
+      framed[which] = 1'b1;
+      case (which)
         0: check_frame(frame, c_id, c_lists, 8'hFF, 1'b0, c_flags);
-        1, 2: check_frame(frame, ids[i], no_candidates, 8'd1 << own, 1'b0, cut_flags);
+        1, 2: check_frame(frame, ids[which], no_candidates, 8'd1 << own, 1'b0, cut_flags);
         default: check_frame(frame, f_id, f_lists, 8'hFF, 1'b0, no_flags);
       endcase
     end
@@ -612,8 +641,8 @@ module topo_top_unit_tb;
       fail($sformatf("meeting in column %0d: E started %0d cycles after C in sector 0, expected %0d",
                      column, sector_start[own][e_id] - sector_start[0][c_id], column));
     end
-    $display("meeting in column %0d: sector %0d started E %0d cycles after sectors 0 and 4 started C",
-             column, own, sector_start[own][e_id] - sector_start[0][c_id]);
+    $display("meeting in column %0d: sector %0d started E %0d cycles after sectors 0 and 4 started C, frames%s",
+             column, own, sector_start[own][e_id] - sector_start[0][c_id], order);
     wait_cycles(400);
     if (frames.size() != 0) begin
       fail($sformatf("meeting in column %0d: %0d frames more than expected", column, frames.size()));
@@ -774,24 +803,70 @@ module topo_top_unit_tb;
     expected.push_back(response_word(8, 1'b0, 1'b1, 5, 4, 0));
     check_responses(expected);
 
-    // Responses during frames: packets keep coming while two events finish
-    clear_lists();
-    for (int s = 0; s < 8; s++) begin
-      lists[s] = '{90 + s, 60 + s, 30 + s};
-      sector_event(s, 10, 150 + 3 * s, flags[s], lists[s]);
-    end
-    expected.delete();
-    for (int k = 0; k < 40; k++) begin
-      send_packet(k % 8, 1'b0, 4'(k % 8), 7'h03, 16'd0);
-      expected.push_back(response_word(k % 8, 1'b0, 1'b0, k % 8, 3, 3));
-      wait_cycles(9);
-    end
-    wait_frame(frame, 2000);
-    check_frame(frame, 10, lists, 8'hFF, 1'b0, flags);
-    wait_responses(40, 3000);
-    check_responses(expected);
-    if (responses_right_after_frame == 0) begin
-      fail("no response was held back by a frame");
+    // Responses during frames: every sector cuts event 11 short and sends its
+    // status while event 10 is framed, so the frame of event 11 is due as soon
+    // as that frame ends. One waiting response must take the cycle after the
+    // frame of event 10, and the frame of event 11 must start in the cycle
+    // after that.
+    begin
+      int         cut_lists [8][$];
+      logic [5:0] cut_flags [8];
+      frame_t     cut_frame;
+      longint     frame_end;
+      int         held_before;
+      int         read_addr [4];
+      int         read_data [4];
+      clear_lists();
+      script_clear();
+      for (int s = 0; s < 8; s++) begin
+        lists[s] = '{90 + s, 60 + s, 30 + s};
+        cut_lists[s].delete();
+        cut_flags[s] = 6'h01;
+        script(s, command(4'd1, 76'd10));
+        script_at(s, 100);
+        script(s, command(4'd1, 76'd11));
+        script_at(s, 150 + 3 * s);
+        script_list(s, 10, flags[s], lists[s]);
+        script_at(s, 195);
+        script_list(s, 11, cut_flags[s], cut_lists[s]);
+      end
+      script_send();
+
+      // Four reads of top registers, timed from the first start of event 10.
+      // The router serves them one at a time about 12 cycles apart, so one
+      // response still lands inside the frame of event 10 if the latency moves.
+      read_addr = '{0, 1, 3, 0};
+      read_data = '{16'h0180, 24, 1, 16'h0180};
+      expected.delete();
+      held_before = responses_right_after_frame;
+      while (first_start[10] == 0) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(180);
+      for (int k = 0; k < 4; k++) begin
+        send_packet(k, 1'b0, 4'd8, 7'(read_addr[k]), 16'd0);
+        expected.push_back(response_word(8, 1'b0, 1'b0, k, read_addr[k], read_data[k]));
+      end
+
+      wait_frame(frame, 2000);
+      check_frame(frame, 10, lists, 8'hFF, 1'b0, flags);
+      wait_frame(cut_frame, 2000);
+      check_frame(cut_frame, 11, cut_lists, 8'hFF, 1'b0, cut_flags);
+      wait_responses(4, 1000);
+      check_responses(expected);
+      frame_end = frame.header_cycle + 16;
+      $display("responses during frames: frames of events 10 and 11 at %0d and %0d cycles after the first start of event 10",
+               frame.header_cycle - first_start[10], cut_frame.header_cycle - first_start[10]);
+      if (!response_at.exists(frame_end + 1)) begin
+        fail("no response in the cycle after the frame of event 10");
+      end
+      if (cut_frame.header_cycle != frame_end + 2) begin
+        fail($sformatf("header of event 11 %0d cycles after the last slot of event 10, expected 2",
+                       cut_frame.header_cycle - frame_end));
+      end
+      if (responses_right_after_frame == held_before) begin
+        fail("no response was held back by a frame");
+      end
     end
 
     // Back-to-back events: the early sectors start the next event while the
