@@ -1,18 +1,12 @@
 // One column of the result spine. It merges the candidate ports of its north
 // and south sectors with the stream from the column to the west and passes one
-// word a cycle east, for the event that the formatter frames next, which it
-// names by EVENT_ID. Responses go first, then status words of that event. A
-// candidate goes only when every input shows a candidate or has ended the
-// event, and then the largest key wins, so the merged stream stays sorted.
-// Words are told apart by EVENT_ID: status and end words carry it, and a
-// candidate belongs to the status word before it on its input. An input has
-// ended the event when it shows its end word or a word of a later event, or
-// when every sector it carries is silent for the event (no start within the
-// mask window). Words of earlier events, and words of the event from a silent
-// sector, are dropped, but once the merged end word has gone every word of
-// another event waits. Once every input has ended, one merged end word goes
-// on. Stream words carry the sector number above the port word, except the
-// merged end word, which carries 0.
+// word a cycle east. Responses go first and status words of any event next,
+// while candidates move only for the event that the formatter names, the
+// largest key first once every input shows one of that event or has ended it.
+// Sector end words are taken at once and only recorded, and one merged end
+// word goes on when every input has ended the named event. The candidates of
+// an event that a sector aborted and opened again under the same EVENT_ID are
+// dropped, since the first copy has ended it.
 module topo_column_stage
   import topo_pkg::*;
 #(
@@ -29,7 +23,7 @@ module topo_column_stage
   output logic                  south_ready,
 
   input  logic                  west_valid,
-  input  logic [CAND_BITS+2:0]  west_data,
+  input  logic [CAND_BITS+12:0] west_data,
   output logic                  west_ready,
 
   input  logic                  current_valid,
@@ -37,13 +31,16 @@ module topo_column_stage
   input  logic [7:0]            silent,
 
   output logic                  out_valid,
-  output logic [CAND_BITS+2:0]  out_data,
+  output logic [CAND_BITS+12:0] out_data,
   input  logic                  out_ready,
 
   output logic                  empty
 );
 
-  localparam int WORD_BITS = CAND_BITS + 3;
+  // Stream word: EVENT_ID, sector, port word
+  localparam int WORD_BITS = CAND_BITS + 13;
+  localparam int SECTOR_LOW = CAND_BITS;
+  localparam int ID_LOW = CAND_BITS + 3;
   localparam int NORTH = 0;
   localparam int SOUTH = 1;
   localparam int WEST = 2;
@@ -57,8 +54,7 @@ module topo_column_stage
   logic [WORD_BITS-1:0] head [3];
   logic [2:0]           pop;
   logic [2:0]           input_empty;
-  logic [CAND_BITS-1:0] north_head;
-  logic [CAND_BITS-1:0] south_head;
+  logic [CAND_BITS-1:0] port_head [2];
 
   // Input queues
   topo_spine_queue #(
@@ -72,7 +68,7 @@ module topo_column_stage
     .in_data(north_data),
     .in_ready(north_ready),
     .head_valid(head_valid[NORTH]),
-    .head_data(north_head),
+    .head_data(port_head[NORTH]),
     .head_next(),
     .pop(pop[NORTH]),
     .empty(input_empty[NORTH])
@@ -89,14 +85,11 @@ module topo_column_stage
     .in_data(south_data),
     .in_ready(south_ready),
     .head_valid(head_valid[SOUTH]),
-    .head_data(south_head),
+    .head_data(port_head[SOUTH]),
     .head_next(),
     .pop(pop[SOUTH]),
     .empty(input_empty[SOUTH])
   );
-
-  assign head[NORTH] = {NORTH_SECTOR, north_head};
-  assign head[SOUTH] = {SOUTH_SECTOR, south_head};
 
   if (HAS_WEST) begin : g_west
     topo_spine_queue #(
@@ -129,9 +122,34 @@ module topo_column_stage
     return (distance != 10'd0) && !distance[9];
   endfunction
 
-  // EVENT_ID of the candidates on each input, from the status word before them
-  logic [9:0] list_id_q [3];
-  logic [2:0] list_known_q;
+  // Last status or end word taken from each sector input. A candidate belongs
+  // to the status word before it, which is always the last one taken.
+  logic [9:0] last_id_q [2];
+  logic [1:0] last_known_q;
+  logic [1:0] last_end_q;
+
+  // The last status taken came right after the end word of its own event
+  logic [1:0] reopened_q;
+
+  for (genvar i = 0; i < 2; i++) begin : g_port_word
+    logic [1:0] kind;
+    logic [9:0] word_id;
+    assign kind = port_head[i][CAND_BITS-1:CAND_BITS-2];
+    assign word_id = (kind == KIND_CANDIDATE) ? last_id_q[i] : port_head[i][63:54];
+    assign head[i] = {word_id, (i == NORTH) ? NORTH_SECTOR : SOUTH_SECTOR, port_head[i]};
+  end
+
+  // Last merged end word taken from the west
+  logic [9:0] west_end_id_q;
+  logic       west_end_known_q;
+
+  // The records are forgotten when the last event held goes. EVENT_IDs may
+  // start again anywhere after that (a restarted run), and an old record
+  // could then read as later than the next event and end it at once.
+  logic held_q;
+  logic forget;
+
+  assign forget = held_q && !current_valid;
 
   // The merged end word of the current event has gone east
   logic       sent_end_q;
@@ -145,9 +163,25 @@ module topo_column_stage
   logic [2:0] is_status;
   logic [2:0] is_candidate;
   logic [2:0] is_end;
-  logic [2:0] is_stale;
+  logic [2:0] is_dropped;
   logic [2:0] has_ended;
   logic [2:0] input_silent;
+  logic [2:0] recorded_end;
+  logic [2:0] candidate_known;
+  logic [2:0] copy;
+  logic [2:0] named_candidate;
+
+  // An input that has ended the current event stays ended, even if a word
+  // with an older EVENT_ID is taken from it after that
+  logic [2:0] ended_q;
+  logic [9:0] ended_id_q;
+  logic [2:0] still_ended;
+
+  assign still_ended = (ended_id_q == current_id) ? ended_q : 3'd0;
+
+  // West words carry their own EVENT_ID, and copies never reach the west input
+  assign candidate_known = {1'b1, last_known_q};
+  assign copy = {1'b0, reopened_q};
 
   // Silent stays low until the mask window has closed, so an input never
   // ends early on a sector that may still start
@@ -156,36 +190,43 @@ module topo_column_stage
   assign input_silent[WEST] = &(silent | ~WEST_SECTORS);
 
   always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      recorded_end[i] = last_known_q[i]
+                      && (((last_end_q[i] || reopened_q[i]) && last_id_q[i] == current_id)
+                          || later_id(last_id_q[i], current_id));
+    end
+    recorded_end[WEST] = west_end_known_q
+                       && (west_end_id_q == current_id || later_id(west_end_id_q, current_id));
+  end
+
+  always_comb begin
     for (int i = 0; i < 3; i++) begin
       logic [1:0] kind;
       logic [2:0] sector;
-      logic       event_word;
-      logic       marked;
       logic [9:0] word_id;
       logic       known;
+      logic       named;
       logic       later;
-      logic       current;
-      logic       silent_word;
+      logic       ending_word;
       kind = head[i][CAND_BITS-1:CAND_BITS-2];
-      sector = head[i][WORD_BITS-1:WORD_BITS-3];
-      event_word = head_valid[i] && (kind != KIND_RESPONSE);
-      marked = (kind == KIND_STATUS) || (kind == KIND_END);
-      word_id = marked ? head[i][63:54] : list_id_q[i];
-      known = marked || list_known_q[i];
-      // Once the merged end word has gone, a word of another event waits for
-      // the formatter to name its event
-      later = event_word && current_valid && known && (word_id != current_id)
-            && (finished || later_id(word_id, current_id));
-      current = event_word && current_valid && known && (word_id == current_id) && !finished;
-      // Merged end words from the west read sector 0, so they must survive a
-      // silent sector 0
-      silent_word = silent[sector] && !(i == WEST && kind == KIND_END);
+      sector = head[i][SECTOR_LOW +: 3];
+      word_id = head[i][ID_LOW +: 10];
+      known = candidate_known[i];
+      named = current_valid && (word_id == current_id);
+      later = current_valid && later_id(word_id, current_id);
+      // Status words on the west stream end nothing, the merged end word does
+      ending_word = (i == WEST) ? (kind == KIND_CANDIDATE || kind == KIND_END)
+                                : (kind != KIND_RESPONSE);
       is_response[i] = head_valid[i] && (kind == KIND_RESPONSE);
-      is_status[i] = current && !silent_word && (kind == KIND_STATUS);
-      is_candidate[i] = current && !silent_word && (kind == KIND_CANDIDATE);
-      is_end[i] = current && !silent_word && (kind == KIND_END);
-      is_stale[i] = event_word && !later && !(current && !silent_word);
-      has_ended[i] = is_end[i] || later || input_silent[i];
+      is_status[i] = head_valid[i] && (kind == KIND_STATUS);
+      is_end[i] = head_valid[i] && (kind == KIND_END);
+      named_candidate[i] = head_valid[i] && (kind == KIND_CANDIDATE) && known && named;
+      is_candidate[i] = named_candidate[i] && !silent[sector] && !finished && !copy[i];
+      // Candidates of a later event wait for it to be named
+      is_dropped[i] = head_valid[i] && (kind == KIND_CANDIDATE) && !is_candidate[i]
+                    && (copy[i] || !(known && later));
+      has_ended[i] = still_ended[i] || recorded_end[i] || (is_end[i] && named)
+                   || (head_valid[i] && ending_word && later) || input_silent[i];
     end
     if (!HAS_WEST) begin
       has_ended[WEST] = 1'b1;
@@ -221,7 +262,7 @@ module topo_column_stage
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      key[i] = {head[i][63:47], ~head[i][WORD_BITS-1:WORD_BITS-3]};
+      key[i] = {head[i][63:47], ~head[i][SECTOR_LOW +: 3]};
     end
     south_over_north = at_least(key[SOUTH], key[NORTH]);
     west_over_north = at_least(key[WEST], key[NORTH]);
@@ -289,9 +330,14 @@ module topo_column_stage
     end
   end
 
-  // Choose this cycle's word
+  // Choose this cycle's word. A run of status words of later events could
+  // hold the merge past its deadline, so a candidate or merged end word that
+  // is ready takes every second cycle from them.
   logic                 advance;
   logic                 all_ended;
+  logic                 candidate_ready;
+  logic                 end_ready;
+  logic                 status_sent_q;
   logic                 send_response;
   logic                 send_status;
   logic                 send_candidate;
@@ -301,13 +347,14 @@ module topo_column_stage
 
   assign advance = !out_valid || out_ready;
   assign all_ended = &has_ended;
+  assign candidate_ready = (&(is_candidate | has_ended)) && (|is_candidate);
+  assign end_ready = all_ended && current_valid && !finished;
 
   assign send_response = |is_response;
-  assign send_status = !send_response && (|is_status);
-  assign send_candidate = !send_response && !send_status
-                        && (&(is_candidate | has_ended)) && (|is_candidate);
-  assign send_end = !send_response && !send_status && all_ended
-                  && current_valid && !finished;
+  assign send_status = !send_response && (|is_status)
+                     && !((candidate_ready || end_ready) && status_sent_q);
+  assign send_candidate = !send_response && !send_status && candidate_ready;
+  assign send_end = !send_response && !send_status && end_ready;
 
   always_comb begin
     if (send_response) begin
@@ -328,13 +375,11 @@ module topo_column_stage
     end
   end
 
+  // End words and dropped candidates are taken whatever goes east
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      pop[i] = is_stale[i];
+      pop[i] = is_end[i] || is_dropped[i];
       if (advance && (send_response || send_status || send_candidate) && pick[i]) begin
-        pop[i] = 1'b1;
-      end
-      if (advance && send_end && is_end[i]) begin
         pop[i] = 1'b1;
       end
     end
@@ -347,20 +392,37 @@ module topo_column_stage
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
+      status_sent_q <= 1'b0;
       sent_end_q <= 1'b0;
-      list_known_q <= '0;
+      last_known_q <= '0;
+      reopened_q <= '0;
+      west_end_known_q <= 1'b0;
+      held_q <= 1'b0;
+      ended_q <= '0;
       last_response_q <= 2'd2;
     end else begin
+      held_q <= current_valid;
+      ended_q <= current_valid ? has_ended : 3'd0;
       if (advance) begin
         out_valid_q <= send_response || send_status || send_candidate || send_end;
+        status_sent_q <= send_status;
       end
       if (advance && send_end) begin
         sent_end_q <= 1'b1;
       end
-      for (int i = 0; i < 3; i++) begin
-        if (pop[i] && head[i][CAND_BITS-1:CAND_BITS-2] == KIND_STATUS) begin
-          list_known_q[i] <= 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        if (pop[i] && (is_status[i] || is_end[i])) begin
+          last_known_q[i] <= 1'b1;
+          reopened_q[i] <= is_status[i] && last_known_q[i] && last_end_q[i]
+                         && (last_id_q[i] == port_head[i][63:54]);
+        end else if (forget) begin
+          last_known_q[i] <= 1'b0;
         end
+      end
+      if (pop[WEST] && is_end[WEST]) begin
+        west_end_known_q <= 1'b1;
+      end else if (forget) begin
+        west_end_known_q <= 1'b0;
       end
       if (advance && send_response) begin
         last_response_q <= response_pick[WEST] ? 2'd2 : (response_pick[SOUTH] ? 2'd1 : 2'd0);
@@ -369,25 +431,43 @@ module topo_column_stage
   end
 
   always_ff @(posedge clk) begin
+    ended_id_q <= current_id;
     if (advance && send_end) begin
       sent_id_q <= current_id;
     end
-    for (int i = 0; i < 3; i++) begin
-      if (pop[i] && head[i][CAND_BITS-1:CAND_BITS-2] == KIND_STATUS) begin
-        list_id_q[i] <= head[i][63:54];
+    for (int i = 0; i < 2; i++) begin
+      if (pop[i] && (is_status[i] || is_end[i])) begin
+        last_id_q[i] <= port_head[i][63:54];
+        last_end_q[i] <= is_end[i];
       end
+    end
+    if (pop[WEST] && is_end[WEST]) begin
+      west_end_id_q <= head[WEST][ID_LOW +: 10];
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       if (send_end) begin
-        out_data_q <= {3'd0, KIND_END, current_id[0], current_id, 54'd0};
+        out_data_q <= {current_id, 3'd0, KIND_END, current_id[0], current_id, 54'd0};
       end else begin
         out_data_q <= picked_word;
       end
     end
   end
+
+  // Merge checks
+  for (genvar i = 0; i < 2; i++) begin : g_port_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      head_valid[i] && port_head[i][CAND_BITS-1:CAND_BITS-2] == KIND_CANDIDATE && last_known_q[i]
+      |-> !last_end_q[i]);
+  end
+
+  // A candidate of the named event on an input that has ended it, such as one
+  // of a reopened copy, is dropped and never merged
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (is_candidate & has_ended) == 3'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (named_candidate & has_ended & ~is_dropped) == 3'd0);
 
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;

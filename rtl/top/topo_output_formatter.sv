@@ -1,49 +1,50 @@
 // Frame timing and the output port. Every EVENT_ID that a sector starts takes
-// one of eight slots with its own deadline count and start mask, and the
-// events are framed one at a time in the order they opened, each when its
-// merged end word arrives or at its deadline. The column stages merge only the
-// next event, which we name to them by EVENT_ID, together with the sectors
-// that have not started it within 64 cycles. An event that no sector sent a
-// status for gets no frame, and with every slot taken a new start replaces an
-// event that each of its sectors has cut short.
+// one of eight slots with its own deadline count, start mask and first status
+// of each sector, and with every slot taken a new start replaces an event that
+// each of its sectors has cut short. The oldest event held is named to the
+// column stages, which merge its candidates alone, and it is framed when its
+// merged end word arrives, at its own deadline, or earlier when the slots
+// behind it would otherwise miss theirs. An event that every starter has cut
+// short needs no merge, so its frame of empty slots may go ahead of older
+// events, or it is dropped when no sector sent its status.
 module topo_output_formatter
   import topo_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst,
+  input  logic                  clk,
+  input  logic                  rst,
 
-  input  logic                 in_valid,
-  input  logic [CAND_BITS+2:0] in_data,
-  output logic                 in_ready,
+  input  logic                  in_valid,
+  input  logic [CAND_BITS+12:0] in_data,
+  output logic                  in_ready,
 
-  input  logic [7:0]           start_valid,
-  input  logic [79:0]          start_id,
-  output logic                 current_valid,
-  output logic [9:0]           current_id,
-  output logic [7:0]           silent,
+  input  logic [7:0]            start_valid,
+  input  logic [79:0]           start_id,
+  output logic                  current_valid,
+  output logic [9:0]            current_id,
+  output logic [7:0]            silent,
 
-  input  logic                 router_response_valid,
-  input  logic [63:0]          router_response,
-  output logic                 router_response_ready,
-  output logic                 response_arrived,
-  output logic [7:0]           response_fill,
+  input  logic                  router_response_valid,
+  input  logic [63:0]           router_response,
+  output logic                  router_response_ready,
+  output logic                  response_arrived,
+  output logic [7:0]            response_fill,
 
-  output logic                 push,
-  output logic [2:0]           push_sector,
-  output logic [63:0]          push_payload,
-  output logic [1:0][19:0]     push_keys,
-  output logic                 shift_out,
-  input  logic                 sorter_head_valid,
-  input  logic [63:0]          sorter_head_payload,
-  input  logic                 sorter_empty,
+  output logic                  push,
+  output logic [2:0]            push_sector,
+  output logic [63:0]           push_payload,
+  output logic [1:0][19:0]      push_keys,
+  output logic                  shift_out,
+  input  logic                  sorter_head_valid,
+  input  logic [63:0]           sorter_head_payload,
+  input  logic                  sorter_empty,
 
-  output logic                 frame_started,
-  output logic                 frame_late,
+  output logic                  frame_started,
+  output logic                  frame_late,
 
-  output logic                 out_valid,
-  output logic [OUT_BITS-1:0]  out_data,
+  output logic                  out_valid,
+  output logic [OUT_BITS-1:0]   out_data,
 
-  output logic                 empty
+  output logic                  empty
 );
 
   // Frame deadline. The last frame word must leave within 600 cycles of the
@@ -76,7 +77,13 @@ module topo_output_formatter
   // column 3, so an event is replaced only once it is 4 cycles old
   localparam logic [9:0] SETTLED = DEADLINE_COUNT - 10'd4;
 
-  localparam int WORD_BITS = CAND_BITS + 3;
+  // A frame and the response turn after it hold the output for 18 cycles
+  localparam int FRAME_TURN = 18;
+
+  // Stream word: EVENT_ID, sector, port word
+  localparam int WORD_BITS = CAND_BITS + 13;
+  localparam int SECTOR_LOW = CAND_BITS;
+  localparam int ID_LOW = CAND_BITS + 3;
 
   // Input queue
   logic                 head_valid;
@@ -102,15 +109,18 @@ module topo_output_formatter
     .empty(queue_empty)
   );
 
+  logic [9:0]  head_id;
   logic [2:0]  head_sector;
   logic [1:0]  head_kind;
   logic [63:0] head_payload;
 
-  assign head_sector = head[WORD_BITS-1:WORD_BITS-3];
+  assign head_id = head[ID_LOW +: 10];
+  assign head_sector = head[SECTOR_LOW +: 3];
   assign head_kind = head[CAND_BITS-1:CAND_BITS-2];
   assign head_payload = head[63:0];
 
   logic        frame_active_q;
+  logic        early_frame_q;
   logic [3:0]  slot_q;
 
   // EVENT_ID a is later than b, within half the number range
@@ -128,8 +138,22 @@ module topo_output_formatter
   logic [7:0]             slot_cut_q [EVENT_SLOTS];
   logic [7:0]             slot_latest_q [EVENT_SLOTS];
   logic [EVENT_SLOTS-1:0] slot_older_q [EVENT_SLOTS];
-  logic [1:0]             framed_valid_q;
-  logic [9:0]             framed_id_q [2];
+
+  // EVENT_IDs of the last events framed or dropped. Early frames and drops
+  // go out of opening order, so a late start of any of them can still come.
+  localparam int HISTORY = 8;
+  logic [HISTORY-1:0]     framed_valid_q;
+  logic [9:0]             framed_id_q [HISTORY];
+
+  // First status word of each slot, per sector. A sector that aborts an event
+  // and opens it again with the same EVENT_ID sends a second one, which is
+  // ignored. Done marks a sector that will send no candidates of the event,
+  // because its status says the event was discarded or a status of a later
+  // event came first.
+  logic [4:0]             slot_flags_q [EVENT_SLOTS][8];
+  logic [7:0]             slot_seen_q [EVENT_SLOTS];
+  logic [7:0]             slot_done_q [EVENT_SLOTS];
+  logic [EVENT_SLOTS-1:0] cut_everywhere_q;
 
   // Next event, the first one opened of those held
   logic [EVENT_SLOTS-1:0] window_open;
@@ -138,12 +162,14 @@ module topo_output_formatter
   logic [9:0]             next_id;
   logic [9:0]             next_countdown;
   logic [7:0]             next_started;
+  logic [7:0]             next_seen;
   logic                   next_window;
 
   always_comb begin
     next_id = '0;
     next_countdown = '0;
     next_started = '0;
+    next_seen = '0;
     next_window = 1'b0;
     for (int k = 0; k < EVENT_SLOTS; k++) begin
       window_open[k] = slot_countdown_q[k] > WINDOW_END;
@@ -153,6 +179,7 @@ module topo_output_formatter
         next_id = next_id | slot_id_q[k];
         next_countdown = next_countdown | slot_countdown_q[k];
         next_started = next_started | slot_started_q[k];
+        next_seen = next_seen | slot_seen_q[k];
         next_window = next_window | window_open[k];
       end
     end
@@ -173,8 +200,8 @@ module topo_output_formatter
   logic [9:0]             offer_wait [8];
   logic [EVENT_SLOTS-1:0] match [8];
   logic [7:0]             matched;
-  logic [7:0]             stale;
   logic [7:0]             fresh;
+  logic                   new_stale;
   logic [7:0]             joining;
   logic [7:0]             processed;
   logic                   new_any;
@@ -185,7 +212,6 @@ module topo_output_formatter
   logic [EVENT_SLOTS-1:0] target;
   logic                   allocate;
 
-
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       offer_valid[s] = start_valid[s] || hold_valid_q[s];
@@ -195,10 +221,7 @@ module topo_output_formatter
         match[s][k] = slot_valid_q[k] && (slot_id_q[k] == offer_id[s]);
       end
       matched[s] = |match[s];
-      // A late start of one of the last two events framed opens nothing
-      stale[s] = (framed_valid_q[0] && offer_id[s] == framed_id_q[0])
-               || (framed_valid_q[1] && offer_id[s] == framed_id_q[1]);
-      fresh[s] = offer_valid[s] && !matched[s] && !stale[s];
+      fresh[s] = offer_valid[s] && !matched[s];
     end
 
     // One new event a cycle, the lowest sector's
@@ -214,6 +237,16 @@ module topo_output_formatter
     end
     for (int s = 0; s < 8; s++) begin
       joining[s] = fresh[s] && (offer_id[s] == new_id);
+    end
+
+    // A late start of an event framed or dropped lately opens nothing. Only
+    // the chosen EVENT_ID is looked up, and other starts wait a cycle, to
+    // keep the compares with the history at eight.
+    new_stale = 1'b0;
+    for (int h = 0; h < HISTORY; h++) begin
+      if (framed_valid_q[h] && new_id == framed_id_q[h]) begin
+        new_stale = 1'b1;
+      end
     end
 
     // A free slot first, else the newest event that every starter has cut
@@ -241,10 +274,10 @@ module topo_output_formatter
         target = EVENT_SLOTS'(1) << k;
       end
     end
-    allocate = new_any && (target != '0);
+    allocate = new_any && !new_stale && (target != '0);
 
     for (int s = 0; s < 8; s++) begin
-      processed[s] = offer_valid[s] && (matched[s] || stale[s] || (allocate && joining[s]));
+      processed[s] = offer_valid[s] && (matched[s] || (joining[s] && (allocate || new_stale)));
     end
   end
 
@@ -252,39 +285,87 @@ module topo_output_formatter
 
   assign new_countdown = (new_wait < DEADLINE_COUNT) ? DEADLINE_COUNT - new_wait : 10'd0;
 
-  // Status and end words by EVENT_ID. A candidate belongs to the status word
-  // before it in the stream.
-  logic [9:0] list_id_q;
-  logic       list_known_q;
-  logic [9:0] head_id;
-  logic       head_known;
-  logic       head_event;
-  logic       head_current;
-  logic       head_later;
-
-  assign head_event = head_valid && (head_kind != KIND_RESPONSE);
-  assign head_id = (head_kind == KIND_CANDIDATE) ? list_id_q : head_payload[63:54];
-  assign head_known = (head_kind != KIND_CANDIDATE) || list_known_q;
-  assign head_current = head_event && next_valid && head_known && (head_id == next_id);
-  assign head_later = head_event && next_valid && head_known && later_id(head_id, next_id);
-
-  // Header flags of the next event, kept with its EVENT_ID so that they
-  // start empty whenever the next event changes
-  logic [4:0] flags_q [8];
-  logic [7:0] status_seen_q;
-  logic [9:0] flags_id_q;
-  logic       flags_fresh;
-  logic [4:0] flags_now [8];
-  logic [7:0] status_seen_now;
-  logic       status_taken;
-
-  assign flags_fresh = (flags_id_q == next_id);
-  assign status_seen_now = flags_fresh ? status_seen_q : 8'd0;
-  assign status_taken = head_current && (head_kind == KIND_STATUS);
+  // Words by the EVENT_ID they carry. A status word comes after slot k's
+  // event when its own event opened after k, or when it is held nowhere and
+  // its EVENT_ID is later.
+  logic [EVENT_SLOTS-1:0] head_match;
+  logic [EVENT_SLOTS-1:0] head_after;
+  logic                   head_event;
+  logic                   head_named;
+  logic                   status_arrived;
+  logic                   status_done;
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      flags_now[k] = flags_fresh ? flags_q[k] : 5'd0;
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      head_match[k] = slot_valid_q[k] && (slot_id_q[k] == head_id);
+    end
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      head_after[k] = (head_match != '0) ? ((head_match & slot_older_q[k]) != '0)
+                                         : later_id(head_id, slot_id_q[k]);
+    end
+  end
+
+  assign head_event = head_valid && (head_kind != KIND_RESPONSE);
+  assign head_named = head_event && ((head_match & next_slot) != '0);
+  assign status_arrived = head_valid && (head_kind == KIND_STATUS);
+
+  // A discarded event sends no candidates. RESET_DISCARD also marks the first
+  // status after a core reset, of an event that may well be whole, so it
+  // counts only with CANDIDATES at 0.
+  assign status_done = (head_payload[39:35] == 5'd0) && (head_payload[48] || head_payload[52]);
+
+  // Events cut short everywhere, the oldest first. Those with a status get an
+  // early frame and the others are dropped.
+  logic [EVENT_SLOTS-1:0] counted_any;
+  logic [EVENT_SLOTS-1:0] early_ready;
+  logic [EVENT_SLOTS-1:0] early_slot;
+  logic [EVENT_SLOTS-1:0] drop_ready;
+  logic [EVENT_SLOTS-1:0] drop_slot;
+
+  always_comb begin
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      counted_any[k] = (slot_started_q[k] & slot_seen_q[k]) != 8'd0;
+    end
+    early_ready = cut_everywhere_q & counted_any;
+    drop_ready = cut_everywhere_q & ~counted_any;
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      early_slot[k] = early_ready[k]
+                    && (&(slot_older_q[k] | ~early_ready | (EVENT_SLOTS'(1) << k)));
+      drop_slot[k] = drop_ready[k]
+                   && (&(slot_older_q[k] | ~drop_ready | (EVENT_SLOTS'(1) << k)));
+    end
+  end
+
+  // Deadlines of the slots behind the named one. A slot with p older slots
+  // held is framed after their p frames, so the named frame starts at the
+  // latest when that slot's countdown is down to 18 p, and an early frame,
+  // which goes ahead of all of them, needs 18 cycles more. The compares are
+  // registered with one cycle to spare. They are stale for a cycle after a
+  // slot leaves, so the deadline compare is ignored then, and early frames
+  // wait a cycle after a new slot, whose compare is not in yet.
+  logic [2:0]             position [EVENT_SLOTS];
+  logic [9:0]             frames_ahead [EVENT_SLOTS];
+  logic [EVENT_SLOTS-1:0] behind_due;
+  logic                   early_room;
+  logic                   behind_due_q;
+  logic                   early_room_q;
+  logic                   slot_left_q;
+
+  always_comb begin
+    early_room = 1'b1;
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      position[k] = '0;
+      for (int j = 0; j < EVENT_SLOTS; j++) begin
+        if (j != k && slot_valid_q[j] && slot_older_q[j][k]) begin
+          position[k] = position[k] + 3'd1;
+        end
+      end
+      frames_ahead[k] = 10'(FRAME_TURN) * {7'd0, position[k]};
+      behind_due[k] = slot_valid_q[k] && (position[k] != 3'd0)
+                    && (slot_countdown_q[k] <= frames_ahead[k] + 10'd2);
+      if (slot_valid_q[k] && slot_countdown_q[k] <= frames_ahead[k] + 10'(FRAME_TURN + 4)) begin
+        early_room = 1'b0;
+      end
     end
   end
 
@@ -296,16 +377,51 @@ module topo_output_formatter
   logic discard;
   logic start_on_end;
   logic start_on_deadline;
+  logic start_named;
+  logic start_early;
   logic start;
+  logic deadline;
+  logic named_due;
+  logic drop;
   logic [EVENT_SLOTS-1:0] closing;
+  logic [EVENT_SLOTS-1:0] frame_slot;
 
-  assign end_arrived = head_current && (head_kind == KIND_END);
-  assign discard = end_arrived && (status_seen_now == 8'd0);
+  assign end_arrived = head_named && (head_kind == KIND_END);
+  assign discard = end_arrived && ((next_started & next_seen) == 8'd0);
   assign may_start = !frame_active_q && next_valid && !(response_turn_q && response_fill[0]);
+  assign deadline = (next_countdown == 10'd0) || (behind_due_q && !slot_left_q);
+  assign named_due = end_arrived || deadline;
   assign start_on_end = may_start && end_arrived && !discard;
-  assign start_on_deadline = may_start && (next_countdown == 10'd0) && !end_arrived;
-  assign start = start_on_end || start_on_deadline;
-  assign closing = (start || discard) ? next_slot : '0;
+  assign start_on_deadline = may_start && deadline && !end_arrived;
+  assign start_named = start_on_end || start_on_deadline;
+  assign start_early = may_start && (early_ready != '0) && early_room_q && !named_due;
+  assign start = start_named || start_early;
+  assign drop = (drop_ready != '0) && !start && !discard;
+  assign frame_slot = named_due ? next_slot : early_slot;
+
+  // One slot leaves a cycle, so that one EVENT_ID a cycle goes into the history
+  always_comb begin
+    if (start_named || discard) begin
+      closing = next_slot;
+    end else if (start_early) begin
+      closing = early_slot;
+    end else if (drop) begin
+      closing = drop_slot;
+    end else begin
+      closing = '0;
+    end
+  end
+
+  logic [9:0] closing_id;
+
+  always_comb begin
+    closing_id = '0;
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      if (closing[k]) begin
+        closing_id = closing_id | slot_id_q[k];
+      end
+    end
+  end
 
   // Response queue, without bits 31:0, which are always 0
   logic        response_push;
@@ -339,21 +455,24 @@ module topo_output_formatter
     .valid_now(response_fill)
   );
 
-  // Take the head word
+  // Take the head word. Statuses are always taken, and candidates and end
+  // words only for the named event. The sorter takes candidates during an
+  // early frame, which leaves it alone.
+  logic named_frame;
   logic take_candidate;
+
+  assign named_frame = frame_active_q && !early_frame_q;
 
   always_comb begin
     pop = 1'b0;
     take_candidate = 1'b0;
     if (spine_response) begin
       pop = response_room;
-    end else if (head_event && !head_current && !head_later) begin
+    end else if (status_arrived || (head_event && !head_named)) begin
       pop = 1'b1;
-    end else if (status_taken) begin
-      pop = 1'b1;
-    end else if (head_current && head_kind == KIND_CANDIDATE && !frame_active_q && !start) begin
-      pop = 1'b1;
-      take_candidate = 1'b1;
+    end else if (head_named && head_kind == KIND_CANDIDATE) begin
+      take_candidate = !named_frame && !start_named;
+      pop = take_candidate;
     end else if (end_arrived) begin
       pop = start_on_end || discard;
     end
@@ -374,12 +493,15 @@ module topo_output_formatter
 
   always_ff @(posedge clk) begin
     for (int copy = 0; copy < 2; copy++) begin
-      key_copy_q[copy] <= {head_next[63:47], ~head_next[WORD_BITS-1:WORD_BITS-3]};
+      key_copy_q[copy] <= {head_next[63:47], ~head_next[SECTOR_LOW +: 3]};
     end
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !push || key_copy_q == {2{head_payload[63:47], ~head_sector}});
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    push |-> next_valid && head_id == next_id);
 
   assign push_keys = key_copy_q;
 
@@ -387,10 +509,12 @@ module topo_output_formatter
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid_q <= '0;
-      framed_valid_q <= 1'b0;
+      cut_everywhere_q <= '0;
+      behind_due_q <= 1'b0;
+      early_room_q <= 1'b0;
+      slot_left_q <= 1'b0;
+      framed_valid_q <= '0;
       hold_valid_q <= '0;
-      list_known_q <= 1'b0;
-      status_seen_q <= '0;
       for (int s = 0; s < 8; s++) begin
         since_start_q[s] <= CUT_CYCLES;
       end
@@ -401,9 +525,15 @@ module topo_output_formatter
         end else if (closing[k]) begin
           slot_valid_q[k] <= 1'b0;
         end
+        // A cycle late, which keeps the wide compare off the start decision
+        cut_everywhere_q[k] <= slot_valid_q[k] && !closing[k] && !(allocate && target[k])
+                             && !window_open[k] && ((slot_started_q[k] & ~slot_done_q[k]) == 8'd0);
       end
-      if (start || discard) begin
-        framed_valid_q <= {framed_valid_q[0], 1'b1};
+      behind_due_q <= behind_due != '0;
+      early_room_q <= early_room && !allocate;
+      slot_left_q <= (closing != '0) || (allocate && (target & slot_valid_q) != '0);
+      if (closing != '0) begin
+        framed_valid_q <= {framed_valid_q[HISTORY-2:0], 1'b1};
       end
 
       for (int s = 0; s < 8; s++) begin
@@ -413,14 +543,6 @@ module topo_output_formatter
         end else if (since_start_q[s] < CUT_CYCLES) begin
           since_start_q[s] <= since_start_q[s] + 9'd1;
         end
-      end
-
-      if (pop && head_kind == KIND_STATUS) begin
-        list_known_q <= 1'b1;
-      end
-      status_seen_q <= status_seen_now;
-      if (status_taken) begin
-        status_seen_q[head_sector] <= 1'b1;
       end
     end
   end
@@ -433,6 +555,8 @@ module topo_output_formatter
         slot_started_q[k] <= joining;
         slot_cut_q[k] <= '0;
         slot_latest_q[k] <= joining;
+        slot_seen_q[k] <= '0;
+        slot_done_q[k] <= '0;
         for (int j = 0; j < EVENT_SLOTS; j++) begin
           if (j != k) begin
             slot_older_q[k][j] <= 1'b0;
@@ -454,32 +578,47 @@ module topo_output_formatter
             end
           end
         end
+        if (status_arrived && !slot_seen_q[k][head_sector]) begin
+          if (head_match[k]) begin
+            slot_seen_q[k][head_sector] <= 1'b1;
+            slot_done_q[k][head_sector] <= status_done;
+            slot_flags_q[k][head_sector] <= head_payload[52:48];
+          end else if (head_after[k]) begin
+            slot_done_q[k][head_sector] <= 1'b1;
+          end
+        end
       end
     end
-    if (start || discard) begin
-      framed_id_q[0] <= next_id;
-      framed_id_q[1] <= framed_id_q[0];
+    if (closing != '0) begin
+      for (int h = HISTORY - 1; h > 0; h--) begin
+        framed_id_q[h] <= framed_id_q[h-1];
+      end
+      framed_id_q[0] <= closing_id;
     end
 
     for (int s = 0; s < 8; s++) begin
       hold_id_q[s] <= offer_id[s];
       hold_wait_q[s] <= (offer_wait[s] < DEADLINE_COUNT) ? offer_wait[s] + 10'd1 : offer_wait[s];
     end
-
-    if (pop && head_kind == KIND_STATUS) begin
-      list_id_q <= head_payload[63:54];
-    end
-    flags_id_q <= next_id;
-    for (int k = 0; k < 8; k++) begin
-      flags_q[k] <= flags_now[k];
-    end
-    if (status_taken) begin
-      flags_q[head_sector] <= head_payload[52:48];
-    end
   end
 
   // Slot checks
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(next_slot));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(closing));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (cut_everywhere_q & ~slot_valid_q) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (closing & ~slot_valid_q) == '0);
+
+  // An early frame never pushes a slot past its own deadline
+  for (genvar k = 0; k < EVENT_SLOTS; k++) begin : g_early_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      start_early && slot_valid_q[k]
+      |-> slot_countdown_q[k] > frames_ahead[k] + 10'(FRAME_TURN + 2));
+  end
+
+  // An early frame leaves the sorter alone, so it must not hold candidates
+  // of the event that the frame takes away
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    start_early && (early_slot & next_slot) != '0 |-> sorter_empty);
 
   for (genvar k = 0; k < EVENT_SLOTS; k++) begin : g_slot_check
     for (genvar j = k + 1; j < EVENT_SLOTS; j++) begin : g_pair
@@ -488,19 +627,36 @@ module topo_output_formatter
     end
   end
 
-  // Header of the next frame
+  // Header of the next frame. A sector counts only when it is in the start
+  // mask and its status came.
   logic [63:0] header;
-  logic [7:0]  missing;
+  logic [9:0]  frame_id;
+  logic [7:0]  counted;
+  logic [4:0]  frame_flags [8];
 
   always_comb begin
-    missing = ~status_seen_now;
+    frame_id = '0;
+    counted = '0;
+    for (int s = 0; s < 8; s++) begin
+      frame_flags[s] = '0;
+    end
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      if (frame_slot[k]) begin
+        frame_id = frame_id | slot_id_q[k];
+        counted = counted | (slot_started_q[k] & slot_seen_q[k]);
+        for (int s = 0; s < 8; s++) begin
+          frame_flags[s] = frame_flags[s] | slot_flags_q[k][s];
+        end
+      end
+    end
+
     header = '0;
-    header[63:54] = next_id;
-    header[49] = |missing;
+    header[63:54] = frame_id;
+    header[49] = counted != 8'hFF;
     header[48] = start_on_deadline;
-    for (int k = 0; k < 8; k++) begin
-      header[6*k +: 5] = flags_now[k];
-      header[6*k + 5] = missing[k];
+    for (int s = 0; s < 8; s++) begin
+      header[6*s +: 5] = counted[s] ? frame_flags[s] : 5'd0;
+      header[6*s + 5] = !counted[s];
     end
   end
 
@@ -508,13 +664,14 @@ module topo_output_formatter
   logic                out_valid_q;
   logic [OUT_BITS-1:0] out_data_q;
 
-  assign shift_out = frame_active_q;
+  assign shift_out = named_frame;
   assign response_pop = !start && !frame_active_q && response_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
       frame_active_q <= 1'b0;
+      early_frame_q <= 1'b0;
       slot_q <= '0;
       response_turn_q <= 1'b0;
     end else begin
@@ -522,6 +679,7 @@ module topo_output_formatter
       response_turn_q <= frame_active_q && (slot_q == 4'd15);
       if (start) begin
         frame_active_q <= 1'b1;
+        early_frame_q <= start_early;
         slot_q <= '0;
       end else if (frame_active_q) begin
         slot_q <= slot_q + 4'd1;
@@ -536,7 +694,7 @@ module topo_output_formatter
     if (start) begin
       out_data_q <= {OUT_HEADER, header};
     end else if (frame_active_q) begin
-      if (sorter_head_valid) begin
+      if (named_frame && sorter_head_valid) begin
         out_data_q <= {OUT_CANDIDATE, sorter_head_payload};
       end else begin
         out_data_q <= {OUT_EMPTY, 64'd0};

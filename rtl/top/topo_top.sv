@@ -34,7 +34,8 @@ module topo_top
   output logic [7:0]   scan_out
 );
 
-  localparam int WORD_BITS = CAND_BITS + 3;
+  // Spine stream word: EVENT_ID, sector, port word
+  localparam int WORD_BITS = CAND_BITS + 13;
 
   // Sector ports
   logic                   link_valid [8];
