@@ -1,11 +1,13 @@
 // One column of the result spine. It merges the candidate ports of its north
 // and south sectors with the stream from the column to the west and passes one
 // word a cycle east. Responses go first and status words of any event next,
-// while candidates move only for the event that the formatter names, the
-// largest key first once every input shows one of that event or has ended it.
+// while candidates move only for the target event, the largest key first once
+// every input shows one of that event or has ended it. The target is the event
+// that the formatter names, or the one after it once the named event's merged
+// end word has gone, so the next event flows without waiting for the frame.
 // Sector end words are taken at once and only recorded, and one merged end
-// word goes on when every input has ended the named event. The candidates of
-// an event that a sector aborted and opened again under the same EVENT_ID are
+// word goes on when every input has ended the target. The candidates of an
+// event that a sector aborted and opened again under the same EVENT_ID are
 // dropped, since the first copy has ended it.
 module topo_column_stage
   import topo_pkg::*;
@@ -29,6 +31,9 @@ module topo_column_stage
   input  logic                  current_valid,
   input  logic [9:0]            current_id,
   input  logic [7:0]            silent,
+  input  logic                  following_valid,
+  input  logic [9:0]            following_id,
+  input  logic [7:0]            following_silent,
 
   output logic                  out_valid,
   output logic [CAND_BITS+12:0] out_data,
@@ -145,20 +150,99 @@ module topo_column_stage
 
   // The records are forgotten when the last event held goes. EVENT_IDs may
   // start again anywhere after that (a restarted run), and an old record
-  // could then read as later than the next event and end it at once.
-  logic held_q;
-  logic forget;
+  // could then read as later than the next event and end it at once. Words
+  // of a framed event can still come in after that, so while no event is
+  // held an end word is recorded only behind the status of its own event,
+  // and a merged end word from the west, which is always old then, never.
+  logic       held_q;
+  logic       forget;
+  logic [2:0] record;
 
   assign forget = held_q && !current_valid;
 
-  // The merged end word of the current event has gone east
-  logic       sent_end_q;
-  logic [9:0] sent_id_q;
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      record[i] = pop[i] && (is_status[i] || (is_end[i]
+                  && (current_valid || (last_known_q[i] && !last_end_q[i]
+                                        && last_id_q[i] == port_head[i][63:54]))));
+    end
+    record[WEST] = pop[WEST] && is_end[WEST] && current_valid;
+  end
+
+  // Last two merged end words sent east
+  logic [1:0] sent_valid_q;
+  logic [9:0] sent_id_q [2];
+  logic       named_sent;
+  logic       following_sent;
+
+  assign named_sent = (sent_valid_q[0] && sent_id_q[0] == current_id)
+                    || (sent_valid_q[1] && sent_id_q[1] == current_id);
+  assign following_sent = (sent_valid_q[0] && sent_id_q[0] == following_id)
+                        || (sent_valid_q[1] && sent_id_q[1] == following_id);
+
+  // Target event, registered to keep the choice off the merge path. It lags
+  // the sent list by a cycle, so the end word just sent still marks it
+  // finished in that cycle. With nothing left to send there is no target,
+  // and the EVENT_ID kept is that of the last event sent, so that candidates
+  // of later events wait and those of the events sent are dropped.
+  logic       target_valid_q;
+  logic [9:0] target_id_q;
+  logic [7:0] target_silent_q;
   logic       finished;
 
-  assign finished = sent_end_q && (sent_id_q == current_id);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      target_valid_q <= 1'b0;
+      target_silent_q <= '0;
+    end else if (current_valid && !named_sent) begin
+      target_valid_q <= 1'b1;
+      target_silent_q <= silent;
+    end else if (current_valid && following_valid && !following_sent) begin
+      target_valid_q <= 1'b1;
+      target_silent_q <= following_silent;
+    end else begin
+      target_valid_q <= 1'b0;
+      target_silent_q <= '0;
+    end
+  end
 
-  // Classify the heads against the current event
+  logic [9:0] next_target_id;
+
+  assign next_target_id = (named_sent && following_valid) ? following_id : current_id;
+
+  always_ff @(posedge clk) begin
+    target_id_q <= next_target_id;
+  end
+
+  assign finished = sent_valid_q[0] && (sent_id_q[0] == target_id_q);
+
+  // The target before this one. Sectors need not send EVENT_IDs in rising
+  // order, and the formatter may frame an event while its words are still on
+  // the way, so words of the event left behind must not count as later. They
+  // would end the new target before its own words arrive.
+  logic       previous_valid_q;
+  logic [9:0] previous_id_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || !current_valid) begin
+      previous_valid_q <= 1'b0;
+    end else if (next_target_id != target_id_q) begin
+      previous_valid_q <= held_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_target_id != target_id_q) begin
+      previous_id_q <= target_id_q;
+    end
+  end
+
+  // Word of an event after the target
+  function automatic logic after_target(input logic [9:0] id);
+    return later_id(id, target_id_q) && !(previous_valid_q && id == previous_id_q);
+  endfunction
+
+  // Classify the heads against the target event
   logic [2:0] is_response;
   logic [2:0] is_status;
   logic [2:0] is_candidate;
@@ -171,13 +255,13 @@ module topo_column_stage
   logic [2:0] copy;
   logic [2:0] named_candidate;
 
-  // An input that has ended the current event stays ended, even if a word
-  // with an older EVENT_ID is taken from it after that
+  // An input that has ended the target stays ended, even if a word with an
+  // older EVENT_ID is taken from it after that
   logic [2:0] ended_q;
   logic [9:0] ended_id_q;
   logic [2:0] still_ended;
 
-  assign still_ended = (ended_id_q == current_id) ? ended_q : 3'd0;
+  assign still_ended = (ended_id_q == target_id_q) ? ended_q : 3'd0;
 
   // West words carry their own EVENT_ID, and copies never reach the west input
   assign candidate_known = {1'b1, last_known_q};
@@ -185,18 +269,18 @@ module topo_column_stage
 
   // Silent stays low until the mask window has closed, so an input never
   // ends early on a sector that may still start
-  assign input_silent[NORTH] = silent[COLUMN];
-  assign input_silent[SOUTH] = silent[COLUMN + 4];
-  assign input_silent[WEST] = &(silent | ~WEST_SECTORS);
+  assign input_silent[NORTH] = target_silent_q[COLUMN];
+  assign input_silent[SOUTH] = target_silent_q[COLUMN + 4];
+  assign input_silent[WEST] = &(target_silent_q | ~WEST_SECTORS);
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       recorded_end[i] = last_known_q[i]
-                      && (((last_end_q[i] || reopened_q[i]) && last_id_q[i] == current_id)
-                          || later_id(last_id_q[i], current_id));
+                      && (((last_end_q[i] || reopened_q[i]) && last_id_q[i] == target_id_q)
+                          || after_target(last_id_q[i]));
     end
     recorded_end[WEST] = west_end_known_q
-                       && (west_end_id_q == current_id || later_id(west_end_id_q, current_id));
+                       && (west_end_id_q == target_id_q || after_target(west_end_id_q));
   end
 
   always_comb begin
@@ -212,8 +296,8 @@ module topo_column_stage
       sector = head[i][SECTOR_LOW +: 3];
       word_id = head[i][ID_LOW +: 10];
       known = candidate_known[i];
-      named = current_valid && (word_id == current_id);
-      later = current_valid && later_id(word_id, current_id);
+      named = target_valid_q && (word_id == target_id_q);
+      later = held_q && after_target(word_id);
       // Status words on the west stream end nothing, the merged end word does
       ending_word = (i == WEST) ? (kind == KIND_CANDIDATE || kind == KIND_END)
                                 : (kind != KIND_RESPONSE);
@@ -221,8 +305,8 @@ module topo_column_stage
       is_status[i] = head_valid[i] && (kind == KIND_STATUS);
       is_end[i] = head_valid[i] && (kind == KIND_END);
       named_candidate[i] = head_valid[i] && (kind == KIND_CANDIDATE) && known && named;
-      is_candidate[i] = named_candidate[i] && !silent[sector] && !finished && !copy[i];
-      // Candidates of a later event wait for it to be named
+      is_candidate[i] = named_candidate[i] && !target_silent_q[sector] && !finished && !copy[i];
+      // Candidates of a later event wait for it to become the target
       is_dropped[i] = head_valid[i] && (kind == KIND_CANDIDATE) && !is_candidate[i]
                     && (copy[i] || !(known && later));
       has_ended[i] = still_ended[i] || recorded_end[i] || (is_end[i] && named)
@@ -348,7 +432,7 @@ module topo_column_stage
   assign advance = !out_valid || out_ready;
   assign all_ended = &has_ended;
   assign candidate_ready = (&(is_candidate | has_ended)) && (|is_candidate);
-  assign end_ready = all_ended && current_valid && !finished;
+  assign end_ready = all_ended && target_valid_q && !finished;
 
   assign send_response = |is_response;
   assign send_status = !send_response && (|is_status)
@@ -393,7 +477,7 @@ module topo_column_stage
     if (rst) begin
       out_valid_q <= 1'b0;
       status_sent_q <= 1'b0;
-      sent_end_q <= 1'b0;
+      sent_valid_q <= '0;
       last_known_q <= '0;
       reopened_q <= '0;
       west_end_known_q <= 1'b0;
@@ -402,16 +486,18 @@ module topo_column_stage
       last_response_q <= 2'd2;
     end else begin
       held_q <= current_valid;
-      ended_q <= current_valid ? has_ended : 3'd0;
+      ended_q <= target_valid_q ? has_ended : 3'd0;
       if (advance) begin
         out_valid_q <= send_response || send_status || send_candidate || send_end;
         status_sent_q <= send_status;
       end
-      if (advance && send_end) begin
-        sent_end_q <= 1'b1;
+      if (!current_valid) begin
+        sent_valid_q <= '0;
+      end else if (advance && send_end) begin
+        sent_valid_q <= {sent_valid_q[0], 1'b1};
       end
       for (int i = 0; i < 2; i++) begin
-        if (pop[i] && (is_status[i] || is_end[i])) begin
+        if (record[i]) begin
           last_known_q[i] <= 1'b1;
           reopened_q[i] <= is_status[i] && last_known_q[i] && last_end_q[i]
                          && (last_id_q[i] == port_head[i][63:54]);
@@ -419,9 +505,9 @@ module topo_column_stage
           last_known_q[i] <= 1'b0;
         end
       end
-      if (pop[WEST] && is_end[WEST]) begin
+      if (record[WEST]) begin
         west_end_known_q <= 1'b1;
-      end else if (forget) begin
+      end else if (!current_valid) begin
         west_end_known_q <= 1'b0;
       end
       if (advance && send_response) begin
@@ -431,17 +517,18 @@ module topo_column_stage
   end
 
   always_ff @(posedge clk) begin
-    ended_id_q <= current_id;
+    ended_id_q <= target_id_q;
     if (advance && send_end) begin
-      sent_id_q <= current_id;
+      sent_id_q[1] <= sent_id_q[0];
+      sent_id_q[0] <= target_id_q;
     end
     for (int i = 0; i < 2; i++) begin
-      if (pop[i] && (is_status[i] || is_end[i])) begin
+      if (record[i]) begin
         last_id_q[i] <= port_head[i][63:54];
         last_end_q[i] <= is_end[i];
       end
     end
-    if (pop[WEST] && is_end[WEST]) begin
+    if (record[WEST]) begin
       west_end_id_q <= head[WEST][ID_LOW +: 10];
     end
   end
@@ -449,7 +536,7 @@ module topo_column_stage
   always_ff @(posedge clk) begin
     if (advance) begin
       if (send_end) begin
-        out_data_q <= {current_id, 3'd0, KIND_END, current_id[0], current_id, 54'd0};
+        out_data_q <= {target_id_q, 3'd0, KIND_END, target_id_q[0], target_id_q, 54'd0};
       end else begin
         out_data_q <= picked_word;
       end
@@ -463,7 +550,11 @@ module topo_column_stage
       |-> !last_end_q[i]);
   end
 
-  // A candidate of the named event on an input that has ended it, such as one
+  // The older of the two sent end words is never the target again
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    target_valid_q |-> !(sent_valid_q[1] && sent_id_q[1] == target_id_q));
+
+  // A candidate of the target on an input that has ended it, such as one
   // of a reopened copy, is dropped and never merged
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (is_candidate & has_ended) == 3'd0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -2,7 +2,9 @@
 // candidate is compared with every entry at once, and the outcome is
 // registered with it. At the next edge it goes after the entries with a
 // greater or equal key, while the entries behind it move down one place and
-// the last one falls out. The formatter reads the list by shifting it up.
+// the last one falls out. A frame reads the head of the list in its first
+// slot, and at the end of that cycle the other entries move into a buffer,
+// which empties the list for the next event while the frame goes out.
 module topo_insertion_sorter (
   input  logic             clk,
   input  logic             rst,
@@ -10,9 +12,12 @@ module topo_insertion_sorter (
   input  logic [2:0]       push_sector,
   input  logic [63:0]      push_payload,
   input  logic [1:0][19:0] push_keys,
-  input  logic             shift_out,
+  input  logic             load,
   output logic             head_valid,
   output logic [63:0]      head_payload,
+  output logic             full,
+  output logic             buffer_valid,
+  output logic [63:0]      buffer_payload,
   output logic             empty
 );
 
@@ -115,45 +120,65 @@ module topo_insertion_sorter (
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
-    end else if (shift_out) begin
-      valid_q <= {1'b0, valid_q[ENTRIES-1:1]};
+    end else if (load) begin
+      valid_q <= '0;
     end else if (pending_q) begin
       valid_q <= {valid_q[ENTRIES-2:0], 1'b1};
     end
   end
 
   // Copy 0 of the selects moves the sector and the upper payload half, copy 1
-  // the lower half
+  // the lower half. A load never meets an insert, so it needs no term here.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (shift_out) begin
-        if (i + 1 < ENTRIES) begin
-          sector_q[i] <= sector_q[(i + 1) % ENTRIES];
-          payload_q[i] <= payload_q[(i + 1) % ENTRIES];
-        end
-      end else begin
-        if (lands_q[0][i]) begin
-          sector_q[i] <= pending_sector_q;
-          payload_q[i][63:32] <= pending_payload_q[63:32];
-        end else if (moves_q[0][i]) begin
-          sector_q[i] <= sector_q[(i + ENTRIES - 1) % ENTRIES];
-          payload_q[i][63:32] <= payload_q[(i + ENTRIES - 1) % ENTRIES][63:32];
-        end
-        if (lands_q[1][i]) begin
-          payload_q[i][31:0] <= pending_payload_q[31:0];
-        end else if (moves_q[1][i]) begin
-          payload_q[i][31:0] <= payload_q[(i + ENTRIES - 1) % ENTRIES][31:0];
-        end
+      if (lands_q[0][i]) begin
+        sector_q[i] <= pending_sector_q;
+        payload_q[i][63:32] <= pending_payload_q[63:32];
+      end else if (moves_q[0][i]) begin
+        sector_q[i] <= sector_q[(i + ENTRIES - 1) % ENTRIES];
+        payload_q[i][63:32] <= payload_q[(i + ENTRIES - 1) % ENTRIES][63:32];
+      end
+      if (lands_q[1][i]) begin
+        payload_q[i][31:0] <= pending_payload_q[31:0];
+      end else if (moves_q[1][i]) begin
+        payload_q[i][31:0] <= payload_q[(i + ENTRIES - 1) % ENTRIES][31:0];
       end
     end
   end
 
-  // The formatter reads only between inserts, and the outcome above holds
-  // only if nothing moves the list between the compare and the insert
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(shift_out && (push || pending_q)));
+  // Frame buffer, the entries behind the head. It shifts in every cycle that
+  // does not load it, because only a frame reads it, so it needs no enables.
+  logic [ENTRIES-2:0] buffer_valid_q;
+  logic [63:0]        buffer_payload_q [ENTRIES-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_valid_q <= '0;
+    end else if (load) begin
+      buffer_valid_q <= valid_q[ENTRIES-1:1];
+    end else begin
+      buffer_valid_q <= {1'b0, buffer_valid_q[ENTRIES-2:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES - 2; i++) begin
+      buffer_payload_q[i] <= load ? payload_q[i + 1] : buffer_payload_q[i + 1];
+    end
+    buffer_payload_q[ENTRIES-2] <= payload_q[ENTRIES-1];
+  end
+
+  // The list is emptied only between inserts, since the outcome above holds
+  // only if nothing moves the list between the compare and the insert. The
+  // buffer must be read out before the next load.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(load && (push || pending_q)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) load |-> buffer_valid_q == '0);
 
   assign head_valid = valid_q[0];
   assign head_payload = payload_q[0];
-  assign empty = (valid_q == '0) && !pending_q;
+  assign full = valid_q[ENTRIES-1];
+  assign buffer_valid = buffer_valid_q[0];
+  assign buffer_payload = buffer_payload_q[0];
+  assign empty = (valid_q == '0) && !pending_q && (buffer_valid_q == '0);
 
 endmodule

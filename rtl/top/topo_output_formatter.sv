@@ -2,11 +2,12 @@
 // one of eight slots with its own deadline count, start mask and first status
 // of each sector, and with every slot taken a new start replaces an event that
 // each of its sectors has cut short. The oldest event held is named to the
-// column stages, which merge its candidates alone, and it is framed when its
-// merged end word arrives, at its own deadline, or earlier when the slots
-// behind it would otherwise miss theirs. An event that every starter has cut
-// short needs no merge, so its frame of empty slots may go ahead of older
-// events, or it is dropped when no sector sent its status.
+// column stages with the one after it, which they merge next. The named event
+// is framed when its merged end word arrives, when the sorter holds sixteen of
+// its candidates and every starter's status is in, at its own deadline, or
+// earlier when the slots behind it would otherwise miss theirs. An event that
+// every starter has cut short needs no merge, so its frame of empty slots may
+// go ahead of older events, or it is dropped when no sector sent its status.
 module topo_output_formatter
   import topo_pkg::*;
 (
@@ -22,6 +23,9 @@ module topo_output_formatter
   output logic                  current_valid,
   output logic [9:0]            current_id,
   output logic [7:0]            silent,
+  output logic                  following_valid,
+  output logic [9:0]            following_id,
+  output logic [7:0]            following_silent,
 
   input  logic                  router_response_valid,
   input  logic [63:0]           router_response,
@@ -33,9 +37,12 @@ module topo_output_formatter
   output logic [2:0]            push_sector,
   output logic [63:0]           push_payload,
   output logic [1:0][19:0]      push_keys,
-  output logic                  shift_out,
+  output logic                  sorter_load,
   input  logic                  sorter_head_valid,
   input  logic [63:0]           sorter_head_payload,
+  input  logic                  sorter_full,
+  input  logic                  buffer_valid,
+  input  logic [63:0]           buffer_payload,
   input  logic                  sorter_empty,
 
   output logic                  frame_started,
@@ -189,6 +196,31 @@ module topo_output_formatter
   assign current_valid = next_valid;
   assign current_id = next_id;
   assign silent = (next_valid && !next_window) ? ~next_started : 8'd0;
+
+  // Following event, the second one opened of those held
+  logic [EVENT_SLOTS-1:0] following_slot;
+  logic [9:0]             second_id;
+  logic [7:0]             second_started;
+  logic                   second_window;
+
+  always_comb begin
+    second_id = '0;
+    second_started = '0;
+    second_window = 1'b0;
+    for (int k = 0; k < EVENT_SLOTS; k++) begin
+      following_slot[k] = slot_valid_q[k] && !next_slot[k]
+                        && (&(slot_older_q[k] | ~slot_valid_q | next_slot | (EVENT_SLOTS'(1) << k)));
+      if (following_slot[k]) begin
+        second_id = second_id | slot_id_q[k];
+        second_started = second_started | slot_started_q[k];
+        second_window = second_window | window_open[k];
+      end
+    end
+  end
+
+  assign following_valid = following_slot != '0;
+  assign following_id = second_id;
+  assign following_silent = (following_valid && !second_window) ? ~second_started : 8'd0;
 
   // Starts, each sector's newest one waiting while it finds no slot
   logic [7:0]             hold_valid_q;
@@ -376,12 +408,14 @@ module topo_output_formatter
   logic end_arrived;
   logic discard;
   logic start_on_end;
+  logic start_on_full;
   logic start_on_deadline;
   logic start_named;
   logic start_early;
   logic start;
   logic deadline;
   logic named_due;
+  logic full_ready;
   logic drop;
   logic [EVENT_SLOTS-1:0] closing;
   logic [EVENT_SLOTS-1:0] frame_slot;
@@ -390,10 +424,17 @@ module topo_output_formatter
   assign discard = end_arrived && ((next_started & next_seen) == 8'd0);
   assign may_start = !frame_active_q && next_valid && !(response_turn_q && response_fill[0]);
   assign deadline = (next_countdown == 10'd0) || (behind_due_q && !slot_left_q);
-  assign named_due = end_arrived || deadline;
+
+  // The merged stream comes in descending key order, so once the sorter is
+  // full and no sector of the mask can still start or send its status, no
+  // later candidate can enter the frame. The frame is then final, not LATE.
+  assign full_ready = sorter_full && !next_window && ((next_started & ~next_seen) == 8'd0);
+
+  assign named_due = end_arrived || full_ready || deadline;
   assign start_on_end = may_start && end_arrived && !discard;
-  assign start_on_deadline = may_start && deadline && !end_arrived;
-  assign start_named = start_on_end || start_on_deadline;
+  assign start_on_full = may_start && full_ready && !end_arrived;
+  assign start_on_deadline = may_start && deadline && !end_arrived && !full_ready;
+  assign start_named = start_on_end || start_on_full || start_on_deadline;
   assign start_early = may_start && (early_ready != '0) && early_room_q && !named_due;
   assign start = start_named || start_early;
   assign drop = (drop_ready != '0) && !start && !discard;
@@ -456,12 +497,14 @@ module topo_output_formatter
   );
 
   // Take the head word. Statuses are always taken, and candidates and end
-  // words only for the named event. The sorter takes candidates during an
-  // early frame, which leaves it alone.
+  // words only for the named event. Candidates wait in the cycle of a named
+  // frame start and in the next one, when the list moves to the frame buffer,
+  // and go on during the rest of the frame.
   logic named_frame;
   logic take_candidate;
 
   assign named_frame = frame_active_q && !early_frame_q;
+  assign sorter_load = named_frame && (slot_q == 4'd0);
 
   always_comb begin
     pop = 1'b0;
@@ -471,7 +514,7 @@ module topo_output_formatter
     end else if (status_arrived || (head_event && !head_named)) begin
       pop = 1'b1;
     end else if (head_named && head_kind == KIND_CANDIDATE) begin
-      take_candidate = !named_frame && !start_named;
+      take_candidate = !sorter_load && !start_named;
       pop = take_candidate;
     end else if (end_arrived) begin
       pop = start_on_end || discard;
@@ -480,8 +523,8 @@ module topo_output_formatter
 
   // The sorter registers a candidate with its compare outcome at the edge
   // that takes it from the queue, and inserts it one edge later. The last one
-  // is inserted at the edge that loads the header, before the first slot is
-  // read.
+  // is inserted at the edge that loads the header, so the first slot is read
+  // from the head of the list and the others from the buffer.
   assign push = take_candidate;
   assign push_sector = head_sector;
   assign push_payload = head_payload;
@@ -502,6 +545,10 @@ module topo_output_formatter
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push |-> next_valid && head_id == next_id);
+
+  // The buffer is loaded only in the cycle after a named frame start, which
+  // waits for the frame before to end
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) sorter_load |-> $past(start_named));
 
   assign push_keys = key_copy_q;
 
@@ -604,6 +651,9 @@ module topo_output_formatter
 
   // Slot checks
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(next_slot));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(following_slot));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    following_valid |-> next_valid && following_id != next_id);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(closing));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (cut_everywhere_q & ~slot_valid_q) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (closing & ~slot_valid_q) == '0);
@@ -664,7 +714,6 @@ module topo_output_formatter
   logic                out_valid_q;
   logic [OUT_BITS-1:0] out_data_q;
 
-  assign shift_out = named_frame;
   assign response_pop = !start && !frame_active_q && response_valid;
 
   always_ff @(posedge clk) begin
@@ -694,8 +743,10 @@ module topo_output_formatter
     if (start) begin
       out_data_q <= {OUT_HEADER, header};
     end else if (frame_active_q) begin
-      if (named_frame && sorter_head_valid) begin
+      if (sorter_load && sorter_head_valid) begin
         out_data_q <= {OUT_CANDIDATE, sorter_head_payload};
+      end else if (named_frame && buffer_valid) begin
+        out_data_q <= {OUT_CANDIDATE, buffer_payload};
       end else begin
         out_data_q <= {OUT_EMPTY, 64'd0};
       end

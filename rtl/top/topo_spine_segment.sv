@@ -1,6 +1,6 @@
 // Spine registers of one column: event starts and configuration requests run
-// east to the formatter and router, configuration accesses, grants, the event
-// being merged and its silent sectors run west. Every bit is registered once per
+// east to the formatter and router, configuration accesses, grants, the events
+// being merged and their silent sectors run west. Every bit is registered once per
 // column, and the sector-side bits of these registers are the flops at the
 // sector pins.
 module topo_spine_segment
@@ -21,13 +21,19 @@ module topo_spine_segment
   output logic [7:0]             east_start_valid,
   output logic [79:0]            east_start_id,
 
-  // event being merged and its silent sectors
+  // events being merged and their silent sectors
   input  logic                   east_current_valid,
   input  logic [9:0]             east_current_id,
   output logic                   current_valid,
   output logic [9:0]             current_id,
   input  logic [7:0]             east_silent,
   output logic [7:0]             silent,
+  input  logic                   east_following_valid,
+  input  logic [9:0]             east_following_id,
+  output logic                   following_valid,
+  output logic [9:0]             following_id,
+  input  logic [7:0]             east_following_silent,
+  output logic [7:0]             following_silent,
 
   // configuration requests
   input  logic                   north_up_valid,
@@ -113,28 +119,39 @@ module topo_spine_segment
   assign east_start_valid = start_valid_q;
   assign east_start_id = start_id_q;
 
-  // Event being merged and silent sectors
+  // Events being merged and silent sectors
   logic       current_valid_q;
   logic [9:0] current_id_q;
   logic [7:0] silent_q;
+  logic       following_valid_q;
+  logic [9:0] following_id_q;
+  logic [7:0] following_silent_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       current_valid_q <= 1'b0;
       silent_q <= '0;
+      following_valid_q <= 1'b0;
+      following_silent_q <= '0;
     end else begin
       current_valid_q <= east_current_valid;
       silent_q <= east_silent;
+      following_valid_q <= east_following_valid;
+      following_silent_q <= east_following_silent;
     end
   end
 
   always_ff @(posedge clk) begin
     current_id_q <= east_current_id;
+    following_id_q <= east_following_id;
   end
 
   assign current_valid = current_valid_q;
   assign current_id = current_id_q;
   assign silent = silent_q;
+  assign following_valid = following_valid_q;
+  assign following_id = following_id_q;
+  assign following_silent = following_silent_q;
 
   // Configuration requests
   logic [7:0]             request_q;

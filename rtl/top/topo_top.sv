@@ -354,6 +354,9 @@ module topo_top
   logic                   current_valid [5];
   logic [9:0]             current_id [5];
   logic [7:0]             silent [5];
+  logic                   following_valid [5];
+  logic [9:0]             following_id [5];
+  logic [7:0]             following_silent [5];
   logic [7:0]             request [5];
   logic [7:0]             grant [5];
   logic                   packet_valid [5];
@@ -393,6 +396,12 @@ module topo_top
       .current_id(current_id[c]),
       .east_silent(silent[c + 1]),
       .silent(silent[c]),
+      .east_following_valid(following_valid[c + 1]),
+      .east_following_id(following_id[c + 1]),
+      .following_valid(following_valid[c]),
+      .following_id(following_id[c]),
+      .east_following_silent(following_silent[c + 1]),
+      .following_silent(following_silent[c]),
       .north_up_valid(cfg_up_valid[c]),
       .north_up_data(cfg_up_data[c]),
       .north_up_ready(cfg_up_ready[c]),
@@ -440,6 +449,9 @@ module topo_top
       .current_valid(current_valid[c]),
       .current_id(current_id[c]),
       .silent(silent[c]),
+      .following_valid(following_valid[c]),
+      .following_id(following_id[c]),
+      .following_silent(following_silent[c]),
       .out_valid(stream_valid[c + 1]),
       .out_data(stream_data[c + 1]),
       .out_ready(stream_ready[c + 1]),
@@ -457,9 +469,12 @@ module topo_top
   logic [2:0]  push_sector;
   logic [63:0] push_payload;
   logic [39:0] push_keys;
-  logic        shift_out;
+  logic        sorter_load;
   logic        sorter_head_valid;
   logic [63:0] sorter_head_payload;
+  logic        sorter_full;
+  logic        buffer_valid;
+  logic [63:0] buffer_payload;
   logic        sorter_empty;
   logic        frame_started;
   logic        frame_late;
@@ -473,9 +488,12 @@ module topo_top
     .push_sector(push_sector),
     .push_payload(push_payload),
     .push_keys(push_keys),
-    .shift_out(shift_out),
+    .load(sorter_load),
     .head_valid(sorter_head_valid),
     .head_payload(sorter_head_payload),
+    .full(sorter_full),
+    .buffer_valid(buffer_valid),
+    .buffer_payload(buffer_payload),
     .empty(sorter_empty)
   );
 
@@ -511,6 +529,9 @@ module topo_top
     .current_valid(current_valid[4]),
     .current_id(current_id[4]),
     .silent(silent[4]),
+    .following_valid(following_valid[4]),
+    .following_id(following_id[4]),
+    .following_silent(following_silent[4]),
     .router_response_valid(router_response_valid),
     .router_response(router_response),
     .router_response_ready(router_response_ready),
@@ -520,9 +541,12 @@ module topo_top
     .push_sector(push_sector),
     .push_payload(push_payload),
     .push_keys(push_keys),
-    .shift_out(shift_out),
+    .sorter_load(sorter_load),
     .sorter_head_valid(sorter_head_valid),
     .sorter_head_payload(sorter_head_payload),
+    .sorter_full(sorter_full),
+    .buffer_valid(buffer_valid),
+    .buffer_payload(buffer_payload),
     .sorter_empty(sorter_empty),
     .frame_started(frame_started),
     .frame_late(frame_late),
