@@ -83,6 +83,9 @@ export HOLD_SLACK_MARGIN = 10
 # clock tree: the constraints are read again before repair so that port
 # budgets count from the registers' mean clock arrival
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree builder's own skew aim is looser than the 5% bound, and it
+# balances the branches behind the clock gates only coarsely
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 
