@@ -292,7 +292,7 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
 
 # The sector's GDS as the top's merge reads it: library cells left empty and
 # the sector's vias renamed, so that no shape is added twice
-TOP_FINAL_INPUTS = flow/scripts/sector_merge_gds.py
+TOP_FINAL_INPUTS = flow/scripts/sector_merge_gds.py flow/scripts/top_clock_branches.tcl
 SECTOR_MERGE_GDS = $(SECTOR_VIEWS)/topo_sector_merge.gds
 
 $(TOP_WORK)/final.key: $(TOP_FINAL_INPUTS) FORCE
@@ -303,10 +303,11 @@ $(SECTOR_MERGE_GDS): $(SECTOR_WORK)/final.done $(TOP_WORK)/final.key
 	klayout -b -r flow/scripts/sector_merge_gds.py -rd in_gds=$(SECTOR_RESULTS)/6_final.gds -rd out_gds=$@ \
 	  -rd libs="$(wildcard $(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_[RL]_220121a.gds $(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds)"
 
-# flow/scripts/top_clock_eco.tcl names two leaf buffers of layout T21 and
-# is no longer hooked in (it ran from dd3d69b up to the RTL of 6ec9d33)
+# The final database takes the clock ECO of flow/scripts/top_clock_branches.tcl.
+# flow/scripts/top_clock_eco.tcl names two leaf buffers of layout T21 and is
+# no longer hooked in (it ran from dd3d69b up to the RTL of 6ec9d33).
 $(TOP_WORK)/final.done: $(TOP_WORK)/route.done $(SECTOR_MERGE_GDS)
-	$(call layout_final,topo_top,$(TOP_FLOW))
+	$(call layout_final,topo_top,$(TOP_FLOW) PRE_FINAL_REPORT_TCL=$(abspath flow/scripts/top_clock_branches.tcl))
 
 $(TOP_RESULTS)/3_3_place_gp.def: $(TOP_WORK)/global.done ;
 $(TOP_RESULTS)/3_place.def: $(TOP_WORK)/place.done ;
