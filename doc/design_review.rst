@@ -7,8 +7,10 @@ requirements before any design work. Each
 finding below comes with the case that broke the plan and the change it led
 to. Findings R1 to R11 came from the first reading, and R12 to R17 from a
 second reading of the fixed plan. A1 and A2 came up during the design work,
-and both amended the specification. Each high and medium finding has a test
-or a run.
+and both amended the specification. C1 to C7 and B1 to B12 came from
+reviews of later changes. Each high and medium finding has a test or a run,
+except B1, B4 and B5, which are limits without a fix and are listed as such
+in the README.
 
 The tests are runs of the sector bench, runs of the top bench, and the unit
 tests of the front end, the cluster engine and the top (``tests/unit/front``,
@@ -369,3 +371,125 @@ whose stall count restarts inside the row, the survivor of the sector's
 mutation draw, the case fails with 10 stall cycles in one row
 (``make -f tools/unit_engine.mk unit-engine-stall-mutant``).
 
+
+Review of the cut-event changes
+-------------------------------
+
+The changes that let a truncated event give up its table set at once, pass
+status words through the column stages at once and frame events that every
+sector cut short ahead of older ones were written into the specification and
+the interface specification first. A reviewer who had no part in them read
+only the requirements and the changed documents, and worked the cases below
+through them. B1 to B12 are the faults found; B9 turned out not to be one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - After a run of about 100 events cut after one word, the FIFO still
+       holds a backlog when the next whole event comes. Its
+       ``event_start``, and with it the frame deadline, comes about 72
+       cycles late, so a frame at the deadline ends after 600 cycles.
+     - high
+     - None in the RTL. The specification (Throughput) gives the backlog
+       of such runs (0.30 words an event) and the 3 words that the latency
+       budget covers, and the README lists it as a limit.
+     - None. No bench sends such a run.
+   * - B2
+     - The first status word after a core reset has RESET_DISCARD even for
+       a whole event, so an early frame judged by RESET_DISCARD would frame
+       that event empty and drop its candidates.
+     - high
+     - Fixed. RESET_DISCARD counts only with CANDIDATES = 0.
+     - Top bench, runs core_reset, workload and idle.
+   * - B3
+     - Two whole events that open a few cycles apart: the older one framed
+       at its own deadline leaves the younger 17 cycles short of 600.
+     - high
+     - Fixed. Each held event brings the deadline of those ahead of it
+       forward by 18 cycles an event, and early frames wait while they
+       would push any held event past it. With the following event merged
+       behind the named one and a frame buffer, the younger event's
+       candidates are in the sorter soon after the older frame starts.
+     - Top bench, run cut_latency (in the sequence run).
+   * - B4
+     - A FIFO backlog of about 45 words makes a sector start an event more
+       than 64 cycles after the others, outside the start mask.
+     - medium
+     - None. It needs a run of about 150 one-word cuts on one link; listed
+       as a limit with B1.
+     - None.
+   * - B5
+     - Links 1 to 7 skip event A and start B with 100 roots, while link 0
+       starts A five cycles later. B is named first, and sector 0's
+       candidates of A are dropped as earlier by EVENT_ID.
+     - medium
+     - None. The stages judge earlier and later by EVENT_ID, so events that
+       open out of EVENT_ID order are framed without the late sector's
+       candidates. Listed as a limit in the README.
+     - None.
+   * - B6
+     - An event opened again under its own EVENT_ID sends a second status
+       word, which made the input count as not ended and merged the
+       reopened copy's candidates into the frame.
+     - medium
+     - Fixed. An input that has ended the named event stays ended, the
+       candidates after a second status word of one event are dropped, and
+       the formatter keeps the first status word.
+     - A scratch bench case during the RTL work (one link, every link, and
+       behind a slow event). No committed bench case sends a reopened copy
+       under load.
+   * - B7
+     - An aborted event's union still in the 3-cycle loop rewrites labels
+       in the lines, where the next event in the same set may already hold
+       the same labels.
+     - medium
+     - Fixed. The links of an aborted event's stale work rewrite no label.
+     - Engine unit test (aborts in mid-event), sector bench, top bench
+       cut_run.
+   * - B8
+     - A late start of an event framed early or dropped, more than two
+       frames back, opened it again.
+     - low
+     - Fixed. The last eight events framed or dropped are kept, and a start
+       of one of them opens nothing.
+     - Top bench, runs split_cuts (links 0 and 3) and cut_stairs.
+   * - B9
+     - CFG_DROP would be lost with a replaced status.
+     - none
+     - None needed. The flag is set at the candidate port when a status
+       word leaves, not in the pending queue.
+     - None.
+   * - B10
+     - Eight early frames back to back hold the 8-entry response queue
+       while two broadcasts return 16 responses.
+     - low
+     - None. A full response queue holds the spine's responses back, as
+       before; listed as a limit.
+     - None.
+   * - B11
+     - A pending status queued in the cycle in which the other set's end
+       word leaves could wait for that word for ever.
+     - low
+     - The queue entry takes its wait only if that end word has not left in
+       the same cycle, so the case does not arise.
+     - Engine unit test, sector bench.
+   * - B12
+     - The Throughput arithmetic counted 0.42 words a one-word cut event
+       where a run leaves 0.30, and the X1 to X4 example's figures.
+     - low
+     - Corrected in the specification.
+     - None.
+
+The reviewer also worked these cases without finding a fault: the pending
+queue's order with statuses that go at once and statuses that wait, stage
+deadlocks with the new rules (a replaced status, a later candidate on the
+west input, stages that learn the named event at different times), stale
+table writes over a chain of one-word cut events, the early frame against
+the named event's deadline, and the waits for a table set at link rate.

@@ -109,12 +109,14 @@ with INDEX 0 then opens a new event, and any other INDEX is dropped until the
 next INDEX 0. An INDEX 0 word with the open event's own EVENT_ID thus aborts
 that event (FIFO_OVF) and opens it again. The event's frame then shows the
 flags of the sector's first status word, and the top drops the words of the
-reopened copy. Any number of events may be cut short in a row. Each complete
-event after them is labeled and framed as usual, while a sector need not send
-the status of every cut event (see Table sets under Where requests meet). The
-links need not cut the same events: the top keeps events apart by EVENT_ID, so
-an event that one link cuts and another sends whole is framed with the whole
-link's candidates (see Frame start).
+reopened copy. Any number of events may be cut short in a row, and each
+complete event after them is labeled and framed as usual, while a sector
+need not send the status of every cut event (see Table sets under Where
+requests meet). Only a run of more than about 170 events cut after one word
+each can fill the FIFO (the specification, Throughput). The links need not
+cut the same events: the top keeps events apart by EVENT_ID, so an event
+that one link cuts and another sends whole is framed with the whole link's
+candidates (see Frame start).
 
 Configuration
 =============
@@ -259,7 +261,7 @@ word, so the top never waits for it. The exception is a discarded event whose
 status is replaced in the sector's pending queue by that of a later discarded
 event (see Table sets under Where requests meet). It sends nothing, neither a
 status word nor an end word. RUNS_DROPPED of a discarded event counts the
-flushes and unions dropped before and after the abort, but not the queued
+flushes and unions dropped up to the abort, but not the records, queued
 unions and folds that the abort itself discards. After a link-domain reset
 the event's only flag is RESET_DISCARD, and EVENT_CYCLES and RUNS_DROPPED
 are 0. An event lost to a core-domain reset sends nothing. The first status
@@ -313,30 +315,58 @@ Each sector's ``event_start`` reaches the formatter on its own, with that
 sector's ``event_id``. The first start of an EVENT_ID that the top does not
 hold opens that event and starts its deadline count, and the top holds up to
 eight events at once. Events are framed one at a time, in the order in which
-they opened, which is EVENT_ID order while the links send in step. The column
-stages merge only the event whose frame is next, which the formatter names by
-its EVENT_ID.
+they opened, which is EVENT_ID order while the links send in step. The one
+exception is an event that every sector cut short, which is framed as soon
+as the top knows it (below). The column stages merge the candidates of the
+event whose frame is next, which the formatter names by its EVENT_ID, and
+pass the status words of every event at once.
 
 The frame of the next event starts when its merged end word reaches the
-sorter or at its deadline, whichever is first. The deadline is
+sorter, when the sorter holds 16 of its candidates while every sector in its
+mask has sent its status word, or at its deadline, whichever is first. The
+candidates arrive in descending key order, so a frame started on a full
+sorter is exact, and the event's later candidates and end words are taken
+and dropped. The deadline is
 ``FRAME_DELAY`` (568) cycles after the first ``event_start`` pulse of the event
 at a sector pin when that pulse comes from column 0. Pulses from the columns
 further east reach the formatter sooner and give a deadline a few cycles
-earlier. The specification derives the bound. A frame that starts at the
-deadline before the merged end word sets LATE and increments ``LATE_FRAMES``,
-and the words of that event still in flight are taken and discarded. A late
-start of one of the two events framed last opens nothing.
+earlier. The specification derives the bound. Because a frame takes 17
+cycles, or 18 with a response turn, each held event also brings the
+deadline of those ahead of it forward: the next frame starts at its deadline
+once any held event has at most 18 cycles left per event ahead of it, so
+that every held event can still start its frame by its own deadline. A frame
+that starts at a deadline before the merged end word sets LATE and
+increments ``LATE_FRAMES``, and the words of that event still in flight are
+taken and discarded. A late start of one of the last eight events framed or
+dropped opens nothing.
 
 Status and end words count for an event only when they carry its EVENT_ID, and
-a candidate belongs to the status word before it from the same sector. Words
-of an event that the top does not hold are taken and dropped. A sector sends
-its words in the order in which it started the events, so once an input shows
-a word of a later event, that sector has sent all it will send of the next
-one. The merged end word then goes as soon as every started sector has moved
-on, and each sector whose status word did not come has NO_STATUS, so the
-header has MISSING with LATE clear. An event whose merged end word comes with
-no status word at all gets no frame: every sector that started it cut it short
-and had its status replaced (see Status word).
+a candidate belongs to the status word before it from the same sector. The
+formatter keeps the first status word of each sector for every event it
+holds, and words of an event that it does not hold are dropped. A sector
+whose event is aborted and opened again under the same EVENT_ID sends a
+second status word, which the formatter ignores, and the column stage drops
+the candidates that follow it. A sector sends its words
+in the order in which it started the events, so once it has sent a word of a
+later event, it has sent all it will send of the next one. The merged end
+word then goes as soon as every started sector has moved on, and each sector
+whose status word did not come has NO_STATUS, so the header has MISSING with
+LATE clear. An event whose merged end word comes with no status word at all
+gets no frame: every sector that started it cut it short and had its status
+replaced (see Status word).
+
+An event that every sector in its start mask cut short needs no merge. The
+formatter knows it once the mask window has closed and each of those sectors
+has sent either the event's status word with FIFO_OVF, or with RESET_DISCARD
+and CANDIDATES = 0, or a status word of an event that opened after it in its
+place. (The first status word after a core reset has RESET_DISCARD even for a
+whole event.) Such an event is framed at once, even ahead of older events
+that are still merging, with LATE clear and 16 empty slots. It waits while a
+frame goes out, and while it would push any held event past its deadline as
+brought forward above. When none of those sectors sent its status, the event
+gets no frame. A run of events cut on every link therefore costs the output
+only their 17-cycle frames, sent while older events still wait for their
+sectors' results.
 
 When all eight places are taken, the start of a new event replaces a held
 event that was cut short on every sector that started it. The top sees that a
@@ -464,25 +494,39 @@ flushes and folds mask them, a label's first write included.
 writes in flight, so back-to-back flushes or folds into one label are exact,
 without stalls. Folds run in the order the unions were made.
 
-*Column stages.* Each stage merges event e, the one whose frame is next, and
-tells words apart by EVENT_ID (a candidate takes the EVENT_ID of the status
-word before it on its input). It applies these rules in order:
+*Column stages.* Each stage merges the candidates of event e, the one whose
+frame is next, and tells words apart by EVENT_ID. The formatter also names
+the event after e, and a stage that has sent e's merged end word takes that
+event as its e at once, without waiting for the formatter. A candidate from a sector
+takes the EVENT_ID of the status word before it, and every word on the
+stream between stages carries its EVENT_ID. A stage applies these rules in
+order:
 
 #. A response goes first, as soon as any input shows one, round robin among
    the inputs, and never waits.
-#. A status word of e goes next, as soon as any input shows one. The west
-   stream of stage c carries 2c status words per event.
+#. A status word of any event goes next, as soon as any input shows one, in
+   the order north, south, west. In a run of status words, a candidate or
+   merged end word that is ready takes every second cycle.
+#. A sector's end word of any event is taken as soon as its input shows it,
+   and goes no further.
 #. A candidate of e goes only when every input shows a candidate of e or has
    ended e. The candidate with the largest key (E, then lower sector) goes.
-#. When every input has ended e, one end word of e goes on, and the inputs'
-   end words of e are taken.
+#. When every input has ended e, one merged end word of e goes on.
 
-An input has ended e when it shows the end word of e or a word of a later
-event. Words of earlier events are taken and dropped. Once the end word of e
-has gone on, late words of e are dropped and a word of any other event waits
-until the formatter names the next event. When the formatter frames e at its
-deadline, it names the next event, and the words of e still in the stages are
-taken and discarded.
+A sector's input has ended e when the last status or end word taken from it
+is the end word of e or a word of a later event, or when it shows a word of a
+later event or its own end word of e, and it stays ended until the
+formatter names another event. The west input has ended e when the last
+merged end word taken from it is that of e or of a later event, or when it
+shows a candidate or merged end word of a later event. Candidates of earlier
+events are taken and dropped, and candidates of later events wait. A
+candidate after a second status word of the same event from one sector (an
+event opened again under its EVENT_ID) is dropped. Once the merged end word of e
+has gone on, a candidate of any other event waits until the formatter names
+the next event. When the formatter frames e at its deadline, it names the
+next event, and the candidates of e still in the stages are taken and
+discarded. A sector's port therefore waits only while it shows a candidate
+of an event that is not yet named.
 
 A sector that never starts event e does not hold back the merge. The top
 keeps, for each event that it holds, a mask of the sectors whose
@@ -492,9 +536,9 @@ end, so seen from the sector pins it is 64 cycles give or take 3. An input
 has also ended e when none of the sectors it carries is in the mask (for the
 west stream of stage c, none of its 2c sectors). A sector in the mask sends its status word, candidates and
 end word, an aborted event included unless its status was replaced (see Status
-word), so the merge waits only for started sectors. Words of event e from a
-sector outside the mask are taken and dropped, and the sector gets NO_STATUS
-in the header. When a link delivers nothing for an event, the frame therefore
+word), so the merge waits only for started sectors. Candidates of event e
+from a sector outside the mask are taken and dropped, its status word is not
+shown, and the sector gets NO_STATUS in the header. When a link delivers nothing for an event, the frame therefore
 carries the other sectors' candidates, and its header has MISSING without
 LATE.
 
@@ -512,29 +556,30 @@ for a response. Responses from the spine and from the router wait in one
 response gets the next cycle, and a frame due in that cycle starts one cycle
 later. A response at the head of the queue therefore waits at most one frame
 (17 cycles). Before it reaches the queue, a sector's response waits until the
-candidate port's output register is free. A candidate or end word that the
-column stages hold there for the merge can keep it waiting until that event's
-deadline, for up to about ``FRAME_DELAY`` (568) cycles, and the router takes
-no other packet meanwhile.
+candidate port's output register is free. A candidate that the column stages
+hold there for the merge can keep it waiting until that event is named and
+merged, for up to about ``FRAME_DELAY`` (568) cycles, and the router takes no
+other packet meanwhile.
 
 *FIFO.* A link word that finds the FIFO full is dropped, and the event is
 discarded with FIFO_OVF when the read side sees the index break.
 
 *Table sets.* An event takes a free table set when it opens, the set of its
 own parity first, so the labeler and the resolver never meet on a macro. A
-truncated event never holds a set. When both sets are held and the newer
-holds a truncated event, the next event's first word waits until that event
-has settled, which takes at most 58 cycles while the candidate port takes
-every word, because the abort drops the event's queued unions and folds. The
-next event then takes the set, and the truncated event's status and end word
-wait in a pending queue of two entries. They read no table, and they leave
-right after the end word of the event that held the other set when they were
-queued, so the words still leave in the order in which the sector started
-the events. When the queue is full, the
-new status replaces the newer entry, whose event then sends nothing. Of a run
-of events cut short one after the other, a sector thus sends the oldest that
-had to wait and the newest. Apart from the settling, the labeler waits for a
-set only after a repeated parity or while the candidate port holds a result
+truncated event gives up its set in the cycle after the abort, and the next
+event can open there at once. Its status and end word wait in a pending
+queue of two entries. They read no table, and they leave right after the end
+word of the complete event that held the other set when they were queued, or
+at once when no such event was held, so the words still leave in the order
+in which the sector started the events. When the queue is full, the new
+status replaces the newer entry, whose event then sends nothing. Of a run of
+events cut short one after the other while the port is busy, a sector thus
+sends the oldest queued status and the newest. The abort drops the event's
+records, queued unions and folds, and while its last union, fold or bank
+write still runs (at most 7 cycles), the set's written and linked flags are
+held clear. The next event's own first flush or union comes a row later, and
+this is asserted. The labeler waits for a set only when both hold complete
+events, after a repeated parity or while the candidate port holds a result
 back, and this is asserted.
 
 *Event boundary.* The next event's first word is held from the acceptance of

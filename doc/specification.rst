@@ -136,18 +136,23 @@ The labeler fills one set while the resolver reads the other, as the
 light-spot position paper alternates its tables between frames (Fig. 9).
 
 A truncated event never holds a set. Its tables are never read, so the abort
-drops its queued unions and folds, and only the union loop and a fold already
-started finish (the links of that loop queue no fold). Once its last flushes
-have left, the next event takes its set, and its status and end word wait in a
-pending queue of two entries. They are sent right after the end word of the
-event that held the other set when they were queued, so results still leave in
-the order in which the sector started the events. A pending status belongs to
-no set, and the set that the sender last named may already be labeled by a
-newer event, so pending words read no list. When a truncated event settles with
-the queue full, its status replaces the newer entry, whose event then sends
-nothing. Of a run of events cut short one after the other, a sector thus sends
-the oldest pending one and the newest (see Top for their frames). How long the
-next event waits for the set is given under Throughput.
+drops its records in the label line and the flush window and its queued
+unions and folds, and only the union loop, a fold already started and the
+bank operations already taken finish (the links of that loop queue no fold).
+The event gives up its set in the cycle after the abort, and its status and
+end word wait in a pending queue of two entries. The next event can open in
+that set at once. While the stale work runs, at most 7 cycles, the set's
+``written`` and ``linked`` flags are held clear, and the new event's own
+first flush or union comes only a row later, so the stale writes are never
+read. Pending words are sent right after the end word of the complete event
+that held the other set when they were queued, or at once when there was
+none, so results still leave in the order in which the sector started the
+events. A pending status belongs to no set, and the set that the sender last
+named may already be labeled by a newer event, so pending words read no
+list. When a status finds the queue full, it replaces the newer entry, whose
+event then sends nothing. Of a run of events cut short one after the other
+while the port is busy, a sector thus sends the oldest queued status and the
+newest (see Top for their frames). Throughput gives the pace of such a run.
 
 Two flop vectors per set, ``written`` and ``linked`` (128 bits each), are
 cleared when an event opens in that set, and the tables themselves are never
@@ -302,9 +307,10 @@ Column c (0 to 3) holds sector c in the north row and sector c + 4 in the
 south row. Stage c merges these two sectors' streams with the stream from
 stage c - 1, and stage 3 feeds the sorter and the formatter at the east end.
 Each stage has one output register and passes one word a cycle. Responses go
-first, then status words. A candidate goes only when every input shows a
-candidate or an end word of the event, and then the one with the largest key
-goes. The stream that reaches the sorter is thus in the die order, and a frame
+first, then status words of any event. A sector's end words are taken at the
+stage and go no further. A candidate goes only when every input shows a
+candidate of the event or has ended it, and then the one with the largest
+key goes. The stream that reaches the sorter is thus in the die order, and a frame
 cut at its deadline holds a prefix of that order (see Latency). The sorter does
 not need to tell the sectors its lowest key, because any candidate after its
 16th is known to be lower. It is taken and discarded. The full stage rule is in
@@ -317,9 +323,13 @@ works in two cycles. In the compare cycle the candidate is compared with all
 registered as land and move bits for each entry. In the insert cycle the
 entries shift from those flops. A candidate still reaches the list two edges
 after it is taken, as it did with the single-cycle sorter, so ``FRAME_DELAY``
-stays at 568. The formatter sends one frame for each event that it holds (a
-header and 16 slot words), unless no sector sent the event's status, and
-sends configuration responses between frames.
+stays at 568. A frame reads its first slot from the head of the list, and at
+the end of that cycle the other 15 entries move into a frame buffer, from
+which the remaining slots are read, and the list is cleared. The next
+event's candidates can therefore enter the list two cycles after a frame
+starts. The formatter sends one frame for each event that it holds (a header
+and 16 slot words), unless no sector sent the event's status, and sends
+configuration responses between frames.
 
 Each sector has registered ``event_start`` and ``event_id`` outputs.
 ``event_start`` pulses when word 0 of an event leaves the sector's FIFO, and
@@ -327,24 +337,69 @@ Each sector has registered ``event_start`` and ``event_id`` outputs.
 of its own on the spine, so starts that meet in a segment never merge, and
 the formatter sees every start with its sector and EVENT_ID. The formatter
 holds up to eight events in slots, each with its EVENT_ID, the cycle of its
-first ``event_start`` as a deadline count, and its start mask. It frames them
-one at a time in the order in which they opened. The frame of the next one
-starts when its merged end word reaches the sorter or ``FRAME_DELAY`` cycles
-after its first ``event_start``, whichever is first, and a frame started at
-the deadline sets LATE. ``FRAME_DELAY`` is bounded under Latency.
+first ``event_start`` as a deadline count, its start mask and the status
+word flags of each sector. It frames them one at a time in the order in
+which they opened, except for events that every sector cut short (below).
+The frame of the next one starts when its merged end word reaches the
+sorter, when the sorter holds 16 of its candidates while every sector in its
+mask has sent its status word, or ``FRAME_DELAY`` cycles after its first
+``event_start``, whichever is first. The merged stream is in descending key
+order, so once 16 candidates are in, every later one is lower and the frame
+is final, and its remaining words are dropped as words of an event no longer
+held. A frame started at the deadline sets LATE. ``FRAME_DELAY`` is bounded
+under Latency.
 
 The formatter names the next event to the column stages by its EVENT_ID, and
-the stages merge that event alone. Status and end words carry the EVENT_ID,
-and each stage input and the formatter keep the EVENT_ID of the last status
-word they took, which a candidate after it belongs to. A sector sends its
-events in the order in which it started them, so an input that shows a word
-of a later event has sent all of the next one. Words of an earlier event are
-dropped, which also takes care of the late words of a frame started at its
-deadline. Once every input has ended the event, the stage sends one merged
-end word, with an end word of the event among its inputs or not. When the
-merged end word reaches the formatter and no sector has sent a status word,
-every sector that started the event cut it short and had its status
+the event after it as the following event, and the stages merge the named
+event's candidates. Once a stage has sent the named event's merged end word,
+it goes on with the following event's candidates at once, so they come right
+behind that word without waiting for the name to travel west. Status words of every event
+pass at once, and a sector's end words are taken at its column's stage, so a
+sector's port waits only while it shows a candidate of an event that is not
+yet named. Status and end words carry the EVENT_ID. Each stage input keeps
+the EVENT_ID of the last status word it took, which a candidate after it
+belongs to, and every word on the stream between the stages carries its
+EVENT_ID in 10 bits of its own, since status words of other events come
+between the candidates. A sector sends its events in the order in which it
+started them, so a sector's input whose last status or end word is of a
+later event, or that shows a word of a later event, has sent all of the
+next one. The west input has ended the event once it has passed that
+event's merged end word. Candidates of an earlier event are dropped, which
+also takes care of the late words of a frame started at its deadline. Once
+every input has ended the event, the stage sends one merged end word. When
+the merged end word reaches the formatter and no sector has sent a status
+word, every sector that started the event cut it short and had its status
 replaced, and the event is dropped without a frame.
+
+A slow whole event must not hold back the frames behind it. In the
+arrangement below, link x sends X1 whole with 100 single-cell clusters,
+whose frame ends about 546 cycles after its first word, while the seven
+other links cut X1, X2 and X3 after one word each and send X4 whole. X4
+started 4 cycles after X1, and framed after X1, X2 and X3 its frame ended
+593 cycles after its first word on the RTL of 6ec9d33, and 612 with one more
+cut event. The
+formatter therefore frames an event that every sector in its mask cut short
+as soon as it knows it: once the mask window has closed and each of those
+sectors has sent the event's status word with FIFO_OVF or RESET_DISCARD, or a
+status word of a later event in its place (its own was replaced). Such a
+frame has LATE clear and 16 empty slots, and it does not touch the sorter,
+which may already hold the next event's candidates. It starts only while
+the next event's deadline is at least 20 cycles away, so the deadline frame
+is never delayed. X2 and X3 are thus framed while X1 waits for sector x.
+X4's candidates follow X1's merged end word through the stages as the
+following event's, enter the sorter two cycles after X1's frame starts while
+X1's frame is read from the frame buffer, and X4's frame follows X1's once 16
+of them are in. The top bench's cut_latency run frames X4 566 to 576 cycles
+after its first link word, without LATE.
+
+=====  ===============================  ===============================
+Event  Link x                           The seven other links
+=====  ===============================  ===============================
+X1     whole, 100 roots                 word 0 only
+X2     none                             word 0 only, the next link cycle
+X3     none                             word 0 only, the next link cycle
+X4     none                             whole, at once
+=====  ===============================  ===============================
 
 With the links in step, a run of cut events fills the slots, and a new start
 then needs a slot that the top may give up. The top may give up an event
@@ -452,27 +507,35 @@ The resolver of event n holds its table set until its list has left, at most
 about 200 cycles after the event closes. An event takes the other set, which
 at link rate is free again 720 cycles after event n opens at 8 (900 at 6). A
 truncated event n + 1 lets event n + 2 open as soon as about 361 cycles after
-event n. Event n + 2 then takes the set of event n + 1 once that event has
-settled, and the status of event n + 1 waits in the pending queue until
-event n's list has gone.
+event n. Event n + 2 takes the set of event n + 1 in the cycle after the
+abort, and the status of event n + 1 waits in the pending queue until event
+n's list has gone.
 
-Settling takes at most 58 cycles. The flush window and the label line hold
-at most 48 records (16 and 32), which at worst all go to one bank at one a
-cycle (48). The drain's last step (1), the bank pipeline (2) and the step
-into the ready state (1) follow. The union loop (3) and a fold in progress
-(6) end meanwhile, because the abort has dropped the queued unions and
-folds. Pending statuses whose older event has gone leave before a new entry
-joins them, and two of them with their end words take 6 cycles more. In 58
-cycles the link brings 42 words, so the 64-word FIFO, which also holds the
-few words of sustained running and the 9 words that arrive during the drain
-wait before, keeps about 10 words spare. The bound assumes that no fold of
-the older event still holds a bank. A result that the candidate port holds
-back lengthens the wait without bound. After a repeated parity both sets can
-hold complete events, and the next event then waits until the older one's
-list has left. The engine asserts that a set held by a complete event makes
-the next event wait only in these two cases, and that the wait for a
-truncated event to settle stays within 58 cycles while the port takes every
-word.
+A run of cut events costs the engine one cycle a word and one cycle for
+each abort, which comes as an entry of its own ahead of the next event's
+first word. The link brings a word every 1.406 cycles, so a run of N events
+cut after one word each leaves 0.30 N words more in the FIFO than it found
+(N x (1 - 1.406 / 2)), a run of events cut after two words 0.13 N, and events
+cut after three or more words let the engine catch up. From a FIFO that holds
+the 12 words that come during a drain wait and the synchronizer's lag, a run
+of about 170 one-word events fits before it fills, and a run of longer
+events fits whatever its length. The engine gains on the link only in rows
+with fewer than 3 stall cycles, so a backlog left by one run can still be
+there at the next. No other wait builds up over a run: a truncated event
+frees its set at once, and its status waits in the pending queue whatever
+the candidate port does. After a repeated parity both sets can hold complete
+events, and the next event then waits until the older one's list has left,
+and a result that the candidate port holds back can hold that list. The
+engine asserts that a first word waits for a set only in these two cases.
+
+A backlog delays the ``event_start`` of every event behind it by about 1.4
+cycles a word, and the frame deadline counts from ``event_start``, so
+Latency's 5 spare cycles cover a backlog of 3 words. A frame that starts at
+its deadline behind a larger backlog ends later than 600 cycles after the
+event's first link word, and a sector whose start comes more than 64 cycles
+after the other sectors' falls outside the start mask (about 45 words of
+backlog). Frames that start on their merged end word or a full sorter keep over 100
+cycles of room (workload latency 477).
 
 Latency
 =======
@@ -505,8 +568,10 @@ deadline, and ``FRAME_DELAY`` must be at most 600 - 14 - 18 = 568. The RTL
 uses 568, which ends the frame by cycle 595 on the gated path and by 600 at
 the budget. The room does not depend on the FIFO path, because the deadline
 and the sector's work both start when word 0 leaves the FIFO. The measured
-latency comes from the top bench's workload run, which reads 539 cycles on
-the current RTL and read 533 before the resolver was deepened.
+latency comes from the top bench's workload run, which reads 477 cycles on
+the current RTL, where most frames start as soon as the sorter holds 16
+candidates. It read 539 when frames waited for the merged end word, and 533
+before the resolver was deepened.
 
 The frame is exact when the sorter holds the first 16 candidates of the die
 order at the deadline. After the walks start that takes about R + 25 cycles,
@@ -1102,7 +1167,7 @@ sector runs and all 12 top runs pass on the current RTL.
 Figure                   Meaning                                           Bound  Measured
 =======================  ================================================  =====  ======================================
 ``event_cycles``         largest EVENT_CYCLES of the sustained run         360    262, sector bench, workload run
-``latency_cycles``       largest time from an event's first link word at   600    539, top bench, workload run
+``latency_cycles``       largest time from an event's first link word at   600    477, top bench, workload run
                          the top's pins to the last word of its frame
 =======================  ================================================  =====  ======================================
 
@@ -1118,8 +1183,9 @@ stalls for at most 3 cycles between the first chunks of two rows, the waits of
 the next event's first word for the last row's flush included, that this word
 waits at most 12 cycles for the last chunk and that flush, that a table set
 held by a complete event makes the labeler wait only after a repeated parity
-or while the port holds a result back, that the wait for a truncated event to
-settle stays within 58 cycles while the port takes every word, that any other
+or while the port holds a result back, that an aborted event's stale work ends
+within 7 cycles and before the next event in its set makes a flush or union
+of its own, that any other
 wait for a cell word lasts at most 3 cycles, that the unions and folds that an
 abort discards stand behind every one that it keeps, and, at the top, that
 the formatter holds each EVENT_ID in one slot at most and names one next
@@ -1141,6 +1207,20 @@ them at four or eight chosen phases of the link clock against the core clock
 * Events cut after 1, 3 and 40 words, each followed at once by whole events,
   and an event cut after 40 words followed by three whole events. The cut
   event's frame must hold every sector's status with FIFO_OVF.
+* Links that disagree on their cuts, and the late words of a deadline frame
+  (split_cuts, staggered_cuts, late_words).
+* A whole event, six events cut after 1 to 4 words back to back on every
+  link, and a whole event after them, which must be exact with no FIFO_OVF
+  (cut_run, also with one link sending the second event whole).
+* One link sends an event whole with 100 roots while the other seven cut it
+  and the next two or three events after one word and send the following
+  event whole at once, which must be framed exactly and without LATE within
+  600 cycles (cut_latency).
+* Link k cuts events 1 to k one word every 1 or 5 link cycles and sends
+  event k + 1 whole, so that ten events are held at once, and each whole
+  event must carry its sector's words (cut_stairs), and link 0 sends an
+  event whole while the others cut five and send the sixth whole
+  (lone_whole), which must not trip the engine's set-wait assertion.
 
 The top's unit test sends runs of 3 to 20 cut events between complete ones,
 with stand-in sectors that send every cut status or only the oldest and the
@@ -1183,18 +1263,20 @@ sector's current on the line through its centre, and the project's own
 network check stands in for it. Figures that rest on the macros'
 typical-only models are estimates. On the RTL of 6ec9d33, run R11 took both
 levels through the sign-off command in full: the sector signs off, and the
-top is open only on the same drop check.
+top is open only on the same drop check. Run R12 did the same on the RTL of
+b736559 (the sign-off record).
 
 RTL freeze
 ==========
 
-The RTL is frozen at 6ec9d33: the sector's RTL is that of 5fbed75, and the top
-keeps events apart by EVENT_ID. Both levels are laid out from it in run R11,
-the top with the clock ECO of its final stage (879d3e1), and both routed levels
-went through the sign-off command in full (the sign-off record, Run R11): the
-sector signs off, and the top is open only on the drop check's tool row.
-Coverage is above 97% of lines and branches at both levels, and both mutation
-draws reach their mark. A later RTL change needs a reason from a report, a
-review or a failing test, and is laid out either as an ECO on the routed
-databases, with its patch and its own sign-off configuration, or as a new run
-of both levels.
+The RTL is frozen at b736559: the sector's RTL is that of 97ce9c3, whose
+truncated events give up their table set at once, and the top passes status
+words through the column stages at once, frames events that every sector cut
+short as soon as it knows them, merges the following event behind the named
+one and reads frames from a buffer. Both levels are laid out from it in run
+R12, the top with the tree's skew aim of 30 ps and the clock ECO of its
+final stage (32496fe), and both routed levels went through the sign-off
+command in full (the sign-off record, Run R12). A later RTL change needs a
+reason from a report, a review or a failing test, and is laid out either as
+an ECO on the routed databases, with its patch and its own sign-off
+configuration, or as a new run of both levels.
