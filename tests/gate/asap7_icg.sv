@@ -28,3 +28,13 @@ module ICGx1_ASAP7_75t_L (output GCLK, input CLK, input ENA, input SE);
   gate_icg_latch latch (enable_latched, CLK, enable);
   and (GCLK, CLK, enable_latched);
 endmodule
+
+// The RVT and SLVT gates have the same function; the clock ECO of the top
+// puts some gates on RVT
+module ICGx1_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
+  ICGx1_ASAP7_75t_L base (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));
+endmodule
+
+module ICGx1_ASAP7_75t_SL (output GCLK, input CLK, input ENA, input SE);
+  ICGx1_ASAP7_75t_L base (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));
+endmodule
