@@ -51,6 +51,10 @@ T19    top      GDS           +70.0 ps         0           +9.5 ps    3         
 S12    sector   GDS           +69.4 ps         0           +11.5 ps   1,068        0         63.0%  5d65b27
 T20    top      GDS           +56.5 ps         0           +7.9 ps    77           0         90.4%  6ec9d33
 T21    top      GDS           +56.5 ps         0           +7.9 ps    77           0         90.4%  dd3d69b
+S13    sector   GDS           +50.6 ps         0           +12.1 ps   861          0         63.0%  97ce9c3
+T22    top      GDS           +71.5 ps         0           n/a        176          n/a       n/a    b6be491
+T23    top      GDS           +74.8 ps         0           n/a        n/a          n/a       n/a    b736559
+T24    top      GDS           +61.1 ps         0           +4.0 ps    908          0         90.9%  e4724b1
 =====  =======  ============  ===============  ==========  =========  ===========  ========  =====  ============
 
 (*) T5 ran with the change of d85febc's port buffers but without its
@@ -74,7 +78,15 @@ again from an empty build (clean clone of 8a6cc28), with the same figures.
 T20 is R11's top on the RTL of 6ec9d33, whose formatter, column stages and
 spine keep events apart by EVENT_ID, and T21 is T20 with the clock ECO of
 879d3e1 (two leaf buffers of the tree on RVT), which the flow's report does
-not tell apart. Area is the
+not tell apart. S13 and T24 are the layouts of sign-off run R12: the
+sector of 97ce9c3, whose truncated events give up their table set at once,
+and the top of b736559 (status words through the stages at once, early
+frames of events cut everywhere, the following event merged behind the
+named one, a frame buffer) with the tree's skew aim of 30 ps and the clock
+ECO of 32496fe. T22 is the top of b6be491 and T23 that of b736559, both with
+the stock skew aim; sign-off read T22's skew as 76.5 ps at SS, and the
+flow's own reading of T23 was 84.2 ps before its ECO and 61.2 ps after, so
+neither went on. Area is the
 utilization of the core by cells and macros,
 fill left out. The top's runs used the views of S1. Overflow is in tracks
 at the end of global routing, DRC the detailed router's violation count.
