@@ -6,8 +6,8 @@ Lirone-TOPO is delivered as one hard block, ``topo_top``, which contains eight
 instances of the hardened sector ``topo_sector``. The chip sees only the
 top's ports, which the interface specification lists. These notes give what
 the chip must provide around the block and what it may rely on. Unless a
-figure names another run, it comes from sign-off run R11, on the RTL of
-6ec9d33 with the top's clock ECO (the record Sign-off runs). Release 1.0 was
+figure names another run, it comes from sign-off run R12, on the RTL of
+b736559 with the top's skew aim and clock ECO (the record Sign-off runs). Release 1.0 was
 built by R6 (9e15dbb) on a larger sector and die, and its figures are in
 that record.
 
@@ -54,21 +54,21 @@ Clock         Functional mode       Shift mode  Setup            Hold
 
 Both clocks enter in the channel between columns 1 and 2, so their trees
 start at equal distance from every sector. The top's trees add these delays
-from the clock pins, in the routed layouts of R11 (``make check-clock-tree``):
+from the clock pins, in the routed layouts of R12 (``make check-clock-tree``):
 
 ================================================  =============  =============  =============
 Arrival after the top's clock pin                 SS             TT             FF
 ================================================  =============  =============  =============
-``core_clk`` at the top's registers (mean)        655 ps         496 ps         405 ps
-``core_clk`` at the eight sectors' pins           291 to 346 ps  219 to 269 ps  178 to 224 ps
-``link_clk`` at the eight sectors' pins           354 to 376 ps  270 to 286 ps  221 to 236 ps
-``link_clk`` on to a sector's registers (mean)    +116 ps        +82 ps         +63 ps
+``core_clk`` at the top's registers (mean)        635 ps         478 ps         388 ps
+``core_clk`` at the eight sectors' pins           292 to 334 ps  225 to 261 ps  186 to 218 ps
+``link_clk`` at the eight sectors' pins           410 to 443 ps  316 to 345 ps  261 to 287 ps
+``link_clk`` on to a sector's registers (mean)    +102 ps        +73 ps         +57 ps
 ================================================  =============  =============  =============
 
-The first row is the clock-tree check's mean over the top's 6,712
+The first row is the clock-tree check's mean over the top's 8,567
 registers, each taken at its late arrival with the 5% derate. The sign-off
 command's own mean arrival, from which the port budgets count, is its
-``clock_arrival`` figure, 615.3 ps at SS in R11.
+``clock_arrival`` figure, 596.9 ps at SS in R12.
 
 Aligning the link SerDes
 ------------------------
@@ -82,20 +82,20 @@ sector's timing view adds the way on to its registers. A link word may change
 at the top's pins from the edge at that sector pin until 700 ps after it, and
 must then hold until the next edge reaches the pin.
 
-At SS the edge reaches the sector pins 354 to 376 ps after the top's
-``link_clk`` pin, first at ``u_sector0`` and last at ``u_sector2``. A SerDes
+At SS the edge reaches the sector pins 410 to 443 ps after the top's
+``link_clk`` pin, first at ``u_sector4`` and last at ``u_sector3``. A SerDes
 launched from the edge at the top's pin would therefore change its word about
-360 ps too early, inside the hold window of the sector's registers. The chip
+420 ps too early, inside the hold window of the sector's registers. The chip
 must delay each SerDes launch to the edge at its own sector's pin, for
-example by clocking the SerDes from a branch balanced to that pin. For link 2
-at SS, the words may then change between 376 and 1,076 ps after the edge at
+example by clocking the SerDes from a branch balanced to that pin. For link 3
+at SS, the words may then change between 443 and 1,143 ps after the edge at
 the top's pin.
 
 A launch that lags the edge at the pin costs setup slack, of which every link
-has more than 473 ps at SS in R11. A launch that leads it costs hold
-slack, of which every link has little at FF (+16.2 ps on ``link6_data``, at most +20.7 ps). The eight pins lie
-within 23 ps of each other at SS and 16 ps at FF, and the latest is
-``u_sector2`` at SS and ``u_sector7`` at FF. One common branch can therefore
+has more than 417 ps at SS in R12. A launch that leads it costs hold
+slack, of which every link has little at FF (+13.9 ps on ``link3_data``, at
+most +21.2 ps). The eight pins lie within 34 ps of each other at SS and 26 ps
+at FF, and the latest is ``u_sector3`` at both. One common branch can therefore
 serve all eight links only if it is balanced to the latest pin at each
 corner, and not if it is balanced to an earlier one.
 
@@ -108,27 +108,27 @@ Ports and their budgets
 
 Every port is driven through a BUFx2 and loaded with 5 fF in the constraints.
 The ``core_clk`` budgets count from the mean arrival at the top's registers
-(615.3 ps at SS), and the link budgets from each sector's ``link_clk`` pin. The
+(596.9 ps at SS), and the link budgets from each sector's ``link_clk`` pin. The
 output port has no back-pressure, so the readout must accept a word in any
 cycle. ``beam_sync`` is not synchronized inside and must come from the
 ``core_clk`` domain.
 
 ================================  ==============================  ====================  =========================
-Port                              Clock reference                 Outside the top       R11 worst slack (setup at
+Port                              Clock reference                 Outside the top       R12 worst slack (setup at
                                                                   (max, min)            SS, hold at FF)
 ================================  ==============================  ====================  =========================
-``linkN_valid``, ``linkN_data``   ``link_clk`` at                 input 700 ps, 0 ps    +473.5 ps, +16.2 ps
+``linkN_valid``, ``linkN_data``   ``link_clk`` at                 input 700 ps, 0 ps    +417.8 ps, +13.9 ps
                                   ``u_sectorN/link_clk``
-``beam_sync``                     ``core_clk``, top registers     input 500 ps, 0 ps    +221.1 ps, +90.3 ps
-``out_valid``, ``out_data``       ``core_clk``, top registers     output 450 ps, 0 ps   +219.7 ps, +63.9 ps
-``scan_in``, functional mode      chain 0 ``link_clk`` at         input 400 ps, 0 ps    +282.3 ps, +35.1 ps
+``beam_sync``                     ``core_clk``, top registers     input 500 ps, 0 ps    +165.5 ps, +110.9 ps
+``out_valid``, ``out_data``       ``core_clk``, top registers     output 450 ps, 0 ps   +159.8 ps, +62.9 ps
+``scan_in``, functional mode      chain 0 ``link_clk`` at         input 400 ps, 0 ps    +208.0 ps, +34.7 ps
                                   ``u_sector0/link_clk``, chains
                                   1 to 7 ``core_clk``
-``scan_out``, functional mode     chain 0 ``link_clk`` at         output 400 ps, 0 ps   +294.3 ps, +89.8 ps
+``scan_out``, functional mode     chain 0 ``link_clk`` at         output 400 ps, 0 ps   +275.8 ps, +85.6 ps
                                   ``u_sector4/link_clk``, chains
                                   1 to 7 ``core_clk``
 ``scan_in``, ``scan_out``, shift  as above, at 100 MHz            4.0 ns each way       met
-``core_rst_n``, ``link_rst_n``    none                            900 ps to the         +351.7 ps
+``core_rst_n``, ``link_rst_n``    none                            900 ps to the         +371.7 ps
                                                                   sector pins and the
                                                                   top's synchronizer
 ``scan_en``                       none, held by case analysis     not timed
@@ -174,7 +174,7 @@ synchronizer flop, so it should cover at least two edges of its own clock.
 At power-up the top-level testbench holds both resets low for 24 core cycles
 with both clocks running, releases ``link_rst_n`` and then ``core_rst_n``, and
 waits 24 core cycles before the first link word. The sector bench releases
-both together after 16 cycles. The four-state reset check of R11 holds both
+both together after 16 cycles. The four-state reset check of R12 holds both
 for 32 core cycles, and no control output is unknown after it at either
 level.
 
@@ -214,15 +214,15 @@ levels. The drops of the two levels add, and the top carries the current of
 the whole die.
 
 =================  ======  =========  =============================================  =========================
-Level              Share   Limit      R11                                            Checked by
+Level              Share   Limit      R12                                            Checked by
 =================  ======  =========  =============================================  =========================
-sector             0.5%    3.5 mV     0.357% (2.50 mV), fed at all its M6 pins       sign-off
+sector             0.5%    3.5 mV     0.358% (2.50 mV), fed at all its M6 pins       sign-off
 top                2.0%    14.0 mV    1.657% on VDD (11.60 mV at ``u_sector3``),     the project's network
-                                      1.627% on VSS (11.39 mV at ``u_sector4``)      check of the top grid
+                                      1.628% on VSS (11.40 mV at ``u_sector4``)      check of the top grid
 both, worst case   2.5%    17.5 mV    2.00% (14.0 mV)                                sum of the two
 =================  ======  =========  =============================================  =========================
 
-The sign-off command's own drop row for the top reads 3.95% on VDD and 4.35%
+The sign-off command's own drop row for the top reads 3.95% on VDD and 4.34%
 on VSS, because it puts each sector's whole current on the sector's pins
 along the line through its centre, where no M7 strap of the top runs. In
 silicon a sector draws its current through every via where a top M7 strap
@@ -240,7 +240,7 @@ The figures assume these feed points, which the chip's bumps must provide:
 - Each bump is a 16 um pad landing on the top's M9 straps. It feeds every M9
   strap of its net under the pad at three points 6.5 um apart along the
   strap, where the strap runs, 999 feed points on VDD and 925 on VSS.
-- The load is each sector's workload power at TT in R11 (139.0 mW, 199 mA
+- The load is each sector's workload power at TT (139.0 mW, 199 mA
   at 0.7 V) and the top's own cells (the top's sign-off power less the eight
   sectors), 1,617 mA a net in all.
 
@@ -263,8 +263,8 @@ leaves at ``scan_out[k]``. Both ends are at the west end of the spine.
 Chain         Clock       Flops per sector    Top flops   Length at the top
 ============  ==========  ==================  ==========  ======================
 0             link_clk    170                 0           1,360
-1 to 6        core_clk    3,183               848         26,312
-7             core_clk    3,178               847         26,271
+1 to 6        core_clk    3,193               1,224       26,768
+7             core_clk    3,192               1,223       26,759
 ============  ==========  ==================  ==========  ======================
 
 The chains are stitched by placement after the first global placement, so
@@ -272,7 +272,7 @@ the order inside a sector or the top follows the layout, not the RTL. Each
 flop passes its inverted output to the next, so a bit is inverted once for
 every flop it passes. Shift runs both clocks at 100 MHz with ``scan_en`` at
 1, which opens every clock gate. A full load of the longest chain takes
-26,503 shift cycles, about 265 us. In R11 the scan shift check passes every
+26,768 shift cycles, about 268 us. In R12 the scan shift check passes every
 chain at both levels, with both clocks shifting in reset and with each clock
 alone out of reset, where the chains of the other clock hold.
 
@@ -287,7 +287,7 @@ rising ``beam_sync`` or a ``cfg_up_valid`` wakes it, and its gates open in the
 next cycle. A sector closes its own root gate whenever nothing is in flight,
 whatever ``beam_sync`` does. Idle changes no word at any port, so the chip
 needs no handshake around it, but both clocks must keep running for the wake
-logic. During a gap the links may keep sending idle words or packets. In R11
+logic. During a gap the links may keep sending idle words or packets. In R12
 the chip idles at 2.1% of its sustained standard-cell power (TT), against a
 limit of 15% (1.4% in release 1.0).
 
@@ -324,7 +324,7 @@ Pin order
 beside its views, one line per pin shape with its edge, name, layer,
 direction, use and centre in um. Lines are sorted by edge and then along the
 edge, west to east or south to north, and the supply straps are listed shape
-by shape. The positions below are those of the final layouts of R11.
+by shape. The positions below are those of the final layouts of R12.
 
 The top's signal pins are 0.192 um long and stand on the die edge:
 
@@ -333,10 +333,10 @@ Edge   Layer  Pins, in order along the edge
 =====  =====  =======================================================================
 north  M5     for each of ``link0`` to ``link3``, ``data[0]`` to ``data[63]``, then
               ``valid``, then ``data[64]`` to ``data[127]``, 0.384 um apart, each on
-              the M5 track of its sector's pin, and ``core_clk`` at x = 485.340 um,
+              the M5 track of its sector's pin, and ``core_clk`` at x = 485.292 um,
               in the channel between columns 1 and 2
 south  M5     the same for ``link4`` to ``link7``, at the x of ``link0`` to
-              ``link3``, and ``link_clk`` at x = 485.340 um with ``link_rst_n``
+              ``link3``, and ``link_clk`` at x = 485.292 um with ``link_rst_n``
               0.384 um east of it
 east   M4     ``out_valid``, then ``out_data[0]`` to ``out_data[65]``, 0.192 um
               apart from y = 165.564 um, at the east end of the spine
@@ -345,8 +345,8 @@ west   M4     ``core_rst_n``, ``beam_sync``, ``scan_en``, ``scan_in[0]`` to
               apart from y = 170.172 um, at the west end of the spine
 =====  =====  =======================================================================
 
-Link 0, for example, has ``link0_data[0]`` at x = 85.068 um, ``link0_valid``
-at 109.644 um and ``link0_data[127]`` at 157.692 um. The 23 um gap between
+Link 0, for example, has ``link0_data[0]`` at x = 85.020 um, ``link0_valid``
+at 109.596 um and ``link0_data[127]`` at 157.692 um. The 23 um gap between
 the two halves of a link lines up with the sector's FIFO pair. The VDD and VSS
 pins are the M9 straps.
 
@@ -414,41 +414,41 @@ The procedure picks the register nearest the mean at the one corner loaded,
 and sign-off times each corner in a session of its own, so the reference
 register changes with the corner. Each copy names the register of its own
 corner, which is the one that sign-off's session at that corner chose (its
-``effective.sdc``). These are the choices on the layouts of R11, the same in
+``effective.sdc``). These are the choices on the layouts of R12, the same in
 both modes, with sign-off's mean arrival at each corner:
 
 ======  ============  ======  ============  ===========================================================
 Level   Clock         Corner  Mean arrival  Reference register
 ======  ============  ======  ============  ===========================================================
-sector  ``core_clk``  SS      335.8 ps      ``u_engine.u_labeler.slot_line[18][156]$_DFFE_PP_``
-sector  ``core_clk``  TT      248.0 ps      ``u_engine.u_resolver.half[3][1][16]$_DFF_P_``
-sector  ``core_clk``  FF      198.4 ps      ``u_engine.u_resolver.u_best.keep[8]$_SDFF_PP0_``
-sector  ``link_clk``  SS      107.4 ps      ``u_fifo.u_read_gray_sync.stage1[6]$_DFF_P_``
-sector  ``link_clk``  TT      76.7 ps       ``u_fifo.u_read_gray_sync.stage1[6]$_DFF_P_``
-sector  ``link_clk``  FF      58.8 ps       ``u_fifo.u_read_gray_sync.stage1[6]$_DFF_P_``
-top     ``core_clk``  SS      615.3 ps      ``u_formatter.u_input_queue.u_queue.entry_q[1][23]$_DFFE_PP_``
-top     ``core_clk``  TT      466.2 ps      ``u_formatter.u_response_queue.entry_q[5][20]$_DFFE_PP_``
-top     ``core_clk``  FF      380.9 ps      ``u_formatter.u_input_queue.u_queue.entry_q[1][44]$_DFFE_PP_``
+sector  ``core_clk``  SS      285.2 ps      ``u_engine.u_labeler.slot_line[7][5]$_DFFE_PP_``
+sector  ``core_clk``  TT      211.8 ps      ``u_engine.u_resolver.half[4][1][42]$_DFF_P_``
+sector  ``core_clk``  FF      170.4 ps      ``u_cand.skid_data[30]$_DFFE_PP_``
+sector  ``link_clk``  SS      94.2 ps       ``u_link_rx.word_data[51]$_DFFE_PP_``
+sector  ``link_clk``  TT      67.6 ps       ``u_link_rx.word_data[56]$_DFFE_PP_``
+sector  ``link_clk``  FF      52.6 ps       ``u_link_rx.word_data[8]$_DFFE_PP_``
+top     ``core_clk``  SS      596.9 ps      ``g_column[3].u_stage.g_west.u_west_queue.u_queue.entry_q[1][74]$_DFFE_PP_``
+top     ``core_clk``  TT      449.6 ps      ``u_sorter.buffer_payload_q[14][42]$_DFF_P_``
+top     ``core_clk``  FF      365.2 ps      ``u_formatter.slot_cut_q[2][0]$_DFFE_PP_``
 ======  ============  ======  ============  ===========================================================
 
 In R6 the SS register lay within 1.5 ps of the mean at every corner, which
 is how far the budgets would move if the SS copy were used at every corner.
-That was not measured again in R11.
+That was not measured again in R12.
 
 ``make check-views`` reads each resolved copy without the procedure, fails on
 one that still sources a file or calls the procedure, and compares the worst
 slack per clock and per port group with the source's at the copy's corner,
-on the same netlist, parasitics and Liberty. In R11 every one of the twelve
+on the same netlist, parasitics and Liberty. In R12 every one of the twelve
 comparisons agrees in all its figures (48 at the sector, 56 at the top), with
 these worst slacks:
 
 ======  =====  ====================  ====================  ====================
 Level   Mode   SS (setup, hold)      TT (setup, hold)      FF (setup, hold)
 ======  =====  ====================  ====================  ====================
-sector  func   +76.4 ps, +30.3 ps    +149.7 ps, +18.5 ps   +162.1 ps, +11.4 ps
-sector  shift  +128.8 ps, +30.3 ps   +149.7 ps, +18.5 ps   +162.1 ps, +11.4 ps
-top     func   +73.7 ps, +25.5 ps    +308.9 ps, +16.6 ps   +355.0 ps, +7.9 ps
-top     shift  +351.7 ps, +25.5 ps   +497.0 ps, +16.6 ps   +577.6 ps, +7.9 ps
+sector  func   +59.1 ps, +25.7 ps    +154.5 ps, +18.6 ps   +162.4 ps, +11.7 ps
+sector  shift  +133.0 ps, +25.7 ps   +154.5 ps, +18.6 ps   +162.4 ps, +11.7 ps
+top     func   +68.8 ps, +24.7 ps    +270.7 ps, +14.9 ps   +331.3 ps, +8.2 ps
+top     shift  +371.7 ps, +24.7 ps   +534.7 ps, +14.9 ps   +620.3 ps, +8.2 ps
 ======  =====  ====================  ====================  ====================
 
 The comparison does catch a copy of the wrong corner. In R6, read at TT and
@@ -477,23 +477,24 @@ The block uses no fakeregfile_128x64. The label tables are in
 fakeregfile_64x64 and the code table in fakeram_256x64, 120 macros in all,
 whose instance names the memory plan lists. The build removes the withdrawn
 macro from its copy of the kit, and a check fails if any netlist holds it. In
-R11 no netlist does.
+R12 no netlist does.
 
 Status
 ======
 
-In R11, on the RTL of 6ec9d33 with the top's clock ECO, the sector signs
-off, and the top is open only on the sign-off drop check under a tool row.
-That check puts each sector's current on the line through its centre, and
-the project's network check stands in for it (1.657% on VDD and 1.627% on
-VSS at the top, 2.00% and 1.98% with the sector's own drop, against 2.5%).
+In R12, on the RTL of b736559 with the top's skew aim and clock ECO, the
+sector signs off, and the top is open only on the sign-off drop check under
+a tool row. That check puts each sector's current on the line through its
+centre, and the project's network check stands in for it (1.657% on VDD and
+1.628% on VSS at the top, 2.00% and 1.99% with the sector's own drop,
+against 2.5%).
 Release 1.0 (R6, 9e15dbb) signed off its sector and was open on the top's
 drop check alone.
 
 Flat timing of the linked sign-off netlists with propagated clocks meets
 every path at SS and FF in both modes, with the budgets above resolved on
-the top's own layout: the worst hold across a sector's boundary is +77.8 ps
-at SS on a link input, the worst hold anywhere +7.9 ps at FF in the top, and
-the worst setup across a boundary +166.2 ps at SS, with +73.7 ps the worst
-anywhere (in the top's column stages). The hand-off's Liberty views carry
-arcs on ``scan_en``, and every view reads back clean (80 of 80).
+the top's own layout: the worst hold across a sector's boundary is +70.3 ps
+at SS and +13.9 ps at FF, both on link inputs, the worst hold anywhere
++8.3 ps at FF, and the worst setup across a boundary +138.8 ps at SS, with
++59.0 ps the worst anywhere (inside a sector). The hand-off's Liberty views
+carry arcs on ``scan_en``, and every view reads back clean (80 of 80).

@@ -11,7 +11,7 @@ fakeregfile_64x64, and the die holds 120 macros in all.
 
 ![routed top](runs/images/topo_top_route.png)
 
-The routed top of sign-off run R11 (layout T21, RTL of 6ec9d33): sectors 0
+The routed top of sign-off run R12 (layout T24, RTL of b736559): sectors 0
 to 3 in the north row, 4 to 7 mirrored in the south row, the spine of top
 logic between them, four rows along each long edge for the link inputs, and
 the output pins on the east edge. The routed sector is in
@@ -20,112 +20,124 @@ folder with the suffix `_r6`.
 
 ## Targets and results
 
-R11 is the last sign-off run, on the RTL of 6ec9d33 (the sector's RTL is
-that of 5fbed75): the sector from an empty build on a clean clone of
-8a6cc28 and signed off after the pending list of 20bebbd, and the top on
-the same build after pulling up to dd3d69b, whose only layout change is the
-top's clock ECO, all with `--record`, so that `runs/signoff.csv` holds its
-figures (the record Sign-off runs, section Run R11). R9 (614fadc, RTL of
-aa918dc) and release 1.0 (R6, 9e15dbb) are beside it. Paths through the
+R12 is the last sign-off run, on the RTL of b736559 (the sector's RTL is
+that of 97ce9c3), from an empty build on a new machine: the sector of
+97ce9c3 and the top of e4724b1, whose layout adds the tree's skew aim and
+the clock ECO of 32496fe, all with `--record`, so that `runs/signoff.csv`
+holds its figures (the record Sign-off runs, section Run R12). R11 (RTL of
+6ec9d33) and release 1.0 (R6, 9e15dbb) are beside it. Paths through the
 memories rest on their typical-only views and are estimates.
 
-| target | specification or limit | R11 (sector 8a6cc28, top dd3d69b) | R9 (614fadc, RTL of aa918dc) | release 1.0, R6 (9e15dbb) | measured by |
+| target | specification or limit | R12 (sector 97ce9c3, top e4724b1) | R11 (sector 8a6cc28, top dd3d69b) | release 1.0, R6 (9e15dbb) | measured by |
 |---|---|---|---|---|---|
-| core_clk, sector | 1.111 ns at SS | +76.4 ps setup (func, SS), +11.4 ps hold (FF) | +99.8 ps, +12.5 ps | +62.6 ps, +8.0 ps | sign-off |
-| core_clk, top | 1.111 ns at SS | +73.7 ps setup (func, SS), +7.9 ps hold (FF) | +135.5 ps, +7.4 ps | +163.2 ps, +10.0 ps | sign-off |
-| link_clk | 1.5625 ns | sector +139.3 ps setup (SS), +13.9 ps hold (FF); top +351.7 ps (func, SS), +16.2 ps (FF) | sector +139.0 ps, +14.6 ps; top +316.6 ps, +13.6 ps | +139.5 ps, +14.6 ps; +406.3 ps, +14.4 ps | make check-views |
-| across the hierarchy | met, flat | met on R11's layouts: worst setup +73.7 ps (top, func SS), +166.2 ps across a sector boundary, worst hold +7.9 ps (top, FF), +25.5 ps at SS | +99.9 ps, +213.1 ps across, +7.4 ps hold | +58.9 ps, +229.7 ps, +10.0 ps | make check-flat-timing |
-| placed timing | within about 5% of the period | +69.4 ps sector (S12), +56.5 ps top (T21), flow, routed | +95.0 ps, +122.7 ps | +86.5 ps, +71.9 ps placed | the flow's reports |
-| sector size | about 26,000 cells planned; bar for 1.1: 95,000 | 94,764 logic cells, 119,021 placed | 94,273, 119,583 | 125,982, 140,831 | sign-off |
-| top size | about 11,000 cells of its own planned, 22,000 in the limits (sign-off's bar 33,000) | 25,240 logic cells, 42,122 placed | 20,181, 35,094 | 19,657, 30,499 | sign-off |
-| all cells | about 219,000 (plan) | 783,352 logic cells over both levels | 774,365 | 1,027,513 | sign-off |
-| outlines | sector 44,800 um2, top 435,000 um2 | 36,380 um2 (240.0 x 151.6 um), 334,155 um2 (970.7 x 344.2 um, 2.82:1) | 36,283, 333,319 | 44,764, 434,726 | sign-off |
+| core_clk, sector | 1.111 ns at SS | +59.1 ps setup (func, SS), +11.7 ps hold (FF) | +76.4 ps, +11.4 ps | +62.6 ps, +8.0 ps | sign-off |
+| core_clk, top | 1.111 ns at SS | +68.8 ps setup (func, SS), +8.2 ps hold (FF) | +73.7 ps, +7.9 ps | +163.2 ps, +10.0 ps | sign-off |
+| link_clk | 1.5625 ns | sector +139.7 ps setup (SS), +14.0 ps hold (FF); top +371.7 ps (func, SS), +13.9 ps (FF) | sector +139.3 ps, +13.9 ps; top +351.7 ps, +16.2 ps | +139.5 ps, +14.6 ps; +406.3 ps, +14.4 ps | make check-views |
+| across the hierarchy | met, flat | met on R12's layouts: worst setup +59.0 ps (func SS), +138.8 ps across a sector boundary, worst hold +8.3 ps (FF), +24.8 ps at SS | +73.7 ps, +166.2 ps across, +7.9 ps hold | +58.9 ps, +229.7 ps, +10.0 ps | make check-flat-timing |
+| placed timing | within about 5% of the period | +50.6 ps sector (S13), +61.1 ps top (T24), flow, routed | +69.4 ps, +56.5 ps | +86.5 ps, +71.9 ps placed | the flow's reports |
+| sector size | about 26,000 cells planned; bar for 1.1: 95,000 | 94,458 logic cells, 117,826 placed | 94,764, 119,021 | 125,982, 140,831 | sign-off |
+| top size | about 11,000 cells of its own planned, 22,000 in the limits (sign-off's bar 33,000) | 32,095 logic cells, 51,035 placed | 25,240, 42,122 | 19,657, 30,499 | sign-off |
+| all cells | about 219,000 (plan) | 787,759 logic cells over both levels | 783,352 | 1,027,513 | sign-off |
+| outlines | sector 44,800 um2, top 435,000 um2 | 36,370 um2 (239.9 x 151.6 um), 334,065 um2 (970.5 x 344.2 um, 2.82:1) | 36,380, 334,155 | 44,764, 434,726 | sign-off |
 | CELLS_PER_CYCLE | 6 to 8 | 8 | 8 | 8 | the first synthesis record (3934e92) |
-| event period | 360 cycles | 260 cycles (sector bench 262) | 262 | 262 | sign-off bench, test=workload |
-| event latency | 600 cycles | 539 cycles | 539 | 541 | sign-off bench, test=workload |
+| event period | 360 cycles | 260 cycles (sector bench 262) | 260 | 262 | sign-off bench, test=workload |
+| event latency | 600 cycles | 477 cycles | 539 | 541 | sign-off bench, test=workload |
 | DRC | no rule beyond stock | none at either level | none | none | sign-off |
-| SLVT share | at most 25% | 10.79% sector, 2.44% top | 10.0%, 1.4% | 4.0%, 2.4% | make check-vt |
-| utilization at start | 52% | 52.06% (63.0% routed) | 52.08% | 52.0% | make check-utilization and sign-off |
-| top channels | at most 12 um | 2.19 um | 2.18 um | 10.82 um | make check-utilization |
-| clock skew | 5% of the period or 30 ps | sector core_clk 44.8 ps, top 51.5 ps at SS (bound 55.6 ps), the top after its clock ECO (57.5 ps without) | 36.1 ps, 43.7 ps | 30.5 ps, 49.0 ps | make check-clock-tree |
-| static IR, sector | 0.5% | 0.357% (2.50 mV) | 0.354% | 0.463% | sign-off |
-| static IR, top | 2.0% | 1.657% VDD, 1.627% VSS with each sector's current over its pins; sign-off reads 3.95% and 4.35% with it on one terminal at the sector's centre (tool row) | 1.779%, 1.649% | 0.754%, 1.251% | make check-top-ir; sign-off's own check is open (tool row) |
-| static IR, both levels | 2.5% | 2.00% VDD, 1.98% VSS | 2.12%, 2.00% | 1.19%, 1.71% | sign-off and make check-top-ir |
-| idle power | at most 15% of sustained | 2.1% of standard-cell power (chip at TT: 6.9 of 321.8 mW) | 2.0% | 1.4% | make check-idle-power |
-| scan shift, every chain | passes | both levels pass on R11's netlists (top in 148 s, chains of 1,360 to 26,503 flops) | passes | passes | make check-scan |
+| SLVT share | at most 25% | 10.73% sector, 4.08% top | 10.79%, 2.44% | 4.0%, 2.4% | make check-vt |
+| utilization at start | 52% | 52.04% (63.0% routed) | 52.06% | 52.0% | make check-utilization and sign-off |
+| top channels | at most 12 um | 2.18 um | 2.19 um | 10.82 um | make check-utilization |
+| clock skew | 5% of the period or 30 ps | sector core_clk 54.9 ps, top 40.5 ps at SS (bound 55.6 ps), the top with its skew aim and clock ECO (76.5 ps on T22 without) | 44.8 ps, 51.5 ps | 30.5 ps, 49.0 ps | make check-clock-tree |
+| static IR, sector | 0.5% | 0.358% (2.50 mV) | 0.357% | 0.463% | sign-off |
+| static IR, top | 2.0% | 1.657% VDD, 1.628% VSS with each sector's current over its pins; sign-off reads 3.95% and 4.34% with it on one terminal at the sector's centre (tool row) | 1.657%, 1.627% | 0.754%, 1.251% | make check-top-ir; sign-off's own check is open (tool row) |
+| static IR, both levels | 2.5% | 2.00% VDD, 1.99% VSS | 2.00%, 1.98% | 1.19%, 1.71% | sign-off and make check-top-ir |
+| idle power | at most 15% of sustained | 2.1% of standard-cell power (chip at TT: 6.9 of 321.9 mW) | 2.1% | 1.4% | make check-idle-power |
+| scan shift, every chain | passes | both levels pass on R12's netlists (top in 113 s, chains of 1,360 to 26,768 flops) | passes | passes | make check-scan |
 | four-state reset | no control output unknown | passes at both levels, gates and RTL | passes | passes | make check-reset-x |
-| coverage | 90% lines and branches (sign-off limit) | sector 98.8% / 97.5%, top 99.3% / 97.8% | 99.2% / 98.2%, 99.4% / 97.9% | 99.7% / 98.6%, 99.0% / 97.4% | sign-off |
-| mutants | 85% caught, 70% in control (sign-off limits) | sector 26 of 30 and 14 of 20, top 26 of 30 and 16 of 20 | 26 and 15, 27 and 14 | 28 and 15, 26 and 14 | sign-off |
+| coverage | 90% lines and branches (sign-off limit) | sector 99.8% / 98.6%, top 99.4% / 97.9% | 98.8% / 97.5%, 99.3% / 97.8% | 99.7% / 98.6%, 99.0% / 97.4% | sign-off |
+| mutants | 85% caught, 70% in control (sign-off limits) | sector 26 of 30 and 15 of 20, top 27 of 30 and 14 of 20 | 26 and 14, 26 and 16 | 28 and 15, 26 and 14 | sign-off |
 | withdrawn macro | in no netlist | none | none | none | make check-withdrawn |
 | crossing bounds | only crossings | 20 paths into the sector's first stages and 17 into the top's bounded reset pins, none inside one clock, both modes | 20 and 17 paths | not checked | make check-crossing-bounds |
 | hand-off views | read back clean | 80 of 80 reads pass at both levels (LEF, GDS, Liberty at three corners, SPEF, constraints); the resolved constraints give the source's worst slack per clock and port group at every corner | 80 of 80 | 48 of 48 | make check-views |
 
 ## Status at this commit
 
-Both levels of the RTL of 6ec9d33 went through the sign-off command in run
-R11. The sector passes (`SIGNOFF PASS topo_sector`, 28 checks). The top ends
+Both levels of the RTL of b736559 went through the sign-off command in run
+R12. The sector passes (`SIGNOFF PASS topo_sector`, 28 checks). The top ends
 `SIGNOFF OPEN topo_top` with 28 checks passed, open only on the static drop
 check, whose tool row in `signoff/pending` stays: the command puts each
 sector's whole current on one terminal at its centre, where no M7 strap
-runs, and reads 3.95% and 4.35%. `make check-top-ir` stands in with the
-current spread over the sector's supply pins (1.657% and 1.627%, 2.00% and
-1.98% with the sector's own drop, against 2.5%). Only SIGNOFF PASS counts,
+runs, and reads 3.95% and 4.34%. `make check-top-ir` stands in with the
+current spread over the sector's supply pins (1.657% and 1.628%, 2.00% and
+1.99% with the sector's own drop, against 2.5%). Only SIGNOFF PASS counts,
 so the top, and with it the design, is not signed off, and that tool row is
-the one item between it and a pass. Every project check passes on R11's
+the one item between it and a pass. Every project check passes on R12's
 layouts with its bad input failing.
 
-6ec9d33 keeps events apart by EVENT_ID at the top, so that links that
-disagree on their cuts no longer lose complete events. Each sector's start
-has a field of its own on the spine, the formatter holds up to eight events
-and frames them in the order they opened, and the column stages merge the
-event that the formatter names, telling words apart by EVENT_ID. The top
-bench's sequence run now ends with the arrangements of links that disagree
-(link 0 or link 3 cutting C, D and E while the others send C whole; links 0
-to 2 cutting C and D and sending E whole at once), the late words of a
-frame sent at its deadline, and the unit test with starts that meet in a
-spine segment. Each failed on the RTL of 5fbed75 and passes now, with every
-older run (event period 260, latency 539). The top's layout T21 carries a
-clock ECO of its final stage (879d3e1, hooked in by dd3d69b): two leaf
-buffers of the core_clk tree on RVT, which brought the top's skew at SS
-from 57.5 ps to 51.5 ps, under the 55.6 ps bound. It runs in every build
-of the top from dd3d69b on, names the two buffers of this layout, and stops
-the build if either is missing, so a new top layout needs it derived again. `.ci/run` on a clean clone of dd3d69b
-(empty home folder, empty `build/`) passed every step in 14 minutes; the
-commits after it change only documents, records, pictures and the pending
-list.
+97ce9c3 and b736559 mend the loss of complete events after runs of cut
+events and where links disagree. In the sector a truncated event gives up
+its table set in the cycle after the abort (its records are dropped, its
+stale union, fold and bank writes run with the set's flags held clear), and
+its status waits in the pending queue whatever the candidate port does, so
+a run of cut events costs a cycle a word and a cycle an abort. At the top,
+status words of every event pass the column stages at once and a sector's
+end words are taken at its stage, so a held merge no longer stops a
+sector's port; an event that every sector cut short is framed as soon as
+the top knows it, ahead of older events; each held event brings the
+deadline of those ahead of it forward by 18 cycles an event; a stage goes
+on with the following event right after the named one's merged end word;
+frames are read from a buffer, so the sorter takes the next event's
+candidates at once; and a full sorter starts the frame. The top bench's
+cut_run, cut_latency, cut_stairs and lone_whole cases and the sector bench's
+backpressure case failed on the RTL of 6ec9d33 and 5fbed75 and pass now
+(also in the sequence run, which holds them for sign-off), with every older
+run: event period 260, latency 477 (was 539). The top's layout T24 takes a
+skew aim of 30 ps for its tree (32496fe) and a clock ECO in its final stage
+(flow/scripts/top_clock_branches.tcl, hooked in by e4724b1) that puts the
+clock gates of columns 0 and 1, their leaf buffers and column 0's buffers
+above them on RVT; the ECO finds them by query. The clock ECO of T21
+(flow/scripts/top_clock_eco.tcl, which names two buffers of that layout)
+stays in the tree and runs only in the build of dd3d69b. `.ci/run` on a
+clean clone of e4724b1 (empty home folder, empty `build/`) passed every step
+in 15 minutes; the commits after it change only documents, records,
+pictures, the pending list and the gate-level clock gate models.
 
 Weaknesses that stay open:
 
-- The top has 25,240 logic cells, above the 22,000 that the limits name as
-  its plan (sign-off's bar is 33,000). The EVENT_ID framing added about
-  5,000 (event slots, a start field per sector on the spine, the stages'
-  compares).
-- The settle wait after a cut event is asserted at 58 cycles on the
-  assumption that no fold of the older event still holds a bank. A long
-  fold tail of the older event with a cut event's full line of records at
-  one bank could take about 100 cycles and overflow the FIFO. No bench
-  reaches it.
-- Links that disagree on their cuts are framed by EVENT_ID with eight event
-  slots at the top. Limits that no bench reaches: with eight events at once
-  that some link may have sent whole, a new start waits, and its mask window
-  shrinks by its wait; a start that waits is dropped when its sector starts
-  again, so that sector can show NO_STATUS in the frame of that cut event; a
-  sector more than 4 cycles behind the others that starts an event the top
-  has already replaced opens it anew, and its frame follows later events;
-  a late start of an event framed more than two events before opens a
-  frame of its own. Links whose EVENT_ID steps backwards (the sequence
-  run's cut_then_whole does this) are framed in start order.
-- The top drops each cut event that no sector sent a status for only when
-  the spine has named it and ended it, about 14 cycles an event, so a long
-  run of such events ahead of a whole one uses part of that event's room.
-- Mutation survivors without a test (R11's draws): at the sector the next
+- The top has 32,095 logic cells, 1.5 times the 22,000 that the limits name
+  as its plan and 905 under sign-off's bar of 33,000. This round added about
+  6,900 (status flags of eight held events, the following event on the
+  spine, an EVENT_ID field on the stream between stages, a frame buffer of
+  15 entries and the effective deadlines).
+- A FIFO backlog delays the `event_start` of every event behind it by about
+  1.4 cycles a word, and the frame deadline counts from it, so the latency
+  bound holds at the deadline only up to a backlog of 3 words. A run of N
+  events cut after one word each leaves about 0.3 N words, and a sector
+  whose start comes more than 64 cycles late (about 45 words) falls outside
+  the mask. No bench sends such runs (review B1, B4).
+- The stages judge earlier and later by EVENT_ID, so an event that opens
+  after a higher EVENT_ID (links that skip events and start out of order,
+  review B5) is framed without the late sector's candidates. Links whose
+  EVENT_ID steps backwards (the sequence run's cut_then_whole does this) are
+  framed in start order.
+- Limits that no bench reaches: with eight events at once that some link
+  may have sent whole, a new start waits, and its mask window shrinks by its
+  wait; a status that reaches the formatter before its event's slot opens
+  is dropped; a start that waits is dropped when its sector starts again; a
+  late start of a replaced event opens it anew. Eight early frames back to
+  back can hold the response queue full (review B10).
+- Two whole events that open within 17 cycles of each other share the
+  output: the older one's frame starts up to 18 cycles before its own
+  deadline, which lowers the root count for which it is exact below 123.
+- Mutation survivors without a test (R12's draws): at the sector the next
   event's word held as not waiting (0), link forwarding to queued unions
-  (6), the union read address (17) and a feature macro's write clock (26,
-  likely equivalent); at the top the fold queue's head discard (5, caught in
-  the four-state simulator but not in the sign-off's), the compare tree's
-  equality (25) and the idle gap (27), which the ports may not show, and an
-  unreachable count bit (1). The top's proofs on its survivors were stopped
-  for memory, so they rest on simulation alone.
+  (6), the union read address (17), a feature macro's write clock (26,
+  likely equivalent), the gearbox's clear (92), the labeler's stall count
+  restart (93), the configuration response take (95), a saturation constant
+  of the LABEL_OVF count (100) and the labeling sequence's reset value
+  (102); at the top an unreachable count bit (2), the fold queue's head
+  discard (6), the idle gap (27) and five labeler and table survivors
+  (92, 98, 101, 105, 106, 108). The top's proofs on its survivors were
+  stopped for memory, so they rest on simulation alone.
 - The loads that the labeler absorbs in any arrangement are small (the
   specification, section Overload), searched in 12,283 events on 5fbed75,
   not proved, with the link idle after each event. When the next event
@@ -138,12 +150,15 @@ Weaknesses that stay open:
 - The engine's load testbench holds the next event's first word to 11
   cycles, where the specification and the RTL's assertion allow 12. Only
   events sent back to back reach 12, which that testbench does not send.
+- The sector's skew at SS is 54.9 ps against the bound of 55.6 ps (R11 44.8
+  ps); it passes with 0.7 ps to spare.
 - The flat check times a gate's inputs one at a time, as sign-off does.
   Timed with joint switching, R9's resolver missed by 2.2 ps inside a sector.
-- The top's drop with the sectors' current on their pins is 1.657% on VDD in R11
-  (R8 1.023%), near the east edge of sectors 3 and 7.
-- The sector's global routing ends over 1,000 tracks over, which the
-  detailed router closes without a violation.
+- The top's drop with the sectors' current on their pins is 1.657% on VDD in
+  R12, near the east edge of sectors 3 and 7.
+- Both levels' global routing ends with several hundred tracks over (861 in
+  the sector, 908 in the top), which the detailed router closes without a
+  violation.
 
 ## Release 1.0
 
@@ -159,7 +174,8 @@ Main differs from 1.0 in the sector's RTL for area (the record Area
 recovery of the sector), synthesis clock gates in the sector, the layout
 steps that go with them, the outlines, the mends of aa918dc and 5fbed75 with
 their bench cases, the top's events kept apart by EVENT_ID (6ec9d33), the
-top's clock ECO, the engine's load testbench, the crossing-bound check,
+mends for runs of cut events and links that disagree (97ce9c3, b736559), the
+top's skew aim and clock ECO, the engine's load testbench, the crossing-bound check,
 coverage in CI, and the records of this work.
 
 ## Using it
@@ -183,12 +199,13 @@ check holds each of its processes to 8 GB, so its two proofs on the
 survivors, which need more memory than the machine has, stop within two
 minutes and the survivors rest on simulation alone. It gives the same
 verdict and survivors as the run without a limit (the record Sign-off runs,
-R7). `.ci/run` on a clean clone of dd3d69b with an empty home folder and an
+R7). `.ci/run` on a clean clone of e4724b1 with an empty home folder and an
 empty `build/`, on a 15-core, 48 GB machine beside the top's sign-off run of
-R11, passed every step in 14 min: the sector's function checks with coverage
-645 s and the load testbench 192 s, the top's function checks with coverage
-658 s and its early run 87 s, the build lane about 610 s. The commits after
-it change only documents, records, pictures and the pending list.
+R12, passed every step in 15 min: the sector's function checks with coverage
+598 s and the load testbench 205 s, the top's function checks with coverage
+679 s and its early run 81 s, the build lane 545 s. The commits after
+it change only documents, records, pictures, the pending list and the
+gate-level clock gate models.
 
 `make signoff` builds both levels to GDS from the committed files, runs the
 sign-off command on the sector and then on the top, collects the hand-off
@@ -219,6 +236,11 @@ the release run R6 from an empty `build/` on a new machine (15 cores,
 | sector sign-off run, 12 threads (rtl check 58 min) | 58 min | R9 (614fadc) |
 | top sign-off run, 12 threads (DRC last, at 96 min) | 97 min | R9 (614fadc) |
 | hand-off and project checks, four lanes | about 25 min | R9 (614fadc) |
+| sector synthesis and layout to GDS, 8 threads | 10 min | R12 (97ce9c3) |
+| sector sign-off run, 8 threads | 35 min | R12 (97ce9c3) |
+| top synthesis and layout to GDS, 8 threads | 8 min | R12 (e4724b1) |
+| top sign-off run, 12 threads (DRC 46 min of it) | 60 min | R12 (e4724b1) |
+| hand-off and project checks, four lanes | about 40 min | R12 (e4724b1) |
 
 `make handoff` collects the GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF at each corner, the constraints of each mode as written and as
