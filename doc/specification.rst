@@ -380,12 +380,13 @@ started 4 cycles after X1, and framed after X1, X2 and X3 its frame ended
 cut event. The
 formatter therefore frames an event that every sector in its mask cut short
 as soon as it knows it: once the mask window has closed and each of those
-sectors has sent the event's status word with FIFO_OVF or RESET_DISCARD, or a
-status word of a later event in its place (its own was replaced). Such a
-frame has LATE clear and 16 empty slots, and it does not touch the sorter,
-which may already hold the next event's candidates. It starts only while
-the next event's deadline is at least 20 cycles away, so the deadline frame
-is never delayed. X2 and X3 are thus framed while X1 waits for sector x.
+sectors has sent the event's status word with FIFO_OVF, or with
+RESET_DISCARD and no candidates (the first status word after a core reset
+has RESET_DISCARD even for a whole event), or a status word of an event that
+opened after it in its place (its own was replaced). Such a frame has LATE
+clear and 16 empty slots, and it does not touch the sorter, which may
+already hold the next event's candidates. X2 and X3 are thus framed while X1
+waits for sector x.
 X4's candidates follow X1's merged end word through the stages as the
 following event's, enter the sorter two cycles after X1's frame starts while
 X1's frame is read from the frame buffer, and X4's frame follows X1's once 16
@@ -400,6 +401,15 @@ X2     none                             word 0 only, the next link cycle
 X3     none                             word 0 only, the next link cycle
 X4     none                             whole, at once
 =====  ===============================  ===============================
+
+Two whole events that open a few cycles apart share the output, and a frame
+takes 17 cycles, or 18 with a response turn. If the older one were framed
+at its own deadline, the younger would end its frame 17 cycles late. Each
+held event therefore brings the deadline of those ahead of it forward: the
+next frame starts at its deadline once any held event has at most 18
+cycles left for each event ahead of it. An early frame of an event cut
+everywhere starts only while it would push no held event past that. Every
+held event thus starts its frame by its own deadline.
 
 With the links in step, a run of cut events fills the slots, and a new start
 then needs a slot that the top may give up. The top may give up an event
@@ -577,7 +587,10 @@ The frame is exact when the sorter holds the first 16 candidates of the die
 order at the deadline. After the walks start that takes about R + 25 cycles,
 where R is the largest root count of any sector (one status word per sector
 ahead of 16 candidates, and one cycle to read back the first candidate). The
-frame is exact for up to 123 roots at 8, 66 at 7 and 34 at 6. It starts
+frame is exact for up to 123 roots at 8, 66 at 7 and 34 at 6, and for 18
+roots fewer for each whole event held behind it (its deadline comes 18
+cycles sooner, see Top), which only links that disagree on their cuts can
+bring. It starts
 early, without LATE, when the whole merged stream (8 status words, every
 candidate and the end word) fits as well. A LATE frame with 16 filled slots is
 still exact. In the worst case of the final flushes, 32 chains left in one
