@@ -97,9 +97,8 @@ clock gates of columns 0 and 1, their leaf buffers and column 0's buffers
 above them on RVT; the ECO finds them by query. The clock ECO of T21
 (flow/scripts/top_clock_eco.tcl, which names two buffers of that layout)
 stays in the tree and runs only in the build of dd3d69b. `.ci/run` on a
-clean clone of e4724b1 (empty home folder, empty `build/`) passed every step
-in 15 minutes; the commits after it change only documents, records,
-pictures, the pending list and the gate-level clock gate models.
+clean clone of bb87958 (empty home folder, empty `build/`) passed every step
+in 10 minutes; the commits after it change only the README.
 
 Weaknesses that stay open:
 
@@ -199,13 +198,12 @@ check holds each of its processes to 8 GB, so its two proofs on the
 survivors, which need more memory than the machine has, stop within two
 minutes and the survivors rest on simulation alone. It gives the same
 verdict and survivors as the run without a limit (the record Sign-off runs,
-R7). `.ci/run` on a clean clone of e4724b1 with an empty home folder and an
-empty `build/`, on a 15-core, 48 GB machine beside the top's sign-off run of
-R12, passed every step in 15 min: the sector's function checks with coverage
-598 s and the load testbench 205 s, the top's function checks with coverage
-679 s and its early run 81 s, the build lane 545 s. The commits after
-it change only documents, records, pictures, the pending list and the
-gate-level clock gate models.
+R7). `.ci/run` on a clean clone of bb87958 with an empty home folder and an
+empty `build/`, alone on a 15-core, 48 GB machine, passed every step in 10
+min: the sector's function checks with coverage 382 s and the load
+testbench 170 s, the top's function checks with coverage 460 s and its early
+run 77 s, the build lane 319 s. Beside the top's sign-off run of R12, the
+same on e4724b1 took 15 min.
 
 `make signoff` builds both levels to GDS from the committed files, runs the
 sign-off command on the sector and then on the top, collects the hand-off
